@@ -35,7 +35,6 @@ FREQUENCY NET "u_clock.pll_xtal_op" 100 MHz;
 FREQUENCY NET "u_clock.pll_xtal_os" 80 MHz;
 FREQUENCY NET "u_clock.pll_xtal_os2" 100 MHz;
 FREQUENCY NET "u_clock.pll_eth_op" 125 MHz;
-FREQUENCY NET "u_clock.pll_eth_os" 125 MHz;
 
 # Front-end lanes, left side (word80 left)
 # Differential inputs use the A pin of an A/B pair or the C pin of a C/D pair.

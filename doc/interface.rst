@@ -315,8 +315,12 @@ Ethernet
 --------
 
 The PHY link is RGMII at 1000 Mb/s full duplex only, with 2.5 V signalling. The
-board forwards ``rgmii_txc`` from tx125_90, 90 degrees after the data, so the
-PHY must add no transmit delay. Receive data arrive edge-aligned with
+board forwards ``rgmii_txc`` from tx125 through an ODDR and an output delay
+of 80 taps (2.0 ns, a quarter period, at the assumed 25 ps step), so the clock
+edge lies in the middle of the data eye and the PHY must add no transmit delay.
+TXC stays low until that delay has been set after each tx125 reset. The
+design has eight global clocks, the most that can all reach block RAM, which
+is why the quarter period does not come from a second PLL phase. Receive data arrive edge-aligned with
 ``rgmii_rxc``, and the board centres its own sampling point, so the PHY must add
 no receive delay either. The management interface is not used, and the PHY is
 set up by its strap pins. ``phy_reset_n`` stays low until PLL_ETH has locked.

@@ -940,10 +940,10 @@ Clocks
      - 100 MHz
      - PLL_XTAL, second output phase-shifted for capture
      - SRAM controller
-   * - tx125, tx125_90
+   * - tx125
      - 125 MHz
      - PLL_ETH from the crystal
-     - RGMII transmit, TXC forwarded at 90 degrees
+     - RGMII transmit; TXC forwarded through an output delay of a quarter period
    * - rx125
      - 125 MHz
      - PHY RXC

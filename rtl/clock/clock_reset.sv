@@ -23,7 +23,6 @@ module clock_reset #(
   output logic       sram100,
   output logic       sram100_rd,
   output logic       tx125,
-  output logic       tx125_90,
 
   // Resets, each released on its own clock
   output logic       rst_sys40,
@@ -96,21 +95,19 @@ module clock_reset #(
     .LOCK(pll_xtal_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
-  // PLL_ETH: 25 MHz in, VCO 625 MHz, CLKOP tx125, CLKOS tx125_90
-  // 90 degrees of 125 MHz is 1.25 VCO periods, so one coarse step and two fine.
-  logic pll_eth_op, pll_eth_os, pll_eth_lock;
+  // PLL_ETH: 25 MHz in, VCO 625 MHz, CLKOP tx125. The forwarded TXC takes its quarter
+  // period from an output delay in the RGMII pads, not from a second phase on a global.
+  logic pll_eth_op, pll_eth_lock;
 
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"),
-    .CLKOS_DIV(5), .CLKOS_CPHASE(5), .CLKOS_FPHASE(2)
+    .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0)
   ) u_pll_eth (
     .CLKI(xtal_pad), .CLKFB(pll_eth_op), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
     .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(pll_eth_op), .CLKOS(pll_eth_os), .CLKOS2(), .CLKOS3(),
+    .CLKOP(pll_eth_op), .CLKOS(), .CLKOS2(), .CLKOS3(),
     .LOCK(pll_eth_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
@@ -122,7 +119,6 @@ module clock_reset #(
   DCCA u_sram100_buffer    (.CLKI(pll_xtal_op),  .CE(1'b1), .CLKO(sram100));
   DCCA u_sram100_rd_buffer (.CLKI(pll_xtal_os2), .CE(1'b1), .CLKO(sram100_rd));
   DCCA u_tx125_buffer      (.CLKI(pll_eth_op),   .CE(1'b1), .CLKO(tx125));
-  DCCA u_tx125_90_buffer   (.CLKI(pll_eth_os),   .CE(1'b1), .CLKO(tx125_90));
 
   // Edge clocks of both sides
   // The upper-left PLL has no dedicated route to the right edge, so the right side

@@ -1,12 +1,15 @@
-// RGMII pads: DDR registers, the forwarded transmit clock and the receive input delays
+// RGMII pads: DDR registers, the forwarded transmit clock and the input and output delays
 module net_rgmii_io #(
   // The PHY sends RXC edge aligned with the data. Data and control are delayed by 80 taps
   // (2.0 ns at the assumed 25 ps step) so that the sampling edge, after the clock insertion
   // delay, falls well inside the 4 ns data eye; check it against the routed clock delay.
-  parameter int RX_DELAY_TAPS = 80
+  parameter int RX_DELAY_TAPS = 80,
+  // The forwarded TXC leaves through an output delay of 80 taps (2.0 ns, a quarter of the
+  // 8 ns period at the assumed 25 ps step), so it is centred in the data eye without a
+  // second 125 MHz clock on a global.
+  parameter int TX_DELAY_TAPS = 80
 ) (
   input  logic       tx_clk,
-  input  logic       tx_clk90,
   input  logic       tx_rst,
   input  logic [7:0] tx_byte,
   input  logic       tx_en,
@@ -30,8 +33,39 @@ module net_rgmii_io #(
   end
   ODDRX1F u_tx_ctl (.SCLK(tx_clk), .RST(tx_rst), .D0(tx_en), .D1(tx_en), .Q(rgmii_tx_ctl));
 
-  // The clock leaves through its own ODDR on the 90 degree phase, so it is centred in the data eye
-  ODDRX1F u_txc (.SCLK(tx_clk90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+  // The clock leaves through its own ODDR and the output delay. It stays low until the
+  // delay has been stepped to its tap, so the PHY never sees an edge in the data's transition.
+  logic       txc_load_n, txc_move, txc_ready, txc_rise;
+  logic [7:0] txc_steps;
+  logic [1:0] txc_phase;
+  logic       txc_undelayed;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic       txc_at_end;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      txc_load_n <= 1'b0;
+      txc_move   <= 1'b0;
+      txc_ready  <= 1'b0;
+      txc_steps  <= '0;
+      txc_phase  <= '0;
+    end else if (!txc_ready) begin
+      txc_load_n <= 1'b1;
+      txc_phase  <= txc_phase + 2'd1;
+      txc_move   <= txc_phase[1] && txc_steps != 8'(TX_DELAY_TAPS);
+      if (txc_phase == 2'd3) begin
+        if (txc_steps == 8'(TX_DELAY_TAPS)) txc_ready <= 1'b1;
+        else txc_steps <= txc_steps + 8'd1;
+      end
+    end
+  end
+
+  assign txc_rise = txc_ready;
+
+  ODDRX1F u_txc (.SCLK(tx_clk), .RST(1'b0), .D0(txc_rise), .D1(1'b0), .Q(txc_undelayed));
+  DELAYF u_txc_delay (.A(txc_undelayed), .LOADN(txc_load_n), .MOVE(txc_move), .DIRECTION(1'b0),
+                      .Z(rgmii_txc), .CFLAG(txc_at_end));
 
   // Input delays are stepped to their tap after each reset, because the delay cells keep
   // their default parameters (tap 0) in this flow. Received data are ignored until then.

@@ -5,7 +5,6 @@ module net_top (
   input  logic        core_rst,
   /* verilator lint_on SYNCASYNCNET */
   input  logic        tx_clk,
-  input  logic        tx_clk90,
   // Each reset also drives reset synchronizers of its partner domains, as in async_fifo
   /* verilator lint_off SYNCASYNCNET */
   input  logic        tx_rst,
@@ -74,7 +73,7 @@ module net_top (
     .tx_byte(tx_byte), .tx_en(tx_en), .rx_byte(rx_byte), .rx_dv(rx_dv), .rx_er(rx_er));
 
   net_rgmii_io u_io (
-    .tx_clk(tx_clk), .tx_clk90(tx_clk90), .tx_rst(tx_rst), .tx_byte(tx_byte), .tx_en(tx_en),
+    .tx_clk(tx_clk), .tx_rst(tx_rst), .tx_byte(tx_byte), .tx_en(tx_en),
     .rx_clk(rx_clk), .rx_rst(rx_rst), .rx_byte(rx_byte), .rx_dv(rx_dv), .rx_er(rx_er),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl));

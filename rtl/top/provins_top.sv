@@ -92,7 +92,7 @@ module provins_top
 
   // Clocks and resets
   logic edge160_left, edge160_right, word80_left, word80_right, sys40, core80, sram100, sram100_rd;
-  logic tx125, tx125_90;
+  logic tx125;
   logic rst_sys40, rst_word80_left, rst_word80_right, rst_core80, rst_sram100, rst_sram100_rd;
   logic rst_tx125, rst_rx125;
   logic [6:0] domain_reset;
@@ -104,7 +104,7 @@ module provins_top
     .edge160_left(edge160_left), .edge160_right(edge160_right),
     .word80_left(word80_left), .word80_right(word80_right),
     .sys40(sys40), .core80(core80), .sram100(sram100), .sram100_rd(sram100_rd),
-    .tx125(tx125), .tx125_90(tx125_90),
+    .tx125(tx125),
     .rst_sys40(rst_sys40), .rst_word80_left(rst_word80_left), .rst_word80_right(rst_word80_right),
     .rst_core80(rst_core80), .rst_sram100(rst_sram100), .rst_sram100_rd(rst_sram100_rd),
     .rst_tx125(rst_tx125), .rst_rx125(rst_rx125),
@@ -487,7 +487,7 @@ module provins_top
   logic [31:0] datagrams_sent, events_sent, rx_bad_frames, register_requests, tx_lost_datagrams;
 
   net_top u_net (
-    .core_clk(core80), .core_rst(rst_core80), .tx_clk(tx125), .tx_clk90(tx125_90), .tx_rst(rst_tx125),
+    .core_clk(core80), .core_rst(rst_core80), .tx_clk(tx125), .tx_rst(rst_tx125),
     .rx_clk(rgmii_rxc), .rx_rst(rst_rx125), .eth_locked(pll_eth_locked), .clear_counters(clear_counters),
     .dg_valid(dg_valid), .dg_ready(dg_ready), .dg_data(dg_data), .dg_first(dg_first), .dg_last(dg_last),
     .dg_words(dg_words),

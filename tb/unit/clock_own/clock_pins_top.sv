@@ -14,7 +14,7 @@ module clock_pins_top (
   output logic [3:0] led
 );
   logic edge160_left, edge160_right, word80_left, word80_right, sys40, core80;
-  logic sram100, sram100_rd, tx125, tx125_90;
+  logic sram100, sram100_rd, tx125;
   logic rst_sys40, rst_word80_left, rst_word80_right, rst_core80, rst_sram100, rst_sram100_rd;
   logic rst_tx125, rst_rx125;
   logic absent_left, absent_right, bb_wr_rst_left, bb_wr_rst_right;
@@ -23,7 +23,7 @@ module clock_pins_top (
   clock_reset u_clock (
     .sys_clk_pad(sys_clk_p), .xtal_pad(xtal_25m), .rx125(rgmii_rxc), .board_reset_n,
     .edge160_left, .edge160_right, .word80_left, .word80_right, .sys40, .core80,
-    .sram100, .sram100_rd, .tx125, .tx125_90,
+    .sram100, .sram100_rd, .tx125,
     .rst_sys40, .rst_word80_left, .rst_word80_right, .rst_core80, .rst_sram100, .rst_sram100_rd,
     .rst_tx125, .rst_rx125,
     .domain_reset(7'd0), .drained_left(1'b1), .drained_right(1'b1),
@@ -53,7 +53,7 @@ module clock_pins_top (
 
   // Forwarded clocks
   ODDRX1F u_sram_clk (.SCLK(sram100), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
-  ODDRX1F u_txc      (.SCLK(tx125_90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+  ODDRX1F u_txc      (.SCLK(tx125), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
 
   logic sram_toggle, capture, rx_seen, tx_toggle;
   always_ff @(posedge sram100)    if (rst_sram100) sram_toggle <= 1'b0; else sram_toggle <= !sram_toggle;

@@ -13,7 +13,7 @@ module tb_clock_reset;
   always #4000 rx125 = !rx125;
 
   logic edge160_left, edge160_right, word80_left, word80_right, sys40, core80;
-  logic sram100, sram100_rd, tx125, tx125_90;
+  logic sram100, sram100_rd, tx125;
   logic rst_sys40, rst_word80_left, rst_word80_right, rst_core80, rst_sram100, rst_sram100_rd;
   logic rst_tx125, rst_rx125;
   logic absent_left, absent_right, bb_wr_rst_left, bb_wr_rst_right;
@@ -22,7 +22,7 @@ module tb_clock_reset;
   clock_reset dut (
     .sys_clk_pad(sys_clk), .xtal_pad(xtal), .rx125, .board_reset_n,
     .edge160_left, .edge160_right, .word80_left, .word80_right, .sys40, .core80,
-    .sram100, .sram100_rd, .tx125, .tx125_90,
+    .sram100, .sram100_rd, .tx125,
     .rst_sys40, .rst_word80_left, .rst_word80_right, .rst_core80, .rst_sram100, .rst_sram100_rd,
     .rst_tx125, .rst_rx125,
     .domain_reset, .drained_left, .drained_right,
@@ -49,7 +49,6 @@ module tb_clock_reset;
   clock_probe p_sram100 (sram100);
   clock_probe p_sram100_rd (sram100_rd);
   clock_probe p_tx125 (tx125);
-  clock_probe p_tx125_90 (tx125_90);
 
   reset_probe r_core80 (core80, rst_core80);
   reset_probe r_sram100 (sram100, rst_sram100);
@@ -94,9 +93,7 @@ module tb_clock_reset;
     check_period(p_sram100.period, 10000.0, "sram100");
     check_period(p_sram100_rd.period, 10000.0, "sram100_rd");
     check_period(p_tx125.period, 8000.0, "tx125");
-    check_period(p_tx125_90.period, 8000.0, "tx125_90");
     check_phase(p_sram100.last_rise, p_sram100_rd.last_rise, 10000.0, 2500.0, "sram100_rd");
-    check_phase(p_tx125.last_rise, p_tx125_90.last_rise, 8000.0, 2000.0, "tx125_90");
 
     // core80 alone
     @(posedge core80) domain_reset <= 7'b0001000;

@@ -22,13 +22,9 @@ module tb_net;
 
   // Clocks: core80, tx125 with its 90 degree copy, and the PHY's receive clock, 125 ppm fast
   // unless the low phase is set
-  logic core80 = 1'b0, tx125 = 1'b0, tx125_90 = 1'b0, rxc = 1'b0;
+  logic core80 = 1'b0, tx125 = 1'b0, rxc = 1'b0;
   always #6250 core80 = ~core80;
   initial forever #4000 tx125 = ~tx125;
-  initial begin
-    #2000;
-    forever #4000 tx125_90 = ~tx125_90;
-  end
   int rx_low_ps = 3999;
   initial begin
     if ($value$plusargs("rx_low_ps=%d", rx_low_ps)) ;
@@ -72,7 +68,7 @@ module tb_net;
   wire        mdio;
 
   net_top u_net (
-    .core_clk(core80), .core_rst(core_rst), .tx_clk(tx125), .tx_clk90(tx125_90), .tx_rst(tx_rst),
+    .core_clk(core80), .core_rst(core_rst), .tx_clk(tx125), .tx_rst(tx_rst),
     .rx_clk(rxc), .rx_rst(rx_rst), .eth_locked(1'b1), .clear_counters(clear_counters),
     .dg_valid(dg_valid), .dg_ready(dg_ready), .dg_data(dg_data), .dg_first(dg_first), .dg_last(dg_last),
     .dg_words(dg_words),
@@ -246,6 +242,23 @@ module tb_net;
   longint      previous_end_ps = 0;
   int          frames_seen = 0, short_gaps = 0, nonzero_ids = 0;
   logic [15:0] first_id;
+
+  // TXC centring: every TXC edge lies a quarter period (2.0 ns, within 0.5 ns) after
+  // the last change of TXD and TX_CTL, as the interface document requires.
+  longint last_tx_change_ps = 0;
+  int     txc_edges = 0, txc_off_centre = 0;
+
+  initial forever begin
+    @(rgmii_txd or rgmii_tx_ctl);
+    last_tx_change_ps = $time;
+  end
+
+  always @(rgmii_txc) begin
+    if ($time > 0 && last_tx_change_ps > 0 && $time - last_tx_change_ps < 4000) begin
+      txc_edges++;
+      if ($time - last_tx_change_ps < 1500 || $time - last_tx_change_ps > 2500) txc_off_centre++;
+    end
+  end
 
   always @(posedge rgmii_txc) begin
     if (rgmii_tx_ctl) begin
@@ -1115,6 +1128,8 @@ module tb_net;
     check(nonzero_ids == 0, $sformatf("%0d frames with an IPv4 identification other than 0, the first %h",
                                       nonzero_ids, first_id));
     check(short_gaps == 0, $sformatf("%0d interframe gaps below 12 bytes", short_gaps));
+    check(txc_edges > 1000 && txc_off_centre == 0,
+          $sformatf("%0d of %0d TXC edges not 1.5-2.5 ns after the data", txc_off_centre, txc_edges));
     check(other_tail == 0, $sformatf("%0d frames of an unexpected kind", other_tail));
     $display("tb_net: %0d frames from the board, %0d event datagrams checked", frames_seen, events_checked);
     if (errors == 0) $display("PASS tb_net: %0d checks", checks);

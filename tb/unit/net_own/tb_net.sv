@@ -8,13 +8,9 @@ module tb_net #(
   import reg_types_pkg::*;
 
   // Clocks
-  logic core_clk = 1'b0, tx_clk = 1'b0, tx_clk90 = 1'b0;
+  logic core_clk = 1'b0, tx_clk = 1'b0;
   always #6250 core_clk = ~core_clk;
   always #4000 tx_clk = ~tx_clk;
-  initial begin
-    #2000;
-    forever #4000 tx_clk90 = ~tx_clk90;
-  end
 
   // Resets, one per domain, released synchronously
   logic board_reset = 1'b1;
@@ -144,7 +140,7 @@ module tb_net #(
   end
 
   net_top dut (
-    .core_clk, .core_rst, .tx_clk, .tx_clk90, .tx_rst, .rx_clk(rgmii_rxc), .rx_rst,
+    .core_clk, .core_rst, .tx_clk, .tx_rst, .rx_clk(rgmii_rxc), .rx_rst,
     .eth_locked(1'b1), .clear_counters,
     .dg_valid, .dg_ready, .dg_data, .dg_first, .dg_last, .dg_words,
     .reg_req_valid(req_valid), .reg_req_write(req_write), .reg_addr(addr), .reg_wdata(wdata),

@@ -14,7 +14,7 @@ module prim_tx_pins_top (
   clock_reset u_clock (
     .sys_clk_pad(sys_clk_p), .xtal_pad(xtal_25m), .rx125(rgmii_rxc), .board_reset_n,
     .edge160_left, .edge160_right, .word80_left, .word80_right, .sys40, .core80,
-    .sram100(), .sram100_rd(), .tx125(), .tx125_90(),
+    .sram100(), .sram100_rd(), .tx125(),
     .rst_sys40, .rst_word80_left, .rst_word80_right, .rst_core80(), .rst_sram100(), .rst_sram100_rd(),
     .rst_tx125(), .rst_rx125(),
     .domain_reset(7'd0), .drained_left(1'b1), .drained_right(1'b1),
