@@ -32,8 +32,8 @@ fi
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf constraints/provins.lpf "${floorplan[@]}" \
-  --placer "$placer" "${placer_options[@]}" --router router2 \
-  --threads "${THREADS:-2}" --seed "$seed" \
+  --placer "$placer" "${placer_options[@]}" --router "${ROUTER:-router2}" \
+  --threads "${THREADS:-2}" --seed "$seed" --timing-allow-fail \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/provins.config" \
   --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
@@ -43,7 +43,9 @@ if [ -f "$out/routed.json" ]; then
   python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" "${outline[@]}"
 fi
 
-# Bitstream, only from a routed design that met timing
+# Bitstream of every routed design. Timing does not stop nextpnr here, so that a
+# failing run still leaves its report; whether a seed meets timing is the verdict
+# of scripts/timing_summary.py, not of the exit code.
 if [ "$status" -eq 0 ]; then
   ecppack --compress "$out/provins.config" "$out/provins.bit"
 fi
