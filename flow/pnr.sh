@@ -33,7 +33,7 @@ status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf constraints/provins.lpf "${floorplan[@]}" \
   --placer "$placer" "${placer_options[@]}" --router "${ROUTER:-router2}" \
-  --threads "${THREADS:-2}" --seed "$seed" --timing-allow-fail \
+  --threads "${THREADS:-2}" --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/provins.config" \
   --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
@@ -43,10 +43,10 @@ if [ -f "$out/routed.json" ]; then
   python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" "${outline[@]}"
 fi
 
-# Bitstream of every routed design. Timing does not stop nextpnr here, so that a
-# failing run still leaves its report; whether a seed meets timing is the verdict
-# of scripts/timing_summary.py, not of the exit code.
-if [ "$status" -eq 0 ]; then
+# Bitstream of every routed design. nextpnr exits with 1 on a failed clock but
+# still writes the report, the routed design and the configuration, so a run
+# that misses timing keeps its figures and its exit status.
+if [ -f "$out/provins.config" ]; then
   ecppack --compress "$out/provins.config" "$out/provins.bit"
 fi
 echo "seed $seed: nextpnr exit $status"
