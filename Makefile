@@ -12,10 +12,10 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v sim/models/*.sv))
 TB_TOP     := tb/top/tb_line_code_pkg.sv $(filter-out tb/top/tb_line_code_pkg.sv,$(sort $(wildcard tb/top/*.sv)))
 
-.PHONY: ci lint pins pytest unit top synth pack pnr seeds ooc long full model mutate clean
+.PHONY: ci lint pins pytest unit top carry synth pack pnr seeds ooc long full model mutate clean
 
-ci: lint pins pytest unit top synth pack mutate
-	@echo "ci: 8 passed, 0 failed"
+ci: lint pins pytest unit top carry synth pack mutate
+	@echo "ci: 9 passed, 0 failed"
 
 # Lint
 lint:
@@ -46,8 +46,12 @@ $(BUILD)/tb_top/Vtb_top: $(RTL) $(SIM_MODELS) $(TB_TOP)
 top: $(BUILD)/tb_top/Vtb_top
 	$(PYTHON) tools/run_cases.py --sim $(BUILD)/tb_top/Vtb_top --out $(BUILD)/runs --list tests/ci_cases.txt
 
+# Carry map against $alu, with its planted faults
+carry:
+	$(PYTHON) scripts/carry_proof.py --map flow/carry_map.v --work $(BUILD)/carry_proof
+
 # Synthesis and packing
-$(BUILD)/synth/provins.json: $(RTL) flow/synth.tcl
+$(BUILD)/synth/provins.json: $(RTL) flow/synth.tcl flow/carry_map.v
 	mkdir -p $(BUILD)/synth
 	printf '%s\n' $(RTL) > $(BUILD)/synth/files.f
 	NUM_LANES=$(NUM_LANES) SYNTH_DIR=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl

@@ -5,14 +5,15 @@ cd "$(dirname "$0")/.."
 
 out=build/ooc
 mkdir -p "$out"
-cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 common="rtl/common/daq_pkg.sv rtl/common/secded.sv rtl/common/sync_fifo.sv rtl/common/async_fifo.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv"
 
 unit() {
   local top=$1 freq=$2 placer=$3; shift 3
-  yosys -q -l "$out/$top.synth.log" -p "read_slang -v $cells $common $* --top $top; synth_ecp5 -nowidelut -top $top -json $out/$top.json"
+  mkdir -p "$out/$top"
+  printf '%s\n' $common "$@" > "$out/$top/files.f"
+  TOP=$top SYNTH_DIR=$out/$top yosys -q -l "$out/$top.synth.log" -c flow/synth.tcl
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer "$placer" --freq "$freq" --seed 1 \
-    --json "$out/$top.json" --report "$out/$top.report.json" --log "$out/$top.pnr.log" > /dev/null 2>&1 || true
+    --json "$out/$top/provins.json" --report "$out/$top.report.json" --log "$out/$top.pnr.log" > /dev/null 2>&1 || true
 }
 
 # core80 units at 107 MHz
