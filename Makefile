@@ -64,6 +64,9 @@ pack: $(BUILD)/synth/provins.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf constraints/provins.lpf \
 	  --pack-only --log $(BUILD)/pack/nextpnr.log > /dev/null 2>&1 || { tail -30 $(BUILD)/pack/nextpnr.log; exit 1; }
 	grep -A40 "Device utilisation" $(BUILD)/pack/nextpnr.log | head -45
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf constraints/provins.lpf \
+	  --run scripts/carry_pack_count.py > $(BUILD)/pack/carry.log 2>&1 || { tail -5 $(BUILD)/pack/carry.log; exit 1; }
+	grep "carry count" $(BUILD)/pack/carry.log
 
 # Full place and route, one seed
 pnr: $(BUILD)/synth/provins.json

@@ -19,3 +19,5 @@ for name, cell in ctx.cells:
         feed_out += 1
 
 print(f"carry count: TRELLIS_COMB {comb}, feed-in CCU2C {feed_in}, feed-out CCU2C {feed_out}")
+if comb == 0 or feed_in or feed_out:
+    raise RuntimeError("carry chains need feed cells, so the carry map or the chain-end fix-up did not take effect")
