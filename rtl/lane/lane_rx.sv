@@ -153,26 +153,52 @@ module lane_rx
   slot_t       open_slot, following_slot;
   logic [15:0] slot_count;
   logic [19:0] slot_tot;
+  logic        count_full, tot_full;
   logic [15:0] watermark_tick;
   logic        is_marker;
   logic [7:0]  hit_tot;
   logic        beyond_limit, below_watermark, below_floor, far_behind, below_first;
-  logic        normal_due, stale, first_behind;
+  logic        normal_due, stale, first_behind, watermark_passed;
   logic [20:0] tot_sum;
+  logic [16:0] count_sum;
   logic        wraps, marker_behind;
+  logic [13:0] low_difference;
+  logic        same_low, same_high;
 
-  assign tot_sum = {1'b0, slot_tot} + 21'(hit_tot);
+  assign tot_sum   = {1'b0, slot_tot} + 21'(hit_tot);
+  assign count_sum = {1'b0, slot_count} + 17'd1;
 
   // The held word minus W over 19 bits. The borrow out of the low 13 bits
   // extends a hit, and the sign at bit 18 places a marker against W. A marker
   // that passed the range check lies less than 2^18 ticks from a W that is not
   // stale, so 19 bits cannot wrap. A stale W lies below every marker in range.
-  assign wraps         = 1'((14'(held_data[12:0]) - 14'(watermark[12:0])) >> 13);
-  assign marker_behind = 1'(({held_data[18:13], 1'b0} - {watermark[18:13], wraps}) >> 6);
+  // A zero difference also tells whether a hit leaves W where it is.
+  assign low_difference = 14'(held_data[12:0]) - 14'(watermark[12:0]);
+  assign wraps          = low_difference[13];
+  assign marker_behind  = 1'(({held_data[18:13], 1'b0} - {watermark[18:13], wraps}) >> 6);
 
-  assign normal_due     = have_watermark && slot_before(open_slot, watermark[31:8]);
+  // Slots are ordered over their low SLOT_SPAN bits, which is exact while they lie
+  // less than 2048 apart. With the cap and the tolerance below 2^15 ticks (128 slots)
+  // and every accepted time at most 2^15 ticks behind board time, the open slot, the
+  // board slot and an accepted time stay within about 390 slots of each other, plus
+  // whatever summary back-pressure holds the open slot back, as long as board time
+  // does not step while it is valid. Only W can fall further behind, once the floor
+  // has passed it, so we keep that as a flag until W moves again.
+  localparam int SLOT_SPAN = 12;
+
+  function automatic logic near_slot_before(input slot_t a, input slot_t b);
+    logic [SLOT_SPAN-1:0] difference;
+    difference = SLOT_SPAN'(a - b);
+    return difference[SLOT_SPAN-1];
+  endfunction
+
+  assign normal_due     = have_watermark && !watermark_passed && near_slot_before(open_slot, watermark[31:8]);
   assign following_slot = open_slot + 1'b1;
   assign ahead          = candidate - board_time;
+
+  // Bits 30 to 16 of the difference differ from its sign bit
+  logic high_off;
+  assign high_off = (ahead[30:16] ^ {15{ahead[31]}}) != '0;
 
   // The first marker of an epoch is held to the epoch's first floor, not to the
   // floor that the dead rule has since moved to board time, so a lagging lane can
@@ -183,15 +209,16 @@ module lane_rx
 
   // Board time past the end of the open slot, and past it by the cap. The low
   // byte of a slot start is zero, so only the slot numbers are subtracted.
-  logic [23:0] slots_past;
-  logic        end_passed, cap_passed;
-  logic [1:0]  settle;
+  logic [SLOT_SPAN-1:0] slots_past;
+  logic                 end_passed, cap_passed;
+  logic [1:0]           settle;
 
-  assign slots_past = board_time[31:8] - following_slot;
+  assign slots_past = board_time[SLOT_SPAN+7:8] - following_slot[SLOT_SPAN-1:0];
 
   always_ff @(posedge word_clk) begin
-    end_passed <= !slots_past[23];
-    cap_passed <= !slots_past[23] && (slots_past[22:8] != 15'd0 || {slots_past[7:0], board_time[7:0]} >= cfg.cap);
+    end_passed <= !slots_past[SLOT_SPAN-1];
+    cap_passed <= !slots_past[SLOT_SPAN-1]
+               && (slots_past[SLOT_SPAN-2:8] != '0 || {slots_past[7:0], board_time[7:0]} >= cfg.cap);
   end
 
   // Slot closure
@@ -216,18 +243,16 @@ module lane_rx
     watermark_moved <= 1'b0;
     time_error      <= 1'b0;
     late_drop       <= 1'b0;
-    entry_write     <= 1'b0;
 
     if (word_rst) begin
-      step           <= IDLE;
-      have_watermark <= 1'b0;
-      watermark      <= '0;
-      open_slot      <= '0;
-      slot_count     <= '0;
-      slot_tot       <= '0;
-      settle         <= 2'd2;
-      sum_valid      <= 1'b0;
-      sync_valid     <= 1'b0;
+      step             <= IDLE;
+      have_watermark   <= 1'b0;
+      watermark_passed <= 1'b0;
+      watermark        <= '0;
+      open_slot        <= '0;
+      settle           <= 2'd2;
+      sum_valid        <= 1'b0;
+      sync_valid       <= 1'b0;
     end else begin
       if (settle != 2'd0) settle <= settle - 1'b1;
       if (sum_valid && sum_ready)   sum_valid  <= 1'b0;
@@ -238,8 +263,6 @@ module lane_rx
       if (epoch_start && step == IDLE) begin
         open_slot      <= cfg.first_slot;
         have_watermark <= 1'b0;
-        slot_count     <= '0;
-        slot_tot       <= '0;
         settle         <= 2'd2;
       end
 
@@ -250,6 +273,8 @@ module lane_rx
             is_marker       <= held_marker;
             below_watermark <= marker_behind;
             hit_tot         <= held_data[25:18];
+            same_low        <= low_difference[12:0] == '0;
+            same_high       <= held_data[31:13] == watermark[31:13];
             if (!board_valid_seen) begin
               // Before board time is set markers only go to the power-up rule
               if (held_marker && (!sync_valid || sync_ready)) begin
@@ -271,10 +296,10 @@ module lane_rx
         // The rule matches the specification's while the tolerance and the cap stay
         // below 2^15 ticks.
         EXTEND: begin
-          beyond_limit    <= !ahead[31] && (ahead[30:16] != 15'd0 || ahead[15:0] > cfg.tolerance);
-          far_behind      <= ahead[31] && !(&ahead[30:15]);
+          beyond_limit    <= !ahead[31] && (high_off || 1'((17'(cfg.tolerance) - 17'(ahead[15:0])) >> 16));
+          far_behind      <= ahead[31] && (high_off || !ahead[15]);
           below_first     <= first_behind && !stale;
-          below_floor     <= slot_before(candidate[31:8], open_slot);
+          below_floor     <= near_slot_before(candidate[31:8], open_slot);
           below_watermark <= below_watermark && !stale;
           step            <= CHECK;
         end
@@ -285,13 +310,12 @@ module lane_rx
             if (beyond_limit || far_behind || (have_watermark ? below_watermark : below_first)) begin
               time_error <= 1'b1;
             end else begin
-              accept_marker   <= 1'b1;
-              have_watermark  <= 1'b1;
-              watermark_moved <= candidate != watermark || !have_watermark;
-              watermark       <= candidate;
-              watermark_tick  <= held_tick;
-              entry_write     <= 1'b1;
-              entry           <= {ENTRY_MARKER, 2'b00, held_data};
+              accept_marker    <= 1'b1;
+              have_watermark   <= 1'b1;
+              watermark_passed <= 1'b0;
+              watermark_moved  <= !(same_low && same_high) || !have_watermark;
+              watermark        <= candidate;
+              watermark_tick   <= held_tick;
             end
           end else begin
             if (!have_watermark || beyond_limit) begin
@@ -299,25 +323,18 @@ module lane_rx
             end else if (below_floor || far_behind) begin
               late_drop <= 1'b1;
             end else begin
-              accept_hit      <= 1'b1;
-              watermark_moved <= candidate != watermark;
-              watermark       <= candidate;
-              watermark_tick  <= held_tick;
-              entry_write     <= 1'b1;
-              entry           <= {ENTRY_HIT, 2'b00, held_data};
-              step            <= ADD;
+              accept_hit       <= 1'b1;
+              watermark_passed <= 1'b0;
+              watermark_moved  <= !same_low;
+              watermark        <= candidate;
+              watermark_tick   <= held_tick;
+              step             <= ADD;
             end
           end
         end
 
-        // The hit joins the open slot once the slots before it are closed, unless the
-        // full buffer dropped it, so the summary counts exactly the hits that are filed.
-        // Both sums saturate, the count through its carry input.
+        // The hit joins the open slot once the slots before it are closed
         ADD: begin
-          if (!normal_due && !(entry_write ? bb_full : entry_dropped)) begin
-            slot_count <= slot_count + 16'(!(&slot_count));
-            slot_tot   <= tot_sum[20] ? '1 : tot_sum[19:0];
-          end
           if (!normal_due) step <= IDLE;
         end
 
@@ -328,24 +345,70 @@ module lane_rx
         sum_valid      <= 1'b1;
         sum.lane       <= LANE_BITS'(LANE);
         sum.slot       <= open_slot;
-        sum.count      <= slot_count;
-        sum.tot_sum    <= slot_tot;
+        sum.count      <= count_full ? '1 : slot_count;
+        sum.tot_sum    <= tot_full ? '1 : slot_tot;
         sum.late       <= close_late;
         sum.dead       <= close_dead;
         sum.close_tick <= normal_due ? watermark_tick : free_tick;
         open_slot      <= following_slot;
-        slot_count     <= '0;
-        slot_tot       <= '0;
         settle         <= 2'd2;
-        if (!normal_due) begin
-          entry_write <= 1'b1;
-          entry       <= {ENTRY_FLOOR, close_late, close_dead, following_slot, 8'h00};
-        end
+        if (!normal_due) watermark_passed <= 1'b1;
       end
     end
   end
 
-  // Burst-buffer write, a full buffer drops the entry
+  // Open slot sums. A hit joins them unless the full buffer dropped it, so the
+  // summary counts exactly the hits that are filed. Both sums wrap and keep a
+  // sticky carry, and the summary register saturates them.
+  logic sums_clear, sums_add;
+
+  assign sums_clear = word_rst || (epoch_start && step == IDLE) || close_now;
+  assign sums_add   = step == ADD && !normal_due && !(entry_write ? bb_full : entry_dropped);
+
+  always_ff @(posedge word_clk) begin
+    if (sums_clear) begin
+      slot_count <= '0;
+      slot_tot   <= '0;
+      count_full <= 1'b0;
+      tot_full   <= 1'b0;
+    end else if (sums_add) begin
+      slot_count <= count_sum[15:0];
+      slot_tot   <= tot_sum[19:0];
+      count_full <= count_full || count_sum[16];
+      tot_full   <= tot_full || tot_sum[20];
+    end
+  end
+
+  // Burst-buffer entry, written for an accepted word or a floor moved by the cap or
+  // dead rule. A full buffer drops the entry.
+  logic word_write, floor_write;
+
+  assign word_write  = step == CHECK && (is_marker
+                     ? !(beyond_limit || far_behind || (have_watermark ? below_watermark : below_first))
+                     : have_watermark && !beyond_limit && !below_floor && !far_behind);
+  assign floor_write = close_now && !normal_due;
+
+  always_ff @(posedge word_clk) begin
+    if (word_rst) entry_write <= 1'b0;
+    else          entry_write <= word_write || floor_write;
+
+    if (word_write) begin
+      entry.kind         <= is_marker ? ENTRY_MARKER : ENTRY_HIT;
+      entry.payload[7:0] <= held_data[7:0];
+    end else if (floor_write) begin
+      entry.kind         <= ENTRY_FLOOR;
+      entry.payload[7:0] <= '0;
+    end
+
+    if (word_write) begin
+      {entry.late, entry.dead} <= 2'b00;
+    end else if (floor_write) begin
+      {entry.late, entry.dead} <= {close_late, close_dead};
+    end
+
+    if (floor_write)     entry.payload[31:8] <= following_slot;
+    else if (word_write) entry.payload[31:8] <= held_data[31:8];
+  end
 
   assign bb_wr_en   = entry_write;
   assign bb_wr_data = entry;

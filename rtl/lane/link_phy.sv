@@ -34,6 +34,13 @@ module link_phy #(
   localparam int LEAK_BITS    = $clog2(LEAK_SYMBOLS);
   localparam int ERROR_BITS   = $clog2(LOSS_ERRORS + 1);
 
+  // The scan visits only multiples of TAP_STEP, so its last point is found by an
+  // equality, and for a power of two step the low tap bits drop out of the run
+  // arithmetic
+  localparam int         LAST_POINT = LAST_TAP / TAP_STEP * TAP_STEP;
+  localparam int         STEP_SHIFT = (TAP_STEP & (TAP_STEP - 1)) == 0 ? $clog2(TAP_STEP) : 0;
+  localparam logic [6:0] POINT_MASK = 7'(-(1 << STEP_SHIFT));
+
   // The scan timer also counts the taps of a forward step
   if (TAP_STEP < 1 || TAP_STEP >= 2 ** TIMER_BITS || TAP_STEP > LAST_TAP) begin : g_step_check
     $error("TAP_STEP must fit the scan timer and the delay line");
@@ -84,32 +91,44 @@ module link_phy #(
 
   // Symbol gearbox, ten bits out every 2.5 cycles. A comma that starts at the
   // oldest search position is skipped rather than decoded, so a symbol always
-  // ends at one of four positions and the output mux stays four to one.
-  logic [3:0] avail;
-  logic       locked, code_valid, rd;
-  logic [9:0] code;
+  // ends at one of four positions. The bits held after a lock run through five
+  // counts, 4 8 12 6 10 or 5 9 13 7 11, and a symbol leaves at the third and the
+  // fifth. Whether the counts are odd is fixed at lock, so we apply that offset to
+  // a second copy of the history as it shifts in and the output mux is two to one.
+  logic [4:0]  cycle;
+  logic        locked, code_valid, rd;
+  logic        odd, odd_next;
+  logic [12:0] history_next;
+  logic [11:0] history_odd;
+  logic [9:0]  code;
+
+  assign history_next = {history[8:0], bits_in[0], bits_in[1], bits_in[2], bits_in[3]};
+  assign odd_next     = locked ? odd : !comma_start[0];
+
+  always_ff @(posedge word_clk) begin
+    odd         <= odd_next;
+    history_odd <= odd_next ? history_next[12:1] : history_next[11:0];
+  end
 
   always_ff @(posedge word_clk) begin
     code_valid <= 1'b0;
     if (word_rst || hunting) begin
       locked <= 1'b0;
-      avail  <= 4'd0;
     end else if (!locked) begin
       if (comma_found) begin
         locked <= 1'b1;
-        avail  <= (comma_start == 4'd9) ? 4'd4 : comma_start + 4'd5;
+        case (comma_start)
+          4'd6:       cycle <= 5'b10000;
+          4'd7, 4'd8: cycle <= 5'b00100;
+          default:    cycle <= 5'b00001;
+        endcase
       end
-    end else if (avail >= 4'd10) begin
-      case (avail)
-        4'd10:   for (int k = 0; k < 10; k++) code[k] <= history[9 - k];
-        4'd11:   for (int k = 0; k < 10; k++) code[k] <= history[10 - k];
-        4'd12:   for (int k = 0; k < 10; k++) code[k] <= history[11 - k];
-        default: for (int k = 0; k < 10; k++) code[k] <= history[12 - k];
-      endcase
-      code_valid <= 1'b1;
-      avail      <= avail - 4'd6;
     end else begin
-      avail <= avail + 4'd4;
+      cycle <= {cycle[3:0], cycle[4]};
+      if (cycle[2] || cycle[4]) begin
+        for (int k = 0; k < 10; k++) code[k] <= cycle[2] ? history_odd[11 - k] : history_odd[9 - k];
+        code_valid <= 1'b1;
+      end
     end
   end
 
@@ -160,27 +179,31 @@ module link_phy #(
   logic                  move_done;
   logic [LEAK_BITS-1:0]  leak_count;
   logic [ERROR_BITS-1:0] error_level;
-  logic                  leak_due, error_step;
+  logic                  leak_due, error_step, losing;
 
   // One timer serves the load, settle, hunt and dwell waits and counts the taps
   // of a forward move. A backward move runs until the tap reaches the centre.
+  // Every phase starts the timer at zero and leaves when it reaches its limit,
+  // so a limit is first reached when the timer holds all of the limit's one bits.
+  function automatic logic reached(input logic [TIMER_BITS-1:0] count, input logic [TIMER_BITS-1:0] limit);
+    return (count & limit) == limit;
+  endfunction
+
   assign centre    = best_first + (best_span >> 1);
-  assign run_span  = tap - run_first;
-  assign move_done = delay_down ? tap == centre : timer == TIMER_BITS'(TAP_STEP);
+  assign run_span  = (tap & POINT_MASK) - run_first;
+  assign move_done = delay_down ? tap == centre : reached(timer, TIMER_BITS'(TAP_STEP));
   assign hunting   = phase == LOAD || phase == SETTLE || phase == MOVE || phase == NEXT || phase == CHOOSE;
 
   // Outside a run the run start follows the tap, so a run that starts at the
   // current point needs no special case below
   always_ff @(posedge word_clk) begin
-    if (!in_run) run_first <= tap;
+    if (!in_run) run_first <= tap & POINT_MASK;
   end
 
   always_ff @(posedge word_clk) begin
     align_lost <= 1'b0;
     if (word_rst) begin
       phase       <= LOAD;
-      timer       <= '0;
-      tap         <= '0;
       delay_loadn <= 1'b0;
       delay_move  <= 1'b0;
       delay_down  <= 1'b0;
@@ -190,55 +213,42 @@ module link_phy #(
       point_bad   <= 1'b0;
       best_first  <= '0;
       best_span   <= '0;
-      leak_count  <= '0;
-      error_level <= '0;
     end else begin
       case (phase)
         // Start of a scan, delay back to tap 0
         LOAD: begin
           delay_loadn <= 1'b0;
           delay_down  <= 1'b0;
-          tap         <= '0;
           in_run      <= 1'b0;
           have_best   <= 1'b0;
-          timer       <= timer + 1'b1;
-          if (timer == TIMER_BITS'(3)) begin
+          if (reached(timer, TIMER_BITS'(3))) begin
             delay_loadn <= 1'b1;
-            timer       <= '0;
             phase       <= SETTLE;
           end
         end
 
         SETTLE: begin
-          timer <= timer + 1'b1;
-          if (timer == TIMER_BITS'(SETTLE_CYCLES)) begin
-            timer <= '0;
-            phase <= phase_t'(delay_down ? LOCK : HUNT);
-          end
+          if (reached(timer, TIMER_BITS'(SETTLE_CYCLES))) phase <= phase_t'(delay_down ? LOCK : HUNT);
         end
 
         // Measure one scan point, the dwell counts symbols on the timer
         HUNT: begin
-          timer     <= timer + 1'b1;
           point_bad <= 1'b0;
           if (locked) begin
-            timer <= '0;
             phase <= DWELL;
-          end else if (timer == TIMER_BITS'(HUNT_CYCLES)) begin
+          end else if (reached(timer, TIMER_BITS'(HUNT_CYCLES))) begin
             point_bad <= 1'b1;
             phase     <= NEXT;
           end
         end
 
         DWELL: begin
-          if (raw_valid) timer <= timer + 1'b1;
           if (raw_error) point_bad <= 1'b1;
-          if (timer == TIMER_BITS'(DWELL_SYMBOLS)) phase <= NEXT;
+          if (reached(timer, TIMER_BITS'(DWELL_SYMBOLS))) phase <= NEXT;
         end
 
         // Keep the widest run of good points, then step on
         NEXT: begin
-          timer <= '0;
           if (point_bad) begin
             in_run <= 1'b0;
           end else begin
@@ -249,8 +259,8 @@ module link_phy #(
               best_span  <= run_span;
             end
           end
-          if (tap <= 7'(LAST_TAP - TAP_STEP)) phase <= MOVE;
-          else                                phase <= CHOOSE;
+          if (tap != 7'(LAST_POINT)) phase <= MOVE;
+          else                       phase <= CHOOSE;
         end
 
         CHOOSE: begin
@@ -266,36 +276,24 @@ module link_phy #(
         MOVE: begin
           if (delay_move) begin
             delay_move <= 1'b0;
-            tap        <= tap + (delay_down ? 7'h7F : 7'h01);
-            timer      <= timer + 1'b1;
           end else if (!move_done) begin
             delay_move <= 1'b1;
           end else begin
-            timer <= '0;
             phase <= SETTLE;
           end
         end
 
         LOCK: begin
           if (locked) begin
-            aligned     <= 1'b1;
-            leak_count  <= '0;
-            error_level <= '0;
-            phase       <= RUN;
+            aligned <= 1'b1;
+            phase   <= RUN;
           end
         end
 
-        // Aligned. Each error fills a bucket that drains by one every LEAK_SYMBOLS symbols,
-        // so a run of errors anywhere, not only inside one fixed window, costs the alignment.
         RUN: begin
-          if (raw_valid) begin
-            leak_count <= leak_count + 1'b1;
-            if (error_step) error_level <= error_level + (raw_error ? ERROR_BITS'(1) : '1);
-          end
-          if (raw_error && error_level == ERROR_BITS'(LOSS_ERRORS - 1)) begin
+          if (losing) begin
             aligned    <= 1'b0;
             align_lost <= 1'b1;
-            timer      <= '0;
             phase      <= LOAD;
           end
         end
@@ -305,9 +303,47 @@ module link_phy #(
     end
   end
 
-  // The bucket level moves on an error or a drain, and stays when both fall together
-  assign leak_due   = leak_count == '1 && error_level != '0;
-  assign error_step = raw_error != leak_due;
+  // Timer and tap
+  logic timer_clear, timer_count;
+
+  assign timer_clear = phase == LOAD   && reached(timer, TIMER_BITS'(3))
+                    || phase == SETTLE && reached(timer, TIMER_BITS'(SETTLE_CYCLES))
+                    || phase == HUNT   && locked
+                    || phase == NEXT
+                    || phase == MOVE   && !delay_move && move_done
+                    || phase == RUN    && losing;
+  assign timer_count = phase == LOAD || phase == SETTLE || phase == HUNT
+                    || phase == DWELL && raw_valid
+                    || phase == MOVE  && delay_move;
+
+  always_ff @(posedge word_clk) begin
+    if (word_rst || timer_clear) timer <= '0;
+    else if (timer_count)        timer <= timer + 1'b1;
+
+    if (word_rst || phase == LOAD)        tap <= '0;
+    else if (phase == MOVE && delay_move) tap <= tap + (delay_down ? 7'h7F : 7'h01);
+  end
+
+  // Aligned. Each error fills a bucket that drains by one every LEAK_SYMBOLS symbols,
+  // so a run of errors anywhere, not only inside one fixed window, costs the alignment.
+  // The level moves on an error or a drain, and stays when both fall together.
+  logic bucket_clear, bucket_count;
+
+  assign leak_due     = leak_count == '1 && error_level != '0;
+  assign error_step   = raw_error != leak_due;
+  assign losing       = raw_error && error_level == ERROR_BITS'(LOSS_ERRORS - 1);
+  assign bucket_clear = phase == LOCK && locked;
+  assign bucket_count = phase == RUN && raw_valid;
+
+  always_ff @(posedge word_clk) begin
+    if (word_rst || bucket_clear) begin
+      leak_count  <= '0;
+      error_level <= '0;
+    end else if (bucket_count) begin
+      leak_count <= leak_count + 1'b1;
+      if (error_step) error_level <= error_level + (raw_error ? ERROR_BITS'(1) : '1);
+    end
+  end
 
   // Symbols leave only while aligned
   assign sym_valid       = raw_valid && phase == RUN;
