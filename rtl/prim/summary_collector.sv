@@ -52,19 +52,25 @@ module summary_collector
   assign pick      = (above != '0) ? above : request;
   assign pick_less = pick - 1'b1;
   assign grant     = pick & ~pick_less;
-  assign take      = granted != '0 && !fifo_full;
+  assign take      = granted != '0;
 
-  assign sum_ready  = take ? granted[LANES-1:0] : '0;
-  assign sync_ready = take ? granted[SOURCES-1:LANES] : '0;
+  // The ready bits are the grant register itself, so the FIFO flags stay out of
+  // the long path to the lanes. A grant is only made while the FIFO has room, and
+  // since nothing is written in the granting cycle, the room is still there when
+  // the entry is taken in the next.
+  assign sum_ready  = granted[LANES-1:0];
+  assign sync_ready = granted[SOURCES-1:LANES];
 
   always_ff @(posedge word80) begin
     if (rst_word80) begin
       granted <= '0;
       mask    <= '1;
     end else if (granted == '0) begin
-      granted <= grant;
-      if (request != '0) mask <= ~(pick ^ pick_less);
-    end else if (take) begin
+      if (!fifo_full) begin
+        granted <= grant;
+        if (request != '0) mask <= ~(pick ^ pick_less);
+      end
+    end else begin
       granted <= '0;
     end
   end
