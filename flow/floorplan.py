@@ -7,8 +7,8 @@ import re
 # block RAM sits in rows 22, 46, 70 and 82. Twelve lanes with their burst
 # buffers fill an edge strip to about 70 %, and regions may overlap.
 REGIONS = {
-    "left_edge":  (2, 2, 30, 93),
-    "right_edge": (96, 2, 124, 93),
+    "left_edge":  (2, 2, 38, 93),
+    "right_edge": (88, 2, 124, 93),
     "left_merge": (24, 8, 50, 80),
     "right_merge": (76, 8, 102, 80),
     "sram_top":   (30, 2, 96, 23),
@@ -42,6 +42,16 @@ UNITS = [
     (r"g_prim_tx\[[01]\]\.", "prim_left"),
     (r"g_prim_tx\[[23]\]\.", "prim_right"),
 ]
+
+# A comma-separated FLOORPLAN_REGIONS keeps only those regions, for runs that
+# constrain a few units and leave the rest to the placer
+chosen = os.environ.get("FLOORPLAN_REGIONS", "")
+if chosen:
+    unknown = set(chosen.split(",")) - set(REGIONS)
+    if unknown:
+        raise RuntimeError("floorplan: unknown regions " + ", ".join(sorted(unknown)))
+    REGIONS = {name: bounds for name, bounds in REGIONS.items() if name in chosen.split(",")}
+    UNITS = [(pattern, region) for pattern, region in UNITS if region in REGIONS]
 
 # Above this fill the strict legaliser can run out of sites near a region edge
 FILL_LIMIT = float(os.environ.get("FLOORPLAN_FILL_LIMIT", "0.85"))

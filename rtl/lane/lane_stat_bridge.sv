@@ -1,7 +1,7 @@
 // Reads one lane counter of one die side from core80.
 // The request crosses to word80 with cdc_bus, the side drives the counter
-// index to all its lanes, waits for the combinational read to settle, picks
-// the lane and sends the value back with a second cdc_bus. A lane that is not
+// index to all its lanes, waits two cycles while each lane registers the index
+// and its value, picks the lane and sends the value back with a second cdc_bus. A lane that is not
 // on this side reads as zero, so a requester can ask both sides. Both
 // handshakes are reset from either side's reset, because a toggle handshake
 // reset on one side only would deliver a stale word when it comes out.
@@ -51,7 +51,7 @@ module lane_stat_bridge #(
     .dst_clk(word_clk), .dst_rst(word_side_rst), .dst_pulse(request_pulse), .dst_data(request_word)
   );
 
-  // Select, settle two cycles, capture
+  // Select, wait for the two lane registers, capture
   logic [1:0]  wait_count;
   logic        reading, on_side, answer_send, answer_busy;
   logic [PLACE_BITS-1:0] place;

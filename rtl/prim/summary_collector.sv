@@ -1,6 +1,6 @@
 // Collects the slot summaries and sync reports of one side's lanes into sys40.
-// A round-robin arbiter in word80 takes one item every other cycle from the lanes
-// and writes it into a short dual-clock FIFO, which the completion tracker reads.
+// A chain of word80 stages, one beside each lane, carries the items to a short
+// dual-clock FIFO, which the completion tracker reads.
 module summary_collector
   import daq_pkg::*;
 #(
@@ -32,68 +32,65 @@ module summary_collector
   input  logic                out_ready
 );
 
-  localparam int SOURCES = 2 * LANES;
   localparam int SUMMARY_BITS = $bits(slot_summary_t);
   localparam int ENTRY_BITS = 1 + SUMMARY_BITS;
   localparam int SYNC_BITS = 5 + 32 + 16;
 
-  // Round-robin choice
-  // The grant is one-hot, the lowest request above the last one granted, else the
-  // lowest. It is registered before it selects the data, which keeps the wide selection
-  // a plain AND-OR and costs one idle cycle per item. One decrement gives both the grant
-  // and the mask of sources above it, and a mask of zeros after the top source acts as
-  // all ones, so no wrap is needed.
-  logic [SOURCES-1:0] request, above, pick, pick_less, grant, granted, mask;
-  logic               fifo_full;
-  logic               take;
+  // Collection chain
+  // Every lane has a stage, and an entry moves one stage towards the FIFO when the
+  // next stage is empty. A stage takes its own lane's summary, or else its sync
+  // report, only while it is empty and its upstream neighbour is empty too, so
+  // every decision reads registers of the stage and its two neighbours. This keeps
+  // the wide entries on short wires along the die edge, where a single selection
+  // among all lanes crowded the routing next to the collector.
+  logic [LANES-1:0]      stage_valid, take_up, take_sum, take_sync, leaving;
+  logic [ENTRY_BITS-1:0] stage_entry [LANES];
+  logic                  fifo_full;
 
-  assign request   = {sync_valid, sum_valid};
-  assign above     = request & mask;
-  assign pick      = (above != '0) ? above : request;
-  assign pick_less = pick - 1'b1;
-  assign grant     = pick & ~pick_less;
-  assign take      = granted != '0;
+  for (genvar stage = 0; stage < LANES; stage++) begin : g_stage
+    logic                  up_valid;
+    logic [ENTRY_BITS-1:0] up_entry;
 
-  // The ready bits are the grant register itself, so the FIFO flags stay out of
-  // the long path to the lanes. A grant is only made while the FIFO has room, and
-  // since nothing is written in the granting cycle, the room is still there when
-  // the entry is taken in the next.
-  assign sum_ready  = granted[LANES-1:0];
-  assign sync_ready = granted[SOURCES-1:LANES];
+    if (stage == 0) begin : g_first
+      assign up_valid = 1'b0;
+      assign up_entry = '0;
+    end else begin : g_next
+      assign up_valid = stage_valid[stage - 1];
+      assign up_entry = stage_entry[stage - 1];
+    end
 
-  always_ff @(posedge word80) begin
-    if (rst_word80) begin
-      granted <= '0;
-      mask    <= '1;
-    end else if (granted == '0) begin
-      if (!fifo_full) begin
-        granted <= grant;
-        if (request != '0) mask <= ~(pick ^ pick_less);
-      end
-    end else begin
-      granted <= '0;
+    if (stage == LANES - 1) begin : g_last
+      assign leaving[stage] = stage_valid[stage] && !fifo_full;
+    end else begin : g_inner
+      assign leaving[stage] = stage_valid[stage] && !stage_valid[stage + 1];
+    end
+
+    assign take_up[stage]   = !stage_valid[stage] && up_valid;
+    assign take_sum[stage]  = !stage_valid[stage] && !up_valid && sum_valid[stage];
+    assign take_sync[stage] = !stage_valid[stage] && !up_valid && !sum_valid[stage] && sync_valid[stage];
+
+    always_ff @(posedge word80) begin
+      if (rst_word80) stage_valid[stage] <= 1'b0;
+      else            stage_valid[stage] <= take_up[stage] || take_sum[stage] || take_sync[stage]
+                                         || (stage_valid[stage] && !leaving[stage]);
+
+      if (take_up[stage])        stage_entry[stage] <= up_entry;
+      else if (take_sum[stage])  stage_entry[stage] <= {1'b0, sum[stage]};
+      else if (take_sync[stage]) stage_entry[stage] <= {1'b1, SUMMARY_BITS'({lane_number[stage], sync_marker[stage],
+                                                                              sync_tick[stage]})};
     end
   end
 
-  // Entry: kind bit, then a summary or a sync report
-  logic [ENTRY_BITS-1:0] entry, read_entry;
-  logic [ENTRY_BITS-1:0] offered [SOURCES];
+  assign sum_ready  = take_sum;
+  assign sync_ready = take_sync;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_offer
-    assign offered[lane]         = {1'b0, sum[lane]};
-    assign offered[LANES + lane] = {1'b1, SUMMARY_BITS'({lane_number[lane], sync_marker[lane], sync_tick[lane]})};
-  end
-
-  always_comb begin
-    entry = '0;
-    for (int source = 0; source < SOURCES; source++)
-      entry = entry | (offered[source] & {ENTRY_BITS{granted[source]}});
-  end
+  logic [ENTRY_BITS-1:0] read_entry;
 
   // FIFO levels are not needed
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(ENTRY_BITS), .DEPTH(DEPTH)) u_fifo (
-    .wr_clk(word80), .wr_rst(rst_word80), .wr_en(take), .wr_data(entry), .wr_full(fifo_full), .wr_level(),
+    .wr_clk(word80), .wr_rst(rst_word80), .wr_en(leaving[LANES-1]), .wr_data(stage_entry[LANES-1]),
+    .wr_full(fifo_full), .wr_level(),
     .rd_clk(sys40), .rd_rst(rst_sys40), .rd_valid(out_valid), .rd_data(read_entry), .rd_ready(out_ready),
     .rd_level()
   );

@@ -246,8 +246,26 @@ module provins_top
     logic [35:0] wr_data;
     logic [10:0] wr_level_unused;
 
+    // Local copies
+    // Each lane takes its reset and its counter index through its own register,
+    // and registers its counter value, so that no net spans a whole die edge. The
+    // keep stops synthesis from merging the copies. The counter path has two more
+    // cycles, which the side bridge covers by waiting two cycles after setting the
+    // index, so every counter read stays a one-cycle path.
+    logic        word_rst;
+    logic [3:0]  stat_index;
+    logic [31:0] stat_value, stat_value_held;
+
+    (* keep *) always_ff @(posedge word80_side[SIDE]) begin
+      word_rst        <= rst_word80_side[SIDE];
+      stat_index      <= stat_index_side[SIDE];
+      stat_value_held <= stat_value;
+    end
+
+    assign lane_stat_value[lane] = stat_value_held;
+
     lane_rx #(.LANE(lane)) u_rx (
-      .edge_clk(edge160_side[SIDE]), .word_clk(word80_side[SIDE]), .word_rst(rst_word80_side[SIDE]),
+      .edge_clk(edge160_side[SIDE]), .word_clk(word80_side[SIDE]), .word_rst(word_rst),
       .pad(lane_p[lane]),
       .board_time(side_board[SIDE]), .free_tick(side_free[SIDE][15:0]), .board_valid(side_valid[SIDE]),
       .cfg(side_cfg[SIDE]),
@@ -255,7 +273,7 @@ module provins_top
       .sum_valid(lane_sum_valid[lane]), .sum_ready(lane_sum_ready[lane]), .sum(lane_sum[lane]),
       .sync_valid(lane_sync_valid[lane]), .sync_ready(lane_sync_ready[lane]),
       .sync_marker(lane_sync_marker[lane]), .sync_tick(lane_sync_tick[lane]),
-      .stat_index(stat_index_side[SIDE]), .stat_value(lane_stat_value[lane]),
+      .stat_index(stat_index), .stat_value(stat_value),
       .aligned(lane_aligned[lane]), .dead(lane_dead[lane]), .synced(lane_synced[lane]));
 
     async_fifo #(.WIDTH(36), .DEPTH(BURST_DEPTH)) u_burst (
