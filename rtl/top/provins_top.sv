@@ -255,6 +255,9 @@ module provins_top
     logic        word_rst;
     logic [3:0]  stat_index;
     logic [31:0] stat_value, stat_value_held;
+    tick_t       board_time;
+    logic        board_valid;
+    lane_cfg_t   cfg;
 
     (* keep *) always_ff @(posedge word80_side[SIDE]) begin
       word_rst        <= rst_word80_side[SIDE];
@@ -262,13 +265,22 @@ module provins_top
       stat_value_held <= stat_value;
     end
 
+    // Board time and the settings reach the lane one cycle later than the side's
+    // bridge has them. The free-running tick is not delayed, so the tick stamps of
+    // words and summaries, and with them the primitive latency, do not move.
+    (* keep *) always_ff @(posedge word80_side[SIDE]) begin
+      board_time  <= side_board[SIDE];
+      board_valid <= side_valid[SIDE];
+      cfg         <= side_cfg[SIDE];
+    end
+
     assign lane_stat_value[lane] = stat_value_held;
 
     lane_rx #(.LANE(lane)) u_rx (
       .edge_clk(edge160_side[SIDE]), .word_clk(word80_side[SIDE]), .word_rst(word_rst),
       .pad(lane_p[lane]),
-      .board_time(side_board[SIDE]), .free_tick(side_free[SIDE][15:0]), .board_valid(side_valid[SIDE]),
-      .cfg(side_cfg[SIDE]),
+      .board_time(board_time), .free_tick(side_free[SIDE][15:0]), .board_valid(board_valid),
+      .cfg(cfg),
       .bb_wr_en(wr_en), .bb_wr_data(wr_data), .bb_full(full),
       .sum_valid(lane_sum_valid[lane]), .sum_ready(lane_sum_ready[lane]), .sum(lane_sum[lane]),
       .sync_valid(lane_sync_valid[lane]), .sync_ready(lane_sync_ready[lane]),
