@@ -256,7 +256,9 @@ module provins_top
     logic [3:0]  stat_index;
     logic [31:0] stat_value, stat_value_held;
     tick_t       board_time;
-    logic        board_valid;
+    logic        board_valid, enabled;
+    logic [15:0] tolerance, cap, dead_timeout;
+    slot_t       first_slot;
     lane_cfg_t   cfg;
 
     (* keep *) always_ff @(posedge word80_side[SIDE]) begin
@@ -269,9 +271,22 @@ module provins_top
     // bridge has them. The free-running tick is not delayed, so the tick stamps of
     // words and summaries, and with them the primitive latency, do not move.
     (* keep *) always_ff @(posedge word80_side[SIDE]) begin
-      board_time  <= side_board[SIDE];
-      board_valid <= side_valid[SIDE];
-      cfg         <= side_cfg[SIDE];
+      board_time   <= side_board[SIDE];
+      board_valid  <= side_valid[SIDE];
+      enabled      <= side_cfg[SIDE].lane_enable[lane];
+      tolerance    <= side_cfg[SIDE].tolerance;
+      cap          <= side_cfg[SIDE].cap;
+      dead_timeout <= side_cfg[SIDE].dead_timeout;
+      first_slot   <= side_cfg[SIDE].first_slot;
+    end
+
+    always_comb begin
+      cfg                   = '0;
+      cfg.lane_enable[lane] = enabled;
+      cfg.tolerance         = tolerance;
+      cfg.cap               = cap;
+      cfg.dead_timeout      = dead_timeout;
+      cfg.first_slot        = first_slot;
     end
 
     assign lane_stat_value[lane] = stat_value_held;
@@ -410,11 +425,38 @@ module provins_top
   logic [13:0]      free_pages;
   logic [31:0]      early_frees, ecc_corrected, ecc_uncorrectable;
 
+  // Settings copies
+  // The page table and the queue each take the settings they compare against
+  // through a register of their own, placed next to them, so no settings net
+  // runs from the register block into their decision logic in one cycle. A
+  // register write reaches them one cycle later, which nothing depends on.
+  logic [31:0] table_retention, table_expiry, queue_expiry;
+  logic [15:0] table_tolerance, queue_tolerance;
+  logic [12:0] table_low_mark, table_busy_mark, table_critical_mark;
+  logic [11:0] queue_busy_level;
+  logic        queue_accept;
+
+  (* keep *) always_ff @(posedge core80) begin
+    table_retention     <= settings.retention;
+    table_expiry        <= settings.expiry;
+    table_low_mark      <= settings.pool_low_mark;
+    table_busy_mark     <= settings.pool_busy_mark;
+    table_critical_mark <= settings.pool_critical_mark;
+    table_tolerance     <= settings.tolerance;
+  end
+
+  (* keep *) always_ff @(posedge core80) begin
+    queue_expiry     <= settings.expiry;
+    queue_tolerance  <= settings.tolerance;
+    queue_busy_level <= settings.busy_queue_level;
+    queue_accept     <= settings.accept_requests && core_board_valid && !core_refusing;
+  end
+
   page_table u_page_table (
     .clk(core80), .rst(rst_core80), .flush(core_new_epoch), .board_time(core_board),
-    .retention(settings.retention), .expiry(settings.expiry), .low_mark(settings.pool_low_mark),
-    .busy_mark(settings.pool_busy_mark), .critical_mark(settings.pool_critical_mark),
-    .tolerance(settings.tolerance), .refuse(core_refusing),
+    .retention(table_retention), .expiry(table_expiry), .low_mark(table_low_mark),
+    .busy_mark(table_busy_mark), .critical_mark(table_critical_mark),
+    .tolerance(table_tolerance), .refuse(core_refusing),
     .alloc_req(alloc_req), .alloc_grant(alloc_grant), .alloc_page(alloc_page),
     .slot_wr_valid(slot_wr_valid), .slot_wr_ready(slot_wr_ready), .slot_wr_slot(slot_wr_slot),
     .slot_wr_addr(slot_wr_addr),
@@ -463,9 +505,9 @@ module provins_top
   logic [31:0] requests_received, requests_admitted, requests_expired, requests_invalid, requests_dropped;
 
   request_queue u_queue (
-    .clk(core80), .rst(rst_core80), .flush(core_new_epoch), .board_time(core_board), .expiry(settings.expiry),
-    .tolerance(settings.tolerance), .busy_level(settings.busy_queue_level),
-    .accept(settings.accept_requests && core_board_valid && !core_refusing),
+    .clk(core80), .rst(rst_core80), .flush(core_new_epoch), .board_time(core_board), .expiry(queue_expiry),
+    .tolerance(queue_tolerance), .busy_level(queue_busy_level),
+    .accept(queue_accept),
     .in_valid(request_fifo_valid), .in_ready(request_fifo_ready), .in_request(request_fifo_word),
     .adm_valid(adm_valid), .adm_ready(adm_ready), .adm_request(adm_request),
     .adm_done(adm_done), .adm_status(adm_status), .adm_first(adm_first), .adm_last(adm_last),
@@ -584,6 +626,12 @@ module provins_top
   logic busy;
   assign busy = queue_busy || pool_busy || !core_board_valid || core_holdover;
 
+  // The status words are registered before the register block selects among
+  // them, because their sources are spread over the whole die
+  reg_status_t status_held;
+
+  always_ff @(posedge core80) status_held <= status;
+
   always_comb begin
     status                     = '0;
     status.status.sys_present  = sys40_present;
@@ -636,7 +684,7 @@ module provins_top
     .clk(core80), .rst(rst_core80),
     .req_valid(reg_req_valid), .req_write(reg_req_write), .addr(reg_addr), .wdata(reg_wdata),
     .req_ready(reg_req_ready), .rsp_valid(reg_rsp_valid), .rdata(reg_rdata), .rsp_error(reg_rsp_error),
-    .settings(settings), .status(status), .ecc_inject_done(ecc_inject_done), .board_id(board_id),
+    .settings(settings), .status(status_held), .ecc_inject_done(ecc_inject_done), .board_id(board_id),
     .clear_counters(clear_counters), .domain_reset(domain_reset),
     .stat_req_valid(stat_req_valid), .stat_req_lane(stat_req_lane), .stat_req_index(stat_req_index),
     .stat_rsp_valid(stat_rsp_valid), .stat_rsp_value(stat_rsp_value));
