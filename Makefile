@@ -12,7 +12,7 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v sim/models/*.sv))
 TB_TOP     := tb/top/tb_line_code_pkg.sv $(filter-out tb/top/tb_line_code_pkg.sv,$(sort $(wildcard tb/top/*.sv)))
 
-.PHONY: ci lint pins pytest unit top carry synth pack pnr seeds ooc long full model mutate clean
+.PHONY: ci lint pins pytest unit top carry synth pack pnr seeds ooc long coverage xcheck full model mutate clean
 
 ci: lint pins pytest unit top carry synth pack mutate
 	@echo "ci: 9 passed, 0 failed"
@@ -86,8 +86,60 @@ ooc:
 long: $(BUILD)/tb_top/Vtb_top
 	$(PYTHON) tools/run_cases.py --sim $(BUILD)/tb_top/Vtb_top --out $(BUILD)/long --list tests/full_cases.txt --timeout 10800
 
+# Line coverage of the RTL by the CI cases
+COV := $(BUILD)/cov
+CI_CASES = $(shell sed -e 's/\#.*//' -e 's/[= ].*//' tests/ci_cases.txt)
+
+$(COV)/tb_top/Vtb_top: $(RTL) $(SIM_MODELS) $(TB_TOP)
+	mkdir -p $(COV)/tb_top
+	verilator --binary --timing --coverage-line -j 6 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Irtl/common \
+	  --top-module tb_top -GNUM_LANES=$(NUM_LANES) --Mdir $(COV)/tb_top -o Vtb_top \
+	  $(PACKAGES) $(SIM_MODELS) $(filter-out $(PACKAGES),$(RTL)) $(TB_TOP) > $(COV)/tb_top/build.log 2>&1 \
+	  || { tail -30 $(COV)/tb_top/build.log; exit 1; }
+
+# A failing case still adds its coverage, and fails the target after the report
+coverage: $(COV)/tb_top/Vtb_top
+	rm -rf $(COV)/runs $(COV)/coverage.dat $(COV)/coverage.info
+	$(PYTHON) tools/run_cases.py --sim $< --out $(COV)/runs --list tests/ci_cases.txt --jobs 4; echo $$? > $(COV)/cases.status
+	verilator_coverage --write $(COV)/coverage.dat $(foreach case,$(CI_CASES),$(COV)/runs/$(case)/coverage.dat)
+	verilator_coverage --write-info $(COV)/coverage.info $(COV)/coverage.dat
+	$(PYTHON) scripts/coverage_report.py --self-test
+	$(PYTHON) scripts/coverage_report.py --source rtl --minimum 90 --show-missed $(COV)/coverage.info | tee $(COV)/coverage.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 && test "$$(cat $(COV)/cases.status)" = 0
+
+# Four-state run from power-up (Icarus). Icarus 13 rejects parts of the RTL's
+# SystemVerilog, so it runs on the design as read_slang elaborates it, with the
+# processes as multiplexers and nothing mapped.
+XCHECK    := $(COV)/xcheck
+XCHECK_TB := $(sort $(wildcard tb/xcheck/*.sv))
+XCHECK_US ?= 100
+
+$(XCHECK)/provins_elab.v: $(RTL)
+	mkdir -p $(XCHECK)
+	printf '%s\n' $(RTL) > $(XCHECK)/files.f
+	yosys -q -l $(XCHECK)/elab.log -p "read_slang -v $(ECP5_CELLS) -f $(XCHECK)/files.f --top provins_top \
+	  -G NUM_LANES=$(NUM_LANES); hierarchy -check -top provins_top; proc; memory_collect; bwmuxmap; opt_clean; \
+	  write_verilog -noattr $@"
+
+# The planted copy leaves RGMII TX_CTL undriven, and the check must fail on it
+$(XCHECK)/planted_elab.v: $(XCHECK)/provins_elab.v
+	sed 's/\.rgmii_tx_ctl(rgmii_tx_ctl)/.rgmii_tx_ctl()/' $< > $@
+	! cmp -s $< $@
+
+$(XCHECK)/%.vvp: $(XCHECK)/%_elab.v $(SIM_MODELS) $(XCHECK_TB) rtl/common/enc8b10b.sv
+	iverilog -g2012 -s tb_xcheck -o $@ $(SIM_MODELS) rtl/common/enc8b10b.sv $< $(XCHECK_TB) \
+	  > $(XCHECK)/$*.iverilog.log 2>&1 || { tail -20 $(XCHECK)/$*.iverilog.log; exit 1; }
+
+xcheck: $(XCHECK)/provins.vvp $(XCHECK)/planted.vvp
+	cd $(XCHECK) && vvp -n planted.vvp +run_us=5 > planted.log 2>&1; \
+	  grep -q '^xcheck: FAIL$$' planted.log && grep -q '^xcheck: rgmii_txc, rgmii_tx_ctl .* X/Z in' planted.log \
+	  || { tail -40 planted.log; echo "xcheck: the planted undriven TX_CTL was not caught"; exit 1; }
+	@echo "xcheck: planted undriven TX_CTL caught"
+	cd $(XCHECK) && vvp -n provins.vvp +run_us=$(XCHECK_US) > run.log 2>&1; \
+	  grep '^xcheck' run.log; test "$$(tail -n 3 run.log | grep '^xcheck: [A-Z]*$$')" = "xcheck: PASS"
+
 # Everything a release needs, from a clean checkout
-full: ci seeds ooc model long
+full: ci seeds ooc model long coverage xcheck
 
 # Protocol models, outside CI
 model:
