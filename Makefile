@@ -55,6 +55,7 @@ $(BUILD)/synth/provins.json: $(RTL) flow/synth.tcl flow/carry_map.v
 	mkdir -p $(BUILD)/synth
 	printf '%s\n' $(RTL) > $(BUILD)/synth/files.f
 	NUM_LANES=$(NUM_LANES) SYNTH_DIR=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	$(PYTHON) scripts/netlist_ports.py $@ || { rm -f $@; exit 1; }
 	tail -40 $(BUILD)/synth/utilisation.txt
 
 synth: $(BUILD)/synth/provins.json

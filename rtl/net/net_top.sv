@@ -78,9 +78,14 @@ module net_top (
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl));
 
-  // Management interface idle until MDIO access is needed
+  // Management interface idle until MDIO access is needed. MDIO is released
+  // through a registered enable, because a constant Z becomes a driven X in synthesis.
+  logic mdio_drive;
+
+  (* keep *) always_ff @(posedge core_clk) mdio_drive <= 1'b0;
+
   assign mdc  = 1'b0;
-  assign mdio = 1'bz;
+  assign mdio = mdio_drive ? 1'b0 : 1'bz;
 
   // PHY out of reset once PLL_ETH runs; not tied to core_rst, so a core reset leaves the link up
   cdc_sync u_phy_reset (.clk(core_clk), .rst(1'b0), .d(eth_locked), .q(phy_reset_n));

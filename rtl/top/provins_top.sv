@@ -841,7 +841,15 @@ module provins_top
   assign flash_mosi   = 1'b0;
   assign flash_wp_n   = 1'b1;
   assign flash_hold_n = 1'b1;
-  assign i2c_scl      = 1'bz;
-  assign i2c_sda      = 1'bz;
   assign led          = {busy, |dead_core, core_board_valid, pll_sys_locked & pll_xtal_locked & pll_eth_locked};
+
+  // The I2C lines are open drain and released until a master is built. Their
+  // enable is a register, because synthesis turns a constant Z into a driven X,
+  // which would make the pins outputs.
+  logic i2c_drive;
+
+  (* keep *) always_ff @(posedge core80) i2c_drive <= 1'b0;
+
+  assign i2c_scl = i2c_drive ? 1'b0 : 1'bz;
+  assign i2c_sda = i2c_drive ? 1'b0 : 1'bz;
 endmodule
