@@ -1254,3 +1254,48 @@ Host protocols and registers
 The host protocols (ARP, credits, events and register access) and the register
 map are specified in the interface specification, sections Host protocols and
 Registers.
+
+
+Implementation
+--------------
+
+The design uses eight global clocks (sys40, core80, sram100, sram100_rd,
+tx125, rx125 and the two word80 clocks), because only globals 0 to 7 can
+reach a block RAM clock. The forwarded RGMII TXC therefore takes its quarter
+period from an output delay of 80 taps on tx125 rather than from a second PLL
+phase. The edge clocks run on the edge-clock network and need no global.
+
+Adders, subtractors and comparators wider than four bits are mapped onto carry
+chains by our own map (``flow/carry_map.v``) instead of the stock Yosys one.
+The first half of each chain never propagates and generates the carry-in
+itself, and one half after the top bit returns the carry-out as its sum, so
+nextpnr-ecp5 needs no extra cell ahead of or behind a chain. Lower carries
+are rebuilt from the sums. ``make carry`` proves the map equal to Yosys's
+``$alu`` on the CCU2C model, and ``make pack`` fails if the packer still adds
+a carry cell. At 24 lanes this saves about 3,600 logic cells.
+
+Wide data never crosses a die edge in one cycle. Every lane registers its own
+reset, its copy of board time, its valid flag and the side settings it uses,
+and its counter index and value. Board time and the settings reach the lane
+one word80 cycle after the side bridge, while the free-running tick is not
+delayed, so tick stamps and the primitive latency do not move. The side
+bridge waits two cycles after setting a counter index, which covers the two
+lane registers. Slot summaries travel to the collector FIFO through a chain of
+stages, one beside each lane, and a stage only takes its own lane's item
+while it and its upstream neighbour are empty.
+
+The lane compares slot numbers over their low 12 bits. That order is exact
+while the slots lie fewer than 2048 apart, which holds because the cap and
+the tolerance stay below 2^15 ticks (128 slots), every accepted time lies at
+most 2^15 ticks behind board time, board time never steps while it is valid,
+and summary back-pressure holds a lane's open slot back by fewer than about
+1,650 slots. A watermark that the floor has passed is kept as a flag until
+it moves again.
+
+The floorplan (``flow/floorplan.py``, applied with ``FLOORPLAN=1``) places
+the SRAM controller under the top edge and the merge root, page writer, page
+table, request queue and extractors in the centre, as the architecture
+plans. Regions for the lanes, merge subtrees, network and primitive
+transmitters are also written, and ``FLOORPLAN_REGIONS`` chooses which are
+applied, because the static placer's final legalisation did not finish in
+20 minutes with the lane regions on.
