@@ -247,12 +247,13 @@ module provins_top
     logic [10:0] wr_level_unused;
 
     // Local copies
-    // Each lane takes its reset and its counter index through its own register,
-    // and registers its counter value, so that no net spans a whole die edge. The
-    // keep stops synthesis from merging the copies. The counter path has two more
-    // cycles, which the side bridge covers by waiting two cycles after setting the
-    // index, so every counter read stays a one-cycle path.
-    logic        word_rst;
+    // Each lane takes its counter index through its own register and registers
+    // its counter value, so that no net spans a whole die edge. The keep stops
+    // synthesis from merging the copies. The counter path has two more cycles,
+    // which the side bridge covers by waiting two cycles after setting the index,
+    // so every counter read stays a one-cycle path. The reset is not copied,
+    // because two lanes that share an I/O tile must share the reset of their
+    // input DDR cells.
     logic [3:0]  stat_index;
     logic [31:0] stat_value, stat_value_held;
     tick_t       board_time;
@@ -262,7 +263,6 @@ module provins_top
     lane_cfg_t   cfg;
 
     (* keep *) always_ff @(posedge word80_side[SIDE]) begin
-      word_rst        <= rst_word80_side[SIDE];
       stat_index      <= stat_index_side[SIDE];
       stat_value_held <= stat_value;
     end
@@ -292,7 +292,7 @@ module provins_top
     assign lane_stat_value[lane] = stat_value_held;
 
     lane_rx #(.LANE(lane)) u_rx (
-      .edge_clk(edge160_side[SIDE]), .word_clk(word80_side[SIDE]), .word_rst(word_rst),
+      .edge_clk(edge160_side[SIDE]), .word_clk(word80_side[SIDE]), .word_rst(rst_word80_side[SIDE]),
       .pad(lane_p[lane]),
       .board_time(board_time), .free_tick(side_free[SIDE][15:0]), .board_valid(board_valid),
       .cfg(cfg),
