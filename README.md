@@ -20,10 +20,11 @@ The test command, run by CI, is:
 
 It lints the RTL with Verilator, checks the pin plan against the Trellis device
 database, runs the Python reference-model tests, the unit testbenches and the
-short top-level testbench cases against the reference model, synthesizes the
-whole design with Yosys (read_slang, synth_ecp5) and packs it with
-nextpnr-ecp5, and checks that the planted faults of `tests/mutations.csv` are
-caught. `.ci/run` installs the Python packages it needs into a private
+short top-level testbench cases against the reference model, proves the
+project's carry map (`flow/carry_map.v`) equal to Yosys's `$alu`, synthesizes
+the whole design with Yosys (read_slang, synth_ecp5) and packs it with
+nextpnr-ecp5, failing on a top port tied to x or on a carry feed cell, and
+checks that the planted faults of `tests/mutations.csv` are caught. `.ci/run` installs the Python packages it needs into a private
 environment and calls `make -j6 --output-sync=target ci`. The EDA tools
 (Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, Verilator 5.046, Icarus 13)
 come with the machine image; `.ci/run` stops with a clear message if one is
@@ -33,19 +34,22 @@ Full-size runs are outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=1` | place and route on one seed, bitstream if timing is met |
-| `make seeds` | the committed seed and three others side by side |
+| `make pnr SEED=1` | place and route on one seed and pack the bitstream of a routed design; `FLOORPLAN=1 FLOORPLAN_REGIONS=sram_top,centre` applies the floorplan regions that the static placer can legalise, `ROUTER` picks router1 or router2 |
+| `make seeds` | the committed seed and three others side by side, with the verdict of `scripts/timing_summary.py` |
 | `make ooc` | timing-critical units alone, out of context |
 | `make model` | the Murphi protocol models (needs Debian's rumur) |
+| `make long` | full-length top-level cases |
+| `make coverage` | line coverage of the RTL by the CI cases, against the 90 % bar |
+| `make xcheck` | four-state power-up run in Icarus |
 | `make full` | everything a release needs, from a clean checkout |
 
 `build/` holds every generated file and is never committed.
 
 ## Status
 
-Figures come from commit 3086ff4 and its clean-clone CI run (11 min 55 s on a
-shared machine) unless a row names another run. The CI results were repeated
-on a clean clone of 905e11f (11 min 45 s, every check passing, the same listed miss).
+Figures come from commit ec22095 unless a row names another commit or run.
+The clean-clone CI run of the landed commit is named at the end of this
+section.
 
 | Item | State |
 |---|---|
@@ -57,12 +61,15 @@ on a clean clone of 905e11f (11 min 45 s, every check passing, the same listed m
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 9 of 9 units pass (table below) |
 | Top-level cases against the reference model | 12 of 12 pass; one listed miss (table below) |
-| Synthesis | 42,584 LUT4, 9,182 CCU2C, 680 DPR16X4, 48,531 FF, 153 DP16KD (1eee3fd) |
-| Packing | 70,298 of 83,640 logic cells (84 %), 48,704 FF, 154 DP16KD, 127 I/O |
-| Place and route | no full run has finished routing; see `runs/20261220-first-full-route.md` and `runs/20261220-placer-and-floorplan.md` |
-| Timing closure, four seeds | not met |
+| Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
+| Synthesis | 39,073 LUT4, 9,227 CCU2C, 680 DPR16X4, 55,481 FF, 154 DP16KD; eight global clocks; every top port driven, every inout still an inout |
+| Packing | 61,744 of 83,640 logic cells (73 %), 55,481 FF (66 %), 154 DP16KD, 127 I/O; no carry feed cells |
+| Place and route | no full run has finished routing; see `runs/20261220-routing-congestion.md` |
+| Timing closure, four seeds | not met; estimates after placement on 0a798b8 give core80 52 to 60 MHz, word80 54 to 74 MHz and sram100 65 to 71 MHz, or 120 MHz with the SRAM region |
 | Hold | not checkable: nextpnr-ecp5 does not analyse hold (`runs/20261220-hold-check.md`) |
 | Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`) |
+| Line coverage (`make coverage`, release check) | 89.5 % of 3,408 RTL lines by the CI cases at 7eef878, bar 90 % not met |
+| Four-state power-up run (`make xcheck`, release check) | fails on two groups at 7eef878, see Known issues (`tb/xcheck/README.rst`) |
 | Planted faults in CI | four rows, one in the constraints; all caught |
 
 ### Unit testbenches
@@ -72,7 +79,7 @@ Each unit has a testbench written from the specification apart from its RTL
 (`tb/unit/<unit>_own/`, run by hand). Every CI bench is run a second time with
 one expectation broken and must then fail.
 
-| Unit | Independent bench | Result at 3086ff4 |
+| Unit | Independent bench | Result at ec22095 |
 |---|---|---|
 | common | 8b/10b codec, FIFOs, handshake, SECDED | pass |
 | lane | lane and request receivers from the pad | pass |
@@ -80,7 +87,7 @@ one expectation broken and must then fail.
 | store | page table and request queue | pass |
 | extract | window extractor with stale SRAM contents | pass |
 | sram | SRAM controller on the NoBL model at three board delays | pass |
-| net | ARP, credits, events, register protocol, register map | pass |
+| net | ARP, credits, events, register protocol, register map, TXC centring | pass |
 | prim | completion, regions, frames and their start time | pass |
 | clock | board-time loading, bridges, holdover | pass |
 
@@ -88,7 +95,7 @@ one expectation broken and must then fail.
 
 Each case drives the board pins from `tests/cases/<case>.stim` (made by
 `tools/gen_stimulus.py`) and compares every event, primitive frame, register
-reply and busy change with the reference model. All pass at 3086ff4.
+reply and busy change with the reference model. All pass at ec22095.
 
 | Case | What it drives |
 |---|---|
@@ -107,27 +114,23 @@ reply and busy change with the reference model. All pass at 3086ff4.
 
 ## Known issues
 
-- **Timing is not closed, and no full place and route has finished.** The first
-  run, on the 96 % netlist of the first synthesis, estimated core80 at 49 MHz,
-  word80 at 58 to 63 MHz and sram100 at 68 MHz after placement, and router1
-  had 81,570 arcs left after 65 minutes. Router2 on the 91 % netlist stopped
-  converging; the 87 % netlist was still routing when this landed. The units
-  alone reach 114 to 151 MHz, so the loss is in placement and routing at this
-  density. The floorplan script (`flow/floorplan.py`) made the static placer's
-  legaliser run for over 20 minutes and is not used yet. The design also has
-  nine global clocks where only globals 0 to 7 reach block RAM, so core80 or
-  sram100 ends up on general routing; dropping the tx125_90 buffer (TXC delayed
-  by the PHY or an output delay instead) gave every clock a global in a copy
-  of the netlist, but the RTL is not changed yet
-  (`runs/20261220-placer-and-floorplan.md`, with a placement picture).
+- **No full place and route has finished, so timing is not closed.** Router1
+  and router2 stall on local congestion where each side's lanes, summary
+  collector, counter bridge and merge subtree meet. Three netlists (83, 78 and
+  72 % of the logic cells) were placed; the best router1 run still had 62,834
+  of about 330,000 arcs to route after 98 minutes. The heatmap pointed at the
+  collector's grant bits, the counter bridge and the board-time broadcast,
+  which ec22095 replaces with local stages and per-lane registers; routing of
+  that netlist is not finished either (`runs/20261220-routing-congestion.md`).
+  The units alone reach 110 to 151 MHz, so the loss is in placement and
+  routing. The static placer's legaliser does not finish with the lane
+  regions of the floorplan, so only the SRAM and centre regions are used.
 - **The design is larger than the requirement's estimate** of about 49,400
-  LUTs and packs to 84 % of the logic cells. The lane receiver is 1,209 cells
-  against 650 with its burst buffer. Three attempts (1,543, 1,276, 1,209 cells)
-  trimmed what the per-lane structure allows, and a per-side shared counter
-  engine came out larger than the in-lane counters. The rest sits in the
-  per-lane acceptance and closure arithmetic and the link PHY; a time-shared
-  per-side engine for that arithmetic is the remaining option. The slot merger
-  is 5,456 cells against 4,500 with the page writer.
+  LUTs and packs to 73 % of the logic cells. The lane receiver is 901 cells
+  against 650 with its burst buffer; the rest of the lane is the shared
+  8b/10b decoder (about 127 cells), the 32-bit counter adder, the time
+  difference and the pending counters. A time-shared per-side engine for the
+  acceptance and closure arithmetic is the remaining option.
 - **Hold timing is unchecked**, because nextpnr-ecp5 does not analyse hold; a
   probe with a 1.8 ns hold violation routes without a report.
 - **The clock crossings are listed (specification, Clocks) but not bounded in routed delays.** Crossings use
@@ -148,11 +151,31 @@ reply and busy change with the reference model. All pass at 3086ff4.
   unit-tested. The gap outputs of `core_time` are not connected, so slots closed
   during a loss get no slot information and readability would stop there;
   emptying the store and restarting the page writer on a new epoch are not
-  built, and the reference model does not predict either. No top-level case
-  covers a clock loss or a per-domain reset.
+  built, and the reference model does not predict either. `side_sync_wanted`
+  reaches no lane, so after a clock-loss continue the lanes send no sync
+  reports and neither the forward gap nor the new epoch is ever decided. No
+  top-level case covers a clock loss or a per-domain reset.
+- **The lane's 12-bit slot order has a bound that no committed test reaches.**
+  It is exact while open slot, watermark slot and board slot lie fewer than
+  2048 slots apart, which needs board time never to step while valid and
+  summary back-pressure under about 1,650 slots (specification,
+  Implementation). A lockstep comparison with the previous lane on random
+  traffic (38 seeds, about 27 M cycles, back-pressure up to 2,017 slots) was
+  run but is not committed, and the project's cases come no nearer than 4
+  slots to the bound. A forward step of board time while valid, once the
+  clock-loss path above is built, must reach the lanes as a new epoch.
 - **The completion tracker stops while core80 is in reset**, because its
   information FIFO reports full, so primitives stop too, where the
   specification says they continue (found by reading the code, not run).
+- **word80 sides can leave reset early at power-up.** The four-state run shows
+  the core80 flops that hold the word80 resets (`hold`, `bb_wr_rst`,
+  `absent`) unknown until core80 clocks, and the reset synchronizers release
+  both sides at 462 ns, before PLL_SYS locks in the model, then reset them
+  again at 700 ns. On the device these flops start at 0, which gives the same
+  early release.
+- **Line coverage is 89.5 %**, under the 90 % bar; clock loss (`core_time`
+  48 %), the domain-reset sequencer and the register block's write paths are
+  the largest gaps.
 - **Slot information covers 26.2 ms** (4096 tagged entries). A request still
   waiting after that, which happens only while the host withholds credits, is
   answered with the ECC-error flag for that slot.
@@ -161,15 +184,18 @@ reply and busy change with the reference model. All pass at 3086ff4.
   cap, and `finding_9_request_peak` uses BUSY_QUEUE_LEVEL 32. Their full-length
   versions (`make long`) and the long burst-load and stalled-host runs (review
   rows 4, 15, 16 and 20) have not been run.
-- **Not run for the release:** line coverage of the testbench, the smoke test
-  on the synthesized netlist, the four-state Icarus run of the whole design,
-  the rate measurements in full-length Verilator runs, and the growth step to
-  26 lanes (pins are reserved, `NUM_LANES = 26` is not built).
+- **Not run for the release:** the smoke test on the synthesized netlist, the
+  rate measurements in full-length Verilator runs, and the growth step to 26
+  lanes (pins are reserved, `NUM_LANES = 26` is not built). The four-state
+  run uses the design as Yosys elaborates it, because Icarus 13 does not
+  accept parts of the RTL.
 - **SRAM and RGMII interface budgets rest on assumed figures**, marked in
   `rtl/sram/sram_ctrl.rst` and the interface document; none is checked against
-  a routed design.
+  a routed design. The RGMII TXC delay of 80 taps assumes 25 ps a tap.
 - **Smaller gaps:** CONTROL bit 1 does not clear the lane counters; a lane
   counter answer more than 512 cycles late can be taken for the next read; the
   tracker uses the live LANE_ENABLE rather than a copy per slot; frames queued
   for a word80 side that is reset are lost; flash and I2C access are not built
-  and their pins are held inactive.
+  (their pins are held inactive, the I2C lines released);
+  `rtl/prim/ooc/prim_path_top.sv` repeats the primitive-path wiring of
+  `provins_top`.
