@@ -35,61 +35,24 @@ module net_rgmii_io #(
 
   // The clock leaves through its own ODDR and the output delay. It stays low until the
   // delay has been stepped to its tap, so the PHY never sees an edge in the data's transition.
-  logic       txc_load_n, txc_move, txc_ready, txc_rise;
-  logic [7:0] txc_steps;
-  logic [1:0] txc_phase;
-  logic       txc_undelayed;
+  logic txc_load_n, txc_move, txc_ready, txc_undelayed;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic       txc_at_end;
+  logic txc_at_end;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge tx_clk) begin
-    if (tx_rst) begin
-      txc_load_n <= 1'b0;
-      txc_move   <= 1'b0;
-      txc_ready  <= 1'b0;
-      txc_steps  <= '0;
-      txc_phase  <= '0;
-    end else if (!txc_ready) begin
-      txc_load_n <= 1'b1;
-      txc_phase  <= txc_phase + 2'd1;
-      txc_move   <= txc_phase[1] && txc_steps != 8'(TX_DELAY_TAPS);
-      if (txc_phase == 2'd3) begin
-        if (txc_steps == 8'(TX_DELAY_TAPS)) txc_ready <= 1'b1;
-        else txc_steps <= txc_steps + 8'd1;
-      end
-    end
-  end
+  delay_stepper #(.TAPS(TX_DELAY_TAPS)) u_txc_stepper (
+    .clk(tx_clk), .rst(tx_rst), .load_n(txc_load_n), .move(txc_move), .ready(txc_ready));
 
-  assign txc_rise = txc_ready;
-
-  ODDRX1F u_txc (.SCLK(tx_clk), .RST(1'b0), .D0(txc_rise), .D1(1'b0), .Q(txc_undelayed));
+  ODDRX1F u_txc (.SCLK(tx_clk), .RST(1'b0), .D0(txc_ready), .D1(1'b0), .Q(txc_undelayed));
   DELAYF u_txc_delay (.A(txc_undelayed), .LOADN(txc_load_n), .MOVE(txc_move), .DIRECTION(1'b0),
                       .Z(rgmii_txc), .CFLAG(txc_at_end));
 
   // Input delays are stepped to their tap after each reset, because the delay cells keep
   // their default parameters (tap 0) in this flow. Received data are ignored until then.
-  logic       delay_load_n, delay_move, delay_ready;
-  logic [7:0] delay_steps;
-  logic [1:0] delay_phase;
+  logic delay_load_n, delay_move, delay_ready;
 
-  always_ff @(posedge rx_clk) begin
-    if (rx_rst) begin
-      delay_load_n <= 1'b0;
-      delay_move   <= 1'b0;
-      delay_ready  <= 1'b0;
-      delay_steps  <= '0;
-      delay_phase  <= '0;
-    end else if (!delay_ready) begin
-      delay_load_n <= 1'b1;
-      delay_phase  <= delay_phase + 2'd1;
-      delay_move   <= delay_phase[1] && delay_steps != 8'(RX_DELAY_TAPS);
-      if (delay_phase == 2'd3) begin
-        if (delay_steps == 8'(RX_DELAY_TAPS)) delay_ready <= 1'b1;
-        else delay_steps <= delay_steps + 8'd1;
-      end
-    end
-  end
+  delay_stepper #(.TAPS(RX_DELAY_TAPS)) u_rx_stepper (
+    .clk(rx_clk), .rst(rx_rst), .load_n(delay_load_n), .move(delay_move), .ready(delay_ready));
 
   // Receive
   /* verilator lint_off UNUSEDSIGNAL */

@@ -7,6 +7,7 @@ rtl/common/cdc_bus.sv
 rtl/common/async_fifo.sv
 rtl/net/net_rx_mac.sv
 rtl/net/net_tx_mac.sv
+rtl/net/delay_stepper.sv
 rtl/net/net_rgmii_io.sv
 rtl/net/net_rx_parse.sv
 rtl/net/net_reg_proto.sv
