@@ -9,21 +9,22 @@ out=${PNR_DIR:-build/pnr}/seed_$seed
 mkdir -p "$out"
 
 # Placer
-# The static placer checks region constraints only when it legalises, and with
-# the floorplan on that step ran for over 15 minutes without finishing, so the
-# floorplan goes with HeAP, which keeps cells inside their regions as it solves.
-# HeAP gets a zero attempt limit, because on this many cells its own limit
-# comes out at 10000 attempts per cell and it gives up on the first lane cells.
+# The static placer is the default. HeAP (PLACER=heap) gets a zero attempt limit,
+# because on this many cells its own limit comes out at 10000 attempts per cell
+# and it gives up on the first lane cells.
 placer=${PLACER:-static}
 placer_options=()
 if [ "$placer" = heap ]; then
   placer_options=(--placer-heap-cell-placement-timeout 0 --parallel-refine)
 fi
 
-# Floorplan regions, off unless FLOORPLAN=1
+# Floorplan regions. By default only the SRAM and centre regions are applied,
+# because the static placer's final legalisation did not finish with the lane
+# regions on; FLOORPLAN_REGIONS set to empty applies them all, FLOORPLAN=0 none.
+export FLOORPLAN_REGIONS=${FLOORPLAN_REGIONS-sram_top,centre}
 floorplan=()
 outline=()
-if [ "${FLOORPLAN:-0}" = 1 ]; then
+if [ "${FLOORPLAN:-1}" = 1 ]; then
   floorplan=(--pre-place flow/floorplan.py)
   outline=(--regions flow/floorplan.py)
 fi

@@ -34,7 +34,7 @@ Full-size runs are outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=1` | place and route on one seed and pack the bitstream of a routed design; `FLOORPLAN=1 FLOORPLAN_REGIONS=sram_top,centre` applies the floorplan regions that the static placer can legalise, `ROUTER` picks router1 or router2 |
+| `make pnr SEED=1` | place and route on one seed with the SRAM and centre regions of the floorplan, and pack the bitstream of a routed design; `FLOORPLAN=0` drops the regions, `ROUTER` picks router1 or router2 |
 | `make seeds` | the committed seed and three others side by side, with the verdict of `scripts/timing_summary.py` |
 | `make ooc` | timing-critical units alone, out of context |
 | `make model` | the Murphi protocol models (needs Debian's rumur) |
