@@ -1294,10 +1294,11 @@ and summary back-pressure holds a lane's open slot back by fewer than about
 1,650 slots. A watermark that the floor has passed is kept as a flag until
 it moves again.
 
-The floorplan (``flow/floorplan.py``, applied with ``FLOORPLAN=1``) places
-the SRAM controller under the top edge and the merge root, page writer, page
-table, request queue and extractors in the centre, as the architecture
-plans. Regions for the lanes, merge subtrees, network and primitive
-transmitters are also written, and ``FLOORPLAN_REGIONS`` chooses which are
-applied, because the static placer's final legalisation did not finish in
-20 minutes with the lane regions on.
+The floorplan (``flow/floorplan.py``) places the SRAM controller under the
+top edge and the merge root, page writer, page table, request queue and
+extractors in the centre, as the architecture plans, and ``flow/pnr.sh``
+applies these two regions by default. Regions for the lanes, merge subtrees,
+network and primitive transmitters are also written, and
+``FLOORPLAN_REGIONS`` chooses which are applied, but the lane regions are
+left off, because the static placer's final legalisation did not finish in
+20 minutes with them on.
