@@ -57,11 +57,27 @@ cycle.
 
 The first netlist with these changes (0f7ae7a, 61,590 TRELLIS_COMB) also gave
 every lane its own copy of its side's reset. On it the static placer's strict
-legalisation ran for more than 25 minutes on four runs, with and without
+legalisation ran for more than 25 minutes on all four runs, with and without
 regions, and they were stopped. Two lanes whose pins share an I/O tile (for
 example lanes 8 and 9 at X0/Y50) then gave their input DDR cells different
-reset nets, and we take that as the cause, because the legaliser loops when a
-cell has no legal site. ec22095 gives the lanes the shared side reset again.
+reset nets, which we suspected, so ec22095 gives the lanes the shared side
+reset again. On ec22095 three of four seeds legalised in a few minutes, but
+seed 4 was still legalising after 35 minutes, so the suspicion is not
+confirmed and the legaliser remains a risk on this netlist.
 
-Not checked: routed timing of any of these netlists, and whether the
-heatmap's patches move once the changes above are in.
+| ec22095, 61,744 TRELLIS_COMB (73 %) | Placement s | core80 MHz | sram100 MHz | word80 MHz | Routing |
+|---|---|---|---|---|---|
+| seed 1, SRAM and centre regions | 725 | 54.8 | 128.1 | 52.9, 69.1 | router1 267,770 arcs left after 810 s |
+| seed 2, SRAM and centre regions | 849 | 54.8 | 108.3 | 53.0, 67.8 | router2 lowest at 11,640 overused wires (iteration 12), 15,912 at iteration 17, stopped |
+| seed 3, no regions | 687 | 53.5 | 79.5 | 57.9, 63.7 | router1 200,209 arcs left after 577 s |
+| seed 4, SRAM and centre regions | not finished | | | | legalisation still running after 35 min, stopped |
+
+Router2's plateau dropped from 18,494 to 11,640 overused wires, so the local
+stages and copies took away about a third of the congestion, but not enough
+for either router to finish. The SRAM region holds the sram100 estimate above
+100 MHz on both seeds that used it. core80 and word80 did not move, which
+points at paths that the heatmap does not show; without a routed design
+there is no critical path report to name them.
+
+Not checked: routed timing of any of these netlists. The router1 runs on
+0a798b8 and ec22095 were still routing when this record was written.
