@@ -48,8 +48,9 @@ Full-size runs are outside CI:
 ## Status
 
 Figures come from commit ec22095 unless a row names another commit or run.
-The clean-clone CI run of the landed commit is named at the end of this
-section.
+The CI results were repeated on a clean clone of 2befd34 (10 min 45 s on a
+shared machine, every check passing, the same listed miss); later commits
+change only documents and `flow/pnr.sh`.
 
 | Item | State |
 |---|---|
@@ -64,8 +65,8 @@ section.
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 39,073 LUT4, 9,227 CCU2C, 680 DPR16X4, 55,481 FF, 154 DP16KD; eight global clocks; every top port driven, every inout still an inout |
 | Packing | 61,744 of 83,640 logic cells (73 %), 55,481 FF (66 %), 154 DP16KD, 127 I/O; no carry feed cells |
-| Place and route | no full run has finished routing; see `runs/20261220-routing-congestion.md` |
-| Timing closure, four seeds | not met; estimates after placement on 0a798b8 give core80 52 to 60 MHz, word80 54 to 74 MHz and sram100 65 to 71 MHz, or 120 MHz with the SRAM region |
+| Place and route | no full run has finished routing; router2's congestion plateau fell from 18,494 to 11,640 overused wires between 0a798b8 and ec22095 (`runs/20261220-routing-congestion.md`, with a placement picture) |
+| Timing closure, four seeds | not met; estimates after placement on ec22095 give core80 53.5 to 54.8 MHz, word80 52.9 to 69.1 MHz and sram100 108 to 128 MHz with the SRAM region (79.5 MHz without) |
 | Hold | not checkable: nextpnr-ecp5 does not analyse hold (`runs/20261220-hold-check.md`) |
 | Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`) |
 | Line coverage (`make coverage`, release check) | 89.5 % of 3,408 RTL lines by the CI cases at 7eef878, bar 90 % not met |
@@ -117,14 +118,19 @@ reply and busy change with the reference model. All pass at ec22095.
 - **No full place and route has finished, so timing is not closed.** Router1
   and router2 stall on local congestion where each side's lanes, summary
   collector, counter bridge and merge subtree meet. Three netlists (83, 78 and
-  72 % of the logic cells) were placed; the best router1 run still had 62,834
-  of about 330,000 arcs to route after 98 minutes. The heatmap pointed at the
-  collector's grant bits, the counter bridge and the board-time broadcast,
-  which ec22095 replaces with local stages and per-lane registers; routing of
-  that netlist is not finished either (`runs/20261220-routing-congestion.md`).
-  The units alone reach 110 to 151 MHz, so the loss is in placement and
+  72 % of the logic cells) were placed; the best router1 run still had 38,829
+  of about 330,000 arcs to route after 150 minutes. The heatmap pointed at the
+  collector's grant bits, the counter bridge, the lane resets and the
+  board-time broadcast; ec22095 replaces the first, second and last with local
+  stages and per-lane registers, which cut router2's plateau by a third, and
+  its routing is not finished either (`runs/20261220-routing-congestion.md`).
+  The core80 and word80 estimates stay near 54 MHz and 53 to 69 MHz, and
+  without a routed design there is no path report to say which paths hold
+  them. The units alone reach 110 to 151 MHz, so the loss is in placement and
   routing. The static placer's legaliser does not finish with the lane
-  regions of the floorplan, so only the SRAM and centre regions are used.
+  regions of the floorplan, so only the SRAM and centre regions are used, and
+  on ec22095 it also failed to finish on one of four seeds without a known
+  cause.
 - **The design is larger than the requirement's estimate** of about 49,400
   LUTs and packs to 73 % of the logic cells. The lane receiver is 901 cells
   against 650 with its burst buffer; the rest of the lane is the shared
@@ -192,6 +198,10 @@ reply and busy change with the reference model. All pass at ec22095.
 - **SRAM and RGMII interface budgets rest on assumed figures**, marked in
   `rtl/sram/sram_ctrl.rst` and the interface document; none is checked against
   a routed design. The RGMII TXC delay of 80 taps assumes 25 ps a tap.
+- **The network author bench (`tb/unit/net_own`, run by hand) fails** since
+  TXC moved to an output delay, because its zero-delay DELAYF stand-in removes
+  the quarter period; the independent net bench models the delay and checks
+  TXC centring.
 - **Smaller gaps:** CONTROL bit 1 does not clear the lane counters; a lane
   counter answer more than 512 cycles late can be taken for the next read; the
   tracker uses the live LANE_ENABLE rather than a copy per slot; frames queued

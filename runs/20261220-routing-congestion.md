@@ -79,5 +79,13 @@ for either router to finish. The SRAM region holds the sram100 estimate above
 points at paths that the heatmap does not show; without a routed design
 there is no critical path report to name them.
 
+`20261220-routing-congestion-seed1.png` is the placement of ec22095, seed 1,
+with the SRAM and centre regions (written by a twin run with `--no-route`,
+placement 678 s, the same estimates as the routing run). The colours are
+those of the earlier placement record, and every region that
+`flow/floorplan.py` writes is outlined, although only the SRAM region under
+the top edge and the centre were applied. The SRAM controller (red) now sits
+under its pins, and the lanes (orange) still take the whole periphery.
+
 Not checked: routed timing of any of these netlists. The router1 runs on
 0a798b8 and ec22095 were still routing when this record was written.
