@@ -48,9 +48,10 @@ Full-size runs are outside CI:
 ## Status
 
 Figures come from commit ec22095 unless a row names another commit or run.
-The CI results were repeated on a clean clone of 2befd34 (10 min 45 s on a
-shared machine, every check passing, the same listed miss); later commits
-change only documents and `flow/pnr.sh`.
+The CI results were repeated on clean clones of 2befd34 and e6e5728 (10 min
+45 s and 11 min 0 s on a shared machine, every check passing, the same listed
+miss); the commits after ec22095 change only documents, `flow/pnr.sh` and the
+RGMII delay stepping, which the net bench and the top-level cases cover.
 
 | Item | State |
 |---|---|
