@@ -1,10 +1,10 @@
 // Reads one lane counter of one die side from core80.
 // The request crosses to word80 with cdc_bus, the side drives the counter
 // index to all its lanes, waits two cycles while each lane registers the index
-// and its value, picks the lane and sends the value back with a second cdc_bus. A lane that is not
-// on this side reads as zero, so a requester can ask both sides. Both
-// handshakes are reset from either side's reset, because a toggle handshake
-// reset on one side only would deliver a stale word when it comes out.
+// and its value, picks the lane and sends the value back with a second cdc_bus.
+// A lane that is not on this side reads as zero, so a requester can ask both
+// sides. Both handshakes are reset from either side's reset, because a toggle
+// handshake reset on one side only would deliver a stale word when it comes out.
 module lane_stat_bridge #(
   parameter int          LANES     = 12,
   parameter logic [31:0] LANE_MASK = 32'h0000_0FFF   // bit L set for lane L on this side

@@ -63,11 +63,13 @@ module link_phy #(
 
   // Bit history, newest bit at index 0
   logic [3:0]  bits_in;
-  logic [12:0] history;
+  logic [12:0] history, history_next;
+
+  assign history_next = {history[8:0], bits_in[0], bits_in[1], bits_in[2], bits_in[3]};
 
   always_ff @(posedge word_clk) begin
     bits_in <= iddr_q;
-    history <= {history[8:0], bits_in[0], bits_in[1], bits_in[2], bits_in[3]};
+    history <= history_next;
   end
 
   // Comma search over the four start positions completed this cycle
@@ -98,12 +100,10 @@ module link_phy #(
   logic [4:0]  cycle;
   logic        locked, code_valid, rd;
   logic        odd, odd_next;
-  logic [12:0] history_next;
   logic [11:0] history_odd;
   logic [9:0]  code;
 
-  assign history_next = {history[8:0], bits_in[0], bits_in[1], bits_in[2], bits_in[3]};
-  assign odd_next     = locked ? odd : !comma_start[0];
+  assign odd_next = locked ? odd : !comma_start[0];
 
   always_ff @(posedge word_clk) begin
     odd         <= odd_next;
