@@ -50,8 +50,10 @@ Full-size runs are outside CI:
 Figures come from commit ec22095 unless a row names another commit or run.
 The CI results were repeated on clean clones of 2befd34 and e6e5728 (10 min
 45 s and 11 min 0 s on a shared machine, every check passing, the same listed
-miss); the commits after ec22095 change only documents, `flow/pnr.sh` and the
-RGMII delay stepping, which the net bench and the top-level cases cover.
+miss); the commits after ec22095 change only documents, `flow/pnr.sh`, the RGMII
+delay stepping and the link PHY's history register, each without a change in
+behaviour, which the unit benches and the top-level cases cover (bfe2210 was
+checked with the lane, prim and top-level runs, not with a full CI run).
 
 | Item | State |
 |---|---|
