@@ -439,16 +439,16 @@ module lane_rx
   assign synced = board_valid_seen && have_watermark;
 
   // Counters. The sequencer takes one counter per cycle in a fixed turn and adds
-  // the events that gathered since its last turn. The running values circulate
-  // in a ring of registers, which costs no LUTs, and every sum is also written to
-  // a LUT RAM that the port reads by index. RAM entries 9 to 15 are never written
-  // and keep their zero initial value. The port reads entry 14 during the first
-  // turn after a reset, while the ring still writes the cleared counters back.
+  // the events that gathered since its last turn. Every sum is written to two LUT
+  // RAMs, one read back by the sequencer and one read by the port, because a LUT
+  // RAM has a single read address. During the first turn after a reset the
+  // sequencer adds to zero instead of the RAM, and the port reads entry 14. RAM
+  // entries 9 to 15 are never written and keep their zero initial value.
   localparam int         COUNTERS = 9;
   localparam logic [3:0] BLANK    = 4'd14;
 
   logic [31:0]         counter_ram [16];
-  logic [31:0]         ring [COUNTERS];
+  logic [31:0]         running_ram [16];
   logic [31:0]         counter_next;
   logic [2:0]          pending [COUNTERS];
   logic [1:0]          events [COUNTERS];
@@ -503,15 +503,11 @@ module lane_rx
     for (int i = 0; i < COUNTERS; i++) increment |= turn[i] ? pending[i] : 3'd0;
   end
 
-  assign counter_next = ring[COUNTERS-1] + 32'(increment);
+  assign counter_next = (clearing ? 32'd0 : running_ram[service]) + 32'(increment);
 
   always_ff @(posedge word_clk) begin
     counter_ram[service] <= counter_next;
-    for (int i = 0; i < COUNTERS; i++) begin
-      if (word_rst)   ring[i] <= '0;
-      else if (i > 0) ring[i] <= ring[i - 1];
-      else            ring[i] <= counter_next;
-    end
+    running_ram[service] <= counter_next;
   end
 
   always_ff @(posedge word_clk) begin
