@@ -40,6 +40,14 @@ module lane_rx
   output logic          dead,
   output logic          synced
 );
+  // Local reset
+  // The lane's logic takes the side reset through a register of its own, so the
+  // side reset reaches one flop per lane instead of a thousand. The input DDR cell
+  // keeps the side reset, because two lanes in one I/O tile must share it.
+  logic lane_rst;
+
+  (* keep *) always_ff @(posedge word_clk) lane_rst <= word_rst;
+
   // Link
   logic       sym_valid, sym_is_k, sym_code_error, sym_disp_error;
   logic [7:0] sym_byte;
@@ -47,7 +55,7 @@ module lane_rx
   logic       code_error, disparity_error, align_lost;
 
   link_phy #(.TAP_STEP(TAP_STEP), .DWELL_SYMBOLS(DWELL_SYMBOLS)) u_phy (
-    .edge_clk, .word_clk, .word_rst, .pad,
+    .edge_clk, .word_clk, .word_rst(lane_rst), .ddr_rst(word_rst), .pad,
     .sym_valid, .sym_is_k, .sym_byte, .sym_code_error, .sym_disp_error,
     .aligned, .tap, .code_error, .disparity_error, .align_lost
   );
@@ -67,7 +75,7 @@ module lane_rx
   always_ff @(posedge word_clk) begin
     word_done   <= 1'b0;
     frame_error <= 1'b0;
-    if (word_rst || !aligned) begin
+    if (lane_rst || !aligned) begin
       framed      <= 1'b0;
       marker_next <= 1'b0;
       poisoned    <= 1'b0;
@@ -110,7 +118,7 @@ module lane_rx
   always_ff @(posedge word_clk) begin
     board_bit0 <= board_time[0];
     board_tick <= board_time[0] != board_bit0;
-    if (word_rst) begin
+    if (lane_rst) begin
       board_valid_seen <= 1'b0;
       epoch_start      <= 1'b0;
     end else begin
@@ -130,7 +138,7 @@ module lane_rx
 
   always_ff @(posedge word_clk) begin
     word_lost <= 1'b0;
-    if (word_rst) begin
+    if (lane_rst) begin
       held_valid <= 1'b0;
     end else begin
       if (take_word) held_valid <= 1'b0;
@@ -244,7 +252,7 @@ module lane_rx
     time_error      <= 1'b0;
     late_drop       <= 1'b0;
 
-    if (word_rst) begin
+    if (lane_rst) begin
       step             <= IDLE;
       have_watermark   <= 1'b0;
       watermark_passed <= 1'b0;
@@ -362,7 +370,7 @@ module lane_rx
   // sticky carry, and the summary register saturates them.
   logic sums_clear, sums_add;
 
-  assign sums_clear = word_rst || (epoch_start && step == IDLE) || close_now;
+  assign sums_clear = lane_rst || (epoch_start && step == IDLE) || close_now;
   assign sums_add   = step == ADD && !normal_due && !(entry_write ? bb_full : entry_dropped);
 
   always_ff @(posedge word_clk) begin
@@ -389,7 +397,7 @@ module lane_rx
   assign floor_write = close_now && !normal_due;
 
   always_ff @(posedge word_clk) begin
-    if (word_rst) entry_write <= 1'b0;
+    if (lane_rst) entry_write <= 1'b0;
     else          entry_write <= word_write || floor_write;
 
     if (word_write) begin
@@ -422,7 +430,7 @@ module lane_rx
   logic [15:0] still_ticks;
 
   always_ff @(posedge word_clk) begin
-    if (word_rst) begin
+    if (lane_rst) begin
       dead        <= 1'b1;
       still_ticks <= '0;
     end else begin
@@ -490,7 +498,7 @@ module lane_rx
     logic [BITS-1:0] count;
 
     always_ff @(posedge word_clk) begin
-      if (word_rst)     count <= '0;
+      if (lane_rst)     count <= '0;
       else if (turn[i]) count <= BITS'(events[i]);
       else              count <= count + BITS'(events[i]);
     end
@@ -511,7 +519,7 @@ module lane_rx
   end
 
   always_ff @(posedge word_clk) begin
-    if (word_rst) begin
+    if (lane_rst) begin
       service  <= '0;
       clearing <= 1'b1;
       turn     <= COUNTERS'(1);

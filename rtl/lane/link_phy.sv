@@ -13,6 +13,7 @@ module link_phy #(
   input  logic       edge_clk,
   input  logic       word_clk,
   input  logic       word_rst,
+  input  logic       ddr_rst,
   input  logic       pad,
 
   output logic       sym_valid,
@@ -57,7 +58,7 @@ module link_phy #(
   );
 
   IDDRX2F u_iddr (
-    .D(pad_delayed), .SCLK(word_clk), .ECLK(edge_clk), .RST(word_rst), .ALIGNWD(1'b0),
+    .D(pad_delayed), .SCLK(word_clk), .ECLK(edge_clk), .RST(ddr_rst), .ALIGNWD(1'b0),
     .Q3(iddr_q[3]), .Q2(iddr_q[2]), .Q1(iddr_q[1]), .Q0(iddr_q[0])
   );
 

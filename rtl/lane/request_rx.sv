@@ -22,7 +22,7 @@ module request_rx
   logic       code_error, disparity_error;
 
   link_phy #(.TAP_STEP(TAP_STEP), .DWELL_SYMBOLS(DWELL_SYMBOLS)) u_phy (
-    .edge_clk, .word_clk, .word_rst, .pad,
+    .edge_clk, .word_clk, .word_rst, .ddr_rst(word_rst), .pad,
     .sym_valid, .sym_is_k, .sym_byte, .sym_code_error, .sym_disp_error,
     .aligned, .tap(), .code_error, .disparity_error, .align_lost()
   );

@@ -251,9 +251,8 @@ module provins_top
     // its counter value, so that no net spans a whole die edge. The keep stops
     // synthesis from merging the copies. The counter path has two more cycles,
     // which the side bridge covers by waiting two cycles after setting the index,
-    // so every counter read stays a one-cycle path. The reset is not copied,
-    // because two lanes that share an I/O tile must share the reset of their
-    // input DDR cells.
+    // so every counter read stays a one-cycle path. The lane copies the side
+    // reset itself, apart from its input DDR cell.
     logic [3:0]  stat_index;
     logic [31:0] stat_value, stat_value_held;
     tick_t       board_time;

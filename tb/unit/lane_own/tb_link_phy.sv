@@ -75,7 +75,7 @@ module tb_link_phy;
   logic [6:0] tap;
 
   link_phy u_phy (
-    .edge_clk, .word_clk, .word_rst, .pad,
+    .edge_clk, .word_clk, .word_rst, .ddr_rst(word_rst), .pad,
     .sym_valid, .sym_is_k, .sym_byte, .sym_code_error, .sym_disp_error,
     .aligned, .tap, .code_error, .disparity_error, .align_lost
   );
