@@ -1276,9 +1276,10 @@ a carry cell. At 24 lanes this saves about 3,600 logic cells.
 
 Wide data never crosses a die edge in one cycle. Every lane registers its own
 copy of board time, its valid flag and the side settings it uses, and its
-counter index and value. The lane reset is shared by the side, because two
-lanes in one I/O tile must give their input DDR cells the same reset, and the
-placer cannot legalise a design where they differ. Board time and the settings reach the lane
+counter index and value. Each lane also registers the side reset for its own
+logic. Its input DDR cell alone keeps the side reset, because two lanes in one
+I/O tile must give their input DDR cells the same reset, and the placer cannot
+legalise a design where they differ. Board time and the settings reach the lane
 one word80 cycle after the side bridge, while the free-running tick is not
 delayed, so tick stamps and the primitive latency do not move. The side
 bridge waits two cycles after setting a counter index, which covers the two
