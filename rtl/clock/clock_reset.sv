@@ -254,12 +254,15 @@ module clock_reset #(
   );
 
   // Domain resets
+  // The word80 sides are also held by the control reset, because the sequencer's
+  // hold flops only take their reset on a core80 edge and would otherwise release
+  // both sides at power-up before core80 runs.
   logic sys40_hold;
   assign sys40_hold = stretched[0] || !sys40_present;
 
   reset_sync u_rst_sys40       (.clk(sys40),        .arst(board_rst || !pll_sys_lock || sys40_hold),          .rst(rst_sys40));
-  reset_sync u_rst_word80_left (.clk(word80_left),  .arst(board_rst || hold_left),                             .rst(rst_word80_left));
-  reset_sync u_rst_word80_right(.clk(word80_right), .arst(board_rst || hold_right),                            .rst(rst_word80_right));
+  reset_sync u_rst_word80_left (.clk(word80_left),  .arst(board_rst || ctl_rst || hold_left),                  .rst(rst_word80_left));
+  reset_sync u_rst_word80_right(.clk(word80_right), .arst(board_rst || ctl_rst || hold_right),                 .rst(rst_word80_right));
   reset_sync u_rst_core80      (.clk(core80),       .arst(board_rst || !pll_xtal_lock || core_busy_rst),      .rst(rst_core80));
   reset_sync u_rst_sram100     (.clk(sram100),      .arst(board_rst || !pll_xtal_lock || stretched[4]),       .rst(rst_sram100));
   reset_sync u_rst_sram100_rd  (.clk(sram100_rd),   .arst(board_rst || !pll_xtal_lock || stretched[4]),       .rst(rst_sram100_rd));
