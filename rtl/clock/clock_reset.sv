@@ -144,6 +144,12 @@ module clock_reset #(
 
   reset_sync u_ctl_reset (.clk(core80), .arst(board_rst || !pll_xtal_lock), .rst(ctl_rst));
 
+  // The word80 sequencers take the same reset through their own synchronizer,
+  // because they use it asynchronously.
+  logic sequencer_rst;
+
+  reset_sync u_sequencer_reset (.clk(core80), .arst(board_rst || !pll_xtal_lock), .rst(sequencer_rst));
+
   // Lock bits into core80
   logic sys_lock_sync, eth_lock_sync;
 
@@ -236,7 +242,7 @@ module clock_reset #(
   assign core_busy_rst = stretched[3] || stretched[4];
 
   word80_sequencer u_left (
-    .clk(core80), .rst(ctl_rst),
+    .clk(core80), .rst(sequencer_rst),
     .system_ok(system_ok),
     .request(stretched[0] || stretched[1]),
     .drained(drained_left || core_busy_rst),
@@ -245,7 +251,7 @@ module clock_reset #(
   );
 
   word80_sequencer u_right (
-    .clk(core80), .rst(ctl_rst),
+    .clk(core80), .rst(sequencer_rst),
     .system_ok(system_ok),
     .request(stretched[0] || stretched[2]),
     .drained(drained_right || core_busy_rst),
@@ -254,15 +260,12 @@ module clock_reset #(
   );
 
   // Domain resets
-  // The word80 sides are also held by the control reset, because the sequencer's
-  // hold flops only take their reset on a core80 edge and would otherwise release
-  // both sides at power-up before core80 runs.
   logic sys40_hold;
   assign sys40_hold = stretched[0] || !sys40_present;
 
   reset_sync u_rst_sys40       (.clk(sys40),        .arst(board_rst || !pll_sys_lock || sys40_hold),          .rst(rst_sys40));
-  reset_sync u_rst_word80_left (.clk(word80_left),  .arst(board_rst || ctl_rst || hold_left),                  .rst(rst_word80_left));
-  reset_sync u_rst_word80_right(.clk(word80_right), .arst(board_rst || ctl_rst || hold_right),                 .rst(rst_word80_right));
+  reset_sync u_rst_word80_left (.clk(word80_left),  .arst(board_rst || hold_left),                             .rst(rst_word80_left));
+  reset_sync u_rst_word80_right(.clk(word80_right), .arst(board_rst || hold_right),                            .rst(rst_word80_right));
   reset_sync u_rst_core80      (.clk(core80),       .arst(board_rst || !pll_xtal_lock || core_busy_rst),      .rst(rst_core80));
   reset_sync u_rst_sram100     (.clk(sram100),      .arst(board_rst || !pll_xtal_lock || stretched[4]),       .rst(rst_sram100));
   reset_sync u_rst_sram100_rd  (.clk(sram100_rd),   .arst(board_rst || !pll_xtal_lock || stretched[4]),       .rst(rst_sram100_rd));

@@ -23,7 +23,9 @@ module word80_sequencer (
   state_t     state;
   logic [5:0] count;
 
-  always_ff @(posedge clk) begin
+  // The reset is asynchronous, so the side is held from power-up on and not
+  // only from the first core80 edge.
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state       <= HOLD;
       count       <= '0;
