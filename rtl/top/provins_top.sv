@@ -311,17 +311,34 @@ module provins_top
 
   // Highest burst-buffer level seen
   // One lane is looked at per cycle, which keeps a 24-way compare off one core80
-  // cycle; a level lasting fewer cycles than there are lanes can be missed.
+  // cycle; a level lasting fewer cycles than there are lanes can be missed. Each side
+  // keeps its own maximum, so no selection spans the die.
   logic [10:0] burst_max_level;
+  logic [10:0] burst_max_side [2];
   logic [4:0]  burst_lane;
+
   always_ff @(posedge core80) begin
-    if (rst_core80 || clear_counters) begin
-      burst_max_level <= '0;
-      burst_lane      <= '0;
-    end else begin
-      if (bb_level[burst_lane] > burst_max_level) burst_max_level <= bb_level[burst_lane];
-      burst_lane <= (burst_lane == 5'(NUM_LANES - 1)) ? '0 : burst_lane + 1'b1;
+    if (rst_core80 || clear_counters) burst_lane <= '0;
+    else                              burst_lane <= (burst_lane == 5'(NUM_LANES - 1)) ? '0 : burst_lane + 1'b1;
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_burst_max
+    logic [10:0] level [NUM_LANES];
+    logic [10:0] seen;
+
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_level
+      assign level[lane] = (on_left(lane) == side[0]) ? bb_level[lane] : '0;
     end
+
+    always_ff @(posedge core80) begin
+      seen <= level[burst_lane];
+      if (rst_core80 || clear_counters)     burst_max_side[side] <= '0;
+      else if (seen > burst_max_side[side]) burst_max_side[side] <= seen;
+    end
+  end
+
+  always_ff @(posedge core80) begin
+    burst_max_level <= (burst_max_side[1] > burst_max_side[0]) ? burst_max_side[1] : burst_max_side[0];
   end
 
   // Slot merger
