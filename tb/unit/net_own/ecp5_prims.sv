@@ -29,8 +29,7 @@ module IDDRX1F #(parameter string GSR = "ENABLED") (
   end
 endmodule
 
-// Zero delay and no taps: Verilator drops some delayed updates on this net, so the bench
-// launches the host data late instead (RX_SKEW_PS of rgmii_host)
+// Zero delay and no taps, for lint only
 module DELAYF #(parameter string DEL_MODE = "USER_DEFINED", parameter int DEL_VALUE = 0) (
   input  logic A, LOADN, MOVE, DIRECTION,
   output logic Z, CFLAG

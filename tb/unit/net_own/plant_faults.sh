@@ -22,7 +22,8 @@ open(path, "w").write(text.replace(old, new, 1))
 PY
   sed "s#^rtl/net/#$dir/net/#" tb/unit/net_own/net_files.f > "$dir/files.f"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -O2 \
-    --top-module tb_net -Mdir "$dir/obj" -f "$dir/files.f" tb/unit/net_own/ecp5_prims.sv \
+    --top-module tb_net -GHOST_SKEW_PS=0 -Mdir "$dir/obj" -f "$dir/files.f" \
+    sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYF.v \
     sim/models/rgmii_host.sv tb/unit/net_own/tb_net.sv > "$dir/build.log" 2>&1 \
     || { echo "$name: does not build"; exit 1; }
   if timeout 600 "$dir/obj/Vtb_net" +ppm=100 > "$dir/run.log" 2>&1 && grep -q "tb_net: PASS" "$dir/run.log"; then

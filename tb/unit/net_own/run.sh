@@ -17,22 +17,16 @@ done
 iverilog -g2012 -o $out/sim/rtl.vvp -s net_top -s registers -s rgmii_host \
   -f $here/net_files.f sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYF.v sim/models/rgmii_host.sv
 
-# Debug bench
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -O2 \
-  --top-module tb_net -Mdir $out/sim/obj -f $here/net_files.f $here/ecp5_prims.sv \
-  sim/models/rgmii_host.sv $here/tb_net.sv > $out/sim/build.log
-for ppm in 0 100 -100; do
-  timeout 600 $out/sim/obj/Vtb_net +ppm=$ppm > $out/sim/run_ppm$ppm.log
-  grep -q "tb_net: PASS" $out/sim/run_ppm$ppm.log || { echo "bench failed at $ppm ppm"; exit 1; }
-done
-
-# Same bench on the project's I/O cell models, which delay, with an edge-aligned host
+# Debug bench on the project's I/O cell models, whose DELAYF delays, with an
+# edge-aligned host, at three clock errors
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -O2 \
   --top-module tb_net -GHOST_SKEW_PS=0 -Mdir $out/sim/obj_cells -f $here/net_files.f \
   sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYF.v \
   sim/models/rgmii_host.sv $here/tb_net.sv > $out/sim/build_cells.log
-timeout 600 $out/sim/obj_cells/Vtb_net +ppm=100 > $out/sim/run_cells.log
-grep -q "tb_net: PASS" $out/sim/run_cells.log || { echo "bench failed on the cell models"; exit 1; }
+for ppm in 0 100 -100; do
+  timeout 600 $out/sim/obj_cells/Vtb_net +ppm=$ppm > $out/sim/run_ppm$ppm.log
+  grep -q "tb_net: PASS" $out/sim/run_ppm$ppm.log || { echo "bench failed at $ppm ppm"; exit 1; }
+done
 
 # Synthesis of the stack with the register block, without pads
 sources=$(sed 's#^#'"$PWD"'/#' $here/net_files.f | tr '\n' ' ')

@@ -275,7 +275,7 @@ module tb_net #(
     check_read(ADDR_SCRATCH, 32'h1234_5678, 8'd0);
     check_read(ADDR_LATENCY, 32'd100, 8'd0);
     check_write(ADDR_LATENCY, 32'd500, 8'd0);
-    check_read(ADDR_LATENCY, 32'd120, 8'd0);
+    check_read(ADDR_LATENCY, 32'(daq_pkg::MAX_LATENCY), 8'd0);
     check_write(ADDR_ID, 32'd1, 8'd3);
     check_read(16'h0FC, 32'd0, 8'd2);
     check_write(16'h0FC, 32'd7, 8'd2);

@@ -9,14 +9,14 @@ credits, register replies overtaking a stream of datagrams, and lone resets of t
 and core80 in mid-traffic. Every event datagram is compared word by word with what its
 stand-in extractor sent, with the sequence number in word 3.
 
-With its own zero-delay cell models the bench launches the host data 2 ns after RXC, which
-stands for the input delay. `run.sh` also runs it on the project's cell models in `sim/ecp5`,
-whose `DELAYF` delays, with an edge-aligned host. Both put the first nibble on the falling
-edge. The other pairing is not simulated.
+The bench runs on the project's cell models in `sim/ecp5`, whose `DELAYF` delays, with an
+edge-aligned host, and puts the first nibble on the falling edge. The zero-delay cell models
+in `ecp5_prims.sv` are only for lint, because TXC leaves through an output delay that they do
+not model. The other nibble order is not simulated.
 
 | Script | What it does |
 |---|---|
-| `run.sh` | lint, Icarus compile, bench at 0, +100 and -100 ppm and on the project's cell models, synthesis, out-of-context timing |
+| `run.sh` | lint, Icarus compile, bench at 0, +100 and -100 ppm, synthesis, out-of-context timing |
 | `plant_faults.sh` | builds the bench on copies of `rtl/net` with one planted fault each and fails unless the bench catches every one |
 
 Results go to `build/net/`. The bench takes about a second of CPU time per run.
