@@ -102,8 +102,7 @@ module link_phy #(
   logic        locked, code_valid, rd;
   logic        odd, odd_next;
   logic [11:0] history_odd;
-  logic [9:0]  code_group;
-  logic        code_load;
+  logic [9:0]  code;
 
   assign odd_next = locked ? odd : !comma_start[0];
 
@@ -111,12 +110,6 @@ module link_phy #(
     odd         <= odd_next;
     history_odd <= odd_next ? history_next[12:1] : history_next[11:0];
   end
-
-  always_comb begin
-    for (int k = 0; k < 10; k++) code_group[k] = cycle[2] ? history_odd[11 - k] : history_odd[9 - k];
-  end
-
-  assign code_load = !word_rst && !hunting && locked && (cycle[2] || cycle[4]);
 
   always_ff @(posedge word_clk) begin
     code_valid <= 1'b0;
@@ -133,18 +126,19 @@ module link_phy #(
       end
     end else begin
       cycle <= {cycle[3:0], cycle[4]};
-      if (cycle[2] || cycle[4]) code_valid <= 1'b1;
+      if (cycle[2] || cycle[4]) begin
+        for (int k = 0; k < 10; k++) code[k] <= cycle[2] ? history_odd[11 - k] : history_odd[9 - k];
+        code_valid <= 1'b1;
+      end
     end
   end
 
-  // Decoder, a table in one block RAM. The code group addresses it as it leaves
-  // the gearbox, and the table's read register stands where the code register
-  // was, so every symbol comes out in the same cycle as with a decoder in logic.
+  // Decoder
   logic [7:0] dec_byte;
   logic       dec_k, dec_code_error, dec_disp_error, dec_rd;
 
-  dec8b10b_table u_dec (
-    .clk(word_clk), .load(code_load), .code(code_group), .rd_in(rd), .data(dec_byte), .is_k(dec_k),
+  dec8b10b u_dec (
+    .code(code), .rd_in(rd), .data(dec_byte), .is_k(dec_k),
     .code_error(dec_code_error), .disparity_error(dec_disp_error), .rd_out(dec_rd)
   );
 

@@ -3,7 +3,7 @@ UNITS += common
 
 COMMON_TB      := $(ROOT)/tb/unit/common
 COMMON_OUT     := $(BUILD)/common
-COMMON_BENCHES := tb_codec tb_async_fifo tb_sync_fifo tb_cdc_bus tb_secded tb_dec8b10b_table
+COMMON_BENCHES := tb_codec tb_async_fifo tb_sync_fifo tb_cdc_bus tb_secded
 
 # Every bench runs as written and then with +break, which turns one expectation
 # wrong on purpose and must make it fail. All benches run before the verdict.

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 OUT=${OUT:-build/prim_own}
 mkdir -p "$OUT"
 
-COMMON="rtl/common/daq_pkg.sv rtl/common/line_code_pkg.sv $(ls rtl/common/*.sv | grep -v '_pkg\.sv$' | tr '\n' ' ')"
+COMMON="rtl/common/daq_pkg.sv $(ls rtl/common/*.sv | grep -v daq_pkg | tr '\n' ' ')"
 PRIM="rtl/prim/summary_collector.sv rtl/prim/completion_tracker.sv rtl/prim/primitive_builder.sv
       rtl/prim/primitive_frame.sv rtl/prim/primitive_tx.sv"
 CLOCK="rtl/clock/board_time.sv rtl/clock/time_bridge.sv"
