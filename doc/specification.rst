@@ -870,10 +870,6 @@ port.
      - 1536 x 32, four
      - 12
      - 12
-   * - 8b/10b decode tables
-     - 1024 x 14, one per link
-     - 25
-     - 27
    * - SRAM controller FIFOs
      - estimate
      - 4
@@ -896,17 +892,15 @@ port.
      - 4
    * - total
      -
-     - 226
-     - 232
+     - 201
+     - 205
 
 The customer's unit table gives 148 blocks. The subtree FIFOs, the request
-queue, the slot information table, the table ECC and the decode tables of the
-lanes and the request link were added since, so the estimates exceed the
-device. The built design uses far fewer than estimated, because the primitive
-path, the network stack, the merger and the monitors hold no large memory.
-Synthesis of the whole design maps 179 blocks at 24 lanes, and two more lanes
-add four burst-buffer blocks and two tables, 185 of 208. Should blocks run
-short, two lanes of a side can share one table through its second port.
+queue, the slot information table and the table ECC were added since, so the
+estimates leave seven blocks free at 24 lanes and three at 26. The built
+design uses fewer than estimated: synthesis of the whole design maps 154 blocks
+at 24 lanes, because the primitive path and the network stack hold no large
+memory.
 
 The logic estimate is the customer's, about 49,400 LUTs (59 % of 83,640) with
 24 lanes and 50,700 with 26. The design is neither padded nor cut to match it.
@@ -1280,15 +1274,11 @@ are rebuilt from the sums. ``make carry`` proves the map equal to Yosys's
 ``$alu`` on the CCU2C model, and ``make pack`` fails if the packer still adds
 a carry cell. At 24 lanes this saves about 3,600 logic cells.
 
-Each link decodes its 8b/10b symbols with a table in one block RAM, addressed
-by the code group as it leaves the gearbox. A table word holds the byte, the K
-flag and the code error, which do not depend on the running disparity, and
-the disparity error and outgoing disparity for both incoming disparities. The
-table's read register takes the place of the code register, so symbols leave
-in the same cycle as from a decoder in logic, and the table is built at
-elaboration from the same decoding rules as ``dec8b10b``. A lane keeps its
-nine counters in two LUT RAMs written together, one read back by the counter
-sequencer and one read by the register port.
+A lane keeps its nine counters in two LUT RAMs written together, one read
+back by the counter sequencer and one read by the register port. The 8b/10b
+decoder stays in logic. A decode table in one block RAM per link saved about
+3,200 logic cells, but pulled each link's logic towards the block RAM rows,
+which lengthened the placed wire by a fifth and cost word80 time.
 
 Wide data never crosses a die edge in one cycle. Every lane registers its own
 copy of board time, its valid flag and the side settings it uses, and its
