@@ -266,6 +266,18 @@ module provins_top
       stat_value_held <= stat_value;
     end
 
+    // The status bits reach their synchronizers through copies, so the lane's own
+    // dead flag is not pulled away from the closing logic that reads it
+    logic aligned, dead, aligned_held, dead_held;
+
+    (* keep *) always_ff @(posedge word80_side[SIDE]) begin
+      aligned_held <= aligned;
+      dead_held    <= dead;
+    end
+
+    assign lane_aligned[lane] = aligned_held;
+    assign lane_dead[lane]    = dead_held;
+
     // Board time and the settings reach the lane one cycle later than the side's
     // bridge has them. The free-running tick is not delayed, so the tick stamps of
     // words and summaries, and with them the primitive latency, do not move.
@@ -300,7 +312,7 @@ module provins_top
       .sync_valid(lane_sync_valid[lane]), .sync_ready(lane_sync_ready[lane]),
       .sync_marker(lane_sync_marker[lane]), .sync_tick(lane_sync_tick[lane]),
       .stat_index(stat_index), .stat_value(stat_value),
-      .aligned(lane_aligned[lane]), .dead(lane_dead[lane]), .synced(lane_synced[lane]));
+      .aligned(aligned), .dead(dead), .synced(lane_synced[lane]));
 
     async_fifo #(.WIDTH(36), .DEPTH(BURST_DEPTH)) u_burst (
       .wr_clk(word80_side[SIDE]), .wr_rst(SIDE == 1 ? bb_wr_rst_left : bb_wr_rst_right),
