@@ -387,6 +387,21 @@ module provins_top
     .closed_slot(merge_closed_slot), .leaf_drops(leaf_drops), .subtree_max_level(subtree_max_level),
     .drained(lane_drained));
 
+  // Merger to page writer
+  // A short FIFO registers the writer's ready, which otherwise runs from the page
+  // table through the writer into the merger's pop logic in one core80 cycle.
+  logic       writer_valid, writer_ready, writer_is_end, merge_full;
+  tick_t      writer_ticks;
+  sram_word_t writer_word;
+
+  assign merge_ready = !merge_full;
+
+  sync_fifo #(.WIDTH(1 + $bits(tick_t) + $bits(sram_word_t)), .DEPTH(4)) u_merge_fifo (
+    .clk(core80), .rst(rst_core80),
+    .wr_en(merge_valid), .wr_data({merge_is_end, merge_ticks, merge_word}), .full(merge_full),
+    .rd_valid(writer_valid), .rd_data({writer_is_end, writer_ticks, writer_word}), .rd_ready(writer_ready),
+    .level());
+
   // Page writer
   logic        alloc_req, alloc_grant;
   logic [12:0] alloc_page;
@@ -402,8 +417,8 @@ module provins_top
 
   page_writer u_writer (
     .clk(core80), .rst(rst_core80),
-    .in_valid(merge_valid), .in_ready(merge_ready), .in_is_end(merge_is_end),
-    .in_ticks(merge_ticks), .in_word(merge_word),
+    .in_valid(writer_valid), .in_ready(writer_ready), .in_is_end(writer_is_end),
+    .in_ticks(writer_ticks), .in_word(writer_word),
     .alloc_req(alloc_req), .alloc_grant(alloc_grant), .alloc_page(alloc_page),
     .slot_wr_valid(slot_wr_valid), .slot_wr_ready(slot_wr_ready), .slot_wr_slot(slot_wr_slot),
     .slot_wr_addr(slot_wr_addr),
