@@ -430,3 +430,83 @@ def test_smoke_store_matches_the_generated_hits():
         expected = [formats.event_word(lane, channel, tot, (ticks - request.start) % (1 << 32), fine)
                     for ticks, lane, channel, tot, fine in sorted(inside, key=lambda item: (item[0], item[1]))]
         assert answer.hits == expected
+
+
+# Register map and register effects
+
+def test_operation_status_follows_the_map():
+    from refmodel.model import operation_status
+    assert operation_status("reg_read", 0x000, 24) == 0
+    assert operation_status("reg_write", 0x000, 24) == 3
+    assert operation_status("reg_write", 0x280, 24) == 3
+    assert operation_status("reg_write", 0x150, 24) == 0
+    assert operation_status("reg_read", 0x13C, 24) == 2
+    assert operation_status("reg_read", 0x029, 24) == 2
+    assert operation_status("reg_read", 0x284, 24) == 2
+    assert operation_status("reg_read", 0x400 + 0x40 * 23 + 4 * 15, 24) == 0
+    assert operation_status("reg_write", 0x400, 24) == 3
+    assert operation_status("reg_read", 0x400 + 4 * 9, 24) == 2
+    assert operation_status("reg_read", 0x400 + 0x40 * 24, 24) == 2
+    assert operation_status("reg_read", 0x400 + 0x40 * 24, 26) == 0
+
+
+def test_settings_clip_and_read_back_in_request_order():
+    host = [HostOp(10_000, "reg_write", 0x110, 0x10032), HostOp(11_000, "reg_write", 0x114, 2_000_000),
+            HostOp(12_000, "reg_write", 0x000, 5), HostOp(13_000, "reg_write", 0x110, 10)]
+    registers = Registers(24, host, Settings())
+    assert registers.read_back(0x110, 11_000) == 116
+    assert registers.read_back(0x110, 10_000) == 100
+    assert registers.read_back(0x110, 14_000) == 40
+    assert registers.read_back(0x114, 12_000) == 1_600_000
+    assert registers.value(0x110, 12_000) == 100
+    assert registers.value(0x110, 13_500) == 116
+    assert not any(address == 0x000 for _, address, _ in registers.changes)
+    assert registers.read_back(0x134, 0) == 0x0003BFFE
+
+
+def test_refused_and_unmapped_operations_are_predicted():
+    case = small_case([])
+    for time_ns, kind, address in ((80_000, "reg_write", 0x008), (81_000, "reg_read", 0x030),
+                                   (82_000, "reg_read", 0x400 + 4 * 9), (83_000, "reg_read", 0x004)):
+        case.host(time_ns, kind, address, 7)
+    replies = predict(case.stimulus)[0].host_replies
+    assert [read.status for _, read in replies] == [3, 2, 2, 0]
+    assert replies[1][1].low == replies[1][1].high == 0
+    assert replies[3][1].mask == 0xFF and replies[3][1].low == 2
+
+
+def test_clear_counters_restarts_every_count():
+    probe = small_case([])
+    base = probe.board(100_000)
+    hits = [(0, base + 100 * step, 1) for step in range(20)]
+    case = small_case(hits)
+    case.host(90_000, "reg_read", 0x404)
+    case.host(125_000, "reg_write", 0x00C, 3)
+    case.host(140_000, "reg_read", 0x400)
+    case.host(141_000, "reg_read", 0x404)
+    case.host(142_000, "reg_read", 0x25C)
+    prediction = predict(case.stimulus)[0]
+    reads = {op.time_ns: read for op, read in prediction.host_replies}
+    kept = [hit.arrival_ns for hit in prediction.hits if hit.lane == 0]
+    after = sum(1 for when in kept if 128_000 < when <= 140_000)
+    assert 0 < after < len(kept)
+    assert reads[140_000].low == after and reads[140_000].high >= after
+    assert reads[90_000].delta and not reads[141_000].delta
+    assert reads[142_000].low == reads[142_000].high == 3
+
+
+def test_lane_enable_written_unchanged_after_loading_is_accepted():
+    case = small_case([])
+    case.host(120_000, "reg_write", 0x100, 3)
+    predict(case.stimulus)
+    case.host(130_000, "reg_write", 0x100, 1)
+    with pytest.raises(Unsupported):
+        predict(case.stimulus)
+
+
+@pytest.mark.parametrize("address, value", [(0x02C, 0x08), (0x150, 0x09), (0x148, 0xC0A80102)])
+def test_writes_with_unmodelled_effects_are_refused(address, value):
+    case = small_case([])
+    case.host(120_000, "reg_write", address, value)
+    with pytest.raises(Unsupported):
+        predict(case.stimulus)

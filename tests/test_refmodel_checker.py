@@ -191,3 +191,53 @@ def test_committed_case_is_current_and_checks(name, tmp_path):
     write_capture(stimulus, predict(stimulus)[0], tmp_path / "run", Settings())
     status, text = check(name, tmp_path / "run")
     assert status == 0, text
+
+
+@pytest.fixture(scope="module")
+def register_capture(tmp_path_factory):
+    stimulus = load_stimulus(CASES / "register_access.stim")
+    folder = tmp_path_factory.mktemp("register_ideal")
+    write_capture(stimulus, predict(stimulus)[0], folder, Settings())
+    return folder
+
+
+def spoil_reply(folder, tmp_path, address, change):
+    run = tmp_path / "run"
+    shutil.copytree(folder, run)
+
+    def edit(lines):
+        for number, text in enumerate(lines):
+            fields = text.split()
+            if int(fields[3], 16) & 0xFFFF == address:
+                lines[number] = " ".join(change(fields))
+                return
+        raise AssertionError(f"no reply for 0x{address:03x}")
+    rewrite(run / "registers.txt", edit)
+    return check("register_access", run)
+
+
+def test_register_reply_status_is_checked(register_capture, tmp_path):
+    assert check("register_access", register_capture)[0] == 0
+
+    def accept_refused_write(fields):
+        fields[2] = "00000000"
+        fields[3] = f"{int(fields[3], 16) & 0xFF00FFFF:08x}"
+        return fields
+    status, text = spoil_reply(register_capture, tmp_path, 0x200, accept_refused_write)
+    assert status == 1 and "expected 3" in text
+
+
+def test_clipped_setting_read_unclipped_fails(register_capture, tmp_path):
+    def unclipped(fields):
+        if fields[4] == f"{116:08x}":
+            fields[4] = f"{200:08x}"
+        return fields
+    run = tmp_path / "run"
+    shutil.copytree(register_capture, run)
+    lines = (run / "registers.txt").read_text().splitlines()
+    index = next(number for number, text in enumerate(lines)
+                 if text.split()[3] == f"{(1 << 24) | 0x110:08x}" and text.split()[4] == f"{116:08x}")
+    lines[index] = " ".join(unclipped(lines[index].split()))
+    (run / "registers.txt").write_text("\n".join(lines) + "\n")
+    status, text = check("register_access", run)
+    assert status == 1 and "read 0x110" in text

@@ -346,8 +346,9 @@ def check_registers(report, variants, stimulus, replies):
             report.fail("register", f"{name}: no reply (next reply is op {opcode} at 0x{address:03x})")
             continue
         cursor += 1
-        if words[1] != 0 or status != 0:
-            report.fail("register", f"{name}: status {words[1]}, operation status {status}")
+        want_status = variants[0].host_replies[index][1].status
+        if words[1] != want_status or status != want_status:
+            report.fail("register", f"{name}: status {words[1]}, operation status {status}, expected {want_status}")
             continue
         value = words[3]
         if op.kind == "reg_write":
@@ -361,6 +362,7 @@ def check_registers(report, variants, stimulus, replies):
             continue
         low = min(read.low for read in reads)
         high = max(read.high for read in reads)
+        value &= reads[0].mask
         if reads[0].delta:
             base = previous.get(op.address)
             previous[op.address] = (value, low, high)

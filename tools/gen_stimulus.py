@@ -9,7 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from refmodel import Settings, predict                       # noqa: E402
+from refmodel import Settings, formats, predict              # noqa: E402
 from refmodel.line import SYMBOL_NS, decode, encode, comma_offsets  # noqa: E402
 from refmodel.stimulus import Flip, HostOp, Request, Stimulus, Word  # noqa: E402
 
@@ -552,6 +552,125 @@ def dead_lane(seed):
     return case
 
 
+def quiet_moment(case, prediction, earliest_ns, before_ns=800, after_ns=4_200):
+    """A send time at which no slot completes from before_ns ahead of it to after_ns after it."""
+    completions = [frame.complete_ns for frame in prediction.frames.values()]
+    time_ns = max(int(earliest_ns), case.host_cursor)
+    while any(time_ns - before_ns <= done <= time_ns + after_ns for done in completions):
+        time_ns += 100
+    return time_ns
+
+
+def write_and_read(case, time_ns, address, *values):
+    for value in values:
+        case.host(time_ns, "reg_write", address, value)
+        case.host(time_ns, "reg_read", address)
+
+
+def fill(case, waiting, until_ns):
+    """Send waiting operations in order while each one still fits before until_ns."""
+    while waiting and case.host_cursor + 1000 <= until_ns:
+        kind, address, value = waiting.pop(0)
+        case.host(case.host_cursor, kind, address, value)
+
+
+def register_access(seed):
+    case = Case("register_access", seed)
+    case.set_skews(400)
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, TRAFFIC_START, 200_000, 0.15)
+    case.emit()
+    prediction = model_of(case)
+    region_maps = (0x12C, 0x130, 0x134)
+
+    # Identity and plain settings, before board time is loaded
+    for address in (0x000, 0x004, 0x008, 0x00C, 0x010, 0x018, 0x028, 0x02C, 0x248):
+        case.host(20_000, "reg_read", address)
+    write_and_read(case, 20_000, 0x028, 0x5CA7C0DE, 0xFFFFFFFF, 0)
+    write_and_read(case, 20_000, 0x02C, 0)
+    write_and_read(case, 20_000, 0x150, 0x6, 0)
+
+    # Lanes 12 to 23 are disabled and enabled again before any lane aligns
+    write_and_read(case, 20_000, 0x100, 0x000FFF, (1 << case.lanes) - 1)
+
+    # The testbench host addresses the board at its defaults, so those are written back unchanged
+    for address, value in ((0x140, 0x0200), (0x144, 0x10), (0x148, 0xC0A8010A), (0x14C, (5000 << 16) | 5001)):
+        write_and_read(case, 20_000, address, value)
+
+    # Refused and unmapped operations
+    case.host(20_000, "reg_write", 0x000, 0x12345678)
+    case.host(20_000, "reg_read", 0x000)
+    case.host(20_000, "reg_write", 0x200, 1)
+    case.host(20_000, "reg_write", 0x400, 1)
+    for address in (0x030, 0x029, 0x13C, 0x284, 0x424, 0x400 + 0x40 * case.lanes, 0x1000):
+        case.host(20_000, "reg_read", address)
+    case.host(20_000, "reg_write", 0x030, 7)
+
+    # Store, refusal and busy settings that this short run never reaches
+    write_and_read(case, 20_000, 0x114, 2_000_000, 1_000_000, 0xFFFFFFFF, 1_600_000)
+    write_and_read(case, 20_000, 0x118, 900_000, 1_800_000)
+    write_and_read(case, 20_000, 0x138, 400_000, 800_000)
+    write_and_read(case, 20_000, 0x11C, 1000, 512)
+    write_and_read(case, 20_000, 0x120, 600, 256)
+    write_and_read(case, 20_000, 0x124, 300, 128)
+    write_and_read(case, 20_000, 0x128, 2000, 1024)
+    case.credit(case.host_cursor, 200)
+
+    # Lane checks widened while hits flow and put back before the first request, then the
+    # status words and the counters ahead of the clear, all sent between the timed writes
+    waiting = []
+    for address, wide, normal in ((0x104, 120, 80), (0x108, 1000, 880), (0x10C, 6000, 4000)):
+        waiting += [("reg_write", address, wide), ("reg_read", address, 0)]
+        waiting += [("reg_write", address, normal), ("reg_read", address, 0)]
+    tolerance_ops = len(waiting)
+    for address in (0x010, 0x014, 0x018, 0x01C, 0x020, 0x024, 0x00C, 0x100):
+        waiting.append(("reg_read", address, 0))
+    counters = (0x228, 0x22C, 0x23C, 0x240, 0x218, 0x248, 0x260, 0x25C, 0x400, 0x404, 0x400 + 0x40 * 13)
+    waiting += [("reg_read", address, 0) for address in counters]
+    before_clear = len(waiting) - tolerance_ops
+
+    # Latency and region map, each written where no slot completes around the change
+    case.host_cursor = max(case.host_cursor, TRAFFIC_START)
+    timed = [(0x110, value) for value in (60, 200, 10, 0x10032, 100)]
+    for index, address in enumerate(region_maps):
+        first, last = formats.REGION_MAP_LANES[index]
+        changed = formats.default_region_word(index, 26)
+        for lane in range(first, min(last, case.lanes)):
+            shift = 3 * (lane - first)
+            changed = (changed & ~(7 << shift)) | ((7 - formats.default_region(lane)) << shift)
+        timed.append((address, changed))
+    timed += [(address, formats.default_region_word(index, 26)) for index, address in enumerate(region_maps)]
+    restored_ns = None
+    for address, value in timed:
+        moment = quiet_moment(case, prediction, case.host_cursor)
+        fill(case, waiting, moment)
+        if restored_ns is None and len(waiting) <= before_clear:
+            restored_ns = case.host_cursor
+        write_and_read(case, moment, address, value)
+    fill(case, waiting, math.inf)
+    if restored_ns is None:
+        raise SystemExit("register_access: the lane checks are not restored before the counters are read")
+
+    # Counters cleared in mid-traffic
+    first_request = restored_ns + 5_000
+    write_and_read(case, case.host_cursor, 0x00C, 3)
+    for address in counters:
+        case.host(case.host_cursor, "reg_read", address)
+    if case.host_cursor > 195_000:
+        raise SystemExit(f"register_access: the clear is read back at {case.host_cursor} ns, after the traffic")
+    scatter_requests(case, prediction, 10, 6000, first_request, 185_000)
+
+    # Every counter and status register once the traffic has stopped
+    for address in range(0x200, 0x284, 4):
+        case.host(max(case.host_cursor, 205_000), "reg_read", address)
+    for counter in (0, 1, 2, 3, 4, 5, 6, 7, 8, 15):
+        case.host(case.host_cursor, "reg_read", 0x400 + 4 * counter)
+    for counter in (0, 15):
+        case.host(case.host_cursor, "reg_read", 0x400 + 0x40 * (case.lanes - 1) + 4 * counter)
+    case.notes.append("every register read, every setting written and read back, counters cleared in mid-traffic")
+    return case
+
+
 SCENARIOS = {
     "smoke": smoke,
     "sustained": sustained,
@@ -568,6 +687,7 @@ SCENARIOS = {
     "finding_9_request_peak_full": lambda seed: finding_9_request_peak(seed, full_length=True),
     "late_lane": late_lane,
     "dead_lane": dead_lane,
+    "register_access": register_access,
 }
 FULL_LENGTH = {"finding_2_wrap_full", "finding_3_full_window_full", "finding_9_request_peak_full"}
 

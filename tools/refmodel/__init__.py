@@ -45,9 +45,21 @@ time reaches the limit. A frame must start no earlier than that reference
 plus the LATENCY register, and less than ``Settings.latency_band_ns`` (a
 symbol and a tick, 56.25 ns) after it, which is the specification's band.
 
+Register replies carry the status of the register map: 3 for a write to a
+read-only register, 2 for an unmapped or unaligned address, with 0 as the data
+of a failed read. A read of a setting returns every write sent before it. A
+clear of the counters (``CONTROL`` bit 1) takes effect somewhere between its
+send time and ``host_delay_ns`` later, and a difference counter read after a
+clear is compared as an absolute count. Performance figures that the
+interface does not fix (``WORDS_READ``, ``SRAM_BUSY_CYCLES``, ``SRAM_CYCLES``,
+``BURST_MAX_LEVEL``, ``SUBTREE_MAX_LEVEL``) are checked against bounds only,
+and so are the levels that depend on pipeline timing (``FREE_PAGES``,
+``CLOSED_SLOT``, ``READABLE_SLOT``, ``WORDS_WRITTEN``).
+
 Clock loss (``sys_clock`` records), line errors on the request link, a
-cleared request-accept bit, LANE_ENABLE changes after loading and line flips
-that upset framing or the running disparity are not modelled. A case that
+cleared request-accept bit, a new LANE_ENABLE value after loading, domain
+resets, armed ECC error injection, new network addresses and line flips that
+upset framing or the running disparity are not modelled. A case that
 uses them raises ``Unsupported``, so its check fails rather than passing
 unchecked.
 """

@@ -18,7 +18,8 @@ REGION_MAP_LANES = ((0, 10), (10, 20), (20, 26))
 
 
 def default_region(lane):
-    return min(lane // 3, 7)
+    # The growth lanes join regions 3 and 7
+    return {24: 3, 25: 7}.get(lane, lane // 3)
 
 
 def default_region_word(index, lanes):

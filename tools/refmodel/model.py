@@ -18,6 +18,7 @@ REG_BOARD_TIME = 0x014
 REG_LANES_ALIGNED = 0x020
 REG_LANES_DEAD = 0x024
 REG_SCRATCH = 0x028
+REG_DOMAIN_RESET = 0x02C
 REG_LANE_ENABLE = 0x100
 REG_TOLERANCE = 0x104
 REG_CAP = 0x108
@@ -27,6 +28,8 @@ REG_RETENTION = 0x114
 REG_EXPIRY = 0x118
 REG_BUSY_QUEUE_LEVEL = 0x128
 REG_REGION_MAP = (0x12C, 0x130, 0x134)
+NETWORK_REGISTERS = (0x140, 0x144, 0x148, 0x14C)
+REG_ECC_INJECT = 0x150
 REG_QUEUE_LEVEL = 0x210
 REG_CREDITS = 0x214
 REG_REQUESTS_RECEIVED = 0x228
@@ -41,9 +44,17 @@ REG_PRIMITIVES_SENT = 0x260
 REG_LANE_BASE = 0x400
 
 LANE_HITS = 0
+LANE_MARKERS = 1
 LANE_CODE_ERR = 2
+LANE_DISP_ERR = 3
 LANE_TIME_ERR = 4
 LANE_LATE_DROP = 5
+LANE_OVERFLOW = 6
+LANE_ALIGN_LOSS = 7
+LANE_FRAME_ERR = 8
+LANE_STATE = 15
+# Counters that the link-up and the preamble can move, compared as differences until a clear
+PREAMBLE_COUNTERS = (LANE_MARKERS, LANE_CODE_ERR, LANE_DISP_ERR, LANE_TIME_ERR, LANE_ALIGN_LOSS, LANE_FRAME_ERR)
 
 RW_DEFAULTS = {
     REG_CONTROL: 1,
@@ -63,8 +74,30 @@ RW_DEFAULTS = {
     0x144: 0x00000010,
     0x148: 0xC0A8010A,
     0x14C: (5000 << 16) | 5001,
-    0x150: 0,
+    REG_ECC_INJECT: 0,
+    REG_DOMAIN_RESET: 0,
 }
+READ_ONLY = {
+    0x000: "ID", 0x004: "VERSION", 0x008: "BUILD", 0x010: "STATUS", 0x014: "BOARD_TIME", 0x018: "EPOCH",
+    0x01C: "CLOCK_LOSSES", 0x020: "LANES_ALIGNED", 0x024: "LANES_DEAD",
+}
+for _number, _name in enumerate((
+        "FREE_PAGES", "RECLAIM_SLOT", "CLOSED_SLOT", "READABLE_SLOT", "QUEUE_LEVEL", "CREDITS",
+        "WORDS_WRITTEN", "WORDS_READ", "SRAM_BUSY_CYCLES", "SRAM_CYCLES", "REQUESTS_RECEIVED",
+        "REQUESTS_ADMITTED", "REQUESTS_EXPIRED", "REQUESTS_INVALID", "REQUESTS_DROPPED", "EVENTS_SENT",
+        "DATAGRAMS_SENT", "EARLY_FREES", "WRITER_STALLS", "ECC_CORRECTED", "ECC_UNCORRECTABLE", "LEAF_DROPS",
+        "RX_BAD_FRAMES", "REGISTER_REQUESTS", "PRIMITIVES_SENT", "RETENTION_NOW", "REQUEST_LINK_ERRORS",
+        "BURST_MAX_LEVEL", "SUBTREE_MAX_LEVEL", "TX_LOST_DATAGRAMS", "EARLY_EXPIRIES", "SUMMARIES_DROPPED",
+        "PRIMITIVES_DELAYED")):
+    READ_ONLY[0x200 + 4 * _number] = _name
+ADDRESS_OF = {name: address for address, name in READ_ONLY.items()}
+LANE_COUNTERS = (0, 1, 2, 3, 4, 5, 6, 7, 8, 15)
+
+# Operation status in a register reply
+STATUS_DONE = 0
+STATUS_NO_SUCH = 2
+STATUS_READ_ONLY = 3
+
 RESYNC_WINDOW_TICKS = 1000
 MAX_WINDOW = 256
 EXTRACTORS = 4
@@ -74,6 +107,22 @@ POOL_LOW_MARK = 512
 
 class Unsupported(Exception):
     """The case uses behaviour that the model does not predict."""
+
+
+def operation_status(kind, address, lanes):
+    """Status of one register operation: done, no such register, or read only."""
+    if address % 4:
+        return STATUS_NO_SUCH
+    lane_offset = address - REG_LANE_BASE
+    if 0 <= lane_offset < 0x40 * lanes:
+        if lane_offset % 0x40 // 4 not in LANE_COUNTERS:
+            return STATUS_NO_SUCH
+        return STATUS_READ_ONLY if kind == "reg_write" else STATUS_DONE
+    if address in READ_ONLY:
+        return STATUS_READ_ONLY if kind == "reg_write" else STATUS_DONE
+    if address in RW_DEFAULTS or address == REG_LANE_ENABLE or address in REG_REGION_MAP:
+        return STATUS_DONE
+    return STATUS_NO_SUCH
 
 
 @dataclass
@@ -88,6 +137,9 @@ class Settings:
     answer_slack_ns: float = 30_000.0   # extractor and builder time allowed on top of the uplink
     settle_ns: float = 2_000.0          # time for a counter or level to reach a register read
     busy_hold_ns: float = 3_000.0       # a level must hold this long before busy is judged
+    board_id: int = 1                   # strap pins as the testbench drives them
+    close_margin_ns: float = 3_000.0    # lane closure to the merger closing the slot and retiring its writes
+    reads_in_flight: int = 16           # SRAM reads an extractor may have issued when it finds the window's end
 
 
 def signed32(value):
@@ -163,6 +215,8 @@ class RegisterRead:
     delta: bool = False     # compare the change since the previous read of this address
     modular: bool = False   # a 32-bit time, compared across the wrap
     note: str = ""
+    status: int = STATUS_DONE
+    mask: int = 0xFFFFFFFF  # bits that the prediction covers
 
 
 @dataclass
@@ -309,31 +363,47 @@ class Timebase:
 # Settings over time
 
 class Registers:
+    """Settings in force over time. A write takes effect in the data path up to
+    host_delay_ns after it is sent, and is seen by every later register operation."""
+
     def __init__(self, lanes, host, settings):
         self.lanes = lanes
         self.changes = []
+        self.writes = []
         for op in host:
-            if op.kind == "reg_write":
+            if op.kind == "reg_write" and operation_status(op.kind, op.address, lanes) == STATUS_DONE:
                 self.changes.append((op.time_ns + settings.host_delay_ns, op.address, op.value))
+                self.writes.append((op.time_ns, op.address, op.value))
         self.changes.sort(key=lambda item: item[0])
+        self.writes.sort(key=lambda item: item[0])
 
-    def value(self, address, time_ns=math.inf):
+    def _in_force(self, address, changes, time_ns):
         if address == REG_LANE_ENABLE:
             result = (1 << self.lanes) - 1
         elif address in REG_REGION_MAP:
-            result = formats.default_region_word(REG_REGION_MAP.index(address), self.lanes)
+            # The reset value holds the growth lanes too, whatever the build
+            result = formats.default_region_word(REG_REGION_MAP.index(address), 26)
         else:
             result = RW_DEFAULTS.get(address, 0)
-        for when, changed, value in self.changes:
+        for when, changed, value in changes:
             if when <= time_ns and changed == address:
                 result = value
         if address == REG_LATENCY:
-            result = max(min(result & 0xFFFF, 116), 40)
+            result = max(min(result, 116), 40)
         if address == REG_RETENTION:
             result = min(result, 1_600_000)
         if address == REG_CONTROL:
             result &= ~2
+        if address == REG_DOMAIN_RESET:
+            result = 0
         return result
+
+    def value(self, address, time_ns=math.inf):
+        return self._in_force(address, self.changes, time_ns)
+
+    def read_back(self, address, sent_ns):
+        """Value a read sent at sent_ns returns: every write sent before it has run."""
+        return self._in_force(address, self.writes, sent_ns - 1)
 
     def changed_after(self, address, time_ns):
         return any(changed == address and when > time_ns for when, changed, _ in self.changes)
@@ -361,6 +431,7 @@ class LaneState:
         self.kept = []
         self.time_errors = []
         self.late_drops = []
+        self.markers = []
         self.first_marker_ns = None
         self.sequence = 0
 
@@ -415,6 +486,7 @@ class LaneState:
             self.moved_board = self.timebase.board(arrival_ns)
         self.watermark = unwrapped
         if word.kind == "marker":
+            self.markers.append(arrival_ns)
             if self.dead and self.first_marker_ns is None:
                 self.first_marker_ns = arrival_ns
             self.dead = False
@@ -440,6 +512,13 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
             raise Unsupported("system clock loss is not modelled")
         if op.kind == "reg_write" and op.address == REG_CONTROL and not op.value & 1:
             raise Unsupported("refused requests (CONTROL bit 0 cleared) are not modelled")
+        if op.kind == "reg_write" and operation_status(op.kind, op.address, stimulus.lanes) == STATUS_DONE:
+            if op.address == REG_DOMAIN_RESET and op.value & 0x7F:
+                raise Unsupported("domain resets are not modelled")
+            if op.address == REG_ECC_INJECT and op.value & 8:
+                raise Unsupported("armed ECC error injection is not modelled")
+            if op.address in NETWORK_REGISTERS and op.value != RW_DEFAULTS[op.address]:
+                raise Unsupported("the testbench host addresses the board at its default MAC, IP and ports")
     first_slot = timebase.board(load_ns) // SLOT_TICKS + 1
     align_ns = stimulus.fe_start_ns + settings.align_ns
 
@@ -457,7 +536,8 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
         lanes[lane].advance(stimulus.end_ns)
 
     enabled_mask = registers.value(REG_LANE_ENABLE, load_ns)
-    if any(changed == REG_LANE_ENABLE and when > load_ns for when, changed, _ in registers.changes):
+    if any(changed == REG_LANE_ENABLE and when > load_ns and registers.value(REG_LANE_ENABLE, when) != enabled_mask
+           for when, changed, _ in registers.changes):
         raise Unsupported("LANE_ENABLE changes after board time is loaded")
     enabled = [lane for lane in range(stimulus.lanes) if enabled_mask >> lane & 1]
     if not enabled:
@@ -524,6 +604,9 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
         prediction.lane_events[(lane, LANE_TIME_ERR)] = lanes[lane].time_errors
         prediction.lane_events[(lane, LANE_LATE_DROP)] = lanes[lane].late_drops
         prediction.lane_events[(lane, LANE_CODE_ERR)] = [time + settings.lane_pipe_ns for time in code_errors[lane]]
+        prediction.lane_events[(lane, LANE_MARKERS)] = lanes[lane].markers
+        for counter in (LANE_DISP_ERR, LANE_OVERFLOW, LANE_ALIGN_LOSS, LANE_FRAME_ERR):
+            prediction.lane_events[(lane, counter)] = []
     prediction.host_replies = predict_registers(stimulus, settings, timebase, registers, prediction, enabled)
     return prediction
 
@@ -643,40 +726,111 @@ def schedule_answers(stimulus, settings, answers):
 def predict_registers(stimulus, settings, timebase, registers, prediction, enabled):
     replies = []
     answers = prediction.answers
-    clears = [when for when, address, value in registers.changes if address == REG_CONTROL and value & 2]
+    lanes = stimulus.lanes
+    register_ops = [op for op in stimulus.host if op.kind in ("reg_read", "reg_write")]
+    clears = [op.time_ns for op in register_ops if op.kind == "reg_write" and op.address == REG_CONTROL
+              and op.value & 2 and operation_status(op.kind, op.address, lanes) == STATUS_DONE]
+    margin = settings.close_margin_ns
+    completions = sorted((frame.complete_ns, slot) for slot, frame in prediction.frames.items())
+    store_slots = {}
+    for hit in prediction.hits:
+        store_slots.setdefault(hit.ticks // SLOT_TICKS, []).append(hit)
 
-    def counted(times, time_ns, late=0.0):
-        since = max([clear for clear in clears if clear <= time_ns] or [-math.inf])
-        return sum(1 for when in times if since < when <= time_ns + late)
+    def last_clear(sent_ns):
+        """Send time of the last clear before an operation, None if there is none."""
+        earlier = [when for when in clears if when < sent_ns]
+        return max(earlier) if earlier else None
 
-    for op in stimulus.host:
-        if op.kind not in ("reg_read", "reg_write"):
-            continue
+    def last_closed(time_ns):
+        slots = [slot for complete, slot in completions if complete <= time_ns]
+        return max(slots) if slots else prediction.first_slot - 1
+
+    def written_by(time_ns, surely):
+        """Hits written to the SRAM by a time: surely when their slot has closed, possibly once they arrive."""
+        if surely:
+            closed = last_closed(time_ns - margin)
+            return sum(len(hits) for slot, hits in store_slots.items() if slot <= closed)
+        return sum(1 for hit in prediction.hits if hit.arrival_ns <= time_ns)
+
+    for op in register_ops:
         address = op.address
         read = RegisterRead(op.time_ns, address)
+        read.status = operation_status(op.kind, address, lanes)
         early = op.time_ns
         late = op.time_ns + settings.host_delay_ns + settings.settle_ns
-        if op.kind == "reg_write":
+        clear = last_clear(op.time_ns)
+        clear_early = clear if clear is not None else -math.inf
+        clear_late = clear + settings.host_delay_ns if clear is not None else -math.inf
+        if op.kind == "reg_write" or read.status != STATUS_DONE:
+            read.low = read.high = 0
             replies.append((op, read))
             continue
 
-        def span(times, delta=False):
-            read.low = counted(times, early)
-            read.high = counted(times, late)
-            read.delta = delta
+        def counted_low(times, time_ns):
+            return sum(1 for when in times if clear_late < when <= time_ns)
 
+        def counted_high(times, time_ns):
+            return sum(1 for when in times if clear_early < when <= time_ns)
+
+        def span(times, delta=False):
+            read.low = counted_low(times, early)
+            read.high = counted_high(times, late)
+            read.delta = delta and clear is None
+
+        def exact(value, mask=0xFFFFFFFF):
+            read.low = read.high = value & mask
+            read.mask = mask
+
+        def sent_between(per_answer, time_low, time_high):
+            low = sum(per_answer(answer) for answer in answers
+                      if answer.deadline_ns <= time_low and answer.earliest_ns > clear_late)
+            high = sum(per_answer(answer) for answer in answers
+                       if answer.earliest_ns <= time_high and answer.deadline_ns > clear_early)
+            return low, high
+
+        def reads_of(answer, most):
+            if answer.status not in ("data", "uncertain"):
+                return 0
+            return len(answer.hits) + (14 + settings.reads_in_flight if most else 0)
+
+        board_set = early > prediction.load_ns + margin
+        board_unset = late < prediction.load_ns - margin
+        queue_high = (sum(1 for answer in answers if answer.arrival_ns <= late)
+                      - sum(1 for answer in answers if answer.deadline_ns <= early))
         lane_offset = address - REG_LANE_BASE
+        name = READ_ONLY.get(address)
         if address == REG_ID:
-            read.low = read.high = 0x50564451
-        elif address in RW_DEFAULTS or address == REG_LANE_ENABLE or address in REG_REGION_MAP:
-            if address == REG_CONTROL:
-                read.low = read.high = registers.value(address, early)
+            exact(0x50564451)
+        elif name == "VERSION":
+            exact(lanes, 0xFF)
+        elif name == "BUILD":
+            exact(0)
+        elif name == "STATUS":
+            # sys40 present and every PLL locked; bit 6 is left open before the load
+            value = 0x39 | (settings.board_id & 3) << 8
+            mask = 0x3FF
+            if board_set:
+                value |= 0x2
+                if queue_high >= registers.value(REG_BUSY_QUEUE_LEVEL, early):
+                    mask &= ~0x4
+            elif board_unset:
+                value |= 0x4
+                mask &= ~0x40
             else:
-                read.low = registers.value(address, early)
-                read.high = registers.value(address, late)
-                if read.low != read.high:
-                    read.low, read.high = min(read.low, read.high), max(read.low, read.high)
-                    read.note = "written close to this read"
+                mask &= ~0x46
+            exact(value, mask)
+        elif name == "EPOCH":
+            read.low = 0 if not board_set else 1
+            read.high = 0 if board_unset else 1
+        elif name == "WRITER_STALLS":
+            # The writer may wait while the page table clears itself at the start of the store
+            span([], delta=True)
+        elif name in ("CLOCK_LOSSES", "EARLY_FREES", "ECC_CORRECTED", "ECC_UNCORRECTABLE",
+                      "RX_BAD_FRAMES", "TX_LOST_DATAGRAMS", "EARLY_EXPIRIES", "SUMMARIES_DROPPED",
+                      "PRIMITIVES_DELAYED"):
+            exact(0)
+        elif address in RW_DEFAULTS or address == REG_LANE_ENABLE or address in REG_REGION_MAP:
+            exact(registers.read_back(address, op.time_ns))
         elif address == REG_BOARD_TIME:
             read.low = timebase.board(early) - 8
             read.high = timebase.board(late)
@@ -693,18 +847,16 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             wanted = {REG_REQUESTS_ADMITTED: "data", REG_REQUESTS_EXPIRED: "expired", REG_REQUESTS_INVALID: "invalid"}[address]
             sure = [answer.arrival_ns for answer in answers if answer.status == wanted]
             maybe = [answer.arrival_ns for answer in answers if answer.status == "uncertain"] if wanted != "invalid" else []
-            read.low = counted(sure, early)
-            read.high = counted(sure + maybe, late)
+            read.low = counted_low(sure, early)
+            read.high = counted_high(sure + maybe, late)
         elif address == REG_REQUESTS_DROPPED or address == REG_LEAF_DROPS:
             read.low = read.high = 0
         elif address in (REG_EVENTS_SENT, REG_DATAGRAMS_SENT):
             per_answer = (lambda answer: 1) if address == REG_EVENTS_SENT else (lambda answer: len(answer.fragments))
-            read.low = sum(per_answer(answer) for answer in answers if answer.deadline_ns <= early)
-            read.high = sum(per_answer(answer) for answer in answers if answer.earliest_ns <= late)
+            read.low, read.high = sent_between(per_answer, early, late)
         elif address == REG_QUEUE_LEVEL:
             read.low = 0
-            read.high = (sum(1 for answer in answers if answer.arrival_ns <= late)
-                         - sum(1 for answer in answers if answer.deadline_ns <= early))
+            read.high = queue_high
         elif address == REG_CREDITS:
             granted = [op for op in stimulus.host if op.kind == "credit"]
             sent_low = sum(len(answer.fragments) for answer in answers if answer.deadline_ns <= early)
@@ -714,13 +866,66 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
         elif address == REG_PRIMITIVES_SENT:
             times = [frame.time_ns for frame in prediction.frames.values()]
             span(times, delta=True)
-        elif 0 <= lane_offset < 0x40 * stimulus.lanes and lane_offset % 4 == 0:
+        elif name == "REQUEST_LINK_ERRORS":
+            span([], delta=True)
+        elif name == "REGISTER_REQUESTS":
+            # Counted as each request arrives, so a read counts itself but not the clear before it
+            exact(sum(1 for other in register_ops if clear_early < other.time_ns <= op.time_ns))
+        elif name in ("RECLAIM_SLOT", "RETENTION_NOW"):
+            retention = registers.value(REG_RETENTION, early)
+            lowest = reclaim_pointer(timebase, prediction, timebase.board(early - settings.settle_ns), retention)
+            highest = reclaim_pointer(timebase, prediction, timebase.board(late), retention)
+            if name == "RECLAIM_SLOT":
+                read.low, read.high = lowest & (SLOT_WRAP - 1), highest & (SLOT_WRAP - 1)
+            else:
+                read.low = timebase.board(early) - 8 - highest * SLOT_TICKS
+                read.high = timebase.board(late) - lowest * SLOT_TICKS
+                read.modular = True
+        elif name == "CLOSED_SLOT":
+            read.low = last_closed(early - margin) & (SLOT_WRAP - 1)
+            read.high = last_closed(late + margin) & (SLOT_WRAP - 1)
+        elif name == "READABLE_SLOT":
+            read.low = last_closed(early - 2 * margin) & (SLOT_WRAP - 1)
+            read.high = last_closed(late + margin) & (SLOT_WRAP - 1)
+        elif name == "FREE_PAGES":
+            # The writer owns every page it has filled and the one it writes next
+            pages_low = written_by(early, True) // 256 + 1
+            pages_high = -(-written_by(late, False) // 256) + 2
+            read.low, read.high = POOL_PAGES - pages_high, POOL_PAGES - pages_low
+        elif name in ("WORDS_WRITTEN", "WORDS_READ", "SRAM_BUSY_CYCLES"):
+            written = (max(0, written_by(early, True) - written_by(clear_late, False)),
+                       written_by(late, False) - written_by(clear_early - margin, True))
+            taken = sent_between(lambda answer: reads_of(answer, False), early, late)[0], \
+                sent_between(lambda answer: reads_of(answer, True), early, late)[1]
+            if name == "WORDS_WRITTEN":
+                read.low, read.high = written
+            elif name == "WORDS_READ":
+                read.low, read.high = taken
+            else:
+                read.low, read.high = written[0] + taken[0], written[1] + taken[1]
+            read.note = "bounds" if name != "WORDS_WRITTEN" else ""
+        elif name == "SRAM_CYCLES":
+            rate = 0.1 * (1.0 + abs(stimulus.xtal_ppm) * 1e-6)
+            read.low = 0 if clear is None else max(0, math.floor((early - clear_late) * 0.1 * (1.0 - abs(stimulus.xtal_ppm) * 1e-6)) - 1)
+            read.high = math.ceil((late - (clear_early if clear is not None else 0.0)) * rate) + 1
+            read.note = "bounds"
+        elif name == "BURST_MAX_LEVEL":
+            read.low, read.high, read.note = 0, 1024, "bounds"
+        elif name == "SUBTREE_MAX_LEVEL":
+            read.low, read.high, read.note = 0, 8192, "bounds"
+        elif 0 <= lane_offset < 0x40 * stimulus.lanes:
             lane, counter = divmod(lane_offset, 0x40)
             counter //= 4
-            if (lane, counter) not in prediction.lane_events:
+            if counter == LANE_STATE:
+                # Aligned and live after the preamble, bit 29 and the tap and watermark fields left open
+                if early > prediction.settle_ns + margin and stimulus.link(lane).enabled and lane in enabled:
+                    exact(0x80000000, 0xDF000000)
+                else:
+                    read.note = "no prediction"
+            elif (lane, counter) not in prediction.lane_events:
                 read.note = "no prediction"
             else:
-                span(prediction.lane_events[(lane, counter)], delta=counter in (LANE_TIME_ERR, LANE_CODE_ERR))
+                span(prediction.lane_events[(lane, counter)], delta=counter in PREAMBLE_COUNTERS)
         else:
             read.note = "no prediction"
         replies.append((op, read))

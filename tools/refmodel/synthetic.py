@@ -52,9 +52,9 @@ def write_capture(stimulus, prediction, folder, settings):
     with open(folder / "registers.txt", "w") as handle:
         for sequence, (op, read) in enumerate(prediction.host_replies):
             if op.kind == "reg_read":
-                words = [sequence, 0, (1 << 24) | op.address, read.low & 0xFFFFFFFF]
+                words = [sequence, read.status, (1 << 24) | (read.status << 16) | op.address, read.low & 0xFFFFFFFF]
             else:
-                words = [sequence, 0, (2 << 24) | op.address, op.value]
+                words = [sequence, read.status, (2 << 24) | (read.status << 16) | op.address, op.value]
             handle.write(f"{op.time_ns + 2_000} " + " ".join(f"{word:08x}" for word in words) + "\n")
 
     registers = Registers(stimulus.lanes, stimulus.host, settings)
