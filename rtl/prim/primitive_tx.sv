@@ -86,16 +86,10 @@ module primitive_tx
     end
   end
 
-  // The frame shifts up by a byte at every data pull, so the byte on the line is
-  // always the top one and no 48-way selection spans the whole register
-  logic shift;
-
   always_ff @(posedge word80) begin
     if (copy) begin
       due_tick <= held_due;
       frame    <= held_bytes;
-    end else if (shift) begin
-      frame    <= frame << 8;
     end
   end
 
@@ -110,13 +104,13 @@ module primitive_tx
   // Symbol sequence
   // The sequence runs two symbols ahead of the line: a symbol is chosen into
   // next_data, encoded into next_code on the following pull, and shifted out on the
-  // one after. Pulls are never on consecutive cycles, so byte_next, taken from the
-  // top of the frame one cycle after it shifts, is always current at a pull.
+  // one after. Pulls are never on consecutive cycles, so byte_next, selected one cycle
+  // after byte_select moves, is always current at a pull. The byte is picked by a
+  // one-hot select, which maps to a plain AND-OR and is cheaper than a 48-way mux.
   typedef enum logic [2:0] {IDLE, DATA, CRC_HIGH, CRC_LOW, FINISH} state_t;
 
   state_t      state;
-  logic [5:0]  byte_index;
-  logic        last_byte;
+  logic [47:0] byte_select;
   logic [7:0]  byte_next;
   logic [15:0] crc;
   logic [7:0]  next_data;
@@ -161,23 +155,24 @@ module primitive_tx
     end
   end
 
-  assign last_byte = byte_index == 6'd47;
-  assign shift     = pull && state == DATA;
-
   always_ff @(posedge word80) begin
-    byte_next <= frame[383:376] | {3'b000, delayed && last_byte, 4'b0000};
+    logic [7:0] picked;
+    picked = {3'b000, delayed && byte_select[47], 4'b0000};
+    for (int index = 0; index < 48; index++)
+      picked = picked | (frame[383 - 8 * index -: 8] & {8{byte_select[index]}});
+    byte_next <= picked;
   end
 
   assign pop = pull && state == FINISH;
 
-  // Byte index and CRC, cleared at every idle pull
+  // Byte select and CRC, cleared at every idle pull
   always_ff @(posedge word80) begin
     if (rst_word80 || (pull && state == IDLE)) begin
-      byte_index <= '0;
-      crc        <= 16'hFFFF;
-    end else if (shift) begin
-      byte_index <= byte_index + 1'b1;
-      crc        <= crc_byte(crc, byte_next);
+      byte_select <= 48'd1;
+      crc         <= 16'hFFFF;
+    end else if (pull && state == DATA) begin
+      byte_select <= {byte_select[46:0], 1'b0};
+      crc         <= crc_byte(crc, byte_next);
     end
   end
 
@@ -200,7 +195,7 @@ module primitive_tx
         DATA: begin
           next_is_k <= 1'b0;
           next_data <= byte_next;
-          if (last_byte) state <= CRC_HIGH;
+          if (byte_select[47]) state <= CRC_HIGH;
         end
         CRC_HIGH: begin
           next_is_k <= 1'b0;
