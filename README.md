@@ -47,33 +47,29 @@ Full-size runs are outside CI:
 
 ## Status
 
-Figures come from commit ec22095 unless a row names another commit or run.
-The CI results were repeated on clean clones of 2befd34 and e6e5728 (10 min
-45 s and 11 min 0 s on a shared machine, every check passing, the same listed
-miss); the commits after ec22095 change only documents, `flow/pnr.sh`, the RGMII
-delay stepping and the link PHY's history register, each without a change in
-behaviour, which the unit benches and the top-level cases cover (bfe2210 was
-checked with the lane, prim and top-level runs, not with a full CI run).
+Figures come from commit ba94d76 unless a row names another commit or run.
+The place-and-route figures come from a netlist of 44de22f with 0d5a466
+reverted, whose RTL, constraints and flow are identical to ba94d76.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; review rows 1 to 20 name their covering tests, and "not written yet" or "not run" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught |
-| Reference model, stimulus generator, checker | 63 pytest tests pass; the checker fails on doctored captures |
+| Reference model, stimulus generator, checker | 74 pytest tests pass; the checker fails on doctored captures |
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 9 of 9 units pass (table below) |
-| Top-level cases against the reference model | 12 of 12 pass; one listed miss (table below) |
+| Top-level cases against the reference model | 12 of 12 pass; two listed misses (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
-| Synthesis | 39,073 LUT4, 9,227 CCU2C, 680 DPR16X4, 55,481 FF, 154 DP16KD; eight global clocks; every top port driven, every inout still an inout |
-| Packing | 61,744 of 83,640 logic cells (73 %), 55,481 FF (66 %), 154 DP16KD, 127 I/O; no carry feed cells |
-| Place and route | no full run has finished routing; router2's congestion plateau fell from 18,494 to 11,640 overused wires between 0a798b8 and ec22095 (`runs/20261220-routing-congestion.md`, with a placement picture) |
-| Timing closure, four seeds | not met; estimates after placement on ec22095 give core80 53.5 to 54.8 MHz, word80 52.9 to 69.1 MHz and sram100 108 to 128 MHz with the SRAM region (79.5 MHz without) |
+| Synthesis | 39,858 LUT4, 9,241 CCU2C, 888 DPR16X4, 48,753 FF, 154 DP16KD; eight global clocks; every top port driven, every inout still an inout |
+| Packing | 63,709 of 83,640 logic cells (76 %, LUT RAM included), 48,753 FF (58 %), 154 DP16KD, 127 I/O; no carry feed cells (counted at fdc4dc7) |
+| Place and route | no full run has finished routing; router2's lowest overuse fell from 18,494 (0a798b8) to 11,640 (ec22095) and 3,928 (ccf4660) overused wires, and climbs again after it on every run (`runs/20261221-lane-flops-and-primitive-path.md`, with a placement picture of ba94d76) |
+| Timing closure | not met and not measured, because nothing has routed; nextpnr's estimates after placement of ba94d76 (seeds 1 and 2) give core80 66.6 and 68.6 MHz, word80 73.1 to 84.3 MHz, sram100 119.6 and 128.1 MHz, tx125 115.0 and 119.2 MHz, sys40 61.6 and 66.9 MHz; `scripts/placed_paths.py` names the longest paths |
 | Hold | not checkable: nextpnr-ecp5 does not analyse hold (`runs/20261220-hold-check.md`) |
 | Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`) |
-| Line coverage (`make coverage`, release check) | 89.5 % of 3,408 RTL lines by the CI cases at 7eef878, bar 90 % not met |
-| Four-state power-up run (`make xcheck`, release check) | fails on two groups at 7eef878, see Known issues (`tb/xcheck/README.rst`) |
+| Line coverage (`make coverage`, release check) | 91.8 % of 3,427 RTL lines by the CI cases (3c982a0 with the `register_access` case), bar 90 % met |
+| Four-state power-up run (`make xcheck`, release check) | passes at cde431a: no control output X or Z after its domain's reset (`tb/xcheck/README.rst`) |
 | Planted faults in CI | four rows, one in the constraints; all caught |
 
 ### Unit testbenches
@@ -83,7 +79,7 @@ Each unit has a testbench written from the specification apart from its RTL
 (`tb/unit/<unit>_own/`, run by hand). Every CI bench is run a second time with
 one expectation broken and must then fail.
 
-| Unit | Independent bench | Result at ec22095 |
+| Unit | Independent bench | Result at a9669af |
 |---|---|---|
 | common | 8b/10b codec, FIFOs, handshake, SECDED | pass |
 | lane | lane and request receivers from the pad | pass |
@@ -99,7 +95,8 @@ one expectation broken and must then fail.
 
 Each case drives the board pins from `tests/cases/<case>.stim` (made by
 `tools/gen_stimulus.py`) and compares every event, primitive frame, register
-reply and busy change with the reference model. All pass at ec22095.
+reply and busy change with the reference model. All pass at a9669af apart
+from the two listed misses.
 
 | Case | What it drives |
 |---|---|
@@ -115,31 +112,30 @@ reply and busy change with the reference model. All pass at ec22095.
 | finding_8_corrupt_time | one corrupted hit time and one corrupted marker |
 | finding_9_request_peak | requests at the link's peak rate with credits withheld |
 | latency_band | the smoke stimulus against the specification's latency band; a listed miss |
+| register_access | every register read and written with out-of-range values, refused and unmapped accesses, a counter clear in traffic; a listed miss (Known issues) |
 
 ## Known issues
 
 - **No full place and route has finished, so timing is not closed.** Router1
-  and router2 stall on local congestion where each side's lanes, summary
-  collector, counter bridge and merge subtree meet. Three netlists (83, 78 and
-  72 % of the logic cells) were placed; the best router1 run still had 38,829
-  of about 330,000 arcs to route after 150 minutes. The heatmap pointed at the
-  collector's grant bits, the counter bridge, the lane resets and the
-  board-time broadcast; ec22095 replaces the first, second and last with local
-  stages and per-lane registers, which cut router2's plateau by a third, and
-  its routing is not finished either (`runs/20261220-routing-congestion.md`).
-  The core80 and word80 estimates stay near 54 MHz and 53 to 69 MHz, and
-  without a routed design there is no path report to say which paths hold
-  them. The units alone reach 110 to 151 MHz, so the loss is in placement and
-  routing. The static placer's legaliser does not finish with the lane
-  regions of the floorplan, so only the SRAM and centre regions are used, and
-  on ec22095 it also failed to finish on one of four seeds without a known
-  cause.
+  and router2 stall on congestion. The best router1 run still had 38,829 of
+  about 330,000 arcs to route after 150 minutes (0a798b8), and router2 reaches
+  a lowest overuse and then climbs again on every netlist. Cutting 6,900 lane
+  flops (ccf4660, 45518aa) lowered that minimum from 11,640 to 3,928 overused
+  wires and the placed wire length by a quarter, and router2's congestion map
+  then moved to the primitive path. Two changes made placement worse and were
+  reverted: a decode table in block RAM per link (cf16227) and a shifting
+  primitive frame (ba94d76), whose placements legalised with about 300,000
+  more wire (`runs/20261221-lane-flops-and-primitive-path.md`). The static
+  placer's strict legalisation did not finish with the lane regions of the
+  floorplan, so only the SRAM and centre regions are applied.
 - **The design is larger than the requirement's estimate** of about 49,400
-  LUTs and packs to 73 % of the logic cells. The lane receiver is 901 cells
-  against 650 with its burst buffer; the rest of the lane is the shared
-  8b/10b decoder (about 127 cells), the 32-bit counter adder, the time
-  difference and the pending counters. A time-shared per-side engine for the
-  acceptance and closure arithmetic is the remaining option.
+  LUTs and packs to 76 % of the logic cells. A lane is about 1,190
+  logic cells against the 650 of the requirement's table. A decode table in
+  block RAM per link saved 3,200 cells but pulled the link logic towards the
+  block RAM rows, which cost a fifth more wire and word80 time, so it was
+  taken out again (cf16227). A time-shared per-side engine for the
+  acceptance and closure arithmetic, or for the lane counters, is the
+  remaining option.
 - **Hold timing is unchecked**, because nextpnr-ecp5 does not analyse hold; a
   probe with a 1.8 ns hold violation routes without a report.
 - **The clock crossings are listed (specification, Clocks) but not bounded in routed delays.** Crossings use
@@ -176,15 +172,6 @@ reply and busy change with the reference model. All pass at ec22095.
 - **The completion tracker stops while core80 is in reset**, because its
   information FIFO reports full, so primitives stop too, where the
   specification says they continue (found by reading the code, not run).
-- **word80 sides can leave reset early at power-up.** The four-state run shows
-  the core80 flops that hold the word80 resets (`hold`, `bb_wr_rst`,
-  `absent`) unknown until core80 clocks, and the reset synchronizers release
-  both sides at 462 ns, before PLL_SYS locks in the model, then reset them
-  again at 700 ns. On the device these flops start at 0, which gives the same
-  early release.
-- **Line coverage is 89.5 %**, under the 90 % bar; clock loss (`core_time`
-  48 %), the domain-reset sequencer and the register block's write paths are
-  the largest gaps.
 - **Slot information covers 26.2 ms** (4096 tagged entries). A request still
   waiting after that, which happens only while the host withholds credits, is
   answered with the ECC-error flag for that slot.
@@ -201,11 +188,18 @@ reply and busy change with the reference model. All pass at ec22095.
 - **SRAM and RGMII interface budgets rest on assumed figures**, marked in
   `rtl/sram/sram_ctrl.rst` and the interface document; none is checked against
   a routed design. The RGMII TXC delay of 80 taps assumes 25 ps a tap.
-- **The network author bench (`tb/unit/net_own`, run by hand) fails** since
-  TXC moved to an output delay, because its zero-delay DELAYF stand-in removes
-  the quarter period; the independent net bench models the delay and checks
-  TXC centring.
-- **Smaller gaps:** CONTROL bit 1 does not clear the lane counters; a lane
+- **The register block differs from the interface in four places**, found by
+  the `register_access` case, which stays a listed miss. CONTROL bit 1 clears
+  only the network counters, BURST_MAX_LEVEL and the clock-loss bit, not the
+  request, store, SRAM, primitive and lane counters. A region-map write
+  applies to each lane summary as it is accepted, not to whole slots, so a
+  slot completed across the write mixes both maps. WRITER_STALLS counts the
+  cycles the writer waits for its next page even while thousands are free,
+  where the interface says cycles without a free page. A write to an unmapped
+  lane-counter index answers status 3, not 2 (seen in a probe only). The case
+  cannot send several operations in one request, because the testbench reads
+  single register records.
+- **Smaller gaps:** a lane
   counter answer more than 512 cycles late can be taken for the next read; the
   tracker uses the live LANE_ENABLE rather than a copy per slot; frames queued
   for a word80 side that is reset are lost; flash and I2C access are not built

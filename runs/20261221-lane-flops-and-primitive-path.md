@@ -58,12 +58,91 @@ primitive transmitters meet. Summed by unit:
 
 Each primitive transmitter picked the byte on the line from its 384-bit
 frame with a 48-bit one-hot select and an AND-OR tree, so every frame bit and
-every select bit converged on eight flops. 0d5a466 shifts the frame up a
-byte per data pull instead, and the byte on the line is the top byte. The
+every select bit converged on eight flops. 0d5a466 shifted the frame up a
+byte per data pull instead, so that the byte on the line is the top byte, but
+it made placement worse (below) and ba94d76 reverts it. The
 highest burst-buffer level was picked by one 24-way selection across the die
 (`burst_lane`, 30 overused wires); 280e63b keeps a maximum per side.
 
+## A decode table in block RAM per link
+
+3fda173 decoded every link from a 1024-entry table in one DP16KD, which took
+about 3,200 logic cells off the design (179 block RAMs). On four seeds the
+placed wire rose from about 530,000 to 620,000 to 645,000, word80 fell to
+41 to 67 MHz and router2 had more overuse at every iteration than on 45518aa
+(13,057 against about 8,000 at iteration 9). Each link's logic was pulled
+towards the block RAM rows and away from its pins, so cf16227 takes the
+tables out again.
+
+## Legalisation after the primitive change
+
+Every netlist from 0d5a466 on legalises badly. The static placer's strict
+legalisation adds about 300,000 to the wire length, against 195,000 on
+45518aa, and router2 then starts from far more overuse (14,000 to 17,000
+overused wires at iteration 10 on cde431a, seeds 1 to 3, against 7,450 on
+45518aa, seed 2). Its congestion map is spread over the whole die again, with
+the lanes (7,239 of 34,342) on top. Between 45518aa and cde431a only the
+primitive transmitter's shifting frame (0d5a466) and the per-side burst
+level (280e63b) changed. An A/B placement without 0d5a466 follows below.
+
+## Paths in the placed design
+
+nextpnr lists no path until routing finishes, so `scripts/placed_paths.py`
+walks a placed netlist (`--no-route --write`) with nextpnr's pre-routing
+distance formula and rounded cell delays. On cde431a, seed 1 (estimates
+core80 68.5, word80 53.5 and 68.3 MHz), it named:
+
+```
+core80  17.07 ns  u_core_time.new_epoch -> u_page_table.clear -> u_writer.spare_valid
+                  -> u_page_table.overrun_now -> u_writer.slot_free -> u_merge.load
+                  -> u_merge.head_valid -> u_merge.side_value   (13 LUT levels)
+word80  16.83 ns  g_lane[9].u_rx.clearing (8,87) -> counter RAM placed at (49,43)
+                  -> g_lane[9].stat_value_held (8,76)
+word80  13.35 ns  g_lane[13].u_rx.dead at (100,73) -> close logic at (111,31)
+sys40   20.48 ns  summary collector FIFO -> tracker masks in LUT RAM -> accept_summary
+```
+
+3c982a0 puts a four-entry FIFO between the merger and the page writer, so
+the writer's ready is registered. 003e4b3 lets the lane's aligned and dead
+flags reach their core80 synchronizers through per-lane copies, which had
+pulled the dead flag 40 rows away from the closing logic that reads it. The
+lane counter RAM drifting to the middle of the die is not explained. sys40
+still has 4.5 ns of slack at 40 MHz.
+
+## The A/B placement
+
+We placed 44de22f with 0d5a466 reverted, which is the RTL of ba94d76, on
+seeds 1 and 2:
+
+| Netlist | Seed | Legalisation adds | Wire after placement | core80 MHz | word80 L / R MHz | sram100 MHz |
+|---|---|---|---|---|---|---|
+| cde431a, shifting frame | 1 | 330,735 | 658,072 | 68.5 | 53.5 / 68.3 | 119.6 |
+| cde431a | 2 | 302,805 | 631,558 | 64.8 | 55.1 / 63.9 | 130.2 |
+| ba94d76, one-hot select | 1 | 190,482 | 532,118 | 66.6 | 73.1 / 79.8 | 128.1 |
+| ba94d76 | 2 | 196,119 | about 530,000 | 68.6 | 84.3 / 73.5 | 119.6 |
+
+So the shifting frame caused the bad legalisation, and ba94d76 takes it out
+again. With the merger FIFO and the copied lane flags, core80 rose from 51 to
+57 MHz on 45518aa to 67 to 69 MHz. `scripts/placed_paths.py` on ba94d76,
+seed 1, now names these paths:
+
+```
+core80  16.29 ns  g_core_time.u_time.dst_rst (41,51) -> net stack receive FIFO (104,13)
+core80  15.60 ns  extractor 0 next_rd_valid -> page table next-table pick -> block RAM address
+word80  14.22 ns  counter bridge place register (42,61) -> lane select (9,8) -> answer
+sys40   17.14 ns  tracker accept_summary -> accept_valid -> builder mine -> saturated enable
+```
+
+`20261221-placement-ba94d76-seed1.png` is that placement, with the colours of
+the earlier pictures.
+
+## Lane regions
+
+With the lane, counter-bridge and collector regions of `flow/floorplan.py`
+added to the SRAM and centre regions (003e4b3, seed 1, and all regions), the
+strict legalisation ran for more than 20 minutes on all three runs and was
+stopped, as on earlier netlists.
+
 ## Not checked
 
-Routed timing of any netlist here, and the effect of 0d5a466, 280e63b and
-the lane decode table (3fda173) on routing, which the next runs measure.
+Routed timing of any netlist here.
