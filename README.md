@@ -43,6 +43,10 @@ Full-size runs are outside CI:
 | `make xcheck` | four-state power-up run in Icarus |
 | `make full` | everything a release needs, from a clean checkout |
 
+Until a design routes, nextpnr lists no timing path. `scripts/placed_paths.py`
+lists the longest paths of a design placed with nextpnr's `--no-route
+--write`, from nextpnr's pre-routing distance formula.
+
 `build/` holds every generated file and is never committed.
 
 ## Status
