@@ -129,9 +129,15 @@ from the two listed misses.
   then moved to the primitive path. Two changes made placement worse and were
   reverted: a decode table in block RAM per link (cf16227) and a shifting
   primitive frame (ba94d76), whose placements legalised with about 300,000
-  more wire (`runs/20261221-lane-flops-and-primitive-path.md`). The static
-  placer's strict legalisation did not finish with the lane regions of the
-  floorplan, so only the SRAM and centre regions are applied.
+  more wire (`runs/20261221-lane-flops-and-primitive-path.md`). On ba94d76
+  router2's lowest overuse is 4,902 to 5,238 on three seeds, and more than
+  half of it lies in the primitive path (transmitters, frame bus, builders,
+  tracker), whose transmitters the placer puts beside the frame packer in the
+  lower middle of the die. Router1 on a fourth seed still had 230,229 of
+  about 288,000 arcs to route after 39 minutes. The static placer's strict
+  legalisation does not finish with any region at a die edge (the lane
+  regions, or the primitive regions that would pull the transmitters to their
+  pins), so only the SRAM and centre regions are applied.
 - **The design is larger than the requirement's estimate** of about 49,400
   LUTs and packs to 76 % of the logic cells. A lane is about 1,190
   logic cells against the 650 of the requirement's table. A decode table in

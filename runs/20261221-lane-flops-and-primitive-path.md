@@ -136,12 +136,37 @@ sys40   17.14 ns  tracker accept_summary -> accept_valid -> builder mine -> satu
 `20261221-placement-ba94d76-seed1.png` is that placement, with the colours of
 the earlier pictures.
 
-## Lane regions
+Router2 on ba94d76 reached its lowest overuse at iteration 13 or 14 on three
+seeds (4,902 on seed 1, 5,114 on seed 2, 5,238 on seed 3) and then climbed
+again, as before. Router1 on seed 4 (estimates core80 72.2, word80 82.3 and
+77.3, sram100 124.2 MHz) still had 230,229 of about 288,000 arcs to route
+after 2,315 s and was stopped. The heatmap of seed 3 at iteration 13 has
+the overuse in the lower middle of the die (x 32 to 72, y 64 to 96), where
+the four primitive transmitters now sit beside the frame packer rather than
+beside their pins:
+
+```
+2795 g_prim_tx[*].u_tx     855 frame_bytes[*]     584 g_collect[*].u_collector
+ 558 g_region[*].u_builder 424 u_tracker          371 accept_summary[*]
+1199 g_lane[*].u_rx        422 u_merge.u_left     229 g_extract[*].u_extract
+      of 10,608 overused wire uses
+```
+
+The primitive path holds more than half of it, the lanes about a ninth.
+
+## Regions at the die edges
 
 With the lane, counter-bridge and collector regions of `flow/floorplan.py`
 added to the SRAM and centre regions (003e4b3, seed 1, and all regions), the
 strict legalisation ran for more than 20 minutes on all three runs and was
-stopped, as on earlier netlists.
+stopped, as on earlier netlists. We then tried the two primitive regions
+alone beside the SRAM and centre regions on ba94d76 (seeds 1 and 2), to pull
+the transmitters back to their pins: the strict legalisation of 69,082 cells
+stalled there too and was stopped after 22 minutes. Every region at a die
+edge stalls it, while the SRAM region under the top edge does not, and we
+have not found why. `flow/floorplan.py` constrains only logic cells and
+keeps carry chains whole, but it does not yet keep a flop with the LUT that
+the packer paired it with, which is the next thing to check.
 
 ## Not checked
 
