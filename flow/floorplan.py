@@ -101,9 +101,11 @@ def root_of(name):
 
 
 # Assignment
+# Flops stay free and follow their LUTs. With flops constrained, the strict
+# legaliser never finished once a region touched a die edge.
 assignment = {}
 for name, cell in ctx.cells:
-    if cell.type not in LOGIC_TYPES:
+    if cell.type not in LOGIC_TYPES or cell.type == "TRELLIS_FF":
         continue
     region = region_of(root_of(name))
     if region is not None:
