@@ -135,9 +135,10 @@ from the two listed misses.
   tracker), whose transmitters the placer puts beside the frame packer in the
   lower middle of the die. Router1 on a fourth seed still had 230,229 of
   about 288,000 arcs to route after 39 minutes. The static placer's strict
-  legalisation does not finish with any region at a die edge (the lane
-  regions, or the primitive regions that would pull the transmitters to their
-  pins), so only the SRAM and centre regions are applied.
+  legalisation does not finish with the lane regions of the floorplan. The
+  primitive regions, which pull the transmitters to their pins, legalise once
+  flops are left free (308c22d), but routed worse, so only the SRAM and
+  centre regions are applied.
 - **The design is larger than the requirement's estimate** of about 49,400
   LUTs and packs to 76 % of the logic cells. A lane is about 1,190
   logic cells against the 650 of the requirement's table. A decode table in

@@ -164,9 +164,14 @@ alone beside the SRAM and centre regions on ba94d76 (seeds 1 and 2), to pull
 the transmitters back to their pins: the strict legalisation of 69,082 cells
 stalled there too and was stopped after 22 minutes. Every region at a die
 edge stalls it, while the SRAM region under the top edge does not, and we
-have not found why. `flow/floorplan.py` constrains only logic cells and
-keeps carry chains whole, but it does not yet keep a flop with the LUT that
-the packer paired it with, which is the next thing to check.
+have not found why at first. With flops left free to follow their LUTs
+(308c22d), the primitive regions legalised in minutes (ba94d76, seed 1,
+estimates core80 73.1, word80 85.3 and 72.8, sram100 126.1 MHz, placed wire
+562,919), while the lane regions still stalled for more than 25 minutes.
+Routing was worse with the primitive regions, though: router2 had 10,864
+overused wires at iteration 10 against 6,679 without them, because the frame
+bus then runs from the packer to both die edges. `flow/pnr.sh` therefore
+keeps the SRAM and centre regions only.
 
 ## Not checked
 
