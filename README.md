@@ -75,6 +75,7 @@ reverted, whose RTL, constraints and flow are identical to ba94d76.
 | Line coverage (`make coverage`, release check) | 91.8 % of 3,427 RTL lines by the CI cases (3c982a0 with the `register_access` case), bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at cde431a: no control output X or Z after its domain's reset (`tb/xcheck/README.rst`) |
 | Planted faults in CI | four rows, one in the constraints; all caught |
+| CI (`.ci/run` on a clean clone, empty HOME) | passes at 2c49b1c in 13 min 27 s on a shared machine (`ci: 9 passed, 0 failed`, two listed misses); the commits after it change only documents, `flow/floorplan.py` and the run records |
 
 ### Unit testbenches
 
