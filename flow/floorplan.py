@@ -56,7 +56,10 @@ if chosen:
 # Above this fill the strict legaliser can run out of sites near a region edge
 FILL_LIMIT = float(os.environ.get("FLOORPLAN_FILL_LIMIT", "0.85"))
 
-LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+# Flops are left free to follow their LUTs. With flops constrained, the
+# primitive regions at the die edges never legalised; without, they do. The
+# lane regions still do not.
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD")
 
 patterns = [(re.compile(pattern), region) for pattern, region in UNITS]
 
@@ -101,11 +104,9 @@ def root_of(name):
 
 
 # Assignment
-# Flops stay free and follow their LUTs. With flops constrained, the strict
-# legaliser never finished once a region touched a die edge.
 assignment = {}
 for name, cell in ctx.cells:
-    if cell.type not in LOGIC_TYPES or cell.type == "TRELLIS_FF":
+    if cell.type not in LOGIC_TYPES:
         continue
     region = region_of(root_of(name))
     if region is not None:
