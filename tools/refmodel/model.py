@@ -109,6 +109,14 @@ class Unsupported(Exception):
     """The case uses behaviour that the model does not predict."""
 
 
+def is_setting(address):
+    return address in RW_DEFAULTS or address == REG_LANE_ENABLE or address in REG_REGION_MAP
+
+
+def accepted_write(op, lanes):
+    return op.kind == "reg_write" and operation_status(op.kind, op.address, lanes) == STATUS_DONE
+
+
 def operation_status(kind, address, lanes):
     """Status of one register operation: done, no such register, or read only."""
     if address % 4:
@@ -120,7 +128,7 @@ def operation_status(kind, address, lanes):
         return STATUS_READ_ONLY if kind == "reg_write" else STATUS_DONE
     if address in READ_ONLY:
         return STATUS_READ_ONLY if kind == "reg_write" else STATUS_DONE
-    if address in RW_DEFAULTS or address == REG_LANE_ENABLE or address in REG_REGION_MAP:
+    if is_setting(address):
         return STATUS_DONE
     return STATUS_NO_SUCH
 
@@ -371,7 +379,7 @@ class Registers:
         self.changes = []
         self.writes = []
         for op in host:
-            if op.kind == "reg_write" and operation_status(op.kind, op.address, lanes) == STATUS_DONE:
+            if accepted_write(op, lanes):
                 self.changes.append((op.time_ns + settings.host_delay_ns, op.address, op.value))
                 self.writes.append((op.time_ns, op.address, op.value))
         self.changes.sort(key=lambda item: item[0])
@@ -512,7 +520,7 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
             raise Unsupported("system clock loss is not modelled")
         if op.kind == "reg_write" and op.address == REG_CONTROL and not op.value & 1:
             raise Unsupported("refused requests (CONTROL bit 0 cleared) are not modelled")
-        if op.kind == "reg_write" and operation_status(op.kind, op.address, stimulus.lanes) == STATUS_DONE:
+        if accepted_write(op, stimulus.lanes):
             if op.address == REG_DOMAIN_RESET and op.value & 0x7F:
                 raise Unsupported("domain resets are not modelled")
             if op.address == REG_ECC_INJECT and op.value & 8:
@@ -728,8 +736,8 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
     answers = prediction.answers
     lanes = stimulus.lanes
     register_ops = [op for op in stimulus.host if op.kind in ("reg_read", "reg_write")]
-    clears = [op.time_ns for op in register_ops if op.kind == "reg_write" and op.address == REG_CONTROL
-              and op.value & 2 and operation_status(op.kind, op.address, lanes) == STATUS_DONE]
+    clears = [op.time_ns for op in register_ops
+              if accepted_write(op, lanes) and op.address == REG_CONTROL and op.value & 2]
     margin = settings.close_margin_ns
     completions = sorted((frame.complete_ns, slot) for slot, frame in prediction.frames.items())
     store_slots = {}
@@ -829,7 +837,7 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
                       "RX_BAD_FRAMES", "TX_LOST_DATAGRAMS", "EARLY_EXPIRIES", "SUMMARIES_DROPPED",
                       "PRIMITIVES_DELAYED"):
             exact(0)
-        elif address in RW_DEFAULTS or address == REG_LANE_ENABLE or address in REG_REGION_MAP:
+        elif is_setting(address):
             exact(registers.read_back(address, op.time_ns))
         elif address == REG_BOARD_TIME:
             read.low = timebase.board(early) - 8
