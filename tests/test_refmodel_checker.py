@@ -25,12 +25,17 @@ def check(case, run_dir):
     return status, "\n".join(lines)
 
 
-@pytest.fixture(scope="module")
-def smoke_capture(tmp_path_factory):
-    stimulus = load_stimulus(CASES / "smoke.stim")
-    folder = tmp_path_factory.mktemp("smoke_ideal")
+def ideal_capture(tmp_path_factory, case):
+    """Capture written from the model's own prediction of a committed case."""
+    stimulus = load_stimulus(CASES / f"{case}.stim")
+    folder = tmp_path_factory.mktemp(f"{case}_ideal")
     write_capture(stimulus, predict(stimulus)[0], folder, Settings())
     return folder
+
+
+@pytest.fixture(scope="module")
+def smoke_capture(tmp_path_factory):
+    return ideal_capture(tmp_path_factory, "smoke")
 
 
 @pytest.fixture
@@ -195,10 +200,7 @@ def test_committed_case_is_current_and_checks(name, tmp_path):
 
 @pytest.fixture(scope="module")
 def register_capture(tmp_path_factory):
-    stimulus = load_stimulus(CASES / "register_access.stim")
-    folder = tmp_path_factory.mktemp("register_ideal")
-    write_capture(stimulus, predict(stimulus)[0], folder, Settings())
-    return folder
+    return ideal_capture(tmp_path_factory, "register_access")
 
 
 def spoil_reply(folder, tmp_path, address, change):
