@@ -53,7 +53,9 @@ lists the longest paths of a design placed with nextpnr's `--no-route
 
 Figures come from commit ba94d76 unless a row names another commit or run.
 The place-and-route figures come from a netlist of 44de22f with 0d5a466
-reverted, whose RTL, constraints and flow are identical to ba94d76.
+reverted, whose RTL, constraints and flow are identical to ba94d76. Since
+308c22d the floorplan leaves flops free; only the runs with the primitive
+regions in the run record used that.
 
 | Item | State |
 |---|---|
@@ -67,7 +69,7 @@ reverted, whose RTL, constraints and flow are identical to ba94d76.
 | Top-level cases against the reference model | 12 of 12 pass; two listed misses (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 39,858 LUT4, 9,241 CCU2C, 888 DPR16X4, 48,753 FF, 154 DP16KD; eight global clocks; every top port driven, every inout still an inout |
-| Packing | 63,709 of 83,640 logic cells (76 %, LUT RAM included), 48,753 FF (58 %), 154 DP16KD, 127 I/O; no carry feed cells (counted at fdc4dc7) |
+| Packing | 63,709 of 83,640 logic cells (76 %, LUT RAM included), 48,753 FF (58 %), 154 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of 25584b6) |
 | Place and route | no full run has finished routing; router2's lowest overuse fell from 18,494 (0a798b8) to 11,640 (ec22095) and 3,928 (ccf4660) overused wires, and climbs again after it on every run (`runs/20261221-lane-flops-and-primitive-path.md`, with a placement picture of ba94d76) |
 | Timing closure | not met and not measured, because nothing has routed; nextpnr's estimates after placement of ba94d76 (seeds 1 and 2) give core80 66.6 and 68.6 MHz, word80 73.1 to 84.3 MHz, sram100 119.6 and 128.1 MHz, tx125 115.0 and 119.2 MHz, sys40 61.6 and 66.9 MHz; `scripts/placed_paths.py` names the longest paths |
 | Hold | not checkable: nextpnr-ecp5 does not analyse hold (`runs/20261220-hold-check.md`) |
@@ -75,7 +77,7 @@ reverted, whose RTL, constraints and flow are identical to ba94d76.
 | Line coverage (`make coverage`, release check) | 91.8 % of 3,427 RTL lines by the CI cases (3c982a0 with the `register_access` case), bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at cde431a: no control output X or Z after its domain's reset (`tb/xcheck/README.rst`) |
 | Planted faults in CI | four rows, one in the constraints; all caught |
-| CI (`.ci/run` on a clean clone, empty HOME) | passes at 2c49b1c in 13 min 27 s on a shared machine (`ci: 9 passed, 0 failed`, two listed misses); the commits after it change only documents, `flow/floorplan.py` and the run records |
+| CI (`.ci/run` on a clean clone, empty HOME) | passes at 25584b6 in 12 min 38 s on a shared machine (`ci: 9 passed, 0 failed`, two listed misses, 63,709 logic cells at pack, no carry feed cells) |
 
 ### Unit testbenches
 
