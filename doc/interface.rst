@@ -257,7 +257,8 @@ its pair, at most two symbols (62.5 ns) after its scheduled instant while
 ``LATENCY`` is not changed. Slots closed during
 a clock loss, while sys40 is in reset or across a time gap get no frame. The
 next frame carries the gap flag, and the resync flag after a loss or reset.
-While its word80 side is in reset a pair carries no symbols.
+While its word80 side is in reset a pair carries no symbols. A frame under way
+when sys40 is reset is cut short by K28.5 and never completed.
 
 
 Busy pair

@@ -556,7 +556,8 @@ was more than 22 us late for S leads board time by the full tolerance four
 slots later. The later frame then starts right after the earlier frame's
 K29.7, at most two symbols late, carries the delayed flag and is counted
 (``PRIMITIVES_DELAYED``). A frame that is ready only after its scheduled
-instant is handled the same way. Frames are never dropped or truncated.
+instant is handled the same way. Outside a reset, frames are never dropped or
+truncated.
 
 At most four slots can close together, because the cap is shorter than four
 slots, and each of them goes out on its own pair.
@@ -1006,9 +1007,9 @@ full route has finished yet, so the routed figures are still open.
      - one core80 period
    * - sys40
      - word80
-     - primitive frame and due tick
-     - register held 37.5 ns, toggle through ``cdc_sync``
-     - 37.5 ns, unsynchronized data
+     - primitive frame words and due tick
+     - ``async_fifo`` 16 x 64 per pair
+     - one word80 period
    * - word80 (right)
      - core80
      - trigger requests

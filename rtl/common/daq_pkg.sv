@@ -63,6 +63,15 @@ package daq_pkg;
     return d[23];
   endfunction
 
+  // Region of a lane in the three-bit-per-lane region map, zero beyond the last lane
+  function automatic logic [2:0] lane_region(input logic [MAX_LANES*3-1:0] map, input logic [4:0] lane);
+    logic [2:0] region;
+    region = '0;
+    for (int index = 0; index < MAX_LANES; index++)
+      if (lane == 5'(index)) region = map[3 * index +: 3];
+    return region;
+  endfunction
+
   // Front-end hit on the link
   typedef struct packed {
     logic [5:0]  channel;

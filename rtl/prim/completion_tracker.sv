@@ -53,7 +53,8 @@ module completion_tracker
   output logic                 accept_valid,
   output slot_summary_t        accept_summary,
 
-  // Closed slot
+  // Closed slot; a slot closes only while the frame packer has room for its frame
+  input  logic                 frame_ready,
   output logic                 close_valid,
   output slot_t                close_slot,
   output logic [MAX_LANES-1:0] close_late,
@@ -159,7 +160,7 @@ module completion_tracker
 
   assign slot_end  = {next_slot + 1'b1, 8'd0};
   assign empty_due = board_valid && !time_before(board, slot_end);
-  assign complete  = started && !closing && !info_full
+  assign complete  = started && !closing && !info_full && frame_ready
                   && (used[next_index] ? &(heard_next | excluded) : (&excluded && empty_due));
 
   // Flags

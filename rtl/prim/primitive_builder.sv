@@ -6,11 +6,10 @@ module primitive_builder
 ) (
   input  logic                   clk,          // sys40
   input  logic                   rst,
-  input  logic [MAX_LANES*3-1:0] region_map,   // three bits per lane, lane 0 lowest
 
-  // Accepted summary
+  // Accepted summary, with the region its lane maps to
   input  logic                   accept_valid,
-  input  logic [4:0]             accept_lane,
+  input  logic [2:0]             accept_region,
   input  logic [2:0]             accept_index,   // slot mod 8
   input  logic [15:0]            accept_count,
   input  logic [19:0]            accept_tot,
@@ -19,6 +18,7 @@ module primitive_builder
   input  logic                   close_valid,
   input  logic [2:0]             close_index,
 
+  // Results, from the cycle after a close until the cycle after the next close
   output logic                   result_valid,
   output logic [15:0]            result_count,
   output logic [19:0]            result_tot,
@@ -39,13 +39,11 @@ module primitive_builder
   logic [20:0] tot_sum;
   logic [15:0] count_next;
   logic [19:0] tot_next;
-  logic [2:0]  lane_region;
 
   assign index       = accept_valid ? accept_index : close_index;
   assign stored      = sums[index];
   assign was_live    = live[index];
-  assign lane_region = region_map[3 * int'(accept_lane) +: 3];
-  assign mine        = accept_valid && int'(accept_lane) < MAX_LANES && lane_region == 3'(REGION);
+  assign mine        = accept_valid && accept_region == 3'(REGION);
 
   // Accumulate
   // The adders take the stored value as it is, and the live bit then picks either the
@@ -74,10 +72,12 @@ module primitive_builder
 
   // Read out, valid in the cycle after a close
   always_ff @(posedge clk) begin
-    result_valid     <= close_valid && !rst;
-    result_count     <= was_live ? stored[35:20] : '0;
-    result_tot       <= was_live ? stored[19:0] : '0;
-    result_saturated <= was_live && saturated[index];
+    result_valid <= close_valid && !rst;
+    if (close_valid) begin
+      result_count     <= was_live ? stored[35:20] : '0;
+      result_tot       <= was_live ? stored[19:0] : '0;
+      result_saturated <= was_live && saturated[index];
+    end
   end
 
 endmodule

@@ -1,20 +1,20 @@
 // Transmitter of one primitive pair, in word80 of the pair's side.
-// A frame is captured in sys40 and handed to a word80 frame register by a toggle
-// handshake, so the pair holds one frame waiting and one due or on the line. The pair
-// carries K28.5 until the frame is due on the free-running tick, then sends it from the
-// next symbol boundary: K27.7, 48 data bytes, the CRC-16 and K29.7, coded 8b/10b and
-// geared out four bits per word80 cycle, bit 0 of each symbol first, through an ODDRX2F.
+// Frames arrive from sys40 as seven 64-bit words, the due tick first, through a
+// 16-word dual-clock FIFO, so the pair holds up to two frames. The pair carries K28.5
+// until the frame is due on the free-running tick, then sends it from the next symbol
+// boundary: K27.7, 48 data bytes, the CRC-16 and K29.7, coded 8b/10b and geared out
+// four bits per word80 cycle, bit 0 of each symbol first, through an ODDRX2F.
 // A frame that misses that boundary, because the pair is still busy or the frame came
 // late, goes out at the next free one with the delayed flag set and is counted.
 module primitive_tx
   import daq_pkg::*;
 (
-  // Frames from sys40
+  // Frame words from sys40
   input  logic         sys40,
   input  logic         rst_sys40,
-  input  logic         frame_valid,
-  input  logic [383:0] frame_bytes,
-  input  logic [15:0]  frame_due,
+  input  logic         word_valid,
+  input  logic [63:0]  word_data,
+  output logic         room,         // sys40: a whole frame fits
 
   input  logic         word80,
   input  logic         edge160,
@@ -32,65 +32,50 @@ module primitive_tx
   reset_sync u_hold_reset  (.clk(sys40),  .arst(rst_sys40 | rst_word80), .rst(hold_rst));
   reset_sync u_frame_reset (.clk(word80), .arst(rst_sys40 | rst_word80), .rst(frame_rst));
 
-  // Waiting frame in sys40
-  // The register is loaded only while the handshake is idle, so it is stable for the
-  // whole time word80 may copy it. A frame that finds it full is dropped, which the
-  // frame spacing rules out.
-  logic [15:0]  held_due;
-  logic [383:0] held_bytes;
-  logic         offer, taken, offer_seen, offer_ready, taken_seen, held_full;
+  // Frame FIFO
+  // The sender starts a frame only with room for it, and its room test may still miss
+  // the last word of the frame before, so it needs nine free words of sixteen. The
+  // sender writes a frame's seven words on consecutive sys40 cycles, so once the first
+  // frame word is here the rest arrive within 150 ns, while the line takes 250 ns for
+  // each word's eight bytes. A frame therefore starts as soon as its due word has been
+  // taken and its first frame word is here; an assertion below checks that every word
+  // is here when its first byte is picked. While either side is in reset the FIFO
+  // refuses words and reports room, so frames for a pair in reset are lost instead of
+  // stopping the path.
+  logic [4:0]  wr_level;
+  logic [63:0] fifo_word;
+  logic        fifo_valid, fifo_pop;
 
-  assign held_full = offer != taken_seen;
+  /* verilator lint_off PINCONNECTEMPTY */
+  async_fifo #(.WIDTH(64), .DEPTH(16)) u_frames (
+    .wr_clk(sys40), .wr_rst(rst_sys40), .wr_en(word_valid), .wr_data(word_data), .wr_full(),
+    .wr_level(wr_level),
+    .rd_clk(word80), .rd_rst(rst_word80), .rd_valid(fifo_valid), .rd_data(fifo_word), .rd_ready(fifo_pop),
+    .rd_level());
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge sys40) begin
-    if (hold_rst)                       offer <= 1'b0;
-    else if (frame_valid && !held_full) offer <= !offer;
-  end
+  assign room = wr_level <= 5'd7;
 
-  always_ff @(posedge sys40) begin
-    if (frame_valid && !held_full) begin
-      held_due   <= frame_due;
-      held_bytes <= frame_bytes;
-    end
-  end
+  // Frame in word80
+  logic [15:0] due_tick, overdue;
+  logic        loaded, take_due, take_word, finish, due;
 
-  cdc_sync u_offer (.clk(word80), .rst(frame_rst), .d(offer), .q(offer_seen));
-  cdc_sync u_taken (.clk(sys40),  .rst(hold_rst),  .d(taken), .q(taken_seen));
-
-  // A frame that arrives after its due tick starts as soon as it is loaded, so we add
-  // one stage to keep the hand-over at four word80 edges, the same as through async_fifo.
-  always_ff @(posedge word80) begin
-    if (frame_rst) offer_ready <= 1'b0;
-    else           offer_ready <= offer_seen;
-  end
-
-  // Frame register in word80
-  logic [15:0]  due_tick, overdue;
-  logic [383:0] frame;
-  logic         loaded, copy, pop, due;
-
-  assign copy    = offer_ready != taken && (!loaded || pop);
-  assign overdue = free_ticks - due_tick;
-  assign due     = loaded && !overdue[15];
+  assign take_due = !loaded && fifo_valid;
+  assign fifo_pop = take_due || take_word;
+  assign overdue  = free_ticks - due_tick;
+  assign due      = loaded && fifo_valid && !overdue[15];
 
   always_ff @(posedge word80) begin
     if (frame_rst) begin
       loaded <= 1'b0;
-      taken  <= 1'b0;
     end else begin
-      if (pop) loaded <= 1'b0;
-      if (copy) begin
-        loaded <= 1'b1;
-        taken  <= offer_ready;
-      end
+      if (finish)   loaded <= 1'b0;
+      if (take_due) loaded <= 1'b1;
     end
   end
 
   always_ff @(posedge word80) begin
-    if (copy) begin
-      due_tick <= held_due;
-      frame    <= held_bytes;
-    end
+    if (take_due) due_tick <= fifo_word[15:0];
   end
 
   // CRC-16, polynomial 0x1021, most significant bit first
@@ -104,13 +89,13 @@ module primitive_tx
   // Symbol sequence
   // The sequence runs two symbols ahead of the line: a symbol is chosen into
   // next_data, encoded into next_code on the following pull, and shifted out on the
-  // one after. Pulls are never on consecutive cycles, so byte_next, selected one cycle
-  // after byte_select moves, is always current at a pull. The byte is picked by a
-  // one-hot select, which maps to a plain AND-OR and is cheaper than a 48-way mux.
+  // one after. Pulls are never on consecutive cycles, so byte_next, picked one cycle
+  // after byte_index moves, is always current at a pull. The byte comes from the FIFO's
+  // output word, which moves on at the pull that takes the word's last byte.
   typedef enum logic [2:0] {IDLE, DATA, CRC_HIGH, CRC_LOW, FINISH} state_t;
 
   state_t      state;
-  logic [47:0] byte_select;
+  logic [5:0]  byte_index;
   logic [7:0]  byte_next;
   logic [15:0] crc;
   logic [7:0]  next_data;
@@ -157,22 +142,22 @@ module primitive_tx
 
   always_ff @(posedge word80) begin
     logic [7:0] picked;
-    picked = {3'b000, delayed && byte_select[47], 4'b0000};
-    for (int index = 0; index < 48; index++)
-      picked = picked | (frame[383 - 8 * index -: 8] & {8{byte_select[index]}});
+    picked = fifo_word[63 - 8 * int'(byte_index[2:0]) -: 8];
+    if (byte_index == 6'd47) picked[4] = picked[4] | delayed;
     byte_next <= picked;
   end
 
-  assign pop = pull && state == FINISH;
+  assign take_word = pull && state == DATA && byte_index[2:0] == 3'd7;
+  assign finish    = pull && state == FINISH;
 
-  // Byte select and CRC, cleared at every idle pull
+  // Byte index and CRC, cleared at every idle pull
   always_ff @(posedge word80) begin
     if (rst_word80 || (pull && state == IDLE)) begin
-      byte_select <= 48'd1;
-      crc         <= 16'hFFFF;
+      byte_index <= '0;
+      crc        <= 16'hFFFF;
     end else if (pull && state == DATA) begin
-      byte_select <= {byte_select[46:0], 1'b0};
-      crc         <= crc_byte(crc, byte_next);
+      byte_index <= byte_index + 1'b1;
+      crc        <= crc_byte(crc, byte_next);
     end
   end
 
@@ -182,6 +167,12 @@ module primitive_tx
       next_data   <= K28_5;
       next_is_k   <= 1'b1;
       frames_sent <= '0;
+    end else if (frame_rst) begin
+      // The FIFO is emptied by a reset of either side, so a frame under way is cut
+      // short by K28.5, which the receiver takes as an aborted frame.
+      state     <= IDLE;
+      next_data <= K28_5;
+      next_is_k <= 1'b1;
     end else if (pull) begin
       next_is_k <= 1'b1;
       next_data <= K28_5;
@@ -195,7 +186,7 @@ module primitive_tx
         DATA: begin
           next_is_k <= 1'b0;
           next_data <= byte_next;
-          if (byte_select[47]) state <= CRC_HIGH;
+          if (byte_index == 6'd47) state <= CRC_HIGH;
         end
         CRC_HIGH: begin
           next_is_k <= 1'b0;
@@ -256,6 +247,14 @@ module primitive_tx
       gear_count <= gear_count + (pull ? 5'd6 : -5'd4);
     end
   end
+
+`ifndef SYNTHESIS
+  // The frame words keep ahead of the line (see Frame FIFO)
+  always @(posedge word80) begin
+    if (!frame_rst && (state == DATA || start)) assert (fifo_valid)
+      else $error("primitive_tx: frame word not here when its bytes are picked");
+  end
+`endif
 
   ODDRX2F u_serializer (
     .SCLK(word80), .ECLK(edge160), .RST(rst_word80),

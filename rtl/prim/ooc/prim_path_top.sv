@@ -110,7 +110,7 @@ module prim_path_top
     end
   end
 
-  logic          accept_valid, close_valid, close_resync, close_gap, close_epoch;
+  logic          accept_valid, frame_ready, close_valid, close_resync, close_gap, close_epoch;
   slot_summary_t accept_summary;
   slot_t         close_slot;
   logic [MAX_LANES-1:0] close_late, close_dead;
@@ -129,7 +129,7 @@ module prim_path_top
     .gap_valid(sys_gap_valid), .gap_first(sys_gap_first), .resync_valid(sys_resync_valid),
     .epoch_start(sys_epoch_start),
     .lane_enable(sys_lane_enable), .absent_left(absent_left), .absent_right(absent_right),
-    .accept_valid(accept_valid), .accept_summary(accept_summary),
+    .accept_valid(accept_valid), .accept_summary(accept_summary), .frame_ready(frame_ready),
     .close_valid(close_valid), .close_slot(close_slot), .close_late(close_late), .close_dead(close_dead),
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .core80(core80), .rst_core80(rst_core80), .info_valid(info_valid), .info(info), .info_ready(info_ready),
@@ -138,11 +138,14 @@ module prim_path_top
   logic [REGIONS-1:0] result_valid, result_saturated;
   logic [15:0]        result_count [REGIONS];
   logic [19:0]        result_tot [REGIONS];
+  logic [2:0]         accept_region;
+
+  assign accept_region = lane_region(sys_region_map, accept_summary.lane);
 
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
     primitive_builder #(.REGION(region)) u_builder (
-      .clk(sys40), .rst(rst_sys40), .region_map(sys_region_map),
-      .accept_valid(accept_valid), .accept_lane(accept_summary.lane),
+      .clk(sys40), .rst(rst_sys40),
+      .accept_valid(accept_valid), .accept_region(accept_region),
       .accept_index(accept_summary.slot[2:0]), .accept_count(accept_summary.count),
       .accept_tot(accept_summary.tot_sum),
       .close_valid(close_valid), .close_index(close_slot[2:0]),
@@ -150,9 +153,8 @@ module prim_path_top
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region]));
   end
 
-  logic [PRIM_PAIRS-1:0] frame_valid;
-  logic [383:0]          frame_bytes;
-  logic [15:0]           frame_due;
+  logic [PRIM_PAIRS-1:0] frame_word_valid, pair_room;
+  logic [63:0]           frame_word;
   logic [PRIM_PAIRS-1:0] delayed_pulse;
 
   primitive_frame u_frame (
@@ -161,7 +163,7 @@ module prim_path_top
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .result_valid(result_valid[0]), .result_count(result_count), .result_tot(result_tot),
     .result_saturated(result_saturated),
-    .frame_valid(frame_valid), .frame_bytes(frame_bytes), .frame_due(frame_due),
+    .frame_ready(frame_ready), .word_valid(frame_word_valid), .word_data(frame_word), .pair_room(pair_room),
     .pair_delayed(delayed_pulse), .frames_delayed(frames_delayed));
 
   logic [31:0] frames_sent [PRIM_PAIRS];
@@ -169,8 +171,8 @@ module prim_path_top
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_prim_tx
     localparam int SIDE = pair < 2 ? 1 : 0;
     primitive_tx u_tx (
-      .sys40(sys40), .rst_sys40(rst_sys40), .frame_valid(frame_valid[pair]), .frame_bytes(frame_bytes),
-      .frame_due(frame_due),
+      .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_data(frame_word),
+      .room(pair_room[pair]),
       .word80(word80_side[SIDE]), .edge160(edge160_side[SIDE]), .rst_word80(rst_word80_side[SIDE]),
       .free_ticks(side_free[SIDE]), .prim_pad(prim_p[pair]), .frames_sent(frames_sent[pair]),
       .delayed_pulse(delayed_pulse[pair]));

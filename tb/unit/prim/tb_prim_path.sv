@@ -128,7 +128,7 @@ module tb_prim_path;
   end
 
   // Tracker, builders, frame packer and transmitters as the top level wires them
-  logic          accept_valid, close_valid, close_resync, close_gap, close_epoch;
+  logic          accept_valid, frame_ready, close_valid, close_resync, close_gap, close_epoch;
   slot_summary_t accept_summary;
   slot_t         close_slot;
   logic [MAX_LANES-1:0] close_late, close_dead;
@@ -148,7 +148,7 @@ module tb_prim_path;
     .board(sys_board), .board_valid(sys_valid), .first_slot(sys_first_slot),
     .gap_valid(gap_valid), .gap_first(gap_first), .resync_valid(resync_valid), .epoch_start(epoch_start),
     .lane_enable(lane_enable), .absent_left(absent_left), .absent_right(absent_right),
-    .accept_valid(accept_valid), .accept_summary(accept_summary),
+    .accept_valid(accept_valid), .accept_summary(accept_summary), .frame_ready(frame_ready),
     .close_valid(close_valid), .close_slot(close_slot), .close_late(close_late), .close_dead(close_dead),
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .core80(core80), .rst_core80(rst_core80), .info_valid(info_valid), .info(info), .info_ready(1'b1),
@@ -157,11 +157,14 @@ module tb_prim_path;
   logic [REGIONS-1:0] result_valid, result_saturated;
   logic [15:0]        result_count [REGIONS];
   logic [19:0]        result_tot [REGIONS];
+  logic [2:0]         accept_region;
+
+  assign accept_region = lane_region(region_map, accept_summary.lane);
 
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
     primitive_builder #(.REGION(region)) u_builder (
-      .clk(sys40), .rst(rst_sys40), .region_map(region_map),
-      .accept_valid(accept_valid), .accept_lane(accept_summary.lane),
+      .clk(sys40), .rst(rst_sys40),
+      .accept_valid(accept_valid), .accept_region(accept_region),
       .accept_index(accept_summary.slot[2:0]), .accept_count(accept_summary.count),
       .accept_tot(accept_summary.tot_sum),
       .close_valid(close_valid), .close_index(close_slot[2:0]),
@@ -169,9 +172,8 @@ module tb_prim_path;
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region]));
   end
 
-  logic [PRIM_PAIRS-1:0] frame_valid;
-  logic [383:0]          frame_bytes;
-  logic [15:0]           frame_due;
+  logic [PRIM_PAIRS-1:0] frame_word_valid, pair_room;
+  logic [63:0]           frame_word;
 
   primitive_frame u_frame (
     .clk(sys40), .rst(rst_sys40), .latency(latency_setting),
@@ -179,15 +181,15 @@ module tb_prim_path;
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .result_valid(result_valid[0]), .result_count(result_count), .result_tot(result_tot),
     .result_saturated(result_saturated),
-    .frame_valid(frame_valid), .frame_bytes(frame_bytes), .frame_due(frame_due));
+    .frame_ready(frame_ready), .word_valid(frame_word_valid), .word_data(frame_word), .pair_room(pair_room));
 
   logic [PRIM_PAIRS-1:0] prim_pad;
   logic [31:0]           frames_sent [PRIM_PAIRS];
 
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_pair
     primitive_tx u_tx (
-      .sys40(sys40), .rst_sys40(rst_sys40), .frame_valid(frame_valid[pair]), .frame_bytes(frame_bytes),
-      .frame_due(frame_due),
+      .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_data(frame_word),
+      .room(pair_room[pair]),
       .word80(word80), .edge160(edge160), .rst_word80(rst_word80),
       .free_ticks(word_free[15:0]), .prim_pad(prim_pad[pair]), .frames_sent(frames_sent[pair]));
   end
