@@ -114,6 +114,22 @@ module provins_top
     .sys40_present(sys40_present), .pll_sys_locked(pll_sys_locked),
     .pll_xtal_locked(pll_xtal_locked), .pll_eth_locked(pll_eth_locked), .sys40_loss(sys40_loss));
 
+  // core80 reset copies
+  // The large core80 units take their reset through a register each, which the
+  // placer puts beside the unit, because the one reset net reached across the die
+  // within a core80 cycle. All copies are one cycle late, so the units they feed
+  // leave reset together.
+  logic       rst_core_merge, rst_core_store, rst_core_sram, rst_core_net;
+  logic [3:0] rst_core_extract;
+
+  (* keep *) always_ff @(posedge core80) begin
+    rst_core_merge   <= rst_core80;
+    rst_core_store   <= rst_core80;
+    rst_core_sram    <= rst_core80;
+    rst_core_net     <= rst_core80;
+    rst_core_extract <= {4{rst_core80}};
+  end
+
   // Settings from the register block (core80)
   reg_settings_t settings;
   logic          clear_counters;
@@ -374,12 +390,12 @@ module provins_top
   // 2^31 ticks ahead of half of all start times, and then never moves again.
   logic merge_epoch_valid;
   always_ff @(posedge core80) begin
-    if (rst_core80) merge_epoch_valid <= 1'b0;
+    if (rst_core_merge) merge_epoch_valid <= 1'b0;
     else            merge_epoch_valid <= core_copy_valid && core_board_valid;
   end
 
   merge_tree #(.LANES(NUM_LANES)) u_merge (
-    .clk(core80), .rst(rst_core80),
+    .clk(core80), .rst(rst_core_merge),
     .epoch_valid(merge_epoch_valid), .first_slot(core_first_slot), .board_time(core_board),
     .in_valid(bb_valid), .in_ready(bb_ready), .in_data(bb_data), .absent(lane_absent),
     .out_valid(merge_valid), .out_ready(merge_ready), .out_is_end(merge_is_end),
@@ -397,7 +413,7 @@ module provins_top
   assign merge_ready = !merge_full;
 
   sync_fifo #(.WIDTH(1 + $bits(tick_t) + $bits(sram_word_t)), .DEPTH(4)) u_merge_fifo (
-    .clk(core80), .rst(rst_core80),
+    .clk(core80), .rst(rst_core_merge),
     .wr_en(merge_valid), .wr_data({merge_is_end, merge_ticks, merge_word}), .full(merge_full),
     .rd_valid(writer_valid), .rd_data({writer_is_end, writer_ticks, writer_word}), .rd_ready(writer_ready),
     .level());
@@ -416,7 +432,7 @@ module provins_top
   logic [31:0] closed_count, write_count, writer_stalls;
 
   page_writer u_writer (
-    .clk(core80), .rst(rst_core80),
+    .clk(core80), .rst(rst_core_merge),
     .in_valid(writer_valid), .in_ready(writer_ready), .in_is_end(writer_is_end),
     .in_ticks(writer_ticks), .in_word(writer_word),
     .alloc_req(alloc_req), .alloc_grant(alloc_grant), .alloc_page(alloc_page),
@@ -434,7 +450,7 @@ module provins_top
   logic [31:0]      retired_count, words_written, words_read, sram_busy_cycles, sram_cycles;
 
   sram_ctrl u_sram (
-    .core_clk(core80), .core_rst(rst_core80), .sram_clk(sram100), .sram_rst(rst_sram100),
+    .core_clk(core80), .core_rst(rst_core_sram), .sram_clk(sram100), .sram_rst(rst_sram100),
     .sram_rd_clk(sram100_rd),
     .wr_valid(sram_wr_valid), .wr_ready(sram_wr_ready), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data),
     .retired_count(retired_count),
@@ -496,7 +512,7 @@ module provins_top
   end
 
   page_table u_page_table (
-    .clk(core80), .rst(rst_core80), .flush(core_new_epoch), .board_time(core_board),
+    .clk(core80), .rst(rst_core_store), .flush(core_new_epoch), .board_time(core_board),
     .retention(table_retention), .expiry(table_expiry), .low_mark(table_low_mark),
     .busy_mark(table_busy_mark), .critical_mark(table_critical_mark),
     .tolerance(table_tolerance), .refuse(core_refusing),
@@ -548,7 +564,7 @@ module provins_top
   logic [31:0] requests_received, requests_admitted, requests_expired, requests_invalid, requests_dropped;
 
   request_queue u_queue (
-    .clk(core80), .rst(rst_core80), .flush(core_new_epoch), .board_time(core_board), .expiry(queue_expiry),
+    .clk(core80), .rst(rst_core_store), .flush(core_new_epoch), .board_time(core_board), .expiry(queue_expiry),
     .tolerance(queue_tolerance), .busy_level(queue_busy_level),
     .accept(queue_accept),
     .in_valid(request_fifo_valid), .in_ready(request_fifo_ready), .in_request(request_fifo_word),
@@ -572,7 +588,7 @@ module provins_top
 
   for (genvar index = 0; index < EXTRACTORS; index++) begin : g_extract
     window_extractor #(.INDEX(index)) u_extract (
-      .clk(core80), .rst(rst_core80),
+      .clk(core80), .rst(rst_core_extract[index]),
       .req_valid(disp_valid[index]), .req_ready(disp_ready[index]), .req(disp_request),
       .req_status(disp_status), .req_first(disp_first), .req_last(disp_last),
       .done_valid(done_valid[index]), .done_first(done_first[index]), .done_last(done_last[index]),
@@ -602,7 +618,7 @@ module provins_top
   logic [31:0] datagrams_sent, events_sent, rx_bad_frames, register_requests, tx_lost_datagrams;
 
   net_top u_net (
-    .core_clk(core80), .core_rst(rst_core80), .tx_clk(tx125), .tx_rst(rst_tx125),
+    .core_clk(core80), .core_rst(rst_core_net), .tx_clk(tx125), .tx_rst(rst_tx125),
     .rx_clk(rgmii_rxc), .rx_rst(rst_rx125), .eth_locked(pll_eth_locked), .clear_counters(clear_counters),
     .dg_valid(dg_valid), .dg_ready(dg_ready), .dg_data(dg_data), .dg_first(dg_first), .dg_last(dg_last),
     .dg_words(dg_words),
