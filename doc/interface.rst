@@ -500,7 +500,7 @@ reset of core80.
    * - 0x110
      - LATENCY
      - RW
-     - 100, larger values are clipped to 116, smaller than 40 raised to 40
+     - 100, larger values are clipped to 116, smaller than 50 raised to 50
    * - 0x114
      - RETENTION
      - RW

@@ -526,8 +526,14 @@ Latency
 The latency D runs from the last watermark symbol of S at its input pin to the
 first symbol of the frame for S at its output pin. It is set by ``LATENCY``
 (default 100 ticks, 2.5 us). Values above 116 ticks (2.9 us) are clipped to
-116, and values below 40 ticks are raised to 40, which leaves the tracker and
-builders time to finish the frame. The customer's limit is 3 us from the last
+116, and values below 50 ticks are raised to 50. The floor comes from the
+slowest ordinary case, in which every lane closes the slot in the same cycle.
+The tracker takes one summary per sys40 cycle, so with 24 lanes it closes the
+slot about 32 ticks after the stamps, and the frame's first word reaches its
+pair about 5 ticks later, while the due tick lies ``D - 6`` ticks after the
+stamps. In the unit testbench such a frame left 103 ns late at 40 ticks and on
+time at 50, and the fourth of four slots closing together left 128 ns late at
+40 ticks. The floor of 50 leaves about 3 ticks for two more lanes. The customer's limit is 3 us from the last
 watermark to the frame, and frames leave up to 76.3 ns after D (measured,
 below), so 116 ticks is the largest setting that keeps every frame inside it:
 116 x 25 ns + 76.3 ns = 2.976 us. The 3.0 us maximum for D in provins-daq

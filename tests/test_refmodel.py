@@ -456,7 +456,7 @@ def test_settings_clip_and_read_back_in_request_order():
     registers = Registers(24, host, Settings())
     assert registers.read_back(0x110, 11_000) == 116
     assert registers.read_back(0x110, 10_000) == 100
-    assert registers.read_back(0x110, 14_000) == 40
+    assert registers.read_back(0x110, 14_000) == 50
     assert registers.read_back(0x114, 12_000) == 1_600_000
     assert registers.value(0x110, 12_000) == 100
     assert registers.value(0x110, 13_500) == 116

@@ -74,7 +74,7 @@ package reg_types_pkg;
   localparam logic [31:0] ID_VALUE = 32'h5056_4451;
 
   // LATENCY below this leaves the tracker and builders no time to finish a frame
-  localparam logic [15:0] MIN_LATENCY = 16'd40;
+  localparam logic [15:0] MIN_LATENCY = 16'd50;
 
   // Register bus errors
   localparam logic [1:0] BUS_DONE      = 2'd0;

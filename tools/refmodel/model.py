@@ -397,7 +397,7 @@ class Registers:
             if when <= time_ns and changed == address:
                 result = value
         if address == REG_LATENCY:
-            result = max(min(result, 116), 40)
+            result = max(min(result, 116), 50)
         if address == REG_RETENTION:
             result = min(result, 1_600_000)
         if address == REG_CONTROL:

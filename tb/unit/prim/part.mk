@@ -7,9 +7,11 @@ PRIM_RTL    := $(sort $(wildcard $(ROOT)/rtl/prim/*.sv)) $(addprefix $(ROOT)/rtl
 PRIM_SHARED := $(ROOT)/tb/unit/common/tb_line_pkg.sv $(ROOT)/sim/ecp5/ODDRX2F.v
 
 # Each run is "bench:plusargs". The path runs at the default latency and at both limits.
-# Every run is repeated with +break, which turns one expectation wrong and must add a
-# failure to those of the plain run.
-PRIM_RUNS := tb_prim_path: tb_prim_path:+latency=116 tb_prim_path:+latency=40
+# Every run is repeated with each +break variant, which turns one expectation wrong and must
+# add a failure to those of the plain run: a CRC, a frame seen twice, a delayed flag read as
+# clear, and the frames of the bursts seen one symbol later or two symbols earlier.
+PRIM_RUNS   := tb_prim_path: tb_prim_path:+latency=116 tb_prim_path:+latency=50
+PRIM_BREAKS := +break +break=twice +break=flag +break=late +break=early
 
 .PHONY: prim
 prim:
@@ -30,9 +32,12 @@ prim:
 	    grep -h "FAIL" $$log.log | tail -12; \
 	    grep -q "FAIL $$bench" $$log.log || echo "FAIL $$bench $$args: crashed or timed out"; failed=1; \
 	  else grep -h "^PASS $$bench" $$log.log || { echo "FAIL $$bench: no result line"; failed=1; }; fi; \
-	  if timeout 100 $(PRIM_OUT)/$$bench/sim $$args +break > $$log.break.log 2>&1; then \
-	    echo "FAIL $$bench $$args: passed with +break"; failed=1; \
-	  else normal=$$(sed -n 's/^.*FAIL tb_[a-z_]*: \([0-9]*\) of .*/\1/p' $$log.log | tail -1); \
-	    broken=$$(sed -n 's/^.*FAIL tb_[a-z_]*: \([0-9]*\) of .*/\1/p' $$log.break.log | tail -1); \
-	    test "$${broken:-0}" -gt "$${normal:-0}" || { echo "FAIL $$bench $$args: +break added no failure"; failed=1; }; fi; \
+	  normal=$$(sed -n 's/^.*FAIL tb_[a-z_]*: \([0-9]*\) of .*/\1/p' $$log.log | tail -1); \
+	  for variant in $(PRIM_BREAKS); do \
+	    broken_log=$$log$$(printf %s "$$variant" | tr -c A-Za-z0-9 _).log; \
+	    if timeout 100 $(PRIM_OUT)/$$bench/sim $$args $$variant > $$broken_log 2>&1; then \
+	      echo "FAIL $$bench $$args: passed with $$variant"; failed=1; \
+	    else broken=$$(sed -n 's/^.*FAIL tb_[a-z_]*: \([0-9]*\) of .*/\1/p' $$broken_log | tail -1); \
+	      test "$${broken:-0}" -gt "$${normal:-0}" || { echo "FAIL $$bench $$args: $$variant added no failure"; failed=1; }; fi; \
+	  done; \
 	done; exit $$failed

@@ -172,8 +172,9 @@ module tb_prim_path;
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region]));
   end
 
-  logic [PRIM_PAIRS-1:0] frame_word_valid, pair_room;
+  logic [PRIM_PAIRS-1:0] frame_word_valid, pair_room, pair_delayed;
   logic [63:0]           frame_word;
+  logic [31:0]           frames_delayed;
 
   primitive_frame u_frame (
     .clk(sys40), .rst(rst_sys40), .latency(latency_setting),
@@ -181,7 +182,8 @@ module tb_prim_path;
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .result_valid(result_valid[0]), .result_count(result_count), .result_tot(result_tot),
     .result_saturated(result_saturated),
-    .frame_ready(frame_ready), .word_valid(frame_word_valid), .word_data(frame_word), .pair_room(pair_room));
+    .frame_ready(frame_ready), .word_valid(frame_word_valid), .word_data(frame_word), .pair_room(pair_room),
+    .pair_delayed(pair_delayed), .frames_delayed(frames_delayed));
 
   logic [PRIM_PAIRS-1:0] prim_pad;
   logic [31:0]           frames_sent [PRIM_PAIRS];
@@ -191,12 +193,14 @@ module tb_prim_path;
       .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_data(frame_word),
       .room(pair_room[pair]),
       .word80(word80), .edge160(edge160), .rst_word80(rst_word80),
-      .free_ticks(word_free[15:0]), .prim_pad(prim_pad[pair]), .frames_sent(frames_sent[pair]));
+      .free_ticks(word_free[15:0]), .prim_pad(prim_pad[pair]), .frames_sent(frames_sent[pair]),
+      .delayed_pulse(pair_delayed[pair]));
   end
 
   // Checking
-  int  checks = 0, errors = 0;
-  bit  broken = 0;
+  int    checks = 0, errors = 0;
+  bit    broken = 0;
+  string break_mode = "";
 
   function automatic void check(input bit ok, input string text);
     checks++;
@@ -240,6 +244,10 @@ module tb_prim_path;
     logic [MAX_LANES*3-1:0] map;
     logic [7:0]  flags_must;           // flag bits that must be set
     logic [7:0]  flags_care;           // flag bits that are checked
+    bit          may_delay;
+    int          frames;
+    bit          delayed;
+    longint      offset_ps;
   } expected_t;
 
   expected_t expected [slot_t];
@@ -293,8 +301,13 @@ module tb_prim_path;
   // A lane closes a slot now, stamped with its word80 copy of the free-running tick
   task automatic close_lane(input int lane, input slot_t slot, input logic [15:0] count, input logic [19:0] tot,
                             input bit late, input bit dead);
-    slot_summary_t item;
     @(negedge word80);
+    file_summary(lane, slot, count, tot, late, dead);
+  endtask
+
+  function automatic void file_summary(input int lane, input slot_t slot, input logic [15:0] count,
+                                       input logic [19:0] tot, input bit late, input bit dead);
+    slot_summary_t item;
     item.lane       = 5'(lane);
     item.slot       = slot;
     item.count      = count;
@@ -316,7 +329,7 @@ module tb_prim_path;
       entry.tick_seen = 1'b1;
       expected[slot] = entry;
     end
-  endtask
+  endfunction
 
   task automatic open_slot(input slot_t slot, input logic [7:0] must, input logic [7:0] care);
     expected_t entry;
@@ -340,6 +353,10 @@ module tb_prim_path;
     entry.map = region_map;
     entry.flags_must = must;
     entry.flags_care = care;
+    entry.may_delay = 1'b0;
+    entry.frames = 0;
+    entry.delayed = 1'b0;
+    entry.offset_ps = 0;
     expected[slot] = entry;
   endtask
 
@@ -518,20 +535,45 @@ module tb_prim_path;
     endtask
   end
 
-  // Frame checker
+  // Frame checker. The end of each pair's last frame is kept, because a frame still on the
+  // line at the next one's due tick holds that one back.
+  int     delayed_seen = 0, delayed_behind = 0;
+  longint pair_end_ps [PRIM_PAIRS];
+  bit     pair_on_time [PRIM_PAIRS];
+  slot_t  burst_first;
+  bit     copy_sent = 1'b0;
+
+  initial
+    for (int pair = 0; pair < PRIM_PAIRS; pair++) begin
+      pair_end_ps[pair] = -1;
+      pair_on_time[pair] = 1'b1;
+    end
+
   always @(posedge sys40) begin
     while (received.size() > 0) begin
       frame_t       frame;
       slot_t        slot;
       byte unsigned want [50];
-      longint       due_ps, offset_ps;
+      longint       due_ps, offset_ps, end_ps;
       int           due_tick, mismatches;
+      bit           delayed, busy;
+      string        note;
       frame = received.pop_front();
       slot = {frame.data[0], frame.data[1], frame.data[2]};
       if (!expected.exists(slot)) begin
         check(0, $sformatf("frame for slot %h, which was never closed", slot));
         continue;
       end
+      check(expected[slot].frames == 0, $sformatf("slot %h sent again", slot));
+      expected[slot].frames++;
+      if (expected[slot].frames > 1) continue;
+
+      // +break=twice hands the checker the first frame of the burst a second time
+      if (break_mode == "twice" && slot == burst_first && !copy_sent) begin
+        copy_sent = 1'b1;
+        received.push_back(frame);
+      end
+
       check(frame.pair == int'(slot[1:0]), $sformatf("slot %h sent on pair %0d", slot, frame.pair));
       frame_bytes_of(slot, want);
       mismatches = 0;
@@ -555,20 +597,58 @@ module tb_prim_path;
         check({frame.data[48], frame.data[49]} == {want[48], want[49]},
               $sformatf("slot %h CRC %h, expected %h", slot, {frame.data[48], frame.data[49]}, {want[48], want[49]}));
 
-      // Start: first symbol boundary at or after latest closing tick + D - receive pipeline
+      // +break=flag reads every delayed flag as clear
+      delayed = frame.data[47][4] && break_mode != "flag";
+      end_ps = frame.start_ps + 52 * SYMBOL_PS;
+
+      // Start: first symbol boundary at or after latest closing tick + D - receive pipeline,
+      // or right after the previous frame of the pair when that one is still on the line
       due_tick = int'(16'(expected[slot].latest_tick + 16'(latency) - 16'(u_frame.RX_PIPELINE_TICKS)));
       if (tick_time.exists(due_tick)) begin
         due_ps = tick_time[due_tick];
+        busy = pair_end_ps[frame.pair] > due_ps;
+        if (expected[slot].may_delay && break_mode == "late") frame.start_ps += SYMBOL_PS;
+        if (expected[slot].may_delay && break_mode == "early") frame.start_ps -= 2 * SYMBOL_PS;
         offset_ps = frame.start_ps - due_ps;
-        $display("tb_prim_path: slot %h on pair %0d starts %0d ps after its due tick", slot, frame.pair, offset_ps);
-        if (offset_ps < earliest_ps) earliest_ps = offset_ps;
-        if (offset_ps > latest_ps) latest_ps = offset_ps;
-        check(offset_ps >= 0 && offset_ps < SYMBOL_PS,
-              $sformatf("slot %h starts %0d ps after its due tick, outside one symbol", slot, offset_ps));
+        note = busy ? ", behind the previous frame" : "";
+        if (delayed) note = {note, ", delayed"};
+        $display("tb_prim_path: slot %h on pair %0d starts %0d ps after its due tick%s", slot, frame.pair, offset_ps, note);
+        if (delayed && expected[slot].may_delay) begin
+          check(offset_ps >= 0, $sformatf("delayed slot %h starts %0d ps before its due tick", slot, -offset_ps));
+        end else begin
+          if (offset_ps < earliest_ps) earliest_ps = offset_ps;
+          if (offset_ps > latest_ps) latest_ps = offset_ps;
+          check(offset_ps >= 0 && offset_ps < SYMBOL_PS,
+                $sformatf("slot %h starts %0d ps after its due tick, outside one symbol", slot, offset_ps));
+        end
+        if (busy) begin
+          check(frame.start_ps == pair_end_ps[frame.pair],
+                $sformatf("slot %h starts %0d ps after the previous frame of pair %0d ended", slot,
+                          frame.start_ps - pair_end_ps[frame.pair], frame.pair));
+          if (delayed && pair_on_time[frame.pair])
+            check(offset_ps <= 2 * SYMBOL_PS, $sformatf("slot %h is %0d ps late behind an on-time frame", slot, offset_ps));
+          if (delayed) delayed_behind++;
+        end
+        expected[slot].offset_ps = offset_ps;
       end else check(0, $sformatf("slot %h due tick %0d never seen", slot, due_tick));
+
+      if (delayed) delayed_seen++;
+      expected[slot].delayed = delayed;
+      pair_end_ps[frame.pair] = end_ps;
+      pair_on_time[frame.pair] = !delayed;
       frames_checked++;
     end
   end
+
+  // Every frame of a group exactly once, and the delayed count up to date
+  task automatic check_group(input slot_t slot, input int count);
+    repeat (20) @(posedge sys40);
+    for (int i = 0; i < count; i++)
+      check(expected[slot + 24'(i)].frames == 1,
+            $sformatf("slot %h arrived %0d times", slot + 24'(i), expected[slot + 24'(i)].frames));
+    check(frames_delayed == 32'(delayed_seen),
+          $sformatf("%0d frames counted as delayed, %0d carried the flag", frames_delayed, delayed_seen));
+  endtask
 
   // Summaries of every enabled lane for one slot, in random order, with random hits
   task automatic close_all(input slot_t slot, input int skip_lane, input int hold_lane);
@@ -604,10 +684,52 @@ module tb_prim_path;
     close_lane(lane, slot, 16'd17, 20'd1700, 1'b0, 1'b0);
   endtask
 
+  // Slots S to S+3 close together. One lane holds all four until the cap closes S, then
+  // catches up on the other three in the next word80 cycles. Every lane then closes S+4 as
+  // early as a watermark allows, the tolerance ahead of board time, which puts its closing
+  // tick 64 ticks after that of S, less than a frame.
+  task automatic close_burst(input slot_t slot, input int lane, output int delayed);
+    for (int i = 0; i <= 4; i++) begin
+      open_slot(slot + 24'(i), 8'h00, 8'hEF);
+      expected[slot + 24'(i)].may_delay = 1'b1;
+    end
+
+    // Other lanes on time
+    for (int i = 0; i < 4; i++) begin
+      wait_board(start_of(slot + 24'(i + 1)) + 32'd3);
+      close_all(slot + 24'(i), -1, lane);
+    end
+
+    // Held lane: cap, then catch-up
+    wait_board(start_of(slot + 1) + DEF_CAP);
+    close_lane(lane, slot, 16'd60, 20'd6000, 1'b1, 1'b0);
+    for (int i = 1; i < 4; i++) close_lane(lane, slot + 24'(i), 16'(60 + i), 20'(6000 + 100 * i), 1'b0, 1'b0);
+
+    // Slot S+4 from every enabled lane in one word80 cycle. The disabled lane can only close
+    // it by the dead rule, after its end.
+    wait_board(start_of(slot + 5) - 32'(DEF_TOLERANCE));
+    @(negedge word80);
+    for (int other = 0; other < LANES; other++)
+      if (other != DISABLED) begin
+        int count;
+        count = $urandom_range(0, 300);
+        file_summary(other, slot + 4, 16'(count), 20'(count * $urandom_range(0, 255)), 1'b0, 1'b0);
+      end
+    wait_board(start_of(slot + 5) + 32'd3);
+    close_lane(DISABLED, slot + 4, 16'd0, 20'd0, 1'b0, 1'b1);
+
+    wait_board(start_of(slot + 5) + 32'd200);
+    check_group(slot, 5);
+    delayed = 0;
+    for (int i = 0; i < 4; i++) delayed += int'(expected[slot + 24'(i)].delayed);
+    $display("tb_prim_path: slots %h to %h closed together, %0d of 4 frames delayed", slot, slot + 24'd3, delayed);
+  endtask
+
   initial begin
-    int    waited;
+    int    waited, delayed_first, delayed_second;
     slot_t slot;
-    broken = $test$plusargs("break");
+    if (!$value$plusargs("break=%s", break_mode) && $test$plusargs("break")) break_mode = "crc";
+    broken = break_mode == "crc";
     if ($value$plusargs("latency=%d", latency)) ;
     begin
       byte unsigned text [] = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
@@ -703,12 +825,37 @@ module tb_prim_path;
     wait_board(start_of(slot + 1) + 32'd3);
     close_all(slot, -1, -1);
 
-    wait_board(start_of(first_slot + 10));
-    check(frames_checked == 9, $sformatf("%0d frames received, expected 9", frames_checked));
-    $display("tb_prim_path: frames start %0d to %0d ps after their due ticks", earliest_ps, latest_ps);
+    // Left side back once F+8 is out
+    while (!expected[first_slot + 8].closed) @(negedge word80);
+    repeat (40) @(negedge word80);
+    @(negedge core80);
+    absent_left = 1'b0;
+    repeat (40) @(negedge word80);
+
+    // Slots F+9 to F+13 in a burst held by lane 13
+    burst_first = first_slot + 9;
+    close_burst(first_slot + 9, 13, delayed_first);
+
+    // Slot F+14, ordinary
+    slot = first_slot + 14;
+    open_slot(slot, 8'h00, 8'hFF);
+    wait_board(start_of(slot + 1) + 32'd3);
+    close_all(slot, -1, -1);
+
+    // Slots F+15 to F+19 in a burst held by lane 2. Ticks and symbols line up every five
+    // ticks, and in one phase of the five the frame of S+4 starts on time right after that
+    // of S. Six slots on, the phase has moved by one, so at most one burst can miss the case.
+    close_burst(first_slot + 15, 2, delayed_second);
+
+    check_group(first_slot, 20);
+    check(frames_checked == 20, $sformatf("%0d frames received, expected 20", frames_checked));
+    check(delayed_behind > 0, "no frame was delayed behind the previous frame of its pair");
+    $display("tb_prim_path: on-time frames start %0d to %0d ps after their due ticks", earliest_ps, latest_ps);
     check(latest_ps - earliest_ps < SYMBOL_PS, "frame starts spread over more than one symbol");
-    check(infos_checked >= 8, $sformatf("%0d slot information words, expected at least 8", infos_checked));
-    if (errors == 0) $display("PASS tb_prim_path: %0d checks, %0d frames, latency %0d ticks", checks, frames_checked, latency);
+    check(infos_checked >= 19, $sformatf("%0d slot information words, expected at least 19", infos_checked));
+    if (errors == 0)
+      $display("PASS tb_prim_path: %0d checks, %0d frames, latency %0d ticks, %0d delayed (%0d and %0d of four closing together)",
+               checks, frames_checked, latency, frames_delayed, delayed_first, delayed_second);
     else $fatal(1, "FAIL tb_prim_path: %0d of %0d checks failed", errors, checks);
     $finish;
   end

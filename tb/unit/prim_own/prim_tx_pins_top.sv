@@ -26,7 +26,7 @@ module prim_tx_pins_top (
   // Frames from an LFSR in sys40
   logic [31:0]  free_ticks, copy_left, copy_right;
   logic [383:0] pattern;
-  logic         frame_valid;
+  logic         frame_start;
 
   always_ff @(posedge sys40) begin
     if (rst_sys40) begin
@@ -36,24 +36,65 @@ module prim_tx_pins_top (
       free_ticks <= free_ticks + 1'b1;
       pattern    <= {pattern[382:0], pattern[383] ^ pattern[378] ^ pattern[5]};
     end
-    frame_valid <= free_ticks[9:0] == '0;
+    frame_start <= free_ticks[9:0] == '0;
   end
 
   always_ff @(posedge word80_left)  copy_left  <= free_ticks;
   always_ff @(posedge word80_right) copy_right <= free_ticks;
 
+  // Word feeder
+  // Each frame leaves as seven words on consecutive cycles, the due tick first, and
+  // only to a pair that has room for all of them when it starts. The right pair gets
+  // the inverted bytes.
+  logic [447:0] words;
+  logic [2:0]   remaining;
+  logic [1:0]   active, word_valid, room;
+  logic         due_word;
+  logic [63:0]  word_left, word_right;
+
+  always_ff @(posedge sys40) begin
+    if (rst_sys40) begin
+      remaining  <= '0;
+      active     <= '0;
+      word_valid <= '0;
+    end else begin
+      word_valid <= '0;
+      if (remaining != '0) begin
+        word_valid <= active;
+        remaining  <= remaining - 1'b1;
+      end else if (frame_start) begin
+        word_valid <= room;
+        active     <= room;
+        remaining  <= 3'd6;
+      end
+    end
+  end
+
+  always_ff @(posedge sys40) begin
+    if (remaining != '0) begin
+      words    <= words << 64;
+      due_word <= 1'b0;
+    end else begin
+      words    <= {48'd0, free_ticks[15:0] + 16'd50, pattern};
+      due_word <= 1'b1;
+    end
+  end
+
+  assign word_left  = words[447:384];
+  assign word_right = due_word ? words[447:384] : ~words[447:384];
+
   logic [31:0] sent_left, sent_right;
   logic        delayed_left, delayed_right;
 
   primitive_tx u_tx_left (
-    .sys40, .rst_sys40, .frame_valid, .frame_bytes(pattern), .frame_due(free_ticks[15:0] + 16'd50),
+    .sys40, .rst_sys40, .word_valid(word_valid[0]), .word_data(word_left), .room(room[0]),
     .word80(word80_left), .edge160(edge160_left), .rst_word80(rst_word80_left), .free_ticks(copy_left[15:0]),
     .prim_pad(prim_p[0]), .frames_sent(sent_left),
     .delayed_pulse(delayed_left)
   );
 
   primitive_tx u_tx_right (
-    .sys40, .rst_sys40, .frame_valid, .frame_bytes(~pattern), .frame_due(free_ticks[15:0] + 16'd50),
+    .sys40, .rst_sys40, .word_valid(word_valid[1]), .word_data(word_right), .room(room[1]),
     .word80(word80_right), .edge160(edge160_right), .rst_word80(rst_word80_right), .free_ticks(copy_right[15:0]),
     .prim_pad(prim_p[1]), .frames_sent(sent_right),
     .delayed_pulse(delayed_right)

@@ -12,7 +12,7 @@ CLOCK="rtl/clock/board_time.sv rtl/clock/time_bridge.sv"
 LANE="rtl/lane/link_phy.sv rtl/lane/lane_rx.sv"
 MODELS="sim/ecp5/ODDRX2F.v sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v"
 CELLS=$(yosys-config --datdir)/ecp5/cells_bb.v
-VSIM="verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j 8 -Irtl/common"
+VSIM="verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j 8 -Irtl/common -Itb/unit/prim_own"
 
 # Lint
 for top in summary_collector completion_tracker primitive_builder primitive_frame primitive_tx; do
@@ -35,7 +35,7 @@ run() {
   test -x "$dir/sim" || { echo "FAIL $top: no simulator in $dir"; return 1; }
   timeout 300 "$dir/sim" "$@" > "$log" 2>&1 || true
   grep -q "^PASS $top" "$log" || { grep -m 12 "ERROR\|FAIL" "$log" || true; echo "FAIL $top $*"; return 1; }
-  grep "^tb_rx_pipeline: parity\|^on-time\|^frames [0-9]* ticks\|^PASS" "$log" || true
+  grep "^tb_rx_pipeline: parity\|^on-time\|^frames [0-9]* ticks\|^[0-9]* closes\|^PASS" "$log" || true
 }
 
 build tb_prim_path "$OUT/tb_prim_path" $PRIM $CLOCK sim/ecp5/ODDRX2F.v
@@ -45,6 +45,11 @@ build tb_primitive_tx "$OUT/tb_primitive_tx" rtl/prim/primitive_frame.sv rtl/pri
   rtl/clock/time_bridge.sv sim/ecp5/ODDRX2F.v
 for parity in 0 1; do
   for shift in 0 1; do run tb_primitive_tx "$OUT/tb_primitive_tx" +parity=$parity +shift=$shift; done
+done
+
+build tb_frame_stress "$OUT/tb_frame_stress" rtl/prim/primitive_frame.sv rtl/prim/primitive_tx.sv sim/ecp5/ODDRX2F.v
+for closes in 8 24 64; do
+  for latency in 50 120; do run tb_frame_stress "$OUT/tb_frame_stress" +closes=$closes +latency=$latency; done
 done
 
 build tb_rx_pipeline "$OUT/tb_rx_pipeline" $LANE rtl/clock/time_bridge.sv rtl/prim/primitive_frame.sv \
@@ -74,5 +79,6 @@ mutant() {
 mutant rtl/prim/completion_tracker.sv "started \&\& item_enabled" "started" tb_prim_path
 mutant rtl/prim/primitive_tx.sv "overdue\[1:0\] >= tick_step" "overdue[1:0] > tick_step" tb_primitive_tx +parity=0
 mutant rtl/prim/primitive_frame.sv "TX_PIPELINE_TICKS = 6" "TX_PIPELINE_TICKS = 7" tb_primitive_tx +parity=1
+mutant rtl/prim/primitive_frame.sv "level <= 4'd6" "level <= 4'd7" tb_frame_stress +closes=64 +latency=50
 mutant rtl/prim/primitive_frame.sv "RX_PIPELINE_TICKS = 0" "RX_PIPELINE_TICKS = 1" tb_rx_pipeline +parity=0 +phase=3100
 echo "prim_own: passed"

@@ -79,7 +79,7 @@ module tb_prim_path;
   // Tracker
   logic                 absent_right = 1'b0;
   logic [MAX_LANES-1:0] lane_enable = MAX_LANES'(4'b1111);
-  logic                 accept_valid, close_valid, close_resync, close_gap, close_epoch;
+  logic                 accept_valid, frame_ready, close_valid, close_resync, close_gap, close_epoch;
   slot_summary_t        accept_summary;
   slot_t                close_slot;
   logic [MAX_LANES-1:0] close_late, close_dead;
@@ -98,7 +98,7 @@ module tb_prim_path;
     .sync_valid, .sync_lane, .sync_marker, .sync_tick,
     .board, .board_valid, .first_slot, .gap_valid, .gap_first, .resync_valid, .epoch_start,
     .lane_enable, .absent_left(1'b0), .absent_right,
-    .accept_valid, .accept_summary,
+    .accept_valid, .accept_summary, .frame_ready,
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick, .close_resync, .close_gap, .close_epoch,
     .core80, .rst_core80(rst), .info_valid, .info, .info_ready(1'b1),
     .late_summaries, .early_summaries
@@ -109,6 +109,7 @@ module tb_prim_path;
   logic [REGIONS-1:0]     result_valid, result_saturated;
   logic [15:0]            result_count [REGIONS];
   logic [19:0]            result_tot [REGIONS];
+  logic [2:0]             accept_region;
 
   always_comb begin
     region_map = '0;
@@ -118,10 +119,17 @@ module tb_prim_path;
     region_map[9 +: 3] = 3'd5;
   end
 
+  // Region of the accepted lane, once for all builders
+  always_comb begin
+    accept_region = '0;
+    for (int lane = 0; lane < MAX_LANES; lane++)
+      if (accept_summary.lane == 5'(lane)) accept_region = region_map[3 * lane +: 3];
+  end
+
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
     primitive_builder #(.REGION(region)) u_builder (
-      .clk(sys40), .rst, .region_map,
-      .accept_valid, .accept_lane(accept_summary.lane), .accept_index(accept_summary.slot[2:0]),
+      .clk(sys40), .rst,
+      .accept_valid, .accept_region, .accept_index(accept_summary.slot[2:0]),
       .accept_count(accept_summary.count), .accept_tot(accept_summary.tot_sum),
       .close_valid, .close_index(close_slot[2:0]),
       .result_valid(result_valid[region]), .result_count(result_count[region]),
@@ -130,9 +138,8 @@ module tb_prim_path;
   end
 
   // Frames and transmitters
-  logic [PRIM_PAIRS-1:0] frame_valid;
-  logic [383:0]          frame_bytes;
-  logic [15:0]           frame_due;
+  logic [PRIM_PAIRS-1:0] word_valid, pair_room;
+  logic [63:0]           word_data;
   logic [PRIM_PAIRS-1:0] prim_pad;
   logic [31:0]           frames_sent [PRIM_PAIRS], frames_delayed;
   logic [PRIM_PAIRS-1:0] delayed_pulse;
@@ -141,13 +148,13 @@ module tb_prim_path;
     .clk(sys40), .rst, .latency(DEF_LATENCY),
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick, .close_resync, .close_gap, .close_epoch,
     .result_valid(result_valid[0]), .result_count, .result_tot, .result_saturated,
-    .frame_valid, .frame_bytes, .frame_due,
+    .frame_ready, .word_valid, .word_data, .pair_room,
     .pair_delayed(delayed_pulse), .frames_delayed
   );
 
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_pair
     primitive_tx u_tx (
-      .sys40, .rst_sys40(rst), .frame_valid(frame_valid[pair]), .frame_bytes, .frame_due,
+      .sys40, .rst_sys40(rst), .word_valid(word_valid[pair]), .word_data, .room(pair_room[pair]),
       .word80, .edge160, .rst_word80(rst), .free_ticks(copy_free[15:0]),
       .prim_pad(prim_pad[pair]), .frames_sent(frames_sent[pair]),
       .delayed_pulse(delayed_pulse[pair])
@@ -156,81 +163,7 @@ module tb_prim_path;
 
   int errors = 0;
 
-  // Line recorders, one per pair, sampling the middle of each bit
-  logic line [PRIM_PAIRS][$];
-
-  initial begin
-    #(EDGE_HALF / 2.0);
-    forever begin
-      for (int pair = 0; pair < PRIM_PAIRS; pair++) line[pair].push_back(prim_pad[pair]);
-      #(EDGE_HALF);
-    end
-  end
-
-  logic [9:0] decode_code = '0;
-  logic       decode_rd = 1'b0;
-  logic [7:0] decoded;
-  logic       decoded_k, code_error, disparity_error, decoded_rd;
-
-  dec8b10b u_decoder (
-    .code(decode_code), .rd_in(decode_rd), .data(decoded), .is_k(decoded_k),
-    .code_error, .disparity_error, .rd_out(decoded_rd)
-  );
-
-  task automatic decode_at(input int pair, input int position, input logic rd, output logic [8:0] symbol,
-                           output logic bad, output logic rd_next);
-    for (int b = 0; b < 10; b++) decode_code[b] = line[pair][position + b];
-    decode_rd = rd;
-    #1;
-    symbol  = {decoded_k, decoded};
-    bad     = code_error || disparity_error;
-    rd_next = decoded_rd;
-  endtask
-
-  // Next frame on a pair at or after a bit position, with its CRC checked
-  task automatic next_frame(input int pair, inout int position, output logic found, output logic [383:0] bytes);
-    logic [8:0]  symbol;
-    logic        bad, rd, rd_next;
-    logic [15:0] crc;
-    int          start;
-    start = -1;
-    rd = 1'b0;
-    found = 1'b0;
-    for (; position + 520 <= line[pair].size() && start < 0; position++) begin
-      for (int try_rd = 0; try_rd < 2; try_rd++) begin
-        decode_at(pair, position, 1'(try_rd), symbol, bad, rd_next);
-        if (!bad && symbol == {1'b1, K27_7} && start < 0) begin
-          start = position;
-          rd    = rd_next;
-        end
-      end
-    end
-    if (start < 0) return;
-    crc = 16'hFFFF;
-    for (int index = 0; index < 51; index++) begin
-      decode_at(pair, start + 10 * (index + 1), rd, symbol, bad, rd_next);
-      rd = rd_next;
-      if (bad) begin
-        $display("ERROR: pair %0d code error in symbol %0d", pair, index + 1);
-        errors++;
-      end
-      if (index < 48) begin
-        bytes[383 - 8 * index -: 8] = symbol[7:0];
-        for (int i = 7; i >= 0; i--) crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ symbol[i]) ? 16'h1021 : 16'h0000);
-      end else if (index == 48 && symbol !== {1'b0, crc[15:8]}) begin
-        $display("ERROR: pair %0d CRC high byte", pair);
-        errors++;
-      end else if (index == 49 && symbol !== {1'b0, crc[7:0]}) begin
-        $display("ERROR: pair %0d CRC low byte", pair);
-        errors++;
-      end else if (index == 50 && symbol !== {1'b1, K29_7}) begin
-        $display("ERROR: pair %0d frame without K29.7", pair);
-        errors++;
-      end
-    end
-    position = start + 520;
-    found = 1'b1;
-  endtask
+  `include "pair_decoder.svh"
 
   // Lane drivers
   task automatic send_sync(input int lane, input tick_t marker);

@@ -54,9 +54,9 @@ module tb_primitive_tx;
   logic [19:0]          result_tot [REGIONS];
   logic [15:0]          latency = 16'd40;
 
-  logic [PRIM_PAIRS-1:0] frame_valid;
-  logic [383:0]          frame_bytes;
-  logic [15:0]           frame_due;
+  logic [PRIM_PAIRS-1:0] word_valid;
+  logic [63:0]           word_data;
+  logic                  frame_ready, room;
   logic                  prim_pad;
   logic [31:0]           frames_sent, frames_delayed;
   logic                  delayed_pulse;
@@ -66,12 +66,13 @@ module tb_primitive_tx;
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick,
     .close_resync(1'b0), .close_gap(1'b0), .close_epoch(1'b0),
     .result_valid, .result_count, .result_tot, .result_saturated('0),
-    .frame_valid, .frame_bytes, .frame_due,
+    .frame_ready, .word_valid, .word_data, .pair_room({3'b000, room}),
     .pair_delayed({3'b000, delayed_pulse}), .frames_delayed
   );
 
+  // Only pair 0 is here, so a frame for another pair would stall the packer
   primitive_tx u_tx (
-    .sys40, .rst_sys40, .frame_valid(frame_valid[0]), .frame_bytes, .frame_due,
+    .sys40, .rst_sys40, .word_valid(word_valid[0]), .word_data, .room,
     .word80, .edge160, .rst_word80, .free_ticks(copy_free[15:0]),
     .prim_pad, .frames_sent, .delayed_pulse
   );

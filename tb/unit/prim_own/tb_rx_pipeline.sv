@@ -137,8 +137,8 @@ module tb_rx_pipeline;
 
   // Receive part of the frame packer's pipeline, which is checked here
   logic [PRIM_PAIRS-1:0] unused_valid;
-  logic [383:0]          unused_bytes;
-  logic [15:0]           unused_due;
+  logic [63:0]           unused_word;
+  logic                  unused_ready;
   logic [15:0]           unused_count [REGIONS];
   logic [19:0]           unused_tot [REGIONS];
   logic [31:0]           unused_delayed;
@@ -148,7 +148,7 @@ module tb_rx_pipeline;
     .close_valid(1'b0), .close_slot('0), .close_late('0), .close_dead('0), .close_tick('0),
     .close_resync(1'b0), .close_gap(1'b0), .close_epoch(1'b0),
     .result_valid(1'b0), .result_count(unused_count), .result_tot(unused_tot), .result_saturated('0),
-    .frame_valid(unused_valid), .frame_bytes(unused_bytes), .frame_due(unused_due),
+    .frame_ready(unused_ready), .word_valid(unused_valid), .word_data(unused_word), .pair_room('1),
     .pair_delayed('0), .frames_delayed(unused_delayed)
   );
 
