@@ -130,6 +130,12 @@ module provins_top
     rst_core_extract <= {4{rst_core80}};
   end
 
+  // The network stack's transmit side sits at the far edge from the clock
+  // block, so it takes the tx125 reset through a register of its own as well
+  logic rst_tx125_net;
+
+  (* keep *) always_ff @(posedge tx125) rst_tx125_net <= rst_tx125;
+
   // Settings from the register block (core80)
   reg_settings_t settings;
   logic          clear_counters;
@@ -618,7 +624,7 @@ module provins_top
   logic [31:0] datagrams_sent, events_sent, rx_bad_frames, register_requests, tx_lost_datagrams;
 
   net_top u_net (
-    .core_clk(core80), .core_rst(rst_core_net), .tx_clk(tx125), .tx_rst(rst_tx125),
+    .core_clk(core80), .core_rst(rst_core_net), .tx_clk(tx125), .tx_rst(rst_tx125_net),
     .rx_clk(rgmii_rxc), .rx_rst(rst_rx125), .eth_locked(pll_eth_locked), .clear_counters(clear_counters),
     .dg_valid(dg_valid), .dg_ready(dg_ready), .dg_data(dg_data), .dg_first(dg_first), .dg_last(dg_last),
     .dg_words(dg_words),
