@@ -700,7 +700,9 @@ reset of core80.
      - lane L counter C at 0x400 + 0x40 L + 4 C
 
 ``CONTROL`` bit 1 clears every counter of the board, the lane counters and the
-clock-loss bit of ``STATUS`` included. With ``CONTROL`` bit 0 clear, every
+clock-loss bit of ``STATUS`` included. The clear reaches every counter within
+1 us of the write, so an event counted within 1 us of it may be cleared or
+kept. With ``CONTROL`` bit 0 clear, every
 request is answered as expired and ``STATUS`` bit 6 is set. ``VERSION`` of
 release 1.0.0 with 24 lanes reads 0x01000018.
 
@@ -802,8 +804,8 @@ resource. Where the order is free, the board may take either.
        own write.
    * - read of a counter in the cycle it counts
      - Order free. The reply holds the value before or after the count.
-   * - ``CONTROL`` bit 1 in the cycle an event is counted
-     - Order free. The counter reads 0 or 1 afterwards.
+   * - ``CONTROL`` bit 1 within 1 us of an event being counted
+     - Order free. The counter reads 0 or 1 right after the clear.
    * - write to ``DOMAIN_RESET`` bits 3 or 4 (core80, sram100)
      - The reply may be lost, and operations after it in the same request
        may not run. The host can confirm the reset by reading back a
@@ -834,7 +836,12 @@ Settings changed while in use
      - frames scheduled after the value reaches sys40. A frame that would
        start inside the previous frame of its pair is delayed and flagged.
    * - ``REGION_MAP0`` to ``REGION_MAP2``
-     - the first slot completed after the value reaches sys40.
+     - the first slot completed after the value reaches sys40. A slot that
+       already holds summaries then is summed again under the new map when
+       it completes. Each such pass holds the completion tracker for up to
+       28 sys40 cycles (0.7 us), which delays the frame of that slot and of
+       any slot that completes during the pass by as much. Near the
+       ``LATENCY`` floor these frames carry the delayed flag.
    * - ``RETENTION``, ``POOL_LOW_MARK``
      - the reclaimer's next test.
    * - ``EXPIRY``, ``POOL_CRITICAL_MARK``

@@ -518,7 +518,10 @@ bits and region ToT sums 20 bits, both saturating, and a saturation sets the
 frame's count-saturated flag.
 
 When the tracker completes slot S, every builder's sums for S are final. Slot S
-goes out on pair ``S mod 4``.
+goes out on pair ``S mod 4``. A slot whose summaries were partly added under an
+older region map is summed again under the current one before its frame is
+built, from a copy of the slot's summaries kept in one block RAM. That pass
+holds the tracker for up to 28 sys40 cycles.
 
 Latency
 ~~~~~~~
@@ -905,9 +908,9 @@ port.
 The customer's unit table gives 148 blocks. The subtree FIFOs, the request
 queue, the slot information table and the table ECC were added since, so the
 estimates leave seven blocks free at 24 lanes and three at 26. The built
-design uses fewer than estimated: synthesis of the whole design maps 154 blocks
-at 24 lanes, because the primitive path and the network stack hold no large
-memory.
+design uses fewer than estimated: synthesis of the whole design maps 155 blocks
+at 24 lanes, because the network stack holds no large memory and the primitive
+path only the one block of kept summaries for a change of the region map.
 
 The logic estimate is the customer's, about 49,400 LUTs (59 % of 83,640) with
 24 lanes and 50,700 with 26. The design is neither padded nor cut to match it.

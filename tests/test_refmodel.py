@@ -475,6 +475,14 @@ def test_refused_and_unmapped_operations_are_predicted():
     assert replies[3][1].mask == 0xFF and replies[3][1].low == 2
 
 
+def test_write_to_an_unmapped_lane_counter_is_no_such_register():
+    case = small_case([])
+    for time_ns, address in ((80_000, 0x400 + 4 * 9), (81_000, 0x400 + 0x40 * 3 + 4 * 14), (82_000, 0x400)):
+        case.host(time_ns, "reg_write", address, 7)
+    replies = predict(case.stimulus)[0].host_replies
+    assert [read.status for _, read in replies] == [2, 2, 3]
+
+
 def test_clear_counters_restarts_every_count():
     probe = small_case([])
     base = probe.board(100_000)

@@ -35,6 +35,7 @@ module lane_rx
 
   input  logic [3:0]    stat_index,
   output logic [31:0]   stat_value,
+  input  logic          counter_clear,
 
   output logic          aligned,
   output logic          dead,
@@ -451,7 +452,9 @@ module lane_rx
   // RAMs, one read back by the sequencer and one read by the port, because a LUT
   // RAM has a single read address. During the first turn after a reset the
   // sequencer adds to zero instead of the RAM, and the port reads entry 14. RAM
-  // entries 9 to 15 are never written and keep their zero initial value.
+  // entries 9 to 15 are never written and keep their zero initial value. A counter
+  // clear waits for the next turn and then adds to zero in the same way, but the port
+  // goes on reading, so a counter reads its old value until its place in that turn.
   localparam int         COUNTERS = 9;
   localparam logic [3:0] BLANK    = 4'd14;
 
@@ -462,7 +465,7 @@ module lane_rx
   logic [1:0]          events [COUNTERS];
   logic [COUNTERS-1:0] turn;
   logic [3:0]          service;
-  logic                clearing;
+  logic                clearing, zeroing, clear_wanted;
   logic [2:0]          increment;
 
   initial for (int i = 0; i < 16; i++) counter_ram[i] = '0;
@@ -511,7 +514,7 @@ module lane_rx
     for (int i = 0; i < COUNTERS; i++) increment |= turn[i] ? pending[i] : 3'd0;
   end
 
-  assign counter_next = (clearing ? 32'd0 : running_ram[service]) + 32'(increment);
+  assign counter_next = (clearing || zeroing ? 32'd0 : running_ram[service]) + 32'(increment);
 
   always_ff @(posedge word_clk) begin
     counter_ram[service] <= counter_next;
@@ -520,12 +523,19 @@ module lane_rx
 
   always_ff @(posedge word_clk) begin
     if (lane_rst) begin
-      service  <= '0;
-      clearing <= 1'b1;
-      turn     <= COUNTERS'(1);
+      service      <= '0;
+      clearing     <= 1'b1;
+      zeroing      <= 1'b0;
+      clear_wanted <= 1'b0;
+      turn         <= COUNTERS'(1);
     end else begin
       service <= (service == 4'(COUNTERS - 1)) ? 4'd0 : service + 1'b1;
-      if (service == 4'(COUNTERS - 1)) clearing <= 1'b0;
+      if (counter_clear) clear_wanted <= 1'b1;
+      if (service == 4'(COUNTERS - 1)) begin
+        clearing     <= 1'b0;
+        zeroing      <= clear_wanted || counter_clear;
+        clear_wanted <= 1'b0;
+      end
       turn <= {turn[COUNTERS-2:0], turn[COUNTERS-1]};
     end
   end

@@ -5,6 +5,7 @@
 // A lane that is not on this side reads as zero, so a requester can ask both
 // sides. Both handshakes are reset from either side's reset, because a toggle
 // handshake reset on one side only would deliver a stale word when it comes out.
+// A counter clear crosses as a toggle and leaves as a one-cycle stat_clear.
 module lane_stat_bridge #(
   parameter int          LANES     = 12,
   parameter logic [31:0] LANE_MASK = 32'h0000_0FFF   // bit L set for lane L on this side
@@ -17,10 +18,12 @@ module lane_stat_bridge #(
   output logic        req_busy,
   output logic        rsp_valid,
   output logic [31:0] rsp_value,
+  input  logic        clear,
 
   input  logic        word_clk,
   input  logic        word_rst,
   output logic [3:0]  stat_index,
+  output logic        stat_clear,
   input  logic [31:0] stat_value [LANES]
 );
   localparam int PLACE_BITS = $clog2(LANES);
@@ -89,6 +92,13 @@ module lane_stat_bridge #(
     .src_busy(answer_busy),
     .dst_clk(core_clk), .dst_rst(core_side_rst), .dst_pulse(rsp_valid), .dst_data(rsp_value)
   );
+
+  // Counter clear
+  // Clears come at least 32 core80 cycles apart, because the register block then walks
+  // its baselines, so the toggle never flips twice within the synchronizer's reach.
+  cdc_pulse u_clear (
+    .src_clk(core_clk), .src_rst(core_side_rst), .src_pulse(clear),
+    .dst_clk(word_clk), .dst_rst(word_side_rst), .dst_pulse(stat_clear));
 
   // One read at a time, a request made while busy is ignored
   logic outstanding;

@@ -2,7 +2,8 @@
 // request is taken. Lane counters are fetched through the lane statistics bridge, which
 // must answer within 40 cycles; after 256 cycles we give up and answer 0xDEADDEAD. The
 // bridge answers carry no tag, so after a give-up we wait for the owed answer and drop it
-// before the next lane read goes out.
+// before the next lane read goes out. Counters of units that have no clear input of their
+// own are cleared here, by reading them back less a baseline that a clear copies from them.
 module registers
   import daq_pkg::*;
   import reg_types_pkg::*;
@@ -56,7 +57,20 @@ module registers
     return index <= 4'(LANE_FRAME_ERR) || index == 4'(LANE_STATE);
   endfunction
 
-  typedef enum logic [2:0] {IDLE, LOOKUP, EXECUTE, STAT_DRAIN, STAT_WAIT} state_t;
+  // Counters in 0x200 to 0x280 that read back less their baseline. The network counters
+  // and BURST_MAX_LEVEL take clear_counters themselves.
+  function automatic logic has_baseline(input logic [15:0] address);
+    unique case (address)
+      ADDR_WORDS_WRITTEN, ADDR_WORDS_READ, ADDR_SRAM_BUSY_CYCLES, ADDR_SRAM_CYCLES,
+      ADDR_REQUESTS_RECEIVED, ADDR_REQUESTS_ADMITTED, ADDR_REQUESTS_EXPIRED, ADDR_REQUESTS_INVALID,
+      ADDR_REQUESTS_DROPPED, ADDR_EARLY_FREES, ADDR_WRITER_STALLS, ADDR_ECC_CORRECTED,
+      ADDR_ECC_UNCORRECTABLE, ADDR_LEAF_DROPS, ADDR_PRIMITIVES_SENT, ADDR_REQUEST_LINK_ERRORS,
+      ADDR_EARLY_EXPIRIES, ADDR_SUMMARIES_DROPPED, ADDR_PRIMITIVES_DELAYED: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  typedef enum logic [2:0] {IDLE, LOOKUP, EXECUTE, STAT_DRAIN, STAT_WAIT, BASELINE} state_t;
   state_t state;
 
   logic        held_write;
@@ -66,6 +80,7 @@ module registers
   logic        stat_owed;
   logic        clock_loss_seen;
   logic [1:0]  board_id_sync;
+  logic        baseline_zero;
 
   // Strap pins
   cdc_sync #(.WIDTH(2)) u_board_id (.clk(clk), .rst(rst), .d(board_id), .q(board_id_sync));
@@ -179,6 +194,18 @@ module registers
       default: region_known[2] = 1'b0;
     endcase
   end
+
+  // Counter baselines
+  // One LUT RAM entry per address of 0x204 to 0x280, indexed by address bits 6:2, so
+  // PRIMITIVES_DELAYED shares entry 0 with FREE_PAGES, which has no baseline. The BASELINE
+  // state walks the addresses and copies every counter in, or zero after a reset.
+  logic [31:0] baseline [32];
+  logic [31:0] found_base;
+
+  always_ff @(posedge clk) begin
+    if (state == BASELINE) baseline[held_addr[6:2]] <= baseline_zero ? '0 : region_value[2];
+  end
+
   logic        read_known;
   logic        read_only;
   logic [31:0] read_value;
@@ -199,12 +226,14 @@ module registers
   // Request handling
   always_ff @(posedge clk) begin
     if (rst) begin
-      state           <= IDLE;
+      state           <= BASELINE;
+      baseline_zero   <= 1'b1;
       found_known     <= '0;
       found_read_only <= '0;
       found_value     <= '0;
+      found_base      <= '0;
       held_write      <= 1'b0;
-      held_addr       <= '0;
+      held_addr       <= ADDR_RECLAIM_SLOT;
       held_wdata      <= '0;
       rsp_valid       <= 1'b0;
       rdata           <= '0;
@@ -261,20 +290,21 @@ module registers
           found_known     <= region_known;
           found_read_only <= region_read_only;
           found_value     <= region_value;
+          found_base      <= has_baseline(held_addr) ? baseline[held_addr[6:2]] : '0;
           state           <= EXECUTE;
         end
 
         EXECUTE: begin
           state <= IDLE;
           if (in_lane_area) begin
-            if (held_write) begin
-              rsp_valid <= 1'b1;
-              rdata     <= '0;
-              rsp_error <= BUS_READ_ONLY;
-            end else if (!counter_index_known(held_addr[5:2])) begin
+            if (!counter_index_known(held_addr[5:2])) begin
               rsp_valid <= 1'b1;
               rdata     <= '0;
               rsp_error <= BUS_NO_SUCH;
+            end else if (held_write) begin
+              rsp_valid <= 1'b1;
+              rdata     <= '0;
+              rsp_error <= BUS_READ_ONLY;
             end else begin
               stat_req_lane  <= lane_offset;
               stat_req_index <= held_addr[5:2];
@@ -292,7 +322,7 @@ module registers
             rsp_error <= BUS_NO_SUCH;
           end else if (!held_write) begin
             rsp_valid <= 1'b1;
-            rdata     <= read_value;
+            rdata     <= read_value - found_base;
             rsp_error <= BUS_DONE;
           end else if (read_only) begin
             rsp_valid <= 1'b1;
@@ -308,6 +338,9 @@ module registers
                 if (held_wdata[1]) begin
                   clear_counters  <= 1'b1;
                   clock_loss_seen <= 1'b0;
+                  baseline_zero   <= 1'b0;
+                  held_addr       <= ADDR_RECLAIM_SLOT;
+                  state           <= BASELINE;
                 end
               end
               ADDR_SCRATCH:            settings.scratch <= held_wdata;
@@ -349,6 +382,12 @@ module registers
             stat_timer     <= '0;
             state          <= STAT_WAIT;
           end
+        end
+
+        // Requests wait the 32 cycles of the walk
+        BASELINE: begin
+          held_addr <= held_addr + 16'd4;
+          if (held_addr == ADDR_PRIMITIVES_DELAYED) state <= IDLE;
         end
 
         STAT_WAIT: begin

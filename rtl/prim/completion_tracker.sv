@@ -49,14 +49,18 @@ module completion_tracker
   input  logic                 absent_left,    // core80 levels
   input  logic                 absent_right,
 
-  // Accepted summaries, for the builders
+  // Accepted summaries, for the builders, first marking the first one of its slot
   output logic                 accept_valid,
+  output logic                 accept_first,
   output slot_summary_t        accept_summary,
 
-  // Closed slot; a slot closes only while the frame packer has room for its frame
+  // Closed slot; a slot closes only while the frame packer has room for its frame.
+  // While hold is high no summary is taken and no slot closes, so the close outputs stay.
   input  logic                 frame_ready,
+  input  logic                 hold,
   output logic                 close_valid,
   output slot_t                close_slot,
+  output logic [NUM_LANES-1:0] close_heard,
   output logic [MAX_LANES-1:0] close_late,
   output logic [MAX_LANES-1:0] close_dead,
   output logic [15:0]          close_tick,
@@ -96,11 +100,11 @@ module completion_tracker
 
   assign use_right    = right_valid && (prefer_right || !left_valid);
   assign use_left     = left_valid && !use_right;
-  assign item_valid   = (use_left || use_right) && !closing && !complete;
+  assign item_valid   = (use_left || use_right) && !closing && !complete && !hold;
   assign item_is_sync = use_right ? right_is_sync : left_is_sync;
   assign item_summary = use_right ? right_summary : left_summary;
-  assign left_ready   = use_left && !closing && !complete;
-  assign right_ready  = use_right && !closing && !complete;
+  assign left_ready   = use_left && !closing && !complete && !hold;
+  assign right_ready  = use_right && !closing && !complete && !hold;
 
   always_ff @(posedge clk) begin
     if (rst)             prefer_right <= 1'b0;
@@ -160,7 +164,7 @@ module completion_tracker
 
   assign slot_end  = {next_slot + 1'b1, 8'd0};
   assign empty_due = board_valid && !time_before(board, slot_end);
-  assign complete  = started && !closing && !info_full && frame_ready
+  assign complete  = started && !closing && !hold && !info_full && frame_ready
                   && (used[next_index] ? &(heard_next | excluded) : (&excluded && empty_due));
 
   // Flags
@@ -213,6 +217,7 @@ module completion_tracker
           early_summaries <= early_summaries + 1'b1;
         end else begin
           accept_valid   <= 1'b1;
+          accept_first   <= !used[item_index];
           accept_summary <= item_summary;
           used[item_index]    <= 1'b1;
           if (!used[item_index]) begin
@@ -235,6 +240,7 @@ module completion_tracker
         close_valid <= 1'b1;
         close_slot  <= next_slot;
         // an enabled lane that was not heard is dead, so is one that said so
+        close_heard <= used[next_index] ? heard_next[NUM_LANES-1:0] : '0;
         close_late  <= used[next_index] ? late_read : '0;
         close_dead  <= used[next_index] ? dead_read | (excluded & lane_enable & BUILD_LANES & ~heard_next)
                                         : excluded & lane_enable & BUILD_LANES;

@@ -121,24 +121,9 @@ module primitive_tx
 
   // Each delayed frame flips a toggle, which sys40 turns back into a pulse. Both ends
   // use the hand-over resets, so a reset of either side never shows as a frame.
-  logic delayed_toggle, delayed_seen, delayed_last;
-
-  always_ff @(posedge word80) begin
-    if (frame_rst)          delayed_toggle <= 1'b0;
-    else if (start && late) delayed_toggle <= !delayed_toggle;
-  end
-
-  cdc_sync u_delayed (.clk(sys40), .rst(hold_rst), .d(delayed_toggle), .q(delayed_seen));
-
-  always_ff @(posedge sys40) begin
-    if (hold_rst) begin
-      delayed_last  <= 1'b0;
-      delayed_pulse <= 1'b0;
-    end else begin
-      delayed_last  <= delayed_seen;
-      delayed_pulse <= delayed_seen != delayed_last;
-    end
-  end
+  cdc_pulse u_delayed (
+    .src_clk(word80), .src_rst(frame_rst), .src_pulse(start && late),
+    .dst_clk(sys40), .dst_rst(hold_rst), .dst_pulse(delayed_pulse));
 
   always_ff @(posedge word80) begin
     logic [7:0] picked;

@@ -82,6 +82,7 @@ module page_table
   output logic [31:0] early_frees,
   output logic [31:0] ecc_corrected,
   output logic [31:0] ecc_uncorrectable,
+  output logic [31:0] writer_stalls,
   output logic        writer_overrun,
 
   input  logic [3:0]  ecc_inject,
@@ -1029,8 +1030,10 @@ module page_table
       early_frees       <= '0;
       ecc_corrected     <= '0;
       ecc_uncorrectable <= '0;
+      writer_stalls     <= '0;
     end else begin
       if (reclaim_apply && reclaim_early) early_frees <= early_frees + 1'b1;
+      if (free_count == '0) writer_stalls <= writer_stalls + 1'b1;
       ecc_corrected     <= ecc_corrected + 32'(next_fix_count) + 32'(slot_fix_count)
                            + 32'(pin_fix_count);
       ecc_uncorrectable <= ecc_uncorrectable + 32'(next_break_count) + 32'(slot_break_count)

@@ -257,6 +257,7 @@ module provins_top
   logic [15:0]                lane_sync_tick [NUM_LANES];
   logic [31:0]                lane_stat_value [NUM_LANES];
   logic [3:0]                 stat_index_side [2];
+  logic                       stat_clear_side [2];
   logic [NUM_LANES-1:0]       lane_aligned, lane_dead, lane_synced;
   logic [NUM_LANES-1:0]       bb_valid, bb_ready;
   logic [NUM_LANES-1:0][35:0] bb_data;
@@ -276,6 +277,7 @@ module provins_top
     // so every counter read stays a one-cycle path. The lane copies the side
     // reset itself, apart from its input DDR cell.
     logic [3:0]  stat_index;
+    logic        stat_clear;
     logic [31:0] stat_value, stat_value_held;
     tick_t       board_time;
     logic        board_valid, enabled;
@@ -285,6 +287,7 @@ module provins_top
 
     (* keep *) always_ff @(posedge word80_side[SIDE]) begin
       stat_index      <= stat_index_side[SIDE];
+      stat_clear      <= stat_clear_side[SIDE];
       stat_value_held <= stat_value;
     end
 
@@ -333,7 +336,7 @@ module provins_top
       .sum_valid(lane_sum_valid[lane]), .sum_ready(lane_sum_ready[lane]), .sum(lane_sum[lane]),
       .sync_valid(lane_sync_valid[lane]), .sync_ready(lane_sync_ready[lane]),
       .sync_marker(lane_sync_marker[lane]), .sync_tick(lane_sync_tick[lane]),
-      .stat_index(stat_index), .stat_value(stat_value),
+      .stat_index(stat_index), .stat_value(stat_value), .counter_clear(stat_clear),
       .aligned(aligned), .dead(dead), .synced(lane_synced[lane]));
 
     async_fifo #(.WIDTH(36), .DEPTH(BURST_DEPTH)) u_burst (
@@ -435,7 +438,7 @@ module provins_top
   logic [35:0] sram_wr_data;
   logic        closed_valid;
   slot_t       closed_slot;
-  logic [31:0] closed_count, write_count, writer_stalls;
+  logic [31:0] closed_count, write_count;
 
   page_writer u_writer (
     .clk(core80), .rst(rst_core_merge),
@@ -447,7 +450,7 @@ module provins_top
     .sram_wr_valid(sram_wr_valid), .sram_wr_ready(sram_wr_ready), .sram_wr_addr(sram_wr_addr),
     .sram_wr_data(sram_wr_data),
     .closed_valid(closed_valid), .closed_slot(closed_slot), .closed_count(closed_count),
-    .write_count(write_count), .stall_cycles(writer_stalls));
+    .write_count(write_count), .stall_cycles());
 
   // SRAM controller
   logic [3:0]       ext_rd_valid, ext_rd_ready, ext_rsp_valid;
@@ -488,7 +491,7 @@ module provins_top
   logic             readable_valid, pool_low, pool_busy, pool_critical, writer_overrun, ecc_inject_done;
   slot_t            readable_slot, reclaim_slot, closed_slot_out;
   logic [13:0]      free_pages;
-  logic [31:0]      early_frees, ecc_corrected, ecc_uncorrectable;
+  logic [31:0]      early_frees, ecc_corrected, ecc_uncorrectable, writer_stalls;
 
   // Settings copies
   // The page table and the queue each take the settings they compare against
@@ -540,7 +543,7 @@ module provins_top
     .closed_slot_out(closed_slot_out), .free_pages(free_pages),
     .pool_low(pool_low), .pool_busy(pool_busy), .pool_critical(pool_critical),
     .early_frees(early_frees), .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable),
-    .writer_overrun(writer_overrun),
+    .writer_stalls(writer_stalls), .writer_overrun(writer_overrun),
     .ecc_inject(settings.ecc_inject), .ecc_inject_done(ecc_inject_done));
 
   // Request receiver and queue
@@ -659,8 +662,9 @@ module provins_top
       .core_clk(core80), .core_rst(rst_core80),
       .req_valid(stat_req_valid), .req_lane(stat_req_lane), .req_index(stat_req_index),
       .req_busy(busy_unused), .rsp_valid(stat_rsp_valid_side[side]), .rsp_value(stat_rsp_value_side[side]),
+      .clear(clear_counters),
       .word_clk(word80_side[side]), .word_rst(rst_word80_side[side]),
-      .stat_index(stat_index_side[side]), .stat_value(values));
+      .stat_index(stat_index_side[side]), .stat_clear(stat_clear_side[side]), .stat_value(values));
   end
 
   // Both bridges answer every request; the lane's own side holds the value
@@ -684,7 +688,8 @@ module provins_top
       loss_seen    <= 1'b0;
     end else begin
       loss_seen <= sys40_loss;
-      if (sys40_loss && !loss_seen) clock_losses <= clock_losses + 1'b1;
+      if (clear_counters)                clock_losses <= '0;
+      else if (sys40_loss && !loss_seen) clock_losses <= clock_losses + 1'b1;
     end
   end
 
@@ -815,9 +820,11 @@ module provins_top
     end
   end
 
-  logic          accept_valid, frame_ready, close_valid, close_resync, close_gap, close_epoch;
+  logic          accept_valid, accept_first, frame_ready, close_valid, close_resync, close_gap, close_epoch;
+  logic          tracker_close_valid, tracker_hold;
   slot_summary_t accept_summary;
   slot_t         close_slot;
+  logic [NUM_LANES-1:0] close_heard;
   logic [MAX_LANES-1:0] close_late, close_dead;
   logic [15:0]   close_tick, late_summaries, early_summaries;
 
@@ -834,8 +841,10 @@ module provins_top
     .gap_valid(sys_gap_valid), .gap_first(sys_gap_first), .resync_valid(sys_resync_valid),
     .epoch_start(sys_epoch_start),
     .lane_enable(sys_lane_enable), .absent_left(absent_left), .absent_right(absent_right),
-    .accept_valid(accept_valid), .accept_summary(accept_summary), .frame_ready(frame_ready),
-    .close_valid(close_valid), .close_slot(close_slot), .close_late(close_late), .close_dead(close_dead),
+    .accept_valid(accept_valid), .accept_first(accept_first), .accept_summary(accept_summary),
+    .frame_ready(frame_ready), .hold(tracker_hold),
+    .close_valid(tracker_close_valid), .close_slot(close_slot), .close_heard(close_heard),
+    .close_late(close_late), .close_dead(close_dead),
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .core80(core80), .rst_core80(rst_core80), .info_valid(info_valid), .info(info), .info_ready(info_ready),
     .late_summaries(late_summaries), .early_summaries(early_summaries));
@@ -843,18 +852,28 @@ module provins_top
   logic [REGIONS-1:0] result_valid, result_saturated;
   logic [15:0]        result_count [REGIONS];
   logic [19:0]        result_tot [REGIONS];
-  logic [2:0]         accept_region;
+  logic               sum_valid, restart_valid;
+  logic [2:0]         sum_region, sum_index;
+  logic [15:0]        sum_count;
+  logic [19:0]        sum_tot;
 
-  // The region of the accepted summary's lane, looked up once for all builders
-  assign accept_region = lane_region(sys_region_map, accept_summary.lane);
+  // The region of each summary's lane, looked up once for all builders, and a second
+  // summing pass for a slot that was open across a region-map change
+  region_resum #(.NUM_LANES(NUM_LANES)) u_resum (
+    .clk(sys40), .rst(rst_sys40), .region_map(sys_region_map),
+    .accept_valid(accept_valid), .accept_first(accept_first), .accept_summary(accept_summary),
+    .close_valid(tracker_close_valid), .close_index(close_slot[2:0]), .close_heard(close_heard),
+    .hold(tracker_hold),
+    .sum_valid(sum_valid), .sum_region(sum_region), .sum_index(sum_index), .sum_count(sum_count),
+    .sum_tot(sum_tot), .restart_valid(restart_valid), .closed_valid(close_valid));
 
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
     primitive_builder #(.REGION(region)) u_builder (
       .clk(sys40), .rst(rst_sys40),
-      .accept_valid(accept_valid), .accept_region(accept_region),
-      .accept_index(accept_summary.slot[2:0]), .accept_count(accept_summary.count),
-      .accept_tot(accept_summary.tot_sum),
+      .accept_valid(sum_valid), .accept_region(sum_region),
+      .accept_index(sum_index), .accept_count(sum_count), .accept_tot(sum_tot),
       .close_valid(close_valid), .close_index(close_slot[2:0]),
+      .restart_valid(restart_valid), .restart_index(close_slot[2:0]),
       .result_valid(result_valid[region]), .result_count(result_count[region]),
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region]));
   end

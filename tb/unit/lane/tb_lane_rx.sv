@@ -53,7 +53,7 @@ module tb_lane_rx;
     .bb_wr_en(bb_wr_en), .bb_wr_data(bb_wr_data), .bb_full(bb_full),
     .sum_valid(sum_valid), .sum_ready(sum_ready), .sum(sum),
     .sync_valid(sync_valid), .sync_ready(sync_ready), .sync_marker(sync_marker), .sync_tick(sync_tick),
-    .stat_index(stat_index), .stat_value(stat_value),
+    .stat_index(stat_index), .stat_value(stat_value), .counter_clear(1'b0),
     .aligned(aligned), .dead(dead), .synced(synced));
 
   int errors = 0;

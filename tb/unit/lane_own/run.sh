@@ -6,7 +6,7 @@ OUT=${OUT:-build/lane}
 mkdir -p "$OUT"
 
 COMMON="rtl/common/daq_pkg.sv rtl/common/enc8b10b.sv rtl/common/dec8b10b.sv"
-CDC="rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/common/reset_sync.sv"
+CDC="rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv rtl/common/cdc_bus.sv rtl/common/reset_sync.sv"
 LANE="rtl/lane/link_phy.sv rtl/lane/lane_rx.sv rtl/lane/request_rx.sv rtl/lane/lane_stat_bridge.sv"
 MODELS="sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX2F.v sim/ecp5/ODDRX1F.v sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v"
 VSIM="verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j 8 -Irtl/common"

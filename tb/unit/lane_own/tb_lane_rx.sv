@@ -99,7 +99,7 @@ module tb_lane_rx;
     .bb_wr_en, .bb_wr_data, .bb_full,
     .sum_valid, .sum_ready, .sum,
     .sync_valid, .sync_ready, .sync_marker, .sync_tick,
-    .stat_index, .stat_value,
+    .stat_index, .stat_value, .counter_clear(1'b0),
     .aligned, .dead, .synced
   );
 

@@ -23,7 +23,7 @@ module tb_stat_bridge;
 
   lane_stat_bridge #(.LANES(LANES), .LANE_MASK(LANE_MASK)) dut (
     .core_clk, .core_rst, .req_valid, .req_lane, .req_index, .req_busy, .rsp_valid, .rsp_value,
-    .word_clk, .word_rst, .stat_index, .stat_value
+    .clear(1'b0), .word_clk, .word_rst, .stat_index, .stat_clear(), .stat_value
   );
 
   // Each lane answers with its own number and the index asked for

@@ -815,7 +815,7 @@ module tb_net;
     add_op(8'd1, 16'h150, 32'd0);
     run_ops(HOST_A, "clipping");
     expect_op(1, 8'd0, 1'b1, 32'd116, "LATENCY above the maximum");
-    expect_op(3, 8'd0, 1'b1, 32'd40, "LATENCY below the minimum");
+    expect_op(3, 8'd0, 1'b1, 32'd50, "LATENCY below the minimum");
     expect_op(5, 8'd0, 1'b1, 32'd1600000, "RETENTION above the maximum");
     expect_op(7, 8'd0, 1'b1, 32'd1, "CONTROL");
     expect_op(9, 8'd0, 1'b1, 32'h0000_000D, "ECC_INJECT armed");

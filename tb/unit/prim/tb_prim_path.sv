@@ -148,7 +148,7 @@ module tb_prim_path;
     .board(sys_board), .board_valid(sys_valid), .first_slot(sys_first_slot),
     .gap_valid(gap_valid), .gap_first(gap_first), .resync_valid(resync_valid), .epoch_start(epoch_start),
     .lane_enable(lane_enable), .absent_left(absent_left), .absent_right(absent_right),
-    .accept_valid(accept_valid), .accept_summary(accept_summary), .frame_ready(frame_ready),
+    .accept_valid(accept_valid), .accept_summary(accept_summary), .frame_ready(frame_ready), .hold(1'b0),
     .close_valid(close_valid), .close_slot(close_slot), .close_late(close_late), .close_dead(close_dead),
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .core80(core80), .rst_core80(rst_core80), .info_valid(info_valid), .info(info), .info_ready(1'b1),
@@ -168,6 +168,7 @@ module tb_prim_path;
       .accept_index(accept_summary.slot[2:0]), .accept_count(accept_summary.count),
       .accept_tot(accept_summary.tot_sum),
       .close_valid(close_valid), .close_index(close_slot[2:0]),
+      .restart_valid(1'b0), .restart_index(3'd0),
       .result_valid(result_valid[region]), .result_count(result_count[region]),
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region]));
   end

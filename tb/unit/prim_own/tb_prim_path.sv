@@ -98,7 +98,7 @@ module tb_prim_path;
     .sync_valid, .sync_lane, .sync_marker, .sync_tick,
     .board, .board_valid, .first_slot, .gap_valid, .gap_first, .resync_valid, .epoch_start,
     .lane_enable, .absent_left(1'b0), .absent_right,
-    .accept_valid, .accept_summary, .frame_ready,
+    .accept_valid, .accept_summary, .frame_ready, .hold(1'b0),
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick, .close_resync, .close_gap, .close_epoch,
     .core80, .rst_core80(rst), .info_valid, .info, .info_ready(1'b1),
     .late_summaries, .early_summaries
@@ -131,7 +131,7 @@ module tb_prim_path;
       .clk(sys40), .rst,
       .accept_valid, .accept_region, .accept_index(accept_summary.slot[2:0]),
       .accept_count(accept_summary.count), .accept_tot(accept_summary.tot_sum),
-      .close_valid, .close_index(close_slot[2:0]),
+      .close_valid, .close_index(close_slot[2:0]), .restart_valid(1'b0), .restart_index(3'd0),
       .result_valid(result_valid[region]), .result_count(result_count[region]),
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region])
     );

@@ -76,7 +76,7 @@ module tb_rx_pipeline;
     .bb_wr_en(bb_wr_en), .bb_wr_data(bb_wr_data), .bb_full(1'b0),
     .sum_valid(sum_valid), .sum_ready(1'b1), .sum(sum),
     .sync_valid(sync_valid), .sync_ready(1'b1), .sync_marker(sync_marker), .sync_tick(sync_tick),
-    .stat_index(4'd0), .stat_value(stat_value),
+    .stat_index(4'd0), .stat_value(stat_value), .counter_clear(1'b0),
     .aligned(aligned), .dead(dead), .synced(synced)
   );
 
