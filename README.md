@@ -51,33 +51,32 @@ lists the longest paths of a design placed with nextpnr's `--no-route
 
 ## Status
 
-Figures come from commit ba94d76 unless a row names another commit or run.
-The place-and-route figures come from a netlist of 44de22f with 0d5a466
-reverted, whose RTL, constraints and flow are identical to ba94d76. Since
-308c22d the floorplan leaves flops free; only the runs with the primitive
-regions in the run record used that.
+Figures come from commit bb17b76, whose RTL is that of the head, unless a
+row names another commit or run. The two routed designs are of 79dd15f and
+6a9ec6c, whose RTL differs from bb17b76 in the register block, the region-map
+re-sum and the tx125 reset copy (`runs/20261221-first-routed-design.md`).
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; review rows 1 to 20 name their covering tests, and "not written yet" or "not run" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught |
-| Reference model, stimulus generator, checker | 74 pytest tests pass; the checker fails on doctored captures |
+| Reference model, stimulus generator, checker | 75 pytest tests pass; the checker fails on doctored captures |
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 9 of 9 units pass (table below) |
-| Top-level cases against the reference model | 12 of 12 pass; two listed misses (table below) |
+| Top-level cases against the reference model | 13 of 13 pass; `latency_band` stays a listed miss (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
-| Synthesis | 39,858 LUT4, 9,241 CCU2C, 888 DPR16X4, 48,753 FF, 154 DP16KD; eight global clocks; every top port driven, every inout still an inout |
-| Packing | 63,709 of 83,640 logic cells (76 %, LUT RAM included), 48,753 FF (58 %), 154 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of 25584b6) |
-| Place and route | no full run has finished routing; router2's lowest overuse fell from 18,494 (0a798b8) to 11,640 (ec22095) and 3,928 (ccf4660) overused wires, and climbs again after it on every run (`runs/20261221-lane-flops-and-primitive-path.md`, with a placement picture of ba94d76) |
-| Timing closure | not met and not measured, because nothing has routed; nextpnr's estimates after placement of ba94d76 (seeds 1 and 2) give core80 66.6 and 68.6 MHz, word80 73.1 to 84.3 MHz, sram100 119.6 and 128.1 MHz, tx125 115.0 and 119.2 MHz, sys40 61.6 and 66.9 MHz; `scripts/placed_paths.py` names the longest paths |
+| Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout |
+| Packing | 64,840 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells |
+| Place and route | routed completely on two of sixteen seeds with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. `ecppack` makes the bitstream of a routed run |
+| Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125). Every clock crossing listed by `scripts/timing_summary.py` is inside its bound |
 | Hold | not checkable: nextpnr-ecp5 does not analyse hold (`runs/20261220-hold-check.md`) |
-| Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`) |
-| Line coverage (`make coverage`, release check) | 91.8 % of 3,427 RTL lines by the CI cases (3c982a0 with the `register_access` case), bar 90 % met |
-| Four-state power-up run (`make xcheck`, release check) | passes at cde431a: no control output X or Z after its domain's reset (`tb/xcheck/README.rst`) |
+| Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`) |
+| Line coverage (`make coverage`, release check) | 91.8 % of 3,427 RTL lines by the CI cases at 3c982a0, bar 90 % met; not run since |
+| Four-state power-up run (`make xcheck`, release check) | passes at cde431a: no control output X or Z after its domain's reset (`tb/xcheck/README.rst`); not run since |
 | Planted faults in CI | four rows, one in the constraints; all caught |
-| CI (`.ci/run` on a clean clone, empty HOME) | passes at 25584b6 in 12 min 38 s on a shared machine (`ci: 9 passed, 0 failed`, two listed misses, 63,709 logic cells at pack, no carry feed cells) |
+| CI (`.ci/run` on a clean clone, empty HOME) | passes at 25584b6 in 12 min 38 s on a shared machine; the tree of bb17b76 before its shared pulse crossing passed the same run |
 
 ### Unit testbenches
 
@@ -86,7 +85,7 @@ Each unit has a testbench written from the specification apart from its RTL
 (`tb/unit/<unit>_own/`, run by hand). Every CI bench is run a second time with
 one expectation broken and must then fail.
 
-| Unit | Independent bench | Result at a9669af |
+| Unit | Independent bench | Result at bb17b76 |
 |---|---|---|
 | common | 8b/10b codec, FIFOs, handshake, SECDED | pass |
 | lane | lane and request receivers from the pad | pass |
@@ -95,15 +94,15 @@ one expectation broken and must then fail.
 | extract | window extractor with stale SRAM contents | pass |
 | sram | SRAM controller on the NoBL model at three board delays | pass |
 | net | ARP, credits, events, register protocol, register map, TXC centring | pass |
-| prim | completion, regions, frames and their start time | pass |
+| prim | completion, regions, frames and their start time, four slots closing together, two frames on one pair | pass at LATENCY 50, 100 and 116 |
 | clock | board-time loading, bridges, holdover | pass |
 
 ### Top-level cases
 
 Each case drives the board pins from `tests/cases/<case>.stim` (made by
 `tools/gen_stimulus.py`) and compares every event, primitive frame, register
-reply and busy change with the reference model. All pass at a9669af apart
-from the two listed misses.
+reply and busy change with the reference model. All pass at bb17b76 apart
+from the listed miss.
 
 | Case | What it drives |
 |---|---|
@@ -119,31 +118,25 @@ from the two listed misses.
 | finding_8_corrupt_time | one corrupted hit time and one corrupted marker |
 | finding_9_request_peak | requests at the link's peak rate with credits withheld |
 | latency_band | the smoke stimulus against the specification's latency band; a listed miss |
-| register_access | every register read and written with out-of-range values, refused and unmapped accesses, a counter clear in traffic; a listed miss (Known issues) |
+| register_access | every register read and written with out-of-range values, refused and unmapped accesses, a counter clear in traffic, region-map changes in traffic |
 
 ## Known issues
 
-- **No full place and route has finished, so timing is not closed.** Router1
-  and router2 stall on congestion. The best router1 run still had 38,829 of
-  about 330,000 arcs to route after 150 minutes (0a798b8), and router2 reaches
-  a lowest overuse and then climbs again on every netlist. Cutting 6,900 lane
-  flops (ccf4660, 45518aa) lowered that minimum from 11,640 to 3,928 overused
-  wires and the placed wire length by a quarter, and router2's congestion map
-  then moved to the primitive path. Two changes made placement worse and were
-  reverted: a decode table in block RAM per link (cf16227) and a shifting
-  primitive frame (ba94d76), whose placements legalised with about 300,000
-  more wire (`runs/20261221-lane-flops-and-primitive-path.md`). On ba94d76
-  router2's lowest overuse is 4,902 to 5,238 on three seeds, and more than
-  half of it lies in the primitive path (transmitters, frame bus, builders,
-  tracker), whose transmitters the placer puts beside the frame packer in the
-  lower middle of the die. Router1 on a fourth seed still had 230,229 of
-  about 288,000 arcs to route after 39 minutes. The static placer's strict
-  legalisation does not finish with the lane regions of the floorplan. The
-  primitive regions, which pull the transmitters to their pins, legalise once
-  flops are left free (308c22d), but routed worse, so only the SRAM and
-  centre regions are applied.
+- **Timing is not closed, and routing finishes on few seeds.** The design
+  routed completely on two of sixteen seeds (79dd15f seed 2, 6a9ec6c seed 7),
+  both of them the placements with the least wire; every other run reached
+  its lowest overuse within 40 router2 iterations and climbed again, router1
+  left 258,000 of 288,000 arcs after 34 minutes, and router2's alternate
+  weights settled near 440 overused wires. On the routed designs word80 (75.7
+  and 69.6 to 76.2 MHz) and core80 (70.6 and 73.6 MHz) miss 80 MHz, sram100
+  misses without the SRAM region (91.3 MHz) and tx125 and rx125 missed before
+  the tx125 reset copy (110.3 and 124.3 MHz). The worst paths are the lane's
+  slot-closing decision (12 levels after a 12-bit slot comparison), an
+  extractor's distance computation into the SRAM response FIFO (25 levels),
+  and the SRAM write FIFO's read enable (`runs/20261221-first-routed-design.md`).
+  The head netlist (bb17b76) had not finished placing when this was written.
 - **The design is larger than the requirement's estimate** of about 49,400
-  LUTs and packs to 76 % of the logic cells. A lane is about 1,190
+  LUTs and packs to 78 % of the logic cells. A lane is about 1,260
   logic cells against the 650 of the requirement's table. A decode table in
   block RAM per link saved 3,200 cells but pulled the link logic towards the
   block RAM rows, which cost a fifth more wire and word80 time, so it was
@@ -152,12 +145,11 @@ from the two listed misses.
   remaining option.
 - **Hold timing is unchecked**, because nextpnr-ecp5 does not analyse hold; a
   probe with a 1.8 ns hold violation routes without a report.
-- **The clock crossings are listed (specification, Clocks) but not bounded in routed delays.** Crossings use
-  `async_fifo`, `cdc_bus`, `cdc_sync` or Gray counters, and
+- **Clock crossings are bounded on the two routed designs only.** Crossings
+  use `async_fifo`, `cdc_bus`, `cdc_sync`, `cdc_pulse` or Gray counters, and
   `scripts/timing_summary.py` reports nextpnr's worst routed cross-domain path
-  per clock pair, but without a finished route there are no figures. The
-  primitive frame copied from sys40 to word80 without a synchronizer needs a
-  routed delay below 37.5 ns, which is unchecked.
+  per clock pair; on both routed designs every pair is inside its bound (worst
+  core80 to tx125, 6.82 ns against 8 ns, on 79dd15f seed 2).
 - **Primitive latency misses the specification's band.** With whole-tick
   pipeline constants frames leave between D + 21.9 ns and D + 70 ns on one
   side (D + 15.6 to D + 76.3 ns across sides) against D to D + 56.25 ns. The
@@ -200,19 +192,25 @@ from the two listed misses.
   run uses the design as Yosys elaborates it, because Icarus 13 does not
   accept parts of the RTL.
 - **SRAM and RGMII interface budgets rest on assumed figures**, marked in
-  `rtl/sram/sram_ctrl.rst` and the interface document; none is checked against
-  a routed design. The RGMII TXC delay of 80 taps assumes 25 ps a tap.
-- **The register block differs from the interface in four places**, found by
-  the `register_access` case, which stays a listed miss. CONTROL bit 1 clears
-  only the network counters, BURST_MAX_LEVEL and the clock-loss bit, not the
-  request, store, SRAM, primitive and lane counters. A region-map write
-  applies to each lane summary as it is accepted, not to whole slots, so a
-  slot completed across the write mixes both maps. WRITER_STALLS counts the
-  cycles the writer waits for its next page even while thousands are free,
-  where the interface says cycles without a free page. A write to an unmapped
-  lane-counter index answers status 3, not 2 (seen in a probe only). The case
-  cannot send several operations in one request, because the testbench reads
-  single register records.
+  `rtl/sram/sram_ctrl.rst` and the interface document; the I/O timing of the
+  routed designs has not been read against them. The RGMII TXC delay of 80 taps assumes 25 ps a tap.
+- **Counters left out of the clear, or never driven.** CONTROL bit 1 clears
+  every counter except `SUBTREE_MAX_LEVEL`, which the merger keeps itself.
+  `EARLY_EXPIRIES` and `SUMMARIES_DROPPED` are not driven by any unit and read
+  0. After every reset and every clear the register port waits 32 cycles
+  while the counter baselines are walked.
+- **The LATENCY floor is 50 ticks, not the 40 set before.** When every lane
+  closes a slot in the same cycle the tracker takes their summaries one per
+  sys40 cycle, and at 40 ticks such a frame, and the fourth of four slots
+  closing together, left 103 and 128 ns late with the delayed flag (unit
+  bench). The floor of 50 leaves about 3 ticks for the two lanes of the
+  growth step, which is not run. A region-map change holds the tracker for up
+  to 28 sys40 cycles per stale slot, so near the floor those frames carry the
+  delayed flag.
+- **Frame store back-pressure is exercised by an author bench only.** The
+  tracker waits while the frame store is full and the forwarder waits for a
+  pair's room; `tb_frame_stress` (run by hand) drives both and catches a store
+  limit one frame too high, but no CI bench or top-level case fills the store.
 - **Smaller gaps:** a lane
   counter answer more than 512 cycles late can be taken for the next read; the
   tracker uses the live LANE_ENABLE rather than a copy per slot; frames queued
