@@ -68,7 +68,7 @@ re-sum and the tx125 reset copy (`runs/20261221-first-routed-design.md`).
 | Top-level cases against the reference model | 13 of 13 pass; `latency_band` stays a listed miss (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout |
-| Packing | 64,840 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells |
+| Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017) |
 | Place and route | routed completely on two of sixteen seeds with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. `ecppack` makes the bitstream of a routed run |
 | Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125). Every clock crossing listed by `scripts/timing_summary.py` is inside its bound |
 | Hold | not checkable: nextpnr-ecp5 does not analyse hold (`runs/20261220-hold-check.md`) |
@@ -76,7 +76,7 @@ re-sum and the tx125 reset copy (`runs/20261221-first-routed-design.md`).
 | Line coverage (`make coverage`, release check) | 91.8 % of 3,427 RTL lines by the CI cases at 3c982a0, bar 90 % met; not run since |
 | Four-state power-up run (`make xcheck`, release check) | passes at cde431a: no control output X or Z after its domain's reset (`tb/xcheck/README.rst`); not run since |
 | Planted faults in CI | four rows, one in the constraints; all caught |
-| CI (`.ci/run` on a clean clone, empty HOME) | passes at 25584b6 in 12 min 38 s on a shared machine; the tree of bb17b76 before its shared pulse crossing passed the same run |
+| CI (`.ci/run` on a clean clone, empty HOME) | passes at fbe9017 in 14 min 6 s on a machine shared with nine place-and-route runs (`ci: 9 passed, 0 failed`, one listed miss) |
 
 ### Unit testbenches
 

@@ -104,6 +104,9 @@ root and page writer, red: SRAM controller, purple: page table and request
 queue, green: extractors, cyan: network stack, yellow: primitive path, brown:
 register block, grey: other.
 
+Both runs used the flow of `flow/pnr.sh` with two threads: on a checkout of
+79dd15f, `FLOORPLAN=0 make pnr SEED=2`, and on 6a9ec6c, `make pnr SEED=7`.
+
 ## Not done
 
 The netlist of the head commit, with the register-block changes and the tx125
