@@ -69,7 +69,7 @@ re-sum and the tx125 reset copy (`runs/20261221-first-routed-design.md`).
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017) |
-| Place and route | routed completely on two of sixteen seeds with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. `ecppack` makes the bitstream of a routed run |
+| Place and route | routed completely on two of sixteen seeds of 6a9ec6c and 79dd15f with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. The head netlist has not routed on seventeen seeds (lowest overuse 756). `ecppack` makes the bitstream of a routed run |
 | Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125). Every clock crossing listed by `scripts/timing_summary.py` is inside its bound |
 | Hold | not checkable: nextpnr-ecp5 does not analyse hold (`runs/20261220-hold-check.md`) |
 | Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`) |
@@ -134,7 +134,9 @@ from the listed miss.
   slot-closing decision (12 levels after a 12-bit slot comparison), an
   extractor's distance computation into the SRAM response FIFO (25 levels),
   and the SRAM write FIFO's read enable (`runs/20261221-first-routed-design.md`).
-  The head netlist (bb17b76) had not finished placing when this was written.
+  The head netlist (bb17b76), whose register block and region-map re-sum
+  add about 830 logic cells where the earlier routes were congested, has not
+  routed on seventeen seeds (lowest overuse 756 wires).
 - **The design is larger than the requirement's estimate** of about 49,400
   LUTs and packs to 78 % of the logic cells. A lane is about 1,260
   logic cells against the 650 of the requirement's table. A decode table in

@@ -107,9 +107,21 @@ register block, grey: other.
 Both runs used the flow of `flow/pnr.sh` with two threads: on a checkout of
 79dd15f, `FLOORPLAN=0 make pnr SEED=2`, and on 6a9ec6c, `make pnr SEED=7`.
 
+## The head netlist does not route yet
+
+bb17b76 adds the counter baselines to the register block, the region-map
+re-sum, the lane counter clear and the tx125 reset copy: 40,057 LUT4 and
+46,008 FF against 39,563 and 45,701, and in the flattened netlist the register
+block grows from 1,338 to 1,863 logic cells and `region_resum` takes 302. On
+seventeen seeds (1 to 9 with the SRAM and centre regions, 1 to 8 without
+regions) its wire after placement was 522,018 to 567,524, above every run that
+routed, and router2's lowest overuse was 756 to 5,361 wires, reached by
+iteration 30 and followed by a climb on every seed. Routing an earlier
+placement without timing-driven costs (`--no-tmdriv`, route only) reached 895
+overused wires, worse than with them.
+
 ## Not done
 
-The netlist of the head commit, with the register-block changes and the tx125
-reset copy, had not been placed when this record was written. No hold
+The head netlist has not routed, so its frequencies are not known. No hold
 analysis, no timing closure, and the fixes for the worst paths above are
 open.
