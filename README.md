@@ -53,8 +53,9 @@ lists the longest paths of a design placed with nextpnr's `--no-route
 
 Figures come from commit bb17b76, whose RTL is that of the head, unless a
 row names another commit or run. The two routed designs are of 79dd15f and
-6a9ec6c, whose RTL differs from bb17b76 in the register block, the region-map
-re-sum and the tx125 reset copy (`runs/20261221-first-routed-design.md`).
+6a9ec6c. Both lack the register-block changes, the region-map re-sum and the
+tx125 reset copy of bb17b76, and 6a9ec6c also the core80 reset copies and the
+LATENCY floor of 50 (`runs/20261221-first-routed-design.md`).
 
 | Item | State |
 |---|---|
@@ -76,7 +77,7 @@ re-sum and the tx125 reset copy (`runs/20261221-first-routed-design.md`).
 | Line coverage (`make coverage`, release check) | 92.0 % of 3,522 RTL lines by the CI cases at 6421dc0, bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at 6421dc0 with the frame-word probe renamed: 33 groups, no control group X or Z after its domain's reset, the planted undriven TX_CTL caught (`tb/xcheck/README.rst`) |
 | Planted faults in CI | four rows, one in the constraints; all caught |
-| CI (`.ci/run` on a clean clone, empty HOME) | passes at fbe9017 in 14 min 6 s on a machine shared with nine place-and-route runs (`ci: 9 passed, 0 failed`, one listed miss) |
+| CI (`.ci/run` on a clean clone, empty HOME) | passes at e5d8bdb in 12 min 58 s (`ci: 9 passed, 0 failed`, one listed miss, 64,900 logic cells at pack) |
 
 ### Unit testbenches
 
