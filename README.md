@@ -137,7 +137,9 @@ from the listed miss.
   and the SRAM write FIFO's read enable (`runs/20261221-first-routed-design.md`).
   The head netlist (bb17b76), whose register block and region-map re-sum
   add about 830 logic cells where the earlier routes were congested, has not
-  routed on seventeen seeds (lowest overuse 756 wires).
+  routed on seventeen seeds (lowest overuse 756 wires). A variant without
+  both came within 12 and 82 overused wires on two of four seeds, one
+  without the baselines alone did worse than the head (run record).
 - **The design is larger than the requirement's estimate** of about 49,400
   LUTs and packs to 78 % of the logic cells. A lane is about 1,260
   logic cells against the 650 of the requirement's table. A decode table in

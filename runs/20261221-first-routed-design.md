@@ -120,6 +120,23 @@ iteration 30 and followed by a climb on every seed. Routing an earlier
 placement without timing-driven costs (`--no-tmdriv`, route only) reached 895
 overused wires, worse than with them.
 
+To see which addition costs the routes, two variants of the head were
+synthesized outside the repository and placed and routed on four of the same
+seeds: without the counter baselines (the register block of 79dd15f), and
+without both the baselines and the region-map re-sum.
+
+| Seed | Head | Without baselines | Without baselines and re-sum |
+|---|---|---|---|
+| 2, regions | 523,749 wire, 793 lowest overuse | 510,872, 1,282 | 501,516, 398 |
+| 6, regions | 538,579, 804 | 518,249, 2,129 | 509,927, 12 (iteration 84) |
+| 8, regions | 522,018, 765 | 514,341, 1,682 | 507,562, 1,246 |
+| 7, no regions | 546,936, 756 | 522,992, 1,375 | 524,808, 82 (iteration 70) |
+
+Taking out the baselines shortens the placed wire by 10,000 to 24,000 but
+does not help the router, while taking out both brings two of the four seeds
+within 100 overused wires, as close as the runs that routed. None of the
+variants finished routing in the time left, and neither is in the repository.
+
 ## Not done
 
 The head netlist has not routed, so its frequencies are not known. No hold
