@@ -201,7 +201,6 @@ module lane_rx
     return difference[SLOT_SPAN-1];
   endfunction
 
-  assign normal_due     = have_watermark && !watermark_passed && near_slot_before(open_slot, watermark[31:8]);
   assign following_slot = open_slot + 1'b1;
   assign ahead          = candidate - board_time;
 
@@ -233,6 +232,28 @@ module lane_rx
   // Slot closure
   logic close_now, close_late, close_dead, close_floor;
   logic summary_free;
+  logic word_write, floor_write;
+
+  // We keep open_slot minus the watermark's slot in a register and load it whenever
+  // open_slot or W is loaded, because a carry chain in front of the close decision
+  // does not meet word80 in the routed design. The three loads never coincide, since a
+  // close needs IDLE or ADD and no epoch start, and W moves only in CHECK. The step
+  // picks the difference of an epoch start or a new W ahead of close_now, to keep
+  // close_now on the last multiplexer.
+  logic [SLOT_SPAN-1:0] slot_difference, loaded_difference;
+
+  assign normal_due        = have_watermark && !watermark_passed && slot_difference[SLOT_SPAN-1];
+  assign loaded_difference = step == CHECK ? SLOT_SPAN'(open_slot - candidate[31:8])
+                                           : SLOT_SPAN'(cfg.first_slot - watermark[31:8]);
+
+  always_ff @(posedge word_clk) begin
+    if (lane_rst)
+      slot_difference <= '0;
+    else if (close_now)
+      slot_difference <= slot_difference + 1'b1;
+    else if ((epoch_start && step == IDLE) || word_write)
+      slot_difference <= loaded_difference;
+  end
 
   assign summary_free = !sum_valid || sum_ready;
   assign close_late   = !normal_due && settle == 2'd0 && cap_passed;
@@ -389,34 +410,33 @@ module lane_rx
   end
 
   // Burst-buffer entry, written for an accepted word or a floor moved by the cap or
-  // dead rule. A full buffer drops the entry.
-  logic word_write, floor_write;
+  // dead rule. A full buffer drops the entry. The step picks the new entry, since a
+  // word is written only in CHECK and a floor only in IDLE, and in a floor write
+  // close_late and close_dead reduce to cap_passed and dead && end_passed. The close
+  // decision then reaches only the clock enable. Constant fields are ANDed in, because
+  // a multiplexer with a constant arm would be mapped to a synchronous reset.
+  logic        word_step;
+  lane_entry_t entry_next;
 
   assign word_write  = step == CHECK && (is_marker
                      ? !(beyond_limit || far_behind || (have_watermark ? below_watermark : below_first))
                      : have_watermark && !beyond_limit && !below_floor && !far_behind);
   assign floor_write = close_now && !normal_due;
+  assign word_step   = step == CHECK;
+
+  always_comb begin
+    entry_next.kind          = entry_kind_t'({!word_step, word_step && is_marker});
+    entry_next.late          = !word_step && cap_passed;
+    entry_next.dead          = !word_step && dead && end_passed;
+    entry_next.payload[31:8] = word_step ? held_data[31:8] : following_slot;
+    entry_next.payload[7:0]  = held_data[7:0] & {8{word_step}};
+  end
 
   always_ff @(posedge word_clk) begin
     if (lane_rst) entry_write <= 1'b0;
     else          entry_write <= word_write || floor_write;
 
-    if (word_write) begin
-      entry.kind         <= is_marker ? ENTRY_MARKER : ENTRY_HIT;
-      entry.payload[7:0] <= held_data[7:0];
-    end else if (floor_write) begin
-      entry.kind         <= ENTRY_FLOOR;
-      entry.payload[7:0] <= '0;
-    end
-
-    if (word_write) begin
-      {entry.late, entry.dead} <= 2'b00;
-    end else if (floor_write) begin
-      {entry.late, entry.dead} <= {close_late, close_dead};
-    end
-
-    if (floor_write)     entry.payload[31:8] <= following_slot;
-    else if (word_write) entry.payload[31:8] <= held_data[31:8];
+    if (word_write || floor_write) entry <= entry_next;
   end
 
   assign bb_wr_en   = entry_write;
