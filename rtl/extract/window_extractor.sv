@@ -115,6 +115,13 @@ module window_extractor
 
   wire unused_coarse = ^sram_rsp_data[11:10];
 
+  // Response stage. The comparison against the window is registered before
+  // the read loop uses it, because the window registers and the SRAM response
+  // FIFO are placed far apart and the path did not meet core80 in one cycle.
+  // A word in this stage still counts as outstanding.
+  logic        response_valid, response_before, response_after;
+  logic [31:0] response_word;
+
   // Read stream
   logic [12:0]           read_page;
   logic [7:0]            read_offset;
@@ -179,6 +186,14 @@ module window_extractor
   assign event_word = {sram_rsp_data[35:31], sram_rsp_data[30:25], sram_rsp_data[24:17],
                        8'(distance), sram_rsp_data[16:12]};
 
+  always_ff @(posedge clk) begin
+    if (rst) response_valid <= 1'b0;
+    else     response_valid <= sram_rsp_valid;
+    response_before <= before_start;
+    response_after  <= after_end;
+    response_word   <= event_word;
+  end
+
   // Reads may be issued while the datagram has room for their words. A full
   // datagram gets one more read, so that we know whether it is the last one;
   // an event word from that read is carried into the next datagram.
@@ -193,7 +208,7 @@ module window_extractor
                          || (datagram_full && outstanding == 0 && !carry_valid));
 
   assign issue_read  = can_issue && {read_page, read_offset} != stop_address;
-  assign read_credit = state == READ && sram_rsp_valid && !stop_found && !after_end && safe_left == 0;
+  assign read_credit = state == READ && response_valid && !stop_found && !response_after && safe_left == 0;
 
   logic read_quiet;
   assign read_quiet = outstanding == 0 && !sram_pending && !link_busy;
@@ -347,19 +362,19 @@ module window_extractor
         end
 
         PROBE_WAIT: begin
-          if (sram_rsp_valid) begin
-            if (before_start) begin
+          if (response_valid) begin
+            if (response_before) begin
               low <= middle + 1'b1;
             end else begin
               high           <= middle;
-              high_in_window <= !after_end;
-              carry_word     <= event_word;
+              high_in_window <= !response_after;
+              carry_word     <= response_word;
             end
 
             // Probes past the window end the read early, and the first
             // probe inside it marks how far reads are certain to be hits
-            if (after_end) stop_address <= sram_address;
-            if (!before_start && !after_end && !safe_known) begin
+            if (response_after) stop_address <= sram_address;
+            if (!response_before && !response_after && !safe_known) begin
               safe_known    <= 1'b1;
               safe_position <= middle;
             end
@@ -445,24 +460,24 @@ module window_extractor
           end
 
           // Responses, in order and never held back
-          if (sram_rsp_valid && !stop_found) begin
-            if (after_end) begin
+          if (response_valid && !stop_found) begin
+            if (response_after) begin
               stop_found <= 1'b1;
-            end else if (!before_start && datagram_full) begin
+            end else if (!response_before && datagram_full) begin
               carry_valid <= 1'b1;
-              carry_word  <= event_word;
-            end else if (!before_start) begin
+              carry_word  <= response_word;
+            end else if (!response_before) begin
               buffer_write    <= 1'b1;
               buffer_address  <= write_pointer;
-              buffer_data     <= event_word;
+              buffer_data     <= response_word;
               write_pointer   <= advance(write_pointer, 10'd1);
               datagram_events <= datagram_events + 1'b1;
             end
           end
 
-          outstanding <= outstanding + OUT_BITS'(issue_read) - OUT_BITS'(sram_rsp_valid);
+          outstanding <= outstanding + OUT_BITS'(issue_read) - OUT_BITS'(response_valid);
           slack       <= slack - 14'(issue_read) + 14'(read_credit);
-          if (sram_rsp_valid && safe_left != 0) safe_left <= safe_left - 1'b1;
+          if (response_valid && safe_left != 0) safe_left <= safe_left - 1'b1;
 
           // Close when nothing is in flight
           if (read_quiet && !can_issue && !buffer_write) begin
