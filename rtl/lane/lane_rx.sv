@@ -234,26 +234,30 @@ module lane_rx
   logic summary_free;
   logic word_write, floor_write;
 
-  // We keep open_slot minus the watermark's slot in a register and load it whenever
-  // open_slot or W is loaded, because a carry chain in front of the close decision
-  // does not meet word80 in the routed design. The three loads never coincide, since a
-  // close needs IDLE or ADD and no epoch start, and W moves only in CHECK. The step
-  // picks the difference of an epoch start or a new W ahead of close_now, to keep
-  // close_now on the last multiplexer.
-  logic [SLOT_SPAN-1:0] slot_difference, loaded_difference;
+  // We keep open_slot minus the watermark's slot in a register, because a carry
+  // chain in front of the close decision does not meet word80 in the routed
+  // design. It is loaded whenever W moves, which is only in CHECK, and steps with
+  // open_slot on a close, which needs IDLE or ADD. An epoch start moves open_slot
+  // but also clears have_watermark, and the difference matters again only once a
+  // marker has been accepted and has loaded it.
+  logic [SLOT_SPAN-1:0] slot_difference;
 
-  assign normal_due        = have_watermark && !watermark_passed && slot_difference[SLOT_SPAN-1];
-  assign loaded_difference = step == CHECK ? SLOT_SPAN'(open_slot - candidate[31:8])
-                                           : SLOT_SPAN'(cfg.first_slot - watermark[31:8]);
+  assign normal_due = have_watermark && !watermark_passed && slot_difference[SLOT_SPAN-1];
 
   always_ff @(posedge word_clk) begin
     if (lane_rst)
       slot_difference <= '0;
     else if (close_now)
       slot_difference <= slot_difference + 1'b1;
-    else if ((epoch_start && step == IDLE) || word_write)
-      slot_difference <= loaded_difference;
+    else if (word_write)
+      slot_difference <= SLOT_SPAN'(open_slot - candidate[31:8]);
   end
+
+  // synthesis translate_off
+  always @(posedge word_clk)
+    if (!lane_rst && have_watermark && slot_difference != SLOT_SPAN'(open_slot - watermark[31:8]))
+      $error("lane_rx %0d: slot difference %0d out of step", LANE, slot_difference);
+  // synthesis translate_on
 
   assign summary_free = !sum_valid || sum_ready;
   assign close_late   = !normal_due && settle == 2'd0 && cap_passed;
