@@ -2,6 +2,7 @@
 """Write named stimulus cases into tests/cases/."""
 
 import argparse
+import copy
 import math
 import random
 import sys
@@ -574,11 +575,19 @@ def fill(case, waiting, until_ns):
         case.host(case.host_cursor, kind, address, value)
 
 
+EARLY_RETENTION = 830      # ticks, the reclaimer reaches the slot after it is written and before the next closes
+EARLY_SLOT_NS = 216_000    # start of the slot whose request expires early, about
+EARLY_BURST = 2.5          # hits per us and lane around that slot, so that it fills two pages
+
+
 def register_access(seed):
     case = Case("register_access", seed)
     case.set_skews(400)
+    early_start = (case.board(EARLY_SLOT_NS) // 256 + 1) * 256
+    early_ns = case.ns_of_board(early_start)
     for lane in range(case.lanes):
-        case.poisson_hits(lane, TRAFFIC_START, 200_000, 0.15)
+        case.poisson_hits(lane, TRAFFIC_START, 234_000, 0.15)
+        case.poisson_hits(lane, early_ns - 2_000, early_ns + 9_000, EARLY_BURST)
     case.emit()
     prediction = model_of(case)
     region_maps = (0x12C, 0x130, 0x134)
@@ -653,16 +662,43 @@ def register_access(seed):
 
     # Counters cleared in mid-traffic
     first_request = restored_ns + 5_000
+    # Every counter of the board reads 0 right after the clear and counts on, while the
+    # levels and pointers (FREE_PAGES, CLOSED_SLOT, QUEUE_LEVEL) keep their values
     write_and_read(case, case.host_cursor, 0x00C, 3)
-    for address in counters:
+    levels = (0x200, 0x208, 0x210)
+    others = tuple(address for address in range(0x21C, 0x284, 4) if address not in counters + (0x25C, 0x264))
+    for address in counters + levels + others:
         case.host(case.host_cursor, "reg_read", address)
-    if case.host_cursor > 195_000:
+    if case.host_cursor > 205_000:
         raise SystemExit(f"register_access: the clear is read back at {case.host_cursor} ns, after the traffic")
-    scatter_requests(case, prediction, 10, 6000, first_request, 185_000)
+    # Windows come from the traffic before the early-expiry burst, so that every answer is
+    # out before the retention is shortened
+    earlier = copy.copy(prediction)
+    earlier.hits = [hit for hit in prediction.hits if hit.arrival_ns < 150_000]
+    scatter_requests(case, earlier, 10, 6000, first_request, 165_000)
+
+    # Early expiry. Once every answer is out, a short retention lets the reclaimer reach
+    # the slot of a request that still waits for its last slot, and with the critical
+    # mark above the pages in use the queue expires it early.
+    answers = model_of(case).answers
+    settled = max(answer.deadline_ns for answer in answers) + 1_000
+    if settled > early_ns - 8_000:
+        raise SystemExit(f"register_access: the last answer is due at {settled} ns, too late for the early expiry")
+    write_and_read(case, settled, 0x124, 8191)
+    write_and_read(case, case.host_cursor, 0x114, EARLY_RETENTION)
+    filled = sum(1 for hit in model_of(case).hits if early_start <= hit.ticks < early_start + 256)
+    if filled < 300:
+        raise SystemExit(f"register_access: the early-expiry slot holds {filled} hits, too few for two pages")
+    case.request(case.ns_of_board(early_start + 300) - 700, 6100, early_start + 240, 60)
+    early = [answer for answer in model_of(case).answers if answer.event == 6100]
+    if early[0].early != "sure":
+        raise SystemExit(f"register_access: the model does not see a sure early expiry ({early[0].status})")
+    for address in (0x22C, 0x230, 0x278, 0x204):
+        case.host(early_ns + 16_000, "reg_read", address)
 
     # Every counter and status register once the traffic has stopped
     for address in range(0x200, 0x284, 4):
-        case.host(max(case.host_cursor, 205_000), "reg_read", address)
+        case.host(max(case.host_cursor, 240_000), "reg_read", address)
     for counter in (0, 1, 2, 3, 4, 5, 6, 7, 8, 15):
         case.host(case.host_cursor, "reg_read", 0x400 + 4 * counter)
     for counter in (0, 15):

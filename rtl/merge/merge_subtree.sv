@@ -34,7 +34,8 @@ module merge_subtree
 
   output logic [DROP_BITS-1:0]  drops,
   output logic [LANES-1:0]      drained,
-  output logic [13:0]           max_level
+  output logic [13:0]           max_level,
+  input  logic                  clear_max
 );
   localparam int CREDIT_BITS = $clog2(RECEIVE_DEPTH + 1);
   localparam int GUARD_BITS  = $clog2(GUARD_CYCLES + 1);
@@ -190,7 +191,8 @@ module merge_subtree
       max_level <= '0;
     end else begin
       fifo_room <= fifo_level < 14'(SUBTREE_DEPTH - 4);
-      if (fifo_level > max_level) max_level <= fifo_level;
+      if (clear_max)                   max_level <= '0;
+      else if (fifo_level > max_level) max_level <= fifo_level;
     end
   end
 

@@ -32,6 +32,7 @@ module merge_tree
   output slot_t                  closed_slot,
   output logic [31:0]            leaf_drops,
   output logic [13:0]            subtree_max_level,
+  input  logic                   clear_counters,
   output logic [LANES-1:0]       drained
 );
   localparam int LEFT  = LANES / 2;
@@ -86,7 +87,8 @@ module merge_tree
     .link_credit      (link_credit[0]),
     .drops            (side_drops[0][$clog2(LEFT + 1)-1:0]),
     .drained          (drained[LEFT-1:0]),
-    .max_level        (side_max_level[0])
+    .max_level        (side_max_level[0]),
+    .clear_max        (clear_counters)
   );
 
   if ($clog2(LEFT + 1) < DROP_BITS) begin : g_drop_pad
@@ -112,7 +114,8 @@ module merge_tree
     .link_credit      (link_credit[1]),
     .drops            (side_drops[1]),
     .drained          (drained[LANES-1:LEFT]),
-    .max_level        (side_max_level[1])
+    .max_level        (side_max_level[1]),
+    .clear_max        (clear_counters)
   );
 
   // Per-side receive buffer and head
@@ -239,7 +242,7 @@ module merge_tree
       leaf_drops        <= '0;
       subtree_max_level <= '0;
     end else begin
-      leaf_drops        <= leaf_drops + 32'(side_drops[0]) + 32'(side_drops[1]);
+      leaf_drops        <= (clear_counters ? 32'd0 : leaf_drops) + 32'(side_drops[0]) + 32'(side_drops[1]);
       subtree_max_level <= side_max_level[0] > side_max_level[1] ? side_max_level[0] : side_max_level[1];
     end
   end

@@ -1,9 +1,9 @@
 // Register block on the core80 register bus. Plain registers answer three cycles after the
 // request is taken. Lane counters are fetched through the lane statistics bridge, which
-// must answer within 40 cycles; after 256 cycles we give up and answer 0xDEADDEAD. The
-// bridge answers carry no tag, so after a give-up we wait for the owed answer and drop it
-// before the next lane read goes out. Counters of units that have no clear input of their
-// own are cleared here, by reading them back less a baseline that a clear copies from them.
+// must answer within 40 cycles; after 256 cycles we give up and answer 0xDEADDEAD. Every
+// lane read carries a tag that its answer must echo, so an answer that comes after a
+// give-up is dropped instead of being taken for a later read. A counter clear leaves as
+// one pulse that every counting unit applies to its own counters.
 module registers
   import daq_pkg::*;
   import reg_types_pkg::*;
@@ -36,8 +36,10 @@ module registers
   output logic          stat_req_valid,
   output logic [4:0]    stat_req_lane,
   output logic [3:0]    stat_req_index,
+  output logic [3:0]    stat_req_tag,
   input  logic          stat_rsp_valid,
-  input  logic [31:0]   stat_rsp_value
+  input  logic [31:0]   stat_rsp_value,
+  input  logic [3:0]    stat_rsp_tag
 );
   localparam logic [31:0] STAT_TIMEOUT_VALUE = 32'hDEAD_DEAD;
   localparam logic [15:0] LANE_AREA_END = ADDR_LANE_COUNTERS + 16'(64 * LANES);
@@ -57,30 +59,17 @@ module registers
     return index <= 4'(LANE_FRAME_ERR) || index == 4'(LANE_STATE);
   endfunction
 
-  // Counters in 0x200 to 0x280 that read back less their baseline. The network counters
-  // and BURST_MAX_LEVEL take clear_counters themselves.
-  function automatic logic has_baseline(input logic [15:0] address);
-    unique case (address)
-      ADDR_WORDS_WRITTEN, ADDR_WORDS_READ, ADDR_SRAM_BUSY_CYCLES, ADDR_SRAM_CYCLES,
-      ADDR_REQUESTS_RECEIVED, ADDR_REQUESTS_ADMITTED, ADDR_REQUESTS_EXPIRED, ADDR_REQUESTS_INVALID,
-      ADDR_REQUESTS_DROPPED, ADDR_EARLY_FREES, ADDR_WRITER_STALLS, ADDR_ECC_CORRECTED,
-      ADDR_ECC_UNCORRECTABLE, ADDR_LEAF_DROPS, ADDR_PRIMITIVES_SENT, ADDR_REQUEST_LINK_ERRORS,
-      ADDR_EARLY_EXPIRIES, ADDR_SUMMARIES_DROPPED, ADDR_PRIMITIVES_DELAYED: return 1'b1;
-      default: return 1'b0;
-    endcase
-  endfunction
-
-  typedef enum logic [2:0] {IDLE, LOOKUP, EXECUTE, STAT_DRAIN, STAT_WAIT, BASELINE} state_t;
+  typedef enum logic [1:0] {IDLE, LOOKUP, EXECUTE, STAT_WAIT} state_t;
   state_t state;
 
   logic        held_write;
   logic [15:0] held_addr;
   logic [31:0] held_wdata;
   logic [7:0]  stat_timer;
-  logic        stat_owed;
   logic        clock_loss_seen;
   logic [1:0]  board_id_sync;
-  logic        baseline_zero;
+  logic        clear_wanted;
+  logic [3:0]  clear_spacing;
 
   // Strap pins
   cdc_sync #(.WIDTH(2)) u_board_id (.clk(clk), .rst(rst), .d(board_id), .q(board_id_sync));
@@ -195,17 +184,6 @@ module registers
     endcase
   end
 
-  // Counter baselines
-  // One LUT RAM entry per address of 0x204 to 0x280, indexed by address bits 6:2, so
-  // PRIMITIVES_DELAYED shares entry 0 with FREE_PAGES, which has no baseline. The BASELINE
-  // state walks the addresses and copies every counter in, or zero after a reset.
-  logic [31:0] baseline [32];
-  logic [31:0] found_base;
-
-  always_ff @(posedge clk) begin
-    if (state == BASELINE) baseline[held_addr[6:2]] <= baseline_zero ? '0 : region_value[2];
-  end
-
   logic        read_known;
   logic        read_only;
   logic [31:0] read_value;
@@ -226,14 +204,12 @@ module registers
   // Request handling
   always_ff @(posedge clk) begin
     if (rst) begin
-      state           <= BASELINE;
-      baseline_zero   <= 1'b1;
+      state           <= IDLE;
       found_known     <= '0;
       found_read_only <= '0;
       found_value     <= '0;
-      found_base      <= '0;
       held_write      <= 1'b0;
-      held_addr       <= ADDR_RECLAIM_SLOT;
+      held_addr       <= '0;
       held_wdata      <= '0;
       rsp_valid       <= 1'b0;
       rdata           <= '0;
@@ -241,9 +217,11 @@ module registers
       stat_req_valid  <= 1'b0;
       stat_req_lane   <= '0;
       stat_req_index  <= '0;
+      stat_req_tag    <= '0;
       stat_timer      <= '0;
-      stat_owed       <= 1'b0;
       clear_counters  <= 1'b0;
+      clear_wanted    <= 1'b0;
+      clear_spacing   <= '0;
       domain_reset    <= '0;
       clock_loss_seen <= 1'b0;
       settings.accept_requests    <= 1'b1;
@@ -273,8 +251,17 @@ module registers
       domain_reset   <= '0;
 
       if (status.status.clock_loss) clock_loss_seen <= 1'b1;
-      if (stat_rsp_valid && state != STAT_WAIT) stat_owed <= 1'b0;
       if (ecc_inject_done) settings.ecc_inject[3] <= 1'b0;
+
+      // The clear reaches sys40 and the word80 sides as a toggle, so clears leave at
+      // least 16 cycles apart, and one asked for sooner waits its turn
+      if (clear_spacing != '0) begin
+        clear_spacing <= clear_spacing - 1'b1;
+      end else if (clear_wanted) begin
+        clear_counters <= 1'b1;
+        clear_wanted   <= 1'b0;
+        clear_spacing  <= '1;
+      end
 
       unique case (state)
         IDLE: begin
@@ -290,7 +277,6 @@ module registers
           found_known     <= region_known;
           found_read_only <= region_read_only;
           found_value     <= region_value;
-          found_base      <= has_baseline(held_addr) ? baseline[held_addr[6:2]] : '0;
           state           <= EXECUTE;
         end
 
@@ -306,15 +292,12 @@ module registers
               rdata     <= '0;
               rsp_error <= BUS_READ_ONLY;
             end else begin
+              stat_req_valid <= 1'b1;
               stat_req_lane  <= lane_offset;
               stat_req_index <= held_addr[5:2];
+              stat_req_tag   <= stat_req_tag + 1'b1;
               stat_timer     <= '0;
-              if (stat_owed) begin
-                state <= STAT_DRAIN;
-              end else begin
-                stat_req_valid <= 1'b1;
-                state          <= STAT_WAIT;
-              end
+              state          <= STAT_WAIT;
             end
           end else if (!read_known) begin
             rsp_valid <= 1'b1;
@@ -322,7 +305,7 @@ module registers
             rsp_error <= BUS_NO_SUCH;
           end else if (!held_write) begin
             rsp_valid <= 1'b1;
-            rdata     <= read_value - found_base;
+            rdata     <= read_value;
             rsp_error <= BUS_DONE;
           end else if (read_only) begin
             rsp_valid <= 1'b1;
@@ -336,11 +319,8 @@ module registers
               ADDR_CONTROL: begin
                 settings.accept_requests <= held_wdata[0];
                 if (held_wdata[1]) begin
-                  clear_counters  <= 1'b1;
+                  clear_wanted    <= 1'b1;
                   clock_loss_seen <= 1'b0;
-                  baseline_zero   <= 1'b0;
-                  held_addr       <= ADDR_RECLAIM_SLOT;
-                  state           <= BASELINE;
                 end
               end
               ADDR_SCRATCH:            settings.scratch <= held_wdata;
@@ -373,26 +353,13 @@ module registers
           end
         end
 
-        // If the owed answer never comes, a reset of the bridge has dropped it
-        STAT_DRAIN: begin
-          stat_timer <= stat_timer + 8'd1;
-          if (stat_rsp_valid || stat_timer == 8'hFF) begin
-            stat_owed      <= 1'b0;
-            stat_req_valid <= 1'b1;
-            stat_timer     <= '0;
-            state          <= STAT_WAIT;
-          end
-        end
-
-        // Requests wait the 32 cycles of the walk
-        BASELINE: begin
-          held_addr <= held_addr + 16'd4;
-          if (held_addr == ADDR_PRIMITIVES_DELAYED) state <= IDLE;
-        end
-
+        // An answer with another tag belongs to a read that was given up. The bridge
+        // ignored our request while it still owed that answer, so we ask again.
         STAT_WAIT: begin
           stat_timer <= stat_timer + 8'd1;
-          if (stat_rsp_valid) begin
+          if (stat_rsp_valid && stat_rsp_tag != stat_req_tag) begin
+            stat_req_valid <= 1'b1;
+          end else if (stat_rsp_valid) begin
             rsp_valid <= 1'b1;
             rdata     <= stat_rsp_value;
             rsp_error <= BUS_DONE;
@@ -401,7 +368,6 @@ module registers
             rsp_valid <= 1'b1;
             rdata     <= STAT_TIMEOUT_VALUE;
             rsp_error <= BUS_NO_SUCH;
-            stat_owed <= 1'b1;
             state     <= IDLE;
           end
         end

@@ -43,7 +43,8 @@ module primitive_frame
 
   // Frames the pairs sent with the delayed flag (PRIMITIVES_DELAYED)
   input  logic [PRIM_PAIRS-1:0] pair_delayed,
-  output logic [31:0]          frames_delayed
+  output logic [31:0]          frames_delayed,
+  input  logic                 clear_counters
 );
 
   localparam int FRAME_WORDS = 7;
@@ -172,7 +173,7 @@ module primitive_frame
     logic [2:0] count;
     count = '0;
     for (int pair = 0; pair < PRIM_PAIRS; pair++) count = count + 3'(pair_delayed[pair]);
-    if (rst) frames_delayed <= '0;
+    if (rst || clear_counters) frames_delayed <= '0;
     else     frames_delayed <= frames_delayed + 32'(count);
   end
 

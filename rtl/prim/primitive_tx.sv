@@ -23,6 +23,7 @@ module primitive_tx
 
   output logic         prim_pad,
   output logic [31:0]  frames_sent,
+  input  logic         clear_counters,  // word80
   output logic         delayed_pulse    // sys40, one cycle per delayed frame
 );
 
@@ -147,11 +148,15 @@ module primitive_tx
   end
 
   always_ff @(posedge word80) begin
+    if (rst_word80 || clear_counters)               frames_sent <= '0;
+    else if (!frame_rst && pull && state == FINISH) frames_sent <= frames_sent + 1'b1;
+  end
+
+  always_ff @(posedge word80) begin
     if (rst_word80) begin
       state       <= IDLE;
       next_data   <= K28_5;
       next_is_k   <= 1'b1;
-      frames_sent <= '0;
     end else if (frame_rst) begin
       // The FIFO is emptied by a reset of either side, so a frame under way is cut
       // short by K28.5, which the receiver takes as an aborted frame.
@@ -184,9 +189,8 @@ module primitive_tx
           state     <= FINISH;
         end
         FINISH: begin
-          next_data   <= K29_7;
-          state       <= IDLE;
-          frames_sent <= frames_sent + 1'b1;
+          next_data <= K29_7;
+          state     <= IDLE;
         end
         default: state <= IDLE;
       endcase

@@ -35,6 +35,7 @@ module sram_ctrl #(
   output logic [31:0]      words_read,
   output logic [31:0]      busy_cycles,
   output logic [31:0]      cycles,
+  input  logic             clear_counters,
 
   output logic             sram_clk_out,
   output logic [20:0]      sram_a,
@@ -233,14 +234,21 @@ module sram_ctrl #(
   end
 
   // Counters, read in core80
-  sram_count_cdc u_retired (.src_clk(sram_clk), .src_rst(engine_rst), .increment(write_stage[4]),
-                            .dst_clk(core_clk), .dst_rst(core_rst), .count(retired_count));
-  sram_count_cdc u_reads   (.src_clk(sram_clk), .src_rst(engine_rst), .increment(tag_valid[READ_STAGES]),
-                            .dst_clk(core_clk), .dst_rst(core_rst), .count(words_read));
-  sram_count_cdc u_busy    (.src_clk(sram_clk), .src_rst(engine_rst), .increment(cmd_valid),
-                            .dst_clk(core_clk), .dst_rst(core_rst), .count(busy_cycles));
-  sram_count_cdc u_cycles  (.src_clk(sram_clk), .src_rst(engine_rst), .increment(1'b1),
-                            .dst_clk(core_clk), .dst_rst(core_rst), .count(cycles));
+  // The retired count feeds readability and is never cleared, so WORDS_WRITTEN
+  // has a crossing of its own. The step counts restart with core80 alone, because
+  // a step count that went back to zero under the core side would be added up as
+  // a jump, so a reset of sram100 alone leaves the counters running on.
+  logic count_rst;
+  reset_sync u_count_reset (.clk(sram_clk), .arst(core_rst), .rst(count_rst));
 
-  assign words_written = retired_count;
+  sram_count_cdc u_retired (.src_clk(sram_clk), .src_rst(count_rst), .increment(write_stage[4]),
+                            .dst_clk(core_clk), .dst_rst(core_rst), .clear(1'b0), .count(retired_count));
+  sram_count_cdc u_writes  (.src_clk(sram_clk), .src_rst(count_rst), .increment(write_stage[4]),
+                            .dst_clk(core_clk), .dst_rst(core_rst), .clear(clear_counters), .count(words_written));
+  sram_count_cdc u_reads   (.src_clk(sram_clk), .src_rst(count_rst), .increment(tag_valid[READ_STAGES]),
+                            .dst_clk(core_clk), .dst_rst(core_rst), .clear(clear_counters), .count(words_read));
+  sram_count_cdc u_busy    (.src_clk(sram_clk), .src_rst(count_rst), .increment(cmd_valid),
+                            .dst_clk(core_clk), .dst_rst(core_rst), .clear(clear_counters), .count(busy_cycles));
+  sram_count_cdc u_cycles  (.src_clk(sram_clk), .src_rst(count_rst), .increment(1'b1),
+                            .dst_clk(core_clk), .dst_rst(core_rst), .clear(clear_counters), .count(cycles));
 endmodule

@@ -83,6 +83,7 @@ module page_table
   output logic [31:0] ecc_corrected,
   output logic [31:0] ecc_uncorrectable,
   output logic [31:0] writer_stalls,
+  input  logic        clear_counters,
   output logic        writer_overrun,
 
   input  logic [3:0]  ecc_inject,
@@ -1026,7 +1027,7 @@ module page_table
   // Counters
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || clear_counters) begin
       early_frees       <= '0;
       ecc_corrected     <= '0;
       ecc_uncorrectable <= '0;

@@ -62,7 +62,9 @@ module request_queue
   output logic [31:0] requests_admitted,
   output logic [31:0] requests_expired,
   output logic [31:0] requests_invalid,
-  output logic [31:0] requests_dropped
+  output logic [31:0] requests_dropped,
+  output logic [31:0] early_expiries,
+  input  logic        clear_counters
 );
 
   localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
@@ -219,7 +221,7 @@ module request_queue
 
   // Expiry tests on the head are registered, so they act one cycle after the
   // head is loaded or the time moves
-  logic head_flushed, head_overdue;
+  logic head_flushed, head_overdue, head_early;
 
   assign head_first    = head_entry.request.start[31:8];
   assign head_aged     = time_before(head_entry.request.start, horizon);
@@ -305,6 +307,7 @@ module request_queue
       head_last       <= '0;
       head_flushed    <= 1'b0;
       head_overdue    <= 1'b0;
+      head_early      <= 1'b0;
       dispatching     <= 1'b0;
       dispatch_target <= '0;
       dispatch_turn   <= '0;
@@ -321,6 +324,7 @@ module request_queue
       end
       if (flush && (head_loaded || head_loading)) head_flushed <= 1'b1;
       head_overdue <= head_loaded && !dispatch_take && (head_aged || head_blocking);
+      head_early   <= head_blocking && !head_aged;
 
       if (head_expire) head_entry.status <= ANSWER_EXPIRED;
 
@@ -420,7 +424,7 @@ module request_queue
 
   // Expiry scanner: read, test, write back
 
-  logic scan_overdue, scan_flushed;
+  logic scan_overdue, scan_flushed, scan_early;
   assign scan_expire   = scan_phase == 2'd3 && scan_entry.status == ANSWER_DATA
                       && (scan_overdue || scan_flushed);
   assign scan_write    = scan_expire && !enqueue
@@ -434,6 +438,7 @@ module request_queue
       scan_entry   <= '0;
       scan_overdue <= 1'b0;
       scan_flushed <= 1'b0;
+      scan_early   <= 1'b0;
     end else begin
       if (flush && scan_phase != 2'd0) scan_flushed <= 1'b1;
       case (scan_phase)
@@ -452,6 +457,8 @@ module request_queue
         2'd2: begin
           scan_overdue <= time_before(scan_entry.request.start, horizon)
                           || (pool_critical && scan_entry.request.start[31:8] == reclaim_slot);
+          scan_early   <= !time_before(scan_entry.request.start, horizon)
+                          && pool_critical && scan_entry.request.start[31:8] == reclaim_slot;
           scan_phase   <= 2'd3;
         end
         default: begin
@@ -471,14 +478,21 @@ module request_queue
     else     busy <= count >= busy_level || pool_busy;
   end
 
+  // An expiry is early when the request blocks the reclaimer below the critical mark
+  // and is not yet older than the expiry setting
+  logic early_expiry;
+  assign early_expiry = (head_expire && !head_flushed && head_early) || (scan_release && scan_early);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || clear_counters) begin
       requests_received <= '0;
       requests_admitted <= '0;
       requests_expired  <= '0;
       requests_invalid  <= '0;
       requests_dropped  <= '0;
+      early_expiries    <= '0;
     end else begin
+      if (early_expiry) early_expiries <= early_expiries + 1'b1;
       if (intake) requests_received <= requests_received + 1'b1;
       if (intake && count[INDEX_BITS]) requests_dropped <= requests_dropped + 1'b1;
       if (enqueue && enqueue_entry.status == ANSWER_DATA)    requests_admitted <= requests_admitted + 1'b1;

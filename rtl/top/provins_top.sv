@@ -140,6 +140,29 @@ module provins_top
   reg_settings_t settings;
   logic          clear_counters;
 
+  // Counter clear
+  // Every counting unit zeroes its own counters on the register block's clear
+  // pulse. The core80 units take it through a register each, like their resets,
+  // and the other domains through a toggle.
+  logic clear_merge, clear_store, clear_sram;
+  logic clear_sys40, clear_word80_left, clear_word80_right;
+
+  (* keep *) always_ff @(posedge core80) begin
+    clear_merge <= clear_counters;
+    clear_store <= clear_counters;
+    clear_sram  <= clear_counters;
+  end
+
+  cdc_pulse u_clear_sys40 (
+    .src_clk(core80), .src_rst(rst_core80), .src_pulse(clear_counters),
+    .dst_clk(sys40), .dst_rst(rst_sys40), .dst_pulse(clear_sys40));
+  cdc_pulse u_clear_left (
+    .src_clk(core80), .src_rst(rst_core80), .src_pulse(clear_counters),
+    .dst_clk(word80_left), .dst_rst(rst_word80_left), .dst_pulse(clear_word80_left));
+  cdc_pulse u_clear_right (
+    .src_clk(core80), .src_rst(rst_core80), .src_pulse(clear_counters),
+    .dst_clk(word80_right), .dst_rst(rst_word80_right), .dst_pulse(clear_word80_right));
+
   // Board time in sys40 and its copies
   logic        sync_valid;
   logic [4:0]  sync_lane;
@@ -410,7 +433,7 @@ module provins_top
     .out_valid(merge_valid), .out_ready(merge_ready), .out_is_end(merge_is_end),
     .out_ticks(merge_ticks), .out_word(merge_word),
     .closed_slot(merge_closed_slot), .leaf_drops(leaf_drops), .subtree_max_level(subtree_max_level),
-    .drained(lane_drained));
+    .clear_counters(clear_merge), .drained(lane_drained));
 
   // Merger to page writer
   // A short FIFO registers the writer's ready, which otherwise runs from the page
@@ -466,7 +489,7 @@ module provins_top
     .rd_valid(ext_rd_valid), .rd_ready(ext_rd_ready), .rd_addr(ext_rd_addr),
     .rsp_valid(ext_rsp_valid), .rsp_data(ext_rsp_data),
     .words_written(words_written), .words_read(words_read), .busy_cycles(sram_busy_cycles),
-    .cycles(sram_cycles),
+    .cycles(sram_cycles), .clear_counters(clear_sram),
     .sram_clk_out(sram_clk), .sram_a(sram_a), .sram_dq(sram_dq), .sram_cen_n(sram_cen_n),
     .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_adv_ld(sram_adv_ld), .sram_oe_n(sram_oe_n),
     .sram_bw_n(sram_bw_n), .sram_zz(sram_zz), .sram_mode(sram_mode));
@@ -543,7 +566,7 @@ module provins_top
     .closed_slot_out(closed_slot_out), .free_pages(free_pages),
     .pool_low(pool_low), .pool_busy(pool_busy), .pool_critical(pool_critical),
     .early_frees(early_frees), .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable),
-    .writer_stalls(writer_stalls), .writer_overrun(writer_overrun),
+    .writer_stalls(writer_stalls), .clear_counters(clear_store), .writer_overrun(writer_overrun),
     .ecc_inject(settings.ecc_inject), .ecc_inject_done(ecc_inject_done));
 
   // Request receiver and queue
@@ -556,6 +579,31 @@ module provins_top
     .edge_clk(edge160_right), .word_clk(word80_right), .word_rst(rst_word80_right), .pad(request_p),
     .req_valid(request_pulse), .req(request_word), .aligned(request_aligned),
     .code_errors(request_code_errors), .frame_errors(request_frame_errors));
+
+  // Request link errors
+  // The receiver keeps totals of its own, which step by at most one a cycle, so
+  // their low bits are enough to count them again here, where the clear applies.
+  // The count reaches core80 through a bridge, because it lives in word80.
+  logic [31:0] link_errors, link_errors_core;
+  logic        code_error_seen, frame_error_seen;
+
+  always_ff @(posedge word80_right) begin
+    if (rst_word80_right) begin
+      link_errors      <= '0;
+      code_error_seen  <= 1'b0;
+      frame_error_seen <= 1'b0;
+    end else begin
+      code_error_seen  <= request_code_errors[0];
+      frame_error_seen <= request_frame_errors[0];
+      link_errors      <= (clear_word80_right ? 32'd0 : link_errors)
+                          + 32'(request_code_errors[0] ^ code_error_seen)
+                          + 32'(request_frame_errors[0] ^ frame_error_seen);
+    end
+  end
+
+  settings_bridge #(.WIDTH(32)) u_link_errors (
+    .src_clk(word80_right), .src_rst(rst_word80_right), .src_value(link_errors),
+    .dst_clk(core80), .dst_rst(rst_core80), .dst_value(link_errors_core));
 
   async_fifo #(.WIDTH($bits(request_t)), .DEPTH(16)) u_request_fifo (
     .wr_clk(word80_right), .wr_rst(rst_word80_right), .wr_en(request_pulse), .wr_data(request_word),
@@ -571,6 +619,7 @@ module provins_top
   logic [11:0] queue_level;
   logic        queue_busy;
   logic [31:0] requests_received, requests_admitted, requests_expired, requests_invalid, requests_dropped;
+  logic [31:0] early_expiries;
 
   request_queue u_queue (
     .clk(core80), .rst(rst_core_store), .flush(core_new_epoch), .board_time(core_board), .expiry(queue_expiry),
@@ -588,7 +637,7 @@ module provins_top
     .level(queue_level), .busy(queue_busy),
     .requests_received(requests_received), .requests_admitted(requests_admitted),
     .requests_expired(requests_expired), .requests_invalid(requests_invalid),
-    .requests_dropped(requests_dropped));
+    .requests_dropped(requests_dropped), .early_expiries(early_expiries), .clear_counters(clear_store));
 
   // Window extractors
   logic [3:0]       dg_valid, dg_ready, dg_first, dg_last;
@@ -646,13 +695,15 @@ module provins_top
   logic [4:0]  stat_req_lane;
   logic [3:0]  stat_req_index;
   logic [31:0] stat_rsp_value;
+  logic [3:0]  stat_req_tag, stat_rsp_tag;
   logic        stat_rsp_valid_side [2];
   logic [31:0] stat_rsp_value_side [2];
+  logic [3:0]  stat_rsp_tag_side [2];
 
   for (genvar side = 0; side < 2; side++) begin : g_stat
     localparam int LANES = side ? LEFT_LANES : RIGHT_LANES;
     logic [31:0] values [LANES];
-    logic        busy_unused;
+    logic        busy;
 
     for (genvar index = 0; index < LANES; index++) begin : g_value
       assign values[index] = lane_stat_value[side_lane(side[0], index)];
@@ -661,10 +712,19 @@ module provins_top
     lane_stat_bridge #(.LANES(LANES), .LANE_MASK(side ? LEFT_MASK : RIGHT_MASK)) u_bridge (
       .core_clk(core80), .core_rst(rst_core80),
       .req_valid(stat_req_valid), .req_lane(stat_req_lane), .req_index(stat_req_index),
-      .req_busy(busy_unused), .rsp_valid(stat_rsp_valid_side[side]), .rsp_value(stat_rsp_value_side[side]),
+      .req_busy(busy), .rsp_valid(stat_rsp_valid_side[side]), .rsp_value(stat_rsp_value_side[side]),
       .clear(clear_counters),
       .word_clk(word80_side[side]), .word_rst(rst_word80_side[side]),
       .stat_index(stat_index_side[side]), .stat_clear(stat_clear_side[side]), .stat_value(values));
+
+    // Answer tag
+    // The bridge does not carry the tag, but it takes a request only while idle and
+    // answers one request at a time, so its next answer belongs to the last request
+    // it took. The tag of that request stands in for the echo.
+    always_ff @(posedge core80) begin
+      if (rst_core80)                  stat_rsp_tag_side[side] <= '0;
+      else if (stat_req_valid && !busy) stat_rsp_tag_side[side] <= stat_req_tag;
+    end
   end
 
   // Both bridges answer every request; the lane's own side holds the value
@@ -672,6 +732,7 @@ module provins_top
   always_ff @(posedge core80) if (stat_req_valid) stat_lane_left <= LEFT_MASK[stat_req_lane];
   assign stat_rsp_valid = stat_lane_left ? stat_rsp_valid_side[1] : stat_rsp_valid_side[0];
   assign stat_rsp_value = stat_lane_left ? stat_rsp_value_side[1] : stat_rsp_value_side[0];
+  assign stat_rsp_tag   = stat_lane_left ? stat_rsp_tag_side[1] : stat_rsp_tag_side[0];
 
   // Status into the register block
   reg_status_t status;
@@ -743,10 +804,12 @@ module provins_top
     status.register_requests   = register_requests;
     status.primitives_sent     = primitives_sent_core;
     status.retention_now       = core_board - {reclaim_slot, 8'h00};
-    status.request_link_errors = request_code_errors + request_frame_errors;
+    status.request_link_errors = link_errors_core;
     status.burst_max_level     = 32'(burst_max_level);
     status.subtree_max_level   = 32'(subtree_max_level);
     status.tx_lost_datagrams   = tx_lost_datagrams;
+    status.early_expiries      = early_expiries;
+    status.summaries_dropped   = summaries_dropped_core;
     status.primitives_delayed  = frames_delayed_core;
   end
 
@@ -757,7 +820,8 @@ module provins_top
     .settings(settings), .status(status_held), .ecc_inject_done(ecc_inject_done), .board_id(board_id),
     .clear_counters(clear_counters), .domain_reset(domain_reset),
     .stat_req_valid(stat_req_valid), .stat_req_lane(stat_req_lane), .stat_req_index(stat_req_index),
-    .stat_rsp_valid(stat_rsp_valid), .stat_rsp_value(stat_rsp_value));
+    .stat_req_tag(stat_req_tag), .stat_rsp_valid(stat_rsp_valid), .stat_rsp_value(stat_rsp_value),
+    .stat_rsp_tag(stat_rsp_tag));
 
   // Primitive path
   logic          left_valid, left_is_sync, left_ready, right_valid, right_is_sync, right_ready;
@@ -888,7 +952,7 @@ module provins_top
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .result_valid(result_valid[0]), .result_count(result_count), .result_tot(result_tot),
     .result_saturated(result_saturated),
-    .pair_delayed(pair_delayed), .frames_delayed(frames_delayed),
+    .pair_delayed(pair_delayed), .frames_delayed(frames_delayed), .clear_counters(clear_sys40),
     .frame_ready(frame_ready), .word_valid(frame_word_valid), .word_data(frame_word), .pair_room(pair_room));
 
   logic [31:0] frames_sent [PRIM_PAIRS];
@@ -896,6 +960,7 @@ module provins_top
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_prim_tx
     localparam int SIDE = pair < 2 ? 1 : 0;
     primitive_tx u_tx (
+      .clear_counters(SIDE == 1 ? clear_word80_left : clear_word80_right),
       .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_data(frame_word),
       .room(pair_room[pair]), .delayed_pulse(pair_delayed[pair]),
       .word80(word80_side[SIDE]), .edge160(edge160_side[SIDE]), .rst_word80(rst_word80_side[SIDE]),
@@ -906,6 +971,17 @@ module provins_top
   settings_bridge #(.WIDTH(32)) u_frames_delayed (
     .src_clk(sys40), .src_rst(rst_sys40), .src_value(frames_delayed),
     .dst_clk(core80), .dst_rst(rst_core80), .dst_value(frames_delayed_core));
+
+  // Summaries dropped while sys40 was in reset
+  // The completion tracker is to count them in sys40 and zero the count on
+  // clear_sys40. It has no such port yet, so the count is tied to zero here.
+  logic [31:0] summaries_dropped_count, summaries_dropped_core;
+
+  assign summaries_dropped_count = '0;
+
+  settings_bridge #(.WIDTH(32)) u_summaries_dropped (
+    .src_clk(sys40), .src_rst(rst_sys40), .src_value(summaries_dropped_count),
+    .dst_clk(core80), .dst_rst(rst_core80), .dst_value(summaries_dropped_core));
 
   // Primitives sent, summed in the word80 domains and carried into core80
   logic [31:0] frames_left, frames_right, frames_left_core, frames_right_core;

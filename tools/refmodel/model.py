@@ -26,6 +26,7 @@ REG_DEAD_TIMEOUT = 0x10C
 REG_LATENCY = 0x110
 REG_RETENTION = 0x114
 REG_EXPIRY = 0x118
+REG_POOL_CRITICAL_MARK = 0x124
 REG_BUSY_QUEUE_LEVEL = 0x128
 REG_REGION_MAP = (0x12C, 0x130, 0x134)
 NETWORK_REGISTERS = (0x140, 0x144, 0x148, 0x14C)
@@ -208,6 +209,8 @@ class Answer:
     earliest_ns: float = math.inf
     first_slot: int = 0
     alternates: list = field(default_factory=list)
+    early: str = ""         # "sure" or "maybe" when the request can expire early
+    expire_ns: float = math.inf
 
     @property
     def required(self):
@@ -667,12 +670,56 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
                         answer.incomplete_mask |= frames[slot].late_mask | frames[slot].dead_mask
                 if answer.ready_ns < math.inf and answer.ready_ns >= timebase.ns_of(start + expiry):
                     answer.status = "uncertain"
+                early_expiry(answer, settings, timebase, registers, prediction, store)
         answer.fragments = formats.datagrams(answer)
         if answer.status == "uncertain":
             answer.alternates = [formats.expired_datagrams(answer)]
         answers.append(answer)
     schedule_answers(stimulus, settings, answers)
     return answers
+
+
+def pages_in_use(store, written, pointer):
+    """Pages held by the writer and the slots from the reclaim pointer on, for a count of written words."""
+    below = sum(1 for hit in store if hit.ticks // SLOT_TICKS < pointer)
+    return written // 256 - below // 256 + 1
+
+
+def early_expiry(answer, settings, timebase, registers, prediction, store):
+    """Expiry of an admitted request whose first slot the reclaimer reaches below the critical mark.
+
+    Once slot S-1 is closed and older than the retention, the reclaimer stands at S,
+    pinned by the request. If the pool is then below POOL_CRITICAL_MARK and the request
+    still waits for its last slot, the queue expires it early. Pins of other requests are
+    not followed, so a case must not have two requests pending across such a moment.
+    """
+    if answer.status not in ("data", "uncertain"):
+        return
+    slot = answer.first_slot
+    retention = registers.value(REG_RETENTION, answer.arrival_ns)
+    mark = registers.value(REG_POOL_CRITICAL_MARK, answer.arrival_ns)
+    before = prediction.frames.get(slot - 1)
+    if before is None:
+        return
+    block_ns = max(timebase.ns_of(slot * SLOT_TICKS + retention), before.complete_ns)
+    if block_ns >= answer.ready_ns + settings.settle_ns:
+        return
+    closed = [number for number, frame in prediction.frames.items()
+              if frame.complete_ns <= block_ns - settings.close_margin_ns]
+    surely_written = sum(1 for hit in store if hit.ticks // SLOT_TICKS <= max(closed, default=-1))
+    possibly_written = sum(1 for hit in store if hit.arrival_ns <= block_ns + settings.settle_ns)
+    critical_sure = POOL_PAGES - pages_in_use(store, surely_written, slot) < mark
+    critical_maybe = POOL_PAGES - pages_in_use(store, possibly_written, slot) < mark
+    if not critical_maybe:
+        return
+    answer.expire_ns = block_ns
+    if critical_sure and answer.status == "data" and block_ns + settings.settle_ns < answer.ready_ns:
+        answer.early = "sure"
+        answer.status = "expired"
+        answer.hits = []
+    else:
+        answer.early = "maybe"
+        answer.status = "uncertain"
 
 
 def reclaim_pointer(timebase, prediction, board, retention):
@@ -711,6 +758,8 @@ def schedule_answers(stimulus, settings, answers):
     finishes = []
     for answer in answers:
         ready = answer.ready_ns if answer.status in ("data", "uncertain") else answer.arrival_ns
+        if answer.early:
+            ready = min(ready, answer.expire_ns)
         earliest = max(earliest, answer.arrival_ns, ready)
         answer.earliest_ns = earliest
         finish = earliest
@@ -834,9 +883,11 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             # The writer may wait while the page table clears itself at the start of the store
             span([], delta=True)
         elif name in ("CLOCK_LOSSES", "EARLY_FREES", "ECC_CORRECTED", "ECC_UNCORRECTABLE",
-                      "RX_BAD_FRAMES", "TX_LOST_DATAGRAMS", "EARLY_EXPIRIES", "SUMMARIES_DROPPED",
-                      "PRIMITIVES_DELAYED"):
+                      "RX_BAD_FRAMES", "TX_LOST_DATAGRAMS", "SUMMARIES_DROPPED", "PRIMITIVES_DELAYED"):
             exact(0)
+        elif name == "EARLY_EXPIRIES":
+            read.low = counted_low([answer.expire_ns for answer in answers if answer.early == "sure"], early)
+            read.high = counted_high([answer.expire_ns for answer in answers if answer.early], late)
         elif is_setting(address):
             exact(registers.read_back(address, op.time_ns))
         elif address == REG_BOARD_TIME:
@@ -853,8 +904,15 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             span([answer.arrival_ns for answer in answers])
         elif address in (REG_REQUESTS_ADMITTED, REG_REQUESTS_EXPIRED, REG_REQUESTS_INVALID):
             wanted = {REG_REQUESTS_ADMITTED: "data", REG_REQUESTS_EXPIRED: "expired", REG_REQUESTS_INVALID: "invalid"}[address]
-            sure = [answer.arrival_ns for answer in answers if answer.status == wanted]
+            # An early expiry is admitted on arrival and expired when the reclaimer reaches it
+            sure = [answer.arrival_ns for answer in answers if answer.status == wanted and not answer.early]
             maybe = [answer.arrival_ns for answer in answers if answer.status == "uncertain"] if wanted != "invalid" else []
+            if wanted == "data":
+                sure += [answer.arrival_ns for answer in answers if answer.early == "sure"]
+            elif wanted == "expired":
+                sure += [answer.expire_ns for answer in answers if answer.early == "sure"]
+                maybe = [answer.expire_ns if answer.early else answer.arrival_ns for answer in answers
+                         if answer.status == "uncertain"]
             read.low = counted_low(sure, early)
             read.high = counted_high(sure + maybe, late)
         elif address == REG_REQUESTS_DROPPED or address == REG_LEAF_DROPS:
@@ -896,9 +954,13 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             read.low = last_closed(early - 2 * margin) & (SLOT_WRAP - 1)
             read.high = last_closed(late + margin) & (SLOT_WRAP - 1)
         elif name == "FREE_PAGES":
-            # The writer owns every page it has filled and the one it writes next
-            pages_low = written_by(early, True) // 256 + 1
-            pages_high = -(-written_by(late, False) // 256) + 2
+            # The writer owns every page it has filled and the one it writes next, and the
+            # pages wholly before the reclaim pointer's slot are back in the pool
+            retention = registers.value(REG_RETENTION, early)
+            lowest = reclaim_pointer(timebase, prediction, timebase.board(early - settings.settle_ns), retention)
+            highest = reclaim_pointer(timebase, prediction, timebase.board(late), retention)
+            pages_low = pages_in_use(prediction.hits, written_by(early, True), highest)
+            pages_high = pages_in_use(prediction.hits, written_by(late, False) + 255, lowest) + 1
             read.low, read.high = POOL_PAGES - pages_high, POOL_PAGES - pages_low
         elif name in ("WORDS_WRITTEN", "WORDS_READ", "SRAM_BUSY_CYCLES"):
             written = (max(0, written_by(early, True) - written_by(clear_late, False)),

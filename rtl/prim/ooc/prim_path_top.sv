@@ -170,7 +170,7 @@ module prim_path_top
   logic [63:0]           frame_word;
   logic [PRIM_PAIRS-1:0] delayed_pulse;
 
-  primitive_frame u_frame (
+  primitive_frame u_frame (.clear_counters(1'b0), 
     .clk(sys40), .rst(rst_sys40), .latency(sys_latency),
     .close_valid(close_valid), .close_slot(close_slot), .close_late(close_late), .close_dead(close_dead),
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
@@ -183,7 +183,7 @@ module prim_path_top
 
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_prim_tx
     localparam int SIDE = pair < 2 ? 1 : 0;
-    primitive_tx u_tx (
+    primitive_tx u_tx (.clear_counters(1'b0), 
       .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_data(frame_word),
       .room(pair_room[pair]),
       .word80(word80_side[SIDE]), .edge160(edge160_side[SIDE]), .rst_word80(rst_word80_side[SIDE]),

@@ -56,6 +56,7 @@ module tb_net;
   logic [4:0]    stat_req_lane;
   logic [3:0]    stat_req_index;
   logic [31:0]   stat_rsp_value = '0;
+  logic [3:0]    stat_req_tag, stat_rsp_tag = '0;
 
   logic [15:0] credits;
   logic [31:0] datagrams_sent, events_sent, rx_bad_frames, register_requests, tx_lost_datagrams;
@@ -90,51 +91,91 @@ module tb_net;
     .settings(settings), .status(status), .ecc_inject_done(ecc_inject_done),
     .clear_counters(clear_counters), .domain_reset(domain_reset),
     .stat_req_valid(stat_req_valid), .stat_req_lane(stat_req_lane), .stat_req_index(stat_req_index),
-    .stat_rsp_valid(stat_rsp_valid), .stat_rsp_value(stat_rsp_value));
+    .stat_req_tag(stat_req_tag), .stat_rsp_valid(stat_rsp_valid), .stat_rsp_value(stat_rsp_value),
+    .stat_rsp_tag(stat_rsp_tag));
 
-  // Status inputs: every field carries its own address, the network counters come from net_top
+  // Status inputs: every level carries its own address, the network counters come from
+  // net_top, and every other counter is a stand-in for its unit. A stand-in starts at
+  // its address, zeroes on the clear pulse like the unit does, and while counting is
+  // set steps by its word index each cycle, so a read of the wrong word shows.
   logic clock_loss_now = 1'b0;
+  bit   counting = 1'b0;
 
   function automatic logic [31:0] status_value(input logic [15:0] address);
     return 32'h5100_0000 | 32'(address);
   endfunction
 
+  function automatic bit is_counter(input logic [15:0] address);
+    case (address)
+      16'h01C, 16'h218, 16'h21C, 16'h220, 16'h224, 16'h228, 16'h22C, 16'h230, 16'h234, 16'h238,
+      16'h244, 16'h248, 16'h24C, 16'h250, 16'h254, 16'h260, 16'h268, 16'h26C, 16'h270, 16'h278,
+      16'h27C, 16'h280: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  localparam int CLOCK_LOSS_WORD = 40;
+  logic [31:0] unit_count [64];
+
+  initial begin
+    for (int word = 0; word < 64; word++) unit_count[word] = status_value(16'h200 + 16'(4 * word));
+    unit_count[CLOCK_LOSS_WORD] = status_value(16'h01C);
+  end
+
+  always @(posedge core80) begin
+    for (int word = 0; word < 64; word++) begin
+      if (clear_counters)    unit_count[word] <= '0;
+      else if (counting)     unit_count[word] <= unit_count[word] + 32'(word);
+    end
+  end
+
+  // CLOCK_LOSSES is kept beyond the last counter of the array
+  function automatic logic [31:0] reads_as(input logic [15:0] address);
+    if (address == 16'h01C) return unit_count[CLOCK_LOSS_WORD];
+    if (is_counter(address)) return unit_count[(address - 16'h200) >> 2];
+    return status_value(address);
+  endfunction
+
   always_comb begin
     status.status            = {clock_loss_now, 7'h35};
-    status.board_time        = status_value(16'h014);
-    status.epoch             = status_value(16'h018);
-    status.clock_losses      = status_value(16'h01C);
-    status.lanes_aligned     = status_value(16'h020);
-    status.lanes_dead        = status_value(16'h024);
-    status.free_pages        = status_value(16'h200);
-    status.reclaim_slot      = status_value(16'h204);
-    status.closed_slot       = status_value(16'h208);
-    status.readable_slot     = status_value(16'h20C);
-    status.queue_level       = status_value(16'h210);
+    status.board_time        = reads_as(16'h014);
+    status.epoch             = reads_as(16'h018);
+    status.clock_losses      = reads_as(16'h01C);
+    status.lanes_aligned     = reads_as(16'h020);
+    status.lanes_dead        = reads_as(16'h024);
+    status.free_pages        = reads_as(16'h200);
+    status.reclaim_slot      = reads_as(16'h204);
+    status.closed_slot       = reads_as(16'h208);
+    status.readable_slot     = reads_as(16'h20C);
+    status.queue_level       = reads_as(16'h210);
     status.credits           = 32'(credits);
-    status.words_written     = status_value(16'h218);
-    status.words_read        = status_value(16'h21C);
-    status.sram_busy_cycles  = status_value(16'h220);
-    status.sram_cycles       = status_value(16'h224);
-    status.requests_received = status_value(16'h228);
-    status.requests_admitted = status_value(16'h22C);
-    status.requests_expired  = status_value(16'h230);
-    status.requests_invalid  = status_value(16'h234);
-    status.requests_dropped  = status_value(16'h238);
+    status.words_written     = reads_as(16'h218);
+    status.words_read        = reads_as(16'h21C);
+    status.sram_busy_cycles  = reads_as(16'h220);
+    status.sram_cycles       = reads_as(16'h224);
+    status.requests_received = reads_as(16'h228);
+    status.requests_admitted = reads_as(16'h22C);
+    status.requests_expired  = reads_as(16'h230);
+    status.requests_invalid  = reads_as(16'h234);
+    status.requests_dropped  = reads_as(16'h238);
     status.events_sent       = events_sent;
     status.datagrams_sent    = datagrams_sent;
-    status.early_frees       = status_value(16'h244);
-    status.writer_stalls     = status_value(16'h248);
-    status.ecc_corrected     = status_value(16'h24C);
-    status.ecc_uncorrectable = status_value(16'h250);
-    status.leaf_drops        = status_value(16'h254);
+    status.early_frees       = reads_as(16'h244);
+    status.writer_stalls     = reads_as(16'h248);
+    status.ecc_corrected     = reads_as(16'h24C);
+    status.ecc_uncorrectable = reads_as(16'h250);
+    status.leaf_drops        = reads_as(16'h254);
     status.rx_bad_frames     = rx_bad_frames;
     status.register_requests = register_requests;
-    status.primitives_sent   = status_value(16'h260);
-    status.retention_now     = status_value(16'h264);
-    status.request_link_errors = status_value(16'h268);
-    status.burst_max_level   = status_value(16'h26C);
-    status.subtree_max_level = status_value(16'h270);
+    status.primitives_sent   = reads_as(16'h260);
+    status.retention_now     = reads_as(16'h264);
+    status.request_link_errors = reads_as(16'h268);
+    status.burst_max_level   = reads_as(16'h26C);
+    status.subtree_max_level = reads_as(16'h270);
+    status.tx_lost_datagrams = tx_lost_datagrams;
+    status.early_expiries    = reads_as(16'h278);
+    status.summaries_dropped = reads_as(16'h27C);
+    status.primitives_delayed = reads_as(16'h280);
   end
 
   // Checking
@@ -164,7 +205,9 @@ module tb_net;
     return sum[15:0] + 16'(sum[16]);
   endfunction
 
-  // Statistics bridge stand-in: lane 7 never answers, the others later 39 cycles
+  // Statistics bridge stand-in. Like the bridge, it takes a request only while idle and
+  // echoes its tag. Lane 7 loses every request, as a reset of the bridge would, and
+  // lane 9 answers after 300 cycles, after the register block has given up.
   int          stat_requests = 0;
   logic [4:0]  stat_last_lane;
   logic [3:0]  stat_last_index;
@@ -175,7 +218,7 @@ module tb_net;
 
   int stat_countdown = -1;
   logic [4:0] stat_lane;
-  logic [3:0] stat_index;
+  logic [3:0] stat_index, stat_tag;
 
   always @(posedge core80) begin
     stat_rsp_valid <= 1'b0;
@@ -184,27 +227,35 @@ module tb_net;
     if (stat_countdown == 0) begin
       stat_rsp_valid <= 1'b1;
       stat_rsp_value <= lane_counter(stat_lane, stat_index);
+      stat_rsp_tag   <= stat_tag;
       stat_countdown <= -1;
     end
-    if (stat_req_valid) begin
+    if (stat_req_valid && stat_countdown < 0) begin
       stat_requests++;
       stat_last_lane = stat_req_lane;
       stat_last_index = stat_req_index;
       stat_lane <= stat_req_lane;
       stat_index <= stat_req_index;
-      stat_countdown <= (stat_req_lane == 5'd7) ? -1 : 37;
+      stat_tag <= stat_req_tag;
+      stat_countdown <= (stat_req_lane == 5'd7) ? -1 : (stat_req_lane == 5'd9) ? 300 : 37;
     end
   end
 
   // Pulse counters for the register block's outputs
   int clear_pulses = 0;
+  longint last_clear_cycle = -1000, clear_gap = 1000, core_cycle = 0;
   int reset_pulses [7];
   bit pulse_too_long = 1'b0;
   logic [6:0] previous_reset = '0;
 
   always @(posedge core80) begin
     if (!core_rst) begin
-      if (clear_counters) clear_pulses++;
+      core_cycle++;
+      if (clear_counters) begin
+        clear_pulses++;
+        if (core_cycle - last_clear_cycle < clear_gap) clear_gap = core_cycle - last_clear_cycle;
+        last_clear_cycle = core_cycle;
+      end
       for (int bit_index = 0; bit_index < 7; bit_index++)
         if (domain_reset[bit_index] && !previous_reset[bit_index]) reset_pulses[bit_index]++;
       if (|(domain_reset & previous_reset)) pulse_too_long = 1'b1;
@@ -607,11 +658,8 @@ module tb_net;
       16'h240: value = datagrams_sent;
       16'h258: value = rx_bad_frames;
       16'h25C: value = register_requests;
-      16'h274, 16'h278, 16'h27C, 16'h280: begin
-        value = '0;
-        return 1'b0;
-      end
-      default: value = status_value(address);
+      16'h274: value = tx_lost_datagrams;
+      default: value = reads_as(address);
     endcase
     return 1'b1;
   endfunction
@@ -893,6 +941,18 @@ module tb_net;
     expect_op(1, 8'd0, 1'b1, 32'h5056_4451, "after the failures");
     expect_op(2, 8'd0, 1'b1, 32'd1, "after the failures");
 
+    // An answer that comes after the give-up is not taken for the next lane read
+    value = stat_requests;
+    op_count = 0;
+    add_op(8'd1, 16'h648, 32'd0);            // lane 9 counter 2, answers too late
+    add_op(8'd1, 16'h4D4, 32'd0);            // lane 3 counter 5
+    add_op(8'd1, 16'h4D0, 32'd0);            // lane 3 counter 4
+    run_ops(HOST_A, "late lane answer");
+    expect_op(0, 8'd2, 1'b1, 32'hDEAD_DEAD, "late lane answer");
+    expect_op(1, 8'd0, 1'b1, lane_counter(5'd3, 4'd5) ^ 32'(broken), "late lane answer");
+    expect_op(2, 8'd0, 1'b1, lane_counter(5'd3, 4'd4), "late lane answer");
+    check(stat_requests == value + 3, $sformatf("%0d bridge requests taken for three reads", stat_requests - value));
+
     // 64 operations: write and read back SCRATCH, the later value stays
     op_count = 0;
     for (int i = 0; i < 32; i++) begin
@@ -1036,6 +1096,47 @@ module tb_net;
     expect_op(0, 8'd0, 1'b1, 32'h0000_0035, "after the clear");
     expect_op(1, 8'd0, 1'b1, 32'd0, "after the clear");
     expect_op(2, 8'd0, 1'b1, 32'd1, "after the clear");
+
+    // Every counter reads 0 after the clear and counts on, and the levels and pointers
+    // keep their values. The stand-ins stand still while they are read.
+    op_count = 0;
+    for (int i = 0; i < RO_COUNT; i++) add_op(8'd1, RO_MAP[i], 32'd0);
+    run_ops(HOST_A, "every register after the clear");
+    for (int i = 0; i < RO_COUNT; i++) begin
+      bit known;
+      known = ro_expected(RO_MAP[i], value);
+      if (is_counter(RO_MAP[i])) check(value == 32'd0, $sformatf("%h reads %h after the clear", RO_MAP[i], value));
+      else if (RO_MAP[i] inside {16'h200, 16'h204, 16'h208, 16'h20C, 16'h210, 16'h264})
+        check(value == status_value(RO_MAP[i]), $sformatf("level %h changed by the clear", RO_MAP[i]));
+      expect_op(i, 8'd0, known, value, "every register after the clear");
+    end
+    @(posedge core80);
+    counting <= 1'b1;
+    wait_core(10);
+    counting <= 1'b0;
+    op_count = 0;
+    for (int i = 0; i < RO_COUNT; i++) add_op(8'd1, RO_MAP[i], 32'd0);
+    run_ops(HOST_A, "every register counting on");
+    for (int i = 0; i < RO_COUNT; i++) begin
+      bit known;
+      known = ro_expected(RO_MAP[i], value);
+      if (is_counter(RO_MAP[i]) && RO_MAP[i] != 16'h01C)
+        check(value == 32'(10 * ((RO_MAP[i] - 16'h200) >> 2)), $sformatf("%h reads %h after ten counts", RO_MAP[i], value));
+      expect_op(i, 8'd0, known, value, "every register counting on");
+    end
+
+    // Two clears in one request leave as two pulses, far enough apart for the toggle
+    // crossings into sys40 and the word80 sides
+    value = clear_pulses;
+    clear_gap = 1000;
+    op_count = 0;
+    add_op(8'd2, 16'h00C, 32'h0000_0003);
+    add_op(8'd2, 16'h00C, 32'h0000_0003);
+    add_op(8'd2, 16'h00C, 32'h0000_0003);
+    run_ops(HOST_A, "three clears");
+    wait_core(60);
+    check(clear_pulses == value + 3, $sformatf("%0d clear pulses for three writes", clear_pulses - value));
+    check(clear_gap >= 16, $sformatf("clear pulses %0d cycles apart", clear_gap));
 
     // DOMAIN_RESET: one pulse on each bit written, none elsewhere, reads 0. Bits 3 and 4
     // are not wired to any reset here, so the reply still comes.

@@ -177,7 +177,7 @@ module tb_prim_path;
   logic [63:0]           frame_word;
   logic [31:0]           frames_delayed;
 
-  primitive_frame u_frame (
+  primitive_frame u_frame (.clear_counters(1'b0), 
     .clk(sys40), .rst(rst_sys40), .latency(latency_setting),
     .close_valid(close_valid), .close_slot(close_slot), .close_late(close_late), .close_dead(close_dead),
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
@@ -190,7 +190,7 @@ module tb_prim_path;
   logic [31:0]           frames_sent [PRIM_PAIRS];
 
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_pair
-    primitive_tx u_tx (
+    primitive_tx u_tx (.clear_counters(1'b0), 
       .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_data(frame_word),
       .room(pair_room[pair]),
       .word80(word80), .edge160(edge160), .rst_word80(rst_word80),

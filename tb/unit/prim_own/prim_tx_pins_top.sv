@@ -86,14 +86,14 @@ module prim_tx_pins_top (
   logic [31:0] sent_left, sent_right;
   logic        delayed_left, delayed_right;
 
-  primitive_tx u_tx_left (
+  primitive_tx u_tx_left (.clear_counters(1'b0), 
     .sys40, .rst_sys40, .word_valid(word_valid[0]), .word_data(word_left), .room(room[0]),
     .word80(word80_left), .edge160(edge160_left), .rst_word80(rst_word80_left), .free_ticks(copy_left[15:0]),
     .prim_pad(prim_p[0]), .frames_sent(sent_left),
     .delayed_pulse(delayed_left)
   );
 
-  primitive_tx u_tx_right (
+  primitive_tx u_tx_right (.clear_counters(1'b0), 
     .sys40, .rst_sys40, .word_valid(word_valid[1]), .word_data(word_right), .room(room[1]),
     .word80(word80_right), .edge160(edge160_right), .rst_word80(rst_word80_right), .free_ticks(copy_right[15:0]),
     .prim_pad(prim_p[1]), .frames_sent(sent_right),

@@ -24,7 +24,7 @@ module tb_frame_stress;
   int latency;
   initial if (!$value$plusargs("latency=%d", latency)) latency = 120;
 
-  primitive_frame u_frame (
+  primitive_frame u_frame (.clear_counters(1'b0), 
     .clk(sys40), .rst, .latency(16'(latency)),
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick,
     .close_resync(1'b0), .close_gap(1'b0), .close_epoch(1'b0),
@@ -32,7 +32,7 @@ module tb_frame_stress;
     .frame_ready, .word_valid, .word_data, .pair_room, .pair_delayed(delayed_pulse), .frames_delayed);
 
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_pair
-    primitive_tx u_tx (
+    primitive_tx u_tx (.clear_counters(1'b0), 
       .sys40, .rst_sys40(rst), .word_valid(word_valid[pair]), .word_data, .room(pair_room[pair]),
       .word80, .edge160, .rst_word80(rst), .free_ticks(copy_free),
       .prim_pad(prim_pad[pair]), .frames_sent(frames_sent[pair]), .delayed_pulse(delayed_pulse[pair]));

@@ -144,7 +144,7 @@ module tb_prim_path;
   logic [31:0]           frames_sent [PRIM_PAIRS], frames_delayed;
   logic [PRIM_PAIRS-1:0] delayed_pulse;
 
-  primitive_frame u_frame (
+  primitive_frame u_frame (.clear_counters(1'b0), 
     .clk(sys40), .rst, .latency(DEF_LATENCY),
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick, .close_resync, .close_gap, .close_epoch,
     .result_valid(result_valid[0]), .result_count, .result_tot, .result_saturated,
@@ -153,7 +153,7 @@ module tb_prim_path;
   );
 
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_pair
-    primitive_tx u_tx (
+    primitive_tx u_tx (.clear_counters(1'b0), 
       .sys40, .rst_sys40(rst), .word_valid(word_valid[pair]), .word_data, .room(pair_room[pair]),
       .word80, .edge160, .rst_word80(rst), .free_ticks(copy_free[15:0]),
       .prim_pad(prim_pad[pair]), .frames_sent(frames_sent[pair]),

@@ -61,7 +61,7 @@ module tb_primitive_tx;
   logic [31:0]           frames_sent, frames_delayed;
   logic                  delayed_pulse;
 
-  primitive_frame u_frame (
+  primitive_frame u_frame (.clear_counters(1'b0), 
     .clk(sys40), .rst(rst_sys40), .latency,
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick,
     .close_resync(1'b0), .close_gap(1'b0), .close_epoch(1'b0),
@@ -71,7 +71,7 @@ module tb_primitive_tx;
   );
 
   // Only pair 0 is here, so a frame for another pair would stall the packer
-  primitive_tx u_tx (
+  primitive_tx u_tx (.clear_counters(1'b0), 
     .sys40, .rst_sys40, .word_valid(word_valid[0]), .word_data, .room,
     .word80, .edge160, .rst_word80, .free_ticks(copy_free[15:0]),
     .prim_pad, .frames_sent, .delayed_pulse

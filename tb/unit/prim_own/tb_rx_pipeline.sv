@@ -143,7 +143,7 @@ module tb_rx_pipeline;
   logic [19:0]           unused_tot [REGIONS];
   logic [31:0]           unused_delayed;
 
-  primitive_frame u_frame (
+  primitive_frame u_frame (.clear_counters(1'b0), 
     .clk(sys40), .rst(1'b1), .latency(16'd0),
     .close_valid(1'b0), .close_slot('0), .close_late('0), .close_dead('0), .close_tick('0),
     .close_resync(1'b0), .close_gap(1'b0), .close_epoch(1'b0),

@@ -35,7 +35,7 @@ module sram_timing_top (
   logic [3:0][35:0] rsp_data;
   logic [31:0]      retired_count, words_written, words_read, busy_cycles, cycles;
 
-  sram_ctrl u_ctrl (
+  sram_ctrl u_ctrl (.clear_counters(1'b0), 
     .core_clk, .core_rst, .sram_clk, .sram_rst, .sram_rd_clk,
     .wr_valid(lfsr[0]), .wr_ready, .wr_addr(lfsr[21:1]), .wr_data({lfsr[63:28]}),
     .retired_count,

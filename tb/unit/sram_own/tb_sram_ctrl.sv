@@ -39,7 +39,7 @@ module tb_sram_ctrl;
   logic [20:0] pin_a;
   wire  [35:0] fpga_dq, sram_dq;
 
-  sram_ctrl dut (
+  sram_ctrl dut (.clear_counters(1'b0), 
     .core_clk, .core_rst, .sram_clk, .sram_rst, .sram_rd_clk,
     .wr_valid, .wr_ready, .wr_addr, .wr_data, .retired_count,
     .rd_valid, .rd_ready, .rd_addr, .rsp_valid, .rsp_data,

@@ -95,7 +95,7 @@ module tb_store;
   logic [31:0] received, admitted, expired, invalid, dropped;
   logic        accept = 1'b1;
 
-  page_table table_unit (
+  page_table table_unit (.clear_counters(1'b0), 
     .clk, .rst, .flush, .board_time, .retention, .expiry, .low_mark, .busy_mark,
     .critical_mark, .tolerance, .refuse,
     .alloc_req, .alloc_grant, .alloc_page,
@@ -113,7 +113,7 @@ module tb_store;
     .ecc_uncorrectable, .writer_overrun, .ecc_inject, .ecc_inject_done
   );
 
-  request_queue queue_unit (
+  request_queue queue_unit (.clear_counters(1'b0), .early_expiries(), 
     .clk, .rst, .flush, .board_time, .expiry, .tolerance, .busy_level(12'd1024), .accept,
     .in_valid, .in_ready, .in_request,
     .adm_valid, .adm_ready, .adm_request, .adm_done, .adm_status, .adm_first, .adm_last,

@@ -69,6 +69,7 @@ module tb_page_table_spec;
   logic [13:0] free_pages;
   logic        pool_low, pool_busy, pool_critical, writer_overrun;
   logic [31:0] early_frees, ecc_corrected, ecc_uncorrectable, writer_stalls;
+  logic        clear_counters = 1'b0;
   logic [3:0]  ecc_inject = '0;
   logic        ecc_inject_done;
   logic        flush = 0;

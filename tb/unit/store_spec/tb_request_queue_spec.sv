@@ -62,6 +62,8 @@ module tb_request_queue_spec;
   logic [11:0] level;
   logic        busy;
   logic [31:0] requests_received, requests_admitted, requests_expired, requests_invalid, requests_dropped;
+  logic [31:0] early_expiries;
+  logic        clear_counters = 1'b0;
 
   request_queue dut (.*);
 
