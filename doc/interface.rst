@@ -673,11 +673,11 @@ reset of core80.
    * - 0x26C
      - BURST_MAX_LEVEL
      - RO
-     - highest burst-buffer level seen
+     - highest burst-buffer level seen since the last clear
    * - 0x270
      - SUBTREE_MAX_LEVEL
      - RO
-     - highest subtree FIFO level seen
+     - highest subtree FIFO level seen since the last clear
    * - 0x274
      - TX_LOST_DATAGRAMS
      - RO
@@ -685,7 +685,8 @@ reset of core80.
    * - 0x278
      - EARLY_EXPIRIES
      - RO
-     - requests expired below the critical mark
+     - requests expired early below the critical mark, before they were
+       older than ``EXPIRY``
    * - 0x27C
      - SUMMARIES_DROPPED
      - RO
@@ -699,10 +700,17 @@ reset of core80.
      - RO
      - lane L counter C at 0x400 + 0x40 L + 4 C
 
-``CONTROL`` bit 1 clears every counter of the board, the lane counters and the
-clock-loss bit of ``STATUS`` included. The clear reaches every counter within
-1 us of the write, so an event counted within 1 us of it may be cleared or
-kept. With ``CONTROL`` bit 0 clear, every
+``CONTROL`` bit 1 clears every counter of the board, the lane counters, the
+two highest-level registers and the clock-loss bit of ``STATUS`` included.
+Each counting unit zeroes its own counters, and the clear reaches every one
+within 1 us of the write, so an event counted within 1 us of it may be
+cleared or kept. Levels and pointers are not counters and keep their values.
+These are ``STATUS`` bits 0 to 6, ``BOARD_TIME``, ``EPOCH``,
+``LANES_ALIGNED``, ``LANES_DEAD``, ``FREE_PAGES``, ``RECLAIM_SLOT``,
+``CLOSED_SLOT``, ``READABLE_SLOT``, ``QUEUE_LEVEL``, ``CREDITS``,
+``RETENTION_NOW`` and the lane ``STATE`` word. The SRAM controller's count of
+retired writes, which decides readability, is not cleared either.
+``WORDS_WRITTEN`` counts the same writes from the last clear. With ``CONTROL`` bit 0 clear, every
 request is answered as expired and ``STATUS`` bit 6 is set. ``VERSION`` of
 release 1.0.0 with 24 lanes reads 0x01000018.
 
@@ -710,7 +718,8 @@ Lane counters
 ~~~~~~~~~~~~~
 
 A lane counter is read through a bridge into the lane's word clock and
-answers within 40 core80 cycles. Indices 9 to 14 and lanes beyond the build's
+answers within 40 core80 cycles. An answer that comes after the 256-cycle
+limit is dropped and is never returned for a later read. Indices 9 to 14 and lanes beyond the build's
 lane count are not mapped.
 
 .. list-table::

@@ -445,7 +445,9 @@ the slot table spans, so no pinned slot ever outlives its slot-table entry.
 Below ``POOL_CRITICAL_MARK`` (128 pages) the scanner also expires early every
 request whose first slot is the slot the reclaimer is blocked on, and aborts an
 extractor that holds such a request. Early expiries are counted both in
-``REQUESTS_EXPIRED`` and in ``EARLY_EXPIRIES``. The scanner compares each entry
+``REQUESTS_EXPIRED`` and in ``EARLY_EXPIRIES``, and an expiry counts as early
+only while the request is not yet older than ``EXPIRY``. An aborted request
+is counted in neither. The scanner compares each entry
 with the reclaimer's current blocked slot, so one pass can release several
 slots when the queue is roughly in time order.
 
@@ -1007,12 +1009,17 @@ full route has finished yet, so the routed figures are still open.
    * - core80
      - word80, sys40
      - settings
-     - ``cdc_bus`` in ``settings_bridge``
+     - toggle handshake in ``settings_bridge``
+     - one destination period
+   * - core80
+     - word80 (each side), sys40
+     - counter clear
+     - ``cdc_pulse``, pulses at least 16 core80 cycles apart
      - one destination period
    * - word80, sys40
      - core80
-     - frame and delayed-frame counts
-     - ``cdc_bus`` in ``settings_bridge``
+     - frame, delayed-frame, request link error and dropped-summary counts
+     - toggle handshake in ``settings_bridge``
      - one core80 period
    * - sys40
      - word80
@@ -1037,7 +1044,7 @@ full route has finished yet, so the routed figures are still open.
    * - sram100
      - core80
      - retired writes and bus counters
-     - Gray counters in ``sram_count_cdc``
+     - 4-bit Gray step counts in ``sram_count_cdc``
      - one core80 period
    * - sram100_rd
      - sram100
@@ -1302,6 +1309,15 @@ bridge waits two cycles after setting a counter index, which covers the two
 lane registers. Slot summaries travel to the collector FIFO through a chain of
 stages, one beside each lane, and a stage only takes its own lane's item
 while it and its upstream neighbour are empty.
+
+Each lane counter read carries a 4-bit tag (``stat_req_tag``), and the
+register block takes an answer only with the same tag (``stat_rsp_tag``). If
+another answer comes first, it belongs to a read given up after 256 cycles, and
+the read is asked again. ``lane_stat_bridge`` does not carry the tag, so
+``provins_top`` returns with each answer the tag of the last request that the
+bridge took. That is exact while a bridge takes a request only when idle and
+answers one request at a time. A bridge that holds several requests must carry
+the tag from request to answer itself.
 
 The lane compares slot numbers over their low 12 bits. That order is exact
 while the slots lie fewer than 2048 apart, which holds because the cap and

@@ -199,11 +199,10 @@ from the listed miss.
 - **SRAM and RGMII interface budgets rest on assumed figures**, marked in
   `rtl/sram/sram_ctrl.rst` and the interface document; the I/O timing of the
   routed designs has not been read against them. The RGMII TXC delay of 80 taps assumes 25 ps a tap.
-- **Counters left out of the clear, or never driven.** CONTROL bit 1 clears
-  every counter except `SUBTREE_MAX_LEVEL`, which the merger keeps itself.
-  `EARLY_EXPIRIES` and `SUMMARIES_DROPPED` are not driven by any unit and read
-  0. After every reset and every clear the register port waits 32 cycles
-  while the counter baselines are walked.
+- **SUMMARIES_DROPPED is never counted.** Its register and the crossing from
+  sys40 are built, but the completion tracker has no count of dropped summaries
+  yet, so the register reads 0. A count kept in sys40 also has to survive the
+  sys40 reset during which the summaries are dropped.
 - **The LATENCY floor is 50 ticks, not the 40 set before.** When every lane
   closes a slot in the same cycle the tracker takes their summaries one per
   sys40 cycle, and at 40 ticks such a frame, and the fourth of four slots
@@ -216,8 +215,7 @@ from the listed miss.
   tracker waits while the frame store is full and the forwarder waits for a
   pair's room; `tb_frame_stress` (run by hand) drives both and catches a store
   limit one frame too high, but no CI bench or top-level case fills the store.
-- **Smaller gaps:** a lane
-  counter answer more than 512 cycles late can be taken for the next read; the
+- **Smaller gaps:** the
   tracker uses the live LANE_ENABLE rather than a copy per slot; frames queued
   for a word80 side that is reset are lost; flash and I2C access are not built
   (their pins are held inactive, the I2C lines released);
