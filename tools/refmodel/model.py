@@ -100,6 +100,7 @@ STATUS_NO_SUCH = 2
 STATUS_READ_ONLY = 3
 
 RESYNC_WINDOW_TICKS = 1000
+FRAME_SYMBOLS = 52
 MAX_WINDOW = 256
 EXTRACTORS = 4
 POOL_PAGES = 8192
@@ -930,8 +931,10 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             read.low = max(0, min(65535, sum(op.value for op in granted if op.time_ns + settings.host_delay_ns <= early)) - sent_high)
             read.high = max(0, min(65535, sum(op.value for op in granted if op.time_ns <= late)) - sent_low)
         elif address == REG_PRIMITIVES_SENT:
-            times = [frame.time_ns for frame in prediction.frames.values()]
-            span(times, delta=True)
+            # A frame counts once its last symbol is out, and reaches core80 up to a microsecond later
+            ends = [frame.time_ns + FRAME_SYMBOLS * SYMBOL_NS for frame in prediction.frames.values()]
+            span(ends, delta=True)
+            read.low = counted_low([end + 1_000.0 for end in ends], early)
         elif name == "REQUEST_LINK_ERRORS":
             span([], delta=True)
         elif name == "REGISTER_REQUESTS":
