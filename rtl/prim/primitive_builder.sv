@@ -18,10 +18,6 @@ module primitive_builder
   input  logic                   close_valid,
   input  logic [2:0]             close_index,
 
-  // Empties one slot's entry, ahead of summing the slot again
-  input  logic                   restart_valid,
-  input  logic [2:0]             restart_index,
-
   // Results, from the cycle after a close until the cycle after the next close
   output logic                   result_valid,
   output logic [15:0]            result_count,
@@ -71,7 +67,6 @@ module primitive_builder
         saturated[index] <= was_live && (saturated[index] || count_sum[16] || tot_sum[20]);
       end
       if (close_valid) live[close_index] <= 1'b0;
-      if (restart_valid) live[restart_index] <= 1'b0;
     end
   end
 

@@ -35,7 +35,8 @@ module prim_path_top
   output logic        info_valid,
   output slot_info_t  info,
   input  logic        info_ready,
-  output logic [15:0] late_summaries, early_summaries,
+  input  logic        counter_clear,
+  output logic [31:0] summaries_dropped_count, info_dropped_count,
   output logic [3:0]  prim_p,
   output logic [31:0] frames_left, frames_right,
   output logic [31:0] frames_delayed
@@ -110,11 +111,10 @@ module prim_path_top
     end
   end
 
-  logic          accept_valid, accept_first, frame_ready, close_valid, close_resync, close_gap, close_epoch;
-  logic          tracker_close_valid, tracker_hold;
+  logic          accept_valid, frame_ready, close_valid, close_resync, close_gap, close_epoch;
   slot_summary_t accept_summary;
+  logic [2:0]    accept_region;
   slot_t         close_slot;
-  logic [NUM_LANES-1:0] close_heard;
   logic [MAX_LANES-1:0] close_late, close_dead;
   logic [15:0]   close_tick;
 
@@ -130,38 +130,27 @@ module prim_path_top
     .board(sys_board), .board_valid(sys_board_valid), .first_slot(sys_first_slot),
     .gap_valid(sys_gap_valid), .gap_first(sys_gap_first), .resync_valid(sys_resync_valid),
     .epoch_start(sys_epoch_start),
-    .lane_enable(sys_lane_enable), .absent_left(absent_left), .absent_right(absent_right),
-    .accept_valid(accept_valid), .accept_first(accept_first), .accept_summary(accept_summary),
-    .frame_ready(frame_ready), .hold(tracker_hold),
-    .close_valid(tracker_close_valid), .close_slot(close_slot), .close_heard(close_heard),
-    .close_late(close_late), .close_dead(close_dead),
+    .lane_enable(sys_lane_enable), .region_map(sys_region_map),
+    .absent_left(absent_left), .absent_right(absent_right),
+    .accept_valid(accept_valid), .accept_summary(accept_summary), .accept_region(accept_region),
+    .frame_ready(frame_ready),
+    .close_valid(close_valid), .close_slot(close_slot), .close_late(close_late), .close_dead(close_dead),
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .core80(core80), .rst_core80(rst_core80), .info_valid(info_valid), .info(info), .info_ready(info_ready),
-    .late_summaries(late_summaries), .early_summaries(early_summaries));
+    .counter_clear(counter_clear), .summaries_dropped_count(summaries_dropped_count),
+    .info_dropped_count(info_dropped_count));
 
   logic [REGIONS-1:0] result_valid, result_saturated;
   logic [15:0]        result_count [REGIONS];
   logic [19:0]        result_tot [REGIONS];
-  logic               sum_valid, restart_valid;
-  logic [2:0]         sum_region, sum_index;
-  logic [15:0]        sum_count;
-  logic [19:0]        sum_tot;
-
-  region_resum #(.NUM_LANES(NUM_LANES)) u_resum (
-    .clk(sys40), .rst(rst_sys40), .region_map(sys_region_map),
-    .accept_valid(accept_valid), .accept_first(accept_first), .accept_summary(accept_summary),
-    .close_valid(tracker_close_valid), .close_index(close_slot[2:0]), .close_heard(close_heard),
-    .hold(tracker_hold),
-    .sum_valid(sum_valid), .sum_region(sum_region), .sum_index(sum_index), .sum_count(sum_count),
-    .sum_tot(sum_tot), .restart_valid(restart_valid), .closed_valid(close_valid));
 
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
     primitive_builder #(.REGION(region)) u_builder (
       .clk(sys40), .rst(rst_sys40),
-      .accept_valid(sum_valid), .accept_region(sum_region),
-      .accept_index(sum_index), .accept_count(sum_count), .accept_tot(sum_tot),
+      .accept_valid(accept_valid), .accept_region(accept_region),
+      .accept_index(accept_summary.slot[2:0]), .accept_count(accept_summary.count),
+      .accept_tot(accept_summary.tot_sum),
       .close_valid(close_valid), .close_index(close_slot[2:0]),
-      .restart_valid(restart_valid), .restart_index(close_slot[2:0]),
       .result_valid(result_valid[region]), .result_count(result_count[region]),
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region]));
   end

@@ -6,7 +6,8 @@ module tb_prim_path;
 
   localparam int    LANES      = 24;
   localparam tick_t FRONT_END  = 32'h0051_2C00;   // front-end time minus free-running tick
-  localparam int    DISABLED   = 23;              // LANE_ENABLE leaves this lane out
+  localparam int    DISABLED   = 23;              // LANE_ENABLE leaves this lane out until the change
+  localparam int    SWITCHED   = 20;              // and this one after it
   localparam int    SYMBOL_PS  = 31250;
 
   // Clocks from one PLL: rising edges of edge160, word80 and sys40 coincide
@@ -130,11 +131,14 @@ module tb_prim_path;
   // Tracker, builders, frame packer and transmitters as the top level wires them
   logic          accept_valid, frame_ready, close_valid, close_resync, close_gap, close_epoch;
   slot_summary_t accept_summary;
+  logic [2:0]    accept_region;
   slot_t         close_slot;
   logic [MAX_LANES-1:0] close_late, close_dead;
-  logic [15:0]   close_tick, late_summaries, early_summaries;
+  logic [15:0]   close_tick;
   logic          info_valid;
   slot_info_t    info;
+  logic          counter_clear = 1'b0;
+  logic [31:0]   summaries_dropped_count, info_dropped_count;
 
   completion_tracker #(.NUM_LANES(LANES), .LEFT_LANES(26'h1000FFF)) u_tracker (
     .clk(sys40), .rst(rst_sys40),
@@ -147,19 +151,18 @@ module tb_prim_path;
     .sync_valid(sync_valid), .sync_lane(sync_lane), .sync_marker(sync_marker), .sync_tick(sync_tick),
     .board(sys_board), .board_valid(sys_valid), .first_slot(sys_first_slot),
     .gap_valid(gap_valid), .gap_first(gap_first), .resync_valid(resync_valid), .epoch_start(epoch_start),
-    .lane_enable(lane_enable), .absent_left(absent_left), .absent_right(absent_right),
-    .accept_valid(accept_valid), .accept_summary(accept_summary), .frame_ready(frame_ready), .hold(1'b0),
+    .lane_enable(lane_enable), .region_map(region_map), .absent_left(absent_left), .absent_right(absent_right),
+    .accept_valid(accept_valid), .accept_summary(accept_summary), .accept_region(accept_region),
+    .frame_ready(frame_ready),
     .close_valid(close_valid), .close_slot(close_slot), .close_late(close_late), .close_dead(close_dead),
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .core80(core80), .rst_core80(rst_core80), .info_valid(info_valid), .info(info), .info_ready(1'b1),
-    .late_summaries(late_summaries), .early_summaries(early_summaries));
+    .counter_clear(counter_clear), .summaries_dropped_count(summaries_dropped_count),
+    .info_dropped_count(info_dropped_count));
 
   logic [REGIONS-1:0] result_valid, result_saturated;
   logic [15:0]        result_count [REGIONS];
   logic [19:0]        result_tot [REGIONS];
-  logic [2:0]         accept_region;
-
-  assign accept_region = lane_region(region_map, accept_summary.lane);
 
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
     primitive_builder #(.REGION(region)) u_builder (
@@ -168,7 +171,6 @@ module tb_prim_path;
       .accept_index(accept_summary.slot[2:0]), .accept_count(accept_summary.count),
       .accept_tot(accept_summary.tot_sum),
       .close_valid(close_valid), .close_index(close_slot[2:0]),
-      .restart_valid(1'b0), .restart_index(3'd0),
       .result_valid(result_valid[region]), .result_count(result_count[region]),
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region]));
   end
@@ -233,15 +235,20 @@ module tb_prim_path;
   typedef struct {
     bit          used;
     int          lanes_expected;
-    int          lanes_accepted;
+    logic [MAX_LANES-1:0] taken;     // lanes whose summary the collector took
     bit          closed;
     logic [15:0] count [LANES];
     logic [19:0] tot [LANES];
-    logic [MAX_LANES-1:0] counted;   // lanes whose summary enters the sums
+    logic [MAX_LANES-1:0] received;  // lanes that reported the slot
+    logic [MAX_LANES-1:0] reported_late;
+    logic [MAX_LANES-1:0] reported_dead;
+    logic [15:0] tick [LANES];
+    bit          absent_left;
+    bit          absent_right;
+    logic [MAX_LANES-1:0] counted;   // derived in settled(): lanes whose summary enters the sums
     logic [MAX_LANES-1:0] late;
     logic [MAX_LANES-1:0] dead;
     logic [15:0] latest_tick;
-    bit          tick_seen;
     logic [MAX_LANES*3-1:0] map;
     logic [7:0]  flags_must;           // flag bits that must be set
     logic [7:0]  flags_care;           // flag bits that are checked
@@ -288,7 +295,7 @@ module tb_prim_path;
         slot_t slot;
         slot = sum_ring[lane][sum_head[lane] % 64].slot;
         sum_head[lane]++;
-        if (expected.exists(slot)) expected[slot].lanes_accepted++;
+        if (expected.exists(slot)) expected[slot].taken[lane] = 1'b1;
       end
       if (sync_taken[lane]) sync_head[lane]++;
       sum_valid[lane] <= sum_tail[lane] != sum_head[lane];
@@ -318,18 +325,84 @@ module tb_prim_path;
     item.close_tick = word_free[15:0];
     sum_ring[lane][sum_tail[lane] % 64] = item;
     sum_tail[lane]++;
-    if (lane_enable[lane] && expected.exists(slot)) begin
+    if (expected.exists(slot)) begin
       expected_t entry;
       entry = expected[slot];
       entry.count[lane] = count;
       entry.tot[lane] = tot;
-      entry.counted[lane] = 1'b1;
-      if (late) entry.late[lane] = 1'b1;
-      if (dead) entry.dead[lane] = 1'b1;
-      if (!entry.tick_seen || $signed(item.close_tick - entry.latest_tick) > 0) entry.latest_tick = item.close_tick;
-      entry.tick_seen = 1'b1;
+      entry.received[lane] = 1'b1;
+      entry.reported_late[lane] = late;
+      entry.reported_dead[lane] = dead;
+      entry.tick[lane] = item.close_tick;
       expected[slot] = entry;
     end
+  endfunction
+
+  // A summary that must be dropped, kept out of the expected slots
+  task automatic stray_summary(input int lane, input slot_t slot);
+    slot_summary_t item;
+    @(negedge word80);
+    item = '0;
+    item.lane       = 5'(lane);
+    item.slot       = slot;
+    item.count      = 16'd999;
+    item.tot_sum    = 20'd99999;
+    item.close_tick = word_free[15:0];
+    sum_ring[lane][sum_tail[lane] % 64] = item;
+    sum_tail[lane]++;
+  endtask
+
+  // Settings of each slot, copied when the tracker opens it: slots F to F+7 when board
+  // time is loaded, and slot S+8 when it completes slot S
+  logic [MAX_LANES*3-1:0] map_of [slot_t];
+  logic [MAX_LANES-1:0]   enable_of [slot_t];
+  bit                     loaded = 1'b0;
+  int                     drops_expected = 0;
+
+  always @(posedge sys40) begin
+    if (!rst_sys40 && sys_valid && !loaded) begin
+      loaded = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        map_of[sys_first_slot + 24'(i)] = region_map;
+        enable_of[sys_first_slot + 24'(i)] = lane_enable;
+      end
+    end
+    if (!rst_sys40 && close_valid) begin
+      map_of[close_slot + 24'd8] = region_map;
+      enable_of[close_slot + 24'd8] = lane_enable;
+    end
+  end
+
+  function automatic bit enabled_in(input slot_t slot, input int lane);
+    if (!enable_of.exists(slot)) begin
+      check(0, $sformatf("slot %h is used before the tracker opened it", slot));
+      return 1'b0;
+    end
+    return enable_of[slot][lane];
+  endfunction
+
+  // What the frame and the slot information of a slot must carry, from the lanes'
+  // reports and the slot's own settings
+  function automatic expected_t settled(input slot_t slot);
+    expected_t entry;
+    bit        tick_seen;
+    logic [MAX_LANES-1:0] enable, absent;
+    entry = expected[slot];
+    enable = enable_of.exists(slot) ? enable_of[slot] : '0;
+    absent = (entry.absent_left ? 26'h0000FFF : '0) | (entry.absent_right ? 26'h0FFF000 : '0);
+    entry.map = map_of.exists(slot) ? map_of[slot] : '0;
+    entry.counted = entry.received & enable & ~absent;
+    entry.late = entry.reported_late & entry.counted;
+    entry.dead = (entry.reported_dead & entry.counted) | (enable & absent);
+    entry.lanes_expected = $countones(enable & ~absent & ((MAX_LANES'(1) << LANES) - 1));
+    tick_seen = 1'b0;
+    entry.latest_tick = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (entry.counted[lane] && (!tick_seen || $signed(entry.tick[lane] - entry.latest_tick) > 0)) begin
+        entry.latest_tick = entry.tick[lane];
+        tick_seen = 1'b1;
+      end
+    return entry;
   endfunction
 
   task automatic open_slot(input slot_t slot, input logic [7:0] must, input logic [7:0] care);
@@ -339,19 +412,20 @@ module tb_prim_path;
     for (int lane = 0; lane < LANES; lane++) begin
       entry.count[lane] = '0;
       entry.tot[lane] = '0;
-      if (lane_enable[lane] && !(absent_left && lane < 12) && !(absent_right && lane >= 12))
-        entry.lanes_expected++;
+      entry.tick[lane] = '0;
     end
-    entry.lanes_accepted = 0;
+    entry.taken = '0;
     entry.closed = 1'b0;
+    entry.received = '0;
+    entry.reported_late = '0;
+    entry.reported_dead = '0;
+    entry.absent_left = absent_left;
+    entry.absent_right = absent_right;
     entry.counted = '0;
     entry.late = '0;
     entry.dead = '0;
-    if (absent_left)  entry.dead |= lane_enable & 26'h0000FFF;
-    if (absent_right) entry.dead |= lane_enable & 26'h0FFF000;
     entry.latest_tick = '0;
-    entry.tick_seen = 1'b0;
-    entry.map = region_map;
+    entry.map = '0;
     entry.flags_must = must;
     entry.flags_care = care;
     entry.may_delay = 1'b0;
@@ -368,7 +442,7 @@ module tb_prim_path;
     logic [7:0]   flags;
     bit           saturated;
     byte unsigned bytes [];
-    entry = expected[slot];
+    entry = settled(slot);
     saturated = 1'b0;
     records = '0;
     for (int region = 0; region < REGIONS; region++) begin
@@ -405,9 +479,13 @@ module tb_prim_path;
   always @(posedge sys40) begin
     if (!rst_sys40 && close_valid) begin
       if (expected.exists(close_slot)) begin
-        check(expected[close_slot].lanes_accepted >= expected[close_slot].lanes_expected,
-              $sformatf("slot %h closed after %0d of %0d lane summaries", close_slot,
-                        expected[close_slot].lanes_accepted, expected[close_slot].lanes_expected));
+        expected_t entry;
+        logic [MAX_LANES-1:0] wanted;
+        entry = settled(close_slot);
+        wanted = enable_of[close_slot] & ~(entry.absent_left ? 26'h0000FFF : '0)
+               & ~(entry.absent_right ? 26'h0FFF000 : '0) & ((MAX_LANES'(1) << LANES) - 1);
+        check((entry.taken & wanted) == wanted,
+              $sformatf("slot %h closed before the summaries of lanes %h", close_slot, wanted & ~entry.taken));
         check(!expected[close_slot].closed, $sformatf("slot %h closed twice", close_slot));
         expected[close_slot].closed = 1'b1;
       end else check(0, $sformatf("slot %h closed, no lane closed it", close_slot));
@@ -418,11 +496,13 @@ module tb_prim_path;
   always @(posedge core80) begin
     if (!rst_core80 && info_valid) begin
       if (expected.exists(info.slot)) begin
+        expected_t entry;
         check(info.slot == next_info, $sformatf("slot information for %h, expected %h", info.slot, next_info));
-        check(info.late_mask == expected[info.slot].late,
-              $sformatf("slot %h information late mask %h, expected %h", info.slot, info.late_mask, expected[info.slot].late));
-        check(info.dead_mask == expected[info.slot].dead,
-              $sformatf("slot %h information dead mask %h, expected %h", info.slot, info.dead_mask, expected[info.slot].dead));
+        entry = settled(info.slot);
+        check(info.late_mask == entry.late,
+              $sformatf("slot %h information late mask %h, expected %h", info.slot, info.late_mask, entry.late));
+        check(info.dead_mask == entry.dead,
+              $sformatf("slot %h information dead mask %h, expected %h", info.slot, info.dead_mask, entry.dead));
         check(!info.gap, $sformatf("slot %h information has the gap flag", info.slot));
         infos_checked++;
         next_info = info.slot + 24'd1;
@@ -604,7 +684,7 @@ module tb_prim_path;
 
       // Start: first symbol boundary at or after latest closing tick + D - receive pipeline,
       // or right after the previous frame of the pair when that one is still on the line
-      due_tick = int'(16'(expected[slot].latest_tick + 16'(latency) - 16'(u_frame.RX_PIPELINE_TICKS)));
+      due_tick = int'(16'(settled(slot).latest_tick + 16'(latency) - 16'(u_frame.RX_PIPELINE_TICKS)));
       if (tick_time.exists(due_tick)) begin
         due_ps = tick_time[due_tick];
         busy = pair_end_ps[frame.pair] > due_ps;
@@ -654,14 +734,18 @@ module tb_prim_path;
   // Summaries of every enabled lane for one slot, in random order, with random hits
   task automatic close_all(input slot_t slot, input int skip_lane, input int hold_lane);
     int order [$];
+    int disabled [$];
     for (int lane = 0; lane < LANES; lane++)
       if (lane != skip_lane && lane != hold_lane && !(absent_left && lane < 12) && !(absent_right && lane >= 12))
-        order.push_back(lane);
+        if (enabled_in(slot, lane)) order.push_back(lane);
+        else disabled.push_back(lane);
     order.shuffle();
+    // Lanes disabled for the slot go first, so they are seen before the slot completes
+    order = {disabled, order};
     foreach (order[i]) begin
       int count;
       count = $urandom_range(0, 300);
-      if (order[i] == DISABLED) close_lane(order[i], slot, 16'd0, 20'd0, 1'b0, 1'b1);
+      if (!enabled_in(slot, order[i])) close_lane(order[i], slot, 16'(count + 1), 20'(count * 7), 1'b0, 1'b1);
       else close_lane(order[i], slot, 16'(count), 20'(count * $urandom_range(0, 255)), 1'b0, 1'b0);
       if ($urandom_range(0, 3) == 0) repeat ($urandom_range(1, 6)) @(negedge word80);
     end
@@ -706,18 +790,25 @@ module tb_prim_path;
     close_lane(lane, slot, 16'd60, 20'd6000, 1'b1, 1'b0);
     for (int i = 1; i < 4; i++) close_lane(lane, slot + 24'(i), 16'(60 + i), 20'(6000 + 100 * i), 1'b0, 1'b0);
 
-    // Slot S+4 from every enabled lane in one word80 cycle. The disabled lane can only close
+    // Slot S+4 from every enabled lane in one word80 cycle. A disabled lane can only close
     // it by the dead rule, after its end.
     wait_board(start_of(slot + 5) - 32'(DEF_TOLERANCE));
     @(negedge word80);
     for (int other = 0; other < LANES; other++)
-      if (other != DISABLED) begin
+      if (enabled_in(slot + 4, other)) begin
         int count;
         count = $urandom_range(0, 300);
         file_summary(other, slot + 4, 16'(count), 20'(count * $urandom_range(0, 255)), 1'b0, 1'b0);
       end
+    // That summary comes after S+4 has completed, so it is dropped, and counted when the
+    // lane is enabled by then
     wait_board(start_of(slot + 5) + 32'd3);
-    close_lane(DISABLED, slot + 4, 16'd0, 20'd0, 1'b0, 1'b1);
+    while (!expected[slot + 4].closed) @(negedge word80);
+    for (int other = 0; other < LANES; other++)
+      if (!enabled_in(slot + 4, other)) begin
+        close_lane(other, slot + 4, 16'd5, 20'd500, 1'b0, 1'b1);
+        if (lane_enable[other]) drops_expected++;
+      end
 
     wait_board(start_of(slot + 5) + 32'd200);
     check_group(slot, 5);
@@ -797,19 +888,42 @@ module tb_prim_path;
     close_lane(9, slot, 16'd0, 20'd0, 1'b0, 1'b1);
     close_all(slot, 9, -1);
 
-    // Slot F+6 with a changed region map, set while no slot is in flight
-    repeat (400) @(negedge word80);
+    // A summary for a completed slot and one beyond the eight in flight are dropped and
+    // counted, and the clear empties the count
+    while (!expected[first_slot + 5].closed) @(negedge word80);
+    stray_summary(0, first_slot + 1);
+    stray_summary(1, first_slot + 40);
+    repeat (100) @(negedge word80);
+    check(summaries_dropped_count == 32'd2, $sformatf("%0d summaries counted as dropped, expected 2",
+                                                      summaries_dropped_count));
+    @(negedge sys40);
+    counter_clear = 1'b1;
+    @(negedge sys40);
+    counter_clear = 1'b0;
+    @(negedge sys40);
+    check(summaries_dropped_count == 32'd0, "dropped summaries not cleared");
+
+    // New region map and LANE_ENABLE once F+5 has completed. F+6 to F+13 are open by then
+    // and keep the old settings, so F+14, opened when F+6 completes, is the first with the
+    // new ones. Lane 20 is disabled and lane 23 enabled.
     @(negedge sys40);
     for (int lane = 0; lane < MAX_LANES; lane++) region_map[lane*3 +: 3] = 3'((lane * 5 + 2) % 8);
+    lane_enable[SWITCHED] = 1'b0;
+    lane_enable[DISABLED] = 1'b1;
+
+    // Slot F+6, all its summaries after the change
     slot = first_slot + 6;
     open_slot(slot, 8'h00, 8'hFF);
     wait_board(start_of(slot + 1) + 32'd3);
     close_all(slot, -1, -1);
+    while (!expected[slot].closed) @(negedge word80);
+    repeat (2) @(negedge sys40);
+    check(map_of[first_slot + 13] == default_map() && enable_of[first_slot + 13][SWITCHED]
+          && !enable_of[first_slot + 13][DISABLED], "slot F+13 was not opened with the old settings");
+    check(map_of[first_slot + 14] == region_map && !enable_of[first_slot + 14][SWITCHED]
+          && enable_of[first_slot + 14][DISABLED], "slot F+14 was not opened with the new settings");
 
-    // Slot F+7 back on the default map, with region 1 saturated in count and ToT
-    repeat (400) @(negedge word80);
-    @(negedge sys40);
-    region_map = default_map();
+    // Slot F+7 on the old map, with region 1 saturated in count and ToT
     slot = first_slot + 7;
     open_slot(slot, 8'h04, 8'hFF);
     wait_board(start_of(slot + 1) + 32'd3);
@@ -837,11 +951,26 @@ module tb_prim_path;
     burst_first = first_slot + 9;
     close_burst(first_slot + 9, 13, delayed_first);
 
-    // Slot F+14, ordinary
+    // Slot F+14 on the new settings while core80 is held in reset. Lane 20 sends nothing and
+    // must not be waited for. The frame must leave, and the slot information is dropped.
     slot = first_slot + 14;
     open_slot(slot, 8'h00, 8'hFF);
+    @(negedge core80);
+    rst_core80 = 1'b1;
     wait_board(start_of(slot + 1) + 32'd3);
-    close_all(slot, -1, -1);
+    close_all(slot, -1, SWITCHED);
+    waited = 0;
+    while (expected[slot].frames == 0 && waited < 1000) begin
+      @(negedge word80);
+      waited++;
+    end
+    check(expected[slot].frames == 1, "no frame while core80 is in reset");
+    check(info_dropped_count == 32'd1, $sformatf("%0d slot information words dropped, expected 1",
+                                                 info_dropped_count));
+    @(negedge core80);
+    rst_core80 = 1'b0;
+    next_info = slot + 24'd1;
+    $display("tb_prim_path: slot %h completed and sent while core80 was in reset", slot);
 
     // Slots F+15 to F+19 in a burst held by lane 2. Ticks and symbols line up every five
     // ticks, and in one phase of the five the frame of S+4 starts on time right after that
@@ -853,7 +982,9 @@ module tb_prim_path;
     check(delayed_behind > 0, "no frame was delayed behind the previous frame of its pair");
     $display("tb_prim_path: on-time frames start %0d to %0d ps after their due ticks", earliest_ps, latest_ps);
     check(latest_ps - earliest_ps < SYMBOL_PS, "frame starts spread over more than one symbol");
-    check(infos_checked >= 19, $sformatf("%0d slot information words, expected at least 19", infos_checked));
+    check(infos_checked >= 18, $sformatf("%0d slot information words, expected at least 18", infos_checked));
+    check(summaries_dropped_count == 32'(drops_expected),
+          $sformatf("%0d summaries dropped after the clear, expected %0d", summaries_dropped_count, drops_expected));
     if (errors == 0)
       $display("PASS tb_prim_path: %0d checks, %0d frames, latency %0d ticks, %0d delayed (%0d and %0d of four closing together)",
                checks, frames_checked, latency, frames_delayed, delayed_first, delayed_second);

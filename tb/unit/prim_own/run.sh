@@ -76,7 +76,7 @@ mutant() {
   grep -q "^ERROR" "$dir/result.txt" || { cat "$dir/result.txt"; echo "FAIL mutant of $file: no check failed"; exit 1; }
   echo "mutant $planted of $file caught by $top: $(grep -m 1 '^ERROR' "$dir/result.txt")"
 }
-mutant rtl/prim/completion_tracker.sv "started \&\& item_enabled" "started" tb_prim_path
+mutant rtl/prim/completion_tracker.sv "in_window \&\& item_enabled" "in_window" tb_prim_path
 mutant rtl/prim/primitive_tx.sv "overdue\[1:0\] >= tick_step" "overdue[1:0] > tick_step" tb_primitive_tx +parity=0
 mutant rtl/prim/primitive_frame.sv "TX_PIPELINE_TICKS = 6" "TX_PIPELINE_TICKS = 7" tb_primitive_tx +parity=1
 mutant rtl/prim/primitive_frame.sv "level <= 4'd6" "level <= 4'd7" tb_frame_stress +closes=64 +latency=50

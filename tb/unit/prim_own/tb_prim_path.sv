@@ -83,7 +83,10 @@ module tb_prim_path;
   slot_summary_t        accept_summary;
   slot_t                close_slot;
   logic [MAX_LANES-1:0] close_late, close_dead;
-  logic [15:0]          close_tick, late_summaries, early_summaries;
+  logic [15:0]          close_tick;
+  logic [31:0]          summaries_dropped_count, info_dropped_count;
+  logic [MAX_LANES*3-1:0] region_map;
+  logic [2:0]             accept_region;
   logic                 info_valid;
   slot_info_t           info;
 
@@ -97,19 +100,17 @@ module tb_prim_path;
     .right_sync_tick(side_sync_tick[1]), .right_ready(side_ready[1]),
     .sync_valid, .sync_lane, .sync_marker, .sync_tick,
     .board, .board_valid, .first_slot, .gap_valid, .gap_first, .resync_valid, .epoch_start,
-    .lane_enable, .absent_left(1'b0), .absent_right,
-    .accept_valid, .accept_summary, .frame_ready, .hold(1'b0),
+    .lane_enable, .region_map, .absent_left(1'b0), .absent_right,
+    .accept_valid, .accept_summary, .accept_region, .frame_ready,
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick, .close_resync, .close_gap, .close_epoch,
     .core80, .rst_core80(rst), .info_valid, .info, .info_ready(1'b1),
-    .late_summaries, .early_summaries
+    .counter_clear(1'b0), .summaries_dropped_count, .info_dropped_count
   );
 
   // Builders, lanes 0 and 1 in region 0, lane 2 in region 1, lane 3 in region 5
-  logic [MAX_LANES*3-1:0] region_map;
   logic [REGIONS-1:0]     result_valid, result_saturated;
   logic [15:0]            result_count [REGIONS];
   logic [19:0]            result_tot [REGIONS];
-  logic [2:0]             accept_region;
 
   always_comb begin
     region_map = '0;
@@ -119,19 +120,12 @@ module tb_prim_path;
     region_map[9 +: 3] = 3'd5;
   end
 
-  // Region of the accepted lane, once for all builders
-  always_comb begin
-    accept_region = '0;
-    for (int lane = 0; lane < MAX_LANES; lane++)
-      if (accept_summary.lane == 5'(lane)) accept_region = region_map[3 * lane +: 3];
-  end
-
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
     primitive_builder #(.REGION(region)) u_builder (
       .clk(sys40), .rst,
       .accept_valid, .accept_region, .accept_index(accept_summary.slot[2:0]),
       .accept_count(accept_summary.count), .accept_tot(accept_summary.tot_sum),
-      .close_valid, .close_index(close_slot[2:0]), .restart_valid(1'b0), .restart_index(3'd0),
+      .close_valid, .close_index(close_slot[2:0]),
       .result_valid(result_valid[region]), .result_count(result_count[region]),
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region])
     );
