@@ -389,6 +389,39 @@ def test_region_map_register():
     assert fields["regions"][7] == (1, 1) and fields["regions"][0] == (0, 0)
 
 
+def test_region_map_change_applies_from_the_slot_it_opens():
+    # A write that lands between the completions of S - 1 and S first applies to S + 8,
+    # so the slots in flight keep the old map even for hits that come after the write.
+    probe = small_case([])
+    base = probe.board(90_000)
+    first = base // 256 + 1
+    hits = [(1, (first + step) * 256 + 5, 1) for step in range(12)]
+    probe = small_case(hits, end_ns=240_000)
+    frames = predict(probe.stimulus)[0].frames
+    done = frames[first].complete_ns
+    write_ns = done + Settings().tracker_close_ns + 200
+    assert write_ns + Settings().host_delay_ns < frames[first + 1].complete_ns
+    case = small_case(hits, end_ns=240_000)
+    case.stimulus.host.append(HostOp(write_ns, "reg_write", 0x12C, 0o70))
+    frames = predict(case.stimulus)[0].frames
+    regions = {slot: formats.unpack_primitive(frames[slot].data)["regions"] for slot in range(first, first + 12)}
+    old = [slot for slot, region in regions.items() if region[0] == (1, 1)]
+    new = [slot for slot, region in regions.items() if region[7] == (1, 1)]
+    assert old == list(range(first, first + 9)) and new == list(range(first + 9, first + 12))
+
+
+def test_region_map_write_near_a_completion_is_undecided():
+    probe = small_case([])
+    base = probe.board(90_000)
+    first = base // 256 + 1
+    hits = [(1, (first + step) * 256 + 5, 1) for step in range(12)]
+    frames = predict(small_case(hits, end_ns=240_000).stimulus)[0].frames
+    case = small_case(hits, end_ns=240_000)
+    case.stimulus.host.append(HostOp(frames[first + 1].complete_ns - 1000, "reg_write", 0x12C, 0o70))
+    with pytest.raises(Unsupported):
+        predict(case.stimulus)
+
+
 def test_unsupported_records_are_refused():
     case = small_case([])
     case.stimulus.host.append(HostOp(100_000, "sys_clock", value=0))

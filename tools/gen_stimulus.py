@@ -629,7 +629,9 @@ def register_access(seed):
     waiting += [("reg_read", address, 0) for address in counters]
     before_clear = len(waiting) - tolerance_ops
 
-    # Latency and region map, each written where no slot completes around the change
+    # Latency and region map, each written where no slot completes around the change. For a
+    # region-map write that includes the tracker's completion, which can follow the last lane
+    # by up to tracker_close_ns and decides which slot first uses the new map.
     case.host_cursor = max(case.host_cursor, TRAFFIC_START)
     timed = [(0x110, value) for value in (60, 200, 10, 0x10032, 100)]
     for index, address in enumerate(region_maps):
@@ -642,7 +644,11 @@ def register_access(seed):
     timed += [(address, formats.default_region_word(index, 26)) for index, address in enumerate(region_maps)]
     restored_ns = None
     for address, value in timed:
-        moment = quiet_moment(case, prediction, case.host_cursor)
+        if address in region_maps:
+            moment = quiet_moment(case, prediction, case.host_cursor, before_ns=Settings().tracker_close_ns + 100,
+                                  after_ns=Settings().host_delay_ns + 100)
+        else:
+            moment = quiet_moment(case, prediction, case.host_cursor)
         fill(case, waiting, moment)
         if restored_ns is None and len(waiting) <= before_clear:
             restored_ns = case.host_cursor

@@ -147,6 +147,7 @@ class Settings:
     busy_hold_ns: float = 3_000.0       # a level must hold this long before busy is judged
     board_id: int = 1                   # strap pins as the testbench drives them
     close_margin_ns: float = 3_000.0    # lane closure to the merger closing the slot and retiring its writes
+    tracker_close_ns: float = 1_500.0   # lane closure to the tracker completing the slot (and opening S+8)
     reads_in_flight: int = 16           # SRAM reads an extractor may have issued when it finds the window's end
 
 
@@ -420,6 +421,19 @@ class Registers:
         words = [self.value(address, time_ns) for address in REG_REGION_MAP]
         return formats.region_of_lanes(words, self.lanes)
 
+    def region_map_between(self, earliest_ns, latest_ns, what):
+        """Region map that an event somewhere in [earliest_ns, latest_ns] sees.
+
+        A write counts as landed when its latest effect time is at or before
+        earliest_ns, and as not landed when it was sent after latest_ns. A write
+        in between that changes the map makes the outcome undecided.
+        """
+        landed = [self.value(address, earliest_ns) for address in REG_REGION_MAP]
+        sent = [self._in_force(address, self.writes, latest_ns) for address in REG_REGION_MAP]
+        if landed != sent:
+            raise Unsupported(f"a region-map write may land on either side of {what}")
+        return formats.region_of_lanes(landed, self.lanes)
+
 
 # Lanes
 
@@ -570,6 +584,9 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
     prediction = Prediction(offset, load_ns, first_slot, settle_ns, first_checked_slot)
 
     # Primitive frames
+    # A slot is summed under the region map in force when the tracker opens it, which is
+    # when board time is loaded for the first eight slots, and when it completes slot
+    # S - 8 for slot S.
     slot = first_slot
     while True:
         closures = [lanes[lane].closures.get(slot) for lane in enabled]
@@ -577,7 +594,12 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
             break
         reference = max(closure.reference_ns for closure in closures)
         complete = max(closure.time_ns for closure in closures)
-        region_of = registers.region_map(complete)
+        if slot - 8 >= first_slot:
+            opened = prediction.frames[slot - 8].complete_ns
+            region_of = registers.region_map_between(opened, opened + settings.tracker_close_ns,
+                                                     f"the completion of slot {slot - 8:#x}, which opens slot {slot:#x}")
+        else:
+            region_of = registers.region_map_between(load_ns, load_ns, "the board-time load")
         counts = [0] * 8
         sums = [0] * 8
         late_mask = dead_mask = 0
