@@ -689,7 +689,9 @@ reset of core80.
    * - 0x27C
      - SUMMARIES_DROPPED
      - RO
-     - slot summaries dropped while sys40 was in reset
+     - slot summaries the tracker took but could not add, for a lane
+       enabled at that moment: before board time was loaded, for a
+       completed slot, or beyond the eight slots in flight
    * - 0x280
      - PRIMITIVES_DELAYED
      - RO
@@ -830,18 +832,21 @@ Settings changed while in use
      - the next check in each lane once the value arrives. Open slots are
        judged by the new cap from then on.
    * - ``LANE_ENABLE``
-     - the first slot the tracker opens after the value arrives. A newly
-       enabled lane is dead until aligned and a marker is accepted.
+     - in the completion tracker, slot S+8 and later, where S is the first
+       slot the tracker completes after the value reaches sys40 (the first
+       eight slots of an epoch take the value in force when board time is
+       loaded). Slots in flight keep the mask they opened with, both for
+       the lanes they wait for and for the summaries they add. A lane takes
+       the value at once, and a newly enabled lane is dead until aligned and
+       a marker is accepted.
    * - ``LATENCY``
      - frames scheduled after the value reaches sys40. A frame that would
        start inside the previous frame of its pair is delayed and flagged.
    * - ``REGION_MAP0`` to ``REGION_MAP2``
-     - the first slot completed after the value reaches sys40. A slot that
-       already holds summaries then is summed again under the new map when
-       it completes. Each such pass holds the completion tracker for up to
-       28 sys40 cycles (0.7 us), which delays the frame of that slot and of
-       any slot that completes during the pass by as much. Near the
-       ``LATENCY`` floor these frames carry the delayed flag.
+     - slot S+8 and later, as for ``LANE_ENABLE``. Every summary of a slot is
+       added under the map that the slot opened with, so a frame is never
+       summed under two maps and a change never delays a frame. Each of the
+       three registers takes effect on its own.
    * - ``RETENTION``, ``POOL_LOW_MARK``
      - the reclaimer's next test.
    * - ``EXPIRY``, ``POOL_CRITICAL_MARK``

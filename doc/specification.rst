@@ -215,28 +215,56 @@ in which the rule fired.
 A lane is dead while it is not aligned, or when W has not moved for the dead
 timeout (4000 ticks, 100 us). It leaves the dead state when it is aligned and a
 marker has been accepted. A disabled lane (``LANE_ENABLE``) is treated as dead
-by the lane and ignored by the tracker, so its floor stays current and it can
-be enabled at any time.
+by the lane and ignored by the tracker in every slot opened while it is
+disabled, so its floor stays current and it can be enabled at any time.
 
 Completion
 ~~~~~~~~~~
 
-A slot is complete when every enabled lane has closed it. This is the time
-slice of Triggerless Data Acquisition for Online Reconstruction in High-Rate
-Experiments (section "Time-Slice Assembly Waits for the Slowest Lane"), with
-the cap as the bound on the slowest lane. Because each lane applies the cap and
-the dead rule itself, the completion tracker only collects summaries. It keeps
-up to eight slots in flight (slot mod 8) with the mask of lanes heard, the late
-and dead masks and the latest closing tick. Lanes of a side that is absent
+A slot is complete when every lane enabled for it has closed it. This is the
+time slice of Triggerless Data Acquisition for Online Reconstruction in
+High-Rate Experiments (section "Time-Slice Assembly Waits for the Slowest
+Lane"), with the cap as the bound on the slowest lane. Because each lane
+applies the cap and the dead rule itself, the completion tracker only collects
+summaries. It keeps eight slots in flight (slot mod 8), each with the mask of
+lanes heard, the late and dead masks, the latest closing tick, and its own
+copies of ``LANE_ENABLE`` and the region map. Lanes of a side that is absent
 (clock loss or a reset of that word80 side) count as dead. At most five slots
 are open at once, because a slot closes no later than 22 us after its end.
 
+The tracker opens slot S+8 in the sys40 cycle after it completes slot S, and
+opens the first eight slots of an epoch in the eight sys40 cycles after board
+time is loaded. Opening a slot copies ``LANE_ENABLE`` and the region map as they
+stand in sys40 at that moment. The slot keeps the copies while it is in flight,
+and they decide which lanes it waits for, which summaries it adds and the
+region each lane's summary goes to. A write to either register therefore
+first applies to slot S+8, where S is the first slot that the tracker completes
+after the value reaches sys40. Slots already open keep their copies, also for
+summaries that arrive after the write, so a frame is never summed under two
+maps and a change never holds the tracker. For example, with every lane on
+time slot 0x1000 completes just after board time enters slot 0x1001. A map
+that reaches sys40 later while board time is still in 0x1001 first applies to
+slot 0x1009, and slots 0x1001 to 0x1008 keep the old map. With the default cap
+and tolerance the first slot to use a new value lies 4 to 9 slots after the
+one that board time is in when the value arrives, and usually 8.
+
+The tracker takes every item its collectors offer and never waits for core80.
+A summary of a lane that is disabled for its slot is dropped. A summary taken
+before board time is loaded, one for a slot the tracker has already completed,
+and one for a slot more than seven after the oldest slot in flight are dropped
+and counted (``SUMMARIES_DROPPED``), unless the live ``LANE_ENABLE`` leaves the
+lane out. That exception keeps the dead summaries that a disabled lane sends
+after its slots have completed out of the count.
+
 For each complete slot the tracker sends the slot information (slot number,
-late mask, dead mask, gap and resync flags) to core80 in slot order. A slot
-that core80 closes without information from the tracker (during a clock loss,
-across a time gap, or around a reset of sys40) gets every enabled lane in its
-dead mask and the gap flag. Information for a slot that core80 already has, or
-for a slot before the first slot of the store, is ignored.
+late mask, dead mask, gap and resync flags) to core80 in slot order. When the
+crossing FIFO cannot take it, which happens only while core80 is in reset and
+for a few cycles after, the information is dropped and counted, and the frame
+leaves as usual. A slot that core80 closes without information from the
+tracker (during a clock loss, across a time gap, or around a reset of sys40 or
+core80) gets every enabled lane in its dead mask and the gap flag. Information
+for a slot that core80 already has, or for a slot before the first slot of the
+store, is ignored.
 
 
 Slot merger
@@ -518,10 +546,9 @@ bits and region ToT sums 20 bits, both saturating, and a saturation sets the
 frame's count-saturated flag.
 
 When the tracker completes slot S, every builder's sums for S are final. Slot S
-goes out on pair ``S mod 4``. A slot whose summaries were partly added under an
-older region map is summed again under the current one before its frame is
-built, from a copy of the slot's summaries kept in one block RAM. That pass
-holds the tracker for up to 28 sys40 cycles.
+goes out on pair ``S mod 4``. Each summary is added under the slot's own copy
+of the region map (section Completion), which the tracker looks up as it takes
+the summary.
 
 Latency
 ~~~~~~~
@@ -908,9 +935,9 @@ port.
 The customer's unit table gives 148 blocks. The subtree FIFOs, the request
 queue, the slot information table and the table ECC were added since, so the
 estimates leave seven blocks free at 24 lanes and three at 26. The built
-design uses fewer than estimated: synthesis of the whole design maps 155 blocks
+design uses fewer than estimated: synthesis of the whole design maps 154 blocks
 at 24 lanes, because the network stack holds no large memory and the primitive
-path only the one block of kept summaries for a change of the region map.
+path none.
 
 The logic estimate is the customer's, about 49,400 LUTs (59 % of 83,640) with
 24 lanes and 50,700 with 26. The design is neither padded nor cut to match it.
@@ -1091,8 +1118,10 @@ A reset of one domain alone has these effects:
      - Effect
    * - sys40
      - The free-running counter restarts, and the offset is recomputed so
-       that board time continues from the core80 copy. Slot summaries that
-       arrive while sys40 is in reset are dropped and counted
+       that board time continues from the core80 copy. Summaries queued in
+       the collector FIFOs are lost with the reset. Summaries that reach
+       the tracker after it, before board time is loaded or for slots
+       before its new first slot, are dropped and counted
        (``SUMMARIES_DROPPED``). Slots whose summaries were lost reach core80
        without tracker information. The next primitive frame carries the
        resync flag.
@@ -1108,6 +1137,8 @@ A reset of one domain alone has these effects:
    * - core80
      - The store is emptied (every page free, the slot table invalid) and a
        new store epoch starts at the next slot, while primitives continue.
+       The tracker drops and counts the slot information of every slot it
+       completes meanwhile.
        The burst buffers, subtree FIFOs and the request queue are emptied,
        and queued requests are lost without an answer. Registers return to
        their defaults, counters to zero, credits to zero, and the event
@@ -1251,6 +1282,17 @@ ready is low, unless a row says otherwise.
      - * four datagram streams in
        * RGMII pins
        * register bus master (core80), busy status, credits
+   * - ``completion_tracker``, sys40 (slot information read in core80)
+     - * summaries and sync reports from the two collectors, sync reports
+         to ``board_time``
+       * board time, first slot, gap, resync and epoch inputs, the live
+         ``LANE_ENABLE`` and region map, absent flags
+       * accepted summary with its region (``accept_region``) for the
+         builders, the closed slot with its masks, closing tick and flags,
+         and ``frame_ready`` from the frame packer
+       * slot information to core80 (valid, ``slot_info_t``, ready)
+       * ``counter_clear`` (one sys40 cycle), ``summaries_dropped_count``
+         and ``info_dropped_count`` (32 bits each)
    * - register bus, core80
      - * ``req_valid``, ``req_write``, ``addr[15:0]`` (byte address, word
          aligned), ``wdata``, ``req_ready``

@@ -56,6 +56,13 @@ interface does not fix (``WORDS_READ``, ``SRAM_BUSY_CYCLES``, ``SRAM_CYCLES``,
 and so are the levels that depend on pipeline timing (``FREE_PAGES``,
 ``CLOSED_SLOT``, ``READABLE_SLOT``, ``WORDS_WRITTEN``).
 
+Each slot is summed under the region map in force when the tracker opens it:
+at the board-time load for the first eight slots, and at the completion of
+slot S - 8 for slot S. That completion follows the last lane's closure by up
+to ``Settings.tracker_close_ns``, and a write takes effect between its send
+time and ``host_delay_ns`` later, so a region-map write whose window overlaps
+that of an opening is undecided and raises ``Unsupported``.
+
 Clock loss (``sys_clock`` records), line errors on the request link, a
 cleared request-accept bit, a new LANE_ENABLE value after loading, domain
 resets, armed ECC error injection, new network addresses and line flips that

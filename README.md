@@ -95,7 +95,7 @@ one expectation broken and must then fail.
 | extract | window extractor with stale SRAM contents | pass |
 | sram | SRAM controller on the NoBL model at three board delays | pass |
 | net | ARP, credits, events, register protocol, register map, TXC centring | pass |
-| prim | completion, regions, frames and their start time, four slots closing together, two frames on one pair | pass at LATENCY 50, 100 and 116 |
+| prim | completion, regions, frames and their start time, four slots closing together, two frames on one pair, region map and LANE_ENABLE per slot, frames while core80 is in reset | pass at LATENCY 50, 100 and 116 |
 | clock | board-time loading, bridges, holdover | pass |
 
 ### Top-level cases
@@ -139,7 +139,10 @@ from the listed miss.
   add about 830 logic cells where the earlier routes were congested, has not
   routed on seventeen seeds (lowest overuse 756 wires). A variant without
   both came within 12 and 82 overused wires on two of four seeds, one
-  without the baselines alone did worse than the head (run record).
+  without the baselines alone did worse than the head (run record). The
+  re-sum has since been replaced by copies of the settings per slot in the
+  tracker (`runs/20261221-region-map-per-slot.md`), and the design has not
+  been placed or routed since.
 - **The design is larger than the requirement's estimate** of about 49,400
   LUTs and packs to 78 % of the logic cells. A lane is about 1,260
   logic cells against the 650 of the requirement's table. A decode table in
@@ -180,9 +183,6 @@ from the listed miss.
   run but is not committed, and the project's cases come no nearer than 4
   slots to the bound. A forward step of board time while valid, once the
   clock-loss path above is built, must reach the lanes as a new epoch.
-- **The completion tracker stops while core80 is in reset**, because its
-  information FIFO reports full, so primitives stop too, where the
-  specification says they continue (found by reading the code, not run).
 - **Slot information covers 26.2 ms** (4096 tagged entries). A request still
   waiting after that, which happens only while the host withholds credits, is
   answered with the ECC-error flag for that slot.
@@ -201,24 +201,26 @@ from the listed miss.
   routed designs has not been read against them. The RGMII TXC delay of 80 taps assumes 25 ps a tap.
 - **Counters left out of the clear, or never driven.** CONTROL bit 1 clears
   every counter except `SUBTREE_MAX_LEVEL`, which the merger keeps itself.
-  `EARLY_EXPIRIES` and `SUMMARIES_DROPPED` are not driven by any unit and read
-  0. After every reset and every clear the register port waits 32 cycles
+  `EARLY_EXPIRIES` is not driven by any unit and reads 0. The tracker counts
+  dropped summaries, but its count is not yet connected to `SUMMARIES_DROPPED`,
+  which still reads 0, and its count of dropped slot information has no
+  register. After every reset and every clear the register port waits 32 cycles
   while the counter baselines are walked.
 - **The LATENCY floor is 50 ticks, not the 40 set before.** When every lane
   closes a slot in the same cycle the tracker takes their summaries one per
   sys40 cycle, and at 40 ticks such a frame, and the fourth of four slots
   closing together, left 103 and 128 ns late with the delayed flag (unit
   bench). The floor of 50 leaves about 3 ticks for the two lanes of the
-  growth step, which is not run. A region-map change holds the tracker for up
-  to 28 sys40 cycles per stale slot, so near the floor those frames carry the
-  delayed flag.
+  growth step, which is not run.
 - **Frame store back-pressure is exercised by an author bench only.** The
   tracker waits while the frame store is full and the forwarder waits for a
   pair's room; `tb_frame_stress` (run by hand) drives both and catches a store
   limit one frame too high, but no CI bench or top-level case fills the store.
 - **Smaller gaps:** a lane
   counter answer more than 512 cycles late can be taken for the next read; the
-  tracker uses the live LANE_ENABLE rather than a copy per slot; frames queued
+  reference model refuses a LANE_ENABLE change after board time is loaded,
+  because it does not model the lane side of it, so the per-slot enable is
+  covered by the prim unit bench only; frames queued
   for a word80 side that is reset are lost; flash and I2C access are not built
   (their pins are held inactive, the I2C lines released);
   `rtl/prim/ooc/prim_path_top.sv` repeats the primitive-path wiring of
