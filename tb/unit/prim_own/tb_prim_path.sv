@@ -245,22 +245,29 @@ module tb_prim_path;
     send_summary(0, slot + 3, 1, 2, 1'b0, 1'b0);
     send_summary(1, slot + 3, 3, 4, 1'b0, 1'b0);
 
-    // Lane 3 disabled: it holds no slot, and its own dead summary is dropped
+    // Lane 3 disabled once slot 3 has completed. Slots 4 to 11 are open by then and keep
+    // it, so each takes one hit from every lane, 100 ticks apart to keep frames on time.
     repeat (400) @(posedge sys40);
     absent_right = 1'b0;
     lane_enable = MAX_LANES'(4'b0111);
     repeat (10) @(posedge sys40);
-    send_summary(0, slot + 4, 2, 3, 1'b0, 1'b0);
-    send_summary(1, slot + 4, 4, 5, 1'b0, 1'b0);
-    send_summary(2, slot + 4, 6, 7, 1'b0, 1'b0);
-    send_summary(3, slot + 5, 9, 90, 1'b0, 1'b1);
-    send_summary(0, slot + 5, 1, 1, 1'b0, 1'b0);
-    send_summary(1, slot + 5, 1, 1, 1'b0, 1'b0);
-    send_summary(2, slot + 5, 1, 1, 1'b0, 1'b0);
+    for (int step = 4; step < 12; step++) begin
+      for (int lane = 0; lane < 4; lane++) send_summary(lane, slot + step, 1, 1, 1'b0, 1'b0);
+      repeat (100) @(posedge sys40);
+    end
+
+    // From slot 12 lane 3 holds no slot, and its own dead summary is dropped
+    send_summary(0, slot + 12, 2, 3, 1'b0, 1'b0);
+    send_summary(1, slot + 12, 4, 5, 1'b0, 1'b0);
+    send_summary(2, slot + 12, 6, 7, 1'b0, 1'b0);
+    send_summary(3, slot + 13, 9, 90, 1'b0, 1'b1);
+    send_summary(0, slot + 13, 1, 1, 1'b0, 1'b0);
+    send_summary(1, slot + 13, 1, 1, 1'b0, 1'b0);
+    send_summary(2, slot + 13, 1, 1, 1'b0, 1'b0);
 
     repeat (8000) @(posedge sys40);
 
-    for (int step = 0; step < 6; step++) begin
+    for (int step = 0; step < 14; step++) begin
       int pair;
       logic [25:0] late, dead;
       pair = int'((slot + step) % 4);
@@ -284,7 +291,14 @@ module tb_prim_path;
         counts[0] = 4;
         tots[0]   = 6;
         dead[3:2] = 2'b11;
-      end else if (step == 4) begin
+      end else if (step < 12) begin
+        counts[0] = 2;
+        tots[0]   = 2;
+        counts[1] = 1;
+        tots[1]   = 1;
+        counts[5] = 1;
+        tots[5]   = 1;
+      end else if (step == 12) begin
         counts[0] = 6;
         tots[0]   = 8;
         counts[1] = 6;
@@ -312,7 +326,7 @@ module tb_prim_path;
         end
       end
     end
-    require(late_summaries == 0 && early_summaries == 0, "summaries dropped");
+    require(summaries_dropped_count == 0 && info_dropped_count == 0, "summaries or slot information dropped");
     for (int pair = 0; pair < PRIM_PAIRS; pair++)
       require(frames_sent[pair] == 32'(sent[pair]), $sformatf("pair %0d sent %0d frames", pair, frames_sent[pair]));
     require(frames_delayed == 0, $sformatf("%0d frames delayed", frames_delayed));
