@@ -51,9 +51,25 @@ ready path gained no LUT RAM read. In the nextpnr count the LUT RAM weighs six
 LUTs per cell, so the path comes out level in logic cells while losing its
 block RAM, the re-sum's 28-cycle hold and about 140 flops.
 
+## Whole design
+
+`make synth` and `make pack` (24 lanes) on both commits:
+
+| Figure | d7ff5b4 | 82ddbc7 |
+|---|---|---|
+| LUT4 | 40,617 | 40,364 |
+| CCU2C | 9,502 | 9,499 |
+| TRELLIS_DPR16X4 | 1,021 | 1,051 |
+| TRELLIS_FF | 46,436 | 46,259 |
+| DP16KD | 155 | 154 |
+| TRELLIS_COMB at pack | 65,788 | 65,709 |
+| carry feed cells | 0 | 0 |
+
+The whole design is 79 logic cells, 177 flops and one block RAM smaller.
+
 ## Not run
 
-The whole design was synthesized at 82ddbc7 (`make synth`: 40,364 LUT4,
-9,499 CCU2C, 1,051 DPR16X4, 46,259 TRELLIS_FF, 154 DP16KD) but not placed or
-routed, so whether the congestion eased is not known. The core80 figure of the
-out-of-context run only covers the read side of the slot-information FIFO.
+Neither commit was placed or routed, so whether the congestion near the
+primitive path eased is not known. The core80 figure of the out-of-context run
+only covers the read side of the slot-information FIFO, and its drop from
+about 240 to 180 to 200 MHz is against a 107 MHz target.
