@@ -71,5 +71,5 @@ The whole design is 79 logic cells, 177 flops and one block RAM smaller.
 
 Neither commit was placed or routed, so whether the congestion near the
 primitive path eased is not known. The core80 figure of the out-of-context run
-only covers the read side of the slot-information FIFO, and its drop from
-about 240 to 180 to 200 MHz is against a 107 MHz target.
+only covers the read side of the slot-information FIFO, and its fall from
+234 and 253 MHz to 206 and 178 MHz is against a 107 MHz target.
