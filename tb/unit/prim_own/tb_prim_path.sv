@@ -83,7 +83,10 @@ module tb_prim_path;
   slot_summary_t        accept_summary;
   slot_t                close_slot;
   logic [MAX_LANES-1:0] close_late, close_dead;
-  logic [15:0]          close_tick, late_summaries, early_summaries;
+  logic [15:0]          close_tick;
+  logic [31:0]          summaries_dropped_count, info_dropped_count;
+  logic [MAX_LANES*3-1:0] region_map;
+  logic [2:0]             accept_region;
   logic                 info_valid;
   slot_info_t           info;
 
@@ -97,19 +100,17 @@ module tb_prim_path;
     .right_sync_tick(side_sync_tick[1]), .right_ready(side_ready[1]),
     .sync_valid, .sync_lane, .sync_marker, .sync_tick,
     .board, .board_valid, .first_slot, .gap_valid, .gap_first, .resync_valid, .epoch_start,
-    .lane_enable, .absent_left(1'b0), .absent_right,
-    .accept_valid, .accept_summary, .frame_ready, .hold(1'b0),
+    .lane_enable, .region_map, .absent_left(1'b0), .absent_right,
+    .accept_valid, .accept_summary, .accept_region, .frame_ready,
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick, .close_resync, .close_gap, .close_epoch,
     .core80, .rst_core80(rst), .info_valid, .info, .info_ready(1'b1),
-    .late_summaries, .early_summaries
+    .counter_clear(1'b0), .summaries_dropped_count, .info_dropped_count
   );
 
   // Builders, lanes 0 and 1 in region 0, lane 2 in region 1, lane 3 in region 5
-  logic [MAX_LANES*3-1:0] region_map;
   logic [REGIONS-1:0]     result_valid, result_saturated;
   logic [15:0]            result_count [REGIONS];
   logic [19:0]            result_tot [REGIONS];
-  logic [2:0]             accept_region;
 
   always_comb begin
     region_map = '0;
@@ -119,19 +120,12 @@ module tb_prim_path;
     region_map[9 +: 3] = 3'd5;
   end
 
-  // Region of the accepted lane, once for all builders
-  always_comb begin
-    accept_region = '0;
-    for (int lane = 0; lane < MAX_LANES; lane++)
-      if (accept_summary.lane == 5'(lane)) accept_region = region_map[3 * lane +: 3];
-  end
-
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
     primitive_builder #(.REGION(region)) u_builder (
       .clk(sys40), .rst,
       .accept_valid, .accept_region, .accept_index(accept_summary.slot[2:0]),
       .accept_count(accept_summary.count), .accept_tot(accept_summary.tot_sum),
-      .close_valid, .close_index(close_slot[2:0]), .restart_valid(1'b0), .restart_index(3'd0),
+      .close_valid, .close_index(close_slot[2:0]),
       .result_valid(result_valid[region]), .result_count(result_count[region]),
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region])
     );
@@ -251,22 +245,29 @@ module tb_prim_path;
     send_summary(0, slot + 3, 1, 2, 1'b0, 1'b0);
     send_summary(1, slot + 3, 3, 4, 1'b0, 1'b0);
 
-    // Lane 3 disabled: it holds no slot, and its own dead summary is dropped
+    // Lane 3 disabled once slot 3 has completed. Slots 4 to 11 are open by then and keep
+    // it, so each takes one hit from every lane, 100 ticks apart to keep frames on time.
     repeat (400) @(posedge sys40);
     absent_right = 1'b0;
     lane_enable = MAX_LANES'(4'b0111);
     repeat (10) @(posedge sys40);
-    send_summary(0, slot + 4, 2, 3, 1'b0, 1'b0);
-    send_summary(1, slot + 4, 4, 5, 1'b0, 1'b0);
-    send_summary(2, slot + 4, 6, 7, 1'b0, 1'b0);
-    send_summary(3, slot + 5, 9, 90, 1'b0, 1'b1);
-    send_summary(0, slot + 5, 1, 1, 1'b0, 1'b0);
-    send_summary(1, slot + 5, 1, 1, 1'b0, 1'b0);
-    send_summary(2, slot + 5, 1, 1, 1'b0, 1'b0);
+    for (int step = 4; step < 12; step++) begin
+      for (int lane = 0; lane < 4; lane++) send_summary(lane, slot + step, 1, 1, 1'b0, 1'b0);
+      repeat (100) @(posedge sys40);
+    end
+
+    // From slot 12 lane 3 holds no slot, and its own dead summary is dropped
+    send_summary(0, slot + 12, 2, 3, 1'b0, 1'b0);
+    send_summary(1, slot + 12, 4, 5, 1'b0, 1'b0);
+    send_summary(2, slot + 12, 6, 7, 1'b0, 1'b0);
+    send_summary(3, slot + 13, 9, 90, 1'b0, 1'b1);
+    send_summary(0, slot + 13, 1, 1, 1'b0, 1'b0);
+    send_summary(1, slot + 13, 1, 1, 1'b0, 1'b0);
+    send_summary(2, slot + 13, 1, 1, 1'b0, 1'b0);
 
     repeat (8000) @(posedge sys40);
 
-    for (int step = 0; step < 6; step++) begin
+    for (int step = 0; step < 14; step++) begin
       int pair;
       logic [25:0] late, dead;
       pair = int'((slot + step) % 4);
@@ -290,7 +291,14 @@ module tb_prim_path;
         counts[0] = 4;
         tots[0]   = 6;
         dead[3:2] = 2'b11;
-      end else if (step == 4) begin
+      end else if (step < 12) begin
+        counts[0] = 2;
+        tots[0]   = 2;
+        counts[1] = 1;
+        tots[1]   = 1;
+        counts[5] = 1;
+        tots[5]   = 1;
+      end else if (step == 12) begin
         counts[0] = 6;
         tots[0]   = 8;
         counts[1] = 6;
@@ -318,7 +326,7 @@ module tb_prim_path;
         end
       end
     end
-    require(late_summaries == 0 && early_summaries == 0, "summaries dropped");
+    require(summaries_dropped_count == 0 && info_dropped_count == 0, "summaries or slot information dropped");
     for (int pair = 0; pair < PRIM_PAIRS; pair++)
       require(frames_sent[pair] == 32'(sent[pair]), $sformatf("pair %0d sent %0d frames", pair, frames_sent[pair]));
     require(frames_delayed == 0, $sformatf("%0d frames delayed", frames_delayed));
