@@ -6,6 +6,7 @@ NUM_LANES  ?= 24
 SEED       ?= 1
 PYTHON     ?= python3
 VERILATOR_JOBS ?= 4
+CASE_JOBS  ?= 6
 
 PACKAGES   := rtl/common/daq_pkg.sv $(filter-out rtl/common/daq_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 RTL        := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
@@ -45,7 +46,7 @@ $(BUILD)/tb_top/Vtb_top: $(RTL) $(SIM_MODELS) $(TB_TOP)
 	  || { tail -30 $(BUILD)/tb_top/build.log; exit 1; }
 
 top: $(BUILD)/tb_top/Vtb_top
-	$(PYTHON) tools/run_cases.py --sim $(BUILD)/tb_top/Vtb_top --out $(BUILD)/runs --list tests/ci_cases.txt
+	$(PYTHON) tools/run_cases.py --sim $(BUILD)/tb_top/Vtb_top --out $(BUILD)/runs --list tests/ci_cases.txt --jobs $(CASE_JOBS)
 
 # Carry map against $alu, with its planted faults
 carry:
