@@ -736,6 +736,7 @@ module provins_top
 
   // Status into the register block
   reg_status_t status;
+  logic [31:0] summaries_dropped_core;
   logic [31:0] primitives_sent_core, clock_losses, frames_delayed_core;
   logic [NUM_LANES-1:0] aligned_core, dead_core;
 
@@ -960,7 +961,6 @@ module provins_top
     .dst_clk(core80), .dst_rst(rst_core80), .dst_value(frames_delayed_core));
 
   // Summaries dropped while sys40 was in reset
-  logic [31:0] summaries_dropped_core;
 
   settings_bridge #(.WIDTH(32)) u_summaries_dropped (
     .src_clk(sys40), .src_rst(rst_sys40), .src_value(summaries_dropped_count),
