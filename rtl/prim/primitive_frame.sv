@@ -3,15 +3,13 @@
 module primitive_frame
   import daq_pkg::*;
 #(
-  // LATENCY is pin to pin, so we take off the fixed pipeline, which was measured in
-  // simulation over every pad phase and both phases of the word80 divider against sys40.
-  // The stamp tick lies 9.4 to 38.8 ns after the start of the closing symbol at the lane
-  // pin, and the first bit leaves the pair pin 6.25 to 7.5 ticks after the due tick. With
-  // these values a frame leaves 21.9 to 70 ns after D when the lane and the pair share a
-  // side, and 15.6 to 76.3 ns after D across sides, so it is never early. Taking one more
-  // tick off either part would make some frames up to 9.4 ns early.
-  parameter int TX_PIPELINE_TICKS = 6,
-  parameter int RX_PIPELINE_TICKS = 0
+  // LATENCY is pin to pin, so we take the fixed pipeline off the due time, in quarter ticks
+  // (6.25 ns). It was measured in simulation over the lane's pad phase, the tick against
+  // the symbol grid and both phases of the word80 divider against sys40. With 27 a frame
+  // leaves 1.75 to 51.5 ns after D when the last lane and the pair sit on sides whose
+  // dividers started in the same phase. One quarter less would let a frame leave 57.75 ns
+  // after D, one more would make some frames 4.5 ns early.
+  parameter int PIPELINE_QUARTERS = 27
 ) (
   input  logic                 clk,              // sys40
   input  logic                 rst,
@@ -35,7 +33,7 @@ module primitive_frame
   // The tracker closes a slot only while this is high
   output logic                 frame_ready,
 
-  // Frame words to the transmitters: the due tick in bits 15:0 of the first word, then
+  // Frame words to the transmitters: the due time in bits 17:0 of the first word, then
   // the 48 bytes, byte 0 in bits 63:56 of the second word
   output logic [PRIM_PAIRS-1:0] word_valid,
   output logic [63:0]          word_data,
@@ -53,12 +51,13 @@ module primitive_frame
   logic [15:0]          held_tick;
   logic [1:0]           held_flags;
   logic                 held_epoch;
-  logic [15:0]          delay, due;
+  logic [15:0]          delay;
+  logic [17:0]          due;
   logic [287:0]         regions;
   logic [383:0]         frame;
 
   assign delay = (latency > MAX_LATENCY) ? MAX_LATENCY : latency;
-  assign due   = held_tick + delay - 16'(TX_PIPELINE_TICKS + RX_PIPELINE_TICKS);
+  assign due   = {held_tick + delay, 2'b00} - 18'(PIPELINE_QUARTERS);
 
   always_comb begin
     for (int region = 0; region < REGIONS; region++)
@@ -83,11 +82,11 @@ module primitive_frame
   // Eight frames, each as two rows of 192 bits, written in the cycle of result_valid and
   // the next one. Closes are at least two cycles apart and the held values and builder
   // results change only the cycle after a close, so both rows see the same frame. The
-  // due tick and pair of each frame sit in a small table beside it. A frame counts from
+  // due time and pair of each frame sit in a small table beside it. A frame counts from
   // the cycle after its first row; the forwarder reads the second row three cycles
   // after that at the earliest.
   logic [191:0] store [16];
-  logic [17:0]  meta [8];
+  logic [19:0]  meta [8];
   logic [3:0]   wptr, rptr, level, last;
   logic         second;
 
@@ -125,7 +124,7 @@ module primitive_frame
   // first frame word while the others follow (primitive_tx). word_valid is registered, so
   // when the next frame is considered the pair's room may still miss the last word of
   // the previous one; the transmitter's room allows for it.
-  logic [17:0]  head_meta;
+  logic [19:0]  head_meta;
   logic [191:0] head_row;
   logic [1:0]   head_pair;
   logic [2:0]   step;        // 0: idle or due word, 1 to 6: frame words 0 to 5
@@ -134,7 +133,7 @@ module primitive_frame
   logic         begin_frame;
 
   assign head_meta   = meta[rptr[2:0]];
-  assign head_pair   = head_meta[17:16];
+  assign head_pair   = head_meta[19:18];
   assign part        = step - 3'd1;
   assign head_row    = store[{rptr[2:0], part >= 3'd3}];
   assign begin_frame = step == 3'd0 && level != '0 && pair_room[head_pair];
@@ -145,7 +144,7 @@ module primitive_frame
       3'd1, 3'd4: picked = head_row[127:64];
       default:    picked = head_row[63:0];
     endcase
-    if (step == 3'd0) picked = {48'd0, head_meta[15:0]};
+    if (step == 3'd0) picked = {46'd0, head_meta[17:0]};
   end
 
   always_ff @(posedge clk) begin

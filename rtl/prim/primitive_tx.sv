@@ -1,11 +1,11 @@
 // Transmitter of one primitive pair, in word80 of the pair's side.
-// Frames arrive from sys40 as seven 64-bit words, the due tick first, through a
-// 16-word dual-clock FIFO, so the pair holds up to two frames. The pair carries K28.5
-// until the frame is due on the free-running tick, then sends it from the next symbol
-// boundary: K27.7, 48 data bytes, the CRC-16 and K29.7, coded 8b/10b and geared out
-// four bits per word80 cycle, bit 0 of each symbol first, through an ODDRX2F.
-// A frame that misses that boundary, because the pair is still busy or the frame came
-// late, goes out at the next free one with the delayed flag set and is counted.
+// Frames arrive from sys40 as seven 64-bit words, the due time first, through a 16-word
+// dual-clock FIFO, so the pair holds up to two frames. The pair carries K28.5 and starts a
+// frame on the first symbol that reaches the pin at or after the due time, which is counted
+// in quarter ticks (6.25 ns): K27.7, 48 data bytes, the CRC-16 and K29.7, coded 8b/10b and
+// geared out four bits per word80 cycle, bit 0 of each symbol first, through an ODDRX2F.
+// A frame that misses that symbol, because the pair is still busy or the frame came late,
+// goes out at the next free one with the delayed flag set and is counted.
 module primitive_tx
   import daq_pkg::*;
 (
@@ -57,13 +57,13 @@ module primitive_tx
   assign room = wr_level <= 5'd7;
 
   // Frame in word80
-  logic [15:0] due_tick, overdue;
+  logic [17:0] due_time, line_time, overdue;
   logic        loaded, take_due, take_word, finish, due;
 
   assign take_due = !loaded && fifo_valid;
   assign fifo_pop = take_due || take_word;
-  assign overdue  = free_ticks - due_tick;
-  assign due      = loaded && fifo_valid && !overdue[15];
+  assign overdue  = line_time - due_time;
+  assign due      = loaded && fifo_valid && !overdue[17];
 
   always_ff @(posedge word80) begin
     if (frame_rst) begin
@@ -75,7 +75,7 @@ module primitive_tx
   end
 
   always_ff @(posedge word80) begin
-    if (take_due) due_tick <= fifo_word[15:0];
+    if (take_due) due_time <= fifo_word[17:0];
   end
 
   // CRC-16, polynomial 0x1021, most significant bit first
@@ -102,21 +102,31 @@ module primitive_tx
   logic        next_is_k;
   logic        pull;
 
-  // Delayed frames
-  // A frame is on time when it starts at the first pull at or after its due tick. Pulls
-  // are at most three cycles apart, so the tick moves by at most two between them, and
-  // the frame was already due at the previous pull when it is overdue by at least that
-  // step. The flag is ORed into byte 47 bit 4 on its way to the line, so the CRC covers it.
-  logic [1:0] pull_ticks, tick_step;
-  logic       late, delayed, start;
+  // Line time of the symbol chosen at a pull
+  // The tick copy moves every second word80 cycle, so the cycle's place in its tick gives
+  // the half tick. The symbol chosen at a pull enters the gearbox two pulls, five cycles,
+  // later at bit 0 or bit 2 of a nibble, and gear_count already shows which at the pull.
+  // Consecutive pulls are therefore exactly five quarter ticks apart on the line. The
+  // fixed part of the delay to the pin is taken off the due time in primitive_frame.
+  logic [4:0] gear_count;
+  logic       tick_bit_last, second_half;
 
-  assign tick_step = free_ticks[1:0] - pull_ticks;
-  assign late      = overdue[15:2] != '0 || overdue[1:0] >= tick_step;
-  assign start     = pull && state == IDLE && due;
+  always_ff @(posedge word80) tick_bit_last <= free_ticks[0];
+
+  assign second_half = free_ticks[0] == tick_bit_last;
+  assign line_time   = {free_ticks, second_half, gear_count[1]};
+
+  // Delayed frames
+  // A frame is on time when its K27.7 is the first symbol at or after the due time, so
+  // overdue is below five quarter ticks at the start. The flag is ORed into byte 47 bit 4
+  // on its way to the line, so the CRC covers it.
+  logic late, delayed, start;
+
+  assign late  = overdue > 18'd4;
+  assign start = pull && state == IDLE && due;
 
   always_ff @(posedge word80) begin
-    if (pull)  pull_ticks <= free_ticks[1:0];
-    if (start) delayed    <= late;
+    if (start) delayed <= late;
   end
 
   // Each delayed frame flips a toggle, which sys40 turns back into a pulse. Both ends
@@ -214,7 +224,6 @@ module primitive_tx
 
   // Gearbox, two symbols per five cycles
   logic [15:0] gear;
-  logic [4:0]  gear_count;
   logic [15:0] gear_filled;
   logic [3:0]  nibble;
 

@@ -55,7 +55,7 @@ done
 build tb_rx_pipeline "$OUT/tb_rx_pipeline" $LANE rtl/clock/time_bridge.sv rtl/prim/primitive_frame.sv \
   sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v
 for parity in 0 1; do
-  for phase in 0 400 800 1200 1600 2000 2400 2800 3100 5000 9000 13000 21000 27000; do
+  for phase in $(seq 0 250 6000) 9000 13000 21000 27000; do
     run tb_rx_pipeline "$OUT/tb_rx_pipeline" +parity=$parity +phase=$phase
   done
 done
@@ -77,8 +77,8 @@ mutant() {
   echo "mutant $planted of $file caught by $top: $(grep -m 1 '^ERROR' "$dir/result.txt")"
 }
 mutant rtl/prim/completion_tracker.sv "started \&\& item_enabled" "started" tb_prim_path
-mutant rtl/prim/primitive_tx.sv "overdue\[1:0\] >= tick_step" "overdue[1:0] > tick_step" tb_primitive_tx +parity=0
-mutant rtl/prim/primitive_frame.sv "TX_PIPELINE_TICKS = 6" "TX_PIPELINE_TICKS = 7" tb_primitive_tx +parity=1
+mutant rtl/prim/primitive_tx.sv "overdue > 18'd4" "overdue > 18'd3" tb_primitive_tx +parity=0
+mutant rtl/prim/primitive_tx.sv "{free_ticks, second_half, gear_count\[1\]}" "{free_ticks, 1'b0, gear_count[1]}" tb_primitive_tx +parity=1
 mutant rtl/prim/primitive_frame.sv "level <= 4'd6" "level <= 4'd7" tb_frame_stress +closes=64 +latency=50
-mutant rtl/prim/primitive_frame.sv "RX_PIPELINE_TICKS = 0" "RX_PIPELINE_TICKS = 1" tb_rx_pipeline +parity=0 +phase=3100
+mutant rtl/prim/primitive_frame.sv "PIPELINE_QUARTERS = 27" "PIPELINE_QUARTERS = 28" tb_rx_pipeline +parity=0 +phase=1000
 echo "prim_own: passed"

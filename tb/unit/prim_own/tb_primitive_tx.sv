@@ -200,15 +200,20 @@ module tb_primitive_tx;
     next_slot = next_slot + 24'd4;
   endtask
 
+  // Scheduled instant: the sys40 edge of the closing tick plus the latency, less the part of
+  // the packer's pipeline that belongs to the receive side. The rest, 26 quarter ticks
+  // from the due time to the first bit at the pin, was measured here at divider phase 0.
+  localparam int TX_QUARTERS = 26;
+
   function automatic realtime scheduled(input logic [15:0] tick);
-    return tick_time[int'(16'(tick + latency - 16'(u_frame.RX_PIPELINE_TICKS)))];
+    return tick_time[int'(16'(tick + latency))] - 6250.0 * (u_frame.PIPELINE_QUARTERS - TX_QUARTERS);
   endfunction
 
-  // Start instant. The pair sees the tick only at word80 edges, so an on-time frame starts
-  // from 0 to 37.5 ns after its scheduled instant depending on the phase, one word80 cycle
-  // more than a symbol. The offset seen at each phase of the 125 ns grid is kept, and a
-  // later start at that phase must carry the delayed flag.
-  localparam realtime ON_TIME_LIMIT = SYMBOL + 12500.0;
+  // Start instant. The pair knows the pin time of each symbol to a quarter tick, so an
+  // on-time frame starts less than a symbol after a fixed offset from its scheduled
+  // instant, and that offset moves only with the divider phase. The offset seen at each
+  // phase of the 125 ns grid is kept, and a later start at that phase must carry the
+  // delayed flag.
   localparam longint  GRID = 125000;
 
   realtime earliest = 1.0e9, latest = -1.0e9;
@@ -231,8 +236,8 @@ module tb_primitive_tx;
     offset = start_time - due_time;
     if (offset < earliest) earliest = offset;
     if (offset > latest) latest = offset;
-    if (offset < 0.0 || offset >= ON_TIME_LIMIT) begin
-      $display("ERROR: frame %0d starts %0.3f ns after its scheduled instant", trial, offset / 1000.0);
+    if (flag) begin
+      $display("ERROR: on-time frame %0d carries the delayed flag", trial);
       errors++;
     end
     if (on_time_offset.exists(grid_phase(due_time)) && on_time_offset[grid_phase(due_time)] != offset) begin
@@ -241,9 +246,7 @@ module tb_primitive_tx;
       errors++;
     end
     on_time_offset[grid_phase(due_time)] = offset;
-    $display("frame %0d: first bit %0.3f ns after the scheduled instant, %0.3f ns after the due tick", trial,
-             offset / 1000.0, (start_time - tick_time[int'(16'(tick + latency - 16'(u_frame.RX_PIPELINE_TICKS)
-                                                                  - 16'(u_frame.TX_PIPELINE_TICKS)))]) / 1000.0);
+    $display("frame %0d: first bit %0.3f ns after the scheduled instant", trial, offset / 1000.0);
   endtask
 
   // Two frames on the pair, the second scheduled a given number of ticks after the first
@@ -297,6 +300,11 @@ module tb_primitive_tx;
     for (int trial = 0; trial < 40; trial++) on_time(trial, free_ticks[15:0] + 16'(trial % 7));
     $display("on-time frames start %0.3f to %0.3f ns after their scheduled instants", earliest / 1000.0,
              latest / 1000.0);
+    if (latest - earliest > SYMBOL - 6250.0) begin
+      $display("ERROR: on-time starts spread over %0.3f ns, a symbol less a quarter tick is the most",
+               (latest - earliest) / 1000.0);
+      errors++;
+    end
 
     // Frame spacing on one pair: 65 ticks is one frame, 64 leaves it 25 ns short
     for (int apart = 60; apart <= 66; apart++) pair_of_frames(apart);

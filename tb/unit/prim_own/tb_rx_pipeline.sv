@@ -159,8 +159,12 @@ module tb_rx_pipeline;
     end
 
   // Measurements: tick edge of the stamp minus the start of the closing symbol's last bit.
-  // The packer takes RX_PIPELINE_TICKS off the stamp, and that instant must never come
-  // before the start of the closing symbol.
+  // The packer's pipeline less the 26 quarter ticks of the transmit side is taken off the
+  // stamp, and that instant must never come before the start of the closing symbol.
+  localparam int TX_QUARTERS = 26;
+  int rx_ps;
+  initial rx_ps = 6250 * (u_frame.PIPELINE_QUARTERS - TX_QUARTERS);
+
   int     errors = 0, samples = 0;
   longint lowest = 64'sd1 << 40, highest = -(64'sd1 << 40);
 
@@ -188,9 +192,9 @@ module tb_rx_pipeline;
         if (gap < lowest) lowest = gap;
         if (gap > highest) highest = gap;
         samples++;
-        if (gap + 9 * BIT_PS - 25000 * u_frame.RX_PIPELINE_TICKS < 0) begin
-          $display("ERROR: slot %h stamp less %0d ticks falls %0d ps before its closing symbol", sum.slot,
-                   u_frame.RX_PIPELINE_TICKS, -(gap + 9 * BIT_PS - 25000 * u_frame.RX_PIPELINE_TICKS));
+        if (gap + 9 * BIT_PS - rx_ps < 0) begin
+          $display("ERROR: slot %h stamp less %0d ps falls %0d ps before its closing symbol", sum.slot,
+                   rx_ps, -(gap + 9 * BIT_PS - rx_ps));
           errors++;
         end
       end
