@@ -9,15 +9,22 @@ module tb_prim_path;
   localparam int    DISABLED   = 23;              // LANE_ENABLE leaves this lane out
   localparam int    SYMBOL_PS  = 31250;
 
-  // Clocks from one PLL: rising edges of edge160, word80 and sys40 coincide
-  logic edge160 = 1'b0, word80 = 1'b0, sys40 = 1'b0, core80 = 1'b0;
+  // Clocks from one PLL. Each word80 rises with edge160, as CLKDIVF makes it. The left
+  // one rises with sys40 (divider phase 0) and the right one an edge160 cycle earlier
+  // (divider phase 1).
+  logic edge160 = 1'b0, word80 = 1'b0, word80_right = 1'b0, sys40 = 1'b0, core80 = 1'b0;
   initial begin
     #3125;
+    edge160 = 1'b1;
     forever #3125 edge160 = ~edge160;
   end
   initial begin
-    #3125;
+    #9375;
     forever #6250 word80 = ~word80;
+  end
+  initial begin
+    #3125;
+    forever #6250 word80_right = ~word80_right;
   end
   initial begin
     #3125;
@@ -86,6 +93,23 @@ module tb_prim_path;
     .dst_valid(word_valid), .dst_sync_wanted(word_sync_wanted), .dst_epoch(word_epoch_unused),
     .dst_board(word_board), .dst_update(word_update_unused));
 
+  tick_t       right_free;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  time_bridge u_bridge_right (
+    .src_clk(sys40), .src_rst(rst_sys40), .src_free(sys_free), .src_offset(sys_offset),
+    .src_first_slot(sys_first_slot), .src_valid(sys_valid), .src_sync_wanted(sys_sync_wanted),
+    .src_epoch(sys_epoch),
+    .dst_clk(word80_right), .dst_rst(rst_word80),
+    .dst_free(right_free), .dst_offset(), .dst_first_slot(), .dst_valid(), .dst_sync_wanted(), .dst_epoch(),
+    .dst_board(), .dst_update());
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Word80 clock and free-running tick copy of a lane's side
+  function automatic tick_t free_of(input int lane);
+    return lane < 12 ? word_free : right_free;
+  endfunction
+
   // Lane ports, left side first
   logic [LANES-1:0] sum_valid = '0, sum_ready, lane_sync_valid = '0, lane_sync_ready;
   slot_summary_t    sum [LANES];
@@ -117,7 +141,7 @@ module tb_prim_path;
     end
 
     summary_collector #(.LANES(12)) u_collector (
-      .word80(word80), .rst_word80(rst_word80),
+      .word80(side == 0 ? word80 : word80_right), .rst_word80(rst_word80),
       .sum_valid(valid_in), .sum_ready(ready_out), .sum(sums),
       .sync_valid(sync_in), .sync_ready(sync_out), .sync_marker(markers), .sync_tick(ticks),
       .lane_number(numbers),
@@ -193,8 +217,8 @@ module tb_prim_path;
     primitive_tx u_tx (
       .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_data(frame_word),
       .room(pair_room[pair]),
-      .word80(word80), .edge160(edge160), .rst_word80(rst_word80),
-      .free_ticks(word_free[15:0]), .prim_pad(prim_pad[pair]), .frames_sent(frames_sent[pair]),
+      .word80(pair < 2 ? word80 : word80_right), .edge160(edge160), .rst_word80(rst_word80),
+      .free_ticks(pair < 2 ? word_free[15:0] : right_free[15:0]), .prim_pad(prim_pad[pair]), .frames_sent(frames_sent[pair]),
       .delayed_pulse(pair_delayed[pair]));
   end
 
@@ -274,28 +298,35 @@ module tb_prim_path;
     end
 
   // Handshakes are judged on values sampled at the falling edge, before the rising edge
-  // that takes them, to stay clear of the order of events at the rising edge
+  // that takes them, to stay clear of the order of events at the rising edge. Each side's
+  // lanes run on that side's word80.
   logic [LANES-1:0] sum_taken = '0, sync_taken = '0;
 
-  always @(negedge word80) begin
-    sum_taken  <= sum_valid & sum_ready;
-    sync_taken <= lane_sync_valid & lane_sync_ready;
-  end
+  for (genvar side = 0; side < 2; side++) begin : g_lane_side
+    wire clock = side == 0 ? word80 : word80_right;
 
-  always @(posedge word80) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (sum_taken[lane]) begin
-        slot_t slot;
-        slot = sum_ring[lane][sum_head[lane] % 64].slot;
-        sum_head[lane]++;
-        if (expected.exists(slot)) expected[slot].lanes_accepted++;
+    always @(negedge clock) begin
+      for (int lane = side * 12; lane < side * 12 + 12; lane++) begin
+        sum_taken[lane]  <= sum_valid[lane] & sum_ready[lane];
+        sync_taken[lane] <= lane_sync_valid[lane] & lane_sync_ready[lane];
       end
-      if (sync_taken[lane]) sync_head[lane]++;
-      sum_valid[lane] <= sum_tail[lane] != sum_head[lane];
-      sum[lane] <= sum_ring[lane][sum_head[lane] % 64];
-      lane_sync_valid[lane] <= sync_tail[lane] != sync_head[lane];
-      lane_sync_marker[lane] <= sync_ring_marker[lane][sync_head[lane] % 8];
-      lane_sync_tick[lane] <= sync_ring_tick[lane][sync_head[lane] % 8];
+    end
+
+    always @(posedge clock) begin
+      for (int lane = side * 12; lane < side * 12 + 12; lane++) begin
+        if (sum_taken[lane]) begin
+          slot_t slot;
+          slot = sum_ring[lane][sum_head[lane] % 64].slot;
+          sum_head[lane]++;
+          if (expected.exists(slot)) expected[slot].lanes_accepted++;
+        end
+        if (sync_taken[lane]) sync_head[lane]++;
+        sum_valid[lane] <= sum_tail[lane] != sum_head[lane];
+        sum[lane] <= sum_ring[lane][sum_head[lane] % 64];
+        lane_sync_valid[lane] <= sync_tail[lane] != sync_head[lane];
+        lane_sync_marker[lane] <= sync_ring_marker[lane][sync_head[lane] % 8];
+        lane_sync_tick[lane] <= sync_ring_tick[lane][sync_head[lane] % 8];
+      end
     end
   end
 
@@ -315,7 +346,7 @@ module tb_prim_path;
     item.tot_sum    = tot;
     item.late       = late;
     item.dead       = dead;
-    item.close_tick = word_free[15:0];
+    item.close_tick = 16'(free_of(lane));
     sum_ring[lane][sum_tail[lane] % 64] = item;
     sum_tail[lane]++;
     if (lane_enable[lane] && expected.exists(slot)) begin
@@ -602,25 +633,27 @@ module tb_prim_path;
       delayed = frame.data[47][4] && break_mode != "flag";
       end_ps = frame.start_ps + 52 * SYMBOL_PS;
 
-      // Start: first symbol boundary at or after latest closing tick + D - receive pipeline,
-      // or right after the previous frame of the pair when that one is still on the line
-      due_tick = int'(16'(expected[slot].latest_tick + 16'(latency) - 16'(u_frame.RX_PIPELINE_TICKS)));
+      // Start: first symbol boundary at or after the scheduled instant, which lies 6.25 ns
+      // before the sys40 edge of tick latest stamp + D at divider phase 0 and 12.5 ns before
+      // it at phase 1, or right after the previous frame of the pair when that one is still
+      // on the line
+      due_tick = int'(16'(expected[slot].latest_tick + 16'(latency)));
       if (tick_time.exists(due_tick)) begin
-        due_ps = tick_time[due_tick];
+        due_ps = tick_time[due_tick] - (frame.pair < 2 ? 6250 : 12500);
         busy = pair_end_ps[frame.pair] > due_ps;
         if (expected[slot].may_delay && break_mode == "late") frame.start_ps += SYMBOL_PS;
         if (expected[slot].may_delay && break_mode == "early") frame.start_ps -= 2 * SYMBOL_PS;
         offset_ps = frame.start_ps - due_ps;
         note = busy ? ", behind the previous frame" : "";
         if (delayed) note = {note, ", delayed"};
-        $display("tb_prim_path: slot %h on pair %0d starts %0d ps after its due tick%s", slot, frame.pair, offset_ps, note);
+        $display("tb_prim_path: slot %h on pair %0d starts %0d ps after its scheduled instant%s", slot, frame.pair, offset_ps, note);
         if (delayed && expected[slot].may_delay) begin
-          check(offset_ps >= 0, $sformatf("delayed slot %h starts %0d ps before its due tick", slot, -offset_ps));
+          check(offset_ps >= 0, $sformatf("delayed slot %h starts %0d ps before its scheduled instant", slot, -offset_ps));
         end else begin
           if (offset_ps < earliest_ps) earliest_ps = offset_ps;
           if (offset_ps > latest_ps) latest_ps = offset_ps;
           check(offset_ps >= 0 && offset_ps < SYMBOL_PS,
-                $sformatf("slot %h starts %0d ps after its due tick, outside one symbol", slot, offset_ps));
+                $sformatf("slot %h starts %0d ps after its scheduled instant, outside one symbol", slot, offset_ps));
         end
         if (busy) begin
           check(frame.start_ps == pair_end_ps[frame.pair],
@@ -749,8 +782,8 @@ module tb_prim_path;
       for (int lane = 0; lane < LANES; lane += 12)
         if (word_sync_wanted) begin
           @(negedge word80);
-          sync_ring_marker[lane][sync_tail[lane] % 8] = word_free + FRONT_END - tick_t'(lane);
-          sync_ring_tick[lane][sync_tail[lane] % 8] = word_free[15:0];
+          sync_ring_marker[lane][sync_tail[lane] % 8] = free_of(lane) + FRONT_END - tick_t'(lane);
+          sync_ring_tick[lane][sync_tail[lane] % 8] = 16'(free_of(lane));
           sync_tail[lane]++;
         end
       repeat (80) @(negedge word80);
@@ -851,7 +884,7 @@ module tb_prim_path;
     check_group(first_slot, 20);
     check(frames_checked == 20, $sformatf("%0d frames received, expected 20", frames_checked));
     check(delayed_behind > 0, "no frame was delayed behind the previous frame of its pair");
-    $display("tb_prim_path: on-time frames start %0d to %0d ps after their due ticks", earliest_ps, latest_ps);
+    $display("tb_prim_path: on-time frames start %0d to %0d ps after their scheduled instants", earliest_ps, latest_ps);
     check(latest_ps - earliest_ps < SYMBOL_PS, "frame starts spread over more than one symbol");
     check(infos_checked >= 19, $sformatf("%0d slot information words, expected at least 19", infos_checked));
     if (errors == 0)
