@@ -159,6 +159,20 @@ def test_frame_before_its_latency_fails(doctored):
     assert "FAIL: 1 primitive latency" in text
 
 
+def test_frame_past_three_microseconds_fails(tmp_path_factory):
+    folder = ideal_capture(tmp_path_factory, "latency_limits")
+    assert check("latency_limits", folder)[0] == 0
+
+    def spoil(lines):
+        fields = lines[-3].split()
+        fields[1] = f"{float(fields[1]) + 120.0:.3f}"
+        lines[-3] = " ".join(fields)
+    rewrite(folder / "primitives.txt", spoil)
+    status, text = check("latency_limits", folder)
+    assert status == 1
+    assert "primitive 3 us" in text and "primitive latency" in text
+
+
 def test_register_mismatch_fails(doctored):
     def spoil(lines):
         fields = lines[-1].split()

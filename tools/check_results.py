@@ -13,9 +13,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from refmodel import Settings, StimulusError, Unsupported, load_stimulus, predict  # noqa: E402
 from refmodel.formats import MAX_EVENT_WORDS, EVENT_TYPE, FLAG_LAST, unpack_primitive  # noqa: E402
 from refmodel.line import SYMBOL_NS, crc16  # noqa: E402
-from refmodel.model import EXTRACTORS, REG_BUSY_QUEUE_LEVEL, Registers  # noqa: E402
+from refmodel.model import EXTRACTORS, REG_BUSY_QUEUE_LEVEL, TICK_NS, Registers  # noqa: E402
 
 FRAME_NS = 52 * SYMBOL_NS
+WATERMARK_TO_FRAME_NS = 3000.0      # customer's limit from the last watermark to the frame
 CAPTURES = ("events.txt", "primitives.txt", "registers.txt", "busy.txt")
 
 
@@ -264,6 +265,14 @@ def check_events(report, variants, stimulus, datagrams):
     return by_event
 
 
+def side_of_lane(lane):
+    return "left" if lane < 12 or lane == 24 else "right"
+
+
+def side_of_pair(pair):
+    return "left" if pair < 2 else "right"
+
+
 def check_primitives(report, variants, stimulus, frames, settings):
     first_checked = max(prediction.first_checked_slot for prediction in variants)
     expected = {}
@@ -278,6 +287,7 @@ def check_primitives(report, variants, stimulus, frames, settings):
         entry["required"] &= all(entry["slot"] in prediction.frames for prediction in variants)
     seen = Counter()
     ignored = mismatched = late = 0
+    bands = {}
     for pair, time_ns, data, crc_ok in frames:
         body = data[:48]
         if len(data) == 50 and int.from_bytes(data[48:50], "big") != crc16(body):
@@ -310,17 +320,26 @@ def check_primitives(report, variants, stimulus, frames, settings):
         if pair != matching[0].pair:
             report.fail("primitive pair", f"slot 0x{slot:06x} on pair {pair}, expected {matching[0].pair}")
         # The specification's band is one-sided: never before D, and less than a symbol plus a tick after it
+        nearest = min(matching, key=lambda frame: abs(time_ns - frame.time_ns - settings.latency_band_ns / 2))
+        offset = time_ns - nearest.time_ns
+        key = (nearest.latency_ticks, side_of_lane(nearest.last_lane), side_of_pair(pair))
+        bands.setdefault(key, []).append(offset)
         if not any(-0.01 <= time_ns - frame.time_ns < settings.latency_band_ns for frame in matching):
-            target = min((frame.time_ns for frame in matching), key=lambda value: abs(value - time_ns))
-            report.fail("primitive latency", f"slot 0x{slot:06x} at {time_ns:.2f} ns, expected {target:.2f} ns "
-                        f"(off by {time_ns - target:+.2f} ns)")
+            report.fail("primitive latency", f"slot 0x{slot:06x} at {time_ns:.3f} ns, expected {nearest.time_ns:.3f} ns "
+                        f"(off by {offset:+.3f} ns)")
             late += 1
+        since_watermark = time_ns - (nearest.time_ns - nearest.latency_ticks * TICK_NS)
+        if since_watermark >= WATERMARK_TO_FRAME_NS:
+            report.fail("primitive 3 us", f"slot 0x{slot:06x} leaves {since_watermark:.3f} ns after its last watermark")
     missing = [slot for slot, entry in expected.items() if entry["required"] and not seen[slot]]
     for slot in missing:
         report.fail("primitive missing", f"slot 0x{slot:06x}")
     report.info(f"primitives: {len(expected)} predicted from slot 0x{first_checked & 0xFFFFFF:06x}, "
                 f"{len(frames)} captured, {ignored} from the preamble not compared, {len(missing)} missing, "
                 f"{mismatched} mismatched, {late} outside the latency bound")
+    for (latency, lane_side, pair_side), offsets in sorted(bands.items()):
+        report.info(f"  latency {latency} ticks, last lane {lane_side}, pair {pair_side}: {len(offsets)} frames "
+                    f"from D {min(offsets):+.3f} to D {max(offsets):+.3f} ns")
 
 
 def check_registers(report, variants, stimulus, replies):

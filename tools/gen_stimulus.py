@@ -552,6 +552,19 @@ def dead_lane(seed):
     return case
 
 
+def latency_limits(seed):
+    case = Case("latency_limits", seed)
+    case.set_skews(800)
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, TRAFFIC_START, 280_000, 0.15)
+    case.emit()
+    prediction = model_of(case)
+    write_and_read(case, 20_000, 0x110, 10)
+    write_and_read(case, quiet_moment(case, prediction, 170_000), 0x110, 200)
+    case.notes.append("LATENCY below the floor from the start, then above the clip from about 170 us")
+    return case
+
+
 def quiet_moment(case, prediction, earliest_ns, before_ns=800, after_ns=4_200):
     """A send time at which no slot completes from before_ns ahead of it to after_ns after it."""
     completions = [frame.complete_ns for frame in prediction.frames.values()]
@@ -688,6 +701,7 @@ SCENARIOS = {
     "late_lane": late_lane,
     "dead_lane": dead_lane,
     "register_access": register_access,
+    "latency_limits": latency_limits,
 }
 FULL_LENGTH = {"finding_2_wrap_full", "finding_3_full_window_full", "finding_9_request_peak_full"}
 

@@ -66,7 +66,7 @@ module prim_monitor #(
             if (decoded == {1'b1, 8'hFD} && frame_bytes == 50) begin
               crc = 16'hFFFF;
               for (int i = 0; i < 48; i++) crc = crc16(crc, frame[i]);
-              $fwrite(fd, "%0d %0d ", PAIR, frame_start / 1000);
+              $fwrite(fd, "%0d %0d.%03d ", PAIR, frame_start / 1000, frame_start % 1000);
               for (int i = 0; i < 48; i++) $fwrite(fd, "%02x", frame[i]);
               $fwrite(fd, " %0d\n", crc == {frame[48], frame[49]});
             end

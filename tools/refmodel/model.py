@@ -190,6 +190,8 @@ class Frame:
     late_mask: int
     dead_mask: int
     complete_ns: float = 0.0
+    latency_ticks: int = 0
+    last_lane: int = 0      # lane whose watermark symbol is the latency reference
 
 
 @dataclass
@@ -575,7 +577,7 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
         closures = [lanes[lane].closures.get(slot) for lane in enabled]
         if any(closure is None for closure in closures):
             break
-        reference = max(closure.reference_ns for closure in closures)
+        reference, last_lane = max((closure.reference_ns, lane) for lane, closure in zip(enabled, closures))
         complete = max(closure.time_ns for closure in closures)
         region_of = registers.region_map(complete)
         counts = [0] * 8
@@ -588,10 +590,10 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
                 late_mask |= 1 << lane
             elif closure.reason == "dead":
                 dead_mask |= 1 << lane
-        latency_ns = registers.value(REG_LATENCY, complete) * TICK_NS
+        latency = registers.value(REG_LATENCY, complete)
         data = formats.primitive_bytes(slot % SLOT_WRAP, counts, sums, late_mask, dead_mask, 0)
-        prediction.frames[slot] = Frame(slot, slot % 4, reference + latency_ns, data,
-                                        formats.crc16(data), late_mask, dead_mask, complete)
+        prediction.frames[slot] = Frame(slot, slot % 4, reference + latency * TICK_NS, data,
+                                        formats.crc16(data), late_mask, dead_mask, complete, latency, last_lane)
         prediction.last_complete_slot = slot
         slot += 1
 
