@@ -251,10 +251,14 @@ disparity across frames and idles. The frame for slot S goes out on pair
 
 The latency D is measured from the start of the slot's last watermark symbol
 at its input pin to the start of the frame's K27.7 at the output pin. It is
-set by ``LATENCY``, and it lies in ``[D, D + 56.25 ns)``, except for a frame
-with the delayed flag. Such a frame starts right after the previous frame of
-its pair, at most two symbols (62.5 ns) after its scheduled instant while
-``LATENCY`` is not changed. Slots closed during
+set by ``LATENCY``, and it lies in ``[D, D + 56.25 ns)`` while the word80
+dividers of the last lane's side and of the pair's side run in the same phase,
+except for a frame with the delayed flag. Such a frame starts right after the
+previous frame of its pair, at most two symbols (62.5 ns) after its scheduled
+instant while ``LATENCY`` is not changed. After a reset of one word80 side
+alone the divider phases can differ, and a frame whose last lane sits on the
+other side can then move by 6.25 ns either way (specification, section
+Latency). Slots closed during
 a clock loss, while sys40 is in reset or across a time gap get no frame. The
 next frame carries the gap flag, and the resync flag after a loss or reset.
 While its word80 side is in reset a pair carries no symbols. A frame under way

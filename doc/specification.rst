@@ -529,29 +529,66 @@ Latency
 The latency D runs from the last watermark symbol of S at its input pin to the
 first symbol of the frame for S at its output pin. It is set by ``LATENCY``
 (default 100 ticks, 2.5 us). Values above 116 ticks (2.9 us) are clipped to
-116, and values below 50 ticks are raised to 50. The floor comes from the
-slowest ordinary case, in which every lane closes the slot in the same cycle.
-The tracker takes one summary per sys40 cycle, so with 24 lanes it closes the
-slot about 32 ticks after the stamps, and the frame's first word reaches its
-pair about 5 ticks later, while the due tick lies ``D - 6`` ticks after the
-stamps. In the unit testbench such a frame left 103 ns late at 40 ticks and on
-time at 50, and the fourth of four slots closing together left 128 ns late at
-40 ticks. The floor of 50 leaves about 3 ticks for two more lanes. The customer's limit is 3 us from the last
-watermark to the frame, and frames leave up to 76.3 ns after D (measured,
-below), so 116 ticks is the largest setting that keeps every frame inside it:
-116 x 25 ns + 76.3 ns = 2.976 us. The 3.0 us maximum for D in provins-daq
+116, and values below 50 ticks are raised to 50.
+
+The tracker takes the latest closing stamp over the lanes of S. The frame is
+scheduled at the instant R before the sys40 edge that starts tick
+``stamp + D``, and its K27.7 starts on the first symbol boundary at the output
+pin at or after that instant. The transmitter counts time in quarter ticks
+(6.25 ns) and knows the quarter at which each of its symbols reaches the pin,
+which is what lets it hit that boundary. R depends on the phase in which the
+word80 divider of the pair's side started against sys40. It is 6.25 ns when
+word80 rises with sys40 (divider phase 0) and 12.5 ns when word80 rises one
+edge160 cycle earlier (phase 1). The same phase moves the lane stamps of a
+side by 6.25 ns the other way, so it cancels when the last lane and the pair
+sit on one side.
+
+.. list-table:: Latency parts, measured in simulation, ns
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Part
+     - Phase 0
+     - Phase 1
+   * - sys40 edge of the stamp after the start of the closing symbol at the
+       lane pin
+     - 8.0 to 32.75
+     - 14.25 to 39.0
+   * - frame start after the sys40 edge of tick ``stamp + D``
+     - -6.25 to 18.75
+     - -12.5 to 12.5
+
+The pin-to-pin latency lies in ``[D, D + 56.25 ns)``, a tick for the stamp
+resolution and a symbol for the start grid, whenever the sides of the last
+lane and of the pair are in the same phase. The measured parts give D + 1.75
+to D + 51.5 ns. The start grid costs only 25 ns of the band because the
+scheduled instant and the symbol boundaries of a side lie on one 6.25 ns
+grid. This replaces the bound of one system cycle in provins-daq architecture
+(section Primitives), which the 31.25 ns symbol grid cannot meet.
+
+Both word80 sequencers restart their dividers in the same core80 cycle at
+power-up, and after a loss of the system clock once both sides have drained.
+A reset of one word80 side alone restarts only its own divider, so the two
+sides can then be in different phases, and the hardware can also split them
+when the two edge-clock restarts fall on either side of an edge160 edge. No
+logic can read the phase. A frame whose last lane sits on the other side then
+moves by 6.25 ns. It leaves D + 8.0 to D + 57.75 ns after the watermark when
+the lane's side is in phase 1, and D - 4.5 to D + 45.25 ns when the pair's
+side is.
+
+The customer's limit is 3 us from the last watermark to the frame. At 116
+ticks the latest frame leaves by 2900 + 57.75 = 2957.75 ns even with the sides
+in different phases, which leaves about 42 ns for pad and buffer delays that
+the simulation does not model. The 3.0 us maximum for D in provins-daq
 architecture (section Primitives) is the internal figure and gives way.
 
-The tracker takes the latest closing stamp over the lanes of S and schedules
-the frame at ``stamp + D - P``, where P is the fixed pipeline from input pin to
-decode plus the one from frame start to output pin. P is measured in
-simulation and set as a parameter. The frame starts on the first output symbol
-boundary at or after the scheduled instant. The latency is therefore never
-less than D. The frame-start rounding adds less than one output symbol
-(31.25 ns), and the stamp's one-tick resolution adds less than 25 ns, so the
-pin-to-pin latency lies in ``[D, D + 56.25 ns)``. This replaces the bound of
-one system cycle in provins-daq architecture (section Primitives), which the
-31.25 ns symbol grid cannot meet.
+The floor comes from the slowest ordinary cases. The tracker takes one summary
+per sys40 cycle, so when every lane closes a slot in the same cycle it closes
+the slot about 32 ticks after the stamps, and when four slots close together
+the forwarder sends the fourth frame 21 cycles after the first. In the unit
+testbench the fourth of four slots left on time down to 45 ticks, and the slot
+that every lane closes at once down to 42 ticks. Two more lanes add two cycles
+to the latter, so the floor of 50 leaves at least 5 ticks in both cases.
 
 Frame spacing
 ~~~~~~~~~~~~~
@@ -963,7 +1000,7 @@ Every crossing is a dual-clock FIFO with Gray pointers (``async_fifo``), a
 Gray-coded counter through ``cdc_sync``, or a handshake (``cdc_bus``). The
 word80 and sys40 clocks come from one PLL but are treated as unrelated, so
 the primitive path uses short FIFOs whose latency is fixed once the links are
-up, and that latency is part of the measured pipeline P.
+up, and that latency is part of the measured latency parts (section Latency).
 
 The crossings of the built design are listed below. Each synchronizer flop
 carries ``async_reg``. The bound is the routed delay that the crossing can

@@ -51,22 +51,25 @@ lists the longest paths of a design placed with nextpnr's `--no-route
 
 ## Status
 
-Figures come from commit bb17b76, whose RTL is that of the head, unless a
+Figures come from commit bb17b76 unless a
 row names another commit or run. The two routed designs are of 79dd15f and
 6a9ec6c. Both lack the register-block changes, the region-map re-sum and the
 tx125 reset copy of bb17b76, and 6a9ec6c also the core80 reset copies and the
-LATENCY floor of 50 (`runs/20261221-first-routed-design.md`).
+LATENCY floor of 50 (`runs/20261221-first-routed-design.md`). The
+quarter-tick frame start that followed was run in the lint, the Python tests,
+the primitive unit benches and the top-level cases only. Synthesis, packing and
+place and route were not run on it.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; review rows 1 to 20 name their covering tests, and "not written yet" or "not run" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught |
-| Reference model, stimulus generator, checker | 75 pytest tests pass; the checker fails on doctored captures |
+| Reference model, stimulus generator, checker | 77 pytest tests pass; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them |
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 9 of 9 units pass (table below) |
-| Top-level cases against the reference model | 13 of 13 pass; `latency_band` stays a listed miss (table below) |
+| Top-level cases against the reference model | 15 of 15 pass, every frame inside the specification's latency band, no listed miss (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017) |
@@ -95,15 +98,16 @@ one expectation broken and must then fail.
 | extract | window extractor with stale SRAM contents | pass |
 | sram | SRAM controller on the NoBL model at three board delays | pass |
 | net | ARP, credits, events, register protocol, register map, TXC centring | pass |
-| prim | completion, regions, frames and their start time, four slots closing together, two frames on one pair | pass at LATENCY 50, 100 and 116 |
+| prim | completion, regions, frames and their start time on both sides in different divider phases, four slots closing together, two frames on one pair | pass at LATENCY 50, 100 and 116 |
 | clock | board-time loading, bridges, holdover | pass |
 
 ### Top-level cases
 
 Each case drives the board pins from `tests/cases/<case>.stim` (made by
 `tools/gen_stimulus.py`) and compares every event, primitive frame, register
-reply and busy change with the reference model. All pass at bb17b76 apart
-from the listed miss.
+reply and busy change with the reference model. All pass with the
+quarter-tick frame start, and every frame lies in the specification's latency
+band.
 
 | Case | What it drives |
 |---|---|
@@ -118,8 +122,9 @@ from the listed miss.
 | finding_3_full_window | a window filled at link rate on every lane with ToT 255 |
 | finding_8_corrupt_time | one corrupted hit time and one corrupted marker |
 | finding_9_request_peak | requests at the link's peak rate with credits withheld |
-| latency_band | the smoke stimulus against the specification's latency band; a listed miss |
+| latency_band | the smoke stimulus against the specification's latency band (every case now checks that band) |
 | register_access | every register read and written with out-of-range values, refused and unmapped accesses, a counter clear in traffic, region-map changes in traffic |
+| latency_limits | LATENCY written below the floor, then above the clip in traffic, frames checked against the band and the 3 us limit |
 
 ## Known issues
 
@@ -155,13 +160,16 @@ from the listed miss.
   `scripts/timing_summary.py` reports nextpnr's worst routed cross-domain path
   per clock pair; on both routed designs every pair is inside its bound (worst
   core80 to tx125, 6.82 ns against 8 ns, on 79dd15f seed 2).
-- **Primitive latency misses the specification's band.** With whole-tick
-  pipeline constants frames leave between D + 21.9 ns and D + 70 ns on one
-  side (D + 15.6 to D + 76.3 ns across sides) against D to D + 56.25 ns. The
-  `latency_band` case stays as a listed miss; half-tick pipeline constants and
-  a transmitter that knows its divider phase would be needed. To keep every
-  frame within the customer's 3 us, LATENCY is now clipped at 116 ticks
-  (2.9 us + 76.3 ns = 2.976 us) instead of the architecture's 120.
+- **Primitive latency depends on the word80 divider phases.** Frames leave
+  D + 1.75 to D + 51.5 ns after the last watermark, inside the specification's
+  band of D to D + 56.25 ns, while the sides of the last lane and of the pair
+  run their dividers in the same phase. Both sides restart together at
+  power-up, but after a reset of one word80 side alone a frame whose last lane
+  sits on the other side can leave 4.5 ns before D or up to D + 57.75 ns
+  (specification, Latency). No logic can read the phase, and no top-level case
+  resets one side alone. Keeping a side's divider running through its own
+  reset would remove the case. LATENCY stays clipped at 116 ticks, whose
+  latest frame leaves by 2.958 us.
 - **Clock loss and new epochs are only partly built.** Holdover, the drain of
   the burst buffers and the resynchronisation of board time are in the RTL and
   unit-tested. The gap outputs of `core_time` are not connected, so slots closed
@@ -206,12 +214,12 @@ from the listed miss.
   while the counter baselines are walked.
 - **The LATENCY floor is 50 ticks, not the 40 set before.** When every lane
   closes a slot in the same cycle the tracker takes their summaries one per
-  sys40 cycle, and at 40 ticks such a frame, and the fourth of four slots
-  closing together, left 103 and 128 ns late with the delayed flag (unit
-  bench). The floor of 50 leaves about 3 ticks for the two lanes of the
-  growth step, which is not run. A region-map change holds the tracker for up
-  to 28 sys40 cycles per stale slot, so near the floor those frames carry the
-  delayed flag.
+  sys40 cycle, and when four slots close together the fourth frame is
+  forwarded 21 cycles after the first. Run by hand, the unit bench kept these
+  frames on time down to 42 and 45 ticks, so the floor of 50 leaves at least 5
+  ticks for the two lanes of the growth step, which is not run. A region-map
+  change holds the tracker for up to 28 sys40 cycles per stale slot, so near
+  the floor those frames carry the delayed flag.
 - **Frame store back-pressure is exercised by an author bench only.** The
   tracker waits while the frame store is full and the forwarder waits for a
   pair's room; `tb_frame_stress` (run by hand) drives both and catches a store
