@@ -134,12 +134,13 @@ Findings
        before it and 60 to 75 ns after it, gives 3.19 to 3.23 us pin to pin.
      - moderate
      - D is defined pin to pin, the hardware subtracts its measured fixed
-       pipeline, and the latency lies in ``[D, D + 56.25 ns)``.
-     - ``latency_band`` (top level, a listed miss: frames leave up to D + 76.3
-       ns against D + 56.25 ns; LATENCY is clipped at 116 ticks so every
-       frame stays within 3 us);
-       ``tb_prim_path`` at D = 40, 100 and 116 (unit, passes
-       against the measured band)
+       pipeline in quarter ticks, and the latency lies in
+       ``[D, D + 56.25 ns)`` while both word80 sides share a divider phase.
+       LATENCY is clipped at 116 ticks.
+     - ``latency_band`` and ``latency_limits`` (top level, pass, D + 3.2 to
+       D + 42.4 ns at LATENCY 50, 100 and 116, every frame within 3 us);
+       ``tb_prim_path`` at D = 50, 100 and 116 with the two sides in
+       different divider phases (unit, passes)
    * - 11
      - The I/O count of 160 left out the two spare lane pairs. With them it
        is 164, and bank 3 was full.

@@ -248,6 +248,24 @@ module primitive_tx
     if (!frame_rst && (state == DATA || start)) assert (fifo_valid)
       else $error("primitive_tx: frame word not here when its bytes are picked");
   end
+
+  // The half tick holds only while the tick copy moves on every second cycle, which
+  // sys40 and word80 from one PLL give once the copy runs. A copy that ever moves in two
+  // cycles in a row has lost that rhythm. A copy that stops is left alone, because it
+  // also stops for the short time between a lost sys40 and the reset that follows.
+  logic [1:0] moves_seen;
+  logic       moved_last;
+
+  always @(posedge word80) begin
+    if (frame_rst) begin
+      moves_seen <= '0;
+    end else if (!second_half) begin
+      if (moves_seen != 2'd3) moves_seen <= moves_seen + 1'b1;
+    end
+    moved_last <= !second_half;
+    if (!frame_rst && moves_seen == 2'd3) assert (second_half || !moved_last)
+      else $error("primitive_tx: tick copy moved in two consecutive word80 cycles");
+  end
 `endif
 
   ODDRX2F u_serializer (
