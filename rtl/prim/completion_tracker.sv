@@ -39,6 +39,7 @@ module completion_tracker
 
   // Board time
   input  tick_t                  board,
+  input  tick_t                  free_ticks,
   input  logic                   board_valid,
   input  slot_t                  first_slot,
   input  logic                   gap_valid,
@@ -279,7 +280,7 @@ module completion_tracker
         // an enabled lane of an absent side is dead, so is one that said so
         close_late   <= used[next_index] ? late_read : '0;
         close_dead   <= used[next_index] ? dead_read | MAX_LANES'(absent_unheard) : MAX_LANES'(absent_enabled);
-        close_tick   <= used[next_index] ? latest_read : board[15:0];
+        close_tick   <= used[next_index] ? latest_read : free_ticks[15:0];
         close_resync <= resync_pending && next_slot == resync_slot;
         close_gap    <= in_gap;
         close_epoch  <= epoch_pending;

@@ -902,7 +902,7 @@ module provins_top
     .right_sync_lane(right_sync_lane), .right_sync_marker(right_sync_marker),
     .right_sync_tick(right_sync_tick), .right_ready(right_ready),
     .sync_valid(sync_valid), .sync_lane(sync_lane), .sync_marker(sync_marker), .sync_tick(sync_tick),
-    .board(sys_board), .board_valid(sys_board_valid), .first_slot(sys_first_slot),
+    .board(sys_board), .free_ticks(sys_free), .board_valid(sys_board_valid), .first_slot(sys_first_slot),
     .gap_valid(sys_gap_valid), .gap_first(sys_gap_first), .resync_valid(sys_resync_valid),
     .epoch_start(sys_epoch_start),
     .lane_enable(sys_lane_enable), .region_map(sys_region_map),

@@ -173,7 +173,7 @@ module tb_prim_path;
     .right_sync_lane(side_sync_lane[1]), .right_sync_marker(side_sync_marker[1]),
     .right_sync_tick(side_sync_tick[1]), .right_ready(side_ready[1]),
     .sync_valid(sync_valid), .sync_lane(sync_lane), .sync_marker(sync_marker), .sync_tick(sync_tick),
-    .board(sys_board), .board_valid(sys_valid), .first_slot(sys_first_slot),
+    .board(sys_board), .free_ticks(sys_free), .board_valid(sys_valid), .first_slot(sys_first_slot),
     .gap_valid(gap_valid), .gap_first(gap_first), .resync_valid(resync_valid), .epoch_start(epoch_start),
     .lane_enable(lane_enable), .region_map(region_map), .absent_left(absent_left), .absent_right(absent_right),
     .accept_valid(accept_valid), .accept_summary(accept_summary), .accept_region(accept_region),

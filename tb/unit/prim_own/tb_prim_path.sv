@@ -99,7 +99,7 @@ module tb_prim_path;
     .right_sync_lane(side_sync_lane[1]), .right_sync_marker(side_sync_marker[1]),
     .right_sync_tick(side_sync_tick[1]), .right_ready(side_ready[1]),
     .sync_valid, .sync_lane, .sync_marker, .sync_tick,
-    .board, .board_valid, .first_slot, .gap_valid, .gap_first, .resync_valid, .epoch_start,
+    .board, .free_ticks, .board_valid, .first_slot, .gap_valid, .gap_first, .resync_valid, .epoch_start,
     .lane_enable, .region_map, .absent_left(1'b0), .absent_right,
     .accept_valid, .accept_summary, .accept_region, .frame_ready,
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick, .close_resync, .close_gap, .close_epoch,
