@@ -98,7 +98,12 @@ and the N side is implied by the I/O standard.
      - 1
      - LVCMOS25
      - PHY reset, released once PLL_ETH has locked
-   * - ``flash_cs_n``, ``flash_mosi``, ``flash_wp_n``, ``flash_hold_n``
+   * - ``flash_cs_n``, ``flash_mosi``
+     - out
+     - 1 each
+     - LVCMOS33
+     - configuration flash select and data in
+   * - ``flash_wp_n``, ``flash_hold_n``
      - out
      - 1 each
      - LVCMOS33
@@ -107,7 +112,7 @@ and the N side is implied by the I/O standard.
      - in
      - 1
      - LVCMOS33
-     - configuration flash data out, unused
+     - configuration flash data out
    * - ``board_reset_n``
      - in
      - 1
@@ -117,7 +122,7 @@ and the N side is implied by the I/O standard.
      - inout
      - 1 each
      - LVCMOS25
-     - housekeeping sensors, released
+     - housekeeping I2C bus, open drain
    * - ``led``
      - out
      - 4
@@ -133,9 +138,7 @@ The flash clock has no port. It is the dedicated configuration clock pin,
 driven through ``USRMCLK``.
 
 The lamps show: ``led[0]`` board time set, ``led[1]`` busy, ``led[2]`` a lane
-dead, ``led[3]`` a clock loss seen since counters were last cleared. The
-flash and the I2C sensors are not accessed by this release, and their pins
-stay inactive.
+dead, ``led[3]`` a clock loss seen since counters were last cleared.
 
 Clock and reset inputs
 ----------------------
@@ -327,6 +330,223 @@ no receive delay either. The management interface is not used, and the PHY is
 set up by its strap pins. ``phy_reset_n`` stays low until PLL_ETH has locked.
 
 
+Configuration flash
+-------------------
+
+The board reaches its SPI configuration flash from the register port, so a
+new image can be written in the field. The host describes one SPI transfer in
+``FLASH_CONTROL`` and the board runs it: chip select low, the command byte,
+the three bytes of ``FLASH_ADDRESS`` if asked for, then up to 256 data bytes,
+and chip select high again. Data bytes of a write come from the 256-byte
+``FLASH_DATA`` window and bytes read from the flash go into it. Byte n of the
+data phase is byte ``n mod 4`` of window word ``n / 4``, most significant
+first, so the window reads in the same order as the flash.
+
+The link runs in SPI mode 0 at 40 MHz (core80 / 2). The clock leaves on the
+dedicated configuration clock pin through ``USRMCLK``, and the data lines are
+ordinary pins of bank 8. The flash must therefore accept its plain read
+command (0x03) at 40 MHz. The board takes each bit from ``flash_miso`` a
+whole clock period after the falling edge that launched it. Chip select
+stays high for at least 112.5 ns between transfers, and ``flash_wp_n`` and
+``flash_hold_n`` stay high.
+
+With the wait bit set, the board follows the transfer with status reads
+(0x05), one every 537.5 ns, until bit 0 (write in progress) reads 0. The
+transfer ends only then, so the host polls ``FLASH_CONTROL`` alone and never
+has to issue the status command for an erase or a program. After 2^22 status
+reads (2.25 s) the board gives up and sets the timeout flag. That covers a
+64 KiB erase, but not a chip erase, which the host must poll with 0x05 reads
+of its own.
+
+.. list-table:: ``FLASH_CONTROL``
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - command
+     - command byte sent first
+   * - 15:8
+     - status
+     - read only, the status byte of the last status read of a wait
+   * - 24:16
+     - length
+     - data bytes, 0 to 256, larger values are clipped to 256
+   * - 25
+     - address
+     - send ``FLASH_ADDRESS`` (23:0) after the command, most significant
+       byte first
+   * - 26
+     - write
+     - data bytes come from ``FLASH_DATA``, otherwise they are read into it
+   * - 27
+     - wait
+     - poll the status register after the transfer until the flash is idle
+   * - 29
+     - timeout
+     - read only, the last wait gave up
+   * - 31
+     - start, busy
+     - writing 1 starts the transfer, and the bit reads 1 until it has ended
+
+A write with bit 31 clear only stores the fields. Reads return the fields of
+the last accepted write. While a transfer runs, writes to ``FLASH_CONTROL``
+and ``FLASH_ADDRESS`` are refused with status 3 and change nothing.
+``FLASH_DATA`` can be read and written at any time. After a read of n bytes
+that is not a multiple of four, the rest of the last word reads 0, and words
+past it keep their contents. The window is not cleared by a reset.
+
+The commands of the usual 24-bit SPI NOR flash are set up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Operation
+     - ``FLASH_CONTROL``
+     - Result
+   * - identify (0x9F)
+     - 0x8003009F
+     - JEDEC identity in word 0, bits 31:8
+   * - read status (0x05)
+     - 0x80010005
+     - status byte in word 0, bits 31:24
+   * - write enable (0x06)
+     - 0x80000006
+     -
+   * - 4 KiB sector erase (0x20)
+     - 0x8A000020
+     - the sector at ``FLASH_ADDRESS`` reads 0xFF
+   * - 64 KiB block erase (0xD8)
+     - 0x8A0000D8
+     - the block at ``FLASH_ADDRESS`` reads 0xFF
+   * - page program (0x02), 256 bytes
+     - 0x8F000002
+     - the window is programmed into the page at ``FLASH_ADDRESS``
+   * - read (0x03), 256 bytes
+     - 0x83000003
+     - 256 bytes from ``FLASH_ADDRESS`` in the window
+
+Note that a page program only clears bits, and that bytes past the end of
+the 256-byte page wrap to its start, so a full page must start on a page
+boundary. A field update runs like this:
+
+#. Identify the flash and compare the JEDEC identity with the expected part.
+#. For every 4 KiB sector of the image, write enable, set
+   ``FLASH_ADDRESS``, erase with the wait bit, and wait until bit 31 of
+   ``FLASH_CONTROL`` clears. Bit 29 must be clear and bits 15:8 must read 0.
+#. For every page, write the 64 words of ``FLASH_DATA``, write enable, set
+   ``FLASH_ADDRESS`` and program with the wait bit, then wait for bit 31.
+#. Read every page back and compare it with the image.
+
+The board loads the new image at its next configuration, which this design
+does not start.
+
+
+Housekeeping I2C bus
+--------------------
+
+The housekeeping devices sit on one I2C bus with ``i2c_scl`` and
+``i2c_sda`` as open-drain lines. The board is the only master. It pulls a
+line low or releases it, and the board's pull-up resistors raise it. The host
+runs the bus one operation at a time through ``I2C_CONTROL``, with up to four
+data bytes in ``I2C_DATA`` (byte 0 in bits 31:24 is the first on the bus).
+
+An operation can start with a START and the address byte, moves 0 to 4 data
+bytes, and can end with a STOP. Without a STOP the board keeps SCL low and
+holds the bus, so the next operation either carries on with more bytes or
+starts again with a repeated START. That is how a device register is read:
+one operation writes the register pointer without a STOP, and a second one
+with START and STOP reads the data. The board acknowledges every byte it
+reads except the last byte of an operation that ends with a STOP. A byte
+that the device does not acknowledge ends the operation at once with a STOP
+and sets the address or data NACK flag. If SCL or SDA is low when a START
+from an idle bus is due, nothing is sent and the bus busy flag is set.
+
+The bus runs at 100 kHz or 400 kHz from core80. A bit takes five ticks of
+2 us or 0.5 us, three with SCL low and two with SCL high, and SDA changes
+one tick after SCL falls. The high time is counted from the moment SCL is
+seen high, so a device can stretch the clock. A START holds SDA low for two
+ticks before SCL falls, a repeated START first leaves both lines high for
+three ticks, and after a STOP the bus stays free for three ticks before the
+operation ends.
+
+.. list-table:: ``I2C_CONTROL``
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 6:0
+     - device
+     - 7-bit device address
+   * - 7
+     - read
+     - data bytes are read into ``I2C_DATA``, otherwise written from it
+   * - 10:8
+     - count
+     - data bytes, 0 to 4, larger values are clipped to 4
+   * - 12
+     - start
+     - send a START, or a repeated START while the bus is held, and the
+       address byte
+   * - 13
+     - stop
+     - end with a STOP and release the bus
+   * - 14
+     - fast
+     - 400 kHz, otherwise 100 kHz
+   * - 16
+     - address NACK
+     - read only, the address byte was not acknowledged
+   * - 17
+     - data NACK
+     - read only, a written data byte was not acknowledged
+   * - 18
+     - bus busy
+     - read only, a line was low when the START was due
+   * - 31
+     - go, busy
+     - writing 1 starts the operation, and the bit reads 1 until it has
+       ended
+
+Reads return the fields of the last accepted write and the flags of the last
+operation, which an operation clears when it starts. A read operation clears
+``I2C_DATA`` as it starts and fills bytes 0 upward. While an operation runs,
+writes to ``I2C_CONTROL`` and ``I2C_DATA`` are refused with status 3.
+
+For example, to write 0x1234 to register 2 of the device at 0x48 and read
+register 0 back at 400 kHz, the host writes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Register
+     - Value
+     - Bus
+   * - ``I2C_DATA``
+     - 0x02123400
+     -
+   * - ``I2C_CONTROL``
+     - 0x80007348
+     - START, 0x90, 0x02, 0x12, 0x34, STOP
+   * - ``I2C_DATA``
+     - 0x00000000
+     -
+   * - ``I2C_CONTROL``
+     - 0x80005148
+     - START, 0x90, 0x00, bus held
+   * - ``I2C_CONTROL``
+     - 0x800072C8
+     - repeated START, 0x91, two bytes in, STOP
+
+and after each write to ``I2C_CONTROL`` waits until bit 31 reads 0.
+
+
 Host protocols
 --------------
 
@@ -418,7 +638,7 @@ Byte addresses, 32-bit registers. RW settings take effect in every domain
 within 1 us. Counters are 32 bits and wrap. Writes to RO registers are refused
 with status 3. Reads of RW registers return the value in force, so a clipped
 setting reads back clipped. Every register returns to its default after a
-reset of core80.
+reset of core80, except the ``FLASH_DATA`` window.
 
 .. list-table::
    :header-rows: 1
@@ -698,6 +918,27 @@ reset of core80.
      - LANE_COUNTERS
      - RO
      - lane L counter C at 0x400 + 0x40 L + 4 C
+   * - 0xC00
+     - FLASH_DATA
+     - RW
+     - 64 words, the data bytes of a flash transfer (see Configuration
+       flash)
+   * - 0xD00
+     - FLASH_CONTROL
+     - RW
+     - flash transfer and its state, 0
+   * - 0xD04
+     - FLASH_ADDRESS
+     - RW
+     - flash byte address (23:0), 0
+   * - 0xD80
+     - I2C_CONTROL
+     - RW
+     - I2C operation and its flags, 0
+   * - 0xD84
+     - I2C_DATA
+     - RW
+     - I2C data bytes, 0
 
 ``CONTROL`` bit 1 clears every counter of the board, the lane counters and the
 clock-loss bit of ``STATUS`` included. The clear reaches every counter within
@@ -812,6 +1053,24 @@ resource. Where the order is free, the board may take either.
        setting it had changed, which has returned to its default.
    * - ``ECC_INJECT`` armed while a write of that table is in flight
      - The error goes into the next write that starts after the arm.
+   * - write to ``FLASH_CONTROL`` or ``FLASH_ADDRESS`` while a flash
+       transfer runs
+     - Refused with status 3. The transfer runs on unchanged.
+   * - ``FLASH_DATA`` access during a transfer with data bytes
+     - Order free. A read returns the word before or after the transfer
+       stored it, and a written word may or may not reach the flash. The
+       host waits for ``FLASH_CONTROL`` bit 31 to clear first.
+   * - write to ``I2C_CONTROL`` or ``I2C_DATA`` while an I2C operation runs
+     - Refused with status 3.
+   * - reset of core80 during a flash transfer
+     - Chip select rises at once. The flash drops a command cut inside it,
+       but an erase or program that it has already taken runs on, so the
+       host reads the status (0x05) until the flash is idle before it
+       writes again.
+   * - reset of core80 during an I2C operation
+     - Both lines are released at once. A device that was sending a 0 can
+       hold SDA low, and the next START then reports bus busy. The board
+       does not clock such a device free.
    * - page writer and extractor on one SRAM address
      - Cannot happen. An extractor reads only retired words of readable
        slots, whose pages stay pinned, and the writer writes only pages it
@@ -882,6 +1141,10 @@ No port accepts a transfer while the logic behind it is in reset.
      - No frame starts, and a frame being sent is cut and lost.
    * - RGMII receive, rx125 or core80 in reset
      - Frames are dropped.
+   * - flash pins, core80 in reset
+     - ``flash_cs_n`` high, the flash clock low.
+   * - ``i2c_scl``, ``i2c_sda``, core80 in reset
+     - Released.
 
 
 Pins and banks

@@ -71,6 +71,14 @@ package reg_types_pkg;
   localparam logic [15:0] ADDR_PRIMITIVES_DELAYED = 16'h280;
   localparam logic [15:0] ADDR_LANE_COUNTERS      = 16'h400;
 
+  // Flash and I2C area, 0xC00 to 0xDFF
+  localparam logic [15:0] ADDR_HOUSE_AREA         = 16'hC00;
+  localparam logic [15:0] ADDR_FLASH_DATA         = 16'hC00;
+  localparam logic [15:0] ADDR_FLASH_CONTROL      = 16'hD00;
+  localparam logic [15:0] ADDR_FLASH_ADDRESS      = 16'hD04;
+  localparam logic [15:0] ADDR_I2C_CONTROL        = 16'hD80;
+  localparam logic [15:0] ADDR_I2C_DATA           = 16'hD84;
+
   localparam logic [31:0] ID_VALUE = 32'h5056_4451;
 
   // LATENCY below this leaves the tracker and builders no time to finish a frame

@@ -37,7 +37,15 @@ module registers
   output logic [4:0]    stat_req_lane,
   output logic [3:0]    stat_req_index,
   input  logic          stat_rsp_valid,
-  input  logic [31:0]   stat_rsp_value
+  input  logic [31:0]   stat_rsp_value,
+
+  output logic          house_req_valid,
+  output logic          house_req_write,
+  output logic [15:0]   house_addr,
+  output logic [31:0]   house_wdata,
+  input  logic          house_rsp_valid,
+  input  logic [31:0]   house_rdata,
+  input  logic [1:0]    house_rsp_error
 );
   localparam logic [31:0] STAT_TIMEOUT_VALUE = 32'hDEAD_DEAD;
   localparam logic [15:0] LANE_AREA_END = ADDR_LANE_COUNTERS + 16'(64 * LANES);
@@ -70,7 +78,7 @@ module registers
     endcase
   endfunction
 
-  typedef enum logic [2:0] {IDLE, LOOKUP, EXECUTE, STAT_DRAIN, STAT_WAIT, BASELINE} state_t;
+  typedef enum logic [2:0] {IDLE, LOOKUP, EXECUTE, STAT_DRAIN, STAT_WAIT, BASELINE, HOUSE_WAIT} state_t;
   state_t state;
 
   logic        held_write;
@@ -93,6 +101,14 @@ module registers
   assign in_lane_area = held_addr >= ADDR_LANE_COUNTERS && held_addr < LANE_AREA_END
                         && held_addr[1:0] == 2'b00;
   assign lane_offset  = held_addr[10:6] - 5'd16;
+
+  // Flash and I2C area, handed to the housekeeping units as it stands
+  logic in_house_area;
+  assign in_house_area   = held_addr[15:9] == ADDR_HOUSE_AREA[15:9] && held_addr[1:0] == 2'b00;
+  assign house_req_valid = state == EXECUTE && in_house_area;
+  assign house_req_write = held_write;
+  assign house_addr      = held_addr;
+  assign house_wdata     = held_wdata;
 
   // Read values, looked up per 256-byte region in one cycle and chosen in the next
   logic [2:0]       region_known, region_read_only;
@@ -296,7 +312,9 @@ module registers
 
         EXECUTE: begin
           state <= IDLE;
-          if (in_lane_area) begin
+          if (in_house_area) begin
+            state <= HOUSE_WAIT;
+          end else if (in_lane_area) begin
             if (!counter_index_known(held_addr[5:2])) begin
               rsp_valid <= 1'b1;
               rdata     <= '0;
@@ -402,6 +420,15 @@ module registers
             rdata     <= STAT_TIMEOUT_VALUE;
             rsp_error <= BUS_NO_SUCH;
             stat_owed <= 1'b1;
+            state     <= IDLE;
+          end
+        end
+
+        HOUSE_WAIT: begin
+          if (house_rsp_valid) begin
+            rsp_valid <= 1'b1;
+            rdata     <= house_rdata;
+            rsp_error <= house_rsp_error;
             state     <= IDLE;
           end
         end

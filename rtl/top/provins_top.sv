@@ -750,6 +750,11 @@ module provins_top
     status.primitives_delayed  = frames_delayed_core;
   end
 
+  logic        house_req_valid, house_req_write, house_rsp_valid;
+  logic [15:0] house_addr;
+  logic [31:0] house_wdata, house_rdata;
+  logic [1:0]  house_rsp_error;
+
   registers #(.LANES(NUM_LANES), .BUILD_STAMP(BUILD_STAMP)) u_registers (
     .clk(core80), .rst(rst_core80),
     .req_valid(reg_req_valid), .req_write(reg_req_write), .addr(reg_addr), .wdata(reg_wdata),
@@ -757,7 +762,10 @@ module provins_top
     .settings(settings), .status(status_held), .ecc_inject_done(ecc_inject_done), .board_id(board_id),
     .clear_counters(clear_counters), .domain_reset(domain_reset),
     .stat_req_valid(stat_req_valid), .stat_req_lane(stat_req_lane), .stat_req_index(stat_req_index),
-    .stat_rsp_valid(stat_rsp_valid), .stat_rsp_value(stat_rsp_value));
+    .stat_rsp_valid(stat_rsp_valid), .stat_rsp_value(stat_rsp_value),
+    .house_req_valid(house_req_valid), .house_req_write(house_req_write), .house_addr(house_addr),
+    .house_wdata(house_wdata), .house_rsp_valid(house_rsp_valid), .house_rdata(house_rdata),
+    .house_rsp_error(house_rsp_error));
 
   // Primitive path
   logic          left_valid, left_is_sync, left_ready, right_valid, right_is_sync, right_ready;
@@ -924,19 +932,37 @@ module provins_top
   always_ff @(posedge core80) busy_p <= busy;
 
   // Housekeeping
-  assign flash_cs_n   = 1'b1;
-  assign flash_mosi   = 1'b0;
+  assign led = {busy, |dead_core, core_board_valid, pll_sys_locked & pll_xtal_locked & pll_eth_locked};
+
+  // Flash and I2C registers, split at 0xD80
+  logic        i2c_area, flash_rsp_valid, i2c_rsp_valid;
+  logic [31:0] flash_rdata, i2c_rdata;
+  logic [1:0]  flash_rsp_error, i2c_rsp_error;
+  logic        flash_clock, i2c_scl_low, i2c_sda_low;
+
+  assign i2c_area        = house_addr[8] && house_addr[7];
+  assign house_rsp_valid = flash_rsp_valid || i2c_rsp_valid;
+  assign house_rdata     = flash_rsp_valid ? flash_rdata : i2c_rdata;
+  assign house_rsp_error = flash_rsp_valid ? flash_rsp_error : i2c_rsp_error;
+
+  flash_spi u_flash (
+    .clk(core80), .rst(rst_core80),
+    .req_valid(house_req_valid && !i2c_area), .req_write(house_req_write), .req_word(house_addr[8:2]),
+    .req_wdata(house_wdata), .rsp_valid(flash_rsp_valid), .rsp_rdata(flash_rdata), .rsp_error(flash_rsp_error),
+    .spi_clock(flash_clock), .spi_cs_n(flash_cs_n), .spi_mosi(flash_mosi), .spi_miso(flash_miso));
+
+  // The flash clock leaves on the configuration clock pin, which user logic reaches only through USRMCLK
+  USRMCLK u_mclk (.USRMCLKI(flash_clock), .USRMCLKTS(1'b0));
+
   assign flash_wp_n   = 1'b1;
   assign flash_hold_n = 1'b1;
-  assign led          = {busy, |dead_core, core_board_valid, pll_sys_locked & pll_xtal_locked & pll_eth_locked};
 
-  // The I2C lines are open drain and released until a master is built. Their
-  // enable is a register, because synthesis turns a constant Z into a driven X,
-  // which would make the pins outputs.
-  logic i2c_drive;
+  i2c_master u_i2c (
+    .clk(core80), .rst(rst_core80),
+    .req_valid(house_req_valid && i2c_area), .req_write(house_req_write), .req_word(house_addr[6:2]),
+    .req_wdata(house_wdata), .rsp_valid(i2c_rsp_valid), .rsp_rdata(i2c_rdata), .rsp_error(i2c_rsp_error),
+    .scl_low(i2c_scl_low), .sda_low(i2c_sda_low), .scl_pin(i2c_scl), .sda_pin(i2c_sda));
 
-  (* keep *) always_ff @(posedge core80) i2c_drive <= 1'b0;
-
-  assign i2c_scl = i2c_drive ? 1'b0 : 1'bz;
-  assign i2c_sda = i2c_drive ? 1'b0 : 1'bz;
+  assign i2c_scl = i2c_scl_low ? 1'b0 : 1'bz;
+  assign i2c_sda = i2c_sda_low ? 1'b0 : 1'bz;
 endmodule
