@@ -518,3 +518,73 @@ def test_writes_with_unmodelled_effects_are_refused(address, value):
     case.host(120_000, "reg_write", address, value)
     with pytest.raises(Unsupported):
         predict(case.stimulus)
+
+
+# Flash and I2C registers
+
+from refmodel import housekeeping as house  # noqa: E402
+
+
+def house_ops(*steps, spacing_ns=10_000):
+    """Register operations at a fixed spacing, each (kind, address, value)."""
+    return [HostOp(20_000 + spacing_ns * number, kind, address, value)
+            for number, (kind, address, value) in enumerate(steps)]
+
+
+def test_flash_identity_and_refused_write_while_erasing():
+    ops = house_ops(("reg_write", house.FLASH_CONTROL, 0x8003009F), ("reg_read", house.FLASH_DATA, 0),
+                    ("reg_write", house.FLASH_CONTROL, 0x80000006),
+                    ("reg_write", house.FLASH_CONTROL, 0x8A000020), ("reg_write", house.FLASH_ADDRESS, 5),
+                    ("reg_read", house.FLASH_CONTROL, 0), ("reg_read", house.FLASH_CONTROL, 0))
+    ops[4].time_ns = ops[3].time_ns + 1_000
+    ops[5].time_ns = ops[3].time_ns + 2_000
+    results = house.predict_house(ops, 3_000.0)
+    assert results[1].low == 0xEF401800
+    assert results[4].status == house.STATUS_READ_ONLY
+    assert results[5].low >> 31 == 1 and results[5].mask & 0xFF00 == 0
+    assert results[6].low == 0x0A000020 and results[6].mask == 0xFFFFFFFF
+
+
+def program_and_read(first_program, second_program, address=0x100, length=256):
+    steps = []
+    for words in (first_program, second_program):
+        steps += [("reg_write", house.FLASH_DATA + 4 * index, word) for index, word in enumerate(words)]
+        steps += [("reg_write", house.FLASH_CONTROL, 0x80000006), ("reg_write", house.FLASH_ADDRESS, address),
+                  ("reg_write", house.FLASH_CONTROL, 0x8E000002 | length << 16)]
+    steps += [("reg_write", house.FLASH_ADDRESS, address & ~0xFF), ("reg_write", house.FLASH_CONTROL, 0x83000003)]
+    steps += [("reg_read", house.FLASH_DATA + 4 * index, 0) for index in range(64)]
+    ops = house_ops(*steps, spacing_ns=100_000)
+    results = house.predict_house(ops, 3_000.0)
+    return [results[len(ops) - 64 + index].low for index in range(64)]
+
+
+def test_program_only_clears_bits():
+    first = [0xF0F0F0F0] * 64
+    second = [0x3C3C3C3C] * 64
+    assert program_and_read(first, second) == [0x30303030] * 64
+
+
+def test_program_wraps_inside_the_page():
+    words = [0x11223344, 0x55667788]
+    read = program_and_read(words, [0xFFFFFFFF, 0xFFFFFFFF], address=0x1FC, length=8)
+    assert read[63] == 0x11223344 and read[0] == 0x55667788 and read[1] == 0xFFFFFFFF
+
+
+def test_i2c_nack_and_register_write():
+    ops = house_ops(("reg_write", house.I2C_CONTROL, 0x80007021), ("reg_read", house.I2C_CONTROL, 0),
+                    ("reg_write", house.I2C_DATA, 0x00123400), ("reg_write", house.I2C_CONTROL, 0x80007348),
+                    ("reg_read", house.I2C_CONTROL, 0), ("reg_write", house.I2C_CONTROL, 0x800072C8),
+                    ("reg_read", house.I2C_DATA, 0))
+    for number, op in enumerate(ops):
+        op.time_ns = 20_000 + 150_000 * number
+    results = house.predict_house(ops, 3_000.0)
+    assert results[1].low == 0x00017021
+    assert results[4].low == 0x00027348          # register 0 is read only
+    assert results[6].low == 0x1B400000
+
+
+def test_write_that_may_meet_a_transfer_is_not_predicted():
+    ops = house_ops(("reg_write", house.FLASH_CONTROL, 0x80000006), ("reg_write", house.FLASH_ADDRESS, 1))
+    ops[1].time_ns = ops[0].time_ns + 2_000
+    with pytest.raises(house.Unsupported):
+        house.predict_house(ops, 3_000.0)

@@ -243,3 +243,32 @@ def test_clipped_setting_read_unclipped_fails(register_capture, tmp_path):
     (run / "registers.txt").write_text("\n".join(lines) + "\n")
     status, text = check("register_access", run)
     assert status == 1 and "read 0x110" in text
+
+
+@pytest.fixture(scope="module")
+def house_capture(tmp_path_factory):
+    return ideal_capture(tmp_path_factory, "housekeeping")
+
+
+def spoil_house(folder, tmp_path, address, value_change):
+    run = tmp_path / "run"
+    shutil.copytree(folder, run)
+
+    def edit(lines):
+        for number, text in enumerate(lines):
+            fields = text.split()
+            if int(fields[3], 16) == (1 << 24) | address:
+                fields[4] = f"{value_change(int(fields[4], 16)):08x}"
+                lines[number] = " ".join(fields)
+                return
+        raise AssertionError(f"no read of 0x{address:03x}")
+    rewrite(run / "registers.txt", edit)
+    return check("housekeeping", run)
+
+
+def test_housekeeping_replies_are_checked(house_capture, tmp_path):
+    assert check("housekeeping", house_capture)[0] == 0
+    status, text = spoil_house(house_capture, tmp_path / "identity", 0xC00, lambda value: value ^ 0x100)
+    assert status == 1 and "read 0xc00" in text
+    status, text = spoil_house(house_capture, tmp_path / "nack", 0xD80, lambda value: value & ~0x10000)
+    assert status == 1 and "read 0xd80" in text

@@ -14,6 +14,7 @@ from refmodel import Settings, StimulusError, Unsupported, load_stimulus, predic
 from refmodel.formats import MAX_EVENT_WORDS, EVENT_TYPE, FLAG_LAST, unpack_primitive  # noqa: E402
 from refmodel.line import SYMBOL_NS, crc16  # noqa: E402
 from refmodel.model import EXTRACTORS, REG_BUSY_QUEUE_LEVEL, Registers  # noqa: E402
+from refmodel.housekeeping import in_area  # noqa: E402
 
 FRAME_NS = 52 * SYMBOL_NS
 CAPTURES = ("events.txt", "primitives.txt", "registers.txt", "busy.txt")
@@ -328,6 +329,7 @@ def check_registers(report, variants, stimulus, replies):
     previous = {}
     compared = 0
     cursor = 0
+    house = {"operations": 0, "compared": 0, "refused": 0}
     for index, (op, _) in enumerate(predicted):
         name = f"{op.kind} 0x{op.address:03x} at {op.time_ns} ns"
         want_op = 1 if op.kind == "reg_read" else 2
@@ -347,6 +349,10 @@ def check_registers(report, variants, stimulus, replies):
             continue
         cursor += 1
         want_status = variants[0].host_replies[index][1].status
+        if in_area(op.address):
+            house["operations"] += 1
+            house["refused"] += want_status == 3 and op.kind == "reg_write"
+            house["compared"] += op.kind == "reg_read" and want_status == 0
         if words[1] != want_status or status != want_status:
             report.fail("register", f"{name}: status {words[1]}, operation status {status}, expected {want_status}")
             continue
@@ -387,6 +393,9 @@ def check_registers(report, variants, stimulus, replies):
     if cursor < len(replies):
         report.fail("register", f"{len(replies) - cursor} replies without a request")
     report.info(f"registers: {len(predicted)} operations, {len(replies)} replies, {compared} values compared")
+    if house["operations"]:
+        report.info(f"  flash and I2C: {house['operations']} operations, {house['compared']} reads compared, "
+                    f"{house['refused']} writes refused as predicted")
 
 
 def check_busy(report, variants, stimulus, settings, changes, by_event):

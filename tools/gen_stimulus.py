@@ -10,6 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from refmodel import Settings, formats, predict              # noqa: E402
+from refmodel import housekeeping as house                  # noqa: E402
 from refmodel.line import SYMBOL_NS, decode, encode, comma_offsets  # noqa: E402
 from refmodel.stimulus import Flip, HostOp, Request, Stimulus, Word  # noqa: E402
 
@@ -671,6 +672,91 @@ def register_access(seed):
     return case
 
 
+def housekeeping(seed):
+    case = Case("housekeeping", seed)
+    case.set_skews(400)
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, TRAFFIC_START, 200_000, 0.15)
+    case.emit()
+    prediction = model_of(case)
+    delay = SETTINGS.host_delay_ns
+
+    def flash_done(sent, frame_bytes, busy_ns=None):
+        """Latest end of a flash transfer, with its status reads when busy_ns is given."""
+        end = sent + delay + 8 * frame_bytes * house.SPI_BIT_NS + house.SPI_FRAME_SLACK_NS
+        if busy_ns is not None:
+            end += busy_ns + 2 * house.POLL_NS + house.SPI_FRAME_SLACK_NS
+        return math.ceil(end)
+
+    def i2c_done(sent, ticks, bus_bytes, stretch=0.0):
+        tick = house.I2C_TICK_NS[True]
+        return math.ceil(sent + delay + ticks * tick + bus_bytes * 9 * house.I2C_BIT_SLACK_NS + stretch + 500.0)
+
+    def at(time_ns, kind, address, value=0):
+        return case.host(time_ns, kind, address, value)
+
+    # The window is filled between the timed steps
+    page = [case.random.getrandbits(32) for _ in range(64)]
+    waiting = []
+
+    def step(time_ns, kind, address, value=0):
+        fill(case, waiting, time_ns)
+        return at(time_ns, kind, address, value)
+
+    case.credit(19_000, 200)
+
+    # Identify, and probe an address where no device answers
+    step(20_000, "reg_write", house.FLASH_ADDRESS, 0x012300)
+    sent = step(0, "reg_write", house.FLASH_CONTROL, 0x8003009F)
+    identified = flash_done(sent, 4)
+    sent = step(0, "reg_write", house.I2C_CONTROL, 0x80007021)
+    probed = i2c_done(sent, 2 + 45 + 8, 1)
+    step(identified, "reg_read", house.FLASH_DATA)
+    waiting = [("reg_write", house.FLASH_DATA + 4 * index, word) for index, word in enumerate(page)]
+
+    # Erase the sector, with a busy read and a refused write while it runs
+    sent = step(0, "reg_write", house.FLASH_CONTROL, 0x80000006)
+    sent = step(flash_done(sent, 1), "reg_write", house.FLASH_CONTROL, 0x8A000020)
+    erased = flash_done(sent, 4, house.FLASH_SECTOR_NS)
+    step(0, "reg_read", house.FLASH_CONTROL)
+    step(0, "reg_write", house.FLASH_CONTROL, 0x80000006)
+
+    # Write device register 2 while the window fills
+    step(probed, "reg_read", house.I2C_CONTROL)
+    step(0, "reg_write", house.I2C_DATA, 0x02123400)
+    sent = step(0, "reg_write", house.I2C_CONTROL, 0x80007348)
+    written = i2c_done(sent, 2 + 4 * 45 + 8, 4)
+    step(erased, "reg_read", house.FLASH_CONTROL)
+    fill(case, waiting, math.inf)
+
+    # Program the page, then read it back while the device register is read back
+    sent = step(0, "reg_write", house.FLASH_CONTROL, 0x80000006)
+    sent = step(flash_done(sent, 1), "reg_write", house.FLASH_CONTROL, 0x8F000002)
+    programmed = flash_done(sent, 260, house.FLASH_PAGE_NS)
+    step(0, "reg_read", house.FLASH_CONTROL)
+    step(written, "reg_read", house.I2C_CONTROL)
+    sent = step(0, "reg_write", house.I2C_CONTROL, 0x800072C8)
+    read_back = i2c_done(sent, 2 + 3 * 45 + 8, 3, house.DEVICE_STRETCH_NS)
+    sent = step(programmed, "reg_write", house.FLASH_CONTROL, 0x83000003)
+    step(0, "reg_read", house.FLASH_CONTROL)
+    case.host_cursor = max(case.host_cursor, flash_done(sent, 260))
+    device_read = False
+    for index in range(64):
+        if not device_read and case.host_cursor >= read_back:
+            at(0, "reg_read", house.I2C_DATA)
+            at(0, "reg_read", house.I2C_CONTROL)
+            device_read = True
+        at(0, "reg_read", house.FLASH_DATA + 4 * index)
+    if not device_read:
+        raise SystemExit("housekeeping: the device register is not read back before the end")
+
+    # Requests in the same traffic
+    scatter_requests(case, prediction, 10, 9000, 140_000, 215_000)
+    case.notes.append("flash identified, sector 0x012000 erased, page 0x012300 programmed and read back; "
+                      "I2C register 2 of the device at 0x48 written and read back, no answer from 0x21")
+    return case
+
+
 SCENARIOS = {
     "smoke": smoke,
     "sustained": sustained,
@@ -688,6 +774,7 @@ SCENARIOS = {
     "late_lane": late_lane,
     "dead_lane": dead_lane,
     "register_access": register_access,
+    "housekeeping": housekeeping,
 }
 FULL_LENGTH = {"finding_2_wrap_full", "finding_3_full_window_full", "finding_9_request_peak_full"}
 

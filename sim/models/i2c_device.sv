@@ -1,4 +1,5 @@
-// Behavioural I2C temperature and voltage monitor with eight 16-bit registers, for simulation only
+// Behavioural I2C temperature and voltage monitor with eight 16-bit registers, for simulation only.
+// The pointer stays where it was written, and reads and writes alternate high and low byte.
 `timescale 1ns / 1ps
 
 module i2c_device #(
@@ -117,7 +118,6 @@ module i2c_device #(
               write_index = 2;
             end else begin
               registers[pointer] = {high_byte, shift};
-              pointer = pointer + 3'd1;
               write_index = 1;
             end
           end
@@ -125,7 +125,6 @@ module i2c_device #(
             if (!master_ack) begin
               phase = IDLE;
             end else begin
-              if (low_half) pointer = pointer + 3'd1;
               low_half = !low_half;
               drive_bit();
             end

@@ -31,7 +31,7 @@ module tb_top #(
   wire                  mdio;
   logic                 phy_reset_n;
   logic flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n;
-  logic                 flash_miso;
+  wire                  flash_miso;
   logic                 board_reset_n;
   wire                  i2c_scl, i2c_sda;
   logic [3:0]           led;
@@ -40,7 +40,7 @@ module tb_top #(
   pullup (i2c_scl);
   pullup (i2c_sda);
   pullup (mdio);
-  assign flash_miso = 1'b1;
+  pullup (flash_miso);
   assign board_id   = 2'b01;
 
   provins_top #(.NUM_LANES(NUM_LANES)) dut (.*);
@@ -79,6 +79,13 @@ module tb_top #(
   sram_nobl u_sram (
     .clk(board_clk), .a(board_a), .dq(board_dq), .cen_n(board_cen_n), .ce_n(board_ce_n), .we_n(board_we_n),
     .adv_ld(board_adv_ld), .oe_n(board_oe_n), .bw_n(board_bw_n), .zz(board_zz), .mode(board_mode));
+
+  // The flash clock has no port, it is the configuration clock pin behind USRMCLK
+  spi_flash u_flash (
+    .sck(dut.u_mclk.mclk), .cs_n(flash_cs_n), .mosi(flash_mosi), .wp_n(flash_wp_n), .hold_n(flash_hold_n),
+    .miso(flash_miso));
+
+  i2c_device u_sensor (.scl(i2c_scl), .sda(i2c_sda));
 
   rgmii_host u_host (
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
@@ -275,6 +282,9 @@ module tb_top #(
     $fclose(prim_fd);
     $fclose(busy_fd);
     u_host.close_files();
+    if (u_flash.ignored_busy + u_flash.ignored_unlatched + u_flash.clock_too_fast + u_flash.aborted != 0)
+      $fatal(1, "tb_top: the flash model saw %0d commands while busy, %0d without write enable, %0d clocks too fast, %0d cut",
+             u_flash.ignored_busy, u_flash.ignored_unlatched, u_flash.clock_too_fast, u_flash.aborted);
     $display("tb_top: end of stimulus at %0d ns", end_ps / 1000);
     $finish;
   end

@@ -3,7 +3,7 @@
 import math
 from dataclasses import dataclass, field
 
-from . import formats
+from . import formats, housekeeping
 from .line import SYMBOL_NS, comma_offsets, decode, encode
 
 TICK_NS = 25.0
@@ -118,7 +118,10 @@ def accepted_write(op, lanes):
 
 
 def operation_status(kind, address, lanes):
-    """Status of one register operation: done, no such register, or read only."""
+    """Status of one register operation: done, no such register, or read only. A flash or I2C
+    register can also refuse a write while its transfer runs, which predict_registers adds."""
+    if housekeeping.in_area(address):
+        return STATUS_DONE if housekeeping.mapped(address) else STATUS_NO_SUCH
     if address % 4:
         return STATUS_NO_SUCH
     lane_offset = address - REG_LANE_BASE
@@ -739,6 +742,10 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
     clears = [op.time_ns for op in register_ops
               if accepted_write(op, lanes) and op.address == REG_CONTROL and op.value & 2]
     margin = settings.close_margin_ns
+    try:
+        house = housekeeping.predict_house(register_ops, settings.host_delay_ns)
+    except housekeeping.Unsupported as error:
+        raise Unsupported(str(error)) from None
     completions = sorted((frame.complete_ns, slot) for slot, frame in prediction.frames.items())
     store_slots = {}
     for hit in prediction.hits:
@@ -760,10 +767,18 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             return sum(len(hits) for slot, hits in store_slots.items() if slot <= closed)
         return sum(1 for hit in prediction.hits if hit.arrival_ns <= time_ns)
 
-    for op in register_ops:
+    for position, op in enumerate(register_ops):
         address = op.address
         read = RegisterRead(op.time_ns, address)
         read.status = operation_status(op.kind, address, lanes)
+        if position in house:
+            answer = house[position]
+            read.status = answer.status
+            read.low = read.high = answer.low if op.kind == "reg_read" and answer.status == STATUS_DONE else 0
+            read.mask = answer.mask
+            read.note = answer.note
+            replies.append((op, read))
+            continue
         early = op.time_ns
         late = op.time_ns + settings.host_delay_ns + settings.settle_ns
         clear = last_clear(op.time_ns)

@@ -311,7 +311,7 @@ module tb_house;
     i2c_run(32'h8000_1148);
     i2c_run(32'h8000_33C8);
     i2c_access(1'b0, ADDR_I2C_DATA, 0);
-    expect_equal("temperature and the high byte of the configuration", answer, 32'h1B40_0000);
+    expect_equal("temperature, its high byte again", answer, 32'h1B40_1B00);
     expect_true($sformatf("SCL low %0.0f ns at 100 kHz", shortest_low / 1000.0), shortest_low >= 4_700_000);
     expect_true($sformatf("SCL high %0.0f ns at 100 kHz", shortest_high / 1000.0), shortest_high >= 4_000_000);
     i2c_access(1'b0, 16'hD88, 0);
