@@ -107,6 +107,14 @@ latency D after the slot's last watermark symbol.
      - ``registers``
      - core80
      - 1
+   * - Configuration flash access
+     - ``flash_spi``
+     - core80
+     - 1
+   * - Housekeeping I2C master
+     - ``i2c_master``
+     - core80
+     - 1
    * - Clocks and resets
      - ``clock_reset``
      - every domain
@@ -1066,7 +1074,7 @@ full route has finished yet, so the routed figures are still open.
      - level
    * - word80, pins
      - core80
-     - lane aligned and dead flags, ``board_id``
+     - lane aligned and dead flags, ``board_id``, ``i2c_scl`` and ``i2c_sda``
      - ``cdc_sync``
      - level
 
@@ -1256,6 +1264,13 @@ ready is low, unless a row says otherwise.
          aligned), ``wdata``, ``req_ready``
        * ``rsp_valid``, ``rdata``, ``rsp_error`` (0 done, 1 no such
          register, 2 read only)
+   * - ``flash_spi``, ``i2c_master``, core80
+     - * one request at a time from the register block for their part of
+         0xC00 to 0xDFF (valid, write, word address, data), answered by one
+         ``rsp_valid`` with data and error as on the register bus
+       * SPI clock, chip select and data, the clock leaving through
+         ``USRMCLK``
+       * I2C pull-downs for SCL and SDA, and the two line levels
 
 
 Host protocols and registers
@@ -1310,6 +1325,17 @@ most 2^15 ticks behind board time, board time never steps while it is valid,
 and summary back-pressure holds a lane's open slot back by fewer than about
 1,650 slots. A watermark that the floor has passed is kept as a flag until
 it moves again.
+
+The flash link is timed by the logic that drives it rather than by
+constraints. The SPI clock is a core80 flop that toggles every cycle, and
+``flash_miso`` is taken by a core80 flop at the edge that lowers the clock,
+a whole 25 ns clock period after the flash launched the bit. That leaves
+room for the unknown delay of ``USRMCLK`` and the flash's output time, and
+nextpnr does not time these pins because they carry no I/O constraint. The
+window is one 64 x 32 memory whose single port the transfer and the host
+share, the transfer first, so a host access waits at most a cycle. Chip
+select is a flop held active high and inverted at the pin, so the flash is
+deselected from power-up until core80 first runs its reset.
 
 The floorplan (``flow/floorplan.py``) places the SRAM controller under the
 top edge and the merge root, page writer, page table, request queue and

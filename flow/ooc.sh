@@ -23,10 +23,13 @@ unit page_table 107 static rtl/store/store_ram.sv rtl/store/page_table.sv &
 unit request_queue 107 static rtl/store/store_ram.sv rtl/store/request_queue.sv &
 unit window_extractor 107 heap rtl/extract/fragment_buffer.sv rtl/extract/window_extractor.sv &
 wait
+unit flash_spi 107 heap rtl/net/reg_types_pkg.sv rtl/net/flash_spi.sv &
+unit i2c_master 107 heap rtl/net/reg_types_pkg.sv rtl/net/i2c_master.sv &
+wait
 
 # Summary
 status=0
-for top in merge_tree page_table request_queue window_extractor; do
+for top in merge_tree page_table request_queue window_extractor flash_spi i2c_master; do
   line=$(grep "Max frequency" "$out/$top.pnr.log" 2>/dev/null | tail -1 | sed 's/^Info: *//')
   comb=$(grep "TRELLIS_COMB:" "$out/$top.pnr.log" 2>/dev/null | tail -1 | sed 's/^Info: *//')
   echo "$top: ${line:-no timing result} | ${comb:-no utilisation}"

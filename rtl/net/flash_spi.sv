@@ -12,6 +12,7 @@ module flash_spi
   input  logic        clk,
   input  logic        rst,
 
+  // A request is a pulse, and its fields stay until the answer
   input  logic        req_valid,
   input  logic        req_write,
   input  logic [6:0]  req_word,      // address bits 8:2
@@ -99,12 +100,9 @@ module flash_spi
   logic [5:0]  engine_index;
   logic [31:0] engine_wdata;
   logic        host_pending, host_read_wait;
-  logic        held_write;
-  logic [6:0]  held_word;
-  logic [31:0] held_wdata;
 
   logic start;
-  assign start = host_pending && held_write && held_word[6] && held_word[5:0] == 6'd0 && held_wdata[31] && !busy;
+  assign start = host_pending && req_write && req_word[6] && req_word[5:0] == 6'd0 && req_wdata[31] && !busy;
 
   logic byte_done, last_byte, store_word;
   assign byte_done  = state == HIGH && timer == 0 && bits_left == 0;
@@ -128,13 +126,13 @@ module flash_spi
   end
 
   logic host_access;
-  assign host_access = host_pending && !held_word[6] && !engine_read && !engine_write;
+  assign host_access = host_pending && !req_word[6] && !engine_read && !engine_write;
 
   always_comb begin
-    window_read  = engine_read || (host_access && !held_write);
-    window_write = engine_write || (host_access && held_write);
-    window_index = engine_read || engine_write ? engine_index : held_word[5:0];
-    window_wdata = engine_write ? engine_wdata : held_wdata;
+    window_read  = engine_read || (host_access && !req_write);
+    window_write = engine_write || (host_access && req_write);
+    window_index = engine_read || engine_write ? engine_index : req_word[5:0];
+    window_wdata = engine_write ? engine_wdata : req_wdata;
   end
 
   // Out word follows each engine read of the window
@@ -154,9 +152,6 @@ module flash_spi
     if (rst) begin
       host_pending   <= 1'b0;
       host_read_wait <= 1'b0;
-      held_write     <= 1'b0;
-      held_word      <= '0;
-      held_wdata     <= '0;
       rsp_valid      <= 1'b0;
       rsp_rdata      <= '0;
       rsp_error      <= BUS_DONE;
@@ -169,12 +164,7 @@ module flash_spi
     end else begin
       rsp_valid <= 1'b0;
 
-      if (req_valid) begin
-        host_pending <= 1'b1;
-        held_write   <= req_write;
-        held_word    <= req_word;
-        held_wdata   <= req_wdata;
-      end
+      if (req_valid) host_pending <= 1'b1;
 
       // Window words answer one cycle after their read
       if (host_read_wait) begin
@@ -186,38 +176,35 @@ module flash_spi
 
       if (host_access) begin
         host_pending   <= 1'b0;
-        host_read_wait <= !held_write;
-        if (held_write) begin
+        host_read_wait <= !req_write;
+        if (req_write) begin
           rsp_valid <= 1'b1;
-          rsp_rdata <= held_wdata;
           rsp_error <= BUS_DONE;
         end
-      end else if (host_pending && held_word[6]) begin
+      end else if (host_pending && req_word[6]) begin
         host_pending <= 1'b0;
         rsp_valid    <= 1'b1;
         rsp_rdata    <= '0;
         rsp_error    <= BUS_DONE;
-        unique case (held_word[5:0])
+        unique case (req_word[5:0])
           6'd0: begin
-            rsp_rdata <= held_write ? held_wdata : control_value;
-            if (held_write && busy) begin
-              rsp_rdata <= control_value;
+            rsp_rdata <= control_value;
+            if (req_write && busy) begin
               rsp_error <= BUS_READ_ONLY;
-            end else if (held_write) begin
-              command      <= held_wdata[7:0];
-              length       <= held_wdata[24:16] > 9'd256 ? 9'd256 : held_wdata[24:16];
-              with_address <= held_wdata[25];
-              write_data   <= held_wdata[26];
-              wait_ready   <= held_wdata[27];
+            end else if (req_write) begin
+              command      <= req_wdata[7:0];
+              length       <= req_wdata[24:16] > 9'd256 ? 9'd256 : req_wdata[24:16];
+              with_address <= req_wdata[25];
+              write_data   <= req_wdata[26];
+              wait_ready   <= req_wdata[27];
             end
           end
           6'd1: begin
-            rsp_rdata <= held_write ? held_wdata : {8'd0, flash_address};
-            if (held_write && busy) begin
-              rsp_rdata <= {8'd0, flash_address};
+            rsp_rdata <= {8'd0, flash_address};
+            if (req_write && busy) begin
               rsp_error <= BUS_READ_ONLY;
-            end else if (held_write) begin
-              flash_address <= held_wdata[23:0];
+            end else if (req_write) begin
+              flash_address <= req_wdata[23:0];
             end
           end
           default: rsp_error <= BUS_NO_SUCH;
@@ -257,13 +244,13 @@ module flash_spi
             timed_out     <= 1'b0;
             polls         <= '0;
             position      <= '0;
-            data_start    <= held_wdata[25] ? 3'd4 : 3'd1;
-            last_position <= 9'(held_wdata[24:16] > 9'd256 ? 9'd256 : held_wdata[24:16])
-                             + (held_wdata[25] ? 9'd3 : 9'd0);
-            out_shift     <= held_wdata[6:0];
+            data_start    <= req_wdata[25] ? 3'd4 : 3'd1;
+            last_position <= 9'(req_wdata[24:16] > 9'd256 ? 9'd256 : req_wdata[24:16])
+                             + (req_wdata[25] ? 9'd3 : 9'd0);
+            out_shift     <= req_wdata[6:0];
             bits_left     <= 3'd7;
             selected      <= 1'b1;
-            spi_mosi      <= held_wdata[7];
+            spi_mosi      <= req_wdata[7];
             timer         <= PHASE_TIMER;
             state         <= SELECT;
           end

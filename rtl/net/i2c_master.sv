@@ -118,12 +118,11 @@ module i2c_master
       if (req_valid) begin
         rsp_valid <= 1'b1;
         rsp_error <= BUS_DONE;
-        rsp_rdata <= req_write ? req_wdata : req_data ? data : control_value;
+        rsp_rdata <= req_data ? data : control_value;
         if (!req_data && !req_control) begin
           rsp_rdata <= '0;
           rsp_error <= BUS_NO_SUCH;
         end else if (req_write && busy) begin
-          rsp_rdata <= req_data ? data : control_value;
           rsp_error <= BUS_READ_ONLY;
         end else if (req_write && req_data) begin
           data <= req_wdata;
