@@ -916,8 +916,8 @@ port.
 The customer's unit table gives 148 blocks. The subtree FIFOs, the request
 queue, the slot information table and the table ECC were added since, so the
 estimates leave seven blocks free at 24 lanes and three at 26. The built
-design uses fewer than estimated: synthesis of the whole design maps 155 blocks
-at 24 lanes, because the network stack holds no large memory and the primitive
+design uses fewer than estimated: synthesis of the whole design maps 156 blocks
+at 24 lanes, one of them the flash window, because the network stack holds no large memory and the primitive
 path only the one block of kept summaries for a change of the region map.
 
 The logic estimate is the customer's, about 49,400 LUTs (59 % of 83,640) with
