@@ -468,7 +468,9 @@ from an idle bus is due, nothing is sent and the bus busy flag is set.
 The bus runs at 100 kHz or 400 kHz from core80. A bit takes five ticks of
 2 us or 0.5 us, three with SCL low and two with SCL high, and SDA changes
 one tick after SCL falls. The high time is counted from the moment SCL is
-seen high, so a device can stretch the clock. A START holds SDA low for two
+seen high, so a device can stretch the clock. A device that holds SCL low
+for 2^14 ticks (8.2 ms at 400 kHz, 32.8 ms at 100 kHz) makes the board
+release both lines and end the operation with the clock held flag. A START holds SDA low for two
 ticks before SCL falls, a repeated START first leaves both lines high for
 three ticks, and after a STOP the bus stays free for three ticks before the
 operation ends.
@@ -508,6 +510,9 @@ operation ends.
    * - 18
      - bus busy
      - read only, a line was low when the START was due
+   * - 19
+     - clock held
+     - read only, a device held SCL low past the limit
    * - 31
      - go, busy
      - writing 1 starts the operation, and the bit reads 1 until it has

@@ -7,7 +7,8 @@ module i2c_master
   import reg_types_pkg::*;
 #(
   parameter int TICK_STANDARD = 160,   // core80 cycles per tick at 100 kHz (2 us)
-  parameter int TICK_FAST     = 40     // core80 cycles per tick at 400 kHz (0.5 us)
+  parameter int TICK_FAST     = 40,    // core80 cycles per tick at 400 kHz (0.5 us)
+  parameter int HOLD_BITS     = 14     // a device may hold SCL low for 2^HOLD_BITS ticks
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -43,12 +44,13 @@ module i2c_master
   logic [6:0]  device;
   logic        read_op, with_start, with_stop, fast;
   logic [2:0]  count;
-  logic        address_nack, data_nack, bus_busy;
+  logic        address_nack, data_nack, bus_busy, clock_held;
+  logic [HOLD_BITS-1:0] hold_ticks;
   logic [31:0] data;
   logic        busy, held;
 
   logic [31:0] control_value;
-  assign control_value = {busy, 12'd0, bus_busy, data_nack, address_nack, 1'b0, fast, with_stop, with_start,
+  assign control_value = {busy, 11'd0, clock_held, bus_busy, data_nack, address_nack, 1'b0, fast, with_stop, with_start,
                           1'b0, count, read_op, device};
 
   // Tick timer
@@ -96,6 +98,8 @@ module i2c_master
       address_nack  <= 1'b0;
       data_nack     <= 1'b0;
       bus_busy      <= 1'b0;
+      clock_held    <= 1'b0;
+      hold_ticks    <= '0;
       data          <= '0;
       busy          <= 1'b0;
       held          <= 1'b0;
@@ -145,6 +149,7 @@ module i2c_master
             address_nack  <= 1'b0;
             data_nack     <= 1'b0;
             bus_busy      <= 1'b0;
+            clock_held    <= 1'b0;
             bytes_left    <= go_count;
             pointer       <= '0;
             bit_index     <= '0;
@@ -197,18 +202,30 @@ module i2c_master
               endcase
             end
             if (ticks == 2'(LOW_TICKS - 1)) begin
-              scl_low <= 1'b0;
-              ticks   <= '0;
-              state   <= RISE;
+              scl_low    <= 1'b0;
+              ticks      <= '0;
+              hold_ticks <= '0;
+              state      <= RISE;
             end
           end
         end
 
-        // A device may hold SCL low to stretch the clock, so the high time starts when SCL is seen high
-        RISE: if (scl_high) begin
-          ticks <= '0;
-          timer <= TIMER_BITS'((fast ? TICK_FAST : TICK_STANDARD) - 1);
-          state <= HIGH;
+        // A device may hold SCL low to stretch the clock, so the high time starts when SCL is seen
+        // high. One that never lets go would keep the master busy until a reset of core80, so after
+        // the hold limit we release both lines and end the operation.
+        RISE: begin
+          if (tick) hold_ticks <= hold_ticks + 1'b1;
+          if (scl_high) begin
+            ticks <= '0;
+            timer <= TIMER_BITS'((fast ? TICK_FAST : TICK_STANDARD) - 1);
+            state <= HIGH;
+          end else if (tick && &hold_ticks) begin
+            sda_low    <= 1'b0;
+            clock_held <= 1'b1;
+            held       <= 1'b0;
+            busy       <= 1'b0;
+            state      <= IDLE;
+          end
         end
 
         HIGH: if (tick) begin

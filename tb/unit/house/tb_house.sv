@@ -65,15 +65,15 @@ module tb_house;
   logic [4:0]  i2c_word;
   logic [31:0] i2c_wdata, i2c_rdata;
   logic [1:0]  i2c_error;
-  logic        scl_low, sda_low, jam_sda;
+  logic        scl_low, sda_low, jam_sda, jam_scl;
   wire         scl, sda;
 
   pullup (scl);
   pullup (sda);
-  assign scl = scl_low ? 1'b0 : 1'bz;
+  assign scl = scl_low || jam_scl ? 1'b0 : 1'bz;
   assign sda = sda_low || jam_sda ? 1'b0 : 1'bz;
 
-  i2c_master u_i2c (
+  i2c_master #(.HOLD_BITS(6)) u_i2c (
     .clk(clk), .rst(rst),
     .req_valid(i2c_valid), .req_write(i2c_write), .req_word(i2c_word), .req_wdata(i2c_wdata),
     .rsp_valid(i2c_rsp_valid), .rsp_rdata(i2c_rdata), .rsp_error(i2c_error),
@@ -195,6 +195,7 @@ module tb_house;
     flash_wdata = '0;
     i2c_wdata   = '0;
     jam_sda     = 1'b0;
+    jam_scl     = 1'b0;
     repeat (10) @(posedge clk);
     rst = 1'b0;
 
@@ -323,6 +324,22 @@ module tb_house;
     i2c_run(32'h8000_7048);
     expect_equal("bus busy", answer, 32'h0004_7048);
     jam_sda = 1'b0;
+
+    // SCL held low for good after the START
+    #20us;
+    i2c_access(1'b1, ADDR_I2C_CONTROL, 32'h8000_7148);
+    #3us;
+    jam_scl = 1'b1;
+    do begin
+      #1us;
+      i2c_access(1'b0, ADDR_I2C_CONTROL, 0);
+    end while (answer[31]);
+    expect_equal("SCL held past the limit", answer, 32'h0008_7148);
+    expect_true("SDA released after the hold limit", sda === 1'b1);
+    jam_scl = 1'b0;
+    #20us;
+    i2c_run(32'h8000_7048);
+    expect_equal("the device answers again", answer, 32'h0000_7048);
 
     if (errors == 0) $display("PASS tb_house: %0d checks, flash %0d commands, device %0d starts",
                               checks, u_flash_model.commands, u_device.starts);

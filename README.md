@@ -97,7 +97,7 @@ one expectation broken and must then fail.
 | net | ARP, credits, events, register protocol, register map, TXC centring | pass |
 | prim | completion, regions, frames and their start time, four slots closing together, two frames on one pair | pass at LATENCY 50, 100 and 116 |
 | clock | board-time loading, bridges, holdover | pass |
-| house | flash identify, erase, program twice, page wrap, short reads, refused writes while busy, the wait's timeout with no flash, and on the I2C side a NACK, register write and read back, a refused write to a read-only register, SCL times at 100 and 400 kHz, clock stretching, bus busy | pass at 1f76e70 |
+| house | flash identify, erase, program twice, page wrap, short reads, refused writes while busy, the wait's timeout with no flash, and on the I2C side a NACK, register write and read back, a refused write to a read-only register, SCL times at 100 and 400 kHz, clock stretching, bus busy, SCL held past the limit | pass at the head |
 
 ### Top-level cases
 
@@ -224,10 +224,9 @@ from the listed miss.
   flash pins carry no I/O constraint, so nextpnr does not time them. The
   testbench flash finishes a sector erase in 20 us, a block erase in 40 us
   and a page program in 8 us instead of milliseconds. The block erase
-  (0xD8) and the wait's timeout are exercised by the unit bench only. A
-  device that holds SCL low for good keeps the I2C master busy until a reset
-  of core80, and after such a reset the board does not clock a stuck device
-  free.
+  (0xD8), the wait's timeout and the I2C clock-hold limit are exercised by
+  the unit bench only. The board does not clock free a device that holds SDA
+  low, for example after a reset of core80 in mid-operation.
 - **Smaller gaps:** a lane
   counter answer more than 512 cycles late can be taken for the next read; the
   tracker uses the live LANE_ENABLE rather than a copy per slot; frames queued
