@@ -65,15 +65,15 @@ LATENCY floor of 50 (`runs/20261221-first-routed-design.md`).
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
-| Unit testbenches | 10 of 10 units pass at 1f76e70 (table below); in `make unit` on three shared cores the three SRAM runs passed their 110 s limit, and `sram` and `store` then passed alone |
-| Top-level cases against the reference model | 14 of 14 pass at 2b0c241, and `smoke`, `register_access` and `housekeeping` again at 1f76e70; `latency_band` stays a listed miss (table below) |
+| Unit testbenches | 10 of 10 units pass at 1f76e70, and `house` again at 9024857 (table below); in `make unit` on three shared cores the three SRAM runs passed their 110 s limit, and `sram` and `store` then passed alone |
+| Top-level cases against the reference model | 14 of 14 pass at 2b0c241, and `smoke`, `register_access` and `housekeeping` again at 1f76e70 and 9024857; `latency_band` stays a listed miss (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. At 2b0c241, with the first flash and I2C units, 41,419 LUT4, 9,549 CCU2C, 46,827 FF and 156 DP16KD against 40,617, 9,502, 46,436 and 155 at d7ff5b4 (`runs/20261221-flash-and-i2c.md`) |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017). At 2b0c241 66,684 logic cells (79.7 %) with `USRMCLK` packed |
 | Place and route | routed completely on two of sixteen seeds of 6a9ec6c and 79dd15f with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. The head netlist has not routed on seventeen seeds (lowest overuse 756). `ecppack` makes the bitstream of a routed run |
 | Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125). Every clock crossing listed by `scripts/timing_summary.py` is inside its bound |
 | Hold | not checkable: nextpnr-ecp5 does not analyse hold (`runs/20261220-hold-check.md`) |
-| Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`); `flash_spi` 136.5 MHz and `i2c_master` 180.9 MHz on core80 at 1f76e70 (`runs/20261221-flash-and-i2c.md`) |
+| Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`); `flash_spi` 136.5 MHz and `i2c_master` 185.8 MHz on core80 at 9024857 (`runs/20261221-flash-and-i2c.md`) |
 | Line coverage (`make coverage`, release check) | 92.0 % of 3,522 RTL lines by the CI cases at 6421dc0, bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at 6421dc0 with the frame-word probe renamed: 33 groups, no control group X or Z after its domain's reset, the planted undriven TX_CTL caught (`tb/xcheck/README.rst`) |
 | Planted faults in CI | four rows, one in the constraints; all caught |
@@ -97,7 +97,7 @@ one expectation broken and must then fail.
 | net | ARP, credits, events, register protocol, register map, TXC centring | pass |
 | prim | completion, regions, frames and their start time, four slots closing together, two frames on one pair | pass at LATENCY 50, 100 and 116 |
 | clock | board-time loading, bridges, holdover | pass |
-| house | flash identify, erase, program twice, page wrap, short reads, refused writes while busy, the wait's timeout with no flash, and on the I2C side a NACK, register write and read back, a refused write to a read-only register, SCL times at 100 and 400 kHz, clock stretching, bus busy, SCL held past the limit | pass at the head |
+| house | flash identify, erase, program twice, page wrap, short reads, refused writes while busy, the wait's timeout with no flash, and on the I2C side a NACK, register write and read back, a refused write to a read-only register, SCL times at 100 and 400 kHz, clock stretching, bus busy, SCL held past the limit | pass at 9024857 |
 
 ### Top-level cases
 

@@ -20,6 +20,7 @@ answer, so both were dropped (1f76e70).
 | `flash_spi`, 1f76e70 | 381 | 34 | 220 | 1 | 136.5 MHz |
 | `i2c_master`, 2b0c241 | 419 | 9 | 130 | 0 | 178.0 MHz |
 | `i2c_master`, 1f76e70 | 381 | 9 | 130 | 0 | 180.9 MHz |
+| `i2c_master`, 9024857, with the SCL hold limit | 403 | 17 | 145 | 0 | 185.8 MHz |
 
 At 1f76e70 the worst flash path runs from the byte position through the
 position comparison on a carry chain and the window address into the block
