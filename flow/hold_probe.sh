@@ -1,34 +1,47 @@
 #!/usr/bin/env bash
-# Does nextpnr-ecp5 check hold? Route a register pair with a known hold violation and look.
+# Hold probe: the hold check must fail on a register pair with a known hold violation and pass on its control
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${HOLD_PROBE_DIR:-build/hold_probe}
 cases=tests/cases/hold_probe
 mkdir -p "$out"
+status=0
 
-yosys -q -l "$out/yosys.log" -p "read_verilog -lib +/ecp5/cells_sim.v; read_verilog $cases/hold_probe.v; synth_ecp5 -top hold_probe -json $out/probe.json"
+for delayed in 1 0; do
+  run=$out/delayed_$delayed
+  mkdir -p "$run"
+  yosys -q -l "$run/yosys.log" -p "read_verilog -lib +/ecp5/cells_sim.v; read_verilog $cases/hold_probe.v; \
+    chparam -set DELAYED $delayed hold_probe; synth_ecp5 -top hold_probe -json $run/probe.json"
 
-# Globals off, so the delayed capture clock stays on fabric routing
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/probe.json" --lpf "$cases/hold_probe.lpf" \
-  --no-promote-globals --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1
+  # Globals off, so the delayed capture clock stays on fabric routing
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$run/probe.json" --lpf "$cases/hold_probe.lpf" \
+    --no-promote-globals --report "$run/report.json" --write "$run/routed.json" \
+    --log "$run/nextpnr.log" > /dev/null 2>&1
 
-python3 - "$out/report.json" "$out/nextpnr.log" <<'EOF'
-import json, sys
-report = json.load(open(sys.argv[1]))
-log = open(sys.argv[2]).read()
-paths = [p for p in report["critical_paths"] if p["from"] != p["to"] and "<async>" not in (p["from"], p["to"])]
-if len(paths) != 1:
-    sys.exit(f"hold probe: expected one register-to-register crossing, found {len(paths)}")
-steps = paths[0]["path"]
-lateness = sum(s["delay"] for s in steps if s["type"] in ("clk-to-clk", "clk-skew"))
-arrival = sum(s["delay"] for s in steps if s["type"] in ("clk-to-q", "routing"))
-print(f"hold probe: capture clock {lateness:.2f} ns late, data arrives after {arrival:.2f} ns")
-if lateness <= arrival:
-    sys.exit("hold probe: the probe has no hold violation, so it shows nothing")
-if "Hold/min time violation" in log:
-    print("hold probe: nextpnr reported the hold violation")
-    sys.exit(0)
-print(f"hold probe: FAILED, nextpnr reported no hold violation for a path {lateness - arrival:.2f} ns short")
-sys.exit(1)
-EOF
+  # nextpnr-ecp5 itself never reports hold on this device
+  if grep -q "Hold/min time violation" "$run/nextpnr.log"; then
+    echo "hold probe: nextpnr-ecp5 now reports hold violations, so this probe needs a second look"
+    status=1
+  fi
+
+  check=0
+  python3 scripts/hold_check.py "$run/routed.json" --lpf "$cases/hold_probe.lpf" > "$run/hold.txt" || check=$?
+  grep -E "^ +-?[0-9.]+ +launch" "$run/hold.txt" | sed "s/^/hold probe, delayed $delayed:/"
+
+  # A crash or an unanalysed path must not pass for the expected failure
+  if grep -q "^cannot analyse" "$run/hold.txt" || ! grep -q "^endpoints analysed: 1$" "$run/hold.txt"; then
+    echo "hold probe, delayed $delayed: the check did not analyse the one register pair"
+    cat "$run/hold.txt"
+    status=1
+  elif [ "$delayed" = 1 ] && ! { [ "$check" = 1 ] && grep -q "^hold: FAIL$" "$run/hold.txt"; }; then
+    echo "hold probe: FAILED, the hold check missed the violation (exit $check)"
+    status=1
+  elif [ "$delayed" = 0 ] && ! { [ "$check" = 0 ] && grep -q "^hold: PASS$" "$run/hold.txt"; }; then
+    echo "hold probe: FAILED, the hold check rejected the control (exit $check)"
+    status=1
+  fi
+done
+
+[ "$status" = 0 ] && echo "hold probe: violation caught, control passed"
+exit "$status"
