@@ -69,12 +69,15 @@ pack: $(BUILD)/synth/provins.json
 	  --run scripts/carry_pack_count.py > $(BUILD)/pack/carry.log 2>&1 || { tail -5 $(BUILD)/pack/carry.log; exit 1; }
 	grep "carry count" $(BUILD)/pack/carry.log
 
-# Full place and route, one seed
+# Full place and route, one seed, with the hold check shown to catch its probe first
 pnr: $(BUILD)/synth/provins.json
+	flow/hold_probe.sh
 	flow/pnr.sh $(SEED)
 
-# The committed seed and three others, side by side
+# The committed seed and three others, side by side, setup and hold
 seeds: $(BUILD)/synth/provins.json
+	flow/hold_probe.sh
+	$(PYTHON) scripts/timing_summary.py --self-test
 	for s in 1 2 3 4; do flow/pnr.sh $$s & done; wait
 	$(PYTHON) scripts/timing_summary.py $(BUILD)/pnr/seed_*/report.json
 

@@ -30,6 +30,8 @@ if [ "${FLOORPLAN:-1}" = 1 ]; then
 fi
 
 # Place and route
+# A routed design left from an earlier run must not reach the hold check
+rm -f "$out/routed.json" "$out/hold.txt"
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf constraints/provins.lpf "${floorplan[@]}" \
@@ -50,5 +52,15 @@ fi
 if [ -f "$out/provins.config" ]; then
   ecppack --compress "$out/provins.config" "$out/provins.bit"
 fi
-echo "seed $seed: nextpnr exit $status"
+
+# Hold, which nextpnr-ecp5 does not check on this device
+hold=0
+if [ -f "$out/routed.json" ]; then
+  python3 scripts/hold_check.py "$out/routed.json" --lpf constraints/provins.lpf > "$out/hold.txt" 2>&1 || hold=$?
+else
+  echo "hold: FAIL, no routed design" > "$out/hold.txt"
+  hold=1
+fi
+echo "seed $seed: nextpnr exit $status, $(tail -n 1 "$out/hold.txt")"
+[ "$status" = 0 ] && status=$hold
 exit "$status"

@@ -19,10 +19,6 @@ EXPECTED_CLOCKS = {
     "rx125": r"rgmii_rxc",
 }
 
-HOLD_NOTE = ("hold: not checked, because nextpnr-ecp5 has no hold analysis for this device "
-             "(flow/hold_probe.sh), so no seed can pass the hold part of the sign-off")
-
-
 def clock_name(event):
     return re.sub(r"^(posedge|negedge) ", "", event)
 
@@ -78,6 +74,17 @@ def describe_paths(report_path, out):
                   f"{target['cell']}.{target['port']}", file=out)
 
 
+def hold_of(report_path):
+    """Verdict of scripts/hold_check.py, kept beside the report as hold.txt."""
+    path = pathlib.Path(report_path).parent / "hold.txt"
+    try:
+        lines = path.read_text().splitlines()
+    except OSError:
+        return False, "no hold.txt"
+    last = lines[-1] if lines else ""
+    return last == "hold: PASS", last or "empty hold.txt"
+
+
 def seed_of(path):
     match = re.search(r"seed_(\d+)", str(path))
     return match.group(1) if match else str(path)
@@ -89,7 +96,8 @@ def report_seeds(paths, out):
         clocks, missing, crossings = summarize(path)
         clocks_met = not missing and all(achieved >= target for achieved, target in clocks.values())
         crossings_met = all(delay <= bound for _, _, delay, bound in crossings)
-        results.append(clocks_met and crossings_met)
+        hold_met, hold_line = hold_of(path)
+        results.append((clocks_met and crossings_met, hold_met))
 
         print(f"## Seed {seed_of(path)} ({path})", file=out)
         print("| Clock | Target MHz | Achieved MHz | Met |", file=out)
@@ -106,23 +114,25 @@ def report_seeds(paths, out):
         for source, target, delay, bound in crossings:
             print(f"| {source} -> {target} | {delay:.2f} | {bound:.2f} | {'yes' if delay <= bound else 'NO'} |", file=out)
         print("", file=out)
+        print(f"Hold: {hold_line}", file=out)
+        print("", file=out)
     return results
 
 
 def verdict(results, out):
-    """The committed seed (first report) and one of at least three others must meet setup."""
+    """The committed seed (first report) and one of at least three others must meet setup and hold."""
+    met = [setup and hold for setup, hold in results]
     if len(results) < 4:
-        print(f"setup: only {len(results)} of the 4 seeds reported", file=out)
-        setup_ok = False
-    else:
-        setup_ok = results[0] and any(results[1:])
-        print(f"setup: committed seed {'met' if results[0] else 'FAILED'}, "
-              f"{sum(results[1:])} of {len(results) - 1} others met", file=out)
-    print(HOLD_NOTE, file=out)
-    return setup_ok
+        print(f"release: only {len(results)} of the 4 seeds reported", file=out)
+        return False
+    for name, index in (("setup", 0), ("hold", 1)):
+        others = sum(result[index] for result in results[1:])
+        print(f"{name}: committed seed {'met' if results[0][index] else 'FAILED'}, "
+              f"{others} of {len(results) - 1} others met", file=out)
+    return met[0] and any(met[1:])
 
 
-def synthetic_report(directory, seed, core80_mhz, drop=None):
+def synthetic_report(directory, seed, core80_mhz, drop=None, hold="hold: PASS"):
     fmax = {"sys40": 40, "$glbnet$word80_left": 80, "$glbnet$word80_right": 80, "core80": 80,
             "sram100": 100, "tx125": 125, "$glbnet$rgmii_rxc$TRELLIS_IO_IN": 125}
     report = {"fmax": {name: {"achieved": (core80_mhz if name == "core80" else target * 1.2), "constraint": target}
@@ -132,26 +142,32 @@ def synthetic_report(directory, seed, core80_mhz, drop=None):
     path = pathlib.Path(directory) / f"seed_{seed}" / "report.json"
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text(json.dumps(report))
+    if hold is not None:
+        (path.parent / "hold.txt").write_text(f"endpoints analysed: 100\n{hold}\n")
     return path
 
 
 def self_test():
     """Good and bad report sets, each of which must give the expected setup verdict."""
     cases = [
-        ("four seeds, all met", [90, 90, 90, 90], None, True),
-        ("committed seed fails core80", [70, 90, 90, 90], None, False),
-        ("only the committed seed meets", [90, 70, 70, 70], None, False),
-        ("rx125 missing from one report", [90, 90, 90, 90], ("1", "$glbnet$rgmii_rxc$TRELLIS_IO_IN"), False),
+        ("four seeds, all met", [90, 90, 90, 90], None, {}, True),
+        ("committed seed fails core80", [70, 90, 90, 90], None, {}, False),
+        ("only the committed seed meets", [90, 70, 70, 70], None, {}, False),
+        ("rx125 missing from one report", [90, 90, 90, 90], ("1", "$glbnet$rgmii_rxc$TRELLIS_IO_IN"), {}, False),
+        ("committed seed fails hold", [90, 90, 90, 90], None, {1: "hold: FAIL"}, False),
+        ("committed seed has no hold.txt", [90, 90, 90, 90], None, {1: None}, False),
+        ("hold fails on every other seed", [90, 90, 90, 90], None, {2: None, 3: "hold: FAIL", 4: ""}, False),
     ]
     failures = 0
     with tempfile.TemporaryDirectory() as directory:
-        for label, speeds, drop, expected in cases:
+        for label, speeds, drop, holds, expected in cases:
             case_dir = pathlib.Path(directory) / label.replace(" ", "_")
-            paths = [synthetic_report(case_dir, seed, speed, drop[1] if drop and drop[0] == str(seed) else None)
+            paths = [synthetic_report(case_dir, seed, speed, drop[1] if drop and drop[0] == str(seed) else None,
+                                      holds.get(seed, "hold: PASS"))
                      for seed, speed in enumerate(speeds, start=1)]
             sink = io.StringIO()
             got = verdict(report_seeds(paths, sink), sink)
-            print(f"self-test {'ok' if got == expected else 'FAILED'}: {label} gives setup {'pass' if got else 'fail'}")
+            print(f"self-test {'ok' if got == expected else 'FAILED'}: {label} gives {'pass' if got else 'fail'}")
             failures += got != expected
         broken = pathlib.Path(directory) / "broken.json"
         broken.write_text('{"fmax": {}}')
@@ -175,13 +191,12 @@ def main():
     if not args.reports:
         print("no reports given")
         return 1
-    setup_ok = verdict(report_seeds(args.reports, sys.stdout), sys.stdout)
+    met = verdict(report_seeds(args.reports, sys.stdout), sys.stdout)
     if args.paths:
         for path in args.reports:
             print(f"\n## Worst paths, seed {seed_of(path)}")
             describe_paths(path, sys.stdout)
-    # Hold cannot be checked with this tool, so the release verdict cannot pass
-    return 1 if not setup_ok else 2
+    return 0 if met else 1
 
 
 if __name__ == "__main__":
