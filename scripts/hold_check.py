@@ -66,14 +66,17 @@ def dump_routed(ctx, path):
         def walk(wire):
             chain = []
             while wire not in reach:
-                if wire not in uphill:
+                # Edge clocks reach their bank through dedicated wiring that
+                # nextpnr does not bind, so such a branch starts at the driver
+                detached = wire not in uphill
+                if detached and not (keep_tree and chain):
                     return None
-                pip = uphill[wire]
+                pip = None if detached else uphill[wire]
                 if pip is None:
                     reach[wire] = (0, 0, 0)
                     if keep_tree:
                         index[wire] = len(tree)
-                        tree.append([-1, 0, 0])
+                        tree.append([-1, 0, 0, int(detached)])
                     break
                 chain.append((wire, pip))
                 wire = ctx.getPipSrcWire(pip)
@@ -84,7 +87,7 @@ def dump_routed(ctx, path):
                 reach[wire] = (early + low, late + high, nextpnr_late + delay.maxDelay())
                 if keep_tree:
                     index[wire] = len(tree)
-                    tree.append([index[ctx.getPipSrcWire(pip)], low, high])
+                    tree.append([index[ctx.getPipSrcWire(pip)], low, high, 0])
             return wire
 
         sinks = []
@@ -96,9 +99,10 @@ def dump_routed(ctx, path):
                 sinks.append(-1)
                 continue
             early, late, nextpnr_late = reach[sink]
-            # Our own sum must give nextpnr's figure, or the walk is wrong
+            # Our own sum must give nextpnr's figure, or the walk is wrong. nextpnr
+            # gives no delay at all for a net on the global network.
             expected = ctx.getNetinfoRouteDelay(net, user)
-            if nextpnr_late != expected:
+            if expected and nextpnr_late != expected:
                 problems.append(f"net {name}: sink {user.cell.name}.{user.port} sums to {nextpnr_late} ps, "
                                 f"nextpnr says {expected} ps")
             record["users"].append([user.cell.name, user.port, early, late])
@@ -167,7 +171,8 @@ class Model:
         self.arcs = []          # (input, output, delay)
         self.free = {}          # input -> (reason, clock pin or None)
         self.sources = {}       # output -> reason, for outputs that start no register path
-        self.missing = []       # pins without a figure
+        self.missing = []       # outputs and modes without a figure
+        self.unfigured = {}     # input -> what is missing, which matters once a register path reaches it
 
 
 def slice_index(bel):
@@ -186,6 +191,12 @@ def model_cell(name, cell_type, bel, params, ports, figures):
             model.missing.append(what)
         return value
 
+    def need_hold(port, clock, value, what):
+        if value is None:
+            model.unfigured[port] = what
+        else:
+            model.capture[port] = (clock, value)
+
     if cell_type == "TRELLIS_FF":
         k = slice_index(bel)
         model.clocks["CLK"] = params.get("CLKMUX") == "INV"
@@ -193,9 +204,7 @@ def model_cell(name, cell_type, bel, params, ports, figures):
             if port == "CLK":
                 continue
             pin = {"DI": f"DI{k}", "M": f"M{k}"}.get(port, port)
-            hold = need(figures.hold("SLOGICB", "CLK", pin), f"{port} hold (SLOGICB {pin})")
-            if hold is not None:
-                model.capture[port] = ("CLK", hold)
+            need_hold(port, "CLK", figures.hold("SLOGICB", "CLK", pin), f"{port} hold (SLOGICB {pin})")
         if "Q" in connected:
             delay = need(figures.path("SLOGICB", "CLK", f"Q{k}"), f"Q clock-to-out (SLOGICB CLK to Q{k})")
             if delay is not None:
@@ -248,15 +257,18 @@ def model_cell(name, cell_type, bel, params, ports, figures):
                 for port in inputs:
                     if port in ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE"):
                         pin = f"WD{k}" if port == "WD" else port
-                        hold = need(figures.hold("SDPRAME", "WCK", pin), f"{port} hold (SDPRAME {pin})")
-                        if hold is not None:
-                            model.capture[port] = ("WCK", hold)
+                        need_hold(port, "WCK", figures.hold("SDPRAME", "WCK", pin), f"{port} hold (SDPRAME {pin})")
                 if "F" in connected:
                     delay = need(figures.path("SDPRAME", "WCK", f"F{k}"), f"WCK to F{k} (SDPRAME)")
                     if delay is not None:
                         model.launch["F"] = ("WCK", delay)
-        else:
+        elif mode != "RAMW_BLOCK":
             model.missing.append(f"mode {mode}")
+        sources = {source for source, _, _ in model.arcs}
+        for port in inputs:
+            if port not in sources and port not in model.capture and port not in model.unfigured \
+                    and port not in model.clocks:
+                model.free[port] = ("input to no used output", None)
 
     elif cell_type == "TRELLIS_RAMW":
         # Write data and address only pass through to the DPRAM halves, with no
@@ -287,13 +299,12 @@ def model_cell(name, cell_type, bel, params, ports, figures):
                 if delay is not None:
                     model.launch[port] = (clock, delay)
             else:
-                hold = need(figures.hold(table, own_clock, port), f"{port} hold ({table})")
-                if hold is not None:
-                    model.capture[port] = (clock, hold)
+                need_hold(port, clock, figures.hold(table, own_clock, port), f"{port} hold ({table})")
 
     elif cell_type in ("IOLOGIC", "SIOLOGIC"):
         mode = params.get("MODE", "")
-        table = f"IOLOGIC:MODE={mode}"
+        gearing = {"IDDRXN": params.get("IDDRXN.MODE", "") + "F", "ODDRXN": params.get("ODDRXN.MODE", "") + "F"}
+        table = f"IOLOGIC:MODE={gearing.get(mode, mode)}"
         model.clocks.update({port: False for port in ("CLK", "ECLK") if port in connected})
         for port in inputs:
             if port in ("CLK", "ECLK"):
@@ -306,7 +317,7 @@ def model_cell(name, cell_type, bel, params, ports, figures):
             if found:
                 model.capture[port] = found[0]
             else:
-                model.missing.append(f"{port} hold ({table})")
+                model.unfigured[port] = f"{port} hold ({table})"
         for port in outputs:
             if port in ("IOLDO", "IOLTO", "IOLDOI", "IOLDOD"):
                 continue
@@ -360,13 +371,13 @@ def model_cell(name, cell_type, bel, params, ports, figures):
 class ClockNode:
     __slots__ = ("parent", "early", "late", "depth", "unknown", "inverted", "source", "name")
 
-    def __init__(self, parent, early, late, unknown=(), inverted=False, source=None, name=""):
+    def __init__(self, parent, early, late, unknown=None, inverted=None, source=None, name=""):
         self.parent = parent
         self.early = early
         self.late = late
         self.depth = 0 if parent is None else parent.depth + 1
-        self.unknown = unknown
-        self.inverted = inverted
+        self.unknown = unknown if unknown is not None else (parent.unknown if parent else ())
+        self.inverted = inverted if inverted is not None else (parent.inverted if parent else False)
         self.source = source if source is not None else parent.source
         self.name = name
 
@@ -461,8 +472,10 @@ class Design:
             index = tree[index][0]
         above = driver if index < 0 else nodes[index]
         for index in reversed(chain):
-            _, low, high = tree[index]
-            above = ClockNode(above, above.early + low, above.late + high, name=f"{net_name}#{index}")
+            _, low, high, detached = tree[index]
+            unknown = above.unknown + ("dedicated edge-clock wiring",) if detached else above.unknown
+            above = ClockNode(above, above.early + low, above.late + high, unknown=unknown,
+                              inverted=above.inverted, name=f"{net_name}#{index}")
             nodes[index] = above
         return above
 
@@ -699,9 +712,12 @@ def analyse(design):
     relations = {}
     for name, model in models.items():
         arc_inputs = {source for source, _, _ in model.arcs}
+        for port, what in model.unfigured.items():
+            if (name, port) in arrival:
+                problems.append(f"no figure: {cells[name][0]} {name}: {what}, reached by a register path")
         for port, (direction, _) in cells[name][3].items():
             if direction != "OUT" and (name, port) in arrival and port not in model.capture \
-                    and port not in model.free and port not in arc_inputs:
+                    and port not in model.free and port not in arc_inputs and port not in model.unfigured:
                 problems.append(f"no figure: {cells[name][0]} {name}.{port} is reached by a register path "
                                 f"but has no timing role")
         for port, (reason, clock) in model.free.items():
