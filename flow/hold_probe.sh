@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Hold probe: the hold check must fail on a register pair with a known hold violation and pass on its control
+# Hold probe: the hold check must fail on a register pair with a known hold violation and pass on its controls
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -43,5 +43,22 @@ for delayed in 1 0; do
   fi
 done
 
-[ "$status" = 0 ] && echo "hold probe: violation caught, control passed"
+# Clocking sample: PLL outputs with a phase shift, a half-rate output, a falling
+# edge, an edge clock with its divided word clock, gearboxes, LUT RAM and block RAM
+run=$out/clock_sample
+mkdir -p "$run"
+yosys -q -l "$run/yosys.log" -p "read_verilog $cases/clock_sample.v; synth_ecp5 -top clock_sample -json $run/sample.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$run/sample.json" --lpf "$cases/clock_sample.lpf" \
+  --write "$run/routed.json" --log "$run/nextpnr.log" > /dev/null 2>&1
+check=0
+python3 scripts/hold_check.py "$run/routed.json" --lpf "$cases/clock_sample.lpf" > "$run/hold.txt" || check=$?
+pairs=$(grep -cE "^\| (c80|c40|sclk|c80_shifted) .*\| 0 \|$" "$run/hold.txt" || true)
+echo "hold probe, clocking sample: exit $check, $pairs clock pairs, $(grep "^endpoints" "$run/hold.txt")"
+if [ "$check" != 0 ] || [ "$pairs" != 7 ]; then
+  echo "hold probe: FAILED, the clocking sample should pass on seven clock pairs"
+  cat "$run/hold.txt"
+  status=1
+fi
+
+[ "$status" = 0 ] && echo "hold probe: violation caught, control and clocking sample passed"
 exit "$status"
