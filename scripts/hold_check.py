@@ -142,6 +142,10 @@ class Figures:
                         low, high = max(low, self.holds[key][0]), max(high, self.holds[key][1])
                     self.holds[key] = (low, high)
 
+    def iologic_hold_bound(self):
+        return max((hold for (cell_type, _, _), hold in self.holds.items() if cell_type.startswith("IOLOGIC")),
+                   key=lambda hold: hold[1])
+
     def path(self, cell_type, source, target):
         return self.paths.get((cell_type, source, target))
 
@@ -173,6 +177,20 @@ class Model:
         self.sources = {}       # output -> reason, for outputs that start no register path
         self.missing = []       # outputs and modes without a figure
         self.unfigured = {}     # input -> what is missing, which matters once a register path reaches it
+        self.assumed = {}       # input -> where its borrowed hold figure applies
+
+
+def iologic_tables(params):
+    """Database entries of an IOLOGIC by the mode nextpnr packed it in."""
+    mode = params.get("MODE", "")
+    tables = []
+    for part in mode.split("_"):
+        if part in ("IDDRXN", "ODDRXN"):
+            part = params.get(f"{part}.MODE", "NONE")
+        if part.startswith(("IDDRX", "ODDRX")):
+            part += "F"
+        tables.append(f"IOLOGIC:MODE={part}")
+    return tables
 
 
 def slice_index(bel):
@@ -302,31 +320,46 @@ def model_cell(name, cell_type, bel, params, ports, figures):
                 need_hold(port, clock, figures.hold(table, own_clock, port), f"{port} hold ({table})")
 
     elif cell_type in ("IOLOGIC", "SIOLOGIC"):
-        mode = params.get("MODE", "")
-        gearing = {"IDDRXN": params.get("IDDRXN.MODE", "") + "F", "ODDRXN": params.get("ODDRXN.MODE", "") + "F"}
-        table = f"IOLOGIC:MODE={gearing.get(mode, mode)}"
+        tables = iologic_tables(params)
         model.clocks.update({port: False for port in ("CLK", "ECLK") if port in connected})
+
+        def lookup(kind, port):
+            # Pins of one group (RXDATA0 to RXDATA3) share the figure of the first
+            for pin in dict.fromkeys((port, re.sub(r"\d+$", "0", port))):
+                for table in tables:
+                    for clock in ("CLK", "ECLK"):
+                        value = kind(table, clock, pin)
+                        if value is not None:
+                            return clock, value
+            return None
+
         for port in inputs:
             if port in ("CLK", "ECLK"):
                 continue
             if port in ("PADDI", "DI"):
                 model.free[port] = ("data from the pad", None)
-                continue
-            found = [(clock, figures.hold(table, clock, port)) for clock in ("CLK", "ECLK")]
-            found = [(clock, hold) for clock, hold in found if hold is not None]
-            if found:
-                model.capture[port] = found[0]
+            elif port in ("LOADN", "MOVE", "DIRECTION"):
+                model.free[port] = ("input delay control", None)
+            elif lookup(figures.hold, port):
+                model.capture[port] = lookup(figures.hold, port)
+            elif re.sub(r"\d+$", "", port) in ("TXDATA", "TSDATA", "LSR", "CE", "SLIP"):
+                # The database leaves these out for the gearbox modes, so they take
+                # the largest hold of any IOLOGIC register, and are listed as assumed
+                model.capture[port] = ("CLK", figures.iologic_hold_bound())
+                model.assumed[port] = f"{port} in {'/'.join(table.split('=')[1] for table in tables)}"
             else:
-                model.unfigured[port] = f"{port} hold ({table})"
+                model.unfigured[port] = f"{port} hold ({', '.join(tables)})"
         for port in outputs:
             if port in ("IOLDO", "IOLTO", "IOLDOI", "IOLDOD"):
                 continue
-            found = [(clock, figures.path(table, clock, port)) for clock in ("CLK", "ECLK")]
-            found = [(clock, delay) for clock, delay in found if delay is not None]
-            if found:
-                model.launch[port] = found[0]
+            if port == "INDD":
+                model.sources[port] = "pad input"
+            elif port == "CFLAG":
+                model.sources[port] = "input delay status"
+            elif lookup(figures.path, port):
+                model.launch[port] = lookup(figures.path, port)
             else:
-                model.missing.append(f"{port} clock-to-out ({table})")
+                model.missing.append(f"{port} clock-to-out ({', '.join(tables)})")
 
     elif cell_type == "TRELLIS_IO":
         for port in inputs:
@@ -424,6 +457,8 @@ class Design:
         self.clock_nodes = {}
         self.tree_nodes = {}
         self.sources = {}
+        self.assumed = collections.Counter()
+        self.figures = figures
 
     # Clock arrival
 
@@ -746,6 +781,8 @@ def analyse(design):
                 problems.append(f"unknown capture clock at {name}.{port}: {found}")
                 continue
             capture_key, capture_node = found
+            if port in model.assumed:
+                design.assumed[re.sub(r"\d+ in", " in", model.assumed[port])] += 1
             for launch_key, time in reached.items():
                 pair = (launch_key, capture_key)
                 if pair not in relations:
@@ -873,9 +910,14 @@ def report(design, classes, pairs, free_counts, out):
     print(f"unrelated clock pairs, not hold paths: {len(unrelated)}", file=out)
     for reason, count in sorted(free_counts.items()):
         print(f"not a register path: {count} pins ({reason})", file=out)
-    assumed = sorted({node for info in classes.values() for node in info["unknown"]})
-    if assumed:
-        print(f"clock cells without a figure, taken as equal on both sides: {', '.join(assumed)}", file=out)
+    unknown = sorted({node for info in classes.values() for node in info["unknown"]})
+    if unknown:
+        print(f"clock cells without a figure, taken as equal on both sides: {', '.join(unknown)}", file=out)
+    if design.assumed:
+        bound = design.figures.iologic_hold_bound()[1] / 1000
+        listed = ", ".join(f"{what} ({count})" for what, count in sorted(design.assumed.items()))
+        print(f"assumed hold of {bound:.3f} ns, the largest IOLOGIC hold, for pins without their own: {listed}",
+              file=out)
     for problem in sorted(set(design.problems))[:50]:
         print(f"cannot analyse: {problem}", file=out)
     if design.problems:
