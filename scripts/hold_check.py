@@ -42,7 +42,8 @@ def dump_routed(ctx, path):
         for port_name, port in map_items(cell.ports):
             if port.net is not None:
                 ports[port_name] = [str(port.type).rsplit("_", 1)[-1], port.net.name]
-        cells[name] = [cell.type, str(cell.bel) if cell.bel else "", {key: str(value).strip() for key, value in map_items(cell.params)}, ports]
+        params = {key: str(value).strip() for key, value in map_items(cell.params)}
+        cells[name] = [cell.type, str(cell.bel) if cell.bel else "", params, ports]
 
     nets = {}
     problems = []
@@ -699,8 +700,9 @@ def analyse(design):
         inverted = node.inverted ^ models[cell].clocks.get(port, False)
         key = (node.source.key, node.unknown, inverted)
         if key not in classes:
-            classes[key] = {"source": node.source, "unknown": node.unknown, "inverted": inverted, "names": set()}
-        classes[key]["names"].add(design.net_of(cell, port))
+            classes[key] = {"source": node.source, "unknown": node.unknown, "inverted": inverted,
+                            "names": collections.Counter()}
+        classes[key]["names"][design.net_of(cell, port)] += 1
         return key, node
 
     starts = {}
@@ -878,8 +880,9 @@ def refine(predecessors, arrival, starts, check, limit):
 # Report
 
 def clock_label(info):
-    names = sorted(name for name in info["names"] if name)
-    name = names[0].replace("$glbnet$", "") if names else info["source"].label
+    """The net that reaches most of the clock's pins."""
+    names = sorted(info["names"].items(), key=lambda item: (-item[1], item[0]))
+    name = names[0][0].replace("$glbnet$", "") if names else info["source"].label
     return f"{name}{' (falling)' if info['inverted'] else ''}"
 
 

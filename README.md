@@ -34,8 +34,8 @@ Full-size runs are outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=1` | place and route on one seed with the SRAM and centre regions of the floorplan, and pack the bitstream of a routed design; `FLOORPLAN=0` drops the regions, `ROUTER` picks router1 or router2 |
-| `make seeds` | the committed seed and three others side by side, with the verdict of `scripts/timing_summary.py` |
+| `make pnr SEED=1` | the hold probe, then place and route on one seed with the SRAM and centre regions of the floorplan, the hold check of the routed design, and the bitstream; `FLOORPLAN=0` drops the regions, `ROUTER` picks router1 or router2 |
+| `make seeds` | the hold probe, then the committed seed and three others side by side, with the setup and hold verdict of `scripts/timing_summary.py` |
 | `make ooc` | timing-critical units alone, out of context |
 | `make model` | the Murphi protocol models (needs Debian's rumur) |
 | `make long` | full-length top-level cases |
@@ -46,6 +46,47 @@ Full-size runs are outside CI:
 Until a design routes, nextpnr lists no timing path. `scripts/placed_paths.py`
 lists the longest paths of a design placed with nextpnr's `--no-route
 --write`, from nextpnr's pre-routing distance formula.
+
+### Hold
+
+nextpnr-ecp5 does not analyse hold on this device, so `scripts/hold_check.py`
+does it on the routed design that `flow/pnr.sh` writes, and keeps its report
+as `hold.txt` in the seed folder. It reads the routed design back into
+nextpnr-ecp5 and walks every routed net from its driver to each sink, adding
+the minimum and the maximum delay of each pip. nextpnr keeps both, from the
+minimum and maximum corners of the Trellis timing database, so no derate is
+applied. Clock-to-out and hold come from the database's cell figures for
+speed grade 8 (logic and carry slices, LUT RAM, DP16KD and the IOLOGIC
+modes). A path passes when the data launched at its earliest (launch clock,
+clock-to-out and path at their minimum) arrives after the capture clock at
+its latest plus the larger hold figure. The part of the clock route that
+launch and capture share is counted once, as in the probe's control, where
+it gives back 59 ps.
+
+Hold is checked between related clocks only: a clock with itself, two outputs
+of one PLL (with the phase their CPHASE and FPHASE give), and an edge clock
+with the word clock divided from it. For example sram100_rd to sram100 is
+checked against a capture edge 2.5 ns before the launch edge, core80 to
+sram100 against coincident edges. word80 comes from PLL_SYS like sys40, but
+it passes a CLKDIVF whose starting edge and delay are unknown, so it is
+related to its own edge clock only, and its crossings with sys40 stay the
+FIFOs and synchronizers of the specification. Every other pair is an
+asynchronous crossing and is counted, not checked.
+
+The check fails, and names the cause, on any path it cannot analyse: a cell
+or pin without a figure that a register path reaches, a clock that does not
+come from a PLL, a pad or a top port, a related pair whose clocks pass
+different cells without a figure, or a sink that nextpnr did not route. The
+clock buffers and dividers (DCCA, ECLKSYNCB, ECLKBRIDGECS, TRELLIS_ECLKBUF,
+CLKDIVF) and the dedicated edge-clock wiring have no figure and add nothing,
+which is only accepted where both clocks of a pair pass the same kinds. The
+database does not time the global clock spines either, so two sinks of one
+global differ only by their last few pips. The gearbox pins that have no
+hold figure of their own (TXDATA of ODDRX1F, LSR and SLIP of the gearboxes)
+take the largest IOLOGIC hold, 0.258 ns, and the report lists them as
+assumed. `flow/hold_probe.sh`, which `make pnr` and `make seeds` run first,
+routes the probe of the hold record and two controls and fails unless the
+check catches the probe's violation and passes both controls.
 
 `build/` holds every generated file and is never committed.
 
