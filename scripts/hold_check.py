@@ -811,7 +811,7 @@ def analyse(design):
         check = entry["check"]
         if check.start is None:
             refine(predecessors, arrival, starts, check, entry["slack"] + check.required + 1)
-    return classes, pairs, free_counts, relations
+    return classes, pairs, free_counts
 
 
 class Check:
@@ -942,17 +942,16 @@ def main():
     parser.add_argument("--lpf", help="constraints, for the PLL input frequencies")
     parser.add_argument("--speed", default="8")
     parser.add_argument("--graph", help="keep the routed delays in this file")
-    parser.add_argument("--nextpnr-option", action="append", default=[],
-                        help="extra option for nextpnr-ecp5 when it reads the routed design")
     args = parser.parse_args()
 
     figures = Figures(DATABASE / f"speed_{args.speed}")
     with tempfile.TemporaryDirectory() as scratch:
         graph_path = args.graph or os.path.join(scratch, "graph.json")
+        if os.path.exists(graph_path):
+            os.remove(graph_path)
         log_path = os.path.join(scratch, "nextpnr.log")
         environment = dict(os.environ, HOLD_CHECK_GRAPH=graph_path)
-        command = NEXTPNR + args.nextpnr_option + ["--json", args.routed, "--run", os.path.abspath(__file__),
-                                                   "--log", log_path]
+        command = NEXTPNR + ["--json", args.routed, "--run", os.path.abspath(__file__), "--log", log_path]
         result = subprocess.run(command, env=environment, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
         if result.returncode != 0 or not os.path.exists(graph_path):
             tail = pathlib.Path(log_path).read_text().splitlines()[-10:] if os.path.exists(log_path) else []
@@ -962,7 +961,7 @@ def main():
         graph = json.loads(pathlib.Path(graph_path).read_text())
 
     design = Design(graph, figures, lpf_frequencies(args.lpf))
-    classes, pairs, free_counts, _ = analyse(design)
+    classes, pairs, free_counts = analyse(design)
     return report(design, classes, pairs, free_counts, sys.stdout)
 
 

@@ -56,7 +56,7 @@ class Graph:
     def check(self, lpf=None):
         figures = hold_check.Figures(SPEED)
         design = hold_check.Design({"cells": self.cells, "nets": self.nets}, figures, lpf or {})
-        classes, pairs, free, _ = hold_check.analyse(design)
+        classes, pairs, free = hold_check.analyse(design)
         out = io.StringIO()
         status = hold_check.report(design, classes, pairs, free, out)
         return status, out.getvalue(), pairs
