@@ -113,7 +113,7 @@ LATENCY floor of 50 (`runs/20261221-first-routed-design.md`).
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017) |
 | Place and route | routed completely on two of sixteen seeds of 6a9ec6c and 79dd15f with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. The head netlist has not routed on seventeen seeds (lowest overuse 756). `ecppack` makes the bitstream of a routed run |
 | Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125). Every clock crossing listed by `scripts/timing_summary.py` is inside its bound |
-| Hold | not checkable: nextpnr-ecp5 does not analyse hold (`runs/20261220-hold-check.md`) |
+| Hold | met on 79dd15f seed 2 without regions (`scripts/hold_check.py`): 127,201 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught. Not known for the head netlist, which has not routed (`runs/20261221-hold-analysis.md`) |
 | Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`) |
 | Line coverage (`make coverage`, release check) | 92.0 % of 3,522 RTL lines by the CI cases at 6421dc0, bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at 6421dc0 with the frame-word probe renamed: 33 groups, no control group X or Z after its domain's reset, the planted undriven TX_CTL caught (`tb/xcheck/README.rst`) |
@@ -189,8 +189,14 @@ from the listed miss.
   taken out again (cf16227). A time-shared per-side engine for the
   acceptance and closure arithmetic, or for the lane counters, is the
   remaining option.
-- **Hold timing is unchecked**, because nextpnr-ecp5 does not analyse hold; a
-  probe with a 1.8 ns hold violation routes without a report.
+- **Hold is checked on an incomplete clock model.** nextpnr-ecp5 does not
+  analyse hold, so `scripts/hold_check.py` does, from nextpnr's routed pip
+  delays and the Trellis cell figures. The database has no delay for the
+  global spines, the clock buffers, CLKDIVF or the edge-clock wiring, so the
+  skew within one global is missing, and the gearbox pins without a hold
+  figure (168 on 79dd15f) take the largest IOLOGIC hold as assumed. The check
+  has passed on one routed whole design, 79dd15f seed 2; the head netlist
+  has not routed.
 - **Clock crossings are bounded on the two routed designs only.** Crossings
   use `async_fifo`, `cdc_bus`, `cdc_sync`, `cdc_pulse` or Gray counters, and
   `scripts/timing_summary.py` reports nextpnr's worst routed cross-domain path
