@@ -36,6 +36,7 @@ def map_items(mapping):
 
 
 def dump_routed(ctx, path):
+    # Cells
     cells = {}
     for name, cell in ctx.cells:
         ports = {}
@@ -45,6 +46,7 @@ def dump_routed(ctx, path):
         params = {key: str(value).strip() for key, value in map_items(cell.params)}
         cells[name] = [cell.type, str(cell.bel) if cell.bel else "", params, ports]
 
+    # Nets, sink by sink
     nets = {}
     problems = []
     for name, net in ctx.nets:
@@ -887,6 +889,7 @@ def clock_label(info):
 
 
 def report(design, classes, pairs, free_counts, out):
+    # Clock pairs
     status = 0
     print("| Launch clock | Capture clock | Endpoints | Worst slack ns | Violations |", file=out)
     print("|---|---|---|---|---|", file=out)
@@ -897,6 +900,7 @@ def report(design, classes, pairs, free_counts, out):
         print(f"| {clock_label(classes[launch])} | {clock_label(classes[capture])} | {entry['endpoints']} | "
               f"{entry['slack'] / 1000:.3f} | {entry['violations']} |", file=out)
         status |= entry["violations"] > 0
+    # Worst paths
     print("", file=out)
     print("Worst path of each pair, in ns: launch clock, clock-to-out, data, capture clock, hold, "
           "edge relation, shared clock path credit", file=out)
@@ -905,12 +909,18 @@ def report(design, classes, pairs, free_counts, out):
         terms = " ".join(f"{term / 1000:.3f}" for term in check.terms)
         print(f"  {entry['slack'] / 1000:7.3f}  {check.start[0]}.{check.start[1]} -> "
               f"{check.endpoint[0]}.{check.endpoint[1]}  [{terms}]", file=out)
+    # Everything not checked
     print("", file=out)
-    unrelated = sorted({(clock_label(classes[a]), clock_label(classes[b]))
-                        for a in classes for b in classes
-                        if a != b and design.relate(classes[a], classes[b]) is None})
     print(f"clock sources: {', '.join(sorted(source.label for source in design.sources.values()))}", file=out)
-    print(f"unrelated clock pairs, not hold paths: {len(unrelated)}", file=out)
+    print("related: a clock with itself, outputs of one PLL, an edge clock with its CLKDIVF word clock", file=out)
+    unrelated = collections.defaultdict(set)
+    for a in classes:
+        for b in classes:
+            if a != b and design.relate(classes[a], classes[b]) is None:
+                unrelated[clock_label(classes[a])].add(clock_label(classes[b]))
+    print(f"unrelated clock pairs, not hold paths: {sum(len(b) for b in unrelated.values())}", file=out)
+    for launch, captures in sorted(unrelated.items()):
+        print(f"  {launch} to {', '.join(sorted(captures))}", file=out)
     for reason, count in sorted(free_counts.items()):
         print(f"not a register path: {count} pins ({reason})", file=out)
     unknown = sorted({node for info in classes.values() for node in info["unknown"]})
@@ -944,6 +954,7 @@ def main():
     parser.add_argument("--graph", help="keep the routed delays in this file")
     args = parser.parse_args()
 
+    # Routed delays from nextpnr
     figures = Figures(DATABASE / f"speed_{args.speed}")
     with tempfile.TemporaryDirectory() as scratch:
         graph_path = args.graph or os.path.join(scratch, "graph.json")
@@ -960,6 +971,7 @@ def main():
             return 1
         graph = json.loads(pathlib.Path(graph_path).read_text())
 
+    # Paths and report
     design = Design(graph, figures, lpf_frequencies(args.lpf))
     classes, pairs, free_counts = analyse(design)
     return report(design, classes, pairs, free_counts, sys.stdout)
