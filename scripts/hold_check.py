@@ -12,7 +12,7 @@ import subprocess
 import sys
 import tempfile
 
-DATABASE = pathlib.Path("/usr/local/share/trellis/database/ECP5/timing")
+DATABASE = pathlib.Path(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")) / "ECP5" / "timing"
 NEXTPNR = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8"]
 
 # Nets whose routing tree is kept wire by wire, so that launch and capture

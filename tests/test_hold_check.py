@@ -74,7 +74,6 @@ def register_pair(graph, data):
     graph.net("data", ("launch", "Q"), ("capture", "M", *data))
 
 
-@pytest.mark.skipif(not SPEED.exists(), reason="Trellis timing database not installed")
 class TestHoldCheck:
     def test_slack_is_early_data_against_late_capture_clock_and_hold(self):
         graph = Graph()
@@ -142,7 +141,6 @@ def pll_outputs(graph, first, second):
     graph.cells["pll"][3]["CLKFB"][1] = "launch_raw"
 
 
-@pytest.mark.skipif(not SPEED.exists(), reason="Trellis timing database not installed")
 @pytest.mark.parametrize("first, second, relation_ns", [
     ("CLKOS", "CLKOP", 0.0),      # core80 to sram100: edges meet every 50 ns
     ("CLKOS2", "CLKOP", -2.5),    # sram100_rd to sram100: capture edge 2.5 ns before launch
@@ -159,7 +157,6 @@ def test_outputs_of_one_pll_are_related_by_their_phase(first, second, relation_n
     assert status == 0, text
 
 
-@pytest.mark.skipif(not SPEED.exists(), reason="Trellis timing database not installed")
 def test_pll_without_input_frequency_cannot_relate_its_outputs():
     graph = Graph()
     register_pair(graph, (150, 200))
