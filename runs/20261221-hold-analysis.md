@@ -92,7 +92,17 @@ whose IOLOGIC takes sram100_rd because it shares one clock with the inputs,
 see sram100_rd edges 3.125 ns earlier. The run read 368,338 routed arcs of
 111,361 cells, found nextpnr's own delay on every sink that nextpnr times,
 and took 2 min 23 s (`python3 scripts/hold_check.py
-build/pnr79/seed_2/routed.json --lpf constraints/provins.lpf`).
+build/pnr79/seed_2/routed.json --lpf constraints/provins.lpf`), of which
+the analysis itself is 16 s and the rest is nextpnr reading the design.
+
+To see the check fail at full size, we added 1 ns to the last clock wire of
+one core80 flop in the kept routed delays and analysed them again. It failed
+on exactly that flop:
+
+```
+| core80 | core80 | 47559 | -0.653 | 1 |
+   -0.653  u_sram.u_write_fifo.u_wr_reset.chain_TRELLIS_FF_Q_1.Q -> u_sram.u_write_fifo.u_wr_reset.chain_TRELLIS_FF_Q.M  [0.274 0.328 0.261 1.284 0.232 0.000 0.000]
+```
 
 ## Not checked
 
