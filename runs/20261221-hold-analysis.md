@@ -17,9 +17,10 @@ of the maxima, and the check compares its walk with that sum on every sink
 and fails on a difference. nextpnr gives no delay at all for nets on the
 global network, so there the walk is the only figure. The database has no
 delay for the global spines, the clock buffers and dividers, or the dedicated
-edge-clock wiring, so a global clock reaches all its sinks within about
-0.13 ns of routing and two sinks of one global differ only in their last few
-pips. A real global has more skew than that, and the check does not see it.
+edge-clock wiring. On the whole design core80 therefore reaches every flop
+0.274 to 0.284 ns after the PLL output, and two flops of one global differ
+only in their last few pips. A real global has more skew than that, and the
+check does not see it.
 
 | Cell | Figure used (min / max ps) |
 |---|---|
@@ -85,8 +86,8 @@ hold: PASS
 
 Eleven clock pairs were checked with 127,201 endpoints, and 90 pairs were
 asynchronous. The worst path of every clock alone is a flop feeding another
-flop's M input over 0.261 ns of routing, 0.347 ns above its hold. sram100_rd sits
-at 248 degrees (CPHASE 12, FPHASE 4 of an 800 MHz VCO), so its capture
+flop's M input over 0.261 ns of routing, 0.347 ns above its hold. sram100_rd
+sits at 248 degrees (CPHASE 12, FPHASE 4 of an 800 MHz VCO), so its capture
 registers see sram100 edges 6.875 ns earlier, and the SRAM data outputs,
 whose IOLOGIC takes sram100_rd because it shares one clock with the inputs,
 see sram100_rd edges 3.125 ns earlier. The run read 368,338 routed arcs of
