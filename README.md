@@ -65,13 +65,13 @@ it gives back 59 ps.
 
 Hold is checked between related clocks only: a clock with itself, two outputs
 of one PLL (with the phase their CPHASE and FPHASE give), and an edge clock
-with the word clock divided from it. For example sram100_rd to sram100 is
-checked against a capture edge 2.5 ns before the launch edge, core80 to
-sram100 against coincident edges. word80 comes from PLL_SYS like sys40, but
+with the word clock divided from it. For example sram100_rd, 248 degrees
+behind sram100, is checked into sram100 against a capture edge 6.875 ns
+before the launch edge, and core80 into sram100 against coincident edges. word80 comes from PLL_SYS like sys40, but
 it passes a CLKDIVF whose starting edge and delay are unknown, so it is
 related to its own edge clock only, and its crossings with sys40 stay the
 FIFOs and synchronizers of the specification. Every other pair is an
-asynchronous crossing and is counted, not checked.
+asynchronous crossing, and the report lists it without checking it.
 
 The check fails, and names the cause, on any path it cannot analyse: a cell
 or pin without a figure that a register path reaches, a clock that does not
@@ -85,7 +85,7 @@ global differ only by their last few pips. The gearbox pins that have no
 hold figure of their own (TXDATA of ODDRX1F, LSR and SLIP of the gearboxes)
 take the largest IOLOGIC hold, 0.258 ns, and the report lists them as
 assumed. `flow/hold_probe.sh`, which `make pnr` and `make seeds` run first,
-routes the probe of the hold record and two controls and fails unless the
+routes the probe of the hold-check record and two controls and fails unless the
 check catches the probe's violation and passes both controls.
 
 `build/` holds every generated file and is never committed.
