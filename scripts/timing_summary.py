@@ -114,7 +114,7 @@ def report_seeds(paths, out):
         for source, target, delay, bound in crossings:
             print(f"| {source} -> {target} | {delay:.2f} | {bound:.2f} | {'yes' if delay <= bound else 'NO'} |", file=out)
         print("", file=out)
-        print(f"Hold: {hold_line}", file=out)
+        print(hold_line, file=out)
         print("", file=out)
     return results
 
