@@ -34,8 +34,8 @@ Full-size runs are outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=1` | place and route on one seed with the SRAM and centre regions of the floorplan, and pack the bitstream of a routed design; `FLOORPLAN=0` drops the regions, `ROUTER` picks router1 or router2 |
-| `make seeds` | the committed seed and three others side by side, with the verdict of `scripts/timing_summary.py` |
+| `make pnr SEED=1` | the hold probe, then place and route on one seed with the SRAM and centre regions of the floorplan, the hold check of the routed design, and the bitstream; `FLOORPLAN=0` drops the regions, `ROUTER` picks router1 or router2 |
+| `make seeds` | the hold probe, then the committed seed and three others side by side, with the setup and hold verdict of `scripts/timing_summary.py` |
 | `make ooc` | timing-critical units alone, out of context |
 | `make model` | the Murphi protocol models (needs Debian's rumur) |
 | `make long` | full-length top-level cases |
@@ -46,6 +46,47 @@ Full-size runs are outside CI:
 Until a design routes, nextpnr lists no timing path. `scripts/placed_paths.py`
 lists the longest paths of a design placed with nextpnr's `--no-route
 --write`, from nextpnr's pre-routing distance formula.
+
+### Hold
+
+nextpnr-ecp5 does not analyse hold on this device, so `scripts/hold_check.py`
+does it on the routed design that `flow/pnr.sh` writes, and keeps its report
+as `hold.txt` in the seed folder. It reads the routed design back into
+nextpnr-ecp5 and walks every routed net from its driver to each sink, adding
+the minimum and the maximum delay of each pip. nextpnr keeps both, from the
+minimum and maximum corners of the Trellis timing database, so no derate is
+applied. Clock-to-out and hold come from the database's cell figures for
+speed grade 8 (logic and carry slices, LUT RAM, DP16KD and the IOLOGIC
+modes). A path passes when the data launched at its earliest (launch clock,
+clock-to-out and path at their minimum) arrives after the capture clock at
+its latest plus the larger hold figure. The part of the clock route that
+launch and capture share is counted once, as in the probe's control, where
+it gives back 59 ps.
+
+Hold is checked between related clocks only: a clock with itself, two outputs
+of one PLL (with the phase their CPHASE and FPHASE give), and an edge clock
+with the word clock divided from it. For example sram100_rd, 248 degrees
+behind sram100, is checked into sram100 against a capture edge 6.875 ns
+before the launch edge, and core80 into sram100 against coincident edges. word80 comes from PLL_SYS like sys40, but
+it passes a CLKDIVF whose starting edge and delay are unknown, so it is
+related to its own edge clock only, and its crossings with sys40 stay the
+FIFOs and synchronizers of the specification. Every other pair is an
+asynchronous crossing, and the report lists it without checking it.
+
+The check fails, and names the cause, on any path it cannot analyse: a cell
+or pin without a figure that a register path reaches, a clock that does not
+come from a PLL, a pad or a top port, a related pair whose clocks pass
+different cells without a figure, or a sink that nextpnr did not route. The
+clock buffers and dividers (DCCA, ECLKSYNCB, ECLKBRIDGECS, TRELLIS_ECLKBUF,
+CLKDIVF) and the dedicated edge-clock wiring have no figure and add nothing,
+which is only accepted where both clocks of a pair pass the same kinds. The
+database does not time the global clock spines either, so two sinks of one
+global differ only by their last few pips. The gearbox pins that have no
+hold figure of their own (TXDATA of ODDRX1F, LSR and SLIP of the gearboxes)
+take the largest IOLOGIC hold, 0.258 ns, and the report lists them as
+assumed. `flow/hold_probe.sh`, which `make pnr` and `make seeds` run first,
+routes the probe of the hold-check record and two controls and fails unless the
+check catches the probe's violation and passes both controls.
 
 `build/` holds every generated file and is never committed.
 
@@ -75,8 +116,8 @@ place and route were not run on it.
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017). At 2b0c241 66,684 logic cells (79.7 %) with `USRMCLK` packed |
 | Place and route | routed completely on two of sixteen seeds of 6a9ec6c and 79dd15f with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. The head netlist has not routed on seventeen seeds (lowest overuse 756). `ecppack` makes the bitstream of a routed run |
 | Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125). Every clock crossing listed by `scripts/timing_summary.py` is inside its bound |
-| Hold | not checkable: nextpnr-ecp5 does not analyse hold (`runs/20261220-hold-check.md`) |
-| Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`); `flash_spi` 136.5 MHz and `i2c_master` 185.8 MHz on core80 at 9024857 (`runs/20261221-flash-and-i2c.md`) |
+| Hold | met on 79dd15f seed 2 without regions (`scripts/hold_check.py`): 127,201 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught. Not known for the head netlist, which has not routed (`runs/20261221-hold-analysis.md`) |
+| Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`) |
 | Line coverage (`make coverage`, release check) | 92.0 % of 3,522 RTL lines by the CI cases at 6421dc0, bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at 6421dc0 with the frame-word probe renamed: 33 groups, no control group X or Z after its domain's reset, the planted undriven TX_CTL caught (`tb/xcheck/README.rst`) |
 | Planted faults in CI | four rows, one in the constraints; all caught |
@@ -158,8 +199,14 @@ band.
   taken out again (cf16227). A time-shared per-side engine for the
   acceptance and closure arithmetic, or for the lane counters, is the
   remaining option.
-- **Hold timing is unchecked**, because nextpnr-ecp5 does not analyse hold; a
-  probe with a 1.8 ns hold violation routes without a report.
+- **Hold is checked on an incomplete clock model.** nextpnr-ecp5 does not
+  analyse hold, so `scripts/hold_check.py` does, from nextpnr's routed pip
+  delays and the Trellis cell figures. The database has no delay for the
+  global spines, the clock buffers, CLKDIVF or the edge-clock wiring, so the
+  skew within one global is missing, and the gearbox pins without a hold
+  figure (168 on 79dd15f) take the largest IOLOGIC hold as assumed. The check
+  has passed on one routed whole design, 79dd15f seed 2; the head netlist
+  has not routed.
 - **Clock crossings are bounded on the two routed designs only.** Crossings
   use `async_fifo`, `cdc_bus`, `cdc_sync`, `cdc_pulse` or Gray counters, and
   `scripts/timing_summary.py` reports nextpnr's worst routed cross-domain path
