@@ -183,6 +183,15 @@ package daq_pkg;
     LANE_STATE       = 4'd15   // {aligned, dead, synced, 5'b0, delay tap 8, watermark slot low 16}
   } lane_counter_t;
 
+  localparam int LANE_COUNTERS = 9;
+
+  // Counter store of a side: cycles per lane in its round, one per counter and one
+  // left for a register read
+  localparam int STAT_SLOTS = LANE_COUNTERS + 1;
+
+  // Lane port indices of the state word's four bytes, the highest byte first
+  localparam logic [3:0] LANE_STATE_BYTES = 4'd12;
+
   // Configuration carried into each word80 side
   typedef struct packed {
     logic [MAX_LANES-1:0] lane_enable;

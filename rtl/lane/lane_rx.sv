@@ -8,7 +8,8 @@ module lane_rx
 #(
   parameter int LANE          = 0,
   parameter int TAP_STEP      = 4,
-  parameter int DWELL_SYMBOLS = 32
+  parameter int DWELL_SYMBOLS = 32,
+  parameter int STAT_ROUND    = 130    // longest time between two takes of one pre-count
 ) (
   input  logic          edge_clk,
   input  logic          word_clk,
@@ -34,8 +35,9 @@ module lane_rx
   output logic [15:0]   sync_tick,
 
   input  logic [3:0]    stat_index,
-  output logic [31:0]   stat_value,
+  input  logic          stat_take,
   input  logic          counter_clear,
+  output logic [7:0]    stat_count,
 
   output logic          aligned,
   output logic          dead,
@@ -471,28 +473,8 @@ module lane_rx
   assign stale  = &still_ticks;
   assign synced = board_valid_seen && have_watermark;
 
-  // Counters. The sequencer takes one counter per cycle in a fixed turn and adds
-  // the events that gathered since its last turn. Every sum is written to two LUT
-  // RAMs, one read back by the sequencer and one read by the port, because a LUT
-  // RAM has a single read address. During the first turn after a reset the
-  // sequencer adds to zero instead of the RAM, and the port reads entry 14. RAM
-  // entries 9 to 15 are never written and keep their zero initial value. A counter
-  // clear waits for the next turn and then adds to zero in the same way, but the port
-  // goes on reading, so a counter reads its old value until its place in that turn.
-  localparam int         COUNTERS = 9;
-  localparam logic [3:0] BLANK    = 4'd14;
-
-  logic [31:0]         counter_ram [16];
-  logic [31:0]         running_ram [16];
-  logic [31:0]         counter_next;
-  logic [2:0]          pending [COUNTERS];
-  logic [1:0]          events [COUNTERS];
-  logic [COUNTERS-1:0] turn;
-  logic [3:0]          service;
-  logic                clearing, zeroing, clear_wanted;
-  logic [2:0]          increment;
-
-  initial for (int i = 0; i < 16; i++) counter_ram[i] = '0;
+  // Counter events, at most two a cycle
+  logic [1:0] events [LANE_COUNTERS];
 
   always_comb begin
     events[LANE_HITS]       = {1'b0, accept_hit && !bb_full};
@@ -506,70 +488,63 @@ module lane_rx
     events[LANE_FRAME_ERR]  = {1'b0, frame_error};
   end
 
-  // Between two turns of a counter, nine cycles apart, a word outcome comes at
-  // most three times (one check every third cycle), a symbol error at most four
-  // times (one symbol every 2.5 cycles) and an overflow at most seven times
-  // (checks and floors each every third cycle, and one lost word). An alignment
-  // loss is followed by a whole scan. So the pending counts never wrap.
-  function automatic int pending_bits(input lane_counter_t index);
+  // Pre-counts. The side's counter store takes each one at least every STAT_ROUND
+  // cycles, so each needs only the bits for the most events of its kind in that time.
+  // Symbols leave the link two in every five cycles and a word needs four of them,
+  // with one more word waiting in the held register. A floor entry follows a close,
+  // after which the lane waits two cycles. An overflow is a lost word or a lost entry,
+  // and an entry is a word or a floor. An alignment loss starts a tap scan of some
+  // thousands of cycles, so one bit holds it.
+  localparam int ROUND_SYMBOLS = (2 * STAT_ROUND + 4) / 5;
+  localparam int ROUND_WORDS   = (ROUND_SYMBOLS + 3) / 4 + 1;
+  localparam int ROUND_FLOORS  = (STAT_ROUND + 2) / 3;
+
+  function automatic int count_bits(input lane_counter_t index);
     case (index)
-      LANE_HITS, LANE_MARKERS, LANE_TIME_ERR, LANE_LATE_DROP: return 2;
-      LANE_ALIGN_LOSS:                                          return 1;
-      default:                                                  return 3;
+      LANE_HITS, LANE_MARKERS, LANE_TIME_ERR, LANE_LATE_DROP: return $clog2(ROUND_WORDS + 1);
+      LANE_CODE_ERR, LANE_DISP_ERR, LANE_FRAME_ERR:           return $clog2(ROUND_SYMBOLS + 1);
+      LANE_OVERFLOW:                                          return $clog2(ROUND_FLOORS + 2 * ROUND_WORDS + 1);
+      default:                                                return 1;
     endcase
   endfunction
 
-  for (genvar i = 0; i < COUNTERS; i++) begin : g_pending
-    localparam int BITS = pending_bits(lane_counter_t'(i));
+  if (STAT_ROUND > 1000 || count_bits(LANE_OVERFLOW) > 8) begin : g_round_check
+    $error("STAT_ROUND too long for the lane's pre-counts");
+  end
+
+  // A take or a clear keeps only the events of its own cycle
+  logic [7:0] counts [LANE_COUNTERS];
+
+  for (genvar i = 0; i < LANE_COUNTERS; i++) begin : g_count
+    localparam int BITS = count_bits(lane_counter_t'(i));
 
     logic [BITS-1:0] count;
 
     always_ff @(posedge word_clk) begin
-      if (lane_rst)     count <= '0;
-      else if (turn[i]) count <= BITS'(events[i]);
-      else              count <= count + BITS'(events[i]);
+      if (lane_rst)
+        count <= '0;
+      else if (counter_clear || (stat_take && stat_index == 4'(i)))
+        count <= BITS'(events[i]);
+      else
+        count <= count + BITS'(events[i]);
     end
 
-    assign pending[i] = 3'(count);
+    assign counts[i] = 8'(count);
   end
 
-  always_comb begin
-    increment = '0;
-    for (int i = 0; i < COUNTERS; i++) increment |= turn[i] ? pending[i] : 3'd0;
-  end
-
-  assign counter_next = (clearing || zeroing ? 32'd0 : running_ram[service]) + 32'(increment);
+  // Counter port. The state word leaves a byte at a time, and the low byte of the
+  // watermark slot is held when the high byte goes, so the two belong together.
+  logic [7:0] slot_low;
 
   always_ff @(posedge word_clk) begin
-    counter_ram[service] <= counter_next;
-    running_ram[service] <= counter_next;
+    if (stat_index == LANE_STATE_BYTES + 4'd2) slot_low <= watermark[15:8];
+
+    case (stat_index)
+      LANE_STATE_BYTES:        stat_count <= {aligned, dead, synced, 5'd0};
+      LANE_STATE_BYTES + 4'd1: stat_count <= {1'b0, tap};
+      LANE_STATE_BYTES + 4'd2: stat_count <= watermark[23:16];
+      LANE_STATE_BYTES + 4'd3: stat_count <= slot_low;
+      default:                 stat_count <= stat_index < 4'(LANE_COUNTERS) ? counts[stat_index] : 8'd0;
+    endcase
   end
-
-  always_ff @(posedge word_clk) begin
-    if (lane_rst) begin
-      service      <= '0;
-      clearing     <= 1'b1;
-      zeroing      <= 1'b0;
-      clear_wanted <= 1'b0;
-      turn         <= COUNTERS'(1);
-    end else begin
-      service <= (service == 4'(COUNTERS - 1)) ? 4'd0 : service + 1'b1;
-      if (counter_clear) clear_wanted <= 1'b1;
-      if (service == 4'(COUNTERS - 1)) begin
-        clearing     <= 1'b0;
-        zeroing      <= clear_wanted || counter_clear;
-        clear_wanted <= 1'b0;
-      end
-      turn <= {turn[COUNTERS-2:0], turn[COUNTERS-1]};
-    end
-  end
-
-  // Counters read as zero until the first turn after a reset has rewritten them.
-  // Entry 15 of the RAM stays zero, so the state word is ORed in.
-  logic [31:0] state_word;
-  logic        state_read;
-
-  assign state_word = {aligned, dead, synced, 5'd0, 1'b0, tap, watermark[23:8]};
-  assign state_read = stat_index == LANE_STATE && !clearing;
-  assign stat_value = counter_ram[clearing ? BLANK : stat_index] | (state_read ? state_word : 32'd0);
 endmodule

@@ -1,33 +1,35 @@
-// Reads one lane counter of one die side from core80.
-// The request crosses to word80 with cdc_bus, the side drives the counter
-// index to all its lanes, waits two cycles while each lane registers the index
-// and its value, picks the lane and sends the value back with a second cdc_bus.
-// A lane that is not on this side reads as zero, so a requester can ask both
-// sides. Both handshakes are reset from either side's reset, because a toggle
+// Lane counters of one die side, read and cleared from core80.
+// Reads and clears cross to word80 in one cdc_bus, so they reach the side's counter
+// store in the order they were sent, and the answer comes back with the read's tag in
+// a second cdc_bus. A lane that is not on this side reads as zero, so a requester can
+// ask both sides. Both handshakes are reset from either side's reset, because a toggle
 // handshake reset on one side only would deliver a stale word when it comes out.
-// A counter clear crosses as a toggle and leaves as a one-cycle stat_clear.
-module lane_stat_bridge #(
-  parameter int          LANES     = 12,
-  parameter logic [31:0] LANE_MASK = 32'h0000_0FFF   // bit L set for lane L on this side
+module lane_stat_bridge
+  import daq_pkg::*;
+#(
+  parameter int          LANES      = 12,
+  parameter logic [31:0] LANE_MASK  = 32'h0000_0FFF,   // bit L set for lane L on this side
+  parameter int          LANE_DELAY = 3                // cycles from stat_index to stat_count
 ) (
-  input  logic        core_clk,
-  input  logic        core_rst,
-  input  logic        req_valid,
-  input  logic [4:0]  req_lane,
-  input  logic [3:0]  req_index,
-  output logic        req_busy,
-  output logic        rsp_valid,
-  output logic [31:0] rsp_value,
-  input  logic        clear,
+  input  logic             core_clk,
+  input  logic             core_rst,
+  input  logic             req_valid,
+  input  logic [4:0]       req_lane,
+  input  logic [3:0]       req_index,
+  input  logic [1:0]       req_tag,
+  output logic             req_busy,
+  output logic             rsp_valid,
+  output logic [31:0]      rsp_value,
+  output logic [1:0]       rsp_tag,
+  input  logic             clear,
 
-  input  logic        word_clk,
-  input  logic        word_rst,
-  output logic [3:0]  stat_index,
-  output logic        stat_clear,
-  input  logic [31:0] stat_value [LANES]
+  input  logic             word_clk,
+  input  logic             word_rst,
+  output logic [3:0]       stat_index,
+  output logic [LANES-1:0] stat_take,
+  output logic             stat_clear,
+  input  logic [7:0]       stat_count [LANES]
 );
-  localparam int PLACE_BITS = $clog2(LANES);
-
   // Place of a lane among the lanes of this side, counted from the lowest
   function automatic logic [4:0] place_of(input logic [4:0] lane);
     logic [4:0] place;
@@ -44,70 +46,82 @@ module lane_stat_bridge #(
   reset_sync u_core_reset (.clk(core_clk), .arst(core_rst | word_rst), .rst(core_side_rst));
   reset_sync u_word_reset (.clk(word_clk), .arst(core_rst | word_rst), .rst(word_side_rst));
 
-  // Request into word80
-  logic       request_busy, request_pulse;
-  logic [8:0] request_word;
+  // Requests. A clear goes ahead of a waiting read, and one read is answered before the
+  // next is sent. A read that arrives while another waits replaces it.
+  logic       clear_waiting, read_waiting, outstanding;
+  logic [4:0] waiting_lane;
+  logic [3:0] waiting_index;
+  logic [1:0] waiting_tag;
+  logic       request_busy, send_clear, send_read;
 
-  cdc_bus #(.WIDTH(9)) u_request (
-    .src_clk(core_clk), .src_rst(core_side_rst), .src_send(req_valid && !req_busy), .src_data({req_lane, req_index}),
-    .src_busy(request_busy),
-    .dst_clk(word_clk), .dst_rst(word_side_rst), .dst_pulse(request_pulse), .dst_data(request_word)
-  );
+  assign send_clear = !request_busy && clear_waiting;
+  assign send_read  = !request_busy && !clear_waiting && read_waiting && !outstanding;
 
-  // Select, wait for the two lane registers, capture
-  logic [1:0]  wait_count;
-  logic        reading, on_side, answer_send, answer_busy;
-  logic [PLACE_BITS-1:0] place;
-  logic [31:0] answer;
+  always_ff @(posedge core_clk) begin
+    if (core_side_rst) begin
+      clear_waiting <= 1'b0;
+      read_waiting  <= 1'b0;
+      outstanding   <= 1'b0;
+    end else begin
+      if (clear)           clear_waiting <= 1'b1;
+      else if (send_clear) clear_waiting <= 1'b0;
 
-  always_ff @(posedge word_clk) begin
-    answer_send <= 1'b0;
-    if (word_side_rst) begin
-      reading    <= 1'b0;
-      stat_index <= '0;
-      on_side    <= 1'b0;
-      place      <= '0;
-      wait_count <= '0;
-      answer     <= '0;
-    end else if (request_pulse) begin
-      reading    <= 1'b1;
-      on_side    <= LANE_MASK[request_word[8:4]];
-      place      <= PLACE_BITS'(place_of(request_word[8:4]));
-      stat_index <= request_word[3:0];
-      wait_count <= 2'd2;
-    end else if (reading) begin
-      if (wait_count != 2'd0) begin
-        wait_count <= wait_count - 1'b1;
-      end else if (!answer_busy) begin
-        reading     <= 1'b0;
-        answer      <= (on_side && int'(place) < LANES) ? stat_value[place] : 32'd0;
-        answer_send <= 1'b1;
+      if (req_valid) begin
+        read_waiting  <= 1'b1;
+        waiting_lane  <= req_lane;
+        waiting_index <= req_index;
+        waiting_tag   <= req_tag;
+      end else if (send_read) begin
+        read_waiting <= 1'b0;
       end
+
+      if (send_read)      outstanding <= 1'b1;
+      else if (rsp_valid) outstanding <= 1'b0;
     end
   end
 
-  // Answer back into core80
-  cdc_bus #(.WIDTH(32)) u_answer (
-    .src_clk(word_clk), .src_rst(word_side_rst), .src_send(answer_send), .src_data(answer),
-    .src_busy(answer_busy),
-    .dst_clk(core_clk), .dst_rst(core_side_rst), .dst_pulse(rsp_valid), .dst_data(rsp_value)
+  assign req_busy = core_side_rst || read_waiting;
+
+  // Into word80
+  logic        request_pulse;
+  logic [11:0] request_word;
+
+  cdc_bus #(.WIDTH(12)) u_request (
+    .src_clk(core_clk), .src_rst(core_side_rst), .src_send(send_clear || send_read),
+    .src_data({send_clear, waiting_lane, waiting_index, waiting_tag}), .src_busy(request_busy),
+    .dst_clk(word_clk), .dst_rst(word_side_rst), .dst_pulse(request_pulse), .dst_data(request_word)
   );
 
-  // Counter clear
-  // Clears come at least 32 core80 cycles apart, because the register block then walks
-  // its baselines, so the toggle never flips twice within the synchronizer's reach.
-  cdc_pulse u_clear (
-    .src_clk(core_clk), .src_rst(core_side_rst), .src_pulse(clear),
-    .dst_clk(word_clk), .dst_rst(word_side_rst), .dst_pulse(stat_clear));
+  // Counter store
+  logic        answer_valid, answer_held, answer_busy;
+  logic [31:0] answer_value;
+  logic [1:0]  answer_tag;
+  logic [33:0] answer_word;
 
-  // One read at a time, a request made while busy is ignored
-  logic outstanding;
+  lane_stat_store #(.LANES(LANES), .LANE_DELAY(LANE_DELAY)) u_store (
+    .clk(word_clk), .rst(word_side_rst),
+    .op_valid(request_pulse), .op_clear(request_word[11]), .op_on_side(LANE_MASK[request_word[10:6]]),
+    .op_place(place_of(request_word[10:6])), .op_index(request_word[5:2]), .op_tag(request_word[1:0]),
+    .answer_valid(answer_valid), .answer_value(answer_value), .answer_tag(answer_tag),
+    .lane_index(stat_index), .lane_take(stat_take), .lane_clear(stat_clear), .lane_count(stat_count)
+  );
 
-  always_ff @(posedge core_clk) begin
-    if (core_side_rst) outstanding <= 1'b0;
-    else if (req_valid && !req_busy) outstanding <= 1'b1;
-    else if (rsp_valid) outstanding <= 1'b0;
+  // Back into core80
+  always_ff @(posedge word_clk) begin
+    if (word_side_rst) begin
+      answer_held <= 1'b0;
+      answer_word <= '0;
+    end else if (answer_valid) begin
+      answer_held <= 1'b1;
+      answer_word <= {answer_tag, answer_value};
+    end else if (!answer_busy) begin
+      answer_held <= 1'b0;
+    end
   end
 
-  assign req_busy = core_side_rst || outstanding || request_busy;
+  cdc_bus #(.WIDTH(34)) u_answer (
+    .src_clk(word_clk), .src_rst(word_side_rst), .src_send(answer_held), .src_data(answer_word),
+    .src_busy(answer_busy),
+    .dst_clk(core_clk), .dst_rst(core_side_rst), .dst_pulse(rsp_valid), .dst_data({rsp_tag, rsp_value})
+  );
 endmodule

@@ -69,6 +69,9 @@ module provins_top
   localparam int LEFT_LANES  = $countones(LEFT_MASK);
   localparam int RIGHT_LANES = $countones(RIGHT_MASK);
 
+  // Cycles between two takes of a lane's pre-count, set by the larger side
+  localparam int STAT_ROUND = STAT_SLOTS * (LEFT_LANES > RIGHT_LANES ? LEFT_LANES : RIGHT_LANES);
+
   // Position of a lane among the lanes of its side
   function automatic int side_index(input int lane);
     int index;
@@ -255,8 +258,9 @@ module provins_top
   slot_summary_t              lane_sum [NUM_LANES];
   tick_t                      lane_sync_marker [NUM_LANES];
   logic [15:0]                lane_sync_tick [NUM_LANES];
-  logic [31:0]                lane_stat_value [NUM_LANES];
+  logic [7:0]                 lane_stat_count [NUM_LANES];
   logic [3:0]                 stat_index_side [2];
+  logic [NUM_LANES-1:0]       stat_take_side [2];
   logic                       stat_clear_side [2];
   logic [NUM_LANES-1:0]       lane_aligned, lane_dead, lane_synced;
   logic [NUM_LANES-1:0]       bb_valid, bb_ready;
@@ -270,15 +274,14 @@ module provins_top
     logic [10:0] wr_level_unused;
 
     // Local copies
-    // Each lane takes its counter index through its own register and registers
-    // its counter value, so that no net spans a whole die edge. The keep stops
-    // synthesis from merging the copies. The counter path has two more cycles,
-    // which the side bridge covers by waiting two cycles after setting the index,
-    // so every counter read stays a one-cycle path. The lane copies the side
-    // reset itself, apart from its input DDR cell.
+    // Each lane takes its counter index, take and clear through its own registers and
+    // registers its pre-count on the way back, so that no net spans a whole die edge.
+    // The keep stops synthesis from merging the copies. The two extra cycles are part
+    // of the counter store's LANE_DELAY. The lane copies the side reset itself, apart
+    // from its input DDR cell.
     logic [3:0]  stat_index;
-    logic        stat_clear;
-    logic [31:0] stat_value, stat_value_held;
+    logic        stat_take, stat_clear;
+    logic [7:0]  stat_count, stat_count_held;
     tick_t       board_time;
     logic        board_valid, enabled;
     logic [15:0] tolerance, cap, dead_timeout;
@@ -287,8 +290,9 @@ module provins_top
 
     (* keep *) always_ff @(posedge word80_side[SIDE]) begin
       stat_index      <= stat_index_side[SIDE];
+      stat_take       <= stat_take_side[SIDE][side_index(lane)];
       stat_clear      <= stat_clear_side[SIDE];
-      stat_value_held <= stat_value;
+      stat_count_held <= stat_count;
     end
 
     // The status bits reach their synchronizers through copies, so the lane's own
@@ -325,9 +329,9 @@ module provins_top
       cfg.first_slot        = first_slot;
     end
 
-    assign lane_stat_value[lane] = stat_value_held;
+    assign lane_stat_count[lane] = stat_count_held;
 
-    lane_rx #(.LANE(lane)) u_rx (
+    lane_rx #(.LANE(lane), .STAT_ROUND(STAT_ROUND)) u_rx (
       .edge_clk(edge160_side[SIDE]), .word_clk(word80_side[SIDE]), .word_rst(rst_word80_side[SIDE]),
       .pad(lane_p[lane]),
       .board_time(board_time), .free_tick(side_free[SIDE][15:0]), .board_valid(board_valid),
@@ -336,7 +340,7 @@ module provins_top
       .sum_valid(lane_sum_valid[lane]), .sum_ready(lane_sum_ready[lane]), .sum(lane_sum[lane]),
       .sync_valid(lane_sync_valid[lane]), .sync_ready(lane_sync_ready[lane]),
       .sync_marker(lane_sync_marker[lane]), .sync_tick(lane_sync_tick[lane]),
-      .stat_index(stat_index), .stat_value(stat_value), .counter_clear(stat_clear),
+      .stat_index(stat_index), .stat_take(stat_take), .counter_clear(stat_clear), .stat_count(stat_count),
       .aligned(aligned), .dead(dead), .synced(lane_synced[lane]));
 
     async_fifo #(.WIDTH(36), .DEPTH(BURST_DEPTH)) u_burst (
@@ -646,31 +650,47 @@ module provins_top
   logic [4:0]  stat_req_lane;
   logic [3:0]  stat_req_index;
   logic [31:0] stat_rsp_value;
+  logic [1:0]  stat_tag;
   logic        stat_rsp_valid_side [2];
   logic [31:0] stat_rsp_value_side [2];
+  logic [1:0]  stat_rsp_tag_side [2];
 
   for (genvar side = 0; side < 2; side++) begin : g_stat
     localparam int LANES = side ? LEFT_LANES : RIGHT_LANES;
-    logic [31:0] values [LANES];
-    logic        busy_unused;
+    logic [7:0]       counts [LANES];
+    logic [LANES-1:0] take;
+    logic             busy_unused;
 
-    for (genvar index = 0; index < LANES; index++) begin : g_value
-      assign values[index] = lane_stat_value[side_lane(side[0], index)];
+    for (genvar index = 0; index < LANES; index++) begin : g_count
+      assign counts[index] = lane_stat_count[side_lane(side[0], index)];
     end
 
-    lane_stat_bridge #(.LANES(LANES), .LANE_MASK(side ? LEFT_MASK : RIGHT_MASK)) u_bridge (
+    assign stat_take_side[side] = NUM_LANES'(take);
+
+    // Two cycles of lane copies and one in the lane
+    lane_stat_bridge #(.LANES(LANES), .LANE_MASK(side ? LEFT_MASK : RIGHT_MASK), .LANE_DELAY(3)) u_bridge (
       .core_clk(core80), .core_rst(rst_core80),
       .req_valid(stat_req_valid), .req_lane(stat_req_lane), .req_index(stat_req_index),
-      .req_busy(busy_unused), .rsp_valid(stat_rsp_valid_side[side]), .rsp_value(stat_rsp_value_side[side]),
-      .clear(clear_counters),
+      .req_tag(stat_tag + 1'b1), .req_busy(busy_unused),
+      .rsp_valid(stat_rsp_valid_side[side]), .rsp_value(stat_rsp_value_side[side]),
+      .rsp_tag(stat_rsp_tag_side[side]), .clear(clear_counters),
       .word_clk(word80_side[side]), .word_rst(rst_word80_side[side]),
-      .stat_index(stat_index_side[side]), .stat_clear(stat_clear_side[side]), .stat_value(values));
+      .stat_index(stat_index_side[side]), .stat_take(take), .stat_clear(stat_clear_side[side]),
+      .stat_count(counts));
   end
 
-  // Both bridges answer every request; the lane's own side holds the value
-  logic stat_lane_left;
-  always_ff @(posedge core80) if (stat_req_valid) stat_lane_left <= LEFT_MASK[stat_req_lane];
-  assign stat_rsp_valid = stat_lane_left ? stat_rsp_valid_side[1] : stat_rsp_valid_side[0];
+  // Both bridges answer every request and the lane's own side holds the value. The
+  // register block takes no tag yet, so an answer to an earlier read is dropped here.
+  logic stat_lane_left, stat_tag_match;
+
+  always_ff @(posedge core80) begin
+    if (rst_core80)          stat_tag <= '0;
+    else if (stat_req_valid) stat_tag <= stat_tag + 1'b1;
+    if (stat_req_valid) stat_lane_left <= LEFT_MASK[stat_req_lane];
+  end
+
+  assign stat_tag_match = (stat_lane_left ? stat_rsp_tag_side[1] : stat_rsp_tag_side[0]) == stat_tag;
+  assign stat_rsp_valid = stat_tag_match && (stat_lane_left ? stat_rsp_valid_side[1] : stat_rsp_valid_side[0]);
   assign stat_rsp_value = stat_lane_left ? stat_rsp_value_side[1] : stat_rsp_value_side[0];
 
   // Status into the register block

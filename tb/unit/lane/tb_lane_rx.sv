@@ -1,11 +1,12 @@
 `timescale 1ps/1ps
 // lane_rx from the pad: link-up, words, acceptance, slot closure, errors and counters,
-// against a reference model of the lane rules
+// against a reference model of the lane rules. Counters are read and cleared from a core
+// clock through the side's counter bridge, with the lane in the last place of 13.
 module tb_lane_rx;
   import daq_pkg::*;
   import tb_line_pkg::*;
 
-  localparam int     LANE    = 7;
+  localparam int     LANE    = 24;
   localparam int     TICK_PS = 25000;
   localparam tick_t  OFFSET  = 32'h0BAD_0000;
   localparam int     LAG     = 30;      // front-end time behind board time, in ticks
@@ -41,19 +42,47 @@ module tb_lane_rx;
   logic          sync_valid, sync_ready = 1;
   logic [31:0]   sync_marker;
   logic [15:0]   sync_tick;
-  logic [3:0]    stat_index = '0;
-  logic [31:0]   stat_value;
   logic          aligned, dead, synced;
+
+  // Counter bridge of the left side of a 26-lane board, where lane 24 is the thirteenth.
+  // The core clock runs a little slower than the word clock.
+  localparam int          SIDE_LANES = 13;
+  localparam logic [31:0] SIDE_MASK  = 32'h0100_0FFF;
+
+  logic       core_clk = 0, core_rst = 1;
+  always #6260 core_clk = ~core_clk;
+
+  logic        req_valid = 0, rsp_valid, clear = 0;
+  logic [4:0]  req_lane = '0;
+  logic [3:0]  req_index = '0;
+  logic [1:0]  req_tag = '0, rsp_tag;
+  logic [31:0] rsp_value;
+  logic [3:0]  stat_index;
+  logic [SIDE_LANES-1:0] stat_take;
+  logic        stat_clear;
+  logic [7:0]  stat_count, side_counts [SIDE_LANES];
+
+  always_comb begin
+    for (int p = 0; p < SIDE_LANES; p++) side_counts[p] = 8'd0;
+    side_counts[SIDE_LANES - 1] = stat_count;
+  end
+
+  lane_stat_bridge #(.LANES(SIDE_LANES), .LANE_MASK(SIDE_MASK), .LANE_DELAY(1)) bridge (
+    .core_clk(core_clk), .core_rst(core_rst), .req_valid(req_valid), .req_lane(req_lane),
+    .req_index(req_index), .req_tag(req_tag), .req_busy(), .rsp_valid(rsp_valid), .rsp_value(rsp_value),
+    .rsp_tag(rsp_tag), .clear(clear), .word_clk(word_clk), .word_rst(word_rst), .stat_index(stat_index),
+    .stat_take(stat_take), .stat_clear(stat_clear), .stat_count(side_counts));
 
   tb_link_model link (.pad(pad));
 
-  lane_rx #(.LANE(LANE)) dut (
+  lane_rx #(.LANE(LANE), .STAT_ROUND(STAT_SLOTS * SIDE_LANES)) dut (
     .edge_clk(edge_clk), .word_clk(word_clk), .word_rst(word_rst), .pad(pad),
     .board_time(board_time), .free_tick(free_tick), .board_valid(board_valid), .cfg(cfg),
     .bb_wr_en(bb_wr_en), .bb_wr_data(bb_wr_data), .bb_full(bb_full),
     .sum_valid(sum_valid), .sum_ready(sum_ready), .sum(sum),
     .sync_valid(sync_valid), .sync_ready(sync_ready), .sync_marker(sync_marker), .sync_tick(sync_tick),
-    .stat_index(stat_index), .stat_value(stat_value), .counter_clear(1'b0),
+    .stat_index(stat_index), .stat_take(stat_take[SIDE_LANES - 1]), .counter_clear(stat_clear),
+    .stat_count(stat_count),
     .aligned(aligned), .dead(dead), .synced(synced));
 
   int errors = 0;
@@ -414,13 +443,49 @@ module tb_lane_rx;
     wait_ticks(20);
   endtask
 
-  // The counter port is a plain multiplexer, so we settle it before sampling
+  // Counter reads from the core clock. Every read carries the next tag, and only the
+  // answer with that tag is taken.
   logic [31:0] counter;
+  int          answer_cycles_max = 0;
+
+  task automatic send_read(lane_counter_t index);
+    @(negedge core_clk);
+    req_valid = 1;
+    req_lane  = 5'(LANE);
+    req_index = index;
+    req_tag   = req_tag + 1'b1;
+    @(negedge core_clk);
+    req_valid = 0;
+  endtask
+
+  task automatic wait_answer(logic [1:0] tag, output logic [31:0] value);
+    int cycles;
+    cycles = 0;
+    while (!(rsp_valid && rsp_tag == tag)) begin
+      @(posedge core_clk);
+      #1;
+      cycles++;
+      if (cycles > 256) begin
+        fail($sformatf("no answer with tag %0d within 256 core cycles", tag));
+        value = 32'hDEAD_DEAD;
+        return;
+      end
+    end
+    value = rsp_value;
+    if (cycles > answer_cycles_max) answer_cycles_max = cycles;
+    @(posedge core_clk);
+  endtask
 
   task automatic read(lane_counter_t index);
-    stat_index = index;
-    #1;
-    counter = stat_value;
+    send_read(index);
+    wait_answer(req_tag, counter);
+  endtask
+
+  task automatic clear_counters();
+    @(negedge core_clk);
+    clear = 1;
+    @(negedge core_clk);
+    clear = 0;
   endtask
 
   // Markers that arrive before board time is set are reported, not accepted, so we leave them
@@ -457,6 +522,7 @@ module tb_lane_rx;
   endtask
 
   int base_code, base_disp, base_frame, base_align, base_markers, tap;
+  int base_hits = 0, base_time = 0, base_late = 0, base_overflow = 0;
   tick_t edge_time;
 
   // Reset of the word clock domain, 40 word cycles from the tick given
@@ -483,6 +549,7 @@ module tb_lane_rx;
 
     repeat (20) @(posedge word_clk);
     word_rst = 0;
+    core_rst = 0;
 
     // Link-up from idles: the tap scan must end in the middle of the eye
     started = tick_now();
@@ -621,6 +688,45 @@ module tb_lane_rx;
     wait_ticks(20);
     check_counters();
 
+    // A clear in a quiet spell: a read sent right after it finds every counter at zero,
+    // and from here the counters follow the model's events since the clear
+    clear_counters();
+    for (int c = 0; c < LANE_COUNTERS; c++) begin
+      read(lane_counter_t'(c));
+      if (counter != 0) fail($sformatf("counter %0d reads %0d right after a clear", c, counter));
+    end
+    base_hits = -m_hits;
+    base_markers = -m_markers;
+    base_time = -m_time;
+    base_late = -m_late;
+    base_overflow = -m_overflow;
+    base_code = -m_code;
+    base_disp = -m_disp;
+    base_frame = -m_frame;
+    base_align = 0;
+
+    // Two reads in a row: the first answer carries the first tag and is not taken for
+    // the second read
+    check_tags();
+
+    // Every counter at its full rate for many rounds of the counter store: frame errors on
+    // every symbol, hits back to back, hits beyond the tolerance, and hits into a full
+    // burst buffer
+    full_rate_phases();
+    wait_drained();
+    wait_ticks(20);
+    check_counters();
+
+    // A clear in the middle of a stream of frame errors: the count afterwards holds the
+    // errors whose symbols ended after the clear reached the lane, give or take the
+    // decode latency (at most 150 ns, under five symbols)
+    clear_in_stream();
+    send_marker(fe_now());
+    traffic(300, 40);
+    wait_drained();
+    wait_ticks(20);
+    check_counters();
+
     // A burst of code errors loses alignment, and the lane is dead until it is aligned again
     // and a marker is in
     wait_slot_phase(128);
@@ -665,22 +771,139 @@ module tb_lane_rx;
     check_streams();
   end
 
+  // Frame errors, one per symbol
+  task automatic frame_errors(int symbols);
+    for (int i = 0; i < symbols; i++) send_control(8'hF7);
+  endtask
+
+  // Hits at the full link rate, one every five ticks (four symbols), at their arrival time
+  // or beyond the tolerance
+  task automatic hit_burst(int hits, bit beyond);
+    tick_t first;
+    first = beyond ? board_now() + tick_t'(TOL + 200) : fe_now() + 2;
+    for (int i = 0; i < hits; i++) send_hit(first + tick_t'(5 * i));
+  endtask
+
+  // Reads in the middle of a stream of frame errors, each between the errors whose symbols
+  // ended before it was sent, less the decode latency, and those that ended before its answer
+  task automatic reads_in_stream(int first, int last, int errors_before);
+    for (int r = 0; r < 24; r++) begin
+      longint sent_ps;
+      int     lower, upper;
+      wait_ticks(50 + 7 * r);
+      sent_ps = $time;
+      read(LANE_FRAME_ERR);
+      lower = errors_before;
+      upper = errors_before;
+      for (int id = first; id < last; id++) begin
+        if (link.word_end_ps.exists(id) && link.word_end_ps[id] < sent_ps - 150000) lower++;
+        if (link.word_end_ps.exists(id)) upper++;
+      end
+      if (counter - base_frame < lower || counter - base_frame > upper)
+        fail($sformatf("FRAME_ERR %0d in a stream, want %0d to %0d", counter - base_frame, lower, upper));
+    end
+  endtask
+
+  task automatic full_rate_phases();
+    int first;
+    wait_drained();
+    first = words_sent;
+    frame_errors(1300);
+    reads_in_stream(first, words_sent, m_frame);
+    wait_drained();
+    send_marker(fe_now());
+    hit_burst(400, 0);
+    wait_drained();
+    // shorter than the cap, because W stands still while every hit is refused
+    hit_burst(150, 1);
+    wait_drained();
+    send_marker(fe_now());
+    wait_drained();
+    @(negedge word_clk) bb_full = 1;
+    wait_ticks(10);
+    full_from = words_sent;
+    hit_burst(300, 0);
+    full_to = words_sent;
+    wait_drained();
+    @(negedge word_clk) bb_full = 0;
+    send_marker(fe_now());
+    traffic(200, 40);
+  endtask
+
+  // Ends of frame-error symbols on the line, by word number, and when the clear reached the lane
+  longint clear_seen_ps = -1;
+  always @(posedge word_clk) if (dut.counter_clear && clear_seen_ps < 0) clear_seen_ps = $time;
+
+  task automatic clear_in_stream();
+    int first, last, surely, possibly;
+    wait_drained();
+    first = words_sent;
+    frame_errors(1300);
+    last = words_sent;
+    wait_ticks(800);
+    clear_seen_ps = -1;
+    clear_counters();
+    wait_drained();
+    wait_ticks(20);
+    if (clear_seen_ps < 0) fail("the clear did not reach the lane");
+    surely = 0;
+    possibly = 0;
+    for (int id = first; id < last; id++) begin
+      if (link.word_end_ps[id] > clear_seen_ps) surely++;
+      if (link.word_end_ps[id] > clear_seen_ps - 150000) possibly++;
+    end
+    read(LANE_FRAME_ERR);
+    if (counter < surely || counter > possibly)
+      fail($sformatf("FRAME_ERR %0d after a clear in a stream, want %0d to %0d", counter, surely, possibly));
+    base_frame = counter - m_frame;
+    base_hits = -m_hits;
+    base_markers = -m_markers;
+    base_time = -m_time;
+    base_late = -m_late;
+    base_overflow = -m_overflow;
+    base_code = -m_code;
+    base_disp = -m_disp;
+    for (int c = 0; c < LANE_COUNTERS; c++) begin
+      if (c == LANE_FRAME_ERR) continue;
+      read(lane_counter_t'(c));
+      if (counter != 0) fail($sformatf("counter %0d reads %0d after a clear with only frame errors", c, counter));
+    end
+  endtask
+
+  // Answers seen, by tag
+  int answers_by_tag [4] = '{0, 0, 0, 0};
+  always @(posedge core_clk) if (rsp_valid) answers_by_tag[rsp_tag]++;
+
+  task automatic check_tags();
+    logic [1:0]  first_tag;
+    logic [31:0] value;
+    int          answered;
+    send_read(LANE_HITS);
+    first_tag = req_tag;
+    answered = answers_by_tag[first_tag];
+    send_read(LANE_MARKERS);
+    wait_answer(req_tag, value);
+    if (value - base_markers != m_markers)
+      fail($sformatf("second of two reads: MARKERS %0d, want %0d", value - base_markers, m_markers));
+    if (answers_by_tag[first_tag] != answered + 1) fail("the first of two reads got no answer with its own tag");
+  endtask
+
   task automatic check_counters();
     logic [31:0] value;
     read(LANE_HITS);
-    value = counter;
+    value = counter - base_hits;
     if (value != m_hits) fail($sformatf("HITS %0d, want %0d", value, m_hits));
     read(LANE_MARKERS);
     value = counter - base_markers;
     if (value != m_markers) fail($sformatf("MARKERS %0d, want %0d", value, m_markers));
     read(LANE_TIME_ERR);
-    value = counter;
+    value = counter - base_time;
     if (value != m_time) fail($sformatf("TIME_ERR %0d, want %0d", value, m_time));
     read(LANE_LATE_DROP);
-    value = counter;
+    value = counter - base_late;
     if (value != m_late) fail($sformatf("LATE_DROP %0d, want %0d", value, m_late));
     read(LANE_OVERFLOW);
-    value = counter;
+    value = counter - base_overflow;
     if (value != m_overflow) fail($sformatf("OVERFLOW %0d, want %0d", value, m_overflow));
     read(LANE_CODE_ERR);
     value = counter - base_code;
@@ -775,9 +998,9 @@ module tb_lane_rx;
     if (normal_lag_max - normal_lag_min > 1)
       fail($sformatf("closing-word latency varies from %0d to %0d ticks", normal_lag_min, normal_lag_max));
     if (errors == 0)
-      $display("PASS tb_lane_rx: phase %0d ps, tap %0d, %0d entries, %0d floors, %0d summaries (%0d hits), %0d time errors, %0d late, %0d overflow, closing latency %0d to %0d ticks",
+      $display("PASS tb_lane_rx: phase %0d ps, tap %0d, %0d entries, %0d floors, %0d summaries (%0d hits), %0d time errors, %0d late, %0d overflow, %0d frame errors, closing latency %0d to %0d ticks, counter answers within %0d core cycles",
                link.phase_ps, tap, got_entries.size(), got_floors.size(), got_sums.size(), hit_total, m_time,
-               m_late, m_overflow, normal_lag_min, normal_lag_max);
+               m_late, m_overflow, m_frame, normal_lag_min, normal_lag_max, answer_cycles_max);
     else $fatal(1, "FAIL tb_lane_rx: %0d errors", errors);
     $finish;
   endtask

@@ -58,7 +58,8 @@ module tb_rx_pipeline;
   logic          sum_valid, sync_valid, bb_wr_en, aligned, dead, synced;
   slot_summary_t sum;
   logic [35:0]   bb_wr_data;
-  logic [31:0]   sync_marker, stat_value;
+  logic [31:0]   sync_marker;
+  logic [7:0]    stat_count;
   logic [15:0]   sync_tick;
 
   always_comb begin
@@ -76,7 +77,7 @@ module tb_rx_pipeline;
     .bb_wr_en(bb_wr_en), .bb_wr_data(bb_wr_data), .bb_full(1'b0),
     .sum_valid(sum_valid), .sum_ready(1'b1), .sum(sum),
     .sync_valid(sync_valid), .sync_ready(1'b1), .sync_marker(sync_marker), .sync_tick(sync_tick),
-    .stat_index(4'd0), .stat_value(stat_value), .counter_clear(1'b0),
+    .stat_index(4'd0), .stat_take(1'b0), .counter_clear(1'b0), .stat_count(stat_count),
     .aligned(aligned), .dead(dead), .synced(synced)
   );
 
