@@ -1,4 +1,5 @@
-# Lane receiver and request receiver benches, driven from the pad through the ECP5 models
+# Lane receiver and request receiver benches, driven from the pad through the ECP5 models,
+# and the lane counter store with lane stand-ins
 UNITS += lane
 
 LANE_TB     := $(ROOT)/tb/unit/lane
@@ -9,7 +10,7 @@ LANE_SHARED := $(ROOT)/tb/unit/common/tb_line_pkg.sv $(LANE_TB)/tb_link_model.sv
 
 # Each run is "bench:plusargs", and phase is the offset of the line's bit edges in ps.
 # Every run is repeated with +break, which must make it fail.
-LANE_RUNS := tb_lane_rx:+phase=1234 tb_lane_rx:+phase=2900 tb_request_rx:+phase=400
+LANE_RUNS := tb_lane_rx:+phase=1234 tb_lane_rx:+phase=2900 tb_request_rx:+phase=400 tb_stat_store:+seed=1 tb_stat_store:+seed=2
 
 .PHONY: lane
 lane:
