@@ -709,9 +709,16 @@ release 1.0.0 with 24 lanes reads 0x01000018.
 Lane counters
 ~~~~~~~~~~~~~
 
-A lane counter is read through a bridge into the lane's word clock and
-answers within 40 core80 cycles. Indices 9 to 14 and lanes beyond the build's
-lane count are not mapped.
+The lane counters of each side of the die are kept in one store in that
+side's word clock. A read returns the count of every event of the lane up to
+one word80 cycle between the arrival of the request and the answer, so it
+never misses an event that was counted before it was sent. A counter answers
+within 60 core80 cycles and ``STATE`` within 100. Indices 9 to 14 and lanes
+beyond the build's lane count are not mapped.
+
+A clear is ordered with the reads. A read sent after the write of ``CONTROL``
+bit 1 finds every lane counter at 0 plus the events that came after the clear
+reached the lane's side, and no event is counted both before and after it.
 
 .. list-table::
    :header-rows: 1
@@ -806,6 +813,11 @@ resource. Where the order is free, the board may take either.
      - Order free. The reply holds the value before or after the count.
    * - ``CONTROL`` bit 1 within 1 us of an event being counted
      - Order free. The counter reads 0 or 1 right after the clear.
+   * - lane counter read followed by ``CONTROL`` bit 1 in one request
+     - The read returns the count before the clear.
+   * - lane counter read that got no answer in time, then a second read
+     - The second read gets its own answer. The late answer of the first,
+       if it still comes, is dropped.
    * - write to ``DOMAIN_RESET`` bits 3 or 4 (core80, sram100)
      - The reply may be lost, and operations after it in the same request
        may not run. The host can confirm the reset by reading back a

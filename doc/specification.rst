@@ -1097,8 +1097,8 @@ A reset of one domain alone has these effects:
        without tracker information. The next primitive frame carries the
        resync flag.
    * - word80, one side
-     - The side's lane receivers re-align. Its lanes count as absent (dead)
-       in the tracker, and the merger drains their burst buffers before
+     - The side's lane receivers re-align and its lane counters restart at
+       zero. Its lanes count as absent (dead) in the tracker, and the merger drains their burst buffers before
        they are reset, in the order given for a clock loss. The side's
        primitive pairs carry no symbols until the side is released, and the
        request receiver (right side) loses the request it is receiving.
@@ -1204,8 +1204,14 @@ ready is low, unless a row says otherwise.
        * sync marker report (valid, marker time, free-running tick of
          arrival) while board time is not set or a resynchronization
          collects
-       * counter read port (index in, 32-bit value out, combinational) and
-         state bits
+       * pre-count port to the side's counter store (index, take and clear
+         in, the 8-bit pre-count or state byte out one cycle later) and state
+         bits
+   * - ``lane_stat_bridge``, core80 and word80 of its side
+     - * counter read (valid, lane, index, 2-bit tag) and clear from the
+         register block, answer (valid, 32-bit value, the read's tag)
+       * index, one take per lane and clear to the side's lanes, and their
+         pre-counts back
    * - ``merge_tree``, core80
      - * per lane a burst-buffer read port (valid, 36-bit entry, ready) and
          an absent flag for clock-loss draining
@@ -1284,24 +1290,75 @@ are rebuilt from the sums. ``make carry`` proves the map equal to Yosys's
 ``$alu`` on the CCU2C model, and ``make pack`` fails if the packer still adds
 a carry cell. At 24 lanes this saves about 3,600 logic cells.
 
-A lane keeps its nine counters in two LUT RAMs written together, one read
-back by the counter sequencer and one read by the register port. The 8b/10b
-decoder stays in logic. A decode table in one block RAM per link saved about
+The 8b/10b decoder stays in logic. A decode table in one block RAM per link saved about
 3,200 logic cells, but pulled each link's logic towards the block RAM rows,
 which lengthened the placed wire by a fifth and cost word80 time.
 
 Wide data never crosses a die edge in one cycle. Every lane registers its own
 copy of board time, its valid flag and the side settings it uses, and its
-counter index and value. Each lane also registers the side reset for its own
+counter index, take, clear and pre-count. Each lane also registers the side reset for its own
 logic. Its input DDR cell alone keeps the side reset, because two lanes in one
 I/O tile must give their input DDR cells the same reset, and the placer cannot
 legalise a design where they differ. Board time and the settings reach the lane
 one word80 cycle after the side bridge, while the free-running tick is not
-delayed, so tick stamps and the primitive latency do not move. The side
-bridge waits two cycles after setting a counter index, which covers the two
-lane registers. Slot summaries travel to the collector FIFO through a chain of
+delayed, so tick stamps and the primitive latency do not move. The counter
+store counts the two lane registers in its lane delay of three cycles. Slot summaries travel to the collector FIFO through a chain of
 stages, one beside each lane, and a stage only takes its own lane's item
 while it and its upstream neighbour are empty.
+
+Lane counters
+~~~~~~~~~~~~~
+
+A lane keeps only a small pre-count of each of its nine events. The 32-bit
+counters of all lanes of one side sit in one block RAM (DP16KD, 512 x 36) in
+that side's word80 domain, 16 words per lane. The side's counter store visits
+the lanes in a fixed round of ten cycles per lane. In the first nine it takes
+one pre-count of the lane, which the lane empties in the same cycle, apart
+from that cycle's own events, and adds it to the counter in the RAM. The tenth
+cycle is left for a register read. A read does not take the pre-count. It adds
+the lane's pre-count to the counter it reads from the RAM, so the answer holds
+every event up to that cycle and nothing is taken twice. A read of ``STATE``
+takes four tenth cycles, one per byte, and the lane holds the low byte of the
+watermark slot when it sends the high byte.
+
+With 13 lanes on a side the round is 130 word80 cycles, which sets the
+pre-count widths below. A pre-count is taken at least every round, so it must
+hold the most events of its kind in 130 cycles. The link delivers two symbols
+in every five cycles, so 52 in a round. A word needs four symbols and one more
+can wait in the held register, so 14 word outcomes. A floor entry follows a
+close, after which the lane waits two cycles, so 44 floors. An overflow is a
+lost word (at most 13) or a lost entry (a word or a floor, at most 58).
+
+==========================================  ===============  ======
+Pre-count                                   Most per round   Bits
+==========================================  ===============  ======
+HITS, MARKERS, TIME_ERR, LATE_DROP          14               4
+CODE_ERR, DISP_ERR, FRAME_ERR               52               6
+OVERFLOW                                    44 + 2 x 14      7
+ALIGN_LOSS                                  1                1
+==========================================  ===============  ======
+
+An alignment loss starts a tap scan of more than 2,000 cycles, so one bit
+holds it. ``lane_rx`` derives the widths from its ``STAT_ROUND`` parameter,
+which ``provins_top`` sets from the larger side, and refuses rounds beyond
+1,000 cycles. At 24 lanes the round is 120 cycles and the same widths hold.
+
+A clear and the reads of one side reach the store through one handshake, so
+they keep their order. The store sends the clear to every lane of the side in
+one cycle, and each lane empties all its pre-counts. It then restarts the round
+at the first lane and takes every counter that the new round has not visited
+yet as zero. A read of such a counter returns only the lane's pre-count, and
+the first visit writes the pre-count alone. A reset of either domain of the
+bridge acts in the same way. The RAM returns the old word when a word is
+written in the cycle it is read, so the store forwards the sum written in the
+cycle before.
+
+Every read carries a 2-bit tag and the answer echoes it. The bridge sends one
+read at a time, keeps at most one more waiting and replaces that one with a
+newer read, so an answer that arrives after its read was given up can be told
+from the answer to the current read. ``provins_top`` numbers the reads and
+drops answers with another tag, because the register block does not yet carry
+the tag itself.
 
 The lane compares slot numbers over their low 12 bits. That order is exact
 while the slots lie fewer than 2048 apart, which holds because the cap and
