@@ -711,9 +711,8 @@ Lane counters
 
 The lane counters of each side of the die are kept in one store in that
 side's word clock. A read returns the count of every event of the lane up to
-one word80 cycle between the arrival of the request and the answer, so it
-never misses an event that was counted before it was sent. A counter answers
-within 60 core80 cycles and ``STATE`` within 100. Indices 9 to 14 and lanes
+some word80 cycle between the arrival of the request and its answer. A counter
+answers within 60 core80 cycles and ``STATE`` within 100. Indices 9 to 14 and lanes
 beyond the build's lane count are not mapped.
 
 A clear is ordered with the reads. A read sent after the write of ``CONTROL``

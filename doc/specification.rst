@@ -1026,7 +1026,7 @@ full route has finished yet, so the routed figures are still open.
      - one core80 period
    * - core80
      - word80 (each side)
-     - lane counter reads
+     - lane counter reads and clears
      - ``cdc_bus`` both ways in ``lane_stat_bridge``
      - one destination period
    * - core80

@@ -7,12 +7,12 @@ mkdir -p "$OUT"
 
 COMMON="rtl/common/daq_pkg.sv rtl/common/enc8b10b.sv rtl/common/dec8b10b.sv"
 CDC="rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv rtl/common/cdc_bus.sv rtl/common/reset_sync.sv"
-LANE="rtl/lane/link_phy.sv rtl/lane/lane_rx.sv rtl/lane/request_rx.sv rtl/lane/lane_stat_bridge.sv"
+LANE="rtl/lane/link_phy.sv rtl/lane/lane_rx.sv rtl/lane/request_rx.sv rtl/lane/lane_stat_store.sv rtl/lane/lane_stat_bridge.sv"
 MODELS="sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX2F.v sim/ecp5/ODDRX1F.v sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v"
 VSIM="verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j 8 -Irtl/common"
 
 # Lint
-for top in enc8b10b dec8b10b link_phy lane_rx request_rx lane_stat_bridge; do
+for top in enc8b10b dec8b10b link_phy lane_rx request_rx lane_stat_store lane_stat_bridge; do
   verilator --lint-only -Wall --timing --timescale 1ps/1ps tb/unit/lane_own/lint.vlt -Irtl/common \
     $COMMON $CDC $LANE sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v --top-module $top
 done
@@ -31,8 +31,6 @@ $OUT/tb_link_phy/sim +seed=1
 $OUT/tb_link_phy/sim +seed=2
 bench tb_request_rx
 $OUT/tb_request_rx/sim
-bench tb_stat_bridge
-$OUT/tb_stat_bridge/sim
 bench tb_lane_rx
 $OUT/tb_lane_rx/sim +seed=1
 $OUT/tb_lane_rx/sim +seed=2 +lag=800
@@ -47,7 +45,8 @@ vvp -n $OUT/tb_io_models.vvp | grep -q "PASS tb_io_models"
 yosys -q -l $OUT/netlist.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
   read_slang $COMMON rtl/lane/link_phy.sv rtl/lane/lane_rx.sv --top lane_rx -G LANE=5; \
   synth_ecp5 -top lane_rx; write_verilog -noattr $OUT/lane_rx_netlist.v"
-$VSIM -DNETLIST -I/usr/local/share/yosys/ecp5 rtl/common/daq_pkg.sv rtl/common/enc8b10b.sv \
+$VSIM -DNETLIST -I/usr/local/share/yosys/ecp5 rtl/common/daq_pkg.sv rtl/common/enc8b10b.sv $CDC \
+  rtl/lane/lane_stat_store.sv rtl/lane/lane_stat_bridge.sv \
   /usr/local/share/yosys/ecp5/cells_sim.v $OUT/lane_rx_netlist.v $MODELS tb/unit/lane_own/tb_lane_rx.sv \
   --top-module tb_lane_rx -Mdir $OUT/netlist -o sim >/dev/null
 $OUT/netlist/sim +seed=1
@@ -79,4 +78,3 @@ mutant() {
 mutant rtl/common/enc8b10b.sv "5'd19: six_neg = 6'b110010;" "5'd19: six_neg = 6'b110100;" tb_codec
 mutant rtl/lane/lane_rx.sv "slot_before(candidate\[31:8\], open_slot)" "slot_before(open_slot, candidate[31:8])" tb_lane_rx +seed=1
 mutant rtl/lane/request_rx.sv "count == 4'd9" "count == 4'd8" tb_request_rx
-mutant rtl/lane/lane_stat_bridge.sv "below < int'(lane)" "below <= int'(lane)" tb_stat_bridge

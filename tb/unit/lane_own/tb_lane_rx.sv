@@ -83,10 +83,24 @@ module tb_lane_rx;
   logic [35:0]   bb_wr_data;
   logic          sum_valid, sum_ready, sync_valid, sync_ready;
   slot_summary_t sum;
-  logic [31:0]   sync_marker, stat_value;
+  logic [31:0]   sync_marker;
   logic [15:0]   sync_tick;
-  logic [3:0]    stat_index;
   logic          aligned, dead, synced;
+
+  // Counters through a one-lane bridge from a core clock
+  logic        core_clk = 0, stat_req = 0, stat_rsp, stat_take, stat_clear;
+  logic [3:0]  stat_index, stat_req_index = '0;
+  logic [1:0]  stat_tag = '0, stat_rsp_tag;
+  logic [31:0] stat_value;
+  logic [7:0]  stat_count, stat_counts [1];
+
+  always #6300 core_clk = ~core_clk;
+  assign stat_counts[0] = stat_count;
+
+  lane_stat_bridge #(.LANES(1), .LANE_MASK(32'd1 << LANE), .LANE_DELAY(1)) u_bridge (
+    .core_clk, .core_rst(word_rst), .req_valid(stat_req), .req_lane(5'(LANE)), .req_index(stat_req_index),
+    .req_tag(stat_tag), .req_busy(), .rsp_valid(stat_rsp), .rsp_value(stat_value), .rsp_tag(stat_rsp_tag),
+    .clear(1'b0), .word_clk, .word_rst, .stat_index, .stat_take(stat_take), .stat_clear, .stat_count(stat_counts));
 
   // The netlist run uses a lane_rx synthesized with LANE set to 5
 `ifdef NETLIST
@@ -99,7 +113,7 @@ module tb_lane_rx;
     .bb_wr_en, .bb_wr_data, .bb_full,
     .sum_valid, .sum_ready, .sum,
     .sync_valid, .sync_ready, .sync_marker, .sync_tick,
-    .stat_index, .stat_value, .counter_clear(1'b0),
+    .stat_index, .stat_take, .counter_clear(stat_clear), .stat_count,
     .aligned, .dead, .synced
   );
 
@@ -270,9 +284,13 @@ module tb_lane_rx;
   endtask
 
   task automatic read_counter(input lane_counter_t c, output logic [31:0] v);
-    stat_index = c;
-    @(posedge word_clk);
-    #1;
+    @(negedge core_clk);
+    stat_req = 1;
+    stat_req_index = c;
+    stat_tag = stat_tag + 1'b1;
+    @(negedge core_clk);
+    stat_req = 0;
+    while (!(stat_rsp && stat_rsp_tag == stat_tag)) @(negedge core_clk);
     v = stat_value;
   endtask
 
@@ -305,7 +323,6 @@ module tb_lane_rx;
     bb_full = 0;
     sum_ready = 1;
     sync_ready = 1;
-    stat_index = 0;
     word_rst = 1;
     repeat (20) @(posedge word_clk);
     #1;
@@ -403,8 +420,7 @@ module tb_lane_rx;
     read_counter(LANE_CODE_ERR, v);
     $display("code errors after the burst %0d", v);
 
-    // Reset alone in mid-traffic, the counters read zero in the first cycle after it,
-    // and the lane links up and starts a new epoch from the first slot it is given
+    // Reset alone in mid-traffic, the counters read zero after it, and the lane links up and starts a new epoch from the first slot it is given
     fork
       traffic(200, lag);
       begin
@@ -419,12 +435,10 @@ module tb_lane_rx;
         #1;
         cfg.first_slot = slot_t'((board_time - 32'(lag) - 32'd16) >> 8);
         word_rst = 0;
-        stat_index = LANE_HITS;
-        #1;
-        if (stat_value !== 32'd0) begin $display("FAIL counter %h in the first cycle after reset", stat_value); errors++; end
         if (sum_valid || sync_valid || bb_wr_en) begin $display("FAIL output valid right after reset"); errors++; end
       end
     join
+    check_counter(LANE_HITS, 0, "hits after reset");
     wait_queue();
     expected.delete();
     fork
