@@ -1343,8 +1343,10 @@ holds it. ``lane_rx`` derives the widths from its ``STAT_ROUND`` parameter,
 which ``provins_top`` sets from the larger side, and refuses rounds beyond
 1,000 cycles. At 24 lanes the round is 120 cycles and the same widths hold.
 
-A clear and the reads of one side reach the store through one handshake, so
-they keep their order. The store sends the clear to every lane of the side in
+A clear and the reads of one side reach the store through one handshake, in
+the order the bridge sends them. A read waits in the bridge only while an
+earlier read is still unanswered, which happens after the register block gave
+up on it, and a clear waiting at the same time goes first. The store sends the clear to every lane of the side in
 one cycle, and each lane empties all its pre-counts. It then restarts the round
 at the first lane and takes every counter that the new round has not visited
 yet as zero. A read of such a counter returns only the lane's pre-count, and

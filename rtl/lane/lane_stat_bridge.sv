@@ -96,7 +96,6 @@ module lane_stat_bridge
   logic        answer_valid, answer_held, answer_busy;
   logic [31:0] answer_value;
   logic [1:0]  answer_tag;
-  logic [33:0] answer_word;
 
   lane_stat_store #(.LANES(LANES), .LANE_DELAY(LANE_DELAY)) u_store (
     .clk(word_clk), .rst(word_side_rst),
@@ -106,21 +105,16 @@ module lane_stat_bridge
     .lane_index(stat_index), .lane_take(stat_take), .lane_clear(stat_clear), .lane_count(stat_count)
   );
 
-  // Back into core80
+  // Back into core80. The store keeps its answer until the next read, which comes only
+  // after this one has arrived.
   always_ff @(posedge word_clk) begin
-    if (word_side_rst) begin
-      answer_held <= 1'b0;
-      answer_word <= '0;
-    end else if (answer_valid) begin
-      answer_held <= 1'b1;
-      answer_word <= {answer_tag, answer_value};
-    end else if (!answer_busy) begin
-      answer_held <= 1'b0;
-    end
+    if (word_side_rst)     answer_held <= 1'b0;
+    else if (answer_valid) answer_held <= 1'b1;
+    else if (!answer_busy) answer_held <= 1'b0;
   end
 
   cdc_bus #(.WIDTH(34)) u_answer (
-    .src_clk(word_clk), .src_rst(word_side_rst), .src_send(answer_held), .src_data(answer_word),
+    .src_clk(word_clk), .src_rst(word_side_rst), .src_send(answer_held), .src_data({answer_tag, answer_value}),
     .src_busy(answer_busy),
     .dst_clk(core_clk), .dst_rst(core_side_rst), .dst_pulse(rsp_valid), .dst_data({rsp_tag, rsp_value})
   );

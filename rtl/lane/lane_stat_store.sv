@@ -124,6 +124,12 @@ module lane_stat_store
     end
   end
 
+  // The bridge sends a read only once the answer to the one before has arrived
+  // synthesis translate_off
+  always @(posedge clk)
+    if (!rst && op_valid && !op_clear && read_left) $error("lane_stat_store: read while another is issued");
+  // synthesis translate_on
+
   // Operations wait for the lanes' answers
   op_t waiting [LANE_DELAY + 1];
 

@@ -68,12 +68,12 @@ LATENCY floor of 50 (`runs/20261221-first-routed-design.md`).
 | Unit testbenches | 9 of 9 units pass (table below) |
 | Top-level cases against the reference model | 13 of 13 pass; `latency_band` stays a listed miss (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
-| Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout |
-| Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017) |
+| Synthesis | 40,296 LUT4, 9,516 CCU2C, 637 DPR16X4, 46,876 FF, 157 DP16KD at 2d53965 (40,057, 9,338, 1,021, 46,008 and 155 at bb17b76); eight global clocks; every top port driven, every inout still an inout |
+| Packing | 63,191 of 83,640 logic cells (75 %, LUT RAM included), 46,876 FF (56 %), 157 DP16KD, 127 I/O at 2d53965 (64,900 cells at bb17b76); no carry feed cells |
 | Place and route | routed completely on two of sixteen seeds of 6a9ec6c and 79dd15f with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. The head netlist has not routed on seventeen seeds (lowest overuse 756). `ecppack` makes the bitstream of a routed run |
 | Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125). Every clock crossing listed by `scripts/timing_summary.py` is inside its bound |
 | Hold | not checkable: nextpnr-ecp5 does not analyse hold (`runs/20261220-hold-check.md`) |
-| Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`) |
+| Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz (156.2 to 159.8 MHz on seeds 1 to 4 at 2d53965, `runs/20261221-lane-counter-store.md`), SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`) |
 | Line coverage (`make coverage`, release check) | 92.0 % of 3,522 RTL lines by the CI cases at 6421dc0, bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at 6421dc0 with the frame-word probe renamed: 33 groups, no control group X or Z after its domain's reset, the planted undriven TX_CTL caught (`tb/xcheck/README.rst`) |
 | Planted faults in CI | four rows, one in the constraints; all caught |
@@ -89,7 +89,7 @@ one expectation broken and must then fail.
 | Unit | Independent bench | Result at bb17b76 |
 |---|---|---|
 | common | 8b/10b codec, FIFOs, handshake, SECDED | pass |
-| lane | lane and request receivers from the pad | pass |
+| lane | lane and request receivers from the pad, lane counter store with 13 lane stand-ins | pass at 7a9e74a |
 | merge | merge order, ties, watermarks, wrap, absent lanes, page writer | pass |
 | store | page table and request queue | pass |
 | extract | window extractor with stale SRAM contents | pass |
@@ -145,9 +145,11 @@ from the listed miss.
   logic cells against the 650 of the requirement's table. A decode table in
   block RAM per link saved 3,200 cells but pulled the link logic towards the
   block RAM rows, which cost a fifth more wire and word80 time, so it was
-  taken out again (cf16227). A time-shared per-side engine for the
-  acceptance and closure arithmetic, or for the lane counters, is the
-  remaining option.
+  taken out again (cf16227). The lane counters now sit in one block RAM
+  per side, which took 89 logic cells off a lane out of context and packs
+  the design into 63,191 cells (75 %) instead of 65,788
+  (`runs/20261221-lane-counter-store.md`). A time-shared per-side engine for
+  the acceptance and closure arithmetic is the remaining option.
 - **Hold timing is unchecked**, because nextpnr-ecp5 does not analyse hold; a
   probe with a 1.8 ns hold violation routes without a report.
 - **Clock crossings are bounded on the two routed designs only.** Crossings
@@ -216,8 +218,10 @@ from the listed miss.
   tracker waits while the frame store is full and the forwarder waits for a
   pair's room; `tb_frame_stress` (run by hand) drives both and catches a store
   limit one frame too high, but no CI bench or top-level case fills the store.
-- **Smaller gaps:** a lane
-  counter answer more than 512 cycles late can be taken for the next read; the
+- **Smaller gaps:** the register block does not carry the lane counter
+  read tag yet, so `provins_top` numbers the reads itself and drops answers
+  with another tag, and after a give-up the register block still waits up to
+  256 cycles for an answer that never reaches it; the
   tracker uses the live LANE_ENABLE rather than a copy per slot; frames queued
   for a word80 side that is reset are lost; flash and I2C access are not built
   (their pins are held inactive, the I2C lines released);
