@@ -133,7 +133,7 @@ one expectation broken and must then fail.
 | Unit | Independent bench | Result at bb17b76 |
 |---|---|---|
 | common | 8b/10b codec, FIFOs, handshake, SECDED | pass |
-| lane | lane and request receivers from the pad | pass |
+| lane | lane and request receivers from the pad, lane counter store with 13 lane stand-ins | pass at 7a9e74a |
 | merge | merge order, ties, watermarks, wrap, absent lanes, page writer | pass |
 | store | page table and request queue | pass |
 | extract | window extractor with stale SRAM contents | pass |
@@ -196,9 +196,11 @@ band.
   logic cells against the 650 of the requirement's table. A decode table in
   block RAM per link saved 3,200 cells but pulled the link logic towards the
   block RAM rows, which cost a fifth more wire and word80 time, so it was
-  taken out again (cf16227). A time-shared per-side engine for the
-  acceptance and closure arithmetic, or for the lane counters, is the
-  remaining option.
+  taken out again (cf16227). The lane counters now sit in one block RAM
+  per side, which took 89 logic cells off a lane out of context and packs
+  the design into 63,191 cells (75 %) instead of 65,788
+  (`runs/20261221-lane-counter-store.md`). A time-shared per-side engine for
+  the acceptance and closure arithmetic is the remaining option.
 - **Hold is checked on an incomplete clock model.** nextpnr-ecp5 does not
   analyse hold, so `scripts/hold_check.py` does, from nextpnr's routed pip
   delays and the Trellis cell figures. The database has no delay for the
