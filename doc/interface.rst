@@ -821,7 +821,7 @@ resource. Where the order is free, the board may take either.
      - Order free. The reply holds the value before or after the count.
    * - ``CONTROL`` bit 1 within 1 us of an event being counted
      - Order free. The counter reads 0 or 1 right after the clear.
-   * - write to ``DOMAIN_RESET`` bits 3 or 4 (core80, sram100)
+   * - write to ``DOMAIN_RESET`` bits 3, 4 or 5 (core80, sram100, tx125)
      - The reply may be lost, and operations after it in the same request
        may not run. The host can confirm the reset by reading back a
        setting it had changed, which has returned to its default.
@@ -887,9 +887,11 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Port
      - While the logic behind it is in reset
    * - ``lane_p``, word80 side in reset
-     - Symbols are ignored. Nothing is counted.
+     - Symbols are ignored. Nothing is counted. The lane takes words again
+       once it has re-aligned, about 60 us after the release.
    * - ``request_p``, word80 right or core80 in reset
-     - Requests are lost without an answer.
+     - Requests are lost without an answer, after a word80 right reset
+       until the receiver has re-aligned.
    * - ``prim_p``, word80 side in reset
      - No symbols. With sys40 in reset the pair sends idles.
    * - ``busy_p``
@@ -899,7 +901,8 @@ No port accepts a transfer while the logic behind it is in reset.
    * - RGMII transmit, tx125 in reset
      - No frame starts, and a frame being sent is cut and lost.
    * - RGMII receive, rx125 or core80 in reset
-     - Frames are dropped.
+     - Frames are dropped, after an rx125 reset also those that start within
+       2.6 us of the release.
 
 
 Pins and banks

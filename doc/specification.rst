@@ -1168,13 +1168,23 @@ A reset of one domain alone has these effects:
        before its new first slot, are dropped and counted
        (``SUMMARIES_DROPPED``). Slots whose summaries were lost reach core80
        without tracker information. The next primitive frame carries the
-       resync flag.
+       resync flag. Both word80 sides go through their own reset, as in the
+       next row, because their lanes stamp slot closures with the
+       free-running counter that restarts.
    * - word80, one side
-     - The side's lane receivers re-align. Its lanes count as absent (dead)
-       in the tracker, and the merger drains their burst buffers before
-       they are reset, in the order given for a clock loss. The side's
-       primitive pairs carry no symbols until the side is released, and the
-       request receiver (right side) loses the request it is receiving.
+     - The side's lane receivers re-align, which takes about 60 us after the
+       release, and their counters start again from zero. Its lanes count as
+       absent (dead) in the tracker, and the merger drains their burst
+       buffers before they are reset, in the order given for a clock loss. A
+       restarted lane opens at the epoch's first slot and closes every slot
+       up to board time at once by the dead rule, so the tracker drops and
+       counts one summary per lane and completed slot. Frames queued for the
+       side's primitive pairs, and frames that fall due before the side is
+       released, are lost and not counted, because the pair FIFOs are
+       cleared with the side and a frame sent late would break the fixed
+       latency. The next frame of the pair carries no gap flag. The request
+       receiver (right side) loses the request it is receiving and every
+       request until it has re-aligned.
    * - edge160, one side
      - It has no reset bit. Stopping it stops the side's word80 clock, so it
        acts as a clock loss on that side.
@@ -1185,17 +1195,25 @@ A reset of one domain alone has these effects:
        completes meanwhile.
        The burst buffers, subtree FIFOs and the request queue are emptied,
        and queued requests are lost without an answer. Registers return to
-       their defaults, counters to zero, credits to zero, and the event
-       destination is forgotten. Busy is asserted during the reset.
+       their defaults, the counters kept in core80 to zero, credits to zero,
+       the datagram sequence number to 0, and the event destination is
+       forgotten. The lane counters, ``PRIMITIVES_SENT``,
+       ``PRIMITIVES_DELAYED``, ``SUMMARIES_DROPPED`` and
+       ``REQUEST_LINK_ERRORS`` are kept in their own domains and hold their
+       values. Busy is asserted during the reset.
    * - sram100
      - It is extended to core80, because writes queued for the SRAM are
        lost, and acts as a core80 reset.
    * - tx125
      - The datagram being sent is lost and counted (``TX_LOST_DATAGRAMS``).
        Its credit and sequence number are spent. The event builder waits
-       until tx125 is released.
+       until tx125 is released. A register reply or ARP answer that is on
+       the wire or queued for it is lost too, which can be the reply to the
+       write that reset tx125.
    * - rx125
-     - Frames being received are dropped.
+     - Frames being received are dropped, and so is every frame that starts
+       within 2.6 us (320 rx125 cycles) of the release, while the input
+       delays are stepped back to their tap.
 
 After a core80 reset the store starts at the first slot that begins after the
 release. Requests for older slots fall behind the reclaim pointer and are

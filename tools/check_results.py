@@ -17,7 +17,7 @@ from refmodel.model import EXTRACTORS, REG_BUSY_QUEUE_LEVEL, TICK_NS, Registers 
 
 FRAME_NS = 52 * SYMBOL_NS
 WATERMARK_TO_FRAME_NS = 3000.0      # customer's limit from the last watermark to the frame
-CAPTURES = ("events.txt", "primitives.txt", "registers.txt", "busy.txt")
+CAPTURES = ("events.txt", "primitives.txt", "registers.txt", "busy.txt", "resets.txt")
 
 
 class CaptureError(Exception):
@@ -83,6 +83,15 @@ def read_busy(path):
             raise CaptureError(f"{path.name} line {number}: expected '<time_ns> <0|1>'")
         changes.append((_time(fields[0], path, number), int(fields[1])))
     return changes
+
+
+def read_resets(path):
+    edges = []
+    for number, fields in _lines(path):
+        if len(fields) != 3 or fields[2] not in ("0", "1"):
+            raise CaptureError(f"{path.name} line {number}: expected '<time_ns> <domain> <0|1>'")
+        edges.append((_time(fields[0], path, number), fields[1], int(fields[2])))
+    return edges
 
 
 # Hit comparison
@@ -154,6 +163,9 @@ def strip_sequence(fragment):
 
 
 def check_events(report, variants, stimulus, datagrams):
+    resets = variants[0].resets
+    core_lands = sorted(reset.land_early for reset in resets if reset.core)
+    cut_budget = sum(1 for reset in resets if reset.domain == "tx125")
     options = {}
     required = {}
     earliest_answer = {}
@@ -171,6 +183,8 @@ def check_events(report, variants, stimulus, datagrams):
     # Datagram format and sequence numbers
     by_event = {}
     format_errors = 0
+    expected_sequence = 0
+    skipped = 0
     for number, (time_ns, words) in enumerate(datagrams):
         if len(words) < 5:
             report.fail("format", f"datagram {number} at {time_ns:.0f} ns has {len(words)} words")
@@ -184,8 +198,16 @@ def check_events(report, variants, stimulus, datagrams):
             problems.append("reserved bits set")
         if len(words) - 5 > MAX_EVENT_WORDS:
             problems.append(f"{len(words) - 5} event words")
-        if fields["sequence"] != number & 0xFFFF:
-            problems.append(f"sequence {fields['sequence']}, expected {number & 0xFFFF}")
+        # A core80 reset starts the numbers again, and a datagram cut by a tx125 reset keeps its number
+        if fields["sequence"] == 0 and expected_sequence and core_lands and time_ns > core_lands[0]:
+            core_lands.pop(0)
+            expected_sequence = 0
+        if fields["sequence"] == (expected_sequence + 1) & 0xFFFF and skipped < cut_budget:
+            skipped += 1
+            expected_sequence += 1
+        if fields["sequence"] != expected_sequence & 0xFFFF:
+            problems.append(f"sequence {fields['sequence']}, expected {expected_sequence & 0xFFFF}")
+        expected_sequence = fields["sequence"] + 1
         for problem in problems:
             report.fail("format", f"datagram {number} (event {fields['event']}): {problem}")
         format_errors += len(problems)
@@ -199,6 +221,7 @@ def check_events(report, variants, stimulus, datagrams):
             report.fail("credits", f"datagram {number} at {time_ns:.0f} ns with only {granted} credits granted")
             break
 
+    cut_budget = skipped
     totals = Counter()
     for event in sorted(set(options) | set(by_event)):
         received = by_event.get(event, [])
@@ -209,6 +232,10 @@ def check_events(report, variants, stimulus, datagrams):
             totals["ghost"] += hits
             continue
         if not received:
+            if required[event] and cut_budget and any(len(choice) == 1 for choice in choices):
+                cut_budget -= 1
+                report.info(f"  event {event}: its one datagram cut by the tx125 reset")
+                continue
             if required[event]:
                 report.fail("missing answer", f"event {event}")
                 totals["lost"] += sum(len(fragment) - 5 for fragment in choices[0])
@@ -219,6 +246,12 @@ def check_events(report, variants, stimulus, datagrams):
         actual = tuple(strip_sequence(words) for _, words in received)
         complete = bool(header_fields(received[-1][1])["flags"] & FLAG_LAST)
         if actual in choices:
+            continue
+        cut = [choice for choice in choices for index in range(len(choice))
+               if choice[:index] + choice[index + 1:] == actual]
+        if cut and cut_budget:
+            cut_budget -= 1
+            report.info(f"  event {event}: one datagram cut by the tx125 reset")
             continue
         if not complete and not required[event] and any(choice[:len(actual)] == actual for choice in choices):
             continue
@@ -257,9 +290,11 @@ def check_events(report, variants, stimulus, datagrams):
         if not fragments_ok:
             report.fail("split", f"event {event}: {len(actual)} datagrams, expected {len(choice)}")
 
+    if cut_budget:
+        report.fail("sequence", f"{cut_budget} sequence numbers spent without a datagram cut by a reset")
     answered = len(by_event)
     report.info(f"events: {len(options)} predicted, {sum(1 for event in required if required[event])} required, "
-                f"{answered} answered, {len(datagrams)} datagrams")
+                f"{answered} answered, {len(datagrams)} datagrams, {skipped} sequence numbers spent on cut datagrams")
     report.info(f"  hits: {totals['lost']} lost, {totals['ghost']} ghost, {totals['misordered']} misordered; "
                 f"{format_errors} datagram format errors")
     return by_event
@@ -280,13 +315,14 @@ def check_primitives(report, variants, stimulus, frames, settings):
         for slot, frame in prediction.frames.items():
             if slot < first_checked:
                 continue
-            entry = expected.setdefault(slot & 0xFFFFFF, {"options": [], "required": True, "slot": slot})
+            entry = expected.setdefault(slot & 0xFFFFFF, {"options": [], "required": True, "slot": slot, "loose": False})
             entry["options"].append(frame)
-            entry["required"] &= frame.time_ns + FRAME_NS + 1_000 < stimulus.end_ns
+            entry["required"] &= frame.time_ns + FRAME_NS + 1_000 < stimulus.end_ns and not frame.optional
+            entry["loose"] |= frame.loose
     for slot, entry in expected.items():
         entry["required"] &= all(entry["slot"] in prediction.frames for prediction in variants)
     seen = Counter()
-    ignored = mismatched = late = 0
+    ignored = mismatched = late = loose = 0
     bands = {}
     for pair, time_ns, data, crc_ok in frames:
         body = data[:48]
@@ -308,6 +344,11 @@ def check_primitives(report, variants, stimulus, frames, settings):
             continue
         if not crc_ok:
             report.fail("primitive crc", f"slot 0x{slot:06x} at {time_ns:.0f} ns")
+        if entry["loose"]:
+            if pair != entry["options"][0].pair:
+                report.fail("primitive pair", f"slot 0x{slot:06x} on pair {pair}, expected {entry['options'][0].pair}")
+            loose += 1
+            continue
         matching = [frame for frame in entry["options"] if frame.data == body]
         if not matching:
             frame = entry["options"][0]
@@ -336,7 +377,8 @@ def check_primitives(report, variants, stimulus, frames, settings):
         report.fail("primitive missing", f"slot 0x{slot:06x}")
     report.info(f"primitives: {len(expected)} predicted from slot 0x{first_checked & 0xFFFFFF:06x}, "
                 f"{len(frames)} captured, {ignored} from the preamble not compared, {len(missing)} missing, "
-                f"{mismatched} mismatched, {late} outside the latency bound")
+                f"{mismatched} mismatched, {late} outside the latency bound, {loose} around a reset checked for "
+                f"slot and pair only")
     for (latency, lane_side, pair_side), offsets in sorted(bands.items()):
         report.info(f"  latency {latency} ticks, last lane {lane_side}, pair {pair_side}: {len(offsets)} frames "
                     f"from D {min(offsets):+.3f} to D {max(offsets):+.3f} ns")
@@ -345,26 +387,33 @@ def check_primitives(report, variants, stimulus, frames, settings):
 def check_registers(report, variants, stimulus, replies):
     predicted = variants[0].host_replies
     previous = {}
-    compared = 0
-    cursor = 0
-    for index, (op, _) in enumerate(predicted):
+    compared = lost = 0
+    # Replies are matched by the host's sequence number, so a lost request or reply shows as a gap
+    by_sequence = {}
+    for time_ns, words in replies:
+        if len(words) != 4:
+            report.fail("register", f"reply at {time_ns:.0f} ns has {len(words)} words, expected 4")
+            continue
+        if words[0] in by_sequence:
+            report.fail("register", f"two replies with sequence number {words[0]}")
+        by_sequence[words[0]] = (time_ns, words)
+    for index, (op, read) in enumerate(predicted):
         name = f"{op.kind} 0x{op.address:03x} at {op.time_ns} ns"
         want_op = 1 if op.kind == "reg_read" else 2
-
-        # Replies come back in request order, so a reply for another operation means this one was lost
-        if cursor >= len(replies):
-            report.fail("register", f"{name}: no reply")
+        found = by_sequence.pop(read.sequence, None)
+        if found is None:
+            if read.reply == "kept":
+                report.fail("register", f"{name}: no reply")
+            lost += 1
             continue
-        time_ns, words = replies[cursor]
-        if len(words) != 4:
-            report.fail("register", f"{name}: reply at {time_ns:.0f} ns has {len(words)} words, expected 4")
-            cursor += 1
+        if read.reply == "lost":
+            report.fail("register", f"{name}: answered, but it reached the board while the port could not take it")
             continue
+        time_ns, words = found
         opcode, status, address = words[2] >> 24, (words[2] >> 16) & 0xFF, words[2] & 0xFFFF
         if opcode != want_op or address != op.address:
-            report.fail("register", f"{name}: no reply (next reply is op {opcode} at 0x{address:03x})")
+            report.fail("register", f"{name}: the reply is for op {opcode} at 0x{address:03x}")
             continue
-        cursor += 1
         want_status = variants[0].host_replies[index][1].status
         if words[1] != want_status or status != want_status:
             report.fail("register", f"{name}: status {words[1]}, operation status {status}, expected {want_status}")
@@ -403,9 +452,44 @@ def check_registers(report, variants, stimulus, replies):
         if not inside:
             span = f"{low}" if low == high else f"{low}..{high}"
             report.fail("register", f"{name}: read {value} (0x{value:08x}), expected {span}")
-    if cursor < len(replies):
-        report.fail("register", f"{len(replies) - cursor} replies without a request")
-    report.info(f"registers: {len(predicted)} operations, {len(replies)} replies, {compared} values compared")
+    if by_sequence:
+        report.fail("register", f"{len(by_sequence)} replies without a request")
+    report.info(f"registers: {len(predicted)} operations, {len(replies)} replies, {lost} without a reply, "
+                f"{compared} values compared")
+
+
+def check_resets(report, variants, stimulus, settings, edges):
+    """Every domain the host resets goes into reset in its window and leaves it, and no other does."""
+    resets = variants[0].resets
+    expected = []
+    for reset in resets:
+        domains = {reset.domain}
+        if reset.domain == "sram100":
+            domains.add("core80")
+        domains |= {f"word80_{side}" for side in reset.sides()}
+        for domain in domains:
+            end = reset.end_late if domain == reset.domain or domain.startswith("word80") else reset.end_late + 200.0
+            expected.append((domain, reset.land_early, reset.land_late + 200.0, end + 200.0))
+    power_up = {}
+    seen = 0
+    for time_ns, domain, level in edges:
+        if domain not in power_up:
+            power_up[domain] = time_ns if level == 0 else None
+            continue
+        if level != 1:
+            continue
+        seen += 1
+        match = [item for item in expected if item[0] == domain and item[1] <= time_ns <= item[2]]
+        if not match:
+            report.fail("reset", f"{domain} went into reset at {time_ns:.0f} ns, which no reset request explains")
+            continue
+        expected.remove(match[0])
+        released = [when for when, other, low in edges if other == domain and low == 0 and when > time_ns]
+        if not released or released[0] > match[0][3]:
+            report.fail("reset", f"{domain} reset at {time_ns:.0f} ns is not released by {match[0][3]:.0f} ns")
+    for domain, earliest, latest, _ in expected:
+        report.fail("reset", f"{domain} was not reset between {earliest:.0f} and {latest:.0f} ns")
+    report.info(f"resets: {len(resets)} requested, {seen} domain resets seen after power-up")
 
 
 def check_busy(report, variants, stimulus, settings, changes, by_event):
@@ -442,10 +526,14 @@ def check_busy(report, variants, stimulus, settings, changes, by_event):
 
     start = max(prediction.settle_ns for prediction in variants) + 20_000
     step = 1_000.0
+    # Busy follows a core80 reset and the queue it empties, which the sampling below does not model
+    quiet = [(reset.land_early, reset.end_late) for reset in nominal.resets if reset.core]
     hold = settings.busy_hold_ns
     high_points = low_points = high_wrong = low_wrong = 0
     time_ns = start
     while time_ns < stimulus.end_ns - step:
+        if any(first - settings.busy_hold_ns <= time_ns for first, _ in quiet):
+            break
         threshold = registers.value(REG_BUSY_QUEUE_LEVEL, time_ns - hold)
         window = [time_ns - hold + offset * 250.0 for offset in range(int(hold / 250.0) + 1)]
         if registers.value(REG_BUSY_QUEUE_LEVEL, time_ns) == threshold:
@@ -485,6 +573,7 @@ def run(stimulus_path, run_dir, settings, verbose=False, out=print):
         frames = read_primitives(run_dir / "primitives.txt")
         replies = read_words_file(run_dir / "registers.txt")
         changes = read_busy(run_dir / "busy.txt")
+        edges = read_resets(run_dir / "resets.txt")
     except CaptureError as error:
         out(f"FAIL: {error}")
         return 1
@@ -497,6 +586,7 @@ def run(stimulus_path, run_dir, settings, verbose=False, out=print):
     check_primitives(report, variants, stimulus, frames, settings)
     check_registers(report, variants, stimulus, replies)
     check_busy(report, variants, stimulus, settings, changes, by_event)
+    check_resets(report, variants, stimulus, settings, edges)
     for line in report.lines:
         out(line)
     if report.failures:

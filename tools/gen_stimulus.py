@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from refmodel import Settings, formats, predict              # noqa: E402
 from refmodel.line import SYMBOL_NS, decode, encode, comma_offsets  # noqa: E402
-from refmodel.stimulus import Flip, HostOp, Request, Stimulus, Word  # noqa: E402
+from refmodel.stimulus import Flip, HostOp, Release, Request, Stimulus, Word  # noqa: E402
 
 TICK_NS = 25.0
 WRAP = 1 << 32
@@ -726,6 +726,77 @@ def register_access(seed):
     return case
 
 
+DOMAIN_BITS = {"sys40": 0, "word80_left": 1, "word80_right": 2, "core80": 3, "sram100": 4, "tx125": 5, "rx125": 6}
+RESET_NS = 170_000
+SIDE_RESET_NS = 122_000    # a word80 side needs about 85 us to drain, restart and realign
+RESET_READS = (0x000, 0x00C, 0x014, 0x020, 0x024, 0x028, 0x100, 0x110, 0x210, 0x214, 0x228, 0x22C, 0x230,
+               0x23C, 0x240, 0x254, 0x25C, 0x274, 0x27C)
+
+
+def mid_slot(case, time_ns, offset_ticks=100):
+    """A send time whose write lands about offset_ticks into a slot."""
+    slot = case.board(time_ns) // 256 + 1
+    return int(case.ns_of_board(slot * 256 + offset_ticks) - SETTINGS.host_delay_ns / 2)
+
+
+def domain_reset(domain, seed):
+    """One domain reset in mid-traffic, with a transfer offered as the domain leaves reset."""
+    case = Case(f"reset_{domain}", seed)
+    case.set_skews(400)
+    reset_ns = mid_slot(case, SIDE_RESET_NS if domain.startswith("word80") or domain == "sys40" else RESET_NS)
+    # A reset side's lanes send only markers from just before the reset until well after they realign
+    quiet = [lane for lane in range(case.lanes)
+             if domain == "sys40" or (domain == "word80_left") == (lane < 12) and domain.startswith("word80")]
+    back_ns = reset_ns + SETTINGS.host_delay_ns + SETTINGS.side_drain_ns + SETTINGS.realign_ns + 10_000
+    for lane in range(case.lanes):
+        if lane in quiet:
+            case.poisson_hits(lane, TRAFFIC_START, reset_ns - 5_000, 0.3)
+            case.poisson_hits(lane, back_ns, 255_000, 0.3)
+        else:
+            case.poisson_hits(lane, TRAFFIC_START, 255_000, 0.15)
+    uplink_busy = domain == "tx125"
+    if uplink_busy:
+        # Enough hits in a few windows that full datagrams keep the uplink busy across the reset
+        burst_ns = RESET_NS - 30_000
+        for lane in range(case.lanes):
+            case.poisson_hits(lane, burst_ns, burst_ns + 12_800, 4.0)
+    case.emit()
+    prediction = model_of(case)
+    case.credit(95_000, 400)
+    case.host(min(120_000, reset_ns - 15_000), "reg_write", 0x028, 0x5CA7C0DE)
+    case.host(case.host_cursor, "reg_write", 0x110, 90)
+    if uplink_busy:
+        start = case.board(burst_ns)
+        for number in range(4):
+            case.request(RESET_NS - 12_000 + number * 500, 500 + number, start + 256 * number, 256)
+    else:
+        earlier = copy.copy(prediction)
+        earlier.hits = [hit for hit in prediction.hits if hit.arrival_ns < reset_ns - 12_000]
+        scatter_requests(case, earlier, 8, 400, TRAFFIC_START + 8_000, reset_ns - 4_000)
+    case.host(reset_ns, "reg_write", 0x02C, 1 << DOMAIN_BITS[domain])
+    release = lambda kind, *values: case.stimulus.releases.append(Release(reset_ns, domain, kind, values))
+    if domain in ("core80", "sram100"):
+        release("credit", 400)
+        release("reg_read", 0x028)
+        release("request", 900, case.board(reset_ns) & (WRAP - 1), 64)
+    elif domain == "rx125":
+        release("reg_read", 0x028)
+    elif domain == "word80_right":
+        release("request", 900, case.board(reset_ns) & (WRAP - 1), 64)
+    case.host_cursor = reset_ns + 20_000
+    later = copy.copy(prediction)
+    settled_ns = back_ns + 5_000 if quiet else reset_ns + 20_000
+    later.hits = [hit for hit in prediction.hits if hit.arrival_ns > settled_ns]
+    scatter_requests(case, later, 8, 600, settled_ns + 10_000, 250_000)
+    for address in RESET_READS:
+        case.host(max(case.host_cursor, 262_000), "reg_read", address)
+    for lane in (0, 12):
+        for counter in (0, 6, 7, 15):
+            case.host(case.host_cursor, "reg_read", 0x400 + 0x40 * lane + 4 * counter)
+    case.notes.append(f"DOMAIN_RESET of {domain} written at {reset_ns / 1000:.1f} us in mid-traffic")
+    return case
+
+
 SCENARIOS = {
     "smoke": smoke,
     "sustained": sustained,
@@ -745,6 +816,8 @@ SCENARIOS = {
     "register_access": register_access,
     "latency_limits": latency_limits,
 }
+for _domain in DOMAIN_BITS:
+    SCENARIOS[f"reset_{_domain}"] = (lambda domain: lambda seed: domain_reset(domain, seed))(_domain)
 FULL_LENGTH = {"finding_2_wrap_full", "finding_3_full_window_full", "finding_9_request_peak_full"}
 
 

@@ -20,6 +20,21 @@ module fe_link #(
   longint        end_ps;
   int            phase_ps;
   bit            enabled;
+  word_t         injected [$];
+
+  // A request sent at the next free symbol, outside the stimulus schedule
+  function automatic void inject_request(input logic [31:0] event_number, input logic [31:0] start,
+                                         input logic [15:0] length);
+    word_t word;
+    word.index   = 0;
+    word.symbols = 11;
+    word.code[0] = {1'b1, 8'hFB};
+    for (int i = 0; i < 4; i++) word.code[i+1] = {1'b0, 8'(event_number >> (24 - 8 * i))};
+    for (int i = 0; i < 4; i++) word.code[i+5] = {1'b0, 8'(start >> (24 - 8 * i))};
+    word.code[9]  = {1'b0, 8'(length >> 8)};
+    word.code[10] = {1'b0, 8'(length)};
+    injected.push_back(word);
+  endfunction
 
   function automatic void load(input string path);
     int    fd, lane, n;
@@ -99,6 +114,8 @@ module fe_link #(
     logic [9:0] symbol;
     longint     k, next;
     int         position;
+    word_t      live;
+    int         live_symbol;
 
     rd = 1'b0;
     line = 1'b0;
@@ -106,11 +123,21 @@ module fe_link #(
     #(start_ps + phase_ps);
     next = 0;
     position = 0;
+    live_symbol = -1;
     for (k = 0; start_ps + phase_ps + k * 31250 < end_ps; k++) begin
       code = {1'b1, 8'hBC};
       while (next < words.size() && words[next].index + words[next].symbols <= k) next++;
-      if (next < words.size() && words[next].index <= k)
+      if (live_symbol >= 0) begin
+        code = live.code[live_symbol];
+        live_symbol = live_symbol + 1 == live.symbols ? -1 : live_symbol + 1;
+      end else if (next < words.size() && words[next].index <= k) begin
         code = words[next].code[k - words[next].index];
+      end else if (injected.size() != 0 && (next >= words.size() || words[next].index > k + 11)) begin
+        live = injected.pop_front();
+        code = live.code[0];
+        live_symbol = 1;
+        $display("%0t link %s: injected word starts at symbol %0d", $time, NAME, k);
+      end
       symbol = {<<{encode(code[7:0], code[8], rd)}};
       if (flips.exists(k)) symbol ^= flips[k];
       for (int bit_index = 0; bit_index < 10; bit_index++) begin

@@ -6,7 +6,7 @@ module tb_top #(
   import tb_line_code_pkg::*;
 
   string stim_path, out_dir;
-  int    prim_fd, busy_fd;
+  int    prim_fd, busy_fd, reset_fd;
   longint end_ps;
   real   xtal_ppm, phy_ppm;
 
@@ -96,8 +96,11 @@ module tb_top #(
   // Stimulus
   typedef struct {
     longint time_ps;
-    int     kind;           // 0 credit, 1 register write, 2 register read, 3 clock off, 4 clock on
+    int     kind;           // 0 credit, 1 register write, 2 register read, 3 clock off, 4 clock on,
+                            // 5 board reset, 6 host or request action at a domain's release
     longint a, b;
+    string  domain, what;
+    longint c, d;
   } action_t;
 
   action_t actions [$];
@@ -105,7 +108,7 @@ module tb_top #(
 
   function automatic void load_actions(input string path);
     int    fd, n;
-    string line_text, keyword, key, field_a, field_b, field_c;
+    string line_text, keyword, key, field_a, field_b, field_c, field_d, field_e, field_f;
     longint t, a, b;
     action_t action;
     fd = $fopen(path, "r");
@@ -130,25 +133,37 @@ module tb_top #(
         n = $sscanf(line_text, "credit %s %s", field_a, field_b);
         t = number(field_a);
         a = number(field_b);
-        action = '{t * 1000, 0, a, 0};
+        action = '{t * 1000, 0, a, 0, "", "", 0, 0};
         actions.push_back(action);
       end else if (keyword == "reg_write") begin
         n = $sscanf(line_text, "reg_write %s %s %s", field_a, field_b, field_c);
         t = number(field_a);
         a = number(field_b);
         b = number(field_c);
-        action = '{t * 1000, 1, a, b};
+        action = '{t * 1000, 1, a, b, "", "", 0, 0};
         actions.push_back(action);
       end else if (keyword == "reg_read") begin
         n = $sscanf(line_text, "reg_read %s %s", field_a, field_b);
         t = number(field_a);
         a = number(field_b);
-        action = '{t * 1000, 2, a, 0};
+        action = '{t * 1000, 2, a, 0, "", "", 0, 0};
         actions.push_back(action);
       end else if (keyword == "sys_clock") begin
         n = $sscanf(line_text, "sys_clock %s %s", field_a, key);
         t = number(field_a);
-        action = '{t * 1000, key == "on" ? 4 : 3, 0, 0};
+        action = '{t * 1000, key == "on" ? 4 : 3, 0, 0, "", "", 0, 0};
+        actions.push_back(action);
+      end else if (keyword == "board_reset") begin
+        n = $sscanf(line_text, "board_reset %s %s", field_a, field_b);
+        action = '{number(field_a) * 1000, 5, number(field_b) * 1000, 0, "", "", 0, 0};
+        actions.push_back(action);
+      end else if (keyword == "release") begin
+        field_c = "0";
+        field_d = "0";
+        field_e = "0";
+        field_f = "0";
+        n = $sscanf(line_text, "release %s %s %s %s %s %s", field_a, key, field_b, field_c, field_d, field_e);
+        action = '{number(field_a) * 1000, 6, number(field_c), number(field_d), key, field_b, number(field_e), 0};
         actions.push_back(action);
       end
     end
@@ -180,9 +195,10 @@ module tb_top #(
     if (!$value$plusargs("stim=%s", stim_path)) $fatal(1, "+stim=<file> is required");
     if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
     load_actions(stim_path);
-    prim_fd = $fopen({out_dir, "/primitives.txt"}, "w");
-    busy_fd = $fopen({out_dir, "/busy.txt"}, "w");
-    if (prim_fd == 0 || busy_fd == 0) $fatal(1, "cannot write to %s", out_dir);
+    prim_fd  = $fopen({out_dir, "/primitives.txt"}, "w");
+    busy_fd  = $fopen({out_dir, "/busy.txt"}, "w");
+    reset_fd = $fopen({out_dir, "/resets.txt"}, "w");
+    if (prim_fd == 0 || busy_fd == 0 || reset_fd == 0) $fatal(1, "cannot write to %s", out_dir);
     u_host.open_files({out_dir, "/events.txt"}, {out_dir, "/registers.txt"}, phy_ppm);
     board_reset_n = 1'b0;
     #200_000 board_reset_n = 1'b1;
@@ -213,10 +229,57 @@ module tb_top #(
         2: u_host.reg_read(16'(actions[i].a));
         3: sys_clock_on = 0;
         4: sys_clock_on = 1;
+        5: fork
+             automatic longint length_ps = actions[i].a;
+             begin
+               board_reset_n = 1'b0;
+               #(length_ps) board_reset_n = 1'b1;
+             end
+           join_none
+        6: fork
+             automatic action_t action = actions[i];
+             at_release(action);
+           join_none
         default: ;
       endcase
     end
   end
+
+  // Domain resets as the design applies them
+  logic [6:0] domain_in_reset;
+  string      domain_names [7] = '{"sys40", "word80_left", "word80_right", "core80", "sram100", "tx125", "rx125"};
+
+  assign domain_in_reset = {dut.rst_rx125, dut.rst_tx125, dut.rst_sram100, dut.rst_core80,
+                            dut.rst_word80_right, dut.rst_word80_left, dut.rst_sys40};
+
+  for (genvar domain = 0; domain < 7; domain++) begin : g_reset_log
+    initial begin
+      #0;
+      wait (reset_fd != 0);
+      forever begin
+        @(domain_in_reset[domain]);
+        if (domain_in_reset[domain] !== 1'bx) $fwrite(reset_fd, "%0d %s %0d\n", $time / 1000, domain_names[domain], domain_in_reset[domain]);
+      end
+    end
+  end
+
+  // An action offered at the first moment a domain leaves its next reset
+  task automatic at_release(input action_t action);
+    int domain;
+    domain = -1;
+    foreach (domain_names[index]) if (domain_names[index] == action.domain) domain = index;
+    if (domain < 0) $fatal(1, "release: unknown domain %s", action.domain);
+    if (!domain_in_reset[domain]) @(posedge domain_in_reset[domain]);
+    @(negedge domain_in_reset[domain]);
+    case (action.what)
+      "credit":    u_host.send_credit(int'(action.a));
+      "reg_read":  u_host.reg_read(16'(action.a));
+      "reg_write": u_host.reg_write(16'(action.a), 32'(action.b));
+      "request":   u_request.inject_request(32'(action.a), 32'(action.b), 16'(action.c));
+      default:     $fatal(1, "release: unknown action %s", action.what);
+    endcase
+    $display("%0t release of %s: %s offered", $time, action.domain, action.what);
+  endtask
 
   // Optional trace of the store path, for debugging a case
   int debug_items = 0;
@@ -274,6 +337,7 @@ module tb_top #(
     #(end_ps);
     $fclose(prim_fd);
     $fclose(busy_fd);
+    $fclose(reset_fd);
     u_host.close_files();
     $display("tb_top: end of stimulus at %0d ns", end_ps / 1000);
     $finish;

@@ -5,6 +5,8 @@ from dataclasses import dataclass, field
 
 from . import formats
 from .line import SYMBOL_NS, comma_offsets, decode, encode
+from .resets import plan_resets, release_window
+from .stimulus import HostOp, Request
 
 TICK_NS = 25.0
 WRAP = 1 << 32
@@ -151,6 +153,12 @@ class Settings:
     close_margin_ns: float = 3_000.0    # lane closure to the merger closing the slot and retiring its writes
     tracker_close_ns: float = 1_500.0   # lane closure to the tracker completing the slot (and opening S+8)
     reads_in_flight: int = 16           # SRAM reads an extractor may have issued when it finds the window's end
+    reset_ns: float = 1_000.0           # a landed domain reset to its release (32 core80 cycles and the synchronizers)
+    side_sequence_ns: float = 2_400.0   # shortest word80 side sequence: hold, edge-clock restart, buffer clear
+    side_drain_ns: float = 30_000.0     # landed word80 side reset to its release, the merger's drain included
+    realign_ns: float = 70_000.0        # released word80 side to its lanes and request receiver taking words
+    rx_delay_ns: float = 3_000.0        # released rx125 to its input delays stepped (80 taps, 4 cycles each)
+    frame_in_ns: float = 1_000.0        # longest host frame on the receive pair
 
 
 def signed32(value):
@@ -195,6 +203,8 @@ class Frame:
     complete_ns: float = 0.0
     latency_ticks: int = 0
     last_lane: int = 0      # lane whose watermark symbol is the latency reference
+    loose: bool = False     # slot and pair only: a reset decides its content and timing
+    optional: bool = False  # may be lost to a reset
 
 
 @dataclass
@@ -215,6 +225,8 @@ class Answer:
     alternates: list = field(default_factory=list)
     early: str = ""         # "sure" or "maybe" when the request can expire early
     expire_ns: float = math.inf
+    maybe_lost: bool = False    # a reset may lose it without an answer or a count
+    after_core: bool = False    # arrives after a core80 reset
 
     @property
     def required(self):
@@ -232,6 +244,8 @@ class RegisterRead:
     note: str = ""
     status: int = STATUS_DONE
     mask: int = 0xFFFFFFFF  # bits that the prediction covers
+    sequence: int = 0       # the host's sequence number of the operation
+    reply: str = "kept"     # kept, lost, or maybe when a reset can drop the request or its reply
 
 
 @dataclass
@@ -247,6 +261,9 @@ class Prediction:
     host_replies: list = field(default_factory=list) # (host op, RegisterRead) per register operation
     lane_events: dict = field(default_factory=dict)  # (lane, counter) -> event times
     hits: list = field(default_factory=list)         # the store in merged order
+    resets: list = field(default_factory=list)       # domain resets, see resets.py
+    store_starts: list = field(default_factory=list) # (core80 reset, first slot of the new store)
+    lane_restarts: list = field(default_factory=list)
 
 
 # Flips and the received words
@@ -381,16 +398,24 @@ class Registers:
     """Settings in force over time. A write takes effect in the data path up to
     host_delay_ns after it is sent, and is seen by every later register operation."""
 
-    def __init__(self, lanes, host, settings):
+    def __init__(self, lanes, host, settings, core_resets=()):
         self.lanes = lanes
         self.changes = []
         self.writes = []
+        self.sent = {}
         for op in host:
             if accepted_write(op, lanes):
                 self.changes.append((op.time_ns + settings.host_delay_ns, op.address, op.value))
                 self.writes.append((op.time_ns, op.address, op.value))
+                self.sent[id(self.changes[-1])] = self.sent[id(self.writes[-1])] = op.time_ns
         self.changes.sort(key=lambda item: item[0])
         self.writes.sort(key=lambda item: item[0])
+        # (sent, ended) of every core80 reset: settings return to their defaults
+        self.core_resets = list(core_resets)
+
+    def _forgotten(self, change, time_ns):
+        sent = self.sent.get(id(change), change[0])
+        return any(sent <= reset_sent and ended <= time_ns for reset_sent, ended in self.core_resets)
 
     def _in_force(self, address, changes, time_ns):
         if address == REG_LANE_ENABLE:
@@ -400,8 +425,9 @@ class Registers:
             result = formats.default_region_word(REG_REGION_MAP.index(address), 26)
         else:
             result = RW_DEFAULTS.get(address, 0)
-        for when, changed, value in changes:
-            if when <= time_ns and changed == address:
+        for change in changes:
+            when, changed, value = change
+            if when <= time_ns and changed == address and not self._forgotten(change, time_ns):
                 result = value
         if address == REG_LATENCY:
             result = max(min(result, 116), 50)
@@ -462,6 +488,7 @@ class LaneState:
         self.markers = []
         self.first_marker_ns = None
         self.sequence = 0
+        self.restarts = []
 
     def _close(self, time_ns, reference_ns, reason):
         count, tot_sum = self.counts.pop(self.open_slot, (0, 0))
@@ -487,6 +514,27 @@ class LaneState:
             if not by_cap:
                 self.dead = True
             self._close(when, when, "cap" if by_cap else "dead")
+
+    def restart(self, down_ns, up_ns):
+        """The side is reset at down_ns and the lane takes words again at up_ns.
+
+        The tracker counts the lane as absent (dead) meanwhile, and whatever the
+        lane had summed for its open slot is lost with the reset. It comes back
+        dead, without a watermark, and its first accepted marker makes it live.
+        """
+        self.advance(down_ns)
+        self.counts.clear()
+        current = self.timebase.board(up_ns) // SLOT_TICKS
+        while self.open_slot < current:
+            end_ns = self.timebase.ns_of(self.open_slot * SLOT_TICKS + SLOT_TICKS)
+            when = max(down_ns, end_ns)
+            self.closures[self.open_slot] = Closure(when, when, "dead", 0, 0)
+            self.open_slot += 1
+        self.floor = self.open_slot * SLOT_TICKS
+        self.watermark = max(self.watermark, self.floor)
+        self.dead = True
+        self.moved_board = self.timebase.board(up_ns)
+        self.restarts.append((down_ns, up_ns))
 
     def _board32(self, time_ns):
         return self.timebase.board(time_ns) & (WRAP - 1)
@@ -532,17 +580,29 @@ class LaneState:
 
 # Whole prediction for one board time offset
 
+def side_lanes(lanes, side):
+    return [lane for lane in range(lanes) if (lane < 12 or lane == 24) == (side == "left")]
+
+
 def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
-    registers = Registers(stimulus.lanes, stimulus.host, settings)
+    resets = plan_resets(stimulus, settings, accepted_write)
+    core_resets = [reset for reset in resets if reset.core]
+    registers = Registers(stimulus.lanes, stimulus.host, settings,
+                          [(reset.sent_ns, reset.end_late) for reset in core_resets])
     timebase = Timebase(offset, load_ns)
+    if stimulus.board_resets:
+        raise Unsupported("a board reset after power-up is not modelled")
+    for reset in resets:
+        if reset.land_early < load_ns + 30_000:
+            raise Unsupported(f"the {reset.domain} reset comes before the board has settled")
+        if reset.domain == "sys40":
+            raise Unsupported("a sys40 reset is not modelled")
     for op in stimulus.host:
         if op.kind == "sys_clock":
             raise Unsupported("system clock loss is not modelled")
         if op.kind == "reg_write" and op.address == REG_CONTROL and not op.value & 1:
             raise Unsupported("refused requests (CONTROL bit 0 cleared) are not modelled")
         if accepted_write(op, stimulus.lanes):
-            if op.address == REG_DOMAIN_RESET and op.value & 0x7F:
-                raise Unsupported("domain resets are not modelled")
             if op.address == REG_ECC_INJECT and op.value & 8:
                 raise Unsupported("armed ECC error injection is not modelled")
             if op.address in NETWORK_REGISTERS and op.value != RW_DEFAULTS[op.address]:
@@ -554,18 +614,30 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
     for lane in range(stimulus.lanes):
         aligned = stimulus.link(lane).enabled
         lanes[lane] = LaneState(lane, timebase, registers, first_slot, aligned)
+        windows = [(reset.land_early, reset.up_late) for reset in resets
+                   if any(lane in side_lanes(stimulus.lanes, side) for side in reset.sides())]
         for word, value, arrival_pin, last_symbol in words[lane]:
             arrival = arrival_pin + settings.lane_pipe_ns
             if arrival < load_ns:
                 if word.kind == "hit":
                     raise Unsupported(f"lane {lane} sends a hit before board time is loaded")
                 continue
+            while windows and arrival > windows[0][1]:
+                lanes[lane].restart(*windows.pop(0))
+            if windows and arrival >= windows[0][0]:
+                if word.kind == "hit" and value is not None:
+                    raise Unsupported(f"lane {lane} sends a hit while its side may be in reset or realigning")
+                continue
             lanes[lane].word(word, value, arrival, last_symbol)
+        for window in windows:
+            if window[1] < stimulus.end_ns:
+                lanes[lane].restart(*window)
         lanes[lane].advance(stimulus.end_ns)
 
     enabled_mask = registers.value(REG_LANE_ENABLE, load_ns)
     if any(changed == REG_LANE_ENABLE and when > load_ns and registers.value(REG_LANE_ENABLE, when) != enabled_mask
-           for when, changed, _ in registers.changes):
+           for when, changed, _ in registers.changes) or \
+            any(registers.value(REG_LANE_ENABLE, reset.end_late) != enabled_mask for reset in core_resets):
         raise Unsupported("LANE_ENABLE changes after board time is loaded")
     enabled = [lane for lane in range(stimulus.lanes) if enabled_mask >> lane & 1]
     if not enabled:
@@ -588,6 +660,7 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
         first_checked_slot = max(first_checked_slot, later)
 
     prediction = Prediction(offset, load_ns, first_slot, settle_ns, first_checked_slot)
+    prediction.resets = resets
 
     # Primitive frames
     # A slot is summed under the region map in force when the tracker opens it, which is
@@ -623,10 +696,34 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
         prediction.last_complete_slot = slot
         slot += 1
 
-    # Store in merged order
+    # A word80 side reset leaves the slots around it to the tracker's absent rule, so their
+    # content and timing are not compared, and frames due on the side's own pairs before it
+    # is released are lost with the pair FIFOs.
+    for reset in resets:
+        if not reset.sides():
+            continue
+        first_loose = timebase.board(reset.land_early) // SLOT_TICKS - 4
+        last_loose = timebase.board(reset.up_late) // SLOT_TICKS + 2
+        pairs = [pair for pair in range(4) if ("left" if pair < 2 else "right") in reset.sides()]
+        for number, frame in prediction.frames.items():
+            if first_loose <= number <= last_loose:
+                frame.loose = True
+                if frame.pair in pairs:
+                    frame.optional = True
+            if frame.pair in pairs and reset.land_early <= frame.time_ns <= reset.end_late + FRAME_SYMBOLS * SYMBOL_NS:
+                frame.optional = True
+
+    # Store in merged order. A core80 reset empties it, and it starts again at the first
+    # slot that begins after the release.
     store = [hit for lane in range(stimulus.lanes) if lane in enabled for hit in lanes[lane].kept]
     store.sort(key=lambda hit: (hit.ticks, hit.lane, hit.sequence))
     prediction.hits = store
+    prediction.store_starts = []
+    for reset in core_resets:
+        start_slot = timebase.board(reset.end_late) // SLOT_TICKS + 1
+        if timebase.board(reset.land_early) // SLOT_TICKS + 1 != start_slot:
+            raise Unsupported(f"the {reset.domain} reset may end on either side of a slot boundary")
+        prediction.store_starts.append((reset, start_slot))
     if len(store) > (POOL_PAGES - POOL_LOW_MARK) * 256:
         raise Unsupported("the store reaches the free pool's low mark")
 
@@ -643,6 +740,12 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
         prediction.lane_events[(lane, LANE_MARKERS)] = lanes[lane].markers
         for counter in (LANE_DISP_ERR, LANE_OVERFLOW, LANE_ALIGN_LOSS, LANE_FRAME_ERR):
             prediction.lane_events[(lane, counter)] = []
+        # The lane's counters live in its word80 side and start from zero with it
+        for down_ns, up_ns in lanes[lane].restarts:
+            for counter in (LANE_HITS, LANE_TIME_ERR, LANE_LATE_DROP, LANE_CODE_ERR, LANE_MARKERS):
+                prediction.lane_events[(lane, counter)] = [
+                    when for when in prediction.lane_events[(lane, counter)] if when > up_ns]
+            prediction.lane_restarts.append((lane, down_ns, up_ns))
     prediction.host_replies = predict_registers(stimulus, settings, timebase, registers, prediction, enabled)
     return prediction
 
@@ -656,12 +759,37 @@ def _window_hits(store, start, length):
     return result
 
 
+def request_arrivals(stimulus, settings, resets):
+    """Every request with its arrival at admission, the ones offered at a release included."""
+    arrivals = []
+    for request in stimulus.requests:
+        last_symbol = stimulus.symbol_start_ns("request", request.index + 10)
+        arrivals.append((last_symbol + SYMBOL_NS + settings.request_pipe_ns, request))
+    for release in stimulus.releases:
+        if release.kind != "request":
+            continue
+        _, latest, _ = release_window(resets, release)
+        if latest == math.inf:
+            raise Unsupported(f"a request waits for a {release.domain} reset that never comes")
+        event, start, length = release.values
+        request = Request(0, event & (WRAP - 1), start & (WRAP - 1), length & 0xFFFF)
+        arrivals.append((latest + 12 * SYMBOL_NS + settings.request_pipe_ns, request))
+    arrivals.sort(key=lambda item: item[0])
+    return arrivals
+
+
 def predict_answers(stimulus, settings, timebase, registers, prediction, store):
     answers = []
     frames = prediction.frames
-    for order, request in enumerate(stimulus.requests):
-        last_symbol = stimulus.symbol_start_ns("request", request.index + 10)
-        arrival = last_symbol + SYMBOL_NS + settings.request_pipe_ns
+    resets = prediction.resets
+    if len(prediction.store_starts) > 1:
+        raise Unsupported("more than one core80 reset in a case")
+    core = prediction.store_starts[0] if prediction.store_starts else None
+    link_down = [(reset.land_early, reset.up_late + 12 * SYMBOL_NS + settings.request_pipe_ns) for reset in resets
+                 if "right" in reset.sides()]
+    for order, (arrival, request) in enumerate(request_arrivals(stimulus, settings, resets)):
+        after_core = core is not None and arrival > core[0].end_late + settings.request_pipe_ns
+        around_core = core is not None and not after_core and arrival >= core[0].land_early
         if arrival < prediction.settle_ns:
             raise Unsupported(f"request {request.event} arrives before every lane has settled")
         board = timebase.board(arrival)
@@ -682,14 +810,19 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
                       if earlier.status in ("data", "uncertain") and earlier.deadline_ns > arrival]
             if pinned:
                 reclaim_low = min(reclaim_low, min(pinned))
-            if first_slot <= reclaim_low or board >= start + expiry + 80:
+            if after_core:
+                reclaim_low = max(reclaim_low, core[1])
+                reclaim_high = max(reclaim_high, core[1])
+            if first_slot < reclaim_low or (first_slot == reclaim_low and not after_core) \
+                    or board >= start + expiry + 80:
                 answer.status = "expired"
             elif first_slot <= reclaim_high or board >= start + expiry - 80:
                 answer.status = "uncertain"
             if last_slot in frames:
                 answer.ready_ns = max(frames[last_slot].complete_ns, arrival)
             if answer.status in ("data", "uncertain"):
-                answer.hits = _window_hits(store, request.start, request.length)
+                kept = [hit for hit in store if hit.ticks // SLOT_TICKS >= core[1]] if after_core else store
+                answer.hits = _window_hits(kept, request.start, request.length)
                 for slot in range(first_slot, last_slot + 1):
                     if slot in frames:
                         answer.incomplete_mask |= frames[slot].late_mask | frames[slot].dead_mask
@@ -697,10 +830,21 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
                     answer.status = "uncertain"
                 early_expiry(answer, settings, timebase, registers, prediction, store)
         answer.fragments = formats.datagrams(answer)
-        if answer.status == "uncertain":
+        if answer.status == "uncertain" or around_core:
             answer.alternates = [formats.expired_datagrams(answer)]
+        answer.after_core = after_core
+        # A request that meets a core80 reset, or reaches the request receiver while its
+        # side is reset or realigning, may be lost without an answer or a count
+        answer.maybe_lost = around_core or any(down <= arrival <= up for down, up in link_down)
         answers.append(answer)
-    schedule_answers(stimulus, settings, answers)
+    schedule_answers(stimulus, settings, answers, core[0] if core else None)
+    if core:
+        for answer in answers:
+            if not answer.after_core and answer.deadline_ns > core[0].land_early:
+                answer.maybe_lost = True
+    for answer in answers:
+        if answer.maybe_lost:
+            answer.deadline_ns = math.inf
     return answers
 
 
@@ -764,7 +908,7 @@ def uplink_ns(fragment):
     return (len(fragment) * 4 + 66) * 8.0
 
 
-def schedule_answers(stimulus, settings, answers):
+def schedule_answers(stimulus, settings, answers, core_reset=None):
     """Latest time each answer must have fully arrived at the host, or inf.
 
     Answers are dispatched in queue order, so we push them through one
@@ -777,11 +921,29 @@ def schedule_answers(stimulus, settings, answers):
         if op.kind == "credit":
             credits.extend([op.time_ns + settings.host_delay_ns] * op.value)
     credits.sort()
+    later_credits = []
+    if core_reset is not None:
+        # Credits start from zero after a core80 reset
+        later_credits = [when for when in credits if when > core_reset.sent_ns + settings.host_delay_ns]
+        credits = [when for when in credits if when <= core_reset.sent_ns + settings.host_delay_ns]
+        for release in stimulus.releases:
+            if release.kind == "credit" and release.domain in ("core80", "sram100"):
+                later_credits += [core_reset.end_late + settings.host_delay_ns] * release.values[0]
+        later_credits.sort()
     link_free = 0.0
     used = 0
     earliest = 0.0
     finishes = []
+    switched = False
     for answer in answers:
+        if getattr(answer, "after_core", False) and not switched:
+            switched = True
+            credits, used = later_credits, 0
+            link_free = earliest = core_reset.end_late
+        if answer.maybe_lost:
+            answer.earliest_ns = max(earliest, answer.arrival_ns)
+            finishes.append(math.inf)
+            continue
         ready = answer.ready_ns if answer.status in ("data", "uncertain") else answer.arrival_ns
         if answer.early:
             ready = min(ready, answer.expire_ns)
@@ -805,13 +967,56 @@ def schedule_answers(stimulus, settings, answers):
         answer.deadline_ns = deadline if deadline < stimulus.end_ns else math.inf
 
 
+def register_operations(stimulus, settings, resets):
+    """Register operations in the order the host sends them, with the reply each one gets.
+
+    Operations offered at a release go out as the domain leaves reset. A frame
+    that reaches the receive pair while rx125 is in reset or stepping its input
+    delays is dropped, and the reply to a write that resets tx125, core80 or
+    sram100 may be cut with the transmit side.
+    """
+    ordered = [(op.time_ns, 0, op) for op in stimulus.host if op.kind in ("reg_read", "reg_write")]
+    for release in stimulus.releases:
+        if release.kind in ("reg_read", "reg_write"):
+            earliest, latest, reset = release_window(resets, release)
+            if reset is None:
+                raise Unsupported(f"a register operation waits for a {release.domain} reset that never comes")
+            value = release.values[1] if release.kind == "reg_write" else 0
+            op = HostOp(int(earliest), release.kind, release.values[0], value, release.line)
+            op.latest_ns = latest
+            ordered.append((reset.sent_ns, 1, op))
+    ordered.sort(key=lambda item: (item[0], item[1]))
+    result = []
+    for sequence, (_, _, op) in enumerate(ordered, start=1):
+        reply = "kept"
+        for reset in resets:
+            if reset.domain == "rx125":
+                latest = getattr(op, "latest_ns", op.time_ns)
+                if reset.end_early - settings.frame_in_ns <= op.time_ns and latest <= reset.end_early + settings.rx_delay_ns \
+                        and hasattr(op, "latest_ns"):
+                    reply = "lost"
+                elif reset.land_early - settings.frame_in_ns <= op.time_ns <= reset.end_late + settings.rx_delay_ns:
+                    reply = "maybe"
+            if reset.domain in ("tx125", "core80", "sram100") and op.kind == "reg_write" and op.address == REG_DOMAIN_RESET \
+                    and op.time_ns == reset.sent_ns:
+                reply = "maybe"
+        result.append((sequence, reply, op))
+    return result
+
+
 def predict_registers(stimulus, settings, timebase, registers, prediction, enabled):
     replies = []
     answers = prediction.answers
     lanes = stimulus.lanes
-    register_ops = [op for op in stimulus.host if op.kind in ("reg_read", "reg_write")]
+    resets = prediction.resets
+    operations = register_operations(stimulus, settings, resets)
+    register_ops = [op for _, _, op in operations]
     clears = [op.time_ns for op in register_ops
               if accepted_write(op, lanes) and op.address == REG_CONTROL and op.value & 2]
+    control_clears = list(clears)
+    # A core80 reset zeroes the counters kept in core80
+    core_sent = [reset.sent_ns for reset in resets if reset.core]
+    clears += core_sent
     margin = settings.close_margin_ns
     completions = sorted((frame.complete_ns, slot) for slot, frame in prediction.frames.items())
     store_slots = {}
@@ -834,15 +1039,24 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             return sum(len(hits) for slot, hits in store_slots.items() if slot <= closed)
         return sum(1 for hit in prediction.hits if hit.arrival_ns <= time_ns)
 
-    for op in register_ops:
+    for sequence, reply, op in operations:
         address = op.address
         read = RegisterRead(op.time_ns, address)
+        read.sequence = sequence
+        read.reply = reply
         read.status = operation_status(op.kind, address, lanes)
         early = op.time_ns
-        late = op.time_ns + settings.host_delay_ns + settings.settle_ns
-        clear = last_clear(op.time_ns)
+        late = getattr(op, "latest_ns", op.time_ns) + settings.host_delay_ns + settings.settle_ns
+        name = READ_ONLY.get(address)
+        lane_offset = address - REG_LANE_BASE
+        # Counters of the lanes, the primitive path and the request link live outside core80
+        elsewhere = (0 <= lane_offset < 0x40 * stimulus.lanes
+                     or name in ("PRIMITIVES_SENT", "SUMMARIES_DROPPED", "PRIMITIVES_DELAYED", "REQUEST_LINK_ERRORS"))
+        earlier_clears = [when for when in (control_clears if elsewhere else clears) if when < op.time_ns]
+        clear = max(earlier_clears) if earlier_clears else None
         clear_early = clear if clear is not None else -math.inf
-        clear_late = clear + settings.host_delay_ns if clear is not None else -math.inf
+        clear_late = clear + settings.host_delay_ns + (settings.reset_ns if clear in core_sent else 0) \
+            if clear is not None else -math.inf
         if op.kind == "reg_write" or read.status != STATUS_DONE:
             read.low = read.high = 0
             replies.append((op, read))
@@ -879,8 +1093,6 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
         board_unset = late < prediction.load_ns - margin
         queue_high = (sum(1 for answer in answers if answer.arrival_ns <= late)
                       - sum(1 for answer in answers if answer.deadline_ns <= early))
-        lane_offset = address - REG_LANE_BASE
-        name = READ_ONLY.get(address)
         if address == REG_ID:
             exact(0x50564451)
         elif name == "VERSION":
@@ -907,8 +1119,23 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
         elif name == "WRITER_STALLS":
             # The writer may wait while the page table clears itself at the start of the store
             span([], delta=True)
+        elif name == "TX_LOST_DATAGRAMS":
+            # A tx125 reset cuts at most the one datagram on the wire
+            read.low = 0
+            read.high = sum(1 for reset in resets if reset.domain == "tx125" and clear_early < reset.sent_ns < early)
+        elif name == "SUMMARIES_DROPPED":
+            # A lane restarts at the epoch's first slot and closes every slot up to board time
+            # by the dead rule at once; the tracker drops and counts those it has completed
+            read.low = read.high = 0
+            for lane, down_ns, up_ns in prediction.lane_restarts:
+                if not clear_early < down_ns < early:
+                    continue
+                completed_low = last_closed(down_ns) - prediction.first_slot + 1
+                completed_high = last_closed(up_ns + settings.close_margin_ns) - prediction.first_slot + 1
+                read.low += max(0, completed_low - 1)
+                read.high += max(0, completed_high + 1)
         elif name in ("CLOCK_LOSSES", "EARLY_FREES", "ECC_CORRECTED", "ECC_UNCORRECTABLE",
-                      "RX_BAD_FRAMES", "TX_LOST_DATAGRAMS", "SUMMARIES_DROPPED", "PRIMITIVES_DELAYED"):
+                      "RX_BAD_FRAMES", "PRIMITIVES_DELAYED"):
             exact(0)
         elif name == "EARLY_EXPIRIES":
             read.low = counted_low([answer.expire_ns for answer in answers if answer.early == "sure"], early)
@@ -927,10 +1154,12 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             read.low = read.high = mask
         elif address == REG_REQUESTS_RECEIVED:
             span([answer.arrival_ns for answer in answers])
+            read.low = counted_low([answer.arrival_ns for answer in answers if not answer.maybe_lost], early)
         elif address in (REG_REQUESTS_ADMITTED, REG_REQUESTS_EXPIRED, REG_REQUESTS_INVALID):
             wanted = {REG_REQUESTS_ADMITTED: "data", REG_REQUESTS_EXPIRED: "expired", REG_REQUESTS_INVALID: "invalid"}[address]
             # An early expiry is admitted on arrival and expired when the reclaimer reaches it
-            sure = [answer.arrival_ns for answer in answers if answer.status == wanted and not answer.early]
+            sure = [answer.arrival_ns for answer in answers if answer.status == wanted and not answer.early
+                    and not answer.maybe_lost]
             maybe = [answer.arrival_ns for answer in answers if answer.status == "uncertain"] if wanted != "invalid" else []
             if wanted == "data":
                 sure += [answer.arrival_ns for answer in answers if answer.early == "sure"]
@@ -949,9 +1178,14 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             read.low = 0
             read.high = queue_high
         elif address == REG_CREDITS:
-            granted = [op for op in stimulus.host if op.kind == "credit"]
-            sent_low = sum(len(answer.fragments) for answer in answers if answer.deadline_ns <= early)
-            sent_high = sum(len(answer.fragments) for answer in answers if answer.earliest_ns <= late)
+            granted = [op for op in stimulus.host if op.kind == "credit" and op.time_ns > clear_early]
+            for release in stimulus.releases:
+                if release.kind == "credit" and clear is not None and release.time_ns == clear:
+                    granted.append(HostOp(int(clear), "credit", value=release.values[0]))
+            counted = [answer for answer in answers if answer.after_core or clear is None]
+            sent_low = sum(len(answer.fragments) for answer in counted if answer.deadline_ns <= early)
+            sent_high = sum(len(answer.fragments) for answer in counted if answer.earliest_ns <= late)
+            sent_high += sum(1 for reset in resets if reset.domain == "tx125" and reset.sent_ns < early)
             read.low = max(0, min(65535, sum(op.value for op in granted if op.time_ns + settings.host_delay_ns <= early)) - sent_high)
             read.high = max(0, min(65535, sum(op.value for op in granted if op.time_ns <= late)) - sent_low)
         elif address == REG_PRIMITIVES_SENT:
@@ -963,7 +1197,10 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             span([], delta=True)
         elif name == "REGISTER_REQUESTS":
             # Counted as each request arrives, so a read counts itself but not the clear before it
-            exact(sum(1 for other in register_ops if clear_early < other.time_ns <= op.time_ns))
+            counted = [other_reply for _, other_reply, other in operations
+                       if clear_early < other.time_ns <= op.time_ns and other_reply != "lost"]
+            read.low = sum(1 for other_reply in counted if other_reply == "kept")
+            read.high = len(counted)
         elif name in ("RECLAIM_SLOT", "RETENTION_NOW"):
             retention = registers.value(REG_RETENTION, early)
             lowest = reclaim_pointer(timebase, prediction, timebase.board(early - settings.settle_ns), retention)

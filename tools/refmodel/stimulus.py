@@ -49,6 +49,19 @@ class HostOp:
     line: int = 0
 
 
+DOMAINS = ("sys40", "word80_left", "word80_right", "core80", "sram100", "tx125", "rx125")
+
+
+@dataclass
+class Release:
+    """A host or request-link action offered as a domain leaves its next reset after time_ns."""
+    time_ns: int
+    domain: str
+    kind: str          # credit, reg_read, reg_write or request
+    values: tuple = ()
+    line: int = 0
+
+
 @dataclass
 class Link:
     phase_ps: int = 0
@@ -67,6 +80,8 @@ class Stimulus:
     flips: list = field(default_factory=list)
     requests: list = field(default_factory=list)
     host: list = field(default_factory=list)
+    board_resets: list = field(default_factory=list)   # (time_ns, length_ns)
+    releases: list = field(default_factory=list)
     comments: list = field(default_factory=list)
 
     def link(self, name):
@@ -128,6 +143,11 @@ class Stimulus:
             else:
                 text = f"sys_clock {op.time_ns} {'on' if op.value else 'off'}"
             records.append((op.time_ns, 0, text))
+        for time_ns, length_ns in self.board_resets:
+            records.append((time_ns, 0, f"board_reset {time_ns} {length_ns}"))
+        for release in self.releases:
+            values = " ".join(str(value) for value in release.values)
+            records.append((release.time_ns, 0, f"release {release.time_ns} {release.domain} {release.kind} {values}"))
         records.sort(key=lambda item: (item[0], item[1]))
         lines.extend(text for _, _, text in records)
         Path(path).write_text("\n".join(lines) + "\n")
@@ -236,6 +256,17 @@ def parse_stimulus(text):
                     raise StimulusError(f"line {number}: sys_clock takes on or off")
                 stimulus.host.append(HostOp(_integer(fields[1], number), "sys_clock",
                                             value=1 if fields[2] == "on" else 0, line=number))
+            elif keyword == "board_reset":
+                if len(fields) != 3:
+                    raise StimulusError(f"line {number}: board_reset takes a time and a length")
+                stimulus.board_resets.append((_integer(fields[1], number), _integer(fields[2], number)))
+            elif keyword == "release":
+                arity = {"credit": 1, "reg_read": 1, "reg_write": 2, "request": 3}
+                if len(fields) < 4 or fields[2] not in DOMAINS or fields[3] not in arity \
+                        or len(fields) != 4 + arity[fields[3]]:
+                    raise StimulusError(f"line {number}: malformed release record")
+                stimulus.releases.append(Release(_integer(fields[1], number), fields[2], fields[3],
+                                                 tuple(_integer(item, number) for item in fields[4:]), number))
             else:
                 raise StimulusError(f"line {number}: unknown record '{keyword}'")
         except IndexError:
