@@ -193,6 +193,50 @@ def test_missing_and_unparsable_captures_fail(doctored):
     assert status == 1
 
 
+def test_unexplained_or_missing_reset_fails(doctored):
+    rewrite(doctored / "resets.txt", lambda lines: lines.extend(["150000 tx125 1", "150400 tx125 0"]))
+    status, text = check("smoke", doctored)
+    assert status == 1 and "tx125 went into reset at 150000 ns" in text
+    (doctored / "resets.txt").unlink()
+    status, text = check("smoke", doctored)
+    assert status == 1 and "resets.txt is missing" in text
+
+
+@pytest.fixture(scope="module")
+def core_reset_capture(tmp_path_factory):
+    return ideal_capture(tmp_path_factory, "reset_core80")
+
+
+def test_datagram_numbers_restart_only_at_a_core80_reset(core_reset_capture, tmp_path):
+    run = tmp_path / "run"
+    shutil.copytree(core_reset_capture, run)
+    assert check("reset_core80", run)[0] == 0
+
+    def renumber(lines):
+        for number, text in enumerate(lines):
+            fields = text.split()
+            fields[4] = f"{(int(fields[4], 16) & 0xFFFF0000) | number:08x}"
+            lines[number] = " ".join(fields)
+    rewrite(run / "events.txt", renumber)
+    status, text = check("reset_core80", run)
+    assert status == 1 and "sequence" in text
+
+
+def test_reply_to_a_port_in_reset_fails(tmp_path_factory, tmp_path):
+    capture = ideal_capture(tmp_path_factory, "reset_rx125")
+    assert check("reset_rx125", capture)[0] == 0
+    run = tmp_path / "run"
+    shutil.copytree(capture, run)
+    # The read offered as rx125 leaves reset must not be answered
+    prediction = predict(load_stimulus(CASES / "reset_rx125.stim"))[0]
+    lost = [read for op, read in prediction.host_replies if read.reply == "lost"]
+    assert len(lost) == 1
+    reply = f"{lost[0].time_ns} {lost[0].sequence:08x} 00000000 {0x01000000 | lost[0].address:08x} 00000000"
+    rewrite(run / "registers.txt", lambda lines: lines.append(reply))
+    status, text = check("reset_rx125", run)
+    assert status == 1 and "could not take it" in text
+
+
 def test_missing_busy_fails(tmp_path):
     stimulus = load_stimulus(CASES / "finding_9_request_peak.stim")
     write_capture(stimulus, predict(stimulus)[0], tmp_path, Settings())

@@ -349,7 +349,8 @@ def check_primitives(report, variants, stimulus, frames, settings):
                 report.fail("primitive pair", f"slot 0x{slot:06x} on pair {pair}, expected {entry['options'][0].pair}")
             loose += 1
             continue
-        matching = [frame for frame in entry["options"] if frame.data == body]
+        matching = [frame for frame in entry["options"] if frame.data == body
+                    or (body[:47] == frame.data[:47] and body[47] in frame.flag_options)]
         if not matching:
             frame = entry["options"][0]
             want = unpack_primitive(frame.data)

@@ -750,7 +750,7 @@ def domain_reset(domain, seed):
     back_ns = reset_ns + SETTINGS.host_delay_ns + SETTINGS.side_drain_ns + SETTINGS.realign_ns + 10_000
     for lane in range(case.lanes):
         if lane in quiet:
-            case.poisson_hits(lane, TRAFFIC_START, reset_ns - 5_000, 0.3)
+            case.poisson_hits(lane, TRAFFIC_START, reset_ns - 14_000, 0.3)
             case.poisson_hits(lane, back_ns, 255_000, 0.3)
         else:
             case.poisson_hits(lane, TRAFFIC_START, 255_000, 0.15)

@@ -63,12 +63,36 @@ to ``Settings.tracker_close_ns``, and a write takes effect between its send
 time and ``host_delay_ns`` later, so a region-map write whose window overlaps
 that of an opening is undecided and raises ``Unsupported``.
 
-Clock loss (``sys_clock`` records), line errors on the request link, a
-cleared request-accept bit, a new LANE_ENABLE value after loading, domain
-resets, armed ECC error injection, new network addresses and line flips that
-upset framing or the running disparity are not modelled. A case that
-uses them raises ``Unsupported``, so its check fails rather than passing
-unchecked.
+A domain reset (a ``DOMAIN_RESET`` write) lands between its send time and
+``host_delay_ns`` later, and ``resets.py`` gives the window in which each
+domain is released. The model follows the specification's Resets section:
+
+* rx125 drops every host frame that reaches the board from the reset until
+  ``rx_delay_ns`` after the release, so an operation offered at the release
+  gets no reply.
+* tx125 cuts at most one datagram, whose sequence number and credit are
+  spent, and the reply to the write itself may be lost.
+* core80 (and sram100, which resets core80 with it) empties the store, which
+  starts again at the first slot after the release, so a case must place the
+  release inside a slot. Requests queued or arriving across the reset may be
+  lost, later requests for older slots are expired, and settings, credits,
+  datagram numbers and the counters kept in core80 start again.
+* A word80 side is released once the merger has drained it, and its lanes
+  and request receiver take words again within ``realign_ns``. Its lanes
+  restart dead and count one dropped summary per completed slot since the
+  epoch began, their counters start from zero, and the slots around the reset
+  are checked for slot and pair only, since the tracker's absent rule decides
+  their masks and timing. Frames due on the side's pairs meanwhile may be
+  lost. A case keeps hits off the side's lanes over that window.
+* sys40 resets both word80 sides as above, and the first frame after the
+  reset may carry the resync and gap flags.
+
+Clock loss (``sys_clock`` records), a board reset after power-up, more than
+one core80 reset, line errors on the request link, a cleared request-accept
+bit, a new LANE_ENABLE value after loading, armed ECC error injection, new
+network addresses and line flips that upset framing or the running
+disparity are not modelled. A case that uses them raises ``Unsupported``, so
+its check fails rather than passing unchecked.
 """
 
 from .stimulus import Stimulus, StimulusError, load_stimulus, parse_stimulus

@@ -205,6 +205,7 @@ class Frame:
     last_lane: int = 0      # lane whose watermark symbol is the latency reference
     loose: bool = False     # slot and pair only: a reset decides its content and timing
     optional: bool = False  # may be lost to a reset
+    flag_options: tuple = ()  # flag bytes the frame may carry instead of its own
 
 
 @dataclass
@@ -595,8 +596,6 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
     for reset in resets:
         if reset.land_early < load_ns + 30_000:
             raise Unsupported(f"the {reset.domain} reset comes before the board has settled")
-        if reset.domain == "sys40":
-            raise Unsupported("a sys40 reset is not modelled")
     for op in stimulus.host:
         if op.kind == "sys_clock":
             raise Unsupported("system clock loss is not modelled")
@@ -712,6 +711,12 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
                     frame.optional = True
             if frame.pair in pairs and reset.land_early <= frame.time_ns <= reset.end_late + FRAME_SYMBOLS * SYMBOL_NS:
                 frame.optional = True
+        # After a sys40 reset the first frame sent carries the resync flag, and the gap flag
+        # when slots were closed without a frame. It is a loose one unless none of those is sent.
+        if reset.domain == "sys40":
+            later = [number for number in prediction.frames if number > last_loose]
+            if later:
+                prediction.frames[min(later)].flag_options = (0x01, 0x03)
 
     # Store in merged order. A core80 reset empties it, and it starts again at the first
     # slot that begins after the release.
@@ -982,7 +987,7 @@ def register_operations(stimulus, settings, resets):
             if reset is None:
                 raise Unsupported(f"a register operation waits for a {release.domain} reset that never comes")
             value = release.values[1] if release.kind == "reg_write" else 0
-            op = HostOp(int(earliest), release.kind, release.values[0], value, release.line)
+            op = HostOp(int(earliest) + 1, release.kind, release.values[0], value, release.line)
             op.latest_ns = latest
             ordered.append((reset.sent_ns, 1, op))
     ordered.sort(key=lambda item: (item[0], item[1]))
@@ -1134,6 +1139,10 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
                 completed_high = last_closed(up_ns + settings.close_margin_ns) - prediction.first_slot + 1
                 read.low += max(0, completed_low - 1)
                 read.high += max(0, completed_high + 1)
+            # A sys40 reset also loses the summaries waiting in the collectors and counts those
+            # that arrive before board time is loaded again, up to a slot in flight per lane
+            read.high += sum(8 * stimulus.lanes for reset in resets
+                             if reset.domain == "sys40" and clear_early < reset.sent_ns < early)
         elif name in ("CLOCK_LOSSES", "EARLY_FREES", "ECC_CORRECTED", "ECC_UNCORRECTABLE",
                       "RX_BAD_FRAMES", "PRIMITIVES_DELAYED"):
             exact(0)
@@ -1141,7 +1150,7 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             read.low = counted_low([answer.expire_ns for answer in answers if answer.early == "sure"], early)
             read.high = counted_high([answer.expire_ns for answer in answers if answer.early], late)
         elif is_setting(address):
-            exact(registers.read_back(address, op.time_ns))
+            exact(registers.read_back(address, getattr(op, "latest_ns", op.time_ns) + 1))
         elif address == REG_BOARD_TIME:
             read.low = timebase.board(early) - 8
             read.high = timebase.board(late)

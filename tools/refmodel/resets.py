@@ -68,6 +68,4 @@ def release_window(resets, release):
     for reset in resets:
         if reset.domain == release.domain and reset.land_late >= release.time_ns:
             return reset.end_early, reset.end_late, reset
-        if release.domain == "sram100" and reset.domain == "sram100" and reset.land_late >= release.time_ns:
-            return reset.end_early, reset.end_late, reset
     return math.inf, math.inf, None

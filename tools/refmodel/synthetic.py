@@ -17,18 +17,32 @@ def datagram_schedule(stimulus, prediction):
         if op.kind == "credit":
             grants.extend([op.time_ns] * op.value)
     grants.sort()
+    core = [reset for reset in prediction.resets if reset.core]
+    later_grants = []
+    if core:
+        # Credits and sequence numbers start again after a core80 reset
+        later_grants = [when for when in grants if when > core[0].sent_ns]
+        grants = [when for when in grants if when <= core[0].sent_ns]
+        for release in stimulus.releases:
+            if release.kind == "credit":
+                later_grants += [core[0].end_late] * release.values[0]
+        later_grants.sort()
     sent = []
+    used = 0
     link_free = 0.0
     for answer in prediction.answers:
+        if answer.after_core and grants is not later_grants:
+            grants, used = later_grants, 0
         if not answer.required:
             continue
         for fragment in answer.fragments:
-            if len(sent) >= len(grants):
+            if used >= len(grants):
                 return sent
-            time_ns = max(link_free, answer.earliest_ns + 2_000, grants[len(sent)] + 1_000)
+            time_ns = max(link_free, answer.earliest_ns + 2_000, grants[used] + 1_000)
             link_free = time_ns + uplink_ns(fragment)
             words = list(fragment)
-            words[3] = (words[3] & 0xFFFF0000) | (len(sent) & 0xFFFF)
+            words[3] = (words[3] & 0xFFFF0000) | (used & 0xFFFF)
+            used += 1
             sent.append((time_ns, answer.event, words))
     return sent
 
@@ -50,12 +64,26 @@ def write_capture(stimulus, prediction, folder, settings):
             handle.write(f"{frame.pair} {frame.time_ns:.2f} {frame.data.hex()} 1\n")
 
     with open(folder / "registers.txt", "w") as handle:
-        for sequence, (op, read) in enumerate(prediction.host_replies):
+        for op, read in prediction.host_replies:
+            sequence = read.sequence
+            if read.reply == "lost":
+                continue
             if op.kind == "reg_read":
                 words = [sequence, read.status, (1 << 24) | (read.status << 16) | op.address, read.low & 0xFFFFFFFF]
             else:
                 words = [sequence, read.status, (2 << 24) | (read.status << 16) | op.address, op.value]
             handle.write(f"{op.time_ns + 2_000} " + " ".join(f"{word:08x}" for word in words) + "\n")
+
+    domains = ("sys40", "word80_left", "word80_right", "core80", "sram100", "tx125", "rx125")
+    with open(folder / "resets.txt", "w") as handle:
+        edges = [(0.0, domain, 1) for domain in domains] + [(1_000.0, domain, 0) for domain in domains]
+        for reset in prediction.resets:
+            involved = {reset.domain} | ({"core80"} if reset.domain == "sram100" else set())
+            involved |= {f"word80_{side}" for side in reset.sides()}
+            for domain in involved:
+                edges += [(reset.land_late, domain, 1), (reset.land_late + 500.0, domain, 0)]
+        for time_ns, domain, level in sorted(edges, key=lambda edge: edge[0]):
+            handle.write(f"{time_ns:.0f} {domain} {level}\n")
 
     registers = Registers(stimulus.lanes, stimulus.host, settings)
     first_seen = {}

@@ -125,6 +125,10 @@ band.
 | latency_band | the smoke stimulus against the specification's latency band (every case now checks that band) |
 | register_access | every register read and written with out-of-range values, refused and unmapped accesses, a counter clear in traffic, region-map changes in traffic |
 | latency_limits | LATENCY written below the floor, then above the clip in traffic, frames checked against the band and the 3 us limit |
+| reset_rx125, reset_tx125, reset_core80, reset_sram100, reset_word80_left, reset_word80_right, reset_sys40 | one `DOMAIN_RESET` bit written in mid-traffic, with a register read, a credit or a request offered as the domain leaves reset, every domain reset checked against the request |
+
+The reset cases pass for rx125, tx125 and both word80 sides. The core80,
+sram100 and sys40 cases are listed misses (Known issues).
 
 ## Known issues
 
@@ -181,7 +185,23 @@ band.
   built, and the reference model does not predict either. `side_sync_wanted`
   reaches no lane, so after a clock-loss continue the lanes send no sync
   reports and neither the forward gap nor the new epoch is ever decided. No
-  top-level case covers a clock loss or a per-domain reset.
+  top-level case covers a clock loss.
+- **Domain resets of core80, sram100 and sys40 fail their cases.** After a
+  core80 (or sram100) reset the credit datagram offered as core80 leaves
+  reset is lost, so nothing is answered afterwards (CREDITS and EVENTS_SENT
+  read 0), only 2 of the 9 requests sent after the reset are taken
+  (REQUESTS_RECEIVED), and one frame next to the reset leaves 287 ns late
+  with wrong region sums, which is the completion tracker's handling of a
+  core80 reset. A sys40 reset stops the simulation on the merge node's
+  assertion that its output time went back, 0.6 us after the reset. The
+  board reset is driven only at power-up; the testbench can pull it in
+  mid-run (`board_reset` record), but the model does not predict it.
+- **A word80 side restarts its lanes at the epoch's first slot.** Each lane
+  of a reset side closes every slot since the epoch began by the dead rule,
+  and the tracker drops and counts them (204 in `reset_word80_left`). That
+  is the specification's rule, but the count grows with the age of the
+  epoch, and after 2048 slots (13 ms) the lane's 12-bit slot order no longer
+  holds for the restart. Realignment takes about 60 us after the release.
 - **The lane's 12-bit slot order has a bound that no committed test reaches.**
   It is exact while open slot, watermark slot and board slot lie fewer than
   2048 slots apart, which needs board time never to step while valid and
@@ -220,8 +240,7 @@ band.
 - **Smaller gaps:** the
   reference model refuses a LANE_ENABLE change after board time is loaded,
   because it does not model the lane side of it, so the per-slot enable is
-  covered by the prim unit bench only; frames queued
-  for a word80 side that is reset are lost; flash and I2C access are not built
+  covered by the prim unit bench only; flash and I2C access are not built
   (their pins are held inactive, the I2C lines released);
   `rtl/prim/ooc/prim_path_top.sv` repeats the primitive-path wiring of
   `provins_top`.
