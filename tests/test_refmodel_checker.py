@@ -212,11 +212,11 @@ def test_datagram_numbers_restart_only_at_a_core80_reset(core_reset_capture, tmp
     shutil.copytree(core_reset_capture, run)
     assert check("reset_core80", run)[0] == 0
 
+    # Numbers starting again before the reset are a fault
     def renumber(lines):
-        for number, text in enumerate(lines):
-            fields = text.split()
-            fields[4] = f"{(int(fields[4], 16) & 0xFFFF0000) | number:08x}"
-            lines[number] = " ".join(fields)
+        fields = lines[1].split()
+        fields[4] = f"{int(fields[4], 16) & 0xFFFF0000:08x}"
+        lines[1] = " ".join(fields)
     rewrite(run / "events.txt", renumber)
     status, text = check("reset_core80", run)
     assert status == 1 and "sequence" in text

@@ -11,7 +11,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from refmodel import Settings, StimulusError, Unsupported, load_stimulus, predict  # noqa: E402
-from refmodel.formats import MAX_EVENT_WORDS, EVENT_TYPE, FLAG_LAST, unpack_primitive  # noqa: E402
+from refmodel.formats import MAX_EVENT_WORDS, EVENT_TYPE, FLAG_INCOMPLETE, FLAG_LAST, unpack_primitive  # noqa: E402
 from refmodel.line import SYMBOL_NS, crc16  # noqa: E402
 from refmodel.model import EXTRACTORS, REG_BUSY_QUEUE_LEVEL, TICK_NS, Registers  # noqa: E402
 
@@ -169,8 +169,11 @@ def check_events(report, variants, stimulus, datagrams):
     options = {}
     required = {}
     earliest_answer = {}
+    loose = set()
     for prediction in variants:
         for answer in prediction.answers:
+            if answer.loose:
+                loose.add(answer.event)
             choices = options.setdefault(answer.event, [])
             for fragments in [answer.fragments] + answer.alternates:
                 key = tuple(strip_sequence(fragment) for fragment in fragments)
@@ -245,6 +248,12 @@ def check_events(report, variants, stimulus, datagrams):
                         f"before its window was complete at {earliest_answer[event]:.0f} ns")
         actual = tuple(strip_sequence(words) for _, words in received)
         complete = bool(header_fields(received[-1][1])["flags"] & FLAG_LAST)
+        if event in loose:
+            # The incomplete flag and mask of a slot beside a reset are left to the tracker
+            actual = tuple((fragment[0] & ~(FLAG_INCOMPLETE << 8),) + fragment[1:4] + (0,) + fragment[5:]
+                           for fragment in actual)
+            choices = [tuple((fragment[0] & ~(FLAG_INCOMPLETE << 8),) + fragment[1:4] + (0,) + fragment[5:]
+                             for fragment in choice) for choice in choices]
         if actual in choices:
             continue
         cut = [choice for choice in choices for index in range(len(choice))

@@ -227,6 +227,7 @@ class Answer:
     early: str = ""         # "sure" or "maybe" when the request can expire early
     expire_ns: float = math.inf
     maybe_lost: bool = False    # a reset may lose it without an answer or a count
+    loose: bool = False         # covers a slot whose masks a reset decides, so its mask is not compared
     after_core: bool = False    # arrives after a core80 reset
 
     @property
@@ -831,6 +832,7 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
                 for slot in range(first_slot, last_slot + 1):
                     if slot in frames:
                         answer.incomplete_mask |= frames[slot].late_mask | frames[slot].dead_mask
+                        answer.loose |= frames[slot].loose
                 if answer.ready_ns < math.inf and answer.ready_ns >= timebase.ns_of(start + expiry):
                     answer.status = "uncertain"
                 early_expiry(answer, settings, timebase, registers, prediction, store)
@@ -996,9 +998,8 @@ def register_operations(stimulus, settings, resets):
         reply = "kept"
         for reset in resets:
             if reset.domain == "rx125":
-                latest = getattr(op, "latest_ns", op.time_ns)
-                if reset.end_early - settings.frame_in_ns <= op.time_ns and latest <= reset.end_early + settings.rx_delay_ns \
-                        and hasattr(op, "latest_ns"):
+                # Offered at the release, the frame always meets the delay stepping
+                if hasattr(op, "latest_ns") and reset.end_early <= op.time_ns <= reset.end_late + 1:
                     reply = "lost"
                 elif reset.land_early - settings.frame_in_ns <= op.time_ns <= reset.end_late + settings.rx_delay_ns:
                     reply = "maybe"
@@ -1187,11 +1188,14 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             read.low = 0
             read.high = queue_high
         elif address == REG_CREDITS:
-            granted = [op for op in stimulus.host if op.kind == "credit" and op.time_ns > clear_early]
+            # Credits start from zero after a core80 reset, not after a counter clear
+            core_before = [when for when in core_sent if when < op.time_ns]
+            core_clear = max(core_before) if core_before else -math.inf
+            granted = [op for op in stimulus.host if op.kind == "credit" and op.time_ns > core_clear]
             for release in stimulus.releases:
-                if release.kind == "credit" and clear is not None and release.time_ns == clear:
-                    granted.append(HostOp(int(clear), "credit", value=release.values[0]))
-            counted = [answer for answer in answers if answer.after_core or clear is None]
+                if release.kind == "credit" and release.time_ns == core_clear:
+                    granted.append(HostOp(int(core_clear), "credit", value=release.values[0]))
+            counted = [answer for answer in answers if answer.after_core or not core_before]
             sent_low = sum(len(answer.fragments) for answer in counted if answer.deadline_ns <= early)
             sent_high = sum(len(answer.fragments) for answer in counted if answer.earliest_ns <= late)
             sent_high += sum(1 for reset in resets if reset.domain == "tx125" and reset.sent_ns < early)
