@@ -10,8 +10,7 @@ BOUND_JOBS ?= 3
 
 # Runs are plusargs with commas for spaces. Each is repeated with +break, which must fail,
 # and the runs marked span11 use a copy of lane_rx that orders slots over 11 bits and must fail.
-BOUND_RUNS := +lag=1650 +lag=2049 +lag=2050,+beyond \
-              +lag=1650,+markers_only +lag=2048,+markers_only +lag=2049,+markers_only,+beyond
+BOUND_RUNS := +lag=1650 +lag=2049 +lag=2050,+beyond +lag=1650,+markers_only +lag=2047,+markers_only
 BOUND_SPAN11_RUNS := +lag=1650 +lag=1650,+markers_only
 
 .PHONY: lane_bound

@@ -62,6 +62,7 @@ module tb_lane_bound;
 
   // Run settings
   int lag = 1650;
+  int tail_ticks = 12000;
   bit hits_in_hold = 1;
   bit beyond = 0;
   bit break_one = 0;
@@ -130,12 +131,13 @@ module tb_lane_bound;
   longint w_moved_tick, w_tick;
   int     slot_count, slot_tot;
 
-  // A hit that needs a slot closed while the port is busy waits, with one word held behind it
-  bit     stalled = 0;
-  slot_t  stall_slot;
-  int     stall_tot;
+  // A hit that needs slots closed waits until they are, with one word held behind it. It
+  // waits for the whole hold, and after the release for one word80 cycle per slot still to
+  // close.
+  bit     waiting = 0;
+  int     waiting_tot;
   int     held_word = -1;
-  longint stall_tick = -1;
+  longint waiting_from = -1, waiting_until = -1;
 
   logic [35:0] exp_entries [$];
   slot_t       exp_sum_slot [$];
@@ -194,11 +196,12 @@ module tb_lane_bound;
     board = tick_t'(at_tick) + OFFSET;
     if (!board_valid_at(at_tick)) return;
 
-    if (stalled) begin
+    if (waiting && (waiting_until < 0 || at_tick + 1 < waiting_until)) begin
       if (held_word < 0) held_word = id;
       else m_overflow++;
       return;
     end
+    if (waiting) end_wait(at_tick);
 
     if (word_kind[id] == WORD_MARKER) begin
       t = word_value[id];
@@ -231,10 +234,10 @@ module tb_lane_bound;
         close_normal();
         if (open_slot == t[31:8]) count_hit(h.tot);
         else begin
-          stalled = 1;
-          stall_slot = t[31:8];
-          stall_tot = h.tot;
-          stall_tick = at_tick;
+          waiting = 1;
+          waiting_tot = h.tot;
+          waiting_from = at_tick;
+          waiting_until = -1;
         end
       end
     end
@@ -253,8 +256,20 @@ module tb_lane_bound;
     return board_valid_from >= 0 && at_tick >= board_valid_from;
   endfunction
 
-  // The port opens again: waiting slots close by the normal rule, the waiting hit is
-  // counted, and the held word is checked against board time now
+  // The waiting hit is counted once its slot is open, and the held word is then checked
+  // against board time as it is at that moment
+  task automatic end_wait(longint now);
+    int id;
+    waiting = 0;
+    count_hit(8'(waiting_tot));
+    if (held_word >= 0) begin
+      id = held_word;
+      held_word = -1;
+      model_word(id, now);
+    end
+  endtask
+
+  // The port opens again, and the waiting slots close by the normal rule
   task automatic model_release(longint now);
     holding = 0;
     port_busy = 0;
@@ -265,17 +280,8 @@ module tb_lane_bound;
     lag_at_release = slot_distance(release_board_slot, open_slot);
     close_normal();
     release_closes = exp_sum_slot.size() - release_index;
-    if (stalled) begin
-      if (open_slot != stall_slot) fail("model: the waiting hit's slot is not open after the release");
-      count_hit(8'(stall_tot));
-      stalled = 0;
-      if (held_word >= 0) begin
-        int id;
-        id = held_word;
-        held_word = -1;
-        model_word(id, now);
-      end
-    end
+    if (waiting) waiting_until = now + (release_closes + 3) / 2;
+    if (waiting && waiting_until <= now + 2) end_wait(now);
     snap_entries = exp_entries.size();
     snap_hits = m_hits;
     snap_late = m_late;
@@ -289,6 +295,7 @@ module tb_lane_bound;
       now = tick_now();
       if (hold_at >= 0 && now >= hold_at && !released && !holding) holding = 1;
       if (release_at >= 0 && now >= release_at && holding) model_release(now);
+      if (waiting && waiting_until >= 0 && now >= waiting_until + LATENCY_TICKS + 1) end_wait(now);
       if (released && catching_up && now >= release_at + CATCH_UP_TICKS) catching_up = 0;
       while (words_done < words_sent && link.word_end_ps.exists(words_done) &&
              link.word_end_ps[words_done] / TICK_PS + LATENCY_TICKS <= now) begin
@@ -303,7 +310,7 @@ module tb_lane_bound;
         forever begin
           end_passed = !time_before(board, start_of(open_slot + 1));
           cap_passed = !time_before(board, start_of(open_slot + 1) + tick_t'(CAP));
-          if (stalled || !can_close() || !(cap_passed || (lane_dead && end_passed))) break;
+          if (waiting || !can_close() || !(cap_passed || (lane_dead && end_passed))) break;
           close_slot(cap_passed, lane_dead && end_passed, now);
         end
       end
@@ -384,6 +391,11 @@ module tb_lane_bound;
     wait_ticks(4);
     since_word += 4;
     if (link.pending() > 12) return;
+
+    // Words keep 8 ticks clear of the end of a hit's wait after the release, so the model
+    // need not place that end to the cycle
+    if (waiting_until >= 0 && tick_now() >= waiting_until - 20 && tick_now() <= waiting_until + 4) return;
+
     if ($urandom_range(0, 99) < hit_pct) begin
       send_hit(fe_now());
       since_word = 0;
@@ -414,10 +426,11 @@ module tb_lane_bound;
   initial begin
     longint started;
     void'($value$plusargs("lag=%d", lag));
+    void'($value$plusargs("tail=%d", tail_ticks));
     hits_in_hold = !$test$plusargs("markers_only");
     beyond = $test$plusargs("beyond");
     break_one = $test$plusargs("break");
-    run_name = $sformatf("lag %0d, %0s", lag, hits_in_hold ? "hits in the hold" : "markers only in the hold");
+    run_name = $sformatf("lag %0d, %0s", lag, hits_in_hold ? "hits in the hold" : "markers in the hold and a hit at its end");
 
     cfg = '0;
     cfg.lane_enable = '1;
@@ -453,9 +466,11 @@ module tb_lane_bound;
     wait_ticks(2);
     @(negedge word_clk);
 
-    // Traffic goes on until the lag is reached. The front end then keeps quiet for
+    // Traffic goes on until the lag is reached. A hold with markers only ends with one hit,
+    // which lies as far past the open slot as board time. The front end then keeps quiet for
     // 40 ticks around the release, so no word meets the port's opening cycle.
-    while (slots_behind() < lag || board_phase() < 60) step_traffic(hits_in_hold ? 5 : 0);
+    while (slots_behind() < lag || board_phase() < 52) step_traffic(hits_in_hold ? 5 : 0);
+    if (!hits_in_hold && !beyond) send_hit(fe_now());
     while (board_phase() != 100) #(TICK_PS);
     release_at = tick_now() + 2;
     wait_ticks(2);
@@ -464,7 +479,7 @@ module tb_lane_bound;
     since_word = 40;
 
     traffic(CATCH_UP_TICKS + 100, 0);
-    traffic(12000, 5);
+    traffic(tail_ticks, 5);
     wait_drained();
     send_marker(fe_now());
     wait_drained();
@@ -593,7 +608,7 @@ module tb_lane_bound;
       check_counters(m_hits, m_markers, m_time, m_late, m_overflow);
     end
 
-    if (hits_in_hold && (dead_from < 0 || dead_from - stall_tick > DEAD + 8))
+    if (hits_in_hold && (dead_from < 0 || dead_from - waiting_from > DEAD + 8))
       fail($sformatf("lane not dead %0d ticks after its waiting hit", DEAD + 8));
     if (!hits_in_hold && dead_from >= 0) fail("lane dead during a hold with markers arriving");
 
@@ -605,7 +620,7 @@ module tb_lane_bound;
         $display("PASS tb_lane_bound: %s, largest distance past the lane's open slot %0d slots for board time, %0d for a marker, %0d for a hit; %0d summaries (%0d hits), %0d closed by rule with their floor entries and the rest normally, caught up in %0d ticks; %0d entries, %0d late, %0d time errors, %0d overflows%0s",
                  run_name, board_ahead_max, marker_ahead_max, hit_ahead_max, got_sums.size(), hit_total,
                  rule_closes, catch_up_ticks, got_entries.size(), m_late, m_time, m_overflow,
-                 hits_in_hold ? $sformatf(", dead %0d ticks after the waiting hit", dead_from - stall_tick) : "");
+                 hits_in_hold ? $sformatf(", dead %0d ticks after the waiting hit", dead_from - waiting_from) : "");
     end else $fatal(1, "FAIL tb_lane_bound: %s, %0d errors", run_name, errors);
     $finish;
   endtask
