@@ -15,10 +15,10 @@ module tb_lane_bound;
   // Board time starts 1024 slots below the 2^32 wrap, so the wrap falls inside every hold
   localparam tick_t OFFSET  = 32'hFFFC_0000;
 
-  // After a release the front end sends markers only, until the catch-up is surely over
+  // Markers only after a release, until the catch-up is surely over
   localparam int    CATCH_UP_TICKS = 4000;
 
-  // Clocks: word80 is edge160 divided by two, as from CLKDIVF
+  // Edge and word clocks
   logic edge_clk = 0, word_clk = 0, word_rst = 1;
   always #3125 edge_clk = ~edge_clk;
   always @(posedge edge_clk) word_clk <= ~word_clk;
@@ -70,8 +70,7 @@ module tb_lane_bound;
 
   int errors = 0;
 
-  // Summary port: holding while the bench keeps sum_ready low, port_busy once a summary
-  // sits in the lane's register
+  // Summary port hold
   bit     holding = 0, port_busy = 0, released = 0, catching_up = 0;
   longint hold_at = -1, release_at = -1;
 
@@ -121,8 +120,7 @@ module tb_lane_bound;
   endtask
 
   // ---------------------------------------------------------------------------------------
-  // Reference model. Slots are full 24-bit numbers and times full 32-bit ticks, compared
-  // by the sign of their modular difference.
+  // Reference model with full-width slots and times
   localparam int LATENCY_TICKS = 3;
 
   logic   w_set = 0, lane_dead = 1;
@@ -131,9 +129,7 @@ module tb_lane_bound;
   longint w_moved_tick, w_tick;
   int     slot_count, slot_tot;
 
-  // A hit that needs slots closed waits until they are, with one word held behind it. It
-  // waits for the whole hold, and after the release for one word80 cycle per slot still to
-  // close.
+  // A hit that needs slots closed waits for them, with one word held behind it
   bit     waiting = 0;
   int     waiting_tot;
   int     held_word = -1;
@@ -147,7 +143,7 @@ module tb_lane_bound;
   bit          exp_sum_loose [$];
 
   int m_hits = 0, m_markers = 0, m_time = 0, m_late = 0, m_overflow = 0;
-  // State right after the release, for the runs beyond the bound
+  // State at the release
   int    snap_hits, snap_late, snap_overflow, snap_entries;
   int    release_index, release_closes, lag_at_release;
   slot_t release_board_slot;
@@ -190,7 +186,7 @@ module tb_lane_bound;
     slot_tot += tot;
   endtask
 
-  // One word, checked against board time as it is when the lane takes it
+  // Word checks
   task automatic model_word(int id, longint at_tick);
     tick_t board, t;
     board = tick_t'(at_tick) + OFFSET;
@@ -256,8 +252,7 @@ module tb_lane_bound;
     return board_valid_from >= 0 && at_tick >= board_valid_from;
   endfunction
 
-  // The waiting hit is counted once its slot is open, and the held word is then checked
-  // against board time as it is at that moment
+  // End of a hit's wait
   task automatic end_wait(longint now);
     int id;
     waiting = 0;
@@ -269,7 +264,7 @@ module tb_lane_bound;
     end
   endtask
 
-  // The port opens again, and the waiting slots close by the normal rule
+  // Port release
   task automatic model_release(longint now);
     holding = 0;
     port_busy = 0;
@@ -357,8 +352,7 @@ module tb_lane_bound;
     end
   end
 
-  // The port is held for the whole hold, opens fully while the lane catches up, and
-  // refuses one cycle in ten otherwise
+  // Port held, open while catching up, otherwise refusing one cycle in ten
   always @(posedge word_clk)
     sum_ready <= !holding && (catching_up || $urandom_range(0, 99) >= 10);
 
@@ -384,7 +378,7 @@ module tb_lane_bound;
     #(longint'(n) * TICK_PS);
   endtask
 
-  // A marker every 40 ticks when no hit went out, and a hit now and then
+  // Front-end traffic
   int since_word = 0;
 
   task automatic step_traffic(int hit_pct);
@@ -457,8 +451,7 @@ module tb_lane_bound;
     send_marker(fe_now());
     since_word = 0;
 
-    // A few slots of ordinary traffic, then a hold from the middle of a slot, well away
-    // from a close
+    // Ordinary traffic, then the hold from mid-slot
     traffic(1500, 5);
     while (board_phase() < 120 || board_phase() > 123) step_traffic(5);
     while (board_phase() != 126) #(TICK_PS);
@@ -466,9 +459,8 @@ module tb_lane_bound;
     wait_ticks(2);
     @(negedge word_clk);
 
-    // Traffic goes on until the lag is reached. A hold with markers only ends with one hit,
-    // which lies as far past the open slot as board time. The front end then keeps quiet for
-    // 40 ticks around the release, so no word meets the port's opening cycle.
+    // A hold with markers only ends with one hit as far past the open slot as board time.
+    // The front end keeps quiet around the release, so no word meets the port's opening cycle.
     while (slots_behind() < lag || board_phase() < 52) step_traffic(hits_in_hold ? 5 : 0);
     if (!hits_in_hold && !beyond) send_hit(fe_now());
     while (board_phase() != 100) #(TICK_PS);
@@ -517,14 +509,14 @@ module tb_lane_bound;
     if (break_one && beyond) hits_sent_after_release++;
     else if (break_one) exp_sum_count[release_index] += 1;
 
-    // Beyond the bound the lane drops every hit after the release, and its markers still go in
+    // Beyond the bound, hits after the release are dropped
     if (beyond) begin
       logic [35:0] kept [$];
       foreach (exp_entries[i]) if (i < snap_entries || exp_entries[i][35:34] == ENTRY_MARKER) kept.push_back(exp_entries[i]);
       exp_entries = kept;
     end
 
-    // Hit and marker entries, exactly and in order
+    // Hit and marker entries
     mismatches = 0;
     if (got_entries.size() != exp_entries.size())
       fail($sformatf("%0d hit and marker entries, want %0d", got_entries.size(), exp_entries.size()));
@@ -534,12 +526,9 @@ module tb_lane_bound;
         if (mismatches <= 5) fail($sformatf("entry %0d: %h, want %h", i, got_entries[i], exp_entries[i]));
       end
 
-    // Summaries: every slot in order with its exact count and sum. Outside the catch-up the
-    // flags and closing tick are exact as well. A slot that the model closes by a rule
-    // during the catch-up may instead close normally in the lane, because a marker after the
-    // release can overtake the rule.
-    // Beyond the bound only the release's own normal closes come out, and only while W lies
-    // at most 2048 slots past the open slot
+    // Summaries. During the catch-up a marker can overtake the cap and dead rules, so a slot
+    // that the model closes by rule may close normally in the lane. Beyond the bound only the
+    // release's own normal closes come out.
     sums = exp_sum_slot.size();
     if (beyond) sums = release_index + (release_closes > 0 && release_closes <= 2048 ? release_closes : 0);
     if (got_sums.size() != sums) fail($sformatf("%0d slot summaries, want %0d", got_sums.size(), sums));
@@ -578,8 +567,7 @@ module tb_lane_bound;
       end
     end
 
-    // Floor entries: one for every summary closed by a rule, in the same order, written
-    // within two ticks of its closing tick
+    // Floor entries, one per summary closed by rule
     for (int i = 0; i < got_sums.size(); i++)
       if (got_sums[i].late || got_sums[i].dead) begin
         want_floors.push_back({ENTRY_FLOOR, got_sums[i].late, got_sums[i].dead, start_of(got_sums[i].slot + 1)});
@@ -596,8 +584,7 @@ module tb_lane_bound;
                                             16'(got_floor_tick[i]), want_floors[i], 16'(want_floor_tick[i])));
       end
 
-    // The stream as a merge leaf sees it: hit times never fall behind the floor or run
-    // backwards, and every floor moves forward
+    // Stream order as a merge leaf sees it
     check_stream_order();
 
     if (lag_at_release != lag) fail($sformatf("released %0d slots behind board time, not %0d", lag_at_release, lag));
