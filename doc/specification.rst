@@ -1413,13 +1413,75 @@ bridge took. That is exact while a bridge takes a request only when idle and
 answers one request at a time. A bridge that holds several requests must carry
 the tag from request to answer itself.
 
-The lane compares slot numbers over their low 12 bits. That order is exact
-while the slots lie fewer than 2048 apart, which holds because the cap and
-the tolerance stay below 2^15 ticks (128 slots), every accepted time lies at
-most 2^15 ticks behind board time, board time never steps while it is valid,
-and summary back-pressure holds a lane's open slot back by fewer than about
-1,650 slots. A watermark that the floor has passed is kept as a flag until
-it moves again.
+The lane compares slot numbers over their low 12 bits. The order is exact
+while board time and W lie at most 2048 slots past the open slot and a hit
+lies at most 2047 slots past it. The cap and the tolerance stay below 2^15
+ticks (128 slots), every accepted time lies at most 2^15 ticks behind board
+time, and board time never steps while it is valid, so only a slot summary
+that cannot leave can hold the open slot further back. A watermark that the
+floor has passed is kept as a flag until it moves again.
+
+While its summary waits, the lane closes no slot. Markers are still checked
+and move W, and the lane turns dead after the dead timeout as usual. A hit
+that needs a slot closed first is written to the burst buffer and waits to be
+counted. One more word waits behind it, and every later word is dropped and
+counted as an overflow. Once the summary leaves, the slots up to W close by
+the normal rule at one per word80 cycle, and then the waiting hit is counted.
+The word behind it is checked against board time as it is at that moment, so
+after a wait of more than 128 slots it is dropped, a hit as late and a marker
+as a time error. The remaining slots close by the cap and dead rules at one
+every third cycle, with both flags where both rules hold, until a marker
+revives the lane. A slot closed normally after a wait carries the tick of the
+last accepted word. In ``provins_top`` a summary waits for more than a few
+tens of cycles only while sys40 is in reset and the collector FIFO refuses
+it, so the wait stays well under one slot. We derived this from the RTL and
+have not simulated it at the top level.
+
+The ``lane_bound`` unit bench holds the summary port of one lane from the
+middle of a slot while its pad carries hits and markers, with board time
+crossing the 2^32 wrap during the hold. A model with full-width slot numbers
+checks every burst-buffer entry, floor entry, summary and counter. These
+runs are part of CI:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 34 28
+
+   * - Hold (slots)
+     - Words during the hold
+     - Largest distance past the open slot
+     - Result
+   * - 1,650
+     - hits and markers
+     - board time 1,650, marker 1,634
+     - as the model
+   * - 2,049
+     - hits and markers
+     - board time 2,049, marker 2,033
+     - as the model
+   * - 1,650
+     - markers, then one hit
+     - board time and hit 1,650
+     - as the model, 19 markers dropped behind the hit
+   * - 2,047
+     - markers, then one hit
+     - board time and hit 2,047
+     - as the model, 24 markers dropped behind the hit, one slot late
+   * - 2,050
+     - hits and markers
+     - board time 2,050
+     - the lane stops
+
+In the 2,049-slot run the open slot moves on by one before the cap rule is
+tested, so board time then lies 2048 slots past it. Beyond the bound the lane
+stops. The 12-bit differences read board time and W as lying before the open
+slot, so neither the cap rule nor the normal rule fires, and every hit is
+dropped as late while markers are still accepted. In a longer run by hand the
+lane carried on once board time lay 4097 slots past its open slot, 13.1 ms
+after the release, and from then on each summary counted the hits of the slot
+4096 after the one it names. A hold of 2,048 slots that ends with a hit drops
+that hit as late, and a copy of ``lane_rx`` that orders slots over 11 bits
+fails both 1,650-slot runs.
 
 The flash link is timed by the logic that drives it rather than by
 constraints. The SPI clock is a core80 flop that toggles every cycle, and
