@@ -424,7 +424,8 @@ module tb_lane_bound;
     hits_in_hold = !$test$plusargs("markers_only");
     beyond = $test$plusargs("beyond");
     break_one = $test$plusargs("break");
-    run_name = $sformatf("lag %0d, %0s", lag, hits_in_hold ? "hits in the hold" : "markers in the hold and a hit at its end");
+    run_name = $sformatf("lag %0d, %0s", lag, hits_in_hold ? "hits in the hold" :
+                         beyond ? "markers only in the hold" : "markers in the hold and a hit at its end");
 
     cfg = '0;
     cfg.lane_enable = '1;
