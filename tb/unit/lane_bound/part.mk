@@ -29,3 +29,5 @@ lane_bound:
 	   for run in $(BOUND_SPAN11_RUNS); do echo "span11 fault $$run"; done; } \
 	  | xargs -P $(BOUND_JOBS) -L 1 sh $(BOUND_TB)/run_one.sh $(BOUND_OUT) > $(BOUND_OUT)/results.txt; \
 	  cat $(BOUND_OUT)/results.txt; ! grep -q "^FAIL" $(BOUND_OUT)/results.txt
+	@test $$(grep -c "^PASS tb_lane_bound\|^caught" $(BOUND_OUT)/results.txt) -eq $(words $(BOUND_RUNS) $(BOUND_RUNS) $(BOUND_SPAN11_RUNS)) \
+	  || { echo "FAIL lane_bound: $(words $(BOUND_RUNS) $(BOUND_RUNS) $(BOUND_SPAN11_RUNS)) results expected"; exit 1; }
