@@ -9,7 +9,9 @@ module completion_tracker
 #(
   parameter int NUM_LANES = 24,
   parameter logic [MAX_LANES-1:0] LEFT_LANES = 26'h1000FFF,  // lanes 0 to 11 and 24
-  parameter int INFO_DEPTH = 16
+  // The page table takes no information while it clears its tables (8192 core80
+  // cycles, 102.4 us), and up to 17 slots can close in that time
+  parameter int INFO_DEPTH = 32
 ) (
   input  logic                 clk,            // sys40
   input  logic                 rst,

@@ -93,7 +93,6 @@ module page_table
   localparam int SLOT_DATA = EPOCH_BITS + SRAM_ADDR_BITS;
   localparam int SLOT_CODE = SLOT_DATA + 6;        // 32
   localparam int PIN_CODE  = PIN_BITS + 6;         // 18
-  localparam int INFO_BITS = 1 + 3 + MAX_LANES + 2;
 
   typedef enum logic [1:0] {
     OP_ADMIT, OP_RELEASE, OP_RECLAIM, OP_SCRUB
@@ -429,26 +428,30 @@ module page_table
 
   // Slot information
 
-  logic                 info_wr_en;
-  logic [11:0]          info_wr_index;
-  logic [INFO_BITS-1:0] info_wr_data;
-  logic                 info_rd_en;
-  logic [11:0]          info_rd_index;
-  logic [INFO_BITS-1:0] info_rd_data;
+  typedef struct packed {
+    logic                  valid;
+    logic [EPOCH_BITS-1:0] epoch;
+    logic [MAX_LANES-1:0]  mask;
+    logic                  gap;
+  } info_entry_t;
 
-  // The information table is cleared in the first half of the initialisation and
-  // takes entries again once that is done. An entry offered before then is held in
-  // the tracker's crossing FIFO, because the tracker sends each slot only once.
-  logic info_clearing;
-  assign info_clearing = init_active && !init_index[12];
-  assign info_ready    = !info_clearing && !clear;
+  logic        info_wr_en;
+  logic [12:0] info_wr_index;
+  info_entry_t info_wr_data;
+  logic        info_rd_en;
+  logic [12:0] info_rd_index;
+  info_entry_t info_rd_data;
 
-  assign info_wr_en    = info_clearing || (info_valid && info_ready);
-  assign info_wr_index = info_clearing ? init_index[11:0] : info.slot[11:0];
-  assign info_wr_data  = info_clearing ? '0
-                       : {1'b1, info.slot[14:12], info.late_mask | info.dead_mask, info.gap, info.resync};
+  // The information table is cleared alongside the other tables and takes entries
+  // once that is done. An entry offered before then waits in the tracker's crossing
+  // FIFO, because the tracker sends each slot only once.
+  assign info_ready    = !init_active && !clear;
+  assign info_wr_en    = init_active || (info_valid && info_ready);
+  assign info_wr_index = init_active ? init_index : info.slot[12:0];
+  assign info_wr_data  = init_active ? '0
+                       : {1'b1, info.slot[17:13], info.late_mask | info.dead_mask, info.gap};
 
-  store_ram #(.WIDTH(INFO_BITS), .DEPTH(4096)) info_ram (
+  store_ram #(.WIDTH($bits(info_entry_t)), .DEPTH(SLOT_ENTRIES)) info_ram (
     .clk, .wr_en(info_wr_en), .wr_addr(info_wr_index), .wr_data(info_wr_data),
     .rd_en(info_rd_en), .rd_addr(info_rd_index), .rd_data(info_rd_data)
   );
@@ -468,7 +471,7 @@ module page_table
   logic                 slot_issue;
   logic                 reclaim_entry_req;
   logic [SLOT_CODE-1:0] first_raw, second_raw;
-  logic [INFO_BITS-1:0] slot_info_raw;
+  info_entry_t          slot_info_raw;
   logic                 slot_wr_seen;
   logic [SLOT_DATA-1:0] first_data, second_data;
   logic                 first_fixed, first_broken, second_fixed, second_broken;
@@ -510,8 +513,7 @@ module page_table
 
   assign first_stale  = first_data[SLOT_DATA-1:SRAM_ADDR_BITS] != slot_target[17:13];
   assign second_stale = second_data[SLOT_DATA-1:SRAM_ADDR_BITS] != slot_after[17:13];
-  assign info_missing = !slot_info_raw[INFO_BITS-1]
-                     || slot_info_raw[INFO_BITS-2 -: 3] != slot_target[14:12];
+  assign info_missing = !slot_info_raw.valid || slot_info_raw.epoch != slot_target[17:13];
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -580,8 +582,8 @@ module page_table
           for (int e = 0; e < EXTRACTORS; e++) begin
             slot_rsp_start[e] <= first_data[SRAM_ADDR_BITS-1:0];
             slot_rsp_end[e]   <= second_data[SRAM_ADDR_BITS-1:0];
-            slot_rsp_mask[e]  <= slot_info_raw[27:2];
-            slot_rsp_gap[e]   <= slot_info_raw[1];
+            slot_rsp_mask[e]  <= slot_info_raw.mask;
+            slot_rsp_gap[e]   <= slot_info_raw.gap;
             slot_rsp_error[e] <= first_broken || second_broken || first_stale
                                  || second_stale || info_missing;
           end
@@ -623,15 +625,17 @@ module page_table
 
   // Readability: closed, retired, and its slot information has arrived
 
-  slot_t      readable_next;
-  logic [1:0] scan_phase;
-  logic       scan_issue;
-  logic [INFO_BITS-1:0] scan_raw;
+  slot_t       readable_next;
+  logic [1:0]  scan_phase;
+  logic        scan_issue;
+  info_entry_t scan_raw;
+  logic        scan_informed;
 
   assign scan_issue    = scan_phase == 2'd0 && started && committed_valid && slot_phase != SR_ISSUE
                          && !slot_before(committed_slot, readable_next) && !clear && !init_active;
   assign info_rd_en    = slot_phase == SR_ISSUE || scan_issue;
-  assign info_rd_index = slot_phase == SR_ISSUE ? slot_target[11:0] : readable_next[11:0];
+  assign info_rd_index = slot_phase == SR_ISSUE ? slot_target[12:0] : readable_next[12:0];
+  assign scan_informed = scan_phase == 2'd2 && scan_raw.valid && scan_raw.epoch == readable_next[17:13];
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -647,7 +651,7 @@ module page_table
           scan_phase <= 2'd2;
         end
         default: begin
-          if (scan_raw[INFO_BITS-1] && scan_raw[INFO_BITS-2 -: 3] == readable_next[14:12]) begin
+          if (scan_informed) begin
             readable_valid <= 1'b1;
             readable_slot  <= readable_next;
           end
@@ -977,10 +981,7 @@ module page_table
         closed_slot_out <= slot_wr_slot - 1'b1;
       end
       if (closed_valid && started) closed_slot_out <= closed_slot;
-      if (scan_phase == 2'd2 && scan_raw[INFO_BITS-1]
-          && scan_raw[INFO_BITS-2 -: 3] == readable_next[14:12]) begin
-        readable_next <= readable_next + 1'b1;
-      end
+      if (scan_informed) readable_next <= readable_next + 1'b1;
 
       case (reclaim_state)
         RC_IDLE: begin

@@ -647,6 +647,52 @@ module tb_page_table_spec;
     expect_equal("ecc_corrected after a single link error", ecc_corrected, corrected_before + 1);
   endtask
 
+  // Slot information read back up to 8000 slots after it arrived, while a pin
+  // holds the second oldest slot, then overwritten by the information of a slot
+  // 8192 later
+  task automatic old_information();
+    answer_t     status;
+    slot_t       first, last, held;
+    logic [25:0] late_of [int], dead_of [int];
+    bit          gap_of [int];
+    logic [20:0] start, stop;
+    logic [25:0] mask;
+    bit          gap, error;
+    int          ages [8] = '{0, 1, 2047, 4095, 4096, 4097, 6000, 7999};
+
+    time_running = 0;
+    auto_info = 0;
+    held = last_closed + 1;
+    set_time(start_of(held) + 300);
+    for (int age = 0; age <= 8000; age++) begin
+      late_of[age] = 26'(age * 32'h9E37_79B1);
+      dead_of[age] = age % 5 == 0 ? 26'(1) << (age % 26) : '0;
+      gap_of[age]  = age % 7 == 3;
+      fill_slot(held + 24'(age), age % 3);
+      send_info(held + 24'(age), late_of[age], dead_of[age], gap_of[age]);
+      retired_count = 32'(words);
+      if (age == 1) begin
+        admit(start_of(held + 1) + 10, 10, status, first, last);
+        expect_equal("pin of the second oldest slot", status, ANSWER_DATA);
+      end
+    end
+    check_readable("8001 slots informed", 1, held + 24'd8000);
+    expect_equal("reclaimer short of the pinned slot", reclaim_slot, held);
+
+    foreach (ages[i])
+      check_slot($sformatf("information %0d slots old", 8000 - ages[i]), i % 4, held + 24'(ages[i]),
+                 late_of[ages[i]] | dead_of[ages[i]], gap_of[ages[i]]);
+
+    send_info(held + 24'd8192, 26'h155, '0, 0);
+    read_slot(0, held, start, stop, mask, gap, error);
+    expect_equal("slot whose information a later epoch overwrote: error", error, 1);
+    check_slot("slot after the overwritten one", 1, held + 1, late_of[1] | dead_of[1], gap_of[1]);
+
+    release_window(first, last);
+    auto_info = 1;
+    time_running = 1;
+  endtask
+
   task automatic writer_blocked();
     answer_t     status;
     slot_t       first, last;
@@ -835,6 +881,7 @@ module tb_page_table_spec;
     ecc_slot_entries();
     ecc_pin_entry();
     ecc_next_link();
+    old_information();
     writer_blocked();
 
     if (errors == 0) $display("PASS tb_page_table_spec: %0d checks", checks);
