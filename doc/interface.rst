@@ -237,7 +237,11 @@ The answers are:
 
 A data request is served once its last slot is readable, which is at most
 22 us after that slot's end plus the time to retire its writes. Requests
-behind a waiting data request wait with it.
+behind a waiting data request wait with it. A request that waits, for example
+while the host withholds credits, still gets every hit of its window and the
+incomplete-lane mask and gap flag of its own slots, up to its expiry. The
+ECC-error flag marks a slot whose page-table entry or slot information could
+not be read.
 
 
 Primitive pairs

@@ -440,7 +440,8 @@ A scanner walks the queue continuously. A request whose window start is older
 than board time minus ``EXPIRY`` (1,800,000 ticks, 45 ms) is marked expired and
 its pins are released. A request that has already reached an extractor is
 aborted instead (see Extraction). The expiry is shorter than the 52.4 ms that
-the slot table spans, so no pinned slot ever outlives its slot-table entry.
+the slot table and the slot information span, so no pinned slot ever outlives
+its entry in either.
 
 Below ``POOL_CRITICAL_MARK`` (128 pages) the scanner also expires early every
 request whose first slot is the slot the reclaimer is blocked on, and aborts an
@@ -643,16 +644,24 @@ Table        Entries  Data                                    Stored
 next page    8192     next page (13)                          19
 slot table   8192     epoch = slot[17:13] (5), address (21)   32
 pin table    8192     pin count (12)                          18
-slot info    4096     tag (3), mask (26), gap, resync         32
+slot info    8192     valid, epoch = slot[17:13] (5),         33
+                      mask (26), gap
 ===========  =======  ======================================  ======
 
 The slot information mask is the OR of the late and dead masks of the slot,
-lane L in bit L. The slot information table is indexed by ``slot[11:0]`` and
-tagged with ``slot[14:12]``, so it covers 26.2 ms. A request that waits longer
-(only while the host withholds credits) finds the tag of a later slot and is
-answered with the ECC-error flag for that slot. The information arrives as a
-valid and ready stream. While the page table clears the table after a reset it
-holds the stream back, and the tracker's crossing FIFO keeps the slots waiting.
+lane L in bit L. The information table is indexed by ``slot[12:0]`` and carries
+``slot[17:13]`` as its epoch, exactly like the slot table, so it spans the same
+52.4 ms. Every slot that a pending request can still read therefore has its own
+information, however long the host withholds credits. A read whose entry is
+not valid or holds another epoch gives the ECC-error flag for that slot. That
+happens only when the information of a slot 8192 later has replaced the entry,
+which needs a pin older than the span (an ``EXPIRY`` above 52.4 ms). The
+resync flag is not stored.
+
+The information arrives as a valid and ready stream. While the page table
+clears its tables after a reset (8192 core80 cycles, 102.4 us) it holds the
+stream back. Up to 17 slots can close in that time, so the tracker's crossing
+FIFO holds 32 entries.
 
 Event datagram
 ~~~~~~~~~~~~~~
@@ -795,7 +804,7 @@ Pool and slot-table coverage
      - 2,097,152 / 53.8 M = 38.9 ms
    * - retention reached there, 512 pages kept free
      - 7,680 x 256 / 53.8 M = 36.5 ms
-   * - slot table and pin table span
+   * - slot table, slot information and pin table span
      - 8,192 slots x 6.4 us = 52.4 ms
    * - span beyond the 45 ms expiry
      - 7.4 ms
@@ -869,9 +878,9 @@ port.
      - 35
      - 35
    * - slot information table
-     - 4096 x 32
-     - 8
-     - 8
+     - 8192 x 33
+     - 16
+     - 16
    * - request queue
      - 2048 x 82
      - 10

@@ -512,6 +512,15 @@ def test_lane_enable_written_unchanged_after_loading_is_accepted():
         predict(case.stimulus)
 
 
+def test_expiry_up_to_the_slot_table_span_is_accepted():
+    case = small_case([])
+    case.host(40_000, "reg_write", 0x118, 8192 * 256)
+    predict(case.stimulus)
+    case.host(41_000, "reg_write", 0x118, 8192 * 256 + 1)
+    with pytest.raises(Unsupported):
+        predict(case.stimulus)
+
+
 @pytest.mark.parametrize("address, value", [(0x02C, 0x08), (0x150, 0x09), (0x148, 0xC0A80102)])
 def test_writes_with_unmodelled_effects_are_refused(address, value):
     case = small_case([])

@@ -56,10 +56,15 @@ interface does not fix (``WORDS_READ``, ``SRAM_BUSY_CYCLES``, ``SRAM_CYCLES``,
 and so are the levels that depend on pipeline timing (``FREE_PAGES``,
 ``CLOSED_SLOT``, ``READABLE_SLOT``, ``WORDS_WRITTEN``).
 
+A data answer carries the incomplete-lane mask and gap flag of its own slots
+however long it waited, because the slot information spans the same 8192
+slots as the slot table and every request expires before that.
+
 Clock loss (``sys_clock`` records), line errors on the request link, a
 cleared request-accept bit, a new LANE_ENABLE value after loading, domain
-resets, armed ECC error injection, new network addresses and line flips that
-upset framing or the running disparity are not modelled. A case that
+resets, armed ECC error injection, an ``EXPIRY`` beyond the 8192-slot span of
+the slot tables, new network addresses and line flips that upset framing or
+the running disparity are not modelled. A case that
 uses them raises ``Unsupported``, so its check fails rather than passing
 unchecked.
 """

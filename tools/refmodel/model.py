@@ -103,6 +103,8 @@ MAX_WINDOW = 256
 EXTRACTORS = 4
 POOL_PAGES = 8192
 POOL_LOW_MARK = 512
+# Slots held by the slot table and the slot information table
+TABLE_SLOTS = 8192
 
 
 class Unsupported(Exception):
@@ -525,6 +527,8 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
                 raise Unsupported("domain resets are not modelled")
             if op.address == REG_ECC_INJECT and op.value & 8:
                 raise Unsupported("armed ECC error injection is not modelled")
+            if op.address == REG_EXPIRY and op.value > TABLE_SLOTS * SLOT_TICKS:
+                raise Unsupported("an EXPIRY beyond the span of the slot tables is not modelled")
             if op.address in NETWORK_REGISTERS and op.value != RW_DEFAULTS[op.address]:
                 raise Unsupported("the testbench host addresses the board at its default MAC, IP and ports")
     first_slot = timebase.board(load_ns) // SLOT_TICKS + 1
