@@ -503,6 +503,16 @@ def test_clear_counters_restarts_every_count():
     assert reads[142_000].low == reads[142_000].high == 3
 
 
+def test_disabled_lanes_read_as_dead():
+    case = gen_stimulus.Case("unit", 1, lanes=3, fe_base=0x10000000, end_ns=160_000)
+    case.stimulus.link(2).enabled = False
+    case.emit()
+    case.host(20_000, "reg_write", 0x100, 0b101)
+    case.host(120_000, "reg_read", 0x024)
+    read = predict(case.stimulus)[0].host_replies[-1][1]
+    assert read.low == read.high == 0b110
+
+
 def test_lane_enable_written_unchanged_after_loading_is_accepted():
     case = small_case([])
     case.host(120_000, "reg_write", 0x100, 3)

@@ -851,7 +851,8 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             mask = sum(1 << lane for lane in range(stimulus.lanes) if stimulus.link(lane).enabled)
             read.low = read.high = mask
         elif address == REG_LANES_DEAD:
-            mask = sum(1 << lane for lane in enabled if not stimulus.link(lane).enabled)
+            # A lane left out of LANE_ENABLE is dead, like an enabled lane without a link
+            mask = sum(1 << lane for lane in range(stimulus.lanes) if lane not in enabled or not stimulus.link(lane).enabled)
             read.low = read.high = mask
         elif address == REG_REQUESTS_RECEIVED:
             span([answer.arrival_ns for answer in answers])
