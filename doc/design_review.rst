@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began. Each
 row below is a case that breaks the plan as first written, worked through with
 concrete figures, with the fix now in the specification and the test or run
 that covers it. Rows 1 to 11 come from the first review of the architecture,
-rows 12 to 17 from a second read of it, and rows 18 to 20 from the margins
-derived in the specification. Top-level testbench cases live in ``tb/top``.
+rows 12 to 17 from a second read of it, rows 18 to 20 from the margins
+derived in the specification, and row 21 from the span of the slot
+information. Top-level testbench cases live in ``tb/top``.
 A case marked "not written yet" has no test so far, and "not run" marks a
 full-length run that exists as a target but has not been run.
 
@@ -245,6 +246,17 @@ Findings
        slot, which helps when the queue is roughly in time order. The rate
        is to be measured.
      - ``case_16_host_stall``, full-length Verilator run, not run
+   * - 21
+     - The slot information table held 4096 slots (26.2 ms) while requests
+       expire after 45 ms. The host withholds credits for 30 ms, and every
+       request queued behind the four extractors reads its slots' information
+       after 26.2 ms, finds the entry of a slot 4096 later, and is answered
+       with the ECC-error flag and no hits.
+     - serious
+     - The information table spans 8192 slots with ``slot[17:13]`` as its
+       epoch, like the slot table.
+     - ``slot_info_span`` (26.75 ms, two lanes with traffic),
+       ``slot_info_span_full`` (30 ms stall), store unit bench
 
 
 Protocol models

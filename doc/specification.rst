@@ -911,15 +911,17 @@ port.
      - 4
    * - total
      -
-     - 201
-     - 205
+     - 209
+     - 213
 
 The customer's unit table gives 148 blocks. The subtree FIFOs, the request
 queue, the slot information table and the table ECC were added since, so the
-estimates leave seven blocks free at 24 lanes and three at 26. The built
-design uses fewer than estimated: synthesis of the whole design maps 155 blocks
-at 24 lanes, because the network stack holds no large memory and the primitive
-path only the one block of kept summaries for a change of the region map.
+estimates come to one block more than the device's 208 at 24 lanes and five
+more at 26. The built design uses far fewer: synthesis of the whole design maps
+163 blocks at 24 lanes, because the network stack holds no large memory and
+the primitive path only the one block of kept summaries for a change of the
+region map. The growth step adds four burst-buffer blocks, so about 167 at 26
+lanes.
 
 The logic estimate is the customer's, about 49,400 LUTs (59 % of 83,640) with
 24 lanes and 50,700 with 26. The design is neither padded nor cut to match it.
