@@ -567,7 +567,7 @@ def slot_info_span(seed, full_length=False):
         else:
             time_ns = case.ns_of_board(start) + case.random.uniform(19_000_000, 19_800_000)
         placed.append((time_ns, start, length))
-    for number in range(4):
+    for _ in range(4):
         hit = case.random.choice(recent_hits)
         length = case.random.randrange(16, 257)
         placed.append((grant_ns - case.random.uniform(10_000, 30_000), hit.ticks - case.random.randrange(0, length), length))

@@ -61,14 +61,14 @@ LATENCY floor of 50 (`runs/20261221-first-routed-design.md`).
 |---|---|
 | Specification, interface, review table | written; review rows 1 to 20 name their covering tests, and "not written yet" or "not run" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught |
-| Reference model, stimulus generator, checker | 75 pytest tests pass; the checker fails on doctored captures |
+| Reference model, stimulus generator, checker | 78 pytest tests pass at 6c53911; the checker fails on doctored captures |
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
-| Unit testbenches | 9 of 9 units pass (table below) |
-| Top-level cases against the reference model | 13 of 13 pass; `latency_band` stays a listed miss (table below) |
+| Unit testbenches | 9 of 9 units pass, also at 8797d30 (table below) |
+| Top-level cases against the reference model | 14 of 14 pass at 6c53911; `latency_band` stays a listed miss (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
-| Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout |
+| Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. At 8797d30, with the slot information over 8192 slots: 40,599 LUT4, 9,509 CCU2C, 1,039 DPR16X4, 46,458 FF, 163 DP16KD (`runs/20261221-slot-information-span.md`) |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017) |
 | Place and route | routed completely on two of sixteen seeds of 6a9ec6c and 79dd15f with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. The head netlist has not routed on seventeen seeds (lowest overuse 756). `ecppack` makes the bitstream of a routed run |
 | Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125). Every clock crossing listed by `scripts/timing_summary.py` is inside its bound |
@@ -91,7 +91,7 @@ one expectation broken and must then fail.
 | common | 8b/10b codec, FIFOs, handshake, SECDED | pass |
 | lane | lane and request receivers from the pad | pass |
 | merge | merge order, ties, watermarks, wrap, absent lanes, page writer | pass |
-| store | page table and request queue | pass |
+| store | page table and request queue, slot information up to 8000 slots old | pass |
 | extract | window extractor with stale SRAM contents | pass |
 | sram | SRAM controller on the NoBL model at three board delays | pass |
 | net | ARP, credits, events, register protocol, register map, TXC centring | pass |
@@ -120,6 +120,7 @@ from the listed miss.
 | finding_9_request_peak | requests at the link's peak rate with credits withheld |
 | latency_band | the smoke stimulus against the specification's latency band; a listed miss |
 | register_access | every register read and written with out-of-range values, refused and unmapped accesses, a counter clear in traffic, region-map changes in traffic |
+| slot_info_span | 48 requests for windows in the first 250 us, held without credits until 26.6 ms (4140 slots), with a late and a dead lane; two lanes carry hits and 20 are disabled, and the case still takes 44 minutes |
 
 ## Known issues
 
@@ -183,9 +184,20 @@ from the listed miss.
 - **The completion tracker stops while core80 is in reset**, because its
   information FIFO reports full, so primitives stop too, where the
   specification says they continue (found by reading the code, not run).
-- **Slot information covers 26.2 ms** (4096 tagged entries). A request still
-  waiting after that, which happens only while the host withholds credits, is
-  answered with the ECC-error flag for that slot.
+- **CI runs about 45 minutes** because of `slot_info_span`, which took 44
+  minutes alone on the shared machine. Crossing the 4096 slots that the slot
+  information used to hold takes 26.2 ms of board time whatever the traffic,
+  and the testbench runs 10 to 13 us a second with three live links (5 us
+  with all 24). Lanes, hits and register reads are already cut to what the
+  case needs. Its full version `slot_info_span_full` (30 ms stall, four lanes
+  with hits) is a `make long` case and passed once in 55 minutes at 6c53911
+  (`runs/20261221-slot-information-span.md`).
+- **The model cannot place a late hit that arrives in the tick its slot is
+  capped.** Whether the lane files or drops it then depends on pipeline
+  timing, and the frame content and its time come from different board-time
+  offsets, so the frame falls 13 to 57 ns outside the latency check. The late
+  lane of `slot_info_span` therefore sends markers only. `late_lane` passes
+  with its present seed, and another seed could meet the same tick.
 - **Reduced CI cases.** `finding_2_wrap` starts 134 us below the wrap instead of
   1 ms, `finding_3_full_window` fills 15 us after the slot instead of up to the
   cap, and `finding_9_request_peak` uses BUSY_QUEUE_LEVEL 32. Their full-length
