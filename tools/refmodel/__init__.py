@@ -87,10 +87,14 @@ domain is released. The model follows the specification's Resets section:
 * sys40 resets both word80 sides as above, and the first frame after the
   reset may carry the resync and gap flags.
 
+A data answer carries the incomplete-lane mask and gap flag of its own slots
+however long it waited, because the slot information spans the same 8192
+slots as the slot table and every request expires before that.
+
 Clock loss (``sys_clock`` records), a board reset after power-up, more than
 one core80 reset, line errors on the request link, a cleared request-accept
-bit, a new LANE_ENABLE value after loading, armed ECC error injection, new
-network addresses and line flips that upset framing or the running
+bit, a new LANE_ENABLE value after loading, armed ECC error injection, an ``EXPIRY`` beyond the 8192-slot
+span of the slot tables, new network addresses and line flips that upset framing or the running
 disparity are not modelled. A case that uses them raises ``Unsupported``, so
 its check fails rather than passing unchecked.
 """

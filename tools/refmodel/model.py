@@ -107,6 +107,8 @@ MAX_WINDOW = 256
 EXTRACTORS = 4
 POOL_PAGES = 8192
 POOL_LOW_MARK = 512
+# Slots held by the slot table and the slot information table
+TABLE_SLOTS = 8192
 
 
 class Unsupported(Exception):
@@ -608,6 +610,8 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
         if accepted_write(op, stimulus.lanes):
             if op.address == REG_ECC_INJECT and op.value & 8:
                 raise Unsupported("armed ECC error injection is not modelled")
+            if op.address == REG_EXPIRY and op.value > TABLE_SLOTS * SLOT_TICKS:
+                raise Unsupported("an EXPIRY beyond the span of the slot tables is not modelled")
             if op.address in NETWORK_REGISTERS and op.value != RW_DEFAULTS[op.address]:
                 raise Unsupported("the testbench host addresses the board at its default MAC, IP and ports")
     first_slot = timebase.board(load_ns) // SLOT_TICKS + 1
@@ -1175,7 +1179,8 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             mask = sum(1 << lane for lane in range(stimulus.lanes) if stimulus.link(lane).enabled)
             read.low = read.high = mask
         elif address == REG_LANES_DEAD:
-            mask = sum(1 << lane for lane in enabled if not stimulus.link(lane).enabled)
+            # A lane left out of LANE_ENABLE is dead, like an enabled lane without a link
+            mask = sum(1 << lane for lane in range(stimulus.lanes) if lane not in enabled or not stimulus.link(lane).enabled)
             read.low = read.high = mask
         elif address == REG_REQUESTS_RECEIVED:
             span([answer.arrival_ns for answer in answers])

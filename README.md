@@ -135,7 +135,7 @@ one expectation broken and must then fail.
 | common | 8b/10b codec, FIFOs, handshake, SECDED | pass |
 | lane | lane and request receivers from the pad, lane counter store with 13 lane stand-ins | pass at 7a9e74a |
 | merge | merge order, ties, watermarks, wrap, absent lanes, page writer | pass |
-| store | page table and request queue | pass |
+| store | page table and request queue, slot information up to 8000 slots old | pass |
 | extract | window extractor with stale SRAM contents | pass |
 | sram | SRAM controller on the NoBL model at three board delays | pass |
 | net | ARP, credits, events, register protocol, register map, TXC centring | pass |
@@ -172,6 +172,8 @@ band.
 
 The reset cases pass for rx125, tx125 and both word80 sides. The core80,
 sram100 and sys40 cases are listed misses (Known issues).
+
+| slot_info_span | 48 requests for windows in the first 250 us, held without credits until 26.6 ms (4140 slots), with a late and a dead lane; two lanes carry hits and 20 are disabled, and the case still takes 44 minutes |
 
 ## Known issues
 
@@ -262,9 +264,19 @@ sram100 and sys40 cases are listed misses (Known issues).
   run but is not committed, and the project's cases come no nearer than 4
   slots to the bound. A forward step of board time while valid, once the
   clock-loss path above is built, must reach the lanes as a new epoch.
-- **Slot information covers 26.2 ms** (4096 tagged entries). A request still
-  waiting after that, which happens only while the host withholds credits, is
-  answered with the ECC-error flag for that slot.
+- **The top-level slot-information case runs outside CI.** `slot_info_span`
+  took 44 minutes alone on the shared machine, because crossing the 4096 slots
+  that the slot information used to hold takes 26.2 ms of board time whatever
+  the traffic, so it is a `make long` case beside `slot_info_span_full` (30 ms
+  stall, four lanes with hits), which passed once in 55 minutes at 6c53911
+  (`runs/20261221-slot-information-span.md`). CI covers the 8192-slot table
+  with the store unit bench.
+- **The model cannot place a late hit that arrives in the tick its slot is
+  capped.** Whether the lane files or drops it then depends on pipeline
+  timing, and the frame content and its time come from different board-time
+  offsets, so the frame falls 13 to 57 ns outside the latency check. The late
+  lane of `slot_info_span` therefore sends markers only. `late_lane` passes
+  with its present seed, and another seed could meet the same tick.
 - **Reduced CI cases.** `finding_2_wrap` starts 134 us below the wrap instead of
   1 ms, `finding_3_full_window` fills 15 us after the slot instead of up to the
   cap, and `finding_9_request_peak` uses BUSY_QUEUE_LEVEL 32. Their full-length
