@@ -36,7 +36,7 @@ status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf constraints/provins.lpf "${floorplan[@]}" \
   --placer "$placer" "${placer_options[@]}" --router "${ROUTER:-router2}" \
-  --threads "${THREADS:-2}" --seed "$seed" \
+  --threads "${THREADS:-2}" --seed "$seed" "${extra[@]}" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/provins.config" \
   --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
