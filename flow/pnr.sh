@@ -30,6 +30,12 @@ if [ "${FLOORPLAN:-1}" = 1 ]; then
 fi
 
 # Place and route
+# HEATMAP=1 writes router2's congestion maps into the seed folder
+extra=()
+if [ "${HEATMAP:-0}" = 1 ]; then
+  extra=(--router2-heatmap "$out/heat")
+fi
+
 # A routed design left from an earlier run must not reach the hold check
 rm -f "$out/routed.json" "$out/hold.txt"
 status=0
