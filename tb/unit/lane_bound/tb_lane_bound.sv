@@ -46,7 +46,7 @@ module tb_lane_bound;
   logic [31:0]   sync_marker;
   logic [15:0]   sync_tick;
   logic [3:0]    stat_index = '0;
-  logic [31:0]   stat_value;
+  logic [7:0]    stat_count;
   logic          aligned, dead, synced;
 
   tb_link_model link (.pad(pad));
@@ -57,7 +57,7 @@ module tb_lane_bound;
     .bb_wr_en(bb_wr_en), .bb_wr_data(bb_wr_data), .bb_full(1'b0),
     .sum_valid(sum_valid), .sum_ready(sum_ready), .sum(sum),
     .sync_valid(sync_valid), .sync_ready(1'b1), .sync_marker(sync_marker), .sync_tick(sync_tick),
-    .stat_index(stat_index), .stat_value(stat_value), .counter_clear(1'b0),
+    .stat_index(stat_index), .stat_take(1'b1), .counter_clear(1'b0), .stat_count(stat_count),
     .aligned(aligned), .dead(dead), .synced(synced));
 
   // Run settings
@@ -408,12 +408,26 @@ module tb_lane_bound;
     wait_ticks(20);
   endtask
 
+  // Pre-counts taken in turn and added up, as the side's counter store does. A pre-count
+  // taken at one edge is on stat_count after it.
+  logic [31:0] totals [LANE_COUNTERS];
+  logic [3:0]  taken_index = '0;
+  logic        taken = 0;
+
+  initial foreach (totals[i]) totals[i] = '0;
+
+  always @(posedge word_clk) begin
+    if (taken) totals[taken_index] <= totals[taken_index] + 32'(stat_count);
+    taken       <= !word_rst;
+    taken_index <= stat_index;
+    stat_index  <= stat_index == 4'(LANE_COUNTERS - 1) ? 4'd0 : stat_index + 4'd1;
+  end
+
   logic [31:0] counter;
 
   task automatic read(lane_counter_t index);
-    stat_index = index;
-    #1;
-    counter = stat_value;
+    repeat (2 * LANE_COUNTERS + 2) @(posedge word_clk);
+    counter = totals[index];
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -491,9 +505,7 @@ module tb_lane_bound;
     if (counter != late) fail($sformatf("LATE_DROP %0d, want %0d", counter, late));
     read(LANE_OVERFLOW);
     if (counter != overflow) fail($sformatf("OVERFLOW %0d, want %0d", counter, overflow));
-    read(LANE_STATE);
-    if (counter[15:0] != watermark[23:8]) fail($sformatf("STATE watermark slot %h, want %h", counter[15:0], watermark[23:8]));
-    if (counter[30] != 0 || counter[31] != 1) fail($sformatf("STATE %h, want aligned and not dead", counter));
+    if (!aligned || dead) fail($sformatf("lane %0s", !aligned ? "not aligned" : "dead"));
   endtask
 
   // Ticks as 16-bit differences
