@@ -31,7 +31,7 @@ fi
 
 # Place and route
 # A routed design left from an earlier run must not reach the hold check
-rm -f "$out/routed.json" "$out/hold.txt"
+rm -f "$out/routed.json" "$out/hold.txt" "$out/io_timing.txt"
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf constraints/provins.lpf "${floorplan[@]}" \
@@ -61,6 +61,16 @@ else
   echo "hold: FAIL, no routed design" > "$out/hold.txt"
   hold=1
 fi
-echo "seed $seed: nextpnr exit $status, $(tail -n 1 "$out/hold.txt")"
+
+# Routed I/O timing of the external interfaces, the device side of their budgets
+io=0
+if [ -f "$out/routed.json" ]; then
+  python3 scripts/io_timing.py "$out/routed.json" --lpf constraints/provins.lpf > "$out/io_timing.txt" 2>&1 || io=$?
+else
+  echo "io timing: FAIL, no routed design" > "$out/io_timing.txt"
+  io=1
+fi
+echo "seed $seed: nextpnr exit $status, $(tail -n 1 "$out/hold.txt"), $(tail -n 1 "$out/io_timing.txt")"
 [ "$status" = 0 ] && status=$hold
+[ "$status" = 0 ] && status=$io
 exit "$status"
