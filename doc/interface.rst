@@ -174,7 +174,9 @@ The front end must follow these rules:
   ``LANES_ALIGNED``.
 
 At link-up the board scans the DELAYF taps of the lane, settles in the centre
-of the widest error-free span, and aligns on the comma. A lane loses
+of the widest error-free span, and aligns on the comma. The range of that scan
+against the bit and the margin it leaves are in the I/O timing budgets
+(section Front-end lanes and request). A lane loses
 alignment after 16 code errors within 256 symbols and then aligns again. The
 board checks every word as the specification's Watermarks and acceptance
 section says, and counts what it drops in the lane counters:
@@ -314,9 +316,8 @@ forwards on ``sram_clk``. The board drives every access on a rising edge of
 Read data appear on ``sram_dq`` two cycles after the read address and are
 captured on sram100_rd, a phase-shifted copy of the SRAM clock. Write data are
 driven two cycles after the write address, for that cycle only, so reads and
-writes can follow each other on every cycle. The capture phase and the I/O
-timing budget, with the assumed SRAM and trace figures marked, are kept with
-the SRAM controller.
+writes can follow each other on every cycle. The pin timing, with the assumed
+SRAM and trace figures marked, is in the I/O timing budgets (section SRAM).
 
 
 Ethernet
@@ -324,14 +325,15 @@ Ethernet
 
 The PHY link is RGMII at 1000 Mb/s full duplex only, with 2.5 V signalling. The
 board forwards ``rgmii_txc`` from tx125 through an ODDR and an output delay
-of 80 taps (2.0 ns, a quarter period, at the assumed 25 ps step), so the clock
-edge lies in the middle of the data eye and the PHY must add no transmit delay.
+of 80 taps, a quarter period, so the clock edge lies in the middle of the data
+eye and the PHY must add no transmit delay.
 TXC stays low until that delay has been set after each tx125 reset. The
 design has eight global clocks, the most that can all reach block RAM, which
 is why the quarter period does not come from a second PLL phase. Receive data arrive edge-aligned with
 ``rgmii_rxc``, and the board centres its own sampling point, so the PHY must add
-no receive delay either. The management interface is not used, and the PHY is
-set up by its strap pins. ``phy_reset_n`` stays low until PLL_ETH has locked.
+no receive delay either. Both directions are budgeted in the I/O timing
+budgets (sections RGMII transmit and RGMII receive). The management interface
+is not used, and the PHY is set up by its strap pins. ``phy_reset_n`` stays low until PLL_ETH has locked.
 
 
 Configuration flash
