@@ -317,11 +317,11 @@ class Design:
 
     def fabric_launch(self, cell, port, depth=0):
         """Earliest and latest change at a pin driven from fabric registers, as (low, high, registers, clock)."""
-        net_name, driver, arc_low, arc_high, _ = self.arc(cell, port)
+        _, driver, arc_low, arc_high, _ = self.arc(cell, port)
         if driver is None:
             raise Problem(f"{cell}.{port} is driven from a top port")
         source, source_port = driver
-        source_type = self.cells[source]["type"]
+        source_type = self.cells.get(source, {}).get("type", "unknown")
         if source_type == "TRELLIS_FF" and source_port == "Q":
             figure = self.figures.either_half("CLK", "Q{k}")
             arrival = self.clock(source, "CLK")
@@ -559,7 +559,8 @@ def report(design, rows, left_out, problems, out):
     for row in rows:
         pad = span(row.pad) if row.pad else ""
         window = span(row.window) if row.window else ""
-        print(f"| {row.interface} | {row.pin} | {row.role} | {row.arrival.net} | {span((row.arrival.low, row.arrival.high))} | "
+        role = f"{row.role} from {row.register}" if row.role.endswith("fabric") else row.role
+        print(f"| {row.interface} | {row.pin} | {role} | {row.arrival.net} | {span((row.arrival.low, row.arrival.high))} | "
               f"{span(row.path)} | {pad} | {window} |", file=out)
 
     # Interfaces
