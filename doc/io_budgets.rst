@@ -8,9 +8,8 @@ figures come from ``scripts/io_timing.py``, which reads a routed design back
 into nextpnr-ecp5 and adds, for every pin, the routed pip delays between the
 pad and the I/O register to the Trellis grade 8 figures of the IOLOGIC and PIO
 cells. ``flow/pnr.sh`` writes its report as ``io_timing.txt`` beside every
-routed seed. A figure marked (A) is assumed. It comes from a standard, a
-datasheet class or our own estimate, and must be replaced by the real part's
-or board's figure once that is fixed.
+routed seed. A figure marked (A) is assumed. It is our own estimate and must
+be replaced by the real part's or board's figure once that is fixed.
 
 All times are in ns. Device times count from the clock edge at the clock's
 source, which is the PLL output for every clock but RXC, whose source is its
@@ -28,7 +27,7 @@ changed in a way that touches the pads since then. The later netlists have not
 routed, so no release seed exists yet, and these budgets must be read again on
 its ``io_timing.txt`` once one does. The figures were made by::
 
-    python3 scripts/io_timing.py build/pnr/seed_2/routed.json --lpf constraints/provins.lpf
+    python3 scripts/io_timing.py build/pnr79/seed_2/routed.json --lpf constraints/provins.lpf
 
 ========================================  ==============  ===================
 Group                                     Clock           Device figure
@@ -50,8 +49,8 @@ Busy out (fabric register)                core80          pad 5.758 to 6.479
 An output's pad time is when the pin changes after the source edge. An input's
 window gives how long before and after the source edge the data must be stable
 at the pin, so a negative figure means that the data may already change before
-the edge. The window is the register's setup and hold moved by the spread of
-the data path and of the clock arrival.
+the edge. It is the register's setup and hold, moved by the longest and
+shortest data path and clock arrival.
 
 Three parts of the device are missing from these figures, because the Trellis
 database has no delay for them:
@@ -114,9 +113,9 @@ word tCO after its next edge. At our pin the word is valid from
 IDDRX1F needs the word from 25.894 to 26.446, so setup has 3.935 and hold
 3.779 to spare.
 
-**Write data.** Write data leave on the sram100_rd edge at 16.875, two SRAM
-edges after the command, and the SRAM takes them at 25 + t_o + 0.5, 28.325 at
-the earliest. At the SRAM they are valid from 20.334 to 30.100, which gives a
+**Write data.** Write data leave on the sram100_rd edge at 16.875, and the
+SRAM takes them two of its edges after the command, at 25 + t_o + 0.5, which
+is 28.325 at the earliest. At the SRAM they are valid from 20.334 to 30.100, which gives a
 setup of 7.991 and a hold of 1.741.
 
 **Bus enable.** The bus is driven from 16.875 + t_en to 26.875 + t_en. At the
@@ -169,7 +168,7 @@ transmitter with integrated delay and the PHY must add none.
 ============================================  ===============  ======
 Figure                                        Value            Source
 ============================================  ===============  ======
-tx125 half period                             4.0              duty taken as 50 % (A)
+tx125 half period, duty taken as 50 %         4.0              (A)
 ODDRX1F pad time, TXC before its delay and    2.825 to 2.859   run
 all data
 TXC output delay, 80 taps at 25 ps            2.0              (A)
@@ -248,22 +247,22 @@ Scan points, every fourth tap, 0 to 124       3.1 span,        (A)
 
 The eye at the pin is 3.125 - 0.5 - 0.1 = 2.525 wide, and the IDDRX2F window
 leaves 2.143 in which the sampling point may lie. The scan spans 3.1 ns, just
-under a bit, so for an unlucky phase it sees that span cut in two at its ends,
-with 2.143 - 0.025 = 2.118 in both pieces together. The larger piece is then at
+under a bit, so for an unlucky phase those 2.143 ns fall across both ends of
+the scan and are seen as two pieces of 2.143 - 0.025 = 2.118 together. The larger piece is then at
 least 1.059 wide, and parking in its centre leaves at least 0.47 on each side
-after 0.05 for the scan step and 0.0125 for the tap. When the whole span lies
-inside the scan, the margin is 1.01 on each side.
+after 0.05 for the scan step and 0.0125 for the tap. When the whole 2.143 ns
+lies inside the scan, the margin is 1.01 on each side.
 
 These margins are what a slow drift of a front end's phase may use up before
 the lane loses alignment and scans again. A shorter tap shrinks the scan. At
-20 ps a tap the worst margin is 0.31, and below 7.9 ps a tap the scan can miss
+20 ps a tap the worst margin is 0.32, and below 7.9 ps a tap the scan can miss
 the eye altogether. The eye width and the edges of the run are judged from 32
 symbols per point, so a rare error at the edge of the eye can make the run
 look wider than it is.
 
 Within a side the lanes see the same routed delays, 0.587 from the pin to the
 IDDRX2F and the same edge-clock arrival. The right side's edge clock arrives
-0.15 later than the left's in the routed figures, which matters to nobody,
+0.15 later than the left's in the routed figures, which does not matter,
 because every lane centres alone.
 
 
