@@ -122,7 +122,8 @@ setup of 7.991 and a hold of 1.741.
 SRAM the drive is complete by 16.875 + 8.912 + 0.5 + 0.1 = 26.387, which is
 1.938 before the write edge against the 1.5 setup, and it lasts 2.465 past
 the edge against the 0.5 hold. The enable may thus take at most 9.35 ns from
-the sram100_rd edge to the pin.
+the sram100_rd edge to the pin, and ``scripts/io_timing.py`` fails a routed
+design in which it takes longer.
 
 **Bus turnaround.** The arbiter leaves one idle cycle at each change of
 direction. A read that follows a write then finds the SRAM driving 3.038 after

@@ -35,6 +35,11 @@ PORTS = [
     (r"board_id", None, "board straps, read as a register"),
 ]
 
+# Latest pad time, in ps after the source edge, that the I/O budgets allow a
+# path whose delay depends on placement. The SRAM bus enable leaves one fabric
+# register for all 36 data pins, so its routing can grow from seed to seed.
+PAD_LIMITS = {("SRAM", "enable"): 9350}
+
 # IOLOGIC pins that carry the pad side of the I/O path, and the clock pins
 IOLOGIC_PATH_PORTS = {"PADDI", "INDD", "DI", "IOLDO", "IOLTO", "CLK", "ECLK"}
 CLOCK_THROUGH = {"DCCA": ("CLKO", "CLKI"), "TRELLIS_ECLKBUF": ("ECLKO", "ECLKI"),
@@ -532,6 +537,11 @@ def analyse(design):
         except Problem as problem:
             problems.append(f"{pin}: {problem}")
             continue
+        for row in found:
+            limit = PAD_LIMITS.get((row.interface, row.role.split()[0]))
+            if limit is not None and row.pad[1] > limit:
+                problems.append(f"{pin}: {row.role.split()[0]} reaches the pad {ns(row.pad[1])} ns after its "
+                                f"clock edge, beyond the {ns(limit)} ns of the I/O budget")
         rows.extend(found)
     return rows, left_out, problems
 

@@ -147,6 +147,20 @@ class TestFailures:
         assert "cannot analyse: sram_a[0]: clock of sram_a[0]$iol.CLK comes from TRELLIS_COMB gate.F" in text
         assert text.endswith("io timing: FAIL\n")
 
+    def test_enable_beyond_the_budget_fails(self):
+        graph = Graph()
+        graph.pad("sram_dq[1]", "LVCMOS25", "OUTPUT", {"T": "IN", "I": "IN"})
+        graph.cell("drive", "TRELLIS_FF", {"CLK": "IN", "Q": "OUT"})
+        graph.cell("data", "TRELLIS_FF", {"CLK": "IN", "Q": "OUT"})
+        graph.net("drive_q", ("drive", "Q"), ("sram_dq[1]$io", "T", 7000, 7100))
+        graph.net("data_q", ("data", "Q"), ("sram_dq[1]$io", "I", 400, 500))
+        graph.pll("sram100_rd", ("drive", "CLK", 200, 210), ("data", "CLK", 200, 210))
+        status, text, rows = graph.run()
+        latest = 260 + SLICE_CLOCK_TO_Q[1] + 7100 + LVCMOS25_ENABLE[1]
+        assert rows["sram_dq[1]", "enable"].pad[1] == latest > io_timing.PAD_LIMITS["SRAM", "enable"]
+        assert status == 1
+        assert f"sram_dq[1]: enable reaches the pad {latest / 1000:.3f} ns after its clock edge" in text
+
     def test_unrouted_sink_fails(self):
         graph = Graph()
         graph.pll("sram100", address_pin(graph, clock_arc=(None, None)))

@@ -96,8 +96,10 @@ pin of a budgeted interface, when the clock reaches its I/O register and how
 long the path between that register and the pad takes, from nextpnr's pip
 delays and the database figures of the IOLOGIC and PIO cells. `flow/pnr.sh`
 keeps the report as `io_timing.txt` in the seed folder and fails the run when
-a pin cannot be traced, has no figure, or belongs to no interface. The budgets
-in `doc/io_budgets.rst` are derived from it.
+a pin cannot be traced, has no figure, or belongs to no interface, and when
+the SRAM bus enable, whose routing changes from seed to seed, reaches its pins
+later than the 9.35 ns its budget allows. The budgets in `doc/io_budgets.rst`
+are derived from the report.
 
 `build/` holds every generated file and is never committed.
 

@@ -55,8 +55,9 @@ and the six SRAM pins held at one level).
 The enable is the surprise. One fabric register drives 36 inverters, one per
 tristate input, and in the whole design they are spread along the top edge,
 so `sram_dq[33]` gets its enable 8.912 ns after the sram100_rd edge and
-`sram_dq[0]` 4.231 ns. The budget allows 9.35 ns. Our debug bench, which
-delays the enable on its own, brackets that limit:
+`sram_dq[0]` 4.231 ns. The budget allows 9.35 ns, and the script now fails a
+routed design that exceeds it. Our debug bench, which delays the enable on its
+own, brackets that limit:
 
 | Debug bench corner (pad time, enable) | Result |
 |---|---|
@@ -83,9 +84,9 @@ pins analysed: 100
 io timing: FAIL
 ```
 
-The 12 pytest cases of `tests/test_io_timing.py` check the sums on hand-made
-graphs and fail six bad inputs, among them a clock from logic and a port
-without an interface. All 107 Python tests pass.
+The 13 pytest cases of `tests/test_io_timing.py` check the sums on hand-made
+graphs and fail nine bad inputs, among them a clock from logic, a port without
+an interface and an enable beyond its limit. All 108 Python tests pass.
 
 ## Not checked
 
