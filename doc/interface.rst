@@ -330,10 +330,11 @@ eye and the PHY must add no transmit delay.
 TXC stays low until that delay has been set after each tx125 reset. The
 design has eight global clocks, the most that can all reach block RAM, which
 is why the quarter period does not come from a second PLL phase. Receive data arrive edge-aligned with
-``rgmii_rxc``, and the board centres its own sampling point, so the PHY must add
-no receive delay either. Both directions are budgeted in the I/O timing
-budgets (sections RGMII transmit and RGMII receive). The management interface
-is not used, and the PHY is set up by its strap pins. ``phy_reset_n`` stays low until PLL_ETH has locked.
+``rgmii_rxc``, and the board delays its data inputs by a fixed 80 taps to place
+its own sampling point, so the PHY must add no receive delay either. The
+timing of both directions is in the I/O timing budgets (sections RGMII
+transmit and RGMII receive). The management interface is not used, and the PHY
+is set up by its strap pins. ``phy_reset_n`` stays low until PLL_ETH has locked.
 
 
 Configuration flash
