@@ -181,7 +181,8 @@ def check_events(report, variants, stimulus, datagrams):
                 if key not in choices:
                     choices.append(key)
             required[answer.event] = required.get(answer.event, True) and answer.required
-            bound = answer.ready_ns if answer.status in ("data", "uncertain") else answer.arrival_ns
+            arrival = answer.arrival_ns if answer.arrival_early_ns is None else answer.arrival_early_ns
+            bound = answer.ready_ns if answer.status in ("data", "uncertain") else arrival
             earliest_answer[answer.event] = min(earliest_answer.get(answer.event, math.inf), bound)
 
     # Datagram format and sequence numbers
@@ -376,7 +377,8 @@ def check_primitives(report, variants, stimulus, frames, settings):
         offset = time_ns - nearest.time_ns
         key = (nearest.latency_ticks, side_of_lane(nearest.last_lane), side_of_pair(pair))
         bands.setdefault(key, []).append(offset)
-        if not any(-0.01 <= time_ns - frame.time_ns < settings.latency_band_ns for frame in matching):
+        if not any(-0.01 <= time_ns - start < settings.latency_band_ns
+                   for frame in matching for start in (frame.time_ns,) + frame.other_times):
             report.fail("primitive latency", f"slot 0x{slot:06x} at {time_ns:.3f} ns, expected {nearest.time_ns:.3f} ns "
                         f"(off by {offset:+.3f} ns)")
             late += 1
@@ -548,12 +550,18 @@ def check_busy(report, variants, stimulus, settings, changes, by_event):
     step = 1_000.0
     # Busy follows a core80 reset and the queue it empties, which the sampling below does not model
     quiet = [(reset.land_early, reset.end_late) for reset in nominal.resets if reset.core]
+    # While sys40 is reset board time runs on the crystal in core80, which holds busy high
+    # until sys40 has board time again
+    holdover = [(reset.land_early, reset.end_late) for reset in nominal.resets if reset.domain == "sys40"]
     hold = settings.busy_hold_ns
     high_points = low_points = high_wrong = low_wrong = 0
     time_ns = start
     while time_ns < stimulus.end_ns - step:
         if any(first - settings.busy_hold_ns <= time_ns for first, _ in quiet):
             break
+        if any(first - hold <= time_ns <= last + hold for first, last in holdover):
+            time_ns += step
+            continue
         threshold = registers.value(REG_BUSY_QUEUE_LEVEL, time_ns - hold)
         window = [time_ns - hold + offset * 250.0 for offset in range(int(hold / 250.0) + 1)]
         if registers.value(REG_BUSY_QUEUE_LEVEL, time_ns) == threshold:

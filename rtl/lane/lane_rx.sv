@@ -24,6 +24,7 @@ module lane_rx
   output logic          bb_wr_en,
   output logic [35:0]   bb_wr_data,
   input  logic          bb_full,
+  input  logic          bb_resetting,   // the buffer is being emptied by a reset of either side
 
   output logic          sum_valid,
   input  logic          sum_ready,
@@ -231,6 +232,21 @@ module lane_rx
                && (slots_past[SLOT_SPAN-2:8] != '0 || {slots_past[7:0], board_time[7:0]} >= cfg.cap);
   end
 
+  // Buffer restart
+  // A buffer that comes out of a reset first gets a marker entry holding W, because
+  // the merge leaf rebuilds hit times against its own copy of W. Entries formed while
+  // the buffer is in reset, or while that marker is still due, are discarded at the
+  // lane and treated as written, since the reset empties the buffer anyway.
+  logic announce, announce_write;
+
+  assign announce_write = announce && !bb_resetting && have_watermark && step == IDLE;
+
+  always_ff @(posedge word_clk) begin
+    if (lane_rst)                                announce <= 1'b0;
+    else if (bb_resetting)                       announce <= 1'b1;
+    else if (announce_write || !have_watermark) announce <= 1'b0;
+  end
+
   // Slot closure
   logic close_now, close_late, close_dead, close_floor;
   logic summary_free;
@@ -264,7 +280,7 @@ module lane_rx
   assign summary_free = !sum_valid || sum_ready;
   assign close_late   = !normal_due && settle == 2'd0 && cap_passed;
   assign close_dead   = !normal_due && settle == 2'd0 && dead && end_passed;
-  assign close_floor  = step == IDLE && !held_valid && (close_late || close_dead);
+  assign close_floor  = step == IDLE && !held_valid && !announce_write && (close_late || close_dead);
   assign close_now    = board_valid_seen && !epoch_start && summary_free
                      && ((normal_due && (step == IDLE || step == ADD)) || close_floor);
 
@@ -399,7 +415,7 @@ module lane_rx
   logic sums_clear, sums_add;
 
   assign sums_clear = lane_rst || (epoch_start && step == IDLE) || close_now;
-  assign sums_add   = step == ADD && !normal_due && !(entry_write ? bb_full : entry_dropped);
+  assign sums_add   = step == ADD && !normal_due && !(entry_write ? bb_refused : entry_dropped);
 
   always_ff @(posedge word_clk) begin
     if (sums_clear) begin
@@ -431,26 +447,32 @@ module lane_rx
   assign word_step   = step == CHECK;
 
   always_comb begin
-    entry_next.kind          = entry_kind_t'({!word_step, word_step && is_marker});
-    entry_next.late          = !word_step && cap_passed;
-    entry_next.dead          = !word_step && dead && end_passed;
-    entry_next.payload[31:8] = word_step ? held_data[31:8] : following_slot;
-    entry_next.payload[7:0]  = held_data[7:0] & {8{word_step}};
+    entry_next.kind          = entry_kind_t'({!word_step && !announce_write, word_step ? is_marker : announce_write});
+    entry_next.late          = !word_step && !announce_write && cap_passed;
+    entry_next.dead          = !word_step && !announce_write && dead && end_passed;
+    entry_next.payload[31:8] = word_step ? held_data[31:8] : announce_write ? watermark[31:8] : following_slot;
+    entry_next.payload[7:0]  = word_step ? held_data[7:0] : watermark[7:0] & {8{announce_write}};
   end
+
+  logic entry_discard, bb_refused;
 
   always_ff @(posedge word_clk) begin
     if (lane_rst) entry_write <= 1'b0;
-    else          entry_write <= word_write || floor_write;
+    else          entry_write <= word_write || floor_write || announce_write;
 
-    if (word_write || floor_write) entry <= entry_next;
+    if (word_write || floor_write || announce_write) begin
+      entry         <= entry_next;
+      entry_discard <= bb_resetting || (announce && !announce_write);
+    end
   end
 
-  assign bb_wr_en   = entry_write;
+  assign bb_wr_en   = entry_write && !entry_discard;
   assign bb_wr_data = entry;
-  assign entry_lost = entry_write && bb_full;
+  assign bb_refused = bb_full && !entry_discard;
+  assign entry_lost = entry_write && bb_refused;
 
   always_ff @(posedge word_clk) begin
-    if (entry_write) entry_dropped <= bb_full;
+    if (entry_write) entry_dropped <= bb_refused;
   end
 
   // Dead detection
@@ -477,7 +499,7 @@ module lane_rx
   logic [1:0] events [LANE_COUNTERS];
 
   always_comb begin
-    events[LANE_HITS]       = {1'b0, accept_hit && !bb_full};
+    events[LANE_HITS]       = {1'b0, accept_hit && !bb_refused};
     events[LANE_MARKERS]    = {1'b0, accept_marker};
     events[LANE_CODE_ERR]   = {1'b0, code_error};
     events[LANE_DISP_ERR]   = {1'b0, disparity_error};

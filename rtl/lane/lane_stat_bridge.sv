@@ -3,7 +3,9 @@
 // store in the order they were sent, and the answer comes back with the read's tag in
 // a second cdc_bus. A lane that is not on this side reads as zero, so a requester can
 // ask both sides. Both handshakes are reset from either side's reset, because a toggle
-// handshake reset on one side only would deliver a stale word when it comes out.
+// handshake reset on one side only would deliver a stale word when it comes out. The
+// counts themselves follow the word80 reset only, and a core80 reset just abandons
+// the read under way.
 module lane_stat_bridge
   import daq_pkg::*;
 #(
@@ -98,7 +100,7 @@ module lane_stat_bridge
   logic [1:0]  answer_tag;
 
   lane_stat_store #(.LANES(LANES), .LANE_DELAY(LANE_DELAY)) u_store (
-    .clk(word_clk), .rst(word_side_rst),
+    .clk(word_clk), .rst(word_rst), .abandon(word_side_rst),
     .op_valid(request_pulse), .op_clear(request_word[11]), .op_on_side(LANE_MASK[request_word[10:6]]),
     .op_place(place_of(request_word[10:6])), .op_index(request_word[5:2]), .op_tag(request_word[1:0]),
     .answer_valid(answer_valid), .answer_value(answer_value), .answer_tag(answer_tag),

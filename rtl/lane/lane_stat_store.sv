@@ -12,6 +12,7 @@ module lane_stat_store
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             abandon,       // drops the read under way, keeps the counts
 
   input  logic             op_valid,
   input  logic             op_clear,
@@ -121,13 +122,15 @@ module lane_stat_store
           read_left     <= read_state && read_part != 2'd3;
         end
       end
+
+      if (abandon) read_left <= 1'b0;
     end
   end
 
   // The bridge sends a read only once the answer to the one before has arrived
   // synthesis translate_off
   always @(posedge clk)
-    if (!rst && op_valid && !op_clear && read_left) $error("lane_stat_store: read while another is issued");
+    if (!rst && !abandon && op_valid && !op_clear && read_left) $error("lane_stat_store: read while another is issued");
   // synthesis translate_on
 
   // Operations wait for the lanes' answers
@@ -137,8 +140,12 @@ module lane_stat_store
 
   for (genvar stage = 1; stage <= LANE_DELAY; stage++) begin : g_wait
     always_ff @(posedge clk) begin
-      if (rst) waiting[stage] <= '0;
-      else     waiting[stage] <= waiting[stage - 1];
+      if (rst) begin
+        waiting[stage] <= '0;
+      end else begin
+        waiting[stage] <= waiting[stage - 1];
+        if (abandon) waiting[stage].read <= 1'b0;
+      end
     end
   end
 
@@ -153,8 +160,12 @@ module lane_stat_store
   logic [31:0]           last_sum;
 
   always_ff @(posedge clk) begin
-    if (rst) adding <= '0;
-    else     adding <= waiting[LANE_DELAY];
+    if (rst) begin
+      adding <= '0;
+    end else begin
+      adding <= waiting[LANE_DELAY];
+      if (abandon) adding.read <= 1'b0;
+    end
     pre    <= lane_count[waiting[LANE_DELAY].place];
     stored <= counters[{waiting[LANE_DELAY].place, waiting[LANE_DELAY].counter}];
   end
@@ -176,7 +187,7 @@ module lane_stat_store
   // Answer. A read of a lane elsewhere or of an unmapped index is answered at once.
   always_ff @(posedge clk) begin
     answer_valid <= 1'b0;
-    if (rst) begin
+    if (rst || abandon) begin
       answer_value <= '0;
       answer_tag   <= '0;
     end else if (op_valid && !op_clear && !read_mapped) begin

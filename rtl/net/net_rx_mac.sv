@@ -113,11 +113,14 @@ module net_rx_mac
           mac_left     <= mac;
           dest_board   <= 1'b1;
           dest_broadcast <= 1'b1;
+          // A frame is taken only if the core side is out of reset at its SFD, so a
+          // frame sent as core80 leaves reset is not lost to the few cycles the
+          // release takes to reach rx125
           if (rx_dv) begin
-            if (core_down) begin
-              state <= SKIP;
-            end else if (rx_byte == 8'h55 && !rx_er) begin
+            if (rx_byte == 8'h55 && !rx_er) begin
               state <= PREAMBLE;
+            end else if (rx_byte == 8'hD5 && !rx_er && core_down) begin
+              state <= SKIP;
             end else if (rx_byte == 8'hD5 && !rx_er) begin
               if (room) begin
                 state <= DATA;

@@ -105,8 +105,17 @@ module page_table
 
   // Table initialisation
 
-  logic        init_active;
+  // The slot, pin and information tables are cleared a bank at a time in 1024
+  // cycles. The next table holds p+1 for page p from its first initialisation on,
+  // which no reset changes, so only the first one after configuration walks all of
+  // its 8192 entries. The flag is set by configuration, not by a reset.
+  logic        init_active, banks_clearing;
   logic [12:0] init_index;
+  /* verilator lint_off PROCASSINIT */
+  logic        next_written = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign banks_clearing = init_active && init_index[12:10] == '0;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -114,7 +123,8 @@ module page_table
       init_index  <= '0;
     end else if (init_active) begin
       init_index <= init_index + 1'b1;
-      if (&init_index) init_active <= 1'b0;
+      if (&init_index || (next_written && &init_index[9:0])) init_active <= 1'b0;
+      if (&init_index) next_written <= 1'b1;
     end
   end
 
@@ -413,9 +423,8 @@ module page_table
   logic                 slot_wb_write;
 
   assign slot_wb_write     = slot_wb_valid && !slot_wr_take && !init_active;
-  assign slot_ram_wr_en    = init_active || slot_wr_take || slot_wb_write;
-  assign slot_ram_wr_index = init_active ? init_index
-                           : slot_wr_take ? slot_wr_slot[12:0] : slot_wb_index;
+  assign slot_ram_wr_en    = slot_wr_take || slot_wb_write;
+  assign slot_ram_wr_index = slot_wr_take ? slot_wr_slot[12:0] : slot_wb_index;
   assign slot_ram_wr_plain = init_active ? '0
                            : slot_wr_take ? {slot_wr_slot[17:13], slot_wr_addr} : slot_wb_plain;
   assign slot_inject       = inject_armed && ecc_inject[1:0] == 2'd1 && (slot_wr_take || slot_wb_write);
@@ -423,8 +432,9 @@ module page_table
 
   secded_enc #(.DATA(SLOT_DATA)) slot_encoder (.data(slot_ram_wr_plain), .code(slot_ram_wr_clean));
 
-  store_ram #(.WIDTH(SLOT_CODE), .DEPTH(SLOT_ENTRIES)) slot_ram (
+  store_ram_banked #(.WIDTH(SLOT_CODE), .DEPTH(SLOT_ENTRIES), .BANKS(8)) slot_ram (
     .clk, .wr_en(slot_ram_wr_en), .wr_addr(slot_ram_wr_index), .wr_data(slot_ram_wr_code),
+    .clear_en(banks_clearing), .clear_addr(init_index[9:0]), .clear_data(slot_ram_wr_code),
     .rd_en(slot_ram_rd_en), .rd_addr(slot_ram_rd_index), .rd_data(slot_ram_rd_raw)
   );
 
@@ -437,20 +447,34 @@ module page_table
   logic [11:0]          info_rd_index;
   logic [INFO_BITS-1:0] info_rd_data;
 
-  // The information table is cleared in the first half of the initialisation and
-  // takes entries again once that is done. An entry offered before then is held in
-  // the tracker's crossing FIFO, because the tracker sends each slot only once.
-  logic info_clearing;
-  assign info_clearing = init_active && !init_index[12];
-  assign info_ready    = !info_clearing && !clear;
+  // The information table takes entries again once its banks are cleared. An entry
+  // offered before then is held in the tracker's crossing FIFO, because the tracker
+  // sends each slot only once.
+  assign info_ready    = !banks_clearing && !clear;
 
-  assign info_wr_en    = info_clearing || (info_valid && info_ready);
-  assign info_wr_index = info_clearing ? init_index[11:0] : info.slot[11:0];
-  assign info_wr_data  = info_clearing ? '0
-                       : {1'b1, info.slot[14:12], info.late_mask | info.dead_mask, info.gap, info.resync};
+  assign info_wr_en    = info_valid && info_ready;
 
-  store_ram #(.WIDTH(INFO_BITS), .DEPTH(4096)) info_ram (
+  // The tracker sends its slots in order, so once a later slot has arrived the
+  // information of an earlier one is lost (to a sys40 or core80 reset). Such a slot
+  // still becomes readable, and reads of it see every lane in the mask and the gap flag.
+  logic  info_any;
+  slot_t info_latest;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      info_any    <= 1'b0;
+      info_latest <= '0;
+    end else if (info_wr_en) begin
+      info_any    <= 1'b1;
+      info_latest <= info.slot;
+    end
+  end
+  assign info_wr_index = info.slot[11:0];
+  assign info_wr_data  = {1'b1, info.slot[14:12], info.late_mask | info.dead_mask, info.gap, info.resync};
+
+  store_ram_banked #(.WIDTH(INFO_BITS), .DEPTH(4096), .BANKS(4)) info_ram (
     .clk, .wr_en(info_wr_en), .wr_addr(info_wr_index), .wr_data(info_wr_data),
+    .clear_en(banks_clearing), .clear_addr(init_index[9:0]), .clear_data('0),
     .rd_en(info_rd_en), .rd_addr(info_rd_index), .rd_data(info_rd_data)
   );
 
@@ -513,6 +537,11 @@ module page_table
   assign second_stale = second_data[SLOT_DATA-1:SRAM_ADDR_BITS] != slot_after[17:13];
   assign info_missing = !slot_info_raw[INFO_BITS-1]
                      || slot_info_raw[INFO_BITS-2 -: 3] != slot_target[14:12];
+
+  logic [17:0] target_behind;
+  logic        info_lost;
+  assign target_behind = slot_target - info_latest[17:0];
+  assign info_lost     = info_missing && info_any && target_behind[17];
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -581,10 +610,10 @@ module page_table
           for (int e = 0; e < EXTRACTORS; e++) begin
             slot_rsp_start[e] <= first_data[SRAM_ADDR_BITS-1:0];
             slot_rsp_end[e]   <= second_data[SRAM_ADDR_BITS-1:0];
-            slot_rsp_mask[e]  <= slot_info_raw[27:2];
-            slot_rsp_gap[e]   <= slot_info_raw[1];
+            slot_rsp_mask[e]  <= info_lost ? '1 : slot_info_raw[27:2];
+            slot_rsp_gap[e]   <= info_lost || slot_info_raw[1];
             slot_rsp_error[e] <= first_broken || second_broken || first_stale
-                                 || second_stale || info_missing;
+                                 || second_stale || (info_missing && !info_lost);
           end
 
           if (slot_owner == 3'd4) begin
@@ -628,6 +657,10 @@ module page_table
   logic [1:0] scan_phase;
   logic       scan_issue;
   logic [INFO_BITS-1:0] scan_raw;
+  logic       scan_found;
+
+  assign scan_found = (scan_raw[INFO_BITS-1] && scan_raw[INFO_BITS-2 -: 3] == readable_next[14:12])
+                   || (info_any && slot_before(readable_next, info_latest));
 
   assign scan_issue    = scan_phase == 2'd0 && started && committed_valid && slot_phase != SR_ISSUE
                          && !slot_before(committed_slot, readable_next) && !clear && !init_active;
@@ -648,7 +681,7 @@ module page_table
           scan_phase <= 2'd2;
         end
         default: begin
-          if (scan_raw[INFO_BITS-1] && scan_raw[INFO_BITS-2 -: 3] == readable_next[14:12]) begin
+          if (scan_found) begin
             readable_valid <= 1'b1;
             readable_slot  <= readable_next;
           end
@@ -770,11 +803,10 @@ module page_table
 
   assign scrub_pin_take = pin_issue_scrub;
 
-  store_ram #(.WIDTH(PIN_CODE), .DEPTH(SLOT_ENTRIES)) pin_ram (
+  store_ram_banked #(.WIDTH(PIN_CODE), .DEPTH(SLOT_ENTRIES), .BANKS(8)) pin_ram (
     .clk,
-    .wr_en(init_active || pin4_write),
-    .wr_addr(init_active ? init_index : pin4_index),
-    .wr_data(pin_wr_code),
+    .wr_en(pin4_write), .wr_addr(pin4_index), .wr_data(pin_wr_code),
+    .clear_en(banks_clearing), .clear_addr(init_index[9:0]), .clear_data(pin_wr_code),
     .rd_en(pin_issue.valid), .rd_addr(pin_issue.index), .rd_data(pin_rd_raw)
   );
 
@@ -978,8 +1010,7 @@ module page_table
         closed_slot_out <= slot_wr_slot - 1'b1;
       end
       if (closed_valid && started) closed_slot_out <= closed_slot;
-      if (scan_phase == 2'd2 && scan_raw[INFO_BITS-1]
-          && scan_raw[INFO_BITS-2 -: 3] == readable_next[14:12]) begin
+      if (scan_phase == 2'd2 && scan_found) begin
         readable_next <= readable_next + 1'b1;
       end
 

@@ -18,3 +18,44 @@ module store_ram #(
     if (rd_en) rd_data <= mem[rd_addr];
   end
 endmodule
+
+// Block RAM split by depth into banks that a clear writes all at once, so clearing
+// takes DEPTH / BANKS cycles. A clear write wins over a normal write in its cycle.
+module store_ram_banked #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 8192,
+  parameter int BANKS = 8
+) (
+  input  logic                           clk,
+  input  logic                           wr_en,
+  input  logic [$clog2(DEPTH)-1:0]       wr_addr,
+  input  logic [WIDTH-1:0]               wr_data,
+  input  logic                           clear_en,
+  input  logic [$clog2(DEPTH/BANKS)-1:0] clear_addr,
+  input  logic [WIDTH-1:0]               clear_data,
+  input  logic                           rd_en,
+  input  logic [$clog2(DEPTH)-1:0]       rd_addr,
+  output logic [WIDTH-1:0]               rd_data
+);
+  localparam int LOW = $clog2(DEPTH / BANKS);
+  localparam int TOP = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]   bank_data [BANKS];
+  logic [TOP-LOW-1:0] read_bank;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [WIDTH-1:0] mem [DEPTH / BANKS];
+
+    always_ff @(posedge clk) begin
+      if (clear_en)                                           mem[clear_addr] <= clear_data;
+      else if (wr_en && wr_addr[TOP-1:LOW] == (TOP-LOW)'(bank)) mem[wr_addr[LOW-1:0]] <= wr_data;
+      if (rd_en) bank_data[bank] <= mem[rd_addr[LOW-1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_en) read_bank <= rd_addr[TOP-1:LOW];
+  end
+
+  assign rd_data = bank_data[read_bank];
+endmodule

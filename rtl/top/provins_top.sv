@@ -290,6 +290,15 @@ module provins_top
   logic [NUM_LANES-1:0][35:0] bb_data;
   logic [10:0]                bb_level [NUM_LANES];
 
+  // Burst buffers in reset, seen in word80. One stage more than the buffer's own
+  // synchronizer, so that the lanes never see a buffer out of reset before it is.
+  logic bb_resetting [2];
+
+  reset_sync #(.STAGES(4)) u_bb_down_right (
+    .clk(word80_right), .arst(bb_wr_rst_right || rst_core80), .rst(bb_resetting[0]));
+  reset_sync #(.STAGES(4)) u_bb_down_left (
+    .clk(word80_left), .arst(bb_wr_rst_left || rst_core80), .rst(bb_resetting[1]));
+
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     localparam int SIDE = on_left(lane) ? 1 : 0;
     logic        wr_en, full;
@@ -359,7 +368,7 @@ module provins_top
       .pad(lane_p[lane]),
       .board_time(board_time), .free_tick(side_free[SIDE][15:0]), .board_valid(board_valid),
       .cfg(cfg),
-      .bb_wr_en(wr_en), .bb_wr_data(wr_data), .bb_full(full),
+      .bb_wr_en(wr_en), .bb_wr_data(wr_data), .bb_full(full), .bb_resetting(bb_resetting[SIDE]),
       .sum_valid(lane_sum_valid[lane]), .sum_ready(lane_sum_ready[lane]), .sum(lane_sum[lane]),
       .sync_valid(lane_sync_valid[lane]), .sync_ready(lane_sync_ready[lane]),
       .sync_marker(lane_sync_marker[lane]), .sync_tick(lane_sync_tick[lane]),
@@ -421,18 +430,31 @@ module provins_top
   assign drained_right = &(lane_drained | ~RIGHT_MASK[NUM_LANES-1:0]);
 
   // The merger samples first_slot while epoch_valid is low and registers board time once more
-  // before comparing it, so epoch_valid rises a cycle after core_time's board is valid. Any
+  // before comparing it, so epoch_valid rises two cycles after core_time's board is valid. Any
   // earlier, the merger's stand-in takes the board's reset value of zero, which is more than
   // 2^31 ticks ahead of half of all start times, and then never moves again.
-  logic merge_epoch_valid;
+  // After a core80 reset in mid-epoch the merger starts at the first slot after board time,
+  // where the new store begins, instead of at the epoch's first slot. Once started it stays
+  // valid while the sys40 copy is lost to a sys40 reset or a clock loss, because a restart
+  // would throw the stand-in time back to the copy's reset value.
+  logic  merge_epoch_valid, merge_time_seen;
+  slot_t merge_first_slot;
+
   always_ff @(posedge core80) begin
-    if (rst_core_merge) merge_epoch_valid <= 1'b0;
-    else            merge_epoch_valid <= core_copy_valid && core_board_valid;
+    if (rst_core_merge) begin
+      merge_time_seen   <= 1'b0;
+      merge_epoch_valid <= 1'b0;
+    end else begin
+      merge_time_seen   <= core_copy_valid && core_board_valid;
+      merge_epoch_valid <= merge_epoch_valid || (merge_time_seen && core_copy_valid && core_board_valid);
+    end
+    if (!merge_epoch_valid)
+      merge_first_slot <= slot_before(core_board[31:8], core_first_slot) ? core_first_slot : core_board[31:8] + 1'b1;
   end
 
   merge_tree #(.LANES(NUM_LANES)) u_merge (
     .clk(core80), .rst(rst_core_merge),
-    .epoch_valid(merge_epoch_valid), .first_slot(core_first_slot), .board_time(core_board),
+    .epoch_valid(merge_epoch_valid), .first_slot(merge_first_slot), .board_time(core_board),
     .in_valid(bb_valid), .in_ready(bb_ready), .in_data(bb_data), .absent(lane_absent),
     .out_valid(merge_valid), .out_ready(merge_ready), .out_is_end(merge_is_end),
     .out_ticks(merge_ticks), .out_word(merge_word),

@@ -209,6 +209,7 @@ class Frame:
     loose: bool = False     # slot and pair only: a reset decides its content and timing
     optional: bool = False  # may be lost to a reset
     flag_options: tuple = ()  # flag bytes the frame may carry instead of its own
+    other_times: tuple = ()   # start times under another LATENCY that a core80 reset may leave in force
 
 
 @dataclass
@@ -232,6 +233,7 @@ class Answer:
     maybe_lost: bool = False    # a reset may lose it without an answer or a count
     loose: bool = False         # covers a slot whose masks a reset decides, so its mask is not compared
     after_core: bool = False    # arrives after a core80 reset
+    arrival_early_ns: float = None  # earliest arrival, for a request offered as a domain leaves reset
 
     @property
     def required(self):
@@ -696,6 +698,14 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
         data = formats.primitive_bytes(slot % SLOT_WRAP, counts, sums, late_mask, dead_mask, 0)
         prediction.frames[slot] = Frame(slot, slot % 4, reference + latency * TICK_NS, data,
                                         formats.crc16(data), late_mask, dead_mask, complete, latency, last_lane)
+        # A core80 reset returns LATENCY to its default somewhere in its window, and the tracker
+        # completes a slot up to tracker_close_ns after the model does
+        others = set()
+        for reset in core_resets:
+            if reset.land_early - settings.tracker_close_ns <= complete <= reset.end_late + settings.settle_ns:
+                others |= {registers.value(REG_LATENCY, reset.land_early), registers.value(REG_LATENCY, reset.end_late + 1)}
+        others.discard(latency)
+        prediction.frames[slot].other_times = tuple(reference + other * TICK_NS for other in sorted(others))
         prediction.last_complete_slot = slot
         slot += 1
 
@@ -782,6 +792,7 @@ def request_arrivals(stimulus, settings, resets):
             raise Unsupported(f"a request waits for a {release.domain} reset that never comes")
         event, start, length = release.values
         request = Request(0, event & (WRAP - 1), start & (WRAP - 1), length & 0xFFFF)
+        request.earliest_arrival = release_window(resets, release)[0] + 12 * SYMBOL_NS + settings.request_pipe_ns
         arrivals.append((latest + 12 * SYMBOL_NS + settings.request_pipe_ns, request))
     arrivals.sort(key=lambda item: item[0])
     return arrivals
@@ -806,6 +817,7 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
         first_slot = start // SLOT_TICKS
         answer = Answer(order, request.event, request.start, request.length, "data", arrival, math.inf, [], [])
         answer.first_slot = first_slot
+        answer.arrival_early_ns = getattr(request, "earliest_arrival", arrival)
         tolerance = registers.value(REG_TOLERANCE, arrival)
         if request.length == 0 or request.length > MAX_WINDOW or start + request.length > board + tolerance:
             answer.status = "invalid"
@@ -1147,9 +1159,15 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
         elif name == "SUMMARIES_DROPPED":
             # A lane restarts at the epoch's first slot and closes every slot up to board time
             # by the dead rule at once; the tracker drops and counts those it has completed
+            # The counter lives in sys40, so a sys40 reset zeroes it, and the lanes that the
+            # reset restarts open at the tracker's new first slot and add nothing
+            sys_sent = [reset.sent_ns for reset in resets if reset.domain == "sys40" and clear_early < reset.sent_ns < early]
             read.low = read.high = 0
             for lane, down_ns, up_ns in prediction.lane_restarts:
                 if not clear_early < down_ns < early:
+                    continue
+                if any(sent <= down_ns <= sent + settings.host_delay_ns for sent in sys_sent) \
+                        or any(down_ns < sent for sent in sys_sent):
                     continue
                 completed_low = last_closed(down_ns) - prediction.first_slot + 1
                 completed_high = last_closed(up_ns + settings.close_margin_ns) - prediction.first_slot + 1
@@ -1194,8 +1212,13 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
                          if answer.status == "uncertain"]
             read.low = counted_low(sure, early)
             read.high = counted_high(sure + maybe, late)
-        elif address == REG_REQUESTS_DROPPED or address == REG_LEAF_DROPS:
+        elif address == REG_REQUESTS_DROPPED:
             read.low = read.high = 0
+        elif address == REG_LEAF_DROPS:
+            # After a core80 reset the merger starts at the store's first slot, and the hits of
+            # earlier slots that reach the burst buffers after the release are dropped at the leaves
+            span([hit.arrival_ns for hit in prediction.hits for _, start_slot in prediction.store_starts
+                  if hit.ticks // SLOT_TICKS < start_slot])
         elif address in (REG_EVENTS_SENT, REG_DATAGRAMS_SENT):
             per_answer = (lambda answer: 1) if address == REG_EVENTS_SENT else (lambda answer: len(answer.fragments))
             read.low, read.high = sent_between(per_answer, early, late)
