@@ -276,7 +276,9 @@ cycles (100 ns):
 
 * at least ``BUSY_QUEUE_LEVEL`` requests queued (default 1024),
 * fewer than ``POOL_BUSY_MARK`` free pages (default 256),
-* core80 in reset, or board time not yet set.
+* core80 in reset, or board time not yet set,
+* board time running on the crystal in core80, which a sys40 reset causes as
+  well as a clock loss, until sys40 has board time again.
 
 The trigger processor is expected to stop sending requests within 10 us of busy
 (assumed figure). The queue then has 1024 entries left, 10.24 ms at 100 kHz.
@@ -1177,7 +1179,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - No frame starts, and a frame being sent is cut and lost.
    * - RGMII receive, rx125 or core80 in reset
      - Frames are dropped, after an rx125 reset also those that start within
-       2.6 us of the release.
+       2.6 us of the release. A frame is judged at its SFD, so one whose
+       preamble starts in the last cycles of a core80 reset is taken.
    * - flash pins, core80 in reset
      - ``flash_cs_n`` high, the flash clock low.
    * - ``i2c_scl``, ``i2c_sda``, core80 in reset

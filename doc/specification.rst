@@ -302,7 +302,9 @@ filters these, the counter stays at zero in normal operation.
 Whenever a burst buffer comes out of reset, its lane writes a marker entry
 holding its current W before any hit. The leaf needs a full time to rebuild the
 13-bit hit times, and a lane sending hits back to back sends no markers of its
-own.
+own. Entries that the lane forms while its buffer is in reset, or before that
+marker has gone in, are discarded at the lane. Their hits still count in the
+slot summary and in ``HITS``, because it is the reset that empties the buffer.
 
 The merged order is (coarse time, lane, arrival). A node passes the older of
 its two heads, and on equal times the input with the lower lanes wins. When one
@@ -727,6 +729,17 @@ tagged with ``slot[14:12]``, so it covers 26.2 ms. A request that waits longer
 answered with the ECC-error flag for that slot. The information arrives as a
 valid and ready stream. While the page table clears the table after a reset it
 holds the stream back, and the tracker's crossing FIFO keeps the slots waiting.
+The tracker sends its slots in order, so when the information of a later slot
+arrives first, that of the earlier ones was lost to a reset. Those slots still
+become readable, and a read of one sees every lane in its mask and the gap
+flag.
+
+The slot, pin and information tables are built as banks of 1024 entries, and
+a reset or a new epoch clears every bank at once in 1024 core80 cycles
+(12.8 us). The next table always holds p+1 for page p, which no reset
+changes, so only its first initialisation after configuration walks all 8192
+entries (102.4 us). Admission, allocation and readability wait for the
+clearing.
 
 Event datagram
 ~~~~~~~~~~~~~~
@@ -1178,7 +1191,11 @@ A reset of one domain alone has these effects:
        without tracker information. The next primitive frame carries the
        resync flag. Both word80 sides go through their own reset, as in the
        next row, because their lanes stamp slot closures with the
-       free-running counter that restarts.
+       free-running counter that restarts. Their lanes open at the new first
+       slot of the tracker, so they add no dropped summaries.
+       ``SUMMARIES_DROPPED`` is kept in sys40 and starts again from zero.
+       Board time runs on the crystal in core80 until sys40 has it again,
+       and busy is asserted meanwhile.
    * - word80, one side
      - The side's lane receivers re-align, which takes about 60 us after the
        release, and their counters start again from zero. Its lanes count as
@@ -1224,8 +1241,18 @@ A reset of one domain alone has these effects:
        delays are stepped back to their tap.
 
 After a core80 reset the store starts at the first slot that begins after the
-release. Requests for older slots fall behind the reclaim pointer and are
-answered as expired, so no refusal time is needed.
+release. The merger restarts at that slot, and the hits of earlier slots that
+reach the burst buffers after the release are dropped at the leaves and
+counted (``LEAF_DROPS``). Hits that arrive during the reset are discarded at
+the lanes but stay in the primitives. Requests for older slots fall behind the
+reclaim pointer and are answered as expired, so no refusal time is needed.
+Settings return to their defaults in sys40 shortly after the release, so a
+slot that completes during the reset leaves with the old or the default
+``LATENCY``.
+
+Once the merger has started it keeps running while the sys40 copy of board
+time is lost, to a sys40 reset or a clock loss, and it follows the core80
+board time meanwhile.
 
 Clock loss
 ~~~~~~~~~~

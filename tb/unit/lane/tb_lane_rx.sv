@@ -78,7 +78,7 @@ module tb_lane_rx;
   lane_rx #(.LANE(LANE), .STAT_ROUND(STAT_SLOTS * SIDE_LANES)) dut (
     .edge_clk(edge_clk), .word_clk(word_clk), .word_rst(word_rst), .pad(pad),
     .board_time(board_time), .free_tick(free_tick), .board_valid(board_valid), .cfg(cfg),
-    .bb_wr_en(bb_wr_en), .bb_wr_data(bb_wr_data), .bb_full(bb_full),
+    .bb_wr_en(bb_wr_en), .bb_wr_data(bb_wr_data), .bb_full(bb_full), .bb_resetting(1'b0),
     .sum_valid(sum_valid), .sum_ready(sum_ready), .sum(sum),
     .sync_valid(sync_valid), .sync_ready(sync_ready), .sync_marker(sync_marker), .sync_tick(sync_tick),
     .stat_index(stat_index), .stat_take(stat_take[SIDE_LANES - 1]), .counter_clear(stat_clear),

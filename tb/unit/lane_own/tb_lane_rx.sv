@@ -110,7 +110,7 @@ module tb_lane_rx;
 `endif
     .edge_clk, .word_clk, .word_rst, .pad,
     .board_time, .free_tick, .board_valid, .cfg,
-    .bb_wr_en, .bb_wr_data, .bb_full,
+    .bb_wr_en, .bb_wr_data, .bb_full, .bb_resetting(1'b0),
     .sum_valid, .sum_ready, .sum,
     .sync_valid, .sync_ready, .sync_marker, .sync_tick,
     .stat_index, .stat_take, .counter_clear(stat_clear), .stat_count,

@@ -74,7 +74,7 @@ module tb_rx_pipeline;
   lane_rx #(.LANE(3)) u_lane (
     .edge_clk(edge160), .word_clk(word80), .word_rst(rst), .pad(pad),
     .board_time(word_board), .free_tick(word_free[15:0]), .board_valid(word_valid), .cfg(cfg),
-    .bb_wr_en(bb_wr_en), .bb_wr_data(bb_wr_data), .bb_full(1'b0),
+    .bb_wr_en(bb_wr_en), .bb_wr_data(bb_wr_data), .bb_full(1'b0), .bb_resetting(1'b0),
     .sum_valid(sum_valid), .sum_ready(1'b1), .sum(sum),
     .sync_valid(sync_valid), .sync_ready(1'b1), .sync_marker(sync_marker), .sync_tick(sync_tick),
     .stat_index(4'd0), .stat_take(1'b0), .counter_clear(1'b0), .stat_count(stat_count),

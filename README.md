@@ -170,8 +170,8 @@ band.
 | housekeeping | in traffic, the flash identified, a sector erased with a busy read and a refused write during the erase, a page programmed and read back, an I2C register written and read back, and a NACK from an absent address |
 | reset_rx125, reset_tx125, reset_core80, reset_sram100, reset_word80_left, reset_word80_right, reset_sys40 | one `DOMAIN_RESET` bit written in mid-traffic, with a register read, a credit or a request offered as the domain leaves reset, every domain reset checked against the request |
 
-The reset cases pass for rx125, tx125 and both word80 sides. The core80,
-sram100 and sys40 cases are listed misses (Known issues).
+The reset cases pass for rx125, tx125, both word80 sides, core80 and
+sram100. The sys40 case is a listed miss (Known issues).
 
 ## Known issues
 
@@ -237,22 +237,29 @@ sram100 and sys40 cases are listed misses (Known issues).
   reaches no lane, so after a clock-loss continue the lanes send no sync
   reports and neither the forward gap nor the new epoch is ever decided. No
   top-level case covers a clock loss.
-- **Domain resets of core80, sram100 and sys40 fail their cases.** After a
-  core80 (or sram100) reset the credit datagram offered as core80 leaves
-  reset is lost, so nothing is answered afterwards (CREDITS and EVENTS_SENT
-  read 0), only 2 of the 9 requests sent after the reset are taken
-  (REQUESTS_RECEIVED), and one frame next to the reset leaves 287 ns late
-  with wrong region sums, which is the completion tracker's handling of a
-  core80 reset. A sys40 reset stops the simulation on the merge node's
-  assertion that its output time went back, 0.6 us after the reset. The
-  board reset is driven only at power-up; the testbench can pull it in
-  mid-run (`board_reset` record), but the model does not predict it.
+- **The sys40 reset case fails on one request.** A request that arrives
+  about 125 us after the sys40 reset, for a window two slots ahead of board
+  time, is answered as expired instead of admitted, so its hits are missing
+  (`reset_sys40`, listed miss). The cause has not been found. The core80 and
+  sram100 reset cases pass. The board reset is driven only at power-up; the
+  testbench can pull it in mid-run (`board_reset` record), but the model does
+  not predict it.
+- **The merger does not restart on a new epoch.** It starts once after its
+  core80 reset and then stays up while the sys40 copy of board time is lost,
+  which a sys40 reset needs. Restarting it at a new epoch belongs to the epoch
+  flush, which is not built.
+- **Busy is high while board time runs on the crystal**, after a sys40 reset
+  as after a clock loss. The checker does not sample busy in that window.
 - **A word80 side restarts its lanes at the epoch's first slot.** Each lane
   of a reset side closes every slot since the epoch began by the dead rule,
   and the tracker drops and counts them (204 in `reset_word80_left`). That
   is the specification's rule, but the count grows with the age of the
   epoch, and after 2048 slots (13 ms) the lane's 12-bit slot order no longer
   holds for the restart. Realignment takes about 60 us after the release.
+  After a sys40 reset the lanes of both sides open at the tracker's new first
+  slot and add no dropped summary. Opening a restarted side at the slot the
+  tracker still waits for, which would bound the count for a side reset
+  alone, is not built.
 - **The lane's 12-bit slot order has a bound that no committed test reaches.**
   It is exact while open slot, watermark slot and board slot lie fewer than
   2048 slots apart, which needs board time never to step while valid and
