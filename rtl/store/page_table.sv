@@ -104,8 +104,17 @@ module page_table
 
   // Table initialisation
 
-  logic        init_active;
+  // The slot, pin and information tables are cleared a bank at a time in 1024
+  // cycles. The next table holds p+1 for page p from its first initialisation on,
+  // which no reset changes, so only the first one after configuration walks all of
+  // its 8192 entries. The flag is set by configuration, not by a reset.
+  logic        init_active, banks_clearing;
   logic [12:0] init_index;
+  /* verilator lint_off PROCASSINIT */
+  logic        next_written = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign banks_clearing = init_active && init_index[12:10] == '0;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -113,7 +122,8 @@ module page_table
       init_index  <= '0;
     end else if (init_active) begin
       init_index <= init_index + 1'b1;
-      if (&init_index) init_active <= 1'b0;
+      if (&init_index || (next_written && &init_index[9:0])) init_active <= 1'b0;
+      if (&init_index) next_written <= 1'b1;
     end
   end
 
@@ -412,9 +422,8 @@ module page_table
   logic                 slot_wb_write;
 
   assign slot_wb_write     = slot_wb_valid && !slot_wr_take && !init_active;
-  assign slot_ram_wr_en    = init_active || slot_wr_take || slot_wb_write;
-  assign slot_ram_wr_index = init_active ? init_index
-                           : slot_wr_take ? slot_wr_slot[12:0] : slot_wb_index;
+  assign slot_ram_wr_en    = slot_wr_take || slot_wb_write;
+  assign slot_ram_wr_index = slot_wr_take ? slot_wr_slot[12:0] : slot_wb_index;
   assign slot_ram_wr_plain = init_active ? '0
                            : slot_wr_take ? {slot_wr_slot[17:13], slot_wr_addr} : slot_wb_plain;
   assign slot_inject       = inject_armed && ecc_inject[1:0] == 2'd1 && (slot_wr_take || slot_wb_write);
@@ -422,8 +431,9 @@ module page_table
 
   secded_enc #(.DATA(SLOT_DATA)) slot_encoder (.data(slot_ram_wr_plain), .code(slot_ram_wr_clean));
 
-  store_ram #(.WIDTH(SLOT_CODE), .DEPTH(SLOT_ENTRIES)) slot_ram (
+  store_ram_banked #(.WIDTH(SLOT_CODE), .DEPTH(SLOT_ENTRIES), .BANKS(8)) slot_ram (
     .clk, .wr_en(slot_ram_wr_en), .wr_addr(slot_ram_wr_index), .wr_data(slot_ram_wr_code),
+    .clear_en(banks_clearing), .clear_addr(init_index[9:0]), .clear_data(slot_ram_wr_code),
     .rd_en(slot_ram_rd_en), .rd_addr(slot_ram_rd_index), .rd_data(slot_ram_rd_raw)
   );
 
@@ -443,17 +453,34 @@ module page_table
   logic [12:0] info_rd_index;
   info_entry_t info_rd_data;
 
-  // The information table is cleared alongside the other tables and takes entries
-  // once that is done. An entry offered before then waits in the tracker's crossing
-  // FIFO, because the tracker sends each slot only once.
-  assign info_ready    = !init_active && !clear;
-  assign info_wr_en    = init_active || (info_valid && info_ready);
-  assign info_wr_index = init_active ? init_index : info.slot[12:0];
-  assign info_wr_data  = init_active ? '0
-                       : {1'b1, info.slot[17:13], info.late_mask | info.dead_mask, info.gap};
+  // The information table takes entries again once its banks are cleared. An entry
+  // offered before then is held in the tracker's crossing FIFO, because the tracker
+  // sends each slot only once.
+  assign info_ready    = !banks_clearing && !clear;
 
-  store_ram #(.WIDTH($bits(info_entry_t)), .DEPTH(SLOT_ENTRIES)) info_ram (
+  assign info_wr_en    = info_valid && info_ready;
+
+  // The tracker sends its slots in order, so once a later slot has arrived the
+  // information of an earlier one is lost (to a sys40 or core80 reset). Such a slot
+  // still becomes readable, and reads of it see every lane in the mask and the gap flag.
+  logic  info_any;
+  slot_t info_latest;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      info_any    <= 1'b0;
+      info_latest <= '0;
+    end else if (info_wr_en) begin
+      info_any    <= 1'b1;
+      info_latest <= info.slot;
+    end
+  end
+  assign info_wr_index = info.slot[12:0];
+  assign info_wr_data  = {1'b1, info.slot[17:13], info.late_mask | info.dead_mask, info.gap};
+
+  store_ram_banked #(.WIDTH($bits(info_entry_t)), .DEPTH(SLOT_ENTRIES), .BANKS(8)) info_ram (
     .clk, .wr_en(info_wr_en), .wr_addr(info_wr_index), .wr_data(info_wr_data),
+    .clear_en(banks_clearing), .clear_addr(init_index[9:0]), .clear_data('0),
     .rd_en(info_rd_en), .rd_addr(info_rd_index), .rd_data(info_rd_data)
   );
 
@@ -515,6 +542,11 @@ module page_table
   assign first_stale  = first_data[SLOT_DATA-1:SRAM_ADDR_BITS] != slot_target[17:13];
   assign second_stale = second_data[SLOT_DATA-1:SRAM_ADDR_BITS] != slot_after[17:13];
   assign info_missing = !slot_info_raw.valid || slot_info_raw.epoch != slot_target[17:13];
+
+  logic [17:0] target_behind;
+  logic        info_lost;
+  assign target_behind = slot_target - info_latest[17:0];
+  assign info_lost     = info_missing && info_any && target_behind[17];
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -583,10 +615,10 @@ module page_table
           for (int e = 0; e < EXTRACTORS; e++) begin
             slot_rsp_start[e] <= first_data[SRAM_ADDR_BITS-1:0];
             slot_rsp_end[e]   <= second_data[SRAM_ADDR_BITS-1:0];
-            slot_rsp_mask[e]  <= slot_info_raw.mask;
-            slot_rsp_gap[e]   <= slot_info_raw.gap;
+            slot_rsp_mask[e]  <= info_lost ? '1 : slot_info_raw.mask;
+            slot_rsp_gap[e]   <= info_lost || slot_info_raw.gap;
             slot_rsp_error[e] <= first_broken || second_broken || first_stale
-                                 || second_stale || info_missing;
+                                 || second_stale || (info_missing && !info_lost);
           end
 
           if (slot_owner == 3'd4) begin
@@ -630,13 +662,15 @@ module page_table
   logic [1:0]  scan_phase;
   logic        scan_issue;
   info_entry_t scan_raw;
-  logic        scan_informed;
+  logic        scan_found;
+
+  assign scan_found = (scan_raw.valid && scan_raw.epoch == readable_next[17:13])
+                   || (info_any && slot_before(readable_next, info_latest));
 
   assign scan_issue    = scan_phase == 2'd0 && started && committed_valid && slot_phase != SR_ISSUE
                          && !slot_before(committed_slot, readable_next) && !clear && !init_active;
   assign info_rd_en    = slot_phase == SR_ISSUE || scan_issue;
   assign info_rd_index = slot_phase == SR_ISSUE ? slot_target[12:0] : readable_next[12:0];
-  assign scan_informed = scan_phase == 2'd2 && scan_raw.valid && scan_raw.epoch == readable_next[17:13];
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -652,7 +686,7 @@ module page_table
           scan_phase <= 2'd2;
         end
         default: begin
-          if (scan_informed) begin
+          if (scan_found) begin
             readable_valid <= 1'b1;
             readable_slot  <= readable_next;
           end
@@ -774,11 +808,10 @@ module page_table
 
   assign scrub_pin_take = pin_issue_scrub;
 
-  store_ram #(.WIDTH(PIN_CODE), .DEPTH(SLOT_ENTRIES)) pin_ram (
+  store_ram_banked #(.WIDTH(PIN_CODE), .DEPTH(SLOT_ENTRIES), .BANKS(8)) pin_ram (
     .clk,
-    .wr_en(init_active || pin4_write),
-    .wr_addr(init_active ? init_index : pin4_index),
-    .wr_data(pin_wr_code),
+    .wr_en(pin4_write), .wr_addr(pin4_index), .wr_data(pin_wr_code),
+    .clear_en(banks_clearing), .clear_addr(init_index[9:0]), .clear_data(pin_wr_code),
     .rd_en(pin_issue.valid), .rd_addr(pin_issue.index), .rd_data(pin_rd_raw)
   );
 
@@ -982,7 +1015,9 @@ module page_table
         closed_slot_out <= slot_wr_slot - 1'b1;
       end
       if (closed_valid && started) closed_slot_out <= closed_slot;
-      if (scan_informed) readable_next <= readable_next + 1'b1;
+      if (scan_phase == 2'd2 && scan_found) begin
+        readable_next <= readable_next + 1'b1;
+      end
 
       case (reclaim_state)
         RC_IDLE: begin
