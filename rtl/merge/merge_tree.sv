@@ -5,6 +5,7 @@
 // both empty is represented by the last watermark its link brought.
 module merge_tree
   import daq_pkg::*;
+  import reg_types_pkg::*;
 #(
   parameter int LANES         = 24,
   parameter int RECEIVE_DEPTH = 8,
@@ -33,6 +34,8 @@ module merge_tree
   output logic [31:0]            leaf_drops,
   output logic [13:0]            subtree_max_level,
   input  logic                   clear_counters,
+  input  status_link_t           status_in,
+  output status_link_t           status_out,
   output logic [LANES-1:0]       drained
 );
   localparam int LEFT  = LANES / 2;
@@ -270,4 +273,9 @@ module merge_tree
     end
   end
 `endif
+
+  // Status words
+  status_slice #(.WORDS(2), .ADDRESSES({ADDR_LEAF_DROPS, ADDR_SUBTREE_MAX_LEVEL})) u_status (
+    .clk(clk), .rst(rst), .values({leaf_drops, 32'(subtree_max_level)}),
+    .chain_in(status_in), .chain_out(status_out));
 endmodule

@@ -1,5 +1,7 @@
 // Event builder, UDP/IP stack and RGMII MAC with its pads
-module net_top (
+module net_top
+  import reg_types_pkg::*;
+(
   input  logic        core_clk,
   /* verilator lint_off SYNCASYNCNET */
   input  logic        core_rst,
@@ -41,6 +43,8 @@ module net_top (
   output logic [31:0] rx_bad_frames,
   output logic [31:0] register_requests,
   output logic [31:0] tx_lost_datagrams,
+  input  status_link_t status_in,
+  output status_link_t status_out,
 
   output logic        rgmii_txc,
   output logic [3:0]  rgmii_txd,
@@ -89,4 +93,12 @@ module net_top (
 
   // PHY out of reset once PLL_ETH runs; not tied to core_rst, so a core reset leaves the link up
   cdc_sync u_phy_reset (.clk(core_clk), .rst(1'b0), .d(eth_locked), .q(phy_reset_n));
+
+  // Status words
+  status_slice #(.WORDS(6),
+                 .ADDRESSES({ADDR_CREDITS, ADDR_EVENTS_SENT, ADDR_DATAGRAMS_SENT, ADDR_RX_BAD_FRAMES,
+                             ADDR_REGISTER_REQUESTS, ADDR_TX_LOST_DATAGRAMS})) u_status (
+    .clk(core_clk), .rst(core_rst),
+    .values({32'(credits), events_sent, datagrams_sent, rx_bad_frames, register_requests, tx_lost_datagrams}),
+    .chain_in(status_in), .chain_out(status_out));
 endmodule

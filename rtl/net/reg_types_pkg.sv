@@ -98,9 +98,9 @@ package reg_types_pkg;
   localparam int RESET_TX125       = 5;
   localparam int RESET_RX125       = 6;
 
-  // STATUS register bits. Bit 7 comes in as "clock lost now" and is held here until cleared.
+  // STATUS bits 6:0, taken with the other board words. The register block adds
+  // bit 7, the clock loss it has held since the last clear, and the strap pins.
   typedef struct packed {
-    logic clock_loss;
     logic refusing;
     logic eth_locked;
     logic xtal_locked;
@@ -110,48 +110,25 @@ package reg_types_pkg;
     logic sys_present;
   } status_bits_t;
 
-  // Status and counters, one field per read-only register
+  // Status read chain
+  // A read of a status word leaves the register block with the word's address
+  // bits 9:2 and passes one slice per owning unit. The owner ORs its value in.
   typedef struct packed {
-    status_bits_t status;
-    logic [31:0]  board_time;
-    logic [31:0]  epoch;
-    logic [31:0]  clock_losses;
-    logic [31:0]  lanes_aligned;
-    logic [31:0]  lanes_dead;
-    logic [31:0]  free_pages;
-    logic [31:0]  reclaim_slot;
-    logic [31:0]  closed_slot;
-    logic [31:0]  readable_slot;
-    logic [31:0]  queue_level;
-    logic [31:0]  credits;
-    logic [31:0]  words_written;
-    logic [31:0]  words_read;
-    logic [31:0]  sram_busy_cycles;
-    logic [31:0]  sram_cycles;
-    logic [31:0]  requests_received;
-    logic [31:0]  requests_admitted;
-    logic [31:0]  requests_expired;
-    logic [31:0]  requests_invalid;
-    logic [31:0]  requests_dropped;
-    logic [31:0]  events_sent;
-    logic [31:0]  datagrams_sent;
-    logic [31:0]  early_frees;
-    logic [31:0]  writer_stalls;
-    logic [31:0]  ecc_corrected;
-    logic [31:0]  ecc_uncorrectable;
-    logic [31:0]  leaf_drops;
-    logic [31:0]  rx_bad_frames;
-    logic [31:0]  register_requests;
-    logic [31:0]  primitives_sent;
-    logic [31:0]  retention_now;
-    logic [31:0]  request_link_errors;
-    logic [31:0]  burst_max_level;
-    logic [31:0]  subtree_max_level;
-    logic [31:0]  tx_lost_datagrams;
-    logic [31:0]  early_expiries;
-    logic [31:0]  summaries_dropped;
-    logic [31:0]  primitives_delayed;
-  } reg_status_t;
+    logic        valid;
+    logic [7:0]  word;
+    logic        taken;
+    logic [31:0] value;
+  } status_link_t;
+
+  function automatic logic [7:0] status_word(input logic [15:0] address);
+    return address[9:2];
+  endfunction
+
+  function automatic logic is_status_word(input logic [15:0] address);
+    return address[1:0] == 2'b00
+           && ((address >= ADDR_STATUS && address <= ADDR_LANES_DEAD)
+               || (address >= ADDR_FREE_PAGES && address <= ADDR_PRIMITIVES_DELAYED));
+  endfunction
 
   // Settings, each kept to the bits its users need
   typedef struct packed {

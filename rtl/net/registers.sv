@@ -1,9 +1,11 @@
-// Register block on the core80 register bus. Plain registers answer three cycles after the
-// request is taken. Lane counters are fetched through the lane statistics bridge, which
-// must answer within 40 cycles; after 256 cycles we give up and answer 0xDEADDEAD. Every
-// lane read carries a tag that its answer must echo, so an answer that comes after a
-// give-up is dropped instead of being taken for a later read. A counter clear leaves as
-// one pulse that every counting unit applies to its own counters.
+// Register block on the core80 register bus. Settings and identity registers answer three
+// cycles after the request is taken. Status words and unit counters stay in their units, and
+// a read of one travels the status chain, a slice beside each owning unit, and comes back
+// with the value that the owner added as it passed. Lane counters are fetched through the lane
+// statistics bridge, which must answer within 40 cycles; after 256 cycles we give up and
+// answer 0xDEADDEAD. Every lane read carries a tag that its answer must echo, so an answer
+// that comes after a give-up is dropped instead of being taken for a later read. A counter
+// clear leaves as one pulse that every counting unit applies to its own counters.
 module registers
   import daq_pkg::*;
   import reg_types_pkg::*;
@@ -27,7 +29,9 @@ module registers
   output logic [1:0]    rsp_error,
 
   output reg_settings_t settings,
-  input  reg_status_t   status,
+  input  logic          clock_loss,
+  output status_link_t  status_request,
+  input  status_link_t  status_answer,
   input  logic          ecc_inject_done,
   input  logic [1:0]    board_id,
   output logic          clear_counters,
@@ -67,7 +71,7 @@ module registers
     return index <= 4'(LANE_FRAME_ERR) || index == 4'(LANE_STATE);
   endfunction
 
-  typedef enum logic [2:0] {IDLE, LOOKUP, EXECUTE, STAT_WAIT, HOUSE_WAIT} state_t;
+  typedef enum logic [2:0] {IDLE, LOOKUP, EXECUTE, CHAIN_WAIT, STAT_WAIT, HOUSE_WAIT} state_t;
   state_t state;
 
   logic        held_write;
@@ -99,13 +103,17 @@ module registers
   assign house_addr      = held_addr;
   assign house_wdata     = held_wdata;
 
-  // Read values, looked up per 256-byte region in one cycle and chosen in the next
-  logic [2:0]       region_known, region_read_only;
-  logic [2:0][31:0] region_value;
-  logic [2:0]       found_known, found_read_only;
-  logic [2:0][31:0] found_value;
+  // Status words, read over the chain
+  logic in_status_area;
+  assign in_status_area = is_status_word(held_addr);
 
-  // Identity, control and board state
+  // Read values, looked up per 256-byte region in one cycle and chosen in the next
+  logic [1:0]       region_known, region_read_only;
+  logic [1:0][31:0] region_value;
+  logic [1:0]       found_known, found_read_only;
+  logic [1:0][31:0] found_value;
+
+  // Identity and control
   always_comb begin
     region_known[0] = held_addr[15:8] == 8'h00;
     region_read_only[0] = 1'b1;
@@ -115,12 +123,6 @@ module registers
       ADDR_VERSION[7:0]:            region_value[0] = {VERSION_MAJOR, VERSION_MINOR, VERSION_PATCH, 8'(LANES)};
       ADDR_BUILD[7:0]:              region_value[0] = BUILD_STAMP;
       ADDR_CONTROL[7:0]:            begin region_read_only[0] = 1'b0; region_value[0] = {31'd0, settings.accept_requests}; end
-      ADDR_STATUS[7:0]:             region_value[0] = {22'd0, board_id_sync, clock_loss_seen, status.status[6:0]};
-      ADDR_BOARD_TIME[7:0]:         region_value[0] = status.board_time;
-      ADDR_EPOCH[7:0]:              region_value[0] = status.epoch;
-      ADDR_CLOCK_LOSSES[7:0]:       region_value[0] = status.clock_losses;
-      ADDR_LANES_ALIGNED[7:0]:      region_value[0] = status.lanes_aligned;
-      ADDR_LANES_DEAD[7:0]:         region_value[0] = status.lanes_dead;
       ADDR_SCRATCH[7:0]:            begin region_read_only[0] = 1'b0; region_value[0] = settings.scratch; end
       ADDR_DOMAIN_RESET[7:0]:       region_read_only[0] = 1'b0;
       default: region_known[0] = 1'b0;
@@ -157,49 +159,6 @@ module registers
     endcase
   end
 
-  // Status and counters
-  always_comb begin
-    region_known[2] = held_addr[15:8] == 8'h02;
-    region_read_only[2] = 1'b1;
-    region_value[2] = '0;
-    unique case (held_addr[7:0])
-      ADDR_FREE_PAGES[7:0]:         region_value[2] = status.free_pages;
-      ADDR_RECLAIM_SLOT[7:0]:       region_value[2] = status.reclaim_slot;
-      ADDR_CLOSED_SLOT[7:0]:        region_value[2] = status.closed_slot;
-      ADDR_READABLE_SLOT[7:0]:      region_value[2] = status.readable_slot;
-      ADDR_QUEUE_LEVEL[7:0]:        region_value[2] = status.queue_level;
-      ADDR_CREDITS[7:0]:            region_value[2] = status.credits;
-      ADDR_WORDS_WRITTEN[7:0]:      region_value[2] = status.words_written;
-      ADDR_WORDS_READ[7:0]:         region_value[2] = status.words_read;
-      ADDR_SRAM_BUSY_CYCLES[7:0]:   region_value[2] = status.sram_busy_cycles;
-      ADDR_SRAM_CYCLES[7:0]:        region_value[2] = status.sram_cycles;
-      ADDR_REQUESTS_RECEIVED[7:0]:  region_value[2] = status.requests_received;
-      ADDR_REQUESTS_ADMITTED[7:0]:  region_value[2] = status.requests_admitted;
-      ADDR_REQUESTS_EXPIRED[7:0]:   region_value[2] = status.requests_expired;
-      ADDR_REQUESTS_INVALID[7:0]:   region_value[2] = status.requests_invalid;
-      ADDR_REQUESTS_DROPPED[7:0]:   region_value[2] = status.requests_dropped;
-      ADDR_EVENTS_SENT[7:0]:        region_value[2] = status.events_sent;
-      ADDR_DATAGRAMS_SENT[7:0]:     region_value[2] = status.datagrams_sent;
-      ADDR_EARLY_FREES[7:0]:        region_value[2] = status.early_frees;
-      ADDR_WRITER_STALLS[7:0]:      region_value[2] = status.writer_stalls;
-      ADDR_ECC_CORRECTED[7:0]:      region_value[2] = status.ecc_corrected;
-      ADDR_ECC_UNCORRECTABLE[7:0]:  region_value[2] = status.ecc_uncorrectable;
-      ADDR_LEAF_DROPS[7:0]:         region_value[2] = status.leaf_drops;
-      ADDR_RX_BAD_FRAMES[7:0]:      region_value[2] = status.rx_bad_frames;
-      ADDR_REGISTER_REQUESTS[7:0]:  region_value[2] = status.register_requests;
-      ADDR_PRIMITIVES_SENT[7:0]:    region_value[2] = status.primitives_sent;
-      ADDR_RETENTION_NOW[7:0]:      region_value[2] = status.retention_now;
-      ADDR_REQUEST_LINK_ERRORS[7:0]: region_value[2] = status.request_link_errors;
-      ADDR_BURST_MAX_LEVEL[7:0]:    region_value[2] = status.burst_max_level;
-      ADDR_SUBTREE_MAX_LEVEL[7:0]:  region_value[2] = status.subtree_max_level;
-      ADDR_TX_LOST_DATAGRAMS[7:0]:  region_value[2] = status.tx_lost_datagrams;
-      ADDR_EARLY_EXPIRIES[7:0]:     region_value[2] = status.early_expiries;
-      ADDR_SUMMARIES_DROPPED[7:0]:  region_value[2] = status.summaries_dropped;
-      ADDR_PRIMITIVES_DELAYED[7:0]: region_value[2] = status.primitives_delayed;
-      default: region_known[2] = 1'b0;
-    endcase
-  end
-
   logic        read_known;
   logic        read_only;
   logic [31:0] read_value;
@@ -208,7 +167,7 @@ module registers
     read_known = 1'b0;
     read_only  = 1'b1;
     read_value = '0;
-    for (int r = 0; r < 3; r++) begin
+    for (int r = 0; r < 2; r++) begin
       if (found_known[r]) begin
         read_known = 1'b1;
         read_only  = found_read_only[r];
@@ -230,6 +189,7 @@ module registers
       rsp_valid       <= 1'b0;
       rdata           <= '0;
       rsp_error       <= BUS_DONE;
+      status_request  <= '0;
       stat_req_valid  <= 1'b0;
       stat_req_lane   <= '0;
       stat_req_index  <= '0;
@@ -262,11 +222,12 @@ module registers
       settings.ecc_inject         <= '0;
     end else begin
       rsp_valid      <= 1'b0;
+      status_request <= '0;
       stat_req_valid <= 1'b0;
       clear_counters <= 1'b0;
       domain_reset   <= '0;
 
-      if (status.status.clock_loss) clock_loss_seen <= 1'b1;
+      if (clock_loss) clock_loss_seen <= 1'b1;
       if (ecc_inject_done) settings.ecc_inject[3] <= 1'b0;
 
       // The clear reaches sys40 and the word80 sides as a toggle, so clears leave at
@@ -294,6 +255,11 @@ module registers
           found_read_only <= region_read_only;
           found_value     <= region_value;
           state           <= EXECUTE;
+          if (in_status_area && !held_write) begin
+            status_request.valid <= 1'b1;
+            status_request.word  <= status_word(held_addr);
+            state                <= CHAIN_WAIT;
+          end
         end
 
         EXECUTE: begin
@@ -317,6 +283,10 @@ module registers
               stat_timer     <= '0;
               state          <= STAT_WAIT;
             end
+          end else if (in_status_area) begin
+            rsp_valid <= 1'b1;
+            rdata     <= '0;
+            rsp_error <= BUS_READ_ONLY;
           end else if (!read_known) begin
             rsp_valid <= 1'b1;
             rdata     <= '0;
@@ -371,6 +341,17 @@ module registers
           end
         end
 
+        // Only one read is on the chain at a time, and a reset of core80 clears every slice
+        CHAIN_WAIT: begin
+          if (status_answer.valid) begin
+            rsp_valid <= 1'b1;
+            rdata     <= status_answer.value;
+            rsp_error <= BUS_DONE;
+            state     <= IDLE;
+            if (held_addr == ADDR_STATUS) rdata[9:7] <= {board_id_sync, clock_loss_seen};
+          end
+        end
+
         // An answer with another tag belongs to a read that was given up. The bridge
         // ignored our request while it still owed that answer, so we ask again.
         STAT_WAIT: begin
@@ -403,4 +384,10 @@ module registers
       endcase
     end
   end
+
+  // synthesis translate_off
+  always @(posedge clk)
+    if (!rst && state == CHAIN_WAIT && status_answer.valid && !status_answer.taken)
+      $error("registers: status word %h has no owner on the chain", status_answer.word);
+  // synthesis translate_on
 endmodule

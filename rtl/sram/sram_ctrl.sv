@@ -4,7 +4,9 @@
 // giving writes priority once their FIFO is half full. Read data
 // returns in request order per port, and writes count as retired only once
 // their data has been on the bus.
-module sram_ctrl #(
+module sram_ctrl
+  import reg_types_pkg::*;
+#(
   parameter int WRITE_DEPTH    = 512,
   parameter int WRITE_URGENT   = 256,
   parameter int URGENT_DRAIN   = 64,
@@ -36,6 +38,8 @@ module sram_ctrl #(
   output logic [31:0]      busy_cycles,
   output logic [31:0]      cycles,
   input  logic             clear_counters,
+  input  status_link_t     status_in,
+  output status_link_t     status_out,
 
   output logic             sram_clk_out,
   output logic [20:0]      sram_a,
@@ -251,4 +255,10 @@ module sram_ctrl #(
                             .dst_clk(core_clk), .dst_rst(core_rst), .clear(clear_counters), .count(busy_cycles));
   sram_count_cdc u_cycles  (.src_clk(sram_clk), .src_rst(count_rst), .increment(1'b1),
                             .dst_clk(core_clk), .dst_rst(core_rst), .clear(clear_counters), .count(cycles));
+
+  // Status words
+  status_slice #(.WORDS(4),
+                 .ADDRESSES({ADDR_WORDS_WRITTEN, ADDR_WORDS_READ, ADDR_SRAM_BUSY_CYCLES, ADDR_SRAM_CYCLES})) u_status (
+    .clk(core_clk), .rst(core_rst), .values({words_written, words_read, busy_cycles, cycles}),
+    .chain_in(status_in), .chain_out(status_out));
 endmodule

@@ -5,6 +5,7 @@
 // write pipeline on the pin table, and an op waits at issue while its entry is in flight.
 module page_table
   import daq_pkg::*;
+  import reg_types_pkg::*;
 (
   input  logic        clk,
   input  logic        rst,
@@ -84,6 +85,8 @@ module page_table
   output logic [31:0] ecc_uncorrectable,
   output logic [31:0] writer_stalls,
   input  logic        clear_counters,
+  input  status_link_t status_in,
+  output status_link_t status_out,
   output logic        writer_overrun,
 
   input  logic [3:0]  ecc_inject,
@@ -1042,5 +1045,20 @@ module page_table
                            + 32'(pin_break_count);
     end
   end
+
+  // Status words
+  // RETENTION_NOW is formed here from board time and the reclaim pointer of
+  // one cycle, so that a read never pairs a new pointer with an old time.
+  logic [31:0] retention_now;
+  assign retention_now = board_time - {reclaim_slot, 8'h00};
+
+  status_slice #(.WORDS(9),
+                 .ADDRESSES({ADDR_FREE_PAGES, ADDR_RECLAIM_SLOT, ADDR_CLOSED_SLOT, ADDR_READABLE_SLOT,
+                             ADDR_EARLY_FREES, ADDR_WRITER_STALLS, ADDR_ECC_CORRECTED,
+                             ADDR_ECC_UNCORRECTABLE, ADDR_RETENTION_NOW})) u_status (
+    .clk(clk), .rst(rst),
+    .values({32'(free_pages), 32'(reclaim_slot), 32'(closed_slot_out), 32'(readable_slot),
+             early_frees, writer_stalls, ecc_corrected, ecc_uncorrectable, retention_now}),
+    .chain_in(status_in), .chain_out(status_out));
 
 endmodule

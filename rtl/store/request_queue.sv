@@ -6,6 +6,7 @@
 // loaded only while no scanner step is in flight.
 module request_queue
   import daq_pkg::*;
+  import reg_types_pkg::*;
 (
   input  logic        clk,
   input  logic        rst,
@@ -64,7 +65,9 @@ module request_queue
   output logic [31:0] requests_invalid,
   output logic [31:0] requests_dropped,
   output logic [31:0] early_expiries,
-  input  logic        clear_counters
+  input  logic        clear_counters,
+  input  status_link_t status_in,
+  output status_link_t status_out
 );
 
   localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
@@ -502,5 +505,15 @@ module request_queue
                         + 32'(head_expire) + 32'(scan_write);
     end
   end
+
+  // Status words
+  status_slice #(.WORDS(7),
+                 .ADDRESSES({ADDR_QUEUE_LEVEL, ADDR_REQUESTS_RECEIVED, ADDR_REQUESTS_ADMITTED,
+                             ADDR_REQUESTS_EXPIRED, ADDR_REQUESTS_INVALID, ADDR_REQUESTS_DROPPED,
+                             ADDR_EARLY_EXPIRIES})) u_status (
+    .clk(clk), .rst(rst),
+    .values({32'(level), requests_received, requests_admitted, requests_expired, requests_invalid,
+             requests_dropped, early_expiries}),
+    .chain_in(status_in), .chain_out(status_out));
 
 endmodule

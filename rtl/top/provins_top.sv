@@ -143,6 +143,10 @@ module provins_top
   reg_settings_t settings;
   logic          clear_counters;
 
+  // Status read chain: register block, network, SRAM, page table, queue, merger, board words
+  status_link_t status_request, status_net, status_sram, status_table, status_queue, status_merge;
+  status_link_t status_answer;
+
   // Counter clear
   // Every counting unit zeroes its own counters on the register block's clear
   // pulse. The core80 units take it through a register each, like their resets,
@@ -411,8 +415,6 @@ module provins_top
   tick_t      merge_ticks;
   sram_word_t merge_word;
   slot_t      merge_closed_slot;
-  logic [31:0] leaf_drops;
-  logic [13:0] subtree_max_level;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_absent
     assign lane_absent[lane] = on_left(lane) ? absent_left : absent_right;
@@ -436,8 +438,9 @@ module provins_top
     .in_valid(bb_valid), .in_ready(bb_ready), .in_data(bb_data), .absent(lane_absent),
     .out_valid(merge_valid), .out_ready(merge_ready), .out_is_end(merge_is_end),
     .out_ticks(merge_ticks), .out_word(merge_word),
-    .closed_slot(merge_closed_slot), .leaf_drops(leaf_drops), .subtree_max_level(subtree_max_level),
-    .clear_counters(clear_merge), .drained(lane_drained));
+    .closed_slot(merge_closed_slot), .leaf_drops(), .subtree_max_level(),
+    .clear_counters(clear_merge), .drained(lane_drained),
+    .status_in(status_queue), .status_out(status_merge));
 
   // Merger to page writer
   // A short FIFO registers the writer's ready, which otherwise runs from the page
@@ -483,7 +486,7 @@ module provins_top
   logic [3:0]       ext_rd_valid, ext_rd_ready, ext_rsp_valid;
   logic [3:0][20:0] ext_rd_addr;
   logic [3:0][35:0] ext_rsp_data;
-  logic [31:0]      retired_count, words_written, words_read, sram_busy_cycles, sram_cycles;
+  logic [31:0]      retired_count;
 
   sram_ctrl u_sram (
     .core_clk(core80), .core_rst(rst_core_sram), .sram_clk(sram100), .sram_rst(rst_sram100),
@@ -492,8 +495,8 @@ module provins_top
     .retired_count(retired_count),
     .rd_valid(ext_rd_valid), .rd_ready(ext_rd_ready), .rd_addr(ext_rd_addr),
     .rsp_valid(ext_rsp_valid), .rsp_data(ext_rsp_data),
-    .words_written(words_written), .words_read(words_read), .busy_cycles(sram_busy_cycles),
-    .cycles(sram_cycles), .clear_counters(clear_sram),
+    .words_written(), .words_read(), .busy_cycles(), .cycles(), .clear_counters(clear_sram),
+    .status_in(status_net), .status_out(status_sram),
     .sram_clk_out(sram_clk), .sram_a(sram_a), .sram_dq(sram_dq), .sram_cen_n(sram_cen_n),
     .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_adv_ld(sram_adv_ld), .sram_oe_n(sram_oe_n),
     .sram_bw_n(sram_bw_n), .sram_zz(sram_zz), .sram_mode(sram_mode));
@@ -516,9 +519,7 @@ module provins_top
   logic             rel_valid, rel_ready;
   slot_t            rel_first, rel_last;
   logic             readable_valid, pool_low, pool_busy, pool_critical, writer_overrun, ecc_inject_done;
-  slot_t            readable_slot, reclaim_slot, closed_slot_out;
-  logic [13:0]      free_pages;
-  logic [31:0]      early_frees, ecc_corrected, ecc_uncorrectable, writer_stalls;
+  slot_t            readable_slot, reclaim_slot;
 
   // Settings copies
   // The page table and the queue each take the settings they compare against
@@ -567,10 +568,10 @@ module provins_top
     .adm_done(adm_done), .adm_status(adm_status), .adm_first(adm_first), .adm_last(adm_last),
     .rel_valid(rel_valid), .rel_ready(rel_ready), .rel_first(rel_first), .rel_last(rel_last),
     .readable_valid(readable_valid), .readable_slot(readable_slot), .reclaim_slot(reclaim_slot),
-    .closed_slot_out(closed_slot_out), .free_pages(free_pages),
+    .closed_slot_out(), .free_pages(),
     .pool_low(pool_low), .pool_busy(pool_busy), .pool_critical(pool_critical),
-    .early_frees(early_frees), .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable),
-    .writer_stalls(writer_stalls), .clear_counters(clear_store), .writer_overrun(writer_overrun),
+    .early_frees(), .ecc_corrected(), .ecc_uncorrectable(), .writer_stalls(), .clear_counters(clear_store),
+    .status_in(status_sram), .status_out(status_table), .writer_overrun(writer_overrun),
     .ecc_inject(settings.ecc_inject), .ecc_inject_done(ecc_inject_done));
 
   // Request receiver and queue
@@ -620,10 +621,7 @@ module provins_top
   answer_t    disp_status;
   slot_t      disp_first, disp_last;
   slot_t [3:0] done_first, done_last;
-  logic [11:0] queue_level;
   logic        queue_busy;
-  logic [31:0] requests_received, requests_admitted, requests_expired, requests_invalid, requests_dropped;
-  logic [31:0] early_expiries;
 
   request_queue u_queue (
     .clk(core80), .rst(rst_core_store), .flush(core_new_epoch), .board_time(core_board), .expiry(queue_expiry),
@@ -638,10 +636,10 @@ module provins_top
     .disp_valid(disp_valid), .disp_ready(disp_ready), .disp_request(disp_request),
     .disp_status(disp_status), .disp_first(disp_first), .disp_last(disp_last),
     .done_valid(done_valid), .done_first(done_first), .done_last(done_last), .abort(abort),
-    .level(queue_level), .busy(queue_busy),
-    .requests_received(requests_received), .requests_admitted(requests_admitted),
-    .requests_expired(requests_expired), .requests_invalid(requests_invalid),
-    .requests_dropped(requests_dropped), .early_expiries(early_expiries), .clear_counters(clear_store));
+    .level(), .busy(queue_busy),
+    .requests_received(), .requests_admitted(), .requests_expired(), .requests_invalid(),
+    .requests_dropped(), .early_expiries(), .clear_counters(clear_store),
+    .status_in(status_table), .status_out(status_queue));
 
   // Window extractors
   logic [3:0]       dg_valid, dg_ready, dg_first, dg_last;
@@ -676,8 +674,6 @@ module provins_top
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata, reg_rdata;
   logic [1:0]  reg_rsp_error;
-  logic [15:0] credits;
-  logic [31:0] datagrams_sent, events_sent, rx_bad_frames, register_requests, tx_lost_datagrams;
 
   net_top u_net (
     .core_clk(core80), .core_rst(rst_core_net), .tx_clk(tx125), .tx_rst(rst_tx125_net),
@@ -688,9 +684,8 @@ module provins_top
     .reg_wdata(reg_wdata), .reg_req_ready(reg_req_ready), .reg_rsp_valid(reg_rsp_valid),
     .reg_rdata(reg_rdata), .reg_rsp_error(reg_rsp_error),
     .mac(settings.mac), .ip(settings.ip), .event_port(settings.event_port), .reg_port(settings.reg_port),
-    .credits(credits), .datagrams_sent(datagrams_sent), .events_sent(events_sent),
-    .rx_bad_frames(rx_bad_frames), .register_requests(register_requests),
-    .tx_lost_datagrams(tx_lost_datagrams),
+    .credits(), .datagrams_sent(), .events_sent(), .rx_bad_frames(), .register_requests(),
+    .tx_lost_datagrams(), .status_in(status_request), .status_out(status_net),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_rxc(rgmii_rxc),
     .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl), .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n));
 
@@ -745,8 +740,7 @@ module provins_top
   assign stat_rsp_value = stat_lane_left ? stat_rsp_value_side[1] : stat_rsp_value_side[0];
   assign stat_rsp_tag   = {stat_tag_high, stat_lane_left ? stat_rsp_tag_side[1] : stat_rsp_tag_side[0]};
 
-  // Status into the register block
-  reg_status_t status;
+  // Board words of the status chain
   logic [31:0] summaries_dropped_core;
   logic [31:0] primitives_sent_core, clock_losses, frames_delayed_core;
   logic [NUM_LANES-1:0] aligned_core, dead_core;
@@ -769,61 +763,27 @@ module provins_top
   logic busy;
   assign busy = queue_busy || pool_busy || !core_board_valid || core_holdover;
 
-  // The status words are registered before the register block selects among
-  // them, because their sources are spread over the whole die
-  reg_status_t status_held;
-
-  always_ff @(posedge core80) status_held <= status;
+  status_bits_t status_bits;
 
   always_comb begin
-    status                     = '0;
-    status.status.sys_present  = sys40_present;
-    status.status.time_set     = core_board_valid;
-    status.status.busy         = busy;
-    status.status.sys_locked   = pll_sys_locked;
-    status.status.xtal_locked  = pll_xtal_locked;
-    status.status.eth_locked   = pll_eth_locked;
-    status.status.refusing     = core_refusing;
-    status.status.clock_loss   = sys40_loss;
-    status.board_time          = core_board;
-    status.epoch               = 32'(core_copy_epoch);
-    status.clock_losses        = clock_losses;
-    status.lanes_aligned       = 32'(aligned_core);
-    status.lanes_dead          = 32'(dead_core);
-    status.free_pages          = 32'(free_pages);
-    status.reclaim_slot        = 32'(reclaim_slot);
-    status.closed_slot         = 32'(closed_slot_out);
-    status.readable_slot       = 32'(readable_slot);
-    status.queue_level         = 32'(queue_level);
-    status.credits             = 32'(credits);
-    status.words_written       = words_written;
-    status.words_read          = words_read;
-    status.sram_busy_cycles    = sram_busy_cycles;
-    status.sram_cycles         = sram_cycles;
-    status.requests_received   = requests_received;
-    status.requests_admitted   = requests_admitted;
-    status.requests_expired    = requests_expired;
-    status.requests_invalid    = requests_invalid;
-    status.requests_dropped    = requests_dropped;
-    status.events_sent         = events_sent;
-    status.datagrams_sent      = datagrams_sent;
-    status.early_frees         = early_frees;
-    status.writer_stalls       = writer_stalls;
-    status.ecc_corrected       = ecc_corrected;
-    status.ecc_uncorrectable   = ecc_uncorrectable;
-    status.leaf_drops          = leaf_drops;
-    status.rx_bad_frames       = rx_bad_frames;
-    status.register_requests   = register_requests;
-    status.primitives_sent     = primitives_sent_core;
-    status.retention_now       = core_board - {reclaim_slot, 8'h00};
-    status.request_link_errors = link_errors_core;
-    status.burst_max_level     = 32'(burst_max_level);
-    status.subtree_max_level   = 32'(subtree_max_level);
-    status.tx_lost_datagrams   = tx_lost_datagrams;
-    status.early_expiries      = early_expiries;
-    status.summaries_dropped   = summaries_dropped_core;
-    status.primitives_delayed  = frames_delayed_core;
+    status_bits.sys_present = sys40_present;
+    status_bits.time_set    = core_board_valid;
+    status_bits.busy        = busy;
+    status_bits.sys_locked  = pll_sys_locked;
+    status_bits.xtal_locked = pll_xtal_locked;
+    status_bits.eth_locked  = pll_eth_locked;
+    status_bits.refusing    = core_refusing;
   end
+
+  status_slice #(.WORDS(11),
+                 .ADDRESSES({ADDR_STATUS, ADDR_BOARD_TIME, ADDR_EPOCH, ADDR_CLOCK_LOSSES, ADDR_LANES_ALIGNED,
+                             ADDR_LANES_DEAD, ADDR_PRIMITIVES_SENT, ADDR_REQUEST_LINK_ERRORS,
+                             ADDR_BURST_MAX_LEVEL, ADDR_SUMMARIES_DROPPED, ADDR_PRIMITIVES_DELAYED})) u_status (
+    .clk(core80), .rst(rst_core80),
+    .values({32'(status_bits), core_board, 32'(core_copy_epoch), clock_losses, 32'(aligned_core),
+             32'(dead_core), primitives_sent_core, link_errors_core, 32'(burst_max_level),
+             summaries_dropped_core, frames_delayed_core}),
+    .chain_in(status_merge), .chain_out(status_answer));
 
   logic        house_req_valid, house_req_write, house_rsp_valid;
   logic [15:0] house_addr;
@@ -834,7 +794,8 @@ module provins_top
     .clk(core80), .rst(rst_core80),
     .req_valid(reg_req_valid), .req_write(reg_req_write), .addr(reg_addr), .wdata(reg_wdata),
     .req_ready(reg_req_ready), .rsp_valid(reg_rsp_valid), .rdata(reg_rdata), .rsp_error(reg_rsp_error),
-    .settings(settings), .status(status_held), .ecc_inject_done(ecc_inject_done), .board_id(board_id),
+    .settings(settings), .clock_loss(sys40_loss), .status_request(status_request),
+    .status_answer(status_answer), .ecc_inject_done(ecc_inject_done), .board_id(board_id),
     .clear_counters(clear_counters), .domain_reset(domain_reset),
     .stat_req_valid(stat_req_valid), .stat_req_lane(stat_req_lane), .stat_req_index(stat_req_index),
     .stat_req_tag(stat_req_tag), .stat_rsp_valid(stat_rsp_valid), .stat_rsp_value(stat_rsp_value),

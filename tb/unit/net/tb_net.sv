@@ -48,7 +48,8 @@ module tb_net;
   logic [31:0] reg_wdata, reg_rdata;
   logic [1:0]  reg_rsp_error;
   reg_settings_t settings;
-  reg_status_t   status;
+  status_link_t  status_request, status_answer;
+  logic          clock_loss_now = 1'b0;
   logic          clear_counters;
   logic [6:0]    domain_reset;
   logic          ecc_inject_done = 1'b0;
@@ -88,18 +89,18 @@ module tb_net;
     .clk(core80), .rst(core_rst),
     .req_valid(reg_req_valid), .req_write(reg_req_write), .addr(reg_addr), .wdata(reg_wdata),
     .req_ready(reg_req_ready), .rsp_valid(reg_rsp_valid), .rdata(reg_rdata), .rsp_error(reg_rsp_error),
-    .settings(settings), .status(status), .ecc_inject_done(ecc_inject_done),
+    .settings(settings), .clock_loss(clock_loss_now), .status_request(status_request),
+    .status_answer(status_answer), .ecc_inject_done(ecc_inject_done),
     .clear_counters(clear_counters), .domain_reset(domain_reset),
     .stat_req_valid(stat_req_valid), .stat_req_lane(stat_req_lane), .stat_req_index(stat_req_index),
     .stat_req_tag(stat_req_tag), .stat_rsp_valid(stat_rsp_valid), .stat_rsp_value(stat_rsp_value),
     .stat_rsp_tag(stat_rsp_tag));
 
-  // Status inputs: every level carries its own address, the network counters come from
+  // Status words: every level carries its own address, the network counters come from
   // net_top, and every other counter is a stand-in for its unit. A stand-in starts at
   // its address, zeroes on the clear pulse like the unit does, and while counting is
   // set steps by its word index each cycle, so a read of the wrong word shows.
-  logic clock_loss_now = 1'b0;
-  bit   counting = 1'b0;
+  bit counting = 1'b0;
 
   function automatic logic [31:0] status_value(input logic [15:0] address);
     return 32'h5100_0000 | 32'(address);
@@ -136,46 +137,50 @@ module tb_net;
     return status_value(address);
   endfunction
 
-  always_comb begin
-    status.status            = {clock_loss_now, 7'h35};
-    status.board_time        = reads_as(16'h014);
-    status.epoch             = reads_as(16'h018);
-    status.clock_losses      = reads_as(16'h01C);
-    status.lanes_aligned     = reads_as(16'h020);
-    status.lanes_dead        = reads_as(16'h024);
-    status.free_pages        = reads_as(16'h200);
-    status.reclaim_slot      = reads_as(16'h204);
-    status.closed_slot       = reads_as(16'h208);
-    status.readable_slot     = reads_as(16'h20C);
-    status.queue_level       = reads_as(16'h210);
-    status.credits           = 32'(credits);
-    status.words_written     = reads_as(16'h218);
-    status.words_read        = reads_as(16'h21C);
-    status.sram_busy_cycles  = reads_as(16'h220);
-    status.sram_cycles       = reads_as(16'h224);
-    status.requests_received = reads_as(16'h228);
-    status.requests_admitted = reads_as(16'h22C);
-    status.requests_expired  = reads_as(16'h230);
-    status.requests_invalid  = reads_as(16'h234);
-    status.requests_dropped  = reads_as(16'h238);
-    status.events_sent       = events_sent;
-    status.datagrams_sent    = datagrams_sent;
-    status.early_frees       = reads_as(16'h244);
-    status.writer_stalls     = reads_as(16'h248);
-    status.ecc_corrected     = reads_as(16'h24C);
-    status.ecc_uncorrectable = reads_as(16'h250);
-    status.leaf_drops        = reads_as(16'h254);
-    status.rx_bad_frames     = rx_bad_frames;
-    status.register_requests = register_requests;
-    status.primitives_sent   = reads_as(16'h260);
-    status.retention_now     = reads_as(16'h264);
-    status.request_link_errors = reads_as(16'h268);
-    status.burst_max_level   = reads_as(16'h26C);
-    status.subtree_max_level = reads_as(16'h270);
-    status.tx_lost_datagrams = tx_lost_datagrams;
-    status.early_expiries    = reads_as(16'h278);
-    status.summaries_dropped = reads_as(16'h27C);
-    status.primitives_delayed = reads_as(16'h280);
+  // Status chain stand-in. Each read is answered 1 to 12 cycles after the register block
+  // sends it, as a chain of slices may take, with the word as it stands in the answer cycle.
+  localparam int STATUS_COUNT = 39;
+  localparam logic [15:0] STATUS_MAP [STATUS_COUNT] = '{
+    16'h010, 16'h014, 16'h018, 16'h01C, 16'h020, 16'h024,
+    16'h200, 16'h204, 16'h208, 16'h20C, 16'h210, 16'h214, 16'h218, 16'h21C, 16'h220, 16'h224,
+    16'h228, 16'h22C, 16'h230, 16'h234, 16'h238, 16'h23C, 16'h240, 16'h244, 16'h248, 16'h24C,
+    16'h250, 16'h254, 16'h258, 16'h25C, 16'h260, 16'h264, 16'h268, 16'h26C, 16'h270,
+    16'h274, 16'h278, 16'h27C, 16'h280};
+
+  int chain_reads = 0, chain_strangers = 0, chain_overlaps = 0;
+
+  function automatic logic [31:0] chain_value(input logic [15:0] address);
+    case (address)
+      16'h010: return 32'h0000_0035;
+      16'h214: return 32'(credits);
+      16'h23C: return events_sent;
+      16'h240: return datagrams_sent;
+      16'h258: return rx_bad_frames;
+      16'h25C: return register_requests;
+      16'h274: return tx_lost_datagrams;
+      default: return reads_as(address);
+    endcase
+  endfunction
+
+  initial begin
+    status_answer = '0;
+    forever begin
+      @(posedge core80);
+      if (status_request.valid) begin
+        logic [15:0] address;
+        address = {6'd0, status_request.word, 2'b00};
+        chain_reads++;
+        if (!(address inside {STATUS_MAP})) chain_strangers++;
+        repeat ($urandom_range(0, 11)) begin
+          @(posedge core80);
+          if (status_request.valid) chain_overlaps++;
+        end
+        status_answer <= '{valid: 1'b1, word: address[9:2], taken: address inside {STATUS_MAP},
+                           value: chain_value(address)};
+        @(posedge core80);
+        status_answer <= '0;
+      end
+    end
   end
 
   // Checking
@@ -778,7 +783,7 @@ module tb_net;
 
   initial begin
     logic [31:0] value, earlier, later;
-    int          tail;
+    int          tail, chain_before;
     broken = $test$plusargs("break");
     for (int e = 0; e < 4; e++) last_event_of[e] = -1;
     for (int i = 0; i < OFFERS; i++) offered_length[i] = 0;
@@ -823,13 +828,15 @@ module tb_net;
     expect_op(0, 8'd0, 1'b1, 32'h5056_4451 ^ 32'(broken), "ID read");
     check(reply_words == 0 || 14 + 20 + 8 + reply_words * 4 < 60, "short reply is not short enough to test padding");
 
-    // Defaults of every RW register
+    // Defaults of every RW register, none of them over the status chain
+    chain_before = chain_reads;
     op_count = 0;
     for (int i = 0; i < RW_COUNT; i++) add_op(8'd1, rw_map[i].address, 32'd0);
     add_op(8'd1, 16'h02C, 32'd0);
     run_ops(HOST_A, "defaults");
     for (int i = 0; i < RW_COUNT; i++) expect_op(i, 8'd0, 1'b1, rw_map[i].default_value, "defaults");
     expect_op(RW_COUNT, 8'd0, 1'b1, 32'd0, "defaults");
+    check(chain_reads == chain_before, $sformatf("%0d status chain reads for settings", chain_reads - chain_before));
 
     // Write every RW register, then read them back in a second request
     op_count = 0;
@@ -877,6 +884,7 @@ module tb_net;
     expect_op(0, 8'd0, 1'b1, 32'h0000_0005, "ECC_INJECT after the error went in");
 
     // Read-only registers read their inputs and refuse writes
+    chain_before = chain_reads;
     op_count = 0;
     for (int i = 0; i < RO_COUNT; i++) add_op(8'd1, RO_MAP[i], 32'd0);
     run_ops(HOST_A, "read-only reads");
@@ -885,9 +893,13 @@ module tb_net;
       known = ro_expected(RO_MAP[i], value);
       expect_op(i, 8'd0, known, value, "read-only reads");
     end
+    check(chain_reads - chain_before == STATUS_COUNT,
+          $sformatf("%0d status chain reads for %0d status words", chain_reads - chain_before, STATUS_COUNT));
+    chain_before = chain_reads;
     op_count = 0;
     for (int i = 0; i < RO_COUNT; i++) add_op(8'd2, RO_MAP[i], 32'h0BAD_0000 | 32'(i));
     run_ops(HOST_A, "read-only writes");
+    check(chain_reads == chain_before, $sformatf("%0d status chain reads for refused writes", chain_reads - chain_before));
     check(reply_words < 2 || reply[1] == 32'd3, $sformatf("read-only writes status %h", reply[1]));
     for (int i = 0; i < RO_COUNT; i++) expect_op(i, 8'd3, 1'b0, 32'd0, "read-only writes");
     op_count = 0;
@@ -1232,6 +1244,8 @@ module tb_net;
     check(txc_edges > 1000 && txc_off_centre == 0,
           $sformatf("%0d of %0d TXC edges not 1.5-2.5 ns after the data", txc_off_centre, txc_edges));
     check(other_tail == 0, $sformatf("%0d frames of an unexpected kind", other_tail));
+    check(chain_strangers == 0, $sformatf("%0d status chain reads of words outside the status map", chain_strangers));
+    check(chain_overlaps == 0, $sformatf("%0d status chain reads sent before the previous answer", chain_overlaps));
     $display("tb_net: %0d frames from the board, %0d event datagrams checked", frames_seen, events_checked);
     if (errors == 0) $display("PASS tb_net: %0d checks", checks);
     else $fatal(1, "FAIL tb_net: %0d of %0d checks failed", errors, checks);
