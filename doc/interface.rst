@@ -970,6 +970,16 @@ retired writes, which decides readability, is not cleared either.
 request is answered as expired and ``STATUS`` bit 6 is set. ``VERSION`` of
 release 1.0.0 with 24 lanes reads 0x01000018.
 
+A read of a read-only register from ``STATUS`` to ``LANES_DEAD`` or from
+``FREE_PAGES`` to ``PRIMITIVES_DELAYED`` returns the register as it stood in
+one core80 cycle between the arrival of the request and the answer. All its
+bits come from that cycle, except ``STATUS`` bits 7 to 9, which are taken as
+the answer leaves. ``RETENTION_NOW`` is formed from board time and the reclaim
+pointer of one cycle, so it always equals ``BOARD_TIME`` minus 256 times
+``RECLAIM_SLOT`` (modulo 2^32) as the two stood together. Two registers read in
+one request come from different cycles, and no two registers are read
+together.
+
 Lane counters
 ~~~~~~~~~~~~~
 

@@ -1329,6 +1329,7 @@ ready is low, unless a row says otherwise.
        * output items (valid, ready, ``is_end``, ``ticks``, ``word``)
        * last closed slot, per-lane leaf drop counters, highest subtree FIFO
          level
+       * status chain in and out
    * - ``page_writer``, core80
      - * merge items in
        * SRAM write stream (valid, ready, 21-bit address, 36-bit data)
@@ -1343,6 +1344,7 @@ ready is low, unless a row says otherwise.
          so a reader never has more requests outstanding than it has room
          for
        * SRAM pins and efficiency counters
+       * status chain in and out (core80)
    * - ``page_table``, core80
      - * allocation and slot-table write from the page writer
        * closed-slot and retired-count inputs, slot information from the
@@ -1351,6 +1353,7 @@ ready is low, unless a row says otherwise.
        * admission and release ports from the request queue
        * slot-entry and next-page read ports for the four extractors
        * ECC counters and error injection
+       * status chain in and out
    * - ``request_queue``, core80
      - * requests in from the request receiver (valid, ``request_t``)
        * admission through the page table
@@ -1358,6 +1361,7 @@ ready is low, unless a row says otherwise.
          answer status) and four done ports (valid, first and last slot to
          release)
        * abort outputs, queue level and busy
+       * status chain in and out
    * - ``window_extractor``, core80
      - * request in, abort in, done out
        * slot-table and next-page reads, SRAM read port
@@ -1368,6 +1372,7 @@ ready is low, unless a row says otherwise.
      - * four datagram streams in
        * RGMII pins
        * register bus master (core80), busy status, credits
+       * status chain in and out (core80)
    * - ``completion_tracker``, sys40 (slot information read in core80)
      - * summaries and sync reports from the two collectors, sync reports
          to ``board_time``
@@ -1384,6 +1389,11 @@ ready is low, unless a row says otherwise.
          aligned), ``wdata``, ``req_ready``
        * ``rsp_valid``, ``rdata``, ``rsp_error`` (0 done, 1 no such
          register, 2 read only)
+   * - status chain, core80
+     - * one link from the register block to the first slice, from slice to
+         slice and from the last slice back (``status_link_t``: valid, word
+         address ``addr[9:2]``, taken, 32-bit value), registered in every
+         slice
    * - ``flash_spi``, ``i2c_master``, core80
      - * one request at a time from the register block for their part of
          0xC00 to 0xDFF (valid, write, word address, data), answered by one
@@ -1434,6 +1444,38 @@ delayed, so tick stamps and the primitive latency do not move. The counter
 store counts the two lane registers in its lane delay of three cycles. Slot summaries travel to the collector FIFO through a chain of
 stages, one beside each lane, and a stage only takes its own lane's item
 while it and its upstream neighbour are empty.
+
+Status reads
+~~~~~~~~~~~~
+
+Every status word and unit counter stays in the unit that keeps it, and the
+register block reads it over the status chain. The chain leaves the register
+block, passes one slice in each owning unit and comes back. The slices sit in
+the network stack, the SRAM controller, the page table, the request queue and
+the merger, in that order, and the last one in ``provins_top`` holds the board
+words (``STATUS`` bits 6 to 0, ``BOARD_TIME``, ``EPOCH``, ``CLOCK_LOSSES``, the
+lane masks, the counters that come over bridges from sys40 and word80, and
+``BURST_MAX_LEVEL``). The register block sends the word address of a read
+into the chain. Each slice registers the link, and a slice that owns the word
+ORs its value in as the read passes and sets the taken bit. The value is
+therefore taken in one core80 cycle, and the link comes back with it.
+
+Only one read is on the chain at a time, and a reset of core80 clears every
+slice together with the register block, so no answer can be left over for a
+later read. A status read is answered nine core80 cycles after the register
+block takes the request, six more than a setting, one per slice. Writes to
+status words never enter the chain, because the register block refuses them
+itself. ``RETENTION_NOW`` is formed in the page table from the board time and
+reclaim pointer it already holds, and the register block adds ``STATUS`` bits
+7 to 9 as it answers. In simulation every slice reports a word that a slice
+before it has already taken, and the register block reports an answer that no
+slice took.
+
+Before the chain, every status word was registered in one 1,192-bit copy
+beside the register block, which chose among 39 words. The routes of the
+first routed designs were congested around the register block and the
+settings bridges (run record "First routed design, after the primitive frame store"), and the chain
+brings 42 wires into the register block instead.
 
 Lane counters
 ~~~~~~~~~~~~~

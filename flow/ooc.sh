@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ooc
 mkdir -p "$out"
-common="rtl/common/daq_pkg.sv rtl/common/secded.sv rtl/common/sync_fifo.sv rtl/common/async_fifo.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv"
+common="rtl/common/daq_pkg.sv rtl/net/reg_types_pkg.sv rtl/common/status_slice.sv rtl/common/secded.sv rtl/common/sync_fifo.sv rtl/common/async_fifo.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv"
 
 unit() {
   local top=$1 freq=$2 placer=$3; shift 3

@@ -120,9 +120,11 @@ package reg_types_pkg;
     logic [31:0] value;
   } status_link_t;
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [7:0] status_word(input logic [15:0] address);
     return address[9:2];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic is_status_word(input logic [15:0] address);
     return address[1:0] == 2'b00

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 out=build/merge/ooc
 mkdir -p $out
 
-yosys -q -l $out/merge_tree.synth.log -p "read_slang -DSYNTHESIS rtl/common/daq_pkg.sv rtl/common/sync_fifo.sv \
+yosys -q -l $out/merge_tree.synth.log -p "read_slang -DSYNTHESIS rtl/common/daq_pkg.sv rtl/net/reg_types_pkg.sv rtl/common/status_slice.sv rtl/common/sync_fifo.sv \
   rtl/merge/merge_leaf.sv rtl/merge/merge_node.sv rtl/merge/merge_branch.sv rtl/merge/merge_subtree.sv \
   rtl/merge/merge_tree.sv --top merge_tree; synth_ecp5 -nowidelut -top merge_tree -json $out/merge_tree.json; stat"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 107 \

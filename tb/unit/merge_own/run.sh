@@ -7,14 +7,14 @@ mkdir -p $out
 
 verilator --binary --timing --assert -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module merge_own_tb -Mdir $out/obj -o merge_own \
-  rtl/merge/merge.vlt rtl/common/daq_pkg.sv rtl/common/sync_fifo.sv \
+  rtl/merge/merge.vlt rtl/common/daq_pkg.sv rtl/net/reg_types_pkg.sv rtl/common/status_slice.sv rtl/common/sync_fifo.sv \
   rtl/merge/merge_leaf.sv rtl/merge/merge_node.sv rtl/merge/merge_branch.sv \
   rtl/merge/merge_subtree.sv rtl/merge/merge_tree.sv rtl/merge/page_writer.sv \
   tb/unit/merge_own/merge_own_tb.sv > $out/build.log 2>&1
 
 verilator --binary --timing --assert -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module merge_own_tb -GLANES=26 -Mdir $out/obj26 -o merge_own26 \
-  rtl/merge/merge.vlt rtl/common/daq_pkg.sv rtl/common/sync_fifo.sv \
+  rtl/merge/merge.vlt rtl/common/daq_pkg.sv rtl/net/reg_types_pkg.sv rtl/common/status_slice.sv rtl/common/sync_fifo.sv \
   rtl/merge/merge_leaf.sv rtl/merge/merge_node.sv rtl/merge/merge_branch.sv \
   rtl/merge/merge_subtree.sv rtl/merge/merge_tree.sv rtl/merge/page_writer.sv \
   tb/unit/merge_own/merge_own_tb.sv > $out/build26.log 2>&1
@@ -60,7 +60,7 @@ done
 
 # Four-state outputs after reset
 iverilog -g2012 -o $out/reset.vvp -s merge_reset_tb \
-  rtl/common/daq_pkg.sv rtl/common/sync_fifo.sv \
+  rtl/common/daq_pkg.sv rtl/net/reg_types_pkg.sv rtl/common/status_slice.sv rtl/common/sync_fifo.sv \
   rtl/merge/merge_leaf.sv rtl/merge/merge_node.sv rtl/merge/merge_branch.sv \
   rtl/merge/merge_subtree.sv rtl/merge/merge_tree.sv rtl/merge/page_writer.sv \
   tb/unit/merge_own/merge_reset_tb.sv > $out/reset.build.log 2>&1

@@ -5,6 +5,7 @@ rtl/common/reset_sync.sv
 rtl/common/cdc_sync.sv
 rtl/common/cdc_bus.sv
 rtl/common/async_fifo.sv
+rtl/common/status_slice.sv
 rtl/net/net_rx_mac.sv
 rtl/net/net_tx_mac.sv
 rtl/net/delay_stepper.sv

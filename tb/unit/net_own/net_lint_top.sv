@@ -21,7 +21,9 @@ module net_lint_top
   input  logic [3:0]        dg_last,
   input  logic [3:0][8:0]   dg_words,
 
-  input  reg_status_t status,
+  input  logic        clock_loss,
+  output status_link_t status_request,
+  input  status_link_t status_answer,
   input  logic        ecc_inject_done,
   input  logic [1:0]  board_id,
   output reg_settings_t settings,
@@ -63,6 +65,6 @@ module net_lint_top
   registers u_registers (
     .clk(core_clk), .rst(core_rst),
     .req_valid, .req_write, .addr, .wdata, .req_ready, .rsp_valid, .rdata, .rsp_error,
-    .settings, .status, .ecc_inject_done, .board_id, .clear_counters, .domain_reset,
+    .settings, .clock_loss, .status_request, .status_answer, .ecc_inject_done, .board_id, .clear_counters, .domain_reset,
     .stat_req_valid, .stat_req_lane, .stat_req_index, .stat_rsp_valid, .stat_rsp_value);
 endmodule

@@ -126,18 +126,9 @@ module tb_net #(
   logic [31:0] wdata, rdata;
   logic [1:0]  rsp_error;
   reg_settings_t settings;
-  reg_status_t   status;
+  status_link_t  status_request, status_answer;
   logic [15:0] credits;
   logic [31:0] datagrams_sent, events_sent, rx_bad_frames, register_requests, tx_lost_datagrams;
-
-  always_comb begin
-    status = '0;
-    status.credits           = 32'(credits);
-    status.datagrams_sent    = datagrams_sent;
-    status.events_sent       = events_sent;
-    status.rx_bad_frames     = rx_bad_frames;
-    status.register_requests = register_requests;
-  end
 
   net_top dut (
     .core_clk, .core_rst, .tx_clk, .tx_rst, .rx_clk(rgmii_rxc), .rx_rst,
@@ -147,13 +138,15 @@ module tb_net #(
     .reg_req_ready(req_ready), .reg_rsp_valid(rsp_valid), .reg_rdata(rdata), .reg_rsp_error(rsp_error),
     .mac(settings.mac), .ip(settings.ip), .event_port(settings.event_port), .reg_port(settings.reg_port),
     .credits, .datagrams_sent, .events_sent, .rx_bad_frames, .register_requests, .tx_lost_datagrams,
+    .status_in(status_request), .status_out(status_answer),
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl,
     .mdc, .mdio, .phy_reset_n);
 
   registers #(.LANES(24)) u_registers (
     .clk(core_clk), .rst(core_rst),
     .req_valid, .req_write, .addr, .wdata, .req_ready, .rsp_valid, .rdata, .rsp_error,
-    .settings, .status, .ecc_inject_done(1'b0), .clear_counters, .domain_reset,
+    .settings, .clock_loss(1'b0), .status_request, .status_answer, .ecc_inject_done(1'b0), .clear_counters,
+    .domain_reset,
     .stat_req_valid, .stat_req_lane, .stat_req_index, .stat_rsp_valid, .stat_rsp_value);
 
   real host_ppm;

@@ -6,7 +6,8 @@ OUT=$ROOT/build/sram/unit
 mkdir -p "$OUT"
 cd "$OUT"
 
-RTL="$ROOT/rtl/common/cdc_sync.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/async_fifo.sv"
+RTL="$ROOT/rtl/net/reg_types_pkg.sv $ROOT/rtl/common/status_slice.sv"
+RTL="$RTL $ROOT/rtl/common/cdc_sync.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/async_fifo.sv"
 RTL="$RTL $ROOT/rtl/sram/sram_count_cdc.sv $ROOT/rtl/sram/sram_phy.sv $ROOT/rtl/sram/sram_ctrl.sv"
 MODELS="$ROOT/sim/models/sram_nobl.sv $ROOT/tb/unit/sram_own/ecp5_io_models.sv"
 

@@ -73,8 +73,48 @@ module tb_page_table_spec;
   logic [3:0]  ecc_inject = '0;
   logic        ecc_inject_done;
   logic        flush = 0;
+  reg_types_pkg::status_link_t status_in = '0, status_out;
 
   page_table dut (.*);
+
+  // Status chain port: a read of each word in turn, one a cycle, whose answer must
+  // equal the unit's own output in the cycle the slice takes it
+  localparam int STATUS_WORDS = 9;
+  localparam logic [15:0] STATUS_ADDRESSES [STATUS_WORDS] = '{16'h200, 16'h204, 16'h208, 16'h20C, 16'h244, 16'h248, 16'h24C, 16'h250, 16'h264};
+  int          status_index = 0, status_reads = 0, status_mismatches = 0;
+  logic        status_pending = 0;
+  logic [31:0] status_wanted;
+
+  function automatic logic [31:0] status_output(input logic [15:0] address);
+    case (address)
+      reg_types_pkg::ADDR_FREE_PAGES:         return 32'(free_pages);
+      reg_types_pkg::ADDR_RECLAIM_SLOT:       return 32'(reclaim_slot);
+      reg_types_pkg::ADDR_CLOSED_SLOT:        return 32'(closed_slot_out);
+      reg_types_pkg::ADDR_READABLE_SLOT:      return 32'(readable_slot);
+      reg_types_pkg::ADDR_EARLY_FREES:        return early_frees;
+      reg_types_pkg::ADDR_WRITER_STALLS:      return writer_stalls;
+      reg_types_pkg::ADDR_ECC_CORRECTED:      return ecc_corrected;
+      reg_types_pkg::ADDR_ECC_UNCORRECTABLE:  return ecc_uncorrectable;
+      reg_types_pkg::ADDR_RETENTION_NOW:      return board_time - {reclaim_slot, 8'h00};
+      default: return 32'hDEAD_0000;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (status_pending) begin
+      status_reads++;
+      if (!status_out.valid || !status_out.taken || status_out.value != status_wanted) begin
+        status_mismatches++;
+        if (status_mismatches <= 5)
+          $display("tb: status word %h answered %h (valid %b, taken %b), output %h", {status_out.word, 2'b00},
+                   status_out.value, status_out.valid, status_out.taken, status_wanted);
+      end
+    end
+    status_pending <= status_in.valid && !rst;
+    status_wanted  <= status_output({6'd0, status_in.word, 2'b00});
+    status_in      <= '{valid: !rst, word: STATUS_ADDRESSES[status_index][9:2], taken: 1'b0, value: '0};
+    status_index   <= (status_index + 1) % STATUS_WORDS;
+  end
 
   // Changes of the published state, with +verbose
   bit verbose = 0;
@@ -884,6 +924,10 @@ module tb_page_table_spec;
     ecc_next_link();
     old_information();
     writer_blocked();
+
+    expect_equal("status port answers unlike the outputs", status_mismatches, 0);
+    checks++;
+    if (status_reads < 1000) fail($sformatf("only %0d status port reads", status_reads));
 
     if (errors == 0) $display("PASS tb_page_table_spec: %0d checks", checks);
     else $display("FAIL tb_page_table_spec: %0d errors in %0d checks", errors, checks);

@@ -64,8 +64,46 @@ module tb_request_queue_spec;
   logic [31:0] requests_received, requests_admitted, requests_expired, requests_invalid, requests_dropped;
   logic [31:0] early_expiries;
   logic        clear_counters = 1'b0;
+  reg_types_pkg::status_link_t status_in = '0, status_out;
 
   request_queue dut (.*);
+
+  // Status chain port: a read of each word in turn, one a cycle, whose answer must
+  // equal the unit's own output in the cycle the slice takes it
+  localparam int STATUS_WORDS = 7;
+  localparam logic [15:0] STATUS_ADDRESSES [STATUS_WORDS] = '{16'h210, 16'h228, 16'h22C, 16'h230, 16'h234, 16'h238, 16'h278};
+  int          status_index = 0, status_reads = 0, status_mismatches = 0;
+  logic        status_pending = 0;
+  logic [31:0] status_wanted;
+
+  function automatic logic [31:0] status_output(input logic [15:0] address);
+    case (address)
+      reg_types_pkg::ADDR_QUEUE_LEVEL:        return 32'(level);
+      reg_types_pkg::ADDR_REQUESTS_RECEIVED:  return requests_received;
+      reg_types_pkg::ADDR_REQUESTS_ADMITTED:  return requests_admitted;
+      reg_types_pkg::ADDR_REQUESTS_EXPIRED:   return requests_expired;
+      reg_types_pkg::ADDR_REQUESTS_INVALID:   return requests_invalid;
+      reg_types_pkg::ADDR_REQUESTS_DROPPED:   return requests_dropped;
+      reg_types_pkg::ADDR_EARLY_EXPIRIES:     return early_expiries;
+      default: return 32'hDEAD_0000;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (status_pending) begin
+      status_reads++;
+      if (!status_out.valid || !status_out.taken || status_out.value != status_wanted) begin
+        status_mismatches++;
+        if (status_mismatches <= 5)
+          $display("tb: status word %h answered %h (valid %b, taken %b), output %h", {status_out.word, 2'b00},
+                   status_out.value, status_out.valid, status_out.taken, status_wanted);
+      end
+    end
+    status_pending <= status_in.valid && !rst;
+    status_wanted  <= status_output({6'd0, status_in.word, 2'b00});
+    status_in      <= '{valid: !rst, word: STATUS_ADDRESSES[status_index][9:2], taken: 1'b0, value: '0};
+    status_index   <= (status_index + 1) % STATUS_WORDS;
+  end
 
   bit time_running = 1;
   always @(posedge clk) if (time_running && cycle[0]) board_time <= board_time + 1;
@@ -473,6 +511,9 @@ module tb_request_queue_spec;
     expect_equal("releases that matched no pin", release_faults, 0);
     expect_equal("requests_received", requests_received, taken_events.size());
     expect_equal("answers dispatched", dispatches.size(), taken_events.size() - int'(requests_dropped));
+    expect_equal("status port answers unlike the outputs", status_mismatches, 0);
+    checks++;
+    if (status_reads < 1000) fail($sformatf("only %0d status port reads", status_reads));
 
     if (errors == 0) $display("PASS tb_request_queue_spec: %0d checks", checks);
     else $display("FAIL tb_request_queue_spec: %0d errors in %0d checks", errors, checks);
