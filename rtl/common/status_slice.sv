@@ -14,8 +14,7 @@ module status_slice
   logic        own;
   logic [31:0] own_value;
 
-  // A word is taken in the cycle the read passes, and ORed into the answer,
-  // which is zero until its owner has added it
+  // Owned word
   always_comb begin
     own       = 1'b0;
     own_value = '0;
@@ -27,10 +26,12 @@ module status_slice
     end
   end
 
+  // Between reads the register block sends word 0, which no slice owns, so the
+  // value needs no gating by valid and stays zero along the chain
   always_ff @(posedge clk) begin
     chain_out.word  <= chain_in.word;
-    chain_out.value <= chain_in.valid ? chain_in.value | own_value : '0;
-    chain_out.taken <= chain_in.valid && (chain_in.taken || own);
+    chain_out.value <= chain_in.value | own_value;
+    chain_out.taken <= chain_in.taken || own;
     if (rst) chain_out.valid <= 1'b0;
     else     chain_out.valid <= chain_in.valid;
   end

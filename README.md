@@ -135,10 +135,10 @@ one expectation broken and must then fail.
 | common | 8b/10b codec, FIFOs, handshake, SECDED | pass |
 | lane | lane and request receivers from the pad, lane counter store with 13 lane stand-ins | pass at 7a9e74a |
 | merge | merge order, ties, watermarks, wrap, absent lanes, page writer | pass |
-| store | page table and request queue, slot information up to 8000 slots old | pass |
+| store | page table and request queue, slot information up to 8000 slots old, every status word of both read through the status port against the unit's outputs | pass at 1fa37bd |
 | extract | window extractor with stale SRAM contents | pass |
 | sram | SRAM controller on the NoBL model at three board delays | pass |
-| net | ARP, credits, events, register protocol, register map, TXC centring | pass |
+| net | ARP, credits, events, register protocol, register map with status reads answered 1 to 12 cycles late, TXC centring | pass at 1fa37bd |
 | prim | completion, regions, frames and their start time on both sides in different divider phases, four slots closing together, two frames on one pair, region map and LANE_ENABLE per slot, frames while core80 is in reset | pass at LATENCY 50, 100 and 116 |
 | clock | board-time loading, bridges, holdover | pass |
 | house | flash identify, erase, program twice, page wrap, short reads, refused writes while busy, the wait's timeout with no flash, and on the I2C side a NACK, register write and read back, a refused write to a read-only register, SCL times at 100 and 400 kHz, clock stretching, bus busy, SCL held past the limit | pass at 9024857 |
