@@ -1472,10 +1472,13 @@ before it has already taken, and the register block reports an answer that no
 slice took.
 
 Before the chain, every status word was registered in one 1,192-bit copy
-beside the register block, which chose among 39 words. The routes of the
-first routed designs were congested around the register block and the
-settings bridges (run record "First routed design, after the primitive frame store"), and the chain
-brings 42 wires into the register block instead.
+beside the register block (1,065 flip-flops after synthesis), which chose
+among 39 words. The routes of the first routed designs were congested around
+the register block and the settings bridges (run record "First routed design,
+after the primitive frame store"). With the chain, 34 status nets reach the
+register block: the answer's valid bit and value, and the clock-loss flag.
+The selection is spread over six slices of 2 to 11 words, which together
+take about as many LUTs as the central one did.
 
 Lane counters
 ~~~~~~~~~~~~~

@@ -1,11 +1,10 @@
-// Register block on the core80 register bus. Settings and identity registers answer three
-// cycles after the request is taken. Status words and unit counters stay in their units, and
-// a read of one travels the status chain, a slice beside each owning unit, and comes back
-// with the value that the owner added as it passed. Lane counters are fetched through the lane
-// statistics bridge, which must answer within 40 cycles; after 256 cycles we give up and
-// answer 0xDEADDEAD. Every lane read carries a tag that its answer must echo, so an answer
-// that comes after a give-up is dropped instead of being taken for a later read. A counter
-// clear leaves as one pulse that every counting unit applies to its own counters.
+// Register block on the core80 register bus. Settings answer three cycles after the request
+// is taken, and status words come back over the status chain six cycles later, each with the
+// value that its owning unit added as the read passed. Lane counters are fetched through the
+// lane statistics bridge, which must answer within 40 cycles; after 256 cycles we give up and
+// answer 0xDEADDEAD, and every lane read carries a tag so that an answer after a give-up is
+// dropped instead of being taken for a later read. A counter clear leaves as one pulse that
+// every counting unit applies to its own counters.
 module registers
   import daq_pkg::*;
   import reg_types_pkg::*;
