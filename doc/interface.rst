@@ -977,8 +977,7 @@ bits come from that cycle, except ``STATUS`` bits 7 to 9, which are taken as
 the answer leaves. ``RETENTION_NOW`` is formed from board time and the reclaim
 pointer of one cycle, so it always equals ``BOARD_TIME`` minus 256 times
 ``RECLAIM_SLOT`` (modulo 2^32) as the two stood together. Two registers read in
-one request come from different cycles, and no two registers are read
-together.
+one request come from different cycles.
 
 Lane counters
 ~~~~~~~~~~~~~
