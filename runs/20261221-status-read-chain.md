@@ -48,9 +48,10 @@ one unit to the next.
 The chain was checked by the store benches, which read every page-table and
 queue word through the port once a cycle against the unit's outputs (a copy
 with two addresses swapped fails), by the net bench, whose stand-in answers
-1 to 12 cycles late, and by the top-level cases. `register_access` reads
-every register and passes, and all 20 cases that passed before pass. The
-three listed misses fail as the README describes.
+1 to 12 cycles late, and by the top-level cases at 978c1aa.
+`register_access` reads every register (217 operations, 162 values compared)
+and passes, and all 20 cases that passed before pass. The three listed misses
+fail as the README describes.
 
 Not run: place and route, so whether the chain eases the congestion is not
 known. The four-state run, coverage and the netlist smoke test were not
