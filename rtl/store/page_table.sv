@@ -546,10 +546,13 @@ module page_table
   assign second_stale = second_data[SLOT_DATA-1:SRAM_ADDR_BITS] != slot_after[17:13];
   assign info_missing = !slot_info_raw.valid || slot_info_raw.epoch != slot_target[17:13];
 
-  logic [17:0] target_behind;
+  // A missing entry less than a table span behind the newest information was lost; one
+  // further behind may hold a later slot's information and reads as an error
+  logic [17:0] target_behind, latest_ahead;
   logic        info_lost;
   assign target_behind = slot_target - info_latest[17:0];
-  assign info_lost     = info_missing && info_any && target_behind[17];
+  assign latest_ahead  = info_latest[17:0] - slot_target;
+  assign info_lost     = info_missing && info_any && target_behind[17] && latest_ahead < 18'(SLOT_ENTRIES);
 
   always_ff @(posedge clk) begin
     if (clear) begin

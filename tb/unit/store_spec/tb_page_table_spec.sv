@@ -822,8 +822,7 @@ module tb_page_table_spec;
     expect_equal("closed_slot_out", closed_slot_out, FIRST + 39);
 
     // Readable only when closed, retired and informed
-    for (int i = 0; i < 40; i++)
-      if (i != 5) send_info(FIRST + i, i == 0 ? 26'h8 : '0, i == 12 ? 26'h200000 : '0, i == 23);
+    for (int i = 0; i < 5; i++) send_info(FIRST + i, i == 0 ? 26'h8 : '0, '0, 0);
     check_readable("nothing retired", 1, FIRST);
     retired_count = 32'(count_at_end[int'(FIRST + 2)]);
     check_readable("retired to the end of slot 2", 1, FIRST + 2);
@@ -831,6 +830,11 @@ module tb_page_table_spec;
     check_readable("one word short of slot 4", 1, FIRST + 3);
     retired_count = 32'(words);
     check_readable("slot 5 without information", 1, FIRST + 4);
+
+    // Information arrives in slot order, so slot 5 is lost once slot 6's arrives
+    for (int i = 6; i < 40; i++) send_info(FIRST + i, '0, i == 12 ? 26'h200000 : '0, i == 23);
+    check_readable("slot 5 behind later information", 1, FIRST + 39);
+    check_slot("slot 5 lost", 2, FIRST + 5, '1, 1);
     send_info(FIRST + 5, '0, 26'h3, 0);
     check_readable("every slot informed", 1, FIRST + 39);
     auto_info = 1;
