@@ -46,7 +46,8 @@ module tb_lane_bound;
   logic [31:0]   sync_marker;
   logic [15:0]   sync_tick;
   logic [3:0]    stat_index = '0;
-  logic [31:0]   stat_value;
+  logic          stat_take = 0;
+  logic [7:0]    stat_count;
   logic          aligned, dead, synced;
 
   tb_link_model link (.pad(pad));
@@ -57,7 +58,7 @@ module tb_lane_bound;
     .bb_wr_en(bb_wr_en), .bb_wr_data(bb_wr_data), .bb_full(1'b0),
     .sum_valid(sum_valid), .sum_ready(sum_ready), .sum(sum),
     .sync_valid(sync_valid), .sync_ready(1'b1), .sync_marker(sync_marker), .sync_tick(sync_tick),
-    .stat_index(stat_index), .stat_value(stat_value), .counter_clear(1'b0),
+    .stat_index(stat_index), .stat_take(stat_take), .counter_clear(1'b0), .stat_count(stat_count),
     .aligned(aligned), .dead(dead), .synced(synced));
 
   // Run settings
@@ -408,12 +409,47 @@ module tb_lane_bound;
     wait_ticks(20);
   endtask
 
+  // Counter store stand-in
+  // One pre-count is taken per cycle and added to its 32-bit total, the value
+  // arriving on stat_count a cycle after the take. The round pauses while the four
+  // state bytes are read.
+  int unsigned totals [LANE_COUNTERS];
+  int          round_index = 0;
+  bit          round_paused = 0, taken = 0;
+  logic [3:0]  taken_index;
+
+  always @(negedge word_clk) begin
+    if (round_paused) begin
+      stat_take = 0;
+    end else begin
+      stat_index  = 4'(round_index);
+      stat_take   = 1;
+      round_index = (round_index + 1) % LANE_COUNTERS;
+    end
+  end
+
+  always @(posedge word_clk) begin
+    if (taken) totals[taken_index] += stat_count;
+    taken       = stat_take;
+    taken_index = stat_index;
+  end
+
   logic [31:0] counter;
 
   task automatic read(lane_counter_t index);
-    stat_index = index;
-    #1;
-    counter = stat_value;
+    if (index == LANE_STATE) begin
+      round_paused = 1;
+      repeat (3) @(negedge word_clk);
+      for (int part = 0; part < 4; part++) begin
+        stat_index = LANE_STATE_BYTES + 4'(part);
+        @(negedge word_clk);
+        counter = {counter[23:0], stat_count};
+      end
+      round_paused = 0;
+    end else begin
+      repeat (2 * STAT_SLOTS) @(negedge word_clk);
+      counter = totals[index];
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------
