@@ -81,6 +81,14 @@ module provins_top
     return index;
   endfunction
 
+  // Neighbouring lanes of a side share their copies of board time and the settings
+  localparam int LEFT_PAIRS = (LEFT_LANES + 1) / 2;
+  localparam int PAIRS      = LEFT_PAIRS + (RIGHT_LANES + 1) / 2;
+
+  function automatic int pair_of(input int lane);
+    return on_left(lane) ? side_index(lane) / 2 : LEFT_PAIRS + side_index(lane) / 2;
+  endfunction
+
   // Lane of a side's position
   function automatic int side_lane(input logic left, input int index);
     int count;
@@ -290,6 +298,47 @@ module provins_top
   logic [NUM_LANES-1:0][35:0] bb_data;
   logic [10:0]                bb_level [NUM_LANES];
 
+  // Copies of a lane pair
+  // Board time and the settings reach the lanes one cycle later than the side's
+  // bridge has them. The free-running tick is not delayed, so the tick stamps of
+  // words and summaries, and with them the primitive latency, do not move. The
+  // keep stops synthesis from merging the copies of different pairs.
+  typedef struct packed {
+    tick_t       board_time;
+    logic        board_valid;
+    logic [15:0] tolerance;
+    logic [15:0] cap;
+    logic [15:0] dead_timeout;
+    slot_t       first_slot;
+    logic [3:0]  stat_index;
+    logic        stat_clear;
+  } pair_copy_t;
+
+  pair_copy_t copy_left [LEFT_PAIRS], copy_right [PAIRS - LEFT_PAIRS];
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    localparam int SIDE = pair < LEFT_PAIRS ? 1 : 0;
+
+    pair_copy_t copy;
+
+    (* keep *) always_ff @(posedge word80_side[SIDE]) begin
+      copy.board_time   <= side_board[SIDE];
+      copy.board_valid  <= side_valid[SIDE];
+      copy.tolerance    <= side_cfg[SIDE].tolerance;
+      copy.cap          <= side_cfg[SIDE].cap;
+      copy.dead_timeout <= side_cfg[SIDE].dead_timeout;
+      copy.first_slot   <= side_cfg[SIDE].first_slot;
+      copy.stat_index   <= stat_index_side[SIDE];
+      copy.stat_clear   <= stat_clear_side[SIDE];
+    end
+
+    if (SIDE == 1) begin : g_left
+      assign copy_left[pair] = copy;
+    end else begin : g_right
+      assign copy_right[pair - LEFT_PAIRS] = copy;
+    end
+  end
+
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     localparam int SIDE = on_left(lane) ? 1 : 0;
     logic        wr_en, full;
@@ -297,24 +346,21 @@ module provins_top
     logic [10:0] wr_level_unused;
 
     // Local copies
-    // Each lane takes its counter index, take and clear through its own registers and
-    // registers its pre-count on the way back, so that no net spans a whole die edge.
-    // The keep stops synthesis from merging the copies. The two extra cycles are part
-    // of the counter store's LANE_DELAY. The lane copies the side reset itself, apart
-    // from its input DDR cell.
-    logic [3:0]  stat_index;
-    logic        stat_take, stat_clear;
+    // Each lane takes its counter take through its own register, the counter index
+    // and clear through its pair's, and registers its pre-count on the way back, so
+    // that no net spans a whole die edge. The keep stops synthesis from merging the
+    // copies. The two extra cycles are part of the counter store's LANE_DELAY. The
+    // lane copies the side reset itself, apart from its input DDR cell.
+    localparam int PAIR = pair_of(lane);
+
+    pair_copy_t  copy;
+    logic        stat_take;
     logic [7:0]  stat_count, stat_count_held;
-    tick_t       board_time;
-    logic        board_valid, enabled;
-    logic [15:0] tolerance, cap, dead_timeout;
-    slot_t       first_slot;
+    logic        enabled;
     lane_cfg_t   cfg;
 
     (* keep *) always_ff @(posedge word80_side[SIDE]) begin
-      stat_index      <= stat_index_side[SIDE];
       stat_take       <= stat_take_side[SIDE][side_index(lane)];
-      stat_clear      <= stat_clear_side[SIDE];
       stat_count_held <= stat_count;
     end
 
@@ -330,26 +376,22 @@ module provins_top
     assign lane_aligned[lane] = aligned_held;
     assign lane_dead[lane]    = dead_held;
 
-    // Board time and the settings reach the lane one cycle later than the side's
-    // bridge has them. The free-running tick is not delayed, so the tick stamps of
-    // words and summaries, and with them the primitive latency, do not move.
-    (* keep *) always_ff @(posedge word80_side[SIDE]) begin
-      board_time   <= side_board[SIDE];
-      board_valid  <= side_valid[SIDE];
-      enabled      <= side_cfg[SIDE].lane_enable[lane];
-      tolerance    <= side_cfg[SIDE].tolerance;
-      cap          <= side_cfg[SIDE].cap;
-      dead_timeout <= side_cfg[SIDE].dead_timeout;
-      first_slot   <= side_cfg[SIDE].first_slot;
+    if (SIDE == 1) begin : g_left
+      assign copy = copy_left[PAIR];
+    end else begin : g_right
+      assign copy = copy_right[PAIR - LEFT_PAIRS];
     end
+
+    // The enable bit is the lane's own, the rest comes from the pair
+    (* keep *) always_ff @(posedge word80_side[SIDE]) enabled <= side_cfg[SIDE].lane_enable[lane];
 
     always_comb begin
       cfg                   = '0;
       cfg.lane_enable[lane] = enabled;
-      cfg.tolerance         = tolerance;
-      cfg.cap               = cap;
-      cfg.dead_timeout      = dead_timeout;
-      cfg.first_slot        = first_slot;
+      cfg.tolerance         = copy.tolerance;
+      cfg.cap               = copy.cap;
+      cfg.dead_timeout      = copy.dead_timeout;
+      cfg.first_slot        = copy.first_slot;
     end
 
     assign lane_stat_count[lane] = stat_count_held;
@@ -357,13 +399,14 @@ module provins_top
     lane_rx #(.LANE(lane), .STAT_ROUND(STAT_ROUND)) u_rx (
       .edge_clk(edge160_side[SIDE]), .word_clk(word80_side[SIDE]), .word_rst(rst_word80_side[SIDE]),
       .pad(lane_p[lane]),
-      .board_time(board_time), .free_tick(side_free[SIDE][15:0]), .board_valid(board_valid),
+      .board_time(copy.board_time), .free_tick(side_free[SIDE][15:0]), .board_valid(copy.board_valid),
       .cfg(cfg),
       .bb_wr_en(wr_en), .bb_wr_data(wr_data), .bb_full(full),
       .sum_valid(lane_sum_valid[lane]), .sum_ready(lane_sum_ready[lane]), .sum(lane_sum[lane]),
       .sync_valid(lane_sync_valid[lane]), .sync_ready(lane_sync_ready[lane]),
       .sync_marker(lane_sync_marker[lane]), .sync_tick(lane_sync_tick[lane]),
-      .stat_index(stat_index), .stat_take(stat_take), .counter_clear(stat_clear), .stat_count(stat_count),
+      .stat_index(copy.stat_index), .stat_take(stat_take), .counter_clear(copy.stat_clear),
+      .stat_count(stat_count),
       .aligned(aligned), .dead(dead), .synced(lane_synced[lane]));
 
     async_fifo #(.WIDTH(36), .DEPTH(BURST_DEPTH)) u_burst (
