@@ -214,7 +214,12 @@ moves by the cap or dead rule the lane also writes a floor entry into its burst
 buffer, so the merger learns the closure at the same point of the stream as
 the primitive path. Hits of a closed slot are dropped at the lane and counted
 as late, so the hits counted in a primitive and the hits filed in the store are
-the same set. The count saturates at 65535 and the ToT sum at 2^20 - 1.
+the same set. The ToT sum saturates at 2^20 - 1. The count needs no
+saturation, because a hit is counted in its own slot only while it lies no
+later than board time plus the tolerance and at most 2^15 ticks behind board
+time. A slot therefore takes hits for less than 256 + 2^16 + 2^15 = 98,560
+ticks, at most one every five ticks, which is 19,712 hits, and the lane keeps
+the count in 15 bits.
 
 The closing tick is the free-running tick in which the lane decoded the symbol
 that closed the slot. For a slot closed by the cap or dead rule it is the tick
@@ -1423,12 +1428,14 @@ The 8b/10b decoder stays in logic. A decode table in one block RAM per link save
 3,200 logic cells, but pulled each link's logic towards the block RAM rows,
 which lengthened the placed wire by a fifth and cost word80 time.
 
-Wide data never crosses a die edge in one cycle. Every lane registers its own
-copy of board time, its valid flag and the side settings it uses, and its
-counter index, take, clear and pre-count. Each lane also registers the side reset for its own
-logic. Its input DDR cell alone keeps the side reset, because two lanes in one
+Wide data never crosses a die edge in one cycle. Two neighbouring lanes of a
+side share one registered copy of board time, its valid flag, the side
+settings they use (tolerance, cap, dead timeout and first slot) and the
+counter index and clear. Each lane registers its own enable bit, counter take
+and pre-count, and the side reset for its own logic. With 13 lanes on a side
+the last lane has a copy to itself. Its input DDR cell alone keeps the side reset, because two lanes in one
 I/O tile must give their input DDR cells the same reset, and the placer cannot
-legalise a design where they differ. Board time and the settings reach the lane
+legalise a design where they differ. Board time and the settings reach the lanes
 one word80 cycle after the side bridge, while the free-running tick is not
 delayed, so tick stamps and the primitive latency do not move. The counter
 store counts the two lane registers in its lane delay of three cycles. Slot summaries travel to the collector FIFO through a chain of

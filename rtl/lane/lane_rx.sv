@@ -63,12 +63,13 @@ module lane_rx
     .aligned, .tap, .code_error, .disparity_error, .align_lost
   );
 
-  // Framing, data symbols group into fours after a control symbol
+  // Framing, data symbols group into fours after a control symbol. The shift
+  // register still holds a finished word while word_done is high, so the held
+  // register loads it from there and needs no copy of its own.
   logic        framed, marker_next, poisoned;
   logic [1:0]  position;
-  logic [23:0] partial;
+  logic [31:0] partial;
   logic        word_done, word_is_marker;
-  logic [31:0] word_data;
   logic [15:0] word_tick;
   logic        frame_error;
   logic        good_k;
@@ -91,7 +92,7 @@ module lane_rx
         position    <= '0;
         frame_error <= position != 2'd0 || !(sym_byte == K28_5 || sym_byte == K28_1);
       end else if (framed) begin
-        partial  <= {partial[15:0], sym_byte};
+        partial  <= {partial[23:0], sym_byte};
         position <= position + 1'b1;
         poisoned <= poisoned || sym_code_error || sym_disp_error;
         if (position == 2'd3) begin
@@ -100,7 +101,6 @@ module lane_rx
           if (!(poisoned || sym_code_error || sym_disp_error)) begin
             word_done      <= 1'b1;
             word_is_marker <= marker_next;
-            word_data      <= {partial, sym_byte};
             word_tick      <= free_tick;
           end
         end
@@ -151,7 +151,7 @@ module lane_rx
         end else begin
           held_valid  <= 1'b1;
           held_marker <= word_is_marker;
-          held_data   <= word_data;
+          held_data   <= partial;
           held_tick   <= word_tick;
         end
       end
@@ -159,25 +159,25 @@ module lane_rx
   end
 
   // Watermark, floor and the open slot's sums
+  localparam int COUNT_BITS = 15;
+
   logic [31:0] watermark, candidate, ahead;
   logic        have_watermark;
   slot_t       open_slot, following_slot;
-  logic [15:0] slot_count;
+  logic [COUNT_BITS-1:0] slot_count;
   logic [19:0] slot_tot;
-  logic        count_full, tot_full;
+  logic        tot_full;
   logic [15:0] watermark_tick;
   logic        is_marker;
-  logic [7:0]  hit_tot;
+  logic [18:0] word_high;
   logic        beyond_limit, below_watermark, below_floor, far_behind, below_first;
   logic        normal_due, stale, first_behind, watermark_passed;
   logic [20:0] tot_sum;
-  logic [16:0] count_sum;
   logic        wraps, marker_behind;
   logic [13:0] low_difference;
   logic        same_low, same_high;
 
-  assign tot_sum   = {1'b0, slot_tot} + 21'(hit_tot);
-  assign count_sum = {1'b0, slot_count} + 17'd1;
+  assign tot_sum   = {1'b0, slot_tot} + 21'(word_high[12:5]);
 
   // The held word minus W over 19 bits. The borrow out of the low 13 bits
   // extends a hit, and the sign at bit 18 places a marker against W. A marker
@@ -271,7 +271,6 @@ module lane_rx
   // Word steps and counter events
   logic accept_hit, accept_marker, time_error, late_drop, entry_lost, entry_dropped, watermark_moved;
   logic entry_write;
-  lane_entry_t entry;
 
   always_ff @(posedge word_clk) begin
     accept_hit      <= 1'b0;
@@ -308,7 +307,7 @@ module lane_rx
           if (take_word && enabled) begin
             is_marker       <= held_marker;
             below_watermark <= marker_behind;
-            hit_tot         <= held_data[25:18];
+            word_high       <= held_data[31:13];
             same_low        <= low_difference[12:0] == '0;
             same_high       <= held_data[31:13] == watermark[31:13];
             if (!board_valid_seen) begin
@@ -381,7 +380,7 @@ module lane_rx
         sum_valid      <= 1'b1;
         sum.lane       <= LANE_BITS'(LANE);
         sum.slot       <= open_slot;
-        sum.count      <= count_full ? '1 : slot_count;
+        sum.count      <= 16'(slot_count);
         sum.tot_sum    <= tot_full ? '1 : slot_tot;
         sum.late       <= close_late;
         sum.dead       <= close_dead;
@@ -394,9 +393,17 @@ module lane_rx
   end
 
   // Open slot sums. A hit joins them unless the full buffer dropped it, so the
-  // summary counts exactly the hits that are filed. Both sums wrap and keep a
-  // sticky carry, and the summary register saturates them.
+  // summary counts exactly the hits that are filed. The ToT sum wraps and keeps a
+  // sticky carry, and the summary register saturates it.
   logic sums_clear, sums_add;
+
+  // A hit is counted in its own slot, no later than board time plus the tolerance and
+  // at most 2^15 ticks behind it, so a slot takes hits for less than 256 + 2^16 + 2^15
+  // ticks, at most one every five ticks, and its count stays below 2^15.
+  // synthesis translate_off
+  always @(posedge word_clk)
+    if (sums_add && &slot_count) $error("lane_rx %0d: hit count of slot %h out of range", LANE, open_slot);
+  // synthesis translate_on
 
   assign sums_clear = lane_rst || (epoch_start && step == IDLE) || close_now;
   assign sums_add   = step == ADD && !normal_due && !(entry_write ? bb_full : entry_dropped);
@@ -405,24 +412,23 @@ module lane_rx
     if (sums_clear) begin
       slot_count <= '0;
       slot_tot   <= '0;
-      count_full <= 1'b0;
       tot_full   <= 1'b0;
     end else if (sums_add) begin
-      slot_count <= count_sum[15:0];
+      slot_count <= slot_count + 1'b1;
       slot_tot   <= tot_sum[19:0];
-      count_full <= count_full || count_sum[16];
       tot_full   <= tot_full || tot_sum[20];
     end
   end
 
   // Burst-buffer entry, written for an accepted word or a floor moved by the cap or
-  // dead rule. A full buffer drops the entry. The step picks the new entry, since a
-  // word is written only in CHECK and a floor only in IDLE, and in a floor write
-  // close_late and close_dead reduce to cap_passed and dead && end_passed. The close
-  // decision then reaches only the clock enable. Constant fields are ANDed in, because
-  // a multiplexer with a constant arm would be mapped to a synchronous reset.
+  // dead rule. A full buffer drops the entry. Only the kind and flags are registered.
+  // The payload is read in the write cycle from registers that hold still through it:
+  // the word's fields and time until the next take, and the open slot, which a floor
+  // write has just moved to the new floor.
   logic        word_step;
-  lane_entry_t entry_next;
+  entry_kind_t entry_kind;
+  logic        entry_late, entry_dead;
+  logic [31:0] entry_payload;
 
   assign word_write  = step == CHECK && (is_marker
                      ? !(beyond_limit || far_behind || (have_watermark ? below_watermark : below_first))
@@ -430,23 +436,24 @@ module lane_rx
   assign floor_write = close_now && !normal_due;
   assign word_step   = step == CHECK;
 
-  always_comb begin
-    entry_next.kind          = entry_kind_t'({!word_step, word_step && is_marker});
-    entry_next.late          = !word_step && cap_passed;
-    entry_next.dead          = !word_step && dead && end_passed;
-    entry_next.payload[31:8] = word_step ? held_data[31:8] : following_slot;
-    entry_next.payload[7:0]  = held_data[7:0] & {8{word_step}};
-  end
-
   always_ff @(posedge word_clk) begin
     if (lane_rst) entry_write <= 1'b0;
     else          entry_write <= word_write || floor_write;
 
-    if (word_write || floor_write) entry <= entry_next;
+    if (word_write || floor_write) begin
+      entry_kind <= entry_kind_t'({!word_step, word_step && is_marker});
+      entry_late <= !word_step && cap_passed;
+      entry_dead <= !word_step && dead && end_passed;
+    end
+  end
+
+  always_comb begin
+    if (entry_kind == ENTRY_FLOOR) entry_payload = {open_slot, 8'd0};
+    else                           entry_payload = {word_high, candidate[12:0]};
   end
 
   assign bb_wr_en   = entry_write;
-  assign bb_wr_data = entry;
+  assign bb_wr_data = {entry_kind, entry_late, entry_dead, entry_payload};
   assign entry_lost = entry_write && bb_full;
 
   always_ff @(posedge word_clk) begin
