@@ -49,9 +49,17 @@ module async_fifo #(
     else             rptr_sync <= from_gray(rptr_gray_sync);
   end
 
+  // The write pointer runs at most DEPTH ahead of the synchronized read pointer, so
+  // the FIFO is full exactly when the two differ in their top bit alone. An instance
+  // that leaves wr_level open then needs no subtractor.
   assign wr_level  = wptr - rptr_sync;
-  assign wr_full   = wr_side_rst || wr_level[A];
+  assign wr_full   = wr_side_rst || (wptr[A] != rptr_sync[A] && wptr[A-1:0] == rptr_sync[A-1:0]);
   assign wr_accept = wr_en && !wr_full;
+
+  // synthesis translate_off
+  always @(posedge wr_clk)
+    if (!wr_side_rst && wr_level > (A + 1)'(DEPTH)) $error("async_fifo: write pointer %0d ahead", wr_level);
+  // synthesis translate_on
 
   always_ff @(posedge wr_clk) begin
     if (wr_accept) mem[wptr[A-1:0]] <= wr_data;
