@@ -34,7 +34,17 @@ module summary_collector
 
   localparam int SUMMARY_BITS = $bits(slot_summary_t);
   localparam int ENTRY_BITS = 1 + SUMMARY_BITS;
-  localparam int SYNC_BITS = 5 + 32 + 16;
+  localparam int SYNC_BITS = 32 + 16;
+
+  // A sync report keeps its lane number where a summary keeps its own, so a stage
+  // takes either of its lane's items with that field constant
+  function automatic logic [ENTRY_BITS-1:0] sync_entry(input logic [4:0] lane, input tick_t marker,
+                                                       input logic [15:0] tick);
+    slot_summary_t entry;
+    entry      = '0;
+    entry.lane = lane;
+    return {1'b1, entry} | ENTRY_BITS'({marker, tick});
+  endfunction
 
   // Collection chain
   // Every lane has a stage, and an entry moves one stage towards the FIFO when the
@@ -76,8 +86,7 @@ module summary_collector
 
       if (take_up[stage])        stage_entry[stage] <= up_entry;
       else if (take_sum[stage])  stage_entry[stage] <= {1'b0, sum[stage]};
-      else if (take_sync[stage]) stage_entry[stage] <= {1'b1, SUMMARY_BITS'({lane_number[stage], sync_marker[stage],
-                                                                              sync_tick[stage]})};
+      else if (take_sync[stage]) stage_entry[stage] <= sync_entry(lane_number[stage], sync_marker[stage], sync_tick[stage]);
     end
   end
 
@@ -98,6 +107,7 @@ module summary_collector
 
   assign out_is_sync = read_entry[ENTRY_BITS-1];
   assign out_summary = read_entry[SUMMARY_BITS-1:0];
-  assign {out_sync_lane, out_sync_marker, out_sync_tick} = read_entry[SYNC_BITS-1:0];
+  assign out_sync_lane = out_summary.lane;
+  assign {out_sync_marker, out_sync_tick} = read_entry[SYNC_BITS-1:0];
 
 endmodule
