@@ -541,17 +541,21 @@ module lane_rx
 
   // Counter port. The state word leaves a byte at a time, and the low byte of the
   // watermark slot is held when the high byte goes, so the two belong together.
+  // The port reads one table of all sixteen indices, which maps to fewer LUTs than
+  // a case statement with the counters in its default arm.
   logic [7:0] slot_low;
+  logic [7:0] port_bytes [16];
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) port_bytes[index] = index < LANE_COUNTERS ? counts[index] : 8'd0;
+    port_bytes[LANE_STATE_BYTES]        = {aligned, dead, synced, 5'd0};
+    port_bytes[LANE_STATE_BYTES + 4'd1] = {1'b0, tap};
+    port_bytes[LANE_STATE_BYTES + 4'd2] = watermark[23:16];
+    port_bytes[LANE_STATE_BYTES + 4'd3] = slot_low;
+  end
 
   always_ff @(posedge word_clk) begin
     if (stat_index == LANE_STATE_BYTES + 4'd2) slot_low <= watermark[15:8];
-
-    case (stat_index)
-      LANE_STATE_BYTES:        stat_count <= {aligned, dead, synced, 5'd0};
-      LANE_STATE_BYTES + 4'd1: stat_count <= {1'b0, tap};
-      LANE_STATE_BYTES + 4'd2: stat_count <= watermark[23:16];
-      LANE_STATE_BYTES + 4'd3: stat_count <= slot_low;
-      default:                 stat_count <= stat_index < 4'(LANE_COUNTERS) ? counts[stat_index] : 8'd0;
-    endcase
+    stat_count <= port_bytes[stat_index];
   end
 endmodule
