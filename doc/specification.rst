@@ -1426,7 +1426,13 @@ a carry cell. At 24 lanes this saves about 3,600 logic cells.
 
 The 8b/10b decoder stays in logic. A decode table in one block RAM per link saved about
 3,200 logic cells, but pulled each link's logic towards the block RAM rows,
-which lengthened the placed wire by a fifth and cost word80 time.
+which lengthened the placed wire by a fifth and cost word80 time. Instead, each
+of the decoder's two sub-blocks indexes a constant table of all its codes, 64
+rows for the 6b block and 32 for the 4b block with the K28 complement flag.
+Synthesis maps these lookups to 39 fewer LUT4 per link than the same code
+lists written as case statements. A Yosys SAT proof showed both forms equal on
+every output for all 2048 inputs, and the codec bench decodes all of them
+against the code tables.
 
 Wide data never crosses a die edge in one cycle. Two neighbouring lanes of a
 side share one registered copy of board time, its valid flag, the side
