@@ -109,15 +109,15 @@ place and route were not run on it.
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
-| Unit testbenches | 10 of 10 units pass (table below) |
+| Unit testbenches | 11 of 11 units pass (table below); all of them again at 2f281e7 |
 | Top-level cases against the reference model | 16 of 16 pass, every frame inside the specification's latency band, no listed miss (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
-| Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. At 2b0c241, with the first flash and I2C units, 41,419 LUT4, 9,549 CCU2C, 46,827 FF and 156 DP16KD against 40,617, 9,502, 46,436 and 155 at d7ff5b4 (`runs/20261221-flash-and-i2c.md`) |
+| Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. At 2b0c241, with the first flash and I2C units, 41,419 LUT4, 9,549 CCU2C, 46,827 FF and 156 DP16KD against 40,617, 9,502, 46,436 and 155 at d7ff5b4 (`runs/20261221-flash-and-i2c.md`). At 2f281e7, with the shared lane copies and the smaller lane, 40,022 LUT4, 9,311 CCU2C, 43,664 FF and 165 DP16KD against 40,500, 9,608, 46,188 and 165 at 90a6a44 (`runs/20261221-lane-area.md`) |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017). At 2b0c241 66,684 logic cells (79.7 %) with `USRMCLK` packed |
 | Place and route | routed completely on two of sixteen seeds of 6a9ec6c and 79dd15f with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. The head netlist has not routed on seventeen seeds (lowest overuse 756). `ecppack` makes the bitstream of a routed run |
 | Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125). Every clock crossing listed by `scripts/timing_summary.py` is inside its bound |
 | Hold | met on 79dd15f seed 2 without regions (`scripts/hold_check.py`): 127,201 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught. Not known for the head netlist, which has not routed (`runs/20261221-hold-analysis.md`) |
-| Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`) |
+| Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`); lane_rx 151.2 to 160.2 MHz on seeds 1 to 4 at 2f281e7 (`runs/20261221-lane-area.md`) |
 | Line coverage (`make coverage`, release check) | 92.0 % of 3,522 RTL lines by the CI cases at 6421dc0, bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at 6421dc0 with the frame-word probe renamed: 33 groups, no control group X or Z after its domain's reset, the planted undriven TX_CTL caught (`tb/xcheck/README.rst`) |
 | Planted faults in CI | four rows, one in the constraints; all caught |
@@ -133,7 +133,8 @@ one expectation broken and must then fail.
 | Unit | Independent bench | Result at bb17b76 |
 |---|---|---|
 | common | 8b/10b codec, FIFOs, handshake, SECDED | pass |
-| lane | lane and request receivers from the pad, lane counter store with 13 lane stand-ins | pass at 7a9e74a |
+| lane | lane and request receivers from the pad, lane counter store with 13 lane stand-ins | pass at 2f281e7 |
+| lane_bound | one lane with its summary port held 1,650 to 2,050 slots against a full-width model, and an 11-bit copy of `lane_rx` that must fail | pass at 2f281e7 |
 | merge | merge order, ties, watermarks, wrap, absent lanes, page writer | pass |
 | store | page table and request queue, slot information up to 8000 slots old | pass |
 | extract | window extractor with stale SRAM contents | pass |
@@ -205,8 +206,12 @@ sram100 and sys40 cases are listed misses (Known issues).
   taken out again (cf16227). The lane counters now sit in one block RAM
   per side, which took 89 logic cells off a lane out of context and packs
   the design into 63,191 cells (75 %) instead of 65,788
-  (`runs/20261221-lane-counter-store.md`). A time-shared per-side engine for
-  the acceptance and closure arithmetic is the remaining option.
+  (`runs/20261221-lane-counter-store.md`). Shared lane copies, a smaller
+  entry register and table decoding then took 105 flip-flops and about 45
+  LUT equivalents off each lane in the whole design, against an aim of 150
+  LUT equivalents that was not met (`runs/20261221-lane-area.md`). A
+  time-shared per-side engine for the acceptance and closure arithmetic is
+  the remaining option.
 - **Hold is checked on an incomplete clock model.** nextpnr-ecp5 does not
   analyse hold, so `scripts/hold_check.py` does, from nextpnr's routed pip
   delays and the Trellis cell figures. The database has no delay for the
