@@ -69,6 +69,13 @@ on a copy whose 6b block reports the wrong disparity for 000111.
 | lane_rx out of context, word_clk seeds 1 to 4 (MHz) | 157.0, 159.8, 156.2, 156.4 | 154.5, 160.1, 151.2, 160.2 |
 | whole design (`make synth`): LUT4, CCU2C | 40,500, 9,608 | 40,022, 9,311 |
 | whole design: FF, DPR16X4, DP16KD | 46,188, 669, 165 | 43,664, 669, 165 |
+| packed (`make pack`): TRELLIS_COMB, TRELLIS_FF | 63,771, 46,188 | 62,699, 43,664 |
+
+From the pack log of 2f281e7, which still shows no carry feed cell:
+
+    Info:           TRELLIS_FF:   43664/  83640    52%
+    Info:         TRELLIS_COMB:   62699/  83640    74%
+    carry count: TRELLIS_COMB 62699, feed-in CCU2C 0, feed-out CCU2C 0
 
 The out-of-context runs follow `tb/unit/lane_own/run.sh` (fabric stand-ins
 for the I/O cells, `nextpnr-ecp5 --out-of-context` at 107 MHz). Across the
@@ -118,5 +125,5 @@ that never reports full stops on the pointer check in `tb_async_fifo`.
 three listed misses (reset_core80, reset_sram100, reset_sys40) failing as
 listed. The Python tests pass (108).
 
-Not run: place and route, packing, the four-state run, coverage and the
-netlist smoke test. The design was not synthesized at 26 lanes.
+Not run: place and route, the four-state run, coverage and the netlist
+smoke test. The design was not synthesized at 26 lanes.
