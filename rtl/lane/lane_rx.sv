@@ -238,6 +238,7 @@ module lane_rx
   // the buffer is in reset, or while that marker is still due, are discarded at the
   // lane and treated as written, since the reset empties the buffer anyway.
   logic announce, announce_write;
+  logic entry_announce, entry_discard, bb_refused;
 
   assign announce_write = announce && !bb_resetting && have_watermark && step == IDLE;
 
@@ -451,8 +452,6 @@ module lane_rx
                      : have_watermark && !beyond_limit && !below_floor && !far_behind);
   assign floor_write = close_now && !normal_due;
   assign word_step   = step == CHECK;
-
-  logic entry_announce, entry_discard, bb_refused;
 
   always_ff @(posedge word_clk) begin
     if (lane_rst) entry_write <= 1'b0;
