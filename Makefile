@@ -14,7 +14,7 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v sim/models/*.sv))
 TB_TOP     := tb/top/tb_line_code_pkg.sv $(filter-out tb/top/tb_line_code_pkg.sv,$(sort $(wildcard tb/top/*.sv)))
 
-.PHONY: ci lint pins pytest unit top carry synth pack pnr seeds ooc long coverage xcheck full model mutate clean
+.PHONY: ci lint pins pytest unit top carry synth pack pnr seeds ooc long coverage xcheck netsim full model mutate clean
 
 ci: lint pins pytest unit top carry synth pack mutate
 	@echo "ci: 9 passed, 0 failed"
@@ -141,8 +141,12 @@ xcheck: $(XCHECK)/provins.vvp $(XCHECK)/planted.vvp
 	cd $(XCHECK) && vvp -n provins.vvp +run_us=$(XCHECK_US) > run.log 2>&1; \
 	  grep '^xcheck' run.log; test "$$(tail -n 3 run.log | grep '^xcheck: [A-Z]*$$')" = "xcheck: PASS"
 
+# Smoke case on the synthesized netlist, and on a planted copy that must fail
+netsim: $(BUILD)/synth/provins.json
+	BUILD=$(BUILD) VERILATOR_JOBS=$(VERILATOR_JOBS) flow/netsim.sh
+
 # Everything a release needs, from a clean checkout
-full: ci seeds ooc model long coverage xcheck
+full: ci seeds ooc model long coverage xcheck netsim
 
 # Protocol models, outside CI
 model:

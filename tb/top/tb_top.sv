@@ -43,7 +43,13 @@ module tb_top #(
   assign flash_miso = 1'b1;
   assign board_id   = 2'b01;
 
+  // The synthesized netlist has no parameters and is flattened, so a NETLIST build
+  // connects the pins only and leaves out the traces that look inside the design
+`ifdef NETLIST
+  provins_top dut (.*);
+`else
   provins_top #(.NUM_LANES(NUM_LANES)) dut (.*);
+`endif
 
   // SRAM board: lines leaving the FPGA arrive 4.5 ns later (output cell 4.0 and trace 0.5, assumed
   // figures of the controller's I/O budget), data from the SRAM 0.5 ns later
@@ -218,6 +224,7 @@ module tb_top #(
     end
   end
 
+`ifndef NETLIST
   // Optional trace of the store path, for debugging a case
   int debug_items = 0;
   always @(posedge dut.core80) begin
@@ -257,6 +264,7 @@ module tb_top #(
       end
     end
   end
+`endif
 
   // Busy and end of run
   initial begin
