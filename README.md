@@ -41,6 +41,7 @@ Full-size runs are outside CI:
 | `make long` | full-length top-level cases |
 | `make coverage` | line coverage of the RTL by the CI cases, against the 90 % bar |
 | `make xcheck` | four-state power-up run in Icarus |
+| `make netsim` | the smoke case on the synthesized netlist in Verilator with the installed ECP5 cell models, and on a copy with one LUT inverted that must fail |
 | `make full` | everything a release needs, from a clean checkout |
 
 Until a design routes, nextpnr lists no timing path. `scripts/placed_paths.py`
@@ -79,6 +80,7 @@ place and route were not run on it.
 | Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`) |
 | Line coverage (`make coverage`, release check) | 92.0 % of 3,522 RTL lines by the CI cases at 6421dc0, bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at 6421dc0 with the frame-word probe renamed: 33 groups, no control group X or Z after its domain's reset, the planted undriven TX_CTL caught (`tb/xcheck/README.rst`) |
+| Smoke case on the synthesized netlist (`make netsim`, release check) | fails at 8c56eb0: primitives, latency band and busy match the reference model, but no register reply and no event come back, because the carry map folds a range test in the register parser to a constant (`runs/20261221-netlist-smoke.md`) |
 | Planted faults in CI | four rows, one in the constraints; all caught |
 | CI (`.ci/run` on a clean clone, empty HOME) | passes at e5d8bdb in 12 min 58 s (`ci: 9 passed, 0 failed`, one listed miss, 64,900 logic cells at pack) |
 
@@ -199,7 +201,16 @@ band.
   cap, and `finding_9_request_peak` uses BUSY_QUEUE_LEVEL 32. Their full-length
   versions (`make long`) and the long burst-load and stalled-host runs (review
   rows 4, 15, 16 and 20) have not been run.
-- **Not run for the release:** the smoke test on the synthesized netlist, the
+- **The smoke case fails on the synthesized netlist.** With our carry map
+  (`flow/carry_map.v`) LUT mapping folds `index >= PAYLOAD && index <
+  PAYLOAD + LAST_BUFFER_WORD` in `net_rx_parse` to 0, although each comparison
+  alone stays right, so the register engine never stores a request and the
+  board answers no register access and sends no event. The stock `$alu` map
+  gives a netlist that passes the net unit bench. `make carry` proves each
+  `$alu` alone and does not see it. A nine-bit `i >= 11 && i < 140` shows the
+  fault (`runs/20261221-netlist-smoke.md`). The JSON netlist for nextpnr
+  comes from the same run and holds the same logic.
+- **Not run for the release:** the
   rate measurements in full-length Verilator runs, and the growth step to 26
   lanes (pins are reserved, `NUM_LANES = 26` is not built). The four-state
   run uses the design as Yosys elaborates it, because Icarus 13 does not
