@@ -43,7 +43,7 @@ FAIL: 20 missing answer, 49 register
 | Register replies of 49 | 49 | 0 |
 | Busy samples wrong | 0 | 0 |
 | Verilator build, 3 jobs | 2 min 22 s | 40 min (4.2 GB peak) |
-| Run time, speed | 70 s, 4.43 us/s | 96 to 105 s, 3.11 to 2.86 us/s |
+| Run time, speed | 70 s, 4.43 us/s | 96 s at 3.11 us/s, 105 s at 2.86 us/s |
 
 ## Cause
 
