@@ -43,7 +43,13 @@ module tb_top #(
   pullup (flash_miso);
   assign board_id   = 2'b01;
 
+  // The synthesized netlist has no parameters and is flattened, so a NETLIST build
+  // connects the pins only and leaves out the traces that look inside the design
+`ifdef NETLIST
+  provins_top dut (.*);
+`else
   provins_top #(.NUM_LANES(NUM_LANES)) dut (.*);
+`endif
 
   // SRAM board: lines leaving the FPGA arrive 4.5 ns later (output cell 4.0 and trace 0.5, assumed
   // figures of the controller's I/O budget), data from the SRAM 0.5 ns later
@@ -256,8 +262,13 @@ module tb_top #(
   logic [6:0] domain_in_reset;
   string      domain_names [7] = '{"sys40", "word80_left", "word80_right", "core80", "sram100", "tx125", "rx125"};
 
+`ifdef NETLIST
+  // The netlist keeps no reset names, so a netlist run logs no domain reset
+  assign domain_in_reset = '0;
+`else
   assign domain_in_reset = {dut.rst_rx125, dut.rst_tx125, dut.rst_sram100, dut.rst_core80,
                             dut.rst_word80_right, dut.rst_word80_left, dut.rst_sys40};
+`endif
 
   for (genvar domain = 0; domain < 7; domain++) begin : g_reset_log
     initial begin
@@ -288,6 +299,7 @@ module tb_top #(
     $display("%0t release of %s: %s offered", $time, action.domain, action.what);
   endtask
 
+`ifndef NETLIST
   // Optional trace of the store path, for debugging a case
   int debug_items = 0;
   always @(posedge dut.core80) begin
@@ -327,6 +339,7 @@ module tb_top #(
       end
     end
   end
+`endif
 
   // Busy and end of run
   initial begin
