@@ -14,7 +14,7 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v sim/models/*.sv))
 TB_TOP     := tb/top/tb_line_code_pkg.sv $(filter-out tb/top/tb_line_code_pkg.sv,$(sort $(wildcard tb/top/*.sv)))
 
-.PHONY: ci lint pins pytest unit top carry synth pack pnr seeds ooc long coverage xcheck netsim full model mutate clean
+.PHONY: ci lint pins pytest unit top carry carry-flow synth pack pnr seeds ooc long coverage xcheck netsim full model mutate clean
 
 ci: lint pins pytest unit top carry synth pack mutate
 	@echo "ci: 9 passed, 0 failed"
@@ -51,6 +51,27 @@ top: $(BUILD)/tb_top/Vtb_top
 # Carry map against $alu, with its planted faults
 carry:
 	$(PYTHON) scripts/carry_proof.py --map flow/carry_map.v --work $(BUILD)/carry_proof
+	$(MAKE) carry-flow
+
+# The carry map through the whole synthesis flow, simulated on every input. The
+# planted run leaves the chains visible to abc9 and must fail.
+CARRY_FLOW := $(BUILD)/carry_flow
+YOSYS_DATA := $(shell yosys-config --datdir)
+
+carry-flow:
+	mkdir -p $(CARRY_FLOW)/hidden $(CARRY_FLOW)/planted
+	for run in hidden planted; do \
+	  echo tests/cases/carry_flow/range_pair.sv > $(CARRY_FLOW)/$$run/files.f; \
+	  TOP=range_pair SYNTH_DIR=$(CARRY_FLOW)/$$run CARRY_HIDE=$$([ $$run = hidden ] && echo 1 || echo 0) \
+	    yosys -q -l $(CARRY_FLOW)/$$run/yosys.log -c flow/synth.tcl || exit 1; \
+	  iverilog -DNO_INCLUDES -I$(YOSYS_DATA)/ecp5 -o $(CARRY_FLOW)/$$run/sim tests/cases/carry_flow/tb_range_pair.v \
+	    $(CARRY_FLOW)/$$run/provins_netlist.v $(YOSYS_DATA)/ecp5/cells_sim.v || exit 1; \
+	  vvp -n $(CARRY_FLOW)/$$run/sim > $(CARRY_FLOW)/$$run/result.txt || exit 1; \
+	done
+	grep -q "^carry flow: 0 of 512 inputs wrong$$" $(CARRY_FLOW)/hidden/result.txt || { cat $(CARRY_FLOW)/hidden/result.txt; exit 1; }
+	grep -q "^carry flow: [1-9][0-9]* of 512 inputs wrong$$" $(CARRY_FLOW)/planted/result.txt \
+	  || { echo "carry flow: the planted run was not caught"; cat $(CARRY_FLOW)/planted/result.txt; exit 1; }
+	@echo "carry flow: 0 inputs wrong; the planted run is caught ($$(head -1 $(CARRY_FLOW)/planted/result.txt))"
 
 # Synthesis and packing
 $(BUILD)/synth/provins.json: $(RTL) flow/synth.tcl flow/carry_map.v

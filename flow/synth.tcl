@@ -19,7 +19,20 @@ hierarchy -check -top $top
 # $alu map in the first step of map_gates
 synth_ecp5 -top $top -nowidelut -run begin:map_gates
 techmap -map +/techmap.v -map [file join [file dirname [info script]] carry_map.v]
+
+# abc9 must not see into our chains. Its view of CCU2C does not agree with the
+# chain heads and taps of the map, and with it abc9 folded a pair of range tests
+# into a constant. The chains pass through LUT mapping as blackboxes.
+# CARRY_HIDE=0 leaves them visible, for the flow check's planted run only.
+set hide [expr {![info exists ::env(CARRY_HIDE)] || $::env(CARRY_HIDE) ne "0"}]
+if {$hide} {
+  read_verilog -lib [file join [file dirname [info script]] carry_hide.v]
+  chtype -map CCU2C PROVINS_CCU2C t:CCU2C
+}
 synth_ecp5 -top $top -nowidelut -run map_gates:json
+if {$hide} {
+  chtype -map PROVINS_CCU2C CCU2C t:PROVINS_CCU2C
+}
 tee -o $out/utilisation.txt stat
 check -assert
 write_verilog -noattr $out/provins_netlist.v
