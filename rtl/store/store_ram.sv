@@ -43,14 +43,25 @@ module store_ram_banked #(
   logic [WIDTH-1:0]   bank_data [BANKS];
   logic [TOP-LOW-1:0] read_bank;
 
+  // Each bank has one write port and its own read register, so that it maps onto
+  // block RAM. A read register written into the bank_data array made Yosys take the
+  // array for a memory and the bank for an asynchronous read in LUT RAM.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [WIDTH-1:0] mem [DEPTH / BANKS];
+    logic             write;
+    logic [LOW-1:0]   write_addr;
+    logic [WIDTH-1:0] write_data, read_data;
+
+    assign write      = clear_en || (wr_en && wr_addr[TOP-1:LOW] == (TOP-LOW)'(bank));
+    assign write_addr = clear_en ? clear_addr : wr_addr[LOW-1:0];
+    assign write_data = clear_en ? clear_data : wr_data;
 
     always_ff @(posedge clk) begin
-      if (clear_en)                                           mem[clear_addr] <= clear_data;
-      else if (wr_en && wr_addr[TOP-1:LOW] == (TOP-LOW)'(bank)) mem[wr_addr[LOW-1:0]] <= wr_data;
-      if (rd_en) bank_data[bank] <= mem[rd_addr[LOW-1:0]];
+      if (write) mem[write_addr] <= write_data;
+      if (rd_en) read_data <= mem[rd_addr[LOW-1:0]];
     end
+
+    assign bank_data[bank] = read_data;
   end
 
   always_ff @(posedge clk) begin
