@@ -1019,253 +1019,11 @@ The logic estimate is the customer's, about 49,400 LUTs (59 % of 83,640) with
 Clocks and resets
 -----------------
 
-Clocks
-~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 12 32 38
-
-   * - Clock
-     - Frequency
-     - Source
-     - Logic
-   * - sys40
-     - 40 MHz
-     - system pair, PLL_SYS
-     - board time, completion tracker, primitive builders
-   * - edge160 L, R
-     - 160 MHz
-     - PLL_SYS through ECLKSYNCB on each side
-     - IDDRX2F and ODDRX2F only
-   * - word80 L, R
-     - 80 MHz
-     - CLKDIVF /2 on each side
-     - lane and request receivers, primitive transmitters
-   * - core80
-     - 80 MHz
-     - PLL_XTAL from the 25 MHz crystal
-     - merger, store, queue, extractors, event builder, registers
-   * - sram100, sram100_rd
-     - 100 MHz
-     - PLL_XTAL, second output phase-shifted for capture
-     - SRAM controller
-   * - tx125
-     - 125 MHz
-     - PLL_ETH from the crystal
-     - RGMII transmit; TXC forwarded through an output delay of a quarter period
-   * - rx125
-     - 125 MHz
-     - PHY RXC
-     - RGMII receive
-
-Every crossing is a dual-clock FIFO with Gray pointers (``async_fifo``), a
-Gray-coded counter through ``cdc_sync``, or a handshake (``cdc_bus``). The
-word80 and sys40 clocks come from one PLL but are treated as unrelated, so
-the primitive path uses short FIFOs whose latency is fixed once the links are
-up, and that latency is part of the measured latency parts (section Latency).
-
-The crossings of the built design are listed below. Each synchronizer flop
-carries ``async_reg``. The bound is the routed delay that the crossing can
-accept, taken from nextpnr's worst cross-domain path for the clock pair; no
-full route has finished yet, so the routed figures are still open.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 30 22 16
-
-   * - From
-     - To
-     - Data
-     - Mechanism
-     - Bound
-   * - word80 (each side)
-     - core80
-     - burst-buffer entries, 24 lanes
-     - ``async_fifo`` 1024 x 36
-     - one core80 period
-   * - word80 (each side)
-     - sys40
-     - slot summaries and sync reports
-     - ``async_fifo`` in ``summary_collector``
-     - one sys40 period
-   * - sys40
-     - core80
-     - slot information
-     - ``async_fifo`` in ``completion_tracker``
-     - one core80 period
-   * - sys40
-     - word80, core80
-     - free-running tick, offset, first slot
-     - Gray counter and ``cdc_bus`` in ``time_bridge``
-     - one destination period
-   * - core80
-     - sys40
-     - continue time after a loss
-     - ``cdc_bus`` in ``core_time``
-     - one sys40 period
-   * - core80
-     - word80, sys40
-     - settings
-     - toggle handshake in ``settings_bridge``
-     - one destination period
-   * - core80
-     - word80 (each side), sys40
-     - counter clear
-     - ``cdc_pulse``, pulses at least 16 core80 cycles apart
-     - one destination period
-   * - word80, sys40
-     - core80
-     - frame, delayed-frame, request link error and dropped-summary counts
-     - toggle handshake in ``settings_bridge``
-     - one core80 period
-   * - sys40
-     - word80
-     - primitive frame words and due tick
-     - ``async_fifo`` 16 x 64 per pair
-     - one word80 period
-   * - word80 (right)
-     - core80
-     - trigger requests
-     - ``async_fifo`` 16 x 80
-     - one core80 period
-   * - core80
-     - word80 (each side)
-     - lane counter reads and clears
-     - ``cdc_bus`` both ways in ``lane_stat_bridge``
-     - one destination period
-   * - core80
-     - sram100
-     - writes, four read ports, responses back
-     - ``async_fifo`` in ``sram_ctrl``
-     - one destination period
-   * - sram100
-     - core80
-     - retired writes and bus counters
-     - 4-bit Gray step counts in ``sram_count_cdc``
-     - one core80 period
-   * - sram100_rd
-     - sram100
-     - captured read data
-     - same PLL, fixed phase, timed as a related path
-     - 3.125 ns
-   * - core80
-     - tx125
-     - event, reply and ARP frames
-     - ``async_fifo`` in ``net_stack``
-     - one tx125 period
-   * - rx125
-     - core80
-     - received frames, bad-frame toggle
-     - ``async_fifo`` and ``cdc_sync`` in ``net_stack``
-     - one core80 period
-   * - core80
-     - rx125
-     - board MAC address
-     - ``cdc_bus`` in ``net_stack``
-     - one rx125 period
-   * - core80
-     - sys40
-     - absent levels of each side
-     - ``cdc_sync`` in ``completion_tracker``
-     - level
-   * - word80, pins
-     - core80
-     - lane aligned and dead flags, ``board_id``, ``i2c_scl`` and ``i2c_sda``
-     - ``cdc_sync``
-     - level
-
-Resets
-~~~~~~
-
-Each domain has its own reset, asserted asynchronously and released
-synchronously. A domain is held in reset by the board reset, by the lock of
-its PLL, and by its bit of ``DOMAIN_RESET``. The register pulse is stretched
-to at least 16 cycles of the slower clock outside the domain it resets. No
-port accepts a transfer while the logic behind it is in reset. A dual-clock
-FIFO refuses writes and offers no data while either side is in reset, and a
-reset of either side clears both.
-
-A reset of one domain alone has these effects:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - Domain
-     - Effect
-   * - sys40
-     - The free-running counter restarts, and the offset is recomputed so
-       that board time continues from the core80 copy. Summaries queued in
-       the collector FIFOs are lost with the reset. Summaries that reach
-       the tracker after it, before board time is loaded or for slots
-       before its new first slot, are dropped and counted
-       (``SUMMARIES_DROPPED``). Slots whose summaries were lost reach core80
-       without tracker information. The next primitive frame carries the
-       resync flag. Both word80 sides go through their own reset, as in the
-       next row, because their lanes stamp slot closures with the
-       free-running counter that restarts. Their lanes open at the new first
-       slot of the tracker, so they add no dropped summaries.
-       ``SUMMARIES_DROPPED`` is kept in sys40 and starts again from zero.
-       Board time runs on the crystal in core80 until sys40 has it again,
-       and busy is asserted meanwhile.
-   * - word80, one side
-     - The side's lane receivers re-align, which takes about 60 us after the
-       release, and their counters start again from zero. Its lanes count as
-       absent (dead) in the tracker, and the merger drains their burst
-       buffers before they are reset, in the order given for a clock loss. A
-       restarted lane opens at the epoch's first slot and closes every slot
-       up to board time at once by the dead rule, so the tracker drops and
-       counts one summary per lane and completed slot. Frames queued for the
-       side's primitive pairs, and frames that fall due before the side is
-       released, are lost and not counted, because the pair FIFOs are
-       cleared with the side and a frame sent late would break the fixed
-       latency. The next frame of the pair carries no gap flag. The request
-       receiver (right side) loses the request it is receiving and every
-       request until it has re-aligned.
-   * - edge160, one side
-     - It has no reset bit. Stopping it stops the side's word80 clock, so it
-       acts as a clock loss on that side.
-   * - core80
-     - The store is emptied (every page free, the slot table invalid) and a
-       new store epoch starts at the next slot, while primitives continue.
-       The tracker drops and counts the slot information of every slot it
-       completes meanwhile.
-       The burst buffers, subtree FIFOs and the request queue are emptied,
-       and queued requests are lost without an answer. Registers return to
-       their defaults, the counters kept in core80 to zero, credits to zero,
-       the datagram sequence number to 0, and the event destination is
-       forgotten. The lane counters, ``PRIMITIVES_SENT``,
-       ``PRIMITIVES_DELAYED``, ``SUMMARIES_DROPPED`` and
-       ``REQUEST_LINK_ERRORS`` are kept in their own domains and hold their
-       values. Busy is asserted during the reset.
-   * - sram100
-     - It is extended to core80, because writes queued for the SRAM are
-       lost, and acts as a core80 reset.
-   * - tx125
-     - The datagram being sent is lost and counted (``TX_LOST_DATAGRAMS``).
-       Its credit and sequence number are spent. The event builder waits
-       until tx125 is released. A register reply or ARP answer that is on
-       the wire or queued for it is lost too, which can be the reply to the
-       write that reset tx125.
-   * - rx125
-     - Frames being received are dropped, and so is every frame that starts
-       within 2.6 us (320 rx125 cycles) of the release, while the input
-       delays are stepped back to their tap.
-
-After a core80 reset the store starts at the first slot that begins after the
-release. The merger restarts at that slot, and the hits of earlier slots that
-reach the burst buffers after the release are dropped at the leaves and
-counted (``LEAF_DROPS``). Hits that arrive during the reset are discarded at
-the lanes but stay in the primitives. Requests for older slots fall behind the
-reclaim pointer and are answered as expired, so no refusal time is needed.
-Settings return to their defaults in sys40 shortly after the release, so a
-slot that completes during the reset leaves with the old or the default
-``LATENCY``.
-
-Once the merger has started it keeps running while the sys40 copy of board
-time is lost, to a sys40 reset or a clock loss, and it follows the core80
-board time meanwhile.
+The clocks, their PLLs and relations, every clock-domain crossing with its
+synchronizer and bound, and every reset with its release order and the effect
+of resetting one domain alone are given in provins-daq clock and reset plan.
+This section keeps the behaviour of the board when the system clock is lost and
+when the front ends restart their time.
 
 Clock loss
 ~~~~~~~~~~
