@@ -75,8 +75,8 @@ PLLs
 
 Every PLL is an EHXPLLL with its feedback taken from CLKOP, CLKI_DIV of 1 and
 no dynamic phase control. The sites are those nextpnr chose on the run of
-7f49b1d, and they were the same on the clock-pin run of the run record "Edge
-clocks of both sides from one system PLL".
+7f49b1d. The clock-pin run of the run record "Edge clocks of both sides from
+one system PLL" used the same three corners.
 
 .. list-table::
    :header-rows: 1
