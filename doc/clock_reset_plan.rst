@@ -517,8 +517,8 @@ core80 flips a ping every four cycles and sys40 echoes it back through two
 synchronizers. The echo flops have no reset, so they run while sys40 is in
 reset. The monitor declares sys40 lost after 8 core80 cycles without a change
 of the echo, and present again after 32 changes, about 1.6 us of a running
-sys40. A loss of either kind, or PLL_SYS losing lock, gives one clock-loss
-pulse in core80 (``CLOCK_LOSSES``). The behaviour after a loss is the
+sys40. Losing the echo or the PLL_SYS lock gives one clock-loss pulse in
+core80, which ``CLOCK_LOSSES`` counts. The behaviour after a loss is the
 specification's (section Clock loss).
 
 Release at power-up
