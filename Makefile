@@ -88,6 +88,10 @@ pack: $(BUILD)/synth/provins.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf constraints/provins.lpf \
 	  --pack-only --log $(BUILD)/pack/nextpnr.log > /dev/null 2>&1 || { tail -30 $(BUILD)/pack/nextpnr.log; exit 1; }
 	grep -A40 "Device utilisation" $(BUILD)/pack/nextpnr.log | head -45
+	@# nextpnr packs beyond the device without an error, so every resource is held to its count
+	awk '/Device utilisation/ {on = 1} on && /^Info:[ \t]+[A-Z0-9_]+:[ \t]+[0-9]+\/[ \t]*[0-9]+/ { split($$3, n, "/"); rows++; \
+	  if (n[1] + 0 > $$4 + 0) { print "pack: " $$2 " " n[1] " of " $$4; bad = 1 } } \
+	  END { if (rows < 20) { print "pack: the utilisation table was not found"; exit 1 } exit bad }' $(BUILD)/pack/nextpnr.log
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf constraints/provins.lpf \
 	  --run scripts/carry_pack_count.py > $(BUILD)/pack/carry.log 2>&1 || { tail -5 $(BUILD)/pack/carry.log; exit 1; }
 	grep "carry count" $(BUILD)/pack/carry.log
