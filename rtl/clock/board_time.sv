@@ -3,7 +3,8 @@
 // window of 1000 ticks after the first one, keep a lane's offset only when a second
 // marker of the same lane agrees with it, and load the most advanced confirmed offset.
 // After a clock loss the offset is first set from the core80 copy (continue), so time
-// never steps back, and the markers then decide between a forward gap and a new epoch.
+// never steps back, and the markers then decide between going on, a forward gap and a
+// new epoch. Every outcome gives the lanes a new first slot.
 module board_time
   import daq_pkg::*;
 #(
@@ -24,6 +25,7 @@ module board_time
   input  tick_t       continue_time,
 
   input  logic [15:0] tolerance,
+  input  logic [31:0] expiry,          // a larger forward step starts an epoch
   input  logic [15:0] window_ticks,    // DEF_RESYNC_WINDOW
 
   output tick_t       free_ticks,
@@ -138,19 +140,26 @@ module board_time
             first_slot  <= loaded_slot + 1'b1;
             epoch       <= epoch + 1'b1;
             epoch_start <= 1'b1;
-          end else if (!step[31] && step > 32'(tolerance)) begin
+          end else if (!step[31] && step > 32'(tolerance) && step <= expiry) begin
             // front ends ahead: close the slots in between empty
             offset       <= best;
             gap_valid    <= 1'b1;
             gap_first    <= board[31:8];
             first_slot   <= loaded_slot + 1'b1;
             resync_valid <= 1'b1;
-          end else if (step[31] && -step > 32'(tolerance)) begin
-            // front ends restarted their time
+          end else if (step[31] ? -step > 32'(tolerance) : step > expiry) begin
+            // front ends restarted their time, or ran on too far for any request to matter
             offset      <= best;
             epoch       <= epoch + 1'b1;
             epoch_start <= 1'b1;
             first_slot  <= loaded_slot + 1'b1;
+          end else begin
+            // Board time stays. The lanes closed nothing while the markers were collected,
+            // so they and the tracker start again at the next slot, as after a step.
+            gap_valid    <= 1'b1;
+            gap_first    <= board[31:8];
+            first_slot   <= board[31:8] + 1'b1;
+            resync_valid <= 1'b1;
           end
         end
       end

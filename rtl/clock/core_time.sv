@@ -1,8 +1,9 @@
 // Board time in core80, kept running while the system clock is lost.
 // Normally it follows the copy from sys40 and never steps back. Without sys40 it
 // runs on the crystal at one tick per two cycles, and when sys40 returns it hands
-// its time back so that sys40 continues from it. A later jump ahead closes the
-// skipped slots as a gap, and a new epoch empties the store and refuses requests.
+// its time back so that sys40 continues from it. Every slot that board time leaves
+// during the loss, and every slot skipped by a later jump ahead, is reported as a
+// gap, and a new epoch empties the store and refuses requests.
 module core_time
   import daq_pkg::*;
 #(
@@ -24,7 +25,7 @@ module core_time
   output tick_t       board,
   output logic        board_valid,
   output logic        holdover,        // running on the crystal
-  output logic        gap_valid,       // slots gap_first to gap_last are closed empty
+  output logic        gap_valid,       // slots from gap_first up to gap_last get no tracker information
   output slot_t       gap_first,
   output slot_t       gap_last,
   output logic        new_epoch,
@@ -105,7 +106,14 @@ module core_time
 
         // sys40 lost, keep counting on the crystal
         HOLD: begin
-          if (half) board <= board + 1'b1;
+          if (half) begin
+            board <= board + 1'b1;
+            if (&board[7:0]) begin
+              gap_valid <= 1'b1;
+              gap_first <= board[31:8];
+              gap_last  <= board[31:8] + 1'b1;
+            end
+          end
           // The first word without a time can be the bridge's own reset value, sent
           // while sys40 is still in reset, so the continue goes out on the second.
           if (sys40_present && copy_update) begin
@@ -124,7 +132,14 @@ module core_time
 
         // continue value sent, wait for sys40 to show it
         WAIT: begin
-          if (half) board <= board + 1'b1;
+          if (half) begin
+            board <= board + 1'b1;
+            if (&board[7:0]) begin
+              gap_valid <= 1'b1;
+              gap_first <= board[31:8];
+              gap_last  <= board[31:8] + 1'b1;
+            end
+          end
           if (!sys40_present) begin
             state       <= HOLD;
             empty_words <= 1'b0;

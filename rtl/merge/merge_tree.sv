@@ -13,6 +13,7 @@ module merge_tree
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   restart,        // new epoch; counters run on
 
   input  logic                   epoch_valid,
   input  slot_t                  first_slot,
@@ -40,6 +41,9 @@ module merge_tree
   localparam int SIDES = 2;
   localparam int DROP_BITS = $clog2(RIGHT + 1);
 
+  logic clear;
+  assign clear = rst || restart;
+
   // Stand-in time for absent lanes
   // An absent lane stands at board time less the cap, which is where the lane
   // itself would have closed its slots by the cap rule had it been present. The
@@ -55,7 +59,7 @@ module merge_tree
 
   always_ff @(posedge clk) begin
     lagged_board <= board_time - 32'(ABSENT_LAG);
-    if (rst || !epoch_valid)         standin <= {first_slot, 8'h00};
+    if (clear || !epoch_valid)         standin <= {first_slot, 8'h00};
     else if (standin_lead == 2'b11) standin <= lagged_board;
   end
 
@@ -74,7 +78,7 @@ module merge_tree
     .RECEIVE_DEPTH (RECEIVE_DEPTH),
     .GUARD_CYCLES  (GUARD_CYCLES)
   ) u_left (
-    .clk, .rst, .epoch_valid,
+    .clk, .rst(clear), .epoch_valid,
     .standin          (standin),
     .absent           (absent[LEFT-1:0]),
     .in_valid         (in_valid[LEFT-1:0]),
@@ -101,7 +105,7 @@ module merge_tree
     .RECEIVE_DEPTH (RECEIVE_DEPTH),
     .GUARD_CYCLES  (GUARD_CYCLES)
   ) u_right (
-    .clk, .rst, .epoch_valid,
+    .clk, .rst(clear), .epoch_valid,
     .standin          (standin),
     .absent           (absent[LANES-1:LEFT]),
     .in_valid         (in_valid[LANES-1:LEFT]),
@@ -136,7 +140,7 @@ module merge_tree
 
     // Registered end of the link
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (clear) begin
         rx_write    <= 1'b0;
         bound_valid <= 1'b0;
       end else begin
@@ -145,11 +149,11 @@ module merge_tree
       end
       rx_write_data <= link_data[s];
       bound         <= link_bound[s];
-      link_credit[s] <= !rst && rx_pop;
+      link_credit[s] <= !clear && rx_pop;
     end
 
     sync_fifo #(.WIDTH(36), .DEPTH(RECEIVE_DEPTH)) u_receive (
-      .clk, .rst,
+      .clk, .rst(clear),
       .wr_en    (rx_write),
       .wr_data  (rx_write_data),
       .full     (receive_full),
@@ -167,7 +171,7 @@ module merge_tree
     // bound otherwise. A bound from the link is only good while the receive
     // buffer is empty, and it never replaces a held head.
     always_ff @(posedge clk) begin
-      if (rst || !epoch_valid) begin
+      if (clear || !epoch_valid) begin
         head_valid[s] <= 1'b0;
         slot_high     <= first_slot[23:4];
         side_value[s] <= {first_slot, 8'h00};
@@ -206,7 +210,7 @@ module merge_tree
   // The watermark is one cycle old when it is used, which only delays an end
   // item. Slot ends have a zero low byte, so its slot number is all we keep.
   always_ff @(posedge clk) begin
-    if (rst || !epoch_valid) root_slot <= first_slot;
+    if (clear || !epoch_valid) root_slot <= first_slot;
     else                     root_slot <= right_first ? side_value[1][31:8] : side_value[0][31:8];
   end
 
@@ -215,7 +219,7 @@ module merge_tree
 
   // Output items
   always_ff @(posedge clk) begin
-    if (rst || !epoch_valid) begin
+    if (clear || !epoch_valid) begin
       out_valid   <= 1'b0;
       next_slot   <= first_slot;
       closed_slot <= first_slot - 24'd1;
@@ -251,7 +255,7 @@ module merge_tree
   tick_t last_hit;
   logic  last_known;
   always @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       last_known <= 1'b0;
     end else begin
       // The credits cover the buffer, so it can never refuse a word.

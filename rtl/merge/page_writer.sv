@@ -3,11 +3,14 @@
 // address lies in a page it owns even right after a page fills. Each end item
 // writes the slot-table entry of the following slot, which is also the end
 // address of the closed one, and reports the slot closed once that entry is taken.
+// A new epoch drops the pages held and starts again at the epoch's first item, but
+// the write count runs on, because it is compared with the SRAM's retired count.
 module page_writer
   import daq_pkg::*;
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        restart,         // new epoch, the page table is emptied with it
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -62,7 +65,7 @@ module page_writer
   assign in_ready   = started && (in_is_end ? page_valid && slot_free : page_room && sram_free);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || restart) begin
       page_valid  <= 1'b0;
       spare_valid <= 1'b0;
       offset      <= '0;
@@ -101,7 +104,7 @@ module page_writer
   logic [31:0] slot_count;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || restart) begin
       started       <= 1'b0;
       slot_wr_valid <= 1'b0;
     end else begin
@@ -119,8 +122,8 @@ module page_writer
 
   // Closed report
   always_ff @(posedge clk) begin
-    if (rst) closed_valid <= 1'b0;
-    else     closed_valid <= slot_wr_valid && slot_wr_ready && slot_closing;
+    if (rst || restart) closed_valid <= 1'b0;
+    else                closed_valid <= slot_wr_valid && slot_wr_ready && slot_closing;
     closed_slot  <= slot_wr_slot - 24'd1;
     closed_count <= slot_count;
   end

@@ -41,7 +41,9 @@ module completion_tracker
   input  logic                 board_valid,
   input  slot_t                first_slot,
   input  logic                 gap_valid,
-  input  slot_t                gap_first,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  slot_t                gap_first,      // the tracker moves on to first_slot
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 resync_valid,
   input  logic                 epoch_start,
 
@@ -167,12 +169,13 @@ module completion_tracker
   assign complete  = started && !closing && !hold && !info_full && frame_ready
                   && (used[next_index] ? &(heard_next | excluded) : (&excluded && empty_due));
 
-  // Flags
-  slot_t gap_end, gap_start, resync_slot;
-  logic  gap_pending, resync_pending, epoch_pending;
-  logic  in_gap;
+  // Flags of the next frame
+  // A forward step moves the tracker on to the new first slot, as an epoch start does,
+  // because the lanes start again there and send nothing for the slots in between.
+  logic gap_pending, resync_pending, epoch_pending;
+  logic restart;
 
-  assign in_gap = gap_pending && !slot_before(next_slot, gap_start) && slot_before(next_slot, gap_end);
+  assign restart = (board_valid && !started) || epoch_start || gap_valid;
 
   always_ff @(posedge clk) begin
     closing     <= 1'b0;
@@ -186,27 +189,13 @@ module completion_tracker
       gap_pending     <= 1'b0;
       resync_pending  <= 1'b0;
       epoch_pending   <= 1'b0;
-      gap_start       <= '0;
-      gap_end         <= '0;
-      resync_slot     <= '0;
       late_summaries  <= '0;
       early_summaries <= '0;
     end else begin
-      if ((board_valid && !started) || epoch_start) begin
+      if (restart) begin
         started   <= board_valid;
         next_slot <= first_slot;
         used      <= '0;
-      end
-
-      if (epoch_start) epoch_pending <= 1'b1;
-      if (gap_valid) begin
-        gap_pending <= 1'b1;
-        gap_start   <= gap_first;
-        gap_end     <= first_slot;
-      end
-      if (resync_valid) begin
-        resync_pending <= 1'b1;
-        resync_slot    <= first_slot;
       end
 
       // add a summary
@@ -235,7 +224,7 @@ module completion_tracker
       end
 
       // close the oldest slot
-      if (complete && !((board_valid && !started) || epoch_start)) begin
+      if (complete && !restart) begin
         closing     <= 1'b1;
         close_valid <= 1'b1;
         close_slot  <= next_slot;
@@ -245,15 +234,21 @@ module completion_tracker
         close_dead  <= used[next_index] ? dead_read | (excluded & lane_enable & BUILD_LANES & ~heard_next)
                                         : excluded & lane_enable & BUILD_LANES;
         close_tick  <= used[next_index] ? latest_read : board[15:0];
-        close_resync <= resync_pending && next_slot == resync_slot;
-        close_gap    <= in_gap;
+        close_resync <= resync_pending;
+        close_gap    <= gap_pending;
         close_epoch  <= epoch_pending;
         used[next_index] <= 1'b0;
-        next_slot   <= next_slot + 1'b1;
-        if (epoch_pending) epoch_pending <= 1'b0;
-        if (resync_pending && next_slot == resync_slot) resync_pending <= 1'b0;
-        if (gap_pending && next_slot + 1'b1 == gap_end) gap_pending <= 1'b0;
+        next_slot      <= next_slot + 1'b1;
+        epoch_pending  <= 1'b0;
+        resync_pending <= 1'b0;
+        gap_pending    <= 1'b0;
       end
+
+      // After a loss or a sys40 reset the tracker starts after the slots that were
+      // open, so those got no frame either
+      if (epoch_start) epoch_pending <= 1'b1;
+      if (resync_valid) resync_pending <= 1'b1;
+      if (gap_valid || resync_valid) gap_pending <= 1'b1;
     end
   end
 

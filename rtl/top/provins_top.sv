@@ -177,21 +177,23 @@ module provins_top
   logic        sys_gap_valid, sys_resync_valid, sys_epoch_start;
   slot_t       sys_gap_first;
   logic [15:0] sys_tolerance, sys_latency;
+  logic [31:0] sys_expiry;
   logic [MAX_LANES*3-1:0] sys_region_map;
   logic [MAX_LANES-1:0]   sys_lane_enable;
 
-  settings_bridge #(.WIDTH(16 + 16 + MAX_LANES * 3 + MAX_LANES),
-                    .RESET_VALUE({DEF_TOLERANCE, DEF_LATENCY, {MAX_LANES*3{1'b0}}, {MAX_LANES{1'b0}}})) u_sys_settings (
+  settings_bridge #(.WIDTH(16 + 16 + 32 + MAX_LANES * 3 + MAX_LANES),
+                    .RESET_VALUE({DEF_TOLERANCE, DEF_LATENCY, DEF_EXPIRY, {MAX_LANES*3{1'b0}},
+                                  {MAX_LANES{1'b0}}})) u_sys_settings (
     .src_clk(core80), .src_rst(rst_core80),
-    .src_value({settings.tolerance, settings.latency, settings.region_map, settings.lane_enable}),
+    .src_value({settings.tolerance, settings.latency, settings.expiry, settings.region_map, settings.lane_enable}),
     .dst_clk(sys40), .dst_rst(rst_sys40),
-    .dst_value({sys_tolerance, sys_latency, sys_region_map, sys_lane_enable}));
+    .dst_value({sys_tolerance, sys_latency, sys_expiry, sys_region_map, sys_lane_enable}));
 
   board_time #(.NUM_LANES(NUM_LANES)) u_board_time (
     .clk(sys40), .rst(rst_sys40),
     .sync_valid(sync_valid), .sync_lane(sync_lane), .sync_marker(sync_marker), .sync_tick(sync_tick),
     .continue_valid(continue_valid), .continue_time(continue_time),
-    .tolerance(sys_tolerance), .window_ticks(DEF_RESYNC_WINDOW),
+    .tolerance(sys_tolerance), .expiry(sys_expiry), .window_ticks(DEF_RESYNC_WINDOW),
     .free_ticks(sys_free), .offset(sys_offset), .board(sys_board), .board_valid(sys_board_valid),
     .sync_wanted(sys_sync_wanted), .first_slot(sys_first_slot), .epoch(sys_epoch),
     .gap_valid(sys_gap_valid), .gap_first(sys_gap_first), .resync_valid(sys_resync_valid),
@@ -200,7 +202,7 @@ module provins_top
   // word80 copies, one per side
   tick_t       side_free [2], side_board [2];
   slot_t       side_first_slot [2];
-  logic        side_valid [2], side_sync_wanted [2];
+  logic        side_valid [2], side_sync_wanted [2], side_lanes_valid [2];
   logic        word80_side [2], rst_word80_side [2], edge160_side [2];
   lane_cfg_t   side_cfg [2];
 
@@ -230,6 +232,21 @@ module provins_top
       .src_value({settings.lane_enable, settings.tolerance, settings.cap, settings.dead_timeout}),
       .dst_clk(word80_side[side]), .dst_rst(rst_word80_side[side]),
       .dst_value({lane_enable, tolerance, cap, dead_timeout}));
+
+    // While a resynchronization collects markers the lanes see board time as not set,
+    // so they report markers, take no words and close no slots, and start again at
+    // the first slot once it is decided. The release waits 32 cycles, so that a new
+    // epoch has restarted the merger before the first entry of the epoch reaches it.
+    logic [4:0] release_count;
+    logic       released;
+
+    always_ff @(posedge word80_side[side]) begin
+      if (rst_word80_side[side] || !side_valid[side] || side_sync_wanted[side]) release_count <= '0;
+      else if (release_count != '1)                                            release_count <= release_count + 1'b1;
+      released <= release_count == '1;
+    end
+
+    assign side_lanes_valid[side] = released;
 
     always_comb begin
       side_cfg[side]              = '0;
@@ -331,7 +348,7 @@ module provins_top
     // words and summaries, and with them the primitive latency, do not move.
     (* keep *) always_ff @(posedge word80_side[SIDE]) begin
       board_time   <= side_board[SIDE];
-      board_valid  <= side_valid[SIDE];
+      board_valid  <= side_lanes_valid[SIDE];
       enabled      <= side_cfg[SIDE].lane_enable[lane];
       tolerance    <= side_cfg[SIDE].tolerance;
       cap          <= side_cfg[SIDE].cap;
@@ -420,14 +437,18 @@ module provins_top
   // before comparing it, so epoch_valid rises a cycle after core_time's board is valid. Any
   // earlier, the merger's stand-in takes the board's reset value of zero, which is more than
   // 2^31 ticks ahead of half of all start times, and then never moves again.
-  logic merge_epoch_valid;
+  // It then stays set through a clock loss, when the copy from sys40 is briefly not valid,
+  // and drops for one cycle on a new epoch, which restarts the merger and the page writer
+  // at the epoch's first slot.
+  logic merge_epoch_valid, merge_restart;
   always_ff @(posedge core80) begin
-    if (rst_core_merge) merge_epoch_valid <= 1'b0;
-    else            merge_epoch_valid <= core_copy_valid && core_board_valid;
+    if (rst_core_merge || core_new_epoch)           merge_epoch_valid <= 1'b0;
+    else if (core_copy_valid && core_board_valid) merge_epoch_valid <= 1'b1;
+    merge_restart <= core_new_epoch;
   end
 
   merge_tree #(.LANES(NUM_LANES)) u_merge (
-    .clk(core80), .rst(rst_core_merge),
+    .clk(core80), .rst(rst_core_merge), .restart(merge_restart),
     .epoch_valid(merge_epoch_valid), .first_slot(core_first_slot), .board_time(core_board),
     .in_valid(bb_valid), .in_ready(bb_ready), .in_data(bb_data), .absent(lane_absent),
     .out_valid(merge_valid), .out_ready(merge_ready), .out_is_end(merge_is_end),
@@ -445,7 +466,7 @@ module provins_top
   assign merge_ready = !merge_full;
 
   sync_fifo #(.WIDTH(1 + $bits(tick_t) + $bits(sram_word_t)), .DEPTH(4)) u_merge_fifo (
-    .clk(core80), .rst(rst_core_merge),
+    .clk(core80), .rst(rst_core_merge || !merge_epoch_valid),
     .wr_en(merge_valid), .wr_data({merge_is_end, merge_ticks, merge_word}), .full(merge_full),
     .rd_valid(writer_valid), .rd_data({writer_is_end, writer_ticks, writer_word}), .rd_ready(writer_ready),
     .level());
@@ -464,7 +485,7 @@ module provins_top
   logic [31:0] closed_count, write_count;
 
   page_writer u_writer (
-    .clk(core80), .rst(rst_core_merge),
+    .clk(core80), .rst(rst_core_merge), .restart(!merge_epoch_valid),
     .in_valid(writer_valid), .in_ready(writer_ready), .in_is_end(writer_is_end),
     .in_ticks(writer_ticks), .in_word(writer_word),
     .alloc_req(alloc_req), .alloc_grant(alloc_grant), .alloc_page(alloc_page),
@@ -494,9 +515,15 @@ module provins_top
     .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_adv_ld(sram_adv_ld), .sram_oe_n(sram_oe_n),
     .sram_bw_n(sram_bw_n), .sram_zz(sram_zz), .sram_mode(sram_mode));
 
-  // Slot information from the completion tracker
-  logic       info_valid, info_ready;
-  slot_info_t info;
+  // Slot information from the completion tracker, with the slots it never reports filled in
+  logic       tracker_info_valid, tracker_info_ready, info_valid, info_ready;
+  slot_info_t tracker_info, info;
+
+  slot_info_fill #(.NUM_LANES(NUM_LANES)) u_info_fill (
+    .clk(core80), .rst(rst_core_store), .flush(core_new_epoch), .lane_enable(settings.lane_enable),
+    .gap_valid(core_gap_valid), .gap_first(core_gap_first), .gap_last(core_gap_last),
+    .in_valid(tracker_info_valid), .in_ready(tracker_info_ready), .in_info(tracker_info),
+    .out_valid(info_valid), .out_ready(info_ready), .out_info(info));
 
   // Page table
   logic [3:0]       slot_rd_valid, slot_rd_ready, slot_rsp_valid, slot_rsp_gap, slot_rsp_error;
@@ -540,7 +567,7 @@ module provins_top
     queue_expiry     <= settings.expiry;
     queue_tolerance  <= settings.tolerance;
     queue_busy_level <= settings.busy_queue_level;
-    queue_accept     <= settings.accept_requests && core_board_valid && !core_refusing;
+    queue_accept     <= settings.accept_requests && core_board_valid;
   end
 
   page_table u_page_table (
@@ -742,15 +769,33 @@ module provins_top
   cdc_sync #(.WIDTH(NUM_LANES)) u_aligned_sync (.clk(core80), .rst(rst_core80), .d(lane_aligned), .q(aligned_core));
   cdc_sync #(.WIDTH(NUM_LANES)) u_dead_sync (.clk(core80), .rst(rst_core80), .d(lane_dead), .q(dead_core));
 
+  // The toggle monitor and the PLL lock each report the same loss, in either order and
+  // some cycles apart, so a loss counts once until the clock is present and locked again
+  logic in_loss;
+
   always_ff @(posedge core80) begin
-    logic loss_seen;
     if (rst_core80) begin
       clock_losses <= '0;
-      loss_seen    <= 1'b0;
+      in_loss      <= 1'b0;
     end else begin
-      loss_seen <= sys40_loss;
+      if (sys40_loss)                            in_loss <= 1'b1;
+      else if (sys40_present && pll_sys_locked) in_loss <= 1'b0;
       if (clear_counters)                clock_losses <= '0;
-      else if (sys40_loss && !loss_seen) clock_losses <= clock_losses + 1'b1;
+      else if (sys40_loss && !in_loss)   clock_losses <= clock_losses + 1'b1;
+    end
+  end
+
+  // Epochs are counted here, because a sys40 restarted after a loss counts from zero again
+  logic [31:0] epoch_count;
+  logic        board_seen;
+
+  always_ff @(posedge core80) begin
+    if (rst_core80) begin
+      epoch_count <= '0;
+      board_seen  <= 1'b0;
+    end else begin
+      board_seen <= core_board_valid;
+      if ((core_board_valid && !board_seen) || core_new_epoch) epoch_count <= epoch_count + 1'b1;
     end
   end
 
@@ -774,7 +819,7 @@ module provins_top
     status.status.refusing     = core_refusing;
     status.status.clock_loss   = sys40_loss;
     status.board_time          = core_board;
-    status.epoch               = 32'(core_copy_epoch);
+    status.epoch               = epoch_count;
     status.clock_losses        = clock_losses;
     status.lanes_aligned       = 32'(aligned_core);
     status.lanes_dead          = 32'(dead_core);
@@ -910,7 +955,8 @@ module provins_top
     .close_valid(tracker_close_valid), .close_slot(close_slot), .close_heard(close_heard),
     .close_late(close_late), .close_dead(close_dead),
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
-    .core80(core80), .rst_core80(rst_core80), .info_valid(info_valid), .info(info), .info_ready(info_ready),
+    .core80(core80), .rst_core80(rst_core80), .info_valid(tracker_info_valid), .info(tracker_info),
+    .info_ready(tracker_info_ready),
     .late_summaries(late_summaries), .early_summaries(early_summaries));
 
   logic [REGIONS-1:0] result_valid, result_saturated;

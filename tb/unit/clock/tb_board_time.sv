@@ -23,7 +23,7 @@ module tb_board_time;
     .clk(clk), .rst(rst),
     .sync_valid(sync_valid), .sync_lane(sync_lane), .sync_marker(sync_marker), .sync_tick(sync_tick),
     .continue_valid(1'b0), .continue_time('0),
-    .tolerance(DEF_TOLERANCE), .window_ticks(DEF_RESYNC_WINDOW),
+    .tolerance(DEF_TOLERANCE), .expiry(DEF_EXPIRY), .window_ticks(DEF_RESYNC_WINDOW),
     .free_ticks(free_ticks), .offset(offset), .board(board), .board_valid(board_valid),
     .sync_wanted(sync_wanted), .first_slot(first_slot), .epoch(epoch),
     .gap_valid(gap_valid), .gap_first(gap_first), .resync_valid(resync_valid), .epoch_start(epoch_start));

@@ -45,7 +45,7 @@ module tb_core_time;
     .clk(sys40), .rst(rst_sys40),
     .sync_valid(sync_valid), .sync_lane(sync_lane), .sync_marker(sync_marker), .sync_tick(sync_tick),
     .continue_valid(continue_valid), .continue_time(continue_time),
-    .tolerance(DEF_TOLERANCE), .window_ticks(DEF_RESYNC_WINDOW),
+    .tolerance(DEF_TOLERANCE), .expiry(DEF_EXPIRY), .window_ticks(DEF_RESYNC_WINDOW),
     .free_ticks(sys_free), .offset(sys_offset), .board(sys_board), .board_valid(sys_valid),
     .sync_wanted(sys_sync_wanted), .first_slot(sys_first_slot), .epoch(sys_epoch),
     .gap_valid(sys_gap_valid), .gap_first(sys_gap_first), .resync_valid(sys_resync_valid),
@@ -114,10 +114,12 @@ module tb_core_time;
   // except for one forward step when the front ends come back ahead
   tick_t previous_core;
   bit    core_seen = 1'b0;
-  int    gap_pulses = 0, epoch_pulses = 0, steps = 0;
+  int    gap_pulses = 0, holdover_gaps = 0, epoch_pulses = 0, steps = 0;
   slot_t gap_from, gap_to, slot_before_step, slot_after_step;
+  bit    holding;
 
   always @(posedge core80) begin
+    holding = holdover;
     #1;
     if (!rst_core80 && core_valid) begin
       if (core_seen) begin
@@ -134,7 +136,12 @@ module tb_core_time;
       previous_core = core_board;
       core_seen = 1'b1;
     end
-    if (gap_valid) begin
+    // During the loss every slot that board time leaves is reported on its own
+    if (gap_valid && holding) begin
+      holdover_gaps++;
+      check(gap_last - gap_first == 24'd1 && gap_last == core_board[31:8],
+            $sformatf("holdover gap of slots %h to %h at board time %h", gap_first, gap_last, core_board));
+    end else if (gap_valid) begin
       gap_pulses++;
       gap_from = gap_first;
       gap_to = gap_last;
@@ -238,6 +245,7 @@ module tb_core_time;
     expect_agreement("after the markers");
     check((front_end_now() - 32'd30) - sys_board <= 32'd4 || sys_board - (front_end_now() - 32'd30) <= 32'd4,
           $sformatf("board time %h, front end less lane 1 delay %h", sys_board, front_end_now() - 32'd30));
+    check(holdover_gaps >= 3, $sformatf("%0d slots reported as gaps during a loss of about 1000 ticks", holdover_gaps));
     check(epoch_pulses == 0, $sformatf("%0d new epochs for a front end %0d ticks ahead", epoch_pulses, ahead));
     check(!refusing, "requests refused after a return without a new epoch");
     if (ahead <= int'(DEF_TOLERANCE)) begin

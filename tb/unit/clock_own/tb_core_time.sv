@@ -26,7 +26,7 @@ module tb_core_time;
 
   board_time #(.NUM_LANES(4)) u_time (
     .clk(sys40), .rst(rst_sys40), .sync_valid, .sync_lane, .sync_marker, .sync_tick,
-    .continue_valid, .continue_time, .tolerance(16'd80), .window_ticks(16'd1000),
+    .continue_valid, .continue_time, .tolerance(16'd80), .expiry(DEF_EXPIRY), .window_ticks(16'd1000),
     .free_ticks, .offset, .board, .board_valid, .sync_wanted, .first_slot, .epoch,
     .gap_valid, .gap_first, .resync_valid, .epoch_start
   );

@@ -23,7 +23,7 @@ module tb_page_writer;
   logic [31:0] closed_count, write_count, stall_cycles;
 
   page_writer dut (
-    .clk(clk), .rst(rst), .in_valid(in_valid), .in_ready(in_ready), .in_is_end(in_is_end),
+    .clk(clk), .rst(rst), .restart(1'b0), .in_valid(in_valid), .in_ready(in_ready), .in_is_end(in_is_end),
     .in_ticks(in_ticks), .in_word(in_word), .alloc_req(alloc_req), .alloc_grant(alloc_grant),
     .alloc_page(alloc_page), .slot_wr_valid(slot_wr_valid), .slot_wr_ready(slot_wr_ready),
     .slot_wr_slot(slot_wr_slot), .slot_wr_addr(slot_wr_addr), .sram_wr_valid(sram_wr_valid),
