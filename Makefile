@@ -5,6 +5,7 @@ BUILD      := build
 NUM_LANES  ?= 24
 SEED       ?= 1
 PYTHON     ?= python3
+VERILATOR_JOBS ?= 0
 
 PACKAGES   := rtl/common/daq_pkg.sv $(filter-out rtl/common/daq_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 RTL        := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
@@ -38,7 +39,7 @@ unit:
 # Top-level testbench against the reference model
 $(BUILD)/tb_top/Vtb_top: $(RTL) $(SIM_MODELS) $(TB_TOP)
 	mkdir -p $(BUILD)/tb_top
-	verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Irtl/common --top-module tb_top \
+	verilator --binary --timing -j $(VERILATOR_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Irtl/common --top-module tb_top \
 	  -GNUM_LANES=$(NUM_LANES) --Mdir $(BUILD)/tb_top -o Vtb_top \
 	  $(PACKAGES) $(SIM_MODELS) $(filter-out $(PACKAGES),$(RTL)) $(TB_TOP) > $(BUILD)/tb_top/build.log 2>&1 \
 	  || { tail -30 $(BUILD)/tb_top/build.log; exit 1; }

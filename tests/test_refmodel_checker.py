@@ -243,3 +243,50 @@ def test_clipped_setting_read_unclipped_fails(register_capture, tmp_path):
     (run / "registers.txt").write_text("\n".join(lines) + "\n")
     status, text = check("register_access", run)
     assert status == 1 and "read 0x110" in text
+
+
+@pytest.fixture(scope="module")
+def loss_capture(tmp_path_factory):
+    return ideal_capture(tmp_path_factory, "clock_loss_short")
+
+
+def test_loss_ideal_capture_passes(loss_capture):
+    status, text = check("clock_loss_short", loss_capture)
+    assert status == 0, text
+
+
+def test_resume_without_flags_fails(loss_capture, tmp_path):
+    folder = tmp_path / "run"
+    shutil.copytree(loss_capture, folder)
+    prediction = predict(load_stimulus(CASES / "clock_loss_short.stim"))[0]
+
+    def clear_flags(lines):
+        for index, line in enumerate(lines):
+            fields = line.split()
+            if float(fields[1]) > prediction.loss.on_ns:
+                fields[2] = fields[2][:94] + "00"
+                lines[index] = " ".join(fields)
+                return
+    rewrite(folder / "primitives.txt", clear_flags)
+    status, text = check("clock_loss_short", folder)
+    assert status == 1
+    assert "primitive resume" in text
+
+
+def test_gap_slot_answer_without_gap_flag_fails(loss_capture, tmp_path):
+    folder = tmp_path / "run"
+    shutil.copytree(loss_capture, folder)
+
+    def clear_gap(lines):
+        for index, line in enumerate(lines):
+            fields = line.split()
+            flags = int(fields[1], 16) >> 8 & 0xFF
+            if flags & 0x02:
+                fields[1] = f"{int(fields[1], 16) & ~0x0200:08x}"
+                lines[index] = " ".join(fields)
+                return
+        raise AssertionError("no answer with the gap flag in the capture")
+    rewrite(folder / "events.txt", clear_gap)
+    status, text = check("clock_loss_short", folder)
+    assert status == 1
+    assert "header" in text

@@ -264,12 +264,26 @@ def check_events(report, variants, stimulus, datagrams):
     return by_event
 
 
+def in_ranges(slot, ranges):
+    """Whether a 24-bit slot number lies in every variant's (first, last or None) ranges."""
+    for variant_ranges in ranges:
+        inside = False
+        for first, last in variant_ranges:
+            span = 0x7FFFFF if last is None else last - first
+            if span >= 0 and (slot - first) & 0xFFFFFF <= span:
+                inside = True
+        if not inside:
+            return False
+    return True
+
+
 def check_primitives(report, variants, stimulus, frames, settings):
     first_checked = max(prediction.first_checked_slot for prediction in variants)
+    ranges = [prediction.checked_slots for prediction in variants]
     expected = {}
     for prediction in variants:
         for slot, frame in prediction.frames.items():
-            if slot < first_checked:
+            if not in_ranges(slot, ranges):
                 continue
             entry = expected.setdefault(slot & 0xFFFFFF, {"options": [], "required": True, "slot": slot})
             entry["options"].append(frame)
@@ -286,7 +300,7 @@ def check_primitives(report, variants, stimulus, frames, settings):
         slot = fields["slot"]
         entry = expected.get(slot)
         if entry is None:
-            if (slot - (first_checked & 0xFFFFFF)) & 0xFFFFFF >= 0x800000:
+            if not in_ranges(slot, ranges):
                 ignored += 1
                 continue
             report.fail("primitive", f"frame for slot 0x{slot:06x} at {time_ns:.0f} ns was not predicted")
@@ -315,6 +329,19 @@ def check_primitives(report, variants, stimulus, frames, settings):
             report.fail("primitive latency", f"slot 0x{slot:06x} at {time_ns:.2f} ns, expected {target:.2f} ns "
                         f"(off by {time_ns - target:+.2f} ns)")
             late += 1
+    # The first frame after the clock returns tells of the resynchronization and the gap
+    resume = variants[0].resume
+    if resume is not None:
+        on_ns, flags = resume
+        later = [(time_ns, data) for _, time_ns, data, _ in frames if time_ns > on_ns]
+        if not later:
+            report.fail("primitive resume", "no frame after the system clock returned")
+        else:
+            time_ns, data = min(later, key=lambda item: item[0])
+            got = unpack_primitive(data[:48])["flags"] & 0x0B
+            if got != flags:
+                report.fail("primitive resume", f"first frame after the return, slot 0x{unpack_primitive(data[:48])['slot']:06x} "
+                            f"at {time_ns:.0f} ns, has flags 0x{got:02x}, expected 0x{flags:02x}")
     missing = [slot for slot, entry in expected.items() if entry["required"] and not seen[slot]]
     for slot in missing:
         report.fail("primitive missing", f"slot 0x{slot:06x}")
@@ -425,8 +452,12 @@ def check_busy(report, variants, stimulus, settings, changes, by_event):
     step = 1_000.0
     hold = settings.busy_hold_ns
     high_points = low_points = high_wrong = low_wrong = 0
+    free = [span for prediction in variants for span in prediction.busy_free]
     time_ns = start
     while time_ns < stimulus.end_ns - step:
+        if any(first - hold <= time_ns <= last for first, last in free):
+            time_ns += step
+            continue
         threshold = registers.value(REG_BUSY_QUEUE_LEVEL, time_ns - hold)
         window = [time_ns - hold + offset * 250.0 for offset in range(int(hold / 250.0) + 1)]
         if registers.value(REG_BUSY_QUEUE_LEVEL, time_ns) == threshold:

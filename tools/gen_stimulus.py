@@ -42,6 +42,9 @@ class Case:
         self.stimulus.link("request").phase_ps = self.random.randrange(0, 3125)
         self.request_cursor = 0
         self.host_cursor = 0
+        self.fe_step_ns = None      # front-end time steps by fe_step_ticks from this instant on
+        self.fe_step_ticks = 0
+        self.ci_limit_ns = CI_LIMIT_NS
 
     # Time conversions
 
@@ -50,7 +53,11 @@ class Case:
         return self.stimulus.lanes
 
     def fe_time(self, time_ns):
-        return math.floor(time_ns / TICK_NS) + self.fe_base
+        step = self.fe_step_ticks if self.fe_step_ns is not None and time_ns >= self.fe_step_ns else 0
+        return math.floor(time_ns / TICK_NS) + self.fe_base + step
+
+    def segment(self, time_ns):
+        return int(self.fe_step_ns is not None and time_ns >= self.fe_step_ns)
 
     def board(self, time_ns):
         """Board time the case expects, a few ticks behind front-end time."""
@@ -81,11 +88,11 @@ class Case:
             else:
                 self.skew[lane] = self.random.randrange(0, largest + 1)
 
-    def add_hit(self, lane, ticks, channel=None, tot=None, fine=None):
+    def add_hit(self, lane, ticks, channel=None, tot=None, fine=None, segment=0):
         channel = self.random.randrange(64) if channel is None else channel
         tot = self.random.randrange(1, 256) if tot is None else tot
         fine = self.random.randrange(32) if fine is None else fine
-        self.hits[lane].append((ticks & (WRAP - 1), ticks, channel, tot, fine))
+        self.hits[lane].append((segment, ticks, channel, tot, fine))
 
     def poisson_hits(self, lane, first_ns, last_ns, rate_per_us):
         """Hits of one lane at a mean rate, timed in board time."""
@@ -94,7 +101,7 @@ class Case:
             time_ns += self.random.expovariate(rate_per_us) * 1000.0
             if time_ns >= last_ns:
                 return
-            self.add_hit(lane, self.board(time_ns))
+            self.add_hit(lane, self.board(time_ns), segment=self.segment(time_ns))
 
     def emit(self):
         """Turn every lane's hits into words, with markers whenever a lane is idle."""
@@ -102,14 +109,23 @@ class Case:
         for lane in range(self.lanes):
             if not self.stimulus.link(lane).enabled:
                 continue
-            hits = sorted(self.hits[lane], key=lambda hit: hit[1])
+            # A hit of the time before a step is due at once after it
+            hits = sorted(self.hits[lane], key=lambda hit: (hit[0], hit[1]))
+            link = self.stimulus.link(lane)
             position = 0
             pending = []
             index = self.random.randrange(0, MARKER_GAP_SYMBOLS)
             quiet_since = index - MARKER_GAP_SYMBOLS
             while index < last_index - 5:
+                if (link.silent_from_ns - SYMBOL_NS * 6 <= self.symbol_ns(index) < link.silent_to_ns
+                        or self.symbol_ns(index) < link.silent_until_ns):
+                    index += 1
+                    quiet_since = index - MARKER_GAP_SYMBOLS
+                    continue
                 now = self.local_time(lane, index)
-                while position < len(hits) and hits[position][1] <= now:
+                segment = self.segment(self.symbol_ns(index))
+                while position < len(hits) and (hits[position][0] < segment
+                                                or (hits[position][0] == segment and hits[position][1] <= now)):
                     pending.append(hits[position])
                     position += 1
                 if pending:
@@ -207,7 +223,7 @@ class Case:
     # Output
 
     def check_length(self):
-        if self.stimulus.end_ns > CI_LIMIT_NS and not self.full_length:
+        if self.stimulus.end_ns > self.ci_limit_ns and not self.full_length:
             raise SystemExit(f"{self.name}: {self.stimulus.end_ns} ns is over the CI limit and not marked full-length")
         last = max((op.time_ns for op in self.stimulus.host), default=0)
         if last > self.stimulus.end_ns - HOST_MARGIN_NS:
@@ -707,6 +723,222 @@ def register_access(seed):
     return case
 
 
+# Clock loss. The system clock stops at LOSS_OFF_NS for LOSS_NS. The links align
+# again about 55 us after it returns, and the markers of the next 25 us decide the
+# outcome, so hits stay away from both edges and resume at LOSS_RESUME_NS.
+LOSS_OFF_NS = 160_000
+LOSS_NS = 20_000
+LOSS_RESUME_NS = 310_000
+LOSS_END_NS = 470_000
+
+
+def clock_loss_case(name, seed, step_ticks=0, skews=400):
+    case = Case(name, seed, end_ns=LOSS_END_NS)
+    case.ci_limit_ns = LOSS_END_NS
+    if skews:
+        case.set_skews(skews)
+    on_ns = LOSS_OFF_NS + LOSS_NS
+    case.host(on_ns - LOSS_NS, "sys_clock", value=0)
+    case.host(on_ns, "sys_clock", value=1)
+    case.host_cursor = 0
+    if step_ticks:
+        case.fe_step_ns = LOSS_OFF_NS + LOSS_NS // 2
+        case.fe_step_ticks = step_ticks
+    return case
+
+
+def loss_traffic(case, rate_per_us=0.15, before=True, during=True):
+    """Hits up to the loss, hits while the board cannot take them, and hits after the return."""
+    on_ns = LOSS_OFF_NS + LOSS_NS
+    for lane in range(case.lanes):
+        if before:
+            case.poisson_hits(lane, TRAFFIC_START, LOSS_OFF_NS - 1_500 - 25 * case.skew[lane], rate_per_us)
+        if during:
+            case.poisson_hits(lane, LOSS_OFF_NS + 2_000, on_ns + 40_000, rate_per_us)
+        case.poisson_hits(lane, LOSS_RESUME_NS, LOSS_END_NS - 70_000, rate_per_us)
+
+
+def loss_windows(case, prediction, count, slots, earliest_ns, latest_ns, lengths=(16, 256)):
+    """Windows around stored hits of the given slots, each asked once it is readable."""
+    hits = [hit for hit in prediction.hits + prediction.old_store if hit.ticks // 256 in slots]
+    placed = []
+    for _ in range(count):
+        if not hits:
+            break
+        hit = case.random.choice(hits)
+        length = case.random.randrange(lengths[0], lengths[1] + 1)
+        start = hit.ticks - case.random.randrange(0, length)
+        covered = range(start // 256, (start + length - 1) // 256 + 1)
+        if any(slot not in prediction.slot_ready for slot in covered):
+            continue
+        ready = max(prediction.slot_ready[slot] for slot in covered)
+        if ready + 2_000 > latest_ns:
+            continue
+        placed.append((case.random.uniform(max(earliest_ns, ready + 2_000), latest_ns), start, length))
+    return placed
+
+
+def loss_requests(case, placed, first_event):
+    placed.sort()
+    for number, (time_ns, start, length) in enumerate(placed):
+        case.request(time_ns, first_event + number, start, length)
+
+
+def loss_reads(case):
+    for address in (0x018, 0x01C, 0x228, 0x230, 0x234, 0x254):
+        case.host(LOSS_END_NS - 30_000, "reg_read", address)
+    model_of(case)
+
+
+def slots_of(prediction, kind):
+    """Slots before the loss whose frames are compared, slots closed without tracker
+    information, and slots after the return whose information is known."""
+    loss = prediction.loss
+    first, last = prediction.checked_slots[0]
+    before = {slot for slot in range(first, last + 1) if slot in prediction.frames}
+    gaps = {slot for slot, options in prediction.slot_info.items() if options and all(gap for _, gap in options)}
+    after = {slot for slot, frame in prediction.frames.items()
+             if slot >= prediction.unknown_info[1] and frame.complete_ns > loss.release_ns}
+    return {"before": before, "gap": gaps, "after": after}[kind]
+
+
+def clock_loss_short(seed):
+    case = clock_loss_case("clock_loss_short", seed)
+    loss_traffic(case)
+    case.emit()
+    prediction = model_of(case)
+    if prediction.loss.outcome != "continue":
+        raise SystemExit(f"clock_loss_short: the model decides {prediction.loss.outcome}")
+    case.credit(90_000, 300)
+    on_ns = LOSS_OFF_NS + LOSS_NS
+    placed = loss_windows(case, prediction, 6, slots_of(prediction, "before"), 110_000, LOSS_OFF_NS - 4_000)
+    placed += loss_windows(case, prediction, 4, slots_of(prediction, "before"), LOSS_OFF_NS + 3_000, on_ns)
+    gap_slots = sorted(slots_of(prediction, "gap"))
+    for number, slot in enumerate(gap_slots[:4]):
+        placed.append((LOSS_RESUME_NS + 5_000 + 1_000 * number, slot * 256 + 100, 200))
+    placed += loss_windows(case, prediction, 8, slots_of(prediction, "after"), LOSS_RESUME_NS, LOSS_END_NS - 45_000)
+    loss_requests(case, placed, 100)
+    loss_reads(case)
+    case.notes.append(f"system clock stopped for {LOSS_NS // 1000} us at {LOSS_OFF_NS // 1000} us in mid-traffic, "
+                      "front-end time runs on")
+    return case
+
+
+def clock_loss_forward(seed):
+    step = 40_000
+    case = clock_loss_case("clock_loss_forward", seed, step_ticks=step)
+    loss_traffic(case)
+    case.emit()
+    prediction = model_of(case)
+    if prediction.loss.outcome != "forward":
+        raise SystemExit(f"clock_loss_forward: the model decides {prediction.loss.outcome}")
+    case.credit(90_000, 300)
+    placed = loss_windows(case, prediction, 6, slots_of(prediction, "before"), 110_000, LOSS_OFF_NS - 4_000)
+    gap_slots = sorted(slots_of(prediction, "gap"))
+    skipped = [slot for slot in gap_slots if slot > gap_slots[0] + 10]
+    for number, slot in enumerate((gap_slots[0], gap_slots[1], skipped[len(skipped) // 2], skipped[-2])):
+        placed.append((LOSS_RESUME_NS + 5_000 + 1_000 * number, slot * 256 + 60, 256))
+    placed += loss_windows(case, prediction, 8, slots_of(prediction, "after"), LOSS_RESUME_NS, LOSS_END_NS - 45_000)
+    loss_requests(case, placed, 200)
+    loss_reads(case)
+    case.notes.append(f"system clock stopped for {LOSS_NS // 1000} us at {LOSS_OFF_NS // 1000} us, "
+                      f"front-end time {step} ticks ahead when it returns")
+    return case
+
+
+def clock_loss_epoch(seed):
+    step = -1_200_000
+    case = clock_loss_case("clock_loss_epoch", seed, step_ticks=step)
+    loss_traffic(case)
+    case.emit()
+    prediction = model_of(case)
+    loss = prediction.loss
+    if loss.outcome != "epoch":
+        raise SystemExit(f"clock_loss_epoch: the model decides {loss.outcome}")
+    case.credit(90_000, 300)
+    on_ns = LOSS_OFF_NS + LOSS_NS
+    placed = loss_windows(case, prediction, 6, slots_of(prediction, "before"), 110_000, LOSS_OFF_NS - 4_000)
+    placed += loss_windows(case, prediction, 3, slots_of(prediction, "before"), LOSS_OFF_NS + 3_000, on_ns)
+    # A window that no slot closes before the epoch waits at the head of the queue and is
+    # answered as expired by the epoch change
+    waiting = math.floor((on_ns + 10_000) / TICK_NS) + case.fe_base - 10
+    placed.append((on_ns + 65_000, waiting, 64))
+    # After the epoch: a window of the new time, refused, and one of the old time, which
+    # now lies far ahead of board time
+    new_board = case.board(LOSS_RESUME_NS + 20_000)
+    placed.append((LOSS_RESUME_NS + 40_000, new_board - 200, 100))
+    placed.append((LOSS_RESUME_NS + 41_000, case.board(120_000), 100))
+    loss_requests(case, placed, 300)
+    loss_reads(case)
+    case.notes.append(f"system clock stopped for {LOSS_NS // 1000} us at {LOSS_OFF_NS // 1000} us, "
+                      f"front ends restarted their time {-step} ticks back, so a new epoch starts")
+    return case
+
+
+def clock_loss_burst(seed):
+    case = clock_loss_case("clock_loss_burst", seed, skews=0)
+    case.skew = [0] * case.lanes
+    late = case.random.sample(range(case.lanes), 2)
+    for lane in late:
+        case.skew[lane] = 800
+    burst_end = LOSS_OFF_NS - 1_500 - 800 * 25
+    burst_start = burst_end - 30_000
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, TRAFFIC_START, burst_start - 3_000, 0.15)
+        ticks = case.board(burst_start)
+        while ticks < case.board(burst_end):
+            case.add_hit(lane, ticks)
+            ticks += 5
+        case.poisson_hits(lane, LOSS_RESUME_NS, LOSS_END_NS - 70_000, 0.15)
+    case.emit()
+    prediction = model_of(case)
+    if prediction.loss.outcome != "continue":
+        raise SystemExit(f"clock_loss_burst: the model decides {prediction.loss.outcome}")
+    case.credit(90_000, 400)
+    burst_slots = set(range(case.board(burst_start) // 256, case.board(burst_end) // 256 + 1))
+    placed = []
+    for number, offset in enumerate((0, 300, 600, 900, 1100)):
+        start = case.board(burst_start) + offset
+        placed.append((LOSS_RESUME_NS + 10_000 + 2_000 * number, start, 80))
+    end = case.board(burst_end)
+    placed.append((LOSS_RESUME_NS + 22_000, end - 100, 120))
+    placed += loss_windows(case, prediction, 6, slots_of(prediction, "after"), LOSS_RESUME_NS, LOSS_END_NS - 45_000)
+    loss_requests(case, placed, 400)
+    loss_reads(case)
+    lanes_text = " and ".join(str(lane) for lane in sorted(late))
+    case.notes.append(f"every lane at full link rate for 30 us, lanes {lanes_text} 20 us late, so the "
+                      f"buffers hold the burst when the system clock stops {(LOSS_OFF_NS - burst_end) / 1000:.1f} us "
+                      f"after its last hit ({len(burst_slots)} slots)")
+    return case
+
+
+def clock_loss_late_first(seed):
+    case = clock_loss_case("clock_loss_late_first", seed, skews=0)
+    case.skew = [0] * case.lanes
+    late = case.random.randrange(case.lanes)
+    case.skew[late] = 800
+    on_ns = LOSS_OFF_NS + LOSS_NS
+    for lane in range(case.lanes):
+        if lane != late:
+            # The others come up 8 us after the late lane, at power-up and after the loss
+            link = case.stimulus.link(lane)
+            link.silent_from_ns, link.silent_to_ns = LOSS_OFF_NS - 500, on_ns + 8_000
+            link.silent_until_ns = case.stimulus.fe_start_ns + 8_000
+    loss_traffic(case)
+    case.emit()
+    prediction = model_of(case)
+    if prediction.loss.outcome != "continue":
+        raise SystemExit(f"clock_loss_late_first: the model decides {prediction.loss.outcome}")
+    case.credit(90_000, 300)
+    placed = loss_windows(case, prediction, 6, slots_of(prediction, "before"), 110_000, LOSS_OFF_NS - 4_000)
+    placed += loss_windows(case, prediction, 8, slots_of(prediction, "after"), LOSS_RESUME_NS, LOSS_END_NS - 45_000)
+    loss_requests(case, placed, 500)
+    loss_reads(case)
+    case.notes.append(f"lane {late} runs 20 us late and aligns first, 8 us before the others, at power-up "
+                      "and after a 20 us loss of the system clock")
+    return case
+
+
 SCENARIOS = {
     "smoke": smoke,
     "sustained": sustained,
@@ -724,6 +956,11 @@ SCENARIOS = {
     "late_lane": late_lane,
     "dead_lane": dead_lane,
     "register_access": register_access,
+    "clock_loss_short": clock_loss_short,
+    "clock_loss_forward": clock_loss_forward,
+    "clock_loss_epoch": clock_loss_epoch,
+    "clock_loss_burst": clock_loss_burst,
+    "clock_loss_late_first": clock_loss_late_first,
 }
 FULL_LENGTH = {"finding_2_wrap_full", "finding_3_full_window_full", "finding_9_request_peak_full"}
 

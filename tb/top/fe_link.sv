@@ -20,6 +20,8 @@ module fe_link #(
   longint        end_ps;
   int            phase_ps;
   bit            enabled;
+  longint        silent_from_ps, silent_to_ps;   // line held low, as a front end switched off
+  longint        silent_until_ps;                // and from the start until then
 
   function automatic void load(input string path);
     int    fd, lane, n;
@@ -29,6 +31,9 @@ module fe_link #(
 
     phase_ps = 0;
     enabled  = 1;
+    silent_from_ps = 0;
+    silent_to_ps   = 0;
+    silent_until_ps = 0;
     start_ps = 1_000_000;
     end_ps   = 0;
     fd = $fopen(path, "r");
@@ -48,6 +53,9 @@ module fe_link #(
         a = number(field_a);
         if (name == NAME && key == "phase_ps") phase_ps = int'(a);
         if (name == NAME && key == "enabled") enabled = a != 0;
+        if (name == NAME && key == "silent_from_ns") silent_from_ps = a * 1000;
+        if (name == NAME && key == "silent_to_ns") silent_to_ps = a * 1000;
+        if (name == NAME && key == "silent_until_ns") silent_until_ps = a * 1000;
       end else if (keyword == "word") begin
         n = $sscanf(line_text, "word %s %s %s %s", name, field_b, key, field_a);
         index = number(field_b);
@@ -111,6 +119,11 @@ module fe_link #(
       while (next < words.size() && words[next].index + words[next].symbols <= k) next++;
       if (next < words.size() && words[next].index <= k)
         code = words[next].code[k - words[next].index];
+      if (($time >= silent_from_ps && $time < silent_to_ps) || $time < silent_until_ps) begin
+        line = 1'b0;
+        #31250;
+        continue;
+      end
       symbol = {<<{encode(code[7:0], code[8], rd)}};
       if (flips.exists(k)) symbol ^= flips[k];
       for (int bit_index = 0; bit_index < 10; bit_index++) begin

@@ -258,6 +258,34 @@ module tb_top #(
     end
   end
 
+  // Optional trace of board time across a clock loss: presence, holdover, the sys40 time and
+  // its decision, the lanes' release and the core80 gaps and epochs
+  logic [7:0] time_seen;
+  always @(posedge dut.core80) begin
+    if ($test$plusargs("time_debug")) begin
+      if ({dut.sys40_present, dut.core_holdover, dut.core_board_valid, dut.core_copy_valid, dut.sys_board_valid,
+           dut.sys_sync_wanted, dut.side_lanes_valid[0], dut.side_lanes_valid[1]} !== time_seen) begin
+        time_seen = {dut.sys40_present, dut.core_holdover, dut.core_board_valid, dut.core_copy_valid,
+                     dut.sys_board_valid, dut.sys_sync_wanted, dut.side_lanes_valid[0], dut.side_lanes_valid[1]};
+        $display("%0t time present %b holdover %b core valid %b copy valid %b sys valid %b sync wanted %b lanes %b%b board %h first %h aligned %h dead %h",
+                 $time, time_seen[7], time_seen[6], time_seen[5], time_seen[4], time_seen[3], time_seen[2],
+                 time_seen[1], time_seen[0], dut.core_board, dut.core_first_slot, dut.aligned_core, dut.dead_core);
+      end
+      if (dut.core_gap_valid) $display("%0t time gap %h to %h", $time, dut.core_gap_first, dut.core_gap_last);
+      if (dut.core_new_epoch) $display("%0t time new epoch, board %h first %h", $time, dut.core_board, dut.core_first_slot);
+      if (dut.info_valid && dut.info_ready)
+        $display("%0t time info slot %h dead %h gap %0d", $time, dut.info.slot, dut.info.dead_mask, dut.info.gap);
+      if (dut.closed_valid) $display("%0t time closed %h", $time, dut.closed_slot);
+    end
+  end
+
+  always @(posedge dut.sys40) begin
+    if ($test$plusargs("time_debug") && $time % 5_000_000 < 25_000)
+      $display("%0t tracker next %h started %b frame_ready %b hold %b info_full %b heard %h excluded %h used %b",
+               $time, dut.u_tracker.next_slot, dut.u_tracker.started, dut.u_tracker.frame_ready, dut.u_tracker.hold,
+               dut.u_tracker.info_full, dut.u_tracker.heard_next, dut.u_tracker.excluded, dut.u_tracker.used);
+  end
+
   // Busy and end of run
   initial begin
     #0;

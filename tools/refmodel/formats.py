@@ -103,7 +103,8 @@ def datagrams(answer):
         return split_event(answer.event, answer.start, answer.length, [], 0, FLAG_INVALID)
     if answer.status == "expired":
         return split_event(answer.event, answer.start, answer.length, [], 0, FLAG_EXPIRED)
-    return split_event(answer.event, answer.start, answer.length, answer.hits, answer.incomplete_mask)
+    flags = FLAG_GAP if getattr(answer, "gap", False) else 0
+    return split_event(answer.event, answer.start, answer.length, answer.hits, answer.incomplete_mask, flags)
 
 
 def expired_datagrams(answer):

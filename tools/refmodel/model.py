@@ -1,9 +1,11 @@
 """Prediction of events, primitive frames, registers and busy from a stimulus."""
 
+import copy
 import math
 from dataclasses import dataclass, field
 
 from . import formats
+from .clockloss import plan_loss
 from .line import SYMBOL_NS, comma_offsets, decode, encode
 
 TICK_NS = 25.0
@@ -150,6 +152,8 @@ class Settings:
     board_id: int = 1                   # strap pins as the testbench drives them
     close_margin_ns: float = 3_000.0    # lane closure to the merger closing the slot and retiring its writes
     reads_in_flight: int = 16           # SRAM reads an extractor may have issued when it finds the window's end
+    realign_ns: float = 50_000.0        # system clock back to the first link aligned again (measured)
+    release_ns: float = 600.0           # end of the marker window to the lanes taking words again
 
 
 def signed32(value):
@@ -212,6 +216,7 @@ class Answer:
     alternates: list = field(default_factory=list)
     early: str = ""         # "sure" or "maybe" when the request can expire early
     expire_ns: float = math.inf
+    gap: bool = False       # a covered slot was closed without tracker information
 
     @property
     def required(self):
@@ -240,6 +245,14 @@ class Prediction:
     first_checked_slot: int
     frames: dict = field(default_factory=dict)       # unwrapped slot -> Frame
     last_complete_slot: int = None
+    checked_slots: list = field(default_factory=list)  # (first, last or None) ranges whose frames are compared
+    resume: tuple = None            # (clock back ns, flags of the first frame after it)
+    busy_free: list = field(default_factory=list)    # (from ns, to ns) where busy is not judged
+    loss: object = None
+    slot_info: dict = field(default_factory=dict)    # slot -> [(incomplete mask, gap)], every choice
+    slot_ready: dict = field(default_factory=dict)   # slot -> when it is readable at the latest
+    unknown_info: tuple = None      # slots whose information depends on when the lanes start again
+    old_store: list = field(default_factory=list)    # hits of the epoch before a new one
     answers: list = field(default_factory=list)
     host_replies: list = field(default_factory=list) # (host op, RegisterRead) per register operation
     lane_events: dict = field(default_factory=dict)  # (lane, counter) -> event times
@@ -516,12 +529,10 @@ class LaneState:
 
 # Whole prediction for one board time offset
 
-def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
+def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nominal=None):
     registers = Registers(stimulus.lanes, stimulus.host, settings)
     timebase = Timebase(offset, load_ns)
     for op in stimulus.host:
-        if op.kind == "sys_clock":
-            raise Unsupported("system clock loss is not modelled")
         if op.kind == "reg_write" and op.address == REG_CONTROL and not op.value & 1:
             raise Unsupported("refused requests (CONTROL bit 0 cleared) are not modelled")
         if accepted_write(op, stimulus.lanes):
@@ -531,21 +542,36 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
                 raise Unsupported("armed ECC error injection is not modelled")
             if op.address in NETWORK_REGISTERS and op.value != RW_DEFAULTS[op.address]:
                 raise Unsupported("the testbench host addresses the board at its default MAC, IP and ports")
+    loss = plan_loss(stimulus, settings, words, registers, timebase, offset if nominal is None else nominal)
     first_slot = timebase.board(load_ns) // SLOT_TICKS + 1
-    align_ns = stimulus.fe_start_ns + settings.align_ns
+    after = Timebase(loss.offset, loss.release_ns) if loss else None
 
     lanes = {}
+    resumed = {}
+    discarded = 0
     for lane in range(stimulus.lanes):
         aligned = stimulus.link(lane).enabled
         lanes[lane] = LaneState(lane, timebase, registers, first_slot, aligned)
+        if loss:
+            resumed[lane] = LaneState(lane, after, registers, loss.first_slot, aligned)
         for word, value, arrival_pin, last_symbol in words[lane]:
             arrival = arrival_pin + settings.lane_pipe_ns
             if arrival < load_ns:
                 if word.kind == "hit":
                     raise Unsupported(f"lane {lane} sends a hit before board time is loaded")
                 continue
-            lanes[lane].word(word, value, arrival, last_symbol)
-        lanes[lane].advance(stimulus.end_ns)
+            fate = loss.hit_fate(arrival) if loss else "pre"
+            if fate == "pre":
+                lanes[lane].word(word, value, arrival, last_symbol)
+            elif fate == "post":
+                resumed[lane].word(word, value, arrival, last_symbol)
+            elif word.kind == "hit" and fate == "unsure":
+                raise Unsupported(f"lane {lane} sends a hit at {arrival:.0f} ns, at the edge of the clock loss")
+            elif word.kind == "hit":
+                discarded += 1
+        lanes[lane].advance(loss.off_ns if loss else stimulus.end_ns)
+        if loss:
+            resumed[lane].advance(stimulus.end_ns)
 
     enabled_mask = registers.value(REG_LANE_ENABLE, load_ns)
     if any(changed == REG_LANE_ENABLE and when > load_ns and registers.value(REG_LANE_ENABLE, when) != enabled_mask
@@ -556,13 +582,17 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
         raise Unsupported("no lane is enabled")
 
     # Settling point
-    settle_ns = load_ns
-    for lane in enabled:
-        if stimulus.link(lane).enabled:
-            first = lanes[lane].first_marker_ns
-            if first is None:
-                raise Unsupported(f"lane {lane} never gets a marker accepted")
-            settle_ns = max(settle_ns, first)
+    def settled(states, start_ns):
+        point = start_ns
+        for lane in enabled:
+            if stimulus.link(lane).enabled:
+                first = states[lane].first_marker_ns
+                if first is None:
+                    raise Unsupported(f"lane {lane} never gets a marker accepted")
+                point = max(point, first)
+        return point
+
+    settle_ns = settled(lanes, load_ns)
     first_checked_slot = timebase.board(settle_ns) // SLOT_TICKS + 2
     first_hits = [lanes[lane].kept[0].ticks for lane in enabled if lanes[lane].kept]
     if first_hits:
@@ -572,36 +602,88 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
         first_checked_slot = max(first_checked_slot, later)
 
     prediction = Prediction(offset, load_ns, first_slot, settle_ns, first_checked_slot)
+    prediction.loss = loss
+    all_lanes = sum(1 << lane for lane in enabled)
 
-    # Primitive frames
-    slot = first_slot
-    while True:
-        closures = [lanes[lane].closures.get(slot) for lane in enabled]
-        if any(closure is None for closure in closures):
-            break
-        reference = max(closure.reference_ns for closure in closures)
-        complete = max(closure.time_ns for closure in closures)
-        region_of = registers.region_map(complete)
-        counts = [0] * 8
-        sums = [0] * 8
-        late_mask = dead_mask = 0
-        for lane, closure in zip(enabled, closures):
-            counts[region_of[lane]] += closure.count
-            sums[region_of[lane]] += closure.tot_sum
-            if closure.reason == "cap":
-                late_mask |= 1 << lane
-            elif closure.reason == "dead":
-                dead_mask |= 1 << lane
-        latency_ns = registers.value(REG_LATENCY, complete) * TICK_NS
-        data = formats.primitive_bytes(slot % SLOT_WRAP, counts, sums, late_mask, dead_mask, 0)
-        prediction.frames[slot] = Frame(slot, slot % 4, reference + latency_ns, data,
-                                        formats.crc16(data), late_mask, dead_mask, complete)
-        prediction.last_complete_slot = slot
-        slot += 1
+    # Primitive frames of each stretch of board time, up to a slot that is not complete
+    def add_frames(states, slot, until_ns):
+        last = None
+        while True:
+            closures = [states[lane].closures.get(slot) for lane in enabled]
+            if any(closure is None for closure in closures):
+                return last
+            reference = max(closure.reference_ns for closure in closures)
+            complete = max(closure.time_ns for closure in closures)
+            if complete > until_ns:
+                return last
+            region_of = registers.region_map(complete)
+            counts = [0] * 8
+            sums = [0] * 8
+            late_mask = dead_mask = 0
+            for lane, closure in zip(enabled, closures):
+                counts[region_of[lane]] += closure.count
+                sums[region_of[lane]] += closure.tot_sum
+                if closure.reason == "cap":
+                    late_mask |= 1 << lane
+                elif closure.reason == "dead":
+                    dead_mask |= 1 << lane
+            latency_ns = registers.value(REG_LATENCY, complete) * TICK_NS
+            data = formats.primitive_bytes(slot % SLOT_WRAP, counts, sums, late_mask, dead_mask, 0)
+            prediction.frames[slot] = Frame(slot, slot % 4, reference + latency_ns, data,
+                                            formats.crc16(data), late_mask, dead_mask, complete)
+            prediction.slot_info[slot] = [(late_mask | dead_mask, False)]
+            prediction.slot_ready[slot] = complete
+            prediction.last_complete_slot = slot
+            last = slot
+            slot += 1
 
-    # Store in merged order
-    store = [hit for lane in range(stimulus.lanes) if lane in enabled for hit in lanes[lane].kept]
-    store.sort(key=lambda hit: (hit.ticks, hit.lane, hit.sequence))
+    if not loss:
+        add_frames(lanes, first_slot, math.inf)
+        prediction.checked_slots = [(first_checked_slot, None)]
+    else:
+        # A slot the tracker completed just before the loss may still have its information
+        # lost with the tracker's reset. Slots after it are closed by core80 during the loss
+        # or skipped, and get every enabled lane and the gap flag.
+        sure = add_frames(lanes, first_slot, loss.off_ns - 2_000.0)
+        either = add_frames(lanes, (sure if sure is not None else first_slot - 1) + 1, loss.off_ns)
+        last_before = either if either is not None else sure
+        for slot in range((sure if sure is not None else first_slot - 1) + 1, (last_before or 0) + 1):
+            prediction.slot_info[slot].append((all_lanes, True))
+        cap = registers.value(REG_CAP, loss.off_ns)
+        gap_from = (last_before if last_before is not None else first_slot - 1) + 1
+        # The decision, and with it the lanes' first slot, is known to a few microseconds
+        gap_to = loss.first_slot - 2 if loss.outcome != "epoch" else timebase.board(loss.on_ns) // SLOT_TICKS
+        for slot in range(gap_from, gap_to):
+            prediction.slot_info[slot] = [(all_lanes, True)]
+            closed_ns = max(timebase.ns_of((slot + 1) * SLOT_TICKS + cap), loss.off_ns + 5_000.0)
+            if closed_ns > loss.on_ns:
+                closed_ns = loss.release_ns + 5_000.0
+            prediction.slot_ready[slot] = closed_ns + settings.close_margin_ns
+        settle_after = settled(resumed, loss.release_ns)
+        first_after = after.board(settle_after) // SLOT_TICKS + 2
+        post_last = add_frames(resumed, loss.first_slot, math.inf) or first_after
+        unknown_from = gap_to if loss.outcome != "epoch" else loss.first_slot
+        for slot in range(unknown_from, first_after):
+            prediction.slot_info.pop(slot, None)
+            prediction.slot_ready.pop(slot, None)
+        prediction.unknown_info = (unknown_from, first_after)
+        # After a new epoch the slot numbers start again below those of the old one
+        # A frame still due or under way when the clock stops is never sent
+        sent = [slot for slot in range(first_checked_slot, (sure or 0) + 1)
+                if prediction.frames[slot].time_ns + FRAME_SYMBOLS * SYMBOL_NS < loss.off_ns - 1_000.0]
+        prediction.checked_slots = [(first_checked_slot, max(sent, default=first_checked_slot - 1)),
+                                    (first_after, post_last if loss.outcome == "epoch" else None)]
+        prediction.resume = (loss.on_ns, 0x0B if loss.outcome == "epoch" else 0x03)
+        prediction.busy_free = [(loss.off_ns - 1_000.0, loss.release_ns + 20_000.0)]
+
+    # Store in merged order; a new epoch empties it
+    kept = [hit for lane in enabled for hit in lanes[lane].kept]
+    if loss and loss.outcome == "epoch":
+        prediction.old_store = sorted(kept, key=lambda hit: (hit.ticks, hit.lane, hit.sequence))
+        kept = []
+    if loss:
+        kept += [hit for lane in enabled for hit in resumed[lane].kept]
+    store = sorted(kept, key=lambda hit: (hit.ticks, hit.lane, hit.sequence))
     prediction.hits = store
     if len(store) > (POOL_PAGES - POOL_LOW_MARK) * 256:
         raise Unsupported("the store reaches the free pool's low mark")
@@ -612,11 +694,12 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
 
     # Counters
     for lane in range(stimulus.lanes):
-        prediction.lane_events[(lane, LANE_HITS)] = [hit.arrival_ns for hit in lanes[lane].kept]
-        prediction.lane_events[(lane, LANE_TIME_ERR)] = lanes[lane].time_errors
-        prediction.lane_events[(lane, LANE_LATE_DROP)] = lanes[lane].late_drops
+        states = [lanes[lane]] + ([resumed[lane]] if loss else [])
+        prediction.lane_events[(lane, LANE_HITS)] = [hit.arrival_ns for state in states for hit in state.kept]
+        prediction.lane_events[(lane, LANE_TIME_ERR)] = [when for state in states for when in state.time_errors]
+        prediction.lane_events[(lane, LANE_LATE_DROP)] = [when for state in states for when in state.late_drops]
         prediction.lane_events[(lane, LANE_CODE_ERR)] = [time + settings.lane_pipe_ns for time in code_errors[lane]]
-        prediction.lane_events[(lane, LANE_MARKERS)] = lanes[lane].markers
+        prediction.lane_events[(lane, LANE_MARKERS)] = [when for state in states for when in state.markers]
         for counter in (LANE_DISP_ERR, LANE_OVERFLOW, LANE_ALIGN_LOSS, LANE_FRAME_ERR):
             prediction.lane_events[(lane, counter)] = []
     prediction.host_replies = predict_registers(stimulus, settings, timebase, registers, prediction, enabled)
@@ -635,17 +718,34 @@ def _window_hits(store, start, length):
 def predict_answers(stimulus, settings, timebase, registers, prediction, store):
     answers = []
     frames = prediction.frames
+    held_by_epoch = False
     for order, request in enumerate(stimulus.requests):
         last_symbol = stimulus.symbol_start_ns("request", request.index + 10)
         arrival = last_symbol + SYMBOL_NS + settings.request_pipe_ns
         if arrival < prediction.settle_ns:
             raise Unsupported(f"request {request.event} arrives before every lane has settled")
-        board = timebase.board(arrival)
-        start = timebase.unwrap(request.start, arrival)
+        loss = prediction.loss
+        if loss:
+            # The request link runs on the word clock of the system PLL, so a request that
+            # arrives while the clock is lost, or before the link has aligned again, is lost
+            link_up = loss.on_ns + settings.realign_ns
+            if loss.off_ns + 2_000.0 <= arrival < link_up:
+                continue
+            if loss.off_ns - 2_000.0 <= arrival < link_up + 10_000.0:
+                raise Unsupported(f"request {request.event} arrives at {arrival:.0f} ns, while the request "
+                                  "link stops or aligns again")
+        base = timebase
+        if loss and arrival >= loss.decided_ns:
+            base = Timebase(loss.offset, loss.release_ns)
+        if loss and loss.outcome == "epoch" and -3_000.0 < arrival - loss.decided_ns < 2_000.0:
+            raise Unsupported(f"request {request.event} arrives as the new epoch is decided")
+        board = base.board(arrival)
+        start = base.unwrap(request.start, arrival)
         first_slot = start // SLOT_TICKS
         answer = Answer(order, request.event, request.start, request.length, "data", arrival, math.inf, [], [])
         answer.first_slot = first_slot
         tolerance = registers.value(REG_TOLERANCE, arrival)
+        choices = [(0, False)]
         if request.length == 0 or request.length > MAX_WINDOW or start + request.length > board + tolerance:
             answer.status = "invalid"
         else:
@@ -658,23 +758,46 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
                       if earlier.status in ("data", "uncertain") and earlier.deadline_ns > arrival]
             if pinned:
                 reclaim_low = min(reclaim_low, min(pinned))
-            if first_slot <= reclaim_low or board >= start + expiry + 80:
+            refused = loss and loss.outcome == "epoch" and loss.decided_ns <= arrival < loss.refuse_ns
+            if refused or first_slot <= reclaim_low or board >= start + expiry + 80:
                 answer.status = "expired"
             elif first_slot <= reclaim_high or board >= start + expiry - 80:
                 answer.status = "uncertain"
-            if last_slot in frames:
-                answer.ready_ns = max(frames[last_slot].complete_ns, arrival)
+            if last_slot in prediction.slot_ready:
+                answer.ready_ns = max(prediction.slot_ready[last_slot], arrival)
+            # A new epoch answers every request still queued as expired
+            if loss and loss.outcome == "epoch" and arrival < loss.decided_ns and answer.status == "data":
+                if held_by_epoch or answer.ready_ns >= loss.decided_ns - 10_000.0:
+                    held_by_epoch = True
+                    answer.status = "expired"
+                elif answer.ready_ns >= loss.decided_ns - 40_000.0:
+                    raise Unsupported(f"request {request.event} may still be queued when the new epoch starts")
             if answer.status in ("data", "uncertain"):
-                answer.hits = _window_hits(store, request.start, request.length)
+                epoch_store = store
+                if loss and loss.outcome == "epoch" and arrival < loss.decided_ns:
+                    epoch_store = prediction.old_store
+                answer.hits = _window_hits(epoch_store, request.start, request.length)
                 for slot in range(first_slot, last_slot + 1):
-                    if slot in frames:
-                        answer.incomplete_mask |= frames[slot].late_mask | frames[slot].dead_mask
+                    if prediction.unknown_info and prediction.unknown_info[0] <= slot < prediction.unknown_info[1]:
+                        raise Unsupported(f"request {request.event} covers slot {slot:#x}, whose information "
+                                          "depends on when the lanes start again")
+                    options = prediction.slot_info.get(slot)
+                    if options is None and slot in frames:
+                        options = [(frames[slot].late_mask | frames[slot].dead_mask, False)]
+                    if options:
+                        choices = [(mask | extra, gap or gap_extra) for mask, gap in choices
+                                   for extra, gap_extra in options]
+                answer.incomplete_mask, answer.gap = choices[0]
                 if answer.ready_ns < math.inf and answer.ready_ns >= timebase.ns_of(start + expiry):
                     answer.status = "uncertain"
-                early_expiry(answer, settings, timebase, registers, prediction, store)
+                early_expiry(answer, settings, timebase, registers, prediction, epoch_store)
         answer.fragments = formats.datagrams(answer)
+        for mask, gap in choices[1:]:
+            variant = copy.copy(answer)
+            variant.incomplete_mask, variant.gap = mask, gap
+            answer.alternates.append(formats.datagrams(variant))
         if answer.status == "uncertain":
-            answer.alternates = [formats.expired_datagrams(answer)]
+            answer.alternates.append(formats.expired_datagrams(answer))
         answers.append(answer)
     schedule_answers(stimulus, settings, answers)
     return answers
@@ -880,6 +1003,14 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
         elif name == "EPOCH":
             read.low = 0 if not board_set else 1
             read.high = 0 if board_unset else 1
+            loss = prediction.loss
+            if loss and loss.outcome == "epoch" and late > loss.decided_ns - margin:
+                read.high = 2
+                if early > loss.decided_ns + margin:
+                    read.low = 2
+        elif name == "CLOCK_LOSSES" and prediction.loss:
+            read.low = int(early > prediction.loss.off_ns + margin)
+            read.high = int(late > prediction.loss.off_ns)
         elif name == "WRITER_STALLS":
             # The writer may wait while the page table clears itself at the start of the store
             span([], delta=True)
@@ -1013,5 +1144,5 @@ def predict(stimulus, settings=None):
     variants = []
     shifts = [0] + [shift for shift in range(-settings.offset_spread, settings.offset_spread + 1) if shift]
     for shift in shifts:
-        variants.append(predict_once(stimulus, settings, offset + shift, load_ns, words, code_errors))
+        variants.append(predict_once(stimulus, settings, offset + shift, load_ns, words, code_errors, offset))
     return variants

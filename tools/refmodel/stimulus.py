@@ -53,6 +53,9 @@ class HostOp:
 class Link:
     phase_ps: int = 0
     enabled: bool = True
+    silent_from_ns: int = 0     # line held low in [silent_from_ns, silent_to_ns)
+    silent_to_ns: int = 0
+    silent_until_ns: int = 0    # and from the start until then
 
 
 @dataclass
@@ -110,6 +113,11 @@ class Stimulus:
             lines.append(f"link {label} phase_ps {link.phase_ps}")
             if not link.enabled:
                 lines.append(f"link {label} enabled 0")
+            if link.silent_until_ns:
+                lines.append(f"link {label} silent_until_ns {link.silent_until_ns}")
+            if link.silent_to_ns > link.silent_from_ns:
+                lines.append(f"link {label} silent_from_ns {link.silent_from_ns}")
+                lines.append(f"link {label} silent_to_ns {link.silent_to_ns}")
         records = []
         for word in self.words:
             records.append((self.symbol_start_ns(word.lane, word.index), 1, f"word {word.lane} {word.index} {word.kind} 0x{word.value:08x}"))
@@ -198,6 +206,8 @@ def parse_stimulus(text):
                     stimulus.link(name).phase_ps = phase
                 elif rest[0] == "enabled":
                     stimulus.link(name).enabled = _integer(rest[1], number) != 0
+                elif rest[0] in ("silent_from_ns", "silent_to_ns", "silent_until_ns"):
+                    setattr(stimulus.link(name), rest[0], _integer(rest[1], number))
                 else:
                     raise StimulusError(f"line {number}: unknown link setting '{rest[0]}'")
             elif keyword == "word":

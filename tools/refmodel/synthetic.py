@@ -42,12 +42,21 @@ def write_capture(stimulus, prediction, folder, settings):
         for time_ns, _, words in sent:
             handle.write(f"{time_ns:.2f} " + " ".join(f"{word:08x}" for word in words) + "\n")
 
+    # Frames due while the system clock is lost are never sent, and the first one after
+    # it carries the flags of the return
+    loss = prediction.loss
+    resumed = False
     with open(folder / "primitives.txt", "w") as handle:
-        for slot in sorted(prediction.frames):
-            frame = prediction.frames[slot]
+        for slot, frame in sorted(prediction.frames.items(), key=lambda item: item[1].time_ns):
             if frame.time_ns > stimulus.end_ns:
                 continue
-            handle.write(f"{frame.pair} {frame.time_ns:.2f} {frame.data.hex()} 1\n")
+            data = frame.data
+            if loss and loss.off_ns - 2_000 <= frame.time_ns <= loss.on_ns:
+                continue
+            if loss and frame.time_ns > loss.on_ns and not resumed:
+                resumed = True
+                data = data[:47] + bytes([data[47] | prediction.resume[1]])
+            handle.write(f"{frame.pair} {frame.time_ns:.2f} {data.hex()} 1\n")
 
     with open(folder / "registers.txt", "w") as handle:
         for sequence, (op, read) in enumerate(prediction.host_replies):
