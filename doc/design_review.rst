@@ -92,8 +92,9 @@ Findings
        steps back, and a backward step starts a new epoch that frees the
        store and refuses requests for 20 ms.
      - ``tb_core_time`` (unit: holdover, return with front ends ahead, no step
-       back, passes); top-level clock-loss cases not written, because
-       the reference model does not predict a loss
+       back, passes); ``clock_loss_epoch`` (top level, front ends 30 ms back
+       after a 20 us loss, passes); the 30 ms loss with 25 ms retention is
+       not written yet
    * - 7
      - Lane 9 runs 17 us behind, loses alignment and is flagged dead, so the
        merger passes its slot S. It realigns 2 us later with hits of S,
@@ -168,8 +169,9 @@ Findings
        confirmed by a second marker, aged, and the most advanced is loaded.
        The restart test uses the same rule.
      - ``tb_board_time`` (unit: a lane 20 us late aligns first and does not
-       win, a lone corrupt marker is ignored, passes); top-level case
-       not written
+       win, a lone corrupt marker is ignored, passes);
+       ``clock_loss_late_first`` (top level, at power-up and after a 20 us
+       loss, passes)
    * - 14
      - A request whose window start has bit 28 flipped is admitted and pins
        the alias entry of the 8192-entry pin table. The reclaimer stops at
@@ -213,8 +215,9 @@ Findings
        only after the drain, and word80 is released after that. A reset of
        one word80 side follows the same order.
      - ``tb_clock_reset`` (unit: drain before the joint reset, passes);
-       ``tb_merge_tree`` (absent lanes drained, passes); top-level case
-       not written
+       ``tb_merge_tree`` (absent lanes drained, passes); ``clock_loss_burst``
+       (top level, loss 1.5 us after a full-rate burst, passes); a reset of
+       one word80 side alone not written yet
    * - 18
      - A lane more than 22 us late for slot S leads board time by the full
        tolerance four slots later. S closes at its end plus 880 ticks and

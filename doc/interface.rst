@@ -239,6 +239,13 @@ A data request is served once its last slot is readable, which is at most
 22 us after that slot's end plus the time to retire its writes. Requests
 behind a waiting data request wait with it.
 
+The request link is clocked from the system clock. A request that arrives while
+the system clock is lost, or before the link has aligned again after it
+returns (about 50 us), is lost without an answer or a count. Requests queued
+before the loss are answered as usual. A slot closed during the loss or
+skipped by a forward step is answered with the gap flag, and every enabled
+lane is in its incomplete-lane mask.
+
 
 Primitive pairs
 ---------------
@@ -257,6 +264,8 @@ its pair, at most two symbols (62.5 ns) after its scheduled instant while
 ``LATENCY`` is not changed. Slots closed during
 a clock loss, while sys40 is in reset or across a time gap get no frame. The
 next frame carries the gap flag, and the resync flag after a loss or reset.
+The first frame after a loss therefore has flags 0x03, or 0x0B when a new
+epoch starts.
 While its word80 side is in reset a pair carries no symbols. A frame under way
 when sys40 is reset is cut short by K28.5 and never completed.
 
@@ -463,7 +472,8 @@ reset of core80.
    * - 0x01C
      - CLOCK_LOSSES
      - RO
-     - count
+     - losses of the system clock, each counted once until it is present
+       and locked again
    * - 0x020
      - LANES_ALIGNED
      - RO

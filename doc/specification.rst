@@ -166,6 +166,13 @@ time is loaded from lane 7, so lane 3 is simply 18 us behind, well inside the
 cap. The same procedure gives the front-end time that a resynchronization
 compares with board time after a clock loss (see Clock loss).
 
+While a resynchronization collects, the lanes see board time as not set, just
+as at power-up. They report markers, take no words and close no slots. Once the
+outcome is decided, every lane starts again at the new ``first_slot``, the slot
+after board time at the decision. A side lets its lanes start 32 word80 cycles
+after the decision reaches it, so that a new epoch has restarted the merger
+before the first entry of the epoch arrives there.
+
 Watermarks and acceptance
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -237,6 +244,16 @@ that core80 closes without information from the tracker (during a clock loss,
 across a time gap, or around a reset of sys40) gets every enabled lane in its
 dead mask and the gap flag. Information for a slot that core80 already has, or
 for a slot before the first slot of the store, is ignored.
+
+core80 fills in that information itself, in slot order. During a loss it adds
+each slot as board time leaves it. After a forward step it adds the slots up
+to the one board time stepped into. When the tracker's next slot lies beyond
+the next one that core80 expects, core80 first adds the slots in between. A
+slot that the tracker completes in the last few cycles before a loss can
+therefore carry either its own masks or the gap information. When a
+resynchronization is decided the tracker moves straight on to the new first
+slot, as it does at an epoch start, because the lanes send nothing for the
+slots before it.
 
 
 Slot merger
@@ -1145,6 +1162,9 @@ lanes as absent, so that an absent empty leaf never holds the merge back beyond
 board time. Open slots close as they stand, and core80 gives each slot it
 closes during the loss a dead mask of every enabled lane and the gap flag.
 Pending requests are still served, registers stay reachable, and busy holds.
+The request link runs on the right side's word80 clock, so a request that
+arrives during the loss, or before that link has aligned again, is lost
+without an answer or a count.
 
 Only after every buffer of a side is drained are both sides of its buffers
 reset together, and only then is the side's word80 domain released, once
@@ -1156,7 +1176,9 @@ stale words as ghosts.
 When PLL_SYS locks again, sys40 leaves reset and its offset is set so that
 board time continues from the core80 copy. The lanes align, and the
 power-up procedure gives the front-end time. Within an epoch board time never
-steps back.
+steps back. In the testbench the links align about 50 us after the clock
+returns, and the decision follows 25 us later, so a loss of 20 us costs about
+95 us without hits.
 
 .. list-table::
    :header-rows: 1
@@ -1165,7 +1187,8 @@ steps back.
    * - Front-end time against board time
      - Outcome
    * - within the tolerance, either way
-     - Board time continues. Primitives resume with the resync flag.
+     - Board time continues. Primitives resume with the resync and gap
+       flags, because the slots open at the loss got no frame.
    * - ahead by more than the tolerance, up to ``EXPIRY``
      - Board time steps forward. The slots in between are closed empty
        with the gap flag, one per core80 cycle. Primitives resume with the
@@ -1186,8 +1209,20 @@ still queued are answered as expired and requests in extractors are aborted.
 The whole store is freed, board time is loaded from the front-end time, and
 the epoch count increments. Requests are then refused (answered as expired)
 for ``REFUSE_TIME`` (800,000 ticks, 20 ms), the longest request latency, so a
-late request from the old epoch can never read new data. The first primitive
-frame of the epoch carries the epoch-start flag.
+late request from the old epoch can never read new data. The admission order
+still holds during the refusal, so a window that ends beyond board time plus
+the tolerance, which every window of the old epoch does after a backward
+step, is answered as invalid. The first primitive frame of the epoch carries
+the epoch-start flag, besides the resync and gap flags of a return.
+
+In core80 the epoch change restarts the merge tree, the merger's output FIFO
+and the page writer at the epoch's first slot, for one cycle, while the page
+table clears itself. The page writer drops the pages it holds but keeps its
+write count, because readability compares that count with the SRAM
+controller's retired count, which runs on. Writes of the old epoch still in
+the SRAM controller's FIFO retire before any write of the new one. The epoch
+count (``EPOCH``) is kept in core80, because sys40 counts from zero again
+after a loss.
 
 
 Unit interfaces

@@ -24,7 +24,9 @@ short top-level testbench cases against the reference model, proves the
 project's carry map (`flow/carry_map.v`) equal to Yosys's `$alu`, synthesizes
 the whole design with Yosys (read_slang, synth_ecp5) and packs it with
 nextpnr-ecp5, failing on a top port tied to x or on a carry feed cell, and
-checks that the planted faults of `tests/mutations.csv` are caught. `.ci/run` installs the Python packages it needs into a private
+checks that the planted faults of `tests/mutations.csv` are caught.
+`VERILATOR_JOBS` sets the build jobs of the top-level bench (0, every core, by
+default). `.ci/run` installs the Python packages it needs into a private
 environment and calls `make -j6 --output-sync=target ci`. The EDA tools
 (Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, Verilator 5.046, Icarus 13)
 come with the machine image; `.ci/run` stops with a clear message if one is
@@ -61,12 +63,12 @@ LATENCY floor of 50 (`runs/20261221-first-routed-design.md`).
 |---|---|
 | Specification, interface, review table | written; review rows 1 to 20 name their covering tests, and "not written yet" or "not run" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught |
-| Reference model, stimulus generator, checker | 75 pytest tests pass; the checker fails on doctored captures |
+| Reference model, stimulus generator, checker | 83 pytest tests pass; the checker fails on doctored captures, a clock-loss capture included |
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 9 of 9 units pass (table below) |
-| Top-level cases against the reference model | 13 of 13 pass; `latency_band` stays a listed miss (table below) |
+| Top-level cases against the reference model | 18 of 18 pass at acd2168, the five clock-loss cases included; `latency_band` stays a listed miss (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017) |
@@ -120,6 +122,11 @@ from the listed miss.
 | finding_9_request_peak | requests at the link's peak rate with credits withheld |
 | latency_band | the smoke stimulus against the specification's latency band; a listed miss |
 | register_access | every register read and written with out-of-range values, refused and unmapped accesses, a counter clear in traffic, region-map changes in traffic |
+| clock_loss_short | the system clock stopped for 20 us in traffic, front-end time running on |
+| clock_loss_forward | the same loss with front-end time 40,000 ticks (1 ms) ahead when the clock returns |
+| clock_loss_epoch | the same loss with front-end time 1,200,000 ticks (30 ms) back, so a new epoch starts |
+| clock_loss_burst | the clock stopped 1.5 us after a 30 us full-rate burst on every lane, two lanes 20 us late |
+| clock_loss_late_first | a lane 20 us late aligns 8 us before the others, at power-up and after a 20 us loss |
 
 ## Known issues
 
@@ -162,15 +169,20 @@ from the listed miss.
   a transmitter that knows its divider phase would be needed. To keep every
   frame within the customer's 3 us, LATENCY is now clipped at 116 ticks
   (2.9 us + 76.3 ns = 2.976 us) instead of the architecture's 120.
-- **Clock loss and new epochs are only partly built.** Holdover, the drain of
-  the burst buffers and the resynchronisation of board time are in the RTL and
-  unit-tested. The gap outputs of `core_time` are not connected, so slots closed
-  during a loss get no slot information and readability would stop there;
-  emptying the store and restarting the page writer on a new epoch are not
-  built, and the reference model does not predict either. `side_sync_wanted`
-  reaches no lane, so after a clock-loss continue the lanes send no sync
-  reports and neither the forward gap nor the new epoch is ever decided. No
-  top-level case covers a clock loss or a per-domain reset.
+- **Clock loss is covered by short cases only.** The five clock-loss cases
+  stop the clock for 20 us. A loss longer than the retention (review row 6),
+  a forward step beyond 2^18 ticks (6.6 ms, where the merge leaves raise
+  their value in 16-block steps) and a step beyond `EXPIRY` have not been
+  run. An epoch change while an extractor waits for a slot entry would leave
+  that extractor waiting, because the page table drops its read when it
+  clears itself (found by reading the code, not run); the cases keep
+  requests out of extractors at the change. Requests aborted by an epoch, a
+  sys40 or word80 reset alone and a loss during a forward gap have no
+  top-level case. The model does not predict lane counters, frames or slot
+  masks between the loss and the first slots after the return, and the cases
+  keep hits and requests away from those edges.
+- **A new epoch clears `LEAF_DROPS` and `SUBTREE_MAX_LEVEL`**, because the
+  merge tree restarts its subtrees with their counters.
 - **The lane's 12-bit slot order has a bound that no committed test reaches.**
   It is exact while open slot, watermark slot and board slot lie fewer than
   2048 slots apart, which needs board time never to step while valid and
@@ -178,8 +190,8 @@ from the listed miss.
   Implementation). A lockstep comparison with the previous lane on random
   traffic (38 seeds, about 27 M cycles, back-pressure up to 2,017 slots) was
   run but is not committed, and the project's cases come no nearer than 4
-  slots to the bound. A forward step of board time while valid, once the
-  clock-loss path above is built, must reach the lanes as a new epoch.
+  slots to the bound. Board time steps only while the lanes see it as not
+  set (a resynchronization), and they start again at the new first slot.
 - **The completion tracker stops while core80 is in reset**, because its
   information FIFO reports full, so primitives stop too, where the
   specification says they continue (found by reading the code, not run).
