@@ -366,6 +366,14 @@ module page_table
       next_wb_plain    <= '0;
       next_fix_count   <= 1'b0;
       next_break_count <= 1'b0;
+
+      // An extractor waits for every read it has issued, so reads under way when a new
+      // epoch clears the tables are answered as unreadable instead of dropped
+      if (flush && !rst) begin
+        if (next1_valid && !next1_owner[2]) next_rsp_valid[next1_owner[1:0]] <= 1'b1;
+        if (next2_valid && !next2_owner[2]) next_rsp_valid[next2_owner[1:0]] <= 1'b1;
+        next_rsp_error <= '1;
+      end
     end else begin
       if (next_issue && !next_pick[2]) next_turn <= next_pick[1:0] + 1'b1;
 
@@ -538,6 +546,11 @@ module page_table
       reclaim_entry_page <= '0;
       slot_fix_count     <= '0;
       slot_break_count   <= '0;
+
+      if (flush && !rst && slot_phase != SR_IDLE && !slot_owner[2]) begin
+        slot_rsp_valid[slot_owner[1:0]] <= 1'b1;
+        slot_rsp_error                  <= '1;
+      end
     end else begin
       slot_rsp_valid     <= '0;
       reclaim_entry_done <= 1'b0;

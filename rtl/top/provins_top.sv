@@ -764,6 +764,7 @@ module provins_top
   // Status into the register block
   reg_status_t status;
   logic [31:0] primitives_sent_core, clock_losses, frames_delayed_core;
+  logic [31:0] summaries_dropped_count, summaries_dropped_core;
   logic [NUM_LANES-1:0] aligned_core, dead_core;
 
   cdc_sync #(.WIDTH(NUM_LANES)) u_aligned_sync (.clk(core80), .rst(rst_core80), .d(lane_aligned), .q(aligned_core));
@@ -1021,8 +1022,6 @@ module provins_top
   // Summaries dropped while sys40 was in reset
   // The completion tracker is to count them in sys40 and zero the count on
   // clear_sys40. It has no such port yet, so the count is tied to zero here.
-  logic [31:0] summaries_dropped_count, summaries_dropped_core;
-
   assign summaries_dropped_count = '0;
 
   settings_bridge #(.WIDTH(32)) u_summaries_dropped (

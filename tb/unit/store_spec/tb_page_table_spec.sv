@@ -234,6 +234,34 @@ module tb_page_table_spec;
     end
   endtask
 
+  // A new epoch clears the tables while an extractor's slot read is under way. The
+  // extractor still gets its answer, flagged unreadable, so it never waits for ever.
+  task automatic flush_during_read();
+    longint limit;
+    bit     answered, flagged;
+    @(negedge clk);
+    slot_rd_valid[2] = 1;
+    slot_rd_slot[2]  = 24'h000010;
+    do @(posedge clk); while (!slot_rd_ready[2]);
+    @(negedge clk);
+    slot_rd_valid[2] = 0;
+    flush    = 1;
+    answered = 0;
+    flagged  = 0;
+    limit = cycle + 20;
+    while (cycle < limit) begin
+      @(posedge clk);
+      #1;
+      flush = 0;
+      if (slot_rsp_valid[2]) begin
+        answered = 1;
+        flagged  = slot_rsp_error[2];
+      end
+    end
+    expect_equal("slot answer after a flush in mid-read", answered, 1);
+    expect_equal("that answer flagged unreadable", flagged, 1);
+  endtask
+
   // Slot and next-page reads through one extractor port
   task automatic read_slot(input int port, input slot_t slot, output logic [20:0] start, output logic [20:0] stop,
                            output logic [25:0] mask, output bit gap, output bit error);
@@ -837,6 +865,7 @@ module tb_page_table_spec;
     ecc_pin_entry();
     ecc_next_link();
     writer_blocked();
+    flush_during_read();
 
     if (errors == 0) $display("PASS tb_page_table_spec: %0d checks", checks);
     else $display("FAIL tb_page_table_spec: %0d errors in %0d checks", errors, checks);
