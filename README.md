@@ -70,8 +70,8 @@ LATENCY floor of 50 (`runs/20261221-first-routed-design.md`).
 | Unit testbenches | 9 of 9 units pass (table below) |
 | Top-level cases against the reference model | 18 of 18 pass at acd2168, the five clock-loss cases included; `latency_band` stays a listed miss (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
-| Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout |
-| Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017) |
+| Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. With the clock-loss path (acd2168 and the declaration order of 5a015f0): 40,410 LUT4, 9,615 CCU2C, 1,007 DPR16X4, 45,615 FF, 155 DP16KD, in 14 min |
+| Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017). With the clock-loss path: 65,723 logic cells (78 %), 45,615 FF (54 %), no carry feed cells; not placed or routed |
 | Place and route | routed completely on two of sixteen seeds of 6a9ec6c and 79dd15f with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. The head netlist has not routed on seventeen seeds (lowest overuse 756). `ecppack` makes the bitstream of a routed run |
 | Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125). Every clock crossing listed by `scripts/timing_summary.py` is inside its bound |
 | Hold | not checkable: nextpnr-ecp5 does not analyse hold (`runs/20261220-hold-check.md`) |
@@ -173,12 +173,11 @@ from the listed miss.
   stop the clock for 20 us. A loss longer than the retention (review row 6),
   a forward step beyond 2^18 ticks (6.6 ms, where the merge leaves raise
   their value in 16-block steps) and a step beyond `EXPIRY` have not been
-  run. An epoch change while an extractor waits for a slot entry would leave
-  that extractor waiting, because the page table drops its read when it
-  clears itself (found by reading the code, not run); the cases keep
-  requests out of extractors at the change. Requests aborted by an epoch, a
-  sys40 or word80 reset alone and a loss during a forward gap have no
-  top-level case. The model does not predict lane counters, frames or slot
+  run. A slot read under way when an epoch change clears the page table is
+  answered as unreadable, so its extractor does not wait for ever (unit
+  bench); the same answer for a next-page read is not tested. Requests
+  aborted by an epoch, a sys40 or word80 reset alone and a loss during a
+  forward gap have no top-level case. The model does not predict lane counters, frames or slot
   masks between the loss and the first slots after the return, and the cases
   keep hits and requests away from those edges.
 - **A new epoch clears `LEAF_DROPS` and `SUBTREE_MAX_LEVEL`**, because the
