@@ -1254,8 +1254,9 @@ ready is low, unless a row says otherwise.
        * output items (valid, ready, ``is_end``, ``ticks``, ``word``)
        * last closed slot, per-lane leaf drop counters, highest subtree FIFO
          level
+       * a restart at a new epoch
    * - ``page_writer``, core80
-     - * merge items in
+     - * merge items in, and a restart at a new epoch
        * SRAM write stream (valid, ready, 21-bit address, 36-bit data)
        * page allocation from the page table (request, grant, page)
        * slot-table write (valid, ready, slot, address)

@@ -56,7 +56,11 @@ interface does not fix (``WORDS_READ``, ``SRAM_BUSY_CYCLES``, ``SRAM_CYCLES``,
 and so are the levels that depend on pipeline timing (``FREE_PAGES``,
 ``CLOSED_SLOT``, ``READABLE_SLOT``, ``WORDS_WRITTEN``).
 
-Clock loss (``sys_clock`` records), line errors on the request link, a
+One loss of the system clock per case (a ``sys_clock`` off and on record)
+is modelled, as the module ``clockloss`` describes. Frames, slot masks and
+lane counters between the loss and the first slots after the return are not
+predicted, and a hit or request near either edge of the loss raises
+``Unsupported``. More than one loss, line errors on the request link, a
 cleared request-accept bit, a new LANE_ENABLE value after loading, domain
 resets, armed ECC error injection, new network addresses and line flips that
 upset framing or the running disparity are not modelled. A case that
