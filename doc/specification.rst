@@ -1191,15 +1191,23 @@ returns, and the decision follows 25 us later, so a loss of 20 us costs about
        flags, because the slots open at the loss got no frame.
    * - ahead by more than the tolerance, up to ``EXPIRY``
      - Board time steps forward. The slots in between are closed empty
-       with the gap flag, one per core80 cycle. Primitives resume with the
-       resync and gap flags.
+       with the gap flag, one every two core80 cycles, because the page
+       table takes a slot-table write at most every second cycle.
+       Primitives resume with the resync and gap flags.
    * - behind by more than the tolerance, or ahead by more than ``EXPIRY``
      - A new epoch starts.
 
+On a forward step core80 starts the merge subtrees again at the new first
+slot, because they order times over their low 20 bits, which is exact only
+within 2^19 ticks (13.1 ms). The root keeps its next slot and closes every
+slot up to the new first one with an end item. Nothing
+of the old time is left in the subtrees then, because the lanes took no words
+while the markers were collected.
+
 A forward step beyond ``EXPIRY`` leaves no pending request to serve. Closing
-that many empty slots one per cycle would also keep the writer from the lanes'
-hits for too long (a step of 10 s is 1.56 M slots, 19.5 ms), so it starts an
-epoch as well.
+that many empty slots, one every two cycles, would also keep the writer from
+the lanes' hits for too long (a step of 10 s is 1.56 M slots, 39 ms), so it
+starts an epoch as well.
 
 Epochs
 ~~~~~~
@@ -1254,7 +1262,8 @@ ready is low, unless a row says otherwise.
        * output items (valid, ready, ``is_end``, ``ticks``, ``word``)
        * last closed slot, per-lane leaf drop counters, highest subtree FIFO
          level
-       * a restart at a new epoch
+       * a restart at a new epoch, and a restart of the subtrees alone at a
+         forward step
    * - ``page_writer``, core80
      - * merge items in, and a restart at a new epoch
        * SRAM write stream (valid, ready, 21-bit address, 36-bit data)

@@ -824,14 +824,13 @@ def clock_loss_short(seed):
     return case
 
 
-def clock_loss_forward(seed):
-    step = 40_000
-    case = clock_loss_case("clock_loss_forward", seed, step_ticks=step)
+def clock_loss_forward(seed, step=40_000, name="clock_loss_forward"):
+    case = clock_loss_case(name, seed, step_ticks=step)
     loss_traffic(case)
     case.emit()
     prediction = model_of(case)
     if prediction.loss.outcome != "forward":
-        raise SystemExit(f"clock_loss_forward: the model decides {prediction.loss.outcome}")
+        raise SystemExit(f"{name}: the model decides {prediction.loss.outcome}")
     case.credit(90_000, 300)
     placed = loss_windows(case, prediction, 6, slots_of(prediction, "before"), 110_000, LOSS_OFF_NS - 4_000)
     gap_slots = sorted(slots_of(prediction, "gap"))
@@ -958,6 +957,7 @@ SCENARIOS = {
     "register_access": register_access,
     "clock_loss_short": clock_loss_short,
     "clock_loss_forward": clock_loss_forward,
+    "clock_loss_forward_far": lambda seed: clock_loss_forward(seed, 800_000, "clock_loss_forward_far"),
     "clock_loss_epoch": clock_loss_epoch,
     "clock_loss_burst": clock_loss_burst,
     "clock_loss_late_first": clock_loss_late_first,

@@ -28,6 +28,7 @@ module core_time
   output logic        gap_valid,       // slots from gap_first up to gap_last get no tracker information
   output slot_t       gap_first,
   output slot_t       gap_last,
+  output logic        stepped,         // board time stepped forward
   output logic        new_epoch,
   output logic        refusing,
 
@@ -53,6 +54,7 @@ module core_time
 
   always_ff @(posedge clk) begin
     gap_valid <= 1'b0;
+    stepped   <= 1'b0;
     new_epoch <= 1'b0;
     if (!send_busy) send <= 1'b0;
 
@@ -97,6 +99,7 @@ module core_time
           end else if (copy_valid && !ahead[31]) begin
             if (ahead > GAP_TICKS) begin
               gap_valid <= 1'b1;
+              stepped   <= 1'b1;
               gap_first <= board[31:8];
               gap_last  <= copy_board[31:8];
             end

@@ -14,6 +14,7 @@ module merge_tree
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   restart,        // new epoch; counters run on
+  input  logic                   jump,           // forward step; closed slots and output run on
 
   input  logic                   epoch_valid,
   input  slot_t                  first_slot,
@@ -41,8 +42,13 @@ module merge_tree
   localparam int SIDES = 2;
   localparam int DROP_BITS = $clog2(RIGHT + 1);
 
-  logic clear;
+  // A forward step starts the subtrees and the root's sides again at the new first
+  // slot, because the subtrees order times over 20 bits and a step of 2^19 ticks or
+  // more would look like one back. The root keeps its next slot, so it closes every
+  // slot up to the new first one with an end item, one per cycle.
+  logic clear, fresh;
   assign clear = rst || restart;
+  assign fresh = clear || jump;
 
   // Stand-in time for absent lanes
   // An absent lane stands at board time less the cap, which is where the lane
@@ -59,7 +65,7 @@ module merge_tree
 
   always_ff @(posedge clk) begin
     lagged_board <= board_time - 32'(ABSENT_LAG);
-    if (clear || !epoch_valid)         standin <= {first_slot, 8'h00};
+    if (fresh || !epoch_valid)         standin <= {first_slot, 8'h00};
     else if (standin_lead == 2'b11) standin <= lagged_board;
   end
 
@@ -78,7 +84,7 @@ module merge_tree
     .RECEIVE_DEPTH (RECEIVE_DEPTH),
     .GUARD_CYCLES  (GUARD_CYCLES)
   ) u_left (
-    .clk, .rst(clear), .epoch_valid,
+    .clk, .rst(fresh), .epoch_valid,
     .standin          (standin),
     .absent           (absent[LEFT-1:0]),
     .in_valid         (in_valid[LEFT-1:0]),
@@ -105,7 +111,7 @@ module merge_tree
     .RECEIVE_DEPTH (RECEIVE_DEPTH),
     .GUARD_CYCLES  (GUARD_CYCLES)
   ) u_right (
-    .clk, .rst(clear), .epoch_valid,
+    .clk, .rst(fresh), .epoch_valid,
     .standin          (standin),
     .absent           (absent[LANES-1:LEFT]),
     .in_valid         (in_valid[LANES-1:LEFT]),
@@ -140,7 +146,7 @@ module merge_tree
 
     // Registered end of the link
     always_ff @(posedge clk) begin
-      if (clear) begin
+      if (fresh) begin
         rx_write    <= 1'b0;
         bound_valid <= 1'b0;
       end else begin
@@ -149,11 +155,11 @@ module merge_tree
       end
       rx_write_data <= link_data[s];
       bound         <= link_bound[s];
-      link_credit[s] <= !clear && rx_pop;
+      link_credit[s] <= !fresh && rx_pop;
     end
 
     sync_fifo #(.WIDTH(36), .DEPTH(RECEIVE_DEPTH)) u_receive (
-      .clk, .rst(clear),
+      .clk, .rst(fresh),
       .wr_en    (rx_write),
       .wr_data  (rx_write_data),
       .full     (receive_full),
@@ -171,7 +177,7 @@ module merge_tree
     // bound otherwise. A bound from the link is only good while the receive
     // buffer is empty, and it never replaces a held head.
     always_ff @(posedge clk) begin
-      if (clear || !epoch_valid) begin
+      if (fresh || !epoch_valid) begin
         head_valid[s] <= 1'b0;
         slot_high     <= first_slot[23:4];
         side_value[s] <= {first_slot, 8'h00};
@@ -203,14 +209,14 @@ module merge_tree
   assign right_first = time_before(side_value[1], side_value[0]);
 
   assign winner_hit  = right_first ? head_valid[1] && side_current[1] : head_valid[0] && side_current[0];
-  assign load        = epoch_valid && (!out_valid || out_ready);
+  assign load        = epoch_valid && !jump && (!out_valid || out_ready);
   assign side_pop[0] = load && !right_first && head_valid[0] && side_current[0];
   assign side_pop[1] = load &&  right_first && head_valid[1] && side_current[1];
 
   // The watermark is one cycle old when it is used, which only delays an end
   // item. Slot ends have a zero low byte, so its slot number is all we keep.
   always_ff @(posedge clk) begin
-    if (clear || !epoch_valid) root_slot <= first_slot;
+    if (fresh || !epoch_valid) root_slot <= first_slot;
     else                     root_slot <= right_first ? side_value[1][31:8] : side_value[0][31:8];
   end
 

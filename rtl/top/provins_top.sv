@@ -264,7 +264,7 @@ module provins_top
   logic        core_copy_valid, core_copy_update, core_board_valid, core_holdover;
   logic [15:0] core_copy_epoch;
   slot_t       core_first_slot;
-  logic        core_gap_valid, core_new_epoch, core_refusing;
+  logic        core_gap_valid, core_stepped, core_new_epoch, core_refusing;
   slot_t       core_gap_first, core_gap_last;
 
   begin : g_core_time
@@ -286,7 +286,7 @@ module provins_top
     .copy_board(core_copy_board), .copy_valid(core_copy_valid), .copy_epoch(core_copy_epoch),
     .copy_update(core_copy_update), .refuse_time(settings.refuse_time),
     .board(core_board), .board_valid(core_board_valid), .holdover(core_holdover),
-    .gap_valid(core_gap_valid), .gap_first(core_gap_first), .gap_last(core_gap_last),
+    .gap_valid(core_gap_valid), .gap_first(core_gap_first), .gap_last(core_gap_last), .stepped(core_stepped),
     .new_epoch(core_new_epoch), .refusing(core_refusing),
     .sys40(sys40), .rst_sys40(rst_sys40), .continue_valid(continue_valid), .continue_time(continue_time));
 
@@ -440,15 +440,18 @@ module provins_top
   // It then stays set through a clock loss, when the copy from sys40 is briefly not valid,
   // and drops for one cycle on a new epoch, which restarts the merger and the page writer
   // at the epoch's first slot.
-  logic merge_epoch_valid, merge_restart;
+  // A forward step restarts the subtrees at the new first slot, while the root closes
+  // the slots in between.
+  logic merge_epoch_valid, merge_restart, merge_jump;
   always_ff @(posedge core80) begin
     if (rst_core_merge || core_new_epoch)           merge_epoch_valid <= 1'b0;
     else if (core_copy_valid && core_board_valid) merge_epoch_valid <= 1'b1;
     merge_restart <= core_new_epoch;
+    merge_jump    <= core_stepped;
   end
 
   merge_tree #(.LANES(NUM_LANES)) u_merge (
-    .clk(core80), .rst(rst_core_merge), .restart(merge_restart),
+    .clk(core80), .rst(rst_core_merge), .restart(merge_restart), .jump(merge_jump),
     .epoch_valid(merge_epoch_valid), .first_slot(core_first_slot), .board_time(core_board),
     .in_valid(bb_valid), .in_ready(bb_ready), .in_data(bb_data), .absent(lane_absent),
     .out_valid(merge_valid), .out_ready(merge_ready), .out_is_end(merge_is_end),

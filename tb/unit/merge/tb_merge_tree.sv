@@ -21,7 +21,7 @@ module tb_merge_tree #(
   logic [31:0]            leaf_drops;
   logic [13:0]            subtree_max_level;
 
-  merge_tree #(.LANES(LANES)) dut (.clear_counters(1'b0), .restart(1'b0), 
+  merge_tree #(.LANES(LANES)) dut (.clear_counters(1'b0), .restart(1'b0), .jump(1'b0), 
     .clk(clk), .rst(rst), .epoch_valid(epoch_valid), .first_slot(first_slot), .board_time(board_time),
     .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data), .absent(absent),
     .out_valid(out_valid), .out_ready(out_ready), .out_is_end(out_is_end), .out_ticks(out_ticks),

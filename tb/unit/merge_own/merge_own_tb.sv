@@ -111,7 +111,7 @@ module merge_own_tb
   logic [31:0]            leaf_drops;
   logic [13:0]            subtree_max_level;
 
-  merge_tree #(.LANES(LANES)) dut (.clear_counters(1'b0), .restart(1'b0), 
+  merge_tree #(.LANES(LANES)) dut (.clear_counters(1'b0), .restart(1'b0), .jump(1'b0), 
     .clk, .rst, .epoch_valid, .first_slot, .board_time,
     .in_valid, .in_ready, .in_data, .absent,
     .out_valid (merge_valid), .out_ready (merge_ready), .out_is_end (merge_is_end),

@@ -63,12 +63,12 @@ LATENCY floor of 50 (`runs/20261221-first-routed-design.md`).
 |---|---|
 | Specification, interface, review table | written; review rows 1 to 20 name their covering tests, and "not written yet" or "not run" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught |
-| Reference model, stimulus generator, checker | 83 pytest tests pass; the checker fails on doctored captures, a clock-loss capture included |
+| Reference model, stimulus generator, checker | 84 pytest tests pass; the checker fails on doctored captures, a clock-loss capture included |
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 9 of 9 units pass (table below) |
-| Top-level cases against the reference model | 18 of 18 pass at acd2168, the five clock-loss cases included; `latency_band` stays a listed miss (table below) |
+| Top-level cases against the reference model | 19 of 19 pass, the six clock-loss cases included; `latency_band` stays a listed miss (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. With the clock-loss path (acd2168 and the declaration order of 5a015f0): 40,410 LUT4, 9,615 CCU2C, 1,007 DPR16X4, 45,615 FF, 155 DP16KD, in 14 min |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017). With the clock-loss path: 65,723 logic cells (78 %), 45,615 FF (54 %), no carry feed cells; not placed or routed |
@@ -124,6 +124,7 @@ from the listed miss.
 | register_access | every register read and written with out-of-range values, refused and unmapped accesses, a counter clear in traffic, region-map changes in traffic |
 | clock_loss_short | the system clock stopped for 20 us in traffic, front-end time running on |
 | clock_loss_forward | the same loss with front-end time 40,000 ticks (1 ms) ahead when the clock returns |
+| clock_loss_forward_far | the same with 800,000 ticks (20 ms) ahead, beyond the merge subtrees' 20-bit order |
 | clock_loss_epoch | the same loss with front-end time 1,200,000 ticks (30 ms) back, so a new epoch starts |
 | clock_loss_burst | the clock stopped 1.5 us after a 30 us full-rate burst on every lane, two lanes 20 us late |
 | clock_loss_late_first | a lane 20 us late aligns 8 us before the others, at power-up and after a 20 us loss |
@@ -171,17 +172,16 @@ from the listed miss.
   (2.9 us + 76.3 ns = 2.976 us) instead of the architecture's 120.
 - **Clock loss is covered by short cases only.** The five clock-loss cases
   stop the clock for 20 us. A loss longer than the retention (review row 6),
-  a forward step beyond 2^18 ticks (6.6 ms, where the merge leaves raise
-  their value in 16-block steps) and a step beyond `EXPIRY` have not been
-  run. A slot read under way when an epoch change clears the page table is
+  a forward step between 20 ms and `EXPIRY` (45 ms, up to 7,000 empty slots
+  for the page writer) and a step beyond `EXPIRY` have not been run. A slot read under way when an epoch change clears the page table is
   answered as unreadable, so its extractor does not wait for ever (unit
   bench); the same answer for a next-page read is not tested. Requests
   aborted by an epoch, a sys40 or word80 reset alone and a loss during a
   forward gap have no top-level case. The model does not predict lane counters, frames or slot
   masks between the loss and the first slots after the return, and the cases
   keep hits and requests away from those edges.
-- **A new epoch clears `LEAF_DROPS` and `SUBTREE_MAX_LEVEL`**, because the
-  merge tree restarts its subtrees with their counters.
+- **A new epoch or a forward step clears `SUBTREE_MAX_LEVEL`**, because the
+  merge tree restarts its subtrees with their levels.
 - **The lane's 12-bit slot order has a bound that no committed test reaches.**
   It is exact while open slot, watermark slot and board slot lie fewer than
   2048 slots apart, which needs board time never to step while valid and

@@ -33,6 +33,20 @@ window of the old epoch as expired where the specification's order makes it
 invalid, because the queue refused requests before the page table's invalid
 test. The refusal now goes through admission.
 
+## A step of 20 ms
+
+A forward step of 800,000 ticks, past the 2^19 ticks over which the merge
+subtrees order times, lost 127 hits and counted 328 leaf drops.
+
+    missing answer: event 217
+    register: reg_read 0x254 at 445000 ns: read 328 (0x00000148), expected 0
+
+The leaves took the lanes' first entries after the step as times behind
+them. A forward step now starts the subtrees again at the new first slot,
+while the root keeps its next slot and closes the slots in between, and the
+case passes as `clock_loss_forward_far`. The 1 ms and a 10 ms step passed
+before the change and pass after it.
+
 ## Requests during the loss
 
 Requests that arrived in the 70 us from the loss to the request link's
@@ -40,15 +54,16 @@ realignment got no answer. The request receiver runs on the right side's
 word80 clock, so this is the interface's rule for a word80 side in reset,
 and the model now predicts them lost.
 
-| Case | first run | final run (acd2168) |
+| Case | first run | final run |
 |---|---|---|
 | clock_loss_short | 12 missing answers, 25 frames missing | pass, 18 events, 0 lost, 0 ghost |
 | clock_loss_forward | 1 missing answer, 18 frames late | pass, 18 events |
 | clock_loss_epoch | merge node assertion | pass, 9 events |
 | clock_loss_burst | pass | pass, 12 events, 2,400 burst hits read back |
 | clock_loss_late_first | 2 missing answers | pass, 13 events |
+| clock_loss_forward_far | 11 missing answers, 328 leaf drops | pass |
 
 The 18 late frames of the first forward run were the known latency band of
 76.3 ns, run without the `--latency-band-ns 77` of the case list. Losses
-longer than 20 us, steps beyond 1 ms forward and an abort at an epoch change
+longer than 20 us, forward steps beyond 20 ms and an abort at an epoch change
 were not run.
