@@ -45,7 +45,9 @@ module completion_tracker
   input  logic                   board_valid,
   input  slot_t                  first_slot,
   input  logic                   gap_valid,
-  input  slot_t                  gap_first,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  slot_t                  gap_first,      // the tracker moves on to first_slot
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   resync_valid,
   input  logic                   epoch_start,
 
@@ -101,8 +103,11 @@ module completion_tracker
   logic          item_valid, item_is_sync;
   slot_summary_t item_summary;
 
-  // No item is taken while the slot copies are filled after a load or an epoch start
-  assign starting     = (board_valid && !started) || epoch_start;
+  // No item is taken while the slot copies are filled after a load, an epoch start or a
+  // resynchronization. A forward step or a resynchronization moves the tracker on to the
+  // new first slot as an epoch start does, because the lanes start again there and send
+  // nothing for the slots in between.
+  assign starting     = (board_valid && !started) || epoch_start || gap_valid;
   assign pause        = closing || complete || starting || filling;
   assign use_right    = right_valid && (prefer_right || !left_valid);
   assign use_left     = left_valid && !use_right;
@@ -147,8 +152,8 @@ module completion_tracker
 
   // Settings per slot
   // A slot's copy is written in the cycle after the slot that held its index closes, and
-  // for all eight slots right after a load or an epoch start. The enable copy of the oldest
-  // slot is also kept in a register, so the completion test reads no LUT RAM.
+  // for all eight slots after every restart at a new first slot. The enable copy of the
+  // oldest slot is also kept in a register, so the completion test reads no LUT RAM.
   logic [NUM_LANES-1:0]   slot_enable [8];
   logic [NUM_LANES*3-1:0] slot_map    [8];
   logic [NUM_LANES-1:0]   next_enable, item_enable;
@@ -208,12 +213,8 @@ module completion_tracker
   assign complete  = started && !closing && !filling && frame_ready
                   && (used[next_index] ? &(heard_next | excluded) : (&excluded && empty_due));
 
-  // Flags
-  slot_t gap_end, gap_start, resync_slot;
-  logic  gap_pending, resync_pending, epoch_pending;
-  logic  in_gap;
-
-  assign in_gap = gap_pending && !slot_before(next_slot, gap_start) && slot_before(next_slot, gap_end);
+  // Flags of the next frame
+  logic gap_pending, resync_pending, epoch_pending;
 
   always_ff @(posedge clk) begin
     closing      <= 1'b0;
@@ -229,9 +230,6 @@ module completion_tracker
       gap_pending    <= 1'b0;
       resync_pending <= 1'b0;
       epoch_pending  <= 1'b0;
-      gap_start      <= '0;
-      gap_end        <= '0;
-      resync_slot    <= '0;
     end else begin
       if (starting) begin
         started    <= board_valid;
@@ -242,17 +240,6 @@ module completion_tracker
       end else if (filling) begin
         fill_index <= fill_index + 3'd1;
         if (fill_index == 3'd7) filling <= 1'b0;
-      end
-
-      if (epoch_start) epoch_pending <= 1'b1;
-      if (gap_valid) begin
-        gap_pending <= 1'b1;
-        gap_start   <= gap_first;
-        gap_end     <= first_slot;
-      end
-      if (resync_valid) begin
-        resync_pending <= 1'b1;
-        resync_slot    <= first_slot;
       end
 
       // add a summary
@@ -283,15 +270,21 @@ module completion_tracker
         close_late   <= used[next_index] ? late_read : '0;
         close_dead   <= used[next_index] ? dead_read | MAX_LANES'(absent_unheard) : MAX_LANES'(absent_enabled);
         close_tick   <= used[next_index] ? latest_read : free_ticks[15:0];
-        close_resync <= resync_pending && next_slot == resync_slot;
-        close_gap    <= in_gap;
+        close_resync <= resync_pending;
+        close_gap    <= gap_pending;
         close_epoch  <= epoch_pending;
         used[next_index] <= 1'b0;
-        next_slot    <= next_slot + 1'b1;
-        if (epoch_pending) epoch_pending <= 1'b0;
-        if (resync_pending && next_slot == resync_slot) resync_pending <= 1'b0;
-        if (gap_pending && next_slot + 1'b1 == gap_end) gap_pending <= 1'b0;
+        next_slot      <= next_slot + 1'b1;
+        epoch_pending  <= 1'b0;
+        resync_pending <= 1'b0;
+        gap_pending    <= 1'b0;
       end
+
+      // After a loss or a sys40 reset the tracker starts after the slots that were
+      // open, so those got no frame either
+      if (epoch_start) epoch_pending <= 1'b1;
+      if (resync_valid) resync_pending <= 1'b1;
+      if (gap_valid || resync_valid) gap_pending <= 1'b1;
     end
   end
 

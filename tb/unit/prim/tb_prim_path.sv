@@ -75,7 +75,7 @@ module tb_prim_path;
     .clk(sys40), .rst(rst_sys40),
     .sync_valid(sync_valid), .sync_lane(sync_lane), .sync_marker(sync_marker), .sync_tick(sync_tick),
     .continue_valid(1'b0), .continue_time('0),
-    .tolerance(DEF_TOLERANCE), .window_ticks(DEF_RESYNC_WINDOW),
+    .tolerance(DEF_TOLERANCE), .expiry(DEF_EXPIRY), .window_ticks(DEF_RESYNC_WINDOW),
     .free_ticks(sys_free), .offset(sys_offset), .board(sys_board), .board_valid(sys_valid),
     .sync_wanted(sys_sync_wanted), .first_slot(sys_first_slot), .epoch(sys_epoch),
     .gap_valid(gap_valid), .gap_first(gap_first), .resync_valid(resync_valid), .epoch_start(epoch_start));

@@ -27,7 +27,8 @@ module tb_prim_path;
 
   board_time #(.NUM_LANES(NUM_LANES)) u_time (
     .clk(sys40), .rst, .sync_valid, .sync_lane, .sync_marker, .sync_tick,
-    .continue_valid(1'b0), .continue_time('0), .tolerance(DEF_TOLERANCE), .window_ticks(DEF_RESYNC_WINDOW),
+    .continue_valid(1'b0), .continue_time('0), .tolerance(DEF_TOLERANCE), .expiry(DEF_EXPIRY),
+    .window_ticks(DEF_RESYNC_WINDOW),
     .free_ticks, .offset, .board, .board_valid, .sync_wanted, .first_slot, .epoch,
     .gap_valid, .gap_first, .resync_valid, .epoch_start
   );

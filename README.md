@@ -25,7 +25,9 @@ short top-level testbench cases against the reference model, proves the
 project's carry map (`flow/carry_map.v`) equal to Yosys's `$alu`, synthesizes
 the whole design with Yosys (read_slang, synth_ecp5) and packs it with
 nextpnr-ecp5, failing on a top port tied to x or on a carry feed cell, and
-checks that the planted faults of `tests/mutations.csv` are caught. `.ci/run` installs the Python packages it needs into a private
+checks that the planted faults of `tests/mutations.csv` are caught.
+`VERILATOR_JOBS` sets the build jobs of the top-level bench (0, every core, by
+default). `.ci/run` installs the Python packages it needs into a private
 environment and calls `make -j6 --output-sync=target ci`. The EDA tools
 (Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, Verilator 5.046, Icarus 13)
 come with the machine image; `.ci/run` stops with a clear message if one is
@@ -118,12 +120,12 @@ place and route were not run on it.
 |---|---|
 | Specification, interface, review table | written; review rows 1 to 20 name their covering tests, and "not written yet" or "not run" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught |
-| Reference model, stimulus generator, checker | 77 pytest tests pass; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them |
+| Reference model, stimulus generator, checker | 131 pytest tests pass; the checker fails on doctored captures, a frame outside the latency band, one 3 us after its watermark and a clock-loss capture among them |
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 10 of 10 units pass (table below) |
-| Top-level cases against the reference model | 16 of 16 pass, every frame inside the specification's latency band, no listed miss (table below) |
+| Top-level cases against the reference model | 28 of 29 pass, the six clock-loss and seven reset cases included, every frame inside the specification's latency band; `reset_sys40` is a listed miss (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. At 2b0c241, with the first flash and I2C units, 41,419 LUT4, 9,549 CCU2C, 46,827 FF and 156 DP16KD against 40,617, 9,502, 46,436 and 155 at d7ff5b4 (`runs/20261221-flash-and-i2c.md`) |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017). At 2b0c241 66,684 logic cells (79.7 %) with `USRMCLK` packed |
@@ -183,11 +185,16 @@ band.
 | latency_limits | LATENCY written below the floor, then above the clip in traffic, frames checked against the band and the 3 us limit |
 | housekeeping | in traffic, the flash identified, a sector erased with a busy read and a refused write during the erase, a page programmed and read back, an I2C register written and read back, and a NACK from an absent address |
 | reset_rx125, reset_tx125, reset_core80, reset_sram100, reset_word80_left, reset_word80_right, reset_sys40 | one `DOMAIN_RESET` bit written in mid-traffic, with a register read, a credit or a request offered as the domain leaves reset, every domain reset checked against the request |
+| clock_loss_short | the system clock stopped for 20 us in traffic, front-end time running on |
+| clock_loss_forward | the same loss with front-end time 40,000 ticks (1 ms) ahead when the clock returns |
+| clock_loss_forward_far | the same with 800,000 ticks (20 ms) ahead, beyond the merge subtrees' 20-bit order |
+| clock_loss_epoch | the same loss with front-end time 1,200,000 ticks (30 ms) back, so a new epoch starts |
+| clock_loss_burst | the clock stopped 1.5 us after a 30 us full-rate burst on every lane, two lanes 20 us late |
+| clock_loss_late_first | a lane 20 us late aligns 8 us before the others, at power-up and after a 20 us loss |
+| slot_info_span (`make long`) | 48 requests for windows in the first 250 us, held without credits until 26.6 ms (4140 slots), with a late and a dead lane; two lanes carry hits and 20 are disabled, and the case still takes 44 minutes |
 
 The reset cases pass for rx125, tx125, both word80 sides, core80 and
 sram100. The sys40 case is a listed miss (Known issues).
-
-| slot_info_span | 48 requests for windows in the first 250 us, held without credits until 26.6 ms (4140 slots), with a late and a dead lane; two lanes carry hits and 20 are disabled, and the case still takes 44 minutes |
 
 ## Known issues
 
@@ -244,15 +251,20 @@ sram100. The sys40 case is a listed miss (Known issues).
   resets one side alone. Keeping a side's divider running through its own
   reset would remove the case. LATENCY stays clipped at 116 ticks, whose
   latest frame leaves by 2.958 us.
-- **Clock loss and new epochs are only partly built.** Holdover, the drain of
-  the burst buffers and the resynchronisation of board time are in the RTL and
-  unit-tested. The gap outputs of `core_time` are not connected, so slots closed
-  during a loss get no slot information and readability would stop there;
-  emptying the store and restarting the page writer on a new epoch are not
-  built, and the reference model does not predict either. `side_sync_wanted`
-  reaches no lane, so after a clock-loss continue the lanes send no sync
-  reports and neither the forward gap nor the new epoch is ever decided. No
-  top-level case covers a clock loss.
+- **Clock loss is covered by short cases only.** The six clock-loss cases
+  stop the clock for 20 us. A loss longer than the retention (review row 6),
+  a forward step between 20 ms and `EXPIRY` (45 ms, up to 7,000 empty slots
+  for the page writer) and a step beyond `EXPIRY` have not been run. A slot
+  read under way when an epoch change clears the page table is answered as
+  unreadable, so its extractor does not wait for ever (unit bench); the same
+  answer for a next-page read is not tested. Requests aborted by an epoch, a
+  loss during a forward gap and a loss beside a domain reset have no
+  top-level case, and the model does not predict the last. It does not
+  predict lane counters, frames or slot masks between the loss and the first
+  slots after the return either, and the cases keep hits and requests away
+  from those edges.
+- **A new epoch or a forward step clears `SUBTREE_MAX_LEVEL`**, because the
+  merge tree restarts its subtrees with their levels.
 - **The sys40 reset case fails on one request.** A request that arrives
   about 125 us after the sys40 reset, for a window two slots ahead of board
   time, is answered as expired instead of admitted, so its hits are missing
@@ -260,10 +272,6 @@ sram100. The sys40 case is a listed miss (Known issues).
   sram100 reset cases pass. The board reset is driven only at power-up; the
   testbench can pull it in mid-run (`board_reset` record), but the model does
   not predict it.
-- **The merger does not restart on a new epoch.** It starts once after its
-  core80 reset and then stays up while the sys40 copy of board time is lost,
-  which a sys40 reset needs. Restarting it at a new epoch belongs to the epoch
-  flush, which is not built.
 - **Busy is high while board time runs on the crystal**, after a sys40 reset
   as after a clock loss. The checker does not sample busy in that window.
 - **A word80 side restarts its lanes at the epoch's first slot.** Each lane
@@ -283,8 +291,8 @@ sram100. The sys40 case is a listed miss (Known issues).
   Implementation). A lockstep comparison with the previous lane on random
   traffic (38 seeds, about 27 M cycles, back-pressure up to 2,017 slots) was
   run but is not committed, and the project's cases come no nearer than 4
-  slots to the bound. A forward step of board time while valid, once the
-  clock-loss path above is built, must reach the lanes as a new epoch.
+  slots to the bound. Board time steps only while the lanes see it as not
+  set (a resynchronization), and they start again at the new first slot.
 - **The top-level slot-information case runs outside CI.** `slot_info_span`
   took 44 minutes alone on the shared machine, because crossing the 4096 slots
   that the slot information used to hold takes 26.2 ms of board time whatever
