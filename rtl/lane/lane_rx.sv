@@ -286,7 +286,7 @@ module lane_rx
 
   // Word steps and counter events
   logic accept_hit, accept_marker, time_error, late_drop, entry_lost, entry_dropped, watermark_moved;
-  logic entry_write;
+  logic entry_write, entry_discard, bb_refused;
   lane_entry_t entry;
 
   always_ff @(posedge word_clk) begin
@@ -453,8 +453,6 @@ module lane_rx
     entry_next.payload[31:8] = word_step ? held_data[31:8] : announce_write ? watermark[31:8] : following_slot;
     entry_next.payload[7:0]  = word_step ? held_data[7:0] : watermark[7:0] & {8{announce_write}};
   end
-
-  logic entry_discard, bb_refused;
 
   always_ff @(posedge word_clk) begin
     if (lane_rst) entry_write <= 1'b0;
