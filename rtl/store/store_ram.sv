@@ -40,17 +40,23 @@ module store_ram_banked #(
   localparam int LOW = $clog2(DEPTH / BANKS);
   localparam int TOP = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]   bank_data [BANKS];
-  logic [TOP-LOW-1:0] read_bank;
+  logic [BANKS-1:0][WIDTH-1:0] bank_data;
+  logic [TOP-LOW-1:0]          read_bank;
 
+  // Each bank keeps its read register to itself. Registered into an unpacked array
+  // shared by the banks, it was taken as a memory of its own, so the banks lost
+  // their output register and were built from LUT RAM.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [WIDTH-1:0] mem [DEPTH / BANKS];
+    logic [WIDTH-1:0] read_data;
 
     always_ff @(posedge clk) begin
       if (clear_en)                                           mem[clear_addr] <= clear_data;
       else if (wr_en && wr_addr[TOP-1:LOW] == (TOP-LOW)'(bank)) mem[wr_addr[LOW-1:0]] <= wr_data;
-      if (rd_en) bank_data[bank] <= mem[rd_addr[LOW-1:0]];
+      if (rd_en) read_data <= mem[rd_addr[LOW-1:0]];
     end
+
+    assign bank_data[bank] = read_data;
   end
 
   always_ff @(posedge clk) begin
