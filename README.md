@@ -124,10 +124,10 @@ place and route were not run on it.
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
-| Unit testbenches | 10 of 10 units pass (table below) |
+| Unit testbenches | 10 of 11 units pass, `store` is a listed miss (table below) |
 | Top-level cases against the reference model | 28 of 29 pass, the six clock-loss and seven reset cases included, every frame inside the specification's latency band; `reset_sys40` is a listed miss (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
-| Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. At 2b0c241, with the first flash and I2C units, 41,419 LUT4, 9,549 CCU2C, 46,827 FF and 156 DP16KD against 40,617, 9,502, 46,436 and 155 at d7ff5b4 (`runs/20261221-flash-and-i2c.md`) |
+| Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. At 2b0c241, with the first flash and I2C units, 41,419 LUT4, 9,549 CCU2C, 46,827 FF and 156 DP16KD against 40,617, 9,502, 46,436 and 155 at d7ff5b4 (`runs/20261221-flash-and-i2c.md`). With the clock-loss path and the banked page-table RAMs, 42,911 LUT4, 9,778 CCU2C, 673 DPR16X4, 47,140 FF and 165 DP16KD, after the banks were made to keep block RAM (`runs/20261221-clock-loss-merge.md`); not packed |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017). At 2b0c241 66,684 logic cells (79.7 %) with `USRMCLK` packed |
 | Place and route | routed completely on two of sixteen seeds of 6a9ec6c and 79dd15f with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. The head netlist has not routed on seventeen seeds (lowest overuse 756). `ecppack` makes the bitstream of a routed run |
 | Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125). Every clock crossing listed by `scripts/timing_summary.py` is inside its bound |
@@ -151,7 +151,7 @@ one expectation broken and must then fail.
 | common | 8b/10b codec, FIFOs, handshake, SECDED | pass |
 | lane | lane and request receivers from the pad, lane counter store with 13 lane stand-ins | pass at 7a9e74a |
 | merge | merge order, ties, watermarks, wrap, absent lanes, page writer | pass |
-| store | page table and request queue, slot information up to 8000 slots old | pass |
+| store | page table and request queue, slot information up to 8000 slots old, a slot read under way at an epoch change | two page-table checks fail (Known issues) |
 | extract | window extractor with stale SRAM contents | pass |
 | sram | SRAM controller on the NoBL model at three board delays | pass |
 | net | ARP, credits, events, register protocol, register map, TXC centring | pass |
@@ -272,6 +272,12 @@ sram100. The sys40 case is a listed miss (Known issues).
   sram100 reset cases pass. The board reset is driven only at power-up; the
   testbench can pull it in mid-run (`board_reset` record), but the model does
   not predict it.
+- **The page-table bench fails two checks** (`store`, listed miss). An
+  information entry replaced by the one 8192 slots later reads as lost, with
+  every lane and the gap flag, where the specification wants the ECC-error
+  flag, and the bench sends slot information out of slot order, so its slot
+  without information becomes readable through the lost-information rule.
+  Both fail the same way at 9a0d0ff, before the clock-loss merge.
 - **Busy is high while board time runs on the crystal**, after a sys40 reset
   as after a clock loss. The checker does not sample busy in that window.
 - **A word80 side restarts its lanes at the epoch's first slot.** Each lane
