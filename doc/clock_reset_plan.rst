@@ -589,11 +589,13 @@ effects.
        the tracker after it, before board time is loaded or for slots
        before its new first slot, are dropped and counted
        (``SUMMARIES_DROPPED``). Slots whose summaries were lost reach core80
-       without tracker information. The next primitive frame carries the
-       resync flag. Both word80 sides go through their own reset, as in the
-       next row, because their lanes stamp slot closures with the
-       free-running counter that restarts. Their lanes open at the new first
-       slot of the tracker, so they add no dropped summaries.
+       without tracker information. Both word80 sides go through their own
+       reset, as in the next row, because their lanes stamp slot closures
+       with the free-running counter that restarts. The lanes then wait, as
+       after a clock loss, until the markers after their realignment have
+       decided the resynchronization, and they and the tracker start again
+       at the slot after board time, so they add no dropped summaries. The
+       next primitive frame carries the resync and gap flags.
        ``SUMMARIES_DROPPED`` is kept in sys40 and starts again from zero.
        Board time runs on the crystal in core80 until sys40 has it again,
        and busy is asserted meanwhile.
@@ -652,7 +654,8 @@ slot that completes during the reset leaves with the old or the default
 
 Once the merger has started it keeps running while the sys40 copy of board
 time is lost, to a sys40 reset or a clock loss, and it follows the core80
-board time meanwhile.
+board time meanwhile. Only a new epoch restarts it (provins-daq specification,
+Epochs), and a forward step restarts its subtrees (Clock loss there).
 
 
 Corrections to the earlier text

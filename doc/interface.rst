@@ -248,6 +248,13 @@ incomplete-lane mask and gap flag of its own slots, up to its expiry. The
 ECC-error flag marks a slot whose page-table entry or slot information could
 not be read.
 
+The request link is clocked from the system clock. A request that arrives while
+the system clock is lost, or before the link has aligned again after it
+returns (about 50 us), is lost without an answer or a count. Requests queued
+before the loss are answered as usual. A slot closed during the loss or
+skipped by a forward step is answered with the gap flag, and every enabled
+lane is in its incomplete-lane mask.
+
 
 Primitive pairs
 ---------------
@@ -270,6 +277,8 @@ other side can then move by 6.25 ns either way (specification, section
 Latency). Slots closed during
 a clock loss, while sys40 is in reset or across a time gap get no frame. The
 next frame carries the gap flag, and the resync flag after a loss or reset.
+The first frame after a loss therefore has flags 0x03, or 0x0B when a new
+epoch starts.
 While its word80 side is in reset a pair carries no symbols. A frame under way
 when sys40 is reset is cut short by K28.5 and never completed.
 
@@ -701,7 +710,8 @@ reset of core80, except the ``FLASH_DATA`` window.
    * - 0x01C
      - CLOCK_LOSSES
      - RO
-     - count
+     - losses of the system clock, each counted once until it is present
+       and locked again
    * - 0x020
      - LANES_ALIGNED
      - RO

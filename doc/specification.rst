@@ -174,6 +174,13 @@ time is loaded from lane 7, so lane 3 is simply 18 us behind, well inside the
 cap. The same procedure gives the front-end time that a resynchronization
 compares with board time after a clock loss (see Clock loss).
 
+While a resynchronization collects, the lanes see board time as not set, just
+as at power-up. They report markers, take no words and close no slots. Once the
+outcome is decided, every lane starts again at the new ``first_slot``, the slot
+after board time at the decision. A side lets its lanes start 32 word80 cycles
+after the decision reaches it, so that a new epoch has restarted the merger
+before the first entry of the epoch arrives there.
+
 Watermarks and acceptance
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -246,8 +253,8 @@ copies of ``LANE_ENABLE`` and the region map. Lanes of a side that is absent
 are open at once, because a slot closes no later than 22 us after its end.
 
 The tracker opens slot S+8 in the sys40 cycle after it completes slot S, and
-opens the first eight slots of an epoch in the eight sys40 cycles after board
-time is loaded. Opening a slot copies ``LANE_ENABLE`` and the region map as they
+opens the first eight slots in the eight sys40 cycles after board time is
+loaded, after an epoch start and after a resynchronization is decided. Opening a slot copies ``LANE_ENABLE`` and the region map as they
 stand in sys40 at that moment. The slot keeps the copies while it is in flight,
 and they decide which lanes it waits for, which summaries it adds and the
 region each lane's summary goes to. A write to either register therefore
@@ -278,6 +285,16 @@ tracker (during a clock loss, across a time gap, or around a reset of sys40 or
 core80) gets every enabled lane in its dead mask and the gap flag. Information
 for a slot that core80 already has, or for a slot before the first slot of the
 store, is ignored.
+
+core80 fills in that information itself, in slot order. During a loss it adds
+each slot as board time leaves it. After a forward step it adds the slots up
+to the one board time stepped into. When the tracker's next slot lies beyond
+the next one that core80 expects, core80 first adds the slots in between. A
+slot that the tracker completes in the last few cycles before a loss can
+therefore carry either its own masks or the gap information. When a
+resynchronization is decided the tracker moves straight on to the new first
+slot, as it does at an epoch start, because the lanes send nothing for the
+slots before it.
 
 
 Slot merger
@@ -743,8 +760,10 @@ The information arrives as a valid and ready stream. While the page table
 clears its tables after a reset it holds the stream back, and the tracker's
 crossing FIFO of 32 entries keeps the slots waiting. The tracker sends its
 slots in order, so when the information of a later slot arrives first, that of
-the earlier ones was lost to a reset. Those slots still become readable, and a
-read of one sees every lane in its mask and the gap flag.
+the earlier ones was lost to a reset. core80 fills in every slot that the
+tracker skips (see Completion), so this is left to the slots around a reset of
+core80, when the filling starts again too. Those slots still become readable,
+and a read of one sees every lane in its mask and the gap flag.
 
 The slot, pin and information tables are built as banks of 1024 entries, and
 a reset or a new epoch clears every bank at once in 1024 core80 cycles
@@ -1037,6 +1056,9 @@ lanes as absent, so that an absent empty leaf never holds the merge back beyond
 board time. Open slots close as they stand, and core80 gives each slot it
 closes during the loss a dead mask of every enabled lane and the gap flag.
 Pending requests are still served, registers stay reachable, and busy holds.
+The request link runs on the right side's word80 clock, so a request that
+arrives during the loss, or before that link has aligned again, is lost
+without an answer or a count.
 
 Only after every buffer of a side is drained are both sides of its buffers
 reset together, and only then is the side's word80 domain released, once
@@ -1048,7 +1070,9 @@ stale words as ghosts.
 When PLL_SYS locks again, sys40 leaves reset and its offset is set so that
 board time continues from the core80 copy. The lanes align, and the
 power-up procedure gives the front-end time. Within an epoch board time never
-steps back.
+steps back. In the testbench the links align about 50 us after the clock
+returns, and the decision follows 25 us later, so a loss of 20 us costs about
+95 us without hits.
 
 .. list-table::
    :header-rows: 1
@@ -1057,18 +1081,27 @@ steps back.
    * - Front-end time against board time
      - Outcome
    * - within the tolerance, either way
-     - Board time continues. Primitives resume with the resync flag.
+     - Board time continues. Primitives resume with the resync and gap
+       flags, because the slots open at the loss got no frame.
    * - ahead by more than the tolerance, up to ``EXPIRY``
      - Board time steps forward. The slots in between are closed empty
-       with the gap flag, one per core80 cycle. Primitives resume with the
-       resync and gap flags.
+       with the gap flag, one every two core80 cycles, because the page
+       table takes a slot-table write at most every second cycle.
+       Primitives resume with the resync and gap flags.
    * - behind by more than the tolerance, or ahead by more than ``EXPIRY``
      - A new epoch starts.
 
+On a forward step core80 starts the merge subtrees again at the new first
+slot, because they order times over their low 20 bits, which is exact only
+within 2^19 ticks (13.1 ms). The root keeps its next slot and closes every
+slot up to the new first one with an end item. Nothing
+of the old time is left in the subtrees then, because the lanes took no words
+while the markers were collected.
+
 A forward step beyond ``EXPIRY`` leaves no pending request to serve. Closing
-that many empty slots one per cycle would also keep the writer from the lanes'
-hits for too long (a step of 10 s is 1.56 M slots, 19.5 ms), so it starts an
-epoch as well.
+that many empty slots, one every two cycles, would also keep the writer from
+the lanes' hits for too long (a step of 10 s is 1.56 M slots, 39 ms), so it
+starts an epoch as well.
 
 Epochs
 ~~~~~~
@@ -1078,8 +1111,20 @@ still queued are answered as expired and requests in extractors are aborted.
 The whole store is freed, board time is loaded from the front-end time, and
 the epoch count increments. Requests are then refused (answered as expired)
 for ``REFUSE_TIME`` (800,000 ticks, 20 ms), the longest request latency, so a
-late request from the old epoch can never read new data. The first primitive
-frame of the epoch carries the epoch-start flag.
+late request from the old epoch can never read new data. The admission order
+still holds during the refusal, so a window that ends beyond board time plus
+the tolerance, which every window of the old epoch does after a backward
+step, is answered as invalid. The first primitive frame of the epoch carries
+the epoch-start flag, besides the resync and gap flags of a return.
+
+In core80 the epoch change restarts the merge tree, the merger's output FIFO
+and the page writer at the epoch's first slot while the page table clears
+itself. The page writer drops the pages it holds but keeps its
+write count, because readability compares that count with the SRAM
+controller's retired count, which runs on. Writes of the old epoch still in
+the SRAM controller's FIFO retire before any write of the new one. The epoch
+count (``EPOCH``) is kept in core80, because sys40 counts from zero again
+after a loss.
 
 
 Unit interfaces
@@ -1119,7 +1164,7 @@ ready is low, unless a row says otherwise.
          level
        * status chain in and out
    * - ``page_writer``, core80
-     - * merge items in
+     - * merge items in, and a restart at a new epoch
        * SRAM write stream (valid, ready, 21-bit address, 36-bit data)
        * page allocation from the page table (request, grant, page)
        * slot-table write (valid, ready, slot, address)

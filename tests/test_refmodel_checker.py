@@ -330,3 +330,71 @@ def test_housekeeping_replies_are_checked(house_capture, tmp_path):
     assert status == 1 and "read 0xc00" in text
     status, text = spoil_house(house_capture, tmp_path / "nack", 0xD80, lambda value: value & ~0x10000)
     assert status == 1 and "read 0xd80" in text
+
+
+@pytest.fixture(scope="module")
+def loss_capture(tmp_path_factory):
+    return ideal_capture(tmp_path_factory, "clock_loss_short")
+
+
+def test_loss_ideal_capture_passes(loss_capture):
+    status, text = check("clock_loss_short", loss_capture)
+    assert status == 0, text
+
+
+def test_resume_without_flags_fails(loss_capture, tmp_path):
+    folder = tmp_path / "run"
+    shutil.copytree(loss_capture, folder)
+    prediction = predict(load_stimulus(CASES / "clock_loss_short.stim"))[0]
+
+    def clear_flags(lines):
+        for index, line in enumerate(lines):
+            fields = line.split()
+            if float(fields[1]) > prediction.loss.on_ns:
+                fields[2] = fields[2][:94] + "00"
+                lines[index] = " ".join(fields)
+                return
+    rewrite(folder / "primitives.txt", clear_flags)
+    status, text = check("clock_loss_short", folder)
+    assert status == 1
+    assert "primitive resume" in text
+
+
+def test_loss_resets_are_checked(loss_capture, tmp_path):
+    # The loss explains the resets of sys40 and both word80 sides, but not one left out
+    # nor one released too late
+    on = predict(load_stimulus(CASES / "clock_loss_short.stim"))[0].loss.on_ns
+
+    def drop_left(lines):
+        lines[:] = [line for line in lines if not (line.endswith("word80_left 1") and float(line.split()[0]) > on - 30_000)]
+
+    def hold_sys40(lines):
+        lines[:] = [f"{on + 20_000:.0f} sys40 0" if line.endswith("sys40 0") and float(line.split()[0]) > on else line
+                    for line in lines]
+
+    for name, change, message in (("missing", drop_left, "word80_left was not reset"),
+                                  ("held", hold_sys40, "is not released")):
+        folder = tmp_path / name
+        shutil.copytree(loss_capture, folder)
+        rewrite(folder / "resets.txt", change)
+        status, text = check("clock_loss_short", folder)
+        assert status == 1 and message in text, name
+
+
+def test_gap_slot_answer_without_gap_flag_fails(loss_capture, tmp_path):
+    folder = tmp_path / "run"
+    shutil.copytree(loss_capture, folder)
+
+    def clear_gap(lines):
+        for index, line in enumerate(lines):
+            fields = line.split()
+            flags = int(fields[1], 16) >> 8 & 0xFF
+            if flags & 0x02:
+                fields[1] = f"{int(fields[1], 16) & ~0x0200:08x}"
+                lines[index] = " ".join(fields)
+                return
+        raise AssertionError("no answer with the gap flag in the capture")
+    rewrite(folder / "events.txt", clear_gap)
+    status, text = check("clock_loss_short", folder)
+    assert status == 1
+    assert "header" in text

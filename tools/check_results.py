@@ -18,6 +18,8 @@ from refmodel.housekeeping import in_area  # noqa: E402
 
 FRAME_NS = 52 * SYMBOL_NS
 WATERMARK_TO_FRAME_NS = 3000.0      # customer's limit from the last watermark to the frame
+LOSS_DETECT_NS = 1_000.0            # stopped system clock to its domains in reset
+LOSS_RELOCK_NS = 10_000.0           # returned system clock to its domains out of reset
 CAPTURES = ("events.txt", "primitives.txt", "registers.txt", "busy.txt", "resets.txt")
 
 
@@ -319,12 +321,26 @@ def side_of_pair(pair):
     return "left" if pair < 2 else "right"
 
 
+def in_ranges(slot, ranges):
+    """Whether a 24-bit slot number lies in every variant's (first, last or None) ranges."""
+    for variant_ranges in ranges:
+        inside = False
+        for first, last in variant_ranges:
+            span = 0x7FFFFF if last is None else last - first
+            if span >= 0 and (slot - first) & 0xFFFFFF <= span:
+                inside = True
+        if not inside:
+            return False
+    return True
+
+
 def check_primitives(report, variants, stimulus, frames, settings):
     first_checked = max(prediction.first_checked_slot for prediction in variants)
+    ranges = [prediction.checked_slots for prediction in variants]
     expected = {}
     for prediction in variants:
         for slot, frame in prediction.frames.items():
-            if slot < first_checked:
+            if not in_ranges(slot, ranges):
                 continue
             entry = expected.setdefault(slot & 0xFFFFFF, {"options": [], "required": True, "slot": slot, "loose": False})
             entry["options"].append(frame)
@@ -343,7 +359,7 @@ def check_primitives(report, variants, stimulus, frames, settings):
         slot = fields["slot"]
         entry = expected.get(slot)
         if entry is None:
-            if (slot - (first_checked & 0xFFFFFF)) & 0xFFFFFF >= 0x800000:
+            if not in_ranges(slot, ranges):
                 ignored += 1
                 continue
             report.fail("primitive", f"frame for slot 0x{slot:06x} at {time_ns:.0f} ns was not predicted")
@@ -385,6 +401,19 @@ def check_primitives(report, variants, stimulus, frames, settings):
         since_watermark = time_ns - (nearest.time_ns - nearest.latency_ticks * TICK_NS)
         if since_watermark >= WATERMARK_TO_FRAME_NS:
             report.fail("primitive 3 us", f"slot 0x{slot:06x} leaves {since_watermark:.3f} ns after its last watermark")
+    # The first frame after the clock returns tells of the resynchronization and the gap
+    resume = variants[0].resume
+    if resume is not None:
+        on_ns, flags = resume
+        later = [(time_ns, data) for _, time_ns, data, _ in frames if time_ns > on_ns]
+        if not later:
+            report.fail("primitive resume", "no frame after the system clock returned")
+        else:
+            time_ns, data = min(later, key=lambda item: item[0])
+            got = unpack_primitive(data[:48])["flags"] & 0x0B
+            if got != flags:
+                report.fail("primitive resume", f"first frame after the return, slot 0x{unpack_primitive(data[:48])['slot']:06x} "
+                            f"at {time_ns:.0f} ns, has flags 0x{got:02x}, expected 0x{flags:02x}")
     missing = [slot for slot, entry in expected.items() if entry["required"] and not seen[slot]]
     for slot in missing:
         report.fail("primitive missing", f"slot 0x{slot:06x}")
@@ -492,6 +521,12 @@ def check_resets(report, variants, stimulus, settings, edges):
         for domain in domains:
             end = reset.end_late if domain == reset.domain or domain.startswith("word80") else reset.end_late + 200.0
             expected.append((domain, reset.land_early, reset.land_late + 200.0, end + 200.0))
+    # A lost system clock resets sys40 and both word80 sides, which leave reset once
+    # PLL_SYS has locked again (about 2 and 4.5 us after the return in the testbench)
+    loss = variants[0].loss
+    if loss:
+        for domain in ("sys40", "word80_left", "word80_right"):
+            expected.append((domain, loss.off_ns, loss.off_ns + LOSS_DETECT_NS, loss.on_ns + LOSS_RELOCK_NS))
     power_up = {}
     seen = 0
     for time_ns, domain, level in edges:
@@ -511,7 +546,7 @@ def check_resets(report, variants, stimulus, settings, edges):
             report.fail("reset", f"{domain} reset at {time_ns:.0f} ns is not released by {match[0][3]:.0f} ns")
     for domain, earliest, latest, _ in expected:
         report.fail("reset", f"{domain} was not reset between {earliest:.0f} and {latest:.0f} ns")
-    report.info(f"resets: {len(resets)} requested, {seen} domain resets seen after power-up")
+    report.info(f"resets: {len(resets)} requested, {1 if loss else 0} clock loss, {seen} domain resets seen after power-up")
 
 
 def check_busy(report, variants, stimulus, settings, changes, by_event):
@@ -555,11 +590,13 @@ def check_busy(report, variants, stimulus, settings, changes, by_event):
     holdover = [(reset.land_early, reset.end_late) for reset in nominal.resets if reset.domain == "sys40"]
     hold = settings.busy_hold_ns
     high_points = low_points = high_wrong = low_wrong = 0
+    free = [span for prediction in variants for span in prediction.busy_free]
     time_ns = start
     while time_ns < stimulus.end_ns - step:
         if any(first - settings.busy_hold_ns <= time_ns for first, _ in quiet):
             break
-        if any(first - hold <= time_ns <= last + hold for first, last in holdover):
+        if any(first - hold <= time_ns <= last + hold for first, last in holdover) \
+                or any(first - hold <= time_ns <= last for first, last in free):
             time_ns += step
             continue
         threshold = registers.value(REG_BUSY_QUEUE_LEVEL, time_ns - hold)

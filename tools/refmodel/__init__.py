@@ -57,7 +57,8 @@ and so are the levels that depend on pipeline timing (``FREE_PAGES``,
 ``CLOSED_SLOT``, ``READABLE_SLOT``, ``WORDS_WRITTEN``).
 
 Each slot is summed under the region map in force when the tracker opens it:
-at the board-time load for the first eight slots, and at the completion of
+at the start of the tracker (the board-time load, or the decision after a
+loss) for the first eight slots, and at the completion of
 slot S - 8 for slot S. That completion follows the last lane's closure by up
 to ``Settings.tracker_close_ns``, and a write takes effect between its send
 time and ``host_delay_ns`` later, so a region-map write whose window overlaps
@@ -91,12 +92,19 @@ A data answer carries the incomplete-lane mask and gap flag of its own slots
 however long it waited, because the slot information spans the same 8192
 slots as the slot table and every request expires before that.
 
-Clock loss (``sys_clock`` records), a board reset after power-up, more than
-one core80 reset, line errors on the request link, a cleared request-accept
-bit, a new LANE_ENABLE value after loading, armed ECC error injection, an ``EXPIRY`` beyond the 8192-slot
-span of the slot tables, new network addresses and line flips that upset framing or the running
-disparity are not modelled. A case that uses them raises ``Unsupported``, so
-its check fails rather than passing unchecked.
+One loss of the system clock per case (a ``sys_clock`` off and on record)
+is modelled, as the module ``clockloss`` describes. Frames, slot masks and
+lane counters between the loss and the first slots after the return are not
+predicted, and a hit or request near either edge of the loss raises
+``Unsupported``.
+
+More than one loss, a loss and a domain reset in one case, a board reset
+after power-up, more than one core80 reset, line errors on the request link,
+a cleared request-accept bit, a new LANE_ENABLE value after loading, armed
+ECC error injection, an ``EXPIRY`` beyond the 8192-slot span of the slot
+tables, new network addresses and line flips that upset framing or the
+running disparity are not modelled. A case that uses them raises
+``Unsupported``, so its check fails rather than passing unchecked.
 """
 
 from .stimulus import Stimulus, StimulusError, load_stimulus, parse_stimulus
