@@ -12,7 +12,7 @@ REGIONS = {
     "left_merge": (24, 8, 50, 80),
     "right_merge": (76, 8, 102, 80),
     "sram_top":   (30, 2, 96, 23),
-    "centre":     (30, 8, 96, 84),
+    "centre":     (22, 8, 104, 84),
     "network":    (78, 38, 124, 93),
     "prim_left":  (2, 60, 40, 93),
     "prim_right": (86, 60, 124, 93),
