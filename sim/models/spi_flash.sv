@@ -153,7 +153,7 @@ module spi_flash #(
 
   // Commands that act when CS rises on a byte boundary
   always @(posedge cs_n) begin
-    if (bits_in % 8 != 0 && command inside {8'h06, 8'h02, 8'h20, 8'hD8}) begin
+    if (bits_in % 8 != 0 && (command == 8'h06 || command == 8'h02 || command == 8'h20 || command == 8'hD8)) begin
       aborted++;
       report($sformatf("CS raised inside a byte of command 0x%02x", command));
     end else if (bytes_in > 0) begin
