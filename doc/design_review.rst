@@ -8,8 +8,9 @@ that covers it. Rows 1 to 11 come from the first review of the architecture,
 rows 12 to 17 from a second read of it, rows 18 to 20 from the margins
 derived in the specification, and row 21 from the span of the slot
 information. Top-level testbench cases live in ``tb/top``.
-A case marked "not written yet" has no test so far, and "not run" marks a
-full-length run that exists as a target but has not been run.
+A case marked "not written yet" has no test so far. The full-length runs
+(``make long``) were run once, on the RTL of d7ff5b4, and are not part of CI
+(run record "Full-length top-level runs").
 
 
 Findings
@@ -46,8 +47,9 @@ Findings
      - serious
      - Times, slots and window starts are compared by the sign of their
        modular difference.
-     - ``finding_2_wrap`` (top level, board time 134 us below the wrap, passes;
-       the 1 ms version ``finding_2_wrap_full`` is not run);
+     - ``finding_2_wrap`` (top level, board time 134 us below the wrap, passes);
+       ``finding_2_wrap_full`` (1 ms below the wrap, full-length run, passes on
+       the RTL of d7ff5b4);
        ``tb_merge_tree`` across the wrap (unit, passes)
    * - 3
      - Lanes 0 to 2 keep sending hits of slot S at full rate until 20 us
@@ -59,7 +61,9 @@ Findings
      - Sizes follow link rate times (width + 22 us). ToT sums have 20 bits,
        the search has 13 probes, and events stream in datagram pieces.
      - ``finding_3_full_window`` (top level, lanes fill 15 us after the slot,
-       passes; ``finding_3_full_window_full`` not run);
+       passes); ``finding_3_full_window_full`` (19.5 us after the slot,
+       full-length run, fails: a frame carries the delayed flag and the next
+       two leave 815 ns late; listed miss);
        ``tb_extract_spec`` with a 5,907-hit slot and 363-word datagrams
        (unit, passes)
    * - 4
@@ -71,7 +75,9 @@ Findings
      - Below the low mark the reclaimer frees unpinned slots before the
        horizon and counts them. The 38.9 ms is recorded against the 40 ms
        figure.
-     - ``finding_4_burst_retention``, full-length Verilator run, not run
+     - ``finding_4_burst_retention`` (full-length run, 46.5 ms; early frees
+       began at a retention of 36.6 ms; fails on the RTL of d7ff5b4, four
+       requests unanswered)
    * - 5
      - The host withholds credits for 35 ms at 10 Mhit/s and the oldest
        request stays pinned. After 52.4 ms the writer overwrites that slot's
@@ -160,7 +166,9 @@ Findings
      - Each twelve-lane subtree writes into its own 8192-word FIFO ahead of
        the root, so lanes that stay busy share storage.
      - ``tb/unit/merge_own`` (subtree FIFO filled to 8,189 words, passes);
-       ``case_12_busy_lane`` at top level not written
+       ``bursts_full`` (full-length run, eleven bursts with one lane at a
+       steady 8 Mhit/s, subtree FIFO peak 4,051 words, passes on the RTL of
+       d7ff5b4)
    * - 13
      - Board time is loaded from the first lane to align, which may be the
        one running 20 us late. The other lanes' hits then lie beyond the
@@ -194,7 +202,8 @@ Findings
      - Busy has its own pool mark, 256 pages, well below the low mark of
        512, and is also asserted at 1024 queued requests.
      - ``tb_request_queue_spec`` (unit: busy from the pool's busy mark,
-       passes); full-length Verilator run not run
+       passes); ``finding_4_burst_retention`` (full-length run, busy never
+       asserted at the low mark; the run fails on other answers, see row 4)
    * - 16
      - With the host stalled at the burst load, the pool holds 38.9 ms and
        runs out 6.1 ms before the pinned requests expire at 45 ms.
@@ -204,8 +213,9 @@ Findings
        in an extractor before its pins are released. Early expiries are
        counted.
      - ``tb_request_queue_spec`` (unit: critical-mark expiry and abort,
-       passes); ``models/page_lifecycle.m``; full-length Verilator run
-       not run
+       passes); ``models/page_lifecycle.m``; ``case_16_host_stall``
+       (full-length run, fails on the RTL of d7ff5b4, whose slot information
+       held 26.2 ms; not rerun since row 21's fix)
    * - 17
      - After a clock loss the reset rule clears both sides of a burst
        buffer, so its hits are lost instead of flushed. If the read side is
@@ -250,7 +260,8 @@ Findings
      - Open. The scanner compares with the reclaimer's current blocked
        slot, which helps when the queue is roughly in time order. The rate
        is to be measured.
-     - ``case_16_host_stall``, full-length Verilator run, not run
+     - ``case_16_host_stall`` (full-length run, fails on the RTL of d7ff5b4;
+       the scan rate below the critical mark is not yet measured)
    * - 21
      - The slot information table held 4096 slots (26.2 ms) while requests
        expire after 45 ms. The host withholds credits for 30 ms, and every
