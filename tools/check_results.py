@@ -124,6 +124,7 @@ class Report:
         self.verbose = verbose
         self.failures = Counter()
         self.lines = []
+        self.hits = Counter()
 
     def fail(self, kind, message, count=1):
         self.failures[kind] += count
@@ -259,6 +260,7 @@ def check_events(report, variants, stimulus, datagrams):
     answered = len(by_event)
     report.info(f"events: {len(options)} predicted, {sum(1 for event in required if required[event])} required, "
                 f"{answered} answered, {len(datagrams)} datagrams")
+    report.hits = totals
     report.info(f"  hits: {totals['lost']} lost, {totals['ghost']} ghost, {totals['misordered']} misordered; "
                 f"{format_errors} datagram format errors")
     return by_event
@@ -402,12 +404,14 @@ def check_busy(report, variants, stimulus, settings, changes, by_event):
         first_seen.append(received[0][0] if received else math.inf)
     dispatched_by = sorted(first_seen)
 
+    # Answers leave in queue order, so those dispatched by a time are the leading run
+    # whose earliest times have all passed, found on the running maximum
+    leading = []
+    for value in earliest:
+        leading.append(max(value, leading[-1]) if leading else value)
+
     def lower(time_ns):
-        received = bisect.bisect_right(arrivals, time_ns)
-        dispatched = 0
-        while dispatched < len(earliest) and earliest[dispatched] <= time_ns:
-            dispatched += 1
-        return received - dispatched
+        return bisect.bisect_right(arrivals, time_ns) - bisect.bisect_right(leading, time_ns)
 
     def upper(time_ns):
         received = bisect.bisect_right(arrivals, time_ns + 1_000)
@@ -449,7 +453,124 @@ def check_busy(report, variants, stimulus, settings, changes, by_event):
                 f"{low_points} that must be low, {high_wrong + low_wrong} wrong")
 
 
-def run(stimulus_path, run_dir, settings, verbose=False, out=print):
+# Rates and levels of a run
+
+METRICS_FIELDS = ("sram_cycles", "sram_demand", "sram_issued", "words_written", "words_read", "sram_busy_cycles",
+                  "burst_peak", "burst_max_level", "subtree_max_level", "queue_level", "queue_peak", "free_pages",
+                  "free_pages_low", "early_frees", "writer_stalls", "leaf_drops", "retention_now")
+
+
+def read_metrics(path):
+    samples = []
+    for number, fields in _lines(path):
+        if fields[0] != "metrics" or len(fields) != 2 + 2 * len(METRICS_FIELDS):
+            raise CaptureError(f"{path.name} line {number}: expected 'metrics <time_ns>' and {len(METRICS_FIELDS)} pairs")
+        names = fields[2::2]
+        if tuple(names) != METRICS_FIELDS:
+            raise CaptureError(f"{path.name} line {number}: fields {' '.join(names)}")
+        try:
+            values = [int(item) for item in fields[3::2]]
+        except ValueError:
+            raise CaptureError(f"{path.name} line {number}: a value is not an integer") from None
+        samples.append((_time(fields[1], path, number), dict(zip(METRICS_FIELDS, values))))
+    if not samples:
+        raise CaptureError(f"{path.name} has no samples")
+    return samples
+
+
+def traffic_span(stimulus):
+    """Pin times of the first and the last hit of the case."""
+    times = [stimulus.symbol_start_ns(word.lane, word.index) for word in stimulus.words if word.kind == "hit"]
+    if not times:
+        return None
+    return min(times), max(times)
+
+
+def busy_fraction(changes, first_ns, last_ns):
+    level = 1 - changes[0][1] if changes else 0
+    high = 0.0
+    mark = first_ns
+    for when, value in changes:
+        if when > first_ns:
+            if level:
+                high += min(when, last_ns) - mark
+            mark = min(when, last_ns)
+        level = value
+        if when >= last_ns:
+            break
+    if level and mark < last_ns:
+        high += last_ns - mark
+    return high / (last_ns - first_ns)
+
+
+def figures(report, stimulus, samples, datagrams, changes):
+    """Rates over the traffic of the case and the highest levels of the whole run."""
+    span = traffic_span(stimulus)
+    if span is None:
+        report.fail("figures", "the case has no hits to measure over")
+        return None
+    inside = [(time_ns, values) for time_ns, values in samples if span[0] <= time_ns <= span[1]]
+    if len(inside) < 2:
+        report.fail("figures", f"{len(inside)} metrics samples inside the traffic, at least two are needed")
+        return None
+    (first_ns, first), (last_ns, last) = inside[0], inside[-1]
+    final = samples[-1][1]
+    seconds = (last_ns - first_ns) * 1e-9
+
+    def change(name):
+        return last[name] - first[name]
+
+    if change("sram_demand") <= 0 or change("sram_cycles") <= 0:
+        report.fail("figures", "no SRAM cycles or no SRAM demand inside the traffic")
+        return None
+    words = change("words_written") + change("words_read")
+    payload = [(time_ns, 4 * len(words_of)) for time_ns, words_of in datagrams]
+    inside_bytes = sum(size for time_ns, size in payload if first_ns <= time_ns < last_ns)
+    peak = Counter()
+    for time_ns, size in payload:
+        peak[int(time_ns // 1_000_000)] += size
+    result = {
+        "lost": report.hits["lost"], "ghost": report.hits["ghost"], "misordered": report.hits["misordered"],
+        "from_ms": first_ns / 1e6, "to_ms": last_ns / 1e6,
+        "sram_rate": change("sram_issued") / seconds / 1e6,
+        "sram_efficiency": change("sram_issued") / change("sram_demand"),
+        "sram_load": change("sram_issued") / change("sram_cycles"),
+        "words_rate": words / seconds / 1e6,
+        "uplink": inside_bytes * 8 / seconds / 1e6,
+        "uplink_peak": max(peak.values(), default=0) * 8 / 1e-3 / 1e6,
+        "busy": busy_fraction(changes, first_ns, last_ns),
+        "burst_peak": final["burst_peak"], "burst_max_level": final["burst_max_level"],
+        "subtree_max_level": final["subtree_max_level"], "queue_peak": final["queue_peak"],
+        "free_pages_low": final["free_pages_low"], "early_frees": final["early_frees"],
+        "writer_stalls": final["writer_stalls"], "leaf_drops": final["leaf_drops"],
+        "retention_low_ms": min((values["retention_now"] for time_ns, values in samples if time_ns > 45e6),
+                                default=None),
+    }
+    if result["retention_low_ms"] is not None:
+        result["retention_low_ms"] *= 25e-6
+    report.info(f"figures from {result['from_ms']:.2f} to {result['to_ms']:.2f} ms: SRAM {result['sram_rate']:.1f} M "
+                f"accesses/s ({result['words_rate']:.1f} M words/s by the design's counters), "
+                f"{result['sram_efficiency']:.3f} of the cycles with a request waiting, "
+                f"{result['sram_load']:.3f} of all cycles")
+    report.info(f"  uplink {result['uplink']:.1f} Mb/s of UDP payload, highest 1 ms {result['uplink_peak']:.1f} Mb/s; "
+                f"busy {result['busy']:.4f} of the time")
+    retention = "" if result["retention_low_ms"] is None else \
+        f", shortest retention after 45 ms {result['retention_low_ms']:.2f} ms"
+    report.info(f"  burst buffer peak {result['burst_peak']} words (BURST_MAX_LEVEL {result['burst_max_level']}), "
+                f"SUBTREE_MAX_LEVEL {result['subtree_max_level']}, queue peak {result['queue_peak']}, "
+                f"fewest free pages {result['free_pages_low']}, {result['early_frees']} early frees, "
+                f"{result['writer_stalls']} writer stall cycles, {result['leaf_drops']} leaf drops{retention}")
+    return result
+
+
+def summary_line(result):
+    return (f"figures: {result['lost']} lost, {result['ghost']} ghost, {result['misordered']} misordered; "
+            f"SRAM {result['sram_rate']:.1f} M/s at {result['sram_efficiency']:.3f} efficiency; "
+            f"uplink {result['uplink']:.1f} Mb/s; busy {result['busy']:.4f}; "
+            f"burst buffer {result['burst_peak']} ({result['burst_max_level']}); subtree {result['subtree_max_level']}")
+
+
+def run(stimulus_path, run_dir, settings, verbose=False, out=print, with_figures=False):
     report = Report(verbose)
     try:
         stimulus = load_stimulus(stimulus_path)
@@ -466,6 +587,7 @@ def run(stimulus_path, run_dir, settings, verbose=False, out=print):
         frames = read_primitives(run_dir / "primitives.txt")
         replies = read_words_file(run_dir / "registers.txt")
         changes = read_busy(run_dir / "busy.txt")
+        samples = read_metrics(run_dir / "metrics.txt") if with_figures else None
     except CaptureError as error:
         out(f"FAIL: {error}")
         return 1
@@ -478,8 +600,11 @@ def run(stimulus_path, run_dir, settings, verbose=False, out=print):
     check_primitives(report, variants, stimulus, frames, settings)
     check_registers(report, variants, stimulus, replies)
     check_busy(report, variants, stimulus, settings, changes, by_event)
+    result = figures(report, stimulus, samples, datagrams, changes) if with_figures else None
     for line in report.lines:
         out(line)
+    if result is not None:
+        out(summary_line(result))
     if report.failures:
         out("FAIL: " + ", ".join(f"{count} {kind}" for kind, count in sorted(report.failures.items())))
         return 1
@@ -497,13 +622,15 @@ def main():
     parser.add_argument("--offset-spread", type=int, default=defaults.offset_spread)
     parser.add_argument("--latency-band-ns", type=float, default=defaults.latency_band_ns)
     parser.add_argument("--answer-slack-ns", type=float, default=defaults.answer_slack_ns)
+    parser.add_argument("--figures", action="store_true",
+                        help="also report the rates and levels of the run from metrics.txt, which must then exist")
     parser.add_argument("-v", "--verbose", action="store_true")
     arguments = parser.parse_args()
     settings = Settings(align_ns=arguments.align_ns, lane_pipe_ns=arguments.lane_pipe_ns,
                         offset_spread=arguments.offset_spread,
                         latency_band_ns=arguments.latency_band_ns,
                         answer_slack_ns=arguments.answer_slack_ns)
-    return run(arguments.stimulus, arguments.run_dir, settings, arguments.verbose)
+    return run(arguments.stimulus, arguments.run_dir, settings, arguments.verbose, with_figures=arguments.figures)
 
 
 if __name__ == "__main__":

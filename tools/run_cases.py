@@ -11,8 +11,28 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 
-def run_case(sim, name, out_root, timeout, stim_name=None, checker_args=()):
-    stim = ROOT / "tests" / "cases" / f"{stim_name or name}.stim"
+def find_stimulus(name, folders):
+    for folder in folders:
+        path = folder / f"{name}.stim"
+        if path.exists():
+            return path
+    return folders[0] / f"{name}.stim"
+
+
+def revision():
+    try:
+        head = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "HEAD"], capture_output=True, text=True)
+        changed = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--", "rtl", "tb", "sim"],
+                                 capture_output=True, text=True)
+    except OSError:
+        return "unknown"
+    if head.returncode != 0:
+        return "unknown"
+    return head.stdout.strip() + (" with uncommitted changes" if changed.stdout.strip() else "")
+
+
+def run_case(sim, name, out_root, timeout, stim_folders, stim_name=None, checker_args=()):
+    stim = find_stimulus(stim_name or name, stim_folders)
     out = out_root / name
     out.mkdir(parents=True, exist_ok=True)
     for old in out.glob("*.txt"):
@@ -20,18 +40,27 @@ def run_case(sim, name, out_root, timeout, stim_name=None, checker_args=()):
     if not stim.exists():
         return False, f"missing stimulus {stim}"
     start = time.time()
-    try:
-        sim_run = subprocess.run([str(sim), f"+stim={stim}", f"+out={out}"], cwd=out,
-                                 capture_output=True, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return False, f"simulation timed out after {timeout} s"
-    (out / "sim.log").write_text(sim_run.stdout + sim_run.stderr)
-    if sim_run.returncode != 0 or "end of stimulus" not in sim_run.stdout:
+
+    # The log is written while the run goes, so that a long run shows how far it has got
+    command = [str(sim), f"+stim={stim}", f"+out={out}"]
+    (out / "run.txt").write_text(f"command {' '.join(command)}\nrevision {revision()}\n"
+                                 f"started {time.strftime('%Y-%m-%d %H:%M:%S')}\n")
+    with open(out / "sim.log", "w") as log:
+        try:
+            sim_run = subprocess.run(command, cwd=out, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return False, f"simulation timed out after {timeout} s"
+    sim_text = (out / "sim.log").read_text()
+    if sim_run.returncode != 0 or "end of stimulus" not in sim_text:
         return False, f"simulation failed (exit {sim_run.returncode}), see {out / 'sim.log'}"
     check = subprocess.run([sys.executable, str(ROOT / "tools" / "check_results.py"), *checker_args, str(stim), str(out)],
                            capture_output=True, text=True)
     (out / "check.log").write_text(check.stdout + check.stderr)
-    summary = check.stdout.strip().splitlines()[-1] if check.stdout.strip() else "no checker output"
+    lines = check.stdout.strip().splitlines()
+    summary = lines[-1] if lines else "no checker output"
+    figures = [line for line in lines if line.startswith("figures:")]
+    if figures:
+        summary = f"{summary}; {figures[-1]}"
     return check.returncode == 0, f"{time.time() - start:.0f} s, {summary}"
 
 
@@ -42,6 +71,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--jobs", type=int, default=os.cpu_count())
     parser.add_argument("--list", help="case list: 'name[=stimulus] [known-miss <reason>] [-- <checker options>]' per line")
+    parser.add_argument("--stimuli", action="append", default=[],
+                        help="another folder to look for stimuli in, after tests/cases")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
     known_miss = {}
@@ -66,8 +97,9 @@ def main():
     out_root = pathlib.Path(args.out).resolve()
     passed = failed = misses = 0
     sim = pathlib.Path(args.sim).resolve()
+    folders = [ROOT / "tests" / "cases"] + [pathlib.Path(folder).resolve() for folder in args.stimuli]
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        results = list(pool.map(lambda name: run_case(sim, name, out_root, args.timeout, stimulus.get(name),
+        results = list(pool.map(lambda name: run_case(sim, name, out_root, args.timeout, folders, stimulus.get(name),
                                                       checker_args.get(name, ())), args.cases))
     for name, (ok, message) in zip(args.cases, results):
         if name in known_miss:

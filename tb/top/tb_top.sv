@@ -258,6 +258,68 @@ module tb_top #(
     end
   end
 
+  // Run figures
+  // The counts are taken from the design's own counters and levels, except the demand
+  // cycles and the exact burst-buffer peak, which no register gives. The design's
+  // BURST_MAX_LEVEL looks at one lane a cycle and can miss a short peak.
+  longint sram_cycles_seen, sram_demand, sram_issued;
+  int     burst_peak, queue_peak, free_pages_low, metrics_fd;
+  longint metrics_step_ns;
+
+  initial begin
+    sram_cycles_seen = 0;
+    sram_demand = 0;
+    sram_issued = 0;
+    burst_peak = 0;
+    queue_peak = 0;
+    free_pages_low = 1 << 30;
+  end
+
+  always @(posedge dut.sram100) begin
+    sram_cycles_seen++;
+    if (dut.u_sram.write_valid || dut.u_sram.any_read) sram_demand++;
+    if (dut.u_sram.issue_write || dut.u_sram.issue_read) sram_issued++;
+  end
+
+  always @(posedge dut.core80) begin
+    if (!dut.rst_core80) begin
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (int'(dut.bb_level[lane]) > burst_peak) burst_peak = int'(dut.bb_level[lane]);
+      if (int'(dut.queue_level) > queue_peak) queue_peak = int'(dut.queue_level);
+      if (dut.u_page_table.init_active == 1'b0 && int'(dut.free_pages) < free_pages_low)
+        free_pages_low = int'(dut.free_pages);
+    end
+  end
+
+  function automatic void write_metrics();
+    $fwrite(metrics_fd, "metrics %0d sram_cycles %0d sram_demand %0d sram_issued %0d", $time / 1000,
+            sram_cycles_seen, sram_demand, sram_issued);
+    $fwrite(metrics_fd, " words_written %0d words_read %0d sram_busy_cycles %0d", dut.words_written,
+            dut.words_read, dut.sram_busy_cycles);
+    $fwrite(metrics_fd, " burst_peak %0d burst_max_level %0d subtree_max_level %0d", burst_peak,
+            dut.burst_max_level, dut.subtree_max_level);
+    $fwrite(metrics_fd, " queue_level %0d queue_peak %0d free_pages %0d free_pages_low %0d", dut.queue_level,
+            queue_peak, dut.free_pages, free_pages_low);
+    $fwrite(metrics_fd, " early_frees %0d writer_stalls %0d leaf_drops %0d retention_now %0d\n", dut.early_frees,
+            dut.writer_stalls, dut.leaf_drops, dut.status.retention_now);
+    $fflush(metrics_fd);
+  endfunction
+
+  initial begin
+    #0;
+    wait (end_ps != 0);
+    metrics_step_ns = 1_000_000;
+    void'($value$plusargs("metrics_step_ns=%d", metrics_step_ns));
+    metrics_fd = $fopen({out_dir, "/metrics.txt"}, "w");
+    if (metrics_fd == 0) $fatal(1, "cannot write to %s", out_dir);
+    forever begin
+      #(metrics_step_ns * 1000);
+      write_metrics();
+      $display("tb_top: at %0d us", $time / 1_000_000);
+      $fflush();
+    end
+  end
+
   // Busy and end of run
   initial begin
     #0;
@@ -272,6 +334,8 @@ module tb_top #(
     #0;
     wait (end_ps != 0);
     #(end_ps);
+    write_metrics();
+    $fclose(metrics_fd);
     $fclose(prim_fd);
     $fclose(busy_fd);
     u_host.close_files();
