@@ -1,5 +1,6 @@
 """Prediction of events, primitive frames, registers and busy from a stimulus."""
 
+import bisect
 import math
 from dataclasses import dataclass, field
 
@@ -103,6 +104,8 @@ MAX_WINDOW = 256
 EXTRACTORS = 4
 POOL_PAGES = 8192
 POOL_LOW_MARK = 512
+POOL_CRITICAL_MARK = 128
+POOL_SLACK_PAGES = 64   # pages our count from the store can miss: open pages, the write FIFO, partial pages
 
 
 class Unsupported(Exception):
@@ -160,7 +163,7 @@ def before(a, b):
     return bool(((a - b) & (WRAP - 1)) >> 31)
 
 
-@dataclass
+@dataclass(slots=True)
 class KeptHit:
     lane: int
     sequence: int
@@ -599,8 +602,6 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
     store = [hit for lane in range(stimulus.lanes) if lane in enabled for hit in lanes[lane].kept]
     store.sort(key=lambda hit: (hit.ticks, hit.lane, hit.sequence))
     prediction.hits = store
-    if len(store) > (POOL_PAGES - POOL_LOW_MARK) * 256:
-        raise Unsupported("the store reaches the free pool's low mark")
 
     # Requests
     answers = predict_answers(stimulus, settings, timebase, registers, prediction, store)
@@ -619,18 +620,48 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
     return prediction
 
 
-def _window_hits(store, start, length):
+def _window_hits(store, start, length, keys=None):
+    """Event words of the stored hits whose time lies in the window, in store order.
+
+    The store is sorted by time, so each copy of the window at a multiple of 2^32
+    ticks is found by bisection. keys are the stored times, if already listed.
+    """
+    if not store:
+        return []
+    keys = keys if keys is not None else [hit.ticks for hit in store]
     result = []
-    for hit in store:
-        offset = (hit.ticks - start) & (WRAP - 1)
-        if offset < length:
-            result.append(formats.event_word(hit.lane, hit.channel, hit.tot, offset, hit.fine))
+    first = (keys[0] - start) // WRAP - 1
+    last = (keys[-1] - start) // WRAP + 1
+    for turn in range(first, last + 1):
+        low = start + turn * WRAP
+        for hit in store[bisect.bisect_left(keys, low):bisect.bisect_left(keys, low + length)]:
+            result.append(formats.event_word(hit.lane, hit.channel, hit.tot, hit.ticks - low, hit.fine))
     return result
+
+
+def early_pointer(keys, board, pages):
+    """Most advanced slot the reclaimer can reach by freeing early at a board time.
+
+    Below the low mark the reclaimer frees unpinned slots before the horizon
+    until the pool is back above the mark. We count the pages of the hits
+    stored by that board time, which overstates what the writer has filed then,
+    so the pointer we give is never behind the board's.
+    """
+    oldest_kept = bisect.bisect_right(keys, board) - pages * SLOT_TICKS
+    return keys[oldest_kept] // SLOT_TICKS if oldest_kept > 0 else None
+
+
+def pages_from(keys, first_slot, board):
+    """Pages that the hits from a slot up to a board time can fill, counted high."""
+    hits = bisect.bisect_right(keys, board) - bisect.bisect_left(keys, first_slot * SLOT_TICKS)
+    return hits // SLOT_TICKS + 1 + POOL_SLACK_PAGES
 
 
 def predict_answers(stimulus, settings, timebase, registers, prediction, store):
     answers = []
     frames = prediction.frames
+    keys = [hit.ticks for hit in store]
+    below_low_mark = POOL_PAGES - POOL_LOW_MARK - POOL_SLACK_PAGES
     for order, request in enumerate(stimulus.requests):
         last_symbol = stimulus.symbol_start_ns("request", request.index + 10)
         arrival = last_symbol + SYMBOL_NS + settings.request_pipe_ns
@@ -650,6 +681,11 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
             expiry = registers.value(REG_EXPIRY, arrival)
             reclaim_high = reclaim_pointer(timebase, prediction, timebase.board(arrival + settings.settle_ns), retention)
             reclaim_low = reclaim_pointer(timebase, prediction, timebase.board(arrival - settings.settle_ns), retention)
+            early = early_pointer(keys, timebase.board(arrival + settings.settle_ns), below_low_mark)
+            if early is not None:
+                closed = prediction.first_slot - 1 if prediction.last_complete_slot is None \
+                    else prediction.last_complete_slot
+                reclaim_high = max(reclaim_high, min(early, closed + 1))
             pinned = [earlier.first_slot for earlier in answers
                       if earlier.status in ("data", "uncertain") and earlier.deadline_ns > arrival]
             if pinned:
@@ -661,7 +697,7 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
             if last_slot in frames:
                 answer.ready_ns = max(frames[last_slot].complete_ns, arrival)
             if answer.status in ("data", "uncertain"):
-                answer.hits = _window_hits(store, request.start, request.length)
+                answer.hits = _window_hits(store, request.start, request.length, keys)
                 for slot in range(first_slot, last_slot + 1):
                     if slot in frames:
                         answer.incomplete_mask |= frames[slot].late_mask | frames[slot].dead_mask
@@ -672,6 +708,17 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
             answer.alternates = [formats.expired_datagrams(answer)]
         answers.append(answer)
     schedule_answers(stimulus, settings, answers)
+
+    # Below the critical mark the queue expires the request whose first slot blocks
+    # the reclaimer. A request can be that one only if the pages from its first
+    # slot reach the mark while it waits, so we accept either answer from those.
+    for answer in answers:
+        if answer.status != "data":
+            continue
+        waits_until = min(answer.deadline_ns, stimulus.end_ns)
+        if pages_from(keys, answer.first_slot, timebase.board(waits_until)) >= POOL_PAGES - POOL_CRITICAL_MARK:
+            answer.status = "uncertain"
+            answer.alternates = [formats.expired_datagrams(answer)]
     return answers
 
 
