@@ -83,9 +83,26 @@ ooc:
 	flow/ooc.sh
 	sh tb/unit/sram_own/run.sh
 
-# Full-length top-level cases
-long: $(BUILD)/tb_top/Vtb_top
-	$(PYTHON) tools/run_cases.py --sim $(BUILD)/tb_top/Vtb_top --out $(BUILD)/long --list tests/full_cases.txt --timeout 10800
+# Full-length top-level cases, on a build of its own with the faster options. The
+# load cases are too large to commit and are written from the generator here.
+LONG_THREADS ?= 1
+LONG_JOBS    ?= 6
+LONG_CASES   := sustained_full bursts_full finding_4_burst_retention case_16_host_stall
+
+$(BUILD)/tb_long/Vtb_top: $(RTL) $(SIM_MODELS) $(TB_TOP)
+	mkdir -p $(BUILD)/tb_long
+	verilator --binary --timing -j 3 -O3 --x-assign fast -CFLAGS -O2 --threads $(LONG_THREADS) \
+	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Irtl/common --top-module tb_top \
+	  -GNUM_LANES=$(NUM_LANES) --Mdir $(BUILD)/tb_long -o Vtb_top \
+	  $(PACKAGES) $(SIM_MODELS) $(filter-out $(PACKAGES),$(RTL)) $(TB_TOP) > $(BUILD)/tb_long/build.log 2>&1 \
+	  || { tail -30 $(BUILD)/tb_long/build.log; exit 1; }
+
+$(BUILD)/long_cases/%.stim: tools/gen_stimulus.py $(wildcard tools/refmodel/*.py)
+	$(PYTHON) tools/gen_stimulus.py --out $(BUILD)/long_cases $*
+
+long: $(BUILD)/tb_long/Vtb_top $(foreach case,$(LONG_CASES),$(BUILD)/long_cases/$(case).stim)
+	$(PYTHON) tools/run_cases.py --sim $< --out $(BUILD)/long --list tests/full_cases.txt \
+	  --stimuli $(BUILD)/long_cases --jobs $(LONG_JOBS) --timeout 86400
 
 # Line coverage of the RTL by the CI cases
 COV := $(BUILD)/cov

@@ -671,6 +671,170 @@ def register_access(seed):
     return case
 
 
+
+# Full-length load cases. They are too large to commit, so make long writes them
+# into the build folder from this generator at the seed given there.
+
+LONG_START_NS = 200_000
+LANE_RATE_PER_US = 8.0
+
+
+def burst_windows(first_ns, period_ns, count, length_ns=100_000):
+    return [(first_ns + number * period_ns, first_ns + number * period_ns + length_ns) for number in range(count)]
+
+
+def full_rate_hits(case, lane, first_ns, last_ns):
+    ticks = case.board(first_ns)
+    last = case.board(last_ns)
+    while ticks < last:
+        case.add_hit(lane, ticks)
+        ticks += 5
+
+
+def background_hits(case, lane, first_ns, last_ns, rate_per_us, bursts=()):
+    """Poisson hits of one lane, left out inside the bursts, where the link is full."""
+    edges = [first_ns]
+    for burst_start, burst_end in bursts:
+        edges += [burst_start, burst_end]
+    edges.append(last_ns)
+    for low, high in zip(edges[0::2], edges[1::2]):
+        if high > low:
+            case.poisson_hits(lane, low, high, rate_per_us)
+
+
+def trigger_requests(case, first_ns, last_ns, first_event, latest_ns, longest_ns=20_000_000):
+    """Requests for 2 us windows at 100 kHz, most of them a few us late and a quarter up to 20 ms late.
+
+    Every sixteenth trigger asks for a second, overlapping window. Returns
+    (arrival, event, start, length) in arrival order, so the windows arrive out of order.
+    """
+    placed = []
+    event = first_event
+    trigger_ns = first_ns
+    while trigger_ns < last_ns:
+        start = case.board(trigger_ns) - 40
+        if case.random.random() < 0.25:
+            delay_ns = case.random.uniform(100_000, longest_ns)
+        else:
+            delay_ns = case.random.uniform(5_000, 100_000)
+        arrival_ns = min(trigger_ns + delay_ns, latest_ns - case.random.uniform(0, 20_000))
+        placed.append((max(arrival_ns, trigger_ns + 5_000), event, start, 80))
+        event += 1
+        if event % 16 == 0:
+            placed.append((placed[-1][0] + 1_000, event, start + 40, 120))
+            event += 1
+        trigger_ns += 10_000 + case.random.uniform(-500, 500)
+    return sorted(placed)
+
+
+def stale_requests(case, first_ns, count, first_event, ages_ns):
+    """Requests for windows older than the retention or the expiry, which are answered as expired."""
+    placed = []
+    for number in range(count):
+        time_ns = first_ns + number * 20_000
+        age_ns = ages_ns[number % len(ages_ns)]
+        placed.append((time_ns, first_event + number, case.board(time_ns - age_ns), 80))
+    return placed
+
+
+def send_requests(case, placed):
+    for arrival_ns, event, start, length in sorted(placed):
+        case.request(arrival_ns, event, start, length)
+    return len(placed)
+
+
+def read_final_counters(case):
+    case.read_counters(case.stimulus.end_ns - 150_000, lanes=range(case.lanes), lane_counters=(0, 5, 6))
+
+
+def long_case(name, seed, traffic_ns, end_margin_ns=350_000):
+    case = Case(name, seed, end_ns=LONG_START_NS + traffic_ns + end_margin_ns)
+    case.full_length = True
+    case.set_skews(800)
+    return case
+
+
+def sustained_full(seed):
+    traffic_ns = 55_300_000
+    case = long_case("sustained_full", seed, traffic_ns)
+    last_ns = LONG_START_NS + traffic_ns
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, LONG_START_NS, last_ns, 40.0 / case.lanes)
+    case.emit()
+    case.credit(90_000, 65_000)
+    count = send_requests(case, trigger_requests(case, LONG_START_NS + 50_000, last_ns - 40_000, 1, last_ns + 100_000)
+                          + stale_requests(case, 50_000_000, 20, 900_000, (42_000_000, 46_000_000)))
+    read_final_counters(case)
+    case.notes.append(f"40 Mhit/s over all lanes for {traffic_ns / 1e6:.1f} ms, {count} requests for 2 us windows "
+                      "at 100 kHz up to 20 ms late, 20 requests for windows older than the retention or the expiry")
+    return case
+
+
+def bursts_full(seed):
+    bursts = burst_windows(LONG_START_NS + 200_000, 1_100_000, 11)
+    traffic_ns = bursts[-1][1] + 400_000 - LONG_START_NS
+    case = long_case("bursts_full", seed, traffic_ns)
+    last_ns = LONG_START_NS + traffic_ns
+    steady = case.random.randrange(case.lanes)
+    for lane in range(case.lanes):
+        if lane == steady:
+            full_rate_hits(case, lane, LONG_START_NS, last_ns)
+            continue
+        for burst_start, burst_end in bursts:
+            full_rate_hits(case, lane, burst_start, burst_end)
+    case.emit()
+    case.credit(90_000, 65_000)
+    count = send_requests(case, trigger_requests(case, LONG_START_NS + 50_000, last_ns - 40_000, 1, last_ns + 100_000,
+                                                 longest_ns=5_000_000))
+    read_final_counters(case)
+    case.notes.append(f"{len(bursts)} bursts of 100 us at full link rate on every lane, 1.1 ms apart, lane {steady} "
+                      f"at a steady 8 Mhit/s, {count} requests for 2 us windows at 100 kHz")
+    return case
+
+
+def burst_load(name, seed, traffic_ns):
+    case = long_case(name, seed, traffic_ns)
+    last_ns = LONG_START_NS + traffic_ns
+    bursts = [window for window in burst_windows(LONG_START_NS + 500_000, 1_100_000, traffic_ns // 1_100_000)
+              if window[1] < last_ns]
+    for lane in range(case.lanes):
+        background_hits(case, lane, LONG_START_NS, last_ns, 40.0 / case.lanes, bursts)
+        for burst_start, burst_end in bursts:
+            full_rate_hits(case, lane, burst_start, burst_end)
+    case.emit()
+    return case, bursts, last_ns
+
+
+def finding_4_burst_retention(seed):
+    traffic_ns = 46_000_000
+    case, bursts, last_ns = burst_load("finding_4_burst_retention", seed, traffic_ns)
+    case.credit(90_000, 65_000)
+    count = send_requests(case, trigger_requests(case, LONG_START_NS + 50_000, last_ns - 40_000, 1, last_ns + 100_000)
+                          + stale_requests(case, 44_000_000, 20, 900_000, (43_000_000,)))
+    read_final_counters(case)
+    case.notes.append(f"40 Mhit/s with {len(bursts)} bursts of 100 us at full link rate every 1.1 ms, "
+                      f"{traffic_ns / 1e6:.0f} ms, retention 40 ms, {count} requests at 100 kHz")
+    return case
+
+
+def case_16_host_stall(seed):
+    traffic_ns = 50_000_000
+    grant_ns = 46_500_000
+    resume_ns = 47_500_000
+    case, bursts, last_ns = burst_load("case_16_host_stall", seed, traffic_ns)
+
+    # The trigger processor stops once busy is up at 1024 queued requests, a few
+    # requests late, and starts again after the host has drained the queue.
+    stalled = send_requests(case, trigger_requests(case, LONG_START_NS + 50_000, grant_ns, 1, grant_ns,
+                                                   longest_ns=100_000)[:1030])
+    resumed = send_requests(case, trigger_requests(case, resume_ns, last_ns - 40_000, 100_000, last_ns + 100_000,
+                                                   longest_ns=1_000_000))
+    case.credit(grant_ns, 65_000)
+    read_final_counters(case)
+    case.notes.append(f"40 Mhit/s with {len(bursts)} bursts every 1.1 ms, no credits until {grant_ns / 1e6:.1f} ms, "
+                      f"{stalled} requests until busy, {resumed} more from {resume_ns / 1e6:.1f} ms")
+    return case
+
 SCENARIOS = {
     "smoke": smoke,
     "sustained": sustained,
@@ -688,8 +852,14 @@ SCENARIOS = {
     "late_lane": late_lane,
     "dead_lane": dead_lane,
     "register_access": register_access,
+    "sustained_full": sustained_full,
+    "bursts_full": bursts_full,
+    "finding_4_burst_retention": finding_4_burst_retention,
+    "case_16_host_stall": case_16_host_stall,
 }
-FULL_LENGTH = {"finding_2_wrap_full", "finding_3_full_window_full", "finding_9_request_peak_full"}
+FULL_LENGTH = {"finding_2_wrap_full", "finding_3_full_window_full", "finding_9_request_peak_full",
+               "sustained_full", "bursts_full", "finding_4_burst_retention", "case_16_host_stall"}
+GENERATED = {"sustained_full", "bursts_full", "finding_4_burst_retention", "case_16_host_stall"}
 
 
 def main():
