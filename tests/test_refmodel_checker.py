@@ -243,3 +243,41 @@ def test_clipped_setting_read_unclipped_fails(register_capture, tmp_path):
     (run / "registers.txt").write_text("\n".join(lines) + "\n")
     status, text = check("register_access", run)
     assert status == 1 and "read 0x110" in text
+
+
+def metrics_line(time_ns, **values):
+    fields = dict.fromkeys(check_results.METRICS_FIELDS, 0)
+    fields.update(values)
+    return f"metrics {time_ns} " + " ".join(f"{name} {value}" for name, value in fields.items())
+
+
+def check_figures(run_dir):
+    lines = []
+    status = check_results.run(CASES / "smoke.stim", run_dir, Settings(), out=lines.append, with_figures=True)
+    return status, "\n".join(lines)
+
+
+def test_figures_come_from_the_metrics(doctored):
+    (doctored / "metrics.txt").write_text("\n".join([
+        metrics_line(120_000, sram_cycles=2_000, sram_demand=100, sram_issued=90, burst_peak=3),
+        metrics_line(180_000, sram_cycles=8_000, sram_demand=1_100, sram_issued=990, words_written=700,
+                     words_read=290, burst_peak=40, burst_max_level=38, subtree_max_level=9),
+        metrics_line(300_000, sram_cycles=20_000, sram_demand=1_200, sram_issued=1_080, burst_peak=41,
+                     burst_max_level=39, subtree_max_level=9)]) + "\n")
+    status, text = check_figures(doctored)
+    assert status == 0, text
+    summary = next(line for line in text.splitlines() if line.startswith("figures:"))
+    assert "0 lost, 0 ghost, 0 misordered" in summary
+    assert "SRAM 15.0 M/s at 0.900 efficiency" in summary
+    assert "burst buffer 41 (39); subtree 9" in summary
+
+
+def test_missing_or_short_metrics_fail(doctored):
+    status, text = check_figures(doctored)
+    assert status == 1 and "metrics.txt is missing" in text
+    (doctored / "metrics.txt").write_text(metrics_line(150_000) + "\n" + metrics_line(300_000) + "\n")
+    status, text = check_figures(doctored)
+    assert status == 1 and "at least two are needed" in text
+    (doctored / "metrics.txt").write_text(metrics_line(150_000).replace(" burst_peak 0", "") + "\n")
+    status, text = check_figures(doctored)
+    assert status == 1 and "expected 'metrics <time_ns>'" in text
