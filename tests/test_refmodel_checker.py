@@ -268,7 +268,7 @@ def test_figures_come_from_the_metrics(doctored):
     assert status == 0, text
     summary = next(line for line in text.splitlines() if line.startswith("figures:"))
     assert "0 lost, 0 ghost, 0 misordered" in summary
-    assert "SRAM 15.0 M/s at 0.900 efficiency" in summary
+    assert "SRAM 15.0 M/s, 0.165 words/cycle (0.165 at most), 0.900 when backlogged" in summary
     assert "burst buffer 41 (39); subtree 9" in summary
 
 

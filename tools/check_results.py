@@ -533,9 +533,13 @@ def figures(report, stimulus, samples, datagrams, changes):
         "lost": report.hits["lost"], "ghost": report.hits["ghost"], "misordered": report.hits["misordered"],
         "from_ms": first_ns / 1e6, "to_ms": last_ns / 1e6,
         "sram_rate": change("sram_issued") / seconds / 1e6,
-        "sram_efficiency": change("sram_issued") / change("sram_demand"),
-        "sram_load": change("sram_issued") / change("sram_cycles"),
-        "words_rate": words / seconds / 1e6,
+        "sram_use": words / change("sram_cycles"),
+        "sram_busy": change("sram_busy_cycles") / change("sram_cycles"),
+        "sram_backlogged": change("sram_issued") / change("sram_demand"),
+        "sram_use_peak": max(((b["words_written"] + b["words_read"] - a["words_written"] - a["words_read"])
+                              / (b["sram_cycles"] - a["sram_cycles"])
+                              for (_, a), (_, b) in zip(samples, samples[1:]) if b["sram_cycles"] > a["sram_cycles"]),
+                             default=0.0),
         "uplink": inside_bytes * 8 / seconds / 1e6,
         "uplink_peak": max(peak.values(), default=0) * 8 / 1e-3 / 1e6,
         "busy": busy_fraction(changes, first_ns, last_ns),
@@ -549,9 +553,9 @@ def figures(report, stimulus, samples, datagrams, changes):
     if result["retention_low_ms"] is not None:
         result["retention_low_ms"] *= 25e-6
     report.info(f"figures from {result['from_ms']:.2f} to {result['to_ms']:.2f} ms: SRAM {result['sram_rate']:.1f} M "
-                f"accesses/s ({result['words_rate']:.1f} M words/s by the design's counters), "
-                f"{result['sram_efficiency']:.3f} of the cycles with a request waiting, "
-                f"{result['sram_load']:.3f} of all cycles")
+                f"accesses/s, useful words per cycle {result['sram_use']:.3f} (highest sample interval "
+                f"{result['sram_use_peak']:.3f}), SRAM_BUSY_CYCLES per cycle {result['sram_busy']:.3f}, "
+                f"accesses in {result['sram_backlogged']:.3f} of the cycles with a request waiting")
     report.info(f"  uplink {result['uplink']:.1f} Mb/s of UDP payload, highest 1 ms {result['uplink_peak']:.1f} Mb/s; "
                 f"busy {result['busy']:.4f} of the time")
     retention = "" if result["retention_low_ms"] is None else \
@@ -565,7 +569,8 @@ def figures(report, stimulus, samples, datagrams, changes):
 
 def summary_line(result):
     return (f"figures: {result['lost']} lost, {result['ghost']} ghost, {result['misordered']} misordered; "
-            f"SRAM {result['sram_rate']:.1f} M/s at {result['sram_efficiency']:.3f} efficiency; "
+            f"SRAM {result['sram_rate']:.1f} M/s, {result['sram_use']:.3f} words/cycle "
+            f"({result['sram_use_peak']:.3f} at most), {result['sram_backlogged']:.3f} when backlogged; "
             f"uplink {result['uplink']:.1f} Mb/s; busy {result['busy']:.4f}; "
             f"burst buffer {result['burst_peak']} ({result['burst_max_level']}); subtree {result['subtree_max_level']}")
 
