@@ -31,6 +31,11 @@ predict them exactly:
   window that never completes.
 * The exact busy edges. Busy is judged only at moments where the queue level
   settles it (see the checker).
+* Which slots the reclaimer frees early below the pool's low mark, and which
+  waiting request the queue expires below the critical mark. We count the
+  pages that the stored hits can fill from a request's first slot, with 64
+  pages to spare, and where they can reach the mark while the request arrives
+  or waits, a data answer and an expired one are both accepted.
 * Counters read while traffic is still moving. The range runs from the count
   at the host's send time to the count ``host_delay_ns + settle_ns`` later.
 * Everything before the first slot that starts after every live lane has had
