@@ -275,9 +275,13 @@ def test_figures_come_from_the_metrics(doctored):
 def test_missing_or_short_metrics_fail(doctored):
     status, text = check_figures(doctored)
     assert status == 1 and "metrics.txt is missing" in text
-    (doctored / "metrics.txt").write_text(metrics_line(150_000) + "\n" + metrics_line(300_000) + "\n")
+    (doctored / "metrics.txt").write_text(metrics_line(150_000) + "\n")
     status, text = check_figures(doctored)
-    assert status == 1 and "at least two are needed" in text
+    assert status == 1 and "no metrics sample after the traffic" in text
+    (doctored / "metrics.txt").write_text(metrics_line(150_000) + "\n" + metrics_line(300_000, sram_cycles=30_000)
+                                          + "\n")
+    status, text = check_figures(doctored)
+    assert status == 1 and "no SRAM cycles or no SRAM demand" in text
     (doctored / "metrics.txt").write_text(metrics_line(150_000).replace(" burst_peak 0", "") + "\n")
     status, text = check_figures(doctored)
     assert status == 1 and "expected 'metrics <time_ns>'" in text

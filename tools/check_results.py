@@ -509,10 +509,15 @@ def figures(report, stimulus, samples, datagrams, changes):
     if span is None:
         report.fail("figures", "the case has no hits to measure over")
         return None
+    # A case shorter than two sample steps is measured from reset, when every count is 0,
+    # to the first sample after its traffic
     inside = [(time_ns, values) for time_ns, values in samples if span[0] <= time_ns <= span[1]]
     if len(inside) < 2:
-        report.fail("figures", f"{len(inside)} metrics samples inside the traffic, at least two are needed")
-        return None
+        after = [(time_ns, values) for time_ns, values in samples if time_ns >= span[1]]
+        if not after:
+            report.fail("figures", "no metrics sample after the traffic")
+            return None
+        inside = [(0.0, dict.fromkeys(METRICS_FIELDS, 0)), after[0]]
     (first_ns, first), (last_ns, last) = inside[0], inside[-1]
     final = samples[-1][1]
     seconds = (last_ns - first_ns) * 1e-9
@@ -542,7 +547,7 @@ def figures(report, stimulus, samples, datagrams, changes):
                              default=0.0),
         "uplink": inside_bytes * 8 / seconds / 1e6,
         "uplink_peak": max(peak.values(), default=0) * 8 / 1e-3 / 1e6,
-        "busy": busy_fraction(changes, first_ns, last_ns),
+        "busy": busy_fraction(changes, span[0], span[1]),
         "burst_peak": final["burst_peak"], "burst_max_level": final["burst_max_level"],
         "subtree_max_level": final["subtree_max_level"], "queue_peak": final["queue_peak"],
         "free_pages_low": final["free_pages_low"], "early_frees": final["early_frees"],
@@ -557,7 +562,7 @@ def figures(report, stimulus, samples, datagrams, changes):
                 f"{result['sram_use_peak']:.3f}), SRAM_BUSY_CYCLES per cycle {result['sram_busy']:.3f}, "
                 f"accesses in {result['sram_backlogged']:.3f} of the cycles with a request waiting")
     report.info(f"  uplink {result['uplink']:.1f} Mb/s of UDP payload, highest 1 ms {result['uplink_peak']:.1f} Mb/s; "
-                f"busy {result['busy']:.4f} of the time")
+                f"busy {result['busy']:.4f} of the time from the first hit to the last")
     retention = "" if result["retention_low_ms"] is None else \
         f", shortest retention after 45 ms {result['retention_low_ms']:.2f} ms"
     report.info(f"  burst buffer peak {result['burst_peak']} words (BURST_MAX_LEVEL {result['burst_max_level']}), "
