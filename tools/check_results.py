@@ -543,7 +543,8 @@ def figures(report, stimulus, samples, datagrams, changes):
         "sram_backlogged": change("sram_issued") / change("sram_demand"),
         "sram_use_peak": max(((b["words_written"] + b["words_read"] - a["words_written"] - a["words_read"])
                               / (b["sram_cycles"] - a["sram_cycles"])
-                              for (_, a), (_, b) in zip(samples, samples[1:]) if b["sram_cycles"] > a["sram_cycles"]),
+                              for (_, a), (_, b) in zip([(0.0, dict.fromkeys(METRICS_FIELDS, 0))] + samples, samples)
+                              if b["sram_cycles"] > a["sram_cycles"]),
                              default=0.0),
         "uplink": inside_bytes * 8 / seconds / 1e6,
         "uplink_peak": max(peak.values(), default=0) * 8 / 1e-3 / 1e6,
