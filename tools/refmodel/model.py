@@ -995,5 +995,11 @@ def predict(stimulus, settings=None):
     variants = []
     shifts = [0] + [shift for shift in range(-settings.offset_spread, settings.offset_spread + 1) if shift]
     for shift in shifts:
-        variants.append(predict_once(stimulus, settings, offset + shift, load_ns, words, code_errors))
+        variant = predict_once(stimulus, settings, offset + shift, load_ns, words, code_errors)
+        # Only the nominal run keeps its store and counter events, which the checker needs
+        # from no other run. A run past the retention would otherwise hold 17 stores.
+        if shift:
+            variant.hits = []
+            variant.lane_events = {}
+        variants.append(variant)
     return variants
