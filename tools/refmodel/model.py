@@ -1,6 +1,7 @@
 """Prediction of events, primitive frames, registers and busy from a stimulus."""
 
 import bisect
+import heapq
 import math
 from dataclasses import dataclass, field
 
@@ -658,10 +659,39 @@ def pages_from(keys, first_slot, board):
 
 
 def predict_answers(stimulus, settings, timebase, registers, prediction, store):
+    """Answers in queue order, with the latest time each must have reached the host.
+
+    An admitted request pins its slots until it is answered, which holds the
+    reclaimer back. We first hold every pin to the end of the run, and then
+    again until the latest answer time that this gives, which can only be later
+    than the real release. Requests that only the second pass expires are the
+    ones behind a pin that has since been released.
+    """
+    keys = [hit.ticks for hit in store]
+    answers = _answer_requests(stimulus, settings, timebase, registers, prediction, store, keys, None)
+    schedule_answers(stimulus, settings, answers)
+    releases = [answer.deadline_ns for answer in answers]
+    answers = _answer_requests(stimulus, settings, timebase, registers, prediction, store, keys, releases)
+    schedule_answers(stimulus, settings, answers)
+
+    # Below the critical mark the queue expires the request whose first slot blocks
+    # the reclaimer. A request can be that one only if the pages from its first
+    # slot reach the mark while it waits, so we accept either answer from those.
+    for answer in answers:
+        if answer.status != "data":
+            continue
+        waits_until = min(answer.deadline_ns, stimulus.end_ns)
+        if pages_from(keys, answer.first_slot, timebase.board(waits_until)) >= POOL_PAGES - POOL_CRITICAL_MARK:
+            answer.status = "uncertain"
+            answer.alternates = [formats.expired_datagrams(answer)]
+    return answers
+
+
+def _answer_requests(stimulus, settings, timebase, registers, prediction, store, keys, releases):
     answers = []
     frames = prediction.frames
-    keys = [hit.ticks for hit in store]
     below_low_mark = POOL_PAGES - POOL_LOW_MARK - POOL_SLACK_PAGES
+    pins = []       # heap of (first slot, release time) of the answers that pin
     for order, request in enumerate(stimulus.requests):
         last_symbol = stimulus.symbol_start_ns("request", request.index + 10)
         arrival = last_symbol + SYMBOL_NS + settings.request_pipe_ns
@@ -686,10 +716,11 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
                 closed = prediction.first_slot - 1 if prediction.last_complete_slot is None \
                     else prediction.last_complete_slot
                 reclaim_high = max(reclaim_high, min(early, closed + 1))
-            pinned = [earlier.first_slot for earlier in answers
-                      if earlier.status in ("data", "uncertain") and earlier.deadline_ns > arrival]
-            if pinned:
-                reclaim_low = min(reclaim_low, min(pinned))
+            # Requests arrive in queue order, so a released pin is never needed again
+            while pins and pins[0][1] <= arrival:
+                heapq.heappop(pins)
+            if pins:
+                reclaim_low = min(reclaim_low, pins[0][0])
             if first_slot <= reclaim_low or board >= start + expiry + 80:
                 answer.status = "expired"
             elif first_slot <= reclaim_high or board >= start + expiry - 80:
@@ -706,19 +737,9 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
         answer.fragments = formats.datagrams(answer)
         if answer.status == "uncertain":
             answer.alternates = [formats.expired_datagrams(answer)]
+        if answer.status in ("data", "uncertain"):
+            heapq.heappush(pins, (first_slot, math.inf if releases is None else releases[order]))
         answers.append(answer)
-    schedule_answers(stimulus, settings, answers)
-
-    # Below the critical mark the queue expires the request whose first slot blocks
-    # the reclaimer. A request can be that one only if the pages from its first
-    # slot reach the mark while it waits, so we accept either answer from those.
-    for answer in answers:
-        if answer.status != "data":
-            continue
-        waits_until = min(answer.deadline_ns, stimulus.end_ns)
-        if pages_from(keys, answer.first_slot, timebase.board(waits_until)) >= POOL_PAGES - POOL_CRITICAL_MARK:
-            answer.status = "uncertain"
-            answer.alternates = [formats.expired_datagrams(answer)]
     return answers
 
 

@@ -38,7 +38,7 @@ Full-size runs are outside CI:
 | `make seeds` | the committed seed and three others side by side, with the verdict of `scripts/timing_summary.py` |
 | `make ooc` | timing-critical units alone, out of context |
 | `make model` | the Murphi protocol models (needs Debian's rumur) |
-| `make long` | full-length top-level cases |
+| `make long` | full-length top-level cases on a build of their own (`-O3`, `-CFLAGS -O2`, one thread), six at a time; the four load cases are written into `build/long_cases` first, and every run reports its rates and levels |
 | `make coverage` | line coverage of the RTL by the CI cases, against the 90 % bar |
 | `make xcheck` | four-state power-up run in Icarus |
 | `make full` | everything a release needs, from a clean checkout |
