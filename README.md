@@ -61,12 +61,13 @@ LATENCY floor of 50 (`runs/20261221-first-routed-design.md`).
 |---|---|
 | Specification, interface, review table | written; review rows 1 to 20 name their covering tests, and "not written yet" or "not run" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught |
-| Reference model, stimulus generator, checker | 75 pytest tests pass; the checker fails on doctored captures |
+| Reference model, stimulus generator, checker | 77 pytest tests pass; the checker fails on doctored captures and on missing or malformed run figures |
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 9 of 9 units pass (table below) |
 | Top-level cases against the reference model | 13 of 13 pass; `latency_band` stays a listed miss (table below) |
+| Full-length runs (`make long`, release check) | first runs of 928ad7a (`runs/20261221-long-runs.md`): `bursts_full`, `finding_2_wrap_full` and `finding_9_request_peak_full` pass, `finding_3_full_window_full` fails on primitive timing and is a listed miss; `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` were still running when this was written |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017) |
@@ -189,11 +190,18 @@ from the listed miss.
 - **Reduced CI cases.** `finding_2_wrap` starts 134 us below the wrap instead of
   1 ms, `finding_3_full_window` fills 15 us after the slot instead of up to the
   cap, and `finding_9_request_peak` uses BUSY_QUEUE_LEVEL 32. Their full-length
-  versions (`make long`) and the long burst-load and stalled-host runs (review
-  rows 4, 15, 16 and 20) have not been run.
-- **Not run for the release:** the smoke test on the synthesized netlist, the
-  rate measurements in full-length Verilator runs, and the growth step to 26
-  lanes (pins are reserved, `NUM_LANES = 26` is not built). The four-state
+  versions run in `make long`, where `finding_3_full_window_full` fails: the
+  frame after the full slot carries the delayed flag and the next two leave
+  815 ns late (cause not traced).
+- **Full-length runs take hours and are not from a clean checkout.** The
+  four load cases need about 90 MB of stimulus each, which every one of the 25
+  link models reads through (about 5 minutes), and run at 7 to 10 us/s on a
+  shared machine, so a 55 ms case takes about 2 hours and its check about 12
+  minutes and 4.5 GB. The first runs used a build made outside `make long`
+  with the same options (run record).
+- **Not run for the release:** the smoke test on the synthesized netlist,
+  and the growth step to 26 lanes (pins are reserved, `NUM_LANES = 26` is not
+  built). The four-state
   run uses the design as Yosys elaborates it, because Icarus 13 does not
   accept parts of the RTL.
 - **SRAM and RGMII interface budgets rest on assumed figures**, marked in
