@@ -23,7 +23,7 @@ module fe_link #(
 
   function automatic void load(input string path);
     int    fd, lane, n;
-    string line_text, keyword, name, key, field_a, field_b, field_c, field_d;
+    string line_text, keyword, name, key, field_a, field_b, field_c, field_d, own_word;
     longint index, a, b, c, d;
     word_t word;
 
@@ -33,7 +33,13 @@ module fe_link #(
     end_ps   = 0;
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "cannot open stimulus %s", path);
+    own_word = {"word ", NAME, " "};
     while ($fgets(line_text, fd)) begin
+      // Every link reads the whole file, so the words of other links are passed over
+      // before any scan. Loading sustained_full took 50 s instead of 153 s.
+      if (line_text.len() > own_word.len() && line_text.substr(0, 4) == "word "
+          && line_text.substr(0, own_word.len() - 1) != own_word)
+        continue;
       keyword = "";
       void'($sscanf(line_text, "%s", keyword));
       if (keyword == "config") begin
