@@ -59,16 +59,22 @@ at the end.
 
 ## Results
 
-All runs are of commit 928ad7a (the RTL of d7ff5b4), started together at
-13:43 with `make long LONG_JOBS=5`. The long binary is the `-O2` build made
-for the speed measurement above, with the options of `make long`. Its sources
-differ from 928ad7a only in the wording of one comment in `tb/top/fe_link.sv`.
+The first attempt ran every case of commit 928ad7a (the RTL of d7ff5b4),
+started together at 13:43 with `make long LONG_JOBS=5`. Its binary was the
+`-O2` build made for the speed measurement above, with the options of
+`make long`, and its sources differ from 928ad7a only in the wording of one
+comment in `tb/top/fe_link.sv`. Four cases finished:
 
-| Case | Result | Lost, ghost, misordered | SRAM M/s, words per cycle | Uplink Mb/s | Busy | Burst buffer peak (register) | Subtree FIFO peak |
+| Case | Result | Lost, ghost, misordered | SRAM M/s, words per cycle, backlogged | Uplink Mb/s | Busy | Burst buffer peak (register) | Subtree FIFO peak |
 |---|---|---|---|---|---|---|---|
-| `finding_2_wrap_full` | pass | 0, 0, 0 | 0.7, 0.007 | 5.4 | 0 | 12 (11) | 2 |
-| `finding_3_full_window_full` | **fail**, primitives | 0, 0, 0 | 22.9, 0.230 | 382.5 | 0 | 199 (199) | 1875 |
-| `finding_9_request_peak_full` | pass | 0, 0, 0 | 2.1, 0.021 | 103.5 | 0.041 | 10 (10) | 2 |
+| `bursts_full` | pass | 0, 0, 0 | 30.8, 0.308, 0.967 | 180.8 | 0 | 433 (432) | 4051 |
+| `finding_2_wrap_full` | pass | 0, 0, 0 | 0.7, 0.007, 0.967 | 5.4 | 0 | 12 (11) | 2 |
+| `finding_3_full_window_full` | **fail**, primitives | 0, 0, 0 | 22.9, 0.230, 1.000 | 382.5 | 0 | 199 (199) | 1875 |
+| `finding_9_request_peak_full` | pass | 0, 0, 0 | 2.1, 0.021, 1.000 | 103.5 | 0.041 | 10 (10) | 2 |
+
+`bursts_full` answered all 1,239 requests with every hit, and its 1,897
+frames matched. Across the 11 bursts the fewest free pages were 7,034 and no
+slot was freed early.
 
 In `finding_3_full_window_full` every event, hit and register reply matches
 the model, but the frame of slot 0x61578b carries the delayed flag and the
@@ -80,12 +86,44 @@ where the interface allows a delayed frame 62.5 ns:
     primitive latency: slot 0x61578d at 136256.00 ns, expected 135440.46 ns (off by +815.54 ns)
 
 The short version passes because its lanes stop 15 us after the slot. The
-cause has not been traced. It stays in `tests/full_cases.txt` as a failing
-run.
+cause has not been traced. The case stays in `tests/full_cases.txt` as a
+listed miss.
+
+The three long cases of the first attempt were ended at about 14:27 by a
+SIGTERM from outside the run (make reported `Terminated`), after 20 to 21 ms
+of simulated time, so they have no check. Their `metrics.txt` gives these
+figures from 1 ms to the last sample:
+
+| Case | Reached | SRAM M/s (writes, reads) | Words per cycle | Backlogged | Burst buffer peak | Subtree FIFO peak | Fewest free pages | Queue peak |
+|---|---|---|---|---|---|---|---|---|
+| `sustained_full` | 21 ms | 49.0 (40.0, 8.9) | 0.490 | 0.957 | 62 | 76 | 4,941 | 6 |
+| `finding_4_burst_retention` | 20 ms | 65.5 (53.9, 11.6) | 0.655 | 0.962 | 344 | 4,626 | 4,024 | 21 |
+| `case_16_host_stall` | 20 ms | 53.8 (53.8, 0.0) | 0.538 | 1.000 | 343 | 4,765 | 4,031 | 1,006 |
+
+No early free and no writer stall had happened by then. The sustained figure
+of 49.0 M accesses a second matches the specification's 49.4 M, and the burst
+load takes 65.5 M of the 70 M budget.
+
+The second attempt of the three long cases runs on the binary that
+`make build/tb_long/Vtb_top` built from the head commit named below.
 
 The figures come from `tools/check_results.py --figures` on the run's
 `metrics.txt`, which the bench writes every simulated millisecond. SRAM
 accesses and useful words per cycle are counted over the traffic, from the
 first to the last hit (from reset to the first sample after the traffic in
-the three short cases, so their rates are diluted). Busy is the share of the
-traffic during which the busy pair was high.
+the three short cases, so their rates are diluted). Backlogged is the share of
+the sram100 cycles with a write or read waiting in which an access was issued.
+Busy is the share of the traffic during which the busy pair was high.
+
+## What the runs do not show yet
+
+- Retention below 40 ms, early frees and critical-mark expiries happen only
+  after about 38 ms of the burst load, past where the first attempt ended.
+- The model accepts a data answer or an expired one for every request of
+  `case_16_host_stall` that waits through the stall (1,030 of 1,313), because
+  which of them the queue expires early depends on pipeline timing. Slot
+  information covers 26.2 ms, so those requests may also come back with the
+  ECC-error flag (a known issue), which the model does not predict.
+- The 1 ms samples average a burst with its gap. The SRAM efficiency during a
+  burst is shown only by the backlogged share (0.96 to 0.97), not by useful
+  words per cycle.
