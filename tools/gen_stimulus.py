@@ -673,7 +673,7 @@ def register_access(seed):
 
 
 # Full-length load cases. They are too large to commit, so make long writes them
-# into the build folder from this generator at the seed given there.
+# into the build folder from this generator at the default seed.
 
 LONG_START_NS = 200_000
 LANE_RATE_PER_US = 8.0
