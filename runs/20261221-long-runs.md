@@ -104,8 +104,16 @@ No early free and no writer stall had happened by then. The sustained figure
 of 49.0 M accesses a second matches the specification's 49.4 M, and the burst
 load takes 65.5 M of the 70 M budget.
 
-The second attempt of the three long cases runs on the binary that
-`make build/tb_long/Vtb_top` built from the head commit named below.
+The second attempt of the three long cases was started at 14:47 on the
+binary that `make build/tb_long/Vtb_top` built from 4cd4d27, whose bench
+also has the faster stimulus loader, with
+
+    tools/run_cases.py --sim build/tb_long/Vtb_top --out build/long_r2 \
+      --list build/long/second_attempt.txt --stimuli build/long_cases --jobs 3 --timeout 86400
+
+where the list holds the three lines of `tests/full_cases.txt`. The loads
+took about 3 minutes and the runs reached 1 ms at 14:52. At about 9 us/s they
+need close to two hours, and the checks about 12 minutes more.
 
 The figures come from `tools/check_results.py --figures` on the run's
 `metrics.txt`, which the bench writes every simulated millisecond. SRAM
