@@ -94,15 +94,20 @@ SIGTERM from outside the run (make reported `Terminated`), after 20 to 21 ms
 of simulated time, so they have no check. Their `metrics.txt` gives these
 figures from 1 ms to the last sample:
 
-| Case | Reached | SRAM M/s (writes, reads) | Words per cycle | Backlogged | Burst buffer peak | Subtree FIFO peak | Fewest free pages | Queue peak |
-|---|---|---|---|---|---|---|---|---|
-| `sustained_full` | 21 ms | 49.0 (40.0, 8.9) | 0.490 | 0.957 | 62 | 76 | 4,941 | 6 |
-| `finding_4_burst_retention` | 20 ms | 65.5 (53.9, 11.6) | 0.655 | 0.962 | 344 | 4,626 | 4,024 | 21 |
-| `case_16_host_stall` | 20 ms | 53.8 (53.8, 0.0) | 0.538 | 1.000 | 343 | 4,765 | 4,031 | 1,006 |
+| Case | Reached | SRAM M/s (writes, reads) | Words per cycle | Backlogged | Uplink Mb/s | Burst buffer peak | Subtree FIFO peak | Fewest free pages | Queue peak |
+|---|---|---|---|---|---|---|---|---|---|
+| `sustained_full` | 21 ms | 49.0 (40.0, 8.9) | 0.490 | 0.957 | 263.7 | 62 | 76 | 4,941 | 6 |
+| `finding_4_burst_retention` | 20 ms | 65.5 (53.9, 11.6) | 0.655 | 0.962 | 351.3 | 344 | 4,626 | 4,024 | 21 |
+| `case_16_host_stall` | 20 ms | 53.8 (53.8, 0.0) | 0.538 | 1.000 | 0 | 343 | 4,765 | 4,031 | 1,006 |
 
-No early free and no writer stall had happened by then. The sustained figure
-of 49.0 M accesses a second matches the specification's 49.4 M, and the burst
-load takes 65.5 M of the 70 M budget.
+No early free and no writer stall had happened by then, and busy had not
+been asserted. The sustained figure of 49.0 M accesses a second matches the
+specification's 49.4 M, and the burst load takes 65.5 M of the 70 M budget.
+The uplink carries 264 Mb/s of UDP payload at the sustained load, against
+the requirement's 330 Mb/s, which counts about 410 bytes an event with the
+headers. In `case_16_host_stall` the queue held 1,006 requests at 20 ms,
+below BUSY_QUEUE_LEVEL, although 1,030 had been sent. Where the other 24 went
+was not looked into.
 
 The second attempt of the three long cases was started at 14:47 on the
 binary that `make build/tb_long/Vtb_top` built from 4cd4d27, whose bench
