@@ -67,7 +67,7 @@ LATENCY floor of 50 (`runs/20261221-first-routed-design.md`).
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 9 of 9 units pass (table below) |
 | Top-level cases against the reference model | 13 of 13 pass; `latency_band` stays a listed miss (table below) |
-| Full-length runs (`make long`, release check) | first runs of 928ad7a (`runs/20261221-long-runs.md`): `bursts_full`, `finding_2_wrap_full` and `finding_9_request_peak_full` pass, `finding_3_full_window_full` fails on primitive timing and is a listed miss; `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` were still running when this was written |
+| Full-length runs (`make long`, release check) | `bursts_full`, `finding_2_wrap_full` and `finding_9_request_peak_full` pass at 928ad7a, with no lost, ghost or misordered hit; `finding_3_full_window_full` fails on primitive timing and is a listed miss. `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` have no result yet: the first attempt ended at 20 to 21 ms (49.0 and 65.5 M SRAM accesses/s at the sustained and burst loads), and the second, at 4cd4d27, was still running when this was written (`runs/20261221-long-runs.md`) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017) |
