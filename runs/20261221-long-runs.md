@@ -106,8 +106,13 @@ specification's 49.4 M, and the burst load takes 65.5 M of the 70 M budget.
 The uplink carries 264 Mb/s of UDP payload at the sustained load, against
 the requirement's 330 Mb/s, which counts about 410 bytes an event with the
 headers. In `case_16_host_stall` the queue held 1,006 requests at 20 ms,
-below BUSY_QUEUE_LEVEL, although 1,030 had been sent. Where the other 24 went
-was not looked into.
+below BUSY_QUEUE_LEVEL, although 1,030 had been sent. `finding_9_request_peak_full`
+shows the same 24, with its queue at 1,076 of 1,100 requests while credits
+were withheld, so 24 requests leave the queue before any credit. The interface
+gives no such figure, so the checker does not use it. Its busy test counts
+a request as dispatched once its answer could start, credits aside, and it
+found no moment at which busy had to be high in either case, so busy under
+withheld credits is not checked by these runs.
 
 The second attempt of the three long cases was started at 14:47 on the
 binary that `make build/tb_long/Vtb_top` built from 4cd4d27, whose bench
