@@ -85,8 +85,11 @@ where the interface allows a delayed frame 62.5 ns:
     primitive latency: slot 0x61578c at 136256.00 ns, expected 135440.46 ns (off by +815.54 ns)
     primitive latency: slot 0x61578d at 136256.00 ns, expected 135440.46 ns (off by +815.54 ns)
 
-The short version passes because its lanes stop 15 us after the slot. The
-cause has not been traced. The case stays in `tests/full_cases.txt` as a
+The short version passes because its lanes stop 15 us after the slot. Here
+every watermark stays in the full slot for 19.5 us and then passes three more
+slots at once, so four slots close together on every lane. The tracker takes
+lane summaries one per sys40 cycle (README, known issues), which is a likely
+cause, but this has not been traced. The case stays in `tests/full_cases.txt` as a
 listed miss.
 
 The three long cases of the first attempt were ended at about 14:27 by a
