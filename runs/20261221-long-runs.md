@@ -34,9 +34,12 @@ cost, so `make long` builds with one thread (`LONG_THREADS`). Four threads were
 not built. The `-O2` build takes about 8 minutes with `-j 3`, most of it in the
 one large constructor file.
 
-Loading a 90 MB stimulus takes each of the 25 link models through the whole
-file, which took about 5 minutes of wall time per load case before the first
-simulated millisecond. Under load the big cases then ran at 7 to 10 us/s.
+Every one of the 25 link models reads the whole stimulus, which for a 90 MB
+load case took about 5 minutes before the first simulated millisecond. The
+link models now pass over the words of other links before scanning a line.
+On the CI build this cut the load of `sustained_full` from 153 s to 50 s, with
+the smoke and `finding_8_corrupt_time` captures unchanged. Under load the big
+cases then ran at 7 to 10 us/s.
 
 ## Cases
 
