@@ -131,6 +131,22 @@ where the list holds the three lines of `tests/full_cases.txt`. The loads
 took about 3 minutes and the runs reached 1 ms at 14:52. At about 9 us/s they
 need close to two hours, and the checks about 12 minutes more.
 
+At 15:53 the second attempt had reached these points, still without a
+check:
+
+| Case | Reached | Free pages (fewest) | Early frees | RETENTION_NOW | Queue | Writer stalls |
+|---|---|---|---|---|---|---|
+| `sustained_full` | 39 ms | 2,132 | 0 | 1,556,718 ticks (38.9 ms) | 0 | 0 |
+| `finding_4_burst_retention` | 37 ms | 512 (511) | 52 | 1,463,621 ticks (36.6 ms) | 1 | 0 |
+| `case_16_host_stall` | 38 ms | 302 | 46 | 1,505,053 ticks (37.6 ms) | 1,006 | 0 |
+
+Under the burst load the pool reached the low mark at about 37 ms and the
+reclaimer began to free early, at a retention of 36.6 ms, which is the
+specification's 36.5 ms for 512 pages kept free. The stalled-host case was
+then 174 pages above the critical mark. Their results, with the check, are in
+`build/long_r2/<case>/check.log` and in `build/long_r2/run_cases.log` once all
+three have finished, and belong in this record.
+
 The figures come from `tools/check_results.py --figures` on the run's
 `metrics.txt`, which the bench writes every simulated millisecond. SRAM
 accesses and useful words per cycle are counted over the traffic, from the
