@@ -1,5 +1,7 @@
 """Prediction of events, primitive frames, registers and busy from a stimulus."""
 
+import bisect
+import heapq
 import math
 from dataclasses import dataclass, field
 
@@ -109,6 +111,8 @@ POOL_PAGES = 8192
 POOL_LOW_MARK = 512
 # Slots held by the slot table and the slot information table
 TABLE_SLOTS = 8192
+POOL_CRITICAL_MARK = 128
+POOL_SLACK_PAGES = 64   # pages our count from the store can miss: open pages, the write FIFO, partial pages
 
 
 class Unsupported(Exception):
@@ -176,7 +180,7 @@ def before(a, b):
     return bool(((a - b) & (WRAP - 1)) >> 31)
 
 
-@dataclass
+@dataclass(slots=True)
 class KeptHit:
     lane: int
     sequence: int
@@ -737,8 +741,6 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
         if timebase.board(reset.land_early) // SLOT_TICKS + 1 != start_slot:
             raise Unsupported(f"the {reset.domain} reset may end on either side of a slot boundary")
         prediction.store_starts.append((reset, start_slot))
-    if len(store) > (POOL_PAGES - POOL_LOW_MARK) * 256:
-        raise Unsupported("the store reaches the free pool's low mark")
 
     # Requests
     answers = predict_answers(stimulus, settings, timebase, registers, prediction, store)
@@ -763,12 +765,22 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors):
     return prediction
 
 
-def _window_hits(store, start, length):
+def _window_hits(store, start, length, keys=None):
+    """Event words of the stored hits whose time lies in the window, in store order.
+
+    The store is sorted by time, so each copy of the window at a multiple of 2^32
+    ticks is found by bisection. keys are the stored times, if already listed.
+    """
+    if not store:
+        return []
+    keys = keys if keys is not None else [hit.ticks for hit in store]
     result = []
-    for hit in store:
-        offset = (hit.ticks - start) & (WRAP - 1)
-        if offset < length:
-            result.append(formats.event_word(hit.lane, hit.channel, hit.tot, offset, hit.fine))
+    first = (keys[0] - start) // WRAP - 1
+    last = (keys[-1] - start) // WRAP + 1
+    for turn in range(first, last + 1):
+        low = start + turn * WRAP
+        for hit in store[bisect.bisect_left(keys, low):bisect.bisect_left(keys, low + length)]:
+            result.append(formats.event_word(hit.lane, hit.channel, hit.tot, hit.ticks - low, hit.fine))
     return result
 
 
@@ -791,16 +803,83 @@ def request_arrivals(stimulus, settings, resets):
     return arrivals
 
 
+def early_pointer(keys, board, pages):
+    """Most advanced slot the reclaimer can reach by freeing early at a board time.
+
+    Below the low mark the reclaimer frees unpinned slots before the horizon
+    until the pool is back above the mark. We count the pages of the hits
+    stored by that board time, which overstates what the writer has filed then,
+    so the pointer we give is never behind the board's.
+    """
+    oldest_kept = bisect.bisect_right(keys, board) - pages * SLOT_TICKS
+    return keys[oldest_kept] // SLOT_TICKS if oldest_kept > 0 else None
+
+
+def pages_from(keys, first_slot, board):
+    """Pages that the hits from a slot up to a board time can fill, counted high."""
+    hits = bisect.bisect_right(keys, board) - bisect.bisect_left(keys, first_slot * SLOT_TICKS)
+    return hits // SLOT_TICKS + 1 + POOL_SLACK_PAGES
+
+
 def predict_answers(stimulus, settings, timebase, registers, prediction, store):
-    answers = []
-    frames = prediction.frames
-    resets = prediction.resets
+    """Answers in queue order, with the latest time each must have reached the host.
+
+    An admitted request pins its slots until it is answered, which holds the
+    reclaimer back. We first hold every pin to the end of the run, and then
+    again until the latest answer time that this gives, which can only be later
+    than the real release. Requests that only the second pass expires are the
+    ones behind a pin that has since been released.
+    """
     if len(prediction.store_starts) > 1:
         raise Unsupported("more than one core80 reset in a case")
     core = prediction.store_starts[0] if prediction.store_starts else None
-    link_down = [(reset.land_early, reset.up_late + 12 * SYMBOL_NS + settings.request_pipe_ns) for reset in resets
-                 if "right" in reset.sides()]
-    for order, (arrival, request) in enumerate(request_arrivals(stimulus, settings, resets)):
+    arrivals = request_arrivals(stimulus, settings, prediction.resets)
+    keys = [hit.ticks for hit in store]
+    answers = _answer_requests(stimulus, settings, timebase, registers, prediction, store, keys, arrivals, core, None)
+    _schedule_with_resets(stimulus, settings, answers, core)
+    releases = [answer.deadline_ns for answer in answers]
+    answers = _answer_requests(stimulus, settings, timebase, registers, prediction, store, keys, arrivals, core,
+                               releases)
+    _schedule_with_resets(stimulus, settings, answers, core)
+
+    # Below the critical mark the queue expires the request whose first slot blocks
+    # the reclaimer. A request can be that one only if the pages from its first
+    # slot reach the mark while it waits, so we accept either answer from those.
+    for answer in answers:
+        if answer.status != "data":
+            continue
+        waits_until = min(answer.deadline_ns, stimulus.end_ns)
+        if pages_from(keys, answer.first_slot, timebase.board(waits_until)) >= POOL_PAGES - POOL_CRITICAL_MARK:
+            answer.status = "uncertain"
+            answer.alternates = [formats.expired_datagrams(answer)]
+    return answers
+
+
+def _schedule_with_resets(stimulus, settings, answers, core):
+    schedule_answers(stimulus, settings, answers, core[0] if core else None)
+    if core:
+        for answer in answers:
+            if not answer.after_core and answer.deadline_ns > core[0].land_early:
+                answer.maybe_lost = True
+    for answer in answers:
+        if answer.maybe_lost:
+            answer.deadline_ns = math.inf
+
+
+def _answer_requests(stimulus, settings, timebase, registers, prediction, store, keys, arrivals, core, releases):
+    answers = []
+    frames = prediction.frames
+    link_down = [(reset.land_early, reset.up_late + 12 * SYMBOL_NS + settings.request_pipe_ns)
+                 for reset in prediction.resets if "right" in reset.sides()]
+    below_low_mark = POOL_PAGES - POOL_LOW_MARK - POOL_SLACK_PAGES
+    pins = []       # heap of (first slot, release time) of the answers that pin
+
+    # A core80 reset empties the store, which starts again at slot core[1]
+    if core:
+        first_kept = bisect.bisect_left(keys, core[1] * SLOT_TICKS)
+        later_store, later_keys = store[first_kept:], keys[first_kept:]
+
+    for order, (arrival, request) in enumerate(arrivals):
         after_core = core is not None and arrival > core[0].end_late + settings.request_pipe_ns
         around_core = core is not None and not after_core and arrival >= core[0].land_early
         if arrival < prediction.settle_ns:
@@ -819,10 +898,16 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
             expiry = registers.value(REG_EXPIRY, arrival)
             reclaim_high = reclaim_pointer(timebase, prediction, timebase.board(arrival + settings.settle_ns), retention)
             reclaim_low = reclaim_pointer(timebase, prediction, timebase.board(arrival - settings.settle_ns), retention)
-            pinned = [earlier.first_slot for earlier in answers
-                      if earlier.status in ("data", "uncertain") and earlier.deadline_ns > arrival]
-            if pinned:
-                reclaim_low = min(reclaim_low, min(pinned))
+            early = early_pointer(keys, timebase.board(arrival + settings.settle_ns), below_low_mark)
+            if early is not None:
+                closed = prediction.first_slot - 1 if prediction.last_complete_slot is None \
+                    else prediction.last_complete_slot
+                reclaim_high = max(reclaim_high, min(early, closed + 1))
+            # Requests arrive in queue order, so a released pin is never needed again
+            while pins and pins[0][1] <= arrival:
+                heapq.heappop(pins)
+            if pins:
+                reclaim_low = min(reclaim_low, pins[0][0])
             if after_core:
                 reclaim_low = max(reclaim_low, core[1])
                 reclaim_high = max(reclaim_high, core[1])
@@ -834,8 +919,10 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
             if last_slot in frames:
                 answer.ready_ns = max(frames[last_slot].complete_ns, arrival)
             if answer.status in ("data", "uncertain"):
-                kept = [hit for hit in store if hit.ticks // SLOT_TICKS >= core[1]] if after_core else store
-                answer.hits = _window_hits(kept, request.start, request.length)
+                if after_core:
+                    answer.hits = _window_hits(later_store, request.start, request.length, later_keys)
+                else:
+                    answer.hits = _window_hits(store, request.start, request.length, keys)
                 for slot in range(first_slot, last_slot + 1):
                     if slot in frames:
                         answer.incomplete_mask |= frames[slot].late_mask | frames[slot].dead_mask
@@ -850,15 +937,11 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
         # A request that meets a core80 reset, or reaches the request receiver while its
         # side is reset or realigning, may be lost without an answer or a count
         answer.maybe_lost = around_core or any(down <= arrival <= up for down, up in link_down)
+
+        # An early expiry is admitted first and pins its slots until the queue expires it
+        if answer.status in ("data", "uncertain") or answer.early:
+            heapq.heappush(pins, (first_slot, math.inf if releases is None else releases[order]))
         answers.append(answer)
-    schedule_answers(stimulus, settings, answers, core[0] if core else None)
-    if core:
-        for answer in answers:
-            if not answer.after_core and answer.deadline_ns > core[0].land_early:
-                answer.maybe_lost = True
-    for answer in answers:
-        if answer.maybe_lost:
-            answer.deadline_ns = math.inf
     return answers
 
 
@@ -1307,5 +1390,11 @@ def predict(stimulus, settings=None):
     variants = []
     shifts = [0] + [shift for shift in range(-settings.offset_spread, settings.offset_spread + 1) if shift]
     for shift in shifts:
-        variants.append(predict_once(stimulus, settings, offset + shift, load_ns, words, code_errors))
+        variant = predict_once(stimulus, settings, offset + shift, load_ns, words, code_errors)
+        # Only the nominal run keeps its store and counter events, which the checker needs
+        # from no other run. A run past the retention would otherwise hold 17 stores.
+        if shift:
+            variant.hits = []
+            variant.lane_events = {}
+        variants.append(variant)
     return variants

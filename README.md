@@ -39,7 +39,7 @@ Full-size runs are outside CI:
 | `make seeds` | the hold probe, then the committed seed and three others side by side, with the setup and hold verdict of `scripts/timing_summary.py` |
 | `make ooc` | timing-critical units alone, out of context |
 | `make model` | the Murphi protocol models (needs Debian's rumur) |
-| `make long` | full-length top-level cases |
+| `make long` | full-length top-level cases on a build of their own (`-O3`, `-CFLAGS -O2`, one thread), six at a time; the four load cases are written into `build/long_cases` first, and every run reports its rates and levels |
 | `make coverage` | line coverage of the RTL by the CI cases, against the 90 % bar |
 | `make xcheck` | four-state power-up run in Icarus |
 | `make full` | everything a release needs, from a clean checkout |
@@ -118,12 +118,13 @@ place and route were not run on it.
 |---|---|
 | Specification, interface, review table | written; review rows 1 to 20 name their covering tests, and "not written yet" or "not run" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught |
-| Reference model, stimulus generator, checker | 77 pytest tests pass; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them |
+| Reference model, stimulus generator, checker | 77 pytest tests pass; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures |
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 10 of 10 units pass (table below) |
 | Top-level cases against the reference model | 16 of 16 pass, every frame inside the specification's latency band, no listed miss (table below) |
+| Full-length runs (`make long`, release check) | `bursts_full`, `finding_2_wrap_full` and `finding_9_request_peak_full` pass at 928ad7a, with no lost, ghost or misordered hit; `finding_3_full_window_full` fails on primitive timing and is a listed miss. `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` have no result yet: the first attempt ended at 20 to 21 ms (49.0 and 65.5 M SRAM accesses/s at the sustained and burst loads), and the second, at 4cd4d27, was still running when this was written (`runs/20261221-long-runs.md`) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. At 2b0c241, with the first flash and I2C units, 41,419 LUT4, 9,549 CCU2C, 46,827 FF and 156 DP16KD against 40,617, 9,502, 46,436 and 155 at d7ff5b4 (`runs/20261221-flash-and-i2c.md`) |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017). At 2b0c241 66,684 logic cells (79.7 %) with `USRMCLK` packed |
@@ -294,11 +295,18 @@ sram100 and sys40 cases are listed misses (Known issues).
 - **Reduced CI cases.** `finding_2_wrap` starts 134 us below the wrap instead of
   1 ms, `finding_3_full_window` fills 15 us after the slot instead of up to the
   cap, and `finding_9_request_peak` uses BUSY_QUEUE_LEVEL 32. Their full-length
-  versions (`make long`) and the long burst-load and stalled-host runs (review
-  rows 4, 15, 16 and 20) have not been run.
-- **Not run for the release:** the smoke test on the synthesized netlist, the
-  rate measurements in full-length Verilator runs, and the growth step to 26
-  lanes (pins are reserved, `NUM_LANES = 26` is not built). The four-state
+  versions run in `make long`, where `finding_3_full_window_full` fails: the
+  frame after the full slot carries the delayed flag and the next two leave
+  815 ns late (cause not traced).
+- **Full-length runs take hours and are not from a clean checkout.** The
+  four load cases need about 90 MB of stimulus each, which every one of the 25
+  link models reads through (about 5 minutes), and run at 7 to 10 us/s on a
+  shared machine, so a 55 ms case takes about 2 hours and its check about 12
+  minutes and 4.5 GB. The first runs used a build made outside `make long`
+  with the same options (run record).
+- **Not run for the release:** the smoke test on the synthesized netlist,
+  and the growth step to 26 lanes (pins are reserved, `NUM_LANES = 26` is not
+  built). The four-state
   run uses the design as Yosys elaborates it, because Icarus 13 does not
   accept parts of the RTL.
 - **The I/O budgets rest on one routed design and on assumed figures.** They
