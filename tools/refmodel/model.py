@@ -873,6 +873,7 @@ def _answer_requests(stimulus, settings, timebase, registers, prediction, store,
                  for reset in prediction.resets if "right" in reset.sides()]
     below_low_mark = POOL_PAGES - POOL_LOW_MARK - POOL_SLACK_PAGES
     pins = []       # heap of (first slot, release time) of the answers that pin
+    arrivals_by_time = []
 
     # A core80 reset empties the store, which starts again at slot core[1]
     if core:
@@ -929,7 +930,7 @@ def _answer_requests(stimulus, settings, timebase, registers, prediction, store,
                         answer.loose |= frames[slot].loose
                 if answer.ready_ns < math.inf and answer.ready_ns >= timebase.ns_of(start + expiry):
                     answer.status = "uncertain"
-                early_expiry(answer, settings, timebase, registers, prediction, store)
+                early_expiry(answer, settings, timebase, registers, prediction, keys, arrivals_by_time)
         answer.fragments = formats.datagrams(answer)
         if answer.status == "uncertain" or around_core:
             answer.alternates = [formats.expired_datagrams(answer)]
@@ -945,19 +946,28 @@ def _answer_requests(stimulus, settings, timebase, registers, prediction, store,
     return answers
 
 
-def pages_in_use(store, written, pointer):
-    """Pages held by the writer and the slots from the reclaim pointer on, for a count of written words."""
-    below = sum(1 for hit in store if hit.ticks // SLOT_TICKS < pointer)
+def pages_in_use(store, written, pointer, keys=None):
+    """Pages held by the writer and the slots from the reclaim pointer on, for a count of written words.
+
+    keys are the stored times, if already listed, and the store is then counted by bisection.
+    """
+    if keys is None:
+        below = sum(1 for hit in store if hit.ticks // SLOT_TICKS < pointer)
+    else:
+        below = bisect.bisect_left(keys, pointer * SLOT_TICKS)
     return written // 256 - below // 256 + 1
 
 
-def early_expiry(answer, settings, timebase, registers, prediction, store):
+def early_expiry(answer, settings, timebase, registers, prediction, keys, arrivals):
     """Expiry of an admitted request whose first slot the reclaimer reaches below the critical mark.
 
     Once slot S-1 is closed and older than the retention, the reclaimer stands at S,
     pinned by the request. If the pool is then below POOL_CRITICAL_MARK and the request
     still waits for its last slot, the queue expires it early. Pins of other requests are
     not followed, so a case must not have two requests pending across such a moment.
+
+    keys are the stored times in store order, and arrivals the stored hits' arrival times,
+    sorted here on first use, because a run past the retention stores millions of hits.
     """
     if answer.status not in ("data", "uncertain"):
         return
@@ -970,12 +980,14 @@ def early_expiry(answer, settings, timebase, registers, prediction, store):
     block_ns = max(timebase.ns_of(slot * SLOT_TICKS + retention), before.complete_ns)
     if block_ns >= answer.ready_ns + settings.settle_ns:
         return
-    closed = [number for number, frame in prediction.frames.items()
-              if frame.complete_ns <= block_ns - settings.close_margin_ns]
-    surely_written = sum(1 for hit in store if hit.ticks // SLOT_TICKS <= max(closed, default=-1))
-    possibly_written = sum(1 for hit in store if hit.arrival_ns <= block_ns + settings.settle_ns)
-    critical_sure = POOL_PAGES - pages_in_use(store, surely_written, slot) < mark
-    critical_maybe = POOL_PAGES - pages_in_use(store, possibly_written, slot) < mark
+    last_closed = max((number for number, frame in prediction.frames.items()
+                       if frame.complete_ns <= block_ns - settings.close_margin_ns), default=-1)
+    surely_written = bisect.bisect_left(keys, (last_closed + 1) * SLOT_TICKS)
+    if not arrivals:
+        arrivals.extend(sorted(hit.arrival_ns for hit in prediction.hits))
+    possibly_written = bisect.bisect_right(arrivals, block_ns + settings.settle_ns)
+    critical_sure = POOL_PAGES - pages_in_use(None, surely_written, slot, keys) < mark
+    critical_maybe = POOL_PAGES - pages_in_use(None, possibly_written, slot, keys) < mark
     if not critical_maybe:
         return
     answer.expire_ns = block_ns
