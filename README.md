@@ -124,7 +124,7 @@ place and route were not run on it.
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 10 of 10 units pass (table below) |
 | Top-level cases against the reference model | 20 of 23 pass at 49f565a, every frame of those inside the specification's latency band; `reset_core80`, `reset_sram100` and `reset_sys40` are listed misses (table below) |
-| Full-length runs (`make long`, release check) | `bursts_full`, `finding_2_wrap_full` and `finding_9_request_peak_full` pass at 928ad7a, with no lost, ghost or misordered hit; `finding_3_full_window_full` fails on primitive timing and is a listed miss. `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` have no result yet: the first attempt ended at 20 to 21 ms (49.0 and 65.5 M SRAM accesses/s at the sustained and burst loads), and the second, at 4cd4d27, was still running when this was written (`runs/20261221-long-runs.md`) |
+| Full-length runs (`make long`, release check) | `bursts_full`, `finding_2_wrap_full` and `finding_9_request_peak_full` pass at 928ad7a, with no lost, ghost or misordered hit; `finding_3_full_window_full` fails on primitive timing and is a listed miss. `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` have no result yet: the first attempt ended at 20 to 21 ms (49.0 and 65.5 M SRAM accesses/s at the sustained and burst loads), and the second, at 4cd4d27, was still running when this was written (`runs/20261221-long-runs.md`). At 99ed48e the model predicts each load case in about 10 minutes and 3.7 GB, and for `finding_4_burst_retention` its answers, frames and register ranges are those of 5a6de14; the cases were not run on that tree |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. At 2b0c241, with the first flash and I2C units, 41,419 LUT4, 9,549 CCU2C, 46,827 FF and 156 DP16KD against 40,617, 9,502, 46,436 and 155 at d7ff5b4 (`runs/20261221-flash-and-i2c.md`) |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017). At 2b0c241 66,684 logic cells (79.7 %) with `USRMCLK` packed |
