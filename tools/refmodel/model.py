@@ -1,6 +1,8 @@
 """Prediction of events, primitive frames, registers and busy from a stimulus."""
 
+import bisect
 import copy
+import heapq
 import math
 from dataclasses import dataclass, field
 
@@ -111,6 +113,8 @@ POOL_PAGES = 8192
 POOL_LOW_MARK = 512
 # Slots held by the slot table and the slot information table
 TABLE_SLOTS = 8192
+POOL_CRITICAL_MARK = 128
+POOL_SLACK_PAGES = 64   # pages our count from the store can miss: open pages, the write FIFO, partial pages
 
 
 class Unsupported(Exception):
@@ -180,7 +184,7 @@ def before(a, b):
     return bool(((a - b) & (WRAP - 1)) >> 31)
 
 
-@dataclass
+@dataclass(slots=True)
 class KeptHit:
     lane: int
     sequence: int
@@ -834,8 +838,6 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nomina
         if timebase.board(reset.land_early) // SLOT_TICKS + 1 != start_slot:
             raise Unsupported(f"the {reset.domain} reset may end on either side of a slot boundary")
         prediction.store_starts.append((reset, start_slot))
-    if len(store) > (POOL_PAGES - POOL_LOW_MARK) * 256:
-        raise Unsupported("the store reaches the free pool's low mark")
 
     # Requests
     answers = predict_answers(stimulus, settings, timebase, registers, prediction, store)
@@ -861,12 +863,22 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nomina
     return prediction
 
 
-def _window_hits(store, start, length):
+def _window_hits(store, start, length, keys=None):
+    """Event words of the stored hits whose time lies in the window, in store order.
+
+    The store is sorted by time, so each copy of the window at a multiple of 2^32
+    ticks is found by bisection. keys are the stored times, if already listed.
+    """
+    if not store:
+        return []
+    keys = keys if keys is not None else [hit.ticks for hit in store]
     result = []
-    for hit in store:
-        offset = (hit.ticks - start) & (WRAP - 1)
-        if offset < length:
-            result.append(formats.event_word(hit.lane, hit.channel, hit.tot, offset, hit.fine))
+    first = (keys[0] - start) // WRAP - 1
+    last = (keys[-1] - start) // WRAP + 1
+    for turn in range(first, last + 1):
+        low = start + turn * WRAP
+        for hit in store[bisect.bisect_left(keys, low):bisect.bisect_left(keys, low + length)]:
+            result.append(formats.event_word(hit.lane, hit.channel, hit.tot, hit.ticks - low, hit.fine))
     return result
 
 
@@ -890,17 +902,134 @@ def request_arrivals(stimulus, settings, resets):
     return arrivals
 
 
+def early_pointer(keys, board, pages):
+    """Most advanced slot the reclaimer can reach by freeing early at a board time.
+
+    Below the low mark the reclaimer frees unpinned slots before the horizon
+    until the pool is back above the mark. We count the pages of the hits
+    stored by that board time, which overstates what the writer has filed then,
+    so the pointer we give is never behind the board's.
+    """
+    oldest_kept = bisect.bisect_right(keys, board) - pages * SLOT_TICKS
+    return keys[oldest_kept] // SLOT_TICKS if oldest_kept > 0 else None
+
+
+def pages_from(keys, first_slot, board):
+    """Pages that the hits from a slot up to a board time can fill, counted high."""
+    hits = bisect.bisect_right(keys, board) - bisect.bisect_left(keys, first_slot * SLOT_TICKS)
+    return hits // SLOT_TICKS + 1 + POOL_SLACK_PAGES
+
+
+class StoredHits:
+    """Hits of one store in merged order, with their times listed for bisection."""
+
+    def __init__(self, hits):
+        self.hits = hits
+        self.keys = [hit.ticks for hit in hits]
+        self._arrivals = None
+
+    def from_slot(self, slot):
+        part = StoredHits.__new__(StoredHits)
+        first = bisect.bisect_left(self.keys, slot * SLOT_TICKS)
+        part.hits, part.keys, part._arrivals = self.hits[first:], self.keys[first:], None
+        return part
+
+    @property
+    def arrivals(self):
+        # Sorted on first use only, because a run past the retention stores millions of hits
+        if self._arrivals is None:
+            self._arrivals = sorted(hit.arrival_ns for hit in self.hits)
+        return self._arrivals
+
+
+class Stores:
+    """The store a request reads, by when it arrives.
+
+    A core80 reset empties the store, which starts again at its first slot, and a
+    new epoch empties it too, so a request queued before the decision reads the old one.
+    """
+
+    def __init__(self, prediction, store, core):
+        self.current = StoredHits(store)
+        self.later = self.current.from_slot(core[1]) if core else None
+        self.old = StoredHits(prediction.old_store)
+        loss = prediction.loss
+        self.epoch_ns = loss.decided_ns if loss and loss.outcome == "epoch" else -math.inf
+
+    def read_by(self, arrival, after_core):
+        if after_core:
+            return self.later
+        return self.old if arrival < self.epoch_ns else self.current
+
+
+def request_timebase(timebase, loss, arrival):
+    """Board time as a request sees it, which a loss changes at its decision."""
+    if loss and arrival >= loss.decided_ns:
+        return Timebase(loss.offset, loss.release_ns)
+    return timebase
+
+
 def predict_answers(stimulus, settings, timebase, registers, prediction, store):
-    answers = []
-    frames = prediction.frames
-    resets = prediction.resets
+    """Answers in queue order, with the latest time each must have reached the host.
+
+    An admitted request pins its slots until it is answered, which holds the
+    reclaimer back. We first hold every pin to the end of the run, and then
+    again until the latest answer time that this gives, which can only be later
+    than the real release. Requests that only the second pass expires are the
+    ones behind a pin that has since been released.
+    """
     if len(prediction.store_starts) > 1:
         raise Unsupported("more than one core80 reset in a case")
     core = prediction.store_starts[0] if prediction.store_starts else None
-    link_down = [(reset.land_early, reset.up_late + 12 * SYMBOL_NS + settings.request_pipe_ns) for reset in resets
-                 if "right" in reset.sides()]
+    arrivals = request_arrivals(stimulus, settings, prediction.resets)
+    stores = Stores(prediction, store, core)
+    answers = _answer_requests(stimulus, settings, timebase, registers, prediction, stores, arrivals, core, None)
+    _schedule_with_resets(stimulus, settings, answers, core)
+
+    # Requests lost with the clock get no answer, so releases go by queue order
+    releases = {answer.order: answer.deadline_ns for answer in answers}
+    answers = _answer_requests(stimulus, settings, timebase, registers, prediction, stores, arrivals, core,
+                               releases)
+    _schedule_with_resets(stimulus, settings, answers, core)
+
+    # Below the critical mark the queue expires the request whose first slot blocks
+    # the reclaimer. A request can be that one only if the pages from its first
+    # slot reach the mark while it waits, so we accept either answer from those.
+    for answer in answers:
+        if answer.status != "data":
+            continue
+        waits_until = min(answer.deadline_ns, stimulus.end_ns)
+        kept = stores.read_by(answer.arrival_ns, answer.after_core)
+        board = request_timebase(timebase, prediction.loss, answer.arrival_ns).board(waits_until)
+        if pages_from(kept.keys, answer.first_slot, board) >= POOL_PAGES - POOL_CRITICAL_MARK:
+            answer.status = "uncertain"
+            expired = formats.expired_datagrams(answer)
+            if expired not in answer.alternates:
+                answer.alternates.append(expired)
+    return answers
+
+
+def _schedule_with_resets(stimulus, settings, answers, core):
+    schedule_answers(stimulus, settings, answers, core[0] if core else None)
+    if core:
+        for answer in answers:
+            if not answer.after_core and answer.deadline_ns > core[0].land_early:
+                answer.maybe_lost = True
+    for answer in answers:
+        if answer.maybe_lost:
+            answer.deadline_ns = math.inf
+
+
+def _answer_requests(stimulus, settings, timebase, registers, prediction, stores, arrivals, core, releases):
+    answers = []
+    frames = prediction.frames
+    link_down = [(reset.land_early, reset.up_late + 12 * SYMBOL_NS + settings.request_pipe_ns)
+                 for reset in prediction.resets if "right" in reset.sides()]
+    below_low_mark = POOL_PAGES - POOL_LOW_MARK - POOL_SLACK_PAGES
+    pins = []       # heap of (first slot, release time) of the answers that pin
     held_by_epoch = False
-    for order, (arrival, request) in enumerate(request_arrivals(stimulus, settings, resets)):
+
+    for order, (arrival, request) in enumerate(arrivals):
         after_core = core is not None and arrival > core[0].end_late + settings.request_pipe_ns
         around_core = core is not None and not after_core and arrival >= core[0].land_early
         if arrival < prediction.settle_ns:
@@ -915,9 +1044,8 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
             if loss.off_ns - 2_000.0 <= arrival < link_up + 10_000.0:
                 raise Unsupported(f"request {request.event} arrives at {arrival:.0f} ns, while the request "
                                   "link stops or aligns again")
-        base = timebase
-        if loss and arrival >= loss.decided_ns:
-            base = Timebase(loss.offset, loss.release_ns)
+        base = request_timebase(timebase, loss, arrival)
+        kept = stores.read_by(arrival, after_core)
         if loss and loss.outcome == "epoch" and -3_000.0 < arrival - loss.decided_ns < 2_000.0:
             raise Unsupported(f"request {request.event} arrives as the new epoch is decided")
         board = base.board(arrival)
@@ -936,10 +1064,16 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
             expiry = registers.value(REG_EXPIRY, arrival)
             reclaim_high = reclaim_pointer(timebase, prediction, timebase.board(arrival + settings.settle_ns), retention)
             reclaim_low = reclaim_pointer(timebase, prediction, timebase.board(arrival - settings.settle_ns), retention)
-            pinned = [earlier.first_slot for earlier in answers
-                      if earlier.status in ("data", "uncertain") and earlier.deadline_ns > arrival]
-            if pinned:
-                reclaim_low = min(reclaim_low, min(pinned))
+            early = early_pointer(kept.keys, base.board(arrival + settings.settle_ns), below_low_mark)
+            if early is not None:
+                closed = prediction.first_slot - 1 if prediction.last_complete_slot is None \
+                    else prediction.last_complete_slot
+                reclaim_high = max(reclaim_high, min(early, closed + 1))
+            # Requests arrive in queue order, so a released pin is never needed again
+            while pins and pins[0][1] <= arrival:
+                heapq.heappop(pins)
+            if pins:
+                reclaim_low = min(reclaim_low, pins[0][0])
             if after_core:
                 reclaim_low = max(reclaim_low, core[1])
                 reclaim_high = max(reclaim_high, core[1])
@@ -959,12 +1093,7 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
                 elif answer.ready_ns >= loss.decided_ns - 40_000.0:
                     raise Unsupported(f"request {request.event} may still be queued when the new epoch starts")
             if answer.status in ("data", "uncertain"):
-                epoch_store = store
-                if loss and loss.outcome == "epoch" and arrival < loss.decided_ns:
-                    epoch_store = prediction.old_store
-                if after_core:
-                    epoch_store = [hit for hit in store if hit.ticks // SLOT_TICKS >= core[1]]
-                answer.hits = _window_hits(epoch_store, request.start, request.length)
+                answer.hits = _window_hits(kept.hits, request.start, request.length, kept.keys)
                 for slot in range(first_slot, last_slot + 1):
                     if prediction.unknown_info and prediction.unknown_info[0] <= slot < prediction.unknown_info[1]:
                         raise Unsupported(f"request {request.event} covers slot {slot:#x}, whose information "
@@ -980,7 +1109,7 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
                 answer.incomplete_mask, answer.gap = choices[0]
                 if answer.ready_ns < math.inf and answer.ready_ns >= timebase.ns_of(start + expiry):
                     answer.status = "uncertain"
-                early_expiry(answer, settings, timebase, registers, prediction, epoch_store)
+                early_expiry(answer, settings, timebase, registers, prediction, kept)
         answer.fragments = formats.datagrams(answer)
         for mask, gap in choices[1:]:
             variant = copy.copy(answer)
@@ -992,31 +1121,34 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
         # A request that meets a core80 reset, or reaches the request receiver while its
         # side is reset or realigning, may be lost without an answer or a count
         answer.maybe_lost = around_core or any(down <= arrival <= up for down, up in link_down)
+
+        # An early expiry is admitted first and pins its slots until the queue expires it
+        if answer.status in ("data", "uncertain") or answer.early:
+            heapq.heappush(pins, (first_slot, math.inf if releases is None else releases[order]))
         answers.append(answer)
-    schedule_answers(stimulus, settings, answers, core[0] if core else None)
-    if core:
-        for answer in answers:
-            if not answer.after_core and answer.deadline_ns > core[0].land_early:
-                answer.maybe_lost = True
-    for answer in answers:
-        if answer.maybe_lost:
-            answer.deadline_ns = math.inf
     return answers
 
 
-def pages_in_use(store, written, pointer):
-    """Pages held by the writer and the slots from the reclaim pointer on, for a count of written words."""
-    below = sum(1 for hit in store if hit.ticks // SLOT_TICKS < pointer)
+def pages_in_use(store, written, pointer, keys=None):
+    """Pages held by the writer and the slots from the reclaim pointer on, for a count of written words.
+
+    keys are the stored times, if already listed, and the store is then counted by bisection.
+    """
+    if keys is None:
+        below = sum(1 for hit in store if hit.ticks // SLOT_TICKS < pointer)
+    else:
+        below = bisect.bisect_left(keys, pointer * SLOT_TICKS)
     return written // 256 - below // 256 + 1
 
 
-def early_expiry(answer, settings, timebase, registers, prediction, store):
+def early_expiry(answer, settings, timebase, registers, prediction, kept):
     """Expiry of an admitted request whose first slot the reclaimer reaches below the critical mark.
 
     Once slot S-1 is closed and older than the retention, the reclaimer stands at S,
     pinned by the request. If the pool is then below POOL_CRITICAL_MARK and the request
     still waits for its last slot, the queue expires it early. Pins of other requests are
     not followed, so a case must not have two requests pending across such a moment.
+    kept is the store the request reads.
     """
     if answer.status not in ("data", "uncertain"):
         return
@@ -1029,12 +1161,12 @@ def early_expiry(answer, settings, timebase, registers, prediction, store):
     block_ns = max(timebase.ns_of(slot * SLOT_TICKS + retention), before.complete_ns)
     if block_ns >= answer.ready_ns + settings.settle_ns:
         return
-    closed = [number for number, frame in prediction.frames.items()
-              if frame.complete_ns <= block_ns - settings.close_margin_ns]
-    surely_written = sum(1 for hit in store if hit.ticks // SLOT_TICKS <= max(closed, default=-1))
-    possibly_written = sum(1 for hit in store if hit.arrival_ns <= block_ns + settings.settle_ns)
-    critical_sure = POOL_PAGES - pages_in_use(store, surely_written, slot) < mark
-    critical_maybe = POOL_PAGES - pages_in_use(store, possibly_written, slot) < mark
+    last_closed = max((number for number, frame in prediction.frames.items()
+                       if frame.complete_ns <= block_ns - settings.close_margin_ns), default=-1)
+    surely_written = bisect.bisect_left(kept.keys, (last_closed + 1) * SLOT_TICKS)
+    possibly_written = bisect.bisect_right(kept.arrivals, block_ns + settings.settle_ns)
+    critical_sure = POOL_PAGES - pages_in_use(None, surely_written, slot, kept.keys) < mark
+    critical_maybe = POOL_PAGES - pages_in_use(None, possibly_written, slot, kept.keys) < mark
     if not critical_maybe:
         return
     answer.expire_ns = block_ns
@@ -1468,5 +1600,12 @@ def predict(stimulus, settings=None):
     variants = []
     shifts = [0] + [shift for shift in range(-settings.offset_spread, settings.offset_spread + 1) if shift]
     for shift in shifts:
-        variants.append(predict_once(stimulus, settings, offset + shift, load_ns, words, code_errors, offset))
+        variant = predict_once(stimulus, settings, offset + shift, load_ns, words, code_errors, offset)
+        # Only the nominal run keeps its store and counter events, which the checker needs
+        # from no other run. A run past the retention would otherwise hold 17 stores.
+        if shift:
+            variant.hits = []
+            variant.old_store = []
+            variant.lane_events = {}
+        variants.append(variant)
     return variants
