@@ -122,12 +122,12 @@ place and route were not run on it.
 |---|---|
 | Specification, interface, review table | written; review rows 1 to 20 name their covering tests, and "not written yet" or "not run" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught |
-| Reference model, stimulus generator, checker | 77 pytest tests pass; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them |
+| Reference model, stimulus generator, checker | 133 pytest tests pass at ce34720; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures |
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 10 of 10 units pass (table below) |
-| Top-level cases against the reference model | 16 of 16 pass, every frame inside the specification's latency band, no listed miss (table below) |
+| Top-level cases against the reference model | 28 of 29 pass at ce34720, every frame of those inside the specification's latency band; `reset_sys40` is a listed miss (table below) |
 | Full-length runs (`make long`) | at 928ad7a (RTL of d7ff5b4) `bursts_full`, `finding_2_wrap_full` and `finding_9_request_peak_full` pass with no lost, ghost or misordered hit, and `finding_3_full_window_full` fails on primitive timing (listed miss). The three load cases have no passing run (Known issues). None was run after the clock-loss work |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. At 2b0c241, with the first flash and I2C units, 41,419 LUT4, 9,549 CCU2C, 46,827 FF and 156 DP16KD against 40,617, 9,502, 46,436 and 155 at d7ff5b4 (`runs/20261221-flash-and-i2c.md`). At 978c1aa, with the status words read over a chain of slices in their units, 40,727 LUT4, 9,621 CCU2C, 45,341 FF and 165 DP16KD against 40,500, 9,608, 46,188 and 165 at 90a6a44, and 34 status nets into the register block instead of 1,192 (`runs/20261221-status-read-chain.md`) |
