@@ -398,3 +398,45 @@ def test_gap_slot_answer_without_gap_flag_fails(loss_capture, tmp_path):
     status, text = check("clock_loss_short", folder)
     assert status == 1
     assert "header" in text
+
+
+def metrics_line(time_ns, **values):
+    fields = dict.fromkeys(check_results.METRICS_FIELDS, 0)
+    fields.update(values)
+    return f"metrics {time_ns} " + " ".join(f"{name} {value}" for name, value in fields.items())
+
+
+def check_figures(run_dir):
+    lines = []
+    status = check_results.run(CASES / "smoke.stim", run_dir, Settings(), out=lines.append, with_figures=True)
+    return status, "\n".join(lines)
+
+
+def test_figures_come_from_the_metrics(doctored):
+    (doctored / "metrics.txt").write_text("\n".join([
+        metrics_line(120_000, sram_cycles=2_000, sram_demand=100, sram_issued=90, burst_peak=3),
+        metrics_line(180_000, sram_cycles=8_000, sram_demand=1_100, sram_issued=990, words_written=700,
+                     words_read=290, burst_peak=40, burst_max_level=38, subtree_max_level=9),
+        metrics_line(300_000, sram_cycles=20_000, sram_demand=1_200, sram_issued=1_080, burst_peak=41,
+                     burst_max_level=39, subtree_max_level=9)]) + "\n")
+    status, text = check_figures(doctored)
+    assert status == 0, text
+    summary = next(line for line in text.splitlines() if line.startswith("figures:"))
+    assert "0 lost, 0 ghost, 0 misordered" in summary
+    assert "SRAM 15.0 M/s, 0.165 words/cycle (0.165 at most), 0.900 when backlogged" in summary
+    assert "burst buffer 41 (39); subtree 9" in summary
+
+
+def test_missing_or_short_metrics_fail(doctored):
+    status, text = check_figures(doctored)
+    assert status == 1 and "metrics.txt is missing" in text
+    (doctored / "metrics.txt").write_text(metrics_line(150_000) + "\n")
+    status, text = check_figures(doctored)
+    assert status == 1 and "no metrics sample after the traffic" in text
+    (doctored / "metrics.txt").write_text(metrics_line(150_000) + "\n" + metrics_line(300_000, sram_cycles=30_000)
+                                          + "\n")
+    status, text = check_figures(doctored)
+    assert status == 1 and "no SRAM cycles or no SRAM demand" in text
+    (doctored / "metrics.txt").write_text(metrics_line(150_000).replace(" burst_peak 0", "") + "\n")
+    status, text = check_figures(doctored)
+    assert status == 1 and "expected 'metrics <time_ns>'" in text

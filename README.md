@@ -42,7 +42,7 @@ Full-size runs are outside CI:
 | `make seeds` | the hold probe, then the committed seed and three others side by side, with the setup and hold verdict of `scripts/timing_summary.py` |
 | `make ooc` | timing-critical units alone, out of context |
 | `make model` | the Murphi protocol models (needs Debian's rumur) |
-| `make long` | full-length top-level cases |
+| `make long` | full-length top-level cases on a build of their own (`-O3`, `-CFLAGS -O2`, one thread), six at a time; the four load cases are written into `build/long_cases` first, and every run reports its rates and levels |
 | `make coverage` | line coverage of the RTL by the CI cases, against the 90 % bar |
 | `make xcheck` | four-state power-up run in Icarus |
 | `make netsim` | the smoke case on the synthesized netlist in Verilator with the installed ECP5 cell models, and on a copy with one LUT inverted that must fail |
@@ -122,12 +122,13 @@ place and route were not run on it.
 |---|---|
 | Specification, interface, review table | written; review rows 1 to 20 name their covering tests, and "not written yet" or "not run" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught |
-| Reference model, stimulus generator, checker | 77 pytest tests pass; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them |
+| Reference model, stimulus generator, checker | 133 pytest tests pass at ce34720; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures |
 | Every unit at full width in `provins_top` | yes, 24 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
 | Unit testbenches | 10 of 10 units pass (table below) |
-| Top-level cases against the reference model | 16 of 16 pass, every frame inside the specification's latency band, no listed miss (table below) |
+| Top-level cases against the reference model | 28 of 29 pass at ce34720, every frame of those inside the specification's latency band; `reset_sys40` is a listed miss (table below) |
+| Full-length runs (`make long`) | at 928ad7a (RTL of d7ff5b4) `bursts_full`, `finding_2_wrap_full` and `finding_9_request_peak_full` pass with no lost, ghost or misordered hit, and `finding_3_full_window_full` fails on primitive timing (listed miss). The three load cases have no passing run (Known issues). None was run after the clock-loss work |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
 | Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. At 2b0c241, with the first flash and I2C units, 41,419 LUT4, 9,549 CCU2C, 46,827 FF and 156 DP16KD against 40,617, 9,502, 46,436 and 155 at d7ff5b4 (`runs/20261221-flash-and-i2c.md`). At 978c1aa, with the status words read over a chain of slices in their units, 40,727 LUT4, 9,621 CCU2C, 45,341 FF and 165 DP16KD against 40,500, 9,608, 46,188 and 165 at 90a6a44, and 34 status nets into the register block instead of 1,192 (`runs/20261221-status-read-chain.md`) |
 | Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017). At 2b0c241 66,684 logic cells (79.7 %) with `USRMCLK` packed. At 978c1aa 64,024 logic cells (76 %) against 63,771 at 90a6a44 |
@@ -308,8 +309,17 @@ sram100. The sys40 case is a listed miss (Known issues).
 - **Reduced CI cases.** `finding_2_wrap` starts 134 us below the wrap instead of
   1 ms, `finding_3_full_window` fills 15 us after the slot instead of up to the
   cap, and `finding_9_request_peak` uses BUSY_QUEUE_LEVEL 32. Their full-length
-  versions (`make long`) and the long burst-load and stalled-host runs (review
-  rows 4, 15, 16 and 20) have not been run.
+  versions run in `make long`, where `finding_3_full_window_full` fails: the
+  frame after the full slot carries the delayed flag and the next two leave
+  815 ns late (cause not traced).
+- **The three load cases have no passing full-length run.** `sustained_full`,
+  `finding_4_burst_retention` and `case_16_host_stall` (review rows 4, 15, 16
+  and 20) ran on the RTL of d7ff5b4 only, and no attempt ended with a passing
+  check. The first was stopped at 20 to 21 ms, and the second had reached 37 to
+  39 ms with early frees under the burst load when the run record of the
+  full-length runs was last written. A load case needs about 90 MB of
+  stimulus, about 2 hours of simulation on the shared machine and a check of
+  about 12 minutes and 4.5 GB, so it is not run in CI.
 - **The smoke case fails on the synthesized netlist.** With our carry map
   (`flow/carry_map.v`) LUT mapping folds `index >= PAYLOAD && index <
   PAYLOAD + LAST_BUFFER_WORD` in `net_rx_parse` to 0, although each comparison
