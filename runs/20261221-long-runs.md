@@ -143,10 +143,36 @@ check:
 Under the burst load the pool reached the low mark at about 37 ms and the
 reclaimer began to free early, at a retention of 36.6 ms, which is the
 specification's 36.5 ms for 512 pages kept free. The stalled-host case was
-then 174 pages above the critical mark. Their results, with the check, are in
-`build/long_r2/<case>/check.log` and in `build/long_r2/run_cases.log` once all
-three have finished, and belong in this record.
+then 174 pages above the critical mark.
 
+All three ran to their end and failed their check:
+
+| Case | Run | Check | Lost, ghost, misordered | SRAM M/s, words per cycle, backlogged | Uplink Mb/s | Burst buffer peak (register) | Subtree FIFO peak |
+|---|---|---|---|---|---|---|---|
+| `sustained_full` | 6,309 s | 6 requests without an answer | 570, 0, 0 | 49.6, 0.496, 0.955 | 284.0 | 62 (61) | 76 |
+| `finding_4_burst_retention` | 5,617 s | 4 requests without an answer | 614, 0, 0 | 66.1, 0.661, 0.960 | 377.6 | 344 (344) | 4,626 |
+| `case_16_host_stall` | 5,950 s | 887 event headers, 4 hits, 1,011 frames, 48 register reads | 0, 4, 0 | 47.2, 0.472, 0.997 | 22.9 | 1,025 (1,025) | 8,189 |
+
+```
+missing answer: event 4488
+hits: 570 lost, 0 ghost, 0 misordered; 0 datagram format errors
+burst buffer peak 344 words (BURST_MAX_LEVEL 344), SUBTREE_MAX_LEVEL 4626, queue peak 222,
+  fewest free pages 511, 1476 early frees, 0 writer stall cycles, 0 leaf drops,
+  shortest retention after 45 ms 36.63 ms
+header: event 14 fragment 0: flags 0x90 expected 0xc0
+```
+
+In `sustained_full` and `finding_4_burst_retention` every hit the model
+expects is in an answer except those of the requests that got no answer at
+all, so a request was lost between the request link and the uplink, or the
+model expects an answer that the specification lets the board drop; which
+of the two has not been traced. The early frees began at a retention of
+36.63 ms, inside the specification's figure. In `case_16_host_stall` the
+answers after the stall carry the ECC-error flag (0x90) where the model
+expects data, because slot information then held 26.2 ms, and the burst
+buffers and a subtree FIFO filled while the writer was held at the critical
+mark. Slot information now spans 8192 slots, and none of the three was run
+again on the later RTL, where a 55 ms case takes about two hours.
 The figures come from `tools/check_results.py --figures` on the run's
 `metrics.txt`, which the bench writes every simulated millisecond. SRAM
 accesses and useful words per cycle are counted over the traffic, from the
