@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small PNG of a placed design, one block per tile coloured by unit, with the floorplan regions outlined."""
+"""Small PNG of a placed design, one block per tile coloured by unit, or of a router2 congestion map, with the floorplan regions outlined."""
 import argparse
 import ast
 import json
@@ -58,12 +58,57 @@ def png(width, height, pixels):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("routed", help="nextpnr --write JSON")
+    parser.add_argument("routed", help="nextpnr --write JSON, or with --heat a router2 heat map CSV")
     parser.add_argument("output", help="PNG to write")
     parser.add_argument("--regions", help="floorplan script whose regions are outlined")
+    parser.add_argument("--heat", action="store_true",
+                        help="draw a heat_congestion_by_coordinate CSV (one row per x, one column per y)")
     args = parser.parse_args()
 
-    design = json.loads(pathlib.Path(args.routed).read_text())
+    width, height = 127, 96
+    pixels = [[BACKGROUND] * (width * TILE_PIXELS) for _ in range(height * TILE_PIXELS)]
+    if args.heat:
+        draw_heat(args.routed, pixels)
+    else:
+        draw_units(args.routed, pixels)
+
+    if args.regions:
+        for x0, y0, x1, y1 in floorplan_regions(args.regions).values():
+            left, top = x0 * TILE_PIXELS, y0 * TILE_PIXELS
+            right, bottom = (x1 + 1) * TILE_PIXELS - 1, (y1 + 1) * TILE_PIXELS - 1
+            for px in range(left, right + 1):
+                pixels[top][px] = pixels[bottom][px] = OUTLINE
+            for py in range(top, bottom + 1):
+                pixels[py][left] = pixels[py][right] = OUTLINE
+
+    pathlib.Path(args.output).write_bytes(png(width * TILE_PIXELS, height * TILE_PIXELS, pixels))
+    return 0
+
+
+def fill_tile(pixels, x, y, colour):
+    for dy in range(TILE_PIXELS - 1):
+        for dx in range(TILE_PIXELS - 1):
+            if y * TILE_PIXELS + dy < len(pixels) and x * TILE_PIXELS + dx < len(pixels[0]):
+                pixels[y * TILE_PIXELS + dy][x * TILE_PIXELS + dx] = colour
+
+
+def draw_heat(path, pixels):
+    # Overused wires per tile, white at none to full red at the largest count
+    counts = {}
+    for x, line in enumerate(pathlib.Path(path).read_text().splitlines()):
+        for y, field in enumerate(field for field in line.split(",") if field != ""):
+            if int(field):
+                counts[(x, y)] = int(field)
+    if not counts:
+        raise SystemExit(f"{path}: no overused wire")
+    peak = max(counts.values())
+    for (x, y), count in counts.items():
+        shade = 255 - int(220 * count / peak)
+        fill_tile(pixels, x, y, (255, shade, shade))
+
+
+def draw_units(path, pixels):
+    design = json.loads(pathlib.Path(path).read_text())
     module = next(iter(design["modules"].values()))
 
     # Majority unit per tile
@@ -77,27 +122,9 @@ def main():
             colour = colour_of(name)
             tally[colour] = tally.get(colour, 0) + 1
     if not votes:
-        raise SystemExit(f"{args.routed}: no placed cells found")
-
-    width, height = 127, 96
-    pixels = [[BACKGROUND] * (width * TILE_PIXELS) for _ in range(height * TILE_PIXELS)]
+        raise SystemExit(f"{path}: no placed cells found")
     for (x, y), tally in votes.items():
-        colour = max(tally, key=tally.get)
-        for dy in range(TILE_PIXELS - 1):
-            for dx in range(TILE_PIXELS - 1):
-                pixels[y * TILE_PIXELS + dy][x * TILE_PIXELS + dx] = colour
-
-    if args.regions:
-        for x0, y0, x1, y1 in floorplan_regions(args.regions).values():
-            left, top = x0 * TILE_PIXELS, y0 * TILE_PIXELS
-            right, bottom = (x1 + 1) * TILE_PIXELS - 1, (y1 + 1) * TILE_PIXELS - 1
-            for px in range(left, right + 1):
-                pixels[top][px] = pixels[bottom][px] = OUTLINE
-            for py in range(top, bottom + 1):
-                pixels[py][left] = pixels[py][right] = OUTLINE
-
-    pathlib.Path(args.output).write_bytes(png(width * TILE_PIXELS, height * TILE_PIXELS, pixels))
-    return 0
+        fill_tile(pixels, x, y, max(tally, key=tally.get))
 
 
 if __name__ == "__main__":
