@@ -80,11 +80,11 @@ overlap, and a cell in two regions is only bound to the one its unit names.
      - 29
      - applied
    * - ``centre``
-     - 30-96
+     - 22-104
      - 8-84
      - merge root, page writer, page table, request queue, extractors
-     - 37,520
-     - 116
+     - 46,480
+     - 144
      - applied
    * - ``left_edge``
      - 2-38
@@ -177,11 +177,13 @@ prim_left      all                 937 (9 %)        32 (3 %)
 prim_right     all                 958 (10 %)       32 (3 %)
 =============  ==================  ===============  ===============  =========
 
-The centre's block RAMs in the default run are 0.5 % under the limit, so one
-more block RAM among the merger, store, queue and extractors stops the
-default flow. The same check on the head netlist stops it at once, with the
-centre at 331.6 % of its logic cells and 244.2 % of its LUT-RAM write cells
-(see Open points).
+The centre's block RAMs in the default run were 0.5 % under the limit, and
+the eight blocks of the wider slot information then put 106 of its 116 sites
+in use (91.4 %), which stopped the default flow before placement. The centre
+is therefore widened from x 30 to 96 to x 22 to 104, where the same netlist
+(2f57dd4) fills 40.2 % of its logic cells and 106 of 144 block RAM sites
+(73.6 %). Before the banked tables were mapped onto block RAM, the same check
+on that netlist stopped at 331.6 % of the centre's logic cells.
 
 Running it
 ~~~~~~~~~~
@@ -317,11 +319,13 @@ than the head.
 Open points
 -----------
 
-- The head netlist does not fit the device. ``make synth`` of fe94015 gives
-  80,834 LUT4 and 11,937 DPR16X4, because Yosys maps the page table's slot,
-  pin and information tables to LUT RAM, and ``nextpnr-ecp5 --pack-only``
-  then reports 172,661 logic cells (206 %) and exits with 0. No floorplan
-  can be placed until that is fixed.
+- Without the centre region (SRAM region alone) the placed wire of 2f57dd4
+  fell to 494,306 and 480,907 on seeds 3 and 4 and router2's lowest overuse
+  to 623 and 593 wires, against 1,264 to 1,817 with the centre on 7f49b1d.
+  The overuse still sits around the SRAM region, among the extractors, the
+  queue and the page table, and still climbs after its lowest point (run
+  record "Area changes against routing congestion, and the carry and RAM
+  mapping faults").
 - The lane and primitive regions have not been applied to a design that
   routed, so what they would give is not known.
 - The register block and settings copies have no region. A region for them
