@@ -8,7 +8,7 @@ the SRAM pins. The merge root, page writer, page table, request queue and the
 four extractors share the centre, the network stack sits near bank 3 on the
 right, and each pair of primitive transmitters sits in the lower corner of its
 side. ``flow/floorplan.py`` writes these as regions for nextpnr-ecp5, and
-``flow/pnr.sh`` applies only the SRAM and centre regions by default.
+``flow/pnr.sh`` applies only the SRAM region by default.
 
 
 The die
@@ -85,7 +85,7 @@ overlap, and a cell in two regions is only bound to the one its unit names.
      - merge root, page writer, page table, request queue, extractors
      - 46,480
      - 144
-     - applied
+     - not by default
    * - ``left_edge``
      - 2-38
      - 2-93
@@ -191,7 +191,7 @@ Running it
 =====================================  ==========================================
 Command                                Regions
 =====================================  ==========================================
-``make pnr SEED=1``                    ``sram_top`` and ``centre``
+``make pnr SEED=1``                    ``sram_top``
 ``FLOORPLAN_REGIONS= make pnr``        all nine
 ``FLOORPLAN_REGIONS=a,b make pnr``     the regions named
 ``FLOORPLAN=0 make pnr``               none
@@ -325,7 +325,8 @@ Open points
   The overuse still sits around the SRAM region, among the extractors, the
   queue and the page table, and still climbs after its lowest point (run
   record "Area changes against routing congestion, and the carry and RAM
-  mapping faults").
+  mapping faults"). Without any region seed 5 reached 516 and seed 6 1,015.
+  The default flow now applies the SRAM region alone.
 - The lane and primitive regions have not been applied to a design that
   routed, so what they would give is not known.
 - The register block and settings copies have no region. A region for them

@@ -18,10 +18,11 @@ if [ "$placer" = heap ]; then
   placer_options=(--placer-heap-cell-placement-timeout 0 --parallel-refine)
 fi
 
-# Floorplan regions. By default only the SRAM and centre regions are applied,
-# because the static placer's final legalisation did not finish with the lane
-# regions on; FLOORPLAN_REGIONS set to empty applies them all, FLOORPLAN=0 none.
-export FLOORPLAN_REGIONS=${FLOORPLAN_REGIONS-sram_top,centre}
+# Floorplan regions. By default only the SRAM region is applied. The static
+# placer's final legalisation did not finish with the lane regions on, and the
+# centre region gave twice router2's overuse of the runs without it.
+# FLOORPLAN_REGIONS set to empty applies them all, FLOORPLAN=0 none.
+export FLOORPLAN_REGIONS=${FLOORPLAN_REGIONS-sram_top}
 floorplan=()
 outline=()
 if [ "${FLOORPLAN:-1}" = 1 ]; then

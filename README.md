@@ -25,9 +25,11 @@ The test command, run by CI, is:
 It lints the RTL with Verilator, checks the pin plan against the Trellis device
 database, runs the Python reference-model tests, the unit testbenches and the
 short top-level testbench cases against the reference model, proves the
-project's carry map (`flow/carry_map.v`) equal to Yosys's `$alu`, synthesizes
+project's carry map (`flow/carry_map.v`) equal to Yosys's `$alu` and checks a
+range pair synthesized through the whole flow on every input, synthesizes
 the whole design with Yosys (read_slang, synth_ecp5) and packs it with
-nextpnr-ecp5, failing on a top port tied to x or on a carry feed cell, and
+nextpnr-ecp5, failing on a top port tied to x, on a carry feed cell or on
+any resource above the device's count, and
 checks that the planted faults of `tests/mutations.csv` are caught. `.ci/run` installs the Python packages it needs into a private
 environment and calls `make -j6 --output-sync=target ci`. The EDA tools
 (Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, Verilator 5.046, Icarus 13)
@@ -38,7 +40,7 @@ Full-size runs are outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=1` | the hold probe, then place and route on one seed with the SRAM and centre regions of the floorplan, the hold check and the I/O timing report of the routed design, and the bitstream; `FLOORPLAN=0` drops the regions, `ROUTER` picks router1 or router2 |
+| `make pnr SEED=1` | the hold probe, then place and route on one seed with the SRAM region of the floorplan, the hold check and the I/O timing report of the routed design, and the bitstream; `FLOORPLAN=0` drops the regions, `ROUTER` picks router1 or router2 |
 | `make seeds` | the hold probe, then the committed seed and three others side by side, with the setup and hold verdict of `scripts/timing_summary.py` |
 | `make ooc` | timing-critical units alone, out of context |
 | `make model` | the Murphi protocol models (needs Debian's rumur) |
@@ -109,39 +111,35 @@ are derived from the report.
 
 ## Status
 
-Figures come from commit bb17b76 unless a
-row names another commit or run. The two routed designs are of 79dd15f and
-6a9ec6c. Both lack the register-block changes, the region-map re-sum and the
-tx125 reset copy of bb17b76, and 6a9ec6c also the core80 reset copies and the
-LATENCY floor of 50 (`runs/20261221-first-routed-design.md`). The
-quarter-tick frame start that followed was run in the lint, the Python tests,
-the primitive unit benches and the top-level cases only. Synthesis, packing and
-place and route were not run on it.
+Figures come from the head unless a row names another commit or run. The
+last whole-design runs used 2f57dd4, whose RTL is that of the head before
+the clock-loss merge (5cd645a); the two routed designs of the project are
+still those of 79dd15f and 6a9ec6c (`runs/20261221-first-routed-design.md`).
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written; review rows 1 to 20 name their covering tests, and "not written yet" or "not run" where there is none |
-| Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught |
+| Specification, interface, review table, hand-off documents | written; the clock and reset plan and the floorplan are documents of their own; review rows 1 to 21 name their covering tests, and "not written yet" or "not run" where there is none |
+| Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught (not rerun this round) |
 | Reference model, stimulus generator, checker | 133 pytest tests pass at ce34720; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures |
-| Every unit at full width in `provins_top` | yes, 24 lanes |
+| Every unit at full width in `provins_top` | yes, 24 lanes; the design lints at 26 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
-| Unit testbenches | 10 of 10 units pass (table below) |
-| Top-level cases against the reference model | 28 of 29 pass at ce34720, every frame of those inside the specification's latency band; `reset_sys40` is a listed miss (table below) |
-| Full-length runs (`make long`) | at 928ad7a (RTL of d7ff5b4) `bursts_full`, `finding_2_wrap_full` and `finding_9_request_peak_full` pass with no lost, ghost or misordered hit, and `finding_3_full_window_full` fails on primitive timing (listed miss). The three load cases have no passing run (Known issues). None was run after the clock-loss work |
-| Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases; four planted faults caught |
-| Synthesis | 40,057 LUT4, 9,338 CCU2C, 1,021 DPR16X4, 46,008 FF, 155 DP16KD; eight global clocks; every top port driven, every inout still an inout. At 2b0c241, with the first flash and I2C units, 41,419 LUT4, 9,549 CCU2C, 46,827 FF and 156 DP16KD against 40,617, 9,502, 46,436 and 155 at d7ff5b4 (`runs/20261221-flash-and-i2c.md`). At 978c1aa, with the status words read over a chain of slices in their units, 40,727 LUT4, 9,621 CCU2C, 45,341 FF and 165 DP16KD against 40,500, 9,608, 46,188 and 165 at 90a6a44, and 34 status nets into the register block instead of 1,192 (`runs/20261221-status-read-chain.md`) |
-| Packing | 64,900 of 83,640 logic cells (78 %, LUT RAM included), 46,008 FF (55 %), 155 DP16KD, 127 I/O; no carry feed cells (counted in the CI run of fbe9017). At 2b0c241 66,684 logic cells (79.7 %) with `USRMCLK` packed. At 978c1aa 64,024 logic cells (76 %) against 63,771 at 90a6a44 |
-| Place and route | routed completely on two of sixteen seeds of 6a9ec6c and 79dd15f with router2: 79dd15f seed 2 without floorplan regions (30 min) and 6a9ec6c seed 7 with the SRAM and centre regions (33 min); every other seed reached a lowest overuse of 23 to 3,200 wires and climbed again. The head netlist has not routed on seventeen seeds (lowest overuse 756). `ecppack` makes the bitstream of a routed run |
-| Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125). Every clock crossing listed by `scripts/timing_summary.py` is inside its bound |
-| Hold | met on 79dd15f seed 2 without regions (`scripts/hold_check.py`): 127,201 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught. Not known for the head netlist, which has not routed (`runs/20261221-hold-analysis.md`) |
-| I/O timing budgets | every external interface budgeted from the routed I/O timing of 79dd15f seed 2 (`scripts/io_timing.py`: 102 pins traced, 25 listed with no budget and a reason); smallest margin 0.44 ns, the SRAM bus enable's setup; assumed figures marked (`runs/20261221-io-timing.md`) |
-| Units out of context | every core80 unit above 107 MHz, lanes 141 to 149 MHz, SRAM controller 147.6 MHz on sram100 (`runs/20261220-units-out-of-context.md`); primitive path 130.5 / 134.9 MHz word80 and 81.8 MHz sys40 at 6a9ec6c (`runs/20261221-first-routed-design.md`) |
-| Line coverage (`make coverage`, release check) | 92.0 % of 3,522 RTL lines by the CI cases at 6421dc0, bar 90 % met |
-| Four-state power-up run (`make xcheck`, release check) | passes at 6421dc0 with the frame-word probe renamed: 33 groups, no control group X or Z after its domain's reset, the planted undriven TX_CTL caught (`tb/xcheck/README.rst`) |
-| Smoke case on the synthesized netlist (`make netsim`, release check) | fails at 8c56eb0: primitives, latency band and busy match the reference model, but no register reply and no event come back, because the carry map folds a range test in the register parser to a constant (`runs/20261221-netlist-smoke.md`) |
+| Unit testbenches | 11 of 11 pass at 5cd645a and in the CI run of 0e0574e (table below) |
+| Top-level cases against the reference model | 28 of 29 pass in the CI run of 0e0574e, every frame inside the specification's latency band; `reset_sys40` is a listed miss (table below) |
+| Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases, four planted faults caught; a range pair synthesized through the whole flow is right on all 512 inputs, and the planted run with the chains visible to abc9 has 129 wrong |
+| Synthesis | 43,084 LUT4, 10,203 CCU2C, 673 DPR16X4, 43,128 FF, 165 DP16KD in the CI run of 0e0574e; eight global clocks; every top port driven |
+| Packing | 67,569 of 83,640 logic cells (80 %) in the CI run of 0e0574e; no carry feed cells; `make pack` fails on any resource above the device's count |
+| Place and route | PNR |
+| Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125) |
+| Hold | met on 79dd15f seed 2 (`scripts/hold_check.py`): 127,201 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught (`runs/20261221-hold-analysis.md`). Not known for the head, which has not routed |
+| Crossings | every crossing of the clock and reset plan has its synchronizer; routed delays inside their bounds on the two routed designs only |
+| I/O timing budgets | every external interface budgeted from the routed I/O timing of 79dd15f seed 2 (`scripts/io_timing.py`); smallest margin 0.44 ns, the SRAM bus enable's setup; assumed figures marked (`runs/20261221-io-timing.md`) |
+| Line coverage (`make coverage`, release check) | 95.2 % of 4,013 RTL lines by the CI cases at 159c9e3, bar 90 % met |
+| Four-state power-up run (`make xcheck`, release check) | XCHECK |
+| Smoke case on the synthesized netlist (`make netsim`, release check) | NETSIM |
+| Full-length runs (`make long`) | four of seven pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (`runs/20261221-long-runs.md`); none rerun on the head |
 | Planted faults in CI | four rows, one in the constraints; all caught |
-| CI (`.ci/run` on a clean clone, empty HOME) | passes at e5d8bdb in 12 min 58 s (`ci: 9 passed, 0 failed`, one listed miss, 64,900 logic cells at pack) |
+| CI (`.ci/run` on a clean clone, empty HOME) | passes at 0e0574e in 11 min 7 s (`ci: 9 passed, 0 failed`, one listed miss) |
 
 ### Unit testbenches
 
@@ -150,26 +148,26 @@ Each unit has a testbench written from the specification apart from its RTL
 (`tb/unit/<unit>_own/`, run by hand). Every CI bench is run a second time with
 one expectation broken and must then fail.
 
-| Unit | Independent bench | Result at bb17b76 |
+| Unit | Independent bench | Result |
 |---|---|---|
 | common | 8b/10b codec, FIFOs, handshake, SECDED | pass |
-| lane | lane and request receivers from the pad, lane counter store with 13 lane stand-ins | pass at 7a9e74a |
+| lane | lane and request receivers from the pad, lane counter store with 13 lane stand-ins | pass |
 | merge | merge order, ties, watermarks, wrap, absent lanes, page writer | pass |
-| store | page table and request queue, slot information up to 8000 slots old, every status word of both read through the status port against the unit's outputs | pass at 1fa37bd |
+| store | page table and request queue, slot information up to 8000 slots old, every status word of both read through the status port against the unit's outputs | pass |
 | extract | window extractor with stale SRAM contents | pass |
 | sram | SRAM controller on the NoBL model at three board delays | pass |
-| net | ARP, credits, events, register protocol, register map with status reads answered 1 to 12 cycles late, TXC centring | pass at 1fa37bd |
+| net | ARP, credits, events, register protocol, register map with status reads answered 1 to 12 cycles late, TXC centring | pass |
 | prim | completion, regions, frames and their start time on both sides in different divider phases, four slots closing together, two frames on one pair, region map and LANE_ENABLE per slot, frames while core80 is in reset | pass at LATENCY 50, 100 and 116 |
 | clock | board-time loading, bridges, holdover | pass |
-| house | flash identify, erase, program twice, page wrap, short reads, refused writes while busy, the wait's timeout with no flash, and on the I2C side a NACK, register write and read back, a refused write to a read-only register, SCL times at 100 and 400 kHz, clock stretching, bus busy, SCL held past the limit | pass at 9024857 |
+| lane_bound | one lane with its summaries held back through 1,650, 2,047 and 2,049 slots against a full-width model, the stop beyond the bound, and an 11-bit copy of the lane that must fail | pass |
+| house | flash identify, erase, program twice, page wrap, short reads, refused writes while busy, the wait's timeout with no flash, and on the I2C side a NACK, register write and read back, a refused write to a read-only register, SCL times at 100 and 400 kHz, clock stretching, bus busy, SCL held past the limit | pass |
 
 ### Top-level cases
 
 Each case drives the board pins from `tests/cases/<case>.stim` (made by
 `tools/gen_stimulus.py`) and compares every event, primitive frame, register
-reply and busy change with the reference model. All pass with the
-quarter-tick frame start, and every frame lies in the specification's latency
-band.
+reply and busy change with the reference model, and every frame against the
+specification's latency band. All pass but the listed miss `reset_sys40`.
 
 | Case | What it drives |
 |---|---|
@@ -190,183 +188,108 @@ band.
 | housekeeping | in traffic, the flash identified, a sector erased with a busy read and a refused write during the erase, a page programmed and read back, an I2C register written and read back, and a NACK from an absent address |
 | reset_rx125, reset_tx125, reset_core80, reset_sram100, reset_word80_left, reset_word80_right, reset_sys40 | one `DOMAIN_RESET` bit written in mid-traffic, with a register read, a credit or a request offered as the domain leaves reset, every domain reset checked against the request |
 
-The reset cases pass for rx125, tx125, both word80 sides, core80 and
-sram100. The sys40 case is a listed miss (Known issues).
+| clock_loss_short, clock_loss_forward, clock_loss_forward_far, clock_loss_epoch | the system clock stopped for 20 us in traffic, with no step, a forward step, a 20 ms forward step and a backward step (new epoch) |
+| clock_loss_burst | a loss 1.5 us after a full-rate burst with the lane buffers full, the drain-then-reset order |
+| clock_loss_late_first | the lane that aligns first runs 20 us late, at power-up and after a short loss |
 
-| slot_info_span | 48 requests for windows in the first 250 us, held without credits until 26.6 ms (4140 slots), with a late and a dead lane; two lanes carry hits and 20 are disabled, and the case still takes 44 minutes |
+`make long` runs the full-length cases outside CI: `slot_info_span` (48
+requests held without credits until 26.6 ms, 44 minutes), `slot_info_span_full`,
+the full versions of findings 2, 3 and 9, and the load cases written at run
+time.
 
 ## Known issues
 
-- **Timing is not closed, and routing finishes on few seeds.** The design
-  routed completely on two of sixteen seeds (79dd15f seed 2, 6a9ec6c seed 7),
-  both of them the placements with the least wire; every other run reached
-  its lowest overuse within 40 router2 iterations and climbed again, router1
-  left 258,000 of 288,000 arcs after 34 minutes, and router2's alternate
-  weights settled near 440 overused wires. On the routed designs word80 (75.7
-  and 69.6 to 76.2 MHz) and core80 (70.6 and 73.6 MHz) miss 80 MHz, sram100
-  misses without the SRAM region (91.3 MHz) and tx125 and rx125 missed before
-  the tx125 reset copy (110.3 and 124.3 MHz). The worst paths are the lane's
-  slot-closing decision (12 levels after a 12-bit slot comparison), an
-  extractor's distance computation into the SRAM response FIFO (25 levels),
-  and the SRAM write FIFO's read enable (`runs/20261221-first-routed-design.md`).
-  The head netlist (bb17b76), whose register block and region-map re-sum
-  add about 830 logic cells where the earlier routes were congested, has not
-  routed on seventeen seeds (lowest overuse 756 wires). A variant without
-  both came within 12 and 82 overused wires on two of four seeds, one
-  without the baselines alone did worse than the head (run record). The
-  re-sum has since been replaced by copies of the settings per slot in the
-  tracker (`runs/20261221-region-map-per-slot.md`), and the status words now
-  reach the register block over a chain of slices instead of one 1,192-bit
-  register (`runs/20261221-status-read-chain.md`). The design has not been
-  placed or routed since either change.
+- **Timing is not closed, and the head does not route.** Only 79dd15f and
+  6a9ec6c have routed, on two of sixteen seeds, and they miss word80 (69.6 to
+  76.2 MHz) and core80 (70.6 and 73.6 MHz) against 80 MHz
+  (`runs/20261221-first-routed-design.md`). Three attempts since then have
+  missed routing, each recorded in `runs/20261221-area-and-congestion.md`:
+  the counter baselines, the region-map re-sum and the per-lane counters
+  taken out (lowest overuse 899 to 1,674 wires on four seeds); the status
+  read chain and a smaller lane (ROUND3); and the centre region dropped
+  from the floorplan after the router2 heat maps put three quarters of the
+  overuse in the centre of the die among the extractors, the request queue,
+  the register block, the page table and the settings copies (ROUND3B). The
+  fixes for the named worst paths (the lane's registered slot difference,
+  the extractor's registered window comparison) are in the RTL and unrouted.
+- **The banked store tables cost about 2,800 LUTs in the congested centre.**
+  The slot, pin and information tables clear in 1,024 cycles after a reset
+  so that requests after a core80 reset are taken, and each bank's read and
+  write multiplexers sit beside the page table. A generation count per entry
+  instead of the clear would remove them.
 - **The design is larger than the requirement's estimate** of about 49,400
-  LUTs and packs to 78 % of the logic cells. A lane is about 1,260
-  logic cells against the 650 of the requirement's table. A decode table in
-  block RAM per link saved 3,200 cells but pulled the link logic towards the
-  block RAM rows, which cost a fifth more wire and word80 time, so it was
-  taken out again (cf16227). The lane counters now sit in one block RAM
-  per side, which took 89 logic cells off a lane out of context and packs
-  the design into 63,191 cells (75 %) instead of 65,788
-  (`runs/20261221-lane-counter-store.md`). A time-shared per-side engine for
-  the acceptance and closure arithmetic is the remaining option.
-- **Hold is checked on an incomplete clock model.** nextpnr-ecp5 does not
-  analyse hold, so `scripts/hold_check.py` does, from nextpnr's routed pip
-  delays and the Trellis cell figures. The database has no delay for the
-  global spines, the clock buffers, CLKDIVF or the edge-clock wiring, so the
-  skew within one global is missing, and the gearbox pins without a hold
-  figure (168 on 79dd15f) take the largest IOLOGIC hold as assumed. The check
-  has passed on one routed whole design, 79dd15f seed 2; the head netlist
-  has not routed.
-- **Clock crossings are bounded on the two routed designs only.** Crossings
-  use `async_fifo`, `cdc_bus`, `cdc_sync`, `cdc_pulse` or Gray counters, and
-  `scripts/timing_summary.py` reports nextpnr's worst routed cross-domain path
-  per clock pair; on both routed designs every pair is inside its bound (worst
-  core80 to tx125, 6.82 ns against 8 ns, on 79dd15f seed 2).
-- **Primitive latency depends on the word80 divider phases.** Frames leave
-  D + 1.75 to D + 51.5 ns after the last watermark, inside the specification's
-  band of D to D + 56.25 ns, while the sides of the last lane and of the pair
-  run their dividers in the same phase. Both sides restart together at
-  power-up, but after a reset of one word80 side alone a frame whose last lane
-  sits on the other side can leave 4.5 ns before D or up to D + 57.75 ns
-  (specification, Latency). No logic can read the phase, and no top-level case
-  resets one side alone. Keeping a side's divider running through its own
-  reset would remove the case. LATENCY stays clipped at 116 ticks, whose
-  latest frame leaves by 2.958 us.
-- **Clock loss and new epochs are only partly built.** Holdover, the drain of
-  the burst buffers and the resynchronisation of board time are in the RTL and
-  unit-tested. The gap outputs of `core_time` are not connected, so slots closed
-  during a loss get no slot information and readability would stop there;
-  emptying the store and restarting the page writer on a new epoch are not
-  built, and the reference model does not predict either. `side_sync_wanted`
-  reaches no lane, so after a clock-loss continue the lanes send no sync
-  reports and neither the forward gap nor the new epoch is ever decided. No
-  top-level case covers a clock loss.
+  LUTs and packs to 80 % of the logic cells. A lane is still about 1,200
+  logic cells against the 650 of the requirement's table; a time-shared
+  per-side engine for the acceptance and closure arithmetic is the remaining
+  option (`runs/20261221-lane-area.md`).
+- **Hold is checked on an incomplete clock model, and on one routed design.**
+  The database has no delay for the global spines, the clock buffers,
+  CLKDIVF or the edge-clock wiring, and the gearbox pins without a hold
+  figure take the largest IOLOGIC hold as assumed. Only 79dd15f seed 2 has
+  been checked.
+- **Crossings and I/O budgets rest on the older routed designs.** The
+  crossing bounds were met on 79dd15f and 6a9ec6c; after placement of
+  7f49b1d nextpnr estimated rx125 to core80 at 8.49 ns and tx125 to core80 at
+  8.05 ns against 8 ns. The I/O budgets use 79dd15f seed 2 and assumed SRAM,
+  board, PHY and front-end figures (`doc/io_budgets.rst`); the SRAM bus
+  enable, driven by one fabric register for all 36 pins, has 0.44 ns of setup.
+- **Full-length runs fail.** On the RTL of d7ff5b4, `sustained_full` left
+  six requests unanswered (570 hits), `finding_4_burst_retention` four (614
+  hits), `case_16_host_stall` answered with the ECC flag after the 26.2 ms
+  that slot information then held (fixed since, not rerun) and filled its
+  burst buffers, and in `finding_3_full_window_full` a frame carries the
+  delayed flag and the next two leave 815 ns late. The causes have not been
+  traced, and none of these runs was repeated on the head, where a 55 ms
+  run takes about two hours (`runs/20261221-long-runs.md`).
 - **The sys40 reset case fails on one request.** A request that arrives
   about 125 us after the sys40 reset, for a window two slots ahead of board
-  time, is answered as expired instead of admitted, so its hits are missing
-  (`reset_sys40`, listed miss). The cause has not been found. The core80 and
-  sram100 reset cases pass. The board reset is driven only at power-up; the
-  testbench can pull it in mid-run (`board_reset` record), but the model does
-  not predict it.
-- **The merger does not restart on a new epoch.** It starts once after its
-  core80 reset and then stays up while the sys40 copy of board time is lost,
-  which a sys40 reset needs. Restarting it at a new epoch belongs to the epoch
-  flush, which is not built.
-- **Busy is high while board time runs on the crystal**, after a sys40 reset
-  as after a clock loss. The checker does not sample busy in that window.
-- **A word80 side restarts its lanes at the epoch's first slot.** Each lane
-  of a reset side closes every slot since the epoch began by the dead rule,
-  and the tracker drops and counts them (204 in `reset_word80_left`). That
-  is the specification's rule, but the count grows with the age of the
-  epoch, and after 2048 slots (13 ms) the lane's 12-bit slot order no longer
-  holds for the restart. Realignment takes about 60 us after the release.
-  After a sys40 reset the lanes of both sides open at the tracker's new first
-  slot and add no dropped summary. Opening a restarted side at the slot the
-  tracker still waits for, which would bound the count for a side reset
-  alone, is not built.
-- **The lane's 12-bit slot order has a bound that no committed test reaches.**
-  It is exact while open slot, watermark slot and board slot lie fewer than
-  2048 slots apart, which needs board time never to step while valid and
-  summary back-pressure under about 1,650 slots (specification,
-  Implementation). A lockstep comparison with the previous lane on random
-  traffic (38 seeds, about 27 M cycles, back-pressure up to 2,017 slots) was
-  run but is not committed, and the project's cases come no nearer than 4
-  slots to the bound. A forward step of board time while valid, once the
-  clock-loss path above is built, must reach the lanes as a new epoch.
-- **The top-level slot-information case runs outside CI.** `slot_info_span`
-  took 44 minutes alone on the shared machine, because crossing the 4096 slots
-  that the slot information used to hold takes 26.2 ms of board time whatever
-  the traffic, so it is a `make long` case beside `slot_info_span_full` (30 ms
-  stall, four lanes with hits), which passed once in 55 minutes at 6c53911
-  (`runs/20261221-slot-information-span.md`). CI covers the 8192-slot table
-  with the store unit bench.
+  time, is answered as expired instead of admitted (`reset_sys40`, listed
+  miss). The cause has not been found.
+- **A word80 side reset restarts its lanes at the epoch's first slot.** Each
+  lane of the side then closes every slot since the epoch began by the dead
+  rule, and the tracker drops and counts them; after 2048 slots (13 ms) the
+  lane's 12-bit slot order no longer holds for that restart. After a sys40
+  reset or a clock loss the lanes wait for the resynchronisation and start at
+  the slot after board time.
+- **Clock-loss cases cover 20 us losses.** A loss longer than the retention
+  (review row 6), forward steps between 20 ms and EXPIRY or beyond it, a loss
+  during a domain reset, and an extractor aborted by an epoch change at top
+  level were not run. A new epoch or a forward step clears
+  `SUBTREE_MAX_LEVEL`.
+- **Primitive latency depends on the word80 divider phases.** Frames leave
+  D + 1.75 to D + 51.5 ns after the last watermark while the two sides'
+  dividers share a phase. After a reset of one word80 side alone a frame
+  whose last lane sits on the other side can leave 4.5 ns before D or up to
+  D + 57.75 ns (specification, Latency). LATENCY stays clipped at 116 ticks.
+- **The lane's slot order past its bound.** The `lane_bound` bench shows the
+  order exact up to 2,049 slots of held-back summaries and the lane stopping
+  beyond; nothing in the lane flags a lag that approaches the bound.
+- **The top-level slot-information case runs outside CI** (`slot_info_span`,
+  44 minutes); CI covers the 8192-slot table with the store unit bench.
 - **The model cannot place a late hit that arrives in the tick its slot is
-  capped.** Whether the lane files or drops it then depends on pipeline
-  timing, and the frame content and its time come from different board-time
-  offsets, so the frame falls 13 to 57 ns outside the latency check. The late
-  lane of `slot_info_span` therefore sends markers only. `late_lane` passes
-  with its present seed, and another seed could meet the same tick.
-- **Reduced CI cases.** `finding_2_wrap` starts 134 us below the wrap instead of
-  1 ms, `finding_3_full_window` fills 15 us after the slot instead of up to the
-  cap, and `finding_9_request_peak` uses BUSY_QUEUE_LEVEL 32. Their full-length
-  versions run in `make long`, where `finding_3_full_window_full` fails: the
-  frame after the full slot carries the delayed flag and the next two leave
-  815 ns late (cause not traced).
-- **The three load cases have no passing full-length run.** `sustained_full`,
-  `finding_4_burst_retention` and `case_16_host_stall` (review rows 4, 15, 16
-  and 20) ran on the RTL of d7ff5b4 only, and no attempt ended with a passing
-  check. The first was stopped at 20 to 21 ms, and the second had reached 37 to
-  39 ms with early frees under the burst load when the run record of the
-  full-length runs was last written. A load case needs about 90 MB of
-  stimulus, about 2 hours of simulation on the shared machine and a check of
-  about 12 minutes and 4.5 GB, so it is not run in CI.
-- **The smoke case fails on the synthesized netlist.** With our carry map
-  (`flow/carry_map.v`) LUT mapping folds `index >= PAYLOAD && index <
-  PAYLOAD + LAST_BUFFER_WORD` in `net_rx_parse` to 0, although each comparison
-  alone stays right, so the register engine never stores a request and the
-  board answers no register access and sends no event. The stock `$alu` map
-  gives a netlist that passes the net unit bench. `make carry` proves each
-  `$alu` alone and does not see it. A nine-bit `i >= 11 && i < 140` shows the
-  fault (`runs/20261221-netlist-smoke.md`). The JSON netlist for nextpnr
-  comes from the same run and holds the same logic.
-- **Not run for the release:** the
-  rate measurements in full-length Verilator runs, and the growth step to 26
-  lanes (pins are reserved, `NUM_LANES = 26` is not built). The four-state
-  run uses the design as Yosys elaborates it, because Icarus 13 does not
-  accept parts of the RTL.
-- **The I/O budgets rest on one routed design and on assumed figures.** They
-  use the routed I/O timing of 79dd15f seed 2, because no later netlist has
-  routed, and the SRAM, board, PHY and front-end figures are assumed (marked
-  in `doc/io_budgets.rst`). The SRAM bus enable is the tightest path, 0.44 ns
-  of setup at the SRAM, because one fabric register drives all 36 tristate
-  inputs through up to 6 ns of routing; a tristate register in each data pin's
-  IOLOGIC would remove it. RGMII receive holds only while the RXC global adds
-  less than 0.95 ns beyond its routed figure, which the database cannot give.
-  The DELAYF step of 25 ps, on which the TXC and RXD delays and the lane scan
-  range rest, is assumed.
-- **The LATENCY floor is 50 ticks, not the 40 set before.** When every lane
-  closes a slot in the same cycle the tracker takes their summaries one per
-  sys40 cycle, and when four slots close together the fourth frame is
-  forwarded 21 cycles after the first. Run by hand, the unit bench kept these
-  frames on time down to 42 and 45 ticks, so the floor of 50 leaves at least 5
-  ticks for the two lanes of the growth step, which is not run.
-- **Frame store back-pressure is exercised by an author bench only.** The
-  tracker waits while the frame store is full and the forwarder waits for a
-  pair's room; `tb_frame_stress` (run by hand) drives both and catches a store
-  limit one frame too high, but no CI bench or top-level case fills the store.
+  capped**, so the late lane of `slot_info_span` sends markers only and
+  another seed of `late_lane` could meet that tick.
+- **The four-state run uses the design as Yosys elaborates it**, because
+  Icarus 13 does not accept parts of the RTL.
+- **The growth step to 26 lanes is not built.** The design lints at 26 lanes,
+  but `constraints/provins.lpf` has no site for lanes 24 and 25, so `make
+  pins NUM_LANES=26` fails, and no 26-lane netlist was synthesized.
+- **The LATENCY floor is 50 ticks.** When four slots close together the
+  fourth frame is forwarded 21 cycles after the first; the unit bench kept
+  such frames on time down to 42 and 45 ticks, leaving at least 5 ticks for
+  the two lanes of the growth step.
+- **Frame store back-pressure is exercised by an author bench only**
+  (`tb_frame_stress`, run by hand).
 - **Flash and I2C access are checked in simulation only.** The flash link
-  runs at 40 MHz, so the flash must accept its 0x03 read at that rate, and
-  the delay of `USRMCLK` to the configuration clock pin is unknown. The
-  flash pins carry no I/O constraint, so nextpnr does not time them. The
-  testbench flash finishes a sector erase in 20 us, a block erase in 40 us
-  and a page program in 8 us instead of milliseconds. The block erase
-  (0xD8), the wait's timeout and the I2C clock-hold limit are exercised by
-  the unit bench only. The board does not clock free a device that holds SDA
-  low, for example after a reset of core80 in mid-operation.
-- **Smaller gaps:** the
-  reference model refuses a LANE_ENABLE change after board time is loaded,
-  because it does not model the lane side of it, so the per-slot enable is
-  covered by the prim unit bench only; flash and I2C access are not built
-  (their pins are held inactive, the I2C lines released);
-  `rtl/prim/ooc/prim_path_top.sv` repeats the primitive-path wiring of
-  `provins_top`.
+  runs at 40 MHz, the delay of `USRMCLK` is unknown, the flash pins carry no
+  I/O constraint, the model's erase and program times are microseconds, and
+  the board does not clock free a device that holds SDA low.
+- **Smaller gaps:** the lane counter bridges echo two bits of the 4-bit read
+  tag, so an answer four reads late could be taken; a word that waits eight
+  or more cycles in the lane's held register while the next word completes
+  is written as checked, where the earlier RTL wrote the newer payload, and
+  the specification does not decide it; the interface's LED meanings differ
+  from `provins_top`; `doc/pins.rst` has no row for the configuration clock
+  pin the flash uses; the reference model refuses a LANE_ENABLE change after
+  board time is loaded; `rtl/prim/ooc/prim_path_top.sv` repeats the
+  primitive-path wiring of `provins_top`.
