@@ -129,9 +129,14 @@ module provins_top
   // The large core80 units take their reset through a register each, which the
   // placer puts beside the unit, because the one reset net reached across the die
   // within a core80 cycle. All copies are one cycle late, so the units they feed
-  // leave reset together.
-  logic       rst_core_merge, rst_core_store, rst_core_sram, rst_core_net;
-  logic [3:0] rst_core_extract;
+  // leave reset together. The copies power up asserted, so that no unit sees a
+  // core80 edge outside reset before its first reset. The page table's next-table
+  // flag has no reset and depends on this.
+  /* verilator lint_off PROCASSINIT */
+  logic       rst_core_merge = 1'b1, rst_core_store = 1'b1, rst_core_sram = 1'b1;
+  logic       rst_core_net = 1'b1;
+  logic [3:0] rst_core_extract = '1;
+  /* verilator lint_on PROCASSINIT */
 
   (* keep *) always_ff @(posedge core80) begin
     rst_core_merge   <= rst_core80;
