@@ -502,8 +502,9 @@ Some units take their reset through a register of their own, placed beside
 them, because one reset net could not reach across the die in a cycle. The
 merger with the page writer, the page table with the request queue, the SRAM
 controller, the network stack and each extractor take such a copy of the
-core80 reset and leave reset one core80 cycle after the rest of core80. The
-network stack's transmit side takes a copy of the tx125 reset. Each lane
+core80 reset and leave reset one core80 cycle after the rest of core80. These
+copies have no reset of their own and power up asserted, so no unit behind
+them sees a core80 edge outside reset before its first reset. The network stack's transmit side takes a copy of the tx125 reset. Each lane
 registers its side's reset for its own logic, while its input DDR cell keeps
 the shared side reset, because two lanes in one I/O tile must give their DDR
 cells the same reset. The lanes see their burst buffers' reset through four
