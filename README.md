@@ -114,7 +114,7 @@ are derived from the report.
 Figures come from the head unless a row names another commit or run. The
 last whole-design runs used 2f57dd4, whose RTL is that of the head before
 the clock-loss merge (5cd645a); the two routed designs of the project are
-still those of 79dd15f and 6a9ec6c (`runs/20261221-first-routed-design.md`).
+still those of 79dd15f and 6a9ec6c (run record "First routed design, after the primitive frame store").
 
 | Item | State |
 |---|---|
@@ -129,15 +129,15 @@ still those of 79dd15f and 6a9ec6c (`runs/20261221-first-routed-design.md`).
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases, four planted faults caught; a range pair synthesized through the whole flow is right on all 512 inputs, and the planted run with the chains visible to abc9 has 129 wrong |
 | Synthesis | 43,084 LUT4, 10,203 CCU2C, 673 DPR16X4, 43,128 FF, 165 DP16KD in the CI run of 0e0574e; eight global clocks; every top port driven |
 | Packing | 67,569 of 83,640 logic cells (80 %) in the CI run of 0e0574e; no carry feed cells; `make pack` fails on any resource above the device's count |
-| Place and route | PNR |
+| Place and route | not routed. The head has not routed on any seed; on 2f57dd4 router2's lowest overuse was 516 and 1,015 wires without regions, 593 and 623 with the SRAM region alone (now the default) and 1,264 to 1,817 on 7f49b1d with the centre region, each climbing again after its lowest iteration (run record "Area changes against routing congestion, and the carry and RAM mapping faults"). The two routed designs are 79dd15f seed 2 and 6a9ec6c seed 7 |
 | Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125) |
-| Hold | met on 79dd15f seed 2 (`scripts/hold_check.py`): 127,201 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught (`runs/20261221-hold-analysis.md`). Not known for the head, which has not routed |
+| Hold | met on 79dd15f seed 2 (`scripts/hold_check.py`): 127,201 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught (run record "Hold analysis of routed designs"). Not known for the head, which has not routed |
 | Crossings | every crossing of the clock and reset plan has its synchronizer; routed delays inside their bounds on the two routed designs only |
-| I/O timing budgets | every external interface budgeted from the routed I/O timing of 79dd15f seed 2 (`scripts/io_timing.py`); smallest margin 0.44 ns, the SRAM bus enable's setup; assumed figures marked (`runs/20261221-io-timing.md`) |
+| I/O timing budgets | every external interface budgeted from the routed I/O timing of 79dd15f seed 2 (`scripts/io_timing.py`); smallest margin 0.44 ns, the SRAM bus enable's setup; assumed figures marked (run record "Routed I/O timing and the interface budgets") |
 | Line coverage (`make coverage`, release check) | 95.2 % of 4,013 RTL lines by the CI cases at 159c9e3, bar 90 % met |
-| Four-state power-up run (`make xcheck`, release check) | XCHECK |
-| Smoke case on the synthesized netlist (`make netsim`, release check) | NETSIM |
-| Full-length runs (`make long`) | four of seven pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (`runs/20261221-long-runs.md`); none rerun on the head |
+| Four-state power-up run (`make xcheck`, release check) | passes at 14c457b: 33 groups, no control group X or Z after its domain's reset over 100 us, one data group (`sram_a`) reported with X; the planted undriven TX_CTL is caught (`tb/xcheck/README.rst`). It had failed at 159c9e3, where the core80 reset copies had no power-up value |
+| Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of 2f57dd4 (before the clock-loss merge) with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs. The first run, at 8c56eb0, found the carry-map fault below |
+| Full-length runs (`make long`) | four of seven pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (run record "Full-length top-level runs"); none rerun on the head |
 | Planted faults in CI | four rows, one in the constraints; all caught |
 | CI (`.ci/run` on a clean clone, empty HOME) | passes at 0e0574e in 11 min 7 s (`ci: 9 passed, 0 failed`, one listed miss) |
 
@@ -202,26 +202,31 @@ time.
 - **Timing is not closed, and the head does not route.** Only 79dd15f and
   6a9ec6c have routed, on two of sixteen seeds, and they miss word80 (69.6 to
   76.2 MHz) and core80 (70.6 and 73.6 MHz) against 80 MHz
-  (`runs/20261221-first-routed-design.md`). Three attempts since then have
-  missed routing, each recorded in `runs/20261221-area-and-congestion.md`:
-  the counter baselines, the region-map re-sum and the per-lane counters
-  taken out (lowest overuse 899 to 1,674 wires on four seeds); the status
-  read chain and a smaller lane (ROUND3); and the centre region dropped
-  from the floorplan after the router2 heat maps put three quarters of the
-  overuse in the centre of the die among the extractors, the request queue,
-  the register block, the page table and the settings copies (ROUND3B). The
+  (run record "First routed design, after the primitive frame store"). Three attempts since then have
+  missed routing, each recorded in run record "Area changes against routing congestion, and the carry and RAM mapping faults".
+  The counter baselines, the region-map re-sum and the per-lane counters were
+  taken out (lowest overuse 899 to 1,674 wires on four seeds, and 1,264 to
+  1,817 on 7f49b1d with the later functions). The status words were moved to
+  a read chain and the lane made smaller (2f57dd4, whose placement with the
+  widened centre region was still refining after 45 minutes). The router2 heat
+  maps then put three quarters of the overuse in the centre of the die, among
+  the extractors, the request queue, the register block, the page table and
+  the settings copies, and the centre region was dropped from the floorplan
+  (2f57dd4: 593 and 623 with the SRAM region alone, 516 and 1,015 with no
+  region), but every run still climbed again after its lowest point. The
   fixes for the named worst paths (the lane's registered slot difference,
   the extractor's registered window comparison) are in the RTL and unrouted.
 - **The banked store tables cost about 2,800 LUTs in the congested centre.**
   The slot, pin and information tables clear in 1,024 cycles after a reset
   so that requests after a core80 reset are taken, and each bank's read and
-  write multiplexers sit beside the page table. A generation count per entry
-  instead of the clear would remove them.
+  write multiplexers sit beside the page table (about 940 LUT4 a table when
+  synthesized alone). A generation count per entry in place of the clear
+  could remove them.
 - **The design is larger than the requirement's estimate** of about 49,400
   LUTs and packs to 80 % of the logic cells. A lane is still about 1,200
   logic cells against the 650 of the requirement's table; a time-shared
   per-side engine for the acceptance and closure arithmetic is the remaining
-  option (`runs/20261221-lane-area.md`).
+  option (run record "Lane area").
 - **Hold is checked on an incomplete clock model, and on one routed design.**
   The database has no delay for the global spines, the clock buffers,
   CLKDIVF or the edge-clock wiring, and the gearbox pins without a hold
@@ -240,7 +245,7 @@ time.
   burst buffers, and in `finding_3_full_window_full` a frame carries the
   delayed flag and the next two leave 815 ns late. The causes have not been
   traced, and none of these runs was repeated on the head, where a 55 ms
-  run takes about two hours (`runs/20261221-long-runs.md`).
+  run takes about two hours (run record "Full-length top-level runs").
 - **The sys40 reset case fails on one request.** A request that arrives
   about 125 us after the sys40 reset, for a window two slots ahead of board
   time, is answered as expired instead of admitted (`reset_sys40`, listed
