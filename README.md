@@ -118,8 +118,8 @@ still those of 79dd15f and 6a9ec6c (run record "First routed design, after the p
 
 | Item | State |
 |---|---|
-| Specification, interface, review table, hand-off documents | written; the clock and reset plan and the floorplan are documents of their own; review rows 1 to 21 name their covering tests, and "not written yet" or "not run" where there is none |
-| Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught (not rerun this round) |
+| Specification, interface, review table, hand-off documents | written; the clock and reset plan and the floorplan are documents of their own; review rows 1 to 21 name their covering tests or runs, and "not written yet" where there is none |
+| Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught (not run again since the page lifecycle last changed) |
 | Reference model, stimulus generator, checker | 133 pytest tests pass at ce34720; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures |
 | Every unit at full width in `provins_top` | yes, 24 lanes; the design lints at 26 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
@@ -136,8 +136,8 @@ still those of 79dd15f and 6a9ec6c (run record "First routed design, after the p
 | I/O timing budgets | every external interface budgeted from the routed I/O timing of 79dd15f seed 2 (`scripts/io_timing.py`); smallest margin 0.44 ns, the SRAM bus enable's setup; assumed figures marked (run record "Routed I/O timing and the interface budgets") |
 | Line coverage (`make coverage`, release check) | 95.2 % of 4,013 RTL lines by the CI cases at 159c9e3, bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at 14c457b: 33 groups, no control group X or Z after its domain's reset over 100 us, one data group (`sram_a`) reported with X; the planted undriven TX_CTL is caught (`tb/xcheck/README.rst`). It had failed at 159c9e3, where the core80 reset copies had no power-up value |
-| Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of 2f57dd4 (before the clock-loss merge) with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs. The first run, at 8c56eb0, found the carry-map fault below |
-| Full-length runs (`make long`) | four of seven pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (run record "Full-length top-level runs"); none rerun on the head |
+| Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of 2f57dd4 (before the clock-loss merge) with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs. The first run, at 8c56eb0, answered no register request, because abc9 folded two range tests on our carry chains; the chains now pass LUT mapping as blackboxes (run record "Area changes against routing congestion, and the carry and RAM mapping faults") |
+| Full-length runs (`make long`) | four of eight pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (run record "Full-length top-level runs"); none rerun on the head |
 | Planted faults in CI | four rows, one in the constraints; all caught |
 | CI (`.ci/run` on a clean clone, empty HOME) | passes at 0e0574e in 11 min 7 s (`ci: 9 passed, 0 failed`, one listed miss) |
 

@@ -97,6 +97,6 @@ resource above the device's count. The banks' multiplexers still cost about
 
 ## Not done
 
-No netlist of this session routed, so there are no new timing, hold,
+None of these netlists routed, so there are no new timing, hold,
 crossing or I/O figures; the head's worst paths are unknown. The runs used
 2f57dd4, which lacks the clock-loss merge (5cd645a, about 280 more LUT4).
