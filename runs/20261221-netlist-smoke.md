@@ -88,6 +88,30 @@ first build. Each model build takes about 40 minutes at three jobs, most of it
 in two of the three compile units, and the two runs take under two minutes
 side by side.
 
+## After the carry fix
+
+`flow/synth.tcl` now hands our carry chains to abc9 as blackboxes
+(`flow/carry_hide.v`), and `make carry` synthesizes the nine-bit range pair
+through the whole flow: 0 of 512 inputs wrong, and 129 wrong with the chains
+left visible. On the netlist of 2f57dd4 (42,806 LUT4, 10,082 CCU2C, 165
+DP16KD) `flow/netsim.sh` then passed the smoke case and caught the planted
+LUT:
+
+```
+PASS smoke: 98 s, PASS
+FAIL smoke: 99 s, FAIL: 6 primitive crc
+netsim: planted LUT fault caught by the checker
+  events: 20 predicted, 20 required, 20 answered, 20 datagrams
+  registers: 49 operations, 49 replies, 0 without a reply, 37 values compared
+```
+
+| Netlist | Events answered | Register replies | Result |
+|---|---|---|---|
+| 8c56eb0, chains visible to abc9 | 0 of 20 | 0 of 49 | fail |
+| 2f57dd4, chains as blackboxes | 20 of 20 | 49 of 49 | pass |
+
+2f57dd4 lacks the clock-loss merge, and the head's netlist was not run.
+
 ## Not checked
 
 Only the smoke case was run on the netlist. The DP16KD model was compared by
