@@ -556,11 +556,10 @@ module page_table
 
   // A missing entry less than a table span behind the newest information was lost; one
   // further behind may hold a later slot's information and reads as an error
-  logic [17:0] target_behind, latest_ahead;
+  logic [17:0] latest_ahead;
   logic        info_lost;
-  assign target_behind = slot_target - info_latest[17:0];
-  assign latest_ahead  = info_latest[17:0] - slot_target;
-  assign info_lost     = info_missing && info_any && target_behind[17] && latest_ahead < 18'(SLOT_ENTRIES);
+  assign latest_ahead = info_latest[17:0] - slot_target;
+  assign info_lost    = info_missing && info_any && latest_ahead != '0 && latest_ahead < 18'(SLOT_ENTRIES);
 
   always_ff @(posedge clk) begin
     if (clear) begin

@@ -42,6 +42,11 @@ module store_ram_banked #(
 
   logic [WIDTH-1:0]   bank_data [BANKS];
   logic [TOP-LOW-1:0] read_bank;
+  logic [LOW-1:0]     write_addr;
+  logic [WIDTH-1:0]   write_data;
+
+  assign write_addr = clear_en ? clear_addr : wr_addr[LOW-1:0];
+  assign write_data = clear_en ? clear_data : wr_data;
 
   // Each bank has one write port and its own read register, so that it maps onto
   // block RAM. A read register written into the bank_data array made Yosys take the
@@ -49,12 +54,9 @@ module store_ram_banked #(
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [WIDTH-1:0] mem [DEPTH / BANKS];
     logic             write;
-    logic [LOW-1:0]   write_addr;
-    logic [WIDTH-1:0] write_data, read_data;
+    logic [WIDTH-1:0] read_data;
 
-    assign write      = clear_en || (wr_en && wr_addr[TOP-1:LOW] == (TOP-LOW)'(bank));
-    assign write_addr = clear_en ? clear_addr : wr_addr[LOW-1:0];
-    assign write_data = clear_en ? clear_data : wr_data;
+    assign write = clear_en || (wr_en && wr_addr[TOP-1:LOW] == (TOP-LOW)'(bank));
 
     always_ff @(posedge clk) begin
       if (write) mem[write_addr] <= write_data;
