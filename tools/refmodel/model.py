@@ -7,7 +7,7 @@ import math
 from dataclasses import dataclass, field
 
 from . import formats, housekeeping
-from .clockloss import plan_loss
+from .clockloss import marker_window, plan_loss
 from .line import SYMBOL_NS, comma_offsets, decode, encode
 from .resets import plan_resets, release_window
 from .stimulus import HostOp, Request
@@ -105,7 +105,6 @@ STATUS_DONE = 0
 STATUS_NO_SUCH = 2
 STATUS_READ_ONLY = 3
 
-RESYNC_WINDOW_TICKS = 1000
 FRAME_SYMBOLS = 52
 MAX_WINDOW = 256
 EXTRACTORS = 4
@@ -374,29 +373,11 @@ def nominal_offset(stimulus, words, settings):
 
     Returns (offset, load_ns). Board time is then floor(t / 25 ns) + offset.
     """
-    first_align = stimulus.fe_start_ns + settings.align_ns
-    window_end_tick = math.floor(first_align / TICK_NS) + RESYNC_WINDOW_TICKS
-    best = None
-    for lane, lane_words in words.items():
-        previous = None
-        for word, value, arrival_pin, _ in lane_words:
-            if word.kind != "marker" or value is None:
-                continue
-            arrival_tick = math.floor((arrival_pin + settings.lane_pipe_ns) / TICK_NS)
-            if arrival_pin < first_align:
-                continue
-            if arrival_tick > window_end_tick:
-                break
-            if previous is not None:
-                drift = signed32((value - previous[0]) - (arrival_tick - previous[1]))
-                if abs(drift) <= 2:
-                    candidate = signed32(value - arrival_tick)
-                    if best is None or signed32(candidate - best) > 0:
-                        best = candidate
-            previous = (value, arrival_tick)
-    if best is None:
+    found = marker_window(words, settings, stimulus.fe_start_ns + settings.align_ns)
+    if found is None:
         raise Unsupported("no lane gives two consistent markers in the resync window")
-    return best & (WRAP - 1), window_end_tick * TICK_NS
+    offset, load_ns = found
+    return offset & (WRAP - 1), load_ns
 
 
 class Timebase:
