@@ -176,8 +176,10 @@ The front end must follow these rules:
 At link-up the board scans the DELAYF taps of the lane, settles in the centre
 of the widest error-free span, and aligns on the comma. The range of that scan
 against the bit and the margin it leaves are in the I/O timing budgets
-(section Front-end lanes and request). A lane loses
-alignment after 16 code errors within 256 symbols and then aligns again. The
+(section Front-end lanes and request). A lane keeps an error count that rises
+by one at every code or disparity error and falls by one every 16 symbols. It
+loses alignment when the count reaches 16, for example after 17 errors in a
+row, and then aligns again. The
 board checks every word as the specification's Watermarks and acceptance
 section says, and counts what it drops in the lane counters:
 
@@ -279,8 +281,11 @@ a clock loss, while sys40 is in reset or across a time gap get no frame. The
 next frame carries the gap flag, and the resync flag after a loss or reset.
 The first frame after a loss therefore has flags 0x03, or 0x0B when a new
 epoch starts.
-While its word80 side is in reset a pair carries no symbols. A frame under way
-when sys40 is reset is cut short by K28.5 and never completed.
+While its word80 side is in reset a pair carries no symbols. A sys40 reset
+also resets both word80 sides. It cuts a frame under way short, by K28.5 or by the line falling
+quiet, and the pairs carry no symbols until their side is released. The first
+symbol after the line starts again may be broken, and the receiver aligns on
+the K28.5 that follows.
 
 
 Busy pair
@@ -664,7 +669,9 @@ Registers
 Byte addresses, 32-bit registers. RW settings take effect in every domain
 within 1 us. Counters are 32 bits and wrap. Writes to RO registers are refused
 with status 3. Reads of RW registers return the value in force, so a clipped
-setting reads back clipped. Every register returns to its default after a
+setting reads back clipped. A write to an RW setting keeps the bits that the
+table gives and drops the higher ones, so 9000 written to a pool mark reads
+back 808. Every register returns to its default after a
 reset of core80, except the ``FLASH_DATA`` window.
 
 .. list-table::
@@ -692,7 +699,8 @@ reset of core80, except the ``FLASH_DATA`` window.
    * - 0x00C
      - CONTROL
      - RW
-     - bit 0 accept requests (1), bit 1 clear counters (self-clearing)
+     - bit 0 accept requests (1), bit 1 clear counters (self-clearing), other
+       bits dropped
    * - 0x010
      - STATUS
      - RO
@@ -706,7 +714,7 @@ reset of core80, except the ``FLASH_DATA`` window.
    * - 0x018
      - EPOCH
      - RO
-     - epoch count
+     - epoch count. A core80 reset sets it to 1
    * - 0x01C
      - CLOCK_LOSSES
      - RO
@@ -723,93 +731,97 @@ reset of core80, except the ``FLASH_DATA`` window.
    * - 0x028
      - SCRATCH
      - RW
-     - 0
+     - 0, 32 bits
    * - 0x02C
      - DOMAIN_RESET
      - RW
      - bits 0 sys40, 1 word80 left, 2 word80 right, 3 core80, 4 sram100,
-       5 tx125, 6 rx125. Self-clearing, reads 0
+       5 tx125, 6 rx125, other bits dropped. Self-clearing, reads 0
    * - 0x100
      - LANE_ENABLE
      - RW
-     - all lanes of the build
+     - all lanes of the build, bits 25:0
    * - 0x104
      - TOLERANCE
      - RW
-     - 80
+     - 80, bits 15:0. Values of 2^15 or more are forbidden, because the
+       acceptance rules hold only below that
    * - 0x108
      - CAP
      - RW
-     - 880
+     - 880, bits 15:0. Values of 2^15 or more are forbidden, because the
+       acceptance rules hold only below that
    * - 0x10C
      - DEAD_TIMEOUT
      - RW
-     - 4000
+     - 4000, bits 15:0
    * - 0x110
      - LATENCY
      - RW
      - 100, larger values are clipped to 116, smaller than 50 raised to 50
+       (the whole 32-bit value is compared)
    * - 0x114
      - RETENTION
      - RW
-     - 1,600,000, larger values are clipped
+     - 1,600,000, 32 bits, larger values are clipped to it
    * - 0x118
      - EXPIRY
      - RW
-     - 1,800,000
+     - 1,800,000, 32 bits
    * - 0x11C
      - POOL_LOW_MARK
      - RW
-     - 512
+     - 512, bits 12:0
    * - 0x120
      - POOL_BUSY_MARK
      - RW
-     - 256
+     - 256, bits 12:0
    * - 0x124
      - POOL_CRITICAL_MARK
      - RW
-     - 128
+     - 128, bits 12:0
    * - 0x128
      - BUSY_QUEUE_LEVEL
      - RW
-     - 1024
+     - 1024, bits 11:0
    * - 0x12C
      - REGION_MAP0
      - RW
-     - lanes 0-9, 3 bits each, lane 0 lowest, 0x1A489200
+     - lanes 0-9, 3 bits each, lane 0 lowest, 0x1A489200, bits 29:0
    * - 0x130
      - REGION_MAP1
      - RW
-     - lanes 10-19, 0x36B6C91B
+     - lanes 10-19, 0x36B6C91B, bits 29:0
    * - 0x134
      - REGION_MAP2
      - RW
-     - lanes 20-25, 0x0003BFFE
+     - lanes 20-25, 0x0003BFFE, bits 17:0
    * - 0x138
      - REFUSE_TIME
      - RW
-     - 800,000
+     - 800,000, 32 bits
    * - 0x140
      - MAC_HIGH
      - RW
-     - 0x0200
+     - 0x0200, bits 15:0
    * - 0x144
      - MAC_LOW
      - RW
-     - 0x00000010
+     - 0x00000010, 32 bits
    * - 0x148
      - IP_ADDRESS
      - RW
-     - 0xC0A8010A
+     - 0xC0A8010A, 32 bits
    * - 0x14C
      - PORTS
      - RW
-     - event port (31:16) 5000, register port (15:0) 5001
+     - event port (31:16) 5000, register port (15:0) 5001, 32 bits
    * - 0x150
      - ECC_INJECT
      - RW
      - bits 1:0 table (0 next, 1 slot, 2 pin), bit 2 double error, bit 3 arm
-       (cleared when the next write of that table has taken the error)
+       (cleared when the next write of that table has taken the error),
+       bits 3:0
    * - 0x200
      - FREE_PAGES
      - RO
@@ -1026,7 +1038,8 @@ reached the lane's side, and no event is counted both before and after it.
      - 8b/10b code errors
    * - 3
      - DISP_ERR
-     - disparity errors
+     - disparity errors. A symbol at the wrong disparity can count one or
+       two, because the next unbalanced symbol may fail the check too
    * - 4
      - TIME_ERR
      - hits and markers outside the acceptance window
@@ -1146,7 +1159,8 @@ Settings changed while in use
      - The new value applies to
    * - ``TOLERANCE``, ``CAP``, ``DEAD_TIMEOUT``
      - the next check in each lane once the value arrives. Open slots are
-       judged by the new cap from then on.
+       judged by the new cap from then on. A new ``DEAD_TIMEOUT`` applies at
+       once, also to a lane whose watermark already stands still.
    * - ``LANE_ENABLE``
      - in the completion tracker, slot S+8 and later, where S is the first
        slot the tracker completes after the value reaches sys40 (the first
@@ -1195,8 +1209,8 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``request_p``, word80 right or core80 in reset
      - Requests are lost without an answer, after a word80 right reset
        until the receiver has re-aligned.
-   * - ``prim_p``, word80 side in reset
-     - No symbols. With sys40 in reset the pair sends idles.
+   * - ``prim_p``, word80 side or sys40 in reset
+     - No symbols (section Primitive pairs).
    * - ``busy_p``
      - High while core80 is in reset.
    * - SRAM pins, sram100 in reset

@@ -236,7 +236,10 @@ A lane is dead while it is not aligned, or when W has not moved for the dead
 timeout (4000 ticks, 100 us). It leaves the dead state when it is aligned and a
 marker has been accepted. A disabled lane (``LANE_ENABLE``) is treated as dead
 by the lane and ignored by the tracker in every slot opened while it is
-disabled, so its floor stays current and it can be enabled at any time.
+disabled, so its floor stays current and it can be enabled at any time. It
+drops its hits and markers unchecked, so ``HITS``, ``MARKERS``, ``TIME_ERR``
+and ``LATE_DROP`` stand still, while its symbol, frame and alignment errors are
+counted.
 
 Completion
 ~~~~~~~~~~
@@ -257,7 +260,9 @@ opens the first eight slots in the eight sys40 cycles after board time is
 loaded, after an epoch start and after a resynchronization is decided. Opening a slot copies ``LANE_ENABLE`` and the region map as they
 stand in sys40 at that moment. The slot keeps the copies while it is in flight,
 and they decide which lanes it waits for, which summaries it adds and the
-region each lane's summary goes to. A write to either register therefore
+region each lane's summary goes to. A slot opened with no lane enabled
+completes at once, and its frame carries zero counts and masks at a time that
+is free. A write to either register therefore
 first applies to slot S+8, where S is the first slot that the tracker completes
 after the value reaches sys40. Slots already open keep their copies, also for
 summaries that arrive after the write, so a frame is never summed under two
@@ -273,8 +278,9 @@ A summary of a lane that is disabled for its slot is dropped. A summary taken
 before board time is loaded, one for a slot the tracker has already completed,
 and one for a slot more than seven after the oldest slot in flight are dropped
 and counted (``SUMMARIES_DROPPED``), unless the live ``LANE_ENABLE`` leaves the
-lane out. That exception keeps the dead summaries that a disabled lane sends
-after its slots have completed out of the count.
+lane out. This holds also for a lane that was disabled when that slot opened.
+That exception keeps the dead summaries that a disabled lane sends after its
+slots have completed out of the count.
 
 For each complete slot the tracker sends the slot information (slot number,
 late mask, dead mask, gap and resync flags) to core80 in slot order. When the
@@ -456,7 +462,10 @@ Admission
 A request carries an event number, a window start and a length in ticks. Its
 window is ``[start, start + length)``, its first slot is ``slot(start)`` and
 its last slot is ``slot(start + length - 1)``, so a window covers one or two
-slots. Admission answers each request in one of three ways.
+slots. Admission answers each request in one of three ways. ``CONTROL`` bit 0
+clear and board time not yet set are tested first and answer every request as
+expired, an invalid one too. The refusal time after an epoch change keeps the
+order of the table.
 
 .. list-table::
    :header-rows: 1
@@ -465,14 +474,16 @@ slots. Admission answers each request in one of three ways.
    * - Answer
      - Condition, tested in this order
      - Counter
+   * - expired
+     - ``CONTROL`` bit 0 clear, or board time not yet set
+     - ``REQUESTS_EXPIRED``
    * - invalid
      - length is 0 or above 256, or the window end ``start + length`` is
        later than board time plus the tolerance
      - ``REQUESTS_INVALID``
    * - expired
-     - requests are refused (board time not yet set, the refusal time after
-       an epoch change, or ``CONTROL`` bit 0 clear), or the first slot is at
-       or behind the reclaim pointer
+     - the refusal time after an epoch change, or the first slot is at or
+       behind the reclaim pointer
      - ``REQUESTS_EXPIRED``
    * - admitted
      - otherwise. The pin count of the window's first slot is incremented
@@ -522,7 +533,10 @@ page chain into a local page list, then finds the first hit with coarse time
 probes. It then reads on through the chain up to the first hit with time
 ``>= start + length`` or the end address of the window's last slot, whichever
 comes first, and never past that end address. At each page's last word it
-follows the next link.
+follows the next link. Past the words that its search has placed inside the
+window, an extractor keeps only the unused part of its 14 spare reads in
+flight, so it reads at least one word per SRAM round trip, about 5 M words a
+second.
 
 The time of an SRAM word is ``{slot[23:4], word.coarse[11:0]}`` for the slot
 being read. ``coarse[11:8]`` repeats ``slot[3:0]``. When a two-slot window
@@ -784,12 +798,15 @@ Word   Content
 0      type 0xE1 (31:24), fragment index (23:16), flags (15:8), 0 (7:0)
 1      event number
 2      window start
-3      length (31:16), datagram sequence number (15:0)
+3      window length of the request in ticks (31:16), datagram sequence
+       number (15:0)
 4      incomplete-lane mask: OR of late and dead masks of covered slots
 =====  =================================================================
 
 Flags: bit 15 last fragment, 14 expired, 13 invalid, 12 aborted, 11
-incomplete, 10 ECC error, 9 gap. Bit 8 is zero. Fragment indices count from 0
+incomplete, 10 ECC error, 9 gap. Bit 8 is zero. The gap flag is set when a
+covered slot was closed without tracker information, or is the first slot
+after a resynchronization, whose frame carries the gap flag. Fragment indices count from 0
 within an event, and the last datagram of an event carries the last flag. The
 incomplete, ECC-error and gap flags and word 4 are known before the first hit
 is read, so every datagram of the event carries them. The aborted flag is set
