@@ -272,10 +272,10 @@ destination never samples it while it changes.
      - ``async_fifo`` 32 deep
      - ``summary_collector``
    * - word80, each pair
-     - sys40
-     - delayed-frame pulse
-     - ``cdc_pulse``
-     - ``primitive_tx``
+     - core80
+     - frame-sent and delayed-frame toggles
+     - ``cdc_sync`` of a toggle, neither end reset
+     - ``primitive_counts``
    * - sys40
      - word80, each pair
      - frame words and due tick
@@ -313,8 +313,7 @@ destination never samples it while it changes.
      - ``provins_top``
    * - word80, sys40
      - core80
-     - primitives sent per side, request link errors, delayed frames,
-       dropped summaries
+     - request link errors, dropped summaries
      - ``settings_bridge``
      - ``provins_top``
    * - core80
@@ -400,40 +399,76 @@ destination never samples it while it changes.
 
 Resets cross too. A reset enters every domain through ``reset_sync``. Either
 side's reset clears both sides of an ``async_fifo``, of a ``lane_stat_bridge``
-and of a primitive pair's hand-over. ``settings_bridge`` sees the destination's
-reset in the source and sends its word again. The network stack sees the tx125
+and of a primitive pair's hand-over, with three exceptions. A tx125 reset
+only pauses both sides of the event frame FIFO and its token FIFO, which
+keep every word (``KEEP_ON_READ_RESET``). A core80 reset still clears them.
+A word80 right reset only refuses writes to the request FIFO, whose
+requests stay for core80 (``KEEP_ON_WRITE_RESET``).
+``settings_bridge`` sees the destination's reset in the source and sends its
+word again. The network stack sees the tx125
 and rx125 resets in core80 and the core80 reset in tx125 and rx125. A core80
 reset also clears the sram100 side of ``sram_ctrl`` and its step counters, and
-the sys40 end of the continue handshake in ``core_time``.
+the sys40 end of the continue handshake in ``core_time``. The counter-clear
+toggles into sys40 and word80 follow the control reset, so a core80 reset
+sends no clear.
+
+A sys40 reset never clears the Gray count of ``time_bridge``. The count stands
+still until the destination has taken a handshake word without a time, and it
+moves again one sys40 cycle before any word with a time can leave. Each
+destination therefore drops its copy of board time before it can see the
+restarted count, whatever the handshake's phase or the skew of the count bits.
+A cleared count would let a destination add the restarted count to the old
+offset while the old valid flag still stands. In core80 that reads as a forward
+step of up to 2^31 ticks once the count has passed 2^31, and in word80 as a
+jump of the lanes' board time before their side is held in reset.
 
 Bounds
 ~~~~~~
 
 ``scripts/timing_summary.py`` takes, for every pair of different clocks in the
-report of a routed seed, the worst path that nextpnr lists, and fails the seed
-if that delay is longer than the shorter of the two periods. The bound is
-therefore never longer than the source period, which is the skew a Gray
-pointer or count can take before a sample sees two of its bits change. A FIFO
-word or a handshake word has been still for at least two destination cycles
-when the destination reads it, so the same bound leaves it a cycle to spare.
+report of a routed seed, the worst path that nextpnr lists. An asynchronous
+pair is held to the shorter of its two periods. That bound is never longer
+than the source period, which is the skew a Gray pointer or count can take
+before a sample sees two of its bits change. A FIFO word or a handshake word
+has been still for at least two destination cycles when the destination reads
+it, so the same bound leaves it a cycle to spare.
 
-=============================  ========
-Clocks, either direction       Bound ns
-=============================  ========
-word80 and core80              12.5
-word80 and sys40               12.5
-sys40 and core80               12.5
-core80 and sram100             10.0
-sram100 and sram100_rd         10.0
-core80 and tx125               8.0
-core80 and rx125               8.0
-=============================  ========
+The two SRAM paths between sram100 and sram100_rd are timed paths of one PLL,
+and nextpnr checks neither of them against its window. The script holds each
+to the time from the launch edge to the capture edge, less the setup of the
+capture register that ends the path in nextpnr's report. Write data and the
+bus enable leave sram100 and are taken by sram100_rd 6.875 ns later. Read data
+leave the IDDRX1F on sram100_rd and are taken by sram100 3.125 ns later. A
+seed whose report has no path for either pair fails, because sram100_rd has no
+path of its own and nextpnr would otherwise leave the pair out silently.
 
-On both routed designs every pair was inside its bound, the worst being core80
-to tx125 with 6.82 ns on 79dd15f seed 2 (run record "First routed design,
-after the primitive frame store"). The head netlist has not routed, so its
-crossings are not bounded yet. After placement of 7f49b1d seed 3 nextpnr
-estimated these pairs closest to their bounds:
+=============================  =============================
+Clocks                         Bound ns
+=============================  =============================
+word80 and core80              12.5, either direction
+word80 and sys40               12.5, either direction
+sys40 and core80               12.5, either direction
+core80 and sram100             10.0, either direction
+core80 and tx125               8.0, either direction
+core80 and rx125               8.0, either direction
+sram100 to sram100_rd          6.875 less the capture setup
+sram100_rd to sram100          3.125 less the capture setup
+=============================  =============================
+
+On both routed designs every asynchronous pair was inside its bound, the
+worst being core80 to tx125 with 6.82 ns on 79dd15f seed 2 (run record
+"First routed design, after the primitive frame store"). The SRAM pairs were
+then held to 10 ns only, and their routed figures are not in the run record,
+so they are not known against the bounds above. After placement of 7f49b1d
+nextpnr estimated 1.80 ns for each of them. The head netlist has not routed, so none
+of its crossings is bounded yet, and the SRAM bounds have not been run on a
+routed seed of the whole design. The SRAM controller's own timing run
+(``tb/unit/sram_own``, clocks on pins at 133 MHz, no floorplan region) gives
+1.37 ns plus 0.10 ns of setup from sram100 to sram100_rd, and 3.97 ns from
+sram100_rd to sram100, above its bound, because the placer put the capture
+register of ``sram_dq[0]`` 75 columns from its pin (run record "SRAM capture
+bounds"). After placement of 7f49b1d seed 3 nextpnr estimated these pairs
+closest to their bounds:
 
 ========================  ===========  ========
 Pair                      Estimate ns  Bound ns
@@ -447,14 +482,9 @@ core80 to word80 left     7.00         12.5
 Two of them are over their bound before routing, so the tx125 and rx125
 crossings into core80 need watching on the next routed seed.
 
-The check has three limits. nextpnr lists one path per pair, so a pair's
-figure stands for all its crossings. The two SRAM transfers between sram100
-and sram100_rd have 6.875 and 3.125 ns, not the 10 ns the script allows. Their
-routed figures come from the SRAM controller out of context (1.55 and
-1.39 ns) and from the placement estimate of 7f49b1d (1.80 ns each way), but
-no check of a whole routed design fails on them. The level synchronizers
-need no bound and are held to the period as well.
-
+The check has two limits. nextpnr lists one path per pair, so a pair's
+figure stands for all its crossings, the 36 read captures included. The
+level synchronizers need no bound and are held to the period as well.
 
 Resets
 ------
@@ -484,6 +514,8 @@ whose clock does not run therefore stays in reset.
    * - word80 left, right
      - board reset, or the side's sequencer holds it (control reset, PLL_SYS
        unlocked, sys40 not seen, bit 0, the side's bit 1 or 2)
+   * - word80 right, request link error count
+     - board reset or PLL_XTAL unlocked, as the control reset
    * - burst-buffer write side
      - the side's sequencer resets the buffers, or core80 is in reset
 
@@ -574,8 +606,10 @@ Reset of one domain
 
 No port accepts a transfer while the logic behind it is in reset. A dual-clock
 FIFO refuses writes and offers no data while either side is in reset, and a
-reset of either side clears both. A reset of one domain alone has these
-effects.
+reset of either side clears both. The two event FIFOs named under Crossings
+keep their words through a tx125 reset instead, and the request FIFO keeps
+its requests through a word80 right reset. A reset of one domain alone
+has these effects.
 
 .. list-table::
    :header-rows: 1
@@ -605,15 +639,22 @@ effects.
        release, and their counters start again from zero. Its lanes count as
        absent (dead) in the tracker, and the merger drains their burst
        buffers before they are reset, in the order of the word80 sequence.
-       A restarted lane opens at the epoch's first slot and closes every
-       slot up to board time at once by the dead rule, so the tracker drops
-       and counts one summary per lane and completed slot. Frames queued for
+       A restarted lane opens at the slot board time is in, and the tracker
+       waits for the side's lanes again from the second slot after board
+       time at the return (provins-daq specification, Completion), so no
+       summary is dropped and no slot waits for the side. Frames queued for
        the side's primitive pairs, and frames that fall due before the side
        is released, are lost and not counted, because the pair FIFOs are
        cleared with the side and a frame sent late would break the fixed
-       latency. The next frame of the pair carries no gap flag. The request
+       latency. A frame that is being handed over when the pair FIFO's
+       sys40 side leaves reset is lost whole too. The next frame of the
+       pair carries no gap flag, and ``PRIMITIVES_SENT`` keeps the frames
+       the side sent before the reset. The request
        receiver (right side) loses the request it is receiving and every
-       request until it has re-aligned.
+       request until it has re-aligned. Requests already received wait in
+       the request FIFO, whose word80 right reset only refuses writes, and
+       are admitted as usual. ``REQUEST_LINK_ERRORS`` is counted in word80
+       right but keeps its value.
    * - edge160, one side
      - It has no reset bit. Stopping it stops the side's word80 clock, so it
        acts as a clock loss on that side.
@@ -626,18 +667,25 @@ effects.
        Registers return to their defaults, the counters kept in core80 to
        zero, credits to zero, the datagram sequence number to 0, and the
        event destination is forgotten. The lane counters,
-       ``PRIMITIVES_SENT``, ``PRIMITIVES_DELAYED``, ``SUMMARIES_DROPPED``
-       and ``REQUEST_LINK_ERRORS`` are kept in their own domains and hold
-       their values. Busy is asserted during the reset.
+       ``SUMMARIES_DROPPED`` and ``REQUEST_LINK_ERRORS`` are kept in their
+       own domains and hold their values. ``PRIMITIVES_SENT`` and
+       ``PRIMITIVES_DELAYED`` are counted in core80 from toggles of the
+       pairs, but the reset leaves them alone, so they also hold their
+       values and count the frames sent during the reset. Busy is asserted
+       during the reset.
    * - sram100
      - It is extended to core80, because writes queued for the SRAM are
        lost, and acts as a core80 reset.
    * - tx125
      - The datagram being sent is lost and counted (``TX_LOST_DATAGRAMS``).
-       Its credit and sequence number are spent. The event builder waits
-       until tx125 is released. A register reply or ARP answer that is on
-       the wire or queued for it is lost too, which can be the reply to the
-       write that reset tx125.
+       Its credit and sequence number are spent, and it stays counted in
+       ``DATAGRAMS_SENT``. Every other datagram waits in the frame FIFO, and
+       the event builder pauses, even inside a datagram, until tx125 is
+       released. After the release the MAC reads past the rest of the lost
+       datagram and starts no frame until TXC runs again, about 2.6 us (324
+       tx125 cycles) later, while the output delay is stepped to its tap. A
+       register reply or ARP answer that is on the wire or queued for it is
+       lost, which can be the reply to the write that reset tx125.
    * - rx125
      - Frames being received are dropped, and so is every frame that starts
        within 2.6 us (320 rx125 cycles) of the release, while the input
@@ -690,8 +738,9 @@ plan follows the RTL.
        PLL lock bits and the reset crossings.
    * - Bounds of one destination period, "level" for level synchronizers,
        and 3.125 ns from sram100_rd to sram100.
-     - ``scripts/timing_summary.py`` holds every pair to the shorter of the
-       two periods, which is 12.5 ns for word80 to sys40 and 10 ns between
-       sram100_rd and sram100.
+     - ``scripts/timing_summary.py`` holds every asynchronous pair to the
+       shorter of the two periods, which is 12.5 ns for word80 to sys40. It
+       holds sram100_rd to sram100 to 3.125 ns and sram100 to sram100_rd to
+       6.875 ns, each less the capture setup.
    * - sram100_rd is the second PLL_XTAL output.
      - It is CLKOS2, the third. core80 is CLKOS.

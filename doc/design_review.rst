@@ -189,7 +189,7 @@ Findings
      - serious
      - A request is admitted only if its window ends no later than board
        time plus the tolerance and its length is 1 to 256, otherwise it is
-       invalid. A first slot at or behind the reclaim pointer is expired.
+       invalid. A first slot behind the reclaim pointer is expired.
        Neither pins anything.
      - ``tb_page_table_spec`` (unit: a window ending beyond board time plus the
        tolerance is invalid, passes); ``code_errors`` (top level,

@@ -213,7 +213,10 @@ The request link has the same line code and rate as a front-end lane. A
 request is K27.7 followed by 10 data symbols: event number, window start and
 length. Anything else between requests must be K28.5. A frame broken by a
 control symbol or a code error is dropped and counted in
-``REQUEST_LINK_ERRORS``. A request frame lasts 343.75 ns, so the link carries
+``REQUEST_LINK_ERRORS``. The register counts one for every symbol with a
+code or disparity error, in a frame or between requests, and one for every
+frame broken by a control symbol, so a frame broken by one bad symbol counts
+once. A request frame lasts 343.75 ns, so the link carries
 at most 2.9 M requests a second.
 
 Every request that is received whole is answered exactly once on the event
@@ -705,8 +708,9 @@ reset of core80, except the ``FLASH_DATA`` window.
      - STATUS
      - RO
      - bit 0 sys40 present, 1 board time set, 2 busy, 3 PLL_SYS lock,
-       4 PLL_XTAL lock, 5 PLL_ETH lock, 6 refusing requests, 7 clock loss
-       seen since last clear, 9:8 ``board_id`` pins
+       4 PLL_XTAL lock, 5 PLL_ETH lock, 6 refusing requests (board time
+       not set, the refusal time after an epoch change, or ``CONTROL`` bit
+       0 clear), 7 clock loss seen since last clear, 9:8 ``board_id`` pins
    * - 0x014
      - BOARD_TIME
      - RO
@@ -744,13 +748,12 @@ reset of core80, except the ``FLASH_DATA`` window.
    * - 0x104
      - TOLERANCE
      - RW
-     - 80, bits 15:0. Values of 2^15 or more are forbidden, because the
-       acceptance rules hold only below that
+     - 80, bits 15:0, larger values are clipped to 1,792
    * - 0x108
      - CAP
      - RW
-     - 880, bits 15:0. Values of 2^15 or more are forbidden, because the
-       acceptance rules hold only below that
+     - 880, clipped to 1,792 less TOLERANCE. A CAP written higher reads
+       back clipped and is given back when TOLERANCE is lowered
    * - 0x10C
      - DEAD_TIMEOUT
      - RW
@@ -941,7 +944,7 @@ reset of core80, except the ``FLASH_DATA`` window.
    * - 0x274
      - TX_LOST_DATAGRAMS
      - RO
-     - datagrams lost to a reset of tx125
+     - datagrams cut by a reset of tx125, which count in DATAGRAMS_SENT too
    * - 0x278
      - EARLY_EXPIRIES
      - RO
@@ -952,7 +955,9 @@ reset of core80, except the ``FLASH_DATA`` window.
      - RO
      - slot summaries the tracker took but could not add, for a lane
        enabled at that moment: before board time was loaded, for a
-       completed slot, or beyond the eight slots in flight
+       completed slot, or beyond the eight slots in flight. Summaries that
+       a side sends for slots before its return slot after a reset of its
+       own are ignored and not counted (specification, section Completion)
    * - 0x280
      - PRIMITIVES_DELAYED
      - RO
@@ -1078,10 +1083,16 @@ resource. Where the order is free, the board may take either.
        Each pins its slots, and a slot is freed only when both are done.
    * - two requests with the same event number
      - Both are answered. The board does not check event numbers.
-   * - admission of a request whose first slot the reclaimer is freeing
-     - Admission and reclamation share one pipeline on the pin table. If the
-       free comes first the request is answered as expired, otherwise the
-       slot is pinned and the reclaimer stops at it. Never both.
+   * - request whose first slot is at the reclaim pointer (``RECLAIM_SLOT``)
+     - The slot has not been freed, so the request is admitted, pins it and
+       the reclaimer stops there. Admission and the reclaimer's test of the
+       slot share one pipeline on the pin table, and if the test frees the
+       slot first the request is answered as expired. Never both.
+   * - request arriving while the store starts (after power-up, a core80 or
+       sram100 reset or a new epoch, up to the first slot-table write)
+     - It waits for admission until the store has started, when the reclaim
+       pointer is set to the epoch's first slot, and is then answered as
+       usual.
    * - request arriving at a full queue
      - Dropped without an answer and counted.
    * - request whose window is not yet readable
@@ -1160,7 +1171,9 @@ Settings changed while in use
    * - ``TOLERANCE``, ``CAP``, ``DEAD_TIMEOUT``
      - the next check in each lane once the value arrives. Open slots are
        judged by the new cap from then on. A new ``DEAD_TIMEOUT`` applies at
-       once, also to a lane whose watermark already stands still.
+       once, also to a lane whose watermark already stands still. A ``TOLERANCE`` write clips
+       ``CAP`` again in the same cycle, so the lanes never see a sum above
+       1,792 ticks.
    * - ``LANE_ENABLE``
      - in the completion tracker, slot S+8 and later, where S is the first
        slot the tracker completes after the value reaches sys40 (the first
@@ -1216,7 +1229,8 @@ No port accepts a transfer while the logic behind it is in reset.
    * - SRAM pins, sram100 in reset
      - ``sram_ce_n`` high, ``sram_dq`` released.
    * - RGMII transmit, tx125 in reset
-     - No frame starts, and a frame being sent is cut and lost.
+     - No frame starts, and a frame being sent is cut and lost. Queued event
+       datagrams are sent after the release, once TXC runs.
    * - RGMII receive, rx125 or core80 in reset
      - Frames are dropped, after an rx125 reset also those that start within
        2.6 us of the release. A frame is judged at its SFD, so one whose

@@ -181,6 +181,16 @@ after board time at the decision. A side lets its lanes start 32 word80 cycles
 after the decision reaches it, so that a new epoch has restarted the merger
 before the first entry of the epoch arrives there.
 
+After a reset of one word80 side alone, board time has run on and its lanes
+open at the slot that board time is in when the side lets them start. The side
+tells the two cases apart by the slot that board time is in. While it is the
+slot just before ``first_slot``, the lanes open at ``first_slot``. The test is
+an equality of 24-bit slot numbers, so it holds however long the epoch has run. A
+lane that comes back therefore closes none of the slots that passed while it
+was in reset, and its first marker is held to the floor it opened at. For
+example, a side reset 13 ms into an epoch that began at slot 0x100 lets its
+lanes open at about slot 0x900, not at 0x100.
+
 Watermarks and acceptance
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -252,8 +262,27 @@ applies the cap and the dead rule itself, the completion tracker only collects
 summaries. It keeps eight slots in flight (slot mod 8), each with the mask of
 lanes heard, the late and dead masks, the latest closing tick, and its own
 copies of ``LANE_ENABLE`` and the region map. Lanes of a side that is absent
-(clock loss or a reset of that word80 side) count as dead. At most five slots
-are open at once, because a slot closes no later than 22 us after its end.
+(clock loss or a reset of that word80 side) count as dead.
+
+A lane closes a slot no later than the cap after its end, and no earlier than
+the tolerance before it, so a summary for slot S+8 can reach the tracker only
+once every lane has closed S if ``CAP + TOLERANCE`` stays below eight slots
+less the summaries' way from the lane to the tracker. The registers clip
+``TOLERANCE`` to 1,792 ticks and ``CAP`` to 1,792 less ``TOLERANCE`` (seven
+slots), and the eighth slot, 256 ticks (6.4 us), covers that way: the
+collector's round of up to 13 lanes at two word80 cycles each, the FIFO
+crossing, and up to 64 items ahead in the two collector FIFOs. With the
+default cap and tolerance at most five slots are open at once.
+
+When a side comes back from a reset of its own, the tracker notes the return
+slot R, two slots after board time in the sys40 cycle in which it sees the
+side present again. The side's lanes open at the slot board time is in when
+they start, which is less than a microsecond later, so they close R and every
+slot after it. Slots before R do not wait for them. Their lanes still count as
+dead there, and their summaries of those slots are ignored and not counted as
+dropped. The return ends when R completes. A slot that was open at the release
+is therefore completed by the other lanes at their own last watermark, and its
+frame keeps the latency band.
 
 The tracker opens slot S+8 in the sys40 cycle after it completes slot S, and
 opens the first eight slots in the eight sys40 cycles after board time is
@@ -280,7 +309,8 @@ and one for a slot more than seven after the oldest slot in flight are dropped
 and counted (``SUMMARIES_DROPPED``), unless the live ``LANE_ENABLE`` leaves the
 lane out. This holds also for a lane that was disabled when that slot opened.
 That exception keeps the dead summaries that a disabled lane sends after its
-slots have completed out of the count.
+slots have completed out of the count. The clip of ``CAP``
+keeps summaries beyond the slots in flight out of normal operation.
 
 For each complete slot the tracker sends the slot information (slot number,
 late mask, dead mask, gap and resync flags) to core80 in slot order. When the
@@ -371,6 +401,12 @@ The SRAM holds 8192 pages of 256 words, and a word's 21-bit address is
 always holds its next page in advance, so the next write address lies in a page
 it owns. Consecutive slots share pages, so no space is lost at slot boundaries.
 
+The writer takes its two pages when the merger's epoch becomes valid, that is
+once board time is set after a reset and a few cycles after a new epoch starts.
+Until then it holds no page and asks for none, because a new epoch drops the
+pages held. ``FREE_PAGES`` therefore reads 8192 while board time is not set and
+8190 from then until the first page fills.
+
 The slot table has one entry per slot, indexed by ``slot[12:0]``. On the first
 item of an epoch the writer writes the entry of the first slot. On the end item
 of slot S it writes the entry of S+1, which is the next write address. An empty
@@ -418,11 +454,10 @@ that way (``EARLY_FREES``). The page writer never overwrites a slot-table entry
 whose slot has not been freed. Each entry carries ``slot[17:13]`` as epoch
 bits, so an entry left from a slot 8192 slots earlier is seen as stale.
 
-Admission and reclamation read and write the pin table in one pipeline. A
-request whose first slot is at or behind the reclaim pointer is answered as
-expired, so a request is never admitted for a slot that is being freed. The
-pin-pipeline model (``models/pin_pipeline.m``) checks this pipeline cycle by
-cycle.
+Admission and reclamation read and write the pin table in one pipeline, and
+the pin-pipeline model (``models/pin_pipeline.m``) checks this pipeline cycle
+by cycle. The rule for a request whose first slot is at the reclaim pointer is
+given under Admission.
 
 ECC
 ~~~
@@ -482,12 +517,27 @@ order of the table.
        later than board time plus the tolerance
      - ``REQUESTS_INVALID``
    * - expired
-     - the refusal time after an epoch change, or the first slot is at or
+     - the refusal time after an epoch change, or the first slot is
        behind the reclaim pointer
      - ``REQUESTS_EXPIRED``
    * - admitted
      - otherwise. The pin count of the window's first slot is incremented
      - ``REQUESTS_ADMITTED``
+
+The reclaim pointer names the oldest slot that has not been freed, so a
+request whose first slot is at the pointer is admitted. Admission and the
+reclaimer's test of that slot pass the pin pipeline one after the other. If the
+test comes first and frees the slot, the pointer moves on and the request is
+answered as expired. Otherwise the slot is pinned and the reclaimer stops at
+it. At the start of a store epoch the pointer stands at the epoch's first slot,
+so a request for that slot is served like any other.
+
+Admission waits until the store has started, that is until the page writer has
+written the slot-table entry of the epoch's first slot, which loads the reclaim
+pointer. The writer does so with the epoch's first hit or slot end, a few
+cycles after the tables are cleared when one is already waiting. A request that
+arrives earlier waits for admission in the queue and is then answered by the
+rules above.
 
 Only the first slot of a window is pinned. The reclaimer frees in time order
 and stops at the first pinned slot, so the window's later slot is held as
@@ -669,20 +719,25 @@ to the latter, so the floor of 50 leaves at least 5 ticks in both cases.
 Frame spacing
 ~~~~~~~~~~~~~
 
-A frame is 52 symbols, 1.625 us. Slots S and S+4 share a pair. S closes no
-later than ``end(S) + 880`` ticks (the cap), and S+4 closes no earlier than
-``end(S+4) - 80`` ticks, because a watermark can lead board time by the
-tolerance. The two frames are therefore at least 1024 - 960 = 64 ticks
-(1.6 us) apart, 25 ns less than a frame. This can only happen when a lane that
-was more than 22 us late for S leads board time by the full tolerance four
-slots later. The later frame then starts right after the earlier frame's
-K29.7, at most two symbols late, carries the delayed flag and is counted
-(``PRIMITIVES_DELAYED``). A frame that is ready only after its scheduled
-instant is handled the same way. Outside a reset, frames are never dropped or
-truncated.
+A frame is 52 symbols, 1.625 us. Slots S and S+4 share a pair. With the
+default settings S closes no later than ``end(S) + 880`` ticks (the cap), and
+S+4 closes no earlier than ``end(S+4) - 80`` ticks, because a watermark can
+lead board time by the tolerance. The two frames are therefore at least
+1024 - 960 = 64 ticks (1.6 us) apart, 25 ns less than a frame. This can only
+happen when a lane that was more than 22 us late for S leads board time by the
+full tolerance four slots later. The later frame then starts right after the
+earlier frame's K29.7, at most two symbols late, carries the delayed flag and
+is counted (``PRIMITIVES_DELAYED``). A frame that is ready only after its
+scheduled instant is handled the same way. Outside a reset, frames are never
+dropped or truncated.
 
-At most four slots can close together, because the cap is shorter than four
-slots, and each of them goes out on its own pair.
+With the default cap at most four slots can close together, because the cap is
+shorter than four slots, and each of them goes out on its own pair. A cap
+raised towards its clip lets a lane that catches up close up to all eight
+slots in flight at once. S and S+4 then complete together, and the frame of
+S+4 leaves delayed right after that of S. Slot S+8 completes at least
+2048 - 1792 = 256 ticks after S, when both earlier frames of the pair have
+left.
 
 
 Formats
@@ -783,8 +838,8 @@ The slot, pin and information tables are built as banks of 1024 entries, and
 a reset or a new epoch clears every bank at once in 1024 core80 cycles
 (12.8 us). The next table always holds p+1 for page p, which no reset
 changes, so only its first initialisation after configuration walks all 8192
-entries (102.4 us). Admission, allocation and readability wait for the
-clearing.
+entries (102.4 us). Allocation and readability wait for the clearing, and
+admission waits for the store to start after it (see Admission).
 
 Event datagram
 ~~~~~~~~~~~~~~
@@ -868,6 +923,13 @@ and ``909 x 255 = 231,795`` fits the 20-bit ToT sum with room to spare. A
 window of the full 256 ticks can collect hits that arrive from 2 us before its
 start until 22 us after the end of its last slot, at most 294 per lane, or
 7,650 on 26 lanes. That is 22 datagrams, well inside the 256 fragment indices.
+
+These figures hold for the default cap. A raised cap lets a slot take hits for
+longer, and with every lane at full link rate for the whole time a slot then
+outgrows the 32 pages (8,192 words) that the extractor's page list and its 13
+probes cover once the cap passes 1,319 ticks (33 us) on 26 lanes or 1,450
+ticks on 24. A window whose first slot spans more than 32 pages is answered
+with the ECC-error flag and no hits.
 
 Burst buffer and subtree FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

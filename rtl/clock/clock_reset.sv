@@ -28,6 +28,7 @@ module clock_reset #(
   output logic       rst_sys40,
   output logic       rst_word80_left,
   output logic       rst_word80_right,
+  output logic       rst_word80_right_ctl,
   output logic       rst_core80,
   output logic       rst_sram100,
   output logic       rst_sram100_rd,
@@ -266,6 +267,7 @@ module clock_reset #(
   reset_sync u_rst_sys40       (.clk(sys40),        .arst(board_rst || !pll_sys_lock || sys40_hold),          .rst(rst_sys40));
   reset_sync u_rst_word80_left (.clk(word80_left),  .arst(board_rst || hold_left),                             .rst(rst_word80_left));
   reset_sync u_rst_word80_right(.clk(word80_right), .arst(board_rst || hold_right),                            .rst(rst_word80_right));
+  reset_sync u_rst_right_ctl   (.clk(word80_right), .arst(board_rst || !pll_xtal_lock),                     .rst(rst_word80_right_ctl));
   reset_sync u_rst_core80      (.clk(core80),       .arst(board_rst || !pll_xtal_lock || core_busy_rst),      .rst(rst_core80));
   reset_sync u_rst_sram100     (.clk(sram100),      .arst(board_rst || !pll_xtal_lock || stretched[4]),       .rst(rst_sram100));
   reset_sync u_rst_sram100_rd  (.clk(sram100_rd),   .arst(board_rst || !pll_xtal_lock || stretched[4]),       .rst(rst_sram100_rd));

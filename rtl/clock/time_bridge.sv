@@ -27,11 +27,19 @@ module time_bridge
 );
 
   // Free-running counter as Gray code
-  tick_t free_gray, gray_sync;
+  // The Gray copy is never cleared. After a source reset it stays still until the
+  // destination has taken a word without a time, and the word with the new time
+  // leaves one cycle after it moves. The destination would otherwise add the
+  // restarted count to the old offset while it still holds the old valid flag,
+  // and with bit skew it can catch a mix of old and new count bits.
+  /* verilator lint_off PROCASSINIT */
+  tick_t free_gray = '0;
+  /* verilator lint_on PROCASSINIT */
+  tick_t gray_sync;
+  logic  flushed, live;
 
   always_ff @(posedge src_clk) begin
-    if (src_rst) free_gray <= '0;
-    else         free_gray <= src_free ^ (src_free >> 1);
+    if (flushed) free_gray <= src_free ^ (src_free >> 1);
   end
 
   cdc_sync #(.WIDTH(32)) u_free_sync (.clk(dst_clk), .rst(dst_rst), .d(free_gray), .q(gray_sync));
@@ -53,9 +61,9 @@ module time_bridge
 
   logic [STATE_BITS-1:0] state_now, state_sent, state_received;
   logic [7:0]            refresh;
-  logic                  busy, send;
+  logic                  busy, send, flush_sent;
 
-  assign state_now = {src_offset, src_first_slot, src_valid, src_sync_wanted, src_epoch};
+  assign state_now = {src_offset, src_first_slot, src_valid && live, src_sync_wanted && live, src_epoch};
   assign send      = !busy && (refresh == '0 || state_now != state_sent);
 
   // Resend every 256 cycles as well, so a destination that was reset on its own
@@ -64,9 +72,17 @@ module time_bridge
     if (src_rst) begin
       refresh    <= '0;
       state_sent <= '0;
+      flush_sent <= 1'b0;
+      flushed    <= 1'b0;
+      live       <= 1'b0;
     end else begin
       refresh <= refresh + 1'b1;
       if (send) state_sent <= state_now;
+
+      // first word after the reset, without a time, acknowledged
+      if (send) flush_sent <= 1'b1;
+      if (flush_sent && !busy) flushed <= 1'b1;
+      live <= flushed;
     end
   end
 

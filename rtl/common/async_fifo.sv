@@ -1,9 +1,16 @@
 // Dual-clock FIFO with Gray-coded pointers and first-word-fall-through output.
 // Either side's reset clears both sides, and neither side moves data while
 // the other is still in reset, so a lone reset never leaves stale words behind.
+// With KEEP_ON_READ_RESET a read-side reset only pauses both sides, and every
+// word stays for the reader after its release. With KEEP_ON_WRITE_RESET a
+// write-side reset only refuses writes, and every word already written stays
+// for the reader, which goes on reading through it. A word is written in one
+// cycle, so neither option leaves part of a word behind.
 module async_fifo #(
   parameter int WIDTH = 36,
-  parameter int DEPTH = 1024
+  parameter int DEPTH = 1024,
+  parameter bit KEEP_ON_READ_RESET = 1'b0,
+  parameter bit KEEP_ON_WRITE_RESET = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -33,9 +40,24 @@ module async_fifo #(
   endfunction
 
   // Reset of both sides
-  logic wr_side_rst, rd_side_rst;
-  reset_sync u_wr_reset (.clk(wr_clk), .arst(wr_rst | rd_rst), .rst(wr_side_rst));
-  reset_sync u_rd_reset (.clk(rd_clk), .arst(wr_rst | rd_rst), .rst(rd_side_rst));
+  logic wr_side_rst, rd_side_rst, wr_pause, rd_pause;
+
+  if (KEEP_ON_READ_RESET) begin : g_keep_read
+    reset_sync u_wr_reset (.clk(wr_clk), .arst(wr_rst), .rst(wr_side_rst));
+    reset_sync u_rd_reset (.clk(rd_clk), .arst(wr_rst), .rst(rd_side_rst));
+    reset_sync u_wr_pause (.clk(wr_clk), .arst(rd_rst), .rst(wr_pause));
+    assign rd_pause = rd_rst;
+  end else if (KEEP_ON_WRITE_RESET) begin : g_keep_write
+    reset_sync u_wr_reset (.clk(wr_clk), .arst(rd_rst), .rst(wr_side_rst));
+    reset_sync u_rd_reset (.clk(rd_clk), .arst(rd_rst), .rst(rd_side_rst));
+    assign wr_pause = wr_rst;
+    assign rd_pause = 1'b0;
+  end else begin : g_clear
+    reset_sync u_wr_reset (.clk(wr_clk), .arst(wr_rst | rd_rst), .rst(wr_side_rst));
+    reset_sync u_rd_reset (.clk(rd_clk), .arst(wr_rst | rd_rst), .rst(rd_side_rst));
+    assign wr_pause = 1'b0;
+    assign rd_pause = 1'b0;
+  end
 
   logic [WIDTH-1:0] mem [DEPTH];
 
@@ -53,7 +75,7 @@ module async_fifo #(
   // the FIFO is full exactly when the two differ in their top bit alone. An instance
   // that leaves wr_level open then needs no subtractor.
   assign wr_level  = wptr - rptr_sync;
-  assign wr_full   = wr_side_rst || (wptr[A] != rptr_sync[A] && wptr[A-1:0] == rptr_sync[A-1:0]);
+  assign wr_full   = wr_side_rst || wr_pause || (wptr[A] != rptr_sync[A] && wptr[A-1:0] == rptr_sync[A-1:0]);
   assign wr_accept = wr_en && !wr_full;
 
   // synthesis translate_off
@@ -80,14 +102,14 @@ module async_fifo #(
   logic       mem_read, fifo_empty, held;
 
   // The reset is asserted without a clock, so the word held at the output is withdrawn at once
-  assign rd_valid = held && !rd_side_rst;
+  assign rd_valid = held && !rd_side_rst && !rd_pause;
 
   always_ff @(posedge rd_clk) begin
     if (rd_side_rst) wptr_sync <= '0;
     else             wptr_sync <= from_gray(wptr_gray_sync);
   end
 
-  assign fifo_empty = rd_side_rst || (wptr_sync == rptr);
+  assign fifo_empty = rd_side_rst || rd_pause || (wptr_sync == rptr);
   assign mem_read   = !fifo_empty && (!held || rd_ready);
   assign rd_level   = wptr_sync - rptr + {{A{1'b0}}, held};
 
@@ -105,7 +127,7 @@ module async_fifo #(
         rptr      <= rptr + 1'b1;
         rptr_gray <= to_gray(rptr + 1'b1);
       end
-      held <= mem_read || (held && !rd_ready);
+      held <= mem_read || (held && !(rd_ready && !rd_pause));
     end
   end
 

@@ -30,6 +30,10 @@ package daq_pkg;
   localparam logic [15:0] DEF_TOLERANCE  = 16'd80;        // 2 us
   localparam logic [15:0] DEF_CAP        = 16'd880;       // 22 us
   localparam logic [15:0] DEF_DEAD       = 16'd4000;      // 100 us
+  // A lane held back by the cap and one ahead of board time by the tolerance must never
+  // be eight slots apart at the tracker, so CAP is clipped to this sum less TOLERANCE. It
+  // is seven slots, and the eighth covers the summaries' way to the tracker.
+  localparam logic [15:0] MAX_CAP_TOLERANCE = 16'd1792;
   localparam logic [15:0] DEF_LATENCY    = 16'd100;       // D = 2.5 us
   localparam logic [15:0] MAX_LATENCY    = 16'd116;       // D = 2.9 us, so the latest frame leaves within 3 us
   localparam logic [31:0] DEF_RETENTION  = 32'd1_600_000; // 40 ms, also the maximum
@@ -199,7 +203,7 @@ package daq_pkg;
     logic [15:0] cap;
     logic [15:0] dead_timeout;
     logic [31:0] time_offset;     // board time = free-running system tick + offset
-    slot_t       first_slot;      // first open slot of the epoch
+    slot_t       first_slot;      // slot the lane opens at when it starts
   } lane_cfg_t;
 
   // Configuration carried into sys40

@@ -211,8 +211,8 @@ module lane_rx
   logic high_off;
   assign high_off = (ahead[30:16] ^ {15{ahead[31]}}) != '0;
 
-  // The first marker of an epoch is held to the epoch's first floor, not to the
-  // floor that the dead rule has since moved to board time, so a lagging lane can
+  // The first marker after a start is held to the floor the lane started at, not to
+  // the floor that the dead rule has since moved to board time, so a lagging lane can
   // still start. The slot difference is taken over 11 bits, which cannot wrap
   // while the stale count runs, and once it has run out every marker in range lies
   // past the first floor.
@@ -311,7 +311,7 @@ module lane_rx
       if (sync_valid && sync_ready) sync_valid <= 1'b0;
       if (!board_valid_seen) have_watermark <= 1'b0;
 
-      // New epoch: floor at the first slot, no watermark until a marker is accepted
+      // Start: floor at the side's start slot, no watermark until a marker is accepted
       if (epoch_start && step == IDLE) begin
         open_slot      <= cfg.first_slot;
         have_watermark <= 1'b0;
@@ -462,7 +462,7 @@ module lane_rx
       entry_late     <= !word_step && !announce_write && cap_passed;
       entry_dead     <= !word_step && !announce_write && dead && end_passed;
       entry_announce <= announce_write;
-      entry_discard  <= bb_resetting || (announce && !announce_write);
+      entry_discard  <= announce && !announce_write;
     end
   end
 
@@ -473,9 +473,15 @@ module lane_rx
     else                                entry_payload = {word_high, candidate[12:0]};
   end
 
-  assign bb_wr_en   = entry_write && !entry_discard;
+  // The buffer reset is looked at in the write cycle itself. It asserts asynchronously
+  // together with the buffer's full flag, and an entry of its first cycle must be
+  // discarded, not refused.
+  logic discard;
+
+  assign discard    = entry_discard || bb_resetting;
+  assign bb_wr_en   = entry_write && !discard;
   assign bb_wr_data = {entry_kind, entry_late, entry_dead, entry_payload};
-  assign bb_refused = bb_full && !entry_discard;
+  assign bb_refused = bb_full && !discard;
   assign entry_lost = entry_write && bb_refused;
 
   always_ff @(posedge word_clk) begin

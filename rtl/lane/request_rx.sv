@@ -15,7 +15,8 @@ module request_rx
 
   output logic        aligned,
   output logic [31:0] code_errors,
-  output logic [31:0] frame_errors
+  output logic [31:0] frame_errors,
+  output logic        link_error
 );
   logic       sym_valid, sym_is_k, sym_code_error, sym_disp_error;
   logic [7:0] sym_byte;
@@ -31,19 +32,21 @@ module request_rx
   logic        in_frame, bad_symbol;
   logic [3:0]  count;
   logic [71:0] collected;
-  logic        frame_broken;
+  logic        frame_broken, broken_by_control;
 
   assign bad_symbol = sym_code_error || sym_disp_error;
 
   always_ff @(posedge word_clk) begin
-    req_valid    <= 1'b0;
-    frame_broken <= 1'b0;
+    req_valid         <= 1'b0;
+    frame_broken      <= 1'b0;
+    broken_by_control <= 1'b0;
     if (word_rst || !aligned) begin
       in_frame <= 1'b0;
       count    <= '0;
     end else if (sym_valid) begin
       if (bad_symbol || sym_is_k) begin
-        frame_broken <= in_frame;
+        frame_broken      <= in_frame;
+        broken_by_control <= in_frame && !bad_symbol;
         in_frame     <= !bad_symbol && sym_byte == K27_7;
         count        <= '0;
       end else if (in_frame) begin
@@ -57,6 +60,10 @@ module request_rx
       end
     end
   end
+
+  // Link errors, one per code error and one per frame broken by a control symbol,
+  // so a frame broken by a code error counts once
+  assign link_error = code_error || disparity_error || broken_by_control;
 
   // Error counters
   always_ff @(posedge word_clk) begin

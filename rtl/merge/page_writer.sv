@@ -45,7 +45,10 @@ module page_writer
   logic [7:0]  offset;
   logic        alloc_take;
 
-  assign alloc_req  = !rst && (!page_valid || !spare_valid);
+  // No page is asked for during a restart, because restart drops every page it is given.
+  // The page table is cleared a cycle before restart rises and grants nothing that cycle,
+  // so no grant is still on its way when the request falls.
+  assign alloc_req  = !rst && !restart && (!page_valid || !spare_valid);
   assign alloc_take = alloc_req && alloc_grant;
 
   // Item acceptance

@@ -6,7 +6,9 @@
 // has room for all of it, so the builder never waits inside a datagram while a reply is
 // due. A datagram gets the next sequence number in header word 3 and leaves from the event
 // port toward the last credit sender. The board addresses are held for the whole frame, so
-// a register write in the middle of one cannot split its header.
+// a register write in the middle of one cannot split its header. A tx125 reset pauses an
+// event datagram where it stands, because its FIFO keeps the words, and gives up a reply
+// or ARP answer, because theirs is emptied.
 module event_builder
   import daq_pkg::*;
   import net_pkg::*;
@@ -14,6 +16,7 @@ module event_builder
   input  logic        clk,
   input  logic        rst,
   input  logic        tx_down,
+  input  logic        tx_lost,         // an event datagram was cut on the wire
   input  logic        clear_counters,
 
   input  logic [3:0]        dg_valid,
@@ -108,10 +111,11 @@ module event_builder
 
   // Header words, two pad bytes first
   logic [31:0] header_word;
-  logic        arp_frame, control_frame, sink_full;
+  logic        arp_frame, control_frame, event_full, sink_full;
   assign arp_frame     = source == SOURCE_ARP;
   assign control_frame = source != SOURCE_EVENT;
-  assign sink_full     = control_frame ? control_full : fifo_full;
+  assign event_full    = fifo_full || tx_down;
+  assign sink_full     = control_frame ? control_full || tx_down : event_full;
 
   always_comb begin
     unique case (header_index)
@@ -136,14 +140,14 @@ module event_builder
   assign event_word  = source_done ? 32'd0
                      : (word_index == 9'd3) ? {source_word[31:16], datagram_sequence}
                      : source_word;
-  assign event_take = state == EVENT_BODY && !fifo_full && (source_done || dg_valid[turn]);
+  assign event_take = state == EVENT_BODY && !event_full && (source_done || dg_valid[turn]);
 
   logic payload_end;
   assign payload_end = word_index == payload_words - 9'd1;
 
   always_comb begin
     dg_ready = '0;
-    if (state == EVENT_BODY && !fifo_full && !source_done) dg_ready[turn] = 1'b1;
+    if (state == EVENT_BODY && !event_full && !source_done) dg_ready[turn] = 1'b1;
     if (state == DRAIN && !tx_down) dg_ready[turn] = 1'b1;
   end
 
@@ -155,15 +159,15 @@ module event_builder
     fifo_data  = '0;
     unique case (state)
       HEADER: begin
-        word_write = !sink_full && !tx_down;
+        word_write = !sink_full;
         fifo_data  = {arp_frame && header_index == 4'(HEADER_WORDS - 1), 3'd0, header_word};
       end
       EVENT_BODY: begin
-        word_write = event_take && !tx_down;
+        word_write = event_take;
         fifo_data  = {payload_end, 3'd0, event_word};
       end
       REPLY_DATA: begin
-        word_write = !sink_full && !tx_down;
+        word_write = !sink_full;
         fifo_data  = {payload_end, 3'd0, reply_data};
       end
       default: ;
@@ -178,10 +182,11 @@ module event_builder
   assign token_write         = state == COMMIT && !tx_down && !control_frame;
   assign control_token_write = state == COMMIT && !tx_down && control_frame;
 
-  logic building;
-  assign building = state != IDLE && state != COMMIT && state != DRAIN;
+  logic building, control_cut;
+  assign building    = state != IDLE && state != COMMIT && state != DRAIN;
+  assign control_cut = tx_down && building && control_frame;
 
-  assign reply_done = source == SOURCE_REPLY && (state == COMMIT || (tx_down && building));
+  assign reply_done = source == SOURCE_REPLY && (state == COMMIT || control_cut);
 
   function automatic logic [15:0] fold(input logic [18:0] sum);
     logic [16:0] once;
@@ -266,12 +271,10 @@ module event_builder
       lost_on_drain     <= 1'b0;
       datagrams_sent    <= '0;
       events_sent       <= '0;
-      tx_lost_datagrams <= '0;
     end else begin
       if (clear_counters) begin
-        datagrams_sent    <= '0;
-        events_sent       <= '0;
-        tx_lost_datagrams <= '0;
+        datagrams_sent <= '0;
+        events_sent    <= '0;
       end
 
       unique case (state)
@@ -365,24 +368,23 @@ module event_builder
         end
 
         COMMIT: begin
-          if (source == SOURCE_EVENT) begin
-            if (!tx_down) begin
-              datagrams_sent <= (clear_counters ? 32'd0 : datagrams_sent) + 32'd1;
-              if (last_fragment) events_sent <= (clear_counters ? 32'd0 : events_sent) + 32'd1;
+          if (control_frame) begin
+            state <= IDLE;
+          end else if (!tx_down) begin
+            datagrams_sent <= (clear_counters ? 32'd0 : datagrams_sent) + 32'd1;
+            if (last_fragment) events_sent <= (clear_counters ? 32'd0 : events_sent) + 32'd1;
+            if (source_done) begin
+              turn  <= turn + 2'd1;
+              state <= IDLE;
             end else begin
-              tx_lost_datagrams <= (clear_counters ? 32'd0 : tx_lost_datagrams) + 32'd1;
+              state <= DRAIN;
             end
-            if (source_done) turn <= turn + 2'd1;
           end
-          if (source == SOURCE_EVENT && !source_done) state <= DRAIN;
-          else state <= IDLE;
         end
 
         // Rest of a datagram that is not sent, taken only once no partner is in reset
         DRAIN: begin
           if (dg_valid[turn] && dg_last[turn] && !tx_down) begin
-            if (lost_on_drain)
-              tx_lost_datagrams <= (clear_counters ? 32'd0 : tx_lost_datagrams) + 32'd1;
             lost_on_drain <= 1'b0;
             state <= IDLE;
             turn  <= turn + 2'd1;
@@ -392,21 +394,17 @@ module event_builder
         default: state <= IDLE;
       endcase
 
-      // A transmit-side reset empties the frame FIFO, so a frame in progress is given up
-      if (tx_down && building) begin
-        if (source == SOURCE_EVENT) begin
-          tx_lost_datagrams <= (clear_counters ? 32'd0 : tx_lost_datagrams) + 32'd1;
-          lost_on_drain     <= 1'b0;
-          if (source_done || (event_take && dg_last[turn])) begin
-            turn  <= turn + 2'd1;
-            state <= IDLE;
-          end else begin
-            state <= DRAIN;
-          end
-        end else begin
-          state <= IDLE;
-        end
-      end
+      // A tx125 reset empties the control FIFO, so a reply or ARP answer in progress is given up
+      if (control_cut) state <= IDLE;
     end
+  end
+
+  // Datagrams lost to a tx125 reset, and malformed ones drained unsent
+  logic drain_lost;
+  assign drain_lost = state == DRAIN && lost_on_drain && dg_valid[turn] && dg_last[turn] && !tx_down;
+
+  always_ff @(posedge clk) begin
+    if (rst) tx_lost_datagrams <= '0;
+    else     tx_lost_datagrams <= (clear_counters ? 32'd0 : tx_lost_datagrams) + 32'(tx_lost) + 32'(drain_lost);
   end
 endmodule

@@ -13,6 +13,7 @@ module net_rgmii_io #(
   input  logic       tx_rst,
   input  logic [7:0] tx_byte,
   input  logic       tx_en,
+  output logic       tx_ready,        // TXC runs
 
   input  logic       rx_clk,
   input  logic       rx_rst,
@@ -36,6 +37,8 @@ module net_rgmii_io #(
   // The clock leaves through its own ODDR and the output delay. It stays low until the
   // delay has been stepped to its tap, so the PHY never sees an edge in the data's transition.
   logic txc_load_n, txc_move, txc_ready, txc_undelayed;
+
+  assign tx_ready = txc_ready;
   /* verilator lint_off UNUSEDSIGNAL */
   logic txc_at_end;
   /* verilator lint_on UNUSEDSIGNAL */

@@ -4,6 +4,7 @@ module net_stack (
   input  logic        core_rst,
   input  logic        tx_clk,
   input  logic        tx_rst,
+  input  logic        tx_ready,         // TXC runs
   input  logic        rx_clk,
   input  logic        rx_rst,
   input  logic        clear_counters,
@@ -58,8 +59,10 @@ module net_stack (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Partner resets seen from core80
+  // tx_down takes one stage more than the event FIFOs' own pause, so the builder
+  // never resumes writing before they take words again.
   logic tx_down, rx_down;
-  reset_sync u_tx_down (.clk(core_clk), .arst(tx_rst), .rst(tx_down));
+  reset_sync #(.STAGES(4)) u_tx_down (.clk(core_clk), .arst(tx_rst), .rst(tx_down));
   reset_sync u_rx_down (.clk(core_clk), .arst(rx_rst), .rst(rx_down));
 
   logic core_down_tx, core_down_rx;
@@ -164,7 +167,10 @@ module net_stack (
     .register_requests(register_requests));
 
   // Event builder, frame FIFO and control FIFO into tx125
+  // The event frame and token FIFOs keep their words through a tx125 reset, so
+  // only the datagram on the wire is lost. The MAC reports it into core80.
   logic        frame_write, frame_full, token_write, token_room;
+  logic        event_lost, event_lost_core;
   logic        control_write, control_full, control_token_write, control_token_room;
   logic [35:0] frame_data;
   logic [10:0] frame_space;
@@ -185,12 +191,17 @@ module net_stack (
     .token_write(token_write), .token_room(token_room),
     .control_write(control_write), .control_full(control_full),
     .control_token_write(control_token_write), .control_token_room(control_token_room),
+    .tx_lost(event_lost_core),
     .credits(credits), .datagrams_sent(datagrams_sent), .events_sent(events_sent),
     .tx_lost_datagrams(tx_lost_datagrams));
 
+  cdc_pulse u_event_lost (
+    .src_clk(tx_clk), .src_rst(core_down_tx), .src_pulse(event_lost),
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_lost_core));
+
   logic        word_valid, word_ready, token_valid, token_ready;
 
-  async_fifo #(.WIDTH(36), .DEPTH(TX_FIFO_DEPTH)) u_frame_fifo (
+  async_fifo #(.WIDTH(36), .DEPTH(TX_FIFO_DEPTH), .KEEP_ON_READ_RESET(1'b1)) u_frame_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(frame_write), .wr_data(frame_data),
     .wr_full(frame_full), .wr_level(frame_write_level),
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(word_valid), .rd_data(word_data), .rd_ready(word_ready),
@@ -206,7 +217,7 @@ module net_stack (
     control_token_room <= !core_rst && control_token_write_level <= 5'd14;
   end
 
-  async_fifo #(.WIDTH(1), .DEPTH(16)) u_token_fifo (
+  async_fifo #(.WIDTH(1), .DEPTH(16), .KEEP_ON_READ_RESET(1'b1)) u_token_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(token_write), .wr_data(1'b1),
     .wr_full(token_full), .wr_level(token_write_level),
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(token_valid), .rd_data(token_unused),
@@ -227,7 +238,7 @@ module net_stack (
     .rd_ready(control_token_ready), .rd_level(control_token_read_level));
 
   net_tx_mac u_tx_mac (
-    .clk(tx_clk), .rst(tx_rst), .core_down(core_down_tx),
+    .clk(tx_clk), .rst(tx_rst), .core_down(core_down_tx), .line_ready(tx_ready), .event_lost(event_lost),
     .token_valid(token_valid), .token_ready(token_ready),
     .word_valid(word_valid), .word_last(word_data[35]), .word_data(word_data[31:0]), .word_ready(word_ready),
     .control_token_valid(control_token_valid), .control_token_ready(control_token_ready),

@@ -60,10 +60,10 @@ module net_top
   output logic        phy_reset_n
 );
   logic [7:0] tx_byte, rx_byte;
-  logic       tx_en, rx_dv, rx_er;
+  logic       tx_en, tx_ready, rx_dv, rx_er;
 
   net_stack u_stack (
-    .core_clk(core_clk), .core_rst(core_rst), .tx_clk(tx_clk), .tx_rst(tx_rst),
+    .core_clk(core_clk), .core_rst(core_rst), .tx_clk(tx_clk), .tx_rst(tx_rst), .tx_ready(tx_ready),
     .rx_clk(rx_clk), .rx_rst(rx_rst), .clear_counters(clear_counters),
     .dg_valid(dg_valid), .dg_ready(dg_ready), .dg_data(dg_data), .dg_first(dg_first),
     .dg_last(dg_last), .dg_words(dg_words),
@@ -77,7 +77,7 @@ module net_top
     .tx_byte(tx_byte), .tx_en(tx_en), .rx_byte(rx_byte), .rx_dv(rx_dv), .rx_er(rx_er));
 
   net_rgmii_io u_io (
-    .tx_clk(tx_clk), .tx_rst(tx_rst), .tx_byte(tx_byte), .tx_en(tx_en),
+    .tx_clk(tx_clk), .tx_rst(tx_rst), .tx_byte(tx_byte), .tx_en(tx_en), .tx_ready(tx_ready),
     .rx_clk(rx_clk), .rx_rst(rx_rst), .rx_byte(rx_byte), .rx_dv(rx_dv), .rx_er(rx_er),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl));

@@ -2,12 +2,16 @@
 // into its FIFO and posted a token, so the FIFO never runs dry in mid-frame unless the core
 // side is reset. That case ends the frame with a wrong FCS so the host drops it. Control
 // frames (ARP and register replies) have their own FIFO and go first at every boundary.
+// The event FIFOs keep their frames through a tx125 reset, so after one the MAC reads
+// past the rest of the event frame it was sending and reports that frame as lost.
 module net_tx_mac
   import net_pkg::*;
 (
   input  logic        clk,
   input  logic        rst,
   input  logic        core_down,
+  input  logic        line_ready,      // TXC runs, held low after every reset until its delay is set
+  output logic        event_lost,      // one cycle, in reset, for an event frame cut by it
 
   input  logic        token_valid,
   output logic        token_ready,
@@ -52,12 +56,23 @@ module net_tx_mac
   logic        source_valid, source_last;
   logic [31:0] source_data;
 
+  // Event frame state kept through a tx125 reset
+  // These flags follow the core-side reset alone. A frame is open from its token to
+  // its last word read, and on the wire from its token to its last FCS byte.
+  logic event_open, event_on_wire, dropping, event_token;
+
+  // No frame starts before TXC runs, because the PHY would not see it
+  logic control_token;
+
+  assign event_token   = token_valid && !dropping && line_ready;
+  assign control_token = control_token_valid && line_ready;
+
   assign consume      = state == DATA && held_valid && byte_index == 2'd3;
   assign fetch        = !rst && fetching && (!held_valid || (consume && !held_last));
   assign source_valid = from_control ? control_word_valid : word_valid;
   assign source_last  = from_control ? control_word_last : word_last;
   assign source_data  = from_control ? control_word_data : word_data;
-  assign word_ready         = fetch && !from_control;
+  assign word_ready         = (fetch && !from_control) || (dropping && !rst);
   assign control_word_ready = fetch && from_control;
 
   always_ff @(posedge clk) begin
@@ -67,7 +82,7 @@ module net_tx_mac
       held_word  <= '0;
       fetching   <= 1'b0;
     end else begin
-      if (state == IDLE && (token_valid || control_token_valid)) fetching <= 1'b1;
+      if (state == IDLE && (event_token || control_token)) fetching <= 1'b1;
       if (consume && held_last) fetching <= 1'b0;
       if (fetch) begin
         held_valid <= source_valid;
@@ -93,8 +108,31 @@ module net_tx_mac
   logic [31:0] crc_with_last;
   assign crc_with_last = crc32_byte(crc, tx_byte);
 
-  assign control_token_ready = state == IDLE && !rst;
-  assign token_ready         = state == IDLE && !rst && !control_token_valid;
+  assign control_token_ready = state == IDLE && !rst && line_ready;
+  assign token_ready         = state == IDLE && !rst && !control_token_valid && !dropping && line_ready;
+
+  always_ff @(posedge clk) begin
+    if (core_down) begin
+      event_open    <= 1'b0;
+      event_on_wire <= 1'b0;
+      dropping      <= 1'b0;
+    end else if (rst) begin
+      event_on_wire <= 1'b0;
+      dropping      <= event_open;
+    end else begin
+      if (token_ready && token_valid) begin
+        event_open    <= 1'b1;
+        event_on_wire <= 1'b1;
+      end
+      if (word_ready && word_valid && word_last) begin
+        event_open <= 1'b0;
+        dropping   <= 1'b0;
+      end
+      if (state == FCS && step == 4'd3 && !from_control) event_on_wire <= 1'b0;
+    end
+  end
+
+  assign event_lost = rst && !core_down && event_on_wire;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -116,8 +154,8 @@ module net_tx_mac
       unique case (state)
         IDLE: begin
           tx_en <= 1'b0;
-          if (token_valid || control_token_valid) begin
-            from_control <= control_token_valid;
+          if (event_token || control_token) begin
+            from_control <= control_token;
             state        <= PREAMBLE;
             step         <= '0;
           end

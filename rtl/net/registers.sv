@@ -29,6 +29,7 @@ module registers
 
   output reg_settings_t settings,
   input  logic          clock_loss,
+  output logic          clock_loss_seen,
   output status_link_t  status_request,
   input  status_link_t  status_answer,
   input  logic          ecc_inject_done,
@@ -70,6 +71,10 @@ module registers
     return index <= 4'(LANE_FRAME_ERR) || index == 4'(LANE_STATE);
   endfunction
 
+  function automatic logic [15:0] clipped(input logic [31:0] value, input logic [15:0] limit);
+    return value > 32'(limit) ? limit : value[15:0];
+  endfunction
+
   typedef enum logic [2:0] {IDLE, LOOKUP, EXECUTE, CHAIN_WAIT, STAT_WAIT, HOUSE_WAIT} state_t;
   state_t state;
 
@@ -77,10 +82,12 @@ module registers
   logic [15:0] held_addr;
   logic [31:0] held_wdata;
   logic [7:0]  stat_timer;
-  logic        clock_loss_seen;
   logic [1:0]  board_id_sync;
   logic        clear_wanted;
   logic [3:0]  clear_spacing;
+
+  // CAP as written, up to the limit, so that a lower TOLERANCE gives back the cap it took
+  logic [15:0] cap_written;
 
   // Strap pins
   cdc_sync #(.WIDTH(2)) u_board_id (.clk(clk), .rst(rst), .d(board_id), .q(board_id_sync));
@@ -204,6 +211,7 @@ module registers
       settings.lane_enable        <= 26'((64'd1 << LANES) - 64'd1);
       settings.tolerance          <= DEF_TOLERANCE;
       settings.cap                <= DEF_CAP;
+      cap_written                 <= DEF_CAP;
       settings.dead_timeout       <= DEF_DEAD;
       settings.latency            <= DEF_LATENCY;
       settings.retention          <= DEF_RETENTION;
@@ -313,8 +321,14 @@ module registers
               ADDR_SCRATCH:            settings.scratch <= held_wdata;
               ADDR_DOMAIN_RESET:       domain_reset <= held_wdata[6:0];
               ADDR_LANE_ENABLE:        settings.lane_enable <= held_wdata[25:0];
-              ADDR_TOLERANCE:          settings.tolerance <= held_wdata[15:0];
-              ADDR_CAP:                settings.cap <= held_wdata[15:0];
+              ADDR_TOLERANCE: begin
+                settings.tolerance <= clipped(held_wdata, MAX_CAP_TOLERANCE);
+                settings.cap       <= clipped(32'(cap_written), MAX_CAP_TOLERANCE - clipped(held_wdata, MAX_CAP_TOLERANCE));
+              end
+              ADDR_CAP: begin
+                cap_written  <= clipped(held_wdata, MAX_CAP_TOLERANCE);
+                settings.cap <= clipped(held_wdata, MAX_CAP_TOLERANCE - settings.tolerance);
+              end
               ADDR_DEAD_TIMEOUT:       settings.dead_timeout <= held_wdata[15:0];
               ADDR_LATENCY:
                 settings.latency <= (held_wdata > 32'(MAX_LATENCY)) ? MAX_LATENCY

@@ -2,9 +2,9 @@
 // Up to eight slots are in flight at index slot mod 8, each with the lanes heard, the late
 // and dead masks, the latest closing tick, and its own copy of LANE_ENABLE and the region
 // map, taken when the slot opens. The oldest slot closes once every lane enabled for it has
-// reported, with lanes of an absent side counted as dead. Closed slots leave in order to the
-// builders and the frame packer, and as slot_info_t to core80, where information that core80
-// cannot take is dropped and counted so that primitives never wait for core80.
+// reported, with lanes of an absent or returning side counted as dead. Closed slots leave in
+// order to the builders and the frame packer, and as slot_info_t to core80, where information
+// that core80 cannot take is dropped and counted so that primitives never wait for core80.
 module completion_tracker
   import daq_pkg::*;
 #(
@@ -94,11 +94,27 @@ module completion_tracker
   cdc_sync #(.RESET_VALUE(1'b1)) u_absent_left  (.clk(clk), .rst(rst), .d(absent_left),  .q(absent_left_sync));
   cdc_sync #(.RESET_VALUE(1'b1)) u_absent_right (.clk(clk), .rst(rst), .d(absent_right), .q(absent_right_sync));
 
+  // Return of a side
+  // A side's lanes start again at the slot board time is in when the side comes back,
+  // or at the one after it. Slots before the second slot after board time at the
+  // return therefore do not wait for the side's lanes, which count as absent in them,
+  // and the lanes' summaries of those slots are ignored. The return ends once its
+  // own slot has completed, so a summary still on its way is never taken for a late one.
+  logic  absent_left_seen, absent_right_seen;
+  logic  returning_left, returning_right;
+  slot_t return_left, return_right;
+  logic  started;
+
+  always_ff @(posedge clk) begin
+    absent_left_seen  <= absent_left_sync;
+    absent_right_seen <= absent_right_sync;
+  end
+
   logic [NUM_LANES-1:0] absent_lanes;
   assign absent_lanes = (absent_left_sync ? LEFT : '0) | (absent_right_sync ? ~LEFT : '0);
 
   // Input choice, alternating between the sides
-  logic          started, prefer_right, closing, complete, starting, filling;
+  logic          prefer_right, closing, complete, starting, filling;
   logic          use_right, use_left, pause;
   logic          item_valid, item_is_sync;
   slot_summary_t item_summary;
@@ -177,12 +193,20 @@ module completion_tracker
     else if (closing)                        next_enable <= slot_enable[next_index];
   end
 
+  // Lanes away from the oldest slot, absent or returning
+  logic                 away_left, away_right, item_returning;
+  logic [NUM_LANES-1:0] away_lanes;
+
+  assign away_left  = returning_left && slot_before(next_slot, return_left);
+  assign away_right = returning_right && slot_before(next_slot, return_right);
+  assign away_lanes = absent_lanes | (away_left ? LEFT : '0) | (away_right ? ~LEFT : '0);
+
   assign item_enable = slot_enable[item_index];
   assign item_map    = slot_map[item_index];
-  assign excluded    = ~next_enable | absent_lanes;
+  assign excluded    = ~next_enable | away_lanes;
 
   logic [NUM_LANES-1:0] absent_enabled, absent_unheard;
-  assign absent_enabled = absent_lanes & next_enable;
+  assign absent_enabled = away_lanes & next_enable;
   assign absent_unheard = absent_enabled & ~heard_next;
 
   assign distance        = item_summary.slot - next_slot;
@@ -194,7 +218,9 @@ module completion_tracker
   assign lane_bit        = MAX_LANES'(1) << item_summary.lane;
   assign heard_bit       = lane_bit[NUM_LANES-1:0];
   assign item_enabled    = (heard_bit & item_enable) != '0;
-  assign summary_taken   = item_valid && !item_is_sync;
+  assign item_returning  = (heard_bit & LEFT) != '0 ? returning_left && slot_before(item_summary.slot, return_left)
+                                                     : returning_right && slot_before(item_summary.slot, return_right);
+  assign summary_taken   = item_valid && !item_is_sync && !item_returning;
   assign summary_in      = summary_taken && started && in_window && item_enabled;
   assign summary_dropped = summary_taken && !(started && in_window) && (lane_bit & lane_enable) != '0;
   assign heard_item      = heard[item_index];
@@ -285,6 +311,28 @@ module completion_tracker
       if (epoch_start) epoch_pending <= 1'b1;
       if (resync_valid) resync_pending <= 1'b1;
       if (gap_valid || resync_valid) gap_pending <= 1'b1;
+    end
+  end
+
+  // Returning sides. A restart at a new first slot ends a return, because the lanes
+  // start again there as well.
+  always_ff @(posedge clk) begin
+    if (rst || starting) begin
+      returning_left  <= 1'b0;
+      returning_right <= 1'b0;
+    end else begin
+      if (started && absent_left_seen && !absent_left_sync) begin
+        returning_left <= 1'b1;
+        return_left    <= board[31:8] + 24'd2;
+      end else if (slot_before(return_left, next_slot)) begin
+        returning_left <= 1'b0;
+      end
+      if (started && absent_right_seen && !absent_right_sync) begin
+        returning_right <= 1'b1;
+        return_right    <= board[31:8] + 24'd2;
+      end else if (slot_before(return_right, next_slot)) begin
+        returning_right <= 1'b0;
+      end
     end
   end
 

@@ -36,13 +36,9 @@ module primitive_frame
   // Frame words to the transmitters: the due time in bits 17:0 of the first word, then
   // the 48 bytes, byte 0 in bits 63:56 of the second word
   output logic [PRIM_PAIRS-1:0] word_valid,
+  output logic                 word_first,       // the due word
   output logic [63:0]          word_data,
-  input  logic [PRIM_PAIRS-1:0] pair_room,       // the pair can take a whole frame
-
-  // Frames the pairs sent with the delayed flag (PRIMITIVES_DELAYED)
-  input  logic [PRIM_PAIRS-1:0] pair_delayed,
-  output logic [31:0]          frames_delayed,
-  input  logic                 clear_counters
+  input  logic [PRIM_PAIRS-1:0] pair_room        // the pair can take a whole frame
 );
 
   localparam int FRAME_WORDS = 7;
@@ -166,14 +162,9 @@ module primitive_frame
     end
   end
 
-  always_ff @(posedge clk) word_data <= picked;
-
   always_ff @(posedge clk) begin
-    logic [2:0] count;
-    count = '0;
-    for (int pair = 0; pair < PRIM_PAIRS; pair++) count = count + 3'(pair_delayed[pair]);
-    if (rst || clear_counters) frames_delayed <= '0;
-    else     frames_delayed <= frames_delayed + 32'(count);
+    word_data  <= picked;
+    word_first <= step == 3'd0;
   end
 
 endmodule

@@ -5,7 +5,8 @@
 // in quarter ticks (6.25 ns): K27.7, 48 data bytes, the CRC-16 and K29.7, coded 8b/10b and
 // geared out four bits per word80 cycle, bit 0 of each symbol first, through an ODDRX2F.
 // A frame that misses that symbol, because the pair is still busy or the frame came late,
-// goes out at the next free one with the delayed flag set and is counted.
+// goes out at the next free one with the delayed flag set. Sent and delayed frames flip
+// toggles that core80 counts.
 module primitive_tx
   import daq_pkg::*;
 (
@@ -13,6 +14,7 @@ module primitive_tx
   input  logic         sys40,
   input  logic         rst_sys40,
   input  logic         word_valid,
+  input  logic         word_first,   // the due word, first of the frame's seven
   input  logic [63:0]  word_data,
   output logic         room,         // sys40: a whole frame fits
 
@@ -22,15 +24,13 @@ module primitive_tx
   input  logic [15:0]  free_ticks,   // word80 copy of the free-running tick, low bits
 
   output logic         prim_pad,
-  output logic [31:0]  frames_sent,
-  input  logic         clear_counters,  // word80
-  output logic         delayed_pulse    // sys40, one cycle per delayed frame
+  output logic         sent_toggle,     // word80, flips at the end of every frame sent
+  output logic         delayed_toggle   // word80, flips at the start of every delayed frame
 );
 
   // Either reset empties both sides of the hand-over
-  logic hold_rst, frame_rst;
+  logic frame_rst;
 
-  reset_sync u_hold_reset  (.clk(sys40),  .arst(rst_sys40 | rst_word80), .rst(hold_rst));
   reset_sync u_frame_reset (.clk(word80), .arst(rst_sys40 | rst_word80), .rst(frame_rst));
 
   // Frame FIFO
@@ -45,11 +45,24 @@ module primitive_tx
   // stopping the path.
   logic [4:0]  wr_level;
   logic [63:0] fifo_word;
-  logic        fifo_valid, fifo_pop;
+  logic        fifo_valid, fifo_pop, wr_full;
+
+  // Whole frames only
+  // The write side leaves reset through its own synchronizer, at any cycle of a frame.
+  // A frame's later words are therefore written only if its due word was, and none was
+  // refused since, because the transmitter takes the first word it sees as a due word.
+  logic frame_open, word_write;
+
+  assign word_write = word_valid && (word_first || frame_open);
+
+  always_ff @(posedge sys40) begin
+    if (rst_sys40)       frame_open <= 1'b0;
+    else if (word_valid) frame_open <= (word_first || frame_open) && !wr_full;
+  end
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(64), .DEPTH(16)) u_frames (
-    .wr_clk(sys40), .wr_rst(rst_sys40), .wr_en(word_valid), .wr_data(word_data), .wr_full(),
+    .wr_clk(sys40), .wr_rst(rst_sys40), .wr_en(word_write), .wr_data(word_data), .wr_full(wr_full),
     .wr_level(wr_level),
     .rd_clk(word80), .rd_rst(rst_word80), .rd_valid(fifo_valid), .rd_data(fifo_word), .rd_ready(fifo_pop),
     .rd_level());
@@ -61,7 +74,9 @@ module primitive_tx
   logic [17:0] due_time, line_time, overdue;
   logic        loaded, take_due, take_word, finish, due;
 
-  assign take_due = !loaded && fifo_valid;
+  // The FIFO's read side and frame_rst leave reset through synchronizers of their own,
+  // so no due word is taken while frame_rst still holds loaded clear
+  assign take_due = !loaded && fifo_valid && !frame_rst;
   assign fifo_pop = take_due || take_word;
   assign overdue  = line_time - due_time;
   assign due      = loaded && fifo_valid && !overdue[17];
@@ -130,12 +145,6 @@ module primitive_tx
     if (start) delayed <= late;
   end
 
-  // Each delayed frame flips a toggle, which sys40 turns back into a pulse. Both ends
-  // use the hand-over resets, so a reset of either side never shows as a frame.
-  cdc_pulse u_delayed (
-    .src_clk(word80), .src_rst(frame_rst), .src_pulse(start && late),
-    .dst_clk(sys40), .dst_rst(hold_rst), .dst_pulse(delayed_pulse));
-
   always_ff @(posedge word80) begin
     logic [7:0] picked;
     picked = fifo_word[63 - 8 * int'(byte_index[2:0]) -: 8];
@@ -157,10 +166,19 @@ module primitive_tx
     end
   end
 
+  // Frame counts
+  // The toggles have no reset, so that a reset of either side never shows as a frame
+  /* verilator lint_off PROCASSINIT */
+  logic sent_flip = 1'b0, delayed_flip = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge word80) begin
-    if (rst_word80 || clear_counters)               frames_sent <= '0;
-    else if (!frame_rst && pull && state == FINISH) frames_sent <= frames_sent + 1'b1;
+    if (!frame_rst && pull && state == FINISH) sent_flip    <= !sent_flip;
+    if (!frame_rst && start && late)           delayed_flip <= !delayed_flip;
   end
+
+  assign sent_toggle    = sent_flip;
+  assign delayed_toggle = delayed_flip;
 
   always_ff @(posedge word80) begin
     if (rst_word80) begin

@@ -786,7 +786,9 @@ module page_table
   assign adm_last_time = adm_end_time - 1'b1;
   assign adm_limit     = board_time + {16'd0, tolerance};
 
-  assign adm_ready = !adm_held && !init_active && !clear;
+  // Admission waits for the store to start, because the reclaim pointer is loaded with
+  // the epoch's first slot only at the first slot-table write
+  assign adm_ready = !adm_held && started && !clear;
   assign rel_ready = !rel_held && !init_active && !clear;
 
   always_comb begin
@@ -857,7 +859,7 @@ module page_table
   // Modify stage decisions
 
   logic        admit_expired;
-  logic        ahead_now, ahead_next, near_now, near_next, started_early, reclaim_stepped;
+  logic        unfreed_now, unfreed_next, near_now, near_next, reclaim_stepped;
   slot_t       first_now, first_next, last_now, last_next;
 
   // The reclaim tests of an admission are prepared in the decode stage for the
@@ -871,15 +873,15 @@ module page_table
   logic        reclaim_result, reclaim_freed;
   logic        pin_fix_count, pin_break_count;
 
-  assign admit_expired = refuse || !started || !started_early
-                         || !(reclaim_stepped ? ahead_next && near_next : ahead_now && near_now);
+  // The slot at the pointer has not been freed, so it may still be pinned
+  assign admit_expired = refuse
+                         || !(reclaim_stepped ? unfreed_next && near_next : unfreed_now && near_now);
 
   always_ff @(posedge clk) begin
-    ahead_now       <= first_now != '0 && !first_now[23];
-    ahead_next      <= first_next != '0 && !first_next[23];
+    unfreed_now     <= !first_now[23];
+    unfreed_next    <= !first_next[23];
     near_now        <= last_now < slot_t'(SLOT_ENTRIES);
     near_next       <= last_next < slot_t'(SLOT_ENTRIES);
-    started_early   <= started;
     reclaim_stepped <= reclaim_apply;
   end
 

@@ -105,7 +105,7 @@ module provins_top
   logic edge160_left, edge160_right, word80_left, word80_right, sys40, core80, sram100, sram100_rd;
   logic tx125;
   logic rst_sys40, rst_word80_left, rst_word80_right, rst_core80, rst_sram100, rst_sram100_rd;
-  logic rst_tx125, rst_rx125;
+  logic rst_tx125, rst_rx125, rst_word80_right_ctl;
   logic [6:0] domain_reset;
   logic drained_left, drained_right, absent_left, absent_right, bb_wr_rst_left, bb_wr_rst_right;
   logic sys40_present, pll_sys_locked, pll_xtal_locked, pll_eth_locked, sys40_loss;
@@ -118,7 +118,7 @@ module provins_top
     .tx125(tx125),
     .rst_sys40(rst_sys40), .rst_word80_left(rst_word80_left), .rst_word80_right(rst_word80_right),
     .rst_core80(rst_core80), .rst_sram100(rst_sram100), .rst_sram100_rd(rst_sram100_rd),
-    .rst_tx125(rst_tx125), .rst_rx125(rst_rx125),
+    .rst_tx125(rst_tx125), .rst_rx125(rst_rx125), .rst_word80_right_ctl(rst_word80_right_ctl),
     .domain_reset(domain_reset), .drained_left(drained_left), .drained_right(drained_right),
     .absent_left(absent_left), .absent_right(absent_right),
     .bb_wr_rst_left(bb_wr_rst_left), .bb_wr_rst_right(bb_wr_rst_right),
@@ -163,9 +163,11 @@ module provins_top
   // Counter clear
   // Every counting unit zeroes its own counters on the register block's clear
   // pulse. The core80 units take it through a register each, like their resets,
-  // and the other domains through a toggle.
+  // and the other domains through a toggle. The toggles take the control reset,
+  // because a toggle cleared by a core80 reset would reach the other domains as
+  // one more clear, and their counters keep their values over that reset.
   logic clear_merge, clear_store, clear_sram;
-  logic clear_sys40, clear_word80_left, clear_word80_right;
+  logic clear_sys40, clear_word80_right;
 
   (* keep *) always_ff @(posedge core80) begin
     clear_merge <= clear_counters;
@@ -174,13 +176,10 @@ module provins_top
   end
 
   cdc_pulse u_clear_sys40 (
-    .src_clk(core80), .src_rst(rst_core80), .src_pulse(clear_counters),
+    .src_clk(core80), .src_rst(!pll_xtal_locked), .src_pulse(clear_counters),
     .dst_clk(sys40), .dst_rst(rst_sys40), .dst_pulse(clear_sys40));
-  cdc_pulse u_clear_left (
-    .src_clk(core80), .src_rst(rst_core80), .src_pulse(clear_counters),
-    .dst_clk(word80_left), .dst_rst(rst_word80_left), .dst_pulse(clear_word80_left));
   cdc_pulse u_clear_right (
-    .src_clk(core80), .src_rst(rst_core80), .src_pulse(clear_counters),
+    .src_clk(core80), .src_rst(!pll_xtal_locked), .src_pulse(clear_counters),
     .dst_clk(word80_right), .dst_rst(rst_word80_right), .dst_pulse(clear_word80_right));
 
   // Board time in sys40 and its copies
@@ -253,20 +252,13 @@ module provins_top
       .dst_clk(word80_side[side]), .dst_rst(rst_word80_side[side]),
       .dst_value({lane_enable, tolerance, cap, dead_timeout}));
 
-    // While a resynchronization collects markers the lanes see board time as not set,
-    // so they report markers, take no words and close no slots, and start again at
-    // the first slot once it is decided. The release waits 32 cycles, so that a new
-    // epoch has restarted the merger before the first entry of the epoch reaches it.
-    logic [4:0] release_count;
-    logic       released;
+    // Lane start
+    slot_t start_slot;
 
-    always_ff @(posedge word80_side[side]) begin
-      if (rst_word80_side[side] || !side_valid[side] || side_sync_wanted[side]) release_count <= '0;
-      else if (release_count != '1)                                            release_count <= release_count + 1'b1;
-      released <= release_count == '1;
-    end
-
-    assign side_lanes_valid[side] = released;
+    lane_start u_start (
+      .clk(word80_side[side]), .rst(rst_word80_side[side]), .board_valid(side_valid[side]),
+      .sync_wanted(side_sync_wanted[side]), .board_time(side_board[side]), .first_slot(side_first_slot[side]),
+      .released(side_lanes_valid[side]), .start_slot(start_slot));
 
     always_comb begin
       side_cfg[side]              = '0;
@@ -275,7 +267,7 @@ module provins_top
       side_cfg[side].cap          = cap;
       side_cfg[side].dead_timeout = dead_timeout;
       side_cfg[side].time_offset  = '0;
-      side_cfg[side].first_slot   = side_first_slot[side];
+      side_cfg[side].first_slot   = start_slot;
     end
   end
 
@@ -676,40 +668,35 @@ module provins_top
   // Request receiver and queue
   logic     request_pulse, request_aligned, request_fifo_valid, request_fifo_ready, request_full;
   request_t request_word, request_fifo_word;
-  logic [31:0] request_code_errors, request_frame_errors;
+  logic        request_link_error;
   logic [4:0]  request_wr_level, request_rd_level;
 
   request_rx u_request_rx (
     .edge_clk(edge160_right), .word_clk(word80_right), .word_rst(rst_word80_right), .pad(request_p),
     .req_valid(request_pulse), .req(request_word), .aligned(request_aligned),
-    .code_errors(request_code_errors), .frame_errors(request_frame_errors));
+    .code_errors(), .frame_errors(), .link_error(request_link_error));
 
   // Request link errors
-  // The receiver keeps totals of its own, which step by at most one a cycle, so
-  // their low bits are enough to count them again here, where the clear applies.
-  // The count reaches core80 through a bridge, because it lives in word80.
+  // The count lives in word80 right but keeps its value over a reset of that side,
+  // so it takes the control reset, and so does the receiving end of its own clear
+  // toggle. The side's shared toggle would add a clear as the side leaves reset.
   logic [31:0] link_errors, link_errors_core;
-  logic        code_error_seen, frame_error_seen;
+  logic        clear_link_count;
+
+  cdc_pulse u_clear_link_count (
+    .src_clk(core80), .src_rst(!pll_xtal_locked), .src_pulse(clear_counters),
+    .dst_clk(word80_right), .dst_rst(rst_word80_right_ctl), .dst_pulse(clear_link_count));
 
   always_ff @(posedge word80_right) begin
-    if (rst_word80_right) begin
-      link_errors      <= '0;
-      code_error_seen  <= 1'b0;
-      frame_error_seen <= 1'b0;
-    end else begin
-      code_error_seen  <= request_code_errors[0];
-      frame_error_seen <= request_frame_errors[0];
-      link_errors      <= (clear_word80_right ? 32'd0 : link_errors)
-                          + 32'(request_code_errors[0] ^ code_error_seen)
-                          + 32'(request_frame_errors[0] ^ frame_error_seen);
-    end
+    if (rst_word80_right_ctl || clear_link_count) link_errors <= '0;
+    else if (request_link_error)            link_errors <= link_errors + 1'b1;
   end
 
   settings_bridge #(.WIDTH(32)) u_link_errors (
-    .src_clk(word80_right), .src_rst(rst_word80_right), .src_value(link_errors),
+    .src_clk(word80_right), .src_rst(rst_word80_right_ctl), .src_value(link_errors),
     .dst_clk(core80), .dst_rst(rst_core80), .dst_value(link_errors_core));
 
-  async_fifo #(.WIDTH($bits(request_t)), .DEPTH(16)) u_request_fifo (
+  async_fifo #(.WIDTH($bits(request_t)), .DEPTH(16), .KEEP_ON_WRITE_RESET(1'b1)) u_request_fifo (
     .wr_clk(word80_right), .wr_rst(rst_word80_right), .wr_en(request_pulse), .wr_data(request_word),
     .wr_full(request_full), .wr_level(request_wr_level),
     .rd_clk(core80), .rd_rst(rst_core80), .rd_valid(request_fifo_valid), .rd_data(request_fifo_word),
@@ -877,7 +864,7 @@ module provins_top
     end
   end
 
-  logic busy;
+  logic busy, clock_loss_seen;
   assign busy = queue_busy || pool_busy || !core_board_valid || core_holdover;
 
   status_bits_t status_bits;
@@ -889,7 +876,7 @@ module provins_top
     status_bits.sys_locked  = pll_sys_locked;
     status_bits.xtal_locked = pll_xtal_locked;
     status_bits.eth_locked  = pll_eth_locked;
-    status_bits.refusing    = core_refusing;
+    status_bits.refusing    = core_refusing || !settings.accept_requests || !core_board_valid;
   end
 
   status_slice #(.WORDS(11),
@@ -911,7 +898,8 @@ module provins_top
     .clk(core80), .rst(rst_core80),
     .req_valid(reg_req_valid), .req_write(reg_req_write), .addr(reg_addr), .wdata(reg_wdata),
     .req_ready(reg_req_ready), .rsp_valid(reg_rsp_valid), .rdata(reg_rdata), .rsp_error(reg_rsp_error),
-    .settings(settings), .clock_loss(sys40_loss), .status_request(status_request),
+    .settings(settings), .clock_loss(sys40_loss), .clock_loss_seen(clock_loss_seen),
+    .status_request(status_request),
     .status_answer(status_answer), .ecc_inject_done(ecc_inject_done), .board_id(board_id),
     .clear_counters(clear_counters), .domain_reset(domain_reset),
     .stat_req_valid(stat_req_valid), .stat_req_lane(stat_req_lane), .stat_req_index(stat_req_index),
@@ -1028,9 +1016,9 @@ module provins_top
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region]));
   end
 
-  logic [PRIM_PAIRS-1:0] frame_word_valid, pair_room, pair_delayed;
+  logic [PRIM_PAIRS-1:0] frame_word_valid, pair_room, sent_toggle, delayed_toggle;
   logic [63:0]           frame_word;
-  logic [31:0]           frames_delayed;
+  logic                  frame_word_first;
 
   primitive_frame u_frame (
     .clk(sys40), .rst(rst_sys40), .latency(sys_latency),
@@ -1038,25 +1026,24 @@ module provins_top
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .result_valid(result_valid[0]), .result_count(result_count), .result_tot(result_tot),
     .result_saturated(result_saturated),
-    .pair_delayed(pair_delayed), .frames_delayed(frames_delayed), .clear_counters(clear_sys40),
-    .frame_ready(frame_ready), .word_valid(frame_word_valid), .word_data(frame_word), .pair_room(pair_room));
-
-  logic [31:0] frames_sent [PRIM_PAIRS];
+    .frame_ready(frame_ready), .word_valid(frame_word_valid), .word_first(frame_word_first),
+    .word_data(frame_word), .pair_room(pair_room));
 
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_prim_tx
     localparam int SIDE = pair < 2 ? 1 : 0;
     primitive_tx u_tx (
-      .clear_counters(SIDE == 1 ? clear_word80_left : clear_word80_right),
-      .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_data(frame_word),
-      .room(pair_room[pair]), .delayed_pulse(pair_delayed[pair]),
+      .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_first(frame_word_first),
+      .word_data(frame_word), .room(pair_room[pair]),
       .word80(word80_side[SIDE]), .edge160(edge160_side[SIDE]), .rst_word80(rst_word80_side[SIDE]),
-      .free_ticks(side_free[SIDE][15:0]), .prim_pad(prim_p[pair]), .frames_sent(frames_sent[pair]));
+      .free_ticks(side_free[SIDE][15:0]), .prim_pad(prim_p[pair]),
+      .sent_toggle(sent_toggle[pair]), .delayed_toggle(delayed_toggle[pair]));
   end
 
-  // Delayed frames, counted in sys40
-  settings_bridge #(.WIDTH(32)) u_frames_delayed (
-    .src_clk(sys40), .src_rst(rst_sys40), .src_value(frames_delayed),
-    .dst_clk(core80), .dst_rst(rst_core80), .dst_value(frames_delayed_core));
+  // Sent and delayed frames, counted in core80
+  primitive_counts u_prim_counts (
+    .clk(core80), .rst(rst_core80), .clear_counters(clear_counters),
+    .sent_toggle(sent_toggle), .delayed_toggle(delayed_toggle),
+    .frames_sent(primitives_sent_core), .frames_delayed(frames_delayed_core));
 
   // Summaries dropped while sys40 was in reset
 
@@ -1064,24 +1051,11 @@ module provins_top
     .src_clk(sys40), .src_rst(rst_sys40), .src_value(summaries_dropped_count),
     .dst_clk(core80), .dst_rst(rst_core80), .dst_value(summaries_dropped_core));
 
-  // Primitives sent, summed in the word80 domains and carried into core80
-  logic [31:0] frames_left, frames_right, frames_left_core, frames_right_core;
-  assign frames_left  = frames_sent[0] + frames_sent[1];
-  assign frames_right = frames_sent[2] + frames_sent[3];
-
-  settings_bridge #(.WIDTH(32)) u_frames_left (
-    .src_clk(word80_left), .src_rst(rst_word80_left), .src_value(frames_left),
-    .dst_clk(core80), .dst_rst(rst_core80), .dst_value(frames_left_core));
-  settings_bridge #(.WIDTH(32)) u_frames_right (
-    .src_clk(word80_right), .src_rst(rst_word80_right), .src_value(frames_right),
-    .dst_clk(core80), .dst_rst(rst_core80), .dst_value(frames_right_core));
-  assign primitives_sent_core = frames_left_core + frames_right_core;
-
   // Busy pair, driven from core80 so that it holds through a system clock loss
   always_ff @(posedge core80) busy_p <= busy;
 
   // Housekeeping
-  assign led = {busy, |dead_core, core_board_valid, pll_sys_locked & pll_xtal_locked & pll_eth_locked};
+  assign led = {clock_loss_seen, |dead_core, busy, core_board_valid};
 
   // Flash and I2C registers, split at 0xD80
   logic        i2c_area, flash_rsp_valid, i2c_rsp_valid;

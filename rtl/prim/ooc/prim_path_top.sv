@@ -39,7 +39,7 @@ module prim_path_top
   input  logic        counter_clear,
   output logic [31:0] summaries_dropped_count, info_dropped_count,
   output logic [3:0]  prim_p,
-  output logic [31:0] frames_left, frames_right,
+  output logic [31:0] frames_sent,
   output logic [31:0] frames_delayed
 );
   localparam logic [25:0] LEFT_MASK = 26'h1000FFF;
@@ -156,31 +156,31 @@ module prim_path_top
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region]));
   end
 
-  logic [PRIM_PAIRS-1:0] frame_word_valid, pair_room;
+  logic [PRIM_PAIRS-1:0] frame_word_valid, pair_room, sent_toggle, delayed_toggle;
   logic [63:0]           frame_word;
-  logic [PRIM_PAIRS-1:0] delayed_pulse;
+  logic                  frame_word_first;
 
-  primitive_frame u_frame (.clear_counters(1'b0), 
+  primitive_frame u_frame (
     .clk(sys40), .rst(rst_sys40), .latency(sys_latency),
     .close_valid(close_valid), .close_slot(close_slot), .close_late(close_late), .close_dead(close_dead),
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .result_valid(result_valid[0]), .result_count(result_count), .result_tot(result_tot),
     .result_saturated(result_saturated),
-    .frame_ready(frame_ready), .word_valid(frame_word_valid), .word_data(frame_word), .pair_room(pair_room),
-    .pair_delayed(delayed_pulse), .frames_delayed(frames_delayed));
-
-  logic [31:0] frames_sent [PRIM_PAIRS];
+    .frame_ready(frame_ready), .word_valid(frame_word_valid), .word_first(frame_word_first),
+    .word_data(frame_word), .pair_room(pair_room));
 
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_prim_tx
     localparam int SIDE = pair < 2 ? 1 : 0;
-    primitive_tx u_tx (.clear_counters(1'b0), 
-      .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_data(frame_word),
-      .room(pair_room[pair]),
+    primitive_tx u_tx (
+      .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_first(frame_word_first),
+      .word_data(frame_word), .room(pair_room[pair]),
       .word80(word80_side[SIDE]), .edge160(edge160_side[SIDE]), .rst_word80(rst_word80_side[SIDE]),
-      .free_ticks(side_free[SIDE]), .prim_pad(prim_p[pair]), .frames_sent(frames_sent[pair]),
-      .delayed_pulse(delayed_pulse[pair]));
+      .free_ticks(side_free[SIDE]), .prim_pad(prim_p[pair]),
+      .sent_toggle(sent_toggle[pair]), .delayed_toggle(delayed_toggle[pair]));
   end
 
-  assign frames_left  = frames_sent[0] + frames_sent[1];
-  assign frames_right = frames_sent[2] + frames_sent[3];
+  primitive_counts u_prim_counts (
+    .clk(core80), .rst(rst_core80), .clear_counters(counter_clear),
+    .sent_toggle(sent_toggle), .delayed_toggle(delayed_toggle),
+    .frames_sent(frames_sent), .frames_delayed(frames_delayed));
 endmodule
