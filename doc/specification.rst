@@ -282,7 +282,12 @@ slot after it. Slots before R do not wait for them. Their lanes still count as
 dead there, and their summaries of those slots are ignored and not counted as
 dropped. The return ends when R completes. A slot that was open at the release
 is therefore completed by the other lanes at their own last watermark, and its
-frame keeps the latency band.
+frame keeps the latency band. A side that comes back while board time collects
+markers, as after a clock loss or a sys40 reset, starts no return: its lanes
+start only once board time has decided, and the decision restarts the tracker at
+a new first slot. Until then its lanes are waited for as usual, so no slot
+closes with them dead, and the first frame after a loss carries the flags of the
+decision.
 
 The tracker opens slot S+8 in the sys40 cycle after it completes slot S, and
 opens the first eight slots in the eight sys40 cycles after board time is

@@ -30,11 +30,14 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin
 	    echo "model $*: FAILED (exit $$status), see $(MODEL_BUILD)/$*.log"; exit 1; fi
 	touch $@
 
-# Each planted fault must be caught with the named message
+# Each planted fault must be caught with the named message. The verifier runs on several
+# threads and stops at the first error it meets, so a fault that breaks the pin count may
+# be caught by any of the three pin checks, and a fault in the extractor's end address by
+# either read check.
 PLANTED = \
-  "pin_pipeline|INTERLOCK: true;|INTERLOCK: false;|pin count matches owners" \
+  "pin_pipeline|INTERLOCK: true;|INTERLOCK: false;|slot freed while pinned\|release of a zero pin count\|pin count matches owners" \
   "page_lifecycle|PIN_CHECK: true;|PIN_CHECK: false;|pinned requests are ahead of the reclaimer" \
-  "page_lifecycle|extractor[e].finish := finish;|extractor[e].finish := (finish + 1) % ADDRESSES;|read of a freed or unwritten word"
+  "page_lifecycle|extractor[e].finish := finish;|extractor[e].finish := (finish + 1) % ADDRESSES;|read of a freed or unwritten word\|read of a word that is not yet readable"
 
 $(MODEL_BUILD)/planted.pass: $(MODELS:%=$(MODEL_DIR)/%.m)
 	mkdir -p $(MODEL_BUILD)/planted

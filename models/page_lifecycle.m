@@ -508,7 +508,7 @@ ruleset offset: 0..3; span: 0..1 do
     -- Only an admitted request keeps its slots
     if !at_or_before(last, (write_slot + 1) % SLOTS) then
       queue[queue_level].status := INVALID;
-    elsif at_or_before(first, reclaim_slot) | distance(first, reclaim_slot) >= ENTRIES then
+    elsif !at_or_before(reclaim_slot, first) | distance(first, reclaim_slot) >= ENTRIES then
       queue[queue_level].status := EXPIRED;
     else
       pins[first % ENTRIES] := pins[first % ENTRIES] + 1;

@@ -42,10 +42,10 @@ var
   held: array [slot_t] of count_t;
   releasing: array [slot_t] of count_t;
 
-function ahead(a: slot_t; b: slot_t): boolean;
+function unfreed(a: slot_t; b: slot_t): boolean;
 begin
-  -- a lies after b in modular slot order
-  return (a + SLOTS - b) % SLOTS >= 1 & (a + SLOTS - b) % SLOTS < SLOTS / 2;
+  -- a lies at or after b in modular slot order
+  return (a + SLOTS - b) % SLOTS < SLOTS / 2;
 end;
 
 function alive(): 0..SLOTS * REQUESTS;
@@ -91,7 +91,7 @@ begin
   switch op.kind
   case ADMIT:
     if DECIDE_LATE then
-      admit := ahead(op.slot, reclaim_slot) & (op.slot + SLOTS - reclaim_slot) % SLOTS < ENTRIES;
+      admit := unfreed(op.slot, reclaim_slot) & (op.slot + SLOTS - reclaim_slot) % SLOTS < ENTRIES;
     else
       admit := op.early;
     endif;
@@ -179,7 +179,7 @@ begin
       read_stage.count := read_value;
     endif;
     if kind = ADMIT then
-      read_stage.early := ahead(slot, reclaim_slot) & (slot + SLOTS - reclaim_slot) % SLOTS < ENTRIES;
+      read_stage.early := unfreed(slot, reclaim_slot) & (slot + SLOTS - reclaim_slot) % SLOTS < ENTRIES;
     else
       undefine read_stage.early;
     endif;

@@ -19,12 +19,22 @@ EXPECTED_CLOCKS = {
     "rx125": r"rgmii_rxc",
 }
 
+# The SRAM data paths between the two PLL_XTAL phases. sram100_rd captures write data
+# and the bus enable 6.875 ns after the sram100 edge that launched them, and sram100
+# takes read data 3.125 ns after the sram100_rd edge. sram100_rd has no path of its
+# own, so nextpnr gives it no fmax entry, and a missing path fails the seed.
+RELATED_WINDOWS = {
+    ("sram100", "sram100_rd"): 6.875,
+    ("sram100_rd", "sram100"): 3.125,
+}
+RELATED_CLOCKS = {"sram100_rd": r"^sram100_rd$"}
+
 def clock_name(event):
     return re.sub(r"^(posedge|negedge) ", "", event)
 
 
 def display_name(nextpnr_name):
-    for name, pattern in EXPECTED_CLOCKS.items():
+    for name, pattern in {**EXPECTED_CLOCKS, **RELATED_CLOCKS}.items():
         if re.search(pattern, nextpnr_name):
             return name
     return nextpnr_name
@@ -44,17 +54,27 @@ def summarize(report_path):
         clocks[display_name(name)] = (figures["achieved"], figures["constraint"])
     missing = [name for name in EXPECTED_CLOCKS if name not in clocks]
 
+    # A related pair is held to its window less the capture setup that ends the path.
+    # Every other pair is held to the shorter period.
     crossings = []
     for path in report["critical_paths"]:
         source = display_name(clock_name(path["from"]))
         target = display_name(clock_name(path["to"]))
         if source == target or "<async>" in (source, target):
             continue
-        delay = sum(step["delay"] for step in path["path"])
+        steps = path["path"]
+        if (source, target) in RELATED_WINDOWS:
+            setup = sum(step["delay"] for step in steps if step.get("type") == "setup")
+            delay = sum(step["delay"] for step in steps if step.get("type") != "setup")
+            crossings.append((source, target, delay, RELATED_WINDOWS[source, target] - setup))
+            continue
+        delay = sum(step["delay"] for step in steps)
         periods = [1000.0 / clocks[c][1] for c in (source, target) if c in clocks]
         if not periods:
             raise SystemExit(f"{report_path}: crossing {source} -> {target} between unconstrained clocks")
         crossings.append((source, target, delay, min(periods)))
+    found = {(source, target) for source, target, _, _ in crossings}
+    missing += [f"{source} -> {target}" for source, target in RELATED_WINDOWS if (source, target) not in found]
     return clocks, missing, crossings
 
 
@@ -106,13 +126,16 @@ def report_seeds(paths, out):
             if name in clocks:
                 achieved, target = clocks[name]
                 print(f"| {name} | {target:.1f} | {achieved:.1f} | {'yes' if achieved >= target else 'NO'} |", file=out)
-            else:
+            elif name in missing:
                 print(f"| {name} | | missing | NO |", file=out)
         print("", file=out)
         print("| Crossing | Routed delay ns | Bound ns | Met |", file=out)
         print("|---|---|---|---|", file=out)
         for source, target, delay, bound in crossings:
-            print(f"| {source} -> {target} | {delay:.2f} | {bound:.2f} | {'yes' if delay <= bound else 'NO'} |", file=out)
+            print(f"| {source} -> {target} | {delay:.3f} | {bound:.3f} | {'yes' if delay <= bound else 'NO'} |", file=out)
+        for name in missing:
+            if " -> " in name:
+                print(f"| {name} | missing | | NO |", file=out)
         print("", file=out)
         print(hold_line, file=out)
         print("", file=out)
@@ -132,13 +155,17 @@ def verdict(results, out):
     return met[0] and any(met[1:])
 
 
-def synthetic_report(directory, seed, core80_mhz, drop=None, hold="hold: PASS"):
+def synthetic_report(directory, seed, core80_mhz, drop=None, hold="hold: PASS", capture_ns=1.8):
     fmax = {"sys40": 40, "$glbnet$word80_left": 80, "$glbnet$word80_right": 80, "core80": 80,
             "sram100": 100, "tx125": 125, "$glbnet$rgmii_rxc$TRELLIS_IO_IN": 125}
+    paths = [("core80", "sram100", [("clk-to-q", 0.4), ("routing", 3.1)]),
+             ("sram100", "sram100_rd", [("clk-to-q", 0.4), ("routing", 1.4), ("setup", 0.1)]),
+             ("sram100_rd", "sram100", [("clk-to-q", 0.5), ("routing", capture_ns - 0.5), ("setup", 0.0)])]
     report = {"fmax": {name: {"achieved": (core80_mhz if name == "core80" else target * 1.2), "constraint": target}
                        for name, target in fmax.items() if name != drop},
-              "critical_paths": [{"from": "posedge core80", "to": "posedge sram100",
-                                  "path": [{"delay": 2.0}, {"delay": 1.5}]}]}
+              "critical_paths": [{"from": f"posedge {source}", "to": f"posedge {target}",
+                                  "path": [{"type": kind, "delay": delay} for kind, delay in steps]}
+                                 for source, target, steps in paths if f"{source} -> {target}" != drop]}
     path = pathlib.Path(directory) / f"seed_{seed}" / "report.json"
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text(json.dumps(report))
@@ -157,13 +184,16 @@ def self_test():
         ("committed seed fails hold", [90, 90, 90, 90], None, {1: "hold: FAIL"}, False),
         ("committed seed has no hold.txt", [90, 90, 90, 90], None, {1: None}, False),
         ("hold fails on every other seed", [90, 90, 90, 90], None, {2: None, 3: "hold: FAIL", 4: ""}, False),
+        ("committed seed captures SRAM reads in 5 ns", [90, 90, 90, 90], None, {}, False, {1: 5.0}),
+        ("committed seed has no read capture path", [90, 90, 90, 90], ("1", "sram100_rd -> sram100"), {}, False),
     ]
     failures = 0
     with tempfile.TemporaryDirectory() as directory:
-        for label, speeds, drop, holds, expected in cases:
+        for label, speeds, drop, holds, expected, *captures in cases:
+            captures = captures[0] if captures else {}
             case_dir = pathlib.Path(directory) / label.replace(" ", "_")
             paths = [synthetic_report(case_dir, seed, speed, drop[1] if drop and drop[0] == str(seed) else None,
-                                      holds.get(seed, "hold: PASS"))
+                                      holds.get(seed, "hold: PASS"), captures.get(seed, 1.8))
                      for seed, speed in enumerate(speeds, start=1)]
             sink = io.StringIO()
             got = verdict(report_seeds(paths, sink), sink)

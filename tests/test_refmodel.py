@@ -351,6 +351,20 @@ def test_window_ending_beyond_board_time_plus_tolerance_is_invalid():
     assert status == {1: "invalid", 2: "data"}
 
 
+def test_first_slot_of_the_store_is_admitted():
+    probe = small_case([])
+    probe_prediction = predict(probe.stimulus)[0]
+    first = probe_prediction.first_slot
+    hits = [(0, first * 256 + 20, 1)]
+    requests = [(130_000, 1, first * 256 + 10, 40), (131_000, 2, (first - 1) * 256 + 10, 40)]
+    case = small_case(hits, requests=requests)
+    prediction = predict(case.stimulus)[0]
+    assert prediction.first_slot == first
+    status = {answer.event: answer.status for answer in prediction.answers}
+    assert status == {1: "data", 2: "expired"}
+    assert len(prediction.answers[0].hits) == 1
+
+
 def test_request_for_an_unfinished_window_waits_in_queue_order():
     probe = small_case([])
     base = probe.board(110_000)
@@ -495,6 +509,20 @@ def test_settings_clip_and_read_back_in_request_order():
     assert registers.value(0x110, 13_500) == 116
     assert not any(address == 0x000 for _, address, _ in registers.changes)
     assert registers.read_back(0x134, 0) == 0x0003BFFE
+
+
+def test_cap_clipped_against_tolerance():
+    host = [HostOp(10_000, "reg_write", 0x108, 2400), HostOp(20_000, "reg_write", 0x104, 400),
+            HostOp(30_000, "reg_write", 0x104, 0x10000), HostOp(40_000, "reg_write", 0x104, 80)]
+    registers = Registers(24, host, Settings())
+    assert registers.read_back(0x108, 10_000) == 880
+    assert registers.read_back(0x108, 11_000) == 1712
+    assert registers.read_back(0x108, 21_000) == 1392
+    assert registers.read_back(0x104, 31_000) == 1792
+    assert registers.read_back(0x108, 31_000) == 0
+    assert registers.read_back(0x108, 41_000) == 1712
+    assert registers.value(0x108, 12_000) == 880
+    assert registers.value(0x108, 13_500) == 1712
 
 
 def test_refused_and_unmapped_operations_are_predicted():

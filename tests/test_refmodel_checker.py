@@ -222,6 +222,42 @@ def test_datagram_numbers_restart_only_at_a_core80_reset(core_reset_capture, tmp
     assert status == 1 and "sequence" in text
 
 
+def test_cut_datagram_must_be_counted_lost(tmp_path_factory, tmp_path):
+    capture = ideal_capture(tmp_path_factory, "reset_tx125_burst")
+    assert check("reset_tx125_burst", capture)[0] == 0
+    run = tmp_path / "run"
+    shutil.copytree(capture, run)
+
+    # One answer cut after the first reset: its sequence number is spent, TX_LOST_DATAGRAMS still reads 0
+    def cut(lines):
+        reset_ns = next(op.time_ns for op in load_stimulus(CASES / "reset_tx125_burst.stim").host
+                        if op.kind == "reg_write" and op.address == 0x02C)
+        del lines[next(number for number, text in enumerate(lines) if float(text.split()[0]) > reset_ns)]
+    rewrite(run / "events.txt", cut)
+    status, text = check("reset_tx125_burst", run)
+    assert status == 1 and "TX_LOST_DATAGRAMS read 0" in text and "1 in the run were cut" in text
+
+    def count(lines):
+        for number, text in enumerate(lines):
+            fields = text.split()
+            if int(fields[3], 16) & 0xFFFF == 0x274:
+                fields[4] = "00000001"
+                lines[number] = " ".join(fields)
+    rewrite(run / "registers.txt", count)
+    status, text = check("reset_tx125_burst", run)
+    assert status == 0, text
+
+
+def test_board_reset_is_checked(tmp_path_factory, tmp_path):
+    capture = ideal_capture(tmp_path_factory, "board_reset_pool")
+    assert check("board_reset_pool", capture)[0] == 0
+    run = tmp_path / "run"
+    shutil.copytree(capture, run)
+    rewrite(run / "resets.txt", lambda lines: lines.remove(next(text for text in lines[14:] if " core80 1" in text)))
+    status, text = check("board_reset_pool", run)
+    assert status == 1 and "core80 was not reset" in text
+
+
 def test_reply_to_a_port_in_reset_fails(tmp_path_factory, tmp_path):
     capture = ideal_capture(tmp_path_factory, "reset_rx125")
     assert check("reset_rx125", capture)[0] == 0
@@ -235,6 +271,104 @@ def test_reply_to_a_port_in_reset_fails(tmp_path_factory, tmp_path):
     rewrite(run / "registers.txt", lambda lines: lines.append(reply))
     status, text = check("reset_rx125", run)
     assert status == 1 and "could not take it" in text
+
+
+@pytest.fixture(scope="module")
+def side_reset_capture(tmp_path_factory):
+    return ideal_capture(tmp_path_factory, "word80_reset_latency")
+
+
+def check_side_resets(case, run_dir):
+    lines = []
+    status = check_results.run(CASES / f"{case}.stim", run_dir, Settings(), out=lines.append, side_resets=True)
+    return status, "\n".join(lines)
+
+
+def spoil_frame(capture, tmp_path, change, case="word80_reset_latency"):
+    """Copy of a capture with the first frame after the side's release that has a latency
+    reference changed, and the frame as the model predicts it."""
+    prediction = predict(load_stimulus(CASES / f"{case}.stim"))[0]
+    release = prediction.resets[0].end_late
+    frame = min((frame for frame in prediction.frames.values() if frame.timed and frame.complete_ns > release),
+                key=lambda frame: frame.time_ns)
+    run = tmp_path / "run"
+    shutil.copytree(capture, run)
+
+    def edit(lines):
+        for number, text in enumerate(lines):
+            fields = text.split()
+            if fields[2].startswith(f"{frame.slot & 0xFFFFFF:06x}"):
+                lines[number] = " ".join(change(fields))
+                return
+        raise AssertionError(f"no frame for slot 0x{frame.slot:06x}")
+    rewrite(run / "primitives.txt", edit)
+    return run, frame
+
+
+def delayed(fields, shift_ns, flags=0x10):
+    data = bytes.fromhex(fields[2])
+    data = data[:47] + bytes([data[47] | flags])
+    return [fields[0], f"{float(fields[1]) + shift_ns:.2f}", data.hex(), fields[3]]
+
+
+def test_side_reset_frame_late_without_its_flag_fails(side_reset_capture, tmp_path):
+    assert check_side_resets("word80_reset_latency", side_reset_capture)[0] == 0
+    run, _ = spoil_frame(side_reset_capture, tmp_path, lambda fields: delayed(fields, 5_000.0, 0))
+    assert check("word80_reset_latency", run)[0] == 0
+    status, text = check_side_resets("word80_reset_latency", run)
+    assert status == 1 and "primitive latency" in text and "primitive 3 us" in text, text
+
+
+def test_side_reset_delayed_frame_is_counted(side_reset_capture, tmp_path):
+    run, _ = spoil_frame(side_reset_capture, tmp_path, lambda fields: delayed(fields, 300.0))
+    status, text = check_side_resets("word80_reset_latency", run)
+    assert status == 1 and "FAIL: 1 register" in text and "0x280" in text, text
+
+    # PRIMITIVES_DELAYED that counts the frame passes
+    def count(lines):
+        for number, line in enumerate(lines):
+            fields = line.split()
+            if int(fields[3], 16) & 0xFFFF == 0x280:
+                fields[4] = "00000001"
+                lines[number] = " ".join(fields)
+    rewrite(run / "registers.txt", count)
+    status, text = check_side_resets("word80_reset_latency", run)
+    assert status == 0, text
+
+
+def test_side_reset_frame_flags_fail(side_reset_capture, tmp_path):
+    run, _ = spoil_frame(side_reset_capture, tmp_path, lambda fields: delayed(fields, 0.0, 0x02))
+    status, text = check_side_resets("word80_reset_latency", run)
+    assert status == 1 and "primitive flags" in text, text
+
+
+def test_side_reset_pair_frame_after_the_release_is_required(side_reset_capture, tmp_path):
+    prediction = predict(load_stimulus(CASES / "word80_reset_latency.stim"))[0]
+    frame = min((frame for frame in prediction.frames.values()
+                 if frame.pair < 2 and frame.optional and not frame.lost_in_reset), key=lambda frame: frame.time_ns)
+    run = tmp_path / "run"
+    shutil.copytree(side_reset_capture, run)
+    rewrite(run / "primitives.txt",
+            lambda lines: lines.remove(next(line for line in lines
+                                            if line.split()[2].startswith(f"{frame.slot & 0xFFFFFF:06x}"))))
+    assert check("word80_reset_latency", run)[0] == 0
+    status, text = check_side_resets("word80_reset_latency", run)
+    assert status == 1 and f"primitive missing: slot 0x{frame.slot & 0xFFFFFF:06x}" in text, text
+
+
+def test_side_reset_malformed_frame_fails(side_reset_capture, tmp_path):
+    # A frame read from words shifted in the hand-over carries a slot far from every prediction,
+    # here one that would pass for a frame of the preamble
+    prediction = predict(load_stimulus(CASES / "word80_reset_latency.stim"))[0]
+    after_ns = prediction.resets[0].end_late + 10_000.0
+    slot = (prediction.first_checked_slot - 0x1000) & 0xFFFFFF
+    run = tmp_path / "run"
+    shutil.copytree(side_reset_capture, run)
+    rewrite(run / "primitives.txt",
+            lambda lines: lines.append(f"0 {after_ns:.2f} {slot:06x}{'00' * 45} 1"))
+    assert check("word80_reset_latency", run)[0] == 0
+    status, text = check_side_resets("word80_reset_latency", run)
+    assert status == 1 and f"frame for slot 0x{slot:06x}" in text and "was not predicted" in text, text
 
 
 def test_missing_busy_fails(tmp_path):
@@ -440,3 +574,25 @@ def test_missing_or_short_metrics_fail(doctored):
     (doctored / "metrics.txt").write_text(metrics_line(150_000).replace(" burst_peak 0", "") + "\n")
     status, text = check_figures(doctored)
     assert status == 1 and "expected 'metrics <time_ns>'" in text
+
+
+def test_lamps_follow_their_meanings(tmp_path_factory, tmp_path):
+    capture = ideal_capture(tmp_path_factory, "lamps")
+    lines = []
+    assert check_results.run(CASES / "lamps.stim", capture, Settings(), out=lines.append, with_leds=True) == 0, lines
+    # The lamps wired as PLL locks, board time, a lane dead and busy
+    run = tmp_path / "run"
+    shutil.copytree(capture, run)
+
+    def rewire(text):
+        time_ns, value = text.split()
+        value = int(value, 16)
+        return f"{time_ns} {1 | (value & 1) << 1 | (value & 4) | (value >> 1 & 1) << 3:x}"
+    rewrite(run / "leds.txt", lambda lines: lines.__setitem__(slice(None), [rewire(line) for line in lines]))
+    lines = []
+    assert check_results.run(CASES / "lamps.stim", run, Settings(), out=lines.append, with_leds=True) == 1
+    assert any("lamps: led[" in line for line in lines)
+    (run / "leds.txt").unlink()
+    lines = []
+    assert check_results.run(CASES / "lamps.stim", run, Settings(), out=lines.append, with_leds=True) == 1
+    assert "leds.txt is missing" in lines[-1]

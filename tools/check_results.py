@@ -13,13 +13,18 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from refmodel import Settings, StimulusError, Unsupported, load_stimulus, predict  # noqa: E402
 from refmodel.formats import MAX_EVENT_WORDS, EVENT_TYPE, FLAG_INCOMPLETE, FLAG_LAST, unpack_primitive  # noqa: E402
 from refmodel.line import SYMBOL_NS, crc16  # noqa: E402
-from refmodel.model import EXTRACTORS, REG_BUSY_QUEUE_LEVEL, TICK_NS, Registers  # noqa: E402
+from refmodel.model import ADDRESS_OF, EXTRACTORS, REG_BUSY_QUEUE_LEVEL, TICK_NS, Registers  # noqa: E402
+from refmodel.stimulus import DOMAINS  # noqa: E402
 from refmodel.housekeeping import in_area  # noqa: E402
 
 FRAME_NS = 52 * SYMBOL_NS
+DELAYED_FLAG = 0x10
+REG_PRIMITIVES_DELAYED = 0x280
+COUNT_CROSSING_NS = 1_000.0         # delayed frame start to its count in core80
 WATERMARK_TO_FRAME_NS = 3000.0      # customer's limit from the last watermark to the frame
 LOSS_DETECT_NS = 1_000.0            # stopped system clock to its domains in reset
 LOSS_RELOCK_NS = 10_000.0           # returned system clock to its domains out of reset
+BOARD_RELOCK_NS = 10_000.0          # released board reset to every domain out of reset
 CAPTURES = ("events.txt", "primitives.txt", "registers.txt", "busy.txt", "resets.txt")
 
 
@@ -88,6 +93,23 @@ def read_busy(path):
     return changes
 
 
+def read_leds(path):
+    changes = []
+    for number, fields in _lines(path):
+        if len(fields) != 2:
+            raise CaptureError(f"{path.name} line {number}: expected '<time_ns> <lamps in hex>'")
+        try:
+            value = int(fields[1], 16)
+        except ValueError:
+            raise CaptureError(f"{path.name} line {number}: '{fields[1]}' is not a lamp value") from None
+        if value >> 4:
+            raise CaptureError(f"{path.name} line {number}: lamp value 0x{value:x} is wider than 4 bits")
+        changes.append((_time(fields[0], path, number), value))
+    if not changes:
+        raise CaptureError(f"{path.name} has no lamp values")
+    return changes
+
+
 def read_resets(path):
     edges = []
     for number, fields in _lines(path):
@@ -138,6 +160,7 @@ class Report:
         self.failures = Counter()
         self.lines = []
         self.hits = Counter()
+        self.cuts = []      # arrival of each datagram whose sequence number shows one cut before it
 
     def fail(self, kind, message, count=1):
         self.failures[kind] += count
@@ -213,6 +236,7 @@ def check_events(report, variants, stimulus, datagrams):
         if fields["sequence"] == (expected_sequence + 1) & 0xFFFF and skipped < cut_budget:
             skipped += 1
             expected_sequence += 1
+            report.cuts.append(time_ns)
         if fields["sequence"] != expected_sequence & 0xFFFF:
             problems.append(f"sequence {fields['sequence']}, expected {expected_sequence & 0xFFFF}")
         expected_sequence = fields["sequence"] + 1
@@ -336,7 +360,7 @@ def in_ranges(slot, ranges):
     return True
 
 
-def check_primitives(report, variants, stimulus, frames, settings):
+def check_primitives(report, variants, stimulus, frames, settings, side_resets=False):
     first_checked = max(prediction.first_checked_slot for prediction in variants)
     ranges = [prediction.checked_slots for prediction in variants]
     expected = {}
@@ -344,14 +368,18 @@ def check_primitives(report, variants, stimulus, frames, settings):
         for slot, frame in prediction.frames.items():
             if not in_ranges(slot, ranges):
                 continue
-            entry = expected.setdefault(slot & 0xFFFFFF, {"options": [], "required": True, "slot": slot, "loose": False})
+            entry = expected.setdefault(slot & 0xFFFFFF, {"options": [], "required": True, "slot": slot, "loose": False,
+                                                          "timed": True})
             entry["options"].append(frame)
-            entry["required"] &= frame.time_ns + FRAME_NS + 1_000 < stimulus.end_ns and not frame.optional
+            lost = frame.lost_in_reset if side_resets else frame.optional
+            entry["required"] &= frame.time_ns + FRAME_NS + 1_000 < stimulus.end_ns and not lost
             entry["loose"] |= frame.loose
+            entry["timed"] &= frame.timed
     for slot, entry in expected.items():
         entry["required"] &= all(entry["slot"] in prediction.frames for prediction in variants)
     seen = Counter()
-    ignored = mismatched = late = loose = 0
+    ignored = mismatched = late = loose = timed = 0
+    first_expected_ns = min((frame.time_ns for entry in expected.values() for frame in entry["options"]), default=0.0)
     bands = {}
     for pair, time_ns, data, crc_ok in frames:
         body = data[:48]
@@ -361,7 +389,9 @@ def check_primitives(report, variants, stimulus, frames, settings):
         slot = fields["slot"]
         entry = expected.get(slot)
         if entry is None:
-            if not in_ranges(slot, ranges):
+            # Around a side reset a frame with a slot far from every prediction is a malformed one,
+            # not a frame of the preamble
+            if not in_ranges(slot, ranges) and not (side_resets and time_ns > first_expected_ns):
                 ignored += 1
                 continue
             report.fail("primitive", f"frame for slot 0x{slot:06x} at {time_ns:.0f} ns was not predicted")
@@ -377,6 +407,8 @@ def check_primitives(report, variants, stimulus, frames, settings):
             if pair != entry["options"][0].pair:
                 report.fail("primitive pair", f"slot 0x{slot:06x} on pair {pair}, expected {entry['options'][0].pair}")
             loose += 1
+            if side_resets and entry["loose"]:
+                timed += check_reset_frame(report, entry, pair, time_ns, fields, settings)
             continue
         matching = [frame for frame in entry["options"] if frame.data == body
                     or (body[:47] == frame.data[:47] and body[47] in frame.flag_options)]
@@ -422,13 +454,60 @@ def check_primitives(report, variants, stimulus, frames, settings):
     report.info(f"primitives: {len(expected)} predicted from slot 0x{first_checked & 0xFFFFFF:06x}, "
                 f"{len(frames)} captured, {ignored} from the preamble not compared, {len(missing)} missing, "
                 f"{mismatched} mismatched, {late} outside the latency bound, {loose} around a reset checked for "
-                f"slot and pair only")
+                f"slot and pair" + (f", {timed} of them also for flags and latency" if side_resets else " only"))
     for (latency, lane_side, pair_side), offsets in sorted(bands.items()):
         report.info(f"  latency {latency} ticks, last lane {lane_side}, pair {pair_side}: {len(offsets)} frames "
                     f"from D {min(offsets):+.3f} to D {max(offsets):+.3f} ns")
 
 
-def check_registers(report, variants, stimulus, replies):
+def check_reset_frame(report, entry, pair, time_ns, fields, settings):
+    """Flags and latency of a frame whose masks a word80 side reset decides.
+
+    Its flags carry nothing but the delayed bit. A frame with a latency reference
+    starts inside the band, or later with the delayed flag, and never 3 us or more
+    after its last watermark. Returns 1 when the latency was checked.
+    """
+    slot = fields["slot"]
+    flags = fields["flags"]
+    if flags & ~DELAYED_FLAG:
+        report.fail("primitive flags", f"slot 0x{slot:06x} on pair {pair} has flags 0x{flags:02x} after a side reset, "
+                    f"expected 0x00 or the delayed flag 0x{DELAYED_FLAG:02x}")
+    if not entry["timed"]:
+        return 0
+    options = entry["options"]
+    starts = [start for frame in options for start in (frame.time_ns,) + frame.other_times]
+    nearest = min(options, key=lambda frame: abs(time_ns - frame.time_ns))
+    offset = time_ns - nearest.time_ns
+    if not any(-0.01 <= time_ns - start < settings.latency_band_ns for start in starts):
+        if time_ns < min(starts) - 0.01:
+            report.fail("primitive latency", f"slot 0x{slot:06x} at {time_ns:.3f} ns after a side reset, before its "
+                        f"scheduled {nearest.time_ns:.3f} ns (off by {offset:+.3f} ns)")
+        elif not flags & DELAYED_FLAG:
+            report.fail("primitive latency", f"slot 0x{slot:06x} at {time_ns:.3f} ns after a side reset, expected "
+                        f"{nearest.time_ns:.3f} ns or the delayed flag (off by {offset:+.3f} ns, flags 0x{flags:02x})")
+    since_watermark = time_ns - max(frame.time_ns - frame.latency_ticks * TICK_NS for frame in options)
+    if since_watermark >= WATERMARK_TO_FRAME_NS:
+        report.fail("primitive 3 us", f"slot 0x{slot:06x} leaves {since_watermark:.3f} ns after its last watermark, "
+                    f"after a side reset")
+    return 1
+
+
+def delayed_frames_read(variants, stimulus, settings, frames, op):
+    """Range of PRIMITIVES_DELAYED that a read sees, from the delayed flags of the captured frames.
+
+    None where a counter clear or a sys40 reset before the read leaves it to the model.
+    """
+    cleared = any(other.kind == "reg_write" and other.address == 0x00C and other.value & 2
+                  and other.time_ns < op.time_ns for other in stimulus.host)
+    if cleared or any(reset.domain == "sys40" and reset.sent_ns < op.time_ns for reset in variants[0].resets):
+        return None
+    starts = [time_ns for _, time_ns, data, _ in frames if unpack_primitive(data[:48])["flags"] & DELAYED_FLAG]
+    low = sum(1 for time_ns in starts if time_ns < op.time_ns - COUNT_CROSSING_NS)
+    high = sum(1 for time_ns in starts if time_ns < op.time_ns + settings.host_delay_ns + settings.settle_ns)
+    return low, high
+
+
+def check_registers(report, variants, stimulus, replies, frames=(), settings=None):
     predicted = variants[0].host_replies
     previous = {}
     compared = lost = 0
@@ -479,6 +558,12 @@ def check_registers(report, variants, stimulus, replies):
             continue
         low = min(read.low for read in reads)
         high = max(read.high for read in reads)
+        # Every frame captured with the delayed flag is counted
+        counted = None
+        if op.address == REG_PRIMITIVES_DELAYED and settings is not None:
+            counted = delayed_frames_read(variants, stimulus, settings, frames, op)
+        if counted is not None:
+            low, high = counted
         value &= reads[0].mask
         if reads[0].delta:
             base = previous.get(op.address)
@@ -511,6 +596,30 @@ def check_registers(report, variants, stimulus, replies):
                     f"{house['refused']} writes refused as predicted")
 
 
+def check_lost_count(report, stimulus, replies):
+    """TX_LOST_DATAGRAMS counts exactly the datagrams that a tx125 reset cut.
+
+    A read counts at least the cuts shown by a sequence number before it and at
+    most every cut of the run, since the next datagram shows a cut only later.
+    After a counter clear only the upper bound is compared.
+    """
+    address = ADDRESS_OF["TX_LOST_DATAGRAMS"]
+    clears = [op.time_ns for op in stimulus.host if op.kind == "reg_write" and op.address == 0x00C and op.value & 2]
+    compared = 0
+    for time_ns, words in replies:
+        if len(words) != 4 or words[2] >> 24 != 1 or words[2] & 0xFFFF != address or words[1] != 0:
+            continue
+        seen = sum(1 for when in report.cuts if when < time_ns and not any(when < clear < time_ns for clear in clears))
+        low = 0 if any(clear < time_ns for clear in clears) else seen
+        high = len(report.cuts)
+        compared += 1
+        if not low <= words[3] <= high:
+            report.fail("lost count", f"TX_LOST_DATAGRAMS read {words[3]} at {time_ns:.0f} ns, but "
+                        f"{seen} datagrams before it and {high} in the run were cut by a tx125 reset")
+    if compared:
+        report.info(f"tx125 cuts: {len(report.cuts)} datagrams cut, {compared} reads of TX_LOST_DATAGRAMS compared")
+
+
 def check_resets(report, variants, stimulus, settings, edges):
     """Every domain the host resets goes into reset in its window and leaves it, and no other does."""
     resets = variants[0].resets
@@ -529,6 +638,10 @@ def check_resets(report, variants, stimulus, settings, edges):
     if loss:
         for domain in ("sys40", "word80_left", "word80_right"):
             expected.append((domain, loss.off_ns, loss.off_ns + LOSS_DETECT_NS, loss.on_ns + LOSS_RELOCK_NS))
+    # board_reset_n puts every domain in reset, and each leaves it once its PLL has locked again
+    for reset_ns, end_ns in variants[0].board_resets:
+        for domain in DOMAINS:
+            expected.append((domain, reset_ns, reset_ns + 200.0, end_ns + BOARD_RELOCK_NS))
     power_up = {}
     seen = 0
     for time_ns, domain, level in edges:
@@ -548,7 +661,8 @@ def check_resets(report, variants, stimulus, settings, edges):
             report.fail("reset", f"{domain} reset at {time_ns:.0f} ns is not released by {match[0][3]:.0f} ns")
     for domain, earliest, latest, _ in expected:
         report.fail("reset", f"{domain} was not reset between {earliest:.0f} and {latest:.0f} ns")
-    report.info(f"resets: {len(resets)} requested, {1 if loss else 0} clock loss, {seen} domain resets seen after power-up")
+    report.info(f"resets: {len(resets)} requested, {1 if loss else 0} clock loss, {len(variants[0].board_resets)} board "
+                f"resets, {seen} domain resets seen after power-up")
 
 
 def check_busy(report, variants, stimulus, settings, changes, by_event):
@@ -623,6 +737,88 @@ def check_busy(report, variants, stimulus, settings, changes, by_event):
         report.fail("busy", f"{high_wrong + low_wrong} wrong samples in all", 0)
     report.info(f"busy: {len(changes)} changes, {high_points} samples that must be high, "
                 f"{low_points} that must be low, {high_wrong + low_wrong} wrong")
+
+
+LED_STEP_NS = 500.0
+LED_NAMES = ("board time set", "busy", "a lane dead", "a clock loss seen since the last clear")
+
+
+def check_leds(report, variants, stimulus, settings, leds, changes):
+    """Every lamp against its meaning in the interface, sampled wherever that is certain.
+
+    led[0] follows the load of board time, led[1] the busy pair, led[2] the lanes that
+    are dead for good (no link or left out of LANE_ENABLE), and led[3] the loss of the
+    system clock until a counter clear has landed.
+    """
+    nominal = variants[0]
+    margin = settings.close_margin_ns
+    load_ns = max(prediction.load_ns for prediction in variants)
+    settle_ns = max(prediction.settle_ns for prediction in variants)
+    enabled = Registers(stimulus.lanes, stimulus.host, settings).value(0x100, settle_ns)
+    dead = any(not stimulus.link(lane).enabled or not enabled >> lane & 1 for lane in range(stimulus.lanes))
+    loss = nominal.loss
+    clears = sorted([op.time_ns for op in stimulus.host if op.kind == "reg_write" and op.address == 0x00C
+                     and op.value & 2] + [reset.sent_ns for reset in nominal.resets if reset.core])
+    resets = [(reset.land_early - margin, max(reset.end_late, reset.up_late) + margin) for reset in nominal.resets]
+
+    def level(series, time_ns):
+        value = 0
+        for when, item in series:
+            if when > time_ns:
+                break
+            value = item
+        return value
+
+    def expected(bit, time_ns):
+        if any(first <= time_ns <= last for first, last in resets):
+            return None
+        if bit == 0:
+            if time_ns < nominal.load_ns - margin:
+                return 0
+            return 1 if time_ns > load_ns + margin else None
+        if bit == 1:
+            if any(abs(time_ns - when) < 200.0 for when, _ in changes):
+                return None
+            return level(changes, time_ns)
+        if bit == 2:
+            if time_ns < settle_ns + margin:
+                return None
+            if loss and loss.off_ns - margin <= time_ns <= loss.release_ns + 20_000.0:
+                return None
+            return int(dead)
+        if loss is None or time_ns < loss.off_ns:
+            seen = False
+        elif time_ns < loss.off_ns + LOSS_DETECT_NS:
+            return None
+        else:
+            seen = True
+        for sent in clears:
+            if loss is not None and sent > loss.off_ns and sent <= time_ns:
+                if time_ns < sent + settings.host_delay_ns:
+                    return None
+                seen = False
+        return int(seen)
+
+    samples = wrong = 0
+    time_ns = 20_000.0
+    while time_ns < stimulus.end_ns - LED_STEP_NS:
+        value = level(leds, time_ns)
+        for bit in range(4):
+            want = expected(bit, time_ns)
+            if want is None:
+                continue
+            samples += 1
+            if (value >> bit & 1) != want:
+                wrong += 1
+                if wrong <= 6:
+                    report.fail("lamps", f"led[{bit}] ({LED_NAMES[bit]}) is {value >> bit & 1} at {time_ns:.0f} ns, "
+                                f"expected {want}; the lamps read 0x{value:x}")
+        time_ns += LED_STEP_NS
+    if wrong > 6:
+        report.fail("lamps", f"{wrong} wrong lamp samples in all", 0)
+    if samples == 0:
+        report.fail("lamps", "no lamp sample could be judged")
+    report.info(f"lamps: {len(leds)} values, {samples} lamp samples judged, {wrong} wrong")
 
 
 # Rates and levels of a run
@@ -753,7 +949,8 @@ def summary_line(result):
             f"burst buffer {result['burst_peak']} ({result['burst_max_level']}); subtree {result['subtree_max_level']}")
 
 
-def run(stimulus_path, run_dir, settings, verbose=False, out=print, with_figures=False):
+def run(stimulus_path, run_dir, settings, verbose=False, out=print, with_figures=False, side_resets=False,
+        with_leds=False):
     report = Report(verbose)
     try:
         stimulus = load_stimulus(stimulus_path)
@@ -772,6 +969,7 @@ def run(stimulus_path, run_dir, settings, verbose=False, out=print, with_figures
         changes = read_busy(run_dir / "busy.txt")
         edges = read_resets(run_dir / "resets.txt")
         samples = read_metrics(run_dir / "metrics.txt") if with_figures else None
+        leds = read_leds(run_dir / "leds.txt") if with_leds else None
     except CaptureError as error:
         out(f"FAIL: {error}")
         return 1
@@ -781,10 +979,13 @@ def run(stimulus_path, run_dir, settings, verbose=False, out=print, with_figures
                 f"0x{nominal.offset & 0xFFFFFFFF:08x} (+-{settings.offset_spread} ticks), "
                 f"{len(nominal.hits)} hits stored")
     by_event = check_events(report, variants, stimulus, datagrams)
-    check_primitives(report, variants, stimulus, frames, settings)
-    check_registers(report, variants, stimulus, replies)
+    check_primitives(report, variants, stimulus, frames, settings, side_resets)
+    check_registers(report, variants, stimulus, replies, frames, settings)
+    check_lost_count(report, stimulus, replies)
     check_busy(report, variants, stimulus, settings, changes, by_event)
     check_resets(report, variants, stimulus, settings, edges)
+    if with_leds:
+        check_leds(report, variants, stimulus, settings, leds, changes)
     result = figures(report, stimulus, samples, datagrams, changes) if with_figures else None
     for line in report.lines:
         out(line)
@@ -809,13 +1010,19 @@ def main():
     parser.add_argument("--answer-slack-ns", type=float, default=defaults.answer_slack_ns)
     parser.add_argument("--figures", action="store_true",
                         help="also report the rates and levels of the run from metrics.txt, which must then exist")
+    parser.add_argument("--side-resets", action="store_true",
+                        help="check the frames around a word80 side reset for their flags and latency, and require "
+                             "every frame of the side's pairs that is not queued, due or completed during the reset")
+    parser.add_argument("--leds", action="store_true",
+                        help="also check the lamps of leds.txt against their meaning in the interface")
     parser.add_argument("-v", "--verbose", action="store_true")
     arguments = parser.parse_args()
     settings = Settings(align_ns=arguments.align_ns, lane_pipe_ns=arguments.lane_pipe_ns,
                         offset_spread=arguments.offset_spread,
                         latency_band_ns=arguments.latency_band_ns,
                         answer_slack_ns=arguments.answer_slack_ns)
-    return run(arguments.stimulus, arguments.run_dir, settings, arguments.verbose, with_figures=arguments.figures)
+    return run(arguments.stimulus, arguments.run_dir, settings, arguments.verbose, with_figures=arguments.figures,
+               side_resets=arguments.side_resets, with_leds=arguments.leds)
 
 
 if __name__ == "__main__":

@@ -46,7 +46,10 @@ class Case:
         self.host_cursor = 0
         self.fe_step_ns = None      # front-end time steps by fe_step_ticks from this instant on
         self.fe_step_ticks = 0
+        self.lags = {}              # lane -> (from_ns, lag ticks, hold to ns, catch-up rate)
+        self.skew_steps = {}        # lane -> [(instant, skew from then on)] in time order
         self.ci_limit_ns = CI_LIMIT_NS
+        self.idle_spans = []        # (from ns, to ns) in which every lane sends idles only
 
     # Time conversions
 
@@ -75,7 +78,23 @@ class Case:
         return self.stimulus.fe_start_ns + index * SYMBOL_NS
 
     def local_time(self, lane, index):
-        return self.fe_time(self.symbol_ns(index)) - self.skew[lane]
+        time_ns = self.symbol_ns(index)
+        skew = self.skew[lane]
+        for instant, later in self.skew_steps.get(lane, ()):
+            if time_ns >= instant:
+                skew = later
+        return self.fe_time(time_ns) - skew - self.lag_ticks(lane, time_ns)
+
+    def lag_ticks(self, lane, time_ns):
+        """Extra delay of a front end that stops its clock, runs on behind and then catches up."""
+        if lane not in self.lags:
+            return 0
+        from_ns, lag, hold_ns, rate = self.lags[lane]
+        if time_ns < from_ns:
+            return 0
+        if time_ns < hold_ns:
+            return min(self.fe_time(time_ns) - self.fe_time(from_ns), lag)
+        return max(0, lag - (rate - 1) * (self.fe_time(time_ns) - self.fe_time(hold_ns)))
 
     # Traffic
 
@@ -120,7 +139,8 @@ class Case:
             quiet_since = index - MARKER_GAP_SYMBOLS
             while index < last_index - 5:
                 if (link.silent_from_ns - SYMBOL_NS * 6 <= self.symbol_ns(index) < link.silent_to_ns
-                        or self.symbol_ns(index) < link.silent_until_ns):
+                        or self.symbol_ns(index) < link.silent_until_ns
+                        or any(first - SYMBOL_NS * 6 <= self.symbol_ns(index) < last for first, last in self.idle_spans)):
                     index += 1
                     quiet_since = index - MARKER_GAP_SYMBOLS
                     continue
@@ -194,20 +214,27 @@ class Case:
         return not set(comma_offsets(flipped)) - set(comma_offsets(codes))
 
     def invalid_flip(self, lane, index):
-        """Two bits of one sub-block, one rising and one falling, that make an invalid code."""
+        """Two bits, one rising and one falling, that make an invalid code and leave the running
+        disparity as it was. Pairs inside one sub-block are tried first, then pairs across the
+        two, which K28.5 needs: inside its sub-blocks every such pair gives a valid code or a
+        new running disparity."""
         symbol, rd, codes = self._context(lane, index)
         code, rd_after = encode(symbol.byte, rd, symbol.control)
-        candidates = []
+        inside = []
         for low, high in ((0, 6), (6, 10)):
             ones = [bit for bit in range(low, high) if code >> bit & 1]
             zeros = [bit for bit in range(low, high) if not code >> bit & 1]
-            candidates += [(1 << one) | (1 << zero) for one in ones for zero in zeros]
-        self.random.shuffle(candidates)
-        for mask in candidates:
-            received = decode(code ^ mask, rd)
-            if received.kind == "invalid" and received.rd_after == rd_after and self._clean(codes, mask):
-                self.stimulus.flips.append(Flip(lane, index, mask))
-                return mask
+            inside += [(1 << one) | (1 << zero) for one in ones for zero in zeros]
+        ones = [bit for bit in range(10) if code >> bit & 1]
+        zeros = [bit for bit in range(10) if not code >> bit & 1]
+        across = [(1 << one) | (1 << zero) for one in ones for zero in zeros if (one < 6) != (zero < 6)]
+        for candidates in (inside, across):
+            self.random.shuffle(candidates)
+            for mask in candidates:
+                received = decode(code ^ mask, rd)
+                if received.kind == "invalid" and received.rd_after == rd_after and self._clean(codes, mask):
+                    self.stimulus.flips.append(Flip(lane, index, mask))
+                    return mask
         return None
 
     def data_flip(self, word, byte_position, bit):
@@ -254,6 +281,16 @@ def model_of(case):
     return predict(case.stimulus, SETTINGS)[0]
 
 
+def steady_case(name, seed, skew, end_ns, rate_per_us):
+    """A case whose lanes all send Poisson hits from TRAFFIC_START to end_ns, with its prediction."""
+    case = Case(name, seed)
+    case.set_skews(skew)
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, TRAFFIC_START, end_ns, rate_per_us)
+    case.emit()
+    return case, model_of(case)
+
+
 def scatter_requests(case, prediction, count, first_event, earliest_ns, latest_ns, lengths=(16, 256)):
     """Requests for windows around stored hits, arriving in a different order than their windows."""
     frames = prediction.frames
@@ -274,12 +311,7 @@ def scatter_requests(case, prediction, count, first_event, earliest_ns, latest_n
 
 
 def smoke(seed):
-    case = Case("smoke", seed)
-    case.set_skews(800)
-    for lane in range(case.lanes):
-        case.poisson_hits(lane, TRAFFIC_START, 200_000, 0.15)
-    case.emit()
-    prediction = model_of(case)
+    case, prediction = steady_case("smoke", seed, 800, 200_000, 0.15)
     case.read_baseline(85_000, lanes=range(0, 24, 2), lane_counters=(4,))
     case.credit(95_000, 200)
     scatter_requests(case, prediction, 17, 1000, 130_000, 215_000)
@@ -332,12 +364,7 @@ def burst(seed):
 
 
 def credits_stall(seed):
-    case = Case("credits_stall", seed)
-    case.set_skews(400)
-    for lane in range(case.lanes):
-        case.poisson_hits(lane, TRAFFIC_START, 170_000, 0.4)
-    case.emit()
-    prediction = model_of(case)
+    case, prediction = steady_case("credits_stall", seed, 400, 170_000, 0.4)
     scatter_requests(case, prediction, 24, 500, 130_000, 175_000, lengths=(64, 256))
     case.credit(190_000, 4)
     case.credit(200_000, 6)
@@ -638,12 +665,7 @@ def dead_lane(seed):
 
 
 def latency_limits(seed):
-    case = Case("latency_limits", seed)
-    case.set_skews(800)
-    for lane in range(case.lanes):
-        case.poisson_hits(lane, TRAFFIC_START, 280_000, 0.15)
-    case.emit()
-    prediction = model_of(case)
+    case, prediction = steady_case("latency_limits", seed, 800, 280_000, 0.15)
     write_and_read(case, 20_000, 0x110, 10)
     write_and_read(case, quiet_moment(case, prediction, 170_000), 0x110, 200)
     case.notes.append("LATENCY below the floor from the start, then above the clip from about 170 us")
@@ -811,12 +833,7 @@ def register_access(seed):
 
 
 def housekeeping(seed):
-    case = Case("housekeeping", seed)
-    case.set_skews(400)
-    for lane in range(case.lanes):
-        case.poisson_hits(lane, TRAFFIC_START, 200_000, 0.15)
-    case.emit()
-    prediction = model_of(case)
+    case, prediction = steady_case("housekeeping", seed, 400, 200_000, 0.15)
     delay = SETTINGS.host_delay_ns
 
     def flash_done(sent, frame_bytes, busy_ns=None):
@@ -908,9 +925,13 @@ def mid_slot(case, time_ns, offset_ticks=100):
     return int(case.ns_of_board(slot * 256 + offset_ticks) - SETTINGS.host_delay_ns / 2)
 
 
-def domain_reset(domain, seed):
-    """One domain reset in mid-traffic, with a transfer offered as the domain leaves reset."""
-    case = Case(f"reset_{domain}", seed)
+def domain_reset(domain, seed, name=None, counters=()):
+    """One domain reset in mid-traffic, with a transfer offered as the domain leaves reset.
+
+    counters names the counters kept outside core80 that are read before and after the
+    reset, which must not go back at a reset that does not clear them.
+    """
+    case = Case(name or f"reset_{domain}", seed)
     case.set_skews(400)
     reset_ns = mid_slot(case, SIDE_RESET_NS if domain.startswith("word80") or domain == "sys40" else RESET_NS)
     # A reset side's lanes send only markers from just before the reset until well after they realign
@@ -942,7 +963,12 @@ def domain_reset(domain, seed):
         earlier = copy.copy(prediction)
         earlier.hits = [hit for hit in prediction.hits if hit.arrival_ns < reset_ns - 12_000]
         scatter_requests(case, earlier, 8, 400, TRAFFIC_START + 8_000, reset_ns - 4_000)
+    for number, counter in enumerate(counters):
+        case.host(reset_ns - 6_000 if number == 0 else case.host_cursor, "reg_read", COUNTER_ADDRESS[counter])
     case.host(reset_ns, "reg_write", 0x02C, 1 << DOMAIN_BITS[domain])
+    for after_ns in (reset_ns + 4_000, reset_ns + 10_000) if counters else ():
+        for counter in counters:
+            case.host(max(case.host_cursor, after_ns), "reg_read", COUNTER_ADDRESS[counter])
     release = lambda kind, *values: case.stimulus.releases.append(Release(reset_ns, domain, kind, values))
     if domain in ("core80", "sram100"):
         release("credit", 400)
@@ -957,13 +983,484 @@ def domain_reset(domain, seed):
     settled_ns = back_ns + 5_000 if quiet else reset_ns + 20_000
     later.hits = [hit for hit in prediction.hits if hit.arrival_ns > settled_ns]
     scatter_requests(case, later, 8, 600, settled_ns + 10_000, 250_000)
+    if counters:
+        for after_ns in (back_ns + 5_000,):
+            for counter in counters:
+                case.host(max(case.host_cursor, after_ns), "reg_read", COUNTER_ADDRESS[counter])
     for address in RESET_READS:
         case.host(max(case.host_cursor, 262_000), "reg_read", address)
     for lane in (0, 12):
         for counter in (0, 6, 7, 15):
             case.host(case.host_cursor, "reg_read", 0x400 + 0x40 * lane + 4 * counter)
     case.notes.append(f"DOMAIN_RESET of {domain} written at {reset_ns / 1000:.1f} us in mid-traffic")
+    if counters:
+        case.notes.append("read before the reset, in it and after it: " + ", ".join(counters))
     return case
+
+
+# Primitive latency and completion around side resets and lagging lanes
+
+def side_lanes_of(case, side):
+    return [lane for lane in range(case.lanes) if (lane < 12 or lane == 24) == (side == "left")]
+
+
+def side_reset_traffic(case, side, reset_ns, back_ns, largest_skew=120):
+    """The reset side runs ahead of the other, so a lane of the other side is always the last
+    to close a slot, and it sends markers only from before the reset until it is back."""
+    reset_lanes = side_lanes_of(case, side)
+    others = [lane for lane in range(case.lanes) if lane not in reset_lanes]
+    for lane in reset_lanes:
+        case.skew[lane] = case.random.randrange(0, 9)
+    for lane in others:
+        case.skew[lane] = case.random.randrange(40, largest_skew + 1)
+    case.skew[case.random.choice(others)] = largest_skew
+    for lane in range(case.lanes):
+        if lane in reset_lanes:
+            case.poisson_hits(lane, TRAFFIC_START, reset_ns - 14_000, 0.3)
+            case.poisson_hits(lane, back_ns, case.stimulus.end_ns - 45_000, 0.3)
+        else:
+            case.poisson_hits(lane, TRAFFIC_START, case.stimulus.end_ns - 45_000, 0.15)
+
+
+def word80_reset_latency(seed):
+    case = Case("word80_reset_latency", seed, end_ns=370_000)
+    case.ci_limit_ns = 370_000
+    # About 28 slots into the epoch, and far enough into its slot that the reset side has closed
+    # the slot before. The side is back in the model's view about 105 us after the write.
+    reset_ns = mid_slot(case, 250_000, offset_ticks=160)
+    back_ns = reset_ns + SETTINGS.host_delay_ns + SETTINGS.side_drain_ns + SETTINGS.realign_ns + 10_000
+    side_reset_traffic(case, "left", reset_ns, back_ns)
+    case.emit()
+    prediction = model_of(case)
+    case.credit(95_000, 400)
+    earlier = copy.copy(prediction)
+    earlier.hits = [hit for hit in prediction.hits if hit.arrival_ns < reset_ns - 12_000]
+    scatter_requests(case, earlier, 6, 400, TRAFFIC_START + 8_000, reset_ns - 4_000)
+    case.host(reset_ns, "reg_write", 0x02C, 1 << DOMAIN_BITS["word80_left"])
+    case.host_cursor = reset_ns + 10_000
+    later = copy.copy(prediction)
+    later.hits = [hit for hit in prediction.hits if hit.arrival_ns > reset_ns + 5_000]
+    scatter_requests(case, later, 8, 600, reset_ns + 15_000, case.stimulus.end_ns - 50_000)
+    for address in (0x014, 0x020, 0x024, 0x110, 0x22C, 0x23C, 0x260, 0x280):
+        case.host(max(case.host_cursor, case.stimulus.end_ns - 30_000), "reg_read", address)
+    case.notes.append(f"DOMAIN_RESET of word80_left written at {reset_ns / 1000:.1f} us, about 28 slots after board "
+                      "time is set. The left lanes lead the right ones and send markers only around the reset.")
+    return case
+
+
+HANDOVER_SPAN = (120_000, 200_000)
+
+
+def word80_handover(side, seed, reset_times):
+    """Side resets whose release meets the forwarder in the middle of a frame for the side's pairs.
+
+    The traffic is laid out for resets in HANDOVER_SPAN, and the writes are moved inside it
+    without changing a word, so each release can be aimed at a frame with the testbench's
+    +prim_debug trace of the hand-over.
+    """
+    case = Case(f"word80_handover_{side}", seed, end_ns=HANDOVER_SPAN[-1] + 120_000)
+    case.ci_limit_ns = case.stimulus.end_ns
+    domain = f"word80_{side}"
+    back_ns = HANDOVER_SPAN[-1] + SETTINGS.host_delay_ns + SETTINGS.side_drain_ns + SETTINGS.realign_ns + 10_000
+    side_reset_traffic(case, side, HANDOVER_SPAN[0], back_ns)
+    case.emit()
+    prediction = model_of(case)
+    case.credit(95_000, 400)
+    earlier = copy.copy(prediction)
+    earlier.hits = [hit for hit in prediction.hits if hit.arrival_ns < reset_times[0] - 12_000]
+    scatter_requests(case, earlier, 6, 400, TRAFFIC_START + 8_000, HANDOVER_SPAN[0] - 4_000)
+    for reset_ns in reset_times:
+        case.host(reset_ns, "reg_write", 0x02C, 1 << DOMAIN_BITS[domain])
+    case.host_cursor = HANDOVER_SPAN[-1] + 10_000
+    for address in (0x014, 0x020, 0x024, 0x110, 0x22C, 0x23C, 0x260, 0x280):
+        case.host(max(case.host_cursor, case.stimulus.end_ns - 30_000), "reg_read", address)
+    case.notes.append(f"DOMAIN_RESET of {domain} written at " + ", ".join(f"{time / 1000:.3f}" for time in reset_times)
+                      + " us, each placed so that a pair's hand-over leaves reset inside a frame")
+    return case
+
+
+# Each release lands after the named words of a frame were refused: on the right, pair 2 after
+# its due word and pair 3 after five words, on the left pair 0 after three and pair 1 after two
+HANDOVER_RIGHT = [124_400, 181_775]
+HANDOVER_LEFT = [123_150, 180_800]
+
+LAG_TICKS = 2200           # more than seven slots, beyond the clip of CAP
+RAISED_CAP = 2400          # written above the clip, 1792 - TOLERANCE, which the board keeps to
+
+
+def cap_lagging_lane(seed):
+    case = Case("cap_lagging_lane", seed)
+    case.set_skews(400)
+    slow = case.random.randrange(case.lanes)
+    case.skew[slow] = 0
+    lag_ns = TRAFFIC_START + 5_000
+    hold_ns = lag_ns + 90_000
+    case.lags[slow] = (lag_ns, LAG_TICKS, hold_ns, 3)
+    caught_ns = hold_ns + LAG_TICKS * TICK_NS / 2
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, TRAFFIC_START, 255_000, 0.15)
+    case.host(20_000, "reg_write", 0x108, RAISED_CAP)
+    case.host(case.host_cursor, "reg_read", 0x108)
+    case.emit()
+    prediction = model_of(case)
+    case.credit(95_000, 400)
+    scatter_requests(case, prediction, 12, 700, 150_000, caught_ns + 30_000)
+    start = case.board(caught_ns + 4_000)
+    case.request(caught_ns + 40_000, 800, start, 186)
+    for address in (0x108, 0x22C, 0x23C, 0x260, 0x27C, 0x280):
+        case.host(max(case.host_cursor, 275_000), "reg_read", address)
+    case.notes.append(f"CAP written to {RAISED_CAP} ticks. Lane {slow} stops its time at {lag_ns / 1000:.0f} us until "
+                      f"it is {LAG_TICKS} ticks behind, runs on at that lag until {hold_ns / 1000:.0f} us and then at "
+                      f"three times the rate until it has caught up at {caught_ns / 1000:.1f} us.")
+    case.notes.append("A request for a window after the catch-up is sent 40 us after it.")
+    return case
+
+
+# Store starts and pool leaks. The page table clears its tables for 102.4 us after
+# configuration and for 12.8 us after a core80 reset, and admission waits for it.
+
+CORE80_UP_NS = 1_400        # core80 leaves its power-up reset (measured)
+CORE80_BACK_NS = 1_300      # DOMAIN_RESET write sent to core80 released (measured)
+FIRST_CLEAR_NS = 102_400
+CORE_CLEAR_NS = 12_800
+REG_FREE_PAGES = 0x200
+REG_WORDS_WRITTEN = 0x218
+REG_POOL_BUSY_MARK = 0x120
+STORE_READS = (0x200, 0x204, 0x208, 0x20C, 0x210, 0x214, 0x218, 0x228, 0x22C, 0x230, 0x234, 0x23C, 0x240)
+
+
+def arrival_for(case, start, length, margin_ticks=10):
+    """Send time at which a window ending at start + length has just become valid."""
+    return case.ns_of_board(start + length - 80 + margin_ticks)
+
+
+def store_start(seed):
+    case = Case("store_start", seed)
+    for lane in range(case.lanes):
+        case.skew[lane] = case.random.randrange(20, 81)
+    case.emit()
+    prediction = model_of(case)
+    load_ns, settle_ns, first = prediction.load_ns, prediction.settle_ns, prediction.first_slot
+    clear_end_ns = CORE80_UP_NS + FIRST_CLEAR_NS
+
+    # The core80 reset lands early in a slot and ends before the next one begins
+    core_slot = case.board(175_000) // 256 + 1
+    reset_ns = int(case.ns_of_board(core_slot * 256)) - 4_600
+    case.stimulus.words = []
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, load_ns + 3_000, reset_ns - 3_000, 0.5)
+        case.poisson_hits(lane, reset_ns + 5_000, 250_000, 0.5)
+    case.emit()
+
+    # At power-up: one request held by the first clearing, one for the epoch's first slot
+    clearing = arrival_for(case, (first + 1) * 256 + 0x10, 32)
+    if not settle_ns + 1_000 < clearing < clear_end_ns - 6_000:
+        raise SystemExit(f"store_start: the request at {clearing:.0f} ns misses the first clearing")
+    case.request(clearing, 10, (first + 1) * 256 + 0x10, 32)
+    case.request(clear_end_ns + 15_000, 11, first * 256 + 0x2F, 77)
+    case.credit(60_000, 200)
+
+    # After the core80 reset: the same two for the store's new first slot
+    case.host(reset_ns, "reg_write", 0x02C, 1 << DOMAIN_BITS["core80"])
+    case.stimulus.releases.append(Release(reset_ns, "core80", "credit", (200,)))
+    clearing = arrival_for(case, (core_slot + 1) * 256, 24)
+    if not reset_ns + 6_000 < clearing < reset_ns + CORE80_BACK_NS + CORE_CLEAR_NS - 3_000:
+        raise SystemExit(f"store_start: the request at {clearing:.0f} ns misses the clearing after the reset")
+    case.request(clearing, 20, (core_slot + 1) * 256, 24)
+    case.request(reset_ns + 35_000, 21, core_slot * 256 + 0x2F, 77)
+    case.host_cursor = reset_ns + 60_000
+    for address in (0x210, 0x214, 0x228, 0x22C, 0x230, 0x234, 0x23C, 0x240):
+        case.host(case.host_cursor, "reg_read", address)
+    model_of(case)
+    case.notes.append(f"board time loaded at {load_ns / 1000:.1f} us, first slot 0x{first & 0xFFFFFF:06x}; "
+                      f"DOMAIN_RESET of core80 written at {reset_ns / 1000:.1f} us, store again from slot "
+                      f"0x{core_slot & 0xFFFFFF:06x}")
+    case.notes.append("each time one request arrives while the page table clears and one asks for the store's "
+                      "first slot after it has started")
+    return case
+
+
+FE_LATE_NS = 300_000
+FE_IDLE_NS = 60_000
+
+
+def late_front_ends(seed):
+    end_ns = FE_LATE_NS + 230_000
+    case = Case("late_front_ends", seed, end_ns=end_ns)
+    case.ci_limit_ns = end_ns
+    case.stimulus.fe_start_ns = FE_LATE_NS
+    case.set_skews(400)
+    # Idles until every link has aligned (Settings.align_ns), so that the board and the
+    # model both start the marker window at the first marker
+    case.idle_spans.append((FE_LATE_NS, FE_LATE_NS + FE_IDLE_NS))
+    traffic_ns = FE_LATE_NS + 100_000
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, traffic_ns, end_ns - 60_000, 0.2)
+    case.emit()
+    prediction = model_of(case)
+    case.credit(FE_LATE_NS + 60_000, 200)
+    for address in (REG_FREE_PAGES, REG_WORDS_WRITTEN, 0x014):
+        case.host(prediction.settle_ns + 4_000, "reg_read", address)
+    scatter_requests(case, prediction, 10, 700, traffic_ns + 20_000, end_ns - 45_000)
+    for address in STORE_READS:
+        case.host(end_ns - 30_000, "reg_read", address)
+    case.notes.append(f"every lane held still for {FE_LATE_NS // 1000} us, then idles for {FE_IDLE_NS // 1000} us, then markers; "
+                      f"board time loaded at {prediction.load_ns / 1000:.1f} us")
+    return case
+
+
+BOARD_RESET_NS = 125_000
+
+
+def board_reset_pool(seed):
+    end_ns = 340_000
+    case = Case("board_reset_pool", seed, end_ns=end_ns)
+    case.ci_limit_ns = end_ns
+    case.set_skews(400)
+    case.stimulus.board_resets.append((BOARD_RESET_NS, 1_000))
+    case.idle_spans.append((BOARD_RESET_NS, BOARD_RESET_NS + 21_000))
+    case.emit()
+    prediction = model_of(case)
+    load_ns = prediction.load_ns
+    traffic_ns = load_ns + 25_000
+    case.stimulus.words = []
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, traffic_ns, end_ns - 45_000, 0.2)
+    case.emit()
+    prediction = model_of(case)
+    for address in (REG_FREE_PAGES, REG_WORDS_WRITTEN):
+        case.host(CORE80_UP_NS + FIRST_CLEAR_NS + 3_000, "reg_read", address)
+    case.host(BOARD_RESET_NS + 30_000, "reg_write", REG_POOL_BUSY_MARK, 6000)
+    case.host(case.host_cursor, "reg_read", REG_POOL_BUSY_MARK)
+    for address in (REG_FREE_PAGES, REG_WORDS_WRITTEN, 0x014):
+        case.host(load_ns + 8_000, "reg_read", address)
+    case.credit(load_ns + 12_000, 200)
+    scatter_requests(case, prediction, 6, 800, traffic_ns + 20_000, end_ns - 50_000)
+    for address in STORE_READS:
+        case.host(max(case.host_cursor, end_ns - 35_000), "reg_read", address)
+    model_of(case)
+    case.notes.append(f"board_reset_n low for 1 us at {BOARD_RESET_NS // 1000} us after markers only, idles for 20 us "
+                      f"after it, board time loaded again at {load_ns / 1000:.1f} us; POOL_BUSY_MARK 6000")
+    return case
+
+
+def reset_tx125_burst(seed):
+    case, prediction = steady_case("reset_tx125_burst", seed, 400, 250_000, 0.1)
+    stale = prediction.first_slot * 256 - 100_000
+
+    # Forty answers wait for credits, then stream out and meet a tx125 reset
+    for number in range(40):
+        case.request(115_000, 100 + number, stale + 16 * number, 16)
+    grant_ns = 140_000
+    case.credit(grant_ns, 400)
+    case.host(grant_ns + 3_000, "reg_write", 0x02C, 1 << DOMAIN_BITS["tx125"])
+
+    # Ten more with credits in hand, the reset landing as the last one arrives
+    last = None
+    for number in range(10):
+        last = case.request(180_000, 200 + number, stale + 16 * number, 16)
+    case.host(case.symbol_ns(last) - 1_500, "reg_write", 0x02C, 1 << DOMAIN_BITS["tx125"])
+    for number in range(6):
+        case.request(215_000 + 2_000 * number, 300 + number, stale + 16 * number, 16)
+    for address in (0x274, 0x240, 0x23C, 0x214, 0x228, 0x230, 0x210):
+        case.host(max(case.host_cursor, 260_000), "reg_read", address)
+    case.notes.append("40 expired answers held for credits until 140 us, DOMAIN_RESET of tx125 written 3 us after "
+                      "the grant; 10 more with credits in hand and a second reset as the last arrives; 6 after")
+    return case
+
+
+COUNTER_ADDRESS = {"PRIMITIVES_SENT": 0x260, "REQUEST_LINK_ERRORS": 0x268, "PRIMITIVES_DELAYED": 0x280,
+                   "REQUESTS_EXPIRED": 0x230, "STATUS": 0x010, "CONTROL": 0x00C}
+
+
+def broken_request(case, time_ns, event, start, length=64):
+    """A request frame with one data symbol sent as an invalid code."""
+    index = case.request(time_ns, event, start, length)
+    for position in case.random.sample(range(1, REQUEST_SYMBOLS), REQUEST_SYMBOLS - 1):
+        if case.invalid_flip("request", index + position) is not None:
+            return index + position
+    raise SystemExit(f"{case.name}: no invalid code fits request {event}")
+
+
+def word80_right_counters(seed):
+    case = domain_reset("word80_right", seed, "reset_word80_right_counters",
+                        ("PRIMITIVES_SENT", "REQUEST_LINK_ERRORS"))
+    reset_ns = next(op.time_ns for op in case.stimulus.host if op.address == 0x02C)
+    # The broken frame goes in between the reads before the reset, ahead of the other requests
+    case.request_cursor = 0
+    case.host_cursor = 0
+    case.host(reset_ns - 30_000, "reg_read", COUNTER_ADDRESS["REQUEST_LINK_ERRORS"])
+    symbol = broken_request(case, reset_ns - 25_000, 950, case.board(reset_ns - 40_000))
+    case.stimulus.requests.sort(key=lambda request: request.index)
+    indices = [request.index for request in case.stimulus.requests]
+    if any(later - earlier < REQUEST_SYMBOLS for earlier, later in zip(indices, indices[1:])):
+        raise SystemExit(f"{case.name}: the broken request overlaps another")
+    case.notes.append(f"request 950 broken by an invalid code at request-link symbol {symbol}, 25 us before the reset")
+    return case
+
+
+def request_link_errors(seed):
+    case, prediction = steady_case("request_link_errors", seed, 400, 230_000, 0.15)
+    case.credit(95_000, 200)
+    address = COUNTER_ADDRESS["REQUEST_LINK_ERRORS"]
+    case.host(110_000, "reg_read", address)
+    earlier = copy.copy(prediction)
+    earlier.hits = [hit for hit in prediction.hits if hit.arrival_ns < 110_000]
+    scatter_requests(case, earlier, 4, 700, 115_000, 125_000)
+    symbols = []
+    for number, time_ns in enumerate((135_000, 165_000)):
+        symbols.append(broken_request(case, time_ns, 750 + number, case.board(time_ns - 20_000)))
+        case.host(time_ns + 10_000, "reg_read", address)
+    later = copy.copy(prediction)
+    later.hits = [hit for hit in prediction.hits if 140_000 < hit.arrival_ns < 190_000]
+    scatter_requests(case, later, 4, 760, 200_000, 215_000)
+    case.read_counters(250_000, lanes=(), lane_counters=())
+    case.host(case.host_cursor, "reg_read", address)
+    case.notes.append("requests 750 and 751 each broken by one invalid code, at request-link symbols "
+                      + " and ".join(str(symbol) for symbol in symbols))
+    return case
+
+
+def refusing_requests(seed):
+    case, prediction = steady_case("refusing_requests", seed, 400, 230_000, 0.15)
+    case.credit(95_000, 200)
+    status, control = COUNTER_ADDRESS["STATUS"], COUNTER_ADDRESS["CONTROL"]
+    case.host(105_000, "reg_read", status)
+    earlier = copy.copy(prediction)
+    earlier.hits = [hit for hit in prediction.hits if hit.arrival_ns < 110_000]
+    scatter_requests(case, earlier, 4, 800, 112_000, 122_000)
+
+    # Refusing from 140 us: STATUS is read once the write has landed, and requests are answered as expired
+    case.host(140_000, "reg_write", control, 0)
+    case.host(145_000, "reg_read", status)
+    case.host(case.host_cursor, "reg_read", control)
+    middle = copy.copy(prediction)
+    middle.hits = [hit for hit in prediction.hits if 110_000 < hit.arrival_ns < 140_000]
+    scatter_requests(case, middle, 4, 820, 150_000, 175_000)
+    case.host(180_000, "reg_read", status)
+
+    # Accepting again
+    case.host(185_000, "reg_write", control, 1)
+    case.host(190_000, "reg_read", status)
+    later = copy.copy(prediction)
+    later.hits = [hit for hit in prediction.hits if 150_000 < hit.arrival_ns < 195_000]
+    scatter_requests(case, later, 4, 840, 200_000, 220_000)
+    case.read_counters(250_000, lanes=(), lane_counters=())
+    case.host(case.host_cursor, "reg_read", status)
+    case.notes.append("CONTROL bit 0 cleared from 140 to 185 us, STATUS read before, during and after, "
+                      "four requests in each part")
+    return case
+
+
+DELAYED_LAG_NS = 90_000
+DELAYED_JUMP_NS = 140_000
+DELAYED_RESET_NS = 165_000
+DELAYED_END_NS = 340_000
+
+
+def reset_sys40_delayed(seed):
+    """Frames sent with the delayed flag, then a reset of sys40 alone.
+
+    With CAP above the lane's lag, one lane whose front end falls 37.5 us behind
+    keeps five or six slots open. Its front end then jumps 40 ticks ahead of board
+    time, which closes them all in one tick, so slots S and S + 4 fall due together
+    on one pair.
+    """
+    case = Case("reset_sys40_delayed", seed, end_ns=DELAYED_END_NS)
+    case.ci_limit_ns = DELAYED_END_NS
+    case.set_skews(100)
+    late = case.random.randrange(case.lanes)
+    case.skew_steps[late] = [(DELAYED_LAG_NS, 1500), (DELAYED_JUMP_NS, -40)]
+    case.host(20_000, "reg_write", 0x108, 2000)
+    case.host(case.host_cursor, "reg_write", 0x110, 50)
+    reset_ns = mid_slot(case, DELAYED_RESET_NS)
+    back_ns = reset_ns + SETTINGS.host_delay_ns + SETTINGS.side_drain_ns + SETTINGS.realign_ns + 10_000
+    for lane in range(case.lanes):
+        if lane != late:
+            case.poisson_hits(lane, TRAFFIC_START, reset_ns - 14_000, 0.15)
+            case.poisson_hits(lane, back_ns, DELAYED_END_NS - 40_000, 0.15)
+    case.emit()
+    address = COUNTER_ADDRESS["PRIMITIVES_DELAYED"]
+    case.host(DELAYED_JUMP_NS - 10_000, "reg_read", address)
+    case.host(reset_ns - 6_000, "reg_read", address)
+    case.host(reset_ns, "reg_write", 0x02C, 1 << DOMAIN_BITS["sys40"])
+    for after_ns in (reset_ns + 4_000, reset_ns + 10_000, back_ns + 5_000, DELAYED_END_NS - 30_000):
+        case.host(after_ns, "reg_read", address)
+    for address in (0x108, 0x110, 0x260, 0x27C):
+        case.host(case.host_cursor, "reg_read", address)
+    delayed = [frame for frame in model_of(case).frames.values() if frame.delayed_ns is not None]
+    if not delayed:
+        raise SystemExit(f"{case.name}: no frame is delayed")
+    case.notes.append(f"CAP 2000 and LATENCY 50; lane {late} 1500 ticks late from {DELAYED_LAG_NS // 1000} "
+                      f"to {DELAYED_JUMP_NS // 1000} us, then 40 ticks ahead, so {len(delayed)} frames are delayed; DOMAIN_RESET of sys40 "
+                      f"written at {reset_ns / 1000:.1f} us; no requests")
+    return case
+
+
+OVERFLOW_RESETS = ("core80", "sram100", "core80", "sram100", "core80")
+
+
+def reset_overflow(seed):
+    """Core80 and sram100 resets while every lane sends hits, with no burst buffer near full."""
+    case = Case("reset_core80_overflow", seed)
+    case.set_skews(400)
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, TRAFFIC_START, 200_000, 2.5)
+    case.emit()
+    moments = []
+    time_ns = 120_000
+    for domain in OVERFLOW_RESETS:
+        moment = mid_slot(case, time_ns)
+        case.host(moment, "reg_write", 0x02C, 1 << DOMAIN_BITS[domain])
+        moments.append(moment)
+        time_ns = moment + 12_000
+    case.host_cursor = 215_000
+    for lane in range(case.lanes):
+        case.host(case.host_cursor, "reg_read", 0x400 + 0x40 * lane + 4 * 6)
+    for lane in range(case.lanes):
+        case.host(case.host_cursor, "reg_read", 0x400 + 0x40 * lane)
+    case.host(case.host_cursor, "reg_read", 0x254)
+    case.notes.append("every lane at 2.5 Mhit/s from 100 to 200 us, DOMAIN_RESET of "
+                      + ", ".join(f"{domain} at {moment / 1000:.1f} us" for domain, moment in zip(OVERFLOW_RESETS, moments))
+                      + "; no requests")
+    return case
+
+
+LAMP_LOSS_OFF_NS = 160_000
+LAMP_LOSS_NS = 20_000
+
+
+def lamps(seed):
+    case = Case("lamps", seed)
+    case.set_skews(400)
+    dead = case.random.randrange(case.lanes)
+    case.stimulus.link(dead).enabled = False
+    for lane in range(case.lanes):
+        if lane != dead:
+            case.poisson_hits(lane, TRAFFIC_START, LAMP_LOSS_OFF_NS - 1_500 - 25 * case.skew[lane], 0.15)
+    case.emit()
+    prediction = model_of(case)
+
+    # Busy from ten requests while credits are withheld, four of them with the extractors
+    case.host(100_000, "reg_write", 0x128, 2)
+    case.host(case.host_cursor, "reg_read", 0x128)
+    earlier = copy.copy(prediction)
+    earlier.hits = [hit for hit in prediction.hits if hit.arrival_ns < 112_000]
+    scatter_requests(case, earlier, 10, 850, 118_000, 124_000)
+    case.credit(140_000, 100)
+
+    # The system clock stops, then counters are cleared
+    case.host(LAMP_LOSS_OFF_NS, "sys_clock", value=0)
+    case.host(LAMP_LOSS_OFF_NS + LAMP_LOSS_NS, "sys_clock", value=1)
+    case.host_cursor = 0
+    case.host(255_000, "reg_read", 0x01C)
+    case.host(case.host_cursor, "reg_write", 0x00C, 3)
+    case.host(case.host_cursor, "reg_read", 0x01C)
+    case.notes.append(f"lane {dead} without a link, busy from ten requests without credits at about 120 us, "
+                      f"the system clock stopped for {LAMP_LOSS_NS // 1000} us at {LAMP_LOSS_OFF_NS // 1000} us, "
+                      "counters cleared at 255 us")
+    return case
+
 
 # Full-length load cases. They are too large to commit, so make long writes them
 # into the build folder from this generator at the default seed.
@@ -1371,10 +1868,26 @@ SCENARIOS = {
     "clock_loss_epoch": clock_loss_epoch,
     "clock_loss_burst": clock_loss_burst,
     "clock_loss_late_first": clock_loss_late_first,
+    "store_start": store_start,
+    "late_front_ends": late_front_ends,
+    "board_reset_pool": board_reset_pool,
+    "reset_tx125_burst": reset_tx125_burst,
     "sustained_full": sustained_full,
     "bursts_full": bursts_full,
     "finding_4_burst_retention": finding_4_burst_retention,
     "case_16_host_stall": case_16_host_stall,
+    "word80_reset_latency": word80_reset_latency,
+    "cap_lagging_lane": cap_lagging_lane,
+    "word80_handover_right": lambda seed: word80_handover("right", seed, HANDOVER_RIGHT),
+    "word80_handover_left": lambda seed: word80_handover("left", seed, HANDOVER_LEFT),
+    "reset_word80_left_counters": lambda seed: domain_reset("word80_left", seed, "reset_word80_left_counters",
+                                                            ("PRIMITIVES_SENT",)),
+    "reset_word80_right_counters": word80_right_counters,
+    "request_link_errors": request_link_errors,
+    "refusing_requests": refusing_requests,
+    "reset_core80_overflow": reset_overflow,
+    "lamps": lamps,
+    "reset_sys40_delayed": reset_sys40_delayed,
 }
 for _domain in DOMAIN_BITS:
     SCENARIOS[f"reset_{_domain}"] = (lambda domain: lambda seed: domain_reset(domain, seed))(_domain)

@@ -50,6 +50,7 @@ module completion_tracker
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   resync_valid,
   input  logic                   epoch_start,
+  input  logic                   sync_wanted,    // board time collects markers to check itself
 
   // Live settings, copied per slot
   input  logic [MAX_LANES-1:0]   lane_enable,
@@ -315,19 +316,24 @@ module completion_tracker
   end
 
   // Returning sides. A restart at a new first slot ends a return, because the lanes
-  // start again there as well.
+  // start again there as well. A side that comes back while board time collects markers
+  // starts no return: its lanes stay held until board time has decided, and the
+  // decision restarts the tracker at a new first slot, after which the lanes open.
+  // Otherwise the slots before the return would close with every lane of the side
+  // dead, and after a clock loss their frame would take the gap and resync flags ahead
+  // of the epoch's first frame.
   always_ff @(posedge clk) begin
     if (rst || starting) begin
       returning_left  <= 1'b0;
       returning_right <= 1'b0;
     end else begin
-      if (started && absent_left_seen && !absent_left_sync) begin
+      if (started && !sync_wanted && absent_left_seen && !absent_left_sync) begin
         returning_left <= 1'b1;
         return_left    <= board[31:8] + 24'd2;
       end else if (slot_before(return_left, next_slot)) begin
         returning_left <= 1'b0;
       end
-      if (started && absent_right_seen && !absent_right_sync) begin
+      if (started && !sync_wanted && absent_right_seen && !absent_right_sync) begin
         returning_right <= 1'b1;
         return_right    <= board[31:8] + 24'd2;
       end else if (slot_before(return_right, next_slot)) begin

@@ -989,7 +989,7 @@ module provins_top
     .sync_valid(sync_valid), .sync_lane(sync_lane), .sync_marker(sync_marker), .sync_tick(sync_tick),
     .board(sys_board), .free_ticks(sys_free), .board_valid(sys_board_valid), .first_slot(sys_first_slot),
     .gap_valid(sys_gap_valid), .gap_first(sys_gap_first), .resync_valid(sys_resync_valid),
-    .epoch_start(sys_epoch_start),
+    .epoch_start(sys_epoch_start), .sync_wanted(sys_sync_wanted),
     .lane_enable(sys_lane_enable), .region_map(sys_region_map),
     .absent_left(absent_left), .absent_right(absent_right),
     .accept_valid(accept_valid), .accept_summary(accept_summary), .accept_region(accept_region),

@@ -6,7 +6,7 @@ module tb_top #(
   import tb_line_code_pkg::*;
 
   string stim_path, out_dir;
-  int    prim_fd, busy_fd, reset_fd;
+  int    prim_fd, busy_fd, reset_fd, led_fd;
   longint end_ps;
   real   xtal_ppm, phy_ppm;
 
@@ -211,7 +211,8 @@ module tb_top #(
     prim_fd  = $fopen({out_dir, "/primitives.txt"}, "w");
     busy_fd  = $fopen({out_dir, "/busy.txt"}, "w");
     reset_fd = $fopen({out_dir, "/resets.txt"}, "w");
-    if (prim_fd == 0 || busy_fd == 0 || reset_fd == 0) $fatal(1, "cannot write to %s", out_dir);
+    led_fd   = $fopen({out_dir, "/leds.txt"}, "w");
+    if (prim_fd == 0 || busy_fd == 0 || reset_fd == 0 || led_fd == 0) $fatal(1, "cannot write to %s", out_dir);
     u_host.open_files({out_dir, "/events.txt"}, {out_dir, "/registers.txt"}, phy_ppm);
     board_reset_n = 1'b0;
     #200_000 board_reset_n = 1'b1;
@@ -339,6 +340,23 @@ module tb_top #(
       end
     end
   end
+
+  // Optional trace of the primitive hand-over: each frame word the forwarder offers a pair,
+  // and the write side of the pair's frame FIFO entering and leaving reset
+  for (genvar pair = 0; pair < 4; pair++) begin : g_handover_trace
+    logic write_reset_seen;
+    always @(posedge dut.sys40) begin
+      if ($test$plusargs("prim_debug")) begin
+        if (dut.g_prim_tx[pair].u_tx.u_frames.wr_side_rst !== write_reset_seen) begin
+          write_reset_seen = dut.g_prim_tx[pair].u_tx.u_frames.wr_side_rst;
+          $display("%0t handover %0d write reset %0d", $time, pair, write_reset_seen);
+        end
+        if (dut.frame_word_valid[pair])
+          $display("%0t handover %0d word %h%s", $time, pair, dut.frame_word,
+                   dut.g_prim_tx[pair].u_tx.u_frames.wr_accept ? "" : " refused");
+      end
+    end
+  end
 `endif
 
   // Optional trace of board time across a clock loss: presence, holdover, the sys40 time and
@@ -441,6 +459,17 @@ module tb_top #(
     end
   end
 
+  // Lamps
+  initial begin
+    #0;
+    wait (led_fd != 0);
+    $fwrite(led_fd, "%0d %h\n", $time / 1000, led);
+    forever begin
+      @(led);
+      $fwrite(led_fd, "%0d %h\n", $time / 1000, led);
+    end
+  end
+
   initial begin
     #0;
     wait (end_ps != 0);
@@ -450,6 +479,7 @@ module tb_top #(
     $fclose(prim_fd);
     $fclose(busy_fd);
     $fclose(reset_fd);
+    $fclose(led_fd);
     u_host.close_files();
     if (u_flash.ignored_busy + u_flash.ignored_unlatched + u_flash.clock_too_fast + u_flash.aborted != 0)
       $fatal(1, "tb_top: the flash model saw %0d commands while busy, %0d without write enable, %0d clocks too fast, %0d cut",

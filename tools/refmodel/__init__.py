@@ -77,7 +77,9 @@ domain is released. The model follows the specification's Resets section:
   ``rx_delay_ns`` after the release, so an operation offered at the release
   gets no reply.
 * tx125 cuts at most one datagram, whose sequence number and credit are
-  spent, and the reply to the write itself may be lost.
+  spent, and the reply to the write itself may be lost. Whether
+  ``DATAGRAMS_SENT`` and ``EVENTS_SENT`` count the cut datagram is left open,
+  and the checker holds ``TX_LOST_DATAGRAMS`` to the cuts it sees.
 * core80 (and sram100, which resets core80 with it) empties the store, which
   starts again at the first slot after the release, so a case must place the
   release inside a slot. Requests queued or arriving across the reset may be
@@ -85,11 +87,17 @@ domain is released. The model follows the specification's Resets section:
   datagram numbers and the counters kept in core80 start again.
 * A word80 side is released once the merger has drained it, and its lanes
   and request receiver take words again within ``realign_ns``. Its lanes
-  restart dead and count one dropped summary per completed slot since the
-  epoch began, their counters start from zero, and the slots around the reset
-  are checked for slot and pair only, since the tracker's absent rule decides
-  their masks and timing. Frames due on the side's pairs meanwhile may be
-  lost. A case keeps hits off the side's lanes over that window.
+  restart dead at the slot board time is in and add no dropped summary,
+  their counters start from zero, and the slots around the reset are checked
+  for slot and pair only, since the moment of the release and of the
+  realignment decides their masks and timing. Frames due on the side's pairs
+  meanwhile may be lost. A case keeps hits off the side's lanes over that
+  window. With the checker's
+  ``--side-resets`` these frames are also checked for their flags (none but
+  delayed), a frame whose last watermark comes from a lane of the other side
+  for its latency (inside the band, or later with the delayed flag, and always
+  within 3 us), and only the frames of the side's pairs that are queued, due
+  or completed while the side is in reset may be missing.
 * sys40 resets both word80 sides as above, and the first frame after the
   reset may carry the resync and gap flags.
 
@@ -97,14 +105,21 @@ A data answer carries the incomplete-lane mask and gap flag of its own slots
 however long it waited, because the slot information spans the same 8192
 slots as the slot table and every request expires before that.
 
+A board reset (``board_reset_n`` low) after power-up is predicted as two
+power-ups, the second from the release, whose predictions are joined. Frames
+that end within a microsecond of the reset and busy from the reset until 20 us
+after the lanes have settled again are not compared, and a case keeps host
+operations, requests and credits away from before the reset.
+
 One loss of the system clock per case (a ``sys_clock`` off and on record)
 is modelled, as the module ``clockloss`` describes. Frames, slot masks and
 lane counters between the loss and the first slots after the return are not
 predicted, and a hit or request near either edge of the loss raises
 ``Unsupported``.
 
-More than one loss, a loss and a domain reset in one case, a board reset
-after power-up, more than one core80 reset, line errors on the request link,
+More than one loss, a loss and a domain reset in one case, more than one
+board reset, a board reset with a loss or a domain reset, more than one core80
+reset, line errors on the request link,
 a cleared request-accept bit, a new LANE_ENABLE value after loading, armed
 ECC error injection, an ``EXPIRY`` beyond the 8192-slot span of the slot
 tables, new network addresses and line flips that upset framing or the

@@ -56,11 +56,25 @@ class Loss:
 
 
 def marker_window(words, settings, first_align_ns, after_ns=-math.inf):
-    """Most advanced confirmed offset in the 1000 ticks after first_align_ns.
+    """Most advanced confirmed offset in the 1000 ticks after the links align
+    (first_align_ns).
+
+    The board starts its window with the first sync report. While the lanes send
+    markers the first one follows the alignment at once, and first_align_ns, a
+    measured figure, stands for it. When no marker arrives within a microsecond of
+    it, as when the front ends send idles after they start, the window starts with
+    the first marker that does.
 
     Returns (offset, window end in ns), or None when no lane confirms a marker.
     """
-    window_end_tick = math.floor(first_align_ns / TICK_NS) + RESYNC_WINDOW_TICKS
+    arrivals = [arrival_pin for lane_words in words.values()
+                for word, value, arrival_pin, _ in lane_words
+                if word.kind == "marker" and value is not None and arrival_pin >= max(first_align_ns, after_ns)]
+    if not arrivals:
+        return None
+    start_ns = first_align_ns if min(arrivals) < first_align_ns + 1_000 \
+        else min(arrivals) + settings.lane_pipe_ns
+    window_end_tick = math.floor(start_ns / TICK_NS) + RESYNC_WINDOW_TICKS
     best = None
     for lane_words in words.values():
         previous = None

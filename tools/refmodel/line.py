@@ -116,9 +116,26 @@ def decode(code, rd):
     if code in _ALL_CODES:
         byte, control, rd_after = _DECODE[(-rd, code)]
         return Decoded("disparity", byte, rd_after)
-    disparity = code_disparity(code)
-    rd_after = rd if disparity == 0 else (1 if disparity > 0 else -1)
-    return Decoded("invalid", 0, rd_after)
+    return Decoded("invalid", 0, subblock_disparity(code, rd))
+
+
+def subblock_disparity(code, rd):
+    """Running disparity after any code group, valid or not, by the sub-block rule of
+    IEEE 802.3 clause 36: a sub-block with more ones than zeros, or 000111 (abcdei) or 0011
+    (fghj), ends positive; one with more zeros, or 111000 or 1100, ends negative; any other
+    keeps the disparity it starts with."""
+    six, four = code & 0x3F, (code >> 6) & 0xF      # bit 0 is a, the first on the line
+    ones = bin(six).count("1")
+    if ones > 3 or six == 0x38:
+        rd = 1
+    elif ones < 3 or six == 0x07:
+        rd = -1
+    ones = bin(four).count("1")
+    if ones > 2 or four == 0xC:
+        rd = 1
+    elif ones < 2 or four == 0x3:
+        rd = -1
+    return rd
 
 
 COMMA_PATTERNS = ("0011111", "1100000")

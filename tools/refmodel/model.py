@@ -28,6 +28,7 @@ REG_DOMAIN_RESET = 0x02C
 REG_LANE_ENABLE = 0x100
 REG_TOLERANCE = 0x104
 REG_CAP = 0x108
+MAX_CAP_TOLERANCE = 1792     # clip of CAP plus TOLERANCE, seven slots
 REG_DEAD_TIMEOUT = 0x10C
 REG_LATENCY = 0x110
 REG_RETENTION = 0x114
@@ -171,6 +172,7 @@ class Settings:
     frame_in_ns: float = 1_000.0        # longest host frame on the receive pair
     loss_realign_ns: float = 50_000.0   # system clock back to the first link aligned again (measured)
     loss_release_ns: float = 600.0      # end of the marker window to the lanes taking words again
+    board_host_ns: float = 20_000.0     # board reset released to the host path taking frames again
 
 
 def signed32(value):
@@ -217,8 +219,12 @@ class Frame:
     last_lane: int = 0      # lane whose watermark symbol is the latency reference
     loose: bool = False     # slot and pair only: a reset decides its content and timing
     optional: bool = False  # may be lost to a reset
+    lost_in_reset: bool = False  # queued, due or completed while its word80 side is in reset
+    by_watermark: bool = True    # the latency reference is a watermark symbol, not a rule's tick
+    timed: bool = False     # loose, but its reference is a watermark of a lane that no reset touches
     flag_options: tuple = ()  # flag bytes the frame may carry instead of its own
     other_times: tuple = ()   # start times under another LATENCY that a core80 reset may leave in force
+    delayed_ns: float = None  # start after the frame ahead of it on the pair, when that one is still out
 
 
 @dataclass
@@ -288,7 +294,7 @@ class Prediction:
     hits: list = field(default_factory=list)         # the store in merged order
     resets: list = field(default_factory=list)       # domain resets, see resets.py
     store_starts: list = field(default_factory=list) # (core80 reset, first slot of the new store)
-    lane_restarts: list = field(default_factory=list)
+    board_resets: list = field(default_factory=list) # (from ns, to ns) of board_reset_n low
 
 
 # Flips and the received words
@@ -304,7 +310,7 @@ def received_words(stimulus):
     flips_by_link = {}
     for flip in stimulus.flips:
         if flip.link == "request":
-            raise Unsupported("line errors on the request link are not modelled")
+            continue
         masks = flips_by_link.setdefault(flip.link, {})
         masks[flip.index] = masks.get(flip.index, 0) ^ flip.mask
 
@@ -366,14 +372,48 @@ def received_words(stimulus):
     return words, code_errors
 
 
+def broken_requests(stimulus, settings):
+    """Requests broken by a code error on the request link, each with the time it is counted.
+
+    A broken frame is dropped and counted once in REQUEST_LINK_ERRORS, at the
+    latest when its last symbol has been received.
+    """
+    flips = [flip for flip in stimulus.flips if flip.link == "request"]
+    if not flips:
+        return {}
+    stream = stimulus.streams()["request"]
+    wanted = [flip.index + step for flip in flips for step in (-1, 0, 1) if flip.index + step >= 0]
+    disparity = stream.disparity_before(wanted)
+    broken = {}
+    for flip in flips:
+        symbol = stream.symbol_at(flip.index)
+        code, rd_after = encode(symbol.byte, disparity[flip.index], symbol.control)
+        received = decode(code ^ flip.mask, disparity[flip.index])
+        where = f"flip on the request link symbol {flip.index}"
+        if received.kind != "invalid" or received.rd_after != rd_after:
+            raise Unsupported(f"{where} is not an invalid code that keeps the running disparity")
+        around = [encode(stream.symbol_at(other).byte, disparity[other], stream.symbol_at(other).control)[0]
+                  for other in (flip.index - 1, flip.index + 1)]
+        if set(comma_offsets([around[0], code ^ flip.mask, around[1]])) - set(comma_offsets([around[0], code, around[1]])):
+            raise Unsupported(f"{where} makes a comma off the symbol grid")
+        owner = symbol.owner
+        if owner is None or not isinstance(owner, Request):
+            raise Unsupported(f"{where} lies between requests, where the count is not specified")
+        last_symbol = stimulus.symbol_start_ns("request", owner.index + 10)
+        broken[id(owner)] = last_symbol + SYMBOL_NS + settings.request_pipe_ns
+    return broken
+
+
 # Board time loading
 
-def nominal_offset(stimulus, words, settings):
+def nominal_offset(stimulus, words, settings, up_ns=None):
     """Board time offset from the confirmed markers of the resync window.
 
     Returns (offset, load_ns). Board time is then floor(t / 25 ns) + offset.
+    The links align align_ns after up_ns, the start of the front ends at power-up.
     """
-    found = marker_window(words, settings, stimulus.fe_start_ns + settings.align_ns)
+    up_ns = stimulus.fe_start_ns if up_ns is None else max(up_ns, stimulus.fe_start_ns)
+    found = marker_window(words, settings, up_ns + settings.align_ns)
     if found is None:
         raise Unsupported("no lane gives two consistent markers in the resync window")
     offset, load_ns = found
@@ -438,6 +478,11 @@ class Registers:
                 result = value
         if address == REG_LATENCY:
             result = max(min(result, 116), 50)
+        # CAP plus TOLERANCE stays within seven slots, and TOLERANCE alone too
+        if address == REG_TOLERANCE:
+            result = min(result, MAX_CAP_TOLERANCE)
+        if address == REG_CAP:
+            result = min(result, MAX_CAP_TOLERANCE - self._in_force(REG_TOLERANCE, changes, time_ns))
         if address == REG_RETENTION:
             result = min(result, 1_600_000)
         if address == REG_CONTROL:
@@ -525,9 +570,10 @@ class LaneState:
     def restart(self, down_ns, up_ns):
         """The side is reset at down_ns and the lane takes words again at up_ns.
 
-        The tracker counts the lane as absent (dead) meanwhile, and whatever the
-        lane had summed for its open slot is lost with the reset. It comes back
-        dead, without a watermark, and its first accepted marker makes it live.
+        The tracker counts the lane as absent (dead) meanwhile and up to the
+        slot after the return, and whatever the lane had summed for its open
+        slot is lost with the reset. It comes back dead at the slot board time
+        is in, without a watermark, and its first accepted marker makes it live.
         """
         self.advance(down_ns)
         self.counts.clear()
@@ -587,6 +633,31 @@ class LaneState:
 
 # Whole prediction for one board time offset
 
+def mark_delayed(prediction, settings):
+    """Frames due while the frame ahead of them on their pair is still going out.
+
+    Such a frame starts right after the earlier frame's K29.7, at most two symbols
+    late, carries the delayed flag and counts in PRIMITIVES_DELAYED.
+    """
+    length_ns = FRAME_SYMBOLS * SYMBOL_NS
+    for pair in range(4):
+        frames = sorted((frame for frame in prediction.frames.values() if frame.pair == pair),
+                        key=lambda frame: frame.time_ns)
+        free_ns = -math.inf
+        for frame in frames:
+            if frame.time_ns < free_ns - 2 * SYMBOL_NS:
+                frame.delayed_ns = free_ns
+                frame.data = frame.data[:47] + bytes([frame.data[47] | 0x10])
+                frame.crc = formats.crc16(frame.data)
+                frame.other_times += (free_ns, free_ns + SYMBOL_NS)
+                free_ns += length_ns
+            elif frame.time_ns < free_ns + settings.latency_band_ns:
+                raise Unsupported(f"the frame of slot {frame.slot:#x} may or may not wait for the frame ahead of it")
+            else:
+                free_ns = frame.time_ns + length_ns
+
+
+
 def side_lanes(lanes, side):
     return [lane for lane in range(lanes) if (lane < 12 or lane == 24) == (side == "left")]
 
@@ -597,14 +668,10 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nomina
     registers = Registers(stimulus.lanes, stimulus.host, settings,
                           [(reset.sent_ns, reset.end_late) for reset in core_resets])
     timebase = Timebase(offset, load_ns)
-    if stimulus.board_resets:
-        raise Unsupported("a board reset after power-up is not modelled")
     for reset in resets:
         if reset.land_early < load_ns + 30_000:
             raise Unsupported(f"the {reset.domain} reset comes before the board has settled")
     for op in stimulus.host:
-        if op.kind == "reg_write" and op.address == REG_CONTROL and not op.value & 1:
-            raise Unsupported("refused requests (CONTROL bit 0 cleared) are not modelled")
         if accepted_write(op, stimulus.lanes):
             if op.address == REG_ECC_INJECT and op.value & 8:
                 raise Unsupported("armed ECC error injection is not modelled")
@@ -701,6 +768,7 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nomina
             if any(closure is None for closure in closures):
                 return last
             reference, last_lane = max((closure.reference_ns, lane) for lane, closure in zip(enabled, closures))
+            by_watermark = closures[enabled.index(last_lane)].reason == "normal"
             complete = max(closure.time_ns for closure in closures)
             if complete > until_ns:
                 return last
@@ -723,7 +791,8 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nomina
             latency = registers.value(REG_LATENCY, complete)
             data = formats.primitive_bytes(slot % SLOT_WRAP, counts, sums, late_mask, dead_mask, 0)
             prediction.frames[slot] = Frame(slot, slot % 4, reference + latency * TICK_NS, data,
-                                            formats.crc16(data), late_mask, dead_mask, complete, latency, last_lane)
+                                            formats.crc16(data), late_mask, dead_mask, complete, latency, last_lane,
+                                            by_watermark=by_watermark)
             # A core80 reset returns LATENCY to its default somewhere in its window, and the tracker
             # completes a slot up to tracker_close_ns after the model does
             others = set()
@@ -780,22 +849,36 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nomina
         prediction.resume = (loss.on_ns, 0x0B if loss.outcome == "epoch" else 0x03)
         prediction.busy_free = [(loss.off_ns - 1_000.0, loss.release_ns + 20_000.0)]
 
+    mark_delayed(prediction, settings)
+
     # A word80 side reset leaves the slots around it to the tracker's absent rule, so their
-    # content and timing are not compared, and frames due on the side's own pairs before it
-    # is released are lost with the pair FIFOs.
+    # content is not compared, and frames due on the side's own pairs before it is released
+    # are lost with the pair FIFOs. A frame whose last watermark comes from a lane that the
+    # reset does not touch still has a latency reference (timed). Only the frames queued,
+    # due or completed while the side is in reset are lost for certain (lost_in_reset); the
+    # wider optional set covers the cases written before that rule was checked.
+    frame_ns = FRAME_SYMBOLS * SYMBOL_NS
     for reset in resets:
         if not reset.sides():
             continue
         first_loose = timebase.board(reset.land_early) // SLOT_TICKS - 4
         last_loose = timebase.board(reset.up_late) // SLOT_TICKS + 2
         pairs = [pair for pair in range(4) if ("left" if pair < 2 else "right") in reset.sides()]
+        reset_lanes = {lane for side in reset.sides() for lane in side_lanes(stimulus.lanes, side)}
         for number, frame in prediction.frames.items():
             if first_loose <= number <= last_loose:
                 frame.loose = True
+                frame.timed = frame.by_watermark and frame.last_lane not in reset_lanes
                 if frame.pair in pairs:
                     frame.optional = True
-            if frame.pair in pairs and reset.land_early <= frame.time_ns <= reset.end_late + FRAME_SYMBOLS * SYMBOL_NS:
+            if frame.pair in pairs and reset.land_early <= frame.time_ns <= reset.end_late + frame_ns:
                 frame.optional = True
+            if frame.pair in pairs and (reset.land_early - frame_ns <= frame.time_ns <= reset.end_late + frame_ns
+                                        or reset.land_early <= frame.complete_ns
+                                        <= reset.end_late + settings.tracker_close_ns):
+                frame.lost_in_reset = True
+            if reset.domain == "sys40":
+                frame.lost_in_reset = frame.optional
         # After a sys40 reset the first frame sent carries the resync flag, and the gap flag
         # when slots were closed without a frame. It is a loose one unless none of those is sent.
         if reset.domain == "sys40":
@@ -835,11 +918,10 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nomina
         for counter in (LANE_DISP_ERR, LANE_OVERFLOW, LANE_ALIGN_LOSS, LANE_FRAME_ERR):
             prediction.lane_events[(lane, counter)] = []
         # The lane's counters live in its word80 side and start from zero with it
-        for down_ns, up_ns in lanes[lane].restarts:
+        for _, up_ns in lanes[lane].restarts:
             for counter in (LANE_HITS, LANE_TIME_ERR, LANE_LATE_DROP, LANE_CODE_ERR, LANE_MARKERS):
                 prediction.lane_events[(lane, counter)] = [
                     when for when in prediction.lane_events[(lane, counter)] if when > up_ns]
-            prediction.lane_restarts.append((lane, down_ns, up_ns))
     prediction.host_replies = predict_registers(stimulus, settings, timebase, registers, prediction, enabled)
     return prediction
 
@@ -866,7 +948,10 @@ def _window_hits(store, start, length, keys=None):
 def request_arrivals(stimulus, settings, resets):
     """Every request with its arrival at admission, the ones offered at a release included."""
     arrivals = []
+    broken = broken_requests(stimulus, settings)
     for request in stimulus.requests:
+        if id(request) in broken:
+            continue
         last_symbol = stimulus.symbol_start_ns("request", request.index + 10)
         arrivals.append((last_symbol + SYMBOL_NS + settings.request_pipe_ns, request))
     for release in stimulus.releases:
@@ -959,8 +1044,8 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
     than the real release. Requests that only the second pass expires are the
     ones behind a pin that has since been released.
     """
-    if len(prediction.store_starts) > 1:
-        raise Unsupported("more than one core80 reset in a case")
+    if len(prediction.store_starts) > 1 and (stimulus.requests or stimulus.releases):
+        raise Unsupported("requests in a case with more than one core80 reset")
     core = prediction.store_starts[0] if prediction.store_starts else None
     arrivals = request_arrivals(stimulus, settings, prediction.resets)
     stores = Stores(prediction, store, core)
@@ -1059,10 +1144,15 @@ def _answer_requests(stimulus, settings, timebase, registers, prediction, stores
                 reclaim_low = max(reclaim_low, core[1])
                 reclaim_high = max(reclaim_high, core[1])
             refused = loss and loss.outcome == "epoch" and loss.decided_ns <= arrival < loss.refuse_ns
-            if refused or first_slot < reclaim_low or (first_slot == reclaim_low and not after_core) \
-                    or board >= start + expiry + 80:
+            # With CONTROL bit 0 clear every request is answered as expired
+            accepting = registers.value(REG_CONTROL, arrival) & 1
+            if accepting != registers.read_back(REG_CONTROL, arrival) & 1:
+                raise Unsupported(f"request {request.event} arrives while a CONTROL write may be taking effect")
+            refused = refused or not accepting
+            # The slot at the reclaim pointer has not been freed and is admitted
+            if refused or first_slot < reclaim_low or board >= start + expiry + 80:
                 answer.status = "expired"
-            elif first_slot <= reclaim_high or board >= start + expiry - 80:
+            elif first_slot < reclaim_high or board >= start + expiry - 80:
                 answer.status = "uncertain"
             if last_slot in prediction.slot_ready:
                 answer.ready_ns = max(prediction.slot_ready[last_slot], arrival)
@@ -1387,6 +1477,15 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
                 value |= 0x2
                 if queue_high >= registers.value(REG_BUSY_QUEUE_LEVEL, early):
                     mask &= ~0x4
+                # Refusing while CONTROL bit 0 is clear, left open while a write of it may land
+                accepting = registers.value(REG_CONTROL, early) & 1
+                if accepting != registers.read_back(REG_CONTROL, op.time_ns + 1) & 1:
+                    mask &= ~0x40
+                elif not accepting:
+                    value |= 0x40
+                loss = prediction.loss
+                if loss and loss.outcome == "epoch" and late > loss.decided_ns - margin:
+                    mask &= ~0x40
             elif board_unset:
                 value |= 0x4
                 mask &= ~0x40
@@ -1402,8 +1501,9 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
                 if early > loss.decided_ns + margin:
                     read.low = 2
         elif name == "CLOCK_LOSSES" and prediction.loss:
-            read.low = int(early > prediction.loss.off_ns + margin)
-            read.high = int(late > prediction.loss.off_ns)
+            # A counter like any other, so a clear after the loss zeroes it
+            read.low = counted_low([prediction.loss.off_ns + margin], early)
+            read.high = counted_high([prediction.loss.off_ns], late)
         elif name == "WRITER_STALLS":
             # The writer may wait while the page table clears itself at the start of the store
             span([], delta=True)
@@ -1412,28 +1512,21 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             read.low = 0
             read.high = sum(1 for reset in resets if reset.domain == "tx125" and clear_early < reset.sent_ns < early)
         elif name == "SUMMARIES_DROPPED":
-            # A lane restarts at the epoch's first slot and closes every slot up to board time
-            # by the dead rule at once; the tracker drops and counts those it has completed
-            # The counter lives in sys40, so a sys40 reset zeroes it, and the lanes that the
-            # reset restarts open at the tracker's new first slot and add nothing
-            sys_sent = [reset.sent_ns for reset in resets if reset.domain == "sys40" and clear_early < reset.sent_ns < early]
-            read.low = read.high = 0
-            for lane, down_ns, up_ns in prediction.lane_restarts:
-                if not clear_early < down_ns < early:
-                    continue
-                if any(sent <= down_ns <= sent + settings.host_delay_ns for sent in sys_sent) \
-                        or any(down_ns < sent for sent in sys_sent):
-                    continue
-                completed_low = last_closed(down_ns) - prediction.first_slot + 1
-                completed_high = last_closed(up_ns + settings.close_margin_ns) - prediction.first_slot + 1
-                read.low += max(0, completed_low - 1)
-                read.high += max(0, completed_high + 1)
-            # A sys40 reset also loses the summaries waiting in the collectors and counts those
-            # that arrive before board time is loaded again, up to a slot in flight per lane
-            read.high += sum(8 * stimulus.lanes for reset in resets
-                             if reset.domain == "sys40" and clear_early < reset.sent_ns < early)
+            # A lane that comes back from a reset of its side opens at the slot board time is
+            # in, and the tracker ignores its summaries of slots before the return, so a word80
+            # reset adds nothing. A sys40 reset zeroes the counter, loses the summaries waiting
+            # in the collectors and counts those that arrive before board time is loaded again,
+            # up to a slot in flight per lane.
+            read.low = 0
+            read.high = sum(8 * stimulus.lanes for reset in resets
+                            if reset.domain == "sys40" and clear_early < reset.sent_ns < early)
+        elif name == "PRIMITIVES_DELAYED":
+            # Counted as the frame starts, and kept in sys40 through a reset that does not clear it
+            starts = [frame.delayed_ns for frame in prediction.frames.values() if frame.delayed_ns is not None]
+            read.low = counted_low([start + 1_000.0 for start in starts], early)
+            read.high = counted_high(starts, late)
         elif name in ("CLOCK_LOSSES", "EARLY_FREES", "ECC_CORRECTED", "ECC_UNCORRECTABLE",
-                      "RX_BAD_FRAMES", "PRIMITIVES_DELAYED"):
+                      "RX_BAD_FRAMES"):
             exact(0)
         elif name == "EARLY_EXPIRIES":
             read.low = counted_low([answer.expire_ns for answer in answers if answer.early == "sure"], early)
@@ -1478,6 +1571,9 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
         elif address in (REG_EVENTS_SENT, REG_DATAGRAMS_SENT):
             per_answer = (lambda answer: 1) if address == REG_EVENTS_SENT else (lambda answer: len(answer.fragments))
             read.low, read.high = sent_between(per_answer, early, late)
+            # Whether a datagram cut by a tx125 reset counts as sent is left open
+            read.low -= sum(1 for reset in resets if reset.domain == "tx125" and clear_early < reset.sent_ns < early)
+            read.low = max(0, read.low)
         elif address == REG_QUEUE_LEVEL:
             read.low = 0
             read.high = queue_high
@@ -1497,11 +1593,14 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             read.high = max(0, min(65535, sum(op.value for op in granted if op.time_ns <= late)) - sent_low)
         elif address == REG_PRIMITIVES_SENT:
             # A frame counts once its last symbol is out, and reaches core80 up to a microsecond later
+            # Frames that a reset may lose count only in the upper bound
             ends = [frame.time_ns + FRAME_SYMBOLS * SYMBOL_NS for frame in prediction.frames.values()]
             span(ends, delta=True)
-            read.low = counted_low([end + 1_000.0 for end in ends], early)
+            read.low = counted_low([frame.time_ns + FRAME_SYMBOLS * SYMBOL_NS + 1_000.0
+                                    for frame in prediction.frames.values() if not frame.optional], early)
         elif name == "REQUEST_LINK_ERRORS":
-            span([], delta=True)
+            # One count per broken frame, kept through a reset of the word80 right side
+            span(list(broken_requests(stimulus, settings).values()), delta=True)
         elif name == "REGISTER_REQUESTS":
             # Counted as each request arrives, so a read counts itself but not the clear before it
             counted = [other_reply for _, other_reply, other in operations
@@ -1576,8 +1675,14 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
 def predict(stimulus, settings=None):
     """Predictions at the nominal board time offset and at either side of it."""
     settings = settings or Settings()
+    if stimulus.board_resets:
+        return predict_board_reset(stimulus, settings)
+    return predict_run(stimulus, settings)
+
+
+def predict_run(stimulus, settings, up_ns=None):
     words, code_errors = received_words(stimulus)
-    offset, load_ns = nominal_offset(stimulus, words, settings)
+    offset, load_ns = nominal_offset(stimulus, words, settings, up_ns)
     variants = []
     shifts = [0] + [shift for shift in range(-settings.offset_spread, settings.offset_spread + 1) if shift]
     for shift in shifts:
@@ -1590,3 +1695,60 @@ def predict(stimulus, settings=None):
             variant.lane_events = {}
         variants.append(variant)
     return variants
+
+
+def predict_board_reset(stimulus, settings):
+    """A board reset after power-up, predicted as two power-ups.
+
+    The board forgets everything with board_reset_n, so the run before the reset
+    and the run after it are predicted apart, each from its own power-up, and
+    joined. Frames that end within a microsecond of the reset are not compared,
+    nor is busy from the reset until 20 us after the lanes have settled again.
+    A case keeps host operations and requests clear of the reset, and grants
+    no credit before it.
+    """
+    if len(stimulus.board_resets) > 1:
+        raise Unsupported("more than one board reset in a case")
+    reset_ns, length_ns = stimulus.board_resets[0]
+    end_ns = reset_ns + length_ns
+    if stimulus.releases or any(op.kind == "sys_clock" or op.kind == "credit" and op.time_ns < reset_ns
+                                or accepted_write(op, stimulus.lanes) and op.address == REG_DOMAIN_RESET
+                                for op in stimulus.host):
+        raise Unsupported("a board reset with a clock loss, a domain reset or credits before it")
+    quiet = (reset_ns - settings.host_delay_ns - settings.frame_in_ns, end_ns + settings.board_host_ns)
+    if any(quiet[0] <= op.time_ns <= quiet[1] for op in stimulus.host):
+        raise Unsupported("a host operation meets the board reset")
+    if any(stimulus.symbol_start_ns("request", request.index) < quiet[1] for request in stimulus.requests):
+        raise Unsupported("a request before the board reset")
+
+    def ends_before(link, index, length, time_ns):
+        return stimulus.symbol_start_ns(link, index + length) < time_ns
+
+    before = copy.copy(stimulus)
+    before.board_resets, before.end_ns, before.requests = [], reset_ns, []
+    before.words = [word for word in stimulus.words if ends_before(word.lane, word.index, word.length, reset_ns - 1_000)]
+    before.flips = [flip for flip in stimulus.flips if ends_before(flip.link, flip.index, 0, reset_ns - 1_000)]
+    before.host = [op for op in stimulus.host if op.time_ns < reset_ns]
+    after = copy.copy(stimulus)
+    after.board_resets = []
+    after.words = [word for word in stimulus.words if not ends_before(word.lane, word.index, 0, end_ns)]
+    after.flips = [flip for flip in stimulus.flips if not ends_before(flip.link, flip.index, 0, end_ns)]
+    after.host = [op for op in stimulus.host if op.time_ns > end_ns]
+
+    joined = []
+    # The links align as long after the release as they do after power-up (measured)
+    for first, second in zip(predict_run(before, settings), predict_run(after, settings, end_ns)):
+        sent = [slot for slot, frame in first.frames.items() if slot >= first.first_checked_slot
+                and frame.time_ns + FRAME_SYMBOLS * SYMBOL_NS < reset_ns - 1_000.0]
+        second.frames = {**{slot: first.frames[slot] for slot in sent}, **second.frames}
+        second.checked_slots = [(first.first_checked_slot, max(sent, default=first.first_checked_slot - 1))] \
+            + second.checked_slots
+        # The host numbers its operations on across the reset
+        for _, read in second.host_replies:
+            read.sequence += len(first.host_replies)
+        second.host_replies = first.host_replies + second.host_replies
+        second.busy_free = first.busy_free + second.busy_free + [(reset_ns - 1_000.0, second.settle_ns + 20_000.0)]
+        second.settle_ns = first.settle_ns
+        second.board_resets = [(reset_ns, end_ns)]
+        joined.append(second)
+    return joined

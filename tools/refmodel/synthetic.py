@@ -70,7 +70,8 @@ def write_capture(stimulus, prediction, folder, settings):
             if loss and frame.time_ns > loss.on_ns and not resumed:
                 resumed = True
                 data = data[:47] + bytes([data[47] | prediction.resume[1]])
-            handle.write(f"{frame.pair} {frame.time_ns:.2f} {data.hex()} 1\n")
+            start_ns = frame.time_ns if frame.delayed_ns is None else frame.delayed_ns
+            handle.write(f"{frame.pair} {start_ns:.2f} {data.hex()} 1\n")
 
     with open(folder / "registers.txt", "w") as handle:
         for op, read in prediction.host_replies:
@@ -94,10 +95,13 @@ def write_capture(stimulus, prediction, folder, settings):
         if loss:
             for domain in ("sys40", "word80_left", "word80_right"):
                 edges += [(loss.off_ns + 150.0, domain, 1), (loss.on_ns + 4_500.0, domain, 0)]
+        for reset_ns, end_ns in prediction.board_resets:
+            edges += [(reset_ns, domain, 1) for domain in domains] + [(end_ns + 4_000.0, domain, 0) for domain in domains]
         for time_ns, domain, level in sorted(edges, key=lambda edge: edge[0]):
             handle.write(f"{time_ns:.0f} {domain} {level}\n")
 
     registers = Registers(stimulus.lanes, stimulus.host, settings)
+    busy_changes = []
     first_seen = {}
     for time_ns, event, _ in sent:
         first_seen.setdefault(event, time_ns)
@@ -116,5 +120,30 @@ def write_capture(stimulus, prediction, folder, settings):
             wanted = 1 if level >= registers.value(REG_BUSY_QUEUE_LEVEL, time_ns) else 0
             if wanted != busy:
                 busy = wanted
+                busy_changes.append((time_ns + 100, busy))
                 handle.write(f"{time_ns + 100:.2f} {busy}\n")
+
+    # Lamps: board time set, busy, a lane dead, a clock loss seen since the last clear
+    enabled = registers.value(0x100, prediction.settle_ns)
+    dead = any(not stimulus.link(lane).enabled or not enabled >> lane & 1 for lane in range(stimulus.lanes))
+    clears = [op.time_ns + 1_000 for op in stimulus.host if op.kind == "reg_write" and op.address == 0x00C
+              and op.value & 2 and loss and op.time_ns > loss.off_ns]
+
+    def lamps_at(time_ns):
+        busy_now = 0
+        for when, level in busy_changes:
+            if when <= time_ns:
+                busy_now = level
+        seen = bool(loss) and time_ns >= loss.off_ns + 150 and not any(when <= time_ns for when in clears)
+        return (int(time_ns >= prediction.load_ns) | busy_now << 1
+                | int(dead or time_ns < prediction.settle_ns) << 2 | int(seen) << 3)
+
+    moments = sorted({0.0, prediction.load_ns, prediction.settle_ns} | {when for when, _ in busy_changes}
+                     | set(clears) | ({loss.off_ns + 150} if loss else set()))
+    with open(folder / "leds.txt", "w") as handle:
+        shown = None
+        for time_ns in moments:
+            if lamps_at(time_ns) != shown:
+                shown = lamps_at(time_ns)
+                handle.write(f"{time_ns:.0f} {shown:x}\n")
     return folder

@@ -6,10 +6,12 @@ CLOCK_OUT    := $(BUILD)/clock
 CLOCK_RTL    := $(addprefix $(ROOT)/rtl/clock/,board_time.sv time_bridge.sv core_time.sv)
 
 # Each run is "bench:plusargs". The clock loss runs with the front ends coming back in step
-# and 2000 ticks ahead.
+# and 2000 ticks ahead. The sys40 reset runs with the free-running count past 2^31 at
+# either phase of the handshake toggle, and below 2^31.
 # Every run is repeated with +break, which turns one expectation wrong and must add a
 # failure to those of the plain run.
-CLOCK_RUNS := tb_board_time: tb_time_bridge: tb_core_time: tb_core_time:+ahead=2000
+CLOCK_RUNS := tb_board_time: tb_time_bridge: tb_core_time: tb_core_time:+ahead=2000 \
+              tb_time_reset:+phase=0 tb_time_reset:+phase=1 tb_time_reset:+start=000003E8
 
 .PHONY: clock
 clock:
@@ -17,7 +19,7 @@ clock:
 	for bench in $(sort $(foreach run,$(CLOCK_RUNS),$(firstword $(subst :, ,$(run))))); do \
 	  rm -rf $(CLOCK_OUT)/$$bench; \
 	  verilator --binary --timing --timescale 1ps/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
-	    --Mdir $(CLOCK_OUT)/$$bench -o sim $(PACKAGES) $(COMMON) $(CLOCK_RTL) $(CLOCK_TB)/$$bench.sv \
+	    --Mdir $(CLOCK_OUT)/$$bench -o sim -I$(CLOCK_TB) $(PACKAGES) $(COMMON) $(CLOCK_RTL) $(CLOCK_TB)/$$bench.sv \
 	    > $(CLOCK_OUT)/$$bench.build.log 2>&1 & \
 	done; wait; \
 	for bench in $(sort $(foreach run,$(CLOCK_RUNS),$(firstword $(subst :, ,$(run))))); do \

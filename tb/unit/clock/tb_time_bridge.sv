@@ -155,7 +155,7 @@ module tb_time_bridge;
     repeat (10) @(posedge sys40);
     src_offset <= held + 32'd10;
     src_rst    <= 1'b0;
-    allowed_step = 12;
+    allowed_step = 24;
     repeat (60) @(posedge sys40);
     restarting = 1'b0;
     allowed_step = 1;

@@ -10,7 +10,8 @@ LANE_SHARED := $(ROOT)/tb/unit/common/tb_line_pkg.sv $(LANE_TB)/tb_link_model.sv
 
 # Each run is "bench:plusargs", and phase is the offset of the line's bit edges in ps.
 # Every run is repeated with +break, which must make it fail.
-LANE_RUNS := tb_lane_rx:+phase=1234 tb_lane_rx:+phase=2900 tb_request_rx:+phase=400 tb_stat_store:+seed=1 tb_stat_store:+seed=2
+LANE_RUNS := tb_lane_rx:+phase=1234 tb_lane_rx:+phase=2900 tb_request_rx:+phase=400 \
+             tb_stat_store:+seed=1 tb_stat_store:+seed=2
 
 .PHONY: lane
 lane:

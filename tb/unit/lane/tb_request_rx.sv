@@ -10,16 +10,19 @@ module tb_request_rx;
   always #3125 edge_clk = ~edge_clk;
   always @(posedge edge_clk) word_clk <= ~word_clk;
 
-  logic        pad, req_valid, aligned;
+  logic        pad, req_valid, aligned, link_error;
   request_t    req;
   logic [31:0] code_errors, frame_errors;
+  int          link_errors = 0;
+
+  always @(posedge word_clk) if (link_error) link_errors++;
 
   tb_link_model link (.pad(pad));
 
   request_rx dut (
     .edge_clk(edge_clk), .word_clk(word_clk), .word_rst(word_rst), .pad(pad),
     .req_valid(req_valid), .req(req), .aligned(aligned),
-    .code_errors(code_errors), .frame_errors(frame_errors));
+    .code_errors(code_errors), .frame_errors(frame_errors), .link_error(link_error));
 
   int errors = 0;
   bit break_one = 0;
@@ -139,7 +142,7 @@ module tb_request_rx;
     wait_ticks(20);
   endtask
 
-  int code_before, frame_before;
+  int code_before, frame_before, link_before;
 
   initial begin
     request_t r;
@@ -150,6 +153,7 @@ module tb_request_rx;
     wait_aligned("after power-up");
     code_before = code_errors;
     frame_before = frame_errors;
+    link_before = link_errors;
 
     // Requests with idles between, then back to back at the line rate. Lengths are passed on
     // as sent, 0 and above 256 included, because admission judges them
@@ -165,9 +169,9 @@ module tb_request_rx;
     for (int i = 0; i < 30; i++) send_request(random_request());
     wait_drained();
     if (expected.size() != 0) fail($sformatf("%0d whole requests never came out", expected.size()));
-    if (code_errors != code_before || frame_errors != frame_before)
-      fail($sformatf("errors counted on a clean line: code %0d, frame %0d", code_errors - code_before,
-                     frame_errors - frame_before));
+    if (code_errors != code_before || frame_errors != frame_before || link_errors != link_before)
+      fail($sformatf("errors counted on a clean line: code %0d, frame %0d, link %0d", code_errors - code_before,
+                     frame_errors - frame_before, link_errors - link_before));
 
     // Frames broken by an idle and by a marker start: dropped, one frame error each
     send_request(random_request(), 5, 0);
@@ -177,15 +181,20 @@ module tb_request_rx;
     wait_drained();
     if (frame_errors - frame_before != 2) fail($sformatf("frame_errors grew by %0d over two broken frames", frame_errors - frame_before));
     if (code_errors != code_before) fail("code_errors grew on frames broken by control symbols");
+    if (link_errors - link_before != 2) fail($sformatf("link errors grew by %0d over two broken frames", link_errors - link_before));
 
-    // Frames broken by a code error and by a disparity error: dropped and counted
+    // Frames broken by a code error and by a disparity error: dropped and counted, the
+    // code error once as a link error
     code_before = code_errors;
     frame_before = frame_errors;
+    link_before = link_errors;
     send_request(random_request(), 7, 2);
     wait_drained();
     send_request(random_request());
     wait_drained();
     if (code_errors - code_before != 1) fail($sformatf("code_errors grew by %0d over one spoilt symbol", code_errors - code_before));
+    if (link_errors - link_before != 1) fail($sformatf("link errors grew by %0d over one frame broken by a code error",
+                                                       link_errors - link_before));
     code_before = code_errors;
     frame_before = frame_errors;
     send_request(random_request(), 2, 3);

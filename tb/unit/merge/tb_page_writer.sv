@@ -5,6 +5,7 @@ module tb_page_writer;
 
   logic clk = 0;
   logic rst = 1;
+  logic restart = 0;
   always #6.25 clk = ~clk;
 
   logic        in_valid = 0, in_ready, in_is_end = 0;
@@ -23,7 +24,7 @@ module tb_page_writer;
   logic [31:0] closed_count, write_count, stall_cycles;
 
   page_writer dut (
-    .clk(clk), .rst(rst), .restart(1'b0), .in_valid(in_valid), .in_ready(in_ready), .in_is_end(in_is_end),
+    .clk(clk), .rst(rst), .restart(restart), .in_valid(in_valid), .in_ready(in_ready), .in_is_end(in_is_end),
     .in_ticks(in_ticks), .in_word(in_word), .alloc_req(alloc_req), .alloc_grant(alloc_grant),
     .alloc_page(alloc_page), .slot_wr_valid(slot_wr_valid), .slot_wr_ready(slot_wr_ready),
     .slot_wr_slot(slot_wr_slot), .slot_wr_addr(slot_wr_addr), .sram_wr_valid(sram_wr_valid),
@@ -86,6 +87,7 @@ module tb_page_writer;
   int slot_accept_cycle [$];
   int measured_stalls = 0;
   int owned_violations = 0;
+  int restart_requests = 0;
 
   function automatic logic [20:0] address_of(int index);
     if (index / 256 >= granted.size()) return 21'h1FFFFF;
@@ -103,6 +105,7 @@ module tb_page_writer;
         else hits_taken++;
       end
       if (in_valid && !in_ready && alloc_req) measured_stalls++;
+      if (restart && alloc_req) restart_requests++;
 
       // SRAM stream
       if (sram_held && !(sram_wr_valid && {sram_wr_addr, sram_wr_data} == sram_last))
@@ -315,8 +318,20 @@ module tb_page_writer;
     if (throughput_cycles > items.size() + items.size() / 50 + 20)
       fail($sformatf("%0d items took %0d cycles with nothing stalling", items.size(), throughput_cycles));
 
+    // A long restart asks for no page, and the writer takes its two pages once it ends
+    granted.delete();
+    hits_taken = 0;
+    #1 restart = 1;
+    settle(2000);
+    if (granted.size() != 0 || restart_requests != 0)
+      fail($sformatf("%0d pages granted and alloc_req high for %0d cycles during a restart of 2000 cycles",
+                     granted.size(), restart_requests));
+    #1 restart = 0;
+    settle(50);
+    if (granted.size() != 2) fail($sformatf("%0d pages taken after the restart, want 2", granted.size()));
+
     if (errors == 0)
-      $display("PASS tb_page_writer: two epochs, %0d hits and %0d slots in epoch two, %0d cycles for %0d items",
+      $display("PASS tb_page_writer: two epochs and a restart, %0d hits and %0d slots in epoch two, %0d cycles for %0d items",
                want_data.size(), want_closed.size(), throughput_cycles, items.size());
     else $fatal(1, "FAIL tb_page_writer: %0d errors", errors);
     $finish;

@@ -45,6 +45,11 @@ module tb_prim_path;
   logic [MAX_LANES-1:0]   lane_enable;
   logic        absent_left = 1'b0, absent_right = 1'b0;
 
+  // A side that comes back counts as absent up to the second slot after board time at
+  // its return
+  bit          left_returning = 1'b0;
+  slot_t       left_return;
+
   assign latency_setting = 16'(latency);
 
   function automatic logic [MAX_LANES*3-1:0] default_map();
@@ -175,7 +180,7 @@ module tb_prim_path;
     .sync_valid(sync_valid), .sync_lane(sync_lane), .sync_marker(sync_marker), .sync_tick(sync_tick),
     .board(sys_board), .free_ticks(sys_free), .board_valid(sys_valid), .first_slot(sys_first_slot),
     .gap_valid(gap_valid), .gap_first(gap_first), .resync_valid(resync_valid), .epoch_start(epoch_start),
-    .lane_enable(lane_enable), .region_map(region_map), .absent_left(absent_left), .absent_right(absent_right),
+    .sync_wanted(sys_sync_wanted), .lane_enable(lane_enable), .region_map(region_map), .absent_left(absent_left), .absent_right(absent_right),
     .accept_valid(accept_valid), .accept_summary(accept_summary), .accept_region(accept_region),
     .frame_ready(frame_ready),
     .close_valid(close_valid), .close_slot(close_slot), .close_late(close_late), .close_dead(close_dead),
@@ -199,30 +204,35 @@ module tb_prim_path;
       .result_tot(result_tot[region]), .result_saturated(result_saturated[region]));
   end
 
-  logic [PRIM_PAIRS-1:0] frame_word_valid, pair_room, pair_delayed;
+  logic [PRIM_PAIRS-1:0] frame_word_valid, pair_room, sent_toggle, delayed_toggle;
   logic [63:0]           frame_word;
-  logic [31:0]           frames_delayed;
+  logic                  frame_word_first;
+  logic [31:0]           frames_sent, frames_delayed;
 
-  primitive_frame u_frame (.clear_counters(1'b0), 
+  primitive_frame u_frame (
     .clk(sys40), .rst(rst_sys40), .latency(latency_setting),
     .close_valid(close_valid), .close_slot(close_slot), .close_late(close_late), .close_dead(close_dead),
     .close_tick(close_tick), .close_resync(close_resync), .close_gap(close_gap), .close_epoch(close_epoch),
     .result_valid(result_valid[0]), .result_count(result_count), .result_tot(result_tot),
     .result_saturated(result_saturated),
-    .frame_ready(frame_ready), .word_valid(frame_word_valid), .word_data(frame_word), .pair_room(pair_room),
-    .pair_delayed(pair_delayed), .frames_delayed(frames_delayed));
+    .frame_ready(frame_ready), .word_valid(frame_word_valid), .word_first(frame_word_first),
+    .word_data(frame_word), .pair_room(pair_room));
 
   logic [PRIM_PAIRS-1:0] prim_pad;
-  logic [31:0]           frames_sent [PRIM_PAIRS];
 
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_pair
-    primitive_tx u_tx (.clear_counters(1'b0), 
-      .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_data(frame_word),
-      .room(pair_room[pair]),
+    primitive_tx u_tx (
+      .sys40(sys40), .rst_sys40(rst_sys40), .word_valid(frame_word_valid[pair]), .word_first(frame_word_first),
+      .word_data(frame_word), .room(pair_room[pair]),
       .word80(pair < 2 ? word80 : word80_right), .edge160(edge160), .rst_word80(rst_word80),
-      .free_ticks(pair < 2 ? word_free[15:0] : right_free[15:0]), .prim_pad(prim_pad[pair]), .frames_sent(frames_sent[pair]),
-      .delayed_pulse(pair_delayed[pair]));
+      .free_ticks(pair < 2 ? word_free[15:0] : right_free[15:0]), .prim_pad(prim_pad[pair]),
+      .sent_toggle(sent_toggle[pair]), .delayed_toggle(delayed_toggle[pair]));
   end
+
+  primitive_counts u_counts (
+    .clk(core80), .rst(rst_core80), .clear_counters(1'b0),
+    .sent_toggle(sent_toggle), .delayed_toggle(delayed_toggle),
+    .frames_sent(frames_sent), .frames_delayed(frames_delayed));
 
   // Checking
   int    checks = 0, errors = 0;
@@ -450,7 +460,7 @@ module tb_prim_path;
     entry.received = '0;
     entry.reported_late = '0;
     entry.reported_dead = '0;
-    entry.absent_left = absent_left;
+    entry.absent_left = absent_left || (left_returning && slot_before(slot, left_return));
     entry.absent_right = absent_right;
     entry.counted = '0;
     entry.late = '0;
@@ -978,6 +988,8 @@ module tb_prim_path;
     repeat (40) @(negedge word80);
     @(negedge core80);
     absent_left = 1'b0;
+    left_returning = 1'b1;
+    left_return = slot_t'(word_board >> 8) + 24'd2;
     repeat (40) @(negedge word80);
 
     // Slots F+9 to F+13 in a burst held by lane 13
@@ -1012,6 +1024,7 @@ module tb_prim_path;
 
     check_group(first_slot, 20);
     check(frames_checked == 20, $sformatf("%0d frames received, expected 20", frames_checked));
+    check(frames_sent == 32'(frames_checked), $sformatf("%0d frames counted as sent, %0d received", frames_sent, frames_checked));
     check(delayed_behind > 0, "no frame was delayed behind the previous frame of its pair");
     $display("tb_prim_path: on-time frames start %0d to %0d ps after their scheduled instants", earliest_ps, latest_ps);
     check(latest_ps - earliest_ps < SYMBOL_PS, "frame starts spread over more than one symbol");

@@ -83,22 +83,19 @@ module prim_tx_pins_top (
   assign word_left  = words[447:384];
   assign word_right = due_word ? words[447:384] : ~words[447:384];
 
-  logic [31:0] sent_left, sent_right;
-  logic        delayed_left, delayed_right;
+  logic sent_left, sent_right, delayed_left, delayed_right;
 
-  primitive_tx u_tx_left (.clear_counters(1'b0), 
-    .sys40, .rst_sys40, .word_valid(word_valid[0]), .word_data(word_left), .room(room[0]),
+  primitive_tx u_tx_left (
+    .sys40, .rst_sys40, .word_valid(word_valid[0]), .word_first(due_word), .word_data(word_left), .room(room[0]),
     .word80(word80_left), .edge160(edge160_left), .rst_word80(rst_word80_left), .free_ticks(copy_left[15:0]),
-    .prim_pad(prim_p[0]), .frames_sent(sent_left),
-    .delayed_pulse(delayed_left)
+    .prim_pad(prim_p[0]), .sent_toggle(sent_left), .delayed_toggle(delayed_left)
   );
 
-  primitive_tx u_tx_right (.clear_counters(1'b0), 
-    .sys40, .rst_sys40, .word_valid(word_valid[1]), .word_data(word_right), .room(room[1]),
+  primitive_tx u_tx_right (
+    .sys40, .rst_sys40, .word_valid(word_valid[1]), .word_first(due_word), .word_data(word_right), .room(room[1]),
     .word80(word80_right), .edge160(edge160_right), .rst_word80(rst_word80_right), .free_ticks(copy_right[15:0]),
-    .prim_pad(prim_p[1]), .frames_sent(sent_right),
-    .delayed_pulse(delayed_right)
+    .prim_pad(prim_p[1]), .sent_toggle(sent_right), .delayed_toggle(delayed_right)
   );
 
-  assign led = {^sent_left, ^sent_right, delayed_left, delayed_right};
+  assign led = {sent_left, sent_right, delayed_left, delayed_right};
 endmodule

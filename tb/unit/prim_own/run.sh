@@ -5,9 +5,9 @@ cd "$(dirname "$0")/../../.."
 OUT=${OUT:-build/prim_own}
 mkdir -p "$OUT"
 
-COMMON="rtl/common/daq_pkg.sv $(ls rtl/common/*.sv | grep -v daq_pkg | tr '\n' ' ')"
+COMMON="rtl/common/daq_pkg.sv rtl/net/reg_types_pkg.sv $(ls rtl/common/*.sv | grep -v daq_pkg | tr '\n' ' ')"
 PRIM="rtl/prim/summary_collector.sv rtl/prim/completion_tracker.sv rtl/prim/primitive_builder.sv
-      rtl/prim/primitive_frame.sv rtl/prim/primitive_tx.sv"
+      rtl/prim/primitive_frame.sv rtl/prim/primitive_tx.sv rtl/prim/primitive_counts.sv"
 CLOCK="rtl/clock/board_time.sv rtl/clock/time_bridge.sv"
 LANE="rtl/lane/link_phy.sv rtl/lane/lane_rx.sv"
 MODELS="sim/ecp5/ODDRX2F.v sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v"
@@ -15,7 +15,7 @@ CELLS=$(yosys-config --datdir)/ecp5/cells_bb.v
 VSIM="verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j 8 -Irtl/common -Itb/unit/prim_own"
 
 # Lint
-for top in summary_collector completion_tracker primitive_builder primitive_frame primitive_tx; do
+for top in summary_collector completion_tracker primitive_builder primitive_frame primitive_tx primitive_counts; do
   verilator --lint-only -Wall -Irtl/common flow/lint.vlt "$CELLS" $COMMON $PRIM --top-module $top
 done
 
@@ -41,13 +41,14 @@ run() {
 build tb_prim_path "$OUT/tb_prim_path" $PRIM $CLOCK sim/ecp5/ODDRX2F.v
 run tb_prim_path "$OUT/tb_prim_path"
 
-build tb_primitive_tx "$OUT/tb_primitive_tx" rtl/prim/primitive_frame.sv rtl/prim/primitive_tx.sv \
+build tb_primitive_tx "$OUT/tb_primitive_tx" rtl/prim/primitive_frame.sv rtl/prim/primitive_tx.sv rtl/prim/primitive_counts.sv \
   rtl/clock/time_bridge.sv sim/ecp5/ODDRX2F.v
 for parity in 0 1; do
   for shift in 0 1; do run tb_primitive_tx "$OUT/tb_primitive_tx" +parity=$parity +shift=$shift; done
 done
 
-build tb_frame_stress "$OUT/tb_frame_stress" rtl/prim/primitive_frame.sv rtl/prim/primitive_tx.sv sim/ecp5/ODDRX2F.v
+build tb_frame_stress "$OUT/tb_frame_stress" rtl/prim/primitive_frame.sv rtl/prim/primitive_tx.sv \
+  rtl/prim/primitive_counts.sv sim/ecp5/ODDRX2F.v
 for closes in 8 24 64; do
   for latency in 50 120; do run tb_frame_stress "$OUT/tb_frame_stress" +closes=$closes +latency=$latency; done
 done

@@ -18,25 +18,29 @@ module tb_frame_stress;
   logic [15:0] close_tick;
   logic [15:0] result_count [REGIONS];
   logic [19:0] result_tot [REGIONS];
-  logic [PRIM_PAIRS-1:0] word_valid, pair_room, prim_pad, delayed_pulse;
+  logic [PRIM_PAIRS-1:0] word_valid, pair_room, prim_pad, sent_toggle, delayed_toggle;
   logic [63:0] word_data;
-  logic [31:0] frames_sent [PRIM_PAIRS], frames_delayed;
+  logic        word_first;
+  logic [31:0] frames_sent, frames_delayed;
   int latency;
   initial if (!$value$plusargs("latency=%d", latency)) latency = 120;
 
-  primitive_frame u_frame (.clear_counters(1'b0), 
+  primitive_frame u_frame (
     .clk(sys40), .rst, .latency(16'(latency)),
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick,
     .close_resync(1'b0), .close_gap(1'b0), .close_epoch(1'b0),
     .result_valid, .result_count, .result_tot, .result_saturated('0),
-    .frame_ready, .word_valid, .word_data, .pair_room, .pair_delayed(delayed_pulse), .frames_delayed);
+    .frame_ready, .word_valid, .word_first, .word_data, .pair_room);
 
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_pair
-    primitive_tx u_tx (.clear_counters(1'b0), 
-      .sys40, .rst_sys40(rst), .word_valid(word_valid[pair]), .word_data, .room(pair_room[pair]),
+    primitive_tx u_tx (
+      .sys40, .rst_sys40(rst), .word_valid(word_valid[pair]), .word_first, .word_data, .room(pair_room[pair]),
       .word80, .edge160, .rst_word80(rst), .free_ticks(copy_free),
-      .prim_pad(prim_pad[pair]), .frames_sent(frames_sent[pair]), .delayed_pulse(delayed_pulse[pair]));
+      .prim_pad(prim_pad[pair]), .sent_toggle(sent_toggle[pair]), .delayed_toggle(delayed_toggle[pair]));
   end
+
+  primitive_counts u_counts (
+    .clk(sys40), .rst, .clear_counters(1'b0), .sent_toggle, .delayed_toggle, .frames_sent, .frames_delayed);
 
   int errors = 0;
 
@@ -95,8 +99,8 @@ module tb_frame_stress;
         if (!found) begin $display("ERROR: pair %0d frame %0d missing", pair, k); errors++; end
         else if (got !== expected[pair][k]) begin $display("ERROR: pair %0d frame %0d differs\n got  %h\n want %h", pair, k, got, expected[pair][k]); errors++; end
       end
-      if (frames_sent[pair] != 32'(expected[pair].size())) begin $display("ERROR: pair %0d sent %0d of %0d", pair, frames_sent[pair], expected[pair].size()); errors++; end
     end
+    if (frames_sent != 32'(pushed)) begin $display("ERROR: %0d frames counted as sent of %0d", frames_sent, pushed); errors++; end
     $display("%0d closes, %0d frames expected, frame_ready low %0d cycles, store level up to %0d, %0d delayed", total, pushed, ready_low, max_level, frames_delayed);
     if (errors == 0) $display("PASS tb_frame_stress"); else $display("FAIL tb_frame_stress: %0d errors", errors);
     $finish;

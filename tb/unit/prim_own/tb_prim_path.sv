@@ -100,7 +100,7 @@ module tb_prim_path;
     .right_sync_lane(side_sync_lane[1]), .right_sync_marker(side_sync_marker[1]),
     .right_sync_tick(side_sync_tick[1]), .right_ready(side_ready[1]),
     .sync_valid, .sync_lane, .sync_marker, .sync_tick,
-    .board, .free_ticks, .board_valid, .first_slot, .gap_valid, .gap_first, .resync_valid, .epoch_start,
+    .board, .free_ticks, .board_valid, .first_slot, .gap_valid, .gap_first, .resync_valid, .epoch_start, .sync_wanted,
     .lane_enable, .region_map, .absent_left(1'b0), .absent_right,
     .accept_valid, .accept_summary, .accept_region, .frame_ready,
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick, .close_resync, .close_gap, .close_epoch,
@@ -135,26 +135,27 @@ module tb_prim_path;
   // Frames and transmitters
   logic [PRIM_PAIRS-1:0] word_valid, pair_room;
   logic [63:0]           word_data;
-  logic [PRIM_PAIRS-1:0] prim_pad;
-  logic [31:0]           frames_sent [PRIM_PAIRS], frames_delayed;
-  logic [PRIM_PAIRS-1:0] delayed_pulse;
+  logic                  word_first;
+  logic [PRIM_PAIRS-1:0] prim_pad, sent_toggle, delayed_toggle;
+  logic [31:0]           frames_sent, frames_delayed;
 
-  primitive_frame u_frame (.clear_counters(1'b0), 
+  primitive_frame u_frame (
     .clk(sys40), .rst, .latency(DEF_LATENCY),
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick, .close_resync, .close_gap, .close_epoch,
     .result_valid(result_valid[0]), .result_count, .result_tot, .result_saturated,
-    .frame_ready, .word_valid, .word_data, .pair_room,
-    .pair_delayed(delayed_pulse), .frames_delayed
+    .frame_ready, .word_valid, .word_first, .word_data, .pair_room
   );
 
   for (genvar pair = 0; pair < PRIM_PAIRS; pair++) begin : g_pair
-    primitive_tx u_tx (.clear_counters(1'b0), 
-      .sys40, .rst_sys40(rst), .word_valid(word_valid[pair]), .word_data, .room(pair_room[pair]),
+    primitive_tx u_tx (
+      .sys40, .rst_sys40(rst), .word_valid(word_valid[pair]), .word_first, .word_data, .room(pair_room[pair]),
       .word80, .edge160, .rst_word80(rst), .free_ticks(copy_free[15:0]),
-      .prim_pad(prim_pad[pair]), .frames_sent(frames_sent[pair]),
-      .delayed_pulse(delayed_pulse[pair])
+      .prim_pad(prim_pad[pair]), .sent_toggle(sent_toggle[pair]), .delayed_toggle(delayed_toggle[pair])
     );
   end
+
+  primitive_counts u_counts (
+    .clk(sys40), .rst, .clear_counters(1'b0), .sent_toggle, .delayed_toggle, .frames_sent, .frames_delayed);
 
   int errors = 0;
 
@@ -328,8 +329,7 @@ module tb_prim_path;
       end
     end
     require(summaries_dropped_count == 0 && info_dropped_count == 0, "summaries or slot information dropped");
-    for (int pair = 0; pair < PRIM_PAIRS; pair++)
-      require(frames_sent[pair] == 32'(sent[pair]), $sformatf("pair %0d sent %0d frames", pair, frames_sent[pair]));
+    require(frames_sent == 32'(sent.sum()), $sformatf("%0d frames counted as sent", frames_sent));
     require(frames_delayed == 0, $sformatf("%0d frames delayed", frames_delayed));
 
     if (errors == 0) $display("PASS tb_prim_path");

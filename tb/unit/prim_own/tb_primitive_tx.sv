@@ -56,26 +56,30 @@ module tb_primitive_tx;
 
   logic [PRIM_PAIRS-1:0] word_valid;
   logic [63:0]           word_data;
+  logic                  word_first;
   logic                  frame_ready, room;
   logic                  prim_pad;
   logic [31:0]           frames_sent, frames_delayed;
-  logic                  delayed_pulse;
+  logic                  sent_toggle, delayed_toggle;
 
-  primitive_frame u_frame (.clear_counters(1'b0), 
+  primitive_frame u_frame (
     .clk(sys40), .rst(rst_sys40), .latency,
     .close_valid, .close_slot, .close_late, .close_dead, .close_tick,
     .close_resync(1'b0), .close_gap(1'b0), .close_epoch(1'b0),
     .result_valid, .result_count, .result_tot, .result_saturated('0),
-    .frame_ready, .word_valid, .word_data, .pair_room({3'b000, room}),
-    .pair_delayed({3'b000, delayed_pulse}), .frames_delayed
+    .frame_ready, .word_valid, .word_first, .word_data, .pair_room({3'b000, room})
   );
 
   // Only pair 0 is here, so a frame for another pair would stall the packer
-  primitive_tx u_tx (.clear_counters(1'b0), 
-    .sys40, .rst_sys40, .word_valid(word_valid[0]), .word_data, .room,
+  primitive_tx u_tx (
+    .sys40, .rst_sys40, .word_valid(word_valid[0]), .word_first, .word_data, .room,
     .word80, .edge160, .rst_word80, .free_ticks(copy_free[15:0]),
-    .prim_pad, .frames_sent, .delayed_pulse
+    .prim_pad, .sent_toggle, .delayed_toggle
   );
+
+  primitive_counts u_counts (
+    .clk(sys40), .rst(rst_sys40), .clear_counters(1'b0), .sent_toggle({3'b000, sent_toggle}),
+    .delayed_toggle({3'b000, delayed_toggle}), .frames_sent, .frames_delayed);
 
   // Reference CRC
   function automatic logic [15:0] crc16(input logic [383:0] bytes);

@@ -142,15 +142,15 @@ module tb_rx_pipeline;
   logic                  unused_ready;
   logic [15:0]           unused_count [REGIONS];
   logic [19:0]           unused_tot [REGIONS];
-  logic [31:0]           unused_delayed;
+  logic                  unused_first;
 
-  primitive_frame u_frame (.clear_counters(1'b0), 
+  primitive_frame u_frame (
     .clk(sys40), .rst(1'b1), .latency(16'd0),
     .close_valid(1'b0), .close_slot('0), .close_late('0), .close_dead('0), .close_tick('0),
     .close_resync(1'b0), .close_gap(1'b0), .close_epoch(1'b0),
     .result_valid(1'b0), .result_count(unused_count), .result_tot(unused_tot), .result_saturated('0),
-    .frame_ready(unused_ready), .word_valid(unused_valid), .word_data(unused_word), .pair_room('1),
-    .pair_delayed('0), .frames_delayed(unused_delayed)
+    .frame_ready(unused_ready), .word_valid(unused_valid), .word_first(unused_first), .word_data(unused_word),
+    .pair_room('1)
   );
 
   initial

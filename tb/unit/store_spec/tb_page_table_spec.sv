@@ -900,7 +900,7 @@ module tb_page_table_spec;
     retention = 2560;
     check_reclaim("pinned at slot 20", FIRST + 20, 0);
     expect_answer("first slot behind the reclaim pointer", start_of(FIRST + 19), 10, ANSWER_EXPIRED);
-    expect_answer("first slot at the reclaim pointer", start_of(FIRST + 20), 10, ANSWER_EXPIRED);
+    expect_answer("first slot at the reclaim pointer", start_of(FIRST + 20), 10, ANSWER_DATA);
     expect_answer("first slot one past the reclaim pointer", start_of(FIRST + 21), 10, ANSWER_DATA);
     expect_answer("old start, length 0", start_of(FIRST + 3), 0, ANSWER_INVALID);
     release_window(first, last);
