@@ -19,10 +19,10 @@ lane_bound:
 	@sed 's/localparam int SLOT_SPAN = 12;/localparam int SLOT_SPAN = 11;/' $(ROOT)/rtl/lane/lane_rx.sv > $(BOUND_OUT)/lane_rx_span11.sv
 	@! cmp -s $(ROOT)/rtl/lane/lane_rx.sv $(BOUND_OUT)/lane_rx_span11.sv || { echo "FAIL lane_bound: the 11-bit copy is unchanged"; exit 1; }
 	@verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lane_bound \
-	  --Mdir $(BOUND_OUT)/plain -o sim $(PACKAGES) $(COMMON) $(BOUND_RTL) $(BOUND_SIM) > $(BOUND_OUT)/plain.build.log 2>&1 \
+	  --Mdir $(BOUND_OUT)/plain -o sim -I$(ROOT)/tb/unit/lane $(PACKAGES) $(COMMON) $(BOUND_RTL) $(BOUND_SIM) > $(BOUND_OUT)/plain.build.log 2>&1 \
 	  || { tail -20 $(BOUND_OUT)/plain.build.log; echo "FAIL lane_bound: does not build"; exit 1; }
 	@verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lane_bound \
-	  --Mdir $(BOUND_OUT)/span11 -o sim $(PACKAGES) $(COMMON) $(filter-out %/lane_rx.sv,$(BOUND_RTL)) \
+	  --Mdir $(BOUND_OUT)/span11 -o sim -I$(ROOT)/tb/unit/lane $(PACKAGES) $(COMMON) $(filter-out %/lane_rx.sv,$(BOUND_RTL)) \
 	  $(BOUND_OUT)/lane_rx_span11.sv $(BOUND_SIM) > $(BOUND_OUT)/span11.build.log 2>&1 \
 	  || { tail -20 $(BOUND_OUT)/span11.build.log; echo "FAIL lane_bound: the 11-bit copy does not build"; exit 1; }
 	@{ for run in $(BOUND_RUNS); do echo "plain pass $$run"; echo "plain break $$run,+break"; done; \

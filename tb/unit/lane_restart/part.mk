@@ -14,7 +14,7 @@ RESTART_RUNS := 300 2100 3000
 lane_restart:
 	@mkdir -p $(RESTART_OUT); rm -rf $(RESTART_OUT)/sim
 	@verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lane_restart \
-	  --Mdir $(RESTART_OUT)/sim -o sim $(PACKAGES) $(COMMON) $(RESTART_RTL) $(RESTART_SIM) > $(RESTART_OUT)/build.log 2>&1 \
+	  --Mdir $(RESTART_OUT)/sim -o sim -I$(ROOT)/tb/unit/lane $(PACKAGES) $(COMMON) $(RESTART_RTL) $(RESTART_SIM) > $(RESTART_OUT)/build.log 2>&1 \
 	  || { tail -20 $(RESTART_OUT)/build.log; echo "FAIL lane_restart: does not build"; exit 1; }
 	@failed=0; for slots in $(RESTART_RUNS); do \
 	  log=$(RESTART_OUT)/restart_$$slots; \
