@@ -112,34 +112,38 @@ are derived from the report.
 ## Status
 
 Figures come from the head unless a row names another commit or run. The
-last whole-design runs used 2f57dd4, whose RTL is that of the head before
-the clock-loss merge (5cd645a); the two routed designs of the project are
-still those of 79dd15f and 6a9ec6c (run record "First routed design, after the primitive frame store").
+simulation and synthesis figures come from 9a77fdd, whose RTL is that of the
+head. The last whole-design run placed a665350, which lacks only the
+tracker's rule for a side that comes back while board time collects markers
+(5e43790); no seed of it routed (run record "Joined fixes: the checks, the
+faults they found, and a full run"). The two routed designs of the project
+are still those of 79dd15f and 6a9ec6c (run record "First routed design,
+after the primitive frame store").
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, hand-off documents | written; the clock and reset plan and the floorplan are documents of their own; review rows 1 to 21 name their covering tests or runs, and "not written yet" where there is none |
-| Murphi models of the page lifecycle and the pin pipeline | pass: 851,772 and 3,078,688 states, each under a minute; one planted fault each, caught (not run again since the page lifecycle last changed) |
-| Reference model, stimulus generator, checker | 133 pytest tests pass at ce34720; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures |
+| Murphi models of the page lifecycle and the pin pipeline | pass at 9a77fdd (`make model`): 1,100,878 and 3,113,520 states, 31 s and 18 s on 15 threads; three planted faults, each caught |
+| Reference model, stimulus generator, checker | 172 pytest tests pass in the CI run of 9a77fdd, the release verdict's SRAM bounds and the known-miss rule among them; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures; every CI case regenerates byte for byte from `tools/gen_stimulus.py` |
 | Every unit at full width in `provins_top` | yes, 24 lanes; the design lints at 26 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
-| Unit testbenches | 11 of 11 pass at 5cd645a and in the CI run of 0e0574e (table below) |
-| Top-level cases against the reference model | 28 of 29 pass in the CI run of 0e0574e, every frame inside the specification's latency band; `reset_sys40` is a listed miss (table below) |
+| Unit testbenches | 12 of 12 pass in the CI run of 9a77fdd (table below) |
+| Top-level cases against the reference model | 44 of 44 pass in the CI run of 9a77fdd, every frame inside the specification's latency band (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases, four planted faults caught; a range pair synthesized through the whole flow is right on all 512 inputs, and the planted run with the chains visible to abc9 has 129 wrong |
-| Synthesis | 43,084 LUT4, 10,203 CCU2C, 673 DPR16X4, 43,128 FF, 165 DP16KD in the CI run of 0e0574e; eight global clocks; every top port driven |
-| Packing | 67,569 of 83,640 logic cells (80 %) in the CI run of 0e0574e; no carry feed cells; `make pack` fails on any resource above the device's count |
-| Place and route | not routed. The head has not routed on any seed; on 2f57dd4 router2's lowest overuse was 516 and 1,015 wires without regions, 593 and 623 with the SRAM region alone (now the default) and 1,264 to 1,817 on 7f49b1d with the centre region, each climbing again after its lowest iteration (run record "Area changes against routing congestion, and the carry and RAM mapping faults"). The two routed designs are 79dd15f seed 2 and 6a9ec6c seed 7 |
-| Timing closure | not met. Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125) |
+| Synthesis | 43,032 LUT4, 10,262 CCU2C, 673 DPR16X4, 43,035 FF, 165 DP16KD in the CI run of 9a77fdd; eight global clocks; every top port driven |
+| Packing | 67,635 of 83,640 logic cells (81 %) in the CI run of 9a77fdd; no carry feed cells; `make pack` fails on any resource above the device's count |
+| Place and route | not routed. On a665350 (`make seeds`, four seeds) router2's lowest overuse was 3, 24, 293 and 1,013 wires, each climbing again after its lowest iteration, and the runs were stopped after about 80 minutes. Earlier, 2f57dd4 reached 516 to 1,015 wires (run record "Area changes against routing congestion, and the carry and RAM mapping faults"). The two routed designs are 79dd15f seed 2 and 6a9ec6c seed 7 |
+| Timing closure | not met. Placer estimates on a665350: word80 left 43.6 to 51.7 MHz, right 50.7 to 54.4, core80 56.0 to 63.9 (target 80), tx125 96.3 to 125.0 (125). Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125) |
 | Hold | met on 79dd15f seed 2 (`scripts/hold_check.py`): 127,201 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught (run record "Hold analysis of routed designs"). Not known for the head, which has not routed |
-| Crossings | every crossing of the clock and reset plan has its synchronizer; routed delays inside their bounds on the two routed designs only |
+| Crossings | every crossing of the clock and reset plan has its synchronizer; asynchronous pairs inside their bounds on the two routed designs only. The SRAM paths between sram100 and sram100_rd are held to 3.125 and 6.875 ns less setup, and have not been checked on a routed seed of the whole design; the SRAM controller's own timing run misses the read capture bound (3.97 ns) |
 | I/O timing budgets | every external interface budgeted from the routed I/O timing of 79dd15f seed 2 (`scripts/io_timing.py`); smallest margin 0.44 ns, the SRAM bus enable's setup; assumed figures marked (run record "Routed I/O timing and the interface budgets") |
 | Line coverage (`make coverage`, release check) | 95.2 % of 4,013 RTL lines by the CI cases at 159c9e3, bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at 14c457b: 33 groups, no control group X or Z after its domain's reset over 100 us, one data group (`sram_a`) reported with X; the planted undriven TX_CTL is caught (`tb/xcheck/README.rst`). It had failed at 159c9e3, where the core80 reset copies had no power-up value |
 | Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of 2f57dd4 (before the clock-loss merge) with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs. The first run, at 8c56eb0, answered no register request, because abc9 folded two range tests on our carry chains; the chains now pass LUT mapping as blackboxes (run record "Area changes against routing congestion, and the carry and RAM mapping faults") |
 | Full-length runs (`make long`) | four of eight pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (run record "Full-length top-level runs"); none rerun on the head |
 | Planted faults in CI | four rows, one in the constraints; all caught |
-| CI (`.ci/run` on a clean clone, empty HOME) | passes at cc98304 in 7 min 40 s and at 0e0574e in 11 min 7 s (`ci: 9 passed, 0 failed`, one listed miss) |
+| CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s (`ci: 9 passed, 0 failed`, no listed miss) |
 
 ### Unit testbenches
 
@@ -158,8 +162,9 @@ one expectation broken and must then fail.
 | sram | SRAM controller on the NoBL model at three board delays | pass |
 | net | ARP, credits, events, register protocol, register map with status reads answered 1 to 12 cycles late, TXC centring | pass |
 | prim | completion, regions, frames and their start time on both sides in different divider phases, four slots closing together, two frames on one pair, region map and LANE_ENABLE per slot, frames while core80 is in reset | pass at LATENCY 50, 100 and 116 |
-| clock | board-time loading, bridges, holdover | pass |
+| clock | board-time loading, bridges, holdover, board time through a sys40 reset at both handshake phases and across the 2^31 count | pass |
 | lane_bound | one lane with its summaries held back through 1,650, 2,047 and 2,049 slots against a full-width model, the stop beyond the bound, and an 11-bit copy of the lane that must fail | pass |
+| lane_restart | one lane and its side's lane start, released from a side reset 300, 2,100 and 3,000 slots after the epoch's first slot: no slot before the release closed again, every later slot closed within the cap, hits counted in their own slots | pass |
 | house | flash identify, erase, program twice, page wrap, short reads, refused writes while busy, the wait's timeout with no flash, and on the I2C side a NACK, register write and read back, a refused write to a read-only register, SCL times at 100 and 400 kHz, clock stretching, bus busy, SCL held past the limit | pass |
 
 ### Top-level cases
@@ -167,7 +172,15 @@ one expectation broken and must then fail.
 Each case drives the board pins from `tests/cases/<case>.stim` (made by
 `tools/gen_stimulus.py`) and compares every event, primitive frame, register
 reply and busy change with the reference model, and every frame against the
-specification's latency band. All pass but the listed miss `reset_sys40`.
+specification's latency band.
+A listed miss names the checker's failure lines it expects, and the case
+fails the run on any other failure, a crash or a time-out.
+The
+cases around a side reset run the checker with `--side-resets`, which also
+checks the frames around the reset for their flags and, where the last
+watermark comes from the other side, for the latency band and the 3 us limit,
+and requires every frame of the side's pairs that is not queued, due or
+completed while the side is in reset.
 
 | Case | What it drives |
 |---|---|
@@ -191,6 +204,19 @@ specification's latency band. All pass but the listed miss `reset_sys40`.
 | clock_loss_short, clock_loss_forward, clock_loss_forward_far, clock_loss_epoch | the system clock stopped for 20 us in traffic, with no step, a forward step, a 20 ms forward step and a backward step (new epoch) |
 | clock_loss_burst | a loss 1.5 us after a full-rate burst with the lane buffers full, the drain-then-reset order |
 | clock_loss_late_first | the lane that aligns first runs 20 us late, at power-up and after a short loss |
+| word80_reset_latency | a reset of word80 left about 28 slots into the epoch, with the left lanes leading, every frame after it checked against the band and the 3 us limit |
+| cap_lagging_lane | CAP 2400 ticks, one lane that falls 2200 ticks behind, runs on at that lag and catches up, with frames, requests and `SUMMARIES_DROPPED` checked after it |
+| word80_handover_right, word80_handover_left | two resets of one word80 side, each released while the forwarder writes a frame to one of the side's pairs (after 1, 5, 3 and 2 of its seven words), every frame after the release checked for its slot, flags and time |
+| store_start | a request while the page table clears after power-up and one for the epoch's first slot, and the same two after a core80 reset |
+| late_front_ends | every lane held still for 300 us after power-up, then traffic and requests, `FREE_PAGES` read once board time is set |
+| board_reset_pool | `board_reset_n` pulsed after a bring-up with markers only, `FREE_PAGES` read before and after, `POOL_BUSY_MARK` at 6000, then traffic and requests |
+| reset_tx125_burst | tx125 reset while 40 expired answers stream out, and again as ten more arrive, every answer received or counted in `TX_LOST_DATAGRAMS` |
+| reset_word80_left_counters, reset_word80_right_counters | `PRIMITIVES_SENT` and `REQUEST_LINK_ERRORS` read before, in and after a word80 side reset, with a request broken by an invalid code 25 us before it |
+| reset_core80_overflow | every lane at 2.5 Mhit/s with `DOMAIN_RESET` of core80 and sram100 in turn, five resets about 19 us apart |
+| reset_sys40_delayed | `CAP` 2000 and `LATENCY` 50, one lane 1,500 ticks late that then jumps ahead, so frames leave with the delayed flag, then a sys40 reset; `PRIMITIVES_DELAYED` read throughout |
+| refusing_requests | `CONTROL` bit 0 cleared for 45 us, `STATUS` read before, during and after, four requests in each part |
+| request_link_errors | two requests each broken by one invalid code, `REQUEST_LINK_ERRORS` counting each once |
+| lamps | the lamps with one lane without a link, busy from requests without credits, a 20 us clock loss and a counter clear (checked with `--leds`) |
 
 `make long` runs the full-length cases outside CI: `slot_info_span` (48
 requests held without credits until 26.6 ms, 44 minutes), `slot_info_span_full`,
@@ -216,6 +242,11 @@ time.
   region), but every run still climbed again after its lowest point. The
   fixes for the named worst paths (the lane's registered slot difference,
   the extractor's registered window comparison) are in the RTL and unrouted.
+  On a665350 seed 2 came within 3 overused wires and held between 3 and 30
+  for some 400 iterations before it climbed, and the placer's estimates put
+  word80 at 43.6 to 54.4 MHz and core80 at 56.0 to 63.9 MHz on all four
+  seeds (run record "Joined fixes: the checks, the faults they found, and a
+  full run").
 - **The banked store tables cost about 2,800 LUTs in the congested centre.**
   The slot, pin and information tables clear in 1,024 cycles after a reset
   so that requests after a core80 reset are taken, and each bank's read and
@@ -238,6 +269,16 @@ time.
   8.05 ns against 8 ns. The I/O budgets use 79dd15f seed 2 and assumed SRAM,
   board, PHY and front-end figures (`doc/io_budgets.rst`); the SRAM bus
   enable, driven by one fabric register for all 36 pins, has 0.44 ns of setup.
+- **The SRAM capture bounds have not been run on a routed seed of the
+  head.** `scripts/timing_summary.py` holds the read capture from sram100_rd
+  to sram100 to 3.125 ns and the write path from sram100 to sram100_rd to
+  6.875 ns, each less the capture setup, and fails a seed that misses either
+  or has no path for it. No head netlist routes, so no seed of the whole
+  design has been judged against them, and the two routed designs were held
+  to 10 ns only. The SRAM controller's own timing run, with its clocks on
+  pins and no floorplan region, takes 3.97 ns for the read capture, because
+  the placer put a capture register 75 columns from its pin (clock and reset
+  plan, section Bounds).
 - **Full-length runs fail.** On the RTL of d7ff5b4, `sustained_full` left
   six requests unanswered (570 hits), `finding_4_burst_retention` four (614
   hits), `case_16_host_stall` answered with the ECC flag after the 26.2 ms
@@ -246,16 +287,27 @@ time.
   delayed flag and the next two leave 815 ns late. The causes have not been
   traced, and none of these runs was repeated on the head, where a 55 ms
   run takes about two hours (run record "Full-length top-level runs").
-- **The sys40 reset case fails on one request.** A request that arrives
-  about 125 us after the sys40 reset, for a window two slots ahead of board
-  time, is answered as expired instead of admitted (`reset_sys40`, listed
-  miss). The cause has not been found.
-- **A word80 side reset restarts its lanes at the epoch's first slot.** Each
-  lane of the side then closes every slot since the epoch began by the dead
-  rule, and the tracker drops and counts them; after 2048 slots (13 ms) the
-  lane's 12-bit slot order no longer holds for that restart. After a sys40
-  reset or a clock loss the lanes wait for the resynchronisation and start at
-  the slot after board time.
+- **Hits around a core80 reset can be missing from their primitive frame.**
+  In a probe of `store_start` with hits across the reset, three hits that
+  reached the lanes within about a microsecond of it were missing from the
+  frame of their slot, where the clock and reset plan keeps them in the
+  primitives. The cause has not been traced, and the committed case keeps hits
+  away from the reset. The model's `FREE_PAGES` and `RECLAIM_SLOT` do not
+  follow a core80 reset either, so no case reads them after one.
+- **A request may be lost uncounted while the store starts.** Requests that
+  arrive during the 102.4 us clearing after power-up wait in the 16-entry
+  request FIFO and the queue; a request link at its peak rate in that time
+  could fill the FIFO, and a request refused there is neither answered nor
+  counted. No case sends that many so early.
+- **An rx125 reset loses the register frames queued for core80.** Whole
+  frames waiting in the rx125 to core80 FIFO get no reply, because a reset of
+  either side clears that FIFO (clock and reset plan, Crossings); the rx125
+  row of Reset of one domain names only the frames being received. No case
+  sends a register request in that window.
+- **A clear toggle can repeat once.** When sys40 or a word80 side leaves its
+  own reset after an odd number of counter clears, the clear toggle it
+  samples differs from its reset value and one extra clear is taken there.
+  Found by reading the RTL; no case clears counters across such a reset.
 - **Clock-loss cases cover 20 us losses.** A loss longer than the retention
   (review row 6), forward steps between 20 ms and EXPIRY or beyond it, a loss
   during a domain reset, and an extractor aborted by an epoch change at top
@@ -266,6 +318,13 @@ time.
   dividers share a phase. After a reset of one word80 side alone a frame
   whose last lane sits on the other side can leave 4.5 ns before D or up to
   D + 57.75 ns (specification, Latency). LATENCY stays clipped at 116 ticks.
+- **A raised cap can still outgrow the page and probe figures.** The
+  register clips `CAP` to 1,792 ticks less `TOLERANCE`, the tracker's bound,
+  so a lagging lane no longer stops the tracker (`cap_lagging_lane`). With
+  every lane at full link rate, though, a slot holds more than the 8,192 words
+  that the extractor's page list and search cover once `CAP` passes about
+  1,450 ticks on 24 lanes and 1,319 on 26 (specification, Rates), which the
+  clip allows.
 - **The lane's slot order past its bound.** The `lane_bound` bench shows the
   order exact up to 2,049 slots of held-back summaries and the lane stopping
   beyond; nothing in the lane flags a lag that approaches the bound.
@@ -293,8 +352,8 @@ time.
   tag, so an answer four reads late could be taken; a word that waits eight
   or more cycles in the lane's held register while the next word completes
   is written as checked, where the earlier RTL wrote the newer payload, and
-  the specification does not decide it; the interface's LED meanings differ
-  from `provins_top`; `doc/pins.rst` has no row for the configuration clock
-  pin the flash uses; the reference model refuses a LANE_ENABLE change after
-  board time is loaded; `rtl/prim/ooc/prim_path_top.sv` repeats the
-  primitive-path wiring of `provins_top`.
+  the specification does not decide it; `doc/pins.rst` has no row for the
+  configuration clock pin the flash uses; the reference model refuses a
+  LANE_ENABLE change after board time is loaded;
+  `rtl/prim/ooc/prim_path_top.sv` repeats the primitive-path wiring of
+  `provins_top`.

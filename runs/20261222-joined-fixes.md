@@ -1,0 +1,84 @@
+# Joined fixes: the checks, the faults they found, and a full run
+
+The fixes for the store start, the lane return, the resets of tx125 and
+word80, the primitive hand-over and the register faults were made apart and
+then joined. This record covers the first runs of the joined tree and what
+was changed after each.
+
+## Checks
+
+| Run | Result | Cause | Change |
+|---|---|---|---|
+| `make pytest` | 14 failed, 3 errors | `SUMMARIES_DROPPED` had two rules after the join, the second reading a prediction field that no longer exists; two scenarios had lost their `return case`; one test was there twice | one rule (a returning lane adds nothing), the returns and one test kept; then 172 passed |
+| `tools/gen_stimulus.py` into a scratch folder | `reset_sys40_delayed: no frame is delayed` | the skew steps of a lane sat after a `return` in `lag_ticks`, so the late lane never lagged | `local_time` applies both; every CI case then wrote byte for byte as committed but `cap_lagging_lane`, whose requests follow the clipped `CAP` and were written again |
+| `make unit`, `lane_restart` | failed at 300, 2100 and 3000 slots | the bench gave `lane_rx` the epoch's first slot itself, which `lane_start` no longer does | the bench drives `lane_rx` through `lane_start` as `provins_top` does; passes |
+| `make model` | planted fault 1 caught by "slot freed while pinned", fault 3 by "read of a word that is not yet readable" | the verifier runs 15 threads and stops at the first error any of them meets | each fault lists the checks that may catch it; all three caught |
+| `make top`, 44 cases | 41 pass | below | 44 of 44 pass on 5e43790 |
+
+`reset_word80_right_counters` read `REQUEST_LINK_ERRORS` 2 higher for one
+invalid code. The model took the running disparity after an invalid code from
+the whole code group, `dec8b10b` from each sub-block as IEEE 802.3 clause 36
+gives it, so the next symbol was a disparity error at the board. The model
+now uses the sub-block rule, which agrees with the code table on all 536
+valid codes, and the generator picks only codes that keep the disparity by
+it. `code_errors` then had no idle symbol left to break, because inside each
+sub-block of K28.5 every rising and falling pair gives a valid code or a new
+disparity; pairs across the two sub-blocks are now tried after those inside
+one, and the case breaks 4 hit and 6 idle symbols.
+
+`late_front_ends` read `RECLAIM_SLOT` 0x28E567 against 0x28E568. Prints
+added to a scratch build showed both sides' lanes and the page table starting
+at 0x28E567, with board time loaded at about 365 us; the model loaded it at
+375 us. The model starts the marker window at its alignment figure, 50 us
+after the front ends start, but in this case they sent idles for 40 us, the
+links had aligned by then, and the board started its window with the first
+marker at 340 us. The window now starts at the first marker when none
+arrives within a microsecond of the alignment figure, and the case sends
+idles for 60 us. A first try that started every window at the first marker
+moved the load of `store_start` by 125 ns and lost three of its hits, so
+where markers flow the figure stays.
+
+`clock_loss_epoch` sent slot 0x49A724 at 194.8 us with flags 0x03 and the
+new epoch's first frame, 0x4994E0, at 274 us with 0x08, where the interface
+gives 0x0B for the first frame after a loss that starts an epoch. Prints
+showed board time continued from the core copy at 182.4 us, markers
+collected from 230.5 to 255.5 us and the epoch started at 255.5 us, as the
+model has it. Builds with the earlier `completion_tracker` or the earlier
+`time_bridge` each passed. The tracker's new return rule started a return
+when the word80 sides left reset at about 185 us, while board time was
+still collecting markers, and closed 0x49A724 with every lane dead; its
+frame took the gap and resync flags. A side that comes back while
+`sync_wanted` is high now starts no return (specification, Completion), and
+the case passes.
+
+The time-bridge bench allows one step of the core80 copy of up to 24 ticks
+across a sys40 reset, where it allowed 12: the bridge now holds its Gray
+count until the destination has taken a word without a time, and the copy
+then steps over the held ticks once. The bench passes at both handshake
+phases and across the 2^31 count.
+
+## Full run
+
+Synthesis of a665350 (`make synth`, 704 s): 43,036 LUT4, 10,262 CCU2C, 673
+DPR16X4, 43,035 FF, 165 DP16KD. `make pack`: 67,639 of 83,640 logic cells
+(81 %), no carry feed cells.
+
+`make seeds` on that netlist, four seeds side by side, static placer, SRAM
+region, router2. The placer's estimates and router2's overused wires:
+
+| Seed | word80 left | word80 right | core80 | tx125 | sram100 | lowest overused | at stop |
+|---|---|---|---|---|---|---|---|
+| 1 | 43.6 | 50.7 | 58.7 | 125.0 | 123.2 | 1,013 | 8,000 |
+| 2 | 51.7 | 52.7 | 58.8 | 96.3 | 114.7 | 3 | 3,025 |
+| 3 | 50.7 | 51.8 | 63.9 | 124.9 | 152.3 | 293 | 8,223 |
+| 4 | 49.2 | 54.4 | 56.0 | 119.0 | 135.8 | 24 | 8,863 |
+
+Figures in MHz; targets 80, 80, 80, 125 and 100. Seed 2 reached 3 overused
+wires about 140 iterations in, stayed between 3 and 30 for some 400 more and
+then climbed; the other three climbed past 8,000. All four were stopped after
+about 80 minutes, so no seed routed and no timing, hold or I/O report was
+made. `20261222-placement-a665350-seed2.png` is the placement of seed 2,
+placed again with `--no-route`.
+
+Even routed, the placer puts word80 and core80 at 44 to 64 MHz against 80,
+so the paths named in the earlier records are still the work ahead.
