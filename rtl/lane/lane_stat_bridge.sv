@@ -42,6 +42,14 @@ module lane_stat_bridge
     return place;
   endfunction
 
+  // The places as a table of constants, so a request's lane selects its place through a
+  // multiplexer instead of the function's chain of adders
+  logic [4:0] place_table [32];
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_place
+    assign place_table[lane] = place_of(5'(lane));
+  end
+
   // Either reset clears both sides
   logic core_side_rst, word_side_rst;
 
@@ -102,7 +110,7 @@ module lane_stat_bridge
   lane_stat_store #(.LANES(LANES), .LANE_DELAY(LANE_DELAY)) u_store (
     .clk(word_clk), .rst(word_rst), .abandon(word_side_rst),
     .op_valid(request_pulse), .op_clear(request_word[11]), .op_on_side(LANE_MASK[request_word[10:6]]),
-    .op_place(place_of(request_word[10:6])), .op_index(request_word[5:2]), .op_tag(request_word[1:0]),
+    .op_place(place_table[request_word[10:6]]), .op_index(request_word[5:2]), .op_tag(request_word[1:0]),
     .answer_valid(answer_valid), .answer_value(answer_value), .answer_tag(answer_tag),
     .lane_index(stat_index), .lane_take(stat_take), .lane_clear(stat_clear), .lane_count(stat_count)
   );
