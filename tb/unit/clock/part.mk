@@ -18,7 +18,7 @@ clock:
 	@mkdir -p $(CLOCK_OUT); failed=0; \
 	for bench in $(sort $(foreach run,$(CLOCK_RUNS),$(firstword $(subst :, ,$(run))))); do \
 	  rm -rf $(CLOCK_OUT)/$$bench; \
-	  verilator --binary --timing --timescale 1ps/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
+	  verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
 	    --Mdir $(CLOCK_OUT)/$$bench -o sim -I$(CLOCK_TB) $(PACKAGES) $(COMMON) $(CLOCK_RTL) $(CLOCK_TB)/$$bench.sv \
 	    > $(CLOCK_OUT)/$$bench.build.log 2>&1 & \
 	done; wait; \

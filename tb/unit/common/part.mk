@@ -12,7 +12,7 @@ common:
 	@mkdir -p $(COMMON_OUT); failed=0; \
 	for bench in $(COMMON_BENCHES); do \
 	  rm -rf $(COMMON_OUT)/$$bench; \
-	  verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
+	  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
 	    --Mdir $(COMMON_OUT)/$$bench -o sim $(PACKAGES) $(COMMON) $(COMMON_TB)/tb_line_pkg.sv \
 	    $(COMMON_TB)/$$bench.sv > $(COMMON_OUT)/$$bench.build.log 2>&1 & \
 	done; wait; \

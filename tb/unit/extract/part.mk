@@ -12,7 +12,7 @@ EXTRACT_RUNS := - +verilator+seed+7
 .PHONY: extract
 extract:
 	@mkdir -p $(EXTRACT_OUT); rm -rf $(EXTRACT_OUT)/tb_extract_spec; failed=0; \
-	verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module tb_extract_spec \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_extract_spec \
 	  --Mdir $(EXTRACT_OUT)/tb_extract_spec -o sim $(PACKAGES) $(COMMON) $(EXTRACT_RTL) \
 	  $(EXTRACT_TB)/tb_extract_spec.sv > $(EXTRACT_OUT)/tb_extract_spec.build.log 2>&1 \
 	  || { tail -20 $(EXTRACT_OUT)/tb_extract_spec.build.log; echo "FAIL tb_extract_spec: does not build"; exit 1; }; \

@@ -18,7 +18,7 @@ lane:
 	@mkdir -p $(LANE_OUT); failed=0; \
 	for bench in $(sort $(foreach run,$(LANE_RUNS),$(firstword $(subst :, ,$(run))))); do \
 	  rm -rf $(LANE_OUT)/$$bench; \
-	  verilator --binary --timing --timescale 1ps/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
+	  verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
 	    --Mdir $(LANE_OUT)/$$bench -o sim $(PACKAGES) $(COMMON) $(LANE_SHARED) $(LANE_MODELS) $(LANE_RTL) \
 	    $(LANE_TB)/$$bench.sv > $(LANE_OUT)/$$bench.build.log 2>&1 & \
 	done; wait; \

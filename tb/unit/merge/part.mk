@@ -17,7 +17,7 @@ merge:
 	for bench in $(sort $(foreach run,$(MERGE_RUNS),$(firstword $(subst :, ,$(run))))); do \
 	  rm -rf $(MERGE_OUT)/$$bench; sources=$(MERGE_TB)/$$bench.sv; \
 	  test $$bench = tb_merge_tree_26 && sources="$(MERGE_TB)/tb_merge_tree.sv $$sources"; \
-	  verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
+	  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
 	    --Mdir $(MERGE_OUT)/$$bench -o sim $(PACKAGES) $(COMMON) $(MERGE_RTL) $$sources \
 	    > $(MERGE_OUT)/$$bench.build.log 2>&1 & \
 	done; wait; \

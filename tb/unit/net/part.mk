@@ -16,7 +16,7 @@ net:
 	@mkdir -p $(NET_OUT); failed=0; \
 	for bench in $(sort $(foreach run,$(NET_RUNS),$(firstword $(subst :, ,$(run))))); do \
 	  rm -rf $(NET_OUT)/$$bench; \
-	  verilator --binary --timing --timescale 1ps/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
+	  verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
 	    --Mdir $(NET_OUT)/$$bench -o sim $(PACKAGES) $(COMMON) $(NET_MODELS) $(NET_RTL) $(NET_TB)/$$bench.sv \
 	    > $(NET_OUT)/$$bench.build.log 2>&1 & \
 	done; wait; \

@@ -18,7 +18,7 @@ prim:
 	@mkdir -p $(PRIM_OUT); failed=0; \
 	for bench in $(sort $(foreach run,$(PRIM_RUNS),$(firstword $(subst :, ,$(run))))); do \
 	  rm -rf $(PRIM_OUT)/$$bench; \
-	  verilator --binary --timing --timescale 1ps/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
+	  verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
 	    --Mdir $(PRIM_OUT)/$$bench -o sim $(PACKAGES) $(COMMON) $(PRIM_SHARED) $(PRIM_RTL) $(PRIM_TB)/$$bench.sv \
 	    > $(PRIM_OUT)/$$bench.build.log 2>&1 & \
 	done; wait; \

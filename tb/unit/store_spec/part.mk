@@ -14,7 +14,7 @@ store:
 	@mkdir -p $(STORE_OUT); failed=0; \
 	for bench in $(STORE_BENCHES); do \
 	  rm -rf $(STORE_OUT)/$$bench; \
-	  verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 \
+	  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 \
 	    --top-module $$bench --Mdir $(STORE_OUT)/$$bench -o sim $(PACKAGES) $(COMMON) $(STORE_RTL) \
 	    $(STORE_TB)/$$bench.sv > $(STORE_OUT)/$$bench.build.log 2>&1 & \
 	done; wait; \
