@@ -134,7 +134,7 @@ after the primitive frame store").
 | Synthesis | 43,032 LUT4, 10,262 CCU2C, 673 DPR16X4, 43,035 FF, 165 DP16KD in the CI run of 9a77fdd; eight global clocks; every top port driven |
 | Packing | 67,635 of 83,640 logic cells (81 %) in the CI run of 9a77fdd; no carry feed cells; `make pack` fails on any resource above the device's count |
 | Place and route | not routed. On a665350 (`make seeds`, four seeds) router2's lowest overuse was 3, 24, 293 and 1,013 wires, each climbing again after its lowest iteration, and the runs were stopped after about 80 minutes. Earlier, 2f57dd4 reached 516 to 1,015 wires (run record "Area changes against routing congestion, and the carry and RAM mapping faults"). The two routed designs are 79dd15f seed 2 and 6a9ec6c seed 7 |
-| Timing closure | not met. Placer estimates on a665350: word80 left 43.6 to 51.7 MHz, right 50.7 to 54.4, core80 56.0 to 63.9 (target 80), tx125 96.3 to 125.0 (125). Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125) |
+| Timing closure | not met. Placer estimates on a665350: word80 left 43.6 to 51.7 MHz, right 50.7 to 54.4, core80 56.0 to 63.9 (target 80), tx125 96.3 to 125.0 (125); on 30d5bba seed 2, word80 left 81.0 and right 77.8, core80 54.9, tx125 100.3 (run record "Joined fixes: the checks, the faults they found, and a full run"). Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125) |
 | Hold | met on 79dd15f seed 2 (`scripts/hold_check.py`): 127,201 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught (run record "Hold analysis of routed designs"). Not known for the head, which has not routed |
 | Crossings | every crossing of the clock and reset plan has its synchronizer; asynchronous pairs inside their bounds on the two routed designs only. The SRAM paths between sram100 and sram100_rd are held to 3.125 and 6.875 ns less setup, and have not been checked on a routed seed of the whole design; the SRAM controller's own timing run misses the read capture bound (3.97 ns) |
 | I/O timing budgets | every external interface budgeted from the routed I/O timing of 79dd15f seed 2 (`scripts/io_timing.py`); smallest margin 0.44 ns, the SRAM bus enable's setup; assumed figures marked (run record "Routed I/O timing and the interface budgets") |
@@ -246,7 +246,9 @@ time.
   for some 400 iterations before it climbed, and the placer's estimates put
   word80 at 43.6 to 54.4 MHz and core80 at 56.0 to 63.9 MHz on all four
   seeds (run record "Joined fixes: the checks, the faults they found, and a
-  full run").
+  full run"). Since 30d5bba word80 stands at 77.8 and 81.0 MHz on the
+  placer's estimate of seed 2, and core80 at 54.9 MHz, its longest path
+  crossing extractor 0, whose cells are spread over some 45 columns.
 - **The banked store tables cost about 2,800 LUTs in the congested centre.**
   The slot, pin and information tables clear in 1,024 cycles after a reset
   so that requests after a core80 reset are taken, and each bank's read and
@@ -304,6 +306,15 @@ time.
   either side clears that FIFO (clock and reset plan, Crossings); the rx125
   row of Reset of one domain names only the frames being received. No case
   sends a register request in that window.
+- **A code error that turns the running disparity counts twice.** The
+  decoder follows the sub-block rule of IEEE 802.3 clause 36, so after an
+  invalid code whose sub-blocks end at the other disparity the next symbol is
+  a disparity error too. A request frame broken by such a code adds 2 to
+  `REQUEST_LINK_ERRORS`, where the interface (Request link) says a frame
+  broken by one bad symbol counts once. On a lane the code counts in
+  `CODE_ERR` and the next symbol in `DISP_ERR`, which the interface allows.
+  The cases break symbols only with codes that keep the disparity, so none
+  shows it.
 - **A clear toggle can repeat once.** When sys40 or a word80 side leaves its
   own reset after an odd number of counter clears, the clear toggle it
   samples differs from its reset value and one extra clear is taken there.

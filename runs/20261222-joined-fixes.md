@@ -82,3 +82,28 @@ placed again with `--no-route`.
 
 Even routed, the placer puts word80 and core80 at 44 to 64 MHz against 80,
 so the paths named in the earlier records are still the work ahead.
+
+## The word80 path of the lane counters
+
+`scripts/placed_paths.py` on the placement of seed 2 named the longest word80
+path: the crossed lane number of a counter read through `place_of` in
+`lane_stat_bridge`, a chain of 32 conditional adders, 18.2 ns. In 30d5bba the
+places come from a table of constants. Synthesis: 42,972 LUT4 and 10,166
+CCU2C (60 and 96 fewer). Seed 2 placed again (`--no-route`), with the placer's
+estimates:
+
+| Clock | a665350 | 30d5bba | target |
+|---|---|---|---|
+| word80 left | 51.7 | 81.0 | 80 |
+| word80 right | 52.7 | 77.8 | 80 |
+| core80 | 58.8 | 54.9 | 80 |
+| tx125 | 96.3 | 100.3 | 125 |
+| sram100 | 114.7 | 138.3 | 100 |
+| sys40 | 58.4 | 60.2 | 40 |
+
+The walk of the placed design now puts the longest word80 paths at 14.7 ns
+(the lane counter store's pre-read register) and 14.2 ns (a lane start's
+slot). The longest core80 path, 20.5 ns, runs inside extractor 0 from its
+outstanding-read count at column 56 to the carry chain of its datagram room
+test at column 99 and back to column 53: the extractor's cells are spread
+over some 45 columns, and each crossing costs about 4.3 ns of wire.
