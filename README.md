@@ -112,8 +112,8 @@ are derived from the report.
 ## Status
 
 Figures come from the head unless a row names another commit or run. The
-simulation and synthesis figures come from 9a77fdd, whose RTL is that of the
-head. The last whole-design run placed a665350, which lacks only the
+simulation and synthesis figures come from the CI run of 84e1c2d, whose RTL
+is that of the head. The last whole-design run placed a665350, which lacks only the
 tracker's rule for a side that comes back while board time collects markers
 (5e43790); no seed of it routed (run record "Joined fixes: the checks, the
 faults they found, and a full run"). The two routed designs of the project
@@ -124,15 +124,15 @@ after the primitive frame store").
 |---|---|
 | Specification, interface, review table, hand-off documents | written; the clock and reset plan and the floorplan are documents of their own; review rows 1 to 21 name their covering tests or runs, and "not written yet" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass at 9a77fdd (`make model`): 1,100,878 and 3,113,520 states, 31 s and 18 s on 15 threads; three planted faults, each caught |
-| Reference model, stimulus generator, checker | 172 pytest tests pass in the CI run of 9a77fdd, the release verdict's SRAM bounds and the known-miss rule among them; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures; every CI case regenerates byte for byte from `tools/gen_stimulus.py` |
+| Reference model, stimulus generator, checker | 172 pytest tests pass in the CI run of 84e1c2d, the release verdict's SRAM bounds and the known-miss rule among them; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures; every CI case regenerates byte for byte from `tools/gen_stimulus.py` |
 | Every unit at full width in `provins_top` | yes, 24 lanes; the design lints at 26 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
-| Unit testbenches | 12 of 12 pass in the CI run of 9a77fdd (table below) |
-| Top-level cases against the reference model | 44 of 44 pass in the CI run of 9a77fdd, every frame inside the specification's latency band (table below) |
+| Unit testbenches | 12 of 12 pass in the CI run of 84e1c2d (table below) |
+| Top-level cases against the reference model | 44 of 44 pass in the CI run of 84e1c2d, every frame inside the specification's latency band (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases, four planted faults caught; a range pair synthesized through the whole flow is right on all 512 inputs, and the planted run with the chains visible to abc9 has 129 wrong |
-| Synthesis | 43,032 LUT4, 10,262 CCU2C, 673 DPR16X4, 43,035 FF, 165 DP16KD in the CI run of 9a77fdd; eight global clocks; every top port driven |
-| Packing | 67,635 of 83,640 logic cells (81 %) in the CI run of 9a77fdd; no carry feed cells; `make pack` fails on any resource above the device's count |
+| Synthesis | 42,972 LUT4, 10,166 CCU2C, 673 DPR16X4, 43,035 FF, 165 DP16KD in the CI run of 84e1c2d; eight global clocks; every top port driven |
+| Packing | 67,383 of 83,640 logic cells (80.6 %) in the CI run of 84e1c2d; no carry feed cells; `make pack` fails on any resource above the device's count |
 | Place and route | not routed. On a665350 (`make seeds`, four seeds) router2's lowest overuse was 3, 24, 293 and 1,013 wires, each climbing again after its lowest iteration, and the runs were stopped after about 80 minutes. Earlier, 2f57dd4 reached 516 to 1,015 wires (run record "Area changes against routing congestion, and the carry and RAM mapping faults"). The two routed designs are 79dd15f seed 2 and 6a9ec6c seed 7 |
 | Timing closure | not met. Placer estimates on a665350: word80 left 43.6 to 51.7 MHz, right 50.7 to 54.4, core80 56.0 to 63.9 (target 80), tx125 96.3 to 125.0 (125); on 30d5bba seed 2, word80 left 81.0 and right 77.8, core80 54.9, tx125 100.3 (run record "Joined fixes: the checks, the faults they found, and a full run"). Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125) |
 | Hold | met on 79dd15f seed 2 (`scripts/hold_check.py`): 127,201 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught (run record "Hold analysis of routed designs"). Not known for the head, which has not routed |
@@ -143,7 +143,7 @@ after the primitive frame store").
 | Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of 2f57dd4 (before the clock-loss merge) with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs. The first run, at 8c56eb0, answered no register request, because abc9 folded two range tests on our carry chains; the chains now pass LUT mapping as blackboxes (run record "Area changes against routing congestion, and the carry and RAM mapping faults") |
 | Full-length runs (`make long`) | four of eight pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (run record "Full-length top-level runs"); none rerun on the head |
 | Planted faults in CI | four rows, one in the constraints; all caught |
-| CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s (`ci: 9 passed, 0 failed`, no listed miss) |
+| CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s and at 84e1c2d in 18 min 19 s, with four place-and-route runs beside it (`ci: 9 passed, 0 failed`, no listed miss) |
 
 ### Unit testbenches
 
