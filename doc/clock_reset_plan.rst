@@ -455,32 +455,17 @@ sram100 to sram100_rd          6.875 less the capture setup
 sram100_rd to sram100          3.125 less the capture setup
 =============================  =============================
 
-On both routed designs every asynchronous pair was inside its bound, the
-worst being core80 to tx125 with 6.82 ns on 79dd15f seed 2 (run record
-"First routed design, after the primitive frame store"). The SRAM pairs were
-then held to 10 ns only, and their routed figures are not in the run record,
-so they are not known against the bounds above. After placement of 7f49b1d
-nextpnr estimated 1.80 ns for each of them. The head netlist has not routed, so none
-of its crossings is bounded yet, and the SRAM bounds have not been run on a
-routed seed of the whole design. The SRAM controller's own timing run
-(``tb/unit/sram_own``, clocks on pins at 133 MHz, no floorplan region) gives
-1.37 ns plus 0.10 ns of setup from sram100 to sram100_rd, and 3.97 ns from
-sram100_rd to sram100, above its bound, because the placer put the capture
-register of ``sram_dq[0]`` 75 columns from its pin (run record "SRAM capture
-bounds"). After placement of 7f49b1d seed 3 nextpnr estimated these pairs
-closest to their bounds:
-
-========================  ===========  ========
-Pair                      Estimate ns  Bound ns
-========================  ===========  ========
-word80 right to core80    8.55         12.5
-rx125 to core80           8.49         8.0
-tx125 to core80           8.05         8.0
-core80 to word80 left     7.00         12.5
-========================  ===========  ========
-
-Two of them are over their bound before routing, so the tx125 and rx125
-crossings into core80 need watching on the next routed seed.
+On the routed seed of the head's RTL, 30d5bba seed 1, every pair is inside
+its bound. The closest are core80 to tx125 with 4.907 ns, tx125 to core80
+with 4.403 ns and rx125 to core80 with 4.069 ns, against 8 ns. The SRAM pairs
+take 1.548 ns from sram100 to sram100_rd against 6.775 ns, and 1.686 ns from
+sram100_rd to sram100 against 3.125 ns (run record "Joined fixes: the checks,
+the faults they found, and a full run"). The SRAM controller's own timing run
+(``tb/unit/sram_own``, clocks on pins at 133 MHz, no floorplan region) gave
+3.97 ns from sram100_rd to sram100, above its bound, because the placer put
+the capture register of ``sram_dq[0]`` 75 columns from its pin (run record
+"SRAM capture bounds"), so the read capture depends on where the capture
+registers are placed and is judged on every seed.
 
 The check has two limits. nextpnr lists one path per pair, so a pair's
 figure stands for all its crossings, the 36 read captures included. The

@@ -113,12 +113,9 @@ are derived from the report.
 
 Figures come from the head unless a row names another commit or run. The
 simulation and synthesis figures come from the CI run of 84e1c2d, whose RTL
-is that of the head. The last whole-design run placed a665350, which lacks only the
-tracker's rule for a side that comes back while board time collects markers
-(5e43790); no seed of it routed (run record "Joined fixes: the checks, the
-faults they found, and a full run"). The two routed designs of the project
-are still those of 79dd15f and 6a9ec6c (run record "First routed design,
-after the primitive frame store").
+is that of the head. The routed design is 30d5bba seed 1, whose RTL is that
+of the head too (run record "Joined fixes: the checks, the faults they found,
+and a full run").
 
 | Item | State |
 |---|---|
@@ -133,10 +130,10 @@ after the primitive frame store").
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases, four planted faults caught; a range pair synthesized through the whole flow is right on all 512 inputs, and the planted run with the chains visible to abc9 has 129 wrong |
 | Synthesis | 42,972 LUT4, 10,166 CCU2C, 673 DPR16X4, 43,035 FF, 165 DP16KD in the CI run of 84e1c2d; eight global clocks; every top port driven |
 | Packing | 67,383 of 83,640 logic cells (80.6 %) in the CI run of 84e1c2d; no carry feed cells; `make pack` fails on any resource above the device's count |
-| Place and route | not routed. On a665350 (`make seeds`, four seeds) router2's lowest overuse was 3, 24, 293 and 1,013 wires, each climbing again after its lowest iteration, and the runs were stopped after about 80 minutes. Earlier, 2f57dd4 reached 516 to 1,015 wires (run record "Area changes against routing congestion, and the carry and RAM mapping faults"). The two routed designs are 79dd15f seed 2 and 6a9ec6c seed 7 |
-| Timing closure | not met. Placer estimates on a665350: word80 left 43.6 to 51.7 MHz, right 50.7 to 54.4, core80 56.0 to 63.9 (target 80), tx125 96.3 to 125.0 (125); on 30d5bba seed 2, word80 left 81.0 and right 77.8, core80 54.9, tx125 100.3 (run record "Joined fixes: the checks, the faults they found, and a full run"). Routed, 79dd15f seed 2 and 6a9ec6c seed 7: sys40 58.2 and 65.7 MHz (target 40), word80 left 75.7 and 76.2, right 75.9 and 69.6 (80), core80 70.6 and 73.6 (80), sram100 91.3 and 144.6 (100), tx125 132.9 and 110.3 (125), rx125 143.6 and 124.3 (125) |
-| Hold | met on 79dd15f seed 2 (`scripts/hold_check.py`): 127,201 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught (run record "Hold analysis of routed designs"). Not known for the head, which has not routed |
-| Crossings | every crossing of the clock and reset plan has its synchronizer; asynchronous pairs inside their bounds on the two routed designs only. The SRAM paths between sram100 and sram100_rd are held to 3.125 and 6.875 ns less setup, and have not been checked on a routed seed of the whole design; the SRAM controller's own timing run misses the read capture bound (3.97 ns) |
+| Place and route | routed: 30d5bba seed 1 (`flow/pnr.sh`, router2 at 0 overused wires after 177 iterations); seeds 2, 3 and 4 of that netlist had not routed when the figures were taken (lowest 2, 391 and 1,401 overused wires). On a665350 no seed routed (lowest 3, 24, 293 and 1,013) |
+| Timing closure | not met. 30d5bba seed 1, routed: sys40 49.5 MHz (target 40), word80 left 82.1 (80), word80 right 70.3 (80), core80 63.8 (80), sram100 103.9 (100), tx125 140.4 (125), rx125 130.5 (125). The core80 and word80 right critical paths are board-time comparisons in `core_time` and `lane_start`, 80 % routing |
+| Hold | met on 30d5bba seed 1 (`scripts/hold_check.py`): 117,322 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught (run record "Hold analysis of routed designs" for the method) |
+| Crossings | every crossing of the clock and reset plan has its synchronizer, and on 30d5bba seed 1 every asynchronous pair is inside its bound (closest core80 to tx125, 4.907 ns against 8 ns); the SRAM paths take 1.686 ns against 3.125 ns less setup (read capture) and 1.548 ns against 6.775 ns (write) |
 | I/O timing budgets | every external interface budgeted from the routed I/O timing of 79dd15f seed 2 (`scripts/io_timing.py`); smallest margin 0.44 ns, the SRAM bus enable's setup; assumed figures marked (run record "Routed I/O timing and the interface budgets") |
 | Line coverage (`make coverage`, release check) | 95.2 % of 4,013 RTL lines by the CI cases at 159c9e3, bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at 14c457b: 33 groups, no control group X or Z after its domain's reset over 100 us, one data group (`sram_a`) reported with X; the planted undriven TX_CTL is caught (`tb/xcheck/README.rst`). It had failed at 159c9e3, where the core80 reset copies had no power-up value |
@@ -225,30 +222,18 @@ time.
 
 ## Known issues
 
-- **Timing is not closed, and the head does not route.** Only 79dd15f and
-  6a9ec6c have routed, on two of sixteen seeds, and they miss word80 (69.6 to
-  76.2 MHz) and core80 (70.6 and 73.6 MHz) against 80 MHz
-  (run record "First routed design, after the primitive frame store"). Three attempts since then have
-  missed routing, each recorded in run record "Area changes against routing congestion, and the carry and RAM mapping faults".
-  The counter baselines, the region-map re-sum and the per-lane counters were
-  taken out (lowest overuse 899 to 1,674 wires on four seeds, and 1,264 to
-  1,817 on 7f49b1d with the later functions). The status words were moved to
-  a read chain and the lane made smaller (2f57dd4, whose placement with the
-  widened centre region was still refining after 45 minutes). The router2 heat
-  maps then put three quarters of the overuse in the centre of the die, among
-  the extractors, the request queue, the register block, the page table and
-  the settings copies, and the centre region was dropped from the floorplan
-  (2f57dd4: 593 and 623 with the SRAM region alone, 516 and 1,015 with no
-  region), but every run still climbed again after its lowest point. The
-  fixes for the named worst paths (the lane's registered slot difference,
-  the extractor's registered window comparison) are in the RTL and unrouted.
-  On a665350 seed 2 came within 3 overused wires and held between 3 and 30
-  for some 400 iterations before it climbed, and the placer's estimates put
-  word80 at 43.6 to 54.4 MHz and core80 at 56.0 to 63.9 MHz on all four
-  seeds (run record "Joined fixes: the checks, the faults they found, and a
-  full run"). Since 30d5bba word80 stands at 77.8 and 81.0 MHz on the
-  placer's estimate of seed 2, and core80 at 54.9 MHz, its longest path
-  crossing extractor 0, whose cells are spread over some 45 columns.
+- **Timing is not closed.** The head routes on one seed of four (30d5bba
+  seed 1), where word80 right reaches 70.3 MHz and core80 63.8 MHz against
+  80 MHz; the other clocks meet their targets, but without the third of
+  margin a full device takes back from a unit's own run. Both critical paths
+  compare a board time rebuilt in the same cycle (`core_time`'s `ahead`
+  test, `lane_start`'s slot test), with 80 % of the delay in routing, and the
+  longest placed core80 path before routing ran across extractor 0, whose
+  cells spread over some 45 columns. Routing itself is marginal: on a665350
+  no seed routed, the best reaching 3 overused wires, and on 30d5bba seeds 3
+  and 4 were thousands of wires over when the figures were taken. The
+  history of the congestion work is in run record "Area changes against
+  routing congestion, and the carry and RAM mapping faults".
 - **The banked store tables cost about 2,800 LUTs in the congested centre.**
   The slot, pin and information tables clear in 1,024 cycles after a reset
   so that requests after a core80 reset are taken, and each bank's read and
@@ -260,27 +245,22 @@ time.
   logic cells against the 650 of the requirement's table; a time-shared
   per-side engine for the acceptance and closure arithmetic is the remaining
   option (run record "Lane area").
-- **Hold is checked on an incomplete clock model, and on one routed design.**
+- **Hold is checked on an incomplete clock model.**
   The database has no delay for the global spines, the clock buffers,
   CLKDIVF or the edge-clock wiring, and the gearbox pins without a hold
-  figure take the largest IOLOGIC hold as assumed. Only 79dd15f seed 2 has
-  been checked.
-- **Crossings and I/O budgets rest on the older routed designs.** The
-  crossing bounds were met on 79dd15f and 6a9ec6c; after placement of
-  7f49b1d nextpnr estimated rx125 to core80 at 8.49 ns and tx125 to core80 at
-  8.05 ns against 8 ns. The I/O budgets use 79dd15f seed 2 and assumed SRAM,
-  board, PHY and front-end figures (`doc/io_budgets.rst`); the SRAM bus
-  enable, driven by one fabric register for all 36 pins, has 0.44 ns of setup.
-- **The SRAM capture bounds have not been run on a routed seed of the
-  head.** `scripts/timing_summary.py` holds the read capture from sram100_rd
-  to sram100 to 3.125 ns and the write path from sram100 to sram100_rd to
-  6.875 ns, each less the capture setup, and fails a seed that misses either
-  or has no path for it. No head netlist routes, so no seed of the whole
-  design has been judged against them, and the two routed designs were held
-  to 10 ns only. The SRAM controller's own timing run, with its clocks on
-  pins and no floorplan region, takes 3.97 ns for the read capture, because
-  the placer put a capture register 75 columns from its pin (clock and reset
-  plan, section Bounds).
+  figure take the largest IOLOGIC hold as assumed. It has been run on 79dd15f seed 2
+  and 30d5bba seed 1.
+- **The I/O budgets rest on an older routed design.** They use 79dd15f seed
+  2 and assumed SRAM, board, PHY and front-end figures (`doc/io_budgets.rst`);
+  the SRAM bus enable, driven by one fabric register for all 36 pins, had
+  0.44 ns of setup there. On 30d5bba seed 1 `flow/pnr.sh`'s check of the bus
+  enable against 9.35 ns passes, but the budgets were not derived again.
+- **The SRAM capture bounds are met on one routed seed only.** On 30d5bba
+  seed 1 the read capture takes 1.686 ns against 3.125 ns less setup and the
+  write path 1.548 ns against 6.775 ns. The SRAM controller's own timing run,
+  with its clocks on pins and no floorplan region, took 3.97 ns for the read
+  capture, because the placer put a capture register 75 columns from its pin
+  (clock and reset plan, section Bounds), so the figure depends on placement.
 - **Full-length runs fail.** On the RTL of d7ff5b4, `sustained_full` left
   six requests unanswered (570 hits), `finding_4_burst_retention` four (614
   hits), `case_16_host_stall` answered with the ECC flag after the 26.2 ms

@@ -107,3 +107,38 @@ slot). The longest core80 path, 20.5 ns, runs inside extractor 0 from its
 outstanding-read count at column 56 to the carry chain of its datagram room
 test at column 99 and back to column 53: the extractor's cells are spread
 over some 45 columns, and each crossing costs about 4.3 ns of wire.
+
+## First routed design of the head
+
+`flow/pnr.sh` on seeds 1 to 4 of the 30d5bba netlist (whose RTL is that of
+84e1c2d), side by side with the CI run of 84e1c2d. Seed 1 routed: router2
+reached 0 overused wires at iteration 177, about 75 minutes after the start.
+Seeds 2, 3 and 4 were at 13, 7,407 and 5,060 overused wires (lowest 2, 391
+and 1,401) when this record was written. `scripts/timing_summary.py` on seed 1:
+
+| Clock | Target MHz | Achieved MHz | Met |
+|---|---|---|---|
+| sys40 | 40.0 | 49.5 | yes |
+| word80_left | 80.0 | 82.1 | yes |
+| word80_right | 80.0 | 70.3 | NO |
+| core80 | 80.0 | 63.8 | NO |
+| sram100 | 100.0 | 103.9 | yes |
+| tx125 | 125.0 | 140.4 | yes |
+| rx125 | 125.0 | 130.5 | yes |
+
+Every crossing of the table is inside its bound; the closest are tx125 to
+core80 at 4.403 ns and core80 to tx125 at 4.907 ns against 8 ns. The SRAM
+paths take 1.686 ns from sram100_rd to sram100 against 3.125 ns less setup,
+and 1.548 ns from sram100 to sram100_rd against 6.775 ns. The hold check
+passes on 117,322 endpoints of eleven related pairs, worst 0.347 ns, and the
+I/O timing report traces every pin.
+
+The core80 critical path, 15.68 ns (3.07 ns logic, 12.61 ns routing), runs in
+`core_time` from the crossed board-time copy through the `copy_board` adder
+and the `ahead` comparison to the enable of `gap_first`. The word80 right
+path, 14.22 ns (3.31 ns logic, 10.90 ns routing), runs from the time bridge's
+`dst_free` through the board-time adder and slot comparison of `lane_start`
+to `start_slot`. Both compare a board time that is rebuilt in the same cycle;
+registering the rebuilt time first would take the adder off each path, and is
+the next change. `20261222-placement-30d5bba-seed1-routed.png` is the placement
+of the routed seed.
