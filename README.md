@@ -130,7 +130,7 @@ and a full run").
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases, four planted faults caught; a range pair synthesized through the whole flow is right on all 512 inputs, and the planted run with the chains visible to abc9 has 129 wrong |
 | Synthesis | 42,972 LUT4, 10,166 CCU2C, 673 DPR16X4, 43,035 FF, 165 DP16KD in the CI run of 84e1c2d; eight global clocks; every top port driven |
 | Packing | 67,383 of 83,640 logic cells (80.6 %) in the CI run of 84e1c2d; no carry feed cells; `make pack` fails on any resource above the device's count |
-| Place and route | routed: 30d5bba seed 1 (`flow/pnr.sh`, router2 at 0 overused wires after 177 iterations); seeds 2, 3 and 4 of that netlist had not routed when the figures were taken (lowest 2, 391 and 1,401 overused wires). On a665350 no seed routed (lowest 3, 24, 293 and 1,013) |
+| Place and route | routed: 30d5bba seed 1 (`flow/pnr.sh`, router2 at 0 overused wires after 177 iterations); seeds 2, 3 and 4 of that netlist were stopped unrouted (lowest 2, 391 and 1,401 overused wires). On a665350 no seed routed (lowest 3, 24, 293 and 1,013) |
 | Timing closure | not met. 30d5bba seed 1, routed: sys40 49.5 MHz (target 40), word80 left 82.1 (80), word80 right 70.3 (80), core80 63.8 (80), sram100 103.9 (100), tx125 140.4 (125), rx125 130.5 (125). The core80 and word80 right critical paths are board-time comparisons in `core_time` and `lane_start`, 80 % routing |
 | Hold | met on 30d5bba seed 1 (`scripts/hold_check.py`): 117,322 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught (run record "Hold analysis of routed designs" for the method) |
 | Crossings | every crossing of the clock and reset plan has its synchronizer, and on 30d5bba seed 1 every asynchronous pair is inside its bound (closest core80 to tx125, 4.907 ns against 8 ns); the SRAM paths take 1.686 ns against 3.125 ns less setup (read capture) and 1.548 ns against 6.775 ns (write) |
@@ -140,7 +140,7 @@ and a full run").
 | Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of 2f57dd4 (before the clock-loss merge) with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs. The first run, at 8c56eb0, answered no register request, because abc9 folded two range tests on our carry chains; the chains now pass LUT mapping as blackboxes (run record "Area changes against routing congestion, and the carry and RAM mapping faults") |
 | Full-length runs (`make long`) | four of eight pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (run record "Full-length top-level runs"); none rerun on the head |
 | Planted faults in CI | four rows, one in the constraints; all caught |
-| CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s and at 84e1c2d in 18 min 19 s, with four place-and-route runs beside it (`ci: 9 passed, 0 failed`, no listed miss) |
+| CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s, at 84e1c2d in 18 min 19 s with four place-and-route runs beside it, and at e42cb69 in 18 min 36 s (`ci: 9 passed, 0 failed`, no listed miss) |
 
 ### Unit testbenches
 
@@ -230,8 +230,9 @@ time.
   test, `lane_start`'s slot test), with 80 % of the delay in routing, and the
   longest placed core80 path before routing ran across extractor 0, whose
   cells spread over some 45 columns. Routing itself is marginal: on a665350
-  no seed routed, the best reaching 3 overused wires, and on 30d5bba seeds 3
-  and 4 were thousands of wires over when the figures were taken. The
+  no seed routed, the best reaching 3 overused wires, and on 30d5bba seed 2
+  held between 2 and 30 overused wires for several hundred iterations
+  before it climbed, while seeds 3 and 4 stayed thousands of wires over. The
   history of the congestion work is in run record "Area changes against
   routing congestion, and the carry and RAM mapping faults".
 - **The banked store tables cost about 2,800 LUTs in the congested centre.**

@@ -113,8 +113,9 @@ over some 45 columns, and each crossing costs about 4.3 ns of wire.
 `flow/pnr.sh` on seeds 1 to 4 of the 30d5bba netlist (whose RTL is that of
 84e1c2d), side by side with the CI run of 84e1c2d. Seed 1 routed: router2
 reached 0 overused wires at iteration 177, about 75 minutes after the start.
-Seeds 2, 3 and 4 were at 13, 7,407 and 5,060 overused wires (lowest 2, 391
-and 1,401) when this record was written. `scripts/timing_summary.py` on seed 1:
+Seeds 3 and 4 were stopped at 7,407 and 5,060 overused wires (lowest 391
+and 1,401), and seed 2, which held between 2 and 30 for several hundred
+iterations, at 251 after 701 iterations. `scripts/timing_summary.py` on seed 1:
 
 | Clock | Target MHz | Achieved MHz | Met |
 |---|---|---|---|
