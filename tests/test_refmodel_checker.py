@@ -51,6 +51,20 @@ def rewrite(path, change):
     path.write_text("\n".join(lines) + "\n")
 
 
+def set_replies(run, address, value):
+    """Every reply to a read of the register at address carries value."""
+    def edit(lines):
+        found = False
+        for number, text in enumerate(lines):
+            fields = text.split()
+            if int(fields[3], 16) & 0xFFFF == address:
+                fields[4] = f"{value:08x}"
+                lines[number] = " ".join(fields)
+                found = True
+        assert found, f"no reply for 0x{address:03x}"
+    rewrite(run / "registers.txt", edit)
+
+
 def busiest_datagram(lines):
     return max(range(len(lines)), key=lambda index: len(lines[index].split()))
 
@@ -237,13 +251,7 @@ def test_cut_datagram_must_be_counted_lost(tmp_path_factory, tmp_path):
     status, text = check("reset_tx125_burst", run)
     assert status == 1 and "TX_LOST_DATAGRAMS read 0" in text and "1 in the run were cut" in text
 
-    def count(lines):
-        for number, text in enumerate(lines):
-            fields = text.split()
-            if int(fields[3], 16) & 0xFFFF == 0x274:
-                fields[4] = "00000001"
-                lines[number] = " ".join(fields)
-    rewrite(run / "registers.txt", count)
+    set_replies(run, 0x274, 1)
     status, text = check("reset_tx125_burst", run)
     assert status == 0, text
 
@@ -325,13 +333,7 @@ def test_side_reset_delayed_frame_is_counted(side_reset_capture, tmp_path):
     assert status == 1 and "FAIL: 1 register" in text and "0x280" in text, text
 
     # PRIMITIVES_DELAYED that counts the frame passes
-    def count(lines):
-        for number, line in enumerate(lines):
-            fields = line.split()
-            if int(fields[3], 16) & 0xFFFF == 0x280:
-                fields[4] = "00000001"
-                lines[number] = " ".join(fields)
-    rewrite(run / "registers.txt", count)
+    set_replies(run, 0x280, 1)
     status, text = check_side_resets("word80_reset_latency", run)
     assert status == 0, text
 

@@ -390,21 +390,6 @@ module tb_lane_bound;
     wait_ticks(20);
   endtask
 
-  // Pre-counts taken in turn and added up, as the side's counter store does. A pre-count
-  // taken at one edge is on stat_count after it.
-  logic [31:0] totals [LANE_COUNTERS];
-  logic [3:0]  taken_index = '0;
-  logic        taken = 0;
-
-  initial foreach (totals[i]) totals[i] = '0;
-
-  always @(posedge word_clk) begin
-    if (taken) totals[taken_index] <= totals[taken_index] + 32'(stat_count);
-    taken       <= !word_rst;
-    taken_index <= stat_index;
-    stat_index  <= stat_index == 4'(LANE_COUNTERS - 1) ? 4'd0 : stat_index + 4'd1;
-  end
-
   logic [31:0] counter;
 
   task automatic read(lane_counter_t index);

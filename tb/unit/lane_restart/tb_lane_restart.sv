@@ -101,20 +101,6 @@ module tb_lane_restart;
     end
   end
 
-  // Pre-counts taken in turn and added up, as the side's counter store does
-  logic [31:0] totals [LANE_COUNTERS];
-  logic [3:0]  taken_index = '0;
-  logic        taken = 0;
-
-  initial foreach (totals[i]) totals[i] = '0;
-
-  always @(posedge word_clk) begin
-    if (taken) totals[taken_index] <= totals[taken_index] + 32'(stat_count);
-    taken       <= !word_rst;
-    taken_index <= stat_index;
-    stat_index  <= stat_index == 4'(LANE_COUNTERS - 1) ? 4'd0 : stat_index + 4'd1;
-  end
-
   // ---------------------------------------------------------------------------------------
   // Front end, LAG ticks behind board time
   int    hits_in_slot [slot_t];
