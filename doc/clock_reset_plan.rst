@@ -674,7 +674,9 @@ has these effects.
    * - rx125
      - Frames being received are dropped, and so is every frame that starts
        within 2.6 us (320 rx125 cycles) of the release, while the input
-       delays are stepped back to their tap.
+       delays are stepped back to their tap. Register requests received
+       whole but not yet taken by core80 are lost too and get no reply, so
+       the host sends them again.
 
 After a core80 reset the store starts at the first slot that begins after the
 release. The merger restarts at that slot, and the hits of earlier slots that

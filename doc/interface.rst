@@ -215,8 +215,9 @@ length. Anything else between requests must be K28.5. A frame broken by a
 control symbol or a code error is dropped and counted in
 ``REQUEST_LINK_ERRORS``. The register counts one for every symbol with a
 code or disparity error, in a frame or between requests, and one for every
-frame broken by a control symbol, so a frame broken by one bad symbol counts
-once. A request frame lasts 343.75 ns, so the link carries
+frame broken by a control symbol. A code error that leaves the other running
+disparity makes the next unbalanced symbol a disparity error too, so such a
+frame counts 2. A request frame lasts 343.75 ns, so the link carries
 at most 2.9 M requests a second.
 
 Every request that is received whole is answered exactly once on the event
@@ -748,7 +749,8 @@ reset of core80, except the ``FLASH_DATA`` window.
    * - 0x104
      - TOLERANCE
      - RW
-     - 80, bits 15:0, larger values are clipped to 1,792
+     - 80, larger values are clipped to 1,792 (the whole 32-bit value is
+       compared)
    * - 0x108
      - CAP
      - RW
@@ -1235,6 +1237,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - Frames are dropped, after an rx125 reset also those that start within
        2.6 us of the release. A frame is judged at its SFD, so one whose
        preamble starts in the last cycles of a core80 reset is taken.
+       Register requests received whole but not yet taken by core80 are lost
+       too and get no reply, so the host sends them again.
    * - flash pins, core80 in reset
      - ``flash_cs_n`` high, the flash clock low.
    * - ``i2c_scl``, ``i2c_sda``, core80 in reset

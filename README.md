@@ -282,20 +282,6 @@ time.
   request FIFO and the queue; a request link at its peak rate in that time
   could fill the FIFO, and a request refused there is neither answered nor
   counted. No case sends that many so early.
-- **An rx125 reset loses the register frames queued for core80.** Whole
-  frames waiting in the rx125 to core80 FIFO get no reply, because a reset of
-  either side clears that FIFO (clock and reset plan, Crossings); the rx125
-  row of Reset of one domain names only the frames being received. No case
-  sends a register request in that window.
-- **A code error that turns the running disparity counts twice.** The
-  decoder follows the sub-block rule of IEEE 802.3 clause 36, so after an
-  invalid code whose sub-blocks end at the other disparity the next symbol is
-  a disparity error too. A request frame broken by such a code adds 2 to
-  `REQUEST_LINK_ERRORS`, where the interface (Request link) says a frame
-  broken by one bad symbol counts once. On a lane the code counts in
-  `CODE_ERR` and the next symbol in `DISP_ERR`, which the interface allows.
-  The cases break symbols only with codes that keep the disparity, so none
-  shows it.
 - **A clear toggle can repeat once.** When sys40 or a word80 side leaves its
   own reset after an odd number of counter clears, the clear toggle it
   samples differs from its reset value and one extra clear is taken there.
