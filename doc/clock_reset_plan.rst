@@ -264,7 +264,12 @@ destination never samples it while it changes.
    * - word80 right
      - core80
      - trigger requests
-     - ``async_fifo`` 16 x 80
+     - ``async_fifo`` 64 x 80
+     - ``provins_top``
+   * - word80 right
+     - core80
+     - request-dropped toggle
+     - ``cdc_sync`` of a toggle, neither end reset
      - ``provins_top``
    * - word80, each side
      - sys40

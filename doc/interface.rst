@@ -223,8 +223,11 @@ at most 2.9 M requests a second.
 Every request that is received whole is answered exactly once on the event
 port. Answers are started in the order the requests arrived, and up to four
 are in progress at once, so datagrams of different requests can interleave.
-A request that finds the queue full is dropped without an answer and counted
-in ``REQUESTS_DROPPED``, and a reset of core80 loses the requests it holds.
+A request that finds the queue full, or its 64-entry input FIFO full, is
+dropped without an answer and counted in ``REQUESTS_RECEIVED`` and
+``REQUESTS_DROPPED``. The FIFO fills only when the trigger processor goes on
+sending more than 10 us after busy. A reset of core80 loses the requests the
+queue and the FIFO hold.
 The answers are:
 
 .. list-table::
@@ -301,6 +304,9 @@ cycles (100 ns):
 * at least ``BUSY_QUEUE_LEVEL`` requests queued (default 1024),
 * fewer than ``POOL_BUSY_MARK`` free pages (default 256),
 * core80 in reset, or board time not yet set,
+* admission waiting for the store to start after power-up, a core80 or
+  sram100 reset or a new epoch (up to 108.8 us after power-up and 19.2 us
+  after the others),
 * board time running on the crystal in core80, which a sys40 reset causes as
   well as a clock loss, until sys40 has board time again.
 
@@ -886,7 +892,7 @@ reset of core80, except the ``FLASH_DATA`` window.
    * - 0x238
      - REQUESTS_DROPPED
      - RO
-     - queue full
+     - queue or request FIFO full
    * - 0x23C
      - EVENTS_SENT
      - RO

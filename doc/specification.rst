@@ -540,9 +540,10 @@ so a request for that slot is served like any other.
 Admission waits until the store has started, that is until the page writer has
 written the slot-table entry of the epoch's first slot, which loads the reclaim
 pointer. The writer does so with the epoch's first hit or slot end, a few
-cycles after the tables are cleared when one is already waiting. A request that
-arrives earlier waits for admission in the queue and is then answered by the
-rules above.
+cycles after the tables are cleared when one is already waiting. Busy is
+asserted until then (section Events, credits and busy). A request that
+arrives earlier waits in the request FIFO in front of the queue and is then
+answered by the rules above.
 
 Only the first slot of a window is pinned. The reclaimer frees in time order
 and stops at the first pinned slot, so the window's later slot is held as
@@ -634,8 +635,10 @@ Busy has its own pool mark well below the reclaimer's low mark (512). Under the
 permitted long-run burst load the pool sits at the low mark, where early
 reclamation holds it, and busy must not throttle the trigger there. It is
 asserted only when early reclamation cannot hold the pool. Busy is also
-asserted while core80 is in reset and until board time is first set. It is
-driven from core80, so it holds during a loss of the system clock.
+asserted while core80 is in reset, until board time is first set, and while
+admission waits for the store to start after a reset or a new epoch (section
+Admission). It is driven from core80, so it holds during a loss of the
+system clock.
 
 
 Primitives
@@ -1019,6 +1022,17 @@ stop sending requests within 10 us of busy (assumed figure), which is 29
 requests at the link's peak rate. If instead it keeps delivering the requests
 of triggers taken before busy, up to 20 ms x 100 kHz = 2,000 can arrive, and
 those beyond the 1024 free entries are dropped and counted.
+
+Requests reach the queue through a 64-entry FIFO from word80 right. The queue
+takes one request at a time into admission, and admission waits for the store
+to start. That wait ends at most one slot (6.4 us) after the tables are
+cleared and board time is set, so 108.8 us after power-up when board time is
+set in time, and 19.2 us after a core80 reset or a new epoch. At the link's
+peak rate 316 requests could arrive in 108.8 us,
+which is why busy covers the wait. The FIFO then has to hold only what the
+trigger processor sends within 10 us of busy, 29 requests, and it keeps 35
+entries to spare. A request that finds the FIFO full is dropped and counted
+like one that finds the queue full.
 
 The expiry of 45 ms covers the 20 ms request latency with 25 ms for the host to
 catch up. With the host stalled at the long-run burst load the pool would run

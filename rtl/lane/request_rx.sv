@@ -61,8 +61,7 @@ module request_rx
     end
   end
 
-  // Link errors, one per code error and one per frame broken by a control symbol,
-  // so a frame broken by a code error counts once
+  // Link errors, one per code or disparity error and one per frame broken by a control symbol
   assign link_error = code_error || disparity_error || broken_by_control;
 
   // Error counters

@@ -57,6 +57,7 @@ module page_table
 
   input  logic        adm_valid,
   output logic        adm_ready,
+  output logic        adm_open,
   /* verilator lint_off UNUSEDSIGNAL */
   input  request_t    adm_request,  // the event number stays with the queue
   /* verilator lint_on UNUSEDSIGNAL */
@@ -789,6 +790,7 @@ module page_table
   // Admission waits for the store to start, because the reclaim pointer is loaded with
   // the epoch's first slot only at the first slot-table write
   assign adm_ready = !adm_held && started && !clear;
+  assign adm_open  = started && !clear;
   assign rel_ready = !rel_held && !init_active && !clear;
 
   always_comb begin

@@ -23,6 +23,7 @@ module request_queue
   input  logic        in_valid,
   output logic        in_ready,
   input  request_t    in_request,
+  input  logic        in_dropped,
 
   output logic        adm_valid,
   input  logic        adm_ready,
@@ -496,8 +497,8 @@ module request_queue
       early_expiries    <= '0;
     end else begin
       if (early_expiry) early_expiries <= early_expiries + 1'b1;
-      if (intake) requests_received <= requests_received + 1'b1;
-      if (intake && count[INDEX_BITS]) requests_dropped <= requests_dropped + 1'b1;
+      requests_received <= requests_received + 32'(intake) + 32'(in_dropped);
+      requests_dropped  <= requests_dropped + 32'(intake && count[INDEX_BITS]) + 32'(in_dropped);
       if (enqueue && enqueue_entry.status == ANSWER_DATA)    requests_admitted <= requests_admitted + 1'b1;
       if (enqueue && enqueue_entry.status == ANSWER_INVALID) requests_invalid  <= requests_invalid + 1'b1;
       requests_expired <= requests_expired

@@ -603,7 +603,7 @@ module provins_top
   logic [3:0][25:0] slot_rsp_mask;
   logic [3:0]       next_rd_valid, next_rd_ready, next_rsp_valid, next_rsp_error;
   logic [3:0][12:0] next_rd_page, next_rsp_page;
-  logic             adm_valid, adm_ready, adm_done;
+  logic             adm_valid, adm_ready, adm_done, store_open;
   request_t         adm_request;
   answer_t          adm_status;
   slot_t            adm_first, adm_last;
@@ -655,7 +655,7 @@ module provins_top
     .slot_rsp_mask(slot_rsp_mask), .slot_rsp_gap(slot_rsp_gap), .slot_rsp_error(slot_rsp_error),
     .next_rd_valid(next_rd_valid), .next_rd_ready(next_rd_ready), .next_rd_page(next_rd_page),
     .next_rsp_valid(next_rsp_valid), .next_rsp_page(next_rsp_page), .next_rsp_error(next_rsp_error),
-    .adm_valid(adm_valid), .adm_ready(adm_ready), .adm_request(adm_request),
+    .adm_valid(adm_valid), .adm_ready(adm_ready), .adm_open(store_open), .adm_request(adm_request),
     .adm_done(adm_done), .adm_status(adm_status), .adm_first(adm_first), .adm_last(adm_last),
     .rel_valid(rel_valid), .rel_ready(rel_ready), .rel_first(rel_first), .rel_last(rel_last),
     .readable_valid(readable_valid), .readable_slot(readable_slot), .reclaim_slot(reclaim_slot),
@@ -669,7 +669,7 @@ module provins_top
   logic     request_pulse, request_aligned, request_fifo_valid, request_fifo_ready, request_full;
   request_t request_word, request_fifo_word;
   logic        request_link_error;
-  logic [4:0]  request_wr_level, request_rd_level;
+  logic [6:0]  request_wr_level, request_rd_level;
 
   request_rx u_request_rx (
     .edge_clk(edge160_right), .word_clk(word80_right), .word_rst(rst_word80_right), .pad(request_p),
@@ -696,11 +696,31 @@ module provins_top
     .src_clk(word80_right), .src_rst(rst_word80_right_ctl), .src_value(link_errors),
     .dst_clk(core80), .dst_rst(rst_core80), .dst_value(link_errors_core));
 
-  async_fifo #(.WIDTH($bits(request_t)), .DEPTH(16), .KEEP_ON_WRITE_RESET(1'b1)) u_request_fifo (
+  // The FIFO holds what the trigger processor sends in the 10 us it may take to see busy,
+  // which includes the wait for the store to start
+  async_fifo #(.WIDTH($bits(request_t)), .DEPTH(64), .KEEP_ON_WRITE_RESET(1'b1)) u_request_fifo (
     .wr_clk(word80_right), .wr_rst(rst_word80_right), .wr_en(request_pulse), .wr_data(request_word),
     .wr_full(request_full), .wr_level(request_wr_level),
     .rd_clk(core80), .rd_rst(rst_core80), .rd_valid(request_fifo_valid), .rd_data(request_fifo_word),
     .rd_ready(request_fifo_ready), .rd_level(request_rd_level));
+
+  // Requests refused by the full FIFO
+  // The toggle and its synchronizer take no reset, so no reset on either side can
+  // fake a drop. Requests are at least 27 cycles apart, far more than the sync needs.
+  /* verilator lint_off PROCASSINIT */
+  logic request_drop_toggle = 1'b0;
+  logic request_drop_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic request_drop_sync, request_dropped;
+
+  always_ff @(posedge word80_right) begin
+    if (request_pulse && request_wr_level[6]) request_drop_toggle <= !request_drop_toggle;
+  end
+
+  cdc_sync u_request_drop (.clk(core80), .rst(1'b0), .d(request_drop_toggle), .q(request_drop_sync));
+
+  always_ff @(posedge core80) request_drop_seen <= request_drop_sync;
+  assign request_dropped = request_drop_sync != request_drop_seen && !rst_core_store;
 
   logic [3:0] disp_valid, disp_ready, done_valid, abort;
   request_t   disp_request;
@@ -714,6 +734,7 @@ module provins_top
     .tolerance(queue_tolerance), .busy_level(queue_busy_level),
     .accept(queue_accept),
     .in_valid(request_fifo_valid), .in_ready(request_fifo_ready), .in_request(request_fifo_word),
+    .in_dropped(request_dropped),
     .adm_valid(adm_valid), .adm_ready(adm_ready), .adm_request(adm_request),
     .adm_done(adm_done), .adm_status(adm_status), .adm_first(adm_first), .adm_last(adm_last),
     .rel_valid(rel_valid), .rel_ready(rel_ready), .rel_first(rel_first), .rel_last(rel_last),
@@ -865,7 +886,7 @@ module provins_top
   end
 
   logic busy, clock_loss_seen;
-  assign busy = queue_busy || pool_busy || !core_board_valid || core_holdover;
+  assign busy = queue_busy || pool_busy || !core_board_valid || core_holdover || !store_open;
 
   status_bits_t status_bits;
 

@@ -95,7 +95,7 @@ module tb_store;
   logic [31:0] received, admitted, expired, invalid, dropped;
   logic        accept = 1'b1;
 
-  page_table table_unit (.clear_counters(1'b0), 
+  page_table table_unit (.clear_counters(1'b0), .adm_open(), 
     .clk, .rst, .flush, .board_time, .retention, .expiry, .low_mark, .busy_mark,
     .critical_mark, .tolerance, .refuse,
     .alloc_req, .alloc_grant, .alloc_page,
@@ -115,7 +115,7 @@ module tb_store;
 
   request_queue queue_unit (.clear_counters(1'b0), .early_expiries(), 
     .clk, .rst, .flush, .board_time, .expiry, .tolerance, .busy_level(12'd1024), .accept,
-    .in_valid, .in_ready, .in_request,
+    .in_valid, .in_ready, .in_request, .in_dropped(1'b0),
     .adm_valid, .adm_ready, .adm_request, .adm_done, .adm_status, .adm_first, .adm_last,
     .rel_valid, .rel_ready, .rel_first, .rel_last,
     .readable_valid, .readable_slot, .reclaim_slot, .pool_busy, .pool_critical,

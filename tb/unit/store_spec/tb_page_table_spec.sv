@@ -57,7 +57,7 @@ module tb_page_table_spec;
   logic [3:0][12:0] next_rsp_page;
   logic [3:0]       next_rsp_error;
 
-  logic        adm_valid = 0, adm_ready, adm_done;
+  logic        adm_valid = 0, adm_ready, adm_open, adm_done;
   request_t    adm_request = '0;
   answer_t     adm_status;
   slot_t       adm_first, adm_last;

@@ -35,7 +35,7 @@ module tb_request_queue_spec;
   logic [11:0] busy_level = DEF_BUSY_QUEUE;
   logic        accept = 1;
 
-  logic        in_valid = 0, in_ready;
+  logic        in_valid = 0, in_ready, in_dropped = 0;
   request_t    in_request = '0;
 
   logic        adm_valid, adm_ready = 0;
