@@ -50,7 +50,20 @@ module core_time
   logic        send, send_busy;
   logic        empty_words;
 
-  assign ahead = copy_board - board;
+  // The bridge rebuilds the copy with an adder, so the copy is registered before the
+  // compare below. Its flags move with it and stay in step.
+  tick_t       taken_board;
+  logic        taken_valid, taken_update;
+  logic [15:0] taken_epoch;
+
+  always_ff @(posedge clk) begin
+    taken_board  <= copy_board;
+    taken_valid  <= copy_valid && !rst;
+    taken_epoch  <= copy_epoch;
+    taken_update <= copy_update && !rst;
+  end
+
+  assign ahead = taken_board - board;
 
   always_ff @(posedge clk) begin
     gap_valid <= 1'b0;
@@ -76,34 +89,34 @@ module core_time
 
       unique case (state)
         INVALID: begin
-          if (copy_valid && sys40_present) begin
+          if (taken_valid && sys40_present) begin
             state       <= TRACK;
-            board       <= copy_board;
+            board       <= taken_board;
             board_valid <= 1'b1;
-            epoch_seen  <= copy_epoch;
+            epoch_seen  <= taken_epoch;
           end
         end
 
         // a lost sys40, or one that was reset on its own, leaves the copy without a time
         TRACK: begin
-          if (!sys40_present || (copy_update && !copy_valid)) begin
+          if (!sys40_present || (taken_update && !taken_valid)) begin
             state       <= HOLD;
             holdover    <= 1'b1;
             empty_words <= 1'b0;
-          end else if (copy_valid && copy_epoch != epoch_seen) begin
-            board         <= copy_board;
-            epoch_seen    <= copy_epoch;
+          end else if (taken_valid && taken_epoch != epoch_seen) begin
+            board         <= taken_board;
+            epoch_seen    <= taken_epoch;
             new_epoch     <= 1'b1;
             refuse_active <= 1'b1;
-            refuse_until  <= copy_board + refuse_time;
-          end else if (copy_valid && !ahead[31]) begin
+            refuse_until  <= taken_board + refuse_time;
+          end else if (taken_valid && !ahead[31]) begin
             if (ahead > GAP_TICKS) begin
               gap_valid <= 1'b1;
               stepped   <= 1'b1;
               gap_first <= board[31:8];
-              gap_last  <= copy_board[31:8];
+              gap_last  <= taken_board[31:8];
             end
-            board <= copy_board;
+            board <= taken_board;
           end
         end
 
@@ -119,11 +132,11 @@ module core_time
           end
           // The first word without a time can be the bridge's own reset value, sent
           // while sys40 is still in reset, so the continue goes out on the second.
-          if (sys40_present && copy_update) begin
-            if (copy_valid) begin
+          if (sys40_present && taken_update) begin
+            if (taken_valid) begin
               state      <= TRACK;
               holdover   <= 1'b0;
-              epoch_seen <= copy_epoch;
+              epoch_seen <= taken_epoch;
             end else if (empty_words) begin
               state <= WAIT;
               send  <= 1'b1;
@@ -146,11 +159,11 @@ module core_time
           if (!sys40_present) begin
             state       <= HOLD;
             empty_words <= 1'b0;
-          end else if (copy_update && copy_valid) begin
+          end else if (taken_update && taken_valid) begin
             // A restarted sys40 counts its epochs from zero again, so only later changes count
             state      <= TRACK;
             holdover   <= 1'b0;
-            epoch_seen <= copy_epoch;
+            epoch_seen <= taken_epoch;
           end
         end
 

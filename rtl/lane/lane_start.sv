@@ -19,17 +19,26 @@ module lane_start
   output slot_t start_slot
 );
   logic [4:0] count;
+  logic       counted;
 
   always_ff @(posedge clk) begin
     if (rst || !board_valid || sync_wanted) count <= '0;
     else if (count != '1)                   count <= count + 1'b1;
-    released <= count == '1;
+    counted  <= count == '1 && !rst && board_valid && !sync_wanted;
+    released <= counted && !rst && board_valid && !sync_wanted;
   end
 
   // The slots are compared for equality, which holds modulo 2^24 however long the
-  // epoch has run. The value is frozen once the lanes are released.
+  // epoch has run. Board time and the first slot are registered before the compare,
+  // and the release waits a cycle for them, so the value frozen at the release is
+  // that of board time one cycle earlier, as without the registers.
+  slot_t board_slot, first_held, first_before;
+
   always_ff @(posedge clk) begin
+    board_slot   <= board_time[31:8];
+    first_held   <= first_slot;
+    first_before <= first_slot - 1'b1;
     if (!released)
-      start_slot <= board_time[31:8] + 1'b1 == first_slot ? first_slot : board_time[31:8];
+      start_slot <= board_slot == first_before ? first_held : board_slot;
   end
 endmodule
