@@ -612,6 +612,18 @@ without a count, and the board sends nothing unasked except event datagrams.
 ARP replies and register replies go ahead of event datagrams at the next frame
 boundary.
 
+Received frames wait for core80 in a 4 KB FIFO, and a frame is taken only if
+the FIFO has room for one of the largest size when its SFD arrives. Otherwise
+it is dropped and counted in ``RX_BAD_FRAMES``, whatever its address. The FIFO
+fills only while a register request waits behind another one that is still
+running. A request of 64 lane-counter reads on a side that does not answer
+runs for about 225 us, and at line rate about 35 small frames fit behind it.
+A host that sees ``RX_BAD_FRAMES`` rise reads ``CREDITS`` to learn which of
+its credits arrived, and sends lost register requests again. One ARP request
+waits for its reply at a time, so an ARP request that arrives while the
+reply to an earlier one waits to be sent (up to one event datagram, about
+5 us) is ignored without a count, and the host's ARP retry covers it.
+
 Event port (5000)
 ~~~~~~~~~~~~~~~~~
 
@@ -924,7 +936,7 @@ reset of core80, except the ``FLASH_DATA`` window.
    * - 0x258
      - RX_BAD_FRAMES
      - RO
-     -
+     - bad FCS, IPv4 checksum or length, or no room (section Framing)
    * - 0x25C
      - REGISTER_REQUESTS
      - RO

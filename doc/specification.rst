@@ -320,8 +320,8 @@ keeps summaries beyond the slots in flight out of normal operation.
 For each complete slot the tracker sends the slot information (slot number,
 late mask, dead mask, gap and resync flags) to core80 in slot order. When the
 crossing FIFO cannot take it, which happens only while core80 is in reset and
-for a few cycles after, the information is dropped and counted, and the frame
-leaves as usual. A slot that core80 closes without information from the
+for a few cycles after, the information is dropped, and the frame leaves as
+usual. The tracker counts such drops, but no register shows the count. A slot that core80 closes without information from the
 tracker (during a clock loss, across a time gap, or around a reset of sys40 or
 core80) gets every enabled lane in its dead mask and the gap flag. Information
 for a slot that core80 already has, or for a slot before the first slot of the

@@ -282,6 +282,13 @@ time.
   request FIFO and the queue; a request link at its peak rate in that time
   could fill the FIFO, and a request refused there is neither answered nor
   counted. No case sends that many so early.
+- **A forward step soon after a short clock loss can drop buffered hits.**
+  A forward step resets the subtree FIFOs. After a burst a side can hold up
+  to about 6,100 words there, which take about 175 us to drain, and a step
+  can come about 75 us after the clock returns. Hits still in those FIFOs
+  are then missing from the store without a count or a gap flag, although
+  `HITS` and the primitives have them. Found by reading the RTL; no case
+  steps board time while the subtree FIFOs hold words.
 - **A clear toggle can repeat once.** When sys40 or a word80 side leaves its
   own reset after an odd number of counter clears, the clear toggle it
   samples differs from its reset value and one extra clear is taken there.
