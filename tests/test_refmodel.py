@@ -13,7 +13,7 @@ from refmodel import Settings, Unsupported, predict  # noqa: E402
 from refmodel import formats, line  # noqa: E402
 from refmodel.model import (LaneState, Registers, Timebase, before, TICK_NS,  # noqa: E402
                             LANE_TIME_ERR)
-from refmodel.stimulus import HostOp, Word, parse_stimulus  # noqa: E402
+from refmodel.stimulus import HostOp, Release, Word, parse_stimulus  # noqa: E402
 import gen_stimulus  # noqa: E402
 
 BOARD_AT_ZERO = 1_000_000
@@ -375,6 +375,44 @@ def test_request_for_an_unfinished_window_waits_in_queue_order():
     assert second.earliest_ns >= first.earliest_ns
 
 
+# Requests while admission waits for the store
+
+def test_requests_beyond_the_fifo_are_dropped_while_the_store_waits():
+    probe = small_case([])
+    start = probe.board(90_000)
+    case = small_case([], requests=[(78_000, number, start, 0) for number in range(72)])
+    case.host(150_000, "reg_read", 0x228)
+    case.host(151_000, "reg_read", 0x238)
+    prediction = predict(case.stimulus)[0]
+    assert [answer.event for answer in prediction.answers] == list(range(66))
+    assert [answer.event for answer in prediction.answers if answer.maybe_lost] == [63, 64, 65]
+    assert len(prediction.fifo_drops) == 6 and max(prediction.fifo_drops) < prediction.store_waits[0].earliest_ns
+    received, dropped = (read for _, read in prediction.host_replies)
+    assert (received.low, received.high) == (72, 72)
+    assert (dropped.low, dropped.high) == (6, 9)
+
+
+def test_full_fifo_as_the_store_may_start_is_not_predicted():
+    probe = small_case([])
+    case = small_case([], requests=[(78_000, number, probe.board(90_000), 0) for number in range(90)])
+    with pytest.raises(Unsupported):
+        predict(case.stimulus)
+
+
+def test_burst_offered_as_busy_falls():
+    probe = small_case([])
+    first = predict(probe.stimulus)[0].first_slot
+    case = small_case([(0, first * 256 + 40, 1)])
+    case.stimulus.releases.append(Release(0, "busy", "requests", (7, first * 256 + 32, 4, 5)))
+    prediction = predict(case.stimulus)[0]
+    wait = prediction.store_waits[0]
+    assert [(answer.event, answer.start - first * 256) for answer in prediction.answers] == \
+        [(7, 32), (8, 36), (9, 40), (10, 44), (11, 48)]
+    assert [len(answer.hits) for answer in prediction.answers] == [0, 0, 1, 0, 0]
+    assert wait.earliest_ns < prediction.answers[0].arrival_early_ns < wait.latest_ns < prediction.answers[0].arrival_ns
+    assert prediction.answers[1].arrival_ns - prediction.answers[0].arrival_ns == 11 * line.SYMBOL_NS
+
+
 def test_primitive_content_and_latency_target():
     probe = small_case([])
     base = probe.board(90_000)
@@ -449,6 +487,8 @@ def test_parse_errors():
         parse_stimulus("config lanes 24\nword 0 5 hit zz\nconfig end_ns 10\n")
     with pytest.raises(StimulusError):
         parse_stimulus("config lanes 24\n")
+    with pytest.raises(StimulusError):
+        parse_stimulus("config lanes 24\nconfig end_ns 10\nrelease 0 busy credit 5\n")
     stimulus = parse_stimulus("config lanes 2 # two\nconfig end_ns 0x100\nflip request 4 0x003\n")
     assert stimulus.end_ns == 256 and stimulus.flips[0].link == "request"
 

@@ -207,6 +207,16 @@ def test_missing_and_unparsable_captures_fail(doctored):
     assert status == 1
 
 
+def test_busy_falling_before_the_store_starts_fails(doctored):
+    def fall_early(lines):
+        time_ns, level = lines[1].split()
+        assert level == "0" and float(time_ns) > 103_800
+        lines[1] = "80000.00 0"
+    rewrite(doctored / "busy.txt", fall_early)
+    status, text = check("smoke", doctored)
+    assert status == 1 and "busy: low at 80" in text and "while admission waits for the store to start" in text
+
+
 def test_unexplained_or_missing_reset_fails(doctored):
     rewrite(doctored / "resets.txt", lambda lines: lines.extend(["150000 tx125 1", "150400 tx125 0"]))
     status, text = check("smoke", doctored)

@@ -208,7 +208,10 @@ def check_events(report, variants, stimulus, datagrams):
                     choices.append(key)
             required[answer.event] = required.get(answer.event, True) and answer.required
             arrival = answer.arrival_ns if answer.arrival_early_ns is None else answer.arrival_early_ns
-            bound = answer.ready_ns if answer.status in ("data", "uncertain") else arrival
+            # A window complete before the latest arrival bounds nothing beyond the arrival
+            bound = arrival
+            if answer.status in ("data", "uncertain") and answer.ready_ns > answer.arrival_ns:
+                bound = answer.ready_ns
             earliest_answer[answer.event] = min(earliest_answer.get(answer.event, math.inf), bound)
 
     # Datagram format and sequence numbers
@@ -708,7 +711,24 @@ def check_busy(report, variants, stimulus, settings, changes, by_event):
     holdover = [(reset.land_early, reset.end_late) for reset in nominal.resets if reset.domain == "sys40"]
     hold = settings.busy_hold_ns
     high_points = low_points = high_wrong = low_wrong = 0
+
+    # Busy holds while admission waits for the store to start, and may fall anywhere in
+    # the window the store starts in
+    waits = [(wait.from_ns, min(other.store_waits[index].earliest_ns for other in variants),
+              max(other.store_waits[index].latest_ns for other in variants))
+             for index, wait in enumerate(nominal.store_waits)]
+    for first, earliest, _ in waits:
+        time_ns = first + step
+        while time_ns < min(earliest - step, stimulus.end_ns - step):
+            high_points += 1
+            if not busy_at(time_ns):
+                high_wrong += 1
+                if high_wrong <= 5:
+                    report.fail("busy", f"low at {time_ns:.0f} ns while admission waits for the store to start")
+            time_ns += step
+
     free = [span for prediction in variants for span in prediction.busy_free]
+    free += [(first, latest) for first, _, latest in waits]
     time_ns = start
     while time_ns < stimulus.end_ns - step:
         if any(first - settings.busy_hold_ns <= time_ns for first, _ in quiet):

@@ -30,7 +30,12 @@ predict them exactly:
   at the end of the run is optional, and so is every answer queued behind a
   window that never completes.
 * The exact busy edges. Busy is judged only at moments where the queue level
-  settles it (see the checker).
+  settles it (see the checker), and as high while admission waits for the
+  store to start. The tables are cleared 102.4 us after core80 leaves its
+  power-up reset (``Settings.core_up_ns``) and 12.8 us after a core80 reset,
+  and the store starts within a slot of that and of board time being set
+  (with ``Settings.store_open_ns`` for the pipeline). Busy is not judged in
+  that window.
 * Which slots the reclaimer frees early below the pool's low mark, and which
   waiting request the queue expires below the critical mark. We count the
   pages that the stored hits can fill from a request's first slot, with 64
@@ -100,6 +105,14 @@ domain is released. The model follows the specification's Resets section:
   or completed while the side is in reset may be missing.
 * sys40 resets both word80 sides as above, and the first frame after the
   reset may carry the resync and gap flags.
+
+Requests that arrive while admission waits are held, one in the queue and
+64 in the request FIFO. A request beyond those is dropped without an answer
+and counted in ``REQUESTS_RECEIVED`` and ``REQUESTS_DROPPED``. One near that
+count, or one that meets a full FIFO when the store may be starting, raises
+``Unsupported``. A burst of requests offered as busy falls (a release record
+of domain ``busy``) arrives back to back from the window in which the store
+starts.
 
 A data answer carries the incomplete-lane mask and gap flag of its own slots
 however long it waited, because the slot information spans the same 8192

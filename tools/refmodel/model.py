@@ -107,6 +107,7 @@ STATUS_NO_SUCH = 2
 STATUS_READ_ONLY = 3
 
 FRAME_SYMBOLS = 52
+REQUEST_SYMBOLS = 11
 MAX_WINDOW = 256
 EXTRACTORS = 4
 POOL_PAGES = 8192
@@ -115,6 +116,11 @@ POOL_LOW_MARK = 512
 TABLE_SLOTS = 8192
 POOL_CRITICAL_MARK = 128
 POOL_SLACK_PAGES = 64   # pages our count from the store can miss: open pages, the write FIFO, partial pages
+# Table clearing before the store starts
+FIRST_CLEAR_NS = 102_400.0
+CLEAR_NS = 12_800.0
+SLOT_NS = 6_400.0
+REQUEST_FIFO = 64
 
 
 class Unsupported(Exception):
@@ -173,6 +179,8 @@ class Settings:
     loss_realign_ns: float = 50_000.0   # system clock back to the first link aligned again (measured)
     loss_release_ns: float = 600.0      # end of the marker window to the lanes taking words again
     board_host_ns: float = 20_000.0     # board reset released to the host path taking frames again
+    core_up_ns: float = 1_400.0         # power-up to core80 released (measured)
+    store_open_ns: float = 1_000.0      # the store's start condition met to admission open and busy low
 
 
 def signed32(value):
@@ -248,6 +256,7 @@ class Answer:
     maybe_lost: bool = False    # a reset may lose it without an answer or a count
     loose: bool = False         # covers a slot whose masks a reset decides, so its mask is not compared
     after_core: bool = False    # arrives after a core80 reset
+    fifo_unsure: bool = False   # may find the request FIFO full, counted either way
     arrival_early_ns: float = None  # earliest arrival, for a request offered as a domain leaves reset
     gap: bool = False       # a covered slot was closed without tracker information
 
@@ -269,6 +278,14 @@ class RegisterRead:
     mask: int = 0xFFFFFFFF  # bits that the prediction covers
     sequence: int = 0       # the host's sequence number of the operation
     reply: str = "kept"     # kept, lost, or maybe when a reset can drop the request or its reply
+
+
+@dataclass
+class StoreWait:
+    """Admission waiting for the store to start, which holds busy high."""
+    from_ns: float          # busy is high for certain from here to earliest_ns
+    earliest_ns: float      # the store starts, and busy may fall, in [earliest_ns, latest_ns]
+    latest_ns: float
 
 
 @dataclass
@@ -294,6 +311,9 @@ class Prediction:
     hits: list = field(default_factory=list)         # the store in merged order
     resets: list = field(default_factory=list)       # domain resets, see resets.py
     store_starts: list = field(default_factory=list) # (core80 reset, first slot of the new store)
+    store_waits: list = field(default_factory=list)  # StoreWait after power-up, each core80 reset and a new epoch
+    fifo_drops: list = field(default_factory=list)   # arrivals of the requests that find the request FIFO full
+    fifo_unsure: list = field(default_factory=list)  # and of those that may find it full
     board_resets: list = field(default_factory=list) # (from ns, to ns) of board_reset_n low
 
 
@@ -662,7 +682,7 @@ def side_lanes(lanes, side):
     return [lane for lane in range(lanes) if (lane < 12 or lane == 24) == (side == "left")]
 
 
-def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nominal=None):
+def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nominal=None, up_ns=0.0):
     resets = plan_resets(stimulus, settings, accepted_write)
     core_resets = [reset for reset in resets if reset.core]
     registers = Registers(stimulus.lanes, stimulus.host, settings,
@@ -903,6 +923,17 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nomina
             raise Unsupported(f"the {reset.domain} reset may end on either side of a slot boundary")
         prediction.store_starts.append((reset, start_slot))
 
+    # Admission waits for the tables to be cleared and then for the epoch's first hit or slot end
+    ready = max(up_ns + settings.core_up_ns + FIRST_CLEAR_NS, load_ns)
+    waits = [StoreWait(up_ns + settings.core_up_ns, ready, ready + SLOT_NS + settings.store_open_ns)]
+    for reset in core_resets:
+        waits.append(StoreWait(reset.land_late, reset.end_early + CLEAR_NS,
+                               reset.end_late + CLEAR_NS + SLOT_NS + settings.store_open_ns))
+    if loss and loss.outcome == "epoch":
+        earliest = loss.decided_ns + CLEAR_NS
+        waits.append(StoreWait(earliest, earliest, loss.release_ns + CLEAR_NS + SLOT_NS + settings.store_open_ns))
+    prediction.store_waits = waits
+
     # Requests
     answers = predict_answers(stimulus, settings, timebase, registers, prediction, store)
     prediction.answers = answers
@@ -945,8 +976,19 @@ def _window_hits(store, start, length, keys=None):
     return result
 
 
-def request_arrivals(stimulus, settings, resets):
-    """Every request with its arrival at admission, the ones offered at a release included."""
+def busy_falls(waits, time_ns):
+    """Earliest and latest moment busy falls as the store starts, after time_ns."""
+    for wait in waits:
+        if wait.earliest_ns > time_ns:
+            return wait.earliest_ns, wait.latest_ns
+    return math.inf, math.inf
+
+
+def request_arrivals(stimulus, settings, resets, waits):
+    """Every request with its arrival at admission, the ones offered at a release included.
+
+    A burst offered as busy falls goes out back to back, one request per 11 symbols.
+    """
     arrivals = []
     broken = broken_requests(stimulus, settings)
     for request in stimulus.requests:
@@ -955,17 +997,57 @@ def request_arrivals(stimulus, settings, resets):
         last_symbol = stimulus.symbol_start_ns("request", request.index + 10)
         arrivals.append((last_symbol + SYMBOL_NS + settings.request_pipe_ns, request))
     for release in stimulus.releases:
-        if release.kind != "request":
+        if release.kind not in ("request", "requests"):
             continue
-        _, latest, _ = release_window(resets, release)
+        if release.domain == "busy":
+            earliest, latest = busy_falls(waits, release.time_ns)
+        else:
+            earliest, latest, _ = release_window(resets, release)
         if latest == math.inf:
-            raise Unsupported(f"a request waits for a {release.domain} reset that never comes")
-        event, start, length = release.values
-        request = Request(0, event & (WRAP - 1), start & (WRAP - 1), length & 0xFFFF)
-        request.earliest_arrival = release_window(resets, release)[0] + 12 * SYMBOL_NS + settings.request_pipe_ns
-        arrivals.append((latest + 12 * SYMBOL_NS + settings.request_pipe_ns, request))
+            raise Unsupported(f"a request waits for a {release.domain} fall or reset that never comes")
+        event, start, length = release.values[:3]
+        count = release.values[3] if release.kind == "requests" else 1
+        for number in range(count):
+            request = Request(0, (event + number) & (WRAP - 1), (start + number * length) & (WRAP - 1), length & 0xFFFF)
+            delay = (12 + REQUEST_SYMBOLS * number) * SYMBOL_NS + settings.request_pipe_ns
+            request.earliest_arrival = earliest + delay
+            arrivals.append((latest + delay, request))
     arrivals.sort(key=lambda item: item[0])
     return arrivals
+
+
+def request_fifo(arrivals, waits, settings):
+    """The requests that reach the queue, and the arrivals of those the full request FIFO refuses.
+
+    While admission waits for the store the queue holds one request and the FIFO
+    64 more, and the requests beyond them are dropped. The FIFO's level lags its
+    reads by a few cycles, so the last three that may fit are either kept or
+    dropped (fifo_unsure). A request that may meet a full FIFO when the store
+    may already be starting raises Unsupported.
+    """
+    kept, dropped, unsure = [], [], []
+    counted = {id(wait): 0 for wait in waits}
+    for arrival, request in arrivals:
+        early = getattr(request, "earliest_arrival", arrival)
+        waiting = None
+        for wait in waits:
+            if wait.from_ns - settings.host_delay_ns <= arrival and early <= wait.latest_ns:
+                waiting = wait
+        if waiting is not None:
+            ahead = counted[id(waiting)]
+            counted[id(waiting)] += 1
+            if ahead >= REQUEST_FIFO - 1 and arrival >= waiting.earliest_ns:
+                raise Unsupported(f"request {request.event} arrives at {arrival:.0f} ns, when the request FIFO "
+                                  "may be full and the store may be starting")
+            if ahead > REQUEST_FIFO + 1:
+                dropped.append(arrival)
+                continue
+            if ahead >= REQUEST_FIFO - 1:
+                request = copy.copy(request)
+                request.fifo_unsure = True
+                unsure.append(arrival)
+        kept.append((arrival, request))
+    return kept, dropped, unsure
 
 
 def early_pointer(keys, board, pages):
@@ -1047,7 +1129,8 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
     if len(prediction.store_starts) > 1 and (stimulus.requests or stimulus.releases):
         raise Unsupported("requests in a case with more than one core80 reset")
     core = prediction.store_starts[0] if prediction.store_starts else None
-    arrivals = request_arrivals(stimulus, settings, prediction.resets)
+    arrivals = request_arrivals(stimulus, settings, prediction.resets, prediction.store_waits)
+    arrivals, prediction.fifo_drops, prediction.fifo_unsure = request_fifo(arrivals, prediction.store_waits, settings)
     stores = Stores(prediction, store, core)
     answers = _answer_requests(stimulus, settings, timebase, registers, prediction, stores, arrivals, core, None)
     _schedule_with_resets(stimulus, settings, answers, core)
@@ -1191,7 +1274,8 @@ def _answer_requests(stimulus, settings, timebase, registers, prediction, stores
         answer.after_core = after_core
         # A request that meets a core80 reset, or reaches the request receiver while its
         # side is reset or realigning, may be lost without an answer or a count
-        answer.maybe_lost = around_core or any(down <= arrival <= up for down, up in link_down)
+        answer.fifo_unsure = getattr(request, "fifo_unsure", False)
+        answer.maybe_lost = around_core or any(down <= arrival <= up for down, up in link_down) or answer.fifo_unsure
 
         # An early expiry is admitted first and pins its slots until the queue expires it
         if answer.status in ("data", "uncertain") or answer.early:
@@ -1545,8 +1629,9 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             mask = sum(1 << lane for lane in range(stimulus.lanes) if lane not in enabled or not stimulus.link(lane).enabled)
             read.low = read.high = mask
         elif address == REG_REQUESTS_RECEIVED:
-            span([answer.arrival_ns for answer in answers])
-            read.low = counted_low([answer.arrival_ns for answer in answers if not answer.maybe_lost], early)
+            span([answer.arrival_ns for answer in answers] + prediction.fifo_drops)
+            read.low = counted_low([answer.arrival_ns for answer in answers
+                                    if not answer.maybe_lost or answer.fifo_unsure] + prediction.fifo_drops, early)
         elif address in (REG_REQUESTS_ADMITTED, REG_REQUESTS_EXPIRED, REG_REQUESTS_INVALID):
             wanted = {REG_REQUESTS_ADMITTED: "data", REG_REQUESTS_EXPIRED: "expired", REG_REQUESTS_INVALID: "invalid"}[address]
             # An early expiry is admitted on arrival and expired when the reclaimer reaches it
@@ -1559,10 +1644,12 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
                 sure += [answer.expire_ns for answer in answers if answer.early == "sure"]
                 maybe = [answer.expire_ns if answer.early else answer.arrival_ns for answer in answers
                          if answer.status == "uncertain"]
+            maybe += [answer.arrival_ns for answer in answers if answer.fifo_unsure and answer.status == wanted]
             read.low = counted_low(sure, early)
             read.high = counted_high(sure + maybe, late)
         elif address == REG_REQUESTS_DROPPED:
-            read.low = read.high = 0
+            read.low = counted_low(prediction.fifo_drops, early)
+            read.high = counted_high(prediction.fifo_drops + prediction.fifo_unsure, late)
         elif address == REG_LEAF_DROPS:
             # After a core80 reset the merger starts at the store's first slot, and the hits of
             # earlier slots that reach the burst buffers after the release are dropped at the leaves
@@ -1686,7 +1773,7 @@ def predict_run(stimulus, settings, up_ns=None):
     variants = []
     shifts = [0] + [shift for shift in range(-settings.offset_spread, settings.offset_spread + 1) if shift]
     for shift in shifts:
-        variant = predict_once(stimulus, settings, offset + shift, load_ns, words, code_errors, offset)
+        variant = predict_once(stimulus, settings, offset + shift, load_ns, words, code_errors, offset, up_ns or 0.0)
         # Only the nominal run keeps its store and counter events, which the checker needs
         # from no other run. A run past the retention would otherwise hold 17 stores.
         if shift:
@@ -1748,6 +1835,7 @@ def predict_board_reset(stimulus, settings):
             read.sequence += len(first.host_replies)
         second.host_replies = first.host_replies + second.host_replies
         second.busy_free = first.busy_free + second.busy_free + [(reset_ns - 1_000.0, second.settle_ns + 20_000.0)]
+        second.store_waits = first.store_waits + second.store_waits
         second.settle_ns = first.settle_ns
         second.board_resets = [(reset_ns, end_ns)]
         joined.append(second)

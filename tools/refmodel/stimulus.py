@@ -54,10 +54,11 @@ DOMAINS = ("sys40", "word80_left", "word80_right", "core80", "sram100", "tx125",
 
 @dataclass
 class Release:
-    """A host or request-link action offered as a domain leaves its next reset after time_ns."""
+    """A host or request-link action offered as a domain leaves its next reset after time_ns,
+    or as busy next falls (domain busy, requests only)."""
     time_ns: int
     domain: str
-    kind: str          # credit, reg_read, reg_write or request
+    kind: str          # credit, reg_read, reg_write, request, or requests (a count of them back to back)
     values: tuple = ()
     line: int = 0
 
@@ -271,9 +272,10 @@ def parse_stimulus(text):
                     raise StimulusError(f"line {number}: board_reset takes a time and a length")
                 stimulus.board_resets.append((_integer(fields[1], number), _integer(fields[2], number)))
             elif keyword == "release":
-                arity = {"credit": 1, "reg_read": 1, "reg_write": 2, "request": 3}
-                if len(fields) < 4 or fields[2] not in DOMAINS or fields[3] not in arity \
-                        or len(fields) != 4 + arity[fields[3]]:
+                arity = {"credit": 1, "reg_read": 1, "reg_write": 2, "request": 3, "requests": 4}
+                if len(fields) < 4 or fields[2] not in DOMAINS + ("busy",) or fields[3] not in arity \
+                        or len(fields) != 4 + arity[fields[3]] \
+                        or fields[2] == "busy" and fields[3] not in ("request", "requests"):
                     raise StimulusError(f"line {number}: malformed release record")
                 stimulus.releases.append(Release(_integer(fields[1], number), fields[2], fields[3],
                                                  tuple(_integer(item, number) for item in fields[4:]), number))

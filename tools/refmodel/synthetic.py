@@ -107,17 +107,23 @@ def write_capture(stimulus, prediction, folder, settings):
         first_seen.setdefault(event, time_ns)
     moments = []
     for answer in prediction.answers:
-        moments.append((answer.arrival_ns, 1))
-        moments.append((first_seen.get(answer.event, math.inf), -1))
+        moments.append((answer.arrival_ns, 1, 0))
+        moments.append((first_seen.get(answer.event, math.inf), -1, 0))
+    # Busy held from power-up, and from each core80 reset, until the store starts
+    for wait in prediction.store_waits:
+        moments.append((min(wait.from_ns, wait.earliest_ns), 0, 1))
+        moments.append((wait.earliest_ns + 100, 0, -1))
     moments.sort()
     level = 0
+    waiting = 0
     busy = 0
     with open(folder / "busy.txt", "w") as handle:
-        for time_ns, change in moments:
+        for time_ns, change, wait_change in moments:
             if time_ns == math.inf:
                 break
             level += change
-            wanted = 1 if level >= registers.value(REG_BUSY_QUEUE_LEVEL, time_ns) else 0
+            waiting += wait_change
+            wanted = 1 if waiting or level >= registers.value(REG_BUSY_QUEUE_LEVEL, time_ns) else 0
             if wanted != busy:
                 busy = wanted
                 busy_changes.append((time_ns + 100, busy))
