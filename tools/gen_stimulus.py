@@ -12,6 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from refmodel import Settings, formats, predict              # noqa: E402
 from refmodel import housekeeping as house                  # noqa: E402
+from refmodel.model import REG_TOLERANCE, RW_DEFAULTS        # noqa: E402
 from refmodel.line import SYMBOL_NS, decode, encode, comma_offsets  # noqa: E402
 from refmodel.stimulus import Flip, HostOp, Release, Request, Stimulus, Word  # noqa: E402
 
@@ -1134,6 +1135,19 @@ def arrival_for(case, start, length, margin_ticks=10):
     return case.ns_of_board(start + length - 80 + margin_ticks)
 
 
+def core_reset_traffic(case, load_ns, around_ns, last_ns):
+    """Hits on every lane around a core80 reset that lands early in a slot and ends before
+    the next one begins, with that slot and the reset's send time."""
+    core_slot = case.board(around_ns) // 256 + 1
+    reset_ns = int(case.ns_of_board(core_slot * 256)) - 4_600
+    case.stimulus.words = []
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, load_ns + 3_000, reset_ns - 3_000, 0.5)
+        case.poisson_hits(lane, reset_ns + 5_000, last_ns, 0.5)
+    case.emit()
+    return core_slot, reset_ns
+
+
 def store_start(seed):
     case = Case("store_start", seed)
     for lane in range(case.lanes):
@@ -1143,14 +1157,7 @@ def store_start(seed):
     load_ns, settle_ns, first = prediction.load_ns, prediction.settle_ns, prediction.first_slot
     clear_end_ns = CORE80_UP_NS + FIRST_CLEAR_NS
 
-    # The core80 reset lands early in a slot and ends before the next one begins
-    core_slot = case.board(175_000) // 256 + 1
-    reset_ns = int(case.ns_of_board(core_slot * 256)) - 4_600
-    case.stimulus.words = []
-    for lane in range(case.lanes):
-        case.poisson_hits(lane, load_ns + 3_000, reset_ns - 3_000, 0.5)
-        case.poisson_hits(lane, reset_ns + 5_000, 250_000, 0.5)
-    case.emit()
+    core_slot, reset_ns = core_reset_traffic(case, load_ns, 175_000, 250_000)
 
     # At power-up: one request held by the first clearing, one for the epoch's first slot
     clearing = arrival_for(case, (first + 1) * 256 + 0x10, 32)
@@ -1177,6 +1184,61 @@ def store_start(seed):
                       f"0x{core_slot & 0xFFFFFF:06x}")
     case.notes.append("each time one request arrives while the page table clears and one asks for the store's "
                       "first slot after it has started")
+    return case
+
+
+BURST_REQUESTS = 40
+BURST_READS = (0x210, 0x228, 0x22C, 0x230, 0x234, 0x238, 0x23C)
+
+
+def request_burst(seed):
+    case = Case("request_burst", seed, end_ns=290_000)
+    for lane in range(case.lanes):
+        case.skew[lane] = case.random.randrange(20, 81)
+    case.emit()
+    prediction = model_of(case)
+    load_ns, first = prediction.load_ns, prediction.first_slot
+
+    core_slot, reset_ns = core_reset_traffic(case, load_ns, 192_000, 270_000)
+
+    # A burst at the link's rate as busy falls at power-up, for the epoch's first slots
+    burst = lambda time_ns, event, start, length: case.stimulus.releases.append(
+        Release(time_ns, "busy", "requests", (event, start & (WRAP - 1), length, BURST_REQUESTS)))
+    burst(0, 100, first * 256 + 128, 12)
+    case.credit(60_000, 200)
+    case.host_cursor = 165_000
+    for address in BURST_READS:
+        case.host(case.host_cursor, "reg_read", address)
+
+    # Again as busy falls after the core80 reset. The windows are in the second slot of the new
+    # store, because core80 gets board time back with the time bridge's refresh, up to a slot
+    # after the release, and the store may start one slot later than the release implies.
+    case.host(reset_ns, "reg_write", 0x02C, 1 << DOMAIN_BITS["core80"])
+    case.stimulus.releases.append(Release(reset_ns, "core80", "credit", (200,)))
+    burst(reset_ns, 200, core_slot * 256 + 260, 6)
+    case.host_cursor = 270_000
+    for address in BURST_READS:
+        case.host(case.host_cursor, "reg_read", address)
+
+    prediction = model_of(case)
+    power_up, after_reset = prediction.store_waits
+    if prediction.slot_ready[(first * 256 + 128 + 12 * BURST_REQUESTS - 1) // 256] > power_up.earliest_ns - 1_000:
+        raise SystemExit("request_burst: the first burst's windows are not complete before the store starts")
+    answers = prediction.answers
+    if len(answers) != 2 * BURST_REQUESTS or any(answer.status != "data" or not answer.required for answer in answers):
+        raise SystemExit("request_burst: not every request of the bursts is sure to get a data answer")
+    # Valid however early busy falls, at every board time offset the model tries
+    tolerance = RW_DEFAULTS[REG_TOLERANCE] - SETTINGS.offset_spread
+    if any(answer.start % WRAP + answer.length > math.floor(answer.arrival_early_ns / TICK_NS) + prediction.offset + tolerance
+           for answer in answers):
+        raise SystemExit("request_burst: a window may be beyond board time plus the tolerance when it arrives")
+    case.notes.append(f"board time loaded at {load_ns / 1000:.1f} us, first slot 0x{first & 0xFFFFFF:06x}; "
+                      f"DOMAIN_RESET of core80 written at {reset_ns / 1000:.1f} us, store again from slot "
+                      f"0x{core_slot & 0xFFFFFF:06x}")
+    case.notes.append(f"{BURST_REQUESTS} requests back to back as busy falls, from "
+                      f"{power_up.earliest_ns / 1000:.1f} to {power_up.latest_ns / 1000:.1f} us and from "
+                      f"{after_reset.earliest_ns / 1000:.1f} to {after_reset.latest_ns / 1000:.1f} us, "
+                      "each for a short window of the store's first slots")
     return case
 
 
@@ -1869,6 +1931,7 @@ SCENARIOS = {
     "clock_loss_burst": clock_loss_burst,
     "clock_loss_late_first": clock_loss_late_first,
     "store_start": store_start,
+    "request_burst": request_burst,
     "late_front_ends": late_front_ends,
     "board_reset_pool": board_reset_pool,
     "reset_tx125_burst": reset_tx125_burst,

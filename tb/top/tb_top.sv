@@ -110,7 +110,7 @@ module tb_top #(
   typedef struct {
     longint time_ps;
     int     kind;           // 0 credit, 1 register write, 2 register read, 3 clock off, 4 clock on,
-                            // 5 board reset, 6 host or request action at a domain's release
+                            // 5 board reset, 6 host or request action at a domain's release or busy's fall
     longint a, b;
     string  domain, what;
     longint c, d;
@@ -175,8 +175,9 @@ module tb_top #(
         field_d = "0";
         field_e = "0";
         field_f = "0";
-        n = $sscanf(line_text, "release %s %s %s %s %s %s", field_a, key, field_b, field_c, field_d, field_e);
-        action = '{number(field_a) * 1000, 6, number(field_c), number(field_d), key, field_b, number(field_e), 0};
+        n = $sscanf(line_text, "release %s %s %s %s %s %s %s", field_a, key, field_b, field_c, field_d, field_e, field_f);
+        action = '{number(field_a) * 1000, 6, number(field_c), number(field_d), key, field_b, number(field_e),
+                   number(field_f)};
         actions.push_back(action);
       end
     end
@@ -282,19 +283,27 @@ module tb_top #(
     end
   end
 
-  // An action offered at the first moment a domain leaves its next reset
+  // An action offered at the first moment a domain leaves its next reset, or busy next falls
   task automatic at_release(input action_t action);
     int domain;
     domain = -1;
     foreach (domain_names[index]) if (domain_names[index] == action.domain) domain = index;
-    if (domain < 0) $fatal(1, "release: unknown domain %s", action.domain);
-    if (!domain_in_reset[domain]) @(posedge domain_in_reset[domain]);
-    @(negedge domain_in_reset[domain]);
+    if (action.domain == "busy") begin
+      if (busy_p !== 1'b1) @(posedge busy_p);
+      @(negedge busy_p);
+    end else begin
+      if (domain < 0) $fatal(1, "release: unknown domain %s", action.domain);
+      if (!domain_in_reset[domain]) @(posedge domain_in_reset[domain]);
+      @(negedge domain_in_reset[domain]);
+    end
     case (action.what)
       "credit":    u_host.send_credit(int'(action.a));
       "reg_read":  u_host.reg_read(16'(action.a));
       "reg_write": u_host.reg_write(16'(action.a), 32'(action.b));
       "request":   u_request.inject_request(32'(action.a), 32'(action.b), 16'(action.c));
+      // Back to back, each window following the last
+      "requests":  for (longint index = 0; index < action.d; index++)
+                     u_request.inject_request(32'(action.a + index), 32'(action.b + index * action.c), 16'(action.c));
       default:     $fatal(1, "release: unknown action %s", action.what);
     endcase
     $display("%0t release of %s: %s offered", $time, action.domain, action.what);

@@ -205,6 +205,7 @@ completed while the side is in reset.
 | cap_lagging_lane | CAP 2400 ticks, one lane that falls 2200 ticks behind, runs on at that lag and catches up, with frames, requests and `SUMMARIES_DROPPED` checked after it |
 | word80_handover_right, word80_handover_left | two resets of one word80 side, each released while the forwarder writes a frame to one of the side's pairs (after 1, 5, 3 and 2 of its seven words), every frame after the release checked for its slot, flags and time |
 | store_start | a request while the page table clears after power-up and one for the epoch's first slot, and the same two after a core80 reset |
+| request_burst | 40 requests back to back at the link's rate from the moment busy falls at power-up, and again after a core80 reset, every one answered and `REQUESTS_DROPPED` read |
 | late_front_ends | every lane held still for 300 us after power-up, then traffic and requests, `FREE_PAGES` read once board time is set |
 | board_reset_pool | `board_reset_n` pulsed after a bring-up with markers only, `FREE_PAGES` read before and after, `POOL_BUSY_MARK` at 6000, then traffic and requests |
 | reset_tx125_burst | tx125 reset while 40 expired answers stream out, and again as ten more arrive, every answer received or counted in `TX_LOST_DATAGRAMS` |
