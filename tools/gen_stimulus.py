@@ -1191,8 +1191,11 @@ BURST_REQUESTS = 40
 BURST_READS = (0x210, 0x228, 0x22C, 0x230, 0x234, 0x238, 0x23C)
 
 
-def request_burst(seed):
+def request_burst(seed, name="request_burst", first_slot=False):
+    """first_slot asks, after the reset, for the first slot that begins after the release, where
+    the clock and reset plan starts the store, and otherwise for the slot after it."""
     case = Case("request_burst", seed, end_ns=290_000)
+    case.name = name
     for lane in range(case.lanes):
         case.skew[lane] = case.random.randrange(20, 81)
     case.emit()
@@ -1210,12 +1213,11 @@ def request_burst(seed):
     for address in BURST_READS:
         case.host(case.host_cursor, "reg_read", address)
 
-    # Again as busy falls after the core80 reset. The windows are in the second slot of the new
-    # store, because core80 gets board time back with the time bridge's refresh, up to a slot
-    # after the release, and the store may start one slot later than the release implies.
+    # Again as busy falls after the core80 reset. Core80 gets board time back with the time
+    # bridge's refresh, up to a slot after the release, and the store can start a slot late.
     case.host(reset_ns, "reg_write", 0x02C, 1 << DOMAIN_BITS["core80"])
     case.stimulus.releases.append(Release(reset_ns, "core80", "credit", (200,)))
-    burst(reset_ns, 200, core_slot * 256 + 260, 6)
+    burst(reset_ns, 200, core_slot * 256 + (16 if first_slot else 260), 6)
     case.host_cursor = 270_000
     for address in BURST_READS:
         case.host(case.host_cursor, "reg_read", address)
@@ -1223,15 +1225,15 @@ def request_burst(seed):
     prediction = model_of(case)
     power_up, after_reset = prediction.store_waits
     if prediction.slot_ready[(first * 256 + 128 + 12 * BURST_REQUESTS - 1) // 256] > power_up.earliest_ns - 1_000:
-        raise SystemExit("request_burst: the first burst's windows are not complete before the store starts")
+        raise SystemExit(f"{name}: the first burst's windows are not complete before the store starts")
     answers = prediction.answers
     if len(answers) != 2 * BURST_REQUESTS or any(answer.status != "data" or not answer.required for answer in answers):
-        raise SystemExit("request_burst: not every request of the bursts is sure to get a data answer")
+        raise SystemExit(f"{name}: not every request of the bursts is sure to get a data answer")
     # Valid however early busy falls, at every board time offset the model tries
     tolerance = RW_DEFAULTS[REG_TOLERANCE] - SETTINGS.offset_spread
     if any(answer.start % WRAP + answer.length > math.floor(answer.arrival_early_ns / TICK_NS) + prediction.offset + tolerance
            for answer in answers):
-        raise SystemExit("request_burst: a window may be beyond board time plus the tolerance when it arrives")
+        raise SystemExit(f"{name}: a window may be beyond board time plus the tolerance when it arrives")
     case.notes.append(f"board time loaded at {load_ns / 1000:.1f} us, first slot 0x{first & 0xFFFFFF:06x}; "
                       f"DOMAIN_RESET of core80 written at {reset_ns / 1000:.1f} us, store again from slot "
                       f"0x{core_slot & 0xFFFFFF:06x}")
@@ -1239,6 +1241,8 @@ def request_burst(seed):
                       f"{power_up.earliest_ns / 1000:.1f} to {power_up.latest_ns / 1000:.1f} us and from "
                       f"{after_reset.earliest_ns / 1000:.1f} to {after_reset.latest_ns / 1000:.1f} us, "
                       "each for a short window of the store's first slots")
+    if first_slot:
+        case.notes.append("after the reset the windows are in the first slot that begins after the release")
     return case
 
 
@@ -1932,6 +1936,7 @@ SCENARIOS = {
     "clock_loss_late_first": clock_loss_late_first,
     "store_start": store_start,
     "request_burst": request_burst,
+    "request_burst_first_slot": lambda seed: request_burst(seed, "request_burst_first_slot", first_slot=True),
     "late_front_ends": late_front_ends,
     "board_reset_pool": board_reset_pool,
     "reset_tx125_burst": reset_tx125_burst,
