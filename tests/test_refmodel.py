@@ -9,7 +9,7 @@ import pytest
 TOOLS = Path(__file__).resolve().parent.parent / "tools"
 sys.path.insert(0, str(TOOLS))
 
-from refmodel import Settings, Unsupported, predict  # noqa: E402
+from refmodel import Settings, Unsupported, load_stimulus, predict  # noqa: E402
 from refmodel import formats, line  # noqa: E402
 from refmodel.model import (LaneState, Registers, Timebase, before, TICK_NS,  # noqa: E402
                             LANE_TIME_ERR)
@@ -397,6 +397,18 @@ def test_full_fifo_as_the_store_may_start_is_not_predicted():
     case = small_case([], requests=[(78_000, number, probe.board(90_000), 0) for number in range(90)])
     with pytest.raises(Unsupported):
         predict(case.stimulus)
+
+
+def test_board_reset_clears_the_tables_like_a_core80_reset():
+    stimulus = load_stimulus(gen_stimulus.CASES_DIR / "board_reset_pool.stim")
+    prediction = predict(stimulus)[0]
+    reset_ns, length_ns = stimulus.board_resets[0]
+    power_up, after_reset = prediction.store_waits
+    assert power_up.earliest_ns == Settings().core_up_ns + 102_400
+    assert after_reset.from_ns == reset_ns + length_ns + Settings().core_up_ns
+    # Board time is set long after the 12.8 us clearing, and the first slot closes later still
+    assert after_reset.earliest_ns == prediction.load_ns > after_reset.from_ns + 12_800
+    assert after_reset.latest_ns > prediction.slot_ready[prediction.first_slot] + Settings().close_margin_ns
 
 
 def test_burst_offered_as_busy_falls():

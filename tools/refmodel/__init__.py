@@ -32,10 +32,12 @@ predict them exactly:
 * The exact busy edges. Busy is judged only at moments where the queue level
   settles it (see the checker), and as high while admission waits for the
   store to start. The tables are cleared 102.4 us after core80 leaves its
-  power-up reset (``Settings.core_up_ns``) and 12.8 us after a core80 reset,
-  and the store starts within a slot of that and of board time being set
-  (with ``Settings.store_open_ns`` for the pipeline). Busy is not judged in
-  that window.
+  power-up reset (``Settings.core_up_ns``), and 12.8 us after a board or
+  core80 reset. The store then starts once board time is set, with the
+  epoch's first hit or slot end, which reach the page writer when the lanes
+  have closed the slot, so we allow a slot or that closure, whichever is
+  later (and ``Settings.store_open_ns`` for the pipeline). Busy is not
+  judged in that window.
 * Which slots the reclaimer frees early below the pool's low mark, and which
   waiting request the queue expires below the critical mark. We count the
   pages that the stored hits can fill from a request's first slot, with 64
