@@ -63,8 +63,21 @@ module time_bridge
   logic [7:0]            refresh;
   logic                  busy, send, flush_sent;
 
+  // A destination that leaves its reset gets the word again at once, rather than
+  // at the next refresh up to 256 cycles later
+  logic dst_rst_seen, dst_rst_was, resend;
+
+  cdc_sync u_dst_rst (.clk(src_clk), .rst(1'b0), .d(dst_rst), .q(dst_rst_seen));
+
   assign state_now = {src_offset, src_first_slot, src_valid && live, src_sync_wanted && live, src_epoch};
-  assign send      = !busy && (refresh == '0 || state_now != state_sent);
+  assign send      = !busy && (refresh == '0 || resend || state_now != state_sent);
+
+  always_ff @(posedge src_clk) begin
+    dst_rst_was <= dst_rst_seen;
+    if (src_rst)                           resend <= 1'b0;
+    else if (dst_rst_was && !dst_rst_seen) resend <= 1'b1;
+    else if (send)                         resend <= 1'b0;
+  end
 
   // Resend every 256 cycles as well, so a destination that was reset on its own
   // gets the state back without waiting for a change.

@@ -20,7 +20,13 @@ module settings_bridge #(
   logic dst_rst_seen;
   cdc_sync u_dst_rst (.clk(src_clk), .rst(1'b0), .d(dst_rst), .q(dst_rst_seen));
 
-  assign send = request == acknowledge && (resend || src_value != held);
+  // The compare is registered, so a change goes out a cycle later. The handshake is
+  // still under way while the compare catches up with a new held word.
+  logic differs;
+
+  always_ff @(posedge src_clk) differs <= src_value != held;
+
+  assign send = request == acknowledge && (resend || differs);
 
   always_ff @(posedge src_clk) begin
     if (src_rst) begin
