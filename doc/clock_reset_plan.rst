@@ -294,7 +294,8 @@ destination never samples it while it changes.
    * - sys40
      - word80 (each side), core80
      - offset, first slot, valid flag, epoch, sync request
-     - ``cdc_bus``, sent on a change and every 256 sys40 cycles
+     - ``cdc_bus``, sent on a change, every 256 sys40 cycles and as the
+       destination leaves reset
      - ``time_bridge``
    * - sys40
      - core80

@@ -305,8 +305,9 @@ cycles (100 ns):
 * fewer than ``POOL_BUSY_MARK`` free pages (default 256),
 * core80 in reset, or board time not yet set,
 * admission waiting for the store to start after power-up, a core80 or
-  sram100 reset or a new epoch (up to 108.8 us after power-up and 19.2 us
-  after the others),
+  sram100 reset or a new epoch (about 110 us after power-up and 20 us after
+  the others with aligned lanes, see the specification, section Request
+  queue, expiry and busy),
 * board time running on the crystal in core80, which a sys40 reset causes as
   well as a clock loss, until sys40 has board time again.
 

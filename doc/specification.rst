@@ -1025,10 +1025,11 @@ those beyond the 1024 free entries are dropped and counted.
 
 Requests reach the queue through a 64-entry FIFO from word80 right. The queue
 takes one request at a time into admission, and admission waits for the store
-to start. That wait ends at most one slot (6.4 us) after the tables are
-cleared and board time is set, so 108.8 us after power-up when board time is
-set in time, and 19.2 us after a core80 reset or a new epoch. At the link's
-peak rate 316 requests could arrive in 108.8 us,
+to start. That wait ends once the tables are cleared and the page writer has
+the epoch's first hit or the close of its first slot, which follows the
+lanes' close of that slot. With aligned lanes that is about 110 us after
+power-up and 20 us after a core80 reset or a new epoch, and skewed lanes add
+their lag. At the link's peak rate 316 requests could arrive in 108.8 us,
 which is why busy covers the wait. The FIFO then has to hold only what the
 trigger processor sends within 10 us of busy, 29 requests, and it keeps 35
 entries to spare. A request that finds the FIFO full is dropped and counted

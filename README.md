@@ -206,7 +206,7 @@ completed while the side is in reset.
 | word80_handover_right, word80_handover_left | two resets of one word80 side, each released while the forwarder writes a frame to one of the side's pairs (after 1, 5, 3 and 2 of its seven words), every frame after the release checked for its slot, flags and time |
 | store_start | a request while the page table clears after power-up and one for the epoch's first slot, and the same two after a core80 reset |
 | request_burst | 40 requests back to back at the link's rate from the moment busy falls at power-up, and again after a core80 reset, every one answered and `REQUESTS_DROPPED` read |
-| request_burst_first_slot | request_burst with the windows after the reset in the first slot that begins after the release, a known miss (see Known issues) |
+| request_burst_first_slot | request_burst with the windows after the reset in the first slot that begins after the release, where the store starts |
 | late_front_ends | every lane held still for 300 us after power-up, then traffic and requests, `FREE_PAGES` read once board time is set |
 | board_reset_pool | `board_reset_n` pulsed after a bring-up with markers only, `FREE_PAGES` read before and after, `POOL_BUSY_MARK` at 6000, then traffic and requests |
 | reset_tx125_burst | tx125 reset while 40 expired answers stream out, and again as ten more arrive, every answer received or counted in `TX_LOST_DATAGRAMS` |
@@ -286,14 +286,6 @@ time.
   are then missing from the store without a count or a gap flag, although
   `HITS` and the primitives have them. Found by reading the RTL; no case
   steps board time while the subtree FIFOs hold words.
-- **The store can start a slot late after a core80 reset.** The clock and
-  reset plan starts the store at the first slot that begins after the
-  release. Core80 gets board time back only with the time bridge's refresh,
-  every 256 sys40 cycles (6.4 us), and the merger starts at the slot after
-  that. In `request_burst_first_slot` core80 is released at 189.45 us, slot
-  0xb2d0b6 begins about 3.9 us later, board time comes back at 195.16 us and
-  the store starts at 0xb2d0b7, so the 40 requests for 0xb2d0b6 are answered
-  as expired. The model follows the plan, and the case is a listed miss.
 - **A clear toggle can repeat once.** When sys40 or a word80 side leaves its
   own reset after an odd number of counter clears, the clear toggle it
   samples differs from its reset value and one extra clear is taken there.
