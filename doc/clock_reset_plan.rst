@@ -461,12 +461,12 @@ sram100 to sram100_rd          6.875 less the capture setup
 sram100_rd to sram100          3.125 less the capture setup
 =============================  =============================
 
-On the routed seed of the head's RTL, 30d5bba seed 1, every pair is inside
-its bound. The closest are core80 to tx125 with 4.907 ns, tx125 to core80
-with 4.403 ns and rx125 to core80 with 4.069 ns, against 8 ns. The SRAM pairs
-take 1.548 ns from sram100 to sram100_rd against 6.775 ns, and 1.686 ns from
-sram100_rd to sram100 against 3.125 ns (run record "Joined fixes: the checks,
-the faults they found, and a full run"). The SRAM controller's own timing run
+On the routed seeds 10, 13 and 16 of the head's RTL, d58229b, every pair is
+inside its bound. The closest is tx125 to core80 with 6.796 ns against 8 ns
+(seed 13). The SRAM pairs take at most 1.673 ns from sram100 to sram100_rd
+against 6.775 ns, and 1.829 ns from sram100_rd to sram100 against 3.125 ns
+(run record "Requests while the store starts, and board time registered
+before its compares"). The SRAM controller's own timing run
 (``tb/unit/sram_own``, clocks on pins at 133 MHz, no floorplan region) gave
 3.97 ns from sram100_rd to sram100, above its bound, because the placer put
 the capture register of ``sram_dq[0]`` 75 columns from its pin (run record

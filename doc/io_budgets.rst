@@ -301,6 +301,6 @@ What these budgets leave out
 * The delay cell insertion at tap 0 and the real tap step of the DELAYF.
 * The duty cycle and jitter of our own PLL outputs.
 * Simultaneous switching on the SRAM banks, and any board or part measurement.
-* The routed seed of the head's RTL, 30d5bba seed 1, whose I/O timing
-  report passes ``flow/pnr.sh``'s checks but from which the budgets were not
-  derived again. Every figure above is from 79dd15f seed 2.
+* The later routed designs (30d5bba seed 1, a486a89 seeds 3 and 4, d58229b
+  seeds 10, 13 and 16), whose I/O timing reports pass ``flow/pnr.sh``'s
+  checks but from which the budgets were not derived again. Every figure above is from 79dd15f seed 2.
