@@ -926,8 +926,7 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nomina
     # Admission waits for the tables to be cleared and for board time, and then for the epoch's
     # first hit or slot end, which reach the page writer only once the lanes have closed the
     # slot. Only the first initialisation after configuration walks all 8192 entries, and a
-    # board reset clears the banks like a core80 reset. After a core80 reset the store may
-    # start a slot later than the release implies.
+    # board reset clears the banks like a core80 reset.
     def closed(slot):
         return prediction.slot_ready.get(slot, math.inf) + settings.close_margin_ns
 
@@ -935,7 +934,7 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nomina
     waits = [StoreWait(up_ns + settings.core_up_ns, ready,
                        max(ready + SLOT_NS, closed(first_slot)) + settings.store_open_ns)]
     for reset, start_slot in prediction.store_starts:
-        latest = max(reset.end_late + CLEAR_NS + SLOT_NS, closed(start_slot + 1))
+        latest = max(reset.end_late + CLEAR_NS + SLOT_NS, closed(start_slot))
         waits.append(StoreWait(reset.land_late, reset.end_early + CLEAR_NS, latest + settings.store_open_ns))
     if loss and loss.outcome == "epoch":
         earliest = loss.decided_ns + CLEAR_NS
