@@ -242,7 +242,8 @@ The answers are:
    * - invalid
      - one header-only datagram with the invalid flag (length 0 or above
        256, or window end later than board time plus the tolerance at
-       arrival)
+       admission, which follows arrival at once except while the store
+       starts)
    * - expired
      - one header-only datagram with the expired flag (data already freed,
        refused, or pending 45 ms after its window start)
