@@ -697,7 +697,8 @@ slot that completes during the reset leaves with the old or the default
 Once the merger has started it keeps running while the sys40 copy of board
 time is lost, to a sys40 reset or a clock loss, and it follows the core80
 board time meanwhile. Only a new epoch restarts it (provins-daq specification,
-Epochs), and a forward step restarts its subtrees (Clock loss there).
+Epochs), and a forward step restarts the trees of its subtrees while their
+FIFOs drain on (Clock loss there).
 
 
 Corrections to the earlier text

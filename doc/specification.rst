@@ -1190,12 +1190,16 @@ returns, and the decision follows 25 us later, so a loss of 20 us costs about
    * - behind by more than the tolerance, or ahead by more than ``EXPIRY``
      - A new epoch starts.
 
-On a forward step core80 starts the merge subtrees again at the new first
-slot, because they order times over their low 20 bits, which is exact only
-within 2^19 ticks (13.1 ms). The root keeps its next slot and closes every
-slot up to the new first one with an end item. Nothing
-of the old time is left in the subtrees then, because the lanes took no words
-while the markers were collected.
+On a forward step core80 starts the trees of the merge subtrees again at the
+new first slot, because they order times over their low 20 bits, which is
+exact only within 2^19 ticks (13.1 ms). No hit of the old time is left in the
+trees then, because the leaves drained their buffers before the sides were
+released and the lanes took no words while the markers were collected. The
+subtree FIFOs, the links and the root's receive buffers keep their words,
+which after a burst can be thousands and take over 100 us to drain. Their
+time entries carry full slot numbers, so the root passes them ahead of the
+new time, and once they are gone it closes every slot up to the new first one
+with an end item.
 
 A forward step beyond ``EXPIRY`` leaves no pending request to serve. Closing
 that many empty slots, one every two cycles, would also keep the writer from

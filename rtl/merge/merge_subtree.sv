@@ -4,7 +4,8 @@
 // here. A time entry (lane 31, slot in bits 23:0) goes in ahead of the first hit
 // of each new slot. The FIFO is read out over a credited, registered link to the
 // root, and every cycle the link also carries the subtree's watermark, marked
-// valid when the FIFO was empty.
+// valid when the FIFO was empty. A restart clears the tree and its writer only,
+// so the FIFO and the link go on draining the words already written.
 module merge_subtree
   import daq_pkg::*;
 #(
@@ -17,6 +18,7 @@ module merge_subtree
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  restart,
 
   input  logic                  epoch_valid,
   input  tick_t                 standin,
@@ -43,6 +45,9 @@ module merge_subtree
 
   typedef logic [ORDER_BITS-1:0] order_t;
 
+  logic tree_rst;
+  assign tree_rst = rst || restart;
+
   // Inputs from the centre
   tick_t standin_local;
   logic  credit_local;
@@ -56,8 +61,8 @@ module merge_subtree
   logic [GUARD_BITS-1:0] guard;
 
   always_ff @(posedge clk) begin
-    if (rst || !epoch_valid) guard <= GUARD_BITS'(GUARD_CYCLES);
-    else if (guard != '0)    guard <= guard - 1'b1;
+    if (tree_rst || !epoch_valid) guard <= GUARD_BITS'(GUARD_CYCLES);
+    else if (guard != '0)         guard <= guard - 1'b1;
   end
 
   // Tree
@@ -71,7 +76,7 @@ module merge_subtree
     .FIRST_LANE   (FIRST_LANE),
     .ORDER_BITS   (ORDER_BITS)
   ) u_tree (
-    .clk, .rst, .epoch_valid,
+    .clk, .rst(tree_rst), .epoch_valid,
     .starting    (guard != '0),
     .standin     (leaf_standin),
     .reference   (reference),
@@ -89,8 +94,8 @@ module merge_subtree
   logic [4:0] settle;
 
   always_ff @(posedge clk) begin
-    if (rst || !epoch_valid)  settle <= '1;
-    else if (settle != '0)    settle <= settle - 1'b1;
+    if (tree_rst || !epoch_valid) settle <= '1;
+    else if (settle != '0)        settle <= settle - 1'b1;
   end
 
   // Full time of the tree output (R of merge_leaf)
@@ -107,8 +112,8 @@ module merge_subtree
   // can change in the cycle before epoch_valid rises, so the stand-in is followed
   // through the whole epoch start rather than sampled before it.
   always_ff @(posedge clk) begin
-    if (rst || !epoch_valid || guard != '0) bottom <= standin_local;
-    else if (settle == '0)                  bottom <= top_time;
+    if (tree_rst || !epoch_valid || guard != '0) bottom <= standin_local;
+    else if (settle == '0)                       bottom <= top_time;
   end
 
   // Reference and stand-in for the leaves
@@ -146,7 +151,7 @@ module merge_subtree
   assign fifo_data  = write_time ? {5'd31, 7'd0, write_value[31:8]} : write_word;
 
   always_ff @(posedge clk) begin
-    if (rst || !epoch_valid) begin
+    if (tree_rst || !epoch_valid) begin
       write_valid <= 1'b0;
       have_slot   <= 1'b0;
     end else begin
@@ -222,6 +227,9 @@ module merge_subtree
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
+    // Every hit of the old time must be in the FIFO when the tree restarts
+    if (!rst && restart) assert (!top_valid && !write_valid)
+      else $error("merge_subtree %0d: restart with a hit still in the tree", FIRST_LANE);
     if (!rst) assert (!(fifo_write && fifo_full))
       else $error("merge_subtree %0d: write into a full FIFO", FIRST_LANE);
     if (!rst && epoch_valid && settle == '0)

@@ -45,10 +45,11 @@ module merge_tree
   localparam int SIDES = 2;
   localparam int DROP_BITS = $clog2(RIGHT + 1);
 
-  // A forward step starts the subtrees and the root's sides again at the new first
-  // slot, because the subtrees order times over 20 bits and a step of 2^19 ticks or
-  // more would look like one back. The root keeps its next slot, so it closes every
-  // slot up to the new first one with an end item, one per cycle.
+  // A forward step restarts the subtrees' trees at the new first slot, because they
+  // order times over 20 bits and a step of 2^19 ticks or more would look like one
+  // back. Their FIFOs, the links and the root's sides keep the words of the old time,
+  // whose time entries carry full slot numbers, so those drain first. The root then
+  // closes every slot up to the new first one with an end item, one per cycle.
   logic clear, fresh;
   assign clear = rst || restart;
   assign fresh = clear || jump;
@@ -87,7 +88,7 @@ module merge_tree
     .RECEIVE_DEPTH (RECEIVE_DEPTH),
     .GUARD_CYCLES  (GUARD_CYCLES)
   ) u_left (
-    .clk, .rst(fresh), .epoch_valid,
+    .clk, .rst(clear), .restart(jump), .epoch_valid,
     .standin          (standin),
     .absent           (absent[LEFT-1:0]),
     .in_valid         (in_valid[LEFT-1:0]),
@@ -114,7 +115,7 @@ module merge_tree
     .RECEIVE_DEPTH (RECEIVE_DEPTH),
     .GUARD_CYCLES  (GUARD_CYCLES)
   ) u_right (
-    .clk, .rst(fresh), .epoch_valid,
+    .clk, .rst(clear), .restart(jump), .epoch_valid,
     .standin          (standin),
     .absent           (absent[LANES-1:LEFT]),
     .in_valid         (in_valid[LANES-1:LEFT]),
@@ -149,7 +150,7 @@ module merge_tree
 
     // Registered end of the link
     always_ff @(posedge clk) begin
-      if (fresh) begin
+      if (clear) begin
         rx_write    <= 1'b0;
         bound_valid <= 1'b0;
       end else begin
@@ -158,11 +159,11 @@ module merge_tree
       end
       rx_write_data <= link_data[s];
       bound         <= link_bound[s];
-      link_credit[s] <= !fresh && rx_pop;
+      link_credit[s] <= !clear && rx_pop;
     end
 
     sync_fifo #(.WIDTH(36), .DEPTH(RECEIVE_DEPTH)) u_receive (
-      .clk, .rst(fresh),
+      .clk, .rst(clear),
       .wr_en    (rx_write),
       .wr_data  (rx_write_data),
       .full     (receive_full),
@@ -180,7 +181,7 @@ module merge_tree
     // bound otherwise. A bound from the link is only good while the receive
     // buffer is empty, and it never replaces a held head.
     always_ff @(posedge clk) begin
-      if (fresh || !epoch_valid) begin
+      if (clear || !epoch_valid) begin
         head_valid[s] <= 1'b0;
         slot_high     <= first_slot[23:4];
         side_value[s] <= {first_slot, 8'h00};
@@ -212,14 +213,14 @@ module merge_tree
   assign right_first = time_before(side_value[1], side_value[0]);
 
   assign winner_hit  = right_first ? head_valid[1] && side_current[1] : head_valid[0] && side_current[0];
-  assign load        = epoch_valid && !jump && (!out_valid || out_ready);
+  assign load        = epoch_valid && (!out_valid || out_ready);
   assign side_pop[0] = load && !right_first && head_valid[0] && side_current[0];
   assign side_pop[1] = load &&  right_first && head_valid[1] && side_current[1];
 
   // The watermark is one cycle old when it is used, which only delays an end
   // item. Slot ends have a zero low byte, so its slot number is all we keep.
   always_ff @(posedge clk) begin
-    if (fresh || !epoch_valid) root_slot <= first_slot;
+    if (clear || !epoch_valid) root_slot <= first_slot;
     else                     root_slot <= right_first ? side_value[1][31:8] : side_value[0][31:8];
   end
 
