@@ -1699,19 +1699,20 @@ LOSS_OFF_NS = 160_000
 LOSS_NS = 20_000
 LOSS_RESUME_NS = 310_000
 LOSS_END_NS = 470_000
+FORWARD_BURST_MARKERS_NS = 310_000
+FORWARD_BURST_END_NS = 580_000
 
 
-def clock_loss_case(name, seed, step_ticks=0, skews=400):
-    case = Case(name, seed, end_ns=LOSS_END_NS)
-    case.ci_limit_ns = LOSS_END_NS
+def clock_loss_case(name, seed, step_ticks=0, skews=400, off_ns=LOSS_OFF_NS, loss_ns=LOSS_NS, end_ns=LOSS_END_NS):
+    case = Case(name, seed, end_ns=end_ns)
+    case.ci_limit_ns = end_ns
     if skews:
         case.set_skews(skews)
-    on_ns = LOSS_OFF_NS + LOSS_NS
-    case.host(on_ns - LOSS_NS, "sys_clock", value=0)
-    case.host(on_ns, "sys_clock", value=1)
+    case.host(off_ns, "sys_clock", value=0)
+    case.host(off_ns + loss_ns, "sys_clock", value=1)
     case.host_cursor = 0
     if step_ticks:
-        case.fe_step_ns = LOSS_OFF_NS + LOSS_NS // 2
+        case.fe_step_ns = off_ns + loss_ns // 2
         case.fe_step_ticks = step_ticks
     return case
 
@@ -1755,7 +1756,7 @@ def loss_requests(case, placed, first_event):
 
 def loss_reads(case):
     for address in (0x018, 0x01C, 0x228, 0x230, 0x234, 0x254):
-        case.host(LOSS_END_NS - 30_000, "reg_read", address)
+        case.host(case.stimulus.end_ns - 30_000, "reg_read", address)
     model_of(case)
 
 
@@ -1880,6 +1881,68 @@ def clock_loss_burst(seed):
     return case
 
 
+def forward_burst_traffic(seed, off_ns, loss_ns, step):
+    """Every lane at full link rate for 100 us from TRAFFIC_START, then idles through the loss."""
+    case = clock_loss_case("clock_loss_forward_burst", seed, step_ticks=step, skews=0, off_ns=off_ns,
+                           loss_ns=loss_ns, end_ns=FORWARD_BURST_END_NS)
+    case.skew = [case.random.randrange(20, 121) for _ in range(case.lanes)]
+    nearest, latest = case.random.sample(range(case.lanes), 2)
+    case.skew[nearest], case.skew[latest] = 20, 120
+
+    # The full buffers drain for about 40 us before the word80 sides are released, so
+    # the links align later than the model's figure. We send idles until well after
+    # that, so that the first marker starts the decision window on the board and in
+    # the model alike.
+    case.idle_spans.append((off_ns, FORWARD_BURST_MARKERS_NS))
+    first = case.board(TRAFFIC_START)
+    for lane in range(case.lanes):
+        for number in range(800):
+            case.add_hit(lane, first + 5 * number)
+        case.poisson_hits(lane, FORWARD_BURST_MARKERS_NS + 45_000, case.stimulus.end_ns - 70_000, 0.15)
+    case.emit()
+    last_sent = max(case.symbol_ns(word.index + 4) for word in case.stimulus.words
+                    if word.kind == "hit" and case.symbol_ns(word.index) < off_ns)
+    return case, first, last_sent
+
+
+def clock_loss_forward_burst(seed):
+    loss_ns = 5_000
+    step = 5_000
+
+    # The hits do not depend on the loss, so a first pass finds when the last one has left
+    _, _, last_sent = forward_burst_traffic(seed, TRAFFIC_START + 120_000, loss_ns, step)
+    off_ns = math.ceil((last_sent + 1_500) / 100) * 100
+    case, first, sent = forward_burst_traffic(seed, off_ns, loss_ns, step)
+    if sent != last_sent:
+        raise SystemExit("clock_loss_forward_burst: the burst moves with the loss")
+    prediction = model_of(case)
+    loss = prediction.loss
+    if loss.outcome != "forward":
+        raise SystemExit(f"clock_loss_forward_burst: the model decides {loss.outcome}")
+    case.credit(90_000, 400)
+
+    # Burst windows once the step is decided, some in its last 600 ticks. They are kept
+    # short because a tick of the burst holds about five hits and every answer must
+    # reach the host before the end.
+    last = first + 5 * 799
+    burst_slots = set(range(first // 256, last // 256 + 1))
+    tail_slots = set(range((last - 600) // 256, last // 256 + 1))
+    asked_ns = loss.decided_ns + 3_000
+    placed = loss_windows(case, prediction, 18, burst_slots, asked_ns, asked_ns + 40_000, lengths=(16, 48))
+    placed += loss_windows(case, prediction, 6, tail_slots, asked_ns, asked_ns + 40_000, lengths=(16, 128))
+    placed += loss_windows(case, prediction, 4, slots_of(prediction, "after"), FORWARD_BURST_MARKERS_NS + 45_000,
+                           case.stimulus.end_ns - 45_000)
+    loss_requests(case, placed, 600)
+    loss_reads(case)
+    unanswered = [answer.event for answer in model_of(case).answers if not answer.required]
+    if unanswered:
+        raise SystemExit(f"clock_loss_forward_burst: events {unanswered} are not answered before the end")
+    case.notes.append(f"every lane at full link rate for 100 us, the system clock stopped for {loss_ns // 1000} us "
+                      f"{(off_ns - last_sent) / 1000:.1f} us after the last hit, front-end time {step} ticks ahead "
+                      f"when it returns, {len(placed)} windows")
+    return case
+
+
 def clock_loss_late_first(seed):
     case = clock_loss_case("clock_loss_late_first", seed, skews=0)
     case.skew = [0] * case.lanes
@@ -1934,6 +1997,7 @@ SCENARIOS = {
     "clock_loss_epoch": clock_loss_epoch,
     "clock_loss_burst": clock_loss_burst,
     "clock_loss_late_first": clock_loss_late_first,
+    "clock_loss_forward_burst": clock_loss_forward_burst,
     "store_start": store_start,
     "request_burst": request_burst,
     "request_burst_first_slot": lambda seed: request_burst(seed, "request_burst_first_slot", first_slot=True),
