@@ -229,6 +229,9 @@ Findings
      - ``tb_clock_reset`` (unit: drain before the joint reset, passes);
        ``tb_merge_tree`` (absent lanes drained, passes); ``clock_loss_burst``
        (top level, loss 1.5 us after a full-rate burst, passes);
+       ``clock_loss_forward_burst`` (top level, 5 us loss after a 100 us
+       full-rate burst, sides released after the drain, forward step while
+       the subtree FIFOs still hold the burst, passes);
        ``reset_word80_left`` and ``reset_word80_right`` (top level, one side
        reset alone in traffic, pass)
    * - 18

@@ -260,7 +260,9 @@ not be read.
 
 The request link is clocked from the system clock. A request that arrives while
 the system clock is lost, or before the link has aligned again after it
-returns (about 50 us), is lost without an answer or a count. Requests queued
+returns, is lost without an answer or a count. The link aligns about 50 us
+after its word80 side leaves reset, which can wait for the burst buffers to
+drain (specification, Clock loss). Requests queued
 before the loss are answered as usual. A slot closed during the loss or
 skipped by a forward step is answered with the gap flag, and every enabled
 lane is in its incomplete-lane mask.

@@ -1169,9 +1169,11 @@ stale words as ghosts.
 When PLL_SYS locks again, sys40 leaves reset and its offset is set so that
 board time continues from the core80 copy. The lanes align, and the
 power-up procedure gives the front-end time. Within an epoch board time never
-steps back. In the testbench the links align about 50 us after the clock
-returns, and the decision follows 25 us later, so a loss of 20 us costs about
-95 us without hits.
+steps back. In the testbench the links align about 50 us after the word80
+sides leave reset, and the decision follows 25 us later, so a loss of 20 us
+costs about 95 us without hits. A side leaves reset a few microseconds after
+the clock returns, or once its buffers are drained if that is later, which
+after a burst at the full link rate can take tens of microseconds.
 
 .. list-table::
    :header-rows: 1

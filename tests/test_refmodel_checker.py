@@ -527,6 +527,31 @@ def test_loss_resets_are_checked(loss_capture, tmp_path):
         assert status == 1 and message in text, name
 
 
+def test_loss_release_waits_for_the_drain(loss_capture, tmp_path):
+    # A word80 side released 30 us after the return passes once its buffers drained
+    # 4 us before, and fails when the drain came 10 us before or was not logged
+    on = predict(load_stimulus(CASES / "clock_loss_short.stim"))[0].loss.on_ns
+
+    def late_left(drained_ns):
+        def change(lines):
+            lines[:] = [f"{on + 30_000:.0f} word80_left 0" if line.endswith("word80_left 0") and float(line.split()[0]) > on
+                        else line for line in lines]
+            if drained_ns is not None:
+                lines.extend([f"{drained_ns:.0f} drained_left 1", f"{on + 31_000:.0f} drained_left 0"])
+        return change
+
+    for name, drained_ns, passes in (("drained", on + 26_000, True), ("early", on + 20_000, False),
+                                     ("unlogged", None, False)):
+        folder = tmp_path / name
+        shutil.copytree(loss_capture, folder)
+        rewrite(folder / "resets.txt", late_left(drained_ns))
+        status, text = check("clock_loss_short", folder)
+        if passes:
+            assert status == 0, text
+        else:
+            assert status == 1 and "word80_left reset" in text and "is not released" in text, name
+
+
 def test_gap_slot_answer_without_gap_flag_fails(loss_capture, tmp_path):
     folder = tmp_path / "run"
     shutil.copytree(loss_capture, folder)

@@ -24,6 +24,7 @@ COUNT_CROSSING_NS = 1_000.0         # delayed frame start to its count in core80
 WATERMARK_TO_FRAME_NS = 3000.0      # customer's limit from the last watermark to the frame
 LOSS_DETECT_NS = 1_000.0            # stopped system clock to its domains in reset
 LOSS_RELOCK_NS = 10_000.0           # returned system clock to its domains out of reset
+DRAIN_RELEASE_NS = 5_000.0          # a side's buffers drained to its word80 domain out of reset
 BOARD_RELOCK_NS = 10_000.0          # released board reset to every domain out of reset
 CAPTURES = ("events.txt", "primitives.txt", "registers.txt", "busy.txt", "resets.txt")
 
@@ -625,6 +626,9 @@ def check_lost_count(report, stimulus, replies):
 
 def check_resets(report, variants, stimulus, settings, edges):
     """Every domain the host resets goes into reset in its window and leaves it, and no other does."""
+    drains = [(time_ns, domain[len("drained_"):]) for time_ns, domain, level in edges
+              if domain.startswith("drained_") and level == 1]
+    edges = [edge for edge in edges if not edge[1].startswith("drained_")]
     resets = variants[0].resets
     expected = []
     for reset in resets:
@@ -636,11 +640,17 @@ def check_resets(report, variants, stimulus, settings, edges):
             end = reset.end_late if domain == reset.domain or domain.startswith("word80") else reset.end_late + 200.0
             expected.append((domain, reset.land_early, reset.land_late + 200.0, end + 200.0))
     # A lost system clock resets sys40 and both word80 sides, which leave reset once
-    # PLL_SYS has locked again (about 2 and 4.5 us after the return in the testbench)
+    # PLL_SYS has locked again (about 2 and 4.5 us after the return in the testbench).
+    # A word80 side also waits until the merger has drained its burst buffers, which
+    # after a burst can take longer than the loss.
     loss = variants[0].loss
     if loss:
         for domain in ("sys40", "word80_left", "word80_right"):
-            expected.append((domain, loss.off_ns, loss.off_ns + LOSS_DETECT_NS, loss.on_ns + LOSS_RELOCK_NS))
+            end = loss.on_ns + LOSS_RELOCK_NS
+            drained = [time_ns for time_ns, side in drains if f"word80_{side}" == domain and time_ns > loss.off_ns]
+            if drained:
+                end = max(end, drained[0] + DRAIN_RELEASE_NS)
+            expected.append((domain, loss.off_ns, loss.off_ns + LOSS_DETECT_NS, end))
     # board_reset_n puts every domain in reset, and each leaves it once its PLL has locked again
     for reset_ns, end_ns in variants[0].board_resets:
         for domain in DOMAINS:

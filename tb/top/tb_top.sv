@@ -283,6 +283,25 @@ module tb_top #(
     end
   end
 
+  // Drain of each side's burst buffers, which a word80 release after a clock loss waits for
+`ifndef NETLIST
+  string drain_names [2] = '{"drained_left", "drained_right"};
+
+  for (genvar side = 0; side < 2; side++) begin : g_drain_log
+    logic drained;
+    assign drained = side == 0 ? dut.drained_left : dut.drained_right;
+
+    initial begin
+      #0;
+      wait (reset_fd != 0);
+      forever begin
+        @(drained);
+        if (drained !== 1'bx) $fwrite(reset_fd, "%0d %s %0d\n", $time / 1000, drain_names[side], drained);
+      end
+    end
+  end
+`endif
+
   // An action offered at the first moment a domain leaves its next reset, or busy next falls
   task automatic at_release(input action_t action);
     int domain;

@@ -201,6 +201,7 @@ completed while the side is in reset.
 | clock_loss_short, clock_loss_forward, clock_loss_forward_far, clock_loss_epoch | the system clock stopped for 20 us in traffic, with no step, a forward step, a 20 ms forward step and a backward step (new epoch) |
 | clock_loss_burst | a loss 1.5 us after a full-rate burst with the lane buffers full, the drain-then-reset order |
 | clock_loss_late_first | the lane that aligns first runs 20 us late, at power-up and after a short loss |
+| clock_loss_forward_burst | every lane at full link rate for 100 us, then a 5 us loss with front-end time 5,000 ticks ahead, so board time steps forward while the subtree FIFOs still drain the burst; windows over the whole burst asked after the step |
 | word80_reset_latency | a reset of word80 left about 28 slots into the epoch, with the left lanes leading, every frame after it checked against the band and the 3 us limit |
 | cap_lagging_lane | CAP 2400 ticks, one lane that falls 2200 ticks behind, runs on at that lag and catches up, with frames, requests and `SUMMARIES_DROPPED` checked after it |
 | word80_handover_right, word80_handover_left | two resets of one word80 side, each released while the forwarder writes a frame to one of the side's pairs (after 1, 5, 3 and 2 of its seven words), every frame after the release checked for its slot, flags and time |
@@ -285,13 +286,16 @@ time.
   primitives. The cause has not been traced, and the committed case keeps hits
   away from the reset. The model's `FREE_PAGES` and `RECLAIM_SLOT` do not
   follow a core80 reset either, so no case reads them after one.
-- **A forward step soon after a short clock loss can drop buffered hits.**
-  A forward step resets the subtree FIFOs. After a burst a side can hold up
-  to about 6,100 words there, which take about 175 us to drain, and a step
-  can come about 75 us after the clock returns. Hits still in those FIFOs
-  are then missing from the store without a count or a gap flag, although
-  `HITS` and the primitives have them. Found by reading the RTL; no case
-  steps board time while the subtree FIFOs hold words.
+- **The model takes the links' realignment after a loss as fixed.** It
+  puts the first aligned link 50 us after the clock returns, as measured
+  with empty buffers. After a burst the word80 sides stay in reset until the
+  merger has drained their burst buffers (36 us after the return in
+  `clock_loss_forward_burst`), and the links align about 50 us after that
+  release instead. That case keeps its front ends idle until 310 us, so the
+  markers that decide the step come after the alignment on the board and in
+  the model alike. The model also takes a slot as readable when the lanes
+  close it, not when the merger has filed it, which the checker tolerates
+  because it does not fail a late answer.
 - **The request FIFO's drop rule is not run at top level.** The model's
   rule for requests beyond the 64-entry FIFO is exercised by its own tests
   only; no case sends more than 64 requests while the store starts.
@@ -306,8 +310,8 @@ time.
 - **Clock-loss cases cover 20 us losses.** A loss longer than the retention
   (review row 6), forward steps between 20 ms and EXPIRY or beyond it, a loss
   during a domain reset, and an extractor aborted by an epoch change at top
-  level were not run. A new epoch or a forward step clears
-  `SUBTREE_MAX_LEVEL`.
+  level were not run. The one shorter loss is the 5 us of
+  `clock_loss_forward_burst`. A new epoch clears `SUBTREE_MAX_LEVEL`.
 - **Primitive latency depends on the word80 divider phases.** Frames leave
   D + 1.75 to D + 51.5 ns after the last watermark while the two sides'
   dividers share a phase. After a reset of one word80 side alone a frame
