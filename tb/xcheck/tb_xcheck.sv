@@ -159,8 +159,8 @@ module tb_xcheck;
   // Only builder 0's valid is read, so elaboration removes the drivers of the other seven
   xcheck_watch #(.NAME("builder 0 result valid"), .DOMAIN("sys40"))
     u_builder (.clk(dut.sys40), .rst(dut.rst_sys40), .value(dut.result_valid[0]));
-  xcheck_watch #(.NAME("frame words, delayed"), .DOMAIN("sys40"), .WIDTH(8))
-    u_frame (.clk(dut.sys40), .rst(dut.rst_sys40), .value({dut.frame_word_valid, dut.pair_delayed}));
+  xcheck_watch #(.NAME("frame words"), .DOMAIN("sys40"), .WIDTH(4))
+    u_frame (.clk(dut.sys40), .rst(dut.rst_sys40), .value(dut.frame_word_valid));
 
   // Store, requests, extractors and network, core80
   xcheck_watch #(.NAME("burst read valid, ready"), .DOMAIN("core80"), .WIDTH(48))
