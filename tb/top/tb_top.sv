@@ -387,6 +387,8 @@ module tb_top #(
   end
 `endif
 
+`ifndef NETLIST
+  // The netlist keeps no unit names, so a netlist run has no trace and no run figures
   // Optional trace of board time across a clock loss: presence, holdover, the sys40 time and
   // its decision, the lanes' release and the core80 gaps and epochs
   logic [7:0] time_seen;
@@ -476,6 +478,7 @@ module tb_top #(
       $fflush();
     end
   end
+`endif
 
   // Busy and end of run
   initial begin
@@ -502,8 +505,10 @@ module tb_top #(
     #0;
     wait (end_ps != 0);
     #(end_ps);
+`ifndef NETLIST
     write_metrics();
     $fclose(metrics_fd);
+`endif
     $fclose(prim_fd);
     $fclose(busy_fd);
     $fclose(reset_fd);
