@@ -112,35 +112,34 @@ are derived from the report.
 ## Status
 
 Figures come from the head unless a row names another commit or run. The
-simulation and synthesis figures come from the CI run of 5274cc4, and the
-routed designs are seeds 10, 13 and 16 of d58229b, both with the RTL of the
-head (run record "Requests while the store starts, and board time registered
-before its compares").
+simulation and synthesis figures come from the CI run of 3dd0a9e, and the
+routed designs are seeds 6 and 10 of the netlist of 3f1aa37, both with the
+RTL of the head (run record "A forward step keeps the subtree FIFOs").
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, hand-off documents | written; the clock and reset plan and the floorplan are documents of their own; review rows 1 to 21 name their covering tests or runs, and "not written yet" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass at 9a77fdd (`make model`): 1,100,878 and 3,113,520 states, 31 s and 18 s on 15 threads; three planted faults, each caught |
-| Reference model, stimulus generator, checker | 179 pytest tests pass in the CI run of 5274cc4, the release verdict's SRAM bounds and the known-miss rule among them; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures; every CI case regenerates byte for byte from `tools/gen_stimulus.py` |
+| Reference model, stimulus generator, checker | 181 pytest tests pass in the CI run of 3dd0a9e, the release verdict's SRAM bounds and the known-miss rule among them; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures; every CI case regenerates byte for byte from `tools/gen_stimulus.py` |
 | Every unit at full width in `provins_top` | yes, 24 lanes; the design lints at 26 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
-| Unit testbenches | 12 of 12 pass in the CI run of 5274cc4 (table below) |
-| Top-level cases against the reference model | 46 of 46 pass in the CI run of 5274cc4, every frame inside the specification's latency band (table below) |
+| Unit testbenches | 12 of 12 pass in the CI run of 3dd0a9e (table below) |
+| Top-level cases against the reference model | 47 of 47 pass in the CI run of 3dd0a9e, every frame inside the specification's latency band (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases, four planted faults caught; a range pair synthesized through the whole flow is right on all 512 inputs, and the planted run with the chains visible to abc9 has 129 wrong |
-| Synthesis | 43,028 LUT4, 10,172 CCU2C, 653 DPR16X4, 43,142 FF, 168 DP16KD in the CI run of 5274cc4; eight global clocks; every top port driven |
-| Packing | 67,331 of 83,640 logic cells (80.5 %) in the CI run of 5274cc4; no carry feed cells; `make pack` fails on any resource above the device's count |
-| Place and route | d58229b: seeds 10, 13 and 16 routed (`flow/pnr.sh`, router2 at 0 overused wires after 125, 111 and 152 iterations); seeds 1 to 8 were stopped after climbing to thousands of overused wires (lowest 1,416, 764, 47, 529, 308, 832, 184 and 53), seeds 9, 12, 14 and 15 after climbing past 1,300 (lowest 210, 840, 653 and 180), and seed 11 after 314 iterations between 2 and about 30. On a486a89 seeds 3 and 4 of 4 routed |
-| Timing closure | not met. d58229b seeds 10 / 13 / 16, routed: sys40 60.2 / 52.0 / 55.6 MHz (target 40), word80 left 85.0 / 81.9 / 88.1 (80), word80 right 84.8 / 77.7 / 79.9 (80), core80 66.2 / 66.9 / 69.2 (80), sram100 139.3 / 122.9 / 133.8 (100), tx125 135.4 / 132.6 / 141.7 (125), rx125 131.5 / 115.9 / 123.6 (125). Seed 10 meets every clock but core80. The committed seed, 1, did not route |
-| Hold | met on d58229b seeds 10, 13 and 16 (`scripts/hold_check.py`): 116,881 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught (run record "Hold analysis of routed designs" for the method) |
-| Crossings | every crossing of the clock and reset plan has its synchronizer, and on d58229b seeds 10, 13 and 16 every asynchronous pair is inside its bound (closest tx125 to core80, 6.796 ns against 8 ns, seed 13); the SRAM paths take at most 1.829 ns against 3.125 ns less setup (read capture) and 1.673 ns against 6.775 ns (write) |
+| Synthesis | 42,965 LUT4, 10,172 CCU2C, 653 DPR16X4, 43,142 FF, 168 DP16KD in the CI run of 3dd0a9e; eight global clocks; every top port driven |
+| Packing | 67,268 of 83,640 logic cells (80.4 %) in the CI run of 3dd0a9e; no carry feed cells; `make pack` fails on any resource above the device's count |
+| Place and route | 3f1aa37: seeds 6 and 10 routed (`flow/pnr.sh`, router2 at 0 overused wires); seeds 1 to 5 and 7 to 9 were stopped after climbing to thousands of overused wires (lowest 15, 39, 485, 121, 182, 351, 5 and 906), seed 1 after 398 iterations, seed 8 after 700. The committed seed, 1, did not route. On d58229b seeds 10, 13 and 16 of 16 routed |
+| Timing closure | not met. 3f1aa37 seeds 6 / 10, routed: sys40 55.7 / 56.4 MHz (target 40), word80 left 92.2 / 84.4 (80), word80 right 82.1 / 84.6 (80), core80 69.5 / 65.8 (80), sram100 116.3 / 123.2 (100), tx125 116.0 / 136.3 (125), rx125 144.5 / 134.7 (125). Seed 10 meets every clock but core80; seed 6 also misses tx125 on a reset net across 51 columns |
+| Hold | met on 3f1aa37 seeds 6 and 10 (`scripts/hold_check.py`): 116,881 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught (run record "Hold analysis of routed designs" for the method) |
+| Crossings | every crossing of the clock and reset plan has its synchronizer, and on 3f1aa37 seeds 6 and 10 every asynchronous pair is inside its bound (closest tx125 to core80, 5.727 ns against 8 ns, seed 6); the SRAM paths take at most 1.686 ns against 3.125 ns less setup (read capture) and 1.731 ns against 6.775 ns (write) |
 | I/O timing budgets | every external interface budgeted from the routed I/O timing of 79dd15f seed 2 (`scripts/io_timing.py`); smallest margin 0.44 ns, the SRAM bus enable's setup; assumed figures marked (run record "Routed I/O timing and the interface budgets") |
-| Line coverage (`make coverage`, release check) | 95.2 % of 4,013 RTL lines by the CI cases at 159c9e3, bar 90 % met |
-| Four-state power-up run (`make xcheck`, release check) | passes at 14c457b: 33 groups, no control group X or Z after its domain's reset over 100 us, one data group (`sram_a`) reported with X; the planted undriven TX_CTL is caught (`tb/xcheck/README.rst`). It had failed at 159c9e3, where the core80 reset copies had no power-up value |
+| Line coverage (`make coverage`, release check) | 95.3 % of 4,090 RTL lines by the 47 CI cases at 21570a9 (the head's RTL), all passing, bar 90 % met |
+| Four-state power-up run (`make xcheck`, release check) | passes at 21570a9, the head's RTL: 33 groups, no control group X or Z after its domain's reset over 100 us, one data group (`sram_a`) reported with X; the planted undriven TX_CTL is caught (`tb/xcheck/README.rst`). It had failed at 159c9e3, where the core80 reset copies had no power-up value, and its bench no longer elaborated from a665350, where the frames' delayed pulse became a toggle; it now watches the frame words' valid alone |
 | Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of 2f57dd4 (before the clock-loss merge) with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs. The first run, at 8c56eb0, answered no register request, because abc9 folded two range tests on our carry chains; the chains now pass LUT mapping as blackboxes (run record "Area changes against routing congestion, and the carry and RAM mapping faults") |
 | Full-length runs (`make long`) | four of eight pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (run record "Full-length top-level runs"); none rerun on the head |
 | Planted faults in CI | four rows, one in the constraints; all caught |
-| CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s, at 84e1c2d in 18 min 19 s with four place-and-route runs beside it, at e42cb69 in 18 min 36 s, at 8bf2ae7 in 21 min 26 s at 5274cc4 in 17 min 52 s with four place-and-route runs beside it, at 7e10de6 in 17 min 29 s and at d061022 in 18 min 55 s (`ci: 9 passed, 0 failed`, no listed miss) |
+| CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s, at 84e1c2d in 18 min 19 s with four place-and-route runs beside it, at e42cb69 in 18 min 36 s, at 8bf2ae7 in 21 min 26 s at 5274cc4 in 17 min 52 s with four place-and-route runs beside it, at 7e10de6 in 17 min 29 s, at d061022 in 18 min 55 s and at 3dd0a9e in 16 min 33 s with place-and-route runs beside it (`ci: 9 passed, 0 failed`, no listed miss) |
 
 ### Unit testbenches
 
@@ -225,23 +224,22 @@ time.
 
 ## Known issues
 
-- **Timing is not closed.** On d58229b, the head's RTL, seeds 10, 13 and 16
-  routed with core80 at 66.2, 66.9 and 69.2 MHz against 80, and seed 10 meets
+- **Timing is not closed.** On 3f1aa37, the head's RTL, seeds 6 and 10
+  routed with core80 at 69.5 and 65.8 MHz against 80, and seed 10 meets
   every other clock, but without the third of margin a full device takes back
-  from a unit's own run. The board-time compares that limited 30d5bba are off
-  the reports. The core80 paths that replaced them run across an extractor
-  whose cells spread over 65 columns (seed 10, 15.11 ns, 11.15 ns routing)
-  and from the page table's closure FIFO read through its ready test back to
-  the block RAM's enable (seed 16, 14.45 ns), and on a486a89 through the
-  register block and a lane's slot close, 78 to 92 % routing with nets of 4
-  to 7 ns between cells a few tiles apart. The congested centre, not logic
-  depth, sets core80. Routing is marginal: a seed either routes in about 150
-  iterations or climbs to thousands of overused wires, and 3 of the first 16
-  seeds of d58229b routed, none of them the committed seed 1. The
-  timing-driven rip-up of router2 did not help (run record "Requests while
-  the store starts, and board time registered before its compares"); the
-  history of the congestion work is in run record "Area changes against
-  routing congestion, and the carry and RAM mapping faults".
+  from a unit's own run. The core80 paths run across an extractor whose cells
+  spread along row 7 over 74 columns (seed 6, 14.39 ns, 11.09 ns routing; the
+  same path limited d58229b seed 10), through the request queue's head and
+  count to a queue block RAM address 27 columns away (seed 10, 15.20 ns,
+  12.91 ns routing), and on d58229b from the page table's closure FIFO read
+  through its ready test back to the block RAM's enable. The congested
+  centre, not logic depth, sets core80. Routing is marginal: a seed either
+  routes in about 150 iterations or climbs to thousands of overused wires;
+  2 of 10 seeds of 3f1aa37 and 3 of 16 of d58229b routed, never the
+  committed seed 1. The timing-driven rip-up of router2 did not help (run
+  record "Requests while the store starts, and board time registered before
+  its compares"); the history of the congestion work is in run record "Area
+  changes against routing congestion, and the carry and RAM mapping faults".
 - **The banked store tables cost about 2,800 LUTs in the congested centre.**
   The slot, pin and information tables clear in 1,024 cycles after a reset
   so that requests after a core80 reset are taken, and each bank's read and
@@ -257,17 +255,18 @@ time.
   The database has no delay for the global spines, the clock buffers,
   CLKDIVF or the edge-clock wiring, and the gearbox pins without a hold
   figure take the largest IOLOGIC hold as assumed. It has been run on 79dd15f seed 2,
-  30d5bba seed 1, a486a89 seeds 3 and 4 and d58229b seeds 10, 13 and 16.
+  30d5bba seed 1, a486a89 seeds 3 and 4, d58229b seeds 10, 13 and 16 and
+  3f1aa37 seeds 6 and 10.
 - **The I/O budgets rest on an older routed design.** They use 79dd15f seed
   2 and assumed SRAM, board, PHY and front-end figures (`doc/io_budgets.rst`);
   the SRAM bus enable, driven by one fabric register for all 36 pins, had
-  0.44 ns of setup there. On the routed seeds of a486a89 and d58229b
-  `flow/pnr.sh`'s check of the bus enable against 9.35 ns passes, but the
-  budgets were not derived again.
-- **The SRAM capture bounds are judged on routed seeds only.** On d58229b
-  seeds 10, 13 and 16 the read capture takes 1.692, 1.829 and 1.785 ns
-  against 3.125 ns less setup and the write path 1.600, 1.673 and 1.583 ns
-  against 6.775 ns. The SRAM controller's own timing run,
+  0.44 ns of setup there. On the routed seeds of a486a89, d58229b and
+  3f1aa37 `flow/pnr.sh`'s check of the bus enable against 9.35 ns passes
+  (8.835 ns at most on 3f1aa37 seed 10), but the budgets were not derived
+  again.
+- **The SRAM capture bounds are judged on routed seeds only.** On 3f1aa37
+  seeds 6 and 10 the read capture takes 1.686 and 1.648 ns against 3.125 ns
+  less setup and the write path 1.535 and 1.731 ns against 6.775 ns. The SRAM controller's own timing run,
   with its clocks on pins and no floorplan region, took 3.97 ns for the read
   capture, because the placer put a capture register 75 columns from its pin
   (clock and reset plan, section Bounds), so the figure depends on placement.
