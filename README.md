@@ -136,7 +136,7 @@ RTL of the head (run record "A forward step keeps the subtree FIFOs").
 | I/O timing budgets | every external interface budgeted from the routed I/O timing of 79dd15f seed 2 (`scripts/io_timing.py`); smallest margin 0.44 ns, the SRAM bus enable's setup; assumed figures marked (run record "Routed I/O timing and the interface budgets") |
 | Line coverage (`make coverage`, release check) | 95.3 % of 4,090 RTL lines by the 47 CI cases at 21570a9 (the head's RTL), all passing, bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at 21570a9, the head's RTL: 33 groups, no control group X or Z after its domain's reset over 100 us, one data group (`sram_a`) reported with X; the planted undriven TX_CTL is caught (`tb/xcheck/README.rst`). It had failed at 159c9e3, where the core80 reset copies had no power-up value, and its bench no longer elaborated from a665350, where the frames' delayed pulse became a toggle; it now watches the frame words' valid alone |
-| Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of 2f57dd4 (before the clock-loss merge) with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs. The first run, at 8c56eb0, answered no register request, because abc9 folded two range tests on our carry chains; the chains now pass LUT mapping as blackboxes (run record "Area changes against routing congestion, and the carry and RAM mapping faults") |
+| Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of the head's RTL (synthesized at 3f1aa37, bench of 4896859) with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs; 64 minutes in all. Its bench had not built since the run figures came in, which read unit signals the netlist does not keep, and leaves them out now. It had passed on the netlist of 2f57dd4. The first run, at 8c56eb0, answered no register request, because abc9 folded two range tests on our carry chains; the chains now pass LUT mapping as blackboxes (run record "Area changes against routing congestion, and the carry and RAM mapping faults") |
 | Full-length runs (`make long`) | four of eight pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (run record "Full-length top-level runs"); none rerun on the head |
 | Planted faults in CI | four rows, one in the constraints; all caught |
 | CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s, at 84e1c2d in 18 min 19 s with four place-and-route runs beside it, at e42cb69 in 18 min 36 s, at 8bf2ae7 in 21 min 26 s at 5274cc4 in 17 min 52 s with four place-and-route runs beside it, at 7e10de6 in 17 min 29 s, at d061022 in 18 min 55 s, at 3dd0a9e in 16 min 33 s with place-and-route runs beside it and at 4896859 in 15 min 22 s (`ci: 9 passed, 0 failed`, no listed miss) |

@@ -108,4 +108,6 @@ reduced to its valids it passes at 21570a9 (33 groups, no control group with
 X or Z after reset, the planted undriven TX_CTL caught). `make netsim` no
 longer built its bench since the run figures came in, because they read unit
 signals the netlist does not keep; 4896859 leaves them out of the netlist
-build.
+build. With that, `make netsim` passes on
+the netlist of the head's RTL (20 of 20 events, 49 of 49 register replies)
+and the copy with one CRC LUT inverted fails on 6 frame CRCs.
