@@ -329,6 +329,7 @@ module tb_top #(
   endtask
 
 `ifndef NETLIST
+  // The netlist keeps no unit names, so a netlist run has no traces and no run figures
   // Optional trace of the store path, for debugging a case
   int debug_items = 0;
   always @(posedge dut.core80) begin
@@ -385,10 +386,7 @@ module tb_top #(
       end
     end
   end
-`endif
 
-`ifndef NETLIST
-  // The netlist keeps no unit names, so a netlist run has no trace and no run figures
   // Optional trace of board time across a clock loss: presence, holdover, the sys40 time and
   // its decision, the lanes' release and the core80 gaps and epochs
   logic [7:0] time_seen;
