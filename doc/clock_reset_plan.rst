@@ -685,7 +685,12 @@ has these effects.
        the host sends them again.
 
 After a core80 reset the store starts at the first slot that begins after the
-release. The merger restarts at that slot, and the hits of earlier slots that
+release. At power-up, at a new epoch and at a forward step it starts at the
+first slot that sys40 chose instead, even when core80 board time has already
+entered that slot, because sys40 can decide in a slot's last ticks and the
+copy reaches core80 a few ticks later. core80 tells its own reset from these
+because the first copy it takes after the release already carries a time,
+while at power-up copies without a time come first. The merger restarts at that slot, and the hits of earlier slots that
 reach the burst buffers after the release are dropped at the leaves and
 counted (``LEAF_DROPS``). Hits that arrive during the reset are discarded at
 the lanes but stay in the primitives. Requests for older slots fall behind the

@@ -607,7 +607,9 @@ are read independently, and each gets all of its hits.
 
 When the extractor has finished a data request it reports done with the first
 and last slot, and the queue releases the pins. An abort makes the extractor
-stop reading at once. The datagram being filled becomes the last one of the
+stop reading at once. It issues no further read but takes the SRAM words and
+the next-link reply already in flight, so that its next request starts with
+nothing outstanding. The datagram being filled becomes the last one of the
 event and carries the aborted flag, and the extractor reports done, which
 releases the pins. It never waits for a credit before reporting done, so an
 abort works while the host is stalled. Datagrams already complete in the

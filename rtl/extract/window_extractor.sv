@@ -210,8 +210,12 @@ module window_extractor
   assign issue_read  = can_issue && {read_page, read_offset} != stop_address;
   assign read_credit = state == READ && response_valid && !stop_found && !response_after && safe_left == 0;
 
-  logic read_quiet;
-  assign read_quiet = outstanding == 0 && !sram_pending && !link_busy;
+  // A link read may go out in the very cycle that the close test passes, so
+  // that cycle is not quiet. Its reply is taken only in READ, and one left in
+  // flight would hang the next request.
+  logic link_request, read_quiet;
+  assign link_request = state == READ && !following_known && !link_busy && beyond_list;
+  assign read_quiet   = outstanding == 0 && !sram_pending && !link_busy && !link_request;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -415,15 +419,14 @@ module window_extractor
 
         READ: begin
           // Next link of the page being read
-          if (!following_known && !link_busy) begin
-            if (!beyond_list) begin
-              following_page  <= list_page;
-              following_known <= 1'b1;
-            end else begin
-              link_busy     <= 1'b1;
-              next_rd_valid <= 1'b1;
-              next_rd_page  <= read_page;
-            end
+          if (!following_known && !link_busy && !beyond_list) begin
+            following_page  <= list_page;
+            following_known <= 1'b1;
+          end
+          if (link_request) begin
+            link_busy     <= 1'b1;
+            next_rd_valid <= 1'b1;
+            next_rd_page  <= read_page;
           end
           if (link_busy && next_rsp_valid) begin
             link_busy       <= 1'b0;
@@ -523,6 +526,15 @@ module window_extractor
       if (abort_seen && is_data && state != IDLE) flag_aborted <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  // Nothing of the last request may still be in flight
+  always_ff @(posedge clk) begin
+    if (!rst && state == IDLE && req_valid)
+      assert (outstanding == 0 && !sram_pending && !link_busy && !next_rd_valid && !response_valid)
+        else $error("window_extractor %0d: request taken with a read in flight", INDEX);
+  end
+`endif
 
   assign sram_rd_valid = sram_pending;
   assign sram_rd_addr  = sram_address;

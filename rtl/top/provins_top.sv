@@ -492,18 +492,27 @@ module provins_top
   // before comparing it, so epoch_valid rises two cycles after core_time's board is valid. Any
   // earlier, the merger's stand-in takes the board's reset value of zero, which is more than
   // 2^31 ticks ahead of half of all start times, and then never moves again.
-  // After a core80 reset in mid-epoch the merger starts at the first slot after board time,
-  // where the new store begins, instead of at the epoch's first slot. Once started it stays
-  // valid while the sys40 copy is lost to a sys40 reset or a clock loss, because a restart
-  // would throw the stand-in time back to the copy's reset value. A new epoch drops it for
-  // a few cycles, which restarts the merger, its output FIFO and the page writer at the
-  // epoch's first slot.
-  // A forward step restarts the subtrees at the new first slot, while the root closes the
-  // slots in between, so the first slot is taken again at a step.
-  logic  merge_epoch_valid, merge_time_seen, merge_restart, merge_jump;
+  // At power-up, at a new epoch and at a forward step the merger starts at the epoch's first
+  // slot even when core80 board time has already reached it, because sys40 can decide in a
+  // slot's last ticks and the copy arrives a few ticks later. After a core80 reset in mid-epoch
+  // it starts at the first slot after board time instead, where the new store begins. Such a
+  // reset is told apart because the first copy it takes already has a time, while at power-up
+  // copies without one come first.
+  // Once started the merger stays valid while the sys40 copy is lost to a sys40 reset or a
+  // clock loss, because a restart would throw the stand-in time back to the copy's reset value.
+  // A new epoch drops it for a few cycles, which restarts the merger, its output FIFO and the
+  // page writer. A forward step restarts the subtrees at the new first slot, while the root
+  // closes the slots in between, so the first slot is taken again at a step.
+  logic  merge_epoch_valid, merge_time_seen, merge_restart, merge_jump, merge_from_epoch;
+  logic  merge_in_first;
   slot_t merge_first_slot;
 
+  assign merge_in_first = (merge_from_epoch || core_stepped) && core_board[31:8] == core_first_slot;
+
   always_ff @(posedge core80) begin
+    if (rst_core_merge) merge_from_epoch <= 1'b0;
+    else if (core_new_epoch || (core_copy_update && !core_copy_valid)) merge_from_epoch <= 1'b1;
+
     if (rst_core_merge || core_new_epoch) begin
       merge_time_seen   <= 1'b0;
       merge_epoch_valid <= 1'b0;
@@ -514,7 +523,8 @@ module provins_top
     merge_restart <= core_new_epoch;
     merge_jump    <= core_stepped;
     if (!merge_epoch_valid || core_stepped)
-      merge_first_slot <= slot_before(core_board[31:8], core_first_slot) ? core_first_slot : core_board[31:8] + 1'b1;
+      merge_first_slot <= slot_before(core_board[31:8], core_first_slot) || merge_in_first
+                          ? core_first_slot : core_board[31:8] + 1'b1;
   end
 
   merge_tree #(.LANES(NUM_LANES)) u_merge (
