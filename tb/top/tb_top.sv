@@ -415,6 +415,15 @@ module tb_top #(
                dut.u_tracker.info_full, dut.u_tracker.heard_next, dut.u_tracker.excluded, dut.u_tracker.used);
   end
 
+  // The sys40 decision, with the time it loads, whose low byte is the tick within the slot
+  always @(posedge dut.sys40) begin
+    if ($test$plusargs("time_debug") && dut.u_board_time.window_done && dut.u_board_time.have_best)
+      $display("%0t time decided, board %h loaded %h tick %0d of slot %h", $time, dut.u_board_time.board,
+               dut.u_board_time.free_ticks + dut.u_board_time.best,
+               8'(dut.u_board_time.free_ticks + dut.u_board_time.best),
+               24'((dut.u_board_time.free_ticks + dut.u_board_time.best) >> 8));
+  end
+
   // Run figures
   // The counts are taken from the design's own counters and levels, except the demand
   // cycles and the exact burst-buffer peak, which no register gives. The design's
