@@ -531,6 +531,46 @@ def test_smoke_store_matches_the_generated_hits():
         assert answer.hits == expected
 
 
+# First slot of a new epoch
+
+def epoch_without_first_hits(read_early=False):
+    """A new epoch with no hit near its decision, RECLAIM_SLOT read once the new store has
+    started, and after the refusal a window of the first slot whose information the model
+    knows and one of the slot before the epoch's first slot."""
+    case = gen_stimulus.clock_loss_case("unit_epoch", 1, step_ticks=-1_200_000)
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, 110_000, 150_000, 0.1)
+    case.emit()
+    prediction = predict(case.stimulus)[0]
+    loss = prediction.loss
+    case.host(110_000, "reg_write", 0x138, 4_000)
+    if read_early:
+        case.host(loss.decided_ns + 5_000, "reg_read", 0x204)
+    asked_ns = loss.decided_ns + 4_000 * TICK_NS + 10_000
+    case.host(asked_ns - 5_000, "reg_read", 0x204)
+    case.request(asked_ns, 1, prediction.unknown_info[1] * 256, 256)
+    case.request(asked_ns + 1_000, 2, loss.first_slot * 256 - 256, 256)
+    return case
+
+
+def test_new_epoch_store_starts_at_its_first_slot():
+    # The reclaim pointer of the new store stands at the epoch's first slot, in the board time
+    # the epoch loaded, so later slots are admitted and the one before it is not
+    prediction = predict(epoch_without_first_hits().stimulus)[0]
+    loss = prediction.loss
+    assert loss.outcome == "epoch"
+    reclaim = [read for op, read in prediction.host_replies if op.address == 0x204]
+    assert [(read.low, read.high) for read in reclaim] == [(loss.first_slot & 0xFFFFFF, loss.first_slot & 0xFFFFFF)]
+    assert [answer.status for answer in prediction.answers] == ["data", "expired"]
+
+
+def test_reclaim_slot_read_as_a_new_store_starts_is_not_predicted():
+    # Between the decision and the start of the new store the pointer is not predicted
+    case = epoch_without_first_hits(read_early=True)
+    reads = [read for op, read in predict(case.stimulus)[0].host_replies if op.address == 0x204]
+    assert [read.note for read in reads] == ["no prediction", ""]
+
+
 # Register map and register effects
 
 def test_operation_status_follows_the_map():

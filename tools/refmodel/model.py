@@ -1218,8 +1218,8 @@ def _answer_requests(stimulus, settings, timebase, registers, prediction, stores
             last_slot = (start + request.length - 1) // SLOT_TICKS
             retention = registers.value(REG_RETENTION, arrival)
             expiry = registers.value(REG_EXPIRY, arrival)
-            reclaim_high = reclaim_pointer(timebase, prediction, timebase.board(arrival + settings.settle_ns), retention)
-            reclaim_low = reclaim_pointer(timebase, prediction, timebase.board(arrival - settings.settle_ns), retention)
+            reclaim_high = reclaim_pointer(timebase, prediction, arrival + settings.settle_ns, retention)
+            reclaim_low = reclaim_pointer(timebase, prediction, arrival - settings.settle_ns, retention)
             early = early_pointer(kept.keys, base.board(arrival + settings.settle_ns), below_low_mark)
             if early is not None:
                 closed = prediction.first_slot - 1 if prediction.last_complete_slot is None \
@@ -1341,17 +1341,21 @@ def early_expiry(answer, settings, timebase, registers, prediction, kept):
         answer.status = "uncertain"
 
 
-def reclaim_pointer(timebase, prediction, board, retention):
-    """Next slot the reclaimer tests, ignoring pins, at a given board time.
+def reclaim_pointer(timebase, prediction, time_ns, retention):
+    """Next slot the reclaimer tests, ignoring pins, at a moment.
 
     Pins only hold the pointer back, so this is the most advanced the pointer
     can be. A slot is freed once it is closed and wholly older than board time
-    minus the retention.
+    minus the retention. A new epoch starts the store again at its first slot,
+    in the board time it loads.
     """
-    horizon = board - retention
+    loss = prediction.loss
+    first = loss.first_slot if loss and loss.outcome == "epoch" and time_ns >= loss.decided_ns \
+        else prediction.first_slot
+    horizon = request_timebase(timebase, loss, time_ns).board(time_ns) - retention
     freeable = horizon // SLOT_TICKS - 1
-    closed = prediction.last_complete_slot if prediction.last_complete_slot is not None else prediction.first_slot - 1
-    return max(prediction.first_slot, min(freeable, closed) + 1)
+    closed = prediction.last_complete_slot if prediction.last_complete_slot is not None else first - 1
+    return max(first, min(freeable, closed) + 1)
 
 
 def uplink_ns(fragment):
@@ -1703,13 +1707,18 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             read.high = len(counted)
         elif name in ("RECLAIM_SLOT", "RETENTION_NOW"):
             retention = registers.value(REG_RETENTION, early)
-            lowest = reclaim_pointer(timebase, prediction, timebase.board(early - settings.settle_ns), retention)
-            highest = reclaim_pointer(timebase, prediction, timebase.board(late), retention)
-            if name == "RECLAIM_SLOT":
+            lowest = reclaim_pointer(timebase, prediction, early - settings.settle_ns, retention)
+            highest = reclaim_pointer(timebase, prediction, late, retention)
+            loss = prediction.loss
+            if loss and loss.outcome == "epoch" and late >= loss.decided_ns - margin \
+                    and early - settings.settle_ns < prediction.store_waits[-1].latest_ns:
+                # The pointer moves to the new store only once it has started
+                read.note = "no prediction"
+            elif name == "RECLAIM_SLOT":
                 read.low, read.high = lowest & (SLOT_WRAP - 1), highest & (SLOT_WRAP - 1)
             else:
-                read.low = timebase.board(early) - 8 - highest * SLOT_TICKS
-                read.high = timebase.board(late) - lowest * SLOT_TICKS
+                read.low = request_timebase(timebase, loss, early).board(early) - 8 - highest * SLOT_TICKS
+                read.high = request_timebase(timebase, loss, late).board(late) - lowest * SLOT_TICKS
                 read.modular = True
         elif name == "CLOSED_SLOT":
             read.low = last_closed(early - margin) & (SLOT_WRAP - 1)
@@ -1721,8 +1730,8 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             # The writer owns every page it has filled and the one it writes next, and the
             # pages wholly before the reclaim pointer's slot are back in the pool
             retention = registers.value(REG_RETENTION, early)
-            lowest = reclaim_pointer(timebase, prediction, timebase.board(early - settings.settle_ns), retention)
-            highest = reclaim_pointer(timebase, prediction, timebase.board(late), retention)
+            lowest = reclaim_pointer(timebase, prediction, early - settings.settle_ns, retention)
+            highest = reclaim_pointer(timebase, prediction, late, retention)
             pages_low = pages_in_use(prediction.hits, written_by(early, True), highest)
             pages_high = pages_in_use(prediction.hits, written_by(late, False) + 255, lowest) + 1
             read.low, read.high = POOL_PAGES - pages_high, POOL_PAGES - pages_low
