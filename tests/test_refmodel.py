@@ -571,6 +571,35 @@ def test_reclaim_slot_read_as_a_new_store_starts_is_not_predicted():
     assert [read.note for read in reads] == ["no prediction", ""]
 
 
+def test_marker_opened_window_fixes_the_lanes_start():
+    # With idles until a marker opens the window after the loss, the lanes' start is known, so
+    # one hit per lane in the epoch's first slot is stored and a window of that slot is
+    # answered with them and with the gap flag of the first slot after a resynchronization
+    def build(first_slot=None):
+        case = gen_stimulus.clock_loss_case("unit_known", 1, step_ticks=-1_200_000, skews=0)
+        case.idle_spans.append((gen_stimulus.LOSS_OFF_NS - 2_000, 245_000))
+        for lane in range(case.lanes if first_slot else 0):
+            case.add_hit(lane, first_slot * 256 + 150, segment=1)
+        case.emit()
+        return case
+
+    first = predict(build().stimulus)[0].loss.first_slot
+    case = build(first)
+    loss = predict(case.stimulus)[0].loss
+    case.host(110_000, "reg_write", 0x138, 4_000)
+    case.request(loss.decided_ns + 4_000 * TICK_NS + 10_000, 1, first * 256, 256)
+    prediction = predict(case.stimulus)[0]
+    assert prediction.loss.known_start and prediction.loss.release_spread_ns == 1_500
+    assert prediction.loss.first_slot == first and prediction.slot_info[first] == [(0, True)]
+    answer = prediction.answers[0]
+    assert answer.status == "data" and len(answer.hits) == 24 and answer.fragments[0][0] >> 8 & 0xFF == 0x82
+
+
+def test_alignment_opened_window_keeps_the_wide_release():
+    loss = predict(load_stimulus(gen_stimulus.CASES_DIR / "clock_loss_epoch.stim"))[0].loss
+    assert not loss.known_start and loss.release_spread_ns == 15_000
+
+
 # Register map and register effects
 
 def test_operation_status_follows_the_map():

@@ -16,6 +16,7 @@ from dataclasses import dataclass
 TICK_NS = 25.0
 SLOT_TICKS = 256
 RESYNC_WINDOW_TICKS = 1000
+KNOWN_RELEASE_SPREAD_NS = 1_500.0
 WRAP = 1 << 32
 
 
@@ -41,6 +42,7 @@ class Loss:
     edge_before_ns: float = 1_000.0
     edge_after_ns: float = 1_000.0
     release_spread_ns: float = 15_000.0
+    known_start: bool = False       # a marker opened the decision window
 
     def hit_fate(self, arrival_ns):
         """'pre', 'post', 'lost' or 'unsure' for a word arriving at the lane logic."""
@@ -65,15 +67,16 @@ def marker_window(words, settings, first_align_ns, after_ns=-math.inf):
     it, as when the front ends send idles after they start, the window starts with
     the first marker that does.
 
-    Returns (offset, window end in ns), or None when no lane confirms a marker.
+    Returns (offset, window end in ns, whether a marker opened the window), or None
+    when no lane confirms a marker.
     """
     arrivals = [arrival_pin for lane_words in words.values()
                 for word, value, arrival_pin, _ in lane_words
                 if word.kind == "marker" and value is not None and arrival_pin >= max(first_align_ns, after_ns)]
     if not arrivals:
         return None
-    start_ns = first_align_ns if min(arrivals) < first_align_ns + 1_000 \
-        else min(arrivals) + settings.lane_pipe_ns
+    by_marker = min(arrivals) >= first_align_ns + 1_000
+    start_ns = min(arrivals) + settings.lane_pipe_ns if by_marker else first_align_ns
     window_end_tick = math.floor(start_ns / TICK_NS) + RESYNC_WINDOW_TICKS
     best = None
     for lane_words in words.values():
@@ -95,7 +98,7 @@ def marker_window(words, settings, first_align_ns, after_ns=-math.inf):
             previous = (value, arrival_tick)
     if best is None:
         return None
-    return best, window_end_tick * TICK_NS
+    return best, window_end_tick * TICK_NS, by_marker
 
 
 def plan_loss(stimulus, settings, words, registers, timebase, nominal_offset):
@@ -113,7 +116,7 @@ def plan_loss(stimulus, settings, words, registers, timebase, nominal_offset):
     window = marker_window(words, settings, on_ns + settings.loss_realign_ns, after_ns=on_ns)
     if window is None:
         raise Unsupported("no lane gives two consistent markers after the clock returns")
-    best, decided_ns = window
+    best, decided_ns, by_marker = window
     step = signed32(best - nominal_offset)
     tolerance = registers.value(0x104, on_ns)
     expiry = registers.value(0x118, on_ns)
@@ -128,6 +131,11 @@ def plan_loss(stimulus, settings, words, registers, timebase, nominal_offset):
     # Whatever the outcome, the lanes open the slot after board time at the decision
     first_slot = (math.floor(decided_ns / TICK_NS) + offset) // SLOT_TICKS + 1
     loss = Loss(off_ns, on_ns, outcome, step, offset, decided_ns, release_ns, first_slot)
+    # A window opened by a marker after the links have aligned ends a fixed number of
+    # ticks after that marker, so the lanes start again within a few ticks of release_ns
+    if by_marker:
+        loss.known_start = True
+        loss.release_spread_ns = KNOWN_RELEASE_SPREAD_NS
     if outcome == "epoch":
         loss.refuse_ns = decided_ns + registers.value(0x138, decided_ns) * TICK_NS
     return loss

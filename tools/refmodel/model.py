@@ -303,7 +303,8 @@ class Prediction:
     loss: object = None
     slot_info: dict = field(default_factory=dict)    # slot -> [(incomplete mask, gap)], every choice
     slot_ready: dict = field(default_factory=dict)   # slot -> when it is readable at the latest
-    unknown_info: tuple = None      # slots whose information depends on when the lanes start again
+    unknown_info: tuple = None      # slots whose information depends on when the lanes start again,
+                                    # from, to and a known first slot among them
     old_store: list = field(default_factory=list)    # hits of the epoch before a new one
     answers: list = field(default_factory=list)
     host_replies: list = field(default_factory=list) # (host op, RegisterRead) per register operation
@@ -436,7 +437,7 @@ def nominal_offset(stimulus, words, settings, up_ns=None):
     found = marker_window(words, settings, up_ns + settings.align_ns)
     if found is None:
         raise Unsupported("no lane gives two consistent markers in the resync window")
-    offset, load_ns = found
+    offset, load_ns, _ = found
     return offset & (WRAP - 1), load_ns
 
 
@@ -856,10 +857,19 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nomina
         post_last = add_frames(resumed, loss.first_slot, loss.first_slot, (loss.decided_ns, loss.release_ns),
                                math.inf) or first_after
         unknown_from = gap_to if loss.outcome != "epoch" else loss.first_slot
+        # With the lanes' start known and every lane live before the first slot ends, that
+        # slot closes normally and carries the gap flag of the first slot after a resync
+        known_first = None
+        first_end_ns = after.ns_of((loss.first_slot + 1) * SLOT_TICKS)
+        if loss.known_start and loss.first_slot in prediction.slot_info \
+                and settle_after + loss.release_spread_ns < first_end_ns:
+            known_first = loss.first_slot
+            prediction.slot_info[known_first] = [(mask, True) for mask, _ in prediction.slot_info[known_first]]
         for slot in range(unknown_from, first_after):
-            prediction.slot_info.pop(slot, None)
-            prediction.slot_ready.pop(slot, None)
-        prediction.unknown_info = (unknown_from, first_after)
+            if slot != known_first:
+                prediction.slot_info.pop(slot, None)
+                prediction.slot_ready.pop(slot, None)
+        prediction.unknown_info = (unknown_from, first_after, known_first)
         # After a new epoch the slot numbers start again below those of the old one
         # A frame still due or under way when the clock stops is never sent
         sent = [slot for slot in range(first_checked_slot, (sure or 0) + 1)
@@ -1256,7 +1266,8 @@ def _answer_requests(stimulus, settings, timebase, registers, prediction, stores
             if answer.status in ("data", "uncertain"):
                 answer.hits = _window_hits(kept.hits, request.start, request.length, kept.keys)
                 for slot in range(first_slot, last_slot + 1):
-                    if prediction.unknown_info and prediction.unknown_info[0] <= slot < prediction.unknown_info[1]:
+                    unknown = prediction.unknown_info
+                    if unknown and unknown[0] <= slot < unknown[1] and slot != unknown[2]:
                         raise Unsupported(f"request {request.event} covers slot {slot:#x}, whose information "
                                           "depends on when the lanes start again")
                     options = prediction.slot_info.get(slot)
