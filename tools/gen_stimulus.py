@@ -1970,6 +1970,102 @@ def clock_loss_late_first(seed):
     return case
 
 
+# Board time decided in a slot's last ticks. The front ends send idles until
+# SLOT_END_UP_NS at power-up and until SLOT_END_BACK_NS after the clock returns, so
+# that each decision window opens with a marker and the decision falls at a known
+# instant. The front-end base time and step then place each decision in its slot.
+SLOT_END_UP_NS = 60_000
+SLOT_END_BACK_NS = 245_000
+SLOT_END_REFUSE_TICKS = 4_000
+
+
+def slot_end_traffic(case, first_hits):
+    """Markers only around both decisions, one hit per lane in each given first slot."""
+    case.skew = [case.random.randrange(0, 33) for _ in range(case.lanes)]
+    case.skew[case.random.randrange(case.lanes)] = 0
+    case.idle_spans += [(0, SLOT_END_UP_NS), (LOSS_OFF_NS - 2_000, SLOT_END_BACK_NS)]
+    for lane in range(case.lanes):
+        case.poisson_hits(lane, TRAFFIC_START + 10_000, LOSS_OFF_NS - 3_000, 0.15)
+        for segment, slot in first_hits:
+            case.add_hit(lane, slot * 256 + case.random.randrange(96, 233), segment=segment)
+        case.poisson_hits(lane, LOSS_RESUME_NS + 10_000, LOSS_END_NS - 70_000, 0.15)
+    case.emit()
+
+
+def slot_end_decisions(name, prediction):
+    """Board time at each decision of the model.
+
+    The model decides about ten ticks before the board, so a board decision in a slot's last
+    ticks is one between ticks 224 and 247 for the model. Every run of its offset spread then
+    has the same first slot. If some run had the next one, that run would predict the first
+    slot's window as expired and the checker would accept a store that starts a slot late.
+    """
+    loss = prediction.loss
+    decisions = [("power-up", prediction.load_ns, prediction.offset, prediction.first_slot),
+                 (loss.outcome, loss.decided_ns, loss.offset, loss.first_slot)]
+    for what, decided_ns, offset, first in decisions:
+        board = math.floor(decided_ns / TICK_NS) + offset
+        if board // 256 + 1 != first or board % 256 < 224 or board % 256 > 256 - SETTINGS.offset_spread - 1:
+            raise SystemExit(f"{name}: the model decides the {what} first slot at tick {board % 256}, "
+                             "not in the last ticks of its slot")
+    return [(what, math.floor(decided_ns / TICK_NS) + offset) for what, decided_ns, offset, _ in decisions]
+
+
+def slot_end_case(name, seed, fe_base, step, ticks):
+    """fe_base and step are chosen for seed 1 so that sys40 decides at the given ticks of its
+    slot at power-up and after the loss, as the top bench's board-time trace shows them."""
+    def build(first_hits):
+        case = clock_loss_case(name, seed, step_ticks=step, skews=0)
+        case.fe_base = fe_base
+        slot_end_traffic(case, first_hits)
+        return case
+
+    case = build(())
+    prediction = model_of(case)
+    firsts = [(0, prediction.first_slot), (1, prediction.loss.first_slot)]
+    case = build(firsts)
+    variants = predict(case.stimulus, SETTINGS)
+    prediction = variants[0]
+    if [prediction.first_slot, prediction.loss.first_slot] != [slot for _, slot in firsts] or \
+            any((variant.first_slot, variant.loss.first_slot) != (prediction.first_slot, prediction.loss.first_slot)
+                for variant in variants):
+        raise SystemExit(f"{name}: the first slots move with the hits or the board time offset")
+    model_ticks = slot_end_decisions(name, prediction)
+    loss = prediction.loss
+    case.credit(90_000, 300)
+    if loss.outcome == "epoch":
+        case.host(95_000, "reg_write", 0x138, SLOT_END_REFUSE_TICKS)
+
+    # After power-up: the reclaim pointer once the store has started, and the first slot
+    power_up = prediction.store_waits[0]
+    case.host(power_up.latest_ns + 5_000, "reg_read", 0x204)
+    case.request(power_up.latest_ns + 10_000, 0x100, prediction.first_slot * 256, 256)
+
+    # After the loss the same, past the refusal time of a new epoch
+    if loss.outcome == "epoch":
+        store_ns = prediction.store_waits[-1].latest_ns
+        asked_ns = loss.decided_ns + SLOT_END_REFUSE_TICKS * TICK_NS + 10_000
+    else:
+        store_ns = loss.release_ns + 256 * TICK_NS + 5_000
+        asked_ns = store_ns + 10_000
+    case.host(store_ns + 5_000, "reg_read", 0x204)
+    case.request(asked_ns, 0x200, loss.first_slot * 256, 256)
+    loss_reads(case)
+    answers = {answer.event: answer for answer in model_of(case).answers}
+    if any(answers[event].status != "data" or len(answers[event].hits) != case.lanes for event in (0x100, 0x200)):
+        raise SystemExit(f"{name}: a first-slot window is not predicted with one hit of every lane")
+
+    for (what, board), tick in zip(model_ticks, ticks):
+        case.notes.append(f"{what}: sys40 decides at tick {tick} of slot 0x{(board // 256) & 0xFFFFFF:06x} "
+                          f"(+time_debug trace), the model at tick {board % 256}; first slot "
+                          f"0x{(board // 256 + 1) & 0xFFFFFF:06x}")
+    case.notes.append(f"system clock stopped for {LOSS_NS // 1000} us at {LOSS_OFF_NS // 1000} us, front-end time "
+                      f"{abs(step)} ticks {'ahead' if step > 0 else 'back'} when it returns; RECLAIM_SLOT read and a "
+                      "window of each first slot asked once the store has started"
+                      + (f", after a REFUSE_TIME of {SLOT_END_REFUSE_TICKS} ticks" if loss.outcome == "epoch" else ""))
+    return case
+
+
 SCENARIOS = {
     "smoke": smoke,
     "sustained": sustained,
@@ -1998,6 +2094,8 @@ SCENARIOS = {
     "clock_loss_burst": clock_loss_burst,
     "clock_loss_late_first": clock_loss_late_first,
     "clock_loss_forward_burst": clock_loss_forward_burst,
+    "slot_end_epoch": lambda seed: slot_end_case("slot_end_epoch", seed, 0x400000AC, -1_199_848, (254, 255)),
+    "slot_end_forward": lambda seed: slot_end_case("slot_end_forward", seed, 0x400000AD, 40_215, (255, 255)),
     "store_start": store_start,
     "request_burst": request_burst,
     "request_burst_first_slot": lambda seed: request_burst(seed, "request_burst_first_slot", first_slot=True),

@@ -201,6 +201,8 @@ completed while the side is in reset.
 | clock_loss_burst | a loss 1.5 us after a full-rate burst with the lane buffers full, the drain-then-reset order |
 | clock_loss_late_first | the lane that aligns first runs 20 us late, at power-up and after a short loss |
 | clock_loss_forward_burst | every lane at full link rate for 100 us, then a 5 us loss with front-end time 5,000 ticks ahead, so board time steps forward while the subtree FIFOs still drain the burst; windows over the whole burst asked after the step |
+| slot_end_epoch | board time set at power-up in tick 254 of a slot, then a 20 us loss with front-end time 1,199,848 ticks back, so sys40 decides the new epoch in the slot's last tick; one hit per lane in each first slot, `REFUSE_TIME` 4,000, `RECLAIM_SLOT` read and a window of each first slot asked once the store has started |
+| slot_end_forward | the same with board time set in the last tick of a slot and front-end time 40,215 ticks ahead after the loss, so a forward step is decided in the last tick of another, without a refusal time |
 | word80_reset_latency | a reset of word80 left about 28 slots into the epoch, with the left lanes leading, every frame after it checked against the band and the 3 us limit |
 | cap_lagging_lane | CAP 2400 ticks, one lane that falls 2200 ticks behind, runs on at that lag and catches up, with frames, requests and `SUMMARIES_DROPPED` checked after it |
 | word80_handover_right, word80_handover_left | two resets of one word80 side, each released while the forwarder writes a frame to one of the side's pairs (after 1, 5, 3 and 2 of its seven words), every frame after the release checked for its slot, flags and time |
