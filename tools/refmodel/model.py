@@ -303,7 +303,8 @@ class Prediction:
     loss: object = None
     slot_info: dict = field(default_factory=dict)    # slot -> [(incomplete mask, gap)], every choice
     slot_ready: dict = field(default_factory=dict)   # slot -> when it is readable at the latest
-    unknown_info: tuple = None      # slots whose information depends on when the lanes start again
+    unknown_info: tuple = None      # slots whose information depends on when the lanes start again,
+                                    # from, to and a known first slot among them
     old_store: list = field(default_factory=list)    # hits of the epoch before a new one
     answers: list = field(default_factory=list)
     host_replies: list = field(default_factory=list) # (host op, RegisterRead) per register operation
@@ -436,7 +437,7 @@ def nominal_offset(stimulus, words, settings, up_ns=None):
     found = marker_window(words, settings, up_ns + settings.align_ns)
     if found is None:
         raise Unsupported("no lane gives two consistent markers in the resync window")
-    offset, load_ns = found
+    offset, load_ns, _ = found
     return offset & (WRAP - 1), load_ns
 
 
@@ -856,10 +857,19 @@ def predict_once(stimulus, settings, offset, load_ns, words, code_errors, nomina
         post_last = add_frames(resumed, loss.first_slot, loss.first_slot, (loss.decided_ns, loss.release_ns),
                                math.inf) or first_after
         unknown_from = gap_to if loss.outcome != "epoch" else loss.first_slot
+        # With the lanes' start known and every lane live before the first slot ends, that
+        # slot closes normally and carries the gap flag of the first slot after a resync
+        known_first = None
+        first_end_ns = after.ns_of((loss.first_slot + 1) * SLOT_TICKS)
+        if loss.known_start and loss.first_slot in prediction.slot_info \
+                and settle_after + loss.release_spread_ns < first_end_ns:
+            known_first = loss.first_slot
+            prediction.slot_info[known_first] = [(mask, True) for mask, _ in prediction.slot_info[known_first]]
         for slot in range(unknown_from, first_after):
-            prediction.slot_info.pop(slot, None)
-            prediction.slot_ready.pop(slot, None)
-        prediction.unknown_info = (unknown_from, first_after)
+            if slot != known_first:
+                prediction.slot_info.pop(slot, None)
+                prediction.slot_ready.pop(slot, None)
+        prediction.unknown_info = (unknown_from, first_after, known_first)
         # After a new epoch the slot numbers start again below those of the old one
         # A frame still due or under way when the clock stops is never sent
         sent = [slot for slot in range(first_checked_slot, (sure or 0) + 1)
@@ -1218,8 +1228,8 @@ def _answer_requests(stimulus, settings, timebase, registers, prediction, stores
             last_slot = (start + request.length - 1) // SLOT_TICKS
             retention = registers.value(REG_RETENTION, arrival)
             expiry = registers.value(REG_EXPIRY, arrival)
-            reclaim_high = reclaim_pointer(timebase, prediction, timebase.board(arrival + settings.settle_ns), retention)
-            reclaim_low = reclaim_pointer(timebase, prediction, timebase.board(arrival - settings.settle_ns), retention)
+            reclaim_high = reclaim_pointer(timebase, prediction, arrival + settings.settle_ns, retention)
+            reclaim_low = reclaim_pointer(timebase, prediction, arrival - settings.settle_ns, retention)
             early = early_pointer(kept.keys, base.board(arrival + settings.settle_ns), below_low_mark)
             if early is not None:
                 closed = prediction.first_slot - 1 if prediction.last_complete_slot is None \
@@ -1256,7 +1266,8 @@ def _answer_requests(stimulus, settings, timebase, registers, prediction, stores
             if answer.status in ("data", "uncertain"):
                 answer.hits = _window_hits(kept.hits, request.start, request.length, kept.keys)
                 for slot in range(first_slot, last_slot + 1):
-                    if prediction.unknown_info and prediction.unknown_info[0] <= slot < prediction.unknown_info[1]:
+                    unknown = prediction.unknown_info
+                    if unknown and unknown[0] <= slot < unknown[1] and slot != unknown[2]:
                         raise Unsupported(f"request {request.event} covers slot {slot:#x}, whose information "
                                           "depends on when the lanes start again")
                     options = prediction.slot_info.get(slot)
@@ -1341,17 +1352,21 @@ def early_expiry(answer, settings, timebase, registers, prediction, kept):
         answer.status = "uncertain"
 
 
-def reclaim_pointer(timebase, prediction, board, retention):
-    """Next slot the reclaimer tests, ignoring pins, at a given board time.
+def reclaim_pointer(timebase, prediction, time_ns, retention):
+    """Next slot the reclaimer tests, ignoring pins, at a moment.
 
     Pins only hold the pointer back, so this is the most advanced the pointer
     can be. A slot is freed once it is closed and wholly older than board time
-    minus the retention.
+    minus the retention. A new epoch starts the store again at its first slot,
+    in the board time it loads.
     """
-    horizon = board - retention
+    loss = prediction.loss
+    first = loss.first_slot if loss and loss.outcome == "epoch" and time_ns >= loss.decided_ns \
+        else prediction.first_slot
+    horizon = request_timebase(timebase, loss, time_ns).board(time_ns) - retention
     freeable = horizon // SLOT_TICKS - 1
-    closed = prediction.last_complete_slot if prediction.last_complete_slot is not None else prediction.first_slot - 1
-    return max(prediction.first_slot, min(freeable, closed) + 1)
+    closed = prediction.last_complete_slot if prediction.last_complete_slot is not None else first - 1
+    return max(first, min(freeable, closed) + 1)
 
 
 def uplink_ns(fragment):
@@ -1703,13 +1718,18 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             read.high = len(counted)
         elif name in ("RECLAIM_SLOT", "RETENTION_NOW"):
             retention = registers.value(REG_RETENTION, early)
-            lowest = reclaim_pointer(timebase, prediction, timebase.board(early - settings.settle_ns), retention)
-            highest = reclaim_pointer(timebase, prediction, timebase.board(late), retention)
-            if name == "RECLAIM_SLOT":
+            lowest = reclaim_pointer(timebase, prediction, early - settings.settle_ns, retention)
+            highest = reclaim_pointer(timebase, prediction, late, retention)
+            loss = prediction.loss
+            if loss and loss.outcome == "epoch" and late >= loss.decided_ns - margin \
+                    and early - settings.settle_ns < prediction.store_waits[-1].latest_ns:
+                # The pointer moves to the new store only once it has started
+                read.note = "no prediction"
+            elif name == "RECLAIM_SLOT":
                 read.low, read.high = lowest & (SLOT_WRAP - 1), highest & (SLOT_WRAP - 1)
             else:
-                read.low = timebase.board(early) - 8 - highest * SLOT_TICKS
-                read.high = timebase.board(late) - lowest * SLOT_TICKS
+                read.low = request_timebase(timebase, loss, early).board(early) - 8 - highest * SLOT_TICKS
+                read.high = request_timebase(timebase, loss, late).board(late) - lowest * SLOT_TICKS
                 read.modular = True
         elif name == "CLOSED_SLOT":
             read.low = last_closed(early - margin) & (SLOT_WRAP - 1)
@@ -1721,8 +1741,8 @@ def predict_registers(stimulus, settings, timebase, registers, prediction, enabl
             # The writer owns every page it has filled and the one it writes next, and the
             # pages wholly before the reclaim pointer's slot are back in the pool
             retention = registers.value(REG_RETENTION, early)
-            lowest = reclaim_pointer(timebase, prediction, timebase.board(early - settings.settle_ns), retention)
-            highest = reclaim_pointer(timebase, prediction, timebase.board(late), retention)
+            lowest = reclaim_pointer(timebase, prediction, early - settings.settle_ns, retention)
+            highest = reclaim_pointer(timebase, prediction, late, retention)
             pages_low = pages_in_use(prediction.hits, written_by(early, True), highest)
             pages_high = pages_in_use(prediction.hits, written_by(late, False) + 255, lowest) + 1
             read.low, read.high = POOL_PAGES - pages_high, POOL_PAGES - pages_low
