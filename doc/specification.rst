@@ -612,7 +612,9 @@ the next-link reply already in flight, so that its next request starts with
 nothing outstanding. The datagram being filled becomes the last one of the
 event and carries the aborted flag, and the extractor reports done, which
 releases the pins. It never waits for a credit before reporting done, so an
-abort works while the host is stalled. Datagrams already complete in the
+abort works while the host is stalled. An extractor that the abort finds
+waiting for buffer room reports done at once and writes its last datagram
+once the room is there. Datagrams already complete in the
 buffer leave when credits allow.
 
 

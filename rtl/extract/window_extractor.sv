@@ -78,7 +78,7 @@ module window_extractor
   logic        is_data;
   logic        flag_expired, flag_invalid, flag_aborted, flag_gap, flag_ecc;
   logic [25:0] lane_mask;
-  logic        abort_seen, no_data;
+  logic        abort_seen, no_data, done_sent;
 
   assign req_ready = state == IDLE;
 
@@ -214,7 +214,7 @@ module window_extractor
   // that cycle is not quiet. Its reply is taken only in READ, and one left in
   // flight would hang the next request.
   logic link_request, read_quiet;
-  assign link_request = state == READ && !following_known && !link_busy && beyond_list;
+  assign link_request = state == READ && !following_known && !link_busy && beyond_list && !abort_seen;
   assign read_quiet   = outstanding == 0 && !sram_pending && !link_busy && !link_request;
 
   always_ff @(posedge clk) begin
@@ -227,6 +227,7 @@ module window_extractor
       outstanding    <= '0;
       link_busy      <= 1'b0;
       abort_seen     <= 1'b0;
+      done_sent      <= 1'b0;
       datagram_base  <= '0;
       buffer_write   <= 1'b0;
       commit         <= 1'b0;
@@ -261,6 +262,7 @@ module window_extractor
             flag_ecc      <= 1'b0;
             lane_mask     <= '0;
             abort_seen    <= 1'b0;
+            done_sent     <= 1'b0;
             no_data       <= req_status != ANSWER_DATA;
             second_slot   <= 1'b0;
             fragment      <= '0;
@@ -387,7 +389,16 @@ module window_extractor
         end
 
         // Start a datagram once the buffer can take a whole one
+        // Nothing is in flight here, so an aborted request releases its pins at
+        // once rather than after the host has made room.
         OPEN: begin
+          if (abort_seen && is_data && !done_sent) begin
+            done_valid <= 1'b1;
+            done_first <= first_slot;
+            done_last  <= last_slot;
+            done_sent  <= 1'b1;
+          end
+
           if (buffer_room) begin
             write_pointer   <= advance(datagram_base, 10'(EVENT_HEADER_WORDS));
             datagram_events <= '0;
@@ -514,7 +525,7 @@ module window_extractor
         end
 
         FINISH: begin
-          done_valid <= is_data;
+          done_valid <= is_data && !done_sent;
           done_first <= first_slot;
           done_last  <= last_slot;
           state      <= IDLE;
