@@ -184,6 +184,12 @@ module tb_extract_spec;
       if (sram_outstanding > sram_outstanding_max) sram_outstanding_max = sram_outstanding;
       if (done_seen_flag) reads_after_done++;
     end
+    if (!rst && req_valid && req_ready
+        && (slot_reads.size() + next_reads.size() + sram_reads.size() != 0
+            || slot_rd_valid || next_rd_valid || sram_rd_valid))
+      fail($sformatf("request %08h taken with %0d slot, %0d link and %0d SRAM reads in flight", req.event_number,
+                     slot_reads.size() + int'(slot_rd_valid), next_reads.size() + int'(next_rd_valid),
+                     sram_reads.size() + int'(sram_rd_valid)));
     if (!rst && done_valid) begin
       done_count++;
       done_seen_flag  = 1;
@@ -262,13 +268,16 @@ module tb_extract_spec;
 
   // Request driver
   task automatic send_request(input request_t request, input answer_t status, input slot_t first, input slot_t last);
+    longint limit;
     @(negedge clk);
     req        = request;
     req_status = status;
     req_first  = first;
     req_last   = last;
     req_valid  = 1;
-    do @(posedge clk); while (!req_ready);
+    limit = cycle + 200000;
+    do @(posedge clk); while (!req_ready && cycle < limit);
+    if (!req_ready) fail($sformatf("request %08h not taken within 200000 cycles", request.event_number));
     @(negedge clk);
     req_valid = 0;
   endtask
@@ -493,8 +502,140 @@ module tb_extract_spec;
              words.size(), expected.words.size(), datagrams.size(), done_delay);
   endtask
 
+  // Abort of a request that waits for buffer room with its read start in the
+  // last page of its first slot's list, then one more data request. A full
+  // fragment buffer holds the request back before its first read, so the
+  // abort finds it there. The first slot has no hit in the window, so no hit
+  // is carried in, and the read must start by asking for that page's next
+  // link.
+  task automatic run_abort_waiting(input string name, input slot_t slot);
+    request_t    fill, aborted;
+    expected_t   fill_expected, aborted_expected;
+    datagram_t   answers [$];
+    logic [31:0] words [$];
+    logic [7:0]  flags;
+    longint      quiet_since, abort_cycle, done_cycle, release_cycle;
+    int          reads_at_done;
+
+    cases++;
+    ready_percent = 75;
+    fill    = make_request(32'h4000 + cases, slot_start(slot + 1), 256);
+    aborted = make_request(32'h4100 + cases, slot_start(slot) + 200, 256);
+    fill_expected    = expect_window(fill, slot + 1, slot + 1);
+    aborted_expected = expect_window(aborted, slot, slot + 1);
+    clear_observations();
+
+    // Fill the buffer with a finished event while the host takes nothing
+    stall_host = 1;
+    send_request(fill, ANSWER_DATA, slot + 1, slot + 1);
+    begin
+      longint limit;
+      limit = cycle + 20000;
+      while (!(done_count == 1 && sram_outstanding == 0) && cycle < limit) @(posedge clk);
+    end
+    if (done_count != 1) begin
+      fail($sformatf("%s: no done for the filling event within 20000 cycles", name));
+      stall_host = 0;
+      return;
+    end
+
+    // The next request reads its slots, walks and probes, then goes quiet
+    send_request(aborted, ANSWER_DATA, slot, slot + 1);
+    quiet_since = cycle;
+    begin
+      longint limit;
+      int     reads;
+      limit = cycle + 20000;
+      reads = sram_read_count + slots_read.size();
+      while (cycle < limit && cycle < quiet_since + 200) begin
+        @(posedge clk);
+        if (sram_read_count + slots_read.size() != reads || sram_outstanding != 0 || next_reads.size() != 0
+            || next_rd_valid) begin
+          reads = sram_read_count + slots_read.size();
+          quiet_since = cycle;
+        end
+      end
+      if (cycle < quiet_since + 200) fail($sformatf("%s: the extractor never went quiet", name));
+    end
+    if (datagrams.size() != 0) fail($sformatf("%s: %0d datagrams left while the host was stalled", name,
+                                              datagrams.size()));
+
+    // Abort while it waits, then free room
+    @(negedge clk);
+    abort = 1;
+    abort_cycle = cycle;
+    repeat (300) @(posedge clk);
+    stall_host = 0;
+    release_cycle = cycle;
+    while (done_count < 2 && cycle < abort_cycle + 20000) @(posedge clk);
+    done_cycle = cycle;
+    reads_at_done = sram_read_count;
+    @(negedge clk);
+    abort = 0;
+    if (done_count < 2) begin
+      fail($sformatf("%s: no done within 20000 cycles of abort (%0d datagrams)", name, datagrams.size()));
+      return;
+    end
+    if (seen_done_first != slot || seen_done_last != slot + 1)
+      fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
+                     seen_done_last, slot, slot + 1));
+
+    // Both answers leave
+    begin
+      longint limit;
+      bit     finished;
+      limit = cycle + 20000;
+      finished = 0;
+      while (!finished && cycle < limit) begin
+        @(posedge clk);
+        foreach (datagrams[i])
+          if (datagrams[i].words.size() > 1 && datagrams[i].words[1] == aborted.event_number
+              && datagrams[i].words[0][15])
+            finished = 1;
+      end
+      repeat (40) @(posedge clk);
+      if (!finished) begin
+        fail($sformatf("%s: no last datagram of the aborted event within 20000 cycles (%0d datagrams)", name,
+                       datagrams.size()));
+        return;
+      end
+    end
+    if (sram_read_count != reads_at_done)
+      fail($sformatf("%s: %0d SRAM reads after done", name, sram_read_count - reads_at_done));
+
+    // Filling event, whole
+    answers = datagrams;
+    datagrams = {};
+    foreach (answers[i]) if (answers[i].words[1] == fill.event_number) datagrams.push_back(answers[i]);
+    check_headers({name, " filling"}, fill, 8'h00, 8'h80, '0, words);
+    if (datagrams.size() != (fill_expected.words.size() + 362) / 363)
+      fail($sformatf("%s: filling event in %0d datagrams", name, datagrams.size()));
+    if (words != fill_expected.words)
+      fail($sformatf("%s: filling event has %0d words, differing from the %0d expected", name, words.size(),
+                     fill_expected.words.size()));
+
+    // Aborted event, a prefix with the aborted flag on its last datagram
+    datagrams = {};
+    foreach (answers[i]) if (answers[i].words[1] == aborted.event_number) datagrams.push_back(answers[i]);
+    flags = {4'b0000, aborted_expected.mask != 0, aborted_expected.ecc, aborted_expected.gap, 1'b0};
+    check_headers({name, " aborted"}, aborted, flags, flags | 8'h90, aborted_expected.mask, words);
+    if (words.size() >= aborted_expected.words.size())
+      fail($sformatf("%s: abort returned every one of the %0d hits", name, words.size()));
+    foreach (words[i])
+      if (words[i] != aborted_expected.words[i]) begin
+        fail($sformatf("%s: event word %0d is %08h, expected %08h (not a prefix)", name, i, words[i],
+                       aborted_expected.words[i]));
+        break;
+      end
+    if (answers.size() != datagrams.size() + (fill_expected.words.size() + 362) / 363)
+      fail($sformatf("%s: %0d datagrams of other events", name, answers.size()));
+    $display("case %-22s aborted after %0d of %0d hits, done %0d cycles after abort, %0d after the host resumed", name,
+             words.size(), aborted_expected.words.size(), done_cycle - abort_cycle, done_cycle - release_cycle);
+  endtask
+
   // Store layout
   localparam slot_t BASE = 24'h1234D;   // BASE+2 ends a run of 16 slots
+  localparam slot_t WAIT_SLOT = 24'h0ABC10;
   int write_address;
 
   function automatic logic [31:0] slot_start(input slot_t slot);
@@ -541,6 +682,12 @@ module tb_extract_spec;
     error_of[1] = 1;
     mask_of[int'(24'hFFFFFF)] = 26'h2000001;
 
+    // Two slots for the abort while waiting for room. The first spans four
+    // pages and has no hit from tick 200 on.
+    write_address = {13'd6000, 8'd100};
+    write_slot(WAIT_SLOT,     write_address, 700,  0, 199, 1);
+    write_slot(WAIT_SLOT + 1, write_address, 1300, 0, 255, 1);
+
     repeat (10) @(posedge clk);
     @(negedge clk);
     rst = 0;
@@ -583,6 +730,10 @@ module tb_extract_spec;
     ready_percent = 100;
     run_data("across_boundary_fast", slot_start(BASE) + 200, 200);
     run_data("whole_chain_fast",     slot_start(BASE + 1), 256);
+
+    // Last, because an extractor that hangs here serves nothing after it
+    run_abort_waiting("abort_waiting_for_room", WAIT_SLOT);
+    run_data("after_abort_waiting",  slot_start(WAIT_SLOT) + 180, 200);
 
     if (errors == 0) $display("PASS tb_extract_spec: %0d cases", cases);
     else $display("FAIL tb_extract_spec: %0d errors in %0d cases", errors, cases);
