@@ -11,7 +11,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from refmodel import Settings, StimulusError, Unsupported, load_stimulus, predict  # noqa: E402
-from refmodel.formats import MAX_EVENT_WORDS, EVENT_TYPE, FLAG_INCOMPLETE, FLAG_LAST, unpack_primitive  # noqa: E402
+from refmodel.formats import MAX_EVENT_WORDS, EVENT_TYPE, FLAG_ABORTED, FLAG_INCOMPLETE, FLAG_LAST, unpack_primitive  # noqa: E402
 from refmodel.line import SYMBOL_NS, crc16  # noqa: E402
 from refmodel.model import ADDRESS_OF, EXTRACTORS, REG_BUSY_QUEUE_LEVEL, TICK_NS, Registers  # noqa: E402
 from refmodel.stimulus import DOMAINS  # noqa: E402
@@ -190,6 +190,19 @@ def strip_sequence(fragment):
     return (fragment[0], fragment[1], fragment[2], fragment[3] & 0xFFFF0000) + tuple(fragment[4:])
 
 
+def aborted_from(actual, choice):
+    """Whether an answer is the data answer choice cut short by an abort: the datagrams
+    before its last are those of the choice, and the last is a prefix of the choice's
+    datagram at that index with the aborted and last flags added."""
+    last = len(actual) - 1
+    if last < 0 or last >= len(choice) or actual[:last] != choice[:last]:
+        return False
+    fragment, whole = actual[last], choice[last]
+    flags = (FLAG_LAST | FLAG_ABORTED) << 8
+    return (fragment[0] == whole[0] | flags and fragment[1:5] == whole[1:5]
+            and fragment[5:] == whole[5:len(fragment)])
+
+
 def check_events(report, variants, stimulus, datagrams):
     resets = variants[0].resets
     core_lands = sorted(reset.land_early for reset in resets if reset.core)
@@ -198,10 +211,13 @@ def check_events(report, variants, stimulus, datagrams):
     required = {}
     earliest_answer = {}
     loose = set()
+    abortable = set()
     for prediction in variants:
         for answer in prediction.answers:
             if answer.loose:
                 loose.add(answer.event)
+            if answer.held and answer.status in ("data", "uncertain"):
+                abortable.add(answer.event)
             choices = options.setdefault(answer.event, [])
             for fragments in [answer.fragments] + answer.alternates:
                 key = tuple(strip_sequence(fragment) for fragment in fragments)
@@ -296,6 +312,9 @@ def check_events(report, variants, stimulus, datagrams):
             report.info(f"  event {event}: one datagram cut by the tx125 reset")
             continue
         if not complete and not required[event] and any(choice[:len(actual)] == actual for choice in choices):
+            continue
+        # A request that a new epoch finds in an extractor is aborted
+        if event in abortable and any(aborted_from(actual, choice) for choice in choices):
             continue
 
         # Closest admissible answer

@@ -110,6 +110,7 @@ FRAME_SYMBOLS = 52
 REQUEST_SYMBOLS = 11
 MAX_WINDOW = 256
 EXTRACTORS = 4
+FRAGMENT_WORDS = 1536
 POOL_PAGES = 8192
 POOL_LOW_MARK = 512
 # Slots held by the slot table and the slot information table
@@ -259,6 +260,8 @@ class Answer:
     fifo_unsure: bool = False   # may find the request FIFO full, counted either way
     arrival_early_ns: float = None  # earliest arrival, for a request offered as a domain leaves reset
     gap: bool = False       # a covered slot was closed without tracker information
+    held: bool = False          # may still be in an extractor or queued when a new epoch starts
+    schedule_fragments: list = None  # datagrams the uplink bound counts, when not the fragments
 
     @property
     def required(self):
@@ -1141,11 +1144,14 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
     stores = Stores(prediction, store, core)
     answers = _answer_requests(stimulus, settings, timebase, registers, prediction, stores, arrivals, core, None)
     _schedule_with_resets(stimulus, settings, answers, core)
+    held = _held_at_epoch(answers, prediction.loss)
+    _schedule_with_resets(stimulus, settings, answers, core)
 
     # Requests lost with the clock get no answer, so releases go by queue order
     releases = {answer.order: answer.deadline_ns for answer in answers}
     answers = _answer_requests(stimulus, settings, timebase, registers, prediction, stores, arrivals, core,
                                releases)
+    _hold_answers(answers, held)
     _schedule_with_resets(stimulus, settings, answers, core)
 
     # Below the critical mark the queue expires the request whose first slot blocks
@@ -1165,6 +1171,41 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
     return answers
 
 
+def _held_at_epoch(answers, loss):
+    """Orders of the data answers that may not have left when a new epoch starts.
+
+    Such a request may have finished with its datagrams waiting in the fragment
+    buffer, be aborted in an extractor, or still be queued and answered as
+    expired. An answer is surely gone only if its bound from a schedule that
+    sends every datagram falls before the decision.
+    """
+    if not loss or loss.outcome != "epoch":
+        return set()
+    held = {answer.order for answer in answers if answer.arrival_ns < loss.decided_ns
+            and answer.status in ("data", "uncertain") and answer.deadline_ns >= loss.decided_ns - 10_000.0}
+    _hold_answers(answers, held)
+    return held
+
+
+def _hold_answers(answers, held):
+    """Held answers go out as header-only datagrams, except for the words the fragment
+    buffers hold at the epoch, which the first held answer carries for the bound."""
+    first = True
+    for answer in answers:
+        if answer.order not in held:
+            continue
+        answer.held = True
+        expired = formats.expired_datagrams(answer)
+        if expired not in answer.alternates:
+            answer.alternates.append(expired)
+        answer.schedule_fragments = list(expired)
+        if first:
+            datagrams = FRAGMENT_WORDS // (formats.HEADER_WORDS + formats.MAX_EVENT_WORDS) + 1
+            words = -(-FRAGMENT_WORDS // datagrams)
+            answer.schedule_fragments += [[0] * words for _ in range(EXTRACTORS * datagrams)]
+            first = False
+
+
 def _schedule_with_resets(stimulus, settings, answers, core):
     schedule_answers(stimulus, settings, answers, core[0] if core else None)
     if core:
@@ -1182,7 +1223,7 @@ def _answer_requests(stimulus, settings, timebase, registers, prediction, stores
     link_down = [(reset.land_early, reset.up_late + 12 * SYMBOL_NS + settings.request_pipe_ns)
                  for reset in prediction.resets if "right" in reset.sides()]
     below_low_mark = POOL_PAGES - POOL_LOW_MARK - POOL_SLACK_PAGES
-    pins = []       # heap of (first slot, release time) of the answers that pin
+    pins = []       # heap of (first slot, release time, arrival) of the answers that pin
     held_by_epoch = False
 
     for order, (arrival, request) in enumerate(arrivals):
@@ -1225,6 +1266,15 @@ def _answer_requests(stimulus, settings, timebase, registers, prediction, stores
                 closed = prediction.first_slot - 1 if prediction.last_complete_slot is None \
                     else prediction.last_complete_slot
                 reclaim_high = max(reclaim_high, min(early, closed + 1))
+            # A new epoch frees the whole store and answers every earlier request, and its
+            # store starts at the epoch's first slot
+            if loss and loss.outcome == "epoch" and arrival >= loss.decided_ns:
+                pins = [pin for pin in pins if pin[2] >= loss.decided_ns]
+                heapq.heapify(pins)
+                reclaim_high = reclaim_pointer(base, prediction, base.board(arrival + settings.settle_ns), retention,
+                                               loss.first_slot)
+                reclaim_low = reclaim_pointer(base, prediction, base.board(arrival - settings.settle_ns), retention,
+                                              loss.first_slot)
             # Requests arrive in queue order, so a released pin is never needed again
             while pins and pins[0][1] <= arrival:
                 heapq.heappop(pins)
@@ -1286,7 +1336,7 @@ def _answer_requests(stimulus, settings, timebase, registers, prediction, stores
 
         # An early expiry is admitted first and pins its slots until the queue expires it
         if answer.status in ("data", "uncertain") or answer.early:
-            heapq.heappush(pins, (first_slot, math.inf if releases is None else releases[order]))
+            heapq.heappush(pins, (first_slot, math.inf if releases is None else releases[order], arrival))
         answers.append(answer)
     return answers
 
@@ -1341,17 +1391,19 @@ def early_expiry(answer, settings, timebase, registers, prediction, kept):
         answer.status = "uncertain"
 
 
-def reclaim_pointer(timebase, prediction, board, retention):
+def reclaim_pointer(timebase, prediction, board, retention, first_slot=None):
     """Next slot the reclaimer tests, ignoring pins, at a given board time.
 
     Pins only hold the pointer back, so this is the most advanced the pointer
     can be. A slot is freed once it is closed and wholly older than board time
-    minus the retention.
+    minus the retention. first_slot is the store's first slot when it is not
+    the one of power-up.
     """
+    first = prediction.first_slot if first_slot is None else first_slot
     horizon = board - retention
     freeable = horizon // SLOT_TICKS - 1
-    closed = prediction.last_complete_slot if prediction.last_complete_slot is not None else prediction.first_slot - 1
-    return max(prediction.first_slot, min(freeable, closed) + 1)
+    closed = prediction.last_complete_slot if prediction.last_complete_slot is not None else first - 1
+    return max(first, min(freeable, closed) + 1)
 
 
 def uplink_ns(fragment):
@@ -1400,7 +1452,7 @@ def schedule_answers(stimulus, settings, answers, core_reset=None):
         earliest = max(earliest, answer.arrival_ns, ready)
         answer.earliest_ns = earliest
         finish = earliest
-        for fragment in answer.fragments:
+        for fragment in answer.fragments if answer.schedule_fragments is None else answer.schedule_fragments:
             if used >= len(credits):
                 finish = math.inf
                 break
@@ -1412,7 +1464,8 @@ def schedule_answers(stimulus, settings, answers, core_reset=None):
             link_free = math.inf
         finishes.append(finish)
     for index, answer in enumerate(answers):
-        extra = sum(uplink_ns(fragment) for later in answers[index + 1:index + EXTRACTORS] for fragment in later.fragments)
+        extra = sum(uplink_ns(fragment) for later in answers[index + 1:index + EXTRACTORS]
+                    for fragment in (later.fragments if later.schedule_fragments is None else later.schedule_fragments))
         deadline = finishes[index] + extra + settings.answer_slack_ns
         answer.deadline_ns = deadline if deadline < stimulus.end_ns else math.inf
 
