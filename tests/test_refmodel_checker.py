@@ -246,6 +246,36 @@ def test_datagram_numbers_restart_only_at_a_core80_reset(core_reset_capture, tmp
     assert status == 1 and "sequence" in text
 
 
+def test_aborted_answer_only_for_a_held_request(tmp_path_factory, tmp_path):
+    capture = ideal_capture(tmp_path_factory, "clock_loss_epoch_abort")
+    assert check("clock_loss_epoch_abort", capture)[0] == 0
+
+    def run_with(event, change):
+        run = tmp_path / f"run_{event:08x}_{change.__name__}"
+        shutil.copytree(capture, run)
+
+        def edit(lines):
+            number = next(number for number, text in enumerate(lines) if int(text.split()[2], 16) == event)
+            fields = lines[number].split()
+            fields[1] = f"{int(fields[1], 16) | 0x1000:08x}"
+            lines[number] = " ".join(change(fields))
+        rewrite(run / "events.txt", edit)
+        return check("clock_loss_epoch_abort", run)
+
+    def shortened(fields):
+        return fields[:-5]
+
+    def respelled(fields):
+        return fields[:-6] + [f"{int(fields[-5], 16) ^ 1:08x}"]
+
+    # A request the epoch finds in an extractor may end early, with a prefix of its hits
+    assert run_with(0xE9A0_0000, shortened)[0] == 0
+    status, text = run_with(0xE9A0_0000, respelled)
+    assert status == 1 and "event 3919577088" in text
+    status, text = run_with(0xE9A1_0000, shortened)
+    assert status == 1 and "event 3919642624" in text
+
+
 def test_cut_datagram_must_be_counted_lost(tmp_path_factory, tmp_path):
     capture = ideal_capture(tmp_path_factory, "reset_tx125_burst")
     assert check("reset_tx125_burst", capture)[0] == 0

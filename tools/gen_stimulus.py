@@ -1844,6 +1844,68 @@ def clock_loss_epoch(seed):
     return case
 
 
+# The run ends before the new epoch's slot numbers reach those of power-up, 320 us after
+# the decision, because the model keys slots by number.
+EPOCH_ABORT_REQUESTS = 60
+EPOCH_ABORT_REFUSE = 4_000
+EPOCH_ABORT_END_NS = 570_000
+
+
+def clock_loss_epoch_abort(seed):
+    """Extractors that wait for buffer room when a new epoch aborts their requests.
+
+    With no credit every extractor takes requests until its fragment buffer is
+    full and then waits with one more, which the epoch change aborts. The
+    requests after the refusal time must all be answered with their hits.
+    """
+    step = -20_000
+    case = clock_loss_case("clock_loss_epoch_abort", seed, step_ticks=step, skews=0, end_ns=EPOCH_ABORT_END_NS)
+    case.skew = [case.random.randrange(20, 221) for _ in range(case.lanes)]
+    case.host(90_000, "reg_write", 0x138, EPOCH_ABORT_REFUSE)
+
+    # A hit every 40 ticks on every lane for 2000 ticks, then again after the refusal
+    first = case.board(TRAFFIC_START)
+    for lane in range(case.lanes):
+        for number in range(50):
+            case.add_hit(lane, first + 40 * number)
+        case.poisson_hits(lane, LOSS_RESUME_NS, case.stimulus.end_ns - 70_000, 0.15)
+    case.emit()
+
+    # Requests back to back, all ending before the loss. Each window starts after the
+    # last hit of its first slot, so that whichever request an extractor holds when the
+    # epoch aborts it, the read would start at that slot's end address and first ask
+    # for the next link of its last page.
+    sent_ns = LOSS_OFF_NS - 3_000 - EPOCH_ABORT_REQUESTS * REQUEST_SYMBOLS * SYMBOL_NS
+    for number in range(EPOCH_ABORT_REQUESTS):
+        start = case.board(sent_ns) - case.random.randrange(596, 1_701)
+        slot_end = start // 256 * 256 + 255
+        last_hit = min(slot_end - (slot_end - first) % 40, first + 40 * 49)
+        if last_hit >= start:
+            start = min(last_hit + 1 + case.random.randrange(40), slot_end)
+        case.request(sent_ns, 0xE9A0_0000 + number, start, 256)
+    prediction = model_of(case)
+    loss = prediction.loss
+    if loss.outcome != "epoch":
+        raise SystemExit(f"clock_loss_epoch_abort: the model decides {loss.outcome}")
+
+    # Credits once the epoch has aborted the waiting requests
+    credit_ns = loss.decided_ns + 5_000
+    case.credit(credit_ns, 500)
+    placed = loss_windows(case, prediction, 20, slots_of(prediction, "after"), loss.refuse_ns + 5_000,
+                          loss.refuse_ns + 100_000)[:8]
+    loss_requests(case, placed, 0xE9A1_0000)
+    for address in (0x018, 0x01C):
+        case.host(case.stimulus.end_ns - 30_000, "reg_read", address)
+    unanswered = [hex(answer.event) for answer in model_of(case).answers if not answer.required]
+    if unanswered:
+        raise SystemExit(f"clock_loss_epoch_abort: events {unanswered} are not answered before the end")
+    case.notes.append(f"no credit until {credit_ns / 1000:.0f} us, {EPOCH_ABORT_REQUESTS} requests "
+                      f"back to back from {sent_ns / 1000:.1f} us, the system clock stopped for {LOSS_NS // 1000} us "
+                      f"at {LOSS_OFF_NS // 1000} us with front-end time {-step} ticks back, REFUSE_TIME "
+                      f"{EPOCH_ABORT_REFUSE}, {len(placed)} requests after the refusal")
+    return case
+
+
 def clock_loss_burst(seed):
     case = clock_loss_case("clock_loss_burst", seed, skews=0)
     case.skew = [0] * case.lanes
@@ -1995,6 +2057,7 @@ SCENARIOS = {
     "clock_loss_forward": clock_loss_forward,
     "clock_loss_forward_far": lambda seed: clock_loss_forward(seed, 800_000, "clock_loss_forward_far"),
     "clock_loss_epoch": clock_loss_epoch,
+    "clock_loss_epoch_abort": clock_loss_epoch_abort,
     "clock_loss_burst": clock_loss_burst,
     "clock_loss_late_first": clock_loss_late_first,
     "clock_loss_forward_burst": clock_loss_forward_burst,
