@@ -201,6 +201,7 @@ completed while the side is in reset.
 | clock_loss_burst | a loss 1.5 us after a full-rate burst with the lane buffers full, the drain-then-reset order |
 | clock_loss_late_first | the lane that aligns first runs 20 us late, at power-up and after a short loss |
 | clock_loss_forward_burst | every lane at full link rate for 100 us, then a 5 us loss with front-end time 5,000 ticks ahead, so board time steps forward while the subtree FIFOs still drain the burst; windows over the whole burst asked after the step |
+| clock_loss_epoch_abort | no credits while 60 requests for 256-tick windows, each starting after the last hit of its first slot, fill the fragment buffers, then a 20 us loss with front-end time 20,000 ticks back, so the new epoch aborts the requests that extractors hold while they wait for buffer room; `REFUSE_TIME` 4,000, then credits and eight requests after the refusal, each answered with its hits |
 | word80_reset_latency | a reset of word80 left about 28 slots into the epoch, with the left lanes leading, every frame after it checked against the band and the 3 us limit |
 | cap_lagging_lane | CAP 2400 ticks, one lane that falls 2200 ticks behind, runs on at that lag and catches up, with frames, requests and `SUMMARIES_DROPPED` checked after it |
 | word80_handover_right, word80_handover_left | two resets of one word80 side, each released while the forwarder writes a frame to one of the side's pairs (after 1, 5, 3 and 2 of its seven words), every frame after the release checked for its slot, flags and time |
