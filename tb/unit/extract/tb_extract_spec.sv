@@ -164,6 +164,7 @@ module tb_extract_spec;
   bit          done_seen_flag;
   int          reads_after_done;
   bit          stall_host;
+  bit          late_link_in_abort;
   int          ready_percent = 75;
 
   always @(posedge clk) begin
@@ -172,7 +173,7 @@ module tb_extract_spec;
       slots_read.push_back(slot_rd_slot);
     end
     if (!rst && next_rd_valid && next_rd_ready)
-      next_reads.push_back('{cycle + 2 + $urandom % 3, next_rd_page});
+      next_reads.push_back('{cycle + (abort && late_link_in_abort ? 2500 : 2 + $urandom % 3), next_rd_page});
     if (!rst && sram_rd_valid && sram_rd_ready) begin
       longint due;
       due = cycle + 5 + $urandom % 8;
@@ -560,8 +561,12 @@ module tb_extract_spec;
     if (datagrams.size() != 0) fail($sformatf("%s: %0d datagrams left while the host was stalled", name,
                                               datagrams.size()));
 
-    // Abort while it waits, then free room
+    // Abort while it waits, then free room. A link read that goes out during the
+    // abort is answered only after the aborted answer has left, so that an
+    // extractor which closes without its reply is caught when it takes the next
+    // request.
     @(negedge clk);
+    late_link_in_abort = 1;
     abort = 1;
     abort_cycle = cycle;
     repeat (300) @(posedge clk);
@@ -572,6 +577,7 @@ module tb_extract_spec;
     reads_at_done = sram_read_count;
     @(negedge clk);
     abort = 0;
+    late_link_in_abort = 0;
     if (done_count < 2) begin
       fail($sformatf("%s: no done within 20000 cycles of abort (%0d datagrams)", name, datagrams.size()));
       return;
