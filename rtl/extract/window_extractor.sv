@@ -280,9 +280,14 @@ module window_extractor
 
         // Slot entries, first then last
         SLOT_REQUEST: begin
-          slot_rd_valid <= 1'b1;
-          slot_rd_slot  <= second_slot ? last_slot : first_slot;
-          state         <= SLOT_WAIT;
+          if (abort_seen) begin
+            no_data <= 1'b1;
+            state   <= OPEN;
+          end else begin
+            slot_rd_valid <= 1'b1;
+            slot_rd_slot  <= second_slot ? last_slot : first_slot;
+            state         <= SLOT_WAIT;
+          end
         end
 
         SLOT_WAIT: begin
