@@ -166,6 +166,7 @@ module tb_extract_spec;
   bit          stall_host;
   bit          late_link_in_abort;
   int          ready_percent = 75;
+  longint      seen_done_cycle, last_reply_cycle, reply_before_done;
 
   always @(posedge clk) begin
     if (!rst && slot_rd_valid && slot_rd_ready) begin
@@ -196,7 +197,43 @@ module tb_extract_spec;
       done_seen_flag  = 1;
       seen_done_first = done_first;
       seen_done_last  = done_last;
+      seen_done_cycle = cycle;
+      reply_before_done = last_reply_cycle;
     end
+  end
+
+  // Reads started once an abort has registered. The extractor samples abort
+  // at the first edge that sees it and may still start a read there, so that
+  // read shows from the next cycle and is allowed. A request held from before,
+  // valid without ready, is not a new one.
+  bit     watch_reads = 0;
+  longint watch_from;
+  int     reads_after_abort;
+  string  first_read_after_abort;
+  bit     slot_held = 0, next_held = 0, sram_held = 0;
+
+  task automatic note_read_after_abort(input string text);
+    if (reads_after_abort == 0)
+      first_read_after_abort = $sformatf("%s %0d cycles after the abort", text, cycle - (watch_from - 2));
+    reads_after_abort++;
+  endtask
+
+  task automatic watch_after_abort(input longint abort_at);
+    watch_from = abort_at + 2;
+    reads_after_abort = 0;
+    first_read_after_abort = "";
+    watch_reads = 1;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst && watch_reads && cycle >= watch_from) begin
+      if (slot_rd_valid && !slot_held) note_read_after_abort($sformatf("slot read of %06h", slot_rd_slot));
+      if (next_rd_valid && !next_held) note_read_after_abort($sformatf("link read of page %0d", next_rd_page));
+      if (sram_rd_valid && !sram_held) note_read_after_abort($sformatf("SRAM read of %06h", sram_rd_addr));
+    end
+    slot_held = slot_rd_valid && !slot_rd_ready;
+    next_held = next_rd_valid && !next_rd_ready;
+    sram_held = sram_rd_valid && !sram_rd_ready;
   end
 
   always @(negedge clk) begin
@@ -207,6 +244,7 @@ module tb_extract_spec;
     if (slot_reads.size() > 0 && slot_reads[0].due <= cycle) begin
       slot_t slot;
       slot = slot_reads.pop_front().slot;
+      last_reply_cycle = cycle;
       slot_rsp_valid = 1;
       slot_rsp_start = 21'(entry_of.exists(int'(slot)) ? entry_of[int'(slot)] : 0);
       slot_rsp_end   = 21'(entry_of.exists(int'(slot + 1)) ? entry_of[int'(slot + 1)] : 0);
@@ -216,6 +254,7 @@ module tb_extract_spec;
     end
 
     if (next_reads.size() > 0 && next_reads[0].due <= cycle) begin
+      last_reply_cycle = cycle;
       next_rsp_valid = 1;
       next_rsp_page  = next_page[next_reads.pop_front().page];
       next_rsp_error = 0;
@@ -224,6 +263,7 @@ module tb_extract_spec;
     if (sram_reads.size() > 0 && sram_reads[0].due <= cycle) begin
       int address;
       address = sram_reads.pop_front().address;
+      last_reply_cycle = cycle;
       sram_rsp_valid = 1;
       sram_rsp_data  = memory.exists(address) ? memory[address] : stale_word(address);
       sram_outstanding--;
@@ -455,6 +495,26 @@ module tb_extract_spec;
     $display("case %-22s header-only, flags %02h", name, datagrams.size() > 0 ? datagrams[0].words[0][15:8] : 8'h0);
   endtask
 
+  // Once the abort has registered and the replies in flight are back, an
+  // aborted request waits for nothing but the header writes of its datagram,
+  // and never for the host.
+  localparam int ABORT_DONE_CYCLES = 24;
+
+  task automatic check_abort_done(input string name, input longint abort_at);
+    longint settled;
+    settled = reply_before_done > abort_at + 1 ? reply_before_done : abort_at + 1;
+    if (seen_done_cycle - settled > ABORT_DONE_CYCLES)
+      fail($sformatf("%s: done %0d cycles after the abort and %0d after the last reply in flight, allowed %0d", name,
+                     seen_done_cycle - abort_at, seen_done_cycle - settled, ABORT_DONE_CYCLES));
+  endtask
+
+  task automatic check_reads_after_abort(input string name);
+    watch_reads = 0;
+    if (reads_after_abort != 0)
+      fail($sformatf("%s: %0d reads started after the abort, the first a %s", name, reads_after_abort,
+                     first_read_after_abort));
+  endtask
+
   // Abort in mid-read, optionally with the host stalled the whole time
   task automatic run_abort(input string name, input logic [31:0] start, input int length,
                            input int delay, input bit stalled);
@@ -561,27 +621,37 @@ module tb_extract_spec;
     if (datagrams.size() != 0) fail($sformatf("%s: %0d datagrams left while the host was stalled", name,
                                               datagrams.size()));
 
-    // Abort while it waits, then free room. A link read that goes out during the
-    // abort is answered only after the aborted answer has left, so that an
-    // extractor which closes without its reply is caught when it takes the next
-    // request.
+    // Abort while it waits. Done must come while the host is still held, and
+    // the host is given back 300 cycles after the abort. A link read that goes
+    // out during the abort is answered only after the aborted answer has left,
+    // so that an extractor which closes without its reply is caught when it
+    // takes the next request.
+    if (done_count != 1) fail($sformatf("%s: %0d done reports before the abort", name, done_count));
     @(negedge clk);
     late_link_in_abort = 1;
     abort = 1;
     abort_cycle = cycle;
+    watch_after_abort(abort_cycle);
     repeat (300) @(posedge clk);
+    if (done_count < 2)
+      fail($sformatf("%s: no done in the 300 cycles after the abort while the host was stalled", name));
+    else check_abort_done(name, abort_cycle);
     stall_host = 0;
     release_cycle = cycle;
     while (done_count < 2 && cycle < abort_cycle + 20000) @(posedge clk);
-    done_cycle = cycle;
     reads_at_done = sram_read_count;
     @(negedge clk);
     abort = 0;
     late_link_in_abort = 0;
     if (done_count < 2) begin
       fail($sformatf("%s: no done within 20000 cycles of abort (%0d datagrams)", name, datagrams.size()));
+      check_reads_after_abort(name);
       return;
     end
+    done_cycle = seen_done_cycle;
+    if (done_cycle > release_cycle)
+      fail($sformatf("%s: done %0d cycles after the abort, %0d after the host resumed", name,
+                     done_cycle - abort_cycle, done_cycle - release_cycle));
     if (seen_done_first != slot || seen_done_last != slot + 1)
       fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
                      seen_done_last, slot, slot + 1));
@@ -603,11 +673,15 @@ module tb_extract_spec;
       if (!finished) begin
         fail($sformatf("%s: no last datagram of the aborted event within 20000 cycles (%0d datagrams)", name,
                        datagrams.size()));
+        check_reads_after_abort(name);
         return;
       end
     end
     if (sram_read_count != reads_at_done)
       fail($sformatf("%s: %0d SRAM reads after done", name, sram_read_count - reads_at_done));
+    if (done_count != 2) fail($sformatf("%s: %0d done reports for the filling and the aborted request", name,
+                                        done_count));
+    check_reads_after_abort(name);
 
     // Filling event, whole
     answers = datagrams;
@@ -635,8 +709,8 @@ module tb_extract_spec;
       end
     if (answers.size() != datagrams.size() + (fill_expected.words.size() + 362) / 363)
       fail($sformatf("%s: %0d datagrams of other events", name, answers.size()));
-    $display("case %-22s aborted after %0d of %0d hits, done %0d cycles after abort, %0d after the host resumed", name,
-             words.size(), aborted_expected.words.size(), done_cycle - abort_cycle, done_cycle - release_cycle);
+    $display("case %-22s aborted after %0d of %0d hits, done %0d cycles after abort, host held for %0d", name,
+             words.size(), aborted_expected.words.size(), done_cycle - abort_cycle, release_cycle - abort_cycle);
   endtask
 
   // Store layout
