@@ -563,6 +563,81 @@ module tb_extract_spec;
              words.size(), expected.words.size(), datagrams.size(), done_delay);
   endtask
 
+  // Abort while the extractor reads, with a link read and SRAM reads in flight
+  // and the host taking words. The link reply is held back for longer than the
+  // host needs to drain a full fragment buffer, so an extractor that closes
+  // without it still has it in flight when it takes the next request.
+  localparam int LATE_LINK_CYCLES = 4000;
+
+  task automatic run_abort_in_flight(input string name, input logic [31:0] start, input int length);
+    request_t    request;
+    slot_t       first, last;
+    expected_t   expected;
+    logic [31:0] words [$];
+    logic [7:0]  flags;
+    bit          found, finished;
+    longint      limit, abort_cycle;
+    int          sram_in_flight;
+
+    cases++;
+    request  = make_request(32'h5000 + cases, start, length);
+    first    = slot_of(start);
+    last     = slot_of(start + length - 1);
+    expected = expect_window(request, first, last);
+    clear_observations();
+    stall_host = 0;
+    send_request(request, ANSWER_DATA, first, last);
+
+    // A link read and SRAM reads in flight together, some way into the event
+    repeat (300) @(posedge clk);
+    limit = cycle + 20000;
+    found = 0;
+    while (!found && done_count == 0 && cycle < limit) begin
+      @(posedge clk);
+      #1;
+      found = next_reads.size() == 1 && sram_outstanding >= 2;
+    end
+    if (!found) fail($sformatf("%s: no link read in flight alongside SRAM reads before done", name));
+
+    // Reads taken at the last edge are queued by now, and replies go out only
+    // at the negedge, so the link reply can still be held back here
+    sram_in_flight = sram_outstanding;
+    if (found) next_reads[0].due = cycle + LATE_LINK_CYCLES;
+    abort = 1;
+    abort_cycle = cycle;
+    watch_after_abort(abort_cycle);
+    limit = cycle + LATE_LINK_CYCLES + 2000;
+    while (done_count == 0 && cycle < limit) @(posedge clk);
+    @(negedge clk);
+    abort = 0;
+    if (done_count == 0) begin
+      fail($sformatf("%s: no done within %0d cycles of abort", name, LATE_LINK_CYCLES + 2000));
+      check_reads_after_abort(name);
+      return;
+    end
+    check_abort_done(name, abort_cycle);
+    wait_answer(name, 1, finished);
+    check_reads_after_abort(name);
+    if (!finished) return;
+
+    flags = {4'b0000, expected.mask != 0, expected.ecc, expected.gap, 1'b0};
+    check_headers(name, request, flags, flags | 8'h90, expected.mask, words);
+    if (words.size() >= expected.words.size())
+      fail($sformatf("%s: abort returned every one of the %0d hits", name, words.size()));
+    foreach (words[i])
+      if (words[i] != expected.words[i]) begin
+        fail($sformatf("%s: event word %0d is %08h, expected %08h (not a prefix)", name, i, words[i], expected.words[i]));
+        break;
+      end
+    if (done_count != 1) fail($sformatf("%s: %0d done reports", name, done_count));
+    else if (seen_done_first != first || seen_done_last != last)
+      fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
+                     seen_done_last, first, last));
+    if (reads_after_done != 0) fail($sformatf("%s: %0d SRAM reads after done", name, reads_after_done));
+    $display("case %-22s aborted after %0d of %0d hits with %0d SRAM reads and a link read in flight, done %0d cycles after abort",
+             name, words.size(), expected.words.size(), sram_in_flight, seen_done_cycle - abort_cycle);
+  endtask
+
   // Abort of a request that waits for buffer room with its read start in the
   // last page of its first slot's list, then one more data request. A full
   // fragment buffer holds the request back before its first read, so the
@@ -804,6 +879,7 @@ module tb_extract_spec;
 
     run_abort("abort_host_stalled", slot_start(BASE + 1), 256, 1500, 1);
     run_abort("abort_while_reading", slot_start(BASE + 1), 256, 400, 0);
+    run_abort_in_flight("abort_link_in_flight", slot_start(BASE) + 200, 256);
     run_data("after_abort",         slot_start(BASE) + 40, 100);
 
     // Same requests again with the host always ready
