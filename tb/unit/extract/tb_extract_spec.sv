@@ -147,9 +147,9 @@ module tb_extract_spec;
   endfunction
 
   // Behavioural page table: in-order answers two to four cycles after a read
-  typedef struct { longint due; slot_t slot; } slot_read_t;
-  typedef struct { longint due; logic [12:0] page; } next_read_t;
-  typedef struct { longint due; int address; } sram_read_t;
+  typedef struct { longint due; slot_t slot; longint started; } slot_read_t;
+  typedef struct { longint due; logic [12:0] page; longint started; } next_read_t;
+  typedef struct { longint due; int address; longint started; } sram_read_t;
 
   slot_read_t slot_reads [$];
   next_read_t next_reads [$];
@@ -168,18 +168,59 @@ module tb_extract_spec;
   int          ready_percent = 75;
   longint      seen_done_cycle, last_reply_cycle, reply_before_done;
 
+  // Reads started once an abort has registered. The extractor samples abort
+  // at the first edge that sees it and may still start a read there, so that
+  // read shows from the next cycle and is allowed. A request held from before,
+  // valid without ready, is not a new one.
+  bit     watch_reads = 0;
+  longint watch_from;
+  int     reads_after_abort;
+  string  first_read_after_abort;
+  bit     slot_held = 0, next_held = 0, sram_held = 0;
+  longint slot_started, next_started, sram_started;
+
+  task automatic note_read_after_abort(input string text);
+    if (reads_after_abort == 0)
+      first_read_after_abort = $sformatf("%s %0d cycles after the abort", text, cycle - (watch_from - 2));
+    reads_after_abort++;
+  endtask
+
+  task automatic watch_after_abort(input longint abort_at);
+    watch_from = abort_at + 2;
+    reads_after_abort = 0;
+    first_read_after_abort = "";
+    watch_reads = 1;
+  endtask
+
   always @(posedge clk) begin
+    // Start of each request, and reads started after an abort
+    if (slot_rd_valid && !slot_held) slot_started = cycle;
+    if (next_rd_valid && !next_held) next_started = cycle;
+    if (sram_rd_valid && !sram_held) sram_started = cycle;
+    if (!rst && watch_reads) begin
+      if (slot_rd_valid && !slot_held && cycle >= watch_from)
+        note_read_after_abort($sformatf("slot read of %06h", slot_rd_slot));
+      if (next_rd_valid && !next_held && cycle >= watch_from)
+        note_read_after_abort($sformatf("link read of page %0d", next_rd_page));
+      if (sram_rd_valid && !sram_held && cycle >= watch_from)
+        note_read_after_abort($sformatf("SRAM read of %06h", sram_rd_addr));
+    end
+    slot_held = slot_rd_valid && !slot_rd_ready;
+    next_held = next_rd_valid && !next_rd_ready;
+    sram_held = sram_rd_valid && !sram_rd_ready;
+
     if (!rst && slot_rd_valid && slot_rd_ready) begin
-      slot_reads.push_back('{cycle + 2 + $urandom % 3, slot_rd_slot});
+      slot_reads.push_back('{cycle + 2 + $urandom % 3, slot_rd_slot, slot_started});
       slots_read.push_back(slot_rd_slot);
     end
     if (!rst && next_rd_valid && next_rd_ready)
-      next_reads.push_back('{cycle + (abort && late_link_in_abort ? 2500 : 2 + $urandom % 3), next_rd_page});
+      next_reads.push_back('{cycle + (abort && late_link_in_abort ? 2500 : 2 + $urandom % 3), next_rd_page,
+                             next_started});
     if (!rst && sram_rd_valid && sram_rd_ready) begin
       longint due;
       due = cycle + 5 + $urandom % 8;
       if (sram_reads.size() > 0 && due < sram_reads[$].due) due = sram_reads[$].due;
-      sram_reads.push_back('{due, int'(sram_rd_addr)});
+      sram_reads.push_back('{due, int'(sram_rd_addr), sram_started});
       sram_addresses.push_back(int'(sram_rd_addr));
       sram_read_count++;
       sram_outstanding++;
@@ -202,39 +243,11 @@ module tb_extract_spec;
     end
   end
 
-  // Reads started once an abort has registered. The extractor samples abort
-  // at the first edge that sees it and may still start a read there, so that
-  // read shows from the next cycle and is allowed. A request held from before,
-  // valid without ready, is not a new one.
-  bit     watch_reads = 0;
-  longint watch_from;
-  int     reads_after_abort;
-  string  first_read_after_abort;
-  bit     slot_held = 0, next_held = 0, sram_held = 0;
-
-  task automatic note_read_after_abort(input string text);
-    if (reads_after_abort == 0)
-      first_read_after_abort = $sformatf("%s %0d cycles after the abort", text, cycle - (watch_from - 2));
-    reads_after_abort++;
-  endtask
-
-  task automatic watch_after_abort(input longint abort_at);
-    watch_from = abort_at + 2;
-    reads_after_abort = 0;
-    first_read_after_abort = "";
-    watch_reads = 1;
-  endtask
-
-  always @(posedge clk) begin
-    if (!rst && watch_reads && cycle >= watch_from) begin
-      if (slot_rd_valid && !slot_held) note_read_after_abort($sformatf("slot read of %06h", slot_rd_slot));
-      if (next_rd_valid && !next_held) note_read_after_abort($sformatf("link read of page %0d", next_rd_page));
-      if (sram_rd_valid && !sram_held) note_read_after_abort($sformatf("SRAM read of %06h", sram_rd_addr));
-    end
-    slot_held = slot_rd_valid && !slot_rd_ready;
-    next_held = next_rd_valid && !next_rd_ready;
-    sram_held = sram_rd_valid && !sram_rd_ready;
-  end
+  // last_reply_cycle leaves out replies to reads started after an abort, so
+  // that such a read cannot stretch the time allowed for done
+  function automatic bit counts_for_done(input longint started);
+    return !watch_reads || started < watch_from;
+  endfunction
 
   always @(negedge clk) begin
     slot_rsp_valid = 0;
@@ -243,8 +256,8 @@ module tb_extract_spec;
 
     if (slot_reads.size() > 0 && slot_reads[0].due <= cycle) begin
       slot_t slot;
+      if (counts_for_done(slot_reads[0].started)) last_reply_cycle = cycle;
       slot = slot_reads.pop_front().slot;
-      last_reply_cycle = cycle;
       slot_rsp_valid = 1;
       slot_rsp_start = 21'(entry_of.exists(int'(slot)) ? entry_of[int'(slot)] : 0);
       slot_rsp_end   = 21'(entry_of.exists(int'(slot + 1)) ? entry_of[int'(slot + 1)] : 0);
@@ -254,7 +267,7 @@ module tb_extract_spec;
     end
 
     if (next_reads.size() > 0 && next_reads[0].due <= cycle) begin
-      last_reply_cycle = cycle;
+      if (counts_for_done(next_reads[0].started)) last_reply_cycle = cycle;
       next_rsp_valid = 1;
       next_rsp_page  = next_page[next_reads.pop_front().page];
       next_rsp_error = 0;
@@ -262,8 +275,8 @@ module tb_extract_spec;
 
     if (sram_reads.size() > 0 && sram_reads[0].due <= cycle) begin
       int address;
+      if (counts_for_done(sram_reads[0].started)) last_reply_cycle = cycle;
       address = sram_reads.pop_front().address;
-      last_reply_cycle = cycle;
       sram_rsp_valid = 1;
       sram_rsp_data  = memory.exists(address) ? memory[address] : stale_word(address);
       sram_outstanding--;
@@ -504,8 +517,8 @@ module tb_extract_spec;
     longint settled;
     settled = reply_before_done > abort_at + 1 ? reply_before_done : abort_at + 1;
     if (seen_done_cycle - settled > ABORT_DONE_CYCLES)
-      fail($sformatf("%s: done %0d cycles after the abort and %0d after the last reply in flight, allowed %0d", name,
-                     seen_done_cycle - abort_at, seen_done_cycle - settled, ABORT_DONE_CYCLES));
+      fail($sformatf("%s: done %0d cycles after the abort, %0d after it registered and the replies then in flight were back, allowed %0d",
+                     name, seen_done_cycle - abort_at, seen_done_cycle - settled, ABORT_DONE_CYCLES));
   endtask
 
   task automatic check_reads_after_abort(input string name);
@@ -708,9 +721,6 @@ module tb_extract_spec;
     abort_cycle = cycle;
     watch_after_abort(abort_cycle);
     repeat (300) @(posedge clk);
-    if (done_count < 2)
-      fail($sformatf("%s: no done in the 300 cycles after the abort while the host was stalled", name));
-    else check_abort_done(name, abort_cycle);
     stall_host = 0;
     release_cycle = cycle;
     while (done_count < 2 && cycle < abort_cycle + 20000) @(posedge clk);
@@ -724,6 +734,7 @@ module tb_extract_spec;
       return;
     end
     done_cycle = seen_done_cycle;
+    check_abort_done(name, abort_cycle);
     if (done_cycle > release_cycle)
       fail($sformatf("%s: done %0d cycles after the abort, %0d after the host resumed", name,
                      done_cycle - abort_cycle, done_cycle - release_cycle));
