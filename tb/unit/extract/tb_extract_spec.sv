@@ -418,6 +418,19 @@ module tb_extract_spec;
     end
   endtask
 
+  // Reads stay inside the window's slots and below the last end address
+  task automatic check_read_range(input string name, input slot_t first, input slot_t last, input expected_t expected);
+    foreach (slots_read[i])
+      if (slot_before(slots_read[i], first) || slot_before(last, slots_read[i]))
+        fail($sformatf("%s: slot entry %06h read outside %06h..%06h", name, slots_read[i], first, last));
+    foreach (sram_addresses[i])
+      if (!expected.legal.exists(sram_addresses[i])) begin
+        fail($sformatf("%s: SRAM read of %06h outside the window's slots (end address %06h)", name,
+                       sram_addresses[i], entry_of[int'(last + 1)]));
+        break;
+      end
+  endtask
+
   // One data request, checked against the store image
   task automatic run_data(input string name, input logic [31:0] start, input int length);
     request_t    request;
@@ -470,16 +483,7 @@ module tb_extract_spec;
                      seen_done_last, first, last));
     if (reads_after_done != 0) fail($sformatf("%s: %0d SRAM reads after done", name, reads_after_done));
 
-    // Reads stay inside the window's slots and below the last end address
-    foreach (slots_read[i])
-      if (slot_before(slots_read[i], first) || slot_before(last, slots_read[i]))
-        fail($sformatf("%s: slot entry %06h read outside %06h..%06h", name, slots_read[i], first, last));
-    foreach (sram_addresses[i])
-      if (!expected.legal.exists(sram_addresses[i])) begin
-        fail($sformatf("%s: SRAM read of %06h outside the window's slots (end address %06h)", name,
-                       sram_addresses[i], entry_of[int'(last + 1)]));
-        break;
-      end
+    check_read_range(name, first, last, expected);
     if (sram_read_count > expected.words.size() + SEARCH_PROBES + 2)
       fail($sformatf("%s: %0d SRAM reads for %0d hits", name, sram_read_count, expected.words.size()));
     if (sram_outstanding_max > 12)
@@ -571,7 +575,11 @@ module tb_extract_spec;
         break;
       end
     if (done_count != 1) fail($sformatf("%s: %0d done reports", name, done_count));
+    else if (seen_done_first != first || seen_done_last != last)
+      fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
+                     seen_done_last, first, last));
     if (reads_after_done != 0) fail($sformatf("%s: %0d SRAM reads after done", name, reads_after_done));
+    check_read_range(name, first, last, expected);
     $display("case %-22s aborted after %0d of %0d hits in %0d datagrams, done %0d cycles after abort", name,
              words.size(), expected.words.size(), datagrams.size(), done_delay);
   endtask
@@ -647,6 +655,7 @@ module tb_extract_spec;
       fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
                      seen_done_last, first, last));
     if (reads_after_done != 0) fail($sformatf("%s: %0d SRAM reads after done", name, reads_after_done));
+    check_read_range(name, first, last, expected);
     $display("case %-22s aborted after %0d of %0d hits with %0d SRAM reads and a link read in flight, done %0d cycles after abort",
              name, words.size(), expected.words.size(), sram_in_flight, seen_done_cycle - abort_cycle);
   endtask
@@ -768,6 +777,7 @@ module tb_extract_spec;
     if (done_count != 2) fail($sformatf("%s: %0d done reports for the filling and the aborted request", name,
                                         done_count));
     check_reads_after_abort(name);
+    check_read_range(name, slot, slot + 1, aborted_expected);
 
     // Filling event, whole
     answers = datagrams;
