@@ -147,9 +147,9 @@ module tb_extract_spec;
   endfunction
 
   // Behavioural page table: in-order answers two to four cycles after a read
-  typedef struct { longint due; slot_t slot; } slot_read_t;
-  typedef struct { longint due; logic [12:0] page; } next_read_t;
-  typedef struct { longint due; int address; } sram_read_t;
+  typedef struct { longint due; slot_t slot; longint started; } slot_read_t;
+  typedef struct { longint due; logic [12:0] page; longint started; } next_read_t;
+  typedef struct { longint due; int address; longint started; } sram_read_t;
 
   slot_read_t slot_reads [$];
   next_read_t next_reads [$];
@@ -166,19 +166,61 @@ module tb_extract_spec;
   bit          stall_host;
   bit          late_link_in_abort;
   int          ready_percent = 75;
+  longint      seen_done_cycle, last_reply_cycle, reply_before_done;
+
+  // Reads started once an abort has registered. The extractor samples abort
+  // at the first edge that sees it and may still start a read there, so that
+  // read shows from the next cycle and is allowed. A request held from before,
+  // valid without ready, is not a new one.
+  bit     watch_reads = 0;
+  longint watch_from;
+  int     reads_after_abort;
+  string  first_read_after_abort;
+  bit     slot_held = 0, next_held = 0, sram_held = 0;
+  longint slot_started, next_started, sram_started;
+
+  task automatic note_read_after_abort(input string text);
+    if (reads_after_abort == 0)
+      first_read_after_abort = $sformatf("%s %0d cycles after the abort", text, cycle - (watch_from - 2));
+    reads_after_abort++;
+  endtask
+
+  task automatic watch_after_abort(input longint abort_at);
+    watch_from = abort_at + 2;
+    reads_after_abort = 0;
+    first_read_after_abort = "";
+    watch_reads = 1;
+  endtask
 
   always @(posedge clk) begin
+    // Start of each request, and reads started after an abort
+    if (slot_rd_valid && !slot_held) slot_started = cycle;
+    if (next_rd_valid && !next_held) next_started = cycle;
+    if (sram_rd_valid && !sram_held) sram_started = cycle;
+    if (!rst && watch_reads) begin
+      if (slot_rd_valid && !slot_held && cycle >= watch_from)
+        note_read_after_abort($sformatf("slot read of %06h", slot_rd_slot));
+      if (next_rd_valid && !next_held && cycle >= watch_from)
+        note_read_after_abort($sformatf("link read of page %0d", next_rd_page));
+      if (sram_rd_valid && !sram_held && cycle >= watch_from)
+        note_read_after_abort($sformatf("SRAM read of %06h", sram_rd_addr));
+    end
+    slot_held = slot_rd_valid && !slot_rd_ready;
+    next_held = next_rd_valid && !next_rd_ready;
+    sram_held = sram_rd_valid && !sram_rd_ready;
+
     if (!rst && slot_rd_valid && slot_rd_ready) begin
-      slot_reads.push_back('{cycle + 2 + $urandom % 3, slot_rd_slot});
+      slot_reads.push_back('{cycle + 2 + $urandom % 3, slot_rd_slot, slot_started});
       slots_read.push_back(slot_rd_slot);
     end
     if (!rst && next_rd_valid && next_rd_ready)
-      next_reads.push_back('{cycle + (abort && late_link_in_abort ? 2500 : 2 + $urandom % 3), next_rd_page});
+      next_reads.push_back('{cycle + (abort && late_link_in_abort ? 2500 : 2 + $urandom % 3), next_rd_page,
+                             next_started});
     if (!rst && sram_rd_valid && sram_rd_ready) begin
       longint due;
       due = cycle + 5 + $urandom % 8;
       if (sram_reads.size() > 0 && due < sram_reads[$].due) due = sram_reads[$].due;
-      sram_reads.push_back('{due, int'(sram_rd_addr)});
+      sram_reads.push_back('{due, int'(sram_rd_addr), sram_started});
       sram_addresses.push_back(int'(sram_rd_addr));
       sram_read_count++;
       sram_outstanding++;
@@ -196,8 +238,16 @@ module tb_extract_spec;
       done_seen_flag  = 1;
       seen_done_first = done_first;
       seen_done_last  = done_last;
+      seen_done_cycle = cycle;
+      reply_before_done = last_reply_cycle;
     end
   end
+
+  // last_reply_cycle leaves out replies to reads started after an abort, so
+  // that such a read cannot stretch the time allowed for done
+  function automatic bit counts_for_done(input longint started);
+    return !watch_reads || started < watch_from;
+  endfunction
 
   always @(negedge clk) begin
     slot_rsp_valid = 0;
@@ -206,6 +256,7 @@ module tb_extract_spec;
 
     if (slot_reads.size() > 0 && slot_reads[0].due <= cycle) begin
       slot_t slot;
+      if (counts_for_done(slot_reads[0].started)) last_reply_cycle = cycle;
       slot = slot_reads.pop_front().slot;
       slot_rsp_valid = 1;
       slot_rsp_start = 21'(entry_of.exists(int'(slot)) ? entry_of[int'(slot)] : 0);
@@ -216,6 +267,7 @@ module tb_extract_spec;
     end
 
     if (next_reads.size() > 0 && next_reads[0].due <= cycle) begin
+      if (counts_for_done(next_reads[0].started)) last_reply_cycle = cycle;
       next_rsp_valid = 1;
       next_rsp_page  = next_page[next_reads.pop_front().page];
       next_rsp_error = 0;
@@ -223,6 +275,7 @@ module tb_extract_spec;
 
     if (sram_reads.size() > 0 && sram_reads[0].due <= cycle) begin
       int address;
+      if (counts_for_done(sram_reads[0].started)) last_reply_cycle = cycle;
       address = sram_reads.pop_front().address;
       sram_rsp_valid = 1;
       sram_rsp_data  = memory.exists(address) ? memory[address] : stale_word(address);
@@ -365,6 +418,19 @@ module tb_extract_spec;
     end
   endtask
 
+  // Reads stay inside the window's slots and below the last end address
+  task automatic check_read_range(input string name, input slot_t first, input slot_t last, input expected_t expected);
+    foreach (slots_read[i])
+      if (slot_before(slots_read[i], first) || slot_before(last, slots_read[i]))
+        fail($sformatf("%s: slot entry %06h read outside %06h..%06h", name, slots_read[i], first, last));
+    foreach (sram_addresses[i])
+      if (!expected.legal.exists(sram_addresses[i])) begin
+        fail($sformatf("%s: SRAM read of %06h outside the window's slots (end address %06h)", name,
+                       sram_addresses[i], entry_of[int'(last + 1)]));
+        break;
+      end
+  endtask
+
   // One data request, checked against the store image
   task automatic run_data(input string name, input logic [31:0] start, input int length);
     request_t    request;
@@ -417,16 +483,7 @@ module tb_extract_spec;
                      seen_done_last, first, last));
     if (reads_after_done != 0) fail($sformatf("%s: %0d SRAM reads after done", name, reads_after_done));
 
-    // Reads stay inside the window's slots and below the last end address
-    foreach (slots_read[i])
-      if (slot_before(slots_read[i], first) || slot_before(last, slots_read[i]))
-        fail($sformatf("%s: slot entry %06h read outside %06h..%06h", name, slots_read[i], first, last));
-    foreach (sram_addresses[i])
-      if (!expected.legal.exists(sram_addresses[i])) begin
-        fail($sformatf("%s: SRAM read of %06h outside the window's slots (end address %06h)", name,
-                       sram_addresses[i], entry_of[int'(last + 1)]));
-        break;
-      end
+    check_read_range(name, first, last, expected);
     if (sram_read_count > expected.words.size() + SEARCH_PROBES + 2)
       fail($sformatf("%s: %0d SRAM reads for %0d hits", name, sram_read_count, expected.words.size()));
     if (sram_outstanding_max > 12)
@@ -453,6 +510,26 @@ module tb_extract_spec;
     if (done_count != 0) fail($sformatf("%s: done reported for a non-data answer", name));
     if (sram_read_count != 0) fail($sformatf("%s: %0d SRAM reads", name, sram_read_count));
     $display("case %-22s header-only, flags %02h", name, datagrams.size() > 0 ? datagrams[0].words[0][15:8] : 8'h0);
+  endtask
+
+  // Once the abort has registered and the replies in flight are back, an
+  // aborted request waits for nothing but the header writes of its datagram,
+  // and never for the host.
+  localparam int ABORT_DONE_CYCLES = 24;
+
+  task automatic check_abort_done(input string name, input longint abort_at);
+    longint settled;
+    settled = reply_before_done > abort_at + 1 ? reply_before_done : abort_at + 1;
+    if (seen_done_cycle - settled > ABORT_DONE_CYCLES)
+      fail($sformatf("%s: done %0d cycles after the abort, %0d after it registered and the replies then in flight were back, allowed %0d",
+                     name, seen_done_cycle - abort_at, seen_done_cycle - settled, ABORT_DONE_CYCLES));
+  endtask
+
+  task automatic check_reads_after_abort(input string name);
+    watch_reads = 0;
+    if (reads_after_abort != 0)
+      fail($sformatf("%s: %0d reads started after the abort, the first a %s", name, reads_after_abort,
+                     first_read_after_abort));
   endtask
 
   // Abort in mid-read, optionally with the host stalled the whole time
@@ -498,9 +575,89 @@ module tb_extract_spec;
         break;
       end
     if (done_count != 1) fail($sformatf("%s: %0d done reports", name, done_count));
+    else if (seen_done_first != first || seen_done_last != last)
+      fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
+                     seen_done_last, first, last));
     if (reads_after_done != 0) fail($sformatf("%s: %0d SRAM reads after done", name, reads_after_done));
+    check_read_range(name, first, last, expected);
     $display("case %-22s aborted after %0d of %0d hits in %0d datagrams, done %0d cycles after abort", name,
              words.size(), expected.words.size(), datagrams.size(), done_delay);
+  endtask
+
+  // Abort while the extractor reads, with a link read and SRAM reads in flight
+  // and the host taking words. The link reply is held back for longer than the
+  // host needs to drain a full fragment buffer, so an extractor that closes
+  // without it still has it in flight when it takes the next request.
+  localparam int LATE_LINK_CYCLES = 4000;
+
+  task automatic run_abort_in_flight(input string name, input logic [31:0] start, input int length);
+    request_t    request;
+    slot_t       first, last;
+    expected_t   expected;
+    logic [31:0] words [$];
+    logic [7:0]  flags;
+    bit          found, finished;
+    longint      limit, abort_cycle;
+    int          sram_in_flight;
+
+    cases++;
+    request  = make_request(32'h5000 + cases, start, length);
+    first    = slot_of(start);
+    last     = slot_of(start + length - 1);
+    expected = expect_window(request, first, last);
+    clear_observations();
+    stall_host = 0;
+    send_request(request, ANSWER_DATA, first, last);
+
+    // A link read and SRAM reads in flight together, some way into the event
+    repeat (300) @(posedge clk);
+    limit = cycle + 20000;
+    found = 0;
+    while (!found && done_count == 0 && cycle < limit) begin
+      @(posedge clk);
+      #1;
+      found = next_reads.size() == 1 && sram_outstanding >= 2;
+    end
+    if (!found) fail($sformatf("%s: no link read in flight alongside SRAM reads before done", name));
+
+    // Reads taken at the last edge are queued by now, and replies go out only
+    // at the negedge, so the link reply can still be held back here
+    sram_in_flight = sram_outstanding;
+    if (found) next_reads[0].due = cycle + LATE_LINK_CYCLES;
+    abort = 1;
+    abort_cycle = cycle;
+    watch_after_abort(abort_cycle);
+    limit = cycle + LATE_LINK_CYCLES + 2000;
+    while (done_count == 0 && cycle < limit) @(posedge clk);
+    @(negedge clk);
+    abort = 0;
+    if (done_count == 0) begin
+      fail($sformatf("%s: no done within %0d cycles of abort", name, LATE_LINK_CYCLES + 2000));
+      check_reads_after_abort(name);
+      return;
+    end
+    check_abort_done(name, abort_cycle);
+    wait_answer(name, 1, finished);
+    check_reads_after_abort(name);
+    if (!finished) return;
+
+    flags = {4'b0000, expected.mask != 0, expected.ecc, expected.gap, 1'b0};
+    check_headers(name, request, flags, flags | 8'h90, expected.mask, words);
+    if (words.size() >= expected.words.size())
+      fail($sformatf("%s: abort returned every one of the %0d hits", name, words.size()));
+    foreach (words[i])
+      if (words[i] != expected.words[i]) begin
+        fail($sformatf("%s: event word %0d is %08h, expected %08h (not a prefix)", name, i, words[i], expected.words[i]));
+        break;
+      end
+    if (done_count != 1) fail($sformatf("%s: %0d done reports", name, done_count));
+    else if (seen_done_first != first || seen_done_last != last)
+      fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
+                     seen_done_last, first, last));
+    if (reads_after_done != 0) fail($sformatf("%s: %0d SRAM reads after done", name, reads_after_done));
+    check_read_range(name, first, last, expected);
+    $display("case %-22s aborted after %0d of %0d hits with %0d SRAM reads and a link read in flight, done %0d cycles after abort",
+             name, words.size(), expected.words.size(), sram_in_flight, seen_done_cycle - abort_cycle);
   endtask
 
   // Abort of a request that waits for buffer room with its read start in the
@@ -561,27 +718,35 @@ module tb_extract_spec;
     if (datagrams.size() != 0) fail($sformatf("%s: %0d datagrams left while the host was stalled", name,
                                               datagrams.size()));
 
-    // Abort while it waits, then free room. A link read that goes out during the
-    // abort is answered only after the aborted answer has left, so that an
-    // extractor which closes without its reply is caught when it takes the next
-    // request.
+    // Abort while it waits. Done must come while the host is still held, and
+    // the host is given back 300 cycles after the abort. A link read that goes
+    // out during the abort is answered only after the aborted answer has left,
+    // so that an extractor which closes without its reply is caught when it
+    // takes the next request.
+    if (done_count != 1) fail($sformatf("%s: %0d done reports before the abort", name, done_count));
     @(negedge clk);
     late_link_in_abort = 1;
     abort = 1;
     abort_cycle = cycle;
+    watch_after_abort(abort_cycle);
     repeat (300) @(posedge clk);
     stall_host = 0;
     release_cycle = cycle;
     while (done_count < 2 && cycle < abort_cycle + 20000) @(posedge clk);
-    done_cycle = cycle;
     reads_at_done = sram_read_count;
     @(negedge clk);
     abort = 0;
     late_link_in_abort = 0;
     if (done_count < 2) begin
       fail($sformatf("%s: no done within 20000 cycles of abort (%0d datagrams)", name, datagrams.size()));
+      check_reads_after_abort(name);
       return;
     end
+    done_cycle = seen_done_cycle;
+    check_abort_done(name, abort_cycle);
+    if (done_cycle > release_cycle)
+      fail($sformatf("%s: done %0d cycles after the abort, %0d after the host resumed", name,
+                     done_cycle - abort_cycle, done_cycle - release_cycle));
     if (seen_done_first != slot || seen_done_last != slot + 1)
       fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
                      seen_done_last, slot, slot + 1));
@@ -603,11 +768,16 @@ module tb_extract_spec;
       if (!finished) begin
         fail($sformatf("%s: no last datagram of the aborted event within 20000 cycles (%0d datagrams)", name,
                        datagrams.size()));
+        check_reads_after_abort(name);
         return;
       end
     end
     if (sram_read_count != reads_at_done)
       fail($sformatf("%s: %0d SRAM reads after done", name, sram_read_count - reads_at_done));
+    if (done_count != 2) fail($sformatf("%s: %0d done reports for the filling and the aborted request", name,
+                                        done_count));
+    check_reads_after_abort(name);
+    check_read_range(name, slot, slot + 1, aborted_expected);
 
     // Filling event, whole
     answers = datagrams;
@@ -635,8 +805,8 @@ module tb_extract_spec;
       end
     if (answers.size() != datagrams.size() + (fill_expected.words.size() + 362) / 363)
       fail($sformatf("%s: %0d datagrams of other events", name, answers.size()));
-    $display("case %-22s aborted after %0d of %0d hits, done %0d cycles after abort, %0d after the host resumed", name,
-             words.size(), aborted_expected.words.size(), done_cycle - abort_cycle, done_cycle - release_cycle);
+    $display("case %-22s aborted after %0d of %0d hits, done %0d cycles after abort, host held for %0d", name,
+             words.size(), aborted_expected.words.size(), done_cycle - abort_cycle, release_cycle - abort_cycle);
   endtask
 
   // Store layout
@@ -730,6 +900,7 @@ module tb_extract_spec;
 
     run_abort("abort_host_stalled", slot_start(BASE + 1), 256, 1500, 1);
     run_abort("abort_while_reading", slot_start(BASE + 1), 256, 400, 0);
+    run_abort_in_flight("abort_link_in_flight", slot_start(BASE) + 200, 256);
     run_data("after_abort",         slot_start(BASE) + 40, 100);
 
     // Same requests again with the host always ready
