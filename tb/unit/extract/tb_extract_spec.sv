@@ -660,6 +660,69 @@ module tb_extract_spec;
              name, words.size(), expected.words.size(), sram_in_flight, seen_done_cycle - abort_cycle);
   endtask
 
+  // Abort of a two-slot request timed so that the extractor registers it at
+  // the edge that takes the reply to its first slot-entry read. The abort is
+  // raised at the negedge on which the page table sends that reply, so both
+  // are sampled at the same edge. The extractor must then close without
+  // asking for the second slot's entry.
+  task automatic run_abort_at_slot_reply(input string name, input logic [31:0] start, input int length);
+    request_t    request;
+    slot_t       first, last;
+    expected_t   expected;
+    logic [31:0] words [$];
+    logic [7:0]  flags;
+    bit          finished;
+    longint      limit, abort_cycle, reply_due;
+
+    cases++;
+    request  = make_request(32'h6000 + cases, start, length);
+    first    = slot_of(start);
+    last     = slot_of(start + length - 1);
+    expected = expect_window(request, first, last);
+    clear_observations();
+    stall_host = 0;
+    send_request(request, ANSWER_DATA, first, last);
+
+    // First slot read taken, then its reply's negedge
+    limit = cycle + 2000;
+    while (slot_reads.size() == 0 && cycle < limit) @(negedge clk);
+    if (slot_reads.size() == 0 || slots_read.size() != 1) begin
+      fail($sformatf("%s: first slot read not taken alone within 2000 cycles", name));
+      return;
+    end
+    reply_due = slot_reads[0].due;
+    while (cycle < reply_due) @(negedge clk);
+    if (cycle != reply_due)
+      fail($sformatf("%s: abort raised %0d cycles after the slot reply", name, cycle - reply_due));
+    abort = 1;
+    abort_cycle = cycle;
+    watch_after_abort(abort_cycle);
+    while (done_count == 0 && cycle < abort_cycle + 2000) @(posedge clk);
+    @(negedge clk);
+    abort = 0;
+    if (done_count == 0) begin
+      fail($sformatf("%s: no done within 2000 cycles of abort", name));
+      check_reads_after_abort(name);
+      return;
+    end
+    check_abort_done(name, abort_cycle);
+    wait_answer(name, 1, finished);
+    check_reads_after_abort(name);
+    if (!finished) return;
+
+    flags = {4'b0000, expected.mask != 0, expected.ecc, expected.gap, 1'b0};
+    check_headers(name, request, flags, flags | 8'h90, expected.mask, words);
+    if (words.size() != 0) fail($sformatf("%s: %0d event words after an abort before any SRAM read", name,
+                                          words.size()));
+    if (done_count != 1) fail($sformatf("%s: %0d done reports", name, done_count));
+    else if (seen_done_first != first || seen_done_last != last)
+      fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
+                     seen_done_last, first, last));
+    check_read_range(name, first, last, expected);
+    $display("case %-22s aborted at the first slot reply, %0d slot reads, done %0d cycles after abort", name,
+             slots_read.size(), seen_done_cycle - abort_cycle);
+  endtask
+
   // Abort of a request that waits for buffer room with its read start in the
   // last page of its first slot's list, then one more data request. A full
   // fragment buffer holds the request back before its first read, so the
@@ -902,6 +965,7 @@ module tb_extract_spec;
     run_abort("abort_while_reading", slot_start(BASE + 1), 256, 400, 0);
     run_abort_in_flight("abort_link_in_flight", slot_start(BASE) + 200, 256);
     run_data("after_abort",         slot_start(BASE) + 40, 100);
+    run_abort_at_slot_reply("abort_at_slot_reply", slot_start(BASE) + 200, 200);
 
     // Same requests again with the host always ready
     ready_percent = 100;
