@@ -154,7 +154,7 @@ one expectation broken and must then fail.
 | lane | lane and request receivers from the pad, lane counter store with 13 lane stand-ins | pass |
 | merge | merge order, ties, watermarks, wrap, absent lanes, page writer | pass |
 | store | page table and request queue, slot information up to 8000 slots old, every status word of both read through the status port against the unit's outputs | pass |
-| extract | window extractor with stale SRAM contents | pass |
+| extract | window extractor with stale SRAM contents, aborts while waiting for buffer room, while reading with a link read in flight and at the first slot's entry, done while the host is stalled, no read after an abort, nothing in flight when a request is taken | pass |
 | sram | SRAM controller on the NoBL model at three board delays | pass |
 | net | ARP, credits, events, register protocol, register map with status reads answered 1 to 12 cycles late, TXC centring | pass |
 | prim | completion, regions, frames and their start time on both sides in different divider phases, four slots closing together, two frames on one pair, region map and LANE_ENABLE per slot, frames while core80 is in reset | pass at LATENCY 50, 100 and 116 |
@@ -298,6 +298,30 @@ time.
   the model alike. The model also takes a slot as readable when the lanes
   close it, not when the merger has filed it, which the checker tolerates
   because it does not fail a late answer.
+- **The slot-end cases lean on the model's first slot.** The model decides
+  about 10 ticks before the board (tick 244 or 245 against 254 or 255 in the
+  slot-end cases) and the checker takes an answer that matches any of its
+  runs 8 ticks either way. The generator stops when those runs disagree on a
+  first slot, but the checker does not take the first slot from the board's
+  first frame, and that frame falls in the preamble, which is not compared.
+  With continuous markers the model decides about 27 ticks early, so a
+  decision in a slot's first ticks would be predicted one slot early. The
+  window in which the store started late was seen at the slot's last tick
+  only; a time-bridge refresh in flight at the decision could widen it (read
+  in the RTL, not run). No case releases a core80 reset inside the epoch's
+  first slot.
+- **The model does not count held requests.** A data request that a new
+  epoch finds unanswered may be answered, expired or aborted, and the model's
+  `REQUESTS_EXPIRED`, `EVENTS_SENT` and `DATAGRAMS_SENT` do not follow it, so
+  `clock_loss_epoch_abort` reads only `EPOCH` and `CLOCK_LOSSES`. The model
+  keys slots by number, so an epoch case must end before the new epoch's slot
+  numbers reach those of power-up (about 575 us in that case).
+- **Two older extractor abort cases keep the loose bound.** `abort_host_stalled`
+  and `abort_while_reading` of the extractor bench allow 600 cycles to done and
+  do not watch for reads after the abort; the newer abort cases check 24
+  cycles and no read. The bench holds back only link replies, not SRAM words,
+  so an extractor that dropped SRAM words in flight at a close would not be
+  seen there (the top-level cases and the extractor's assertion would).
 - **The request FIFO's drop rule is not run at top level.** The model's
   rule for requests beyond the 64-entry FIFO is exercised by its own tests
   only; no case sends more than 64 requests while the store starts.
@@ -310,9 +334,8 @@ time.
   samples differs from its reset value and one extra clear is taken there.
   Found by reading the RTL; no case clears counters across such a reset.
 - **Clock-loss cases cover 20 us losses.** A loss longer than the retention
-  (review row 6), forward steps between 20 ms and EXPIRY or beyond it, a loss
-  during a domain reset, and an extractor aborted by an epoch change at top
-  level were not run. The one shorter loss is the 5 us of
+  (review row 6), forward steps between 20 ms and EXPIRY or beyond it, and a
+  loss during a domain reset were not run. The one shorter loss is the 5 us of
   `clock_loss_forward_burst`. A new epoch clears `SUBTREE_MAX_LEVEL`.
 - **Primitive latency depends on the word80 divider phases.** Frames leave
   D + 1.75 to D + 51.5 ns after the last watermark while the two sides'
