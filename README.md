@@ -112,34 +112,34 @@ are derived from the report.
 ## Status
 
 Figures come from the head unless a row names another commit or run. The
-simulation and synthesis figures come from the CI run of 3dd0a9e, and the
-routed designs are seeds 6 and 10 of the netlist of 3f1aa37, both with the
-RTL of the head (run record "A forward step keeps the subtree FIFOs").
+simulation and synthesis figures come from the CI run of bc8baea, and the
+routed design is seed 8 of the netlist of cb8a122, the head's RTL (run record
+"Extractor aborts, and the store's first slot at a slot's end").
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, hand-off documents | written; the clock and reset plan and the floorplan are documents of their own; review rows 1 to 21 name their covering tests or runs, and "not written yet" where there is none |
 | Murphi models of the page lifecycle and the pin pipeline | pass at 9a77fdd (`make model`): 1,100,878 and 3,113,520 states, 31 s and 18 s on 15 threads; three planted faults, each caught |
-| Reference model, stimulus generator, checker | 181 pytest tests pass in the CI run of 3dd0a9e, the release verdict's SRAM bounds and the known-miss rule among them; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures; every CI case regenerates byte for byte from `tools/gen_stimulus.py` |
+| Reference model, stimulus generator, checker | 189 pytest tests pass in the CI run of bc8baea, the release verdict's SRAM bounds and the known-miss rule among them; the checker fails on doctored captures, a frame outside the latency band and one 3 us after its watermark among them, and on missing or malformed run figures; every CI case regenerates byte for byte from `tools/gen_stimulus.py` |
 | Every unit at full width in `provins_top` | yes, 24 lanes; the design lints at 26 lanes |
 | Lint (Verilator `-Wall`, waivers in `flow/lint.vlt`) | clean |
 | Pin plan | 162 of 205 pins, every port with its pin and I/O standard, bank check passes; its self-test fails on a bad LPF as it must |
-| Unit testbenches | 12 of 12 pass in the CI run of 3dd0a9e (table below) |
-| Top-level cases against the reference model | 47 of 47 pass in the CI run of 3dd0a9e, every frame inside the specification's latency band (table below) |
+| Unit testbenches | 12 of 12 pass in the CI run of bc8baea (table below) |
+| Top-level cases against the reference model | 50 of 50 pass in the CI run of bc8baea, every frame inside the specification's latency band (table below) |
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases, four planted faults caught; a range pair synthesized through the whole flow is right on all 512 inputs, and the planted run with the chains visible to abc9 has 129 wrong |
-| Synthesis | 42,965 LUT4, 10,172 CCU2C, 653 DPR16X4, 43,142 FF, 168 DP16KD in the CI run of 3dd0a9e; eight global clocks; every top port driven |
-| Packing | 67,268 of 83,640 logic cells (80.4 %) in the CI run of 3dd0a9e; no carry feed cells; `make pack` fails on any resource above the device's count |
-| Place and route | 3f1aa37: seeds 6 and 10 routed (`flow/pnr.sh`, router2 at 0 overused wires); seeds 1 to 5 and 7 to 9 were stopped after climbing to thousands of overused wires (lowest 15, 39, 485, 121, 182, 351, 5 and 906), seed 1 after 398 iterations, seed 8 after 700. The committed seed, 1, did not route. On d58229b seeds 10, 13 and 16 of 16 routed |
-| Timing closure | not met. 3f1aa37 seeds 6 / 10, routed: sys40 55.7 / 56.4 MHz (target 40), word80 left 92.2 / 84.4 (80), word80 right 82.1 / 84.6 (80), core80 69.5 / 65.8 (80), sram100 116.3 / 123.2 (100), tx125 116.0 / 136.3 (125), rx125 144.5 / 134.7 (125). Seed 10 meets every clock but core80; seed 6 also misses tx125 on a reset net across 51 columns |
-| Hold | met on 3f1aa37 seeds 6 and 10 (`scripts/hold_check.py`): 116,881 endpoints on eleven related clock pairs, worst 0.347 ns; the probe's violation is caught (run record "Hold analysis of routed designs" for the method) |
-| Crossings | every crossing of the clock and reset plan has its synchronizer, and on 3f1aa37 seeds 6 and 10 every asynchronous pair is inside its bound (closest tx125 to core80, 5.727 ns against 8 ns, seed 6); the SRAM paths take at most 1.686 ns against 3.125 ns less setup (read capture) and 1.731 ns against 6.775 ns (write) |
+| Synthesis | 43,051 LUT4, 10,172 CCU2C, 653 DPR16X4, 43,147 FF, 168 DP16KD in the CI run of bc8baea (the RTL of cb8a122); eight global clocks; every top port driven |
+| Packing | 67,354 of 83,640 logic cells (80.5 %) in the CI run of bc8baea; no carry feed cells; `make pack` fails on any resource above the device's count |
+| Place and route | cb8a122: seed 8 of seeds 1 to 15 routed (`flow/pnr.sh`, router2 at 0 overused wires, iteration 135); seed 15 hovered between 1 and 72 overused wires past iteration 270 and the others climbed to thousands, and all were stopped. The committed seed, 1, did not route. The netlist of 2c3b69f, which differs in the extractor's abort handling, routed on seeds 2, 5, 7 and 8 of 8 |
+| Timing closure | not met. cb8a122 seed 8: sys40 58.8 MHz (target 40), word80 left 88.7 (80), word80 right 76.4 (80), core80 66.4 (80), sram100 123.3 (100), tx125 121.6 (125), rx125 116.4 (125). On 2c3b69f seed 5 met every clock but core80 (67.2) |
+| Hold | met on cb8a122 seed 8 and 2c3b69f seeds 2, 5, 7 and 8 (`scripts/hold_check.py`): 116,891 endpoints on eleven related clock pairs on cb8a122, worst 0.347 ns; the probe's violation is caught (run record "Hold analysis of routed designs" for the method) |
+| Crossings | every crossing of the clock and reset plan has its synchronizer, and on cb8a122 seed 8 every asynchronous pair is inside its bound (closest rx125 to core80, 5.192 ns against 8 ns); the SRAM paths take 1.505 ns against 3.125 ns less setup (read capture) and 1.723 ns against 6.775 ns (write) |
 | I/O timing budgets | every external interface budgeted from the routed I/O timing of 79dd15f seed 2 (`scripts/io_timing.py`); smallest margin 0.44 ns, the SRAM bus enable's setup; assumed figures marked (run record "Routed I/O timing and the interface budgets") |
-| Line coverage (`make coverage`, release check) | 95.3 % of 4,090 RTL lines by the 47 CI cases at 21570a9 (the head's RTL), all passing, bar 90 % met |
-| Four-state power-up run (`make xcheck`, release check) | passes at 21570a9, the head's RTL: 33 groups, no control group X or Z after its domain's reset over 100 us, one data group (`sram_a`) reported with X; the planted undriven TX_CTL is caught (`tb/xcheck/README.rst`). It had failed at 159c9e3, where the core80 reset copies had no power-up value, and its bench no longer elaborated from a665350, where the frames' delayed pulse became a toggle; it now watches the frame words' valid alone |
+| Line coverage (`make coverage`, release check) | 95.3 % of 4,105 RTL lines by the 50 CI cases at fdc20e0 (the head's RTL), all passing, bar 90 % met |
+| Four-state power-up run (`make xcheck`, release check) | passes at fdc20e0, the head's RTL: 33 groups, no control group X or Z after its domain's reset over 100 us, one data group (`sram_a`) reported with X; the planted undriven TX_CTL is caught (`tb/xcheck/README.rst`). It had failed at 159c9e3, where the core80 reset copies had no power-up value |
 | Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of the head's RTL (synthesized at 3f1aa37, bench of 4896859) with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs; 64 minutes in all. Its bench had not built since the run figures came in, which read unit signals the netlist does not keep, and leaves them out now. It had passed on the netlist of 2f57dd4. The first run, at 8c56eb0, answered no register request, because abc9 folded two range tests on our carry chains; the chains now pass LUT mapping as blackboxes (run record "Area changes against routing congestion, and the carry and RAM mapping faults") |
 | Full-length runs (`make long`) | four of eight pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (run record "Full-length top-level runs"); none rerun on the head |
 | Planted faults in CI | four rows, one in the constraints; all caught |
-| CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s, at 84e1c2d in 18 min 19 s with four place-and-route runs beside it, at e42cb69 in 18 min 36 s, at 8bf2ae7 in 21 min 26 s at 5274cc4 in 17 min 52 s with four place-and-route runs beside it, at 7e10de6 in 17 min 29 s, at d061022 in 18 min 55 s, at 3dd0a9e in 16 min 33 s with place-and-route runs beside it and at 4896859 in 15 min 22 s (`ci: 9 passed, 0 failed`, no listed miss) |
+| CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s, at 84e1c2d in 18 min 19 s with four place-and-route runs beside it, at e42cb69 in 18 min 36 s, at 8bf2ae7 in 21 min 26 s at 5274cc4 in 17 min 52 s with four place-and-route runs beside it, at 7e10de6 in 17 min 29 s, at d061022 in 18 min 55 s, at 3dd0a9e in 16 min 33 s with place-and-route runs beside it at 4896859 in 15 min 22 s and at bc8baea in 10 min 24 s with place-and-route runs beside it (`ci: 9 passed, 0 failed`, no listed miss) |
 
 ### Unit testbenches
 
@@ -227,22 +227,25 @@ time.
 
 ## Known issues
 
-- **Timing is not closed.** On 3f1aa37, the head's RTL, seeds 6 and 10
-  routed with core80 at 69.5 and 65.8 MHz against 80, and seed 10 meets
-  every other clock, but without the third of margin a full device takes back
-  from a unit's own run. The core80 paths run across an extractor whose cells
-  spread along row 7 over 74 columns (seed 6, 14.39 ns, 11.09 ns routing; the
-  same path limited d58229b seed 10), through the request queue's head and
-  count to a queue block RAM address 27 columns away (seed 10, 15.20 ns,
-  12.91 ns routing), and on d58229b from the page table's closure FIFO read
-  through its ready test back to the block RAM's enable. The congested
-  centre, not logic depth, sets core80. Routing is marginal: a seed either
-  routes in about 150 iterations or climbs to thousands of overused wires;
-  2 of 10 seeds of 3f1aa37 and 3 of 16 of d58229b routed, never the
-  committed seed 1. The timing-driven rip-up of router2 did not help (run
-  record "Requests while the store starts, and board time registered before
-  its compares"); the history of the congestion work is in run record "Area
-  changes against routing congestion, and the carry and RAM mapping faults".
+- **Timing is not closed.** On cb8a122, the head's RTL, seed 8 routed with
+  core80 at 66.4 MHz against 80, and word80 right (76.4), tx125 (121.6) and
+  rx125 (116.4) short as well; on the netlist of 2c3b69f seed 5 met every
+  clock but core80 (67.2), all without the third of margin a full device
+  takes back from a unit's own run. The core80 paths run from an extractor's
+  link-read valid to the page table's link RAM 82 columns away (cb8a122 seed
+  8, 15.05 ns, 13.04 ns routing), along an extractor spread over the SRAM
+  edge (2c3b69f seed 2 and 3f1aa37 seed 6), from the page table's clear flag
+  to a pin table bank 51 columns away (2c3b69f seed 5) and through the
+  request queue's head to its block RAM address (3f1aa37 seed 10). The misses
+  of the other clocks are reset and flag nets fanning out over 50 columns and
+  more. The congested centre, not logic depth, sets them. Routing is
+  marginal: a seed either routes in about 150 iterations or climbs to
+  thousands of overused wires; 1 of 15 seeds of cb8a122, 4 of 8 of 2c3b69f,
+  2 of 10 of 3f1aa37 and 3 of 16 of d58229b routed, never the committed seed
+  1. The timing-driven rip-up of router2 did not help (run record "Requests
+  while the store starts, and board time registered before its compares");
+  the history of the congestion work is in run record "Area changes against
+  routing congestion, and the carry and RAM mapping faults".
 - **The banked store tables cost about 2,800 LUTs in the congested centre.**
   The slot, pin and information tables clear in 1,024 cycles after a reset
   so that requests after a core80 reset are taken, and each bank's read and
@@ -258,18 +261,19 @@ time.
   The database has no delay for the global spines, the clock buffers,
   CLKDIVF or the edge-clock wiring, and the gearbox pins without a hold
   figure take the largest IOLOGIC hold as assumed. It has been run on 79dd15f seed 2,
-  30d5bba seed 1, a486a89 seeds 3 and 4, d58229b seeds 10, 13 and 16 and
-  3f1aa37 seeds 6 and 10.
+  30d5bba seed 1, a486a89 seeds 3 and 4, d58229b seeds 10, 13 and 16,
+  3f1aa37 seeds 6 and 10, 2c3b69f seeds 2, 5, 7 and 8 and cb8a122 seed 8.
 - **The I/O budgets rest on an older routed design.** They use 79dd15f seed
   2 and assumed SRAM, board, PHY and front-end figures (`doc/io_budgets.rst`);
   the SRAM bus enable, driven by one fabric register for all 36 pins, had
-  0.44 ns of setup there. On the routed seeds of a486a89, d58229b and
-  3f1aa37 `flow/pnr.sh`'s check of the bus enable against 9.35 ns passes
-  (8.835 ns at most on 3f1aa37 seed 10), but the budgets were not derived
-  again.
-- **The SRAM capture bounds are judged on routed seeds only.** On 3f1aa37
-  seeds 6 and 10 the read capture takes 1.686 and 1.648 ns against 3.125 ns
-  less setup and the write path 1.535 and 1.731 ns against 6.775 ns. The SRAM controller's own timing run,
+  0.44 ns of setup there. On the routed seeds of a486a89, d58229b,
+  3f1aa37, 2c3b69f and cb8a122 `flow/pnr.sh`'s check of the bus enable
+  against 9.35 ns passes (9.137 ns at most, 2c3b69f seed 7, and 7.618 ns on
+  cb8a122 seed 8), but the budgets were not derived again.
+- **The SRAM capture bounds are judged on routed seeds only.** On cb8a122
+  seed 8 the read capture takes 1.505 ns against 3.125 ns less setup and the
+  write path 1.723 ns against 6.775 ns (at most 1.634 and 1.698 ns on the four
+  routed seeds of 2c3b69f). The SRAM controller's own timing run,
   with its clocks on pins and no floorplan region, took 3.97 ns for the read
   capture, because the placer put a capture register 75 columns from its pin
   (clock and reset plan, section Bounds), so the figure depends on placement.
