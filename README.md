@@ -129,14 +129,14 @@ routed design is seed 8 of the netlist of cb8a122, the head's RTL (run record
 | Carry map (`make carry`) | proved equal to Yosys's `$alu` in 540 cases, four planted faults caught; a range pair synthesized through the whole flow is right on all 512 inputs, and the planted run with the chains visible to abc9 has 129 wrong |
 | Synthesis | 43,051 LUT4, 10,172 CCU2C, 653 DPR16X4, 43,147 FF, 168 DP16KD in the CI run of bc8baea (the RTL of cb8a122); eight global clocks; every top port driven |
 | Packing | 67,354 of 83,640 logic cells (80.5 %) in the CI run of bc8baea; no carry feed cells; `make pack` fails on any resource above the device's count |
-| Place and route | cb8a122: seed 8 of seeds 1 to 15 routed (`flow/pnr.sh`, router2 at 0 overused wires, iteration 135); seed 15 hovered between 1 and 72 overused wires past iteration 270 and the others climbed to thousands, and all were stopped. The committed seed, 1, did not route. The netlist of 2c3b69f, which differs in the extractor's abort handling, routed on seeds 2, 5, 7 and 8 of 8 |
+| Place and route | cb8a122: seed 8 of seeds 1 to 15 routed (`flow/pnr.sh`, router2 at 0 overused wires, iteration 135); seed 15 came down to 1 overused wire at iteration 140 and then climbed, like the others, to thousands, and all were stopped. The committed seed, 1, did not route. The netlist of 2c3b69f, which differs in the extractor's abort handling, routed on seeds 2, 5, 7 and 8 of 8 |
 | Timing closure | not met. cb8a122 seed 8: sys40 58.8 MHz (target 40), word80 left 88.7 (80), word80 right 76.4 (80), core80 66.4 (80), sram100 123.3 (100), tx125 121.6 (125), rx125 116.4 (125). On 2c3b69f seed 5 met every clock but core80 (67.2) |
 | Hold | met on cb8a122 seed 8 and 2c3b69f seeds 2, 5, 7 and 8 (`scripts/hold_check.py`): 116,891 endpoints on eleven related clock pairs on cb8a122, worst 0.347 ns; the probe's violation is caught (run record "Hold analysis of routed designs" for the method) |
 | Crossings | every crossing of the clock and reset plan has its synchronizer, and on cb8a122 seed 8 every asynchronous pair is inside its bound (closest rx125 to core80, 5.192 ns against 8 ns); the SRAM paths take 1.505 ns against 3.125 ns less setup (read capture) and 1.723 ns against 6.775 ns (write) |
 | I/O timing budgets | every external interface budgeted from the routed I/O timing of 79dd15f seed 2 (`scripts/io_timing.py`); smallest margin 0.44 ns, the SRAM bus enable's setup; assumed figures marked (run record "Routed I/O timing and the interface budgets") |
 | Line coverage (`make coverage`, release check) | 95.3 % of 4,105 RTL lines by the 50 CI cases at fdc20e0 (the head's RTL), all passing, bar 90 % met |
 | Four-state power-up run (`make xcheck`, release check) | passes at fdc20e0, the head's RTL: 33 groups, no control group X or Z after its domain's reset over 100 us, one data group (`sram_a`) reported with X; the planted undriven TX_CTL is caught (`tb/xcheck/README.rst`). It had failed at 159c9e3, where the core80 reset copies had no power-up value |
-| Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of the head's RTL (synthesized at 3f1aa37, bench of 4896859) with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs; 64 minutes in all. Its bench had not built since the run figures came in, which read unit signals the netlist does not keep, and leaves them out now. It had passed on the netlist of 2f57dd4. The first run, at 8c56eb0, answered no register request, because abc9 folded two range tests on our carry chains; the chains now pass LUT mapping as blackboxes (run record "Area changes against routing congestion, and the carry and RAM mapping faults") |
+| Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of cb8a122, the head's RTL, with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs; about an hour in all. The run figures, which read unit signals the netlist does not keep, are left out of its bench. It had passed on the netlist of 2f57dd4. The first run, at 8c56eb0, answered no register request, because abc9 folded two range tests on our carry chains; the chains now pass LUT mapping as blackboxes (run record "Area changes against routing congestion, and the carry and RAM mapping faults") |
 | Full-length runs (`make long`) | four of eight pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (run record "Full-length top-level runs"); none rerun on the head |
 | Planted faults in CI | four rows, one in the constraints; all caught |
 | CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s, at 84e1c2d in 18 min 19 s with four place-and-route runs beside it, at e42cb69 in 18 min 36 s, at 8bf2ae7 in 21 min 26 s at 5274cc4 in 17 min 52 s with four place-and-route runs beside it, at 7e10de6 in 17 min 29 s, at d061022 in 18 min 55 s, at 3dd0a9e in 16 min 33 s with place-and-route runs beside it at 4896859 in 15 min 22 s and at bc8baea in 10 min 24 s with place-and-route runs beside it (`ci: 9 passed, 0 failed`, no listed miss) |
