@@ -213,6 +213,8 @@ Findings
        in an extractor before its pins are released. Early expiries are
        counted.
      - ``tb_request_queue_spec`` (unit: critical-mark expiry and abort,
+       passes); ``tb_extract_spec`` (unit: an abort finds the extractor
+       waiting for buffer room with the host stalled, done within 24 cycles,
        passes); ``models/page_lifecycle.m``; ``case_16_host_stall``
        (full-length run, fails on the RTL of d7ff5b4, whose slot information
        held 26.2 ms; not rerun since row 21's fix)
