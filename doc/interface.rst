@@ -1126,7 +1126,9 @@ resource. Where the order is free, the board may take either.
        aborted if it already reached an extractor.
    * - early expiry of a request an extractor is reading
      - The extractor stops reading, ends the event with the aborted flag and
-       reports done, and only then are the pins released.
+       reports done, and only then are the pins released. An extractor
+       waiting for buffer room reports done at once and ends the event when
+       room frees.
    * - request during an epoch change
      - Queued requests are answered as expired, requests in extractors are
        aborted, and requests arriving during the refusal time are answered
