@@ -477,10 +477,7 @@ module tb_extract_spec;
     end
 
     // Done report
-    if (done_count != 1) fail($sformatf("%s: %0d done reports", name, done_count));
-    else if (seen_done_first != first || seen_done_last != last)
-      fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
-                     seen_done_last, first, last));
+    check_done_once(name, first, last);
     if (reads_after_done != 0) fail($sformatf("%s: %0d SRAM reads after done", name, reads_after_done));
 
     check_read_range(name, first, last, expected);
@@ -517,6 +514,29 @@ module tb_extract_spec;
   // and never for the host.
   localparam int ABORT_DONE_CYCLES = 24;
 
+  // Done reported once, for the request's slots
+  task automatic check_done_once(input string name, input slot_t first, input slot_t last);
+    if (done_count != 1) fail($sformatf("%s: %0d done reports", name, done_count));
+    else if (seen_done_first != first || seen_done_last != last)
+      fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
+                     seen_done_last, first, last));
+  endtask
+
+  // Aborted answer, a strict prefix of the window's hits with the aborted flag on its last datagram
+  task automatic check_aborted_prefix(input string name, input request_t request, input expected_t expected,
+                                      output logic [31:0] words [$]);
+    logic [7:0] flags;
+    flags = {4'b0000, expected.mask != 0, expected.ecc, expected.gap, 1'b0};
+    check_headers(name, request, flags, flags | 8'h90, expected.mask, words);
+    if (words.size() >= expected.words.size())
+      fail($sformatf("%s: abort returned every one of the %0d hits", name, words.size()));
+    foreach (words[i])
+      if (words[i] != expected.words[i]) begin
+        fail($sformatf("%s: event word %0d is %08h, expected %08h (not a prefix)", name, i, words[i], expected.words[i]));
+        break;
+      end
+  endtask
+
   task automatic check_abort_done(input string name, input longint abort_at);
     longint settled;
     settled = reply_before_done > abort_at + 1 ? reply_before_done : abort_at + 1;
@@ -541,7 +561,6 @@ module tb_extract_spec;
     logic [31:0] words [$];
     bit          finished;
     longint      abort_cycle, done_delay;
-    logic [7:0]  flags;
 
     cases++;
     request  = make_request(32'h3000 + cases, start, length);
@@ -565,19 +584,8 @@ module tb_extract_spec;
     wait_answer(name, 1, finished);
     if (!finished) return;
 
-    flags = {4'b0000, expected.mask != 0, expected.ecc, expected.gap, 1'b0};
-    check_headers(name, request, flags, flags | 8'h90, expected.mask, words);
-    if (words.size() >= expected.words.size())
-      fail($sformatf("%s: abort returned every one of the %0d hits", name, words.size()));
-    foreach (words[i])
-      if (words[i] != expected.words[i]) begin
-        fail($sformatf("%s: event word %0d is %08h, expected %08h (not a prefix)", name, i, words[i], expected.words[i]));
-        break;
-      end
-    if (done_count != 1) fail($sformatf("%s: %0d done reports", name, done_count));
-    else if (seen_done_first != first || seen_done_last != last)
-      fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
-                     seen_done_last, first, last));
+    check_aborted_prefix(name, request, expected, words);
+    check_done_once(name, first, last);
     if (reads_after_done != 0) fail($sformatf("%s: %0d SRAM reads after done", name, reads_after_done));
     check_read_range(name, first, last, expected);
     $display("case %-22s aborted after %0d of %0d hits in %0d datagrams, done %0d cycles after abort", name,
@@ -595,7 +603,6 @@ module tb_extract_spec;
     slot_t       first, last;
     expected_t   expected;
     logic [31:0] words [$];
-    logic [7:0]  flags;
     bit          found, finished;
     longint      limit, abort_cycle;
     int          sram_in_flight;
@@ -641,19 +648,8 @@ module tb_extract_spec;
     check_reads_after_abort(name);
     if (!finished) return;
 
-    flags = {4'b0000, expected.mask != 0, expected.ecc, expected.gap, 1'b0};
-    check_headers(name, request, flags, flags | 8'h90, expected.mask, words);
-    if (words.size() >= expected.words.size())
-      fail($sformatf("%s: abort returned every one of the %0d hits", name, words.size()));
-    foreach (words[i])
-      if (words[i] != expected.words[i]) begin
-        fail($sformatf("%s: event word %0d is %08h, expected %08h (not a prefix)", name, i, words[i], expected.words[i]));
-        break;
-      end
-    if (done_count != 1) fail($sformatf("%s: %0d done reports", name, done_count));
-    else if (seen_done_first != first || seen_done_last != last)
-      fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
-                     seen_done_last, first, last));
+    check_aborted_prefix(name, request, expected, words);
+    check_done_once(name, first, last);
     if (reads_after_done != 0) fail($sformatf("%s: %0d SRAM reads after done", name, reads_after_done));
     check_read_range(name, first, last, expected);
     $display("case %-22s aborted after %0d of %0d hits with %0d SRAM reads and a link read in flight, done %0d cycles after abort",
@@ -714,10 +710,7 @@ module tb_extract_spec;
     check_headers(name, request, flags, flags | 8'h90, expected.mask, words);
     if (words.size() != 0) fail($sformatf("%s: %0d event words after an abort before any SRAM read", name,
                                           words.size()));
-    if (done_count != 1) fail($sformatf("%s: %0d done reports", name, done_count));
-    else if (seen_done_first != first || seen_done_last != last)
-      fail($sformatf("%s: done for slots %06h..%06h, expected %06h..%06h", name, seen_done_first,
-                     seen_done_last, first, last));
+    check_done_once(name, first, last);
     check_read_range(name, first, last, expected);
     $display("case %-22s aborted at the first slot reply, %0d slot reads, done %0d cycles after abort", name,
              slots_read.size(), seen_done_cycle - abort_cycle);
@@ -734,7 +727,6 @@ module tb_extract_spec;
     expected_t   fill_expected, aborted_expected;
     datagram_t   answers [$];
     logic [31:0] words [$];
-    logic [7:0]  flags;
     longint      quiet_since, abort_cycle, done_cycle, release_cycle;
     int          reads_at_done;
 
@@ -856,16 +848,7 @@ module tb_extract_spec;
     // Aborted event, a prefix with the aborted flag on its last datagram
     datagrams = {};
     foreach (answers[i]) if (answers[i].words[1] == aborted.event_number) datagrams.push_back(answers[i]);
-    flags = {4'b0000, aborted_expected.mask != 0, aborted_expected.ecc, aborted_expected.gap, 1'b0};
-    check_headers({name, " aborted"}, aborted, flags, flags | 8'h90, aborted_expected.mask, words);
-    if (words.size() >= aborted_expected.words.size())
-      fail($sformatf("%s: abort returned every one of the %0d hits", name, words.size()));
-    foreach (words[i])
-      if (words[i] != aborted_expected.words[i]) begin
-        fail($sformatf("%s: event word %0d is %08h, expected %08h (not a prefix)", name, i, words[i],
-                       aborted_expected.words[i]));
-        break;
-      end
+    check_aborted_prefix({name, " aborted"}, aborted, aborted_expected, words);
     if (answers.size() != datagrams.size() + (fill_expected.words.size() + 362) / 363)
       fail($sformatf("%s: %0d datagrams of other events", name, answers.size()));
     $display("case %-22s aborted after %0d of %0d hits, done %0d cycles after abort, host held for %0d", name,
