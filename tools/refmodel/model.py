@@ -1155,7 +1155,8 @@ def predict_answers(stimulus, settings, timebase, registers, prediction, store):
     answers = _answer_requests(stimulus, settings, timebase, registers, prediction, stores, arrivals, core, None)
     _schedule_with_resets(stimulus, settings, answers, core)
     held = _held_at_epoch(answers, prediction.loss)
-    _schedule_with_resets(stimulus, settings, answers, core)
+    if held:
+        _schedule_with_resets(stimulus, settings, answers, core)
 
     # Requests lost with the clock get no answer, so releases go by queue order
     releases = {answer.order: answer.deadline_ns for answer in answers}
