@@ -139,7 +139,7 @@ routed design is seed 8 of the netlist of cb8a122, the head's RTL (run record
 | Smoke case on the synthesized netlist (`make netsim`, release check) | passes on the netlist of cb8a122, the head's RTL, with the installed cell models: 20 of 20 events, 49 of 49 register replies, every frame and busy change as the model predicts; the copy with one LUT inverted fails on 6 frame CRCs; about an hour in all. The run figures, which read unit signals the netlist does not keep, are left out of its bench. It had passed on the netlist of 2f57dd4. The first run, at 8c56eb0, answered no register request, because abc9 folded two range tests on our carry chains; the chains now pass LUT mapping as blackboxes (run record "Area changes against routing congestion, and the carry and RAM mapping faults") |
 | Full-length runs (`make long`) | four of eight pass on the RTL of d7ff5b4: `bursts_full`, `finding_2_wrap_full`, `finding_9_request_peak_full`, `slot_info_span_full` (6c53911); `finding_3_full_window_full`, `sustained_full`, `finding_4_burst_retention` and `case_16_host_stall` fail (run record "Full-length top-level runs"); none rerun on the head |
 | Planted faults in CI | four rows, one in the constraints; all caught |
-| CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s, at 84e1c2d in 18 min 19 s with four place-and-route runs beside it, at e42cb69 in 18 min 36 s, at 8bf2ae7 in 21 min 26 s at 5274cc4 in 17 min 52 s with four place-and-route runs beside it, at 7e10de6 in 17 min 29 s, at d061022 in 18 min 55 s, at 3dd0a9e in 16 min 33 s with place-and-route runs beside it at 4896859 in 15 min 22 s at bc8baea in 10 min 24 s with place-and-route runs beside it and at 6dcb277 in 9 min 50 s (`ci: 9 passed, 0 failed`, no listed miss) |
+| CI (`.ci/run` on a clean clone, empty HOME) | passes at 9a77fdd in 17 min 18 s, at 84e1c2d in 18 min 19 s with four place-and-route runs beside it, at e42cb69 in 18 min 36 s, at 8bf2ae7 in 21 min 26 s at 5274cc4 in 17 min 52 s with four place-and-route runs beside it, at 7e10de6 in 17 min 29 s, at d061022 in 18 min 55 s, at 3dd0a9e in 16 min 33 s with place-and-route runs beside it at 4896859 in 15 min 22 s at bc8baea in 10 min 24 s with place-and-route runs beside it at 6dcb277 in 9 min 50 s and at 021712a in 11 min 42 s (`ci: 9 passed, 0 failed`, no listed miss) |
 
 ### Unit testbenches
 
